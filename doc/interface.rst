@@ -1,0 +1,294 @@
+Cell scheduler interface
+========================
+
+The cell scheduler takes arrivals and configuration packets on one 32-bit event
+input, issues up to one grant per lane and cell time on four grant outputs, and
+answers every configuration packet on a 32-bit status output. This document
+gives everything that can be seen at the ports, cycle by cycle, so that you can
+verify the block from it. The internal design is in the specification.
+
+Ports
+-----
+
+Every input goes to a register, and every output comes from one. The only
+input that reaches logic ahead of its register is ``sts_ready``, which selects
+the load of the status output register.
+
+=============== ===== ===== ====== ===========================================
+Port            Dir   Width Edge   Description
+=============== ===== ===== ====== ===========================================
+``clk``         in    1     south  Core clock, 78.125 MHz (12.8 ns)
+``ref_clk``     in    1     south  SONET reference, 19.44 MHz, asynchronous
+``rst_n``       in    1     south  Core reset, asynchronous, active low
+``ref_rst_n``   in    1     south  Reference reset, asynchronous, active low
+``evt_valid``   in    1     west   Event word valid
+``evt_data``    in    32    west   Event word
+``evt_ready``   out   1     west   Event word accepted when high with valid
+``sts_valid``   out   1     west   Status word valid
+``sts_data``    out   32    west   Status word
+``sts_ready``   in    1     west   Status word taken when high with valid
+``grant_valid`` out   4     east   Grant of lane l on bit l, one cycle long
+``grant_flow``  out   32    east   Flow of lane l's grant in bits 8l+7 to 8l
+``xoff``        in    4     east   Lane l may not be granted while bit l is high
+``scan_en``     in    1     south  Scan shift enable
+``test_mode``   in    1     south  Bypasses both reset synchronizers
+``scan_in``     in    8     south  Scan chain inputs
+``scan_out``    out   8     south  Scan chain outputs
+=============== ===== ===== ====== ===========================================
+
+In functional operation ``scan_en`` and ``test_mode`` are low. ``scan_out`` is
+low in the RTL, and the chains are stitched in the layout.
+
+Clocks, resets and the cell time
+--------------------------------
+
+All ports but ``ref_clk``, ``ref_rst_n``, ``rst_n`` and the scan ports are
+synchronous to the rising edge of ``clk``. A cell time is 16 cycles. Inside the
+block a free-running counter gives the phase (0 to 15) of each cycle, and every
+lane runs the same schedule on it. Phase 0 is the first cycle after the core
+reset's synchronized release. The phase can be told at the ports from any
+grant, which is always issued in phase 3.
+
+Both resets are asserted asynchronously and released two edges of their own
+clock later.
+
+========== ============================================ =====================
+Reset      What it clears                               Minimum length
+========== ============================================ =====================
+rst_n      every core register, the lane FIFOs, the     4 cycles of ``clk``
+           status output, the trees, the counters,
+           ``RTC_INC`` (to its reset value), ``now``
+           (to 0), and then every SRAM word
+ref_rst_n  the reference toggle                         2 cycles of ``ref_clk``
+========== ============================================ =====================
+
+A core reset alone leaves the reference counting. While it is asserted, and
+until the SRAM initialization after it ends, ``evt_ready`` is low and
+``sts_valid`` and ``grant_valid`` are low. Initialization writes zeros to all
+256 words of both SRAMs of each lane, one word a cycle, so ``evt_ready`` rises
+about 260 cycles after ``rst_n`` rises. Every flow is then disabled, with
+``ts`` 0 and backlog 0, and ``now`` is 0. Words and answers that were inside
+the block are lost. A data word that arrives after the reset, left over from a
+packet that the reset cut, is answered as a stray data word.
+
+A reference reset alone stops ``now`` until ``ref_rst_n`` is released and the
+reference runs again. Its assertion and its release together add at most one
+tick. After a core reset ends, ``now`` starts from 0 and can take one extra
+tick in its first cycles, because the synchronized toggle is compared with a
+cleared register.
+
+Event words
+-----------
+
+Every word is self-framing.
+
+============ ======= ======================================================
+Bits 31:30   Kind    Fields
+============ ======= ======================================================
+``0x``       arrival lane in 29:28, flow in 7:0, other bits ignored
+``11``       header  opcode in 29:26, lane in 25:24, length in 23:22,
+                     address in 7:0, bits 21:8 ignored
+``10``       data    payload in 29:0
+============ ======= ======================================================
+
+The length is the number of data words that follow the header directly. A
+packet is a header and its data words.
+
+============ ================ ====== ==========================================
+Opcode       Name             Length Answer
+============ ================ ====== ==========================================
+1            ``PARAM_WRITE``  1      header only
+2            ``PARAM_READ``   0      header and 1 data word
+3            ``STATE_WRITE``  2      header only
+4            ``STATE_READ``   0      header and 2 data words
+5            ``COUNTER_READ`` 0      header and 1 data word
+6            ``RTC_INC_WRITE`` 1     header only
+7            ``RTC_INC_READ`` 0      header and 1 data word
+other        unknown          any    header only, with the error bit
+============ ================ ====== ==========================================
+
+The address is the flow for the parameter and state operations, and the
+counter for ``COUNTER_READ`` (0 the lane's drop counter, 1 its grant counter).
+``RTC_INC`` operations ignore lane and address.
+
+Data word payloads:
+
+=========================== ============================================
+Word                        Payload bits
+=========================== ============================================
+parameters                  26 enable, 25:16 tol, 15:0 inc
+state, first word           19:0 ts
+state, second word          11:0 backlog
+counter                     23:0 count
+``RTC_INC``                 19:0 increment, 4 integer and 16 fraction bits
+=========================== ============================================
+
+Unused payload bits are ignored on input and zero on output.
+
+Status words
+------------
+
+Every packet, and every stray data word, gets exactly one answer: a header
+word followed by the read data, in the order of the packets on the input.
+
+=========== =====================================================
+Bits        Answer header
+=========== =====================================================
+31:30       ``11``
+29:26       opcode, as received (0 for a stray data word)
+25:24       lane, as received
+23:22       number of data words that follow
+21          error
+20:8        zero
+7:0         address, as received
+=========== =====================================================
+
+Answer data words have ``10`` in bits 31:30 and the payload below, with the
+layout of the event data words. A header with the error bit has no data words,
+and the operation had no effect. The error bit is set for:
+
+* an unknown opcode; its data words are skipped by its length field;
+* a known opcode with the wrong length; its data words are skipped;
+* a flow at or above ``FLOWS_PER_LANE``, or a counter address above 1;
+* a packet cut short: an arrival or a header came before all of the header's
+  data words; the word that cut it is then taken as usual;
+* a stray data word: a data word that no header announced; lane, opcode and
+  address are then zero.
+
+Scheduling
+----------
+
+Each lane serves ``FLOWS_PER_LANE`` flows, numbered from 0. Every flow holds
+a 20-bit virtual finish timestamp ``ts``, a 12-bit backlog, a 16-bit
+increment ``inc``, a 10-bit tolerance ``tol`` and an enable. A flow is eligible
+when it is enabled and its backlog is not zero. Timestamps are compared by the
+sign of their 20-bit difference: ``a`` is earlier than ``b`` when bit 19 of
+``a - b`` (modulo 2^20) is set. All timestamp arithmetic is modulo 2^20.
+
+``now`` is the integer part of a 36-bit accumulator, 20 integer and 16
+fraction bits, which adds ``RTC_INC`` on every rising edge of ``ref_clk`` as
+seen by the core three to four cycles later. ``RTC_INC`` resets to 263,374
+(4.018768), the reference period over the core period, so ``now`` counts in
+core cycles.
+
+Every cell time each lane runs three events in this order, each acting on the
+results of the one before: the grant (G) at phase 0, maintenance (M) at phase
+4 and the arrival (A) at phase 8. Every event uses ``now`` as it stands in
+phase 2 of the event (phases 2, 6 and 10).
+
+Grant
+  At phase 0 the lane takes the eligible flow with the smallest ``ts``, the
+  lowest flow number on a tie, as it stood after the previous cell time's
+  events. It grants that flow w when ``now + tol(w) - ts(w)`` is not negative
+  and ``xoff`` for the lane was low at the rising edge that ends phase 1. A
+  grant sets ``grant_valid[l]`` high for the single cycle of phase 3, with w
+  on ``grant_flow[8l+7:8l]``, and then sets ``ts = ts + inc`` and reduces the
+  backlog by one. ``grant_flow`` keeps its value until the next grant. With
+  no eligible flow, or a failed test, the lane sends nothing in that cell
+  time.
+
+Maintenance
+  A due refresh takes the slot first, else the lane's pending configuration
+  access, else the slot is empty. Each lane refreshes one flow every 16 cell
+  times, flows in turn from 0 after a core reset, whether or not its clock is
+  running: if ``now - ts`` exceeds 2^18, ``ts = now - 2^18``.
+
+Arrival
+  The lane takes the oldest arrival from its FIFO of 4 entries. For an
+  enabled flow with backlog 0 it sets ``ts = max(ts, now)`` by the sign
+  comparison and the backlog to 1. For backlog 1 to 4094 it adds one. An
+  arrival to a flow with backlog 4095, to a disabled flow, or to a flow at or
+  above ``FLOWS_PER_LANE`` is dropped and counted in the lane's drop counter.
+
+Configuration accesses act as follows.
+
+``PARAM_WRITE``
+  Writes ``inc``, ``tol`` and the enable. When it enables a flow that was
+  disabled and has a backlog, it also sets ``ts = max(ts, now)``, so that the
+  flow gets no credit for the time it was disabled.
+
+``STATE_WRITE``
+  Writes ``ts`` and the backlog. The stored ``ts`` is limited to the range
+  ``now - 2^18`` to ``now + 2^17``, by the sign of the 20-bit difference
+  ``ts - now``, so that no written timestamp leaves the comparison window.
+  A backlog of 0 removes the flow from the tree.
+
+``PARAM_READ``, ``STATE_READ``
+  Return the words as stored after the grant of the same cell time.
+
+``COUNTER_READ``
+  Returns the count, modulo 2^24, of grants or of drops of the lane since the
+  core reset. A drop counter read includes every arrival ahead of it on the
+  input.
+
+``RTC_INC_WRITE``, ``RTC_INC_READ``
+  Write and read the increment of ``now``.
+
+Ordering and contention
+-----------------------
+
+The event input is taken one word a cycle, in order. A word that cannot be
+taken stops the words behind it, and ``evt_ready`` then falls. A word is taken
+under these conditions:
+
+======================= =======================================================
+Word                    Taken when
+======================= =======================================================
+arrival for lane l      lane l's FIFO has room and no configuration access for
+                        lane l is in progress
+header                  the previous packet has been answered and the status
+                        output has room for this packet's whole answer
+data word of a packet   at once
+stray data word         as a header with a one-word answer
+======================= =======================================================
+
+A configuration access for lane l is handed to the lane only when its FIFO is
+empty, so it acts after every arrival ahead of it and before every arrival
+behind it. A ``COUNTER_READ`` waits until every lane FIFO is empty and every
+arrival taken from them has been counted or not. Only one packet is in
+progress at a time.
+
+These are the outcomes where requests meet on one flow or resource:
+
+=============================================== ===============================
+Case                                            Outcome
+=============================================== ===============================
+Arrival and grant for one flow in a cell time   The grant acts first. An
+                                                arrival that finds backlog 0
+                                                after the grant sets
+                                                ``ts = max(ts, now)``.
+Configuration access to the flow at the root    It acts at phase 4, after that
+or granted in the same cell time                cell time's grant, and the tree
+                                                shows the result from phase 11.
+Parameter write that enables a flow, followed   The write acts first and the
+by that flow's first arrival                    arrival is accepted.
+Arrivals followed by a state write with         The arrivals are counted first,
+backlog 0                                       and the flow ends with backlog 0.
+Counter read behind arrivals                    The count includes their drops.
+Due refresh and a configuration access          The refresh takes the M slot;
+                                                the access waits one cell time.
+Lane FIFO full                                  The arrival waits, and so does
+                                                every word behind it.
+Status output full, or too little room for an   The header waits, and so does
+answer                                          every word behind it.
+Arrival for a lane with an access in progress   It waits until that access is
+                                                answered.
+Reset in mid-packet                             The packet is lost without an
+                                                answer. Its remaining data words
+                                                are stray data words.
+=============================================== ===============================
+
+Latency and throughput
+----------------------
+
+Each lane takes at most one arrival and issues at most one grant per cell
+time. An arrival taken in the A slot at phase 8 is in the lane's tree by
+phase 15, 7 cycles later, and can be granted from the next cell time's phase
+0. An arrival accepted at the port while its lane's FIFO is empty is taken at
+the first phase 8 at least two cycles later, so it is in the tree within 24
+cycles of its acceptance. The first grant it can cause is at phase 3 of the
+next cell time.
+
+An answer to a lane access appears on ``sts_data`` within two cell times of
+the packet's last word when the lane's FIFO is empty and the status output is
+taken.

@@ -1,0 +1,303 @@
+Cell scheduler specification
+============================
+
+The cell scheduler decides, for each of four 2.5 Gb/s fabric lanes of a
+TDM-over-packet access chip, which circuit flow sends the next 64-byte cell.
+SONET and OTN circuits are carried as cells over a 10 Gb/s uplink that is split
+into four lanes, and this block is the chip's only scheduler. A cell lasts
+204.8 ns on a lane, which is 16 cycles of the 78.125 MHz core clock, so each
+lane takes at most one arrival and issues at most one grant every 16 cycles.
+One core cycle is 1/16 of a cell time and is the unit of every timestamp.
+
+What is seen at the ports, with the word formats and the outcome of every
+contention, is in the interface document. This document describes how the
+block does it, and how it is laid out and clocked.
+
+Each lane serves ``FLOWS_PER_LANE`` flows, a multiple of 4 from 96 to 192.
+The parameter moves the size only. The cycle schedule and the throughput are
+the same for every value in the range. The block is built with 192 flows per
+lane (see `Size`_).
+
+Scheduling rule
+---------------
+
+Each flow is a virtual clock. Its 20-bit timestamp ``ts`` is the virtual
+finish time of its next cell, and each grant advances it by the flow's
+increment ``inc``, the reciprocal of its rate in 1/16 cell-time units. An
+increment of 16 books the whole lane, and 64 a quarter of it. The lane grants
+the eligible flow with the smallest ``ts``, once its ``ts`` is no more than
+``tol`` ahead of real time ``now``.
+
+=============================== =============================================
+Event                           Effect on flow f
+=============================== =============================================
+arrival, backlog 0, enabled     ``ts = max(ts, now)``, backlog 1, f eligible
+arrival, backlog 1 to 4094      backlog + 1
+arrival, backlog 4095, disabled dropped and counted in the lane's drop counter
+flow, or f out of range
+grant of f                      backlog - 1, ``ts = ts + inc``
+parameter write                 new ``inc``, ``tol`` and enable; a disabled
+                                flow with a backlog that is enabled again gets
+                                ``ts = max(ts, now)``
+state write                     new ``ts``, limited to ``now - 2^18`` to
+                                ``now + 2^17``, and new backlog
+refresh                         if ``now - ts > 2^18``, ``ts = now - 2^18``
+=============================== =============================================
+
+Timestamp window
+~~~~~~~~~~~~~~~~
+
+Timestamps wrap modulo 2^20, and two of them are compared by the sign bit of
+their 20-bit two's-complement difference (Number Representation and Computer
+Arithmetic, section III, Integers, and section VI, Addition and Subtraction).
+The comparison is right while every pair of live timestamps lies within 2^19
+units (6.7 ms) of each other, and the design keeps every stored timestamp in
+a window around ``now``:
+
+* A granted flow passed the tolerance test, so its ``ts`` leads ``now`` by at
+  most ``tol + inc`` < 2^10 + 2^16 < 2^17 after the grant.
+* A flow that is idle, disabled, or backlogged behind a long XOFF falls behind
+  ``now`` without limit. Each lane therefore refreshes one flow every 16 cell
+  times and clamps its lag to 2^18. At 192 flows a full pass takes
+  192 x 256 = 49,152 units, so no lag exceeds 2^18 + 49,152 = 311,296.
+* A state write is limited to ``now - 2^18`` to ``now + 2^17``, and an arrival
+  or a re-enable sets ``ts`` to at least ``now``.
+
+The widest pair is then 311,296 + 131,072 = 442,368 < 2^19 = 524,288. For an
+idle flow the clamp changes no later result, because its next arrival takes
+``max(ts, now)`` anyway. For a backlogged flow behind XOFF the clamp only
+lowers its credit to 2^18 units (2.1 ms), far more than any tolerance.
+
+The refresh interval is counted on the ungated clock, and a due refresh opens
+the lane's clock gate and takes the next M slot ahead of any configuration
+access, so that an idle lane refreshes too.
+
+Units
+-----
+
+================== ================== ===== =====================================
+Unit               Module             Count Contents
+================== ================== ===== =====================================
+decoder            ``config_decoder`` 1     event skid buffer, arrival dispatch
+                                            into four FIFOs of 4 entries,
+                                            packet parser, counters, status
+                                            output of 8 words
+flow update        ``flow_update``    4     slot sequencer, SRAM port control,
+                                            read-modify-write, eligibility
+                                            bitmap, SRAM initialization
+tournament tree    ``tournament_tree`` 4    levels 1 to 4 in flops
+grant stage        ``grant_stage``    4     XOFF register, tolerance test,
+                                            grant output registers
+real-time counter  ``realtime_counter`` 1   reference toggle, synchronizer,
+                                            ``now`` accumulator, ``RTC_INC``
+cell timer         ``cell_timer``     1     8-bit cycle counter on the ungated
+                                            clock
+================== ================== ===== =====================================
+
+``scheduler_lane`` holds one flow update, tree and grant stage, the lane's two
+``sram_256x32`` wrappers, its ``clock_gate`` and its refresh request.
+``synchronizer`` (two flops) and ``reset_sync`` stand behind wrappers, as do
+the SRAM macro (``sky130_sram_1kbyte_1rw1r_32x256_8``) and the clock gate cell
+(``sky130_fd_sc_hd__sdlclkp_4``).
+
+Memories
+--------
+
+Each lane has two 256x32 SRAMs, both clocked by the lane's gated clock.
+
+============ ========================== =================================
+SRAM         Instance                   Word f
+============ ========================== =================================
+state        ``u_lane[l].u_state_ram``  ``{ts[19:0], backlog[11:0]}``
+parameters   ``u_lane[l].u_param_ram``  ``{5'b0, enable, tol[9:0], inc[15:0]}``
+============ ========================== =================================
+
+Port 0 reads and writes, and port 1 only reads. The macro registers its
+inputs on the rising edge and drives ``dout`` after the falling edge, and has
+only a typical timing view. The wrapper therefore registers every ``dout`` bit
+on the next rising edge with no logic in between, and loads that register only
+in the cycle after a read of its port. Figures that rest on the typical view
+are estimates. Writes are whole words (``wmask0`` all ones).
+
+After the core reset each lane writes zeros to all 256 words of both SRAMs,
+one word a cycle on port 0, and the decoder keeps ``evt_ready`` low until
+every lane has finished.
+
+Lane schedule
+-------------
+
+Every lane runs three events in each cell time, each on one flow f: grant (G)
+at phase 0, maintenance (M) at phase 4 and arrival (A) at phase 8. An event
+that starts in cycle t uses the SRAM ports and tree levels as below. A cycle
+in which an SRAM input is driven is the cycle whose closing edge the macro
+registers it on, and data read in cycle n is in the wrapper's register in
+cycle n + 2.
+
+====== ==============================================================================
+Cycle  Work
+====== ==============================================================================
+t      drive ``state[f]`` and ``param[f]`` reads on port 1, sibling 1 on state port 0
+t+1    drive sibling 2 on state port 0 and sibling 3 on state port 1
+t+2    ``state[f]`` and ``param[f]`` registered; compute the new state word, the
+       eligibility, the grant decision (G), the drop decision (A) and the new
+       parameter word (M); register them
+t+3    drive the ``state[f]`` write (and ``param[f]`` for M) on port 0; siblings
+       registered; compute the level 1 node of f's group
+t+4    level 2 node
+t+5    level 3 node
+t+6    level 4 node (the root), registered at the end of the cycle
+t+7    root visible
+====== ==============================================================================
+
+For G, f is the root winner read at phase 0. The siblings are the other three
+flows of f's group of four (f with bits 1:0 replaced), in increasing order of
+flow number, and their eligibility comes from the bitmap. Each level
+recomputes f's node at that level from its four children: level 1 from the
+four leaves (the new word of f and the three siblings), level k from the four
+level k-1 nodes of f's group at that level. Each node holds
+``{valid, ts[19:0], flow[7:0]}``. The four-way minimum takes the valid
+children only, then the earliest ``ts`` by the sign comparison, then the
+lowest flow number.
+
+Events start four cycles apart. Each event's SRAM reads are registered after
+the previous event's write (the write is driven in t-1 and the reads in t and
+t+1), and each event reads every tree level four cycles after the previous
+event wrote it. Overlapping events on one tree path therefore see each other's
+results through the SRAM and the level registers, with no bypass network, and
+results follow the slot order. State port 0 is busy in phases 0, 1 and 3 of
+each event, state port 1 in phases 0 and 1, parameter port 1 in phase 0 and
+parameter port 0 in phase 3, so no port has two accesses in one cycle, and no
+word is read on port 1 in the cycle in which port 0 writes.
+
+The SRAM accesses in t, t+1 and t+3 are fixed. Logic that does not fit cycle
+t+2 is retimed into t+1, not given a cycle of its own, because a later write
+would meet the next event's read of the same word on port 0. One extra stage
+may go into the tree levels, which makes the root visible at t+8, still in
+time for the next grant decision.
+
+An arrival taken at phase 8 is in the root at phase 15, 7 cycles later,
+within the 12 that the requirement allows. From the event port, an arrival
+that finds its lane's FIFO empty reaches the root within 24 cycles.
+
+Event details
+~~~~~~~~~~~~~
+
+Every event reads both words of f, and every event writes the state word back
+in t+3, changed or not. The M event writes the parameter word too, for a
+parameter write only. All decisions in t+2 use ``now`` as registered in that
+cycle.
+
+The G event grants when the flow is eligible, ``now + tol - ts`` has a clear
+sign bit, and the registered XOFF is low. The grant stage registers the grant
+and the flow at the end of t+2, so ``grant_valid`` is high in t+3 (phase 3).
+Without a valid root at phase 0 the G slot is empty.
+
+The A event takes the FIFO head at phase 8 if the FIFO holds one, and reports
+its outcome to the decoder in t+2 (a done pulse with a drop flag), which the
+decoder uses for its drop counter and for the counter-read wait.
+
+The M event takes a due refresh first, else the pending configuration access.
+A configuration access for a flow at or above ``FLOWS_PER_LANE`` is answered
+with an error and changes nothing. The read words of f go back to the decoder
+with a done pulse in t+2.
+
+Decoder and lane signals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All are on the core clock. The decoder's side is on the ungated clock and the
+lane's on its gated clock, and each lane signal is held while the lane's clock
+is stopped.
+
+===================== ====== ============================================================
+Signal (per lane)     From   Meaning
+===================== ====== ============================================================
+``arrival_valid``     dec.   the lane's FIFO is not empty
+``arrival_flow[7:0]`` dec.   flow of the FIFO head
+``arrival_take``      lane   pops the head, in the A slot's cycle t
+``arrival_done``      lane   pulse in t+2 of an A event that took an arrival
+``arrival_drop``      lane   with ``arrival_done``: the arrival was dropped
+``config_valid``      dec.   an access for this lane is waiting
+``config_op[1:0]``    dec.   0 parameter write, 1 parameter read, 2 state write, 3 state read
+``config_flow[7:0]``  dec.   flow
+``config_wdata[31:0]`` dec.  the SRAM word to write (state or parameter layout)
+``config_take``       lane   the M slot takes the access, in its cycle t
+``config_done``       lane   pulse in t+2 of that M event
+``config_error``      lane   with ``config_done``: flow out of range, nothing done
+``config_rdata[31:0]`` lane  with ``config_done``: the word read (state or parameter)
+``grant_pulse``       lane   pulse with ``grant_valid``, for the grant counter
+``init_done``         lane   the lane has cleared both SRAMs
+``now[19:0]``         rtc    real time, to every lane
+``cell_time[7:0]``    timer  phase in bits 3:0, cell-time count in bits 7:4
+===================== ====== ============================================================
+
+For a state write, ``config_wdata`` holds the written ``ts`` and backlog, and
+the lane applies the limit on ``ts``. For a parameter write it holds the
+parameter word, and the lane applies the re-enable rule.
+
+Refresh
+~~~~~~~
+
+Each lane has a refresh request flop on the ungated clock. It is set in the
+cycle in which ``cell_time`` is 255, and cleared when an M slot takes it, so
+the refresh runs in phase 4 of the next cell time. The refresh pointer, on the
+lane's gated clock, moves to the next flow after each refresh and wraps from
+``FLOWS_PER_LANE - 1`` to 0.
+
+Clock gate
+~~~~~~~~~~
+
+Each lane's clock gate is enabled while the lane holds any of:
+
+* a FIFO entry (``arrival_valid``);
+* a waiting configuration access (``config_valid``);
+* a due refresh;
+* a valid root;
+* an event in flight (t to t+7);
+* its SRAM initialization, or the core reset.
+
+Idle power, with every lane empty and the reference running, is then the
+ungated branch (decoder, real-time counter, cell timer and the refresh
+requests) and one refresh every 16 cell times. In ``scan_shift`` the gate's
+test enable (``scan_en``) opens it.
+
+Clocks, modes and resets
+------------------------
+
+=========== ========= ====================== ========= ============
+Clock       SDC name  Source                 Period    Mode
+=========== ========= ====================== ========= ============
+core        ``clk``   port ``clk``           12.8 ns   ``func``
+reference   ``ref_clk`` port ``ref_clk``     51.44 ns  ``func``
+scan shift  ``scan_clk`` ports ``clk`` and   40 ns     ``scan_shift``
+                      ``ref_clk``
+=========== ========= ====================== ========= ============
+
+Setup uncertainty is 0.38 ns and hold uncertainty 0.05 ns for every clock.
+``clk`` and ``ref_clk`` are asynchronous. The only crossing is the reference
+toggle, through a two-flop synchronizer. In scan shift the chip's test
+controller drives one 25 MHz clock on both clock ports, so the design has no
+clock mux.
+
+``rst_n`` and ``ref_rst_n`` are asynchronous, active low, and released through
+a ``reset_sync`` in their own domain. ``test_mode`` bypasses both
+synchronizers. The interface document gives what each reset clears and its
+minimum length. Registers that hold only data (tree node timestamps and flow
+numbers, SRAM read registers, FIFO words) have no reset, because their valid
+bits cover them.
+
+The real-time counter toggles a flop on every ``ref_clk`` edge. The core side
+synchronizes it and, on each change, adds ``RTC_INC`` to a 36-bit accumulator
+(20 integer and 16 fraction bits, Number Representation and Computer
+Arithmetic, section V, Fixed-Point Numbers). ``now`` is the integer part.
+``RTC_INC`` is a 4.16 fixed-point value that resets to 263,374, which is
+51.440329 / 12.8 = 4.0187757 rounded to 16 fraction bits. The rounding error
+of 7.4e-6 units a tick accumulates to 0.12 ms a day, which is far inside the
+window and is corrected by software through ``RTC_INC_WRITE`` where it
+matters.
+
+Scan: full scan with ``scan_en``, ``test_mode`` and eight chains,
+``scan_in[7:0]`` to ``scan_out[7:0]``, declared in the RTL and stitched by
+location after global placement. Every clock gate takes ``scan_en`` on its
+test enable. The reference-domain flops form the head of one chain and pass
+into the core tree through a lock-up latch, because in scan shift one clock
+reaches two trees of different insertion delay.
