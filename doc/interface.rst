@@ -94,18 +94,18 @@ Bits 31:30   Kind    Fields
 The length is the number of data words that follow the header directly. A
 packet is a header and its data words.
 
-============ ================ ====== ==========================================
-Opcode       Name             Length Answer
-============ ================ ====== ==========================================
-1            ``PARAM_WRITE``  1      header only
-2            ``PARAM_READ``   0      header and 1 data word
-3            ``STATE_WRITE``  2      header only
-4            ``STATE_READ``   0      header and 2 data words
-5            ``COUNTER_READ`` 0      header and 1 data word
-6            ``RTC_INC_WRITE`` 1     header only
-7            ``RTC_INC_READ`` 0      header and 1 data word
-other        unknown          any    header only, with the error bit
-============ ================ ====== ==========================================
+====== ================= ====== =================================
+Opcode Name              Length Answer
+====== ================= ====== =================================
+1      ``PARAM_WRITE``   1      header only
+2      ``PARAM_READ``    0      header and 1 data word
+3      ``STATE_WRITE``   2      header only
+4      ``STATE_READ``    0      header and 2 data words
+5      ``COUNTER_READ``  0      header and 1 data word
+6      ``RTC_INC_WRITE`` 1      header only
+7      ``RTC_INC_READ``  0      header and 1 data word
+other  unknown           any    header only, with the error bit
+====== ================= ====== =================================
 
 The address is the flow for the parameter and state operations, and the
 counter for ``COUNTER_READ`` (0 the lane's drop counter, 1 its grant counter).

@@ -15,8 +15,8 @@ block does it, and how it is laid out and clocked.
 
 Each lane serves ``FLOWS_PER_LANE`` flows, a multiple of 4 from 96 to 192.
 The parameter moves the size only. The cycle schedule and the throughput are
-the same for every value in the range. The block is built with 192 flows per
-lane (see `Size`_).
+the same for every value in the range. The value that the block is built with is
+chosen from the first synthesis (see Size).
 
 Scheduling rule
 ---------------
@@ -75,24 +75,22 @@ access, so that an idle lane refreshes too.
 Units
 -----
 
-================== ================== ===== =====================================
-Unit               Module             Count Contents
-================== ================== ===== =====================================
-decoder            ``config_decoder`` 1     event skid buffer, arrival dispatch
-                                            into four FIFOs of 4 entries,
-                                            packet parser, counters, status
-                                            output of 8 words
-flow update        ``flow_update``    4     slot sequencer, SRAM port control,
-                                            read-modify-write, eligibility
-                                            bitmap, SRAM initialization
-tournament tree    ``tournament_tree`` 4    levels 1 to 4 in flops
-grant stage        ``grant_stage``    4     XOFF register, tolerance test,
-                                            grant output registers
-real-time counter  ``realtime_counter`` 1   reference toggle, synchronizer,
-                                            ``now`` accumulator, ``RTC_INC``
-cell timer         ``cell_timer``     1     8-bit cycle counter on the ungated
-                                            clock
-================== ================== ===== =====================================
+=================== ====================== ===== ===========================================
+Unit                Module                 Count Contents
+=================== ====================== ===== ===========================================
+decoder             ``config_decoder``     1     event skid buffer, arrival dispatch into
+                                                 four FIFOs of 4 entries, packet parser,
+                                                 counters, status output of 8 words
+flow update         ``flow_update``        4     slot sequencer, SRAM port control,
+                                                 read-modify-write, eligibility bitmap,
+                                                 SRAM initialization
+tournament tree     ``tournament_tree``    4     levels 1 to 4 in flops
+grant stage         ``grant_stage``        4     XOFF register, tolerance test, grant
+                                                 output registers
+real-time counter   ``realtime_counter``   1     reference toggle, synchronizer, ``now``
+                                                 accumulator, ``RTC_INC``
+cell timer          ``cell_timer``         1     8-bit cycle counter on the ungated clock
+=================== ====================== ===== ===========================================
 
 ``scheduler_lane`` holds one flow update, tree and grant stage, the lane's two
 ``sram_256x32`` wrappers, its ``clock_gate`` and its refresh request.
@@ -208,27 +206,27 @@ All are on the core clock. The decoder's side is on the ungated clock and the
 lane's on its gated clock, and each lane signal is held while the lane's clock
 is stopped.
 
-===================== ====== ============================================================
-Signal (per lane)     From   Meaning
-===================== ====== ============================================================
-``arrival_valid``     dec.   the lane's FIFO is not empty
-``arrival_flow[7:0]`` dec.   flow of the FIFO head
-``arrival_take``      lane   pops the head, in the A slot's cycle t
-``arrival_done``      lane   pulse in t+2 of an A event that took an arrival
-``arrival_drop``      lane   with ``arrival_done``: the arrival was dropped
-``config_valid``      dec.   an access for this lane is waiting
-``config_op[1:0]``    dec.   0 parameter write, 1 parameter read, 2 state write, 3 state read
-``config_flow[7:0]``  dec.   flow
-``config_wdata[31:0]`` dec.  the SRAM word to write (state or parameter layout)
-``config_take``       lane   the M slot takes the access, in its cycle t
-``config_done``       lane   pulse in t+2 of that M event
-``config_error``      lane   with ``config_done``: flow out of range, nothing done
-``config_rdata[31:0]`` lane  with ``config_done``: the word read (state or parameter)
-``grant_pulse``       lane   pulse with ``grant_valid``, for the grant counter
-``init_done``         lane   the lane has cleared both SRAMs
-``now[19:0]``         rtc    real time, to every lane
-``cell_time[7:0]``    timer  phase in bits 3:0, cell-time count in bits 7:4
-===================== ====== ============================================================
+====================== ====== ==============================================================
+Signal (per lane)      From   Meaning
+====================== ====== ==============================================================
+``arrival_valid``      dec.   the lane's FIFO is not empty
+``arrival_flow[7:0]``  dec.   flow of the FIFO head
+``arrival_take``       lane   pops the head, in the A slot's cycle t
+``arrival_done``       lane   pulse in t+2 of an A event that took an arrival
+``arrival_drop``       lane   with ``arrival_done``: the arrival was dropped
+``config_valid``       dec.   an access for this lane is waiting
+``config_op[1:0]``     dec.   0 parameter write, 1 parameter read, 2 state write, 3 state read
+``config_flow[7:0]``   dec.   flow
+``config_wdata[31:0]`` dec.   the SRAM word to write (state or parameter layout)
+``config_take``        lane   the M slot takes the access, in its cycle t
+``config_done``        lane   pulse in t+2 of that M event
+``config_error``       lane   with ``config_done``: flow out of range, nothing done
+``config_rdata[31:0]`` lane   with ``config_done``: the word read (state or parameter)
+``grant_pulse``        lane   pulse with ``grant_valid``, for the grant counter
+``init_done``          lane   the lane has cleared both SRAMs
+``now[19:0]``          rtc    real time, to every lane
+``cell_time[7:0]``     timer  phase in bits 3:0, cell-time count in bits 7:4
+====================== ====== ==============================================================
 
 For a state write, ``config_wdata`` holds the written ``ts`` and backlog, and
 the lane applies the limit on ``ts``. For a parameter write it holds the
@@ -263,14 +261,13 @@ test enable (``scan_en``) opens it.
 Clocks, modes and resets
 ------------------------
 
-=========== ========= ====================== ========= ============
-Clock       SDC name  Source                 Period    Mode
-=========== ========= ====================== ========= ============
-core        ``clk``   port ``clk``           12.8 ns   ``func``
-reference   ``ref_clk`` port ``ref_clk``     51.44 ns  ``func``
-scan shift  ``scan_clk`` ports ``clk`` and   40 ns     ``scan_shift``
-                      ``ref_clk``
-=========== ========= ====================== ========= ============
+=========== ============ ============================= ========= ==============
+Clock       SDC name     Source                        Period    Mode
+=========== ============ ============================= ========= ==============
+core        ``clk``      port ``clk``                  12.8 ns   ``func``
+reference   ``ref_clk``  port ``ref_clk``              51.44 ns  ``func``
+scan shift  ``scan_clk`` ports ``clk`` and ``ref_clk`` 40 ns     ``scan_shift``
+=========== ============ ============================= ========= ==============
 
 Setup uncertainty is 0.38 ns and hold uncertainty 0.05 ns for every clock.
 ``clk`` and ``ref_clk`` are asynchronous. The only crossing is the reference

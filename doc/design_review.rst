@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it (R1 to R9). A second review of the plan
+added cases S1 to S4. Every finding below was fixed in the specification
+before the RTL was written, and each has a test or a run that covers it. Bench
+runs are named as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1. A drained lane stops its clock and its refresh count with it. A flow last granted at ts = N + 100 then looks 6.6 ms in the future after 6.8 ms of idling and is starved. Back-to-back configuration starves the refresh the same way.
+     - high
+     - The refresh interval is counted on the ungated clock, and a due refresh opens the lane's clock gate and takes the M slot ahead of configuration.
+     - Bench ``test=idle``: a lane idles past 2^19 units with a raised ``RTC_INC`` and a flow is then granted within its tolerance; back-to-back configuration accesses to one lane while its refresh runs.
+   * - R2. A parameter write that enables flow 5 waits for the next M slot, while the flow's first arrival overtakes it and is dropped. Arrivals queued ahead of a flush leave a phantom backlog.
+     - medium
+     - The decoder hands a lane an access only when its FIFO is empty, holds that lane's arrivals while the access is in progress, and holds a counter read until every FIFO is empty.
+     - Bench ``test=order``: enable followed by the first arrival, arrivals followed by a flush, a counter read behind dropped arrivals.
+   * - R3. The data word of an unknown opcode, or one cut off by a core reset, is parsed as an arrival to flow 5.
+     - medium
+     - Self-framing words (bit 31 for configuration, bit 30 for a header, the length in the header). A data word outside a packet is answered with the error bit.
+     - Bench ``test=order``: an unknown opcode with data words, cut packets, stray data words. Bench ``test=resets``: a core reset between a header and its data word.
+   * - R4. With the root at mid-height in the west strip, the clock route to lane 0's north-east flops is 4.2 mm, 3.0 to 5.0 ns of insertion delay against 3.5 ns.
+     - high
+     - The ``clk`` pin, root buffer and lane clock gates on the south edge at the boundary of the SRAM columns and the trees, and a met4 spine of strong buffers with a non-default rule and repeaters at most 1 mm apart.
+     - Trial clock tree on the placed design, with insertion delay and skew for each lane at the slow corner (runs/).
+   * - R5. SRAM pins lie on every edge. Port 1 read data routed round the macro loads each pin with 55 to 98 fF against 27.56 fF, and side pins sit 190 um from the nearest cell.
+     - high
+     - Rows on all four sides of each macro (40 um above, 50 um beside and between the macros), strong drivers beside the address pins, and the pins with the 0.04 ns slew limit listed as macro pins.
+     - Floorplan check in CI; a run after global route with no capacitance or slew violation on any SRAM pin (runs/).
+   * - R6. In scan shift one clock reaches the core tree and the reference tree, and a chain from a reference flop to a core flop misses hold by 1.6 ns.
+     - medium
+     - The reference-domain flops head one chain and pass into the core tree through a lock-up latch, and hold is repaired in ``scan_shift``.
+     - Sign-off slack in ``scan_shift`` at both corners; the scan shift simulation through every chain.
+   * - R7. Splitting cycle t+2 moves the state write to t+4, where the next event reads the same word on port 0.
+     - medium
+     - The SRAM accesses stay in t, t+1 and t+3. Logic that does not fit t+2 is retimed, and an extra stage may go only into the tree levels.
+     - RTL assertions, active in every bench run: no SRAM port has two requests in a cycle, and no word is read on port 1 as port 0 writes it.
+   * - R8. Counted from the event port, an arrival that just misses its A slot reaches the root 24 cycles later, against 12.
+     - medium
+     - The bound counts from the A slot taking the arrival (7 cycles). The port-to-root bound (24 cycles with an empty FIFO) is stated as well.
+     - Bench ``test=workload`` measures and asserts both latencies.
+   * - R9. A 20.16 ``RTC_INC`` does not fit a data word.
+     - low
+     - A 4.16 increment in a 36-bit accumulator.
+     - Bench ``test=rtc``: write and read-back, and ``now`` against the count of reference edges.
+   * - S1. A state write of ts = 0 at now = 600,000 makes a flow win the root and fail its tolerance test for 2.3 ms, and a backlogged flow behind it is blocked.
+     - high
+     - A state write limits ``ts`` to the range ``now - 2^18`` to ``now + 2^17``.
+     - Bench ``test=window``: the written timestamp is limited and the backlogged flow is granted at once.
+   * - S2. A flow re-enabled after 4 ms with backlog 4,000 keeps its ts 2^18 behind ``now`` and takes 4,000 cell times in a row.
+     - high
+     - A parameter write that enables a disabled flow with a backlog sets ``ts = max(ts, now)``.
+     - Bench ``test=window``: a flow re-enabled after a long disable shares the lane by rate.
+   * - S3. State reads pending in two lanes meet a status output with room for three words, and six answer words are lost or mixed.
+     - medium
+     - One packet is in progress at a time, and its header is taken only when the status output has room for its whole answer.
+     - Bench ``test=backpressure``: accesses to several lanes with ``sts_ready`` low; every answer arrives whole and in order.
+   * - S4. A counter read right behind an arrival to a full flow passes before the drop is counted.
+     - medium
+     - A counter read also waits until every arrival taken from a FIFO has been counted or not.
+     - Bench ``test=order``: a counter read right behind an arrival that is dropped.
+
+Checked and found sound
+-----------------------
+
+Worked cycle by cycle, a grant and an arrival on the same flow, and on flows
+of one group of four, each see the previous event's SRAM write and tree
+levels. No SRAM port has two accesses in any phase, four tree levels cover 96
+to 192 flows, and the refresh keeps every pair of timestamps within 2^19 at
+both ends of the range (specification, Timestamp window).
