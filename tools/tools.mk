@@ -1,0 +1,41 @@
+# Tool commands
+
+# Layout runs the stock flow's scripts on this binary
+OPENROAD_EXE := $(shell command -v laypnr)
+export OPENROAD_EXE
+LAYOUT_SHELL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS)
+
+TOOL_VERSIONS = gatesyn laypnr eqcheck
+
+# Synthesis
+# The SDC sources the sign-off helper, which the synthesis reader may only
+# open from a folder that it is given.
+define synthesize
+	SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC_FILE) SIGNOFF_SDC_DIR=$(SIGNOFF_DIR) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	RTL_FILES="$(RTL_FILES)" DESIGN_NAME=$(DESIGN_NAME) FLOWS_PER_LANE=$(FLOWS_PER_LANE) $(2) \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -40 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(1)/synth.log || true
+endef
+
+# Equivalence of a layout netlist with the RTL
+# The checker refuses links and inputs in its working folder, so it runs in
+# the real folder with every input one folder below. Scan outputs are taken off
+# both designs, and scan_en is held low.
+define prove_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/net_scan.v
+	$(PYTHON) scripts/drop_ports.py $(1)/in/net_scan.v $(1)/in/net.v scan_out
+	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  -G FLOWS_PER_LANE=$(FLOWS_PER_LANE) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	cp $(SLOW_LIB) $(1)/in/cells.lib
+	cp $(VIEWS_DIR)/$(SRAM).lib $(1)/in/sram.lib
+	cp -r $(3) $(1)/in/stages
+	cp tools/equiv.yaml $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -15 equiv.log; \
+	  echo "equivalence check exit $$status"; exit $$status
+endef
