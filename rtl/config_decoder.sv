@@ -92,12 +92,14 @@ module config_decoder (
     end
   end
 
+  // Load evt_data into every entry that is free after the pop, whether or
+  // not a word is offered. This keeps evt_valid, which arrives late, off the
+  // load enables of the 64 data flops.
   always_ff @(posedge clk) begin
-    if (skid_pop) skid_word[0] <= skid_word[1];
-    if (skid_push) begin
-      if (skid_pop ? skid_valid[1] : skid_valid[0]) skid_word[1] <= evt_data;
-      else                                          skid_word[0] <= evt_data;
-    end
+    if (skid_pop)            skid_word[0] <= skid_valid[1] ? skid_word[1] : evt_data;
+    else if (!skid_valid[0]) skid_word[0] <= evt_data;
+
+    if (skid_pop || !skid_valid[1]) skid_word[1] <= evt_data;
   end
 
   // Keep one entry free behind a registered ready, so a word sent in the
@@ -171,9 +173,18 @@ module config_decoder (
   logic       header_fits;
   logic       stray_fits;
 
+  // Compare the registered fill with each answer length, so that no adder
+  // follows the head word's decode.
   assign status_held = {1'b0, status_count} + {3'd0, sts_valid};
-  assign header_fits = (status_held + {2'd0, head_answer_words}) <= STATUS_WORDS;
-  assign stray_fits  = status_held < STATUS_WORDS;
+  assign stray_fits  = status_held <= STATUS_WORDS - 4'd1;
+
+  always_comb begin
+    case (head_answer_words)
+      2'd1:    header_fits = stray_fits;
+      2'd2:    header_fits = status_held <= STATUS_WORDS - 4'd2;
+      default: header_fits = status_held <= STATUS_WORDS - 4'd3;
+    endcase
+  end
 
   // Packet registers
 
@@ -460,6 +471,7 @@ module config_decoder (
   logic [2:0]  status_tail_2;
   logic        status_load;
   logic        status_pop;
+  logic [31:0] status_out;
 
   assign status_tail_1 = next_slot(status_tail);
   assign status_tail_2 = next_slot(status_tail_1);
@@ -470,6 +482,13 @@ module config_decoder (
       if (answer_words >= 2'd2) status_mem[status_tail_1] <= answer_word[1];
       if (answer_words == 2'd3) status_mem[status_tail_2] <= answer_word[2];
     end
+  end
+
+  // Read the head entry, slot 7 never occurs
+  always_comb begin
+    status_out = status_mem[0];
+    for (int i = 1; i < 7; i++)
+      if (status_head == 3'(i)) status_out = status_mem[i];
   end
 
   // Load the output register whenever it is empty or being taken. This is
@@ -487,7 +506,7 @@ module config_decoder (
     end else begin
       if (status_load) sts_valid <= status_count != 3'd0;
       if (status_pop) begin
-        sts_data    <= status_mem[status_head];
+        sts_data    <= status_out;
         status_head <= next_slot(status_head);
       end
 
