@@ -1,0 +1,100 @@
+# Cell scheduler constraints, mode func
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 12.8 [get_ports clk]
+
+# Reference clock
+create_clock -name ref_clk -period 51.44 [get_ports ref_clk]
+
+# Margins
+set_clock_uncertainty -setup 0.38 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Sign-off holds scan_en and test_mode low in this mode. The flow leaves them
+# free, so that the shift paths between flops get hold repair as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.010 [all_inputs]
+
+# Budgets count from the mean clock arrival at the registers
+set outside [at_mean_arrival clk]
+
+# Event input
+set_input_delay {*}$outside -max 5.8 [get_ports {evt_valid evt_data*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {evt_valid evt_data*}]
+set_output_delay {*}$outside -max 5.8 [get_ports evt_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports evt_ready]
+
+# Status output
+set_output_delay {*}$outside -max 5.1 [get_ports {sts_valid sts_data*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {sts_valid sts_data*}]
+set_input_delay {*}$outside -max 5.1 [get_ports sts_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports sts_ready]
+
+# Grants
+set_output_delay {*}$outside -max 6.4 [get_ports {grant_valid* grant_flow*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {grant_valid* grant_flow*}]
+
+# Flow control
+set_input_delay {*}$outside -max 7.0 [get_ports xoff*]
+set_input_delay {*}$outside -min 0.0 [get_ports xoff*]
+
+# Scan ports
+# Every chain ends on a core flop, so scan_out counts from clk, with the budget
+# that it has in scan_shift.
+set_output_delay {*}$outside -max 8.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# In the flow scan_en and scan_in are free. One chain starts on the reference
+# flops, so a bound of one core period takes the place of their clock, and
+# they are taken off hold. Sign-off times them in scan_shift.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$outside 0.0 [get_ports {scan_en scan_in*}]
+  set_max_delay 12.8 -ignore_clock_latency -from [get_ports {scan_en scan_in*}]
+  set_false_path -hold -from [get_ports {scan_en scan_in*}]
+}
+
+# Resets
+# rst_n and ref_rst_n are asserted asynchronously and released through a
+# reset_sync in their own domain. Bound the raw reset's spread to one core
+# period and take it off hold, since it has no clock of its own.
+set_max_delay 12.8 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
+
+# Reference toggle
+# The toggle is the only signal from ref_clk to clk, and enters a two-flop
+# synchronizer. Bound it to half a core period, which keeps the latency of now
+# at three to four core cycles, and take it off hold. In the flow the same
+# bound covers the lock-up latch at the head of the reference chain.
+set_max_delay 6.4 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so its delays carry twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# Slew limit
+# The SRAM's Liberty limits its address and mask pins to a 0.04 ns slew, which
+# no cell can drive, and the flow reads a copy of that view without it. This
+# limit on the whole design takes its place there.
+set_max_transition 0.75 [current_design]

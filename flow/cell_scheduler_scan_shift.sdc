@@ -1,0 +1,69 @@
+# Cell scheduler constraints, mode scan_shift
+
+source /opt/signoff/sdc.tcl
+
+# Scan clock
+# The test controller drives one 25 MHz clock on both clock ports, so the core
+# and reference trees share it.
+create_clock -name scan_clk -period 40 [get_ports {clk ref_clk}]
+
+# Margins
+set_clock_uncertainty -setup 0.38 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Shift: every scan flop takes its scan input, and test_mode hands the raw
+# resets past both reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.010 [all_inputs]
+
+# Budgets count from the mean clock arrival at the registers
+set outside [at_mean_arrival scan_clk]
+
+# Scan chains
+set_input_delay {*}$outside -max 8.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 8.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# Functional ports
+# Their registers shift too, so they get the chains' budget.
+set data_inputs [get_ports {evt_valid evt_data* sts_ready xoff*}]
+set data_outputs [get_ports {evt_ready sts_valid sts_data* grant_valid* grant_flow*}]
+set_input_delay {*}$outside -max 8.0 $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max 8.0 $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs
+
+# Resets
+# The tester holds rst_n and ref_rst_n high while it shifts. In test_mode they
+# reach every register unsynchronized, so bound their spread to the same core
+# period as in func and take them off hold.
+set_max_delay 12.8 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so its delays carry twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# Slew limit
+# The SRAM's Liberty limits its address and mask pins to a 0.04 ns slew, which
+# no cell can drive, and the flow reads a copy of that view without it. This
+# limit on the whole design takes its place there.
+set_max_transition 0.75 [current_design]
