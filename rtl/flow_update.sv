@@ -52,7 +52,6 @@ module flow_update #(
   input  logic [31:0]      state_dout1,
 
   output logic             param_csb0,
-  output logic             param_web0,
   output logic [7:0]       param_addr0,
   output logic [31:0]      param_din0,
   output logic             param_csb1,
@@ -353,20 +352,22 @@ module flow_update #(
   assign param0_write       = stage[2] && event_kind == ACCESS && event_op == PARAM_WRITE;
 
   // Drive the SRAM pins from flops
+  logic [26:0] param_word;
+
+  assign param_din0 = {5'd0, param_word};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_csb0 <= 1'b1;
       state_web0 <= 1'b1;
       state_csb1 <= 1'b1;
       param_csb0 <= 1'b1;
-      param_web0 <= 1'b1;
       param_csb1 <= 1'b1;
     end else begin
       state_csb0 <= !(init_write || state0_read_first || state0_read_second || state0_write);
       state_web0 <= !(init_write || state0_write);
       state_csb1 <= !(state1_read_flow || state1_read_third);
       param_csb0 <= !(init_write || param0_write);
-      param_web0 <= !(init_write || param0_write);
       param_csb1 <= !state1_read_flow;
     end
   end
@@ -392,10 +393,10 @@ module flow_update #(
 
     if (init_write) begin
       param_addr0 <= init_count[7:0];
-      param_din0  <= '0;
+      param_word  <= '0;
     end else if (param0_write) begin
       param_addr0 <= event_flow;
-      param_din0  <= {5'd0, event_wdata[26:0]};
+      param_word  <= event_wdata[26:0];
     end
 
     if (state1_read_flow) begin

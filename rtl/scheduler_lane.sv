@@ -62,7 +62,6 @@ module scheduler_lane #(
   logic [7:0]       state_addr1;
   logic [31:0]      state_dout1;
   logic             param_csb0;
-  logic             param_web0;
   logic [7:0]       param_addr0;
   logic [31:0]      param_din0;
   logic             param_csb1;
@@ -133,7 +132,6 @@ module scheduler_lane #(
     .state_addr1     (state_addr1),
     .state_dout1     (state_dout1),
     .param_csb0      (param_csb0),
-    .param_web0      (param_web0),
     .param_addr0     (param_addr0),
     .param_din0      (param_din0),
     .param_csb1      (param_csb1),
@@ -185,11 +183,12 @@ module scheduler_lane #(
     .dout1 (state_dout1)
   );
 
+  // Parameter port 0 only ever writes
   sram_256x32 u_param_ram (
     .clk   (lane_clk),
     .rst_n (rst_n),
     .csb0  (param_csb0),
-    .web0  (param_web0),
+    .web0  (1'b0),
     .addr0 (param_addr0),
     .din0  (param_din0),
     .dout0 (),
