@@ -80,7 +80,7 @@ module flow_update #(
     return {flow[7:2], position};
   endfunction
 
-  // Event slot decisions, one cycle ahead of each slot
+  // Grant and maintenance decisions, one cycle ahead of the slot
   logic       decide;
   logic       next_go;
   logic [1:0] next_kind;
@@ -108,18 +108,23 @@ module flow_update #(
           next_flow = config_flow;
         end
       end
-      2'd1: begin
-        next_go   = arrival_valid;
-        next_kind = ARRIVAL;
-        next_flow = arrival_flow;
-      end
       default: ;
     endcase
     next_go     = next_go && decide;
     next_access = next_go && next_flow < 8'(FLOWS_PER_LANE);
   end
 
-  // Event registers, held for the four cycles of an event
+  // The arrival slot takes a FIFO head that first shows in its own cycle, so
+  // its reads are driven from the decoder's head register through the pin
+  // muxes below instead of from the pin flops.
+  logic arrival_slot;
+  logic arrival_access;
+
+  assign arrival_slot   = init_done && phase == 4'd8;
+  assign arrival_take   = arrival_slot && arrival_valid;
+  assign arrival_access = arrival_take && arrival_flow < 8'(FLOWS_PER_LANE);
+
+  // Event registers, held to the end of the event's t+3
   logic        event_active;
   logic [1:0]  event_kind;
   logic        event_access;
@@ -132,7 +137,6 @@ module flow_update #(
     if (!rst_n) begin
       event_active    <= 1'b0;
       event_access    <= 1'b0;
-      arrival_take    <= 1'b0;
       config_take     <= 1'b0;
       refresh_take    <= 1'b0;
       refresh_pointer <= 8'd0;
@@ -140,8 +144,10 @@ module flow_update #(
       if (decide) begin
         event_active <= next_go;
         event_access <= next_access;
+      end else if (arrival_take) begin
+        event_active <= 1'b1;
+        event_access <= arrival_access;
       end
-      arrival_take <= next_go && next_kind == ARRIVAL;
       config_take  <= next_go && next_kind == ACCESS;
       refresh_take <= next_go && next_kind == REFRESH;
       if (next_go && next_kind == REFRESH) begin
@@ -156,14 +162,22 @@ module flow_update #(
       event_flow  <= next_flow;
       event_op    <= config_op;
       event_wdata <= config_wdata;
+    end else if (arrival_take) begin
+      event_kind  <= ARRIVAL;
+      event_flow  <= arrival_flow;
     end
   end
 
   // Cycle t+n of an event with an SRAM access is stage[n]
+  logic [7:0] stage_flow;
+
   always_comb begin
     stage = '0;
     stage[phase[1:0]] = event_active && event_access;
+    stage[0] = stage[0] || arrival_access;
   end
+
+  assign stage_flow = arrival_slot ? arrival_flow : event_flow;
 
   assign busy = event_active;
 
@@ -352,43 +366,47 @@ module flow_update #(
   assign param0_write       = stage[2] && event_kind == ACCESS && event_op == PARAM_WRITE;
 
   // Drive the SRAM pins from flops
+  logic        state_csb0_q;
+  logic [7:0]  state_addr0_q;
+  logic        state_csb1_q;
+  logic [7:0]  state_addr1_q;
+  logic        param_csb1_q;
+  logic [7:0]  param_addr1_q;
   logic [26:0] param_word;
-
-  assign param_din0 = {5'd0, param_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_csb0 <= 1'b1;
-      state_web0 <= 1'b1;
-      state_csb1 <= 1'b1;
-      param_csb0 <= 1'b1;
-      param_csb1 <= 1'b1;
+      state_csb0_q <= 1'b1;
+      state_web0   <= 1'b1;
+      state_csb1_q <= 1'b1;
+      param_csb0   <= 1'b1;
+      param_csb1_q <= 1'b1;
     end else begin
-      state_csb0 <= !(init_write || state0_read_first || state0_read_second || state0_write);
-      state_web0 <= !(init_write || state0_write);
-      state_csb1 <= !(state1_read_flow || state1_read_third);
-      param_csb0 <= !(init_write || param0_write);
-      param_csb1 <= !state1_read_flow;
+      state_csb0_q <= !(init_write || state0_read_first || state0_read_second || state0_write);
+      state_web0   <= !(init_write || state0_write);
+      state_csb1_q <= !(state1_read_flow || state1_read_third);
+      param_csb0   <= !(init_write || param0_write);
+      param_csb1_q <= !state1_read_flow;
     end
   end
 
   always_ff @(posedge clk) begin
     if (init_write) begin
-      state_addr0 <= init_count[7:0];
-      state_din0  <= '0;
+      state_addr0_q <= init_count[7:0];
+      state_din0    <= '0;
     end else if (state0_read_first) begin
-      state_addr0 <= sibling(next_flow, 1);
+      state_addr0_q <= sibling(next_flow, 1);
     end else if (state0_read_second) begin
-      state_addr0 <= sibling(event_flow, 2);
+      state_addr0_q <= sibling(stage_flow, 2);
     end else if (state0_write) begin
-      state_addr0 <= event_flow;
-      state_din0  <= {new_ts, new_backlog};
+      state_addr0_q <= event_flow;
+      state_din0    <= {new_ts, new_backlog};
     end
 
     if (state1_read_flow) begin
-      state_addr1 <= next_flow;
+      state_addr1_q <= next_flow;
     end else if (state1_read_third) begin
-      state_addr1 <= sibling(event_flow, 3);
+      state_addr1_q <= sibling(stage_flow, 3);
     end
 
     if (init_write) begin
@@ -400,9 +418,19 @@ module flow_update #(
     end
 
     if (state1_read_flow) begin
-      param_addr1 <= next_flow;
+      param_addr1_q <= next_flow;
     end
   end
+
+  assign param_din0 = {5'd0, param_word};
+
+  // Take the arrival slot's reads straight from the FIFO head
+  assign state_csb0  = state_csb0_q && !arrival_access;
+  assign state_addr0 = arrival_slot ? sibling(arrival_flow, 1) : state_addr0_q;
+  assign state_csb1  = state_csb1_q && !arrival_access;
+  assign state_addr1 = arrival_slot ? arrival_flow : state_addr1_q;
+  assign param_csb1  = param_csb1_q && !arrival_access;
+  assign param_addr1 = arrival_slot ? arrival_flow : param_addr1_q;
 
   // Check each port gets one request a cycle
   logic [3:0] state0_requests;
@@ -427,5 +455,10 @@ module flow_update #(
     @(posedge clk) disable iff (!rst_n)
     param0_requests != 2'b11
   ) else $error("%m: parameter port 0 has two requests");
+
+  arrival_reads: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    arrival_access |-> state_csb0_q && state_csb1_q && param_csb1_q
+  ) else $error("%m: arrival reads meet another access");
 
 endmodule
