@@ -95,6 +95,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw
 
 # Slew limit
 # The SRAM's Liberty limits its address and mask pins to a 0.04 ns slew, which
-# no cell can drive, and the flow reads a copy of that view without it. This
-# limit on the whole design takes its place there.
-set_max_transition 0.75 [current_design]
+# no cell can drive. The flow reads a copy of that view without it, where the
+# macro's default of 0.5 ns holds them, and sign-off holds them to this limit,
+# which is the cells' own.
+set_max_transition 1.5 [current_design]
