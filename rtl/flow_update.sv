@@ -458,7 +458,7 @@ module flow_update #(
 
   arrival_reads: assert property (
     @(posedge clk) disable iff (!rst_n)
-    arrival_access |-> state_csb0_q && state_csb1_q && param_csb1_q
+    !arrival_access || (state_csb0_q && state_csb1_q && param_csb1_q)
   ) else $error("%m: arrival reads meet another access");
 
 endmodule
