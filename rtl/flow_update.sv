@@ -158,13 +158,15 @@ module flow_update #(
 
   always_ff @(posedge clk) begin
     if (next_go) begin
-      event_kind  <= next_kind;
-      event_flow  <= next_flow;
+      event_kind <= next_kind;
+      event_flow <= next_flow;
+    end else if (arrival_take) begin
+      event_kind <= ARRIVAL;
+      event_flow <= arrival_flow;
+    end
+    if (next_go && next_kind == ACCESS) begin
       event_op    <= config_op;
       event_wdata <= config_wdata;
-    end else if (arrival_take) begin
-      event_kind  <= ARRIVAL;
-      event_flow  <= arrival_flow;
     end
   end
 
@@ -263,6 +265,8 @@ module flow_update #(
         end
       end
       REFRESH: begin
+        // Clamp a lag above 2^18. A lag of 2^19 or more reads as negative
+        // and is left alone, as the sign comparison sees it.
         if (!lag[19] && lag[18] && |lag[17:0]) new_ts = clamped_ts;
       end
       ACCESS: begin
@@ -279,7 +283,7 @@ module flow_update #(
           default: ;
         endcase
       end
-      default: begin
+      ARRIVAL: begin
         if (!arrival_drop) begin
           if (!has_backlog) new_ts = ts_or_now;
           new_backlog  = backlog + 12'd1;
@@ -310,7 +314,9 @@ module flow_update #(
     end
   end
 
-  // Leaves for level 1 in flow order
+  // Leaves for level 1 in flow order. The first sibling is copied out of
+  // the port 0 read register in t+2, because the second sibling's read
+  // replaces it in t+3.
   logic [19:0] first_sibling;
 
   always_ff @(posedge clk) begin
