@@ -102,8 +102,8 @@ module config_decoder (
     if (skid_pop || !skid_valid[1]) skid_word[1] <= evt_data;
   end
 
-  // Keep one entry free behind a registered ready, so a word sent in the
-  // cycle after the buffer fills still has a place.
+  // Ready is a flop, so raise it only while the next cycle has an entry free
+  // for the word that it lets in.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid  <= 2'b00;
@@ -325,11 +325,10 @@ module config_decoder (
         end
         default: state <= IDLE;
       endcase
-
     end
   end
 
-  // Collect data words, state word first half from the first of two words
+  // Collect data words. A state write brings ts first and the backlog second.
   always_ff @(posedge clk) begin
     if (take_data) begin
       if (packet_remaining == 2'd2)   config_wdata[31:12] <= head[19:0];
@@ -345,7 +344,7 @@ module config_decoder (
       config_valid <= 4'd0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        if (config_take[l])                         config_valid[l] <= 1'b0;
+        if (config_take[l])                             config_valid[l] <= 1'b0;
         else if (send_access && (packet_lane == 2'(l))) config_valid[l] <= 1'b1;
       end
     end
@@ -438,9 +437,7 @@ module config_decoder (
     answer_word[1] = {2'b10, 30'd0};
     answer_word[2] = {2'b10, 30'd0};
 
-    if (answer_cut || (complete && packet_error)) begin
-      answer_word[0] = answer_header(packet_opcode, packet_lane, 2'd0, 1'b1, packet_address);
-    end else if (complete && packet_access && lane_error) begin
+    if (answer_cut || (complete && (packet_error || (packet_access && lane_error)))) begin
       answer_word[0] = answer_header(packet_opcode, packet_lane, 2'd0, 1'b1, packet_address);
     end else if (complete) begin
       answer_words   = packet_answer_words;
@@ -484,7 +481,7 @@ module config_decoder (
     end
   end
 
-  // Read the head entry, slot 7 never occurs
+  // Read the head entry. The pointer never reaches 7.
   always_comb begin
     status_out = status_mem[0];
     for (int i = 1; i < 7; i++)
