@@ -184,7 +184,9 @@ module scheduler_lane #(
   );
 
   // Parameter port 0 only ever writes
-  sram_256x32 u_param_ram (
+  sram_256x32 #(
+    .PORT0_READS (1'b0)
+  ) u_param_ram (
     .clk   (lane_clk),
     .rst_n (rst_n),
     .csb0  (param_csb0),

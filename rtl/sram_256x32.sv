@@ -1,6 +1,8 @@
 // 256x32 SRAM wrapper
 
-module sram_256x32 (
+module sram_256x32 #(
+  parameter bit PORT0_READS = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -36,20 +38,29 @@ module sram_256x32 (
 
   // Remember which port read
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read0 <= 1'b0;
-      read1 <= 1'b0;
-    end else begin
-      read0 <= !csb0 && web0;
-      read1 <= !csb1;
-    end
+    if (!rst_n) read1 <= 1'b0;
+    else read1 <= !csb1;
   end
 
   // The macro drives dout after the falling edge and has only a typical
   // timing view, so its outputs go straight into flops and nowhere else.
   always_ff @(posedge clk) begin
-    if (read0) dout0 <= macro_dout0;
     if (read1) dout1 <= macro_dout1;
+  end
+
+  // Port 0 read register, left out where port 0 only writes
+  if (PORT0_READS) begin : g_port0_read
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) read0 <= 1'b0;
+      else read0 <= !csb0 && web0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (read0) dout0 <= macro_dout0;
+    end
+  end else begin : g_port0_write_only
+    assign read0 = 1'b0;
+    assign dout0 = 32'd0;
   end
 
   // Check port 1 never reads the word port 0 writes
