@@ -1,0 +1,1209 @@
+// Cell scheduler testbench
+
+`timescale 1ns / 1ps
+
+module cell_scheduler_tb;
+  import scheduler_model_pkg::*;
+
+  // Run options
+
+  string test_name;
+  int seed;
+  real period_ns;
+  real ref_period_ns;
+  bit ref_locked;
+  bit ref_running;
+  int ref_slot;
+  real ref_offset_ns;
+
+  // DUT ports
+
+  logic        clk;
+  logic        ref_clk;
+  logic        rst_n;
+  logic        ref_rst_n;
+  logic        evt_valid;
+  logic [31:0] evt_data;
+  wire         evt_ready;
+  wire         sts_valid;
+  wire  [31:0] sts_data;
+  logic        sts_ready;
+  wire  [3:0]  grant_valid;
+  wire  [31:0] grant_flow;
+  logic [3:0]  xoff;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  cell_scheduler dut (
+    .clk         (clk),
+    .ref_clk     (ref_clk),
+    .rst_n       (rst_n),
+    .ref_rst_n   (ref_rst_n),
+    .evt_valid   (evt_valid),
+    .evt_data    (evt_data),
+    .evt_ready   (evt_ready),
+    .sts_valid   (sts_valid),
+    .sts_data    (sts_data),
+    .sts_ready   (sts_ready),
+    .grant_valid (grant_valid),
+    .grant_flow  (grant_flow),
+    .xoff        (xoff),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  scheduler_model model;
+
+  // Bench state
+
+  int errors;
+  longint cycle;
+  bit checking;
+  bit rst_low_seen;
+  bit [31:0] tx_queue[$];
+  bit word_accepted;
+  longint accept_cycle[$];
+  bit [31:0] accept_word[$];
+  bit [31:0] rx_words[$];
+  longint rx_cycles[$];
+  longint grant_total[4];
+  longint grant_window[4];
+  bit counting_window;
+  int ready_low_idle;
+  longint release_seen;
+  bit ready_seen_after_reset;
+  bit sts_steady;
+  bit sts_random;
+  int sts_ready_percent;
+  bit loose_now;
+  int loose_ticks;
+  int loose_events;
+  bit track_accepts;
+  bit trace;
+  longint toggles_at_arrival;
+  longint toggles_at_release;
+  longint last_grant_cycle[4];
+  int max_answer_latency;
+  int quiet_answers;
+
+  // Reference domain replica, used to predict the synchronized toggle
+  bit ref_sync1;
+  bit ref_sync2;
+  bit ref_toggle;
+  longint ref_edges;
+  longint ref_toggles;
+
+  // Checks
+
+  function automatic void fail(string message);
+    errors++;
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Clocks
+
+  initial begin
+    clk = 0;
+    wait (period_ns > 0.0);
+    forever begin
+      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 2.0) clk = 0;
+    end
+  end
+
+  // A locked reference runs at four core cycles, with its edges placed in
+  // cycles of one residue modulo 4. The sampled now is then the same for a
+  // synchronizer of three to five edges. The delay also lets the monitor
+  // count the cycle first.
+  always @(posedge clk) begin
+    #(ref_offset_ns);
+    if (ref_locked && ref_running) begin
+      if (cycle % 4 == ref_slot) ref_clk = 1;
+      else if (cycle % 4 == (ref_slot + 2) % 4) ref_clk = 0;
+    end
+  end
+
+  initial begin
+    ref_clk = 0;
+    forever begin
+      wait (!ref_locked && ref_running);
+      #(ref_period_ns / 2.0);
+      if (!ref_locked && ref_running) ref_clk = 1;
+      #(ref_period_ns / 2.0);
+      ref_clk = 0;
+    end
+  end
+
+  always @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      ref_sync1 <= 0;
+      ref_sync2 <= 0;
+      ref_toggle <= 0;
+    end else begin
+      ref_sync1 <= 1;
+      ref_sync2 <= ref_sync1;
+      if (ref_sync2) ref_toggle <= !ref_toggle;
+      ref_edges <= ref_edges + 1;
+      if (ref_sync2) ref_toggles <= ref_toggles + 1;
+    end
+  end
+
+  always @(negedge rst_n) rst_low_seen = 1;
+
+  // Monitor and scoreboard
+
+  always @(posedge clk) begin : monitor
+    bit reset_seen;
+    bit accepted;
+    bit drained;
+    bit [3:0] expect_valid;
+    bit [31:0] expect_flow;
+    bit [31:0] expected;
+    packet source;
+    longint answered;
+
+    reset_seen = rst_low_seen || !rst_n;
+    rst_low_seen = !rst_n;
+    accepted = evt_valid === 1'b1 && evt_ready === 1'b1;
+    drained = sts_valid === 1'b1 && sts_ready === 1'b1;
+    if (reset_seen) checking = 1;
+
+    model.step(reset_seen, ref_toggle, accepted && checking, evt_data, xoff,
+               drained && checking, expect_valid, expect_flow);
+    word_accepted = accepted;
+    if (trace && checking) begin
+      if (accepted) $display("%0d p%0d: in  %h %s", cycle, model.phase(cycle), evt_data,
+                             describe(evt_data));
+      if (drained) $display("%0d p%0d: out %h %s", cycle, model.phase(cycle), sts_data,
+                            describe(sts_data));
+      if (grant_valid !== 0 || expect_valid != 0)
+        $display("%0d p%0d: grant %b %h, model %b %h", cycle, model.phase(cycle), grant_valid,
+                 grant_flow, expect_valid, expect_flow);
+    end
+    if (accepted && track_accepts) begin
+      accept_cycle.push_back(cycle);
+      accept_word.push_back(evt_data);
+    end
+
+    if (checking) begin
+      if (scan_out !== 8'd0) fail($sformatf("scan_out is %h", scan_out));
+
+      // grants
+      if (grant_valid !== expect_valid)
+        fail($sformatf("grant_valid %b, model %b (phase %0d)", grant_valid, expect_valid,
+                       model.phase(cycle)));
+      else if (grant_flow !== expect_flow)
+        fail($sformatf("grant_flow %h, model %h", grant_flow, expect_flow));
+      if (model.phase(cycle) == 10 && model.last_arrival_take[3] == cycle - 2)
+        toggles_at_arrival = ref_toggles;
+      if (cycle == model.release_cycle) toggles_at_release = ref_toggles;
+      for (int l = 0; l < 4; l++) begin
+        if (grant_valid[l] === 1'b1) begin
+          grant_total[l]++;
+          last_grant_cycle[l] = cycle;
+          if (counting_window) grant_window[l]++;
+        end
+      end
+
+      // status answers
+      if (model.in_reset(cycle)) begin
+        if (sts_valid !== 1'b0) fail("sts_valid high in reset");
+        if (evt_ready !== 1'b0) fail("evt_ready high in reset");
+        if (grant_valid !== 4'd0) fail("grant_valid high in reset");
+        release_seen = model.release_cycle;
+        ready_seen_after_reset = 0;
+      end else if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
+        if (model.expect_word.size() == 0) begin
+          fail($sformatf("unexpected status word %h", sts_data));
+        end else begin
+          expected = model.expect_word.pop_front();
+          answered = model.expect_cycle.pop_front();
+          source = model.expect_source.pop_front();
+          void'(model.expect_first.pop_front());
+          rx_words.push_back(sts_data);
+          rx_cycles.push_back(cycle);
+          check_answer_word(expected, source, answered);
+        end
+      end
+
+      // event input
+      if (!model.in_reset(cycle)) begin
+        if (!model.init_done(cycle) && evt_ready !== 1'b0)
+          fail("evt_ready high before the SRAMs can be cleared");
+        if (evt_ready === 1'b1 && !ready_seen_after_reset) begin
+          ready_seen_after_reset = 1;
+          $display("cycle %0d: evt_ready rose %0d cycles after rst_n", cycle,
+                   cycle - (release_seen - 2));
+        end
+        if (!ready_seen_after_reset && cycle > release_seen + 268)
+          fail("evt_ready still low 270 cycles after rst_n rose");
+        if (ready_seen_after_reset && evt_ready !== 1'b1 && model.untaken() == 0) begin
+          ready_low_idle++;
+          if (ready_low_idle == 5) fail("evt_ready low with no word waiting");
+        end else ready_low_idle = 0;
+        if (model.untaken() > 4)
+          fail($sformatf("%0d words accepted and not taken", model.untaken()));
+      end
+    end
+    cycle++;
+  end
+
+  // A status word against the model, with the latency rules
+  function automatic void check_answer_word(bit [31:0] expected, packet source, longint answered);
+    bit first = expected[31:30] == 2'b11;
+    bit ts_word = !first && source != null && source.opcode == OP_STATE_READ &&
+                  !source.error && expected[31:30] == 2'b10 && rx_words.size() >= 2 &&
+                  rx_words[rx_words.size() - 2][31:30] == 2'b11;
+    bit grant_count = !first && source != null && source.opcode == OP_COUNTER_READ &&
+                      source.address == 1;
+    int delta;
+    if (sts_data !== expected) begin
+      if (ts_word && loose_now && sts_data[31:20] == 12'h800) begin
+        delta = signed_diff(sts_data[19:0], expected[19:0]);
+        if (delta >= -6 && delta <= 6) begin
+          // Adopt the block's now: one tick more or less is allowed here.
+          loose_events++;
+          loose_ticks += delta > 0 ? 1 : (delta < 0 ? -1 : 0);
+          model.ts[source.lane][source.address] = sts_data[19:0];
+          if (delta > 0) model.acc = model.acc + 36'(model.rtc_inc);
+          else model.acc = model.acc - 36'(model.rtc_inc);
+          $display("cycle %0d: now differs from the model by %0d units, taken over", cycle,
+                   delta);
+          return;
+        end
+      end
+      if (grant_count && sts_data[31:24] == 8'h80) begin
+        delta = int'(sts_data[23:0]) - int'(expected[23:0]);
+        // The grant count is sampled in one cycle that the interface leaves open.
+        if (delta >= -1 && delta <= 1) return;
+      end
+      fail($sformatf("status word %h (%s), model %h (%s)", sts_data, describe(sts_data),
+                     expected, describe(expected)));
+      return;
+    end
+    if (first && source != null && source.through_lane) begin
+      if (cycle <= source.done_cycle)
+        fail($sformatf("answer before its M slot ended (done in cycle %0d)", source.done_cycle));
+      if (source.quiet && !source.refresh_delayed && sts_steady) begin
+        int latency = int'(cycle - (source.last_cycle - 1));
+        quiet_answers++;
+        if (latency > max_answer_latency) max_answer_latency = latency;
+        if (latency > 2 * CELL)
+          fail($sformatf("answer %0d cycles after its last word", latency));
+      end
+    end
+  endfunction
+
+  function automatic string describe(bit [31:0] word);
+    case (word[31:30])
+      2'b11: return $sformatf("op %0d lane %0d count %0d err %0d addr %0d", word[29:26],
+                              word[25:24], word[23:22], word[21], word[7:0]);
+      2'b10: return $sformatf("data %h", word[29:0]);
+      default: return $sformatf("arrival lane %0d flow %0d", word[29:28], word[7:0]);
+    endcase
+  endfunction
+
+  // Drivers
+
+  always @(negedge clk) begin : driver
+    if (!evt_valid || word_accepted) begin
+      if (tx_queue.size() != 0) begin
+        evt_valid = 1;
+        evt_data = tx_queue.pop_front();
+      end else begin
+        evt_valid = 0;
+        evt_data = $urandom;
+      end
+    end
+    word_accepted = 0;
+    if (sts_random) sts_ready = ($urandom % 100) < sts_ready_percent;
+  end
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic send(bit [31:0] word);
+    tx_queue.push_back(word);
+  endtask
+
+  task automatic flush();
+    int guard = 0;
+    while (tx_queue.size() != 0 || (evt_valid && !word_accepted)) begin
+      @(posedge clk);
+      #1;
+      if (++guard > 20000) begin
+        fail("event words not taken");
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every word is taken and answered, and the FIFOs are empty
+  task automatic settle();
+    int guard = 0;
+    if (!sts_random) sts_ready = 1;
+    flush();
+    while (!model.idle() || model.expect_word.size() != 0) begin
+      @(negedge clk);
+      if (++guard > 20000) begin
+        fail("answers missing");
+        $display("  model holds %0d answer words, busy %0d", model.expect_word.size(),
+                 model.busy != null);
+        return;
+      end
+    end
+    cycles(2);
+  endtask
+
+  task automatic wait_phase(int p);
+    @(negedge clk);
+    while (model.phase(cycle) != p) @(negedge clk);
+  endtask
+
+  // Packets
+
+  task automatic param_write(int lane, int flow, bit enable, int tol, int inc);
+    send(header_word(OP_PARAM_WRITE, lane, 1, flow));
+    send(data_word(param_payload(enable, tol, inc)));
+  endtask
+
+  task automatic param_read(int lane, int flow);
+    send(header_word(OP_PARAM_READ, lane, 0, flow));
+  endtask
+
+  task automatic state_write(int lane, int flow, bit [19:0] ts, int backlog);
+    send(header_word(OP_STATE_WRITE, lane, 2, flow));
+    send(data_word({10'd0, ts}));
+    send(data_word(30'(backlog)));
+  endtask
+
+  task automatic state_read(int lane, int flow);
+    send(header_word(OP_STATE_READ, lane, 0, flow));
+  endtask
+
+  task automatic counter_read(int lane, int counter);
+    send(header_word(OP_COUNTER_READ, lane, 0, counter));
+  endtask
+
+  task automatic rtc_write(bit [19:0] value);
+    send(header_word(OP_RTC_INC_WRITE, $urandom % 4, 1, $urandom % 256));
+    send(data_word({10'd0, value}));
+  endtask
+
+  task automatic arrival(int lane, int flow);
+    send(arrival_word(lane, flow) | ({$urandom} & 32'h0ff_ff00) | ({$urandom % 2} << 30));
+  endtask
+
+  // Answer words of the last settled packets, from the ports
+  function automatic bit [31:0] rx_last(int back);
+    return rx_words[rx_words.size() - 1 - back];
+  endfunction
+
+  // Resets
+
+  // Hold rst_n low for n cycles. A locked reference then moves its edges
+  // into the residue of phase 0, before the SRAM initialization ends.
+  task automatic core_reset(int n);
+    @(negedge clk);
+    #(period_ns / 8.0) rst_n = 0;
+    repeat (n) @(negedge clk);
+    #(period_ns / 8.0) rst_n = 1;
+    ref_slot = int'((cycle + 2) % 4);
+  endtask
+
+  task automatic ref_reset(int n);
+    @(negedge ref_clk);
+    #(ref_period_ns / 8.0) ref_rst_n = 0;
+    repeat (n) @(posedge ref_clk);
+    #(ref_period_ns / 8.0) ref_rst_n = 1;
+  endtask
+
+  task automatic wait_ready();
+    int guard = 0;
+    @(negedge clk);
+    while (evt_ready !== 1'b1 || model.in_reset(cycle)) begin
+      @(negedge clk);
+      if (++guard > 2000) begin
+        fail("evt_ready never rose");
+        return;
+      end
+    end
+  endtask
+
+  task automatic start(bit locked, bit from_random = 0);
+    ref_locked = locked;
+    ref_running = 1;
+    if (!from_random) begin
+      rst_n = 0;
+      ref_rst_n = 0;
+      cycles(3);
+      ref_rst_n = 1;
+      core_reset(4);
+    end
+    wait_ready();
+  endtask
+
+  // Now probe: the arrival sets ts = now on an empty flow of lane 3,
+  // which XOFF keeps from being granted, and a state read returns it.
+  task automatic probe_now(int flow, output bit [19:0] now_seen);
+    bit [3:0] saved = xoff;
+    xoff[3] = 1;
+    state_write(3, flow, model.now() - 20'd4096, 0);
+    param_write(3, flow, 1, 0, 1);
+    arrival(3, flow);
+    state_read(3, flow);
+    settle();
+    now_seen = rx_last(1);
+    state_write(3, flow, 0, 0);
+    param_write(3, flow, 0, 0, 0);
+    settle();
+    xoff = saved;
+  endtask
+
+  // Measure the block's tick offset against the reference edges through a
+  // probe; n ticks more than the model expects are taken over.
+  task automatic now_offset(int flow, output int ticks);
+    bit [19:0] seen;
+    int ticks_before = loose_ticks;
+    loose_now = 1;
+    probe_now(flow, seen);
+    loose_now = 0;
+    ticks = loose_ticks - ticks_before;
+  endtask
+
+  // Traffic used around resets: flows on lanes 0 to 2 with a backlog
+  task automatic traffic_setup();
+    for (int l = 0; l < 3; l++)
+      for (int f = 0; f < 3; f++) begin
+        param_write(l, 4 * f + l, 1, 64, 48 + 16 * f);
+        state_write(l, 4 * f + l, model.now(), 30);
+      end
+  endtask
+
+  task automatic traffic(int cells);
+    repeat (cells) begin
+      wait_phase($urandom % 16);
+      arrival($urandom % 3, 4 * ($urandom % 3) + $urandom % 3);
+      if ($urandom % 4 == 0) state_read($urandom % 3, $urandom % 12);
+    end
+  endtask
+
+  // Runs
+
+  // (a) four saturated lanes, with the arrival latency measured first
+  task automatic run_workload();
+    int flows_in_lane[4] = '{5, 3, 9, 17};
+    int inc_in_lane[4] = '{64, 40, 128, 256};
+    int next_flow[4];
+    longint accepted_at;
+    longint a_slot;
+    int latency;
+    int max_port_to_grant = 0;
+    int window_cells = 1200;
+    real rate;
+
+    start(0);
+
+    $display("arrival latency, one lane at a time, every acceptance phase");
+    for (int l = 0; l < 4; l++) param_write(l, 100 + l, 1, 1023, 16);
+    settle();
+    for (int p = 0; p < 16; p++) begin
+      for (int l = 0; l < 4; l++) begin
+        wait_phase((p + 5 * l) % 16);
+        accept_cycle.delete();
+        track_accepts = 1;
+        arrival(l, 100 + l);
+        flush();
+        track_accepts = 0;
+        accepted_at = accept_cycle[0];
+        a_slot = accepted_at + 2;
+        while (model.phase(a_slot) != 8) a_slot++;
+        while (grant_valid[l] !== 1'b1) begin
+          @(negedge clk);
+          if (cycle > accepted_at + 60) break;
+        end
+        @(negedge clk);
+        latency = int'(last_grant_cycle[l] - accepted_at);
+        if (last_grant_cycle[l] != a_slot + 11)
+          fail($sformatf("lane %0d: arrival accepted in phase %0d granted after %0d cycles, A slot %0d cycles",
+                         l, model.phase(accepted_at), latency, a_slot - accepted_at));
+        if (a_slot + 7 - accepted_at > 24)
+          fail($sformatf("lane %0d: arrival reaches the tree %0d cycles after acceptance", l,
+                         a_slot + 7 - accepted_at));
+        if (latency > max_port_to_grant) max_port_to_grant = latency;
+      end
+    end
+    settle();
+    $display("FIGURE arrival_to_grant_max_cycles %0d", max_port_to_grant);
+    $display("FIGURE port_to_tree_max_cycles %0d", max_port_to_grant - 4);
+
+    $display("saturating four lanes");
+    for (int l = 0; l < 4; l++) begin
+      for (int f = 0; f < flows_in_lane[l]; f++) begin
+        param_write(l, 4 * f + l, 1, 200, inc_in_lane[l]);
+        state_write(l, 4 * f + l, model.now() - 20'd1000 + 20'(f), 60);
+      end
+      next_flow[l] = 0;
+    end
+    settle();
+
+    wait_phase(15);
+    counting_window = 1;
+    for (int step = 0; step < window_cells; step++) begin
+      if (tx_queue.size() < 4)
+        for (int l = 0; l < 4; l++) begin
+          arrival(l, 4 * next_flow[l] + l);
+          next_flow[l] = (next_flow[l] + 1) % flows_in_lane[l];
+        end
+      if (step % 97 == 13) state_read(step % 4, 4 * (step % flows_in_lane[step % 4]) + step % 4);
+      if (step % 211 == 50) counter_read(step % 4, 1);
+      if (step % 389 == 77) param_read(step % 4, step % 4);
+      wait_phase(15);
+    end
+    counting_window = 0;
+    rate = 100.0 * (grant_window[0] + grant_window[1] + grant_window[2] + grant_window[3]) /
+           (4.0 * window_cells);
+    $display("grants per lane in %0d cell times: %0d %0d %0d %0d", window_cells,
+             grant_window[0], grant_window[1], grant_window[2], grant_window[3]);
+    $display("FIGURE grant_rate_pct %0.2f", rate);
+    if (rate < 100.0) fail($sformatf("grant rate %0.2f%% with four saturated lanes", rate));
+
+    // Hold the grants with XOFF, so that the counters can be read exactly
+    xoff = 4'hf;
+    cycles(32);
+    settle();
+    for (int l = 0; l < 4; l++) counter_read(l, 1);
+    settle();
+    xoff = 0;
+    for (int l = 0; l < 4; l++)
+      if (rx_last(2 * (3 - l))[23:0] != 24'(grant_total[l]))
+        fail($sformatf("lane %0d counts %0d grants, the ports saw %0d", l,
+                       rx_last(2 * (3 - l))[23:0], grant_total[l]));
+  endtask
+
+  // (b) each reset alone in mid-traffic
+  task automatic run_core_reset();
+    int ticks;
+    start(1);
+    traffic_setup();
+    traffic(40);
+
+    $display("core reset in mid-traffic, with a header offered right after it");
+    for (int i = 0; i < 6; i++) begin
+      arrival(i % 3, 4 * (i % 3));
+      state_read(i % 3, i);
+    end
+    cycles(5 + $urandom % 8);
+    core_reset(6);
+    tx_queue.delete();
+    evt_valid = 1;
+    evt_data = header_word(OP_PARAM_READ, 1, 0, 5);
+    wait_ready();
+    settle();
+    if (rx_last(1) != answer_header(OP_PARAM_READ, 1, 1, 0, 5) || rx_last(0) != data_word(0))
+      fail("the first access after the core reset was not answered from a cleared SRAM");
+    now_offset(190, ticks);
+    if (ticks < 0 || ticks > 1) fail($sformatf("now after the core reset is off by %0d ticks", ticks));
+    traffic_setup();
+    traffic(30);
+    settle();
+  endtask
+
+  task automatic run_ref_reset();
+    int ticks;
+    start(1);
+    traffic_setup();
+    traffic(30);
+    now_offset(190, ticks);
+    if (ticks != 0) fail($sformatf("now is off by %0d ticks before any reference reset", ticks));
+
+    $display("reference reset in mid-traffic, with an access right after it");
+    fork
+      begin
+        ref_reset(3);
+        tx_queue.push_front(arrival_word(1, 1));
+        tx_queue.push_front(header_word(OP_STATE_READ, 0, 0, 0));
+      end
+      traffic(4);
+    join
+    traffic(20);
+    settle();
+    now_offset(189, ticks);
+    if (ticks < -1 || ticks > 1)
+      fail($sformatf("now after the reference reset is off by %0d ticks", ticks));
+    traffic(20);
+    settle();
+  endtask
+
+  // (c) minimum-length resets from a random start, and a core reset swept
+  // over the cycles of a toggle's trip through the synchronizer
+  task automatic run_min_resets();
+    int ticks;
+    bit [19:0] seen;
+    rst_n = 1;
+    ref_rst_n = 1;
+    ref_locked = 1;
+    ref_running = 1;
+    cycles(5 + $urandom % 7);
+
+    $display("both resets at their minimum length, together, from the start state");
+    fork
+      core_reset(4);
+      ref_reset(2);
+    join
+    wait_ready();
+    quick_check(0);
+    now_offset(190, ticks);
+    if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks after both resets", ticks));
+
+    traffic_setup();
+    traffic(20);
+    $display("core reset alone, minimum length, in mid-traffic");
+    core_reset(4);
+    wait_ready();
+    quick_check(1);
+    now_offset(190, ticks);
+    if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks after the core reset", ticks));
+
+    traffic_setup();
+    traffic(10);
+    $display("reference reset alone, minimum length, in mid-traffic");
+    ref_reset(2);
+    traffic(10);
+    settle();
+    quick_check(2);
+    now_offset(190, ticks);
+    if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks after the reference reset", ticks));
+
+    for (int k = 0; k < 6; k++) begin
+      $display("core reset asserted %0d cycles after a reference edge", k);
+      @(posedge ref_clk);
+      repeat (k) @(negedge clk);
+      core_reset(4);
+      wait_ready();
+      now_offset(190, ticks);
+      if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks", ticks));
+      quick_check(3);
+    end
+
+    for (int k = 0; k < 6; k++) begin
+      $display("both resets asserted together, the core reset %0d cycles long", 4 + k);
+      fork
+        ref_reset(2);
+        core_reset(4 + k);
+      join
+      wait_ready();
+      now_offset(190, ticks);
+      if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks", ticks));
+      quick_check(k % 4);
+    end
+  endtask
+
+  task automatic quick_check(int lane);
+    param_write(lane, 9, 1, 100, 32);
+    arrival(lane, 9);
+    arrival(lane, 9);
+    state_read(lane, 9);
+    counter_read(lane, 0);
+    settle();
+    counter_read(lane, 1);
+    send(header_word(OP_RTC_INC_READ, lane, 0, 0));
+    settle();
+  endtask
+
+  // (d) configuration order and framing
+  task automatic run_framing();
+    start(1);
+
+    $display("enable followed at once by the first arrival");
+    for (int l = 0; l < 4; l++) begin
+      wait_phase(4 * l);
+      param_write(l, 20 + l, 1, 10, 64);
+      arrival(l, 20 + l);
+      settle();
+      counter_read(l, 0);
+      settle();
+      if (rx_last(0) != data_word(0)) fail("the arrival behind the enabling write was dropped");
+    end
+
+    $display("arrivals followed at once by a state write with backlog 0");
+    xoff = 4'b0010;
+    param_write(1, 30, 1, 10, 64);
+    settle();
+    repeat (3) arrival(1, 30);
+    state_write(1, 30, model.now(), 0);
+    state_read(1, 30);
+    settle();
+    if (rx_last(0) != data_word(0)) fail("phantom backlog after the state write");
+    xoff = 0;
+    cycles(40);
+
+    $display("counter read behind dropped arrivals");
+    repeat (3) arrival(2, 31);
+    arrival(2, 250);
+    counter_read(2, 0);
+    settle();
+    if (rx_last(0) != data_word(4)) fail("the drop count misses the arrivals ahead of the read");
+
+    $display("unknown opcodes, wrong lengths and out-of-range addresses");
+    send(header_word(9, 2, 2, 7));
+    send(data_word(30'h1234));
+    send(data_word(30'h5678));
+    send(header_word(0, 1, 1, 3));
+    send(data_word(30'h1));
+    send(header_word(15, 3, 3, 255));
+    repeat (3) send(data_word($urandom));
+    send(header_word(8, 0, 0, 0));
+    send(header_word(OP_PARAM_READ, 1, 1, 5));
+    send(data_word(30'h3));
+    send(header_word(OP_PARAM_WRITE, 2, 0, 5));
+    send(header_word(OP_STATE_WRITE, 0, 1, 5));
+    send(data_word(30'h3));
+    send(header_word(OP_PARAM_WRITE, 2, 1, 192));
+    send(data_word(param_payload(1, 5, 5)));
+    send(header_word(OP_STATE_READ, 3, 0, 200));
+    send(header_word(OP_COUNTER_READ, 0, 0, 2));
+    send(header_word(OP_COUNTER_READ, 0, 0, 255));
+    send(header_word(OP_RTC_INC_READ, 2, 1, 9));
+    send(data_word(30'h0));
+    send(header_word(OP_RTC_INC_READ, 3, 0, 77));
+    arrival(2, 192);
+    settle();
+
+    $display("cut packets and stray data words");
+    send(data_word(30'h2a));
+    param_write(0, 40, 1, 3, 16);
+    send(data_word(30'h15));
+    send(header_word(OP_PARAM_WRITE, 1, 1, 41));
+    arrival(1, 41);
+    send(header_word(OP_STATE_WRITE, 2, 2, 42));
+    send(data_word(30'h100));
+    send(header_word(OP_STATE_READ, 2, 0, 42));
+    send(header_word(OP_RTC_INC_WRITE, 0, 1, 0));
+    send(header_word(OP_STATE_WRITE, 3, 2, 43));
+    arrival(3, 43);
+    send(data_word(30'h7));
+    send(header_word(9, 0, 2, 1));
+    send(data_word(30'h1));
+    send(header_word(OP_PARAM_READ, 0, 0, 40));
+    settle();
+
+    $display("core reset between a header and its data word");
+    send(header_word(OP_PARAM_WRITE, 0, 1, 44));
+    flush();
+    cycles(3);
+    core_reset(4);
+    send(data_word(param_payload(1, 1, 1)));
+    wait_ready();
+    settle();
+    param_read(0, 44);
+    settle();
+    if (rx_last(0) != data_word(0)) fail("the packet cut by the reset took effect");
+  endtask
+
+  // (e) drops, full FIFOs and status backpressure
+  task automatic run_drops();
+    int ready_low = 0;
+    start(1);
+
+    $display("drops: backlog 4095, disabled flow, flow out of range");
+    xoff = 4'b0001;
+    param_write(0, 3, 1, 0, 16);
+    state_write(0, 3, model.now(), 4095);
+    param_write(0, 4, 0, 0, 16);
+    settle();
+    arrival(0, 3);
+    arrival(0, 4);
+    arrival(0, 192);
+    arrival(0, 255);
+    counter_read(0, 0);
+    state_read(0, 3);
+    settle();
+    if (rx_last(3) != data_word(4)) fail("drop count is not 4");
+    xoff = 0;
+    cycles(64);
+
+    $display("full lane FIFOs");
+    for (int l = 0; l < 4; l++) param_write(l, 5, 1, 1023, 16);
+    settle();
+    repeat (10) arrival(2, 5);
+    repeat (6) arrival(1, 5);
+    arrival(3, 5);
+    fork
+      flush();
+      begin
+        repeat (60) begin
+          @(posedge clk);
+          if (evt_valid && !evt_ready) ready_low++;
+        end
+      end
+    join
+    settle();
+    if (ready_low == 0) fail("evt_ready never fell with a full FIFO");
+
+    $display("status backpressure with accesses to several lanes");
+    sts_ready = 0;
+    for (int l = 0; l < 4; l++) state_read(l, 5);
+    param_read(1, 5);
+    counter_read(2, 1);
+    send(header_word(OP_RTC_INC_READ, 0, 0, 0));
+    send(data_word(30'h1));
+    arrival(3, 5);
+    cycles(200);
+    if (model.expect_word.size() > STATUS_WORDS) fail("status output holds more than 8 words");
+    sts_steady = 0;
+    sts_random = 1;
+    sts_ready_percent = 30;
+    settle();
+    for (int i = 0; i < 6; i++) begin
+      for (int l = 0; l < 4; l++) begin
+        state_read(l, $urandom % 8);
+        arrival(l, 5);
+      end
+      counter_read(i % 4, i % 2);
+    end
+    settle();
+    sts_random = 0;
+    sts_ready = 1;
+    sts_steady = 1;
+    settle();
+  endtask
+
+  // (f) XOFF at every phase around the sampling edge
+  task automatic run_xoff();
+    start(1);
+    for (int l = 0; l < 4; l++)
+      for (int f = 0; f < 2; f++) begin
+        param_write(l, f, 1, 100, 40);
+        state_write(l, f, model.now(), 400);
+      end
+    settle();
+    for (int p = 0; p < 16; p++) begin
+      wait_phase(p);
+      xoff = 4'b1 << (p % 4);
+      @(negedge clk);
+      xoff = 0;
+      cycles(17);
+    end
+    for (int i = 0; i < 200; i++) begin
+      @(negedge clk);
+      xoff = $urandom;
+    end
+    xoff = 4'hf;
+    cycles(100);
+    xoff = 0;
+    for (int i = 0; i < 40; i++) begin
+      wait_phase($urandom % 16);
+      xoff = $urandom;
+      arrival($urandom % 4, $urandom % 2);
+    end
+    xoff = 0;
+    settle();
+    for (int l = 0; l < 4; l++) counter_read(l, 1);
+    settle();
+  endtask
+
+  // (g) an idle lane past 2^19 units of now, and back-to-back accesses
+  // around a due refresh
+  task automatic run_refresh();
+    bit [19:0] start_now;
+    longint idle_cycles;
+    int refreshed;
+    start(1);
+
+    $display("refresh under back-to-back accesses");
+    param_write(1, 0, 1, 1023, 20);
+    state_write(1, 0, model.now(), 300);
+    param_write(1, 1, 1, 1023, 24);
+    state_write(1, 1, model.now(), 300);
+    settle();
+    while ((cycle - model.release_cycle) % 256 < 150) @(negedge clk);
+    refreshed = model.refresh_pointer[1];
+    state_write(1, refreshed, model.now() - 20'h4_0100, 0);
+    settle();
+    for (int i = 0; i < 12; i++) begin
+      state_read(1, i % 2);
+      param_read(1, 2 + i);
+    end
+    settle();
+    state_read(1, refreshed);
+    state_write(1, 0, 0, 0);
+    state_write(1, 1, 0, 0);
+    settle();
+
+    $display("idle lane past 2^19 units of now");
+    ref_running = 0;
+    cycles(8);
+    rtc_write(20'hfffff);
+    settle();
+    ref_running = 1;
+    for (int f = 0; f < 8; f++) param_write(2, f, 1, 100 + f, 64);
+    param_write(2, 8, 0, 0, 16);
+    state_write(2, 8, model.now(), 3);
+    settle();
+    start_now = model.now();
+    idle_cycles = 0;
+    while (idle_cycles < 140000) begin
+      cycles(1000);
+      idle_cycles += 1000;
+    end
+    $display("now moved %0d units while lane 2 was idle", model.now() - start_now);
+    for (int f = 0; f < 8; f += 3) state_read(2, f);
+    settle();
+    arrival(2, 0);
+    arrival(2, 3);
+    arrival(2, 7);
+    param_write(2, 8, 1, 0, 16);
+    settle();
+    cycles(80);
+    for (int f = 0; f < 9; f++) state_read(2, f);
+    settle();
+    ref_running = 0;
+    cycles(8);
+    rtc_write(20'(RTC_INC_RESET));
+    settle();
+    ref_running = 1;
+  endtask
+
+  // (h) RTC_INC and now against the reference edges
+  task automatic run_rtc();
+    bit [19:0] seen;
+    longint edges_at_release;
+    longint toggles;
+    real expected;
+    int ticks;
+    int values[3] = '{263374, 20'h4_0000, 20'h1_8000};
+
+    start(0);
+    send(header_word(OP_RTC_INC_READ, 2, 0, 17));
+    settle();
+    if (rx_last(0) != data_word(30'(RTC_INC_RESET))) fail("RTC_INC does not reset to 263374");
+
+    foreach (values[i]) begin
+      ref_running = 0;
+      cycles(12);
+      rtc_write(20'(values[i]));
+      send(header_word(OP_RTC_INC_READ, i, 0, i));
+      settle();
+      if (rx_last(0) != data_word(30'(values[i]))) fail("RTC_INC read-back differs");
+      ref_running = 1;
+      for (int k = 0; k < 4; k++) begin
+        toggles = ref_toggles;
+        seen = model.now();
+        cycles(300 + $urandom % 900);
+        now_offset(100 + k, ticks);
+        if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks", ticks));
+      end
+    end
+
+    $display("now against the reference edges since the core reset");
+    ref_running = 0;
+    cycles(12);
+    rtc_write(20'(RTC_INC_RESET));
+    settle();
+    ref_running = 1;
+    core_reset(4);
+    wait_ready();
+    edges_at_release = toggles_at_release;
+    for (int k = 0; k < 3; k++) begin
+      cycles(2000);
+      loose_now = 1;
+      probe_now(150, seen);
+      loose_now = 0;
+      expected = (toggles_at_arrival - edges_at_release) * 263374.0 / 65536.0;
+      $display("now %0d after %0d reference edges, %0.1f expected", seen,
+               toggles_at_arrival - edges_at_release, expected);
+      if (seen < expected - 9.0 || seen > expected + 9.0)
+        fail("now does not follow the reference edges");
+    end
+  endtask
+
+  // (i) written timestamps far outside the window, (j) re-enabling a
+  // backlogged flow after a long disable
+  task automatic run_window();
+    bit [19:0] n;
+    start(1);
+
+    $display("state writes outside the window");
+    param_write(0, 1, 1, 50, 64);
+    state_write(0, 1, model.now(), 50);
+    param_write(0, 2, 1, 50, 64);
+    settle();
+    n = model.now();
+    state_write(0, 2, n + 20'h7_fff0, 5);
+    state_read(0, 2);
+    settle();
+    cycles(64);
+    state_write(0, 2, n + 20'h8_0010, 5);
+    state_read(0, 2);
+    settle();
+    cycles(64);
+    state_write(0, 2, model.now() + 20'h2_0000 + 20'd40, 5);
+    state_write(0, 1, model.now() - 20'h4_0000 - 20'd40, 5);
+    state_read(0, 2);
+    state_read(0, 1);
+    settle();
+    cycles(200);
+    state_write(0, 1, 0, 0);
+    state_write(0, 2, 0, 0);
+    settle();
+
+    $display("re-enabling a backlogged flow after a long disable");
+    ref_running = 0;
+    cycles(8);
+    rtc_write(20'hc0000);
+    settle();
+    ref_running = 1;
+    for (int f = 0; f < 3; f++) begin
+      param_write(3, f, 1, 30, 48);
+      state_write(3, f, model.now(), 500);
+    end
+    settle();
+    cycles(200);
+    param_write(3, 1, 0, 30, 48);
+    settle();
+    cycles(12000);
+    param_write(3, 1, 1, 30, 48);
+    state_read(3, 1);
+    settle();
+    cycles(400);
+    for (int f = 0; f < 3; f++) state_read(3, f);
+    param_write(3, 2, 0, 30, 48);
+    param_write(3, 2, 1, 30, 48);
+    settle();
+    cycles(200);
+    for (int l = 0; l < 4; l++) counter_read(l, 1);
+    settle();
+  endtask
+
+  // Random traffic against the model
+  task automatic run_random(int cells);
+    int lane;
+    int flow;
+    start(1);
+    for (int l = 0; l < 4; l++)
+      for (int f = 0; f < 6; f++) begin
+        param_write(l, f, $urandom % 5 != 0, $urandom % 1024, 16 + $urandom % 200);
+        state_write(l, f, model.now() - 20'($urandom % 500), $urandom % 20);
+      end
+    settle();
+    for (int step = 0; step < cells; step++) begin
+      wait_phase(8 + $urandom % 4);
+      lane = $urandom % 4;
+      flow = $urandom % 6;
+      case ($urandom % 16)
+        0, 1, 2, 3, 4, 5: begin
+          repeat (1 + $urandom % 4) arrival($urandom % 4, $urandom % 7);
+        end
+        6: param_write(lane, flow, $urandom % 4 != 0, $urandom % 1024, 16 + $urandom % 200);
+        7: state_write(lane, flow, model.now() + 20'($urandom % 600) - 20'd300, $urandom % 6);
+        8: state_read(lane, flow);
+        9: param_read(lane, flow);
+        10: begin
+          counter_read(lane, $urandom % 2);
+          settle();
+        end
+        11: xoff = $urandom;
+        12: xoff = 0;
+        13: begin
+          sts_steady = 0;
+          sts_ready = $urandom % 2;
+        end
+        14: begin
+          sts_ready = 1;
+          arrival(lane, 192 + $urandom % 64);
+        end
+        default: cycles($urandom % 40);
+      endcase
+    end
+    sts_ready = 1;
+    xoff = 0;
+    settle();
+    for (int l = 0; l < 4; l++) begin
+      counter_read(l, 0);
+      counter_read(l, 1);
+    end
+    settle();
+  endtask
+
+  // Closing lines
+
+  task automatic finish_run();
+    errors += model.errors;
+    if (quiet_answers != 0)
+      $display("lane answers with an idle lane: %0d, the slowest %0d cycles after the last word",
+               quiet_answers, max_answer_latency);
+    if (loose_events != 0) $display("now taken over from the block %0d times", loose_events);
+    $display("%0d cycles, %0d errors", cycle, errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    real limit_us;
+    #1;
+    limit_us = test_name == "refresh" ? 4000.0 : 1500.0;
+    #(limit_us * 1000.0);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  // Top
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.8;
+    if (!$value$plusargs("ref_period_ns=%f", ref_period_ns)) ref_period_ns = 51.44;
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    ref_slot = 0;
+    ref_offset_ns = period_ns * 0.26;
+    ref_locked = 0;
+    ref_running = 0;
+    model = new();
+    errors = 0;
+    cycle = 0;
+    sts_ready = 1;
+    sts_steady = 1;
+    sts_random = 0;
+    xoff = 0;
+    evt_valid = 0;
+    evt_data = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    rst_n = 1;
+    ref_rst_n = 1;
+    ref_edges = 0;
+    ref_toggles = 0;
+    max_answer_latency = 0;
+    $display("test %s, seed %0d, clk %0.3f ns, ref_clk %0.3f ns", test_name, seed, period_ns,
+             ref_period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "ref_reset": run_ref_reset();
+      "min_resets": run_min_resets();
+      "framing": run_framing();
+      "drops": run_drops();
+      "xoff": run_xoff();
+      "refresh": run_refresh();
+      "rtc": run_rtc();
+      "window": run_window();
+      "random": run_random(1500);
+      default: fail({"unknown test ", test_name});
+    endcase
+    settle();
+    finish_run();
+  end
+
+endmodule
