@@ -116,19 +116,22 @@ def describe(word):
 
 @dataclass
 class Timing:
-    """Latencies that the interface leaves to the implementation."""
+    """Latencies that the interface leaves to the implementation.
+
+    The decoder values are the ones the RTL shows at its ports.
+    """
     # clock edges from the first edge that samples a new toggle level to the
     # one that loads the new now
     now_edges: int = 4
     # cycles from the take of a packet's last word to the first M slot that
     # can take its access
-    config_delay: int = 1
-    # cycles from the lane's done pulse (t+2) to the answer in the status
-    # output, which also ends the access
+    config_delay: int = 3
+    # cycles from the lane's done pulse (t+2) to the end of the access,
+    # which lets the words behind it in
     answer_delay: int = 1
     # cycles from the take of the last word of a decoder-only packet to
     # its answer
-    local_answer_delay: int = 1
+    local_answer_delay: int = 2
 
 
 @dataclass
@@ -474,7 +477,7 @@ class CellScheduler:
             lane = self.lanes[l]
             if len(lane.fifo) >= FIFO_DEPTH:
                 return
-            if self.busy is not None and self.busy.lane == l and self.busy_blocks_lane():
+            if self.busy_blocks_lane(l):
                 return
             self.skid.popleft()
             lane.fifo.append((word & 0xFF, c + 1))
@@ -514,9 +517,15 @@ class CellScheduler:
         else:
             self.complete(packet, c)
 
-    def busy_blocks_lane(self):
-        return self.busy.opcode in LANE_OPCODES + (OP_COUNTER_READ,) and not self.busy.error \
-            and not self.busy.stray
+    def busy_blocks_lane(self, l):
+        # A counter read holds back arrivals for every lane, since it waits
+        # for all four FIFOs to drain.
+        packet = self.busy
+        if packet is None or packet.error or packet.stray:
+            return False
+        if packet.opcode == OP_COUNTER_READ:
+            return True
+        return packet.opcode in LANE_OPCODES and packet.lane == l
 
     def cut_open(self, c):
         packet = self.open
