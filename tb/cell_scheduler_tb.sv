@@ -645,16 +645,24 @@ module cell_scheduler_tb;
   task automatic run_min_resets();
     int ticks;
     bit [19:0] seen;
-    rst_n = 1;
-    ref_rst_n = 1;
+    // Assert both resets at time zero, so that the start state is the
+    // simulator's own (random in the gate runs), and no unreset cycle runs
+    // with an unknown state in four-state simulation.
+    $display("both resets at their minimum length, together, from the start state");
     ref_locked = 1;
     ref_running = 1;
-    cycles(5 + $urandom % 7);
-
-    $display("both resets at their minimum length, together, from the start state");
+    rst_n = 0;
+    ref_rst_n = 0;
     fork
-      core_reset(4);
-      ref_reset(2);
+      begin
+        cycles(4);
+        #(period_ns / 8.0) rst_n = 1;
+        ref_slot = int'((cycle + 2) % 4);
+      end
+      begin
+        repeat (2) @(posedge ref_clk);
+        #(ref_period_ns / 8.0) ref_rst_n = 1;
+      end
     join
     wait_ready();
     quick_check(0);
