@@ -1,0 +1,115 @@
+# SRAM placement and placement regions
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo $::floorplan(halo)
+
+# Find the SRAMs by master and lane
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::floorplan(sram_master)} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {u_lane\\?\[(\d)\\?\][./]u_(state|param)_ram[./]} $name -> lane kind]} {
+    error "macro_place: $name is no lane's state or parameter SRAM"
+  }
+  lassign $::floorplan(lane$lane,$kind) x y
+  place_macro -macro_name $name -location [list $x $y] -orientation $::floorplan(orientation) -exact
+  $inst setPlacementStatus FIRM
+
+  # Keep rows and cells out of the halo
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu - $halo}]
+  set y0 [expr {double([$box yMin]) / $dbu - $halo}]
+  set x1 [expr {double([$box xMax]) / $dbu + $halo}]
+  set y1 [expr {double([$box yMax]) / $dbu + $halo}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+  puts [format "macro_place: %-34s lane %d %-5s at %8.3f %8.3f %s" $name $lane $kind $x $y \
+    $::floorplan(orientation)]
+  incr placed
+}
+if {$placed != 8} {
+  error "macro_place: placed $placed SRAMs, expected 8"
+}
+
+# Cut the rows under the halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Placement regions
+# Only registers carry their unit's name in the flat netlist. Each other cell
+# joins the region of the nearest register that it reaches over nets of a few
+# pins, so that the logic stays with its registers. The regions steer global
+# placement only and are taken out after it.
+set regions [dict create]
+dict for {name boxes} $::floorplan(regions) {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  dict set regions $name $region
+}
+
+set patterns {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend patterns lane${lane}_tree [format {^u_lane\\?\[%d\\?\]\.(u_tree|u_grant_stage)\.} $lane]
+  lappend patterns lane$lane [format {^u_lane\\?\[%d\\?\]\.} $lane]
+}
+lappend patterns decoder {^(u_decoder|u_rtc|u_cell_timer|u_core_reset|u_ref_reset)\.}
+
+proc is_free_cell {inst} {
+  return [expr {[$inst isBlock] || [regexp {__s?dlclkp} [[$inst getMaster] getName]]}]
+}
+
+set owner [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[is_free_cell $inst]} {
+    continue
+  }
+  foreach {name pattern} $patterns {
+    if {[regexp $pattern [$inst getName]]} {
+      dict set owner $inst $name
+      lappend queue $inst
+      break
+    }
+  }
+}
+set named [llength $queue]
+
+for {set head 0} {$head < [llength $queue]} {incr head} {
+  set inst [lindex $queue $head]
+  set name [dict get $owner $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > 24} {
+      continue
+    }
+    foreach pin $pins {
+      set other [$pin getInst]
+      if {![dict exists $owner $other] && ![is_free_cell $other]} {
+        dict set owner $other $name
+        lappend queue $other
+      }
+    }
+  }
+}
+
+set counts [dict create]
+dict for {inst name} $owner {
+  [dict get $regions $name] addInst $inst
+  dict incr counts $name
+}
+dict for {name count} $counts {
+  puts [format "macro_place: region %-10s %6d cells" $name $count]
+}
+puts "macro_place: $named cells placed in regions by name, [expr {[dict size $owner] - $named}] by their nets"
