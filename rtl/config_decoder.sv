@@ -428,7 +428,11 @@ module config_decoder (
 
   assign lane_rdata  = config_rdata[packet_lane];
   assign lane_error  = config_error[packet_lane];
-  assign count_value = packet_address[0] ? grant_count[packet_lane] : drop_count[packet_lane];
+  // Include a grant pulsing in the sampling cycle, because it is already on
+  // grant_valid. No drop can pulse then, since the read waits for arrivals.
+  assign count_value = packet_address[0]
+                     ? grant_count[packet_lane] + {23'd0, grant_pulse[packet_lane]}
+                     : drop_count[packet_lane];
 
   always_comb begin
     answer_write   = answer_stray | answer_cut | complete;
