@@ -1,0 +1,195 @@
+# Cell scheduler build
+
+DESIGN_NAME := cell_scheduler
+FLOWS_PER_LANE ?= 192
+THREADS := 8
+PYTHON ?= python3
+
+BUILD_DIR := $(CURDIR)/build/$(DESIGN_NAME)
+ORFS_HOME := $(BUILD_DIR)/orfs
+ORFS_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN_NAME)/base
+ORFS_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN_NAME)/base
+CONFIG := $(CURDIR)/flow/config.mk
+SDC_FILE := $(CURDIR)/flow/cell_scheduler.sdc
+SIGNOFF_DIR := /opt/signoff
+
+RTL_FILES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SLOW_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS := $(VIEWS_DIR)/$(SRAM).lib $(VIEWS_DIR)/$(SRAM).lef
+
+SYNTH_LIBS := $(SLOW_LIB) $(VIEWS_DIR)/$(SRAM).lib
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+              $(VIEWS_DIR)/$(SRAM).lef
+
+# The layout flow, one stage a call
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+       WORK_HOME=$(ORFS_HOME) BUILD_DIR=$(BUILD_DIR)
+
+# The platform's list of barred cells, as the flow sees it
+DONT_USE_CELLS = $(filter sky130_%,$(shell $(ORFS) -s print-DONT_USE_CELLS))
+
+include tools/tools.mk
+
+.PHONY: all synth synth-units floorplan global_place place cts route final signoff early ci-place equiv views clean FORCE
+.DELETE_ON_ERROR:
+
+all: final
+
+# A stage's digest holds its settings and the sums of its input files. It is
+# rewritten only when one of them changes, so a stage reruns on a change of
+# content and not on a new time stamp.
+define digest
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# SRAM views
+# The flow reads copies of the SRAM's views: the Liberty without the 0.04 ns
+# slew limit on the address and mask pins, which stops repair at the slow
+# corner, and the LEF with a gate area on every input pin, without which the
+# router leaves antenna faults on the nets into the macro.
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(SRAM).lib: $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(VIEWS_DIR)/$(SRAM).lef: $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# Synthesis
+synth: $(BUILD_DIR)/synth/synth.v
+
+$(BUILD_DIR)/synth/inputs.sha256: $(VIEWS) FORCE
+	$(call digest,$(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SYNTH_LIBS) $(SYNTH_LEFS),\
+	  FLOWS_PER_LANE=$(FLOWS_PER_LANE) $(DONT_USE_CELLS))
+
+$(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/synth/inputs.sha256
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	rm -rf $(@D)/stages $(@D)/run.json
+	$(call synthesize,$(@D))
+
+# Unit sizes, from a run that keeps the hierarchy
+synth-units: $(BUILD_DIR)/synth_units/cells.rpt
+
+$(BUILD_DIR)/synth_units/cells.rpt: $(BUILD_DIR)/synth/inputs.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$(@D),SYNTH_UNITS=1)
+
+# Floorplan
+floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
+
+FLOORPLAN_SCRIPTS = $(wildcard flow/floorplan.py flow/macro_place.tcl flow/pdn.tcl flow/io_place.tcl \
+                    flow/scan_replace.tcl)
+
+$(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v $(VIEWS) FORCE
+	$(call digest,$(BUILD_DIR)/synth/synth.v $(SDC_FILE) $(CONFIG) $(VIEWS) $(FLOORPLAN_SCRIPTS))
+
+$(BUILD_DIR)/floorplan/floorplan.odb: $(BUILD_DIR)/floorplan/inputs.sha256
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD_DIR)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(@D)/floorplan.sdc
+
+# Global placement and scan stitching
+global_place: $(BUILD_DIR)/global_place/global_place.odb
+
+$(BUILD_DIR)/global_place/inputs.sha256: $(BUILD_DIR)/floorplan/floorplan.odb FORCE
+	$(call digest,$< $(<D)/floorplan.sdc $(CONFIG) $(wildcard flow/scan_stitch.tcl))
+
+$(BUILD_DIR)/global_place/global_place.odb: $(BUILD_DIR)/global_place/inputs.sha256
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
+
+# Repair and detailed placement
+place: $(BUILD_DIR)/place/place.odb
+
+$(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/global_place/global_place.odb FORCE
+	$(call digest,$< $(BUILD_DIR)/floorplan/floorplan.sdc $(CONFIG) flow/tie_padding.tcl)
+
+$(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(ORFS_RESULTS)/3_place.odb $@
+	cp $(ORFS_RESULTS)/3_place.sdc $(@D)/place.sdc
+
+# Clock tree and timing repair
+cts: $(BUILD_DIR)/cts/cts.odb
+
+$(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
+	$(call digest,$< $(<D)/place.sdc $(CONFIG) $(SDC_FILE) flow/cts_post.tcl flow/tie_padding.tcl $(wildcard flow/cts_pre.tcl))
+
+$(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/cts.sdc
+
+# Routing
+route: $(BUILD_DIR)/route/route.odb
+
+$(BUILD_DIR)/route/inputs.sha256: $(BUILD_DIR)/cts/cts.odb FORCE
+	$(call digest,$< $(<D)/cts.sdc $(CONFIG) flow/grt_pre.tcl flow/tie_padding.tcl)
+
+$(BUILD_DIR)/route/route.odb: $(BUILD_DIR)/route/inputs.sha256
+	$(ORFS) do-route
+	cp $(ORFS_RESULTS)/5_route.odb $@
+	cp $(ORFS_RESULTS)/5_route.sdc $(@D)/route.sdc
+
+# Fill, final reports and GDS
+final: $(BUILD_DIR)/final/final.gds
+
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/route/route.odb FORCE
+	$(call digest,$< $(<D)/route.sdc $(CONFIG))
+
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/inputs.sha256
+	$(ORFS) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.v $(@D)/
+	cd $(@D) && mv 6_final.odb final.odb && mv 6_final.def final.def && mv 6_final.v final.v
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Sign-off
+signoff: $(BUILD_DIR)/final/final.gds
+	signoff run signoff/$(DESIGN_NAME).toml
+
+# Constraints and taps on the placed design, ahead of routing
+early: $(BUILD_DIR)/global_place/global_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
+
+$(BUILD_DIR)/global_place/global_place.def: $(BUILD_DIR)/global_place/global_place.odb
+	DB_FILE=$< DEF_FILE=$@ $(LAYOUT_SHELL) flow/write_def.tcl
+
+# Continuous integration: the flow through global placement, then its checks
+ci-place: $(BUILD_DIR)/global_place/checks.rpt
+	$(PYTHON) scripts/check_flow.py $< $(ORFS_LOGS)
+
+$(BUILD_DIR)/global_place/checks.rpt: $(BUILD_DIR)/global_place/global_place.odb $(VIEWS) $(SDC_FILE) \
+                                     flow/place_checks.tcl
+	DB_FILE=$< SDC_FILE=$(SDC_FILE) LIB_FILES="$(SYNTH_LIBS)" REPORT_FILE=$@ \
+	  $(LAYOUT_SHELL) flow/place_checks.tcl > $(@D)/checks.log 2>&1 || { tail -20 $(@D)/checks.log; exit 1; }
+	cat $(@D)/checks.log >> $@
+
+# Equivalence of the placed netlist, scan included, with the RTL
+equiv: $(BUILD_DIR)/equiv/equivalent
+
+$(BUILD_DIR)/equiv/netlist.v: $(BUILD_DIR)/global_place/global_place.odb flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ $(LAYOUT_SHELL) flow/write_netlist.tcl
+
+$(BUILD_DIR)/equiv/equivalent: $(BUILD_DIR)/equiv/netlist.v $(BUILD_DIR)/synth/synth.v tools/equiv.yaml
+	$(call prove_equivalence,$(realpath $(BUILD_DIR))/equiv/run,$<,$(BUILD_DIR)/synth/stages)
+	touch $@
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
