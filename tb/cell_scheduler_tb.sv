@@ -1166,6 +1166,7 @@ module cell_scheduler_tb;
   // Top
 
   initial begin
+    int edges;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.8;
@@ -1177,6 +1178,7 @@ module cell_scheduler_tb;
     ref_locked = 0;
     ref_running = 0;
     model = new();
+    if ($value$plusargs("now_edges=%d", edges)) model.now_edges = edges;
     errors = 0;
     cycle = 0;
     sts_ready = 1;
