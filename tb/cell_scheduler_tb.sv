@@ -863,7 +863,10 @@ module cell_scheduler_tb;
     send(data_word(30'h1));
     arrival(3, 5);
     cycles(200);
-    if (model.expect_word.size() > STATUS_WORDS) fail("status output holds more than 8 words");
+    // Two state reads fill six of the eight words, and the third must wait
+    if (model.occupancy != 6)
+      fail($sformatf("the block took packets for %0d answer words with sts_ready low, not 6",
+                     model.occupancy));
     sts_steady = 0;
     sts_random = 1;
     sts_ready_percent = 30;
