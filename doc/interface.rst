@@ -73,9 +73,9 @@ packet that the reset cut, is answered as a stray data word.
 
 A reference reset alone stops ``now`` until ``ref_rst_n`` is released and the
 reference runs again. Its assertion and its release together add at most one
-tick. After a core reset ends, ``now`` starts from 0 and can take one extra
-tick in its first cycles, because the synchronized toggle is compared with a
-cleared register.
+tick. After a core reset ends, ``now`` starts from 0 and can take one tick
+more or one fewer in its first cycles, because the core side of the toggle
+synchronizer restarts from a cleared state while the toggle keeps its value.
 
 Event words
 -----------
@@ -245,7 +245,8 @@ stray data word         as a header with a one-word answer
 A configuration access for lane l is handed to the lane only when its FIFO is
 empty, so it acts after every arrival ahead of it and before every arrival
 behind it. A ``COUNTER_READ`` waits until every lane FIFO is empty and every
-arrival taken from them has been counted or not. Only one packet is in
+arrival taken from them has been counted or not, and arrivals for every lane
+wait behind it, so that it cannot be held off. Only one packet is in
 progress at a time.
 
 These are the outcomes where requests meet on one flow or resource:
@@ -289,6 +290,7 @@ the first phase 8 at least two cycles later, so it is in the tree within 24
 cycles of its acceptance. The first grant it can cause is at phase 3 of the
 next cell time.
 
-An answer to a lane access appears on ``sts_data`` within two cell times of
-the packet's last word when the lane's FIFO is empty and the status output is
-taken.
+An answer to a lane access appears on ``sts_data`` within 40 cycles of the
+packet's last word when the lane's FIFO is empty and the status output is
+taken: at most 21 cycles, plus one cell time when a refresh is due in the same
+M slot.

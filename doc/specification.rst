@@ -190,11 +190,19 @@ sign bit, and the registered XOFF is low. The grant stage registers the grant
 and the flow at the end of t+2, so ``grant_valid`` is high in t+3 (phase 3).
 Without a valid root at phase 0 the G slot is empty.
 
-The A event takes the FIFO head at phase 8 if the FIFO holds one, and reports
+The A event takes the FIFO head at phase 8 if the FIFO holds one in that
+cycle, including a head that first shows in phase 8. ``arrival_take`` is
+therefore decided in phase 8 itself, and the A event's read addresses reach
+the SRAM pins through a 2:1 multiplexer from the decoder's head register. The
+G and M slots decide in the cycle before and drive the pins from flops. An
+arrival or an access for a flow at or above ``FLOWS_PER_LANE`` makes no SRAM
+access and no tree update, and only gives its done pulse. The A event reports
 its outcome to the decoder in t+2 (a done pulse with a drop flag), which the
 decoder uses for its drop counter and for the counter-read wait.
 
 The M event takes a due refresh first, else the pending configuration access.
+The lane samples ``config_valid`` and the access in phase 3, so an access that
+the decoder presents by phase 3 runs in that cell time's M slot.
 A configuration access for a flow at or above ``FLOWS_PER_LANE`` is answered
 with an error and changes nothing. The read words of f go back to the decoder
 with a done pulse in t+2.
