@@ -9,8 +9,12 @@ read_liberty {*}$::env(SYNTH_LIBS)
 set_dont_use -quiet $::env(SYNTH_DONT_USE)
 read_lef {*}$::env(SYNTH_LEFS)
 
-# Read the RTL
-read_rtl -top $::env(DESIGN_NAME) -parameter FLOWS_PER_LANE=$::env(FLOWS_PER_LANE) {*}$::env(RTL_FILES)
+# Read the RTL, at the RTL's own size unless another is asked for
+set size {}
+if {$::env(FLOWS_PER_LANE) ne ""} {
+  set size [list -parameter FLOWS_PER_LANE=$::env(FLOWS_PER_LANE)]
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$size {*}$::env(RTL_FILES)
 
 # Keep every register of the RTL under its own name and polarity, so that the
 # layout can be proved against the RTL register by register.

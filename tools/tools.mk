@@ -28,7 +28,7 @@ define prove_equivalence
 	cp $(2) $(1)/in/net_scan.v
 	$(PYTHON) scripts/drop_ports.py $(1)/in/net_scan.v $(1)/in/net.v scan_out
 	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
-	  -G FLOWS_PER_LANE=$(FLOWS_PER_LANE) --remove-port scan_out \
+	  $(if $(FLOWS_PER_LANE),-G FLOWS_PER_LANE=$(FLOWS_PER_LANE)) --remove-port scan_out \
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	cp $(SLOW_LIB) $(1)/in/cells.lib
