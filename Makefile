@@ -1,7 +1,6 @@
 # Cell scheduler build
 
 DESIGN_NAME := cell_scheduler
-FLOWS_PER_LANE ?= 192
 THREADS := 8
 PYTHON ?= python3
 
@@ -13,7 +12,11 @@ CONFIG := $(CURDIR)/flow/config.mk
 SDC_FILE := $(CURDIR)/flow/cell_scheduler.sdc
 SIGNOFF_DIR := /opt/signoff
 
-RTL_FILES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+# Synthesis takes the RTL's own FLOWS_PER_LANE. A value given to make serves
+# size trials only, since sign-off reads the RTL with its default.
+FLOWS_PER_LANE ?=
+
+RTL_FILES := $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])'))
 
 # Kit views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
