@@ -59,13 +59,18 @@ set_input_delay {*}$outside -min 0.0 [get_ports xoff*]
 set_output_delay {*}$outside -max 8.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
-# In the flow scan_en and scan_in are free. One chain starts on the reference
-# flops, so a bound of one core period takes the place of their clock, and
-# they are taken off hold. Sign-off times them in scan_shift.
+# One chain starts on the reference flops, so scan_in has no single clock to
+# count from. A bound of one core period stands in for its budget, and it is
+# taken off hold, since the chains are timed in scan_shift.
+set_max_delay 12.8 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
+# In the flow, where scan_en is free too, scan_en and scan_in count from clk
+# under the same bound, so that no scan pin is left untimed.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$outside 0.0 [get_ports {scan_en scan_in*}]
-  set_max_delay 12.8 -ignore_clock_latency -from [get_ports {scan_en scan_in*}]
-  set_false_path -hold -from [get_ports {scan_en scan_in*}]
+  set_max_delay 12.8 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # Resets
