@@ -172,8 +172,12 @@ $(BUILD_DIR)/global_place/global_place.def: $(BUILD_DIR)/global_place/global_pla
 	DB_FILE=$< DEF_FILE=$@ $(LAYOUT_SHELL) flow/write_def.tcl
 
 # Continuous integration: the flow through global placement, then its checks
+GLOBAL_PLACE_LOGS = $(addprefix $(ORFS_LOGS)/,1_synth.log 2_1_floorplan.log 2_2_floorplan_macro.log \
+                    2_3_floorplan_tapcell.log 2_4_floorplan_pdn.log 3_1_place_gp_skip_io.log \
+                    3_2_place_iop.log 3_3_place_gp.log)
+
 ci-place: $(BUILD_DIR)/global_place/checks.rpt
-	$(PYTHON) scripts/check_flow.py $< $(ORFS_LOGS)
+	$(PYTHON) scripts/check_flow.py $< $(GLOBAL_PLACE_LOGS)
 
 $(BUILD_DIR)/global_place/checks.rpt: $(BUILD_DIR)/global_place/global_place.odb $(VIEWS) $(SDC_FILE) \
                                      flow/place_checks.tcl

@@ -17,10 +17,10 @@ UNMATCHED = re.compile(r"WARNING.*(not found|does nothing|matches nothing|no obj
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_flow.py CHECK_REPORT FLOW_LOG_DIR")
+    if len(sys.argv) < 3:
+        sys.exit("usage: check_flow.py CHECK_REPORT FLOW_LOG...")
     report = Path(sys.argv[1])
-    log_dir = Path(sys.argv[2])
+    logs = [Path(name) for name in sys.argv[2:]]
     faults = []
 
     print(f"check_flow: reading {report}")
@@ -40,10 +40,10 @@ def main():
             print(f"  {line}")
 
     # Constraints that match nothing, in the checks' own reading and in the flow's
-    logs = sorted(log_dir.glob("*.log"))
-    if not logs:
-        faults.append(f"no flow logs in {log_dir}")
-    for path in [report] + logs:
+    missing = [path for path in logs if not path.is_file()]
+    for path in missing:
+        faults.append(f"{path}: no such log, so its constraints were not checked")
+    for path in [report] + [path for path in logs if path.is_file()]:
         for line in path.read_text(errors="replace").splitlines():
             if UNMATCHED.search(line):
                 faults.append(f"{path.name}: {line.strip()}")
