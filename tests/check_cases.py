@@ -82,6 +82,27 @@ def expand_random(seed, cells):
     return out
 
 
+def expand_sweep(seed):
+    """Every flow of every lane with a random rate and a short backlog."""
+    rng = random.Random(seed)
+    out = []
+    for flow in range(ref.FLOWS_PER_LANE):
+        for lane in range(4):
+            out += packet_words("param_write", [lane, flow, 1, rng.randrange(1024),
+                                                16 + rng.randrange(1500)])
+    out.append("settle")
+    for index in range(3 * ref.FLOWS_PER_LANE):
+        out += packet_words("arrival", [rng.randrange(4), rng.randrange(ref.FLOWS_PER_LANE)])
+        if index % 16 == 0:
+            out.append("idle %d" % rng.randrange(40))
+    out += ["settle", "idle 2000"]
+    for lane in range(4):
+        for flow in range(0, ref.FLOWS_PER_LANE, 7):
+            out += packet_words("state_read", [lane, flow])
+    out.append("settle")
+    return out
+
+
 def packet_words(name, args):
     h, d = ref.header_word, ref.data_word
     if name == "arrival":
@@ -130,6 +151,8 @@ def expand(lines):
                 if depth:
                     body.append(inner)
             out += expand(body) * number(args[0])
+        elif name == "sweep":
+            out += expand_sweep(number(args[0]))
         elif name == "random":
             out += expand_random(number(args[0]), number(args[1]))
         elif name in PACKETS:
