@@ -1,0 +1,596 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed layout"""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+import floorplan as plan  # noqa: E402
+
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+CELL_LEF = FLOW_HOME / "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
+REPEATER = re.compile(r"__(buf|clkbuf|inv|clkinv|clkinvlp|bufinv|dlygate\w+)_\d+$")
+FLOP = re.compile(r"^sky130_fd_sc_hd__e?df")
+SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df")
+LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_")
+CLOCK_GATE = re.compile(r"__s?dlclkp_")
+PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
+SIDES = [
+    (r"^(evt_|sts_)", "west"),
+    (r"^(grant_|xoff)", "east"),
+    (r"^(clk|ref_clk|rst_n|ref_rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)", "south"),
+]
+PIN_LAYERS = {"met2", "met3"}
+SCAN_EN_FANOUT = 40
+CHAIN_BALANCE = 1.1
+UTILIZATION_CEILING = 0.60
+ASPECT_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.02
+
+
+class Def:
+    """The parts of a DEF file that the checks read."""
+
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = tuple(int(v) / self.dbu for v in die.groups())
+        self.rows = []
+        for found in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count, _, step, _ = (int(v) for v in found.groups())
+            self.rows.append((x / self.dbu, y / self.dbu, (x + count * step) / self.dbu))
+        self.components = {}
+        for body in self.statements(text, "COMPONENTS"):
+            fields = body.split()
+            placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", body)
+            self.components[fields[0]] = {
+                "master": fields[1],
+                "status": placed.group(1) if placed else "UNPLACED",
+                "x": int(placed.group(2)) / self.dbu if placed else None,
+                "y": int(placed.group(3)) / self.dbu if placed else None,
+                "orient": placed.group(4) if placed else None,
+            }
+        self.pins = {}
+        for body in self.statements(text, "PINS"):
+            name = body.split()[0]
+            layer = re.search(r"\+ LAYER (\S+)", body)
+            placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body)
+            special = "+ SPECIAL" in body
+            direction = re.search(r"\+ DIRECTION (\w+)", body)
+            self.pins[name] = {
+                "direction": direction.group(1) if direction else None,
+                "layer": layer.group(1) if layer else None,
+                "x": int(placed.group(2)) / self.dbu if placed else None,
+                "y": int(placed.group(3)) / self.dbu if placed else None,
+                "special": special,
+            }
+        self.nets = {}
+        self.wire_layers = defaultdict(set)
+        for body in self.statements(text, "NETS"):
+            name = body.split()[0]
+            connections = re.findall(r"\( (\S+) (\S+) \)", body.split("+")[0])
+            self.nets[name] = [(inst, pin) for inst, pin in connections]
+            for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", body):
+                self.wire_layers[name].add(layer)
+        self.net_of = {}
+        for net, connections in self.nets.items():
+            for connection in connections:
+                self.net_of[connection] = net
+
+    @staticmethod
+    def statements(text, section):
+        found = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.M | re.S)
+        if not found:
+            return []
+        return [part.strip()[1:].strip() for part in found.group(1).split(";") if part.strip().startswith("-")]
+
+
+def read_make_settings(paths):
+    settings = {}
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def read_cell_sizes(lef):
+    sizes = {}
+    for found in re.finditer(r"MACRO (\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef).read_text(), re.S):
+        sizes[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+    return sizes
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, faults, detail=""):
+        if faults:
+            self.failed += 1
+            print(f"check_floorplan: FAIL {name}")
+            for fault in faults[:12]:
+                print(f"check_floorplan:   {fault}")
+            if len(faults) > 12:
+                print(f"check_floorplan:   and {len(faults) - 12} more")
+        else:
+            self.passed += 1
+            print(f"check_floorplan: ok   {name}{': ' + detail if detail else ''}")
+
+
+class Netlist:
+    """Connectivity of the DEF's components, for the scan and clock checks."""
+
+    def __init__(self, layout):
+        self.layout = layout
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for net, connections in layout.nets.items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    if layout.pins.get(pin, {}).get("direction") == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    else:
+                        self.loads[net].append(("PIN", pin))
+                elif pin in OUTPUT_PINS:
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.layout.components[inst]["master"] if inst in self.layout.components else ""
+
+    def net(self, inst, pin):
+        return self.layout.net_of.get((inst, pin))
+
+    def output(self, inst):
+        return self.net(inst, "Q") or self.net(inst, "Q_N") or self.net(inst, "X") or self.net(inst, "Y")
+
+    def source(self, net):
+        """Cell or port that drives a net, through buffers and inverters."""
+        for _ in range(32):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            inst, _ = driver
+            if inst == "PIN" or not REPEATER.search(self.master(inst)):
+                return driver
+            net = self.net(inst, "A")
+        return None
+
+    def sinks(self, net):
+        """Pins that a net reaches through buffers and inverters."""
+        found, nets = [], [net]
+        while nets:
+            for inst, pin in self.loads.get(nets.pop(), []):
+                if REPEATER.search(self.master(inst)):
+                    nets.append(self.output(inst))
+                else:
+                    found.append((inst, pin))
+        return found
+
+    def clock_port(self, inst):
+        net = self.net(inst, "CLK") or self.net(inst, "GATE_N")
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            cell, _ = driver
+            if cell == "PIN":
+                return driver[1]
+            master = self.master(cell)
+            if REPEATER.search(master):
+                net = self.net(cell, "A")
+            elif CLOCK_GATE.search(master):
+                net = self.net(cell, "CLK")
+            else:
+                return None
+        return None
+
+
+def check_settings(report, settings, scripts):
+    faults = []
+    expected = {
+        "MIN_ROUTING_LAYER": "met1",
+        "MAX_ROUTING_LAYER": "met4",
+        "MACRO_PLACE_HALO": f"{plan.HALO:g} {plan.HALO:g}",
+    }
+    for key, value in expected.items():
+        if settings.get(key, "").split() != value.split():
+            faults.append(f"{key} is '{settings.get(key, '')}', expected '{value}'")
+    hooks = {
+        "FOOTPRINT_TCL": "io_place.tcl",
+        "MACRO_PLACEMENT_TCL": "macro_place.tcl",
+        "PDN_TCL": "pdn.tcl",
+        "POST_FLOORPLAN_TCL": "scan_replace.tcl",
+        "POST_GLOBAL_PLACE_TCL": "scan_stitch.tcl",
+        "PRE_CTS_TCL": "cts_pre.tcl",
+    }
+    for key, script in hooks.items():
+        if not settings.get(key, "").endswith(script):
+            faults.append(f"{key} is '{settings.get(key, '')}', expected flow/{script}")
+    for key in ("DIE_AREA", "CORE_AREA"):
+        if key not in settings:
+            faults.append(f"{key} is not set")
+    for script in scripts:
+        if not script.exists():
+            faults.append(f"{script} is missing")
+    report.check("flow settings", faults, "routing on met1 to met4, halo and hooks as planned")
+
+
+def check_outline(report, layout, settings, netlist_area):
+    faults = []
+    die = tuple(float(v) for v in settings.get("DIE_AREA", "0 0 0 0").split())
+    if any(abs(a - b) > 0.01 for a, b in zip(die, layout.die)):
+        faults.append(f"die {layout.die} differs from DIE_AREA {die}")
+    core = tuple(float(v) for v in settings.get("CORE_AREA", "0 0 0 0").split())
+    if not layout.rows:
+        faults.append("the layout has no rows")
+        report.check("outline", faults)
+        return core
+    rows = (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+            max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + plan.ROW_HEIGHT)
+    if any(abs(a - b) > plan.SITE_WIDTH for a, b in zip(rows, core)):
+        faults.append(f"rows span {rows}, CORE_AREA is {core}")
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = height / width
+    if abs(aspect - plan.ASPECT_RATIO) > ASPECT_TOLERANCE * plan.ASPECT_RATIO:
+        faults.append(f"core aspect ratio {aspect:.3f}, expected {plan.ASPECT_RATIO}")
+    detail = f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}"
+    if netlist_area is not None:
+        starting = netlist_area / (width * height)
+        if abs(starting - plan.UTILIZATION) > UTILIZATION_TOLERANCE:
+            faults.append(f"starting utilization {100 * starting:.1f}%, expected {100 * plan.UTILIZATION:.0f}%")
+        detail += f", starting utilization {100 * starting:.1f}%"
+    report.check("outline and aspect ratio", faults, detail)
+    return core
+
+
+def check_utilization(report, layout, sizes, core):
+    area = 0.0
+    unknown = set()
+    for component in layout.components.values():
+        master = component["master"]
+        if PHYSICAL.search(master):
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = area / core_area
+    faults = [f"no size for {master}" for master in sorted(unknown)]
+    if utilization > UTILIZATION_CEILING:
+        faults.append(f"placed utilization {100 * utilization:.1f}% over {100 * UTILIZATION_CEILING:.0f}%")
+    report.check("placed utilization", faults, f"{100 * utilization:.1f}% of the core, macros included")
+
+
+def lane_of(name):
+    found = re.search(r"u_lane\\?\[(\d)\\?\][./]u_(state|param)_ram[./]", name)
+    return (int(found.group(1)), found.group(2)) if found else None
+
+
+def check_macros(report, layout, core, sizes):
+    faults = []
+    width, height = sizes[plan.SRAM]
+    macros = {name: c for name, c in layout.components.items() if c["master"] == plan.SRAM}
+    if len(macros) != 2 * plan.LANES:
+        faults.append(f"{len(macros)} SRAMs, expected {2 * plan.LANES}")
+    band = (core[3] - core[1]) / plan.LANES
+    orientation = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}[plan.ORIENTATION]
+    seen = {}
+    for name, macro in sorted(macros.items()):
+        lane = lane_of(name)
+        if lane is None:
+            faults.append(f"{name} is no lane's state or parameter SRAM")
+            continue
+        seen[lane] = macro
+        x, y = macro["x"], macro["y"]
+        if x is None:
+            faults.append(f"{name} is not placed")
+            continue
+        if macro["status"] != "FIXED":
+            faults.append(f"{name} is {macro['status']}, not fixed")
+        if macro["orient"] != orientation:
+            faults.append(f"{name} is turned {macro['orient']}, expected {orientation} ({plan.ORIENTATION})")
+        for value, axis in ((x, "x"), (y, "y")):
+            if abs(value / plan.MANUFACTURING_GRID - round(value / plan.MANUFACTURING_GRID)) > 1e-6:
+                faults.append(f"{name} {axis} {value} is off the manufacturing grid")
+        if abs((x - core[0]) / plan.SITE_WIDTH - round((x - core[0]) / plan.SITE_WIDTH)) > 1e-6:
+            faults.append(f"{name} x {x} is off the site grid")
+        if abs((y - core[1]) / plan.ROW_HEIGHT - round((y - core[1]) / plan.ROW_HEIGHT)) > 1e-6:
+            faults.append(f"{name} y {y} is off the rows")
+        top = y + height
+        if plan.top_edge_error(top) > plan.TOP_EDGE_TOLERANCE + 1e-6:
+            faults.append(f"{name} top edge {top:.2f} is {plan.top_edge_error(top):.2f} um off "
+                          f"{plan.TOP_EDGE_OFFSET} um above the {plan.TOP_EDGE_GRID} um grid")
+        band_top = core[3] - lane[0] * band
+        if not (band_top - band <= y and top <= band_top):
+            faults.append(f"{name} lies outside lane {lane[0]}'s band")
+    report.check("SRAM count, orientation and grids", faults,
+                 f"{len(macros)} SRAMs fixed, {plan.ORIENTATION}, on the site, row and 6.9 um grids")
+    return seen
+
+
+def check_channels(report, layout, core, sizes, sram):
+    faults = []
+    missing_rows = []
+    width, height = sizes[plan.SRAM]
+    band = (core[3] - core[1]) / plan.LANES
+    narrowest = defaultdict(lambda: 1e9)
+    for lane in range(plan.LANES):
+        state, param = sram.get((lane, "state")), sram.get((lane, "param"))
+        if not state or not param or state["x"] is None or param["x"] is None:
+            faults.append(f"lane {lane} lacks a placed state or parameter SRAM")
+            continue
+        band_top = core[3] - lane * band
+        measures = {
+            "west of the state SRAM": state["x"] - core[0],
+            "between the SRAMs": param["x"] - (state["x"] + width),
+            "above the state SRAM": band_top - (state["y"] + height),
+            "above the parameter SRAM": band_top - (param["y"] + height),
+        }
+        limits = {
+            "west of the state SRAM": plan.CHANNEL_SIDE,
+            "between the SRAMs": plan.CHANNEL_SIDE,
+            "above the state SRAM": plan.CHANNEL_ABOVE,
+            "above the parameter SRAM": plan.CHANNEL_ABOVE,
+        }
+        for label, value in measures.items():
+            narrowest[label] = min(narrowest[label], value)
+            if value < limits[label] - 1e-6:
+                faults.append(f"lane {lane}: {value:.2f} um {label}, at least {limits[label]:g} um")
+        for kind, macro in (("state", state), ("param", param)):
+            x0, y0 = macro["x"], macro["y"]
+            x1, y1 = x0 + width, y0 + height
+            near, far = plan.HALO, plan.HALO + 5.0
+            strips = {
+                "west": (x0 - far, y0, x0 - near, y1),
+                "east": (x1 + near, y0, x1 + far, y1),
+                "north": (x0, y1 + near, x1, y1 + far),
+                "south": (x0, y0 - far, x1, y0 - near),
+            }
+            for side, (sx0, sy0, sx1, sy1) in strips.items():
+                if not any(r[0] < sx1 and r[2] > sx0 and r[1] < sy1 and r[1] + plan.ROW_HEIGHT > sy0
+                           for r in layout.rows):
+                    missing_rows.append(f"lane {lane} {kind} SRAM has no rows on its {side} side")
+    detail = ", ".join(f"{value:.1f} um {label}" for label, value in narrowest.items())
+    report.check("channels and rows round the SRAMs", faults + missing_rows, f"narrowest {detail}")
+
+
+def check_halos(report, layout, sizes, sram):
+    faults = []
+    width, height = sizes[plan.SRAM]
+    boxes = [(m["x"] - plan.HALO, m["y"] - plan.HALO, m["x"] + width + plan.HALO, m["y"] + height + plan.HALO)
+             for m in sram.values() if m["x"] is not None]
+    for name, component in layout.components.items():
+        master = component["master"]
+        if master == plan.SRAM or component["x"] is None or master not in sizes:
+            continue
+        cell_width, cell_height = sizes[master]
+        x = component["x"] + cell_width / 2
+        y = component["y"] + cell_height / 2
+        for x0, y0, x1, y1 in boxes:
+            if x0 < x < x1 and y0 < y < y1:
+                faults.append(f"{name} ({master}) at {component['x']:.2f} {component['y']:.2f} is inside a halo")
+                break
+    report.check("SRAM halos", faults, f"no cell within {plan.HALO:g} um of an SRAM")
+
+
+def check_pins(report, layout, core, sram, sizes):
+    faults = []
+    die = layout.die
+    band = (core[3] - core[1]) / plan.LANES
+    signal_pins = {name: pin for name, pin in layout.pins.items() if not pin["special"]}
+    for name, pin in sorted(signal_pins.items()):
+        if pin["x"] is None:
+            faults.append(f"{name} is not placed")
+            continue
+        side = next((s for pattern, s in SIDES if re.search(pattern, name)), None)
+        if side is None:
+            faults.append(f"{name} is no port of the plan")
+            continue
+        edge = {"west": abs(pin["x"] - die[0]), "east": abs(pin["x"] - die[2]),
+                "south": abs(pin["y"] - die[1]), "north": abs(pin["y"] - die[3])}
+        nearest = min(edge, key=edge.get)
+        if nearest != side or edge[side] > 1.0:
+            faults.append(f"{name} is on the {nearest} edge, expected {side}")
+        if pin["layer"] not in PIN_LAYERS:
+            faults.append(f"{name} is on {pin['layer']}, expected met2 or met3")
+
+    # Each lane's grant and XOFF pins beside its own band, lanes north to south
+    lane_y = {}
+    for lane in range(plan.LANES):
+        names = [f"grant_valid[{lane}]", f"xoff[{lane}]"] + [f"grant_flow[{bit}]" for bit in range(8 * lane, 8 * lane + 8)]
+        band_top = core[3] - lane * band
+        ys = [signal_pins[n]["y"] for n in names if n in signal_pins and signal_pins[n]["y"] is not None]
+        if len(ys) != len(names):
+            faults.append(f"lane {lane} lacks some of its grant and XOFF pins")
+            continue
+        if min(ys) < band_top - band or max(ys) > band_top:
+            faults.append(f"lane {lane}'s grant and XOFF pins leave its band")
+        lane_y[lane] = sum(ys) / len(ys)
+    if len(lane_y) == plan.LANES and sorted(lane_y, key=lane_y.get, reverse=True) != list(range(plan.LANES)):
+        faults.append("grant pins are not in lane order from north to south")
+
+    # Decoder pins about the boundary between lanes 1 and 2
+    middle = core[3] - 2 * band
+    west = [pin["y"] for name, pin in signal_pins.items() if re.match(r"(evt_|sts_)", name) and pin["y"]]
+    if west and not (middle - band / 2 <= min(west) and max(west) <= middle + band / 2):
+        faults.append("event and status pins reach beyond the decoder strip")
+
+    # clk below the boundary between the SRAM columns and the trees
+    params = [m for (lane, kind), m in sram.items() if kind == "param" and m["x"] is not None]
+    clk = signal_pins.get("clk")
+    if params and clk and clk["x"] is not None:
+        boundary = max(m["x"] for m in params) + sizes[plan.SRAM][0] + plan.HALO
+        if abs(clk["x"] - boundary) > plan.CLOCK_COLUMN:
+            faults.append(f"clk at x {clk['x']:.2f}, the tree boundary is at {boundary:.2f}")
+    report.check("pin sides and layers", faults, f"{len(signal_pins)} signal pins on their planned edges")
+
+
+def check_routing(report, layout, settings):
+    faults = []
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    allowed = {"li1", "met1", "met2", "met3", "met4"}
+    if top != "met4":
+        faults.append(f"MAX_ROUTING_LAYER is '{top}', signals must stay on li1 to met4")
+    for net, layers in layout.wire_layers.items():
+        above = layers - allowed
+        if above:
+            faults.append(f"signal net {net} is routed on {', '.join(sorted(above))}")
+    report.check("signal routing layers", faults, "signals on li1 to met4")
+
+
+def check_scan(report, layout):
+    netlist = Netlist(layout)
+    faults = []
+    components = layout.components
+    plain = [name for name, c in components.items() if FLOP.search(c["master"])]
+    if plain:
+        faults.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
+    scan_flops = {name for name, c in components.items() if SCAN_FLOP.search(c["master"])}
+    domain = {name: netlist.clock_port(name) for name in scan_flops}
+
+    # First stages of synchronizers, as the stitcher finds them
+    first_stages = set()
+    for name in scan_flops:
+        source = netlist.source(netlist.net(name, "D"))
+        if source is None or source[0] == "PIN":
+            continue
+        cell = source[0]
+        crossing = cell in domain and domain[cell] != domain[name]
+        constant = "__conb" in netlist.master(cell) and netlist.net(name, "RESET_B") is not None
+        loads = [(i, p) for i, p in netlist.sinks(netlist.output(name)) if p != "SCD"]
+        paired = len(loads) == 1 and loads[0][1] == "D" and domain.get(loads[0][0]) == domain[name]
+        if crossing or (constant and paired):
+            first_stages.add(name)
+
+    # Trace each chain from scan_in to scan_out
+    chained = defaultdict(int)
+    lengths = []
+    for chain in range(plan.SCAN_CHAINS):
+        net = layout.net_of.get(("PIN", f"scan_in[{chain}]"))
+        order = []
+        ended = False
+        for _ in range(len(scan_flops) + 8):
+            if net is None:
+                break
+            sinks = netlist.sinks(net)
+            nexts = [(i, p) for i, p in sinks if (p == "SCD" and i in scan_flops)
+                     or (p == "D" and LOCKUP.search(netlist.master(i)))]
+            if ("PIN", f"scan_out[{chain}]") in sinks:
+                ended = True
+                break
+            if len(nexts) != 1:
+                faults.append(f"chain {chain} forks or stops after {len(order)} cells at net {net}")
+                break
+            inst, _ = nexts[0]
+            order.append(inst)
+            net = netlist.output(inst)
+        if not ended:
+            faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+        flops = [i for i in order if i in scan_flops]
+        for inst in flops:
+            chained[inst] += 1
+        lengths.append(len(flops))
+        if flops and flops[-1] in first_stages:
+            faults.append(f"chain {chain} ends on synchronizer first stage {flops[-1]}")
+        for before, after in zip(order, order[1:]):
+            if before in scan_flops and after in scan_flops and domain[before] != domain[after]:
+                faults.append(f"chain {chain} passes from {domain[before]} to {domain[after]} "
+                              f"at {after} without a lock-up latch")
+        for index, inst in enumerate(order):
+            if LOCKUP.search(netlist.master(inst)):
+                heads = [i for i in order[:index] if i in scan_flops]
+                if not heads or any(domain[i] != "ref_clk" for i in heads):
+                    faults.append(f"chain {chain}: lock-up latch {inst} does not follow the reference head")
+    reference = {name for name in scan_flops if domain[name] == "ref_clk"}
+    loose = sorted(name for name in scan_flops if chained[name] != 1)
+    if loose:
+        faults.append(f"{len(loose)} scan flops are on no chain or on several, such as {loose[0]}")
+    unknown = sorted(name for name in scan_flops if domain[name] not in ("clk", "ref_clk"))
+    if unknown:
+        faults.append(f"{len(unknown)} scan flops have no clk or ref_clk clock, such as {unknown[0]}")
+    if lengths and min(lengths) and max(lengths) / min(lengths) > CHAIN_BALANCE:
+        faults.append(f"chain lengths {lengths} differ by more than {100 * (CHAIN_BALANCE - 1):.0f}%")
+    if len([n for n in range(plan.SCAN_CHAINS) if layout.net_of.get(("PIN", f"scan_in[{n}]"))]) != plan.SCAN_CHAINS:
+        faults.append("scan_in ports are missing")
+    detail = (f"{len(lengths)} chains of {min(lengths or [0])} to {max(lengths or [0])} flops, "
+              f"{len(scan_flops)} scan flops, {len(reference)} reference flops at a chain head, "
+              f"{len(first_stages)} first stages")
+    report.check("scan chains", faults, detail)
+
+    # Buffer tree of scan_en
+    faults = []
+    enable_pins = [(name, "SCE") for name, c in components.items()
+                   if SCAN_FLOP.search(c["master"]) or CLOCK_GATE.search(c["master"])]
+    net = layout.net_of.get(("PIN", "scan_en"))
+    reached = set(netlist.sinks(net)) if net else set()
+    missing = [pin for pin in enable_pins if pin not in reached]
+    if missing:
+        faults.append(f"{len(missing)} SCE pins are not driven from scan_en, such as {missing[0][0]}")
+    widest = 0
+    nets = [net] if net else []
+    while nets:
+        current = nets.pop()
+        loads = netlist.loads.get(current, [])
+        widest = max(widest, len(loads))
+        nets += [netlist.output(i) for i, p in loads if REPEATER.search(netlist.master(i))]
+    if widest > SCAN_EN_FANOUT:
+        faults.append(f"a scan_en tree net drives {widest} pins, more than {SCAN_EN_FANOUT}")
+    report.check("scan_en buffer tree", faults, f"{len(enable_pins)} SCE pins, largest fanout {widest}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--config", default=str(ROOT / "flow/config.mk"))
+    parser.add_argument("--floorplan", default=str(ROOT / "flow/floorplan.mk"))
+    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--liberty", default=str(plan.CELL_LIBRARY))
+    args = parser.parse_args()
+
+    report = Report()
+    settings = read_make_settings([args.config, args.floorplan])
+    scripts = [ROOT / "flow" / name for name in
+               ("io_place.tcl", "macro_place.tcl", "pdn.tcl", "scan_replace.tcl", "scan_stitch.tcl", "cts_pre.tcl")]
+    check_settings(report, settings, scripts)
+
+    print(f"check_floorplan: reading {args.def_file}")
+    layout = Def(args.def_file)
+    sizes = read_cell_sizes(CELL_LEF)
+    sizes[plan.SRAM] = plan.read_macro_size(plan.SRAM_LEF, plan.SRAM)
+
+    netlist_area = None
+    if args.netlist:
+        instances = plan.read_netlist(args.netlist)
+        cells, _, macros = plan.cell_area(instances, plan.read_cell_areas(args.liberty))
+        netlist_area = cells + macros * sizes[plan.SRAM][0] * sizes[plan.SRAM][1]
+
+    core = check_outline(report, layout, settings, netlist_area)
+    check_utilization(report, layout, sizes, core)
+    sram = check_macros(report, layout, core, sizes)
+    check_channels(report, layout, core, sizes, sram)
+    check_halos(report, layout, sizes, sram)
+    check_pins(report, layout, core, sram, sizes)
+    check_routing(report, layout, settings)
+    check_scan(report, layout)
+
+    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
