@@ -189,3 +189,6 @@ if {[lsearch -exact $cts_args -max_skew] < 0} {
 lappend cts_args -clk_nets $taps
 set ::env(CTS_ARGS) $cts_args
 puts "cts_pre: trees start at $taps"
+
+# Supplies of the new buffers
+global_connect

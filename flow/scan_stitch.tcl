@@ -455,3 +455,6 @@ while {1} {
 dict for {first second} $second_of {
   [output_net $first] setDoNotTouch 1
 }
+
+# Supplies of the new latch and buffers
+global_connect
