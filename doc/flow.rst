@@ -1,0 +1,158 @@
+Cell scheduler flow
+===================
+
+The cell scheduler is built flat on sky130hd, from the RTL listed in
+``design.json`` to a routed layout with eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. Synthesis writes one netlist,
+and the layout runs the stages of OpenROAD-flow-scripts with the project's
+hooks in ``flow/``. The tools that run each step, and their versions, are
+given in ``tools/README.rst``. Every step is a target of the root
+``Makefile``, and every result goes to ``build/cell_scheduler/``.
+
+Running the flow
+----------------
+
+You run a stage with ``make STAGE`` from the repository root. A stage runs the
+stages before it when they are out of date.
+
+================ ==========================================================
+Target           Result
+================ ==========================================================
+``synth``        ``synth/synth.v``, the netlist that sign-off reads
+``synth-units``  ``synth_units/cells.rpt``, cell counts by unit
+``floorplan``    ``floorplan/floorplan.odb``: outline, SRAMs, pins, taps, grid
+``global_place`` ``global_place/global_place.odb``: placed, scan stitched
+``place``        ``place/place.odb``: repaired and legalized
+``cts``          ``cts/cts.odb``: clock tree, then timing repair
+``route``        ``route/route.odb``
+``final``        ``final/final.def``, ``final/final.gds``
+``ci-place``     the flow through global placement, then its checks
+``equiv``        the placed netlist proved against the RTL
+``early``        sign-off's constraint and tap checks on the placed design
+``signoff``      every sign-off check on the final layout
+================ ==========================================================
+
+Each stage folder holds a digest of the stage's inputs (``inputs.sha256``):
+its scripts, the settings in ``flow/config.mk``, the constraints and the
+database of the stage before. The digest file is rewritten only when one of
+these changes, so a stage reruns when the content of an input changes, and a
+file that is only touched starts nothing. The stock flow's own results, logs
+and reports are in ``build/cell_scheduler/orfs/``.
+
+Synthesis takes ``FLOWS_PER_LANE`` from the RTL. ``make synth
+FLOWS_PER_LANE=N`` builds another size for a trial, but such a netlist does
+not match the RTL that sign-off reads.
+
+Clocks and ports
+----------------
+
+``flow/cell_scheduler.sdc`` constrains mode ``func`` and
+``flow/cell_scheduler_scan_shift.sdc`` mode ``scan_shift``. Both give every
+clock 0.38 ns of setup and 0.05 ns of hold uncertainty.
+
+=========== ============= ============= =================================
+Clock       Ports         Period (ns)   Mode
+=========== ============= ============= =================================
+``clk``     ``clk``       12.8          func
+``ref_clk`` ``ref_clk``   51.44         func
+``scan_clk`` ``clk``,     40            scan_shift
+            ``ref_clk``
+=========== ============= ============= =================================
+
+Port budgets count from the mean clock arrival at the registers, through
+sign-off's ``at_mean_arrival``, so they follow the built tree. Every input is
+driven by ``sky130_fd_sc_hd__buf_4`` and every port carries 10 fF.
+
+============================ ====================== ================
+Ports                        Delay outside (ns)     Mode
+============================ ====================== ================
+``evt_*`` in and out         0 to 5.8               func
+``sts_*`` in and out         0 to 5.1               func
+``grant_*`` out              0 to 6.4               func
+``xoff`` in                  0 to 7.0               func
+``scan_out`` out             0 to 8.0               func, scan_shift
+``scan_in`` in               0 to 8.0               scan_shift
+all other data ports         0 to 8.0               scan_shift
+============================ ====================== ================
+
+In ``func`` the paths below have a bound in place of a clock, and no hold
+check:
+
+================================= ========== =================================
+From                              Bound (ns) Why
+================================= ========== =================================
+``ref_clk`` to ``clk``            6.4        the reference toggle into its
+                                             synchronizer, half a core period
+``rst_n``, ``ref_rst_n``          12.8       asynchronous resets, one core
+                                             period
+``scan_in``                       12.8       one chain starts on the reference
+                                             flops
+================================= ========== =================================
+
+Sign-off holds ``scan_en`` and ``test_mode`` low in ``func`` and high in
+``scan_shift``. The flow reads only the ``func`` file and leaves both free, so
+that the shift paths between flops get hold repair. There ``scan_en`` and
+``scan_in`` also count from ``clk`` under the 12.8 ns bound.
+
+Cells and nets are derated by 5% early and late, and the SRAM by 10%, since
+it has only a typical view. The design slew limit is the cells' own 1.5 ns.
+The SRAM's Liberty limits its address and mask pins to 0.04 ns, which no cell
+can drive. The flow therefore reads a copy of that view without the limit
+(``build/cell_scheduler/views/``), where the macro's default of 0.5 ns holds
+those pins, and sign-off lists them as macro pins held to the SDC's limit. The
+same folder holds a copy of the SRAM's LEF with an antenna gate area of
+0.06 um2 on each input pin, so that the router repairs the nets into it.
+
+Layout settings
+---------------
+
+The flow repairs timing at the slow (``ss_100C_1v60``) and fast
+(``ff_n40C_1v95``) corners, with the SRAM's typical view in both. Timing is
+not repaired in the clock tree step itself. ``flow/cts_post.tcl`` reads the
+constraints again once the tree is built, so that the port budgets count from
+its real arrival, and then repairs setup with a margin of 0.05 ns and hold
+with 0.15 ns, held in reserve against the difference between the flow's
+estimate and sign-off's extraction at the fast corner. Signals are routed on met1 to met4.
+Global routing keeps 30% of met1 in reserve, 20% of met2 and 10% of met3 and
+met4. A ``conb_1`` tie cell keeps one free site on each side whenever cells
+are legalized, because it breaks rule npc.2 beside some cells.
+
+The floorplan, SRAM and pin placement, power grid, scan stitching and clock
+spines are set by the scripts that ``flow/config.mk`` names in its floorplan,
+placement and clock tree sections.
+
+Size
+----
+
+The scheduler's size is set by ``FLOWS_PER_LANE``, and the tree of each lane
+grows with it. The layout is planned for about 38,000 placed cells, counted as
+the synthesized cells with the scan, clock tree and repair cells added by the
+layout. The counts below are from the flow up to the clock tree.
+
+================ ================= =========== ===================
+FLOWS_PER_LANE   Synthesized cells Registers   Cells after the tree
+================ ================= =========== ===================
+192              30,192            10,116      38,614
+176              29,278            9,472       37,440
+160              27,753            8,828
+144              26,630            8,184
+================ ================= =========== ===================
+
+With the hierarchy kept at 192 flows, the decoder has 2,708 cells, and each
+lane has 4,397 in its tournament tree, 2,340 in its flow update and 108 in its
+grant stage.
+
+Checks
+------
+
+``make ci-place`` runs the flow through global placement and scan stitching,
+then reads the constraints again on the placed design. It fails on an
+unconstrained endpoint, on a constraint that matches nothing (in that reading
+or in the flow's logs up to global placement), on a macro that is unplaced,
+movable, outside the core, off the manufacturing grid, turned or overlapping
+another, on a supply pin that is not connected to a supply net, and on a
+supply net whose shapes are not all connected.
+
+``make equiv`` writes the netlist of the placed design and proves it equal to
+the RTL, with ``scan_en`` held low and the scan outputs taken off both. CI
+runs both targets through ``.ci/run``.
