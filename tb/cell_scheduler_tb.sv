@@ -495,6 +495,11 @@ module cell_scheduler_tb;
 
   // Runs
 
+  // Flows of a lane spread over every tree group
+  function automatic int spread_flow(int lane, int index);
+    return (37 * index + 11 * lane) % FLOWS;
+  endfunction
+
   // (a) four saturated lanes, with the arrival latency measured first
   task automatic run_workload();
     int flows_in_lane[4] = '{5, 3, 9, 17};
@@ -545,8 +550,8 @@ module cell_scheduler_tb;
     $display("saturating four lanes");
     for (int l = 0; l < 4; l++) begin
       for (int f = 0; f < flows_in_lane[l]; f++) begin
-        param_write(l, 4 * f + l, 1, 200, inc_in_lane[l]);
-        state_write(l, 4 * f + l, model.now() - 20'd1000 + 20'(f), 60);
+        param_write(l, spread_flow(l, f), 1, 200, inc_in_lane[l]);
+        state_write(l, spread_flow(l, f), model.now() - 20'd1000 + 20'(f), 60);
       end
       next_flow[l] = 0;
     end
@@ -557,12 +562,12 @@ module cell_scheduler_tb;
     for (int step = 0; step < window_cells; step++) begin
       if (tx_queue.size() < 4)
         for (int l = 0; l < 4; l++) begin
-          arrival(l, 4 * next_flow[l] + l);
+          arrival(l, spread_flow(l, next_flow[l]));
           next_flow[l] = (next_flow[l] + 1) % flows_in_lane[l];
         end
-      if (step % 97 == 13) state_read(step % 4, 4 * (step % flows_in_lane[step % 4]) + step % 4);
+      if (step % 97 == 13) state_read(step % 4, spread_flow(step % 4, step % flows_in_lane[step % 4]));
       if (step % 211 == 50) counter_read(step % 4, 1);
-      if (step % 389 == 77) param_read(step % 4, step % 4);
+      if (step % 389 == 77) param_read(step % 4, spread_flow(step % 4, 1));
       wait_phase(15);
     end
     counting_window = 0;
@@ -956,12 +961,21 @@ module cell_scheduler_tb;
     for (int f = 0; f < 8; f++) param_write(2, f, 1, 100 + f, 64);
     param_write(2, 8, 0, 0, 16);
     state_write(2, 8, model.now(), 3);
+    // The other lanes stay saturated, so that their grant counters pass 2^14
+    // and their flows lag behind now until the refresh holds them.
+    for (int l = 0; l < 4; l++)
+      if (l != 2)
+        for (int f = 0; f < 6; f++) begin
+          param_write(l, spread_flow(l, f + 10), 1, 1023, 64);
+          state_write(l, spread_flow(l, f + 10), model.now(), 4095);
+        end
     settle();
     start_now = model.now();
     idle_cycles = 0;
-    while (idle_cycles < 140000) begin
+    while (idle_cycles < 280000) begin
       cycles(1000);
       idle_cycles += 1000;
+      if (idle_cycles % 40000 == 0) state_read(idle_cycles / 40000 % 4, spread_flow(0, 10));
     end
     $display("now moved %0d units while lane 2 was idle", model.now() - start_now);
     for (int f = 0; f < 8; f += 3) state_read(2, f);
@@ -974,6 +988,16 @@ module cell_scheduler_tb;
     cycles(80);
     for (int f = 0; f < 9; f++) state_read(2, f);
     settle();
+    xoff = 4'hf;
+    cycles(32);
+    settle();
+    for (int l = 0; l < 4; l++) counter_read(l, 1);
+    settle();
+    for (int l = 0; l < 4; l++)
+      if (rx_last(2 * (3 - l))[23:0] != 24'(grant_total[l]))
+        fail($sformatf("lane %0d counts %0d grants, the ports saw %0d", l,
+                       rx_last(2 * (3 - l))[23:0], grant_total[l]));
+    xoff = 0;
     ref_running = 0;
     cycles(8);
     rtc_write(20'(RTC_INC_RESET));
@@ -1092,11 +1116,36 @@ module cell_scheduler_tb;
     settle();
   endtask
 
+  // Every flow of every lane gets a random rate and a backlog of two under
+  // XOFF, so that each tree group and level, and every sibling in the
+  // eligibility bitmap, takes part once the grants run.
+  task automatic sweep_flows();
+    for (int f = 0; f < FLOWS; f++)
+      for (int l = 0; l < 4; l++)
+        param_write(l, f, 1, $urandom % 1024, 16 + $urandom % 1500);
+    settle();
+    xoff = 4'hf;
+    for (int round = 0; round < 2; round++)
+      for (int f = 0; f < FLOWS; f++)
+        for (int l = 0; l < 4; l++) arrival(l, f);
+    settle();
+    xoff = 0;
+    cycles(200 * CELL);
+    for (int l = 0; l < 4; l++)
+      for (int f = 0; f < FLOWS; f += 7) state_read(l, f);
+    settle();
+    cycles(200 * CELL);
+    for (int f = 0; f < FLOWS; f++)
+      for (int l = 0; l < 4; l++) state_write(l, f, 0, 0);
+    settle();
+  endtask
+
   // Random traffic against the model
   task automatic run_random(int cells);
     int lane;
     int flow;
     start(1);
+    sweep_flows();
     for (int l = 0; l < 4; l++)
       for (int f = 0; f < 6; f++) begin
         param_write(l, f, $urandom % 5 != 0, $urandom % 1024, 16 + $urandom % 200);
@@ -1160,7 +1209,7 @@ module cell_scheduler_tb;
   initial begin : watchdog
     real limit_us;
     #1;
-    limit_us = test_name == "refresh" ? 4000.0 : 1500.0;
+    limit_us = test_name == "refresh" ? 6000.0 : 1500.0;
     #(limit_us * 1000.0);
     fail("watchdog: the run did not finish");
     finish_run();

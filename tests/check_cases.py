@@ -83,23 +83,23 @@ def expand_random(seed, cells):
 
 
 def expand_sweep(seed):
-    """Every flow of every lane with a random rate and a short backlog."""
+    """Every flow of every lane with a random rate and a backlog of two."""
     rng = random.Random(seed)
     out = []
     for flow in range(ref.FLOWS_PER_LANE):
         for lane in range(4):
             out += packet_words("param_write", [lane, flow, 1, rng.randrange(1024),
                                                 16 + rng.randrange(1500)])
-    out.append("settle")
-    for index in range(3 * ref.FLOWS_PER_LANE):
-        out += packet_words("arrival", [rng.randrange(4), rng.randrange(ref.FLOWS_PER_LANE)])
-        if index % 16 == 0:
-            out.append("idle %d" % rng.randrange(40))
-    out += ["settle", "idle 2000"]
+    out += ["settle", "xoff 15"]
+    for _ in range(2):
+        for flow in range(ref.FLOWS_PER_LANE):
+            for lane in range(4):
+                out += packet_words("arrival", [lane, flow])
+    out += ["settle", "xoff 0", "idle 3200"]
     for lane in range(4):
         for flow in range(0, ref.FLOWS_PER_LANE, 7):
             out += packet_words("state_read", [lane, flow])
-    out.append("settle")
+    out += ["settle", "idle 3200"]
     return out
 
 
