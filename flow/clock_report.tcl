@@ -53,10 +53,6 @@ set trees {}
 dict for {tree stages} $taps {
   lappend trees $tree [lindex [lsort -integer -index 0 $stages] end 1]
 }
-set ref_root [$block findNet ref_clk_root]
-if {![is_null $ref_root]} {
-  lappend trees reference $ref_root
-}
 
 puts [format "%-10s %6s %9s %9s %7s" tree sinks "min (ns)" "max (ns)" "skew"]
 foreach {tree net} $trees {

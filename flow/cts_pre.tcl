@@ -128,40 +128,49 @@ dict for {lane gate} $gates {
   lappend ::clock(spine_cells) [$gate getName]
 }
 
-# Spines to each lane and to the ungated sinks, with as many stages in each
-# as the longest needs. The ungated spine starts with a buffer beside the root,
-# which keeps its long first wire off the gates' clock and stands in for the
-# gate's own delay.
+# Spines to each lane and to the ungated sinks. Every lane spine has as many
+# stages as the longest lane needs, so that the lane trees start close
+# together. The ungated spine starts with a buffer beside the root, which
+# keeps its long first wire off the gates' clock and stands in for a gate's
+# delay, and takes more stages only if its own length needs them.
+proc stages_for {loads x0 y0} {
+  lassign [centroid $loads] x y
+  set length [expr {abs($y - $y0) + abs($x - $x0) - $::clock(tree_reach)}]
+  return [expr {max(1, int(ceil($length / $::clock(repeater_distance))))}]
+}
+
 set gate_pins [lmap gate [dict values $gates] {$gate findITerm CLK}]
 set ungated [lmap iterm [loads_of $root_net] {
   expr {[lsearch -exact $gate_pins $iterm] < 0 ? $iterm : [continue]}
 }]
 set core_net [buffer_loads $root_net $ungated clk_spine_core_0 [expr {$pin_x - 2.0}] [expr {$row + 2.72}]]
-set targets [list [list core $core_net $ungated]]
+
+set lanes {}
+set stages 1
 dict for {lane gate} $gates {
   set gated [[$gate findITerm GCLK] getNet]
-  lappend targets [list lane$lane $gated [loads_of $gated]]
+  set loads [loads_of $gated]
+  lappend lanes lane$lane $gated $loads
+  set stages [expr {max($stages, [stages_for $loads $pin_x $row])}]
 }
-
-set stages 1
-foreach target $targets {
-  lassign $target name net loads
-  lassign [centroid $loads] x y
-  set length [expr {abs($y - $row) + abs($x - $pin_x) - $::clock(tree_reach)}]
-  set stages [expr {max($stages, int(ceil($length / $::clock(repeater_distance))))}]
-}
+set core_stages [expr {max($stages, [stages_for $ungated $pin_x $row])}]
 
 set taps {}
-foreach target $targets {
-  lassign $target name net loads
+lappend taps [[build_spine $core_net $ungated clk_spine_core [list $pin_x $row] $core_stages] getName]
+foreach {name net loads} $lanes {
   lappend taps [[build_spine $net $loads "clk_spine_$name" [list $pin_x $row] $stages] getName]
 }
 
-# A small reference tree still gets a buffer of its own
-set ref_net [[$::clock(block) findBTerm ref_clk] getNet]
+# Reference root beside its pin and a spine to the reference flops, so that
+# the port does not drive the long wire to the decoder strip itself
+set ref_port [$::clock(block) findBTerm ref_clk]
+set ref_net [$ref_port getNet]
 set ref_loads [loads_of $ref_net]
-lassign [centroid $ref_loads] x y
-lappend taps [[buffer_loads $ref_net $ref_loads ref_clk_root $x $y] getName]
+set pin_box [$ref_port getBBox]
+set ref_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set ref_root [buffer_loads $ref_net $ref_loads ref_clk_root $ref_x $row]
+set ref_stages [stages_for $ref_loads $ref_x $row]
+lappend taps [[build_spine $ref_root $ref_loads clk_spine_reference [list $ref_x $row] $ref_stages] getName]
 
 # Wide, double-spaced wires for the spines
 create_ndr -name clock_spine -width {met3:met4 *2} -spacing {met3:met4 *2}

@@ -32,6 +32,10 @@ CORE_MARGIN_ROWS = (3, 7)
 HALO = 10.0
 CHANNEL_ABOVE = 40.0
 CHANNEL_SIDE = 50.0
+
+# The channel between the SRAMs carries the side pins of both and the wires
+# that pass the pair, and overflowed in global routing at 50 um.
+CHANNEL_BETWEEN = 60.0
 LOGIC_STRIP_MIN = 80.0
 TREE_STRIP_MIN = 200.0
 ORIENTATION = "R0"
@@ -45,7 +49,7 @@ TOP_EDGE_TOLERANCE = 0.5
 
 # Decoder strip
 DECODER_PREFIXES = ("u_decoder.", "u_rtc.", "u_cell_timer.")
-DECODER_DENSITY = 0.4
+DECODER_DENSITY = 0.25
 
 # Placement regions leave free rows along the core edges, between the bands
 # and beside the clock column for port, clock and repair buffers.
@@ -155,7 +159,7 @@ def size_core(area, west_channel, macro):
     macro_width, macro_height = macro
     width = math.sqrt(area / ASPECT_RATIO)
     height = width * ASPECT_RATIO
-    least_width = west_channel + 2 * macro_width + CHANNEL_SIDE + HALO + TREE_STRIP_MIN
+    least_width = west_channel + 2 * macro_width + CHANNEL_BETWEEN + HALO + TREE_STRIP_MIN
     least_band = CHANNEL_ABOVE + macro_height + HALO + LOGIC_STRIP_MIN
     scale = max(1.0, least_width / width, LANES * least_band / height)
     band_rows = math.ceil(round(height * scale / LANES / ROW_HEIGHT, 6))
@@ -190,7 +194,7 @@ def plan(core, macro, west_channel):
     macro_width, macro_height = macro
     band = (y1 - y0) / LANES
     state_x = snap_up(x0 + west_channel, SITE_WIDTH, x0)
-    param_x = snap_up(state_x + macro_width + CHANNEL_SIDE, SITE_WIDTH, x0)
+    param_x = snap_up(state_x + macro_width + CHANNEL_BETWEEN, SITE_WIDTH, x0)
     tree_x = param_x + macro_width + HALO
     layout = {"core": core, "band_height": band, "lanes": []}
     for lane, y in enumerate(lane_origins(y0, y1, macro_height)):

@@ -1,0 +1,227 @@
+Cell scheduler floorplan
+========================
+
+The cell scheduler is laid out flat in a core 1.4 times as tall as it is wide.
+The core is cut into four horizontal bands of equal height, one for each lane,
+with lane 0 at the north. Each band holds its lane's two SRAMs side by side in
+the west part and its tournament tree and grant stage in the east part. The
+decoder, the real-time counter and the cell timer sit in a strip along the west
+edge, centred on the boundary between lanes 1 and 2. The clock enters on the
+south edge below the boundary between the SRAM columns and the trees, and
+climbs to each band on its own spine.
+
+``flow/floorplan.py`` derives every size and position below from the
+synthesized netlist and writes them to ``flow/floorplan.mk`` (the outline,
+which ``flow/config.mk`` includes) and ``flow/floorplan.tcl`` (the geometry
+that the layout hooks read). Both files are generated and committed.
+
+Size
+----
+
+The core area is the synthesized standard-cell area plus the area of the eight
+SRAMs, divided by the starting utilization of 46%. The cell area is the sum of
+the slow Liberty's cell areas over the netlist's instances, and the SRAM size
+is read from its LEF.
+
+==================================== ======================
+Quantity                             Value
+==================================== ======================
+Synthesized cells                    30,184
+Standard-cell area                   417,315 um2
+SRAM area (8 x 479.78 x 397.5 um)    1,525,700 um2
+Core area at 46%                     4,223,946 um2
+Band height (224 rows of 2.72 um)    609.28 um
+Core (width x height)                1741.10 x 2437.12 um
+Die (width x height)                 1759.50 x 2453.44 um
+==================================== ======================
+
+The height is rounded up to whole rows in each band, and the width follows
+from the aspect ratio and is rounded up to whole sites. The generator tries
+the band height and the next row up, with a core margin of three to six rows,
+and keeps the pair that moves the SRAMs least below their channels (see
+below). The core starts on a whole row because the floorplan snaps it there.
+The resulting starting utilization is 45.8%.
+
+SRAMs
+-----
+
+Every SRAM is placed in orientation R0. Its port 0 data, mask and clock pins
+are then on the bottom edge, facing the band's logic strip, and its port 0
+address, chip select and write enable on the west edge, facing the channel to
+its west. Port 1 has its data, clock and address bit 0 on the top edge, its
+chip select and address bits 1 to 3 on the east edge and bits 4 to 7 on the
+bottom edge.
+
+=========================== ================ ================
+Lane                        State SRAM (um)  Parameter SRAM
+=========================== ================ ================
+0 (band 1836.00 to 2445.28) 219.42, 2004.64  759.46, 2004.64
+1 (band 1226.72 to 1836.00) 219.42, 1389.92  759.46, 1389.92
+2 (band 617.44 to 1226.72)  219.42, 783.36   759.46, 783.36
+3 (band 8.16 to 617.44)     219.42, 168.64   759.46, 168.64
+=========================== ================ ================
+
+Each SRAM has rows on all four sides and a 10 um halo, in which the rows are
+cut and placement is blocked. The channels are sized as follows.
+
+======================== ========= ====================================================
+Channel                  Least     Reason
+======================== ========= ====================================================
+Above each SRAM          40 um     port 1 read registers and address drivers
+West of the state SRAM   50 um     side pins of port 0, widened for the decoder strip
+Between the SRAMs        60 um     side pins of both SRAMs and wires passing the pair
+Logic strip below        80 um     port 0 and the flow update
+East strip (trees)       200 um    tournament tree and grant stage
+======================== ========= ====================================================
+
+The west channel is 210.22 um, because it also holds the decoder strip. The
+decoder's area is estimated from its share of the register area (30,361 um2
+against 34,500 um2 for the decoder, real-time counter and cell timer when they
+are synthesized apart), and is spread at 25% density over one band height,
+plus the halo. At 40% density (a 135 um channel) the decoder's wires to lanes
+0 and 3 overflowed global routing beside lane 1's state SRAM, and at 50 um
+between the SRAMs the channel mouths overflowed (see the trial run in
+``runs/``).
+
+An SRAM origin lies on a whole row and a whole site, and so on the
+manufacturing grid. Its top edge must lie within 0.5 um of 0.8 um above a
+multiple of 6.9 um, because top edges there routed cleanly and edges 2.5 and
+3.6 um above the grid did not. The origin is therefore moved down row by row
+from the 40 um channel until the top edge meets that rule, which leaves 43.1
+to 51.3 um above the SRAMs and logic strips of 150.5 to 158.6 um.
+
+Placement regions
+-----------------
+
+Global placement runs with a region for each lane's tree and grant stage (the
+band east of the clock column), one for the rest of each lane (the band west
+of it) and one for the decoder strip. Unguided placement put lane 2's tree in
+band 3 and pulled every unit towards the decoder. Only registers keep their
+unit's name in the flat netlist, so each other cell joins the region of the
+nearest register that it reaches over nets of at most 24 pins. The regions
+leave 10 um free along the core edges and between the bands, and 20 um beside
+the clock column, for port, clock and repair buffers. The scan stitching step
+removes the regions after global placement, so that legalization, the clock
+tree and repair are free of them.
+
+Pins
+----
+
+Side pins are on met3 at 2.72 um pitch, and south pins on met2 at 5.52 um
+pitch.
+
+=========================== ====== =================================================
+Ports                       Edge   Place
+=========================== ====== =================================================
+``evt_*``, ``sts_*``        west   centred on the boundary of lanes 1 and 2
+``grant_valid[l]``,         east   centred on lane l's band, lanes from north to
+``grant_flow[8l+7:8l]``,           south
+``xoff[l]``
+``clk``                     south  below the boundary of the SRAM columns and the
+                                   trees (x = 1249.13 um)
+``scan_en``, ``test_mode``, south  west of ``clk``
+``rst_n``, ``ref_rst_n``,
+``ref_clk``
+``scan_in[i]``,             south  either side of the middle of core column i of 8
+``scan_out[i]``
+=========================== ====== =================================================
+
+Power grid
+----------
+
+Signals are routed on li1 to met4, and met5 carries only supply straps.
+``flow/pdn.tcl`` builds the grid on the nets ``VDD`` and ``VSS``, which the
+cells' ``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1`` join.
+
+========= ======================================= ============== ===========
+Layer     Use                                     Width          Pitch
+========= ======================================= ============== ===========
+met1      rails along the rows                    0.48 um        2.72 um
+met4      vertical straps, cut round the halos    1.6 um         27.14 um
+met5      horizontal straps, over the SRAMs too   1.6 um         27.2 um
+========= ======================================= ============== ===========
+
+The met5 straps that cross an SRAM join its met4 ring through vias, and the
+met5 straps are the block's supply pins. With every SRAM at 5 mW and the cells
+at the default activity, the placed design draws 109 mW, and the static drop
+is 0.08% on each rail, against a limit of 3%.
+
+Clock structure
+---------------
+
+``flow/cts_pre.tcl`` builds the top of every clock tree before the tree step.
+The root buffer (``clk_root``) and the four lane clock gates stand beside the
+``clk`` pin. Each gated lane clock, and the ungated clock through a buffer
+beside the root, climbs a spine of ``sky130_fd_sc_hd__clkbuf_16`` repeaters up
+the clock column and across towards its loads. The spine wires get a
+non-default rule of double width and double spacing on met3 and met4, so the
+vertical runs route on met4. Repeaters are at most 1 mm apart, and the last
+one stops 300 um short of the loads' centre, which the tree builder covers
+from its own root. Every lane spine has as many stages as the longest lane
+needs (two), so that the lane trees start close together. The ungated spine,
+which reaches the decoder strip, takes the stages that its own length needs
+(three). The tree builder then builds a tree
+below each spine end only, with clusters of 40 sinks, skew bounded at 0.5 ns,
+and ``clkbuf_16``, ``clkinv_16`` and ``clkbuf_8`` cells. The reference clock
+gets a root of its own beside the ``ref_clk`` pin and a spine to its four flops
+in the decoder strip, because the port alone drove that 1.9 mm wire with a
+slew of 1.63 ns against a limit of 1.5 ns.
+
+The insertion delay at a register or SRAM clock pin must be at most 3.5 ns at
+the slow corner, which leaves 0.2 ns of margin at 3.3 ns, and the skew within
+each tree at most 0.6 ns. ``flow/clock_report.tcl`` prints both for every
+tree. The values after the tree step are in the trial run record in ``runs/``.
+
+Scan
+----
+
+``flow/scan_replace.tcl`` runs after the floorplan and rebuilds every flop as
+its scan twin (``sdfrtp``, ``sdfxtp``, ``sedfxtp`` and so on), with ``SCE`` on
+``scan_en`` and ``SCD`` held on the flop's own output. ``flow/scan_stitch.tcl``
+runs after global placement and stitches the flops into eight chains.
+
+* The core flops are split by x into eight columns of equal count. Chain i runs
+  from ``scan_in[i]`` up the west half of column i and down its east half to
+  ``scan_out[i]``, in a snake across bands of 20 um.
+* The reference-domain flops (the reference toggle and the reference reset
+  synchronizer) head the chain of their own column, and pass into the core
+  part through a lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) on the reference
+  clock.
+* Each synchronizer's first stage is followed on its chain by its second stage,
+  so that no chain ends on a first stage and the first stage drives no other
+  flop. A first stage is a flop whose data comes from a flop of the other
+  clock, or a flop with a reset and a constant input whose only load is one
+  flop.
+* Each chain ends in a buffer of its own that drives ``scan_out[i]``, and the
+  constant drivers that the ports had are removed.
+* ``scan_en`` drives a two-level tree of ``buf_8`` and ``buf_4`` cells with at
+  most 32 loads each.
+
+Checking
+--------
+
+``scripts/check_floorplan.py`` holds a placed layout (a DEF) and the flow's
+settings to this plan: outline, aspect ratio and utilization, SRAM orientation
+and grids, channels, rows and halos, pin edges and layers, signal layers, the
+chains and the ``scan_en`` tree. Run it on a legalized placement, because
+global placement alone still leaves cells over the SRAMs:
+
+.. code-block:: sh
+
+   python3 scripts/check_floorplan.py --def build/cell_scheduler/place/place.def \
+       --netlist build/cell_scheduler/synth/synth.v
+
+It prints one line for each check and exits 1 if any fails.
+``tests/test_floorplan_check.py`` runs it on ``tests/cases/bad_floorplan.def``
+with ``tests/cases/bad_floorplan.mk``, a small layout that breaks every rule
+but the outline and utilization, and passes only if the check fails there on
+each of them. Given a DEF as its argument, it also runs the check on that
+layout and expects it to pass.
+
+Changing the floorplan
+----------------------
+
+After a new synthesis, run ``python3 flow/floorplan.py`` and commit
+``flow/floorplan.mk`` and ``flow/floorplan.tcl`` with the change that caused
+them. ``--cell-area`` plans a core for a given standard-cell area before any
+netlist exists.
