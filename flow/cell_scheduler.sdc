@@ -60,17 +60,26 @@ set_output_delay {*}$outside -max 8.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # One chain starts on the reference flops, so scan_in has no single clock to
-# count from. A bound of one core period stands in for its budget, and it is
-# taken off hold, since the chains are timed in scan_shift.
+# count from. A bound of one core period stands in for its budget.
 set_max_delay 12.8 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
 
-# In the flow, where scan_en is free too, scan_en and scan_in count from clk
-# under the same bound, so that no scan pin is left untimed.
-if {![info exists ::env(SIGNOFF_MODE)]} {
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Sign-off times the chains' hold in scan_shift, so scan_in is taken off
+  # hold in this mode.
+  set_false_path -hold -from [get_ports scan_in*]
+} else {
+  # In the flow, where scan_en is free too, scan_en and scan_in count from
+  # clk, so that the first flop of each chain gets hold repair.
   set_input_delay {*}$outside 0.0 [get_ports {scan_en scan_in*}]
+
+  # Sign-off holds scan_en constant in both modes, so here it only needs the
+  # same bound as scan_in, and no hold check.
   set_max_delay 12.8 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
+
+  # The reference flops share no clock with scan_in here, so the chain that
+  # starts on them is taken off hold.
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks ref_clk]
 }
 
 # Resets
