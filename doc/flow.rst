@@ -92,7 +92,9 @@ From                              Bound (ns) Why
 Sign-off holds ``scan_en`` and ``test_mode`` low in ``func`` and high in
 ``scan_shift``. The flow reads only the ``func`` file and leaves both free, so
 that the shift paths between flops get hold repair. There ``scan_en`` and
-``scan_in`` also count from ``clk`` under the 12.8 ns bound.
+``scan_in`` also count from ``clk`` under the 12.8 ns bound, and ``scan_in``
+keeps its hold check into the core flops, so that the first flop of each
+chain gets hold repair too.
 
 Cells and nets are derated by 5% early and late, and the SRAM by 10%, since
 it has only a typical view. The design slew limit is the cells' own 1.5 ns.
@@ -151,7 +153,8 @@ unconstrained endpoint, on a constraint that matches nothing (in that reading
 or in the flow's logs up to global placement), on a macro that is unplaced,
 movable, outside the core, off the manufacturing grid, turned or overlapping
 another, on a supply pin that is not connected to a supply net, and on a
-supply net whose shapes are not all connected.
+supply net whose shapes are not all connected, and on a net that has the name
+of an instance, which makes sign-off's netlist and parasitics ambiguous.
 
 ``make equiv`` writes the netlist of the placed design and proves it equal to
 the RTL, with ``scan_en`` held low and the scan outputs taken off both. CI

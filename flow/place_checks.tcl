@@ -76,6 +76,25 @@ foreach inst $macros {
 puts $report "count macros [llength $macros]"
 puts $report "count illegal_macros $illegal"
 
+# Names
+# A net named like an instance makes the netlist and parasitics that sign-off
+# writes ambiguous, so such nets are counted.
+puts "Checking names"
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [$inst getName] 1
+}
+set clashes 0
+foreach net [$block getNets] {
+  if {[dict exists $instances [$net getName]]} {
+    incr clashes
+    if {$clashes <= 20} {
+      puts $report "name_clash [$net getName]"
+    }
+  }
+}
+puts $report "count name_clashes $clashes"
+
 # Supply pins
 puts "Checking supply pins"
 set unconnected 0

@@ -11,8 +11,9 @@ COUNTS = {
     "illegal_macros": "illegal macros",
     "unconnected_supply_pins": "unconnected supply pins",
     "broken_supply_nets": "supply nets with open shapes",
+    "name_clashes": "nets named like an instance",
 }
-DETAILS = ("unconstrained ", "illegal_macro ", "unconnected_supply ", "broken_supply ")
+DETAILS = ("unconstrained ", "illegal_macro ", "unconnected_supply ", "broken_supply ", "name_clash ")
 UNMATCHED = re.compile(r"WARNING.*(not found|does nothing|matches nothing|no objects)", re.I)
 
 
