@@ -252,12 +252,6 @@ class CellScheduler:
         self.pending_answers = []  # (cycle, words, packet)
         self.occupancy = 0
         self.xoff_prev = 0
-        self.lost_answers = True
-        self.grant_valid_next = 0
-
-    @property
-    def phase_zero(self):
-        return self.release_cycle
 
     def now(self):
         return (self.acc >> 16) & TS_MASK

@@ -67,9 +67,7 @@ module cell_scheduler_tb;
   bit [31:0] tx_queue[$];
   bit word_accepted;
   longint accept_cycle[$];
-  bit [31:0] accept_word[$];
   bit [31:0] rx_words[$];
-  longint rx_cycles[$];
   longint grant_total[4];
   longint grant_window[4];
   bit counting_window;
@@ -94,7 +92,6 @@ module cell_scheduler_tb;
   bit ref_sync1;
   bit ref_sync2;
   bit ref_toggle;
-  longint ref_edges;
   longint ref_toggles;
 
   // Checks
@@ -147,7 +144,6 @@ module cell_scheduler_tb;
       ref_sync1 <= 1;
       ref_sync2 <= ref_sync1;
       if (ref_sync2) ref_toggle <= !ref_toggle;
-      ref_edges <= ref_edges + 1;
       if (ref_sync2) ref_toggles <= ref_toggles + 1;
     end
   end
@@ -186,7 +182,6 @@ module cell_scheduler_tb;
     end
     if (accepted && track_accepts) begin
       accept_cycle.push_back(cycle);
-      accept_word.push_back(evt_data);
     end
 
     if (checking) begin
@@ -223,9 +218,7 @@ module cell_scheduler_tb;
           expected = model.expect_word.pop_front();
           answered = model.expect_cycle.pop_front();
           source = model.expect_source.pop_front();
-          void'(model.expect_first.pop_front());
           rx_words.push_back(sts_data);
-          rx_cycles.push_back(cycle);
           check_answer_word(expected, source, answered);
         end
       end
@@ -1009,7 +1002,6 @@ module cell_scheduler_tb;
   task automatic run_rtc();
     bit [19:0] seen;
     longint edges_at_release;
-    longint toggles;
     real expected;
     int ticks;
     int values[3] = '{263374, 20'h4_0000, 20'h1_8000};
@@ -1028,8 +1020,6 @@ module cell_scheduler_tb;
       if (rx_last(0) != data_word(30'(values[i]))) fail("RTC_INC read-back differs");
       ref_running = 1;
       for (int k = 0; k < 4; k++) begin
-        toggles = ref_toggles;
-        seen = model.now();
         cycles(300 + $urandom % 900);
         now_offset(100 + k, ticks);
         if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks", ticks));
@@ -1244,7 +1234,6 @@ module cell_scheduler_tb;
     scan_in = 0;
     rst_n = 1;
     ref_rst_n = 1;
-    ref_edges = 0;
     ref_toggles = 0;
     max_answer_latency = 0;
     $display("test %s, seed %0d, clk %0.3f ns, ref_clk %0.3f ns", test_name, seed, period_ns,

@@ -172,13 +172,9 @@ package scheduler_model_pkg;
     bit [31:0] expect_word[$];
     longint expect_cycle[$];
     packet expect_source[$];
-    bit expect_first[$];
 
-    // last lane events, for the bench's own reports
-    bit [19:0] last_arrival_ts[LANES];
+    // last A slot of each lane, for the bench's now probes
     longint last_arrival_take[LANES];
-    int grant_root_flow[LANES];
-    bit grant_root_passed[LANES];
 
     function new();
       cycle = 0;
@@ -227,7 +223,6 @@ package scheduler_model_pkg;
       expect_word.delete();
       expect_cycle.delete();
       expect_source.delete();
-      expect_first.delete();
     endfunction
 
     function bit [19:0] now();
@@ -391,12 +386,9 @@ package scheduler_model_pkg;
     function void grant_event(int l, longint c, bit [19:0] n);
       int f = root(l);
       bit [19:0] slack;
-      grant_root_flow[l] = f;
-      grant_root_passed[l] = 0;
       if (f < 0) return;
       slack = n + 20'(tol[l][f]) - ts[l][f];
-      grant_root_passed[l] = !slack[19] && !xoff_prev[l];
-      if (grant_root_passed[l]) begin
+      if (!slack[19] && !xoff_prev[l]) begin
         grant_cycle[l] = c + 1;
         grant_flow[l] = f;
         grants[l]++;
@@ -467,7 +459,6 @@ package scheduler_model_pkg;
       end else begin
         backlog[l][f]++;
       end
-      if (f < WORDS) last_arrival_ts[l] = ts[l][f];
     endfunction
 
     // Decoder
@@ -487,7 +478,6 @@ package scheduler_model_pkg;
         expect_word.push_back(a.words[i]);
         expect_cycle.push_back(c);
         expect_source.push_back(a.source);
-        expect_first.push_back(i == 0);
       end
       if (busy == a.source) busy = null;
     endfunction
