@@ -184,7 +184,10 @@ module cell_scheduler_tb;
       accept_cycle.push_back(cycle);
     end
 
-    if (checking) begin
+    // A random start can hold the synchronized reset low already at time
+    // zero, and the flops then clear only on the first edge, so cycle 0 is
+    // not judged.
+    if (checking && cycle > 0) begin
       if (scan_out !== 8'd0) fail($sformatf("scan_out is %h", scan_out));
 
       // grants
@@ -428,16 +431,14 @@ module cell_scheduler_tb;
     end
   endtask
 
-  task automatic start(bit locked, bit from_random = 0);
+  task automatic start(bit locked);
     ref_locked = locked;
     ref_running = 1;
-    if (!from_random) begin
-      rst_n = 0;
-      ref_rst_n = 0;
-      cycles(3);
-      ref_rst_n = 1;
-      core_reset(4);
-    end
+    rst_n = 0;
+    ref_rst_n = 0;
+    repeat (2) @(posedge ref_clk);
+    #(period_ns / 8.0) ref_rst_n = 1;
+    core_reset(4);
     wait_ready();
   endtask
 

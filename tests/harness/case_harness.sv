@@ -168,8 +168,8 @@ module case_harness;
           ref_running = 1;
         end
         "start": begin
-          wait_cycles(3);
-          ref_rst_n = 1;
+          repeat (2) @(posedge ref_clk);
+          #(period_ns / 8.0) ref_rst_n = 1;
           core_reset(4);
           @(negedge clk);
           while (evt_ready !== 1'b1) @(negedge clk);
