@@ -553,6 +553,7 @@ module cell_scheduler_tb;
 
     wait_phase(15);
     counting_window = 1;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
     for (int step = 0; step < window_cells; step++) begin
       if (tx_queue.size() < 4)
         for (int l = 0; l < 4; l++) begin
@@ -565,6 +566,7 @@ module cell_scheduler_tb;
       wait_phase(15);
     end
     counting_window = 0;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
     rate = 100.0 * (grant_window[0] + grant_window[1] + grant_window[2] + grant_window[3]) /
            (4.0 * window_cells);
     $display("grants per lane in %0d cell times: %0d %0d %0d %0d", window_cells,
