@@ -460,7 +460,10 @@ module cell_scheduler_tb;
   endtask
 
   // Measure the block's tick offset against the reference edges through a
-  // probe; n ticks more than the model expects are taken over.
+  // probe; n ticks more than the model expects are taken over. After a core
+  // reset alone the offset must be 0, because the model clears the register
+  // that the synchronized toggle is compared with, as the block does.
+  // A reference reset may add one tick either way.
   task automatic now_offset(int flow, output int ticks);
     bit [19:0] seen;
     int ticks_before = loose_ticks;
@@ -609,7 +612,7 @@ module cell_scheduler_tb;
     if (rx_last(1) != answer_header(OP_PARAM_READ, 1, 1, 0, 5) || rx_last(0) != data_word(0))
       fail("the first access after the core reset was not answered from a cleared SRAM");
     now_offset(190, ticks);
-    if (ticks < 0 || ticks > 1) fail($sformatf("now after the core reset is off by %0d ticks", ticks));
+    if (ticks != 0) fail($sformatf("now after the core reset is off by %0d ticks", ticks));
     traffic_setup();
     traffic(30);
     settle();
@@ -677,7 +680,7 @@ module cell_scheduler_tb;
     wait_ready();
     quick_check(1);
     now_offset(190, ticks);
-    if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks after the core reset", ticks));
+    if (ticks != 0) fail($sformatf("now off by %0d ticks after the core reset", ticks));
 
     traffic_setup();
     traffic(10);
@@ -696,7 +699,7 @@ module cell_scheduler_tb;
       core_reset(4);
       wait_ready();
       now_offset(190, ticks);
-      if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks", ticks));
+      if (ticks != 0) fail($sformatf("now off by %0d ticks", ticks));
       quick_check(3);
     end
 
