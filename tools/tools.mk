@@ -7,6 +7,14 @@ LAYOUT_SHELL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS)
 
 TOOL_VERSIONS = gatesyn laypnr eqcheck
 
+# Stop at once where a tool is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_VERSIONS); do \
+	  command -v $$tool >/dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	  echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
+	done
+
 # Synthesis
 # The SDC sources the sign-off helper, which the synthesis reader may only
 # open from a folder that it is given.
