@@ -40,7 +40,10 @@ DONT_USE_CELLS = $(filter sky130_%,$(shell $(ORFS) -s print-DONT_USE_CELLS))
 
 include tools/tools.mk
 
-.PHONY: all synth synth-units floorplan global_place place cts route final signoff early ci-place equiv views clean FORCE
+.DEFAULT_GOAL := all
+
+.PHONY: all synth synth-units floorplan global_place place cts route final signoff early ci ci-function ci-place \
+        floorplan-check equiv views clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -195,6 +198,33 @@ $(BUILD_DIR)/equiv/netlist.v: $(BUILD_DIR)/global_place/global_place.odb flow/wr
 $(BUILD_DIR)/equiv/equivalent: $(BUILD_DIR)/equiv/netlist.v $(BUILD_DIR)/synth/synth.v tools/equiv.yaml
 	$(call prove_equivalence,$(realpath $(BUILD_DIR))/equiv/run,$<,$(BUILD_DIR)/synth/stages)
 	touch $@
+
+# Floorplan and scan targets on the legalized placement, and the check's own
+# bad case, which it must fail
+floorplan-check: $(BUILD_DIR)/place/place.def
+	$(PYTHON) tests/test_floorplan_check.py $<
+
+$(BUILD_DIR)/place/place.def: $(BUILD_DIR)/place/place.odb
+	DB_FILE=$< DEF_FILE=$@ $(LAYOUT_SHELL) flow/write_def.tcl
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
+	  --out build/ci/function
+
+# Every landing: each step runs even after a failure, and the last line counts them
+CI_STEPS = ci-function ci-place floorplan-check early equiv
+
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; fi; \
+	done; \
+	test -z "$$failures" || echo "ci: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)
