@@ -322,17 +322,17 @@ class CellScheduler:
             self.grant_event(lane, c, now)
         elif phase == 4:
             lane.m_take = None
+            ready = lane.config is not None \
+                and lane.config.last_cycle + self.timing.config_delay <= c \
+                and lane.visible_fifo(c - 1) == 0
             if lane.refresh_due:
                 lane.refresh_due = False
                 lane.m_take = ("refresh", None)
-                if lane.config is not None:
+                if ready:
                     lane.config.refresh_delayed = True
-            elif lane.config is not None:
-                packet = lane.config
-                if packet.last_cycle + self.timing.config_delay <= c \
-                        and lane.visible_fifo(c - 1) == 0:
-                    lane.config = None
-                    lane.m_take = ("config", packet)
+            elif ready:
+                lane.m_take = ("config", lane.config)
+                lane.config = None
         elif phase == 6:
             self.maintenance_event(lane, c, now)
         elif phase == 8:

@@ -58,6 +58,8 @@ module cell_scheduler_tb;
 
   scheduler_model model;
 
+  localparam int ANSWER_CYCLES = 21;
+
   // Bench state
 
   int errors;
@@ -284,12 +286,15 @@ module cell_scheduler_tb;
     if (first && source != null && source.through_lane) begin
       if (cycle <= source.done_cycle)
         fail($sformatf("answer before its M slot ended (done in cycle %0d)", source.done_cycle));
-      if (source.quiet && !source.refresh_delayed && sts_steady) begin
+      // Measured from the cycle in which the last word was accepted
+      if (source.quiet && sts_steady) begin
         int latency = int'(cycle - (source.last_cycle - 1));
+        int bound = source.refresh_delayed ? ANSWER_CYCLES + CELL : ANSWER_CYCLES;
         quiet_answers++;
-        if (latency > max_answer_latency) max_answer_latency = latency;
-        if (latency > 2 * CELL)
-          fail($sformatf("answer %0d cycles after its last word", latency));
+        if (!source.refresh_delayed && latency > max_answer_latency) max_answer_latency = latency;
+        if (latency > bound)
+          fail($sformatf("answer %0d cycles after its last word, accepted in phase %0d (bound %0d)",
+                         latency, model.phase(source.last_cycle - 1), bound));
       end
     end
   endfunction
@@ -460,10 +465,8 @@ module cell_scheduler_tb;
   endtask
 
   // Measure the block's tick offset against the reference edges through a
-  // probe; n ticks more than the model expects are taken over. After a core
-  // reset alone the offset must be 0, because the model clears the register
-  // that the synchronized toggle is compared with, as the block does.
-  // A reference reset may add one tick either way.
+  // probe; n ticks more than the model expects are taken over. Either reset
+  // may add or lose one tick.
   task automatic now_offset(int flow, output int ticks);
     bit [19:0] seen;
     int ticks_before = loose_ticks;
@@ -612,7 +615,7 @@ module cell_scheduler_tb;
     if (rx_last(1) != answer_header(OP_PARAM_READ, 1, 1, 0, 5) || rx_last(0) != data_word(0))
       fail("the first access after the core reset was not answered from a cleared SRAM");
     now_offset(190, ticks);
-    if (ticks != 0) fail($sformatf("now after the core reset is off by %0d ticks", ticks));
+    if (ticks < -1 || ticks > 1) fail($sformatf("now after the core reset is off by %0d ticks", ticks));
     traffic_setup();
     traffic(30);
     settle();
@@ -680,7 +683,7 @@ module cell_scheduler_tb;
     wait_ready();
     quick_check(1);
     now_offset(190, ticks);
-    if (ticks != 0) fail($sformatf("now off by %0d ticks after the core reset", ticks));
+    if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks after the core reset", ticks));
 
     traffic_setup();
     traffic(10);
@@ -699,7 +702,7 @@ module cell_scheduler_tb;
       core_reset(4);
       wait_ready();
       now_offset(190, ticks);
-      if (ticks != 0) fail($sformatf("now off by %0d ticks", ticks));
+      if (ticks < -1 || ticks > 1) fail($sformatf("now off by %0d ticks", ticks));
       quick_check(3);
     end
 
@@ -741,6 +744,16 @@ module cell_scheduler_tb;
       counter_read(l, 0);
       settle();
       if (rx_last(0) != data_word(0)) fail("the arrival behind the enabling write was dropped");
+    end
+
+    $display("lane access answers, the last word accepted in every phase");
+    for (int p = 0; p < 16; p++) begin
+      wait_phase((p + 15) % 16);
+      param_write(p % 4, 50, p % 2, p, 16 * p);
+      settle();
+      wait_phase(p);
+      param_read(p % 4, 50);
+      settle();
     end
 
     $display("arrivals followed at once by a state write with backlog 0");

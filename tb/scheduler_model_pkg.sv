@@ -356,12 +356,10 @@ package scheduler_model_pkg;
           if (refresh_due[l]) begin
             refresh_due[l] = 0;
             m_refresh[l] = 1;
-            if (config_pending[l] != null) config_pending[l].refresh_delayed = 1;
-          end else if (config_pending[l] != null) begin
-            if (config_pending[l].last_cycle + config_delay <= c && visible_fifo(l, c - 1) == 0) begin
-              m_config[l] = config_pending[l];
-              config_pending[l] = null;
-            end
+            if (config_ready(l, c)) config_pending[l].refresh_delayed = 1;
+          end else if (config_ready(l, c)) begin
+            m_config[l] = config_pending[l];
+            config_pending[l] = null;
           end
         end
         6: maintenance_event(l, c, n);
@@ -381,6 +379,11 @@ package scheduler_model_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    function bit config_ready(int l, longint c);
+      return config_pending[l] != null && config_pending[l].last_cycle + config_delay <= c &&
+             visible_fifo(l, c - 1) == 0;
     endfunction
 
     function void grant_event(int l, longint c, bit [19:0] n);
