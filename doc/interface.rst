@@ -167,7 +167,7 @@ sign of their 20-bit difference: ``a`` is earlier than ``b`` when bit 19 of
 
 ``now`` is the integer part of a 36-bit accumulator, 20 integer and 16
 fraction bits, which adds ``RTC_INC`` on every rising edge of ``ref_clk`` as
-seen by the core three to four cycles later. ``RTC_INC`` resets to 263,374
+seen by the core two to three cycles later. ``RTC_INC`` resets to 263,374
 (4.018768), the reference period over the core period, so ``now`` counts in
 core cycles.
 
@@ -292,5 +292,6 @@ next cell time.
 
 An answer to a lane access appears on ``sts_data`` within 40 cycles of the
 packet's last word when the lane's FIFO is empty and the status output is
-taken: at most 21 cycles, plus one cell time when a refresh is due in the same
-M slot.
+taken: at most 23 cycles, plus one cell time when a refresh is due in the same
+M slot. An access runs in a cell time's M slot when its last word is accepted
+by phase 0 of that cell time.

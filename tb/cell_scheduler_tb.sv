@@ -58,7 +58,7 @@ module cell_scheduler_tb;
 
   scheduler_model model;
 
-  localparam int ANSWER_CYCLES = 21;
+  localparam int ANSWER_CYCLES = 23;
 
   // Bench state
 
