@@ -73,3 +73,9 @@ reason = "the chains are stitched after global placement, and the RTL ties scan_
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latch between the reference head and the core part of a scan chain"
+
+# Power is taken over the workload's saturated window, which the run prints
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
