@@ -43,7 +43,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth synth-units floorplan global_place place cts route final signoff early ci ci-function ci-place \
-        floorplan-check equiv views clean FORCE
+        floorplan-check cases equiv views clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -212,8 +212,12 @@ ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
 	  --out build/ci/function
 
+# RTL against the reference model on the committed cases
+cases:
+	$(PYTHON) tests/check_cases.py --build-dir build/cases --threads 4
+
 # Every landing: each step runs even after a failure, and the last line counts them
-CI_STEPS = ci-function ci-place floorplan-check early equiv
+CI_STEPS = ci-function cases ci-place floorplan-check early equiv
 
 ci:
 	@passed=0; failed=0; failures=; \
