@@ -41,15 +41,16 @@ within 3% of the supply.
 Clocks and resets
 -----------------
 
-=========== ============ ===================================================
-Port        Clock        Notes
-=========== ============ ===================================================
-``clk``     12.8 ns      all ports but the reference, resets and scan
-``ref_clk`` 51.44 ns     asynchronous to ``clk``; no port is timed by it
-``rst_n``   \-           asynchronous, active low, at least 4 cycles of clk
-``ref_rst_n`` \-         asynchronous, active low, at least 2 cycles of
-                         ``ref_clk``
-=========== ============ ===================================================
+============= ============ ===================================================
+Port          Period       Notes
+============= ============ ===================================================
+``clk``       12.8 ns      times all ports but the reference, resets and scan
+``ref_clk``   51.44 ns     asynchronous to ``clk``; times no port
+``rst_n``     \-           asynchronous, active low, at least 4 cycles of
+                           ``clk``
+``ref_rst_n`` \-           asynchronous, active low, at least 2 cycles of
+                           ``ref_clk``
+============= ============ ===================================================
 
 The block's clock trees start at its ``clk`` and ``ref_clk`` pins, and its
 insertion delay is at most 3.5 ns at the slow corner. Balance the registers
