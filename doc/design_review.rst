@@ -18,15 +18,15 @@ runs are named as in ``design.json``.
    * - R1. A drained lane stops its clock and its refresh count with it. A flow last granted at ts = N + 100 then looks 6.6 ms in the future after 6.8 ms of idling and is starved. Back-to-back configuration starves the refresh the same way.
      - high
      - The refresh interval is counted on the ungated clock, and a due refresh opens the lane's clock gate and takes the M slot ahead of configuration.
-     - Bench ``test=idle``: a lane idles past 2^19 units with a raised ``RTC_INC`` and a flow is then granted within its tolerance; back-to-back configuration accesses to one lane while its refresh runs.
+     - Bench ``test=refresh``: back-to-back configuration accesses to one lane while its refresh runs, and a lane idle past 2^19 units of ``now`` whose flow is then granted within its tolerance.
    * - R2. A parameter write that enables flow 5 waits for the next M slot, while the flow's first arrival overtakes it and is dropped. Arrivals queued ahead of a flush leave a phantom backlog.
      - medium
      - The decoder hands a lane an access only when its FIFO is empty, holds that lane's arrivals while the access is in progress, and holds a counter read until every FIFO is empty.
-     - Bench ``test=order``: enable followed by the first arrival, arrivals followed by a flush, a counter read behind dropped arrivals.
+     - Bench ``test=framing``: enable followed by the first arrival, arrivals followed by a flush, a counter read behind dropped arrivals.
    * - R3. The data word of an unknown opcode, or one cut off by a core reset, is parsed as an arrival to flow 5.
      - medium
      - Self-framing words (bit 31 for configuration, bit 30 for a header, the length in the header). A data word outside a packet is answered with the error bit.
-     - Bench ``test=order``: an unknown opcode with data words, cut packets, stray data words. Bench ``test=resets``: a core reset between a header and its data word.
+     - Bench ``test=framing``: an unknown opcode with data words, cut packets, stray data words, and a core reset between a header and its data word.
    * - R4. With the root at mid-height in the west strip, the clock route to lane 0's north-east flops is 4.2 mm, 3.0 to 5.0 ns of insertion delay against 3.5 ns.
      - high
      - The ``clk`` pin, root buffer and lane clock gates on the south edge at the boundary of the SRAM columns and the trees, and a met4 spine of strong buffers with a non-default rule and repeaters at most 1 mm apart.
@@ -62,11 +62,11 @@ runs are named as in ``design.json``.
    * - S3. State reads pending in two lanes meet a status output with room for three words, and six answer words are lost or mixed.
      - medium
      - One packet is in progress at a time, and its header is taken only when the status output has room for its whole answer.
-     - Bench ``test=backpressure``: accesses to several lanes with ``sts_ready`` low; every answer arrives whole and in order.
+     - Bench ``test=drops``: accesses to several lanes with ``sts_ready`` low; every answer arrives whole and in order.
    * - S4. A counter read right behind an arrival to a full flow passes before the drop is counted.
      - medium
      - A counter read also waits until every arrival taken from a FIFO has been counted or not.
-     - Bench ``test=order``: a counter read right behind an arrival that is dropped.
+     - Bench ``test=framing``: a counter read right behind arrivals that are dropped.
 
 Checked and found sound
 -----------------------
