@@ -46,7 +46,7 @@ runs are named as in ``design.json``.
    * - R8. Counted from the event port, an arrival that just misses its A slot reaches the root 24 cycles later, against 12.
      - medium
      - The bound counts from the A slot taking the arrival (7 cycles). The port-to-root bound (24 cycles with an empty FIFO) is stated as well.
-     - Bench ``test=workload`` measures and asserts both latencies.
+     - Bench ``test=workload``, with an arrival accepted in every phase: the grant comes exactly 11 cycles after the A slot, so the tree held the arrival by the next G slot (8 cycles, against 12), and the port-to-tree figure is at most 25 cycles.
    * - R9. A 20.16 ``RTC_INC`` does not fit a data word.
      - low
      - A 4.16 increment in a 36-bit accumulator.

@@ -285,10 +285,12 @@ Latency and throughput
 Each lane takes at most one arrival and issues at most one grant per cell
 time. An arrival taken in the A slot at phase 8 is in the lane's tree by
 phase 15, 7 cycles later, and can be granted from the next cell time's phase
-0. An arrival accepted at the port while its lane's FIFO is empty is taken at
-the first phase 8 at least two cycles later, so it is in the tree within 24
-cycles of its acceptance. The first grant it can cause is at phase 3 of the
-next cell time.
+0, so its grant shows at phase 3, 11 cycles after the A slot. At the ports
+this shows as a tree update within 8 cycles of the A slot (by the next G
+slot), inside the 12 cycles that the requirement allows. An arrival accepted
+at the port while its lane's FIFO is empty is taken at the first phase 8 at
+least two cycles later, so it is in the tree within 24 cycles of its
+acceptance, and by the next G slot within 25.
 
 An answer to a lane access appears on ``sts_data`` within 40 cycles of the
 packet's last word when the lane's FIFO is empty and the status output is

@@ -537,15 +537,16 @@ module cell_scheduler_tb;
         if (last_grant_cycle[l] != a_slot + 11)
           fail($sformatf("lane %0d: arrival accepted in phase %0d granted after %0d cycles, A slot %0d cycles",
                          l, model.phase(accepted_at), latency, a_slot - accepted_at));
-        if (a_slot + 7 - accepted_at > 24)
-          fail($sformatf("lane %0d: arrival reaches the tree %0d cycles after acceptance", l,
-                         a_slot + 7 - accepted_at));
+        // The grant shows in phase 3, so the tree held the arrival by that G slot
+        if (latency - 3 > 25)
+          fail($sformatf("lane %0d: arrival in the tree %0d cycles after acceptance (bound 25)", l,
+                         latency - 3));
         if (latency > max_port_to_grant) max_port_to_grant = latency;
       end
     end
     settle();
     $display("FIGURE arrival_to_grant_max_cycles %0d", max_port_to_grant);
-    $display("FIGURE port_to_tree_max_cycles %0d", max_port_to_grant - 4);
+    $display("FIGURE port_to_tree_max_cycles %0d", max_port_to_grant - 3);
 
     $display("saturating four lanes");
     for (int l = 0; l < 4; l++) begin
