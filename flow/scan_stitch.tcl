@@ -332,6 +332,16 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
     set net [odb::dbNet_create $::scan(block) "scan_in_$chain"]
     $bterm connect $net
   }
+
+  # Buffer the port at its pin and keep the buffer through repair, because
+  # a chain whose first flop needed no hold buffer left its port with none
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::scan(dbu)}]
+  set buffer [new_cell $::scan(port_buffer) "scan_in_buffer_$chain" $pin_x [expr {[lindex $::floorplan(core) 1] + 2.72}]]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $::scan(block) "scan_in_buffer_${chain}_net"]
+  [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
   set units [column_order [lindex $columns $chain]]
 
   # Keep an unpaired first stage from ending the chain
@@ -356,7 +366,7 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
     set latch [new_cell $::scan(lockup) "scan_lockup_$chain" $x $y]
     [$latch findITerm D] connect $net
     [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-    set net [odb::dbNet_create $::scan(block) "scan_lockup_$chain"]
+    set net [odb::dbNet_create $::scan(block) "scan_lockup_${chain}_net"]
     [$latch findITerm Q] connect $net
     puts "scan_stitch: chain $chain starts with [llength $reference_units] reference units and a lock-up latch"
   }
@@ -435,7 +445,7 @@ while {1} {
       }
       set name "scan_en_tree_${level}_$count"
       set buffer [new_cell $buffer_master $name [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]]
-      set net [odb::dbNet_create $::scan(block) $name]
+      set net [odb::dbNet_create $::scan(block) "${name}_net"]
       foreach member $group {
         set iterm [lindex $member 0]
         $iterm disconnect
