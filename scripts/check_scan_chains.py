@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Scan chain check of a gate netlist"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import simulation  # noqa: E402
+from netlist import CELL_LEF, REPEATER, Netlist  # noqa: E402
+
+ROOT = simulation.ROOT
+CHAINS = 8
+FLOP = re.compile(r"__(s|se|e)?df[a-z]+_\d+$")
+SCAN_FLOP = re.compile(r"__se?df[a-z]+_\d+$")
+LATCH = re.compile(r"__dl(x|r)[a-z]+_\d+$")
+LOCKUP = re.compile(r"__dlxtn_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+CLOCK_PORTS = {"clk": "core", "ref_clk": "reference"}
+TB = ROOT / "tests/scan_shift_tb.sv"
+CHAIN_LINE = re.compile(r"^chain (\d+): length (\d+), (\d+) bits checked, (\d+) wrong$", re.M)
+
+
+def say(message):
+    print(f"check_scan_chains: {message}", flush=True)
+
+
+class Domains:
+    """Clock domain of a register's clock pin, traced back to a clock port"""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.known = {}
+
+    def of(self, cell, pin):
+        net = self.netlist.net(cell, pin)
+        seen = []
+        while net not in self.known:
+            seen.append(net)
+            net, _ = self.netlist.through_repeaters(net)
+            if net in CLOCK_PORTS:
+                self.known[net] = CLOCK_PORTS[net]
+                break
+            driver = self.netlist.driver.get(net)
+            if driver is None or not CLOCK_GATE.search(self.netlist.master(driver[0])):
+                self.known[net] = f"unclocked ({net})"
+                break
+            net = self.netlist.net(driver[0], "CLK")
+        for name in seen:
+            self.known[name] = self.known[net]
+        return self.known[net]
+
+
+def trace_chain(netlist, index):
+    """Walk from scan_out back to a scan input. Returns the chain's cells
+    from its input side, where it starts and whether it inverts."""
+    cells = []
+    on_chain = set()
+    net, inverted = netlist.through_repeaters(f"scan_out[{index}]")
+    while True:
+        if net in netlist.inputs:
+            start = net
+            break
+        driver = netlist.driver.get(net)
+        if driver is None:
+            start = f"the undriven net {net}"
+            break
+        cell, pin = driver
+        master = netlist.master(cell)
+        if cell in on_chain:
+            start = f"a loop through {cell}"
+            break
+        if SCAN_FLOP.search(master):
+            inverted ^= pin == "Q_N"
+            net = netlist.net(cell, "SCD")
+        elif LOCKUP.search(master):
+            net = netlist.net(cell, "D")
+        else:
+            start = f"{cell} ({master})"
+            break
+        cells.append(cell)
+        on_chain.add(cell)
+        net, more = netlist.through_repeaters(net)
+        inverted ^= more
+    cells.reverse()
+    return cells, start, inverted
+
+
+def check_structure(netlist, chains):
+    faults = []
+    domains = Domains(netlist)
+    flops = {cell for cell, (master, _) in netlist.cells.items() if FLOP.search(master)}
+    plain_flops = sorted(cell for cell in flops if not SCAN_FLOP.search(netlist.master(cell)))
+    if plain_flops:
+        faults.append(f"{len(plain_flops)} flops have no scan twin, such as {plain_flops[0]}")
+
+    # Scan enable of every scan flop
+    off_enable = [cell for cell in flops - set(plain_flops)
+                  if netlist.through_repeaters(netlist.net(cell, "SCE"))[0] != "scan_en"]
+    if off_enable:
+        faults.append(f"{len(off_enable)} scan flops take SCE from elsewhere than scan_en, such as {off_enable[0]}")
+
+    # Every flop on exactly one chain
+    placed = {}
+    for index, chain in enumerate(chains):
+        if chain["start"] != f"scan_in[{index}]":
+            faults.append(f"chain {index} reaches scan_out[{index}] from {chain['start']}, not scan_in[{index}]")
+        for cell in chain["cells"]:
+            if cell in placed:
+                faults.append(f"{cell} is on chains {placed[cell]} and {index}")
+            placed[cell] = index
+    missing = sorted(flops - set(placed))
+    if missing:
+        faults.append(f"{len(missing)} flops are on no chain, such as {missing[0]}")
+
+    # Reference flops at the head of one chain, then the lock-up latch
+    latches = [cell for cell, (master, _) in netlist.cells.items() if LATCH.search(master)]
+    headed = []
+    for index, chain in enumerate(chains):
+        cells = chain["cells"]
+        kinds = []
+        for cell in cells:
+            if LOCKUP.search(netlist.master(cell)):
+                kinds.append("lock-up")
+            else:
+                kinds.append(domains.of(cell, "CLK"))
+        reference = [n for n, kind in enumerate(kinds) if kind == "reference"]
+        lockups = [n for n, kind in enumerate(kinds) if kind == "lock-up"]
+        strange = sorted({kind for kind in kinds if kind not in ("core", "reference", "lock-up")})
+        if strange:
+            faults.append(f"chain {index} holds flops clocked from {', '.join(strange)}")
+        if not reference and not lockups:
+            continue
+        headed.append(index)
+        count = len(reference)
+        if reference != list(range(count)):
+            faults.append(f"chain {index}: the reference flops are not its first {count} cells")
+        if lockups != [count]:
+            faults.append(f"chain {index}: lock-up latch at {lockups}, expected one right after "
+                          f"the {count} reference flops")
+        else:
+            latch = cells[count]
+            gate = domains.of(latch, "GATE_N")
+            if gate != "reference":
+                faults.append(f"chain {index}: lock-up latch {latch} opens on the {gate} clock")
+            say(f"chain {index} starts with {count} reference flops and the lock-up latch {latch}")
+    if len(headed) != 1:
+        faults.append(f"{len(headed)} chains hold reference flops or a lock-up latch, expected 1")
+    extra = sorted(set(latches) - set(placed))
+    if extra:
+        faults.append(f"latches off the chains: {', '.join(extra)}")
+    return faults
+
+
+def run_shift(netlist_file, chains, build_dir):
+    """Shift a pattern through every chain and hold scan_out to it"""
+    plusargs = []
+    for index, chain in enumerate(chains):
+        flops = sum(1 for cell in chain["cells"] if cell not in chain["latches"])
+        plusargs += [f"+length{index}={max(flops, 1)}", f"+inverted{index}={int(chain['inverted'])}"]
+    files = [simulation.quiet_sram_model(build_dir), netlist_file, TB]
+    log = Path(build_dir) / "scan_shift.log"
+    say(f"simulating the shift, log in {log}")
+    status, text = simulation.simulate("scan_shift_tb", files, log, plusargs, gates=True)
+    faults = []
+    lines = {int(found[0]): found for found in CHAIN_LINE.findall(text)}
+    for index in range(CHAINS):
+        if index not in lines:
+            faults.append(f"the simulation reports nothing on chain {index}")
+            continue
+        _, length, checked, wrong = (int(value) for value in lines[index])
+        say(f"chain {index}: {length} flops, {checked} bits checked at scan_out, {wrong} wrong")
+        if wrong:
+            faults.append(f"chain {index}: {wrong} of {checked} bits wrong at scan_out[{index}]")
+    if status != 0 or "SCAN PASS" not in text:
+        faults.append(f"the simulation ended with exit code {status} and without SCAN PASS (see {log})")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default=str(ROOT / "build/cell_scheduler/final/final.v"))
+    parser.add_argument("--sram-lef", default=str(simulation.SRAM_LEF))
+    parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/scan"))
+    args = parser.parse_args()
+
+    faults = []
+    for path in (args.netlist, args.sram_lef):
+        if not Path(path).is_file():
+            faults.append(f"{path} is missing")
+    if faults:
+        for fault in faults:
+            say(f"  {fault}")
+        say("FAIL")
+        sys.exit(1)
+
+    say(f"reading {args.netlist}")
+    netlist = Netlist(args.netlist, [CELL_LEF, args.sram_lef])
+    chains = []
+    for index in range(CHAINS):
+        cells, start, inverted = trace_chain(netlist, index)
+        latches = {cell for cell in cells if LOCKUP.search(netlist.master(cell))}
+        chains.append({"cells": cells, "start": start, "inverted": inverted, "latches": latches})
+        say(f"chain {index}: {len(cells) - len(latches)} flops and {len(latches)} latches from {start}"
+            f"{', inverted' if inverted else ''}")
+
+    faults += check_structure(netlist, chains)
+    faults += run_shift(args.netlist, chains, args.build_dir)
+
+    for fault in faults:
+        say(f"  {fault}")
+    say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()

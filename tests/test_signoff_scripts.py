@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Bad inputs of the sign-off scripts"""
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import check_scan_chains  # noqa: E402
+from netlist import CELL_LEF, INSTANCE, Netlist, plain  # noqa: E402
+from simulation import SRAM_LEF  # noqa: E402
+
+CASES = ROOT / "tests/cases"
+
+
+def say(message):
+    print(f"test_signoff_scripts: {message}", flush=True)
+
+
+def run(command):
+    say(f"running {' '.join(str(word) for word in command)}")
+    result = subprocess.run([str(word) for word in command], capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def expect_failure(status, output, reports):
+    faults = [] if status == 1 else [f"exit code {status}, expected 1"]
+    for report in reports:
+        if not re.search(report, output):
+            faults.append(f"no report matching '{report}'")
+    return faults
+
+
+def verilog_name(net):
+    return net if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", net) else f"\\{net} "
+
+
+def rewire(text, changes):
+    """Connect the named pins of the named cells to other nets"""
+    pieces = []
+    last = 0
+    left = dict(changes)
+    for found in INSTANCE.finditer(text):
+        cell = plain(found.group(2))
+        if cell not in left:
+            continue
+        body = found.group(3)
+        for pin, net in left.pop(cell).items():
+            connection = f".{pin}({verilog_name(net)})"
+            body, count = re.subn(r"\.%s\(\s*[^()]*?\s*\)" % pin, lambda _: connection, body)
+            if count != 1:
+                raise RuntimeError(f"{cell} has no pin {pin}")
+        pieces += [text[last:found.start(3)], body]
+        last = found.end(3)
+    if left:
+        raise RuntimeError(f"no cells {', '.join(left)} in the netlist")
+    return "".join(pieces) + text[last:]
+
+
+# Scan chains
+# Two copies of the final netlist are made here. In the first, the middle
+# flop of chain 3 takes its scan input from its own output again, as before
+# stitching. In the second, a flop of chain 1 and a flop of chain 5 swap
+# their scan inputs, so that each chain ends on the other's head.
+def bad_scan_netlists(netlist_file, build_dir):
+    netlist = Netlist(netlist_file, [CELL_LEF, SRAM_LEF])
+    chains = [check_scan_chains.trace_chain(netlist, index)[0] for index in range(check_scan_chains.CHAINS)]
+    text = Path(netlist_file).read_text()
+
+    middle = chains[3][len(chains[3]) // 2]
+    cut = rewire(text, {middle: {"SCD": netlist.net(middle, "Q")}})
+
+    first, second = chains[1][100], chains[5][900]
+    swapped = rewire(text, {first: {"SCD": netlist.net(second, "SCD")},
+                            second: {"SCD": netlist.net(first, "SCD")}})
+
+    build_dir.mkdir(parents=True, exist_ok=True)
+    (build_dir / "cut.v").write_text(cut)
+    (build_dir / "swapped.v").write_text(swapped)
+    return middle, first, second
+
+
+def test_scan(args):
+    build_dir = Path(args.build_dir) / "scan"
+    middle, first, second = bad_scan_netlists(args.netlist, build_dir)
+    say(f"chain 3 cut at {middle}; {first} and {second} swapped")
+    faults = []
+    status, output = run([sys.executable, ROOT / "scripts/check_scan_chains.py",
+                          "--netlist", build_dir / "cut.v", "--build-dir", build_dir / "cut"])
+    faults += expect_failure(status, output, [
+        r"chain 3 reaches scan_out\[3\] from a loop through",
+        r"chain 3: \d+ of \d+ bits wrong at scan_out\[3\]",
+        r"flops are on no chain",
+    ])
+    status, output_swapped = run([sys.executable, ROOT / "scripts/check_scan_chains.py",
+                                  "--netlist", build_dir / "swapped.v", "--build-dir", build_dir / "swapped"])
+    faults += expect_failure(status, output_swapped, [
+        r"chain 1 reaches scan_out\[1\] from scan_in\[5\]",
+        r"chain 5 reaches scan_out\[5\] from scan_in\[1\]",
+        r"chain 1: \d+ of \d+ bits wrong",
+        r"chain 5: \d+ of \d+ bits wrong",
+    ])
+    return faults, output + output_swapped
+
+
+TESTS = {
+    "scan": ("scan chains fail when cut or crossed", test_scan),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tests", nargs="*", default=list(TESTS), help=f"some of {', '.join(TESTS)}")
+    parser.add_argument("--netlist", default=str(ROOT / "build/cell_scheduler/final/final.v"))
+    parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/bad"))
+    args = parser.parse_args()
+
+    passed = failed = 0
+    for name in args.tests:
+        title, test = TESTS[name]
+        try:
+            faults, output = test(args)
+        except (OSError, RuntimeError, ValueError) as error:
+            faults, output = [f"the test could not run: {error}"], ""
+        if faults:
+            failed += 1
+            print(output)
+            say(f"FAIL {title}")
+            for fault in faults:
+                say(f"  {fault}")
+        else:
+            passed += 1
+            say(f"ok   {title}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
