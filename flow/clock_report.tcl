@@ -4,10 +4,18 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DB_FILE)
+
+# Extracted parasitics where given, else the placement estimate
+set extracted [expr {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""}]
+if {$extracted} {
+  read_spef $::env(SPEF_FILE)
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {!$extracted} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 
@@ -45,7 +53,7 @@ proc sinks_below {net} {
 set taps {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[regexp {^clk_spine_(\w+)_(\d+)$} $name -> tree stage]} {
+  if {[regexp {^clk_spine_(\w+)_(\d+)_net$} $name -> tree stage]} {
     dict lappend taps $tree [list $stage $net]
   }
 }
@@ -54,10 +62,11 @@ dict for {tree stages} $taps {
   lappend trees $tree [lindex [lsort -integer -index 0 $stages] end 1]
 }
 
-puts [format "%-10s %6s %9s %9s %7s" tree sinks "min (ns)" "max (ns)" "skew"]
+puts [format "%-10s %6s %9s %9s %9s %7s" tree sinks "min (ns)" "mean" "max" "skew"]
 foreach {tree net} $trees {
   set low 1e9
   set high -1e9
+  set sum 0.0
   set count 0
   foreach pin [sinks_below $net] {
     set arrival [get_property [get_pins $pin] arrival_max_rise]
@@ -66,7 +75,9 @@ foreach {tree net} $trees {
     }
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
+    set sum [expr {$sum + $arrival}]
     incr count
   }
-  puts [format "%-10s %6d %9.3f %9.3f %7.3f" $tree $count $low $high [expr {$high - $low}]]
+  puts [format "%-10s %6d %9.3f %9.3f %9.3f %7.3f" $tree $count $low [expr {$sum / max(1, $count)}] $high \
+    [expr {$high - $low}]]
 }

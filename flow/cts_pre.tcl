@@ -1,4 +1,4 @@
-# Clock root, lane gates and spines
+# Clock root, lane gates, spines and trees
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
@@ -6,15 +6,12 @@ set ::clock(block) [ord::get_db_block]
 set ::clock(db) [ord::get_db]
 set ::clock(dbu) [$::clock(block) getDbUnitsPerMicron]
 set ::clock(buffer) sky130_fd_sc_hd__clkbuf_16
+set ::clock(inverter) sky130_fd_sc_hd__clkinv_16
 set ::clock(repeater_distance) 1000.0
 set ::clock(tree_reach) 300.0
-set ::clock(max_skew) 0.5
+set ::clock(max_skew) 0
 set ::clock(spine_nets) {}
-set ::clock(spine_cells) {}
-
-proc is_null {object} {
-  return [expr {$object eq "NULL" || $object eq ""}]
-}
+set ::clock(cells) {}
 
 proc microns {value} {
   return [expr {double($value) / $::clock(dbu)}]
@@ -25,10 +22,14 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+proc pin_position {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
 }
 
 proc loads_of {net} {
@@ -41,44 +42,55 @@ proc loads_of {net} {
   return $loads
 }
 
-proc centroid {iterms} {
+proc centroid {points} {
   set x_sum 0.0
   set y_sum 0.0
-  foreach iterm $iterms {
-    lassign [centre [$iterm getInst]] x y
-    set x_sum [expr {$x_sum + $x}]
-    set y_sum [expr {$y_sum + $y}]
+  foreach point $points {
+    set x_sum [expr {$x_sum + [lindex $point 0]}]
+    set y_sum [expr {$y_sum + [lindex $point 1]}]
   }
-  set count [llength $iterms]
+  set count [llength $points]
   return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
 }
 
+proc load_centre {iterms} {
+  return [centroid [lmap iterm $iterms {pin_position $iterm}]]
+}
+
 # Put a buffer ahead of the given loads of a net
-proc buffer_loads {net loads name x y} {
-  set master [$::clock(db) findMaster $::clock(buffer)]
-  set inst [odb::dbInst_create $::clock(block) $master $name]
+proc buffer_loads {net loads name x y {master_name ""}} {
+  if {$master_name eq ""} {
+    set master_name $::clock(buffer)
+  }
+  set inst [odb::dbInst_create $::clock(block) [$::clock(db) findMaster $master_name] $name]
   place_at $inst $x $y
-  set out [odb::dbNet_create $::clock(block) $name]
+  set out [odb::dbNet_create $::clock(block) "${name}_net"]
   $out setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $out
   }
   [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $out
-  lappend ::clock(spine_cells) $name
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $out
+    }
+  }
+  lappend ::clock(cells) $name
   return $out
 }
 
 # Repeaters from a start point up the clock column and across towards the
-# loads, evenly spaced, the last one short of the loads by the reach that the
-# tree builder covers from its own root
+# loads, evenly spaced, the last one at the loads' centre or as close to it
+# as the stages reach. The repeaters are inverters, which
+# drive a long wire in about half the time of a buffer of the same size, but
+# the last one is a buffer where the count of inverters would be odd.
 proc build_spine {net loads name start stages} {
   lassign $start x0 y0
-  lassign [centroid $loads] x1 y1
+  lassign [load_centre $loads] x1 y1
   set rise [expr {abs($y1 - $y0)}]
   set length [expr {$rise + abs($x1 - $x0)}]
-  set span [expr {max(0.0, $length - $::clock(tree_reach))}]
+  set span [expr {min($length, $stages * $::clock(repeater_distance))}]
   lappend ::clock(spine_nets) [$net getName]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set along [expr {$span * $stage / double($stages)}]
@@ -89,14 +101,21 @@ proc build_spine {net loads name start stages} {
       set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
       set y $y1
     }
-    set net [buffer_loads $net $loads "${name}_$stage" $x $y]
+    set master_name [expr {$stage == $stages && $stages % 2 ? $::clock(buffer) : $::clock(inverter)}]
+    set net [buffer_loads $net $loads "${name}_$stage" $x $y $master_name]
     if {$stage < $stages} {
       lappend ::clock(spine_nets) [$net getName]
     }
   }
-  puts [format "cts_pre: %-16s %d stages over %6.0f um towards %6.0f %6.0f, %d loads" \
+  puts [format "cts_pre: %-20s %d stages over %6.0f um towards %6.0f %6.0f, %d loads" \
     $name $stages $span $x1 $y1 [llength $loads]]
   return $net
+}
+
+proc stages_for {loads x0 y0} {
+  lassign [load_centre $loads] x y
+  set length [expr {abs($y - $y0) + abs($x - $x0) - $::clock(tree_reach)}]
+  return [expr {max(1, int(ceil($length / $::clock(repeater_distance))))}]
 }
 
 set core_y0 [lindex $::floorplan(core) 1]
@@ -125,52 +144,54 @@ if {[dict size $gates] != 4} {
 dict for {lane gate} $gates {
   set offset [expr {($lane < 2 ? -1 : 1) * (14.0 + 14.0 * ($lane % 2))}]
   place_at $gate [expr {$pin_x + $offset}] $row
-  lappend ::clock(spine_cells) [$gate getName]
+  lappend ::clock(cells) [$gate getName]
 }
 
-# Spines to each lane and to the ungated sinks. Every lane spine has as many
-# stages as the longest lane needs, so that the lane trees start close
-# together. The ungated spine starts with a buffer beside the root, which
-# keeps its long first wire off the gates' clock and stands in for a gate's
-# delay, and takes more stages only if its own length needs them.
-proc stages_for {loads x0 y0} {
-  lassign [centroid $loads] x y
-  set length [expr {abs($y - $y0) + abs($x - $x0) - $::clock(tree_reach)}]
-  return [expr {max(1, int(ceil($length / $::clock(repeater_distance))))}]
-}
-
+# Buffer after each gate and beside the root
+# A gate drives only the short wire to its own buffer, because the gate's
+# weak output took 0.85 ns on the first 930 um of spine. The ungated sinks
+# get a buffer in the same row, which stands in for a gate's delay.
 set gate_pins [lmap gate [dict values $gates] {$gate findITerm CLK}]
 set ungated [lmap iterm [loads_of $root_net] {
   expr {[lsearch -exact $gate_pins $iterm] < 0 ? $iterm : [continue]}
 }]
-set core_net [buffer_loads $root_net $ungated clk_spine_core_0 [expr {$pin_x - 2.0}] [expr {$row + 2.72}]]
-
-set lanes {}
-set stages 1
+set spines [list core [buffer_loads $root_net $ungated clk_spine_core_0 [expr {$pin_x - 2.0}] [expr {$row + 2.72}]] $ungated]
 dict for {lane gate} $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set loads [loads_of $gated]
-  lappend lanes lane$lane $gated $loads
+  lappend ::clock(spine_nets) [$gated getName]
+  set gate_x [microns [lindex [$gate getOrigin] 0]]
+  lappend spines lane$lane [buffer_loads $gated $loads clk_spine_lane${lane}_0 $gate_x [expr {$row + 2.72}]] $loads
+}
+
+# Spines
+# Every lane spine gets as many stages as the longest lane needs, so that the
+# lane trees start close together. The ungated spine, which reaches the
+# decoder strip, takes more if its own length needs them, because its first
+# buffer stands in for both a gate and the buffer after it.
+set stages 1
+foreach {name net loads} [lrange $spines 3 end] {
   set stages [expr {max($stages, [stages_for $loads $pin_x $row])}]
 }
-set core_stages [expr {max($stages, [stages_for $ungated $pin_x $row])}]
-
 set taps {}
-lappend taps [[build_spine $core_net $ungated clk_spine_core [list $pin_x $row] $core_stages] getName]
-foreach {name net loads} $lanes {
-  lappend taps [[build_spine $net $loads "clk_spine_$name" [list $pin_x $row] $stages] getName]
+foreach {name net loads} $spines {
+  set count [expr {$name eq "core" ? max($stages, [stages_for $loads $pin_x $row]) : $stages}]
+  lappend taps $name [build_spine $net $loads clk_spine_$name [list $pin_x $row] $count]
 }
 
 # Reference root beside its pin and a spine to the reference flops, so that
-# the port does not drive the long wire to the decoder strip itself
+# the port does not drive the long wire to the decoder strip itself. The
+# buffer beside the root is where the balancing delay goes.
 set ref_port [$::clock(block) findBTerm ref_clk]
 set ref_net [$ref_port getNet]
 set ref_loads [loads_of $ref_net]
 set pin_box [$ref_port getBBox]
 set ref_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set ref_root [buffer_loads $ref_net $ref_loads ref_clk_root $ref_x $row]
+lappend ::clock(spine_nets) [$ref_root getName]
+set ref_start [buffer_loads $ref_root $ref_loads clk_spine_reference_0 $ref_x [expr {$row + 2.72}]]
 set ref_stages [stages_for $ref_loads $ref_x $row]
-lappend taps [[build_spine $ref_root $ref_loads clk_spine_reference [list $ref_x $row] $ref_stages] getName]
+lappend taps reference [build_spine $ref_start $ref_loads clk_spine_reference [list $ref_x $row] $ref_stages]
 
 # Wide, double-spaced wires for the spines
 create_ndr -name clock_spine -width {met3:met4 *2} -spacing {met3:met4 *2}
@@ -178,26 +199,114 @@ foreach name $::clock(spine_nets) {
   assign_ndr -ndr clock_spine -net $name
   set_dont_touch [get_nets $name]
 }
-foreach name $::clock(spine_cells) {
+foreach name $::clock(cells) {
   set_dont_touch [get_cells $name]
 }
 
-# Tree settings, unless the flow gives its own. Clusters of 40 sinks and the
-# strongest clock cells gave the least insertion delay below the spines.
+# Tree settings, unless the flow gives its own
+# Clusters of 40 sinks, the strongest clock cells and at most 600 um between
+# tree cells gave the least insertion delay below the spines. A skew limit of
+# 0 builds no skew on purpose. At 0.5 ns, timing repair spent up to 0.46 ns
+# of skew within the trees and raised their latest arrival by as much.
 if {[env_var_exists_and_non_empty CTS_ARGS]} {
   set cts_args $::env(CTS_ARGS)
 } else {
-  set cts_args [list -sink_clustering_size 40 \
+  set cts_args [list -sink_clustering_size 40 -distance_between_buffers 600 \
     -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8}]
 }
 if {[lsearch -exact $cts_args -max_skew] < 0} {
   lappend cts_args -max_skew $::clock(max_skew)
 }
 
-# The tree builder starts at the taps, or it would buffer the spines again
-lappend cts_args -clk_nets $taps
-set ::env(CTS_ARGS) $cts_args
-puts "cts_pre: trees start at $taps"
+# Register and macro clock pins below a net, through the tree's cells
+proc sinks_below {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__(clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc latest_arrival {net} {
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach pin [sinks_below $net] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# Trees below the spine ends
+# The tree builder's depth under a lane spine varied from four to seven
+# levels between runs, and its latency from 1.3 to 2.1 ns. Each tree is
+# therefore built with a few variants of the settings, and the build that
+# reaches its latest register first stays.
+set variants [list {} {-distance_between_buffers 1000} {-sink_clustering_size 30} {-no_timing}]
+foreach {name net} $taps {
+  set tap [$net getName]
+  set best ""
+  foreach variant $variants {
+    if {$best ne ""} {
+      begin_trial
+    }
+    clock_tree_synthesis {*}$cts_args {*}$variant -clk_nets $tap
+    set latest [latest_arrival $net]
+    puts [format "cts_pre: %-10s tree with {%s}: latest register at %.3f ns" $name $variant $latest]
+    if {$best eq ""} {
+      set best $latest
+    } elseif {$latest < $best} {
+      set best $latest
+      end_trial -keep
+    } else {
+      end_trial -undo
+    }
+  }
+  puts [format "cts_pre: %-10s keeps the tree with its latest register at %.3f ns" $name $best]
+}
+
+# Keep the trees as built
+# The flow's own tree step only keeps them, and its copying of clock
+# inverters out to their loads, which runs after this script, must leave the
+# trees' inverters alone too.
+foreach {name net} $taps {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {__(clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+set ::env(CTS_ARGS) -keep_tree
 
 # Supplies of the new buffers
 global_connect
