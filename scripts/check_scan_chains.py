@@ -162,7 +162,7 @@ def run_shift(netlist_file, chains, build_dir):
     files = [simulation.quiet_sram_model(build_dir), netlist_file, TB]
     log = Path(build_dir) / "scan_shift.log"
     say(f"simulating the shift, log in {log}")
-    status, text = simulation.simulate("scan_shift_tb", files, log, plusargs, gates=True)
+    status, text = simulation.simulate("scan_shift_tb", files, log, plusargs, cells=True)
     faults = []
     lines = {int(found[0]): found for found in CHAIN_LINE.findall(text)}
     for index in range(CHAINS):

@@ -30,10 +30,11 @@ def quiet_sram_model(build_dir):
     return path
 
 
-def simulate(top, files, log, plusargs=(), gates=False, activity=None, activity_from_ns=None, seed=None):
-    """Compile and run one testbench. Returns the exit code and the log."""
+def simulate(top, files, log, plusargs=(), cells=False, activity=None, activity_from_ns=None, seed=None):
+    """Compile and run one testbench, with the kit's cell models in zero
+    delay if cells is set. Returns the exit code and the log."""
     command = [str(SIMULATE), "--top", top]
-    if gates:
+    if cells:
         command.append("--gates")
     if activity:
         command += ["--activity", str(activity)]
@@ -42,7 +43,7 @@ def simulate(top, files, log, plusargs=(), gates=False, activity=None, activity_
     if seed is not None:
         command += ["--seed", str(seed)]
     command.append("--")
-    if gates:
+    if cells:
         command += GATE_DEFINES + [str(path) for path in CELL_MODELS]
     command += [str(path) for path in files] + list(plusargs)
     Path(log).parent.mkdir(parents=True, exist_ok=True)

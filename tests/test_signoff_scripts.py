@@ -106,8 +106,18 @@ def test_scan(args):
     return faults, output + output_swapped
 
 
+# Unknown outputs
+# The testbench leaves xoff unknown after the reset when it is given
+# +x_input=xoff, which the check passes on as --x-input.
+def test_unknowns(args):
+    status, output = run([sys.executable, ROOT / "scripts/check_unknown_outputs.py", "--x-input", "xoff",
+                          "--build-dir", Path(args.build_dir) / "unknowns"])
+    return expect_failure(status, output, [r"grant_valid unknown at \d+ edges"]), output
+
+
 TESTS = {
     "scan": ("scan chains fail when cut or crossed", test_scan),
+    "unknowns": ("an unknown xoff shows at grant_valid", test_unknowns),
 }
 
 

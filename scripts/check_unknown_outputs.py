@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Four-state check of the RTL outputs after reset"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import simulation  # noqa: E402
+
+ROOT = simulation.ROOT
+TB = ROOT / "tests/unknown_outputs_tb.sv"
+UNKNOWN_LINE = re.compile(r"^(\w+) unknown at (\d+) edges, first at (\S+) ns$", re.M)
+SUMMARY_LINE = re.compile(r"^(\d+) edges watched, (\d+) words accepted, (\d+) status words, "
+                          r"grants per lane (\d+) (\d+) (\d+) (\d+)$", re.M)
+
+
+def say(message):
+    print(f"check_unknown_outputs: {message}", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--x-input", choices=["xoff"],
+                        help="leave this input unknown after the reset; the check must then fail")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/unknowns"))
+    args = parser.parse_args()
+
+    design = json.loads((ROOT / "design.json").read_text())
+    files = [simulation.quiet_sram_model(args.build_dir)] + [ROOT / name for name in design["files"]] + [TB]
+    plusargs = [f"+x_input={args.x_input}"] if args.x_input else []
+    log = Path(args.build_dir) / ("unknowns.log" if not args.x_input else f"unknowns_{args.x_input}.log")
+    say(f"simulating {design['top']} in four states{' with ' + args.x_input + ' unknown' if args.x_input else ''}, "
+        f"log in {log}")
+    status, text = simulation.simulate("unknown_outputs_tb", files, log, plusargs, cells=True, seed=args.seed)
+
+    faults = []
+    summary = SUMMARY_LINE.search(text)
+    if summary:
+        edges, accepted, answers, *grants = summary.groups()
+        say(f"{edges} clock edges watched, {accepted} event words, {answers} status words, "
+            f"grants per lane {' '.join(grants)}")
+    else:
+        faults.append("the run printed no traffic summary")
+    for name, count, first in UNKNOWN_LINE.findall(text):
+        faults.append(f"{name} unknown at {count} edges, first at {first} ns")
+    if "XCHECK PASS" not in text or status != 0:
+        faults.append(f"the run ended with exit code {status} and without XCHECK PASS (see {log})")
+
+    for fault in faults:
+        say(f"  {fault}")
+    say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()
