@@ -149,28 +149,75 @@ is 0.08% on each rail, against a limit of 3%.
 Clock structure
 ---------------
 
-``flow/cts_pre.tcl`` builds the top of every clock tree before the tree step.
+``flow/cts_pre.tcl`` builds every clock tree, and ``flow/cts_post.tcl``
+balances the trees against each other before timing repair.
+
 The root buffer (``clk_root``) and the four lane clock gates stand beside the
-``clk`` pin. Each gated lane clock, and the ungated clock through a buffer
-beside the root, climbs a spine of ``sky130_fd_sc_hd__clkbuf_16`` repeaters up
-the clock column and across towards its loads. The spine wires get a
-non-default rule of double width and double spacing on met3 and met4, so the
-vertical runs route on met4. Repeaters are at most 1 mm apart, and the last
-one stops 300 um short of the loads' centre, which the tree builder covers
-from its own root. Every lane spine has as many stages as the longest lane
-needs (two), so that the lane trees start close together. The ungated spine,
-which reaches the decoder strip, takes the stages that its own length needs
-(three). The tree builder then builds a tree
-below each spine end only, with clusters of 40 sinks, skew bounded at 0.5 ns,
-and ``clkbuf_16``, ``clkinv_16`` and ``clkbuf_8`` cells. The reference clock
-gets a root of its own beside the ``ref_clk`` pin and a spine to its four flops
-in the decoder strip, because the port alone drove that 1.9 mm wire with a
-slew of 1.63 ns against a limit of 1.5 ns.
+``clk`` pin. Each gate drives only a ``sky130_fd_sc_hd__clkbuf_16`` beside
+it, because the gate's own output took 0.85 ns to drive the first 930 um of
+spine. The ungated clock gets a ``clkbuf_16`` of its own beside the root,
+which stands in for a gate and the buffer after it. From each of these
+buffers a spine climbs the clock column and turns towards the centre of its
+loads.
+
+* Spine repeaters are ``clkinv_16`` cells, which drive a millimetre of wire in
+  about half the time of a ``clkbuf_16``. Where the count of inverters on a
+  spine would be odd, its last repeater is a ``clkbuf_16``.
+* Repeaters are at most 1 mm apart, and the last one stands at the loads'
+  centre or as close to it as the stages reach.
+* Every lane spine has as many stages as the longest lane needs (two), and
+  the ungated spine, which reaches the decoder strip, takes three.
+* The spine wires get a non-default rule of double width and double spacing
+  on met3 and met4, so that the vertical runs route on met4.
+* The reference clock has a root beside the ``ref_clk`` pin, a buffer beside
+  that and a spine of two stages to its four sinks in the decoder strip (the
+  three reference flops and the lock-up latch). The port alone drove that
+  1.9 mm wire with a slew of 1.63 ns against a limit of 1.5 ns.
+
+The tree builder then builds a tree below each spine end, with clusters of 40
+sinks, at most 600 um between tree cells, ``clkbuf_16``, ``clkinv_16`` and
+``clkbuf_8`` cells, and no skew on purpose. Its depth under a lane varied
+from four to seven levels between runs on one placement, and its latency from
+1.3 to 2.1 ns. Each tree is therefore built four times in a trial (as set,
+with 1000 um between cells, with clusters of 30, and without regard to the
+data paths), and the build that reaches its latest register first stays. The
+flow's own tree step then keeps these trees, and timing repair leaves their
+cells alone.
+
+Port budgets count from the mean clock arrival over all registers, so the
+trees must also be balanced with each other. After the tree step, every tree
+whose mean arrival is more than 0.12 ns before the latest tree's gets delay
+cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` and ``clkbuf_2``) between its
+root and its first buffer, until its mean arrival is within 0.12 ns of that
+tree's. This brings the decoder's tree, whose port registers must lie within
+0.5 ns of the mean, and the reference tree, which shares the scan clock with
+the core trees in ``scan_shift``, to the lane trees' insertion.
 
 The insertion delay at a register or SRAM clock pin must be at most 3.5 ns at
-the slow corner, which leaves 0.2 ns of margin at 3.3 ns, and the skew within
-each tree at most 0.6 ns. ``flow/clock_report.tcl`` prints both for every
-tree. The values after the tree step are in the trial run record in ``runs/``.
+the slow corner, which leaves 0.2 ns of margin at 3.3 ns for a later 10% rise
+in met1 to met3 wire capacitance, and the skew within each tree at most
+0.6 ns. ``flow/clock_report.tcl`` prints the earliest, mean and latest
+arrival and the skew of every tree. You run it in the layout shell (Tools,
+Layout) on a saved stage, with these variables:
+
+================ =======================================================
+Variable         Value
+================ =======================================================
+``DB_FILE``      the stage's database, such as
+                 ``build/cell_scheduler/cts/cts.odb``
+``LIB_FILES``    the corner's cell Liberty and the SRAM view in
+                 ``build/cell_scheduler/views/``
+``SDC_FILE``     ``flow/cell_scheduler.sdc``
+``PLATFORM_DIR`` the flow's sky130hd platform, for the placement estimate
+``SPEF_FILE``    extracted parasitics, such as sign-off's, in place of
+                 the estimate (optional)
+================ =======================================================
+
+The values on the routed layout are in the run record "Clock tree closure".
+
+Every net that the clock and scan scripts create ends in ``_net``, because a
+net named like an instance makes sign-off's netlist and parasitics read the
+net as that instance. The clock tree step fails on any such net.
 
 Scan
 ----
@@ -192,8 +239,10 @@ runs after global placement and stitches the flops into eight chains.
   flop. A first stage is a flop whose data comes from a flop of the other
   clock, or a flop with a reset and a constant input whose only load is one
   flop.
-* Each chain ends in a buffer of its own that drives ``scan_out[i]``, and the
-  constant drivers that the ports had are removed.
+* Each chain starts at a buffer of its own beside the ``scan_in[i]`` pin and
+  ends in a buffer of its own that drives ``scan_out[i]``, and the constant
+  drivers that the ports had are removed. Repair keeps the input buffer,
+  because sign-off wants a buffer at every port that switches.
 * ``scan_en`` drives a two-level tree of ``buf_8`` and ``buf_4`` cells with at
   most 32 loads each.
 
