@@ -23,7 +23,8 @@ proc is_null {object} {
   return [expr {$object eq "NULL" || $object eq ""}]
 }
 
-# Register and macro clock pins below a net, through the tree's buffers
+# Register and macro clock pins below a net, through the tree's buffers and
+# past the router's antenna diodes
 proc sinks_below {net} {
   set sinks {}
   set nets [list $net]
@@ -35,7 +36,11 @@ proc sinks_below {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {__(clkbuf|clkinv|clkinvlp|bufinv|buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {__diode_\d+$} $master]} {
+        continue
+      }
+      if {[regexp {__(clkbuf|clkinv|clkinvlp|bufinv|buf|inv)_\d+$} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && ![is_null [$output getNet]]} {
             lappend nets [$output getNet]

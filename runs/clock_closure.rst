@@ -81,7 +81,9 @@ lane 0 3.992 to 4.107          2.755 to 2.848
 ref.   1.760 to 1.764          2.848
 ====== ======================= =======================
 
-On sign-off's extracted parasitics of the routed layout:
+On sign-off's extracted parasitics of the routed layout, with the router's
+antenna diodes left out of the sinks (one on lane 1's tree read as a sink
+0.21 ns before its earliest register):
 
 ====== ================ ================ ================
 Tree   ss, max (skew)   tt, max (skew)   ff, max (skew)
@@ -89,7 +91,7 @@ Tree   ss, max (skew)   tt, max (skew)   ff, max (skew)
 core   3.038 (0.024)    1.747 (0.013)    1.203 (0.013)
 lane 3 2.861 (0.124)    1.623 (0.083)    1.107 (0.052)
 lane 2 2.981 (0.152)    1.692 (0.093)    1.150 (0.060)
-lane 1 3.072 (0.460)    1.738 (0.251)    1.175 (0.159)
+lane 1 3.072 (0.252)    1.738 (0.150)    1.175 (0.095)
 lane 0 2.915 (0.122)    1.648 (0.073)    1.127 (0.056)
 ref.   2.901 (0.001)    1.645 (0.001)    1.108 (0.001)
 ====== ================ ================ ================
@@ -116,8 +118,9 @@ clock and scan nets lacked their wires.
 Open
 ----
 
-* Lane 1 has 0.46 ns of skew on the extracted layout against 0.11 ns on the
-  estimate. It is within the 0.6 ns limit, but the cause was not traced.
+* Lane 1 has 0.25 ns of skew on the extracted layout against 0.11 ns on the
+  estimate. Its latest registers are flow update flops at the west end of the
+  band, and the cause of the difference was not traced.
 * The 10% rise in met1 to met3 capacitance was not simulated. The latest
   arrival, 3.07 ns, leaves 0.23 ns below the 3.3 ns aim.
 * The rest of sign-off (bench, logic, layout, decks, power) was not run on
