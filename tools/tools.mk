@@ -7,6 +7,11 @@ LAYOUT_SHELL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS)
 
 TOOL_VERSIONS = gatesyn laypnr eqcheck
 
+# Clock trees
+# flow/cts_pre.tcl sources this hook, which builds each tree below a spine in
+# trials and keeps the fastest build.
+export CLOCK_TREE_TCL := $(CURDIR)/tools/clock_trees.tcl
+
 # Stop at once where a tool is missing
 .PHONY: tools-check
 tools-check:
