@@ -133,7 +133,8 @@ $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 cts: $(BUILD_DIR)/cts/cts.odb
 
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
-	$(call digest,$< $(<D)/place.sdc $(CONFIG) $(SDC_FILE) flow/cts_post.tcl flow/tie_padding.tcl $(wildcard flow/cts_pre.tcl))
+	$(call digest,$< $(<D)/place.sdc $(CONFIG) $(SDC_FILE) flow/cts_post.tcl flow/tie_padding.tcl $(wildcard flow/cts_pre.tcl) \
+	  $(CLOCK_TREE_TCL))
 
 $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(ORFS) do-cts

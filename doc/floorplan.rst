@@ -178,11 +178,13 @@ The tree builder then builds a tree below each spine end, with clusters of 40
 sinks, at most 600 um between tree cells, ``clkbuf_16``, ``clkinv_16`` and
 ``clkbuf_8`` cells, and no skew on purpose. Its depth under a lane varied
 from four to seven levels between runs on one placement, and its latency from
-1.3 to 2.1 ns. Each tree is therefore built four times in a trial (as set,
-with 1000 um between cells, with clusters of 30, and without regard to the
-data paths), and the build that reaches its latest register first stays. The
-flow's own tree step then keeps these trees, and timing repair leaves their
-cells alone.
+1.3 to 2.1 ns. The clock tree hook of the layout tool (Tools, Layout)
+therefore builds each tree four times in a trial (as set, with 1000 um
+between cells, with clusters of 30, and without regard to the data paths),
+and the build that reaches its latest register first stays. The flow's own
+tree step then keeps these trees, and timing repair leaves their cells
+alone. Without the hook, the flow's tree step builds the trees from the
+spine ends.
 
 Port budgets count from the mean clock arrival over all registers, so the
 trees must also be balanced with each other. After the tree step, every tree

@@ -9,7 +9,6 @@ set ::clock(buffer) sky130_fd_sc_hd__clkbuf_16
 set ::clock(inverter) sky130_fd_sc_hd__clkinv_16
 set ::clock(repeater_distance) 1000.0
 set ::clock(tree_reach) 300.0
-set ::clock(max_skew) 0
 set ::clock(spine_nets) {}
 set ::clock(cells) {}
 
@@ -205,108 +204,26 @@ foreach name $::clock(cells) {
 
 # Tree settings, unless the flow gives its own
 # Clusters of 40 sinks, the strongest clock cells and at most 600 um between
-# tree cells gave the least insertion delay below the spines. A skew limit of
-# 0 builds no skew on purpose. At 0.5 ns, timing repair spent up to 0.46 ns
-# of skew within the trees and raised their latest arrival by as much.
+# tree cells gave the least insertion delay below the spines.
 if {[env_var_exists_and_non_empty CTS_ARGS]} {
   set cts_args $::env(CTS_ARGS)
 } else {
   set cts_args [list -sink_clustering_size 40 -distance_between_buffers 600 \
     -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8}]
 }
-if {[lsearch -exact $cts_args -max_skew] < 0} {
-  lappend cts_args -max_skew $::clock(max_skew)
-}
-
-# Register and macro clock pins below a net, through the tree's cells
-proc sinks_below {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {__(clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend nets [$output getNet]
-          }
-        }
-      } else {
-        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $sinks
-}
-
-proc latest_arrival {net} {
-  estimate_parasitics -placement
-  set latest 0.0
-  foreach pin [sinks_below $net] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  return $latest
-}
 
 # Trees below the spine ends
-# The tree builder's depth under a lane spine varied from four to seven
-# levels between runs, and its latency from 1.3 to 2.1 ns. Each tree is
-# therefore built with a few variants of the settings, and the build that
-# reaches its latest register first stays.
-set variants [list {} {-distance_between_buffers 1000} {-sink_clustering_size 30} {-no_timing}]
-foreach {name net} $taps {
-  set tap [$net getName]
-  set best ""
-  foreach variant $variants {
-    if {$best ne ""} {
-      begin_trial
-    }
-    clock_tree_synthesis {*}$cts_args {*}$variant -clk_nets $tap
-    set latest [latest_arrival $net]
-    puts [format "cts_pre: %-10s tree with {%s}: latest register at %.3f ns" $name $variant $latest]
-    if {$best eq ""} {
-      set best $latest
-    } elseif {$latest < $best} {
-      set best $latest
-      end_trial -keep
-    } else {
-      end_trial -undo
-    }
-  }
-  puts [format "cts_pre: %-10s keeps the tree with its latest register at %.3f ns" $name $best]
+# A hook of the layout tool may build the trees here, from the spine ends and
+# these settings. Otherwise the flow's tree step builds them, starting at the
+# spine ends, or it would buffer the spines again.
+set ::clock(taps) $taps
+set ::clock(tree_args) $cts_args
+if {[env_var_exists_and_non_empty CLOCK_TREE_TCL]} {
+  source $::env(CLOCK_TREE_TCL)
+} else {
+  lappend cts_args -clk_nets [lmap {name net} $taps {$net getName}]
+  set ::env(CTS_ARGS) $cts_args
 }
-
-# Keep the trees as built
-# The flow's own tree step only keeps them, and its copying of clock
-# inverters out to their loads, which runs after this script, must leave the
-# trees' inverters alone too.
-foreach {name net} $taps {
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [regexp {__(clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-}
-set ::env(CTS_ARGS) -keep_tree
 
 # Supplies of the new buffers
 global_connect
