@@ -52,7 +52,14 @@ class Netlist:
             (self.inputs if direction == "input" else self.output_ports).update(bits)
         self.cells = {}
         for master, name, body in INSTANCE.findall(text):
-            pins = {pin: plain(net) for pin, net in CONNECTION.findall(body) if net}
+            pins = {}
+            for pin, net in CONNECTION.findall(body):
+                if net.startswith("{"):
+                    bits = [bit for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = plain(bit)
+                elif net:
+                    pins[pin] = plain(net)
             self.cells[plain(name)] = (master, pins)
         self.aliases = {plain(left): plain(right) for left, right in ASSIGN.findall(text)}
 

@@ -115,9 +115,23 @@ def test_unknowns(args):
     return expect_failure(status, output, [r"grant_valid unknown at \d+ edges"]), output
 
 
+# Idle power
+# The idle testbench holds scan_en high in its window when it is given
+# +scan_en, which the check passes on as --gates-open. Every lane clock gate
+# is then open and every flop shifts.
+def test_power(args):
+    command = [sys.executable, ROOT / "scripts/check_idle_power.py", "--gates-open", "--netlist", args.netlist,
+               "--def", args.def_file, "--build-dir", Path(args.build_dir) / "power"]
+    if args.spef_dir:
+        command += ["--spef-dir", args.spef_dir]
+    status, output = run(command)
+    return expect_failure(status, output, [r"idle power is [\d.]+% of the workload's, over 15%"]), output
+
+
 TESTS = {
     "scan": ("scan chains fail when cut or crossed", test_scan),
     "unknowns": ("an unknown xoff shows at grant_valid", test_unknowns),
+    "power": ("idle power with the lane clock gates open is over the limit", test_power),
 }
 
 
@@ -125,6 +139,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tests", nargs="*", default=list(TESTS), help=f"some of {', '.join(TESTS)}")
     parser.add_argument("--netlist", default=str(ROOT / "build/cell_scheduler/final/final.v"))
+    parser.add_argument("--def", dest="def_file", default=str(ROOT / "build/cell_scheduler/final/final.def"))
+    parser.add_argument("--spef-dir", help="parasitics of the layout, else extracted")
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/bad"))
     args = parser.parse_args()
 

@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+"""Standard-cell idle power against the workload's"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import layout_analysis as layout  # noqa: E402
+import simulation  # noqa: E402
+from netlist import CELL_LEF, Netlist  # noqa: E402
+from pin_activity import convert  # noqa: E402
+
+ROOT = simulation.ROOT
+IDLE_TB = ROOT / "tests/idle_power_tb.sv"
+CORNER = "tt_025C_1v80"
+IDLE_LIMIT = 0.15
+ANNOTATED_LEAST = 0.95
+IDLE_START_NS = 20000.0
+IDLE_NS = 100000.0
+GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
+ANNOTATION = re.compile(r"^(saif|unannotated)\s+(\d+)\s*$", re.M)
+BENCH_ERROR = re.compile(r"^ERROR: .*$", re.M)
+
+
+def say(message):
+    print(f"check_idle_power: {message}", flush=True)
+
+
+def workload_plusargs():
+    """The bench's workload run, as design.json lists it"""
+    design = json.loads((ROOT / "design.json").read_text())
+    runs = [run for run in design["bench"]["plusargs"] if "+test=workload" in run.split()]
+    if len(runs) != 1:
+        raise ValueError("design.json lists no single workload run")
+    period = design["clocks"][0]["period_ns"]
+    return runs[0].split() + [f"+period_ns={period}"], design["bench"]["files"]
+
+
+def bench_faults(text):
+    """Errors of the bench other than on scan_out, which the RTL ties low and
+    the netlist drives from the last flop of each chain"""
+    errors = [line for line in BENCH_ERROR.findall(text) if "scan_out is" not in line]
+    return [f"the bench reports: {line}" for line in errors[:3]] + \
+        ([f"and {len(errors) - 3} more errors"] if len(errors) > 3 else [])
+
+
+def simulate_workload(netlist_file, sram_model, build_dir):
+    plusargs, bench_files = workload_plusargs()
+    files = [sram_model, netlist_file] + [ROOT / name for name in bench_files]
+    log = build_dir / "workload.log"
+    say(f"simulating the workload on the netlist ({' '.join(plusargs)}), log in {log}")
+    _, text = simulation.simulate("cell_scheduler_tb", files, log, plusargs, cells=True)
+    faults = bench_faults(text)
+    figures = simulation.figures(text)
+    for name in ("window_start_ns", "window_end_ns", "grant_rate_pct"):
+        if name not in figures:
+            faults.append(f"the workload printed no FIGURE {name} (see {log})")
+    if faults:
+        return None, faults
+    start = figures["window_start_ns"]
+    saif = build_dir / "workload.saif"
+    log = build_dir / "workload_activity.log"
+    say(f"window {start:.1f} to {figures['window_end_ns']:.1f} ns at {figures['grant_rate_pct']:.1f}% grants; "
+        f"simulating again for activity from {start:.1f} ns")
+    _, text = simulation.simulate("cell_scheduler_tb", files, log, plusargs, cells=True,
+                                  activity=saif, activity_from_ns=start)
+    faults = bench_faults(text)
+    if simulation.figures(text).get("window_start_ns") != start:
+        faults.append("the second workload run opened its window at another time")
+    if not saif.is_file():
+        faults.append(f"no activity written (see {log})")
+    return saif, faults
+
+
+def simulate_idle(netlist_file, sram_model, build_dir, gates_open):
+    name = "idle_open" if gates_open else "idle"
+    plusargs = [f"+idle_start_ns={IDLE_START_NS}", f"+idle_ns={IDLE_NS}"] + (["+scan_en"] if gates_open else [])
+    saif = build_dir / f"{name}.saif"
+    log = build_dir / f"{name}.log"
+    say(f"simulating {IDLE_NS / 1000:.0f} us of idle lanes{' with scan_en high' if gates_open else ''}, "
+        f"log in {log}")
+    status, text = simulation.simulate("idle_power_tb", [sram_model, netlist_file, IDLE_TB], log, plusargs,
+                                       cells=True, activity=saif, activity_from_ns=IDLE_START_NS)
+    faults = []
+    if status != 0 or "IDLE PASS" not in text:
+        faults.append(f"the idle run ended with exit code {status} and without IDLE PASS (see {log})")
+    if not saif.is_file():
+        faults.append(f"no activity written (see {log})")
+    return saif, faults
+
+
+def read_reports(text, names):
+    """Groups and annotation of each run's power report"""
+    reports = {}
+    for name in names:
+        found = re.search(rf"^power: run {name}$(.*?)^power: end of run {name}$", text, re.M | re.S)
+        if not found:
+            continue
+        section = found.group(1)
+        groups = {group: float(total) for group, _, _, _, total in GROUP.findall(section)}
+        annotation = {kind: int(count) for kind, count in ANNOTATION.findall(section)}
+        reports[name] = (groups, annotation)
+    return reports
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default=str(ROOT / "build/cell_scheduler/final/final.v"))
+    parser.add_argument("--def", dest="def_file", default=str(ROOT / "build/cell_scheduler/final/final.def"))
+    parser.add_argument("--spef-dir", help="take CORNER.spef from here, else extract it")
+    parser.add_argument("--gates-open", action="store_true",
+                        help="hold scan_en high in the idle window, which opens the lane clock gates")
+    parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/power"))
+    args = parser.parse_args()
+
+    build_dir = Path(args.build_dir)
+    build_dir.mkdir(parents=True, exist_ok=True)
+    faults = [f"{path} is missing" for path in (args.netlist, args.def_file) if not Path(path).is_file()]
+    if faults:
+        finish(faults)
+
+    sram_model = simulation.quiet_sram_model(build_dir)
+    workload_saif, faults = simulate_workload(args.netlist, sram_model, build_dir)
+    idle_saif, more = simulate_idle(args.netlist, sram_model, build_dir, args.gates_open)
+    faults += more
+    if faults:
+        finish(faults)
+
+    netlist = Netlist(args.netlist, [CELL_LEF, layout.LEF_FILES[-1]])
+    activity = []
+    for name, saif, scope in (("workload", workload_saif, "cell_scheduler_tb/dut"),
+                              ("idle", idle_saif, "idle_power_tb/dut")):
+        pins_file = saif.with_suffix(".pins.saif")
+        pins, missing = convert(saif, pins_file, netlist, scope)
+        say(f"{name}: activity of {pins} pins, {missing} connected pins on nets without activity")
+        activity += [name, scope, pins_file]
+
+    spefs, faults = layout.parasitics(args.def_file, [CORNER], args.spef_dir, build_dir, say)
+    if faults:
+        finish(faults)
+    log = build_dir / "power.log"
+    say(f"reading {args.def_file} and {spefs[CORNER]} at {CORNER}, log in {log}")
+    status, text = layout.openroad(ROOT / "scripts/power.tcl", {
+        "LEF_FILES": layout.LEF_FILES, "LIB_FILES": layout.lib_files(CORNER), "DEF_FILE": args.def_file,
+        "SDC_FILE": layout.MODES["func"], "SPEF_FILE": spefs[CORNER], "ACTIVITY": activity}, log)
+    if status != 0:
+        faults.append(f"the power analysis ended with exit code {status} (see {log})")
+    reports = read_reports(text, ("workload", "idle"))
+
+    cells = {}
+    for name in ("workload", "idle"):
+        if name not in reports:
+            faults.append(f"no power report for the {name} run (see {log})")
+            continue
+        groups, annotation = reports[name]
+        if not {"Total", "Macro"} <= set(groups) or not {"saif", "unannotated"} <= set(annotation):
+            faults.append(f"the {name} report lacks its totals or its annotation count (see {log})")
+            continue
+        share = annotation["saif"] / (annotation["saif"] + annotation["unannotated"])
+        if share < ANNOTATED_LEAST:
+            faults.append(f"{name}: only {100 * share:.1f}% of the pins have activity")
+        cells[name] = groups["Total"] - groups["Macro"]
+        say(f"{name}: {1000 * groups['Total']:.3f} mW in all, {1000 * groups['Macro']:.3f} mW in the SRAMs, "
+            f"{1000 * cells[name]:.3f} mW in the standard cells; activity on {100 * share:.1f}% of the pins")
+    if len(cells) == 2:
+        ratio = cells["idle"] / cells["workload"]
+        say(f"idle over workload, standard cells: {1000 * cells['idle']:.3f} / {1000 * cells['workload']:.3f} mW "
+            f"= {100 * ratio:.1f}% (at most {100 * IDLE_LIMIT:.0f}%)")
+        if ratio > IDLE_LIMIT:
+            faults.append(f"idle power is {100 * ratio:.1f}% of the workload's, over {100 * IDLE_LIMIT:.0f}%")
+    finish(faults)
+
+
+def finish(faults):
+    for fault in faults:
+        say(f"  {fault}")
+    say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,74 @@
+"""Timing and power sessions on the final layout"""
+
+import os
+import subprocess
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+PLATFORM = FLOW_HOME / "platforms/sky130hd"
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+VIEWS = ROOT / "build/cell_scheduler/views"
+LEF_FILES = [PLATFORM / "lef/sky130_fd_sc_hd.tlef", PLATFORM / "lef/sky130_fd_sc_hd_merged.lef",
+             VIEWS / f"{SRAM}.lef"]
+CELL_LIBS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/lib"
+RC_RULES = PDK_ROOT / "sky130A/libs.tech/openlane"
+THREADS = 4
+
+# Slow corner with the largest RC, fast with the smallest. The SRAM has
+# only a typical view, which stands in at every corner.
+CORNERS = {
+    "ss_100C_1v60": "max",
+    "tt_025C_1v80": "nom",
+    "ff_n40C_1v95": "min",
+}
+MODES = {
+    "func": ROOT / "flow/cell_scheduler.sdc",
+    "scan_shift": ROOT / "flow/cell_scheduler_scan_shift.sdc",
+}
+
+
+def lib_files(corner):
+    return [CELL_LIBS / f"sky130_fd_sc_hd__{corner}.lib", VIEWS / f"{SRAM}.lib"]
+
+
+def openroad(script, env, log):
+    """Run a Tcl script in OpenROAD with the given variables. Returns the
+    exit code and the log."""
+    command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(THREADS), str(script)]
+    full_env = dict(os.environ)
+    full_env.update({key: " ".join(str(item) for item in value) if isinstance(value, list) else str(value)
+                     for key, value in env.items()})
+    Path(log).parent.mkdir(parents=True, exist_ok=True)
+    with open(log, "w") as output:
+        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=full_env, cwd=ROOT).returncode
+    return status, Path(log).read_text()
+
+
+def parasitics(def_file, corners, spef_dir, build_dir, say):
+    """SPEF of each corner: read from spef_dir, which must be newer than the
+    layout, or else extracted here. Returns the files and any faults."""
+    files = {}
+    faults = []
+    for corner in corners:
+        if spef_dir:
+            spef = Path(spef_dir) / f"{corner}.spef"
+            if not spef.is_file():
+                faults.append(f"{spef} is missing")
+            elif spef.stat().st_mtime < Path(def_file).stat().st_mtime:
+                faults.append(f"{spef} is older than {def_file}")
+            else:
+                files[corner] = spef
+            continue
+        spef = Path(build_dir) / f"{corner}.spef"
+        log = Path(build_dir) / f"extract_{corner}.log"
+        say(f"extracting {corner} parasitics with the {CORNERS[corner]} rules, log in {log}")
+        status, _ = openroad(ROOT / "scripts/extract_parasitics.tcl", {
+            "LEF_FILES": LEF_FILES, "DEF_FILE": def_file, "CORNER": corner,
+            "RC_RULES": RC_RULES / f"rules.openrcx.sky130A.{CORNERS[corner]}.calibre", "SPEF_FILE": spef}, log)
+        if status != 0 or not spef.is_file():
+            faults.append(f"extraction at {corner} failed (see {log})")
+        else:
+            files[corner] = spef
+    return files, faults
