@@ -112,8 +112,10 @@ hold slack                       0.555    0.124    0.555    0.124
 port registers from mean arrival 0.126    0.076    0.126    0.076
 ================================ ======== ======== ======== ========
 
-Before, setup slack was 0.787 ns and hold 0.044 ns, on a layout whose
-clock and scan nets lacked their wires.
+Sign-off's setup figure for ``scan_shift`` at ss is the recovery of
+``rst_n`` (2.614 ns); the worst setup path there has 16.78 ns. Before, setup
+slack was 0.787 ns and hold 0.044 ns, on a layout whose clock and scan nets
+lacked their wires.
 
 Open
 ----
