@@ -306,3 +306,50 @@ location after global placement. Every clock gate takes ``scan_en`` on its
 test enable. The reference-domain flops form the head of one chain and pass
 into the core tree through a lock-up latch, because in scan shift one clock
 reaches two trees of different insertion delay.
+
+Floorplan and clocking
+----------------------
+
+The block is laid out flat in a core 1.4 times as tall as it is wide, sized
+for 46% starting utilization: the synthesized standard-cell area plus the
+eight SRAMs, divided by 0.46. The core is cut into four horizontal lane bands,
+lane 0 at the north. Each band holds its lane's two SRAMs side by side in the
+west part, with rows on all four sides of each macro, and its tree and grant
+stage in the east part, beside the lane's grant and XOFF pins. The decoder,
+the real-time counter and the cell timer sit in a strip along the west edge,
+centred between lanes 1 and 2, beside the event and status pins. Signals route
+on li1 to met4; the grid has met1 rails, met4 straps and met5 straps that also
+cross every SRAM. The floorplan document derives every size, channel and
+position, and the flow document gives the stages and their settings.
+
+The ``clk`` pin sits on the south edge below the boundary between the SRAM
+columns and the trees. The root buffer and the four lane clock gates sit
+beside it, and each gated lane clock climbs a spine of strong clock buffers on
+met4 to its band, where the tree builder fans it out. The ungated branch feeds
+the decoder strip, the real-time counter and the cell timer. Insertion delay
+(at most 3.5 ns) and skew (at most 0.6 ns) are measured for each tree at every
+corner, and the design keeps 0.2 ns of insertion margin for the later rise in
+met1 to met3 wire capacitance.
+
+Size
+----
+
+The lane size is the parameter that moves the cell count. The first synthesis
+at 192 flows per lane gave 30,192 cells (10,116 registers), and 39,105 cells
+after routing. Each lane's tree and flow update shrink by about 230 cells for
+every 16 flows fewer, so 176 flows per lane come nearest the planned 38,000
+placed cells, and the block is built with ``FLOWS_PER_LANE = 176``. The run
+records give the counts at each size.
+
+=========================== =========== =========== ==========================
+Unit (192 flows)            Cells each  Count       Total
+=========================== =========== =========== ==========================
+tournament tree             4,397       4           17,588
+flow update                 2,340       4           9,360
+grant stage                 108         4           432
+decoder, counters, timers   2,708       1           2,708
+=========================== =========== =========== ==========================
+
+The throughput and the cycle schedule do not depend on the size: each lane
+still takes one arrival and issues one grant per cell time, and the tree keeps
+four levels for any size from 96 to 192 flows.

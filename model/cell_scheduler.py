@@ -4,7 +4,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 LANES = 4
-FLOWS_PER_LANE = 192
+FLOWS_PER_LANE = 176
 SRAM_WORDS = 256
 FIFO_DEPTH = 4
 STATUS_WORDS = 8

@@ -1,7 +1,7 @@
 // Cell scheduler top
 
 module cell_scheduler #(
-  parameter int FLOWS_PER_LANE = 192
+  parameter int FLOWS_PER_LANE = 176
 ) (
   input  logic        clk,
   input  logic        ref_clk,

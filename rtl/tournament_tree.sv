@@ -1,7 +1,7 @@
 // Tournament tree
 
 module tournament_tree #(
-  parameter int FLOWS_PER_LANE = 192
+  parameter int FLOWS_PER_LANE = 176
 ) (
   input  logic             clk,
   input  logic             rst_n,

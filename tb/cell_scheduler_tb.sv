@@ -790,7 +790,7 @@ module cell_scheduler_tb;
     send(header_word(OP_PARAM_WRITE, 2, 0, 5));
     send(header_word(OP_STATE_WRITE, 0, 1, 5));
     send(data_word(30'h3));
-    send(header_word(OP_PARAM_WRITE, 2, 1, 192));
+    send(header_word(OP_PARAM_WRITE, 2, 1, FLOWS));
     send(data_word(param_payload(1, 5, 5)));
     send(header_word(OP_STATE_READ, 3, 0, 200));
     send(header_word(OP_COUNTER_READ, 0, 0, 2));
@@ -798,7 +798,7 @@ module cell_scheduler_tb;
     send(header_word(OP_RTC_INC_READ, 2, 1, 9));
     send(data_word(30'h0));
     send(header_word(OP_RTC_INC_READ, 3, 0, 77));
-    arrival(2, 192);
+    arrival(2, FLOWS);
     settle();
 
     $display("cut packets and stray data words");
@@ -845,7 +845,7 @@ module cell_scheduler_tb;
     settle();
     arrival(0, 3);
     arrival(0, 4);
-    arrival(0, 192);
+    arrival(0, FLOWS);
     arrival(0, 255);
     counter_read(0, 0);
     state_read(0, 3);
@@ -1186,7 +1186,7 @@ module cell_scheduler_tb;
         end
         14: begin
           sts_ready = 1;
-          arrival(lane, 192 + $urandom % 64);
+          arrival(lane, FLOWS + $urandom % (256 - FLOWS));
         end
         default: cycles($urandom % 40);
       endcase

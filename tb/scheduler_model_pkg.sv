@@ -3,7 +3,7 @@
 package scheduler_model_pkg;
 
   localparam int LANES = 4;
-  localparam int FLOWS = 192;
+  localparam int FLOWS = 176;
   localparam int WORDS = 256;
   localparam int FIFO_DEPTH = 4;
   localparam int STATUS_WORDS = 8;

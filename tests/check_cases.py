@@ -75,7 +75,7 @@ def expand_random(seed, cells):
             out.append("sts %d" % rng.randrange(2))
         elif pick == 14:
             out.append("sts 1")
-            out.append("word %08x" % ref.arrival_word(lane, 192 + rng.randrange(64)))
+            out.append("word %08x" % ref.arrival_word(lane, ref.FLOWS_PER_LANE + rng.randrange(256 - ref.FLOWS_PER_LANE)))
         else:
             out.append("idle %d" % rng.randrange(40))
     out += ["sts 1", "xoff 0", "settle"]
