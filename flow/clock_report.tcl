@@ -12,7 +12,11 @@ if {$extracted} {
 }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-if {!$extracted} {
+if {$extracted} {
+  # OpenROAD builds its timing graph for a report, not for a property, and
+  # an arrival asked of a graph not yet built ends the session
+  report_worst_slack -max -digits 3
+} else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
