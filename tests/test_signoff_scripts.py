@@ -128,10 +128,28 @@ def test_power(args):
     return expect_failure(status, output, [r"idle power is [\d.]+% of the workload's, over 15%"]), output
 
 
+# Clock trees
+# tests/cases/bad_clocks.sdc reads the func constraints and adds a late
+# derate of 1.6 on every cell and a clock path slew limit of 0.05 ns.
+def test_clocks(args):
+    command = [sys.executable, ROOT / "scripts/check_clock_trees.py", "--def", args.def_file,
+               "--sdc", f"func={CASES / 'bad_clocks.sdc'}", "--modes", "func", "--corners", "ss_100C_1v60",
+               "--build-dir", Path(args.build_dir) / "clocks"]
+    if args.spef_dir:
+        command += ["--spef-dir", args.spef_dir]
+    status, output = run(command)
+    return expect_failure(status, output, [
+        r"clock path slew limit 0.05 ns",
+        r"func ss_100C_1v60: lane0 insertion [\d.]+ ns, over 3.5 ns",
+        r"func ss_100C_1v60: \d+ clock pins over the slew limit",
+    ]), output
+
+
 TESTS = {
     "scan": ("scan chains fail when cut or crossed", test_scan),
     "unknowns": ("an unknown xoff shows at grant_valid", test_unknowns),
     "power": ("idle power with the lane clock gates open is over the limit", test_power),
+    "clocks": ("slowed cells and a tight clock slew limit fail the clock trees", test_clocks),
 }
 
 
