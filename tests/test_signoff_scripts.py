@@ -145,11 +145,24 @@ def test_clocks(args):
     ]), output
 
 
+# Outline
+# tests/cases/bad_outline.mk gives the layout a square core far larger than
+# the synthesized area needs.
+def test_outline(args):
+    status, output = run([sys.executable, ROOT / "scripts/check_outline.py", "--def", args.def_file,
+                          "--floorplan", CASES / "bad_outline.mk"])
+    return expect_failure(status, output, [
+        r"core aspect ratio 1\.00\d, expected 1\.4",
+        r"starting utilization [\d.]+%, expected 46%",
+    ]), output
+
+
 TESTS = {
     "scan": ("scan chains fail when cut or crossed", test_scan),
     "unknowns": ("an unknown xoff shows at grant_valid", test_unknowns),
     "power": ("idle power with the lane clock gates open is over the limit", test_power),
     "clocks": ("slowed cells and a tight clock slew limit fail the clock trees", test_clocks),
+    "outline": ("a square, oversized core fails the outline", test_outline),
 }
 
 
