@@ -52,13 +52,6 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 set_max_delay 12.8 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
 
-# Reference toggle
-# While it shifts, every scan flop takes its scan input, so the toggle's path
-# into the D pin of the synchronizer's first stage carries nothing. The
-# reference tree is much shorter than the core tree, so this path is taken off
-# hold rather than padded.
-set_false_path -hold -from [get_pins u_rtc.ref_toggle*/CLK] -to [get_pins u_rtc.u_toggle_sync.meta*/D]
-
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
