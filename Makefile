@@ -168,6 +168,50 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/inputs.sha256
 signoff: $(BUILD_DIR)/final/final.gds
 	signoff run signoff/$(DESIGN_NAME).toml
 
+# Own sign-off scripts
+# What sign-off does not measure, on the final layout: scan shift, unknown
+# outputs, clock trees, outline and idle power, then the bad input of each,
+# which each script must fail. Each step runs even after a failure. The
+# scripts take sign-off's parasitics where they are newer than the layout,
+# else the clock step's own, which it extracts.
+SCRIPTS_DIR := $(BUILD_DIR)/signoff_scripts
+SCRIPTS_SPEF = --spef-dir build/signoff/$(DESIGN_NAME)/parasitics --spef-dir $(SCRIPTS_DIR)/clocks
+SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-bad-inputs
+
+.PHONY: signoff-scripts $(SCRIPT_STEPS)
+
+signoff-scripts: $(BUILD_DIR)/final/final.gds
+	@passed=0; failed=0; failures=; \
+	for step in $(SCRIPT_STEPS); do \
+	  echo "signoff-scripts: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "signoff-scripts: $$step FAILED"; fi; \
+	done; \
+	test -z "$$failures" || echo "signoff-scripts: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-scan:
+	$(PYTHON) scripts/check_scan_chains.py --netlist $(BUILD_DIR)/final/final.v --build-dir $(SCRIPTS_DIR)/scan
+
+signoff-unknowns:
+	$(PYTHON) scripts/check_unknown_outputs.py --build-dir $(SCRIPTS_DIR)/unknowns
+
+signoff-clocks:
+	$(PYTHON) scripts/check_clock_trees.py --def $(BUILD_DIR)/final/final.def $(SCRIPTS_SPEF) \
+	  --build-dir $(SCRIPTS_DIR)/clocks
+
+signoff-outline:
+	$(PYTHON) scripts/check_outline.py --def $(BUILD_DIR)/final/final.def --netlist $(BUILD_DIR)/synth/synth.v
+
+signoff-power:
+	$(PYTHON) scripts/check_idle_power.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
+	  $(SCRIPTS_SPEF) --build-dir $(SCRIPTS_DIR)/power
+
+signoff-bad-inputs:
+	$(PYTHON) tests/test_signoff_scripts.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
+	  $(SCRIPTS_SPEF) --build-dir $(SCRIPTS_DIR)/bad
+
 # Constraints and taps on the placed design, ahead of routing
 early: $(BUILD_DIR)/global_place/global_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $<

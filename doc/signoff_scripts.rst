@@ -1,0 +1,145 @@
+Cell scheduler sign-off scripts
+===============================
+
+The sign-off command judges the routed cell scheduler as a whole, but it does
+not shift the scan chains, watch the outputs for unknown values, report the
+clock trees one by one, or compare idle power with full load. The project's
+own scripts in ``scripts/`` cover these on the final layout in
+``build/cell_scheduler/final/``, and each ends with a line that says PASS or
+FAIL and exits with 1 on a failure. A missing input, an empty report or a line
+that a script cannot read is a failure.
+
+Running the scripts
+-------------------
+
+You run every script, and then the bad input of each, with::
+
+   make signoff-scripts
+
+Each step runs even when an earlier one fails, and the last line counts them.
+A single step is a target of its own (``signoff-scan``, ``signoff-unknowns``,
+``signoff-clocks``, ``signoff-outline``, ``signoff-power`` and
+``signoff-bad-inputs``). Results and logs go to
+``build/cell_scheduler/signoff_scripts/``. The whole target takes about ten
+minutes.
+
+The clock and power scripts read sign-off's extracted parasitics where they
+are newer than the layout, and otherwise extract their own with the kit's RC
+rules (max at the slow corner, nominal at the typical one, min at the fast
+one). The simulations run through ``tools/simulate``, and the timing and power
+sessions in OpenROAD, with four threads each.
+
+========================== ================================================ ======================
+Script                     Holds                                            Limit
+========================== ================================================ ======================
+``check_scan_chains.py``   every chain of the final netlist shifts from     every bit
+                           its own ``scan_in`` to its own ``scan_out``
+``check_unknown_outputs``  no RTL output is X or Z at any clock edge after  none unknown
+                           the core reset, through a burst of traffic
+``check_clock_trees.py``   insertion and skew of each tree at every corner  3.5 ns, 0.6 ns
+                           and mode, and clock slews
+``check_outline.py``       aspect ratio and starting utilization            1.4, 46%
+``check_idle_power.py``    standard-cell power with every lane empty, over  15%
+                           that of the workload
+========================== ================================================ ======================
+
+Scan chains
+-----------
+
+The script traces each chain backwards from ``scan_out[i]`` through buffers
+and inverters, from flop to flop over the scan inputs, until it meets an input
+port. The chain must start at ``scan_in[i]``, every flop must lie on exactly
+one chain and take its scan enable from ``scan_en``, and the reference-domain
+flops must head one chain, followed at once by the lock-up latch, which opens
+on the reference clock. The testbench ``tests/scan_shift_tb.sv`` then drives
+one 25 MHz clock into both clock ports with ``scan_en`` and ``test_mode`` high
+and shifts a different pseudo-random sequence into each chain. It holds
+``scan_out[i]`` to the bit that entered ``scan_in[i]`` as many cycles earlier
+as the trace found flops, for at least 256 bits. The kit's cell models run in
+zero delay and in four states, so a flop that never receives a bit stays
+unknown and fails the check.
+
+Unknown outputs
+---------------
+
+``tests/unknown_outputs_tb.sv`` runs the RTL with the kit's SRAM model in four
+states. Both resets are asserted from the start, with the data inputs
+unknown for the first four cycles. The reference reset is released after
+eight cycles and the core reset two cycles later. From then on,
+the testbench checks every output at each edge of ``clk`` and at each rising
+edge of ``ref_clk``, while it writes parameters, sends arrivals to every lane,
+reads state, counters and ``RTC_INC``, sends an unknown opcode, a stray data
+word and an access out of range, holds back the status output and raises
+``xoff`` on two lanes. A run with too little traffic (fewer than 60 event
+words, 10 status words or one grant on each lane) fails.
+
+Note that the RTL's ``if`` statements take an unknown condition as false, so
+an unknown ``sts_ready`` stalls the status output without showing at a port.
+An unknown ``xoff`` does show at ``grant_valid``.
+
+Clock trees
+-----------
+
+``check_clock_trees.py`` runs ``flow/clock_report.tcl``, which groups the
+sinks by the spine that they hang from (``core``, ``lane0`` to ``lane3`` and
+``reference``), on the extracted layout at each corner in ``func`` and in
+``scan_shift``. Insertion is the latest arrival at a register, latch or SRAM
+clock pin, with the constraints' late derate. The script also requires the
+trees' sinks to add up to every clock pin of the design, and parasitics on
+every net that a clock cell drives, and it reports the margin of each tree
+against the 3.3 ns that the design keeps for later changes.
+
+The slew at every pin of the clock network is held to a clock path limit
+only where the constraints set one (``set_max_transition -clock_path``).
+Neither mode sets one now, so the script says so and reports the worst clock
+slew without judging it.
+
+Outline
+-------
+
+``check_outline.py`` runs the outline test of ``scripts/check_floorplan.py``
+on the final layout, with the synthesized netlist's cell and SRAM area. The
+die and core of ``flow/floorplan.mk`` must match the layout's, and the core's
+aspect ratio and starting utilization must lie within 2% of 1.4 and within two
+points of 46%.
+
+Idle power
+----------
+
+The final netlist runs the bench's workload (``+test=workload``) twice, once
+to find its saturated window and once to record activity from the window's
+start to the end of the run, which is 0.6 us past the window. The idle
+testbench ``tests/idle_power_tb.sv`` configures four flows on each lane,
+sends each three arrivals, and leaves every lane empty from 20 us, with the
+reference running, for a window of 100 us in which no grant may appear. The
+simulator records the activity of nets, which ``scripts/pin_activity.py``
+hands to every pin of the net, and OpenROAD reports power at
+``tt_025C_1v80`` with the extracted parasitics. Standard-cell power is the
+total less the SRAMs (the report's macro group). At least 95% of the pins
+must have activity, and the idle standard-cell power must be at most 15% of
+the workload's.
+
+The netlist drives ``scan_out`` from the last flop of each chain, which the
+RTL ties low, so the bench's complaints about ``scan_out`` are set aside. Every
+other bench error fails the run.
+
+Bad inputs
+----------
+
+``tests/test_signoff_scripts.py`` runs each script on an input that it must
+fail, and passes only if the script exits with 1 and reports the fault.
+
+============ ==================================================================
+Script       Bad input
+============ ==================================================================
+scan chains  two copies of the final netlist, made by the test: chain 3's
+             middle flop takes its scan input from its own output, and a flop
+             of chain 1 and one of chain 5 swap their scan inputs
+unknowns     ``+x_input=xoff`` leaves ``xoff`` unknown after the reset
+clock trees  ``tests/cases/bad_clocks.sdc``, with a late cell derate of 1.6
+             and a clock path slew limit of 0.05 ns, at the slow corner
+outline      ``tests/cases/bad_outline.mk``, a square core a third larger than
+             the cells need
+idle power   ``scan_en`` held high in the idle window, which opens every lane
+             clock gate
+============ ==================================================================
