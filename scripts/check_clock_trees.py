@@ -103,7 +103,8 @@ def judge(mode, corner, text, log):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default=str(ROOT / "build/cell_scheduler/final/final.def"))
-    parser.add_argument("--spef-dir", help="take CORNER.spef from here, else extract it")
+    parser.add_argument("--spef-dir", action="append", default=[],
+                        help="take CORNER.spef from here if it is newer than the layout, else extract it")
     parser.add_argument("--corners", nargs="+", default=list(layout.CORNERS), choices=list(layout.CORNERS))
     parser.add_argument("--modes", nargs="+", default=list(layout.MODES), choices=list(layout.MODES))
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="constraints of a mode")

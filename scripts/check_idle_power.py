@@ -110,7 +110,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default=str(ROOT / "build/cell_scheduler/final/final.v"))
     parser.add_argument("--def", dest="def_file", default=str(ROOT / "build/cell_scheduler/final/final.def"))
-    parser.add_argument("--spef-dir", help="take CORNER.spef from here, else extract it")
+    parser.add_argument("--spef-dir", action="append", default=[],
+                        help="take CORNER.spef from here if it is newer than the layout, else extract it")
     parser.add_argument("--gates-open", action="store_true",
                         help="hold scan_en high in the idle window, which opens the lane clock gates")
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/power"))

@@ -46,20 +46,20 @@ def openroad(script, env, log):
     return status, Path(log).read_text()
 
 
-def parasitics(def_file, corners, spef_dir, build_dir, say):
-    """SPEF of each corner: read from spef_dir, which must be newer than the
-    layout, or else extracted here. Returns the files and any faults."""
+def parasitics(def_file, corners, spef_dirs, build_dir, say):
+    """SPEF of each corner: the first in spef_dirs that is newer than the
+    layout, or else one extracted here. Returns the files and any faults."""
     files = {}
     faults = []
     for corner in corners:
-        if spef_dir:
-            spef = Path(spef_dir) / f"{corner}.spef"
-            if not spef.is_file():
-                faults.append(f"{spef} is missing")
-            elif spef.stat().st_mtime < Path(def_file).stat().st_mtime:
-                faults.append(f"{spef} is older than {def_file}")
-            else:
+        for folder in spef_dirs or []:
+            spef = Path(folder) / f"{corner}.spef"
+            if spef.is_file() and spef.stat().st_mtime >= Path(def_file).stat().st_mtime:
+                say(f"taking {corner} parasitics from {spef}")
                 files[corner] = spef
+                break
+            say(f"no {corner} parasitics newer than the layout in {folder}")
+        if corner in files:
             continue
         spef = Path(build_dir) / f"{corner}.spef"
         log = Path(build_dir) / f"extract_{corner}.log"

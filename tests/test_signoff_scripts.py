@@ -122,8 +122,8 @@ def test_unknowns(args):
 def test_power(args):
     command = [sys.executable, ROOT / "scripts/check_idle_power.py", "--gates-open", "--netlist", args.netlist,
                "--def", args.def_file, "--build-dir", Path(args.build_dir) / "power"]
-    if args.spef_dir:
-        command += ["--spef-dir", args.spef_dir]
+    for folder in args.spef_dir:
+        command += ["--spef-dir", folder]
     status, output = run(command)
     return expect_failure(status, output, [r"idle power is [\d.]+% of the workload's, over 15%"]), output
 
@@ -135,8 +135,8 @@ def test_clocks(args):
     command = [sys.executable, ROOT / "scripts/check_clock_trees.py", "--def", args.def_file,
                "--sdc", f"func={CASES / 'bad_clocks.sdc'}", "--modes", "func", "--corners", "ss_100C_1v60",
                "--build-dir", Path(args.build_dir) / "clocks"]
-    if args.spef_dir:
-        command += ["--spef-dir", args.spef_dir]
+    for folder in args.spef_dir:
+        command += ["--spef-dir", folder]
     status, output = run(command)
     return expect_failure(status, output, [
         r"clock path slew limit 0.05 ns",
@@ -171,7 +171,7 @@ def main():
     parser.add_argument("tests", nargs="*", default=list(TESTS), help=f"some of {', '.join(TESTS)}")
     parser.add_argument("--netlist", default=str(ROOT / "build/cell_scheduler/final/final.v"))
     parser.add_argument("--def", dest="def_file", default=str(ROOT / "build/cell_scheduler/final/final.def"))
-    parser.add_argument("--spef-dir", help="parasitics of the layout, else extracted")
+    parser.add_argument("--spef-dir", action="append", default=[], help="parasitics of the layout, else extracted")
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/bad"))
     args = parser.parse_args()
 
