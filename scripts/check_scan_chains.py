@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import simulation  # noqa: E402
-from netlist import CELL_LEF, REPEATER, Netlist  # noqa: E402
+from netlist import CELL_LEF, Netlist  # noqa: E402
 
 ROOT = simulation.ROOT
 CHAINS = 8

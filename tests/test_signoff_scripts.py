@@ -180,7 +180,7 @@ def main():
         title, test = TESTS[name]
         try:
             faults, output = test(args)
-        except (OSError, RuntimeError, ValueError) as error:
+        except (OSError, RuntimeError, ValueError, IndexError) as error:
             faults, output = [f"the test could not run: {error}"], ""
         if faults:
             failed += 1
