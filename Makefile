@@ -164,9 +164,13 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/inputs.sha256
 	cd $(@D) && mv 6_final.odb final.odb && mv 6_final.def final.def && mv 6_final.v final.v
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# Sign-off
+# Sign-off: the sign-off command, then the project's own scripts, both run
+# whatever the first gives
 signoff: $(BUILD_DIR)/final/final.gds
-	signoff run signoff/$(DESIGN_NAME).toml
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
 
 # Own sign-off scripts
 # What sign-off does not measure, on the final layout: scan shift, unknown
