@@ -16,6 +16,8 @@ You run every script, and then the bad input of each, with::
 
    make signoff-scripts
 
+``make signoff`` runs them too, after the sign-off command.
+
 Each step runs even when an earlier one fails, and the last line counts them.
 A single step is a target of its own (``signoff-scan``, ``signoff-unknowns``,
 ``signoff-clocks``, ``signoff-outline``, ``signoff-power`` and
@@ -119,9 +121,10 @@ total less the SRAMs (the report's macro group). At least 95% of the pins
 must have activity, and the idle standard-cell power must be at most 15% of
 the workload's.
 
-The netlist drives ``scan_out`` from the last flop of each chain, which the
-RTL ties low, so the bench's complaints about ``scan_out`` are set aside. Every
-other bench error fails the run.
+The netlist drives ``scan_out`` from the last flop of each chain. Those flops
+have no reset and can stay unknown in four states for the whole run, so the
+bench's complaints about ``scan_out`` are set aside. Every other bench error
+fails the run.
 
 Bad inputs
 ----------
