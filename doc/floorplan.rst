@@ -26,13 +26,13 @@ is read from its LEF.
 ==================================== ======================
 Quantity                             Value
 ==================================== ======================
-Synthesized cells                    30,184
-Standard-cell area                   417,315 um2
+Synthesized cells                    29,270
+Standard-cell area                   393,914 um2
 SRAM area (8 x 479.78 x 397.5 um)    1,525,700 um2
-Core area at 46%                     4,223,946 um2
-Band height (224 rows of 2.72 um)    609.28 um
-Core (width x height)                1741.10 x 2437.12 um
-Die (width x height)                 1759.50 x 2453.44 um
+Core area at 46%                     4,173,074 um2
+Band height (223 rows of 2.72 um)    606.56 um
+Core (width x height)                1733.28 x 2426.24 um
+Die (width x height)                 1751.68 x 2442.56 um
 ==================================== ======================
 
 The height is rounded up to whole rows in each band, and the width follows
@@ -40,7 +40,7 @@ from the aspect ratio and is rounded up to whole sites. The generator tries
 the band height and the next row up, with a core margin of three to six rows,
 and keeps the pair that moves the SRAMs least below their channels (see
 below). The core starts on a whole row because the floorplan snaps it there.
-The resulting starting utilization is 45.8%.
+The resulting starting utilization is 45.6%.
 
 SRAMs
 -----
@@ -55,10 +55,10 @@ bottom edge.
 =========================== ================ ================
 Lane                        State SRAM (um)  Parameter SRAM
 =========================== ================ ================
-0 (band 1836.00 to 2445.28) 219.42, 2004.64  759.46, 2004.64
-1 (band 1226.72 to 1836.00) 219.42, 1389.92  759.46, 1389.92
-2 (band 617.44 to 1226.72)  219.42, 783.36   759.46, 783.36
-3 (band 8.16 to 617.44)     219.42, 168.64   759.46, 168.64
+0 (band 1827.84 to 2434.40) 222.64, 1991.04  762.68, 1991.04
+1 (band 1221.28 to 1827.84) 222.64, 1389.92  762.68, 1389.92
+2 (band 614.72 to 1221.28)  222.64, 783.36   762.68, 783.36
+3 (band 8.16 to 614.72)     222.64, 168.64   762.68, 168.64
 =========================== ================ ================
 
 Each SRAM has rows on all four sides and a 10 um halo, in which the rows are
@@ -74,8 +74,8 @@ Logic strip below        80 um     port 0 and the flow update
 East strip (trees)       200 um    tournament tree and grant stage
 ======================== ========= ====================================================
 
-The west channel is 210.22 um, because it also holds the decoder strip. The
-decoder's area is estimated from its share of the register area (30,361 um2
+The west channel is 213.44 um, because it also holds the decoder strip. The
+decoder's area is estimated from its share of the register area (30,665 um2
 against 34,500 um2 for the decoder, real-time counter and cell timer when they
 are synthesized apart), and is spread at 25% density over one band height,
 plus the halo. At 40% density (a 135 um channel) the decoder's wires to lanes
@@ -87,8 +87,8 @@ An SRAM origin lies on a whole row and a whole site, and so on the
 manufacturing grid. Its top edge must lie within 0.5 um of 0.8 um above a
 multiple of 6.9 um, because top edges there routed cleanly and edges 2.5 and
 3.6 um above the grid did not. The origin is therefore moved down row by row
-from the 40 um channel until the top edge meets that rule, which leaves 43.1
-to 51.3 um above the SRAMs and logic strips of 150.5 to 158.6 um.
+from the 40 um channel until the top edge meets that rule, which leaves 40.4
+to 48.6 um above the SRAMs and logic strips of 150.5 to 158.6 um.
 
 Placement regions
 -----------------
@@ -272,7 +272,14 @@ layout and expects it to pass.
 Changing the floorplan
 ----------------------
 
-After a new synthesis, run ``python3 flow/floorplan.py`` and commit
-``flow/floorplan.mk`` and ``flow/floorplan.tcl`` with the change that caused
-them. ``--cell-area`` plans a core for a given standard-cell area before any
-netlist exists.
+The outline was fixed at RTL freeze, from the netlist of 176 flows per lane
+(29,270 cells, 393,914 um2 of standard cells). ``flow/floorplan.py`` plans
+from those frozen areas by default, so a later netlist, such as the ECO's,
+keeps the outline, the SRAM positions and the pins. The frozen outline is a
+core of 1733.28 x 2426.24 um and a die of 1751.68 x 2442.56 um (4.279 mm2),
+at 45.6% starting utilization.
+
+After an RTL change that a report, a review or a failing test calls for, run
+``python3 flow/floorplan.py --from-netlist`` and commit ``flow/floorplan.mk``
+and ``flow/floorplan.tcl`` with the change that caused them. ``--cell-area``
+plans a core for a given standard-cell area before any netlist exists.

@@ -28,6 +28,14 @@ LANES = 4
 CORE_MARGIN_X = 20 * SITE_WIDTH
 CORE_MARGIN_ROWS = (3, 7)
 
+# Frozen netlist
+# The outline was fixed at RTL freeze from the netlist of 176 flows per lane
+# (29,270 cells). Later netlists, the ECO's among them, keep it, so the
+# generator plans from these areas unless it is told to read a netlist.
+FROZEN_CELLS = 29270
+FROZEN_CELL_AREA = 393914.0448
+FROZEN_DECODER_AREA = 30664.5945
+
 # Macro keep-outs and channels
 HALO = 10.0
 CHANNEL_ABOVE = 40.0
@@ -280,6 +288,8 @@ def main():
     parser.add_argument("--lef", default=str(SRAM_LEF))
     parser.add_argument("--cell-area", type=float,
                         help="standard-cell area in um2 in place of the netlist's, to plan ahead")
+    parser.add_argument("--from-netlist", action="store_true",
+                        help="plan from the netlist instead of the frozen areas, after an RTL change")
     parser.add_argument("--output", default=str(ROOT / "flow"),
                         help="folder for floorplan.mk and floorplan.tcl")
     args = parser.parse_args()
@@ -291,6 +301,10 @@ def main():
         cells, count, macros = args.cell_area, None, 2 * LANES
         decoder = 0.0
         source = f"a planned cell area of {args.cell_area:.0f} um2"
+    elif not args.from_netlist:
+        cells, count, macros = FROZEN_CELL_AREA, FROZEN_CELLS, 2 * LANES
+        decoder = FROZEN_DECODER_AREA
+        source = f"the frozen netlist ({count} cells, {cells:.0f} um2)"
     else:
         print(f"floorplan: reading {args.netlist}")
         instances = read_netlist(args.netlist)
