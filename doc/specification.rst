@@ -353,3 +353,13 @@ decoder, counters, timers   2,708       1           2,708
 The throughput and the cycle schedule do not depend on the size: each lane
 still takes one arrival and issues one grant per cell time, and the tree keeps
 four levels for any size from 96 to 192 flows.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f4d3c4c``, with ``FLOWS_PER_LANE = 176``. Its
+netlist (29,270 cells, 393,914 um2 of standard cells) fixed the outline at 46%
+starting utilization and 1.4 height over width: a core of 1733.28 x
+2426.24 um and a die of 1751.68 x 2442.56 um (4.279 mm2). From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test, and a
+change after layout closure is made as an ECO.
