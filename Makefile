@@ -43,7 +43,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth synth-units floorplan global_place place cts route final signoff early ci ci-function ci-place \
-        floorplan-check cases equiv views clean FORCE
+        floorplan-check cases equiv views picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -278,6 +278,14 @@ ci:
 	test -z "$$failures" || echo "ci: failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The README's layout picture, drawn from the final DEF with the rails and
+# straps hidden, then shrunk
+picture: $(BUILD_DIR)/final/final.gds
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS=$(VIEWS_DIR)/$(SRAM).lef DEF_FILE=$(BUILD_DIR)/final/final.def \
+	IMAGE_FILE=$(BUILD_DIR)/final/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/save_image.tcl
+	convert $(BUILD_DIR)/final/layout.png -resize 360x -colors 64 doc/layout.png
 
 clean:
 	rm -rf $(BUILD_DIR)
