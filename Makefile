@@ -216,6 +216,75 @@ signoff-bad-inputs:
 	$(PYTHON) tests/test_signoff_scripts.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
 	  $(SCRIPTS_SPEF) --build-dir $(SCRIPTS_DIR)/bad
 
+# Hand-off views
+# What the chip's top level takes of the block, in one folder. The timing
+# views are written one corner a session, since with several corners loaded
+# the fast view takes the slow clock-to-output. They read a copy of the func
+# constraints without set_driving_cell, which would otherwise be counted into
+# every arc. The parasitics are sign-off's, and must be newer than the layout.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PARASITICS_DIR := $(CURDIR)/build/signoff/$(DESIGN_NAME)/parasitics
+HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_shift.sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .pins) $(HANDOFF_SDC) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
+                   $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(BUILD_DIR)/final/final.def \
+	  --corners $(HANDOFF_CORNERS) --report $(HANDOFF_DIR)/checks.rpt
+
+# GDS with the pins on the drawing datatype too, or the top's wires can stop
+# short of them
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final/final.gds scripts/gds_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/gds_pins.py $< $@
+
+# Abstract, closed on every layer that the block routes, and open on met5 but
+# for the supply straps, which are its pins
+$(HANDOFF_WORK)/abstract.lef: $(BUILD_DIR)/final/final.gds flow/abstract_lef.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(BUILD_DIR)/final/final.odb LEF_FILE=$@ $(LAYOUT_SHELL) flow/abstract_lef.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/abstract.lef scripts/open_lef_layer.py
+	$(PYTHON) scripts/open_lef_layer.py $< $@ met5
+
+# Timing views
+$(HANDOFF_WORK)/timing.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HANDOFF_WORK)/timing.sdc \
+                                     flow/timing_model.tcl $(BUILD_DIR)/final/final.gds
+	LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
+	DB_FILE=$(BUILD_DIR)/final/final.odb SPEF_FILE=$< SDC_FILE=$(HANDOFF_WORK)/timing.sdc \
+	LIBRARY_NAME=$(DESIGN_NAME)_$* DESIGN_NAME=$(DESIGN_NAME) LIBERTY_FILE=$@ \
+	  $(LAYOUT_SHELL) flow/timing_model.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
+	grep -E '^worst slack' $(HANDOFF_WORK)/$*.log
+
+# Parasitics, netlist, constraints and pin order
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(PARASITICS_DIR)/%.spef $(BUILD_DIR)/final/final.gds
+	@mkdir -p $(@D)
+	@test $< -nt $(BUILD_DIR)/final/final.def || { echo "handoff: $< is older than the layout; run make signoff"; exit 1; }
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final/final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/final/final.v $@
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: flow/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).pins: $(BUILD_DIR)/final/final.gds scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $(BUILD_DIR)/final/final.def $@
+
 # Constraints and taps on the placed design, ahead of routing
 early: $(BUILD_DIR)/global_place/global_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $<
