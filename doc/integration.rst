@@ -83,3 +83,64 @@ Every input goes to a register and every output comes from one, except
 ``sts_ready``, which selects the load of the status output register. The
 constraints of both modes are ``flow/cell_scheduler.sdc`` and
 ``flow/cell_scheduler_scan_shift.sdc``.
+
+Hand-off views
+--------------
+
+You build the views that the chip's top level takes of the block with ``make
+handoff``. The target reads the final layout and the parasitics of the last
+whole sign-off, so you run ``make signoff`` on the layout first; the target
+stops if the parasitics are older than the layout. Every view is written to
+``build/cell_scheduler/handoff/`` and none is committed.
+
+=================================== ==========================================
+File                                Contents
+=================================== ==========================================
+``cell_scheduler.gds``              the final layout, with the pin shapes of
+                                    the top cell copied from datatype 16 to 20
+``cell_scheduler.lef``              abstract of the block
+``cell_scheduler_CORNER.lib``       timing view of one corner
+``cell_scheduler.v``                final netlist
+``cell_scheduler_CORNER.spef``      extracted parasitics of one corner
+``cell_scheduler.sdc``              constraints of mode ``func``
+``cell_scheduler_scan_shift.sdc``   constraints of mode ``scan_shift``
+``cell_scheduler.pins``             edge, order, layer and position of every
+                                    pin
+``checks.rpt``                      summary of the checks below
+=================================== ==========================================
+
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+
+The abstract closes li1 to met4 over the whole block and leaves met5 open
+except for the supply straps, which are its ``VDD`` and ``VSS`` pins. The GDS
+needs the copied pin shapes, because without them the top's wires can stop
+short of the block's pins on sky130.
+
+Each timing view is written in a session of its own, with that corner's cell
+library, the SRAM's typical view and that corner's parasitics. With several
+corners loaded, the fast view would take the slow corner's clock-to-output.
+The views read a copy of the ``func`` constraints without
+``set_driving_cell``, which the timing model would otherwise count into every
+arc. That copy is read as the flow reads it, with ``scan_en`` and
+``test_mode`` free, so the scan and test inputs keep their checks against
+``clk``. Note that the slack that each session prints is therefore read
+without input drivers, so input hold at the fast corner can read a few
+picoseconds short of the sign-off figure. Both constraint files source the
+sign-off command's helper for the mean clock arrival, which must be available
+where you read them.
+
+The pin order file lists one pin a line. Order counts from the west end of the
+north and south edges and from the south end of the west and east edges, and
+the supply pins are listed as straps over the whole block.
+
+The target fails unless the following hold:
+
+* the LEF's signal pins, the DEF's, the netlist's ports and each Liberty
+  view's ports, as OpenSTA reads it, equal the RTL's ports by name and
+  direction,
+* the LEF has the DEF's size and closes every layer that the block routes on,
+* every pin shape of the GDS top cell has a twin on datatype 20,
+* every data input of each Liberty view has a setup check, every output a
+  clock arc and each clock a minimum period,
+* the fastest clock-to-output falls from the slow corner to the fast one,
+* the constraint files equal the flow's, and each SPEF names the block.
