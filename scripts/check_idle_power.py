@@ -15,6 +15,7 @@ from pin_activity import convert  # noqa: E402
 
 ROOT = simulation.ROOT
 IDLE_TB = ROOT / "tests/idle_power_tb.sv"
+HARNESS = ROOT / "tests/harness/scheduler_harness.sv"
 CORNER = "tt_025C_1v80"
 IDLE_LIMIT = 0.15
 ANNOTATED_LEAST = 0.95
@@ -83,7 +84,7 @@ def simulate_idle(netlist_file, sram_model, build_dir, gates_open):
     log = build_dir / f"{name}.log"
     say(f"simulating {IDLE_NS / 1000:.0f} us of idle lanes{' with scan_en high' if gates_open else ''}, "
         f"log in {log}")
-    status, text = simulation.simulate("idle_power_tb", [sram_model, netlist_file, IDLE_TB], log, plusargs,
+    status, text = simulation.simulate("idle_power_tb", [sram_model, netlist_file, HARNESS, IDLE_TB], log, plusargs,
                                        cells=True, activity=saif, activity_from_ns=IDLE_START_NS)
     faults = []
     if status != 0 or "IDLE PASS" not in text:
@@ -134,7 +135,7 @@ def main():
     netlist = Netlist(args.netlist, [CELL_LEF, layout.LEF_FILES[-1]])
     activity = []
     for name, saif, scope in (("workload", workload_saif, "cell_scheduler_tb/dut"),
-                              ("idle", idle_saif, "idle_power_tb/dut")):
+                              ("idle", idle_saif, "idle_power_tb/harness/dut")):
         pins_file = saif.with_suffix(".pins.saif")
         pins, missing = convert(saif, pins_file, netlist, scope)
         say(f"{name}: activity of {pins} pins, {missing} connected pins on nets without activity")

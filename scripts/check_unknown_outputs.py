@@ -12,6 +12,7 @@ import simulation  # noqa: E402
 
 ROOT = simulation.ROOT
 TB = ROOT / "tests/unknown_outputs_tb.sv"
+HARNESS = ROOT / "tests/harness/scheduler_harness.sv"
 UNKNOWN_LINE = re.compile(r"^(\w+) unknown at (\d+) edges, first at (\S+) ns$", re.M)
 SUMMARY_LINE = re.compile(r"^(\d+) edges watched, (\d+) words accepted, (\d+) status words, "
                           r"grants per lane (\d+) (\d+) (\d+) (\d+)$", re.M)
@@ -30,7 +31,7 @@ def main():
     args = parser.parse_args()
 
     design = json.loads((ROOT / "design.json").read_text())
-    files = [simulation.quiet_sram_model(args.build_dir)] + [ROOT / name for name in design["files"]] + [TB]
+    files = [simulation.quiet_sram_model(args.build_dir)] + [ROOT / name for name in design["files"]] + [HARNESS, TB]
     plusargs = [f"+x_input={args.x_input}"] if args.x_input else []
     log = Path(args.build_dir) / ("unknowns.log" if not args.x_input else f"unknowns_{args.x_input}.log")
     say(f"simulating {design['top']} in four states{' with ' + args.x_input + ' unknown' if args.x_input else ''}, "

@@ -4,9 +4,6 @@
 
 module idle_power_tb;
 
-  localparam real PERIOD_NS = 12.8;
-  localparam real REF_PERIOD_NS = 51.44;
-
   logic        clk;
   logic        ref_clk;
   logic        rst_n;
@@ -25,36 +22,7 @@ module idle_power_tb;
   logic [7:0]  scan_in;
   wire  [7:0]  scan_out;
 
-  cell_scheduler dut (
-    .clk         (clk),
-    .ref_clk     (ref_clk),
-    .rst_n       (rst_n),
-    .ref_rst_n   (ref_rst_n),
-    .evt_valid   (evt_valid),
-    .evt_data    (evt_data),
-    .evt_ready   (evt_ready),
-    .sts_valid   (sts_valid),
-    .sts_data    (sts_data),
-    .sts_ready   (sts_ready),
-    .grant_valid (grant_valid),
-    .grant_flow  (grant_flow),
-    .xoff        (xoff),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
-
-  initial begin
-    clk = 0;
-    forever #(PERIOD_NS / 2.0) clk = !clk;
-  end
-
-  initial begin
-    ref_clk = 0;
-    #(PERIOD_NS * 0.37);
-    forever #(REF_PERIOD_NS / 2.0) ref_clk = !ref_clk;
-  end
+  scheduler_harness harness (.*);
 
   // Event words, one a cycle while evt_ready is high
 
