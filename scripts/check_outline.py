@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Outline, aspect ratio and starting utilization of a layout"""
+"""Outline, aspect ratio, starting utilization and size of a layout"""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -10,6 +11,12 @@ import check_floorplan as floorplan  # noqa: E402
 
 ROOT = floorplan.ROOT
 plan = floorplan.plan
+
+# Placed cells, as the requirements count them: standard cells other than
+# fill, decap and tap cells, macros left out
+PLANNED_CELLS = 38000
+PLANNED_TOLERANCE = 0.05
+NOT_COUNTED = re.compile(r"__(fill|decap|tapvpwrvgnd)_|^sky130_sram_")
 
 
 def say(message):
@@ -23,6 +30,8 @@ def main():
                         help="synthesized netlist, whose area sets the starting utilization")
     parser.add_argument("--floorplan", default=str(ROOT / "flow/floorplan.mk"))
     parser.add_argument("--liberty", default=str(plan.CELL_LIBRARY))
+    parser.add_argument("--planned-cells", type=int, default=PLANNED_CELLS,
+                        help="placed cells that the requirements plan for")
     args = parser.parse_args()
 
     missing = [path for path in (args.def_file, args.netlist, args.floorplan, args.liberty) if not Path(path).is_file()]
@@ -43,6 +52,14 @@ def main():
 
     report = floorplan.Report()
     floorplan.check_outline(report, layout, settings, netlist_area)
+
+    # Placed cells against the plan
+    placed = sum(1 for item in layout.components.values()
+                 if item["status"] != "UNPLACED" and not NOT_COUNTED.search(item["master"]))
+    share = placed / args.planned_cells - 1
+    detail = f"{placed} placed cells, {100 * share:+.1f}% against {args.planned_cells}"
+    report.check("placed cells", [] if abs(share) <= PLANNED_TOLERANCE else
+                 [f"{detail}, outside {100 * PLANNED_TOLERANCE:.0f}%"], detail)
     say("PASS" if not report.failed else "FAIL")
     sys.exit(1 if report.failed else 0)
 

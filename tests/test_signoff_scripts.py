@@ -147,13 +147,15 @@ def test_clocks(args):
 
 # Outline
 # tests/cases/bad_outline.mk gives the layout a square core far larger than
-# the synthesized area needs.
+# the synthesized area needs, and a plan of 50,000 cells is far above the
+# layout's.
 def test_outline(args):
     status, output = run([sys.executable, ROOT / "scripts/check_outline.py", "--def", args.def_file,
-                          "--floorplan", CASES / "bad_outline.mk"])
+                          "--floorplan", CASES / "bad_outline.mk", "--planned-cells", "50000"])
     return expect_failure(status, output, [
         r"core aspect ratio 1\.00\d, expected 1\.4",
         r"starting utilization [\d.]+%, expected 46%",
+        r"\d+ placed cells, -\d+\.\d% against 50000, outside 5%",
     ]), output
 
 
@@ -162,7 +164,7 @@ TESTS = {
     "unknowns": ("an unknown xoff shows at grant_valid", test_unknowns),
     "power": ("idle power with the lane clock gates open is over the limit", test_power),
     "clocks": ("slowed cells and a tight clock slew limit fail the clock trees", test_clocks),
-    "outline": ("a square, oversized core fails the outline", test_outline),
+    "outline": ("a square, oversized core and a larger plan fail the outline", test_outline),
 }
 
 
