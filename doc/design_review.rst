@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it (R1 to R9). A second review of the plan
-added cases S1 to S4. Every finding below was fixed in the specification
-before the RTL was written, and each has a test or a run that covers it. Bench
-runs are named as in ``design.json``.
+Before design work, concrete cases were worked through the plan (R1 to R9),
+and a second pass through it added cases S1 to S4. Every finding below was
+fixed in the specification before the RTL was written, and each has a test or
+a run that covers it. Bench runs are named as in ``design.json``.
 
 .. list-table::
    :header-rows: 1
