@@ -53,8 +53,10 @@ def read_liberty(path):
             attribute = ATTRIBUTE.match(line)
             if attribute and cell is not None:
                 key, value = attribute.groups()
-                if len(stack) == 2 and key in ("area", "cell_footprint"):
-                    cell["area" if key == "area" else "footprint"] = float(value) if key == "area" else value
+                if len(stack) == 2 and key == "area":
+                    cell["area"] = float(value)
+                elif len(stack) == 2 and key == "cell_footprint":
+                    cell["footprint"] = value
                 elif len(stack) == 3 and pin is not None and key in pin:
                     pin[key] = value.strip()
         for _ in range(line.count("}")):
@@ -81,7 +83,6 @@ class Expression:
         for name, constant, symbol in self.TOKEN.findall(text):
             self.tokens.append(("name", name) if name else ("constant", constant == "1") if constant else
                                ("symbol", symbol))
-        self.tokens = [token for token in self.tokens if token != ("symbol", "")]
         self.position = 0
         self.tree = self.parse_or()
         if self.position != len(self.tokens):
@@ -96,29 +97,30 @@ class Expression:
         return token
 
     def parse_or(self):
-        terms = [self.parse_xor()]
+        terms = [self.parse_and()]
         while self.peek() in (("symbol", "|"), ("symbol", "+")):
             self.take()
-            terms.append(self.parse_xor())
+            terms.append(self.parse_and())
         return ("or", terms) if len(terms) > 1 else terms[0]
 
-    def parse_xor(self):
-        terms = [self.parse_and()]
-        while self.peek() == ("symbol", "^"):
-            self.take()
-            terms.append(self.parse_and())
-        return ("xor", terms) if len(terms) > 1 else terms[0]
-
     def parse_and(self):
-        terms = [self.parse_not()]
+        terms = [self.parse_xor()]
         while True:
             kind, value = self.peek()
             if (kind, value) in (("symbol", "&"), ("symbol", "*")):
                 self.take()
             elif not (kind in ("name", "constant") or (kind, value) in (("symbol", "!"), ("symbol", "("))):
                 break
-            terms.append(self.parse_not())
+            terms.append(self.parse_xor())
         return ("and", terms) if len(terms) > 1 else terms[0]
+
+    # Liberty binds XOR tighter than AND
+    def parse_xor(self):
+        terms = [self.parse_not()]
+        while self.peek() == ("symbol", "^"):
+            self.take()
+            terms.append(self.parse_not())
+        return ("xor", terms) if len(terms) > 1 else terms[0]
 
     def parse_not(self):
         if self.peek() == ("symbol", "!"):
@@ -251,6 +253,9 @@ def clock_family(cells, function_of):
 
 
 def smallest(family):
+    unsized = [cell["name"] for cell in family if cell["area"] is None]
+    if unsized:
+        raise KitError(f"no area for {' '.join(unsized)}")
     least = min(cell["area"] for cell in family)
     return [cell for cell in family if cell["area"] == least]
 
