@@ -16,12 +16,13 @@ from pin_activity import convert  # noqa: E402
 ROOT = simulation.ROOT
 IDLE_TB = ROOT / "tests/idle_power_tb.sv"
 HARNESS = ROOT / "tests/harness/scheduler_harness.sv"
-CORNER = "tt_025C_1v80"
+JUDGED_CORNER = "ss_100C_1v60"
 IDLE_LIMIT = 0.15
 ANNOTATED_LEAST = 0.95
 IDLE_START_NS = 20000.0
 IDLE_NS = 100000.0
 GROUP = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", re.M)
+CLOCKED = re.compile(r"^power: (gates|trees|sinks)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$", re.M)
 ANNOTATION = re.compile(r"^(saif|unannotated)\s+(\d+)\s*$", re.M)
 BENCH_ERROR = re.compile(r"^ERROR: .*$", re.M)
 
@@ -95,17 +96,80 @@ def simulate_idle(netlist_file, sram_model, build_dir, gates_open):
 
 
 def read_reports(text, names):
-    """Groups and annotation of each run's power report"""
+    """Groups, clock-gate figures and annotation of each run's power report,
+    each group as internal, switching, leakage and total power"""
     reports = {}
     for name in names:
         found = re.search(rf"^power: run {name}$(.*?)^power: end of run {name}$", text, re.M | re.S)
         if not found:
             continue
         section = found.group(1)
-        groups = {group: float(total) for group, _, _, _, total in GROUP.findall(section)}
+        groups = {group: tuple(float(value) for value in values) for group, *values in GROUP.findall(section)}
+        clocked = {group: (int(count), *(float(value) for value in values))
+                   for group, count, *values in CLOCKED.findall(section)}
         annotation = {kind: int(count) for kind, count in ANNOTATION.findall(section)}
-        reports[name] = (groups, annotation)
+        reports[name] = (groups, clocked, annotation)
     return reports
+
+
+def analyse_corner(corner, spef, def_file, activity, build_dir):
+    """Standard-cell power of both runs at one corner. Returns the figures
+    of each run and any faults."""
+    log = build_dir / f"power_{corner}.log"
+    say(f"reading {def_file} and {spef} at {corner}, log in {log}")
+    status, text = layout.openroad(ROOT / "scripts/power.tcl", {
+        "LEF_FILES": layout.LEF_FILES, "LIB_FILES": layout.lib_files(corner), "DEF_FILE": def_file,
+        "SDC_FILE": layout.MODES["func"], "SPEF_FILE": spef, "ACTIVITY": activity}, log)
+    faults = [] if status == 0 else [f"{corner}: the power analysis ended with exit code {status} (see {log})"]
+    reports = read_reports(text, ("workload", "idle"))
+
+    figures = {}
+    for name in ("workload", "idle"):
+        if name not in reports:
+            faults.append(f"{corner}: no power report for the {name} run (see {log})")
+            continue
+        groups, clocked, annotation = reports[name]
+        if not {"Total", "Macro"} <= set(groups) or not {"saif", "unannotated"} <= set(annotation):
+            faults.append(f"{corner}: the {name} report lacks its totals or its annotation count (see {log})")
+            continue
+        if set(clocked) != {"gates", "trees", "sinks"} or clocked["gates"][0] == 0:
+            faults.append(f"{corner}: the {name} report lacks the clock gates' figures (see {log})")
+            continue
+        share = annotation["saif"] / (annotation["saif"] + annotation["unannotated"])
+        if share < ANNOTATED_LEAST:
+            faults.append(f"{corner} {name}: only {100 * share:.1f}% of the pins have activity")
+        cells = [1000 * (total - macro) for total, macro in zip(groups["Total"], groups["Macro"])]
+        figures[name] = {"cells": cells, "sram": 1000 * groups["Macro"][3],
+                         "clocked": {group: (values[0], 1000 * values[4]) for group, values in clocked.items()}}
+        say(f"{corner} {name}: standard cells {cells[3]:.3f} mW (internal {cells[0]:.3f}, switching "
+            f"{cells[1]:.3f}, leakage {cells[2]:.5f}), SRAMs {figures[name]['sram']:.3f} mW; "
+            f"activity on {100 * share:.1f}% of the pins")
+    return figures, faults
+
+
+def report(results):
+    """Tables of every corner, standard cells only"""
+    say("standard-cell power (mW, leakage in uW)")
+    say(f"  {'corner':14s} {'run':9s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s} {'idle':>7s}")
+    for corner, figures in results.items():
+        for name in ("workload", "idle"):
+            internal, switching, leakage, total = figures[name]["cells"]
+            ratio = ""
+            if name == "idle" and figures["workload"]["cells"][3] > 0:
+                ratio = f"{100 * total / figures['workload']['cells'][3]:6.1f}%"
+                ratio += "  judged" if corner == JUDGED_CORNER else "  reported"
+            say(f"  {corner:14s} {name:9s} {internal:9.3f} {switching:9.3f} {1000 * leakage:9.2f} {total:9.3f} {ratio}")
+    say("lane clock gates, the trees below them and the cells that those clock, in the idle run "
+        "(mW, share of idle standard-cell power)")
+    say(f"  {'corner':14s} {'gates':>16s} {'trees below':>16s} {'clocked cells':>16s}")
+    for corner, figures in results.items():
+        idle = figures["idle"]
+        parts = [f"{power:7.3f} ({100 * power / idle['cells'][3]:4.1f}%)"
+                 for _, power in (idle["clocked"][group] for group in ("gates", "trees", "sinks"))]
+        say(f"  {corner:14s} " + " ".join(f"{part:>16s}" for part in parts))
+    counts = next(iter(results.values()))["idle"]["clocked"]
+    say(f"  {counts['gates'][0]} gates, {counts['trees'][0]} buffers and inverters below them, "
+        f"{counts['sinks'][0]} cells clocked by those")
 
 
 def main():
@@ -141,39 +205,32 @@ def main():
         say(f"{name}: activity of {pins} pins, {missing} connected pins on nets without activity")
         activity += [name, scope, pins_file]
 
-    spefs, faults = layout.parasitics(args.def_file, [CORNER], args.spef_dir, build_dir, say)
+    corners = list(layout.CORNERS)
+    spefs, faults = layout.parasitics(args.def_file, corners, args.spef_dir, build_dir, say)
     if faults:
         finish(faults)
-    log = build_dir / "power.log"
-    say(f"reading {args.def_file} and {spefs[CORNER]} at {CORNER}, log in {log}")
-    status, text = layout.openroad(ROOT / "scripts/power.tcl", {
-        "LEF_FILES": layout.LEF_FILES, "LIB_FILES": layout.lib_files(CORNER), "DEF_FILE": args.def_file,
-        "SDC_FILE": layout.MODES["func"], "SPEF_FILE": spefs[CORNER], "ACTIVITY": activity}, log)
-    if status != 0:
-        faults.append(f"the power analysis ended with exit code {status} (see {log})")
-    reports = read_reports(text, ("workload", "idle"))
+    results = {}
+    for corner in corners:
+        figures, more = analyse_corner(corner, spefs[corner], args.def_file, activity, build_dir)
+        faults += more
+        if set(figures) == {"workload", "idle"}:
+            results[corner] = figures
+    if results:
+        report(results)
 
-    cells = {}
-    for name in ("workload", "idle"):
-        if name not in reports:
-            faults.append(f"no power report for the {name} run (see {log})")
+    if JUDGED_CORNER not in results:
+        faults.append(f"no idle figure at {JUDGED_CORNER}, the corner that is judged")
+    for corner, figures in results.items():
+        idle, workload = figures["idle"]["cells"][3], figures["workload"]["cells"][3]
+        if workload <= 0:
+            faults.append(f"{corner}: the workload's standard cells draw no power")
             continue
-        groups, annotation = reports[name]
-        if not {"Total", "Macro"} <= set(groups) or not {"saif", "unannotated"} <= set(annotation):
-            faults.append(f"the {name} report lacks its totals or its annotation count (see {log})")
-            continue
-        share = annotation["saif"] / (annotation["saif"] + annotation["unannotated"])
-        if share < ANNOTATED_LEAST:
-            faults.append(f"{name}: only {100 * share:.1f}% of the pins have activity")
-        cells[name] = groups["Total"] - groups["Macro"]
-        say(f"{name}: {1000 * groups['Total']:.3f} mW in all, {1000 * groups['Macro']:.3f} mW in the SRAMs, "
-            f"{1000 * cells[name]:.3f} mW in the standard cells; activity on {100 * share:.1f}% of the pins")
-    if len(cells) == 2:
-        ratio = cells["idle"] / cells["workload"]
-        say(f"idle over workload, standard cells: {1000 * cells['idle']:.3f} / {1000 * cells['workload']:.3f} mW "
-            f"= {100 * ratio:.1f}% (at most {100 * IDLE_LIMIT:.0f}%)")
-        if ratio > IDLE_LIMIT:
-            faults.append(f"idle power is {100 * ratio:.1f}% of the workload's, over {100 * IDLE_LIMIT:.0f}%")
+        ratio = idle / workload
+        judged = corner == JUDGED_CORNER
+        say(f"{corner}: idle over workload, standard cells: {idle:.3f} / {workload:.3f} mW = {100 * ratio:.1f}%"
+            + (f" (judged, at most {100 * IDLE_LIMIT:.0f}%)" if judged else " (reported)"))
+        if judged and ratio > IDLE_LIMIT:
+            faults.append(f"{corner}: idle power is {100 * ratio:.1f}% of the workload's, over {100 * IDLE_LIMIT:.0f}%")
     finish(faults)
 
 

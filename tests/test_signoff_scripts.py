@@ -118,14 +118,15 @@ def test_unknowns(args):
 # Idle power
 # The idle testbench holds scan_en high in its window when it is given
 # +scan_en, which the check passes on as --gates-open. Every lane clock gate
-# is then open and every flop shifts.
+# is then open and every flop shifts. Only the slow corner is judged, so the
+# fault must name it.
 def test_power(args):
     command = [sys.executable, ROOT / "scripts/check_idle_power.py", "--gates-open", "--netlist", args.netlist,
                "--def", args.def_file, "--build-dir", Path(args.build_dir) / "power"]
     for folder in args.spef_dir:
         command += ["--spef-dir", folder]
     status, output = run(command)
-    return expect_failure(status, output, [r"idle power is [\d.]+% of the workload's, over 15%"]), output
+    return expect_failure(status, output, [r"ss_100C_1v60: idle power is [\d.]+% of the workload's, over 15%"]), output
 
 
 # Clock trees
