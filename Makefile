@@ -8,8 +8,10 @@ BUILD_DIR := $(CURDIR)/build/$(DESIGN_NAME)
 ORFS_HOME := $(BUILD_DIR)/orfs
 ORFS_RESULTS := $(ORFS_HOME)/results/sky130hd/$(DESIGN_NAME)/base
 ORFS_LOGS := $(ORFS_HOME)/logs/sky130hd/$(DESIGN_NAME)/base
+ORFS_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN_NAME)/base
 CONFIG := $(CURDIR)/flow/config.mk
 SDC_FILE := $(CURDIR)/flow/cell_scheduler.sdc
+SCAN_SHIFT_SDC := $(CURDIR)/flow/cell_scheduler_scan_shift.sdc
 SIGNOFF_DIR := /opt/signoff
 
 # Synthesis takes the RTL's own FLOWS_PER_LANE. A value given to make serves
@@ -22,6 +24,7 @@ RTL_FILES := $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c 'import json; print(*js
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SLOW_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -35,15 +38,16 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky13
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
        WORK_HOME=$(ORFS_HOME) BUILD_DIR=$(BUILD_DIR)
 
-# The platform's list of barred cells, as the flow sees it
+# The platform's list of barred cells and the hold margin, as the flow sees them
 DONT_USE_CELLS = $(filter sky130_%,$(shell $(ORFS) -s print-DONT_USE_CELLS))
+HOLD_SLACK_MARGIN = $(lastword $(shell $(ORFS) -s print-HOLD_SLACK_MARGIN))
 
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all synth synth-units floorplan global_place place cts route final signoff early ci ci-function ci-place \
-        floorplan-check cases equiv views picture clean FORCE
+        floorplan-check cases equiv views picture congestion-picture flow-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -133,11 +137,19 @@ $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 cts: $(BUILD_DIR)/cts/cts.odb
 
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
-	$(call digest,$< $(<D)/place.sdc $(CONFIG) $(SDC_FILE) flow/cts_post.tcl flow/tie_padding.tcl $(wildcard flow/cts_pre.tcl) \
-	  $(CLOCK_TREE_TCL))
+	$(call digest,$< $(<D)/place.sdc $(CONFIG) $(SDC_FILE) $(SCAN_SHIFT_SDC) flow/cts_post.tcl flow/tie_padding.tcl \
+	  flow/scan_hold.tcl $(wildcard flow/cts_pre.tcl) $(CLOCK_TREE_TCL))
 
+# The flow repairs hold in func, with scan_en free. Hold in scan_shift, where
+# one clock drives both trees, is repaired after it to the same margin.
 $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(ORFS) do-cts
+	DB_FILE=$(ORFS_RESULTS)/4_cts.odb SCAN_SHIFT_SDC=$(SCAN_SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS="$(DONT_USE_CELLS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	SLOW_LIB_FILES="$(SLOW_LIB) $(VIEWS_DIR)/$(SRAM).lib" FAST_LIB_FILES="$(FAST_LIB) $(VIEWS_DIR)/$(SRAM).lib" \
+	  $(LAYOUT_SHELL) flow/scan_hold.tcl > $(ORFS_LOGS)/4_2_scan_hold.log 2>&1 \
+	  || { tail -20 $(ORFS_LOGS)/4_2_scan_hold.log; exit 1; }
+	grep -A1 '^scan_hold:' $(ORFS_LOGS)/4_2_scan_hold.log
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/cts.sdc
 
@@ -164,6 +176,23 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/inputs.sha256
 	cd $(@D) && mv 6_final.odb final.odb && mv 6_final.def final.def && mv 6_final.v final.v
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# Frozen database
+# The final stage rebuilt from the committed files must equal the frozen
+# database, whose checksums flow/frozen.sha256 holds.
+.PHONY: frozen-check frozen-record
+
+frozen-check: $(BUILD_DIR)/final/final.gds
+	$(PYTHON) scripts/check_frozen.py --sums flow/frozen.sha256 --dir $(BUILD_DIR)/final
+
+frozen-record: $(BUILD_DIR)/final/final.gds
+	$(PYTHON) scripts/check_frozen.py --sums flow/frozen.sha256 --dir $(BUILD_DIR)/final \
+	  --record $$(git rev-parse --short HEAD)
+
+# Congestion picture of the last layout's first global routing pass
+congestion-picture: $(BUILD_DIR)/final/final.gds
+	$(PYTHON) scripts/congestion_map.py $(ORFS_REPORTS)/congestion.rpt --def $(BUILD_DIR)/final/final.def \
+	  --macro-lef $(VIEWS_DIR)/$(SRAM).lef --title "$(TITLE)" --output $(OUTPUT)
+
 # Sign-off: the sign-off command, then the project's own scripts, both run
 # whatever the first gives
 signoff: $(BUILD_DIR)/final/final.gds
@@ -180,7 +209,8 @@ signoff: $(BUILD_DIR)/final/final.gds
 # else the clock step's own, which it extracts.
 SCRIPTS_DIR := $(BUILD_DIR)/signoff_scripts
 SCRIPTS_SPEF = --spef-dir build/signoff/$(DESIGN_NAME)/parasitics --spef-dir $(SCRIPTS_DIR)/clocks
-SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-bad-inputs
+SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-congestion \
+               signoff-bad-inputs
 
 .PHONY: signoff-scripts $(SCRIPT_STEPS)
 
@@ -211,6 +241,11 @@ signoff-outline:
 signoff-power:
 	$(PYTHON) scripts/check_idle_power.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
 	  $(SCRIPTS_SPEF) --build-dir $(SCRIPTS_DIR)/power
+
+# Detailed routing starts from the last global routing pass, which must have
+# no overflow
+signoff-congestion:
+	$(PYTHON) scripts/check_congestion.py $(ORFS_REPORTS)
 
 signoff-bad-inputs:
 	$(PYTHON) tests/test_signoff_scripts.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
@@ -334,8 +369,14 @@ ci-function:
 cases:
 	$(PYTHON) tests/check_cases.py --build-dir build/cases --threads 4
 
-# Every landing: each step runs even after a failure, and the last line counts them
-CI_STEPS = ci-function cases ci-place floorplan-check early equiv
+# Bad inputs of the overflow and frozen-database checks
+flow-checks:
+	$(PYTHON) tests/test_flow_checks.py
+
+# Every landing: each step runs even after a failure, and the last line counts them.
+# The last step rebuilds the frozen database, overflow check included, and
+# compares it with its checksums.
+CI_STEPS = ci-function cases ci-place floorplan-check early equiv flow-checks frozen-check
 
 ci:
 	@passed=0; failed=0; failures=; \

@@ -42,8 +42,15 @@ CHANNEL_ABOVE = 40.0
 CHANNEL_SIDE = 50.0
 
 # The channel between the SRAMs carries the side pins of both and the wires
-# that pass the pair, and overflowed in global routing at 50 um.
-CHANNEL_BETWEEN = 60.0
+# that pass the pair. It overflowed in global routing at 50 um, and at 60 um
+# by a track or two in each gcell at its foot, so it is 70 um wide and holds
+# no cell (a soft blockage). The placer had filled it with logic whose wires
+# to the strip below crossed that foot.
+CHANNEL_BETWEEN = 70.0
+
+# Wires to the side pins and the top edge of the state SRAMs run along their
+# west edge, so the decoder's region stops short of it.
+SRAM_EDGE_LANE = 20.0
 LOGIC_STRIP_MIN = 80.0
 TREE_STRIP_MIN = 200.0
 ORIENTATION = "R0"
@@ -56,6 +63,11 @@ TOP_EDGE_OFFSET = 0.8
 TOP_EDGE_TOLERANCE = 0.5
 
 # Decoder strip
+# The channel is sized on one band, but the decoder's region spans the west
+# channel of the two middle bands, and no lane logic is placed in the west
+# channel. Within one band the decoder and the cells that joined it packed
+# the region to 42%, and global routing overflowed where its wires to the
+# outer lanes left the region and met the lanes' cells at the SRAM pins.
 DECODER_PREFIXES = ("u_decoder.", "u_rtc.", "u_cell_timer.")
 DECODER_DENSITY = 0.25
 
@@ -186,16 +198,6 @@ def size_core(area, west_channel, macro):
     return width, height, um(margin * ROW_HEIGHT), scale > 1.0
 
 
-def subtract(box, hole):
-    """Parts of a box outside a hole that reaches the box's west edge."""
-    x0, y0, x1, y1 = box
-    hx0, hy0, hx1, hy1 = hole
-    if hx1 <= x0 or hx0 >= x1 or hy1 <= y0 or hy0 >= y1:
-        return [box]
-    parts = [(hx1, y0, x1, y1), (x0, hy1, hx1, y1), (x0, y0, hx1, hy0)]
-    return [part for part in parts if part[2] > part[0] and part[3] > part[1]]
-
-
 def plan(core, macro, west_channel):
     """Macro origins, strips and pin spans, all from the core outline."""
     x0, y0, x1, y1 = core
@@ -224,14 +226,17 @@ def plan(core, macro, west_channel):
                               for chain in range(SCAN_CHAINS)]
 
     # Regions for global placement
-    decoder = (x0 + FREE_MARGIN, middle - band / 2, state_x - HALO, middle + band / 2)
+    decoder = (x0 + FREE_MARGIN, middle - band + FREE_MARGIN / 2, state_x - HALO - SRAM_EDGE_LANE,
+               middle + band - FREE_MARGIN / 2)
     regions = {"decoder": [decoder]}
     for lane, item in enumerate(layout["lanes"]):
         bottom, top = item["band"]
         low = bottom + (FREE_MARGIN if lane == LANES - 1 else FREE_MARGIN / 2)
         high = top - (FREE_MARGIN if lane == 0 else FREE_MARGIN / 2)
         regions[f"lane{lane}_tree"] = [(tree_x + CLOCK_COLUMN, low, x1 - FREE_MARGIN, high)]
-        regions[f"lane{lane}"] = subtract((x0 + FREE_MARGIN, low, tree_x, high), decoder)
+        regions[f"lane{lane}"] = [(state_x - HALO, low, tree_x, high)]
+    layout["keepouts"] = [(um(state_x + macro_width), um(lane["state"][1]), um(param_x),
+                           um(lane["state"][1] + macro_height)) for lane in layout["lanes"]]
     layout["regions"] = {name: [tuple(um(v) for v in box) for box in boxes]
                          for name, boxes in regions.items()}
     return layout
@@ -270,6 +275,7 @@ def write_tcl(path, layout, source):
         f"set ::floorplan(tree_x) {layout['tree_x']:.3f}",
         f"set ::floorplan(clock_pin_x) {layout['clock_pin_x']:.3f}",
         f"set ::floorplan(scan_columns) {{{' '.join(f'{v:.3f}' for v in layout['scan_columns'])}}}",
+        f"set ::floorplan(keepouts) {{{' '.join('{' + ' '.join(f'{v:.3f}' for v in box) + '}' for box in layout['keepouts'])}}}",
         "set ::floorplan(regions) {",
         *[f"  {name} {{{' '.join('{' + ' '.join(f'{v:.3f}' for v in box) + '}' for box in boxes)}}}"
           for name, boxes in layout["regions"].items()],

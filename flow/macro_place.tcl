@@ -35,6 +35,11 @@ if {$placed != 8} {
   error "macro_place: placed $placed SRAMs, expected 8"
 }
 
+# Keep cells out of the channels between the SRAMs
+foreach box $::floorplan(keepouts) {
+  create_blockage -region $box -soft
+}
+
 # Cut the rows under the halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 

@@ -8,6 +8,7 @@ set ::scan(dbu) [$::scan(block) getDbUnitsPerMicron]
 set ::scan(chains) [llength $::floorplan(scan_columns)]
 set ::scan(lockup) sky130_fd_sc_hd__dlxtn_1
 set ::scan(port_buffer) sky130_fd_sc_hd__buf_2
+set ::scan(port_gate) sky130_fd_sc_hd__and2_2
 set ::scan(leaf_buffer) sky130_fd_sc_hd__buf_4
 set ::scan(tree_buffer) sky130_fd_sc_hd__buf_8
 set ::scan(max_fanout) 32
@@ -324,6 +325,10 @@ if {[llength $reference_units]} {
 }
 
 # Stitch each chain from its scan_in to its scan_out
+set test_mode_net [[$::scan(block) findBTerm test_mode] getNet]
+if {[is_null $test_mode_net]} {
+  error "scan_stitch: the test_mode port has no net"
+}
 set total 0
 for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
   set bterm [$::scan(block) findBTerm "scan_in\[$chain\]"]
@@ -378,17 +383,20 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
     }
   }
 
-  # Drive scan_out from the last flop through a buffer of its own
+  # Drive scan_out from the last flop through a gate that test_mode opens.
+  # The chain's last flops have no reset, so in func scan_out would show
+  # their unknown power-up state; the gate holds it low there, as the RTL does.
   set bterm [$::scan(block) findBTerm "scan_out\[$chain\]"]
   set old_net [$bterm getNet]
   if {![is_null $old_net]} {
     $bterm disconnect
   }
   lassign [centre [lindex [dict get [lindex $units end] members] end]] x y
-  set buffer [new_cell $::scan(port_buffer) "scan_out_buffer_$chain" $x $y]
-  [$buffer findITerm A] connect $net
+  set gate [new_cell $::scan(port_gate) "scan_out_gate_$chain" $x $y]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
   set out_net [odb::dbNet_create $::scan(block) "scan_out_$chain"]
-  [$buffer findITerm X] connect $out_net
+  [$gate findITerm X] connect $out_net
   $bterm connect $out_net
   puts "scan_stitch: chain $chain has $length flops"
   incr total $length
