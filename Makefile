@@ -43,6 +43,7 @@ DONT_USE_CELLS = $(filter sky130_%,$(shell $(ORFS) -s print-DONT_USE_CELLS))
 HOLD_SLACK_MARGIN = $(lastword $(shell $(ORFS) -s print-HOLD_SLACK_MARGIN))
 
 include tools/tools.mk
+include flow/kit_update.mk
 
 .DEFAULT_GOAL := all
 
@@ -250,6 +251,17 @@ signoff-congestion:
 signoff-bad-inputs:
 	$(PYTHON) tests/test_signoff_scripts.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
 	  $(SCRIPTS_SPEF) --build-dir $(SCRIPTS_DIR)/bad
+
+# SRAM timing
+# The kit's SRAM views and the derates that they support, then the slack at
+# every SRAM pin of the final layout under those derates and under the worst
+# read delay of any view
+.PHONY: sram-timing
+
+sram-timing: $(BUILD_DIR)/final/final.gds $(VIEWS)
+	$(PYTHON) scripts/sram_views.py
+	$(PYTHON) scripts/sram_paths.py --def $(BUILD_DIR)/final/final.def $(SCRIPTS_SPEF) \
+	  --build-dir $(BUILD_DIR)/sram_timing
 
 # Hand-off views
 # What the chip's top level takes of the block, in one folder. The timing
