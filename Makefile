@@ -239,6 +239,7 @@ signoff-clocks:
 signoff-outline:
 	$(PYTHON) scripts/check_outline.py --def $(BUILD_DIR)/final/final.def --netlist $(BUILD_DIR)/synth/synth.v
 
+# Idle power is judged at the slow corner and reported at the other two
 signoff-power:
 	$(PYTHON) scripts/check_idle_power.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
 	  $(SCRIPTS_SPEF) --build-dir $(SCRIPTS_DIR)/power
@@ -262,6 +263,16 @@ sram-timing: $(BUILD_DIR)/final/final.gds $(VIEWS)
 	$(PYTHON) scripts/sram_views.py
 	$(PYTHON) scripts/sram_paths.py --def $(BUILD_DIR)/final/final.def $(SCRIPTS_SPEF) \
 	  --build-dir $(BUILD_DIR)/sram_timing
+
+# Worst paths
+# The five worst setup and hold endpoints of each mode and corner, on
+# sign-off's parasitics, or on the script's own extraction where those are
+# older than the layout. The table goes to worst_paths.rpt.
+.PHONY: worst-paths
+
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --def $(BUILD_DIR)/final/final.def \
+	  --spef-dir build/signoff/$(DESIGN_NAME)/parasitics --build-dir $(BUILD_DIR)/worst_paths
 
 # Hand-off views
 # What the chip's top level takes of the block, in one folder. The timing
