@@ -37,7 +37,10 @@ Port            Dir   Width Edge   Description
 =============== ===== ===== ====== ===========================================
 
 In functional operation ``scan_en`` and ``test_mode`` are low. ``scan_out`` is
-low in the RTL, and the chains are stitched in the layout.
+low in the RTL, and the chains are stitched in the layout. There each chain's
+last flop reaches ``scan_out`` through an AND gate with ``test_mode``, so
+``scan_out`` is low whenever ``test_mode`` is low, from power-up on, and shows
+the chain only in test mode.
 
 Clocks, resets and the cell time
 --------------------------------

@@ -121,6 +121,65 @@ After the core reset each lane writes zeros to all 256 words of both SRAMs,
 one word a cycle on port 0, and the decoder keeps ``evt_ready`` low until
 every lane has finished.
 
+SRAM timing
+~~~~~~~~~~~
+
+The macro's one view (typical, 1.80 V, 25 C) comes from the memory
+compiler's analytical model, not from simulation: its minimum period is
+exactly 3.70 times its largest read delay. The kit also holds views of the
+same 32x256 1rw1r organisation under an older name
+(``sram_1rw1r_32_256_8_sky130``), with the same pins, bus widths and input
+capacitance (6.89 fF) but another layout (168,000 um2 against 190,700 um2).
+Each of their corners is their typical view with every read delay and clock
+limit scaled by one factor, and setup and hold left as they are.
+
+=============== ================================ =============================
+Older view      Factor on read delay             Judgement
+=============== ================================ =============================
+SS, 1.8 V, 25 C 1.10                             scaled typical view
+FF, 1.8 V, 25 C 0.90                             scaled typical view
+TT, 1.7 V       1.8 / 1.7                        scaled typical view
+TT, 1.9 V       1.8 / 1.9                        scaled typical view
+TT, 0 C         0.764                            not credible
+TT, 100 C       13.17 (5.9 ns read delay)        not credible
+=============== ================================ =============================
+
+The two temperature factors follow the compiler's threshold formula, which
+starts at 0.40 V and rises 17.25 mV a degree. The kit's cells change by only
+0.85 to 1.05 over the same steps, so neither view is taken. Every older view
+also gives a minimum period of a fifth of its own read delay, which no memory
+can meet. No view therefore gives a figure of its own at a sign-off corner.
+
+The macro's arcs take instead the spread of the kit's characterised cells
+between ``tt_025C_1v80`` and each sign-off corner, at 0.1 ns input slew and
+the load of one register input (1.77 fF), rounded outwards to 0.05. Delays
+follow ``inv_2``, ``nand2_1``, ``buf_2`` and the clock-to-output of
+``dfxtp_1``, and setup and hold follow the ``D`` pin of ``dfxtp_1``.
+
+======================== ==================== ====================
+Macro arcs               Late (ss_100C_1v60)  Early (ff_n40C_1v95)
+======================== ==================== ====================
+read delay (clk to dout) 2.00                 0.60
+setup and hold checks    2.25                 0.55
+======================== ==================== ====================
+
+Composed from the older views, the slow corner would be 1.10 for process,
+1.00 for temperature (from the cells, since the 100 C view is not credible)
+and 1.125 for 1.8 V over 1.6 V (the views' law carried below their lowest
+supply, which is a judgement), so 1.24, and the fast corner 0.81. Both lie
+inside the cells' spread, which therefore sets the derates. Both mode
+constraint files carry all four, so every corner is timed with both bounds.
+
+The read data leaves the macro after the falling edge and is registered on
+the next rising edge, so a read path has half a period for the read delay,
+the wires, the skew, the uncertainty and the register's setup. At the slow
+corner the read paths can absorb up to 3.78 ns of read delay. A read delay as
+long as the 100 C view gives would not fit: the read register would have to
+capture one edge later, which adds a cycle of read latency and moves each
+event's state write from t+3 to t+4, onto the next event's first read of
+state port 0. The run record on SRAM timing gives the slack of every SRAM pin
+under both assumptions.
+
 Lane schedule
 -------------
 
@@ -263,7 +322,9 @@ Each lane's clock gate is enabled while the lane holds any of:
 
 Idle power, with every lane empty and the reference running, is then the
 ungated branch (decoder, real-time counter, cell timer and the refresh
-requests) and one refresh every 16 cell times. In ``scan_shift`` the gate's
+requests) and one refresh every 16 cell times. The standard cells' idle power
+must be at most 15% of their power under the bench's saturated workload at
+``ss_100C_1v60``, where the targets are set. In ``scan_shift`` the gate's
 test enable (``scan_en``) opens it.
 
 Clocks, modes and resets
@@ -305,7 +366,10 @@ Scan: full scan with ``scan_en``, ``test_mode`` and eight chains,
 location after global placement. Every clock gate takes ``scan_en`` on its
 test enable. The reference-domain flops form the head of one chain and pass
 into the core tree through a lock-up latch, because in scan shift one clock
-reaches two trees of different insertion delay.
+reaches two trees of different insertion delay. The last flop of each chain
+holds data and has no reset, so it drives ``scan_out`` through an AND gate
+with ``test_mode``. In func ``scan_out`` is then low from power-up on, as in
+the RTL, and a four-state simulation of the netlist sees no unknown there.
 
 Floorplan and clocking
 ----------------------
@@ -339,7 +403,9 @@ at 192 flows per lane gave 30,192 cells (10,116 registers), and 39,105 cells
 after routing. Each lane's tree and flow update shrink by about 230 cells for
 every 16 flows fewer, so 176 flows per lane come nearest the planned 38,000
 placed cells, and the block is built with ``FLOWS_PER_LANE = 176``. The run
-records give the counts at each size.
+records give the counts at each size. Placed cells are the standard cells of
+the final layout other than fill, decap and tap cells, and "about 38,000" is
+held to within 5% by the project's outline check.
 
 =========================== =========== =========== ==========================
 Unit (192 flows)            Cells each  Count       Total

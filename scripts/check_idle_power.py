@@ -42,10 +42,8 @@ def workload_plusargs():
 
 
 def bench_faults(text):
-    """Errors of the bench other than on scan_out. The netlist drives it from
-    the last flop of each chain, which has no reset and can stay unknown in
-    four states for the whole run."""
-    errors = [line for line in BENCH_ERROR.findall(text) if "scan_out is" not in line]
+    """Errors of the bench"""
+    errors = BENCH_ERROR.findall(text)
     return [f"the bench reports: {line}" for line in errors[:3]] + \
         ([f"and {len(errors) - 3} more errors"] if len(errors) > 3 else [])
 

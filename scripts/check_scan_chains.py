@@ -17,6 +17,7 @@ SCAN_FLOP = re.compile(r"__se?df[a-z]+_\d+$")
 LATCH = re.compile(r"__dl(x|r)[a-z]+_\d+$")
 LOCKUP = re.compile(r"__dlxtn_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+OUTPUT_GATE = re.compile(r"__and2_\d+$")
 CLOCK_PORTS = {"clk": "core", "ref_clk": "reference"}
 TB = ROOT / "tests/scan_shift_tb.sv"
 CHAIN_LINE = re.compile(r"^chain (\d+): length (\d+), (\d+) bits checked, (\d+) wrong$", re.M)
@@ -58,6 +59,17 @@ def trace_chain(netlist, index):
     cells = []
     on_chain = set()
     net, inverted = netlist.through_repeaters(f"scan_out[{index}]")
+
+    # Output gate, opened by test_mode
+    gated = False
+    driver = netlist.driver.get(net)
+    if driver and OUTPUT_GATE.search(netlist.master(driver[0])):
+        inputs = {pin: netlist.through_repeaters(netlist.net(driver[0], pin)) for pin in ("A", "B")}
+        others = [pin for pin, (source, _) in inputs.items() if source != "test_mode"]
+        if len(others) == 1:
+            gated = True
+            net, more = inputs[others[0]]
+            inverted ^= more
     while True:
         if net in netlist.inputs:
             start = net
@@ -84,7 +96,7 @@ def trace_chain(netlist, index):
         net, more = netlist.through_repeaters(net)
         inverted ^= more
     cells.reverse()
-    return cells, start, inverted
+    return cells, start, inverted, gated
 
 
 def check_structure(netlist, chains):
@@ -100,6 +112,11 @@ def check_structure(netlist, chains):
                   if netlist.through_repeaters(netlist.net(cell, "SCE"))[0] != "scan_en"]
     if off_enable:
         faults.append(f"{len(off_enable)} scan flops take SCE from elsewhere than scan_en, such as {off_enable[0]}")
+
+    # Every scan_out gated by test_mode
+    ungated = [f"scan_out[{index}]" for index, chain in enumerate(chains) if not chain["gated"]]
+    if ungated:
+        faults.append(f"{', '.join(ungated)} not driven through an AND gate with test_mode")
 
     # Every flop on exactly one chain
     placed = {}
@@ -199,11 +216,11 @@ def main():
     netlist = Netlist(args.netlist, [CELL_LEF, args.sram_lef])
     chains = []
     for index in range(CHAINS):
-        cells, start, inverted = trace_chain(netlist, index)
+        cells, start, inverted, gated = trace_chain(netlist, index)
         latches = {cell for cell in cells if LOCKUP.search(netlist.master(cell))}
-        chains.append({"cells": cells, "start": start, "inverted": inverted, "latches": latches})
+        chains.append({"cells": cells, "start": start, "inverted": inverted, "latches": latches, "gated": gated})
         say(f"chain {index}: {len(cells) - len(latches)} flops and {len(latches)} latches from {start}"
-            f"{', inverted' if inverted else ''}")
+            f"{', inverted' if inverted else ''}{', gated by test_mode' if gated else ''}")
 
     faults += check_structure(netlist, chains)
     faults += run_shift(args.netlist, chains, args.build_dir)

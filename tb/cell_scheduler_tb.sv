@@ -190,9 +190,9 @@ module cell_scheduler_tb;
     // zero, and the flops then clear only on the first edge, so cycle 0 is
     // not judged.
     if (checking && cycle > 0) begin
-      // In a layout netlist scan_out carries the last flop of each chain, so
-      // only its being known is judged here.
-      if ($isunknown(scan_out)) fail($sformatf("scan_out is %h", scan_out));
+      // scan_out is low in func, in the RTL and, behind its test_mode gate,
+      // in a layout netlist
+      if (scan_out !== 8'h00) fail($sformatf("scan_out is %h", scan_out));
 
       // grants
       if (grant_valid !== expect_valid)

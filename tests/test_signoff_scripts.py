@@ -70,8 +70,9 @@ def bad_scan_netlists(netlist_file, build_dir):
     chains = [check_scan_chains.trace_chain(netlist, index)[0] for index in range(check_scan_chains.CHAINS)]
     text = Path(netlist_file).read_text()
 
+    # Cut chain 3, and open scan_out[2]'s gate with scan_en in place of test_mode
     middle = chains[3][len(chains[3]) // 2]
-    cut = rewire(text, {middle: {"SCD": netlist.net(middle, "Q")}})
+    cut = rewire(text, {middle: {"SCD": netlist.net(middle, "Q")}, "scan_out_gate_2": {"B": "scan_en"}})
 
     first, second = chains[1][100], chains[5][900]
     swapped = rewire(text, {first: {"SCD": netlist.net(second, "SCD")},
@@ -86,7 +87,7 @@ def bad_scan_netlists(netlist_file, build_dir):
 def test_scan(args):
     build_dir = Path(args.build_dir) / "scan"
     middle, first, second = bad_scan_netlists(args.netlist, build_dir)
-    say(f"chain 3 cut at {middle}; {first} and {second} swapped")
+    say(f"chain 3 cut at {middle} and scan_out[2] gated by scan_en; {first} and {second} swapped")
     faults = []
     status, output = run([sys.executable, ROOT / "scripts/check_scan_chains.py",
                           "--netlist", build_dir / "cut.v", "--build-dir", build_dir / "cut"])
@@ -94,6 +95,7 @@ def test_scan(args):
         r"chain 3 reaches scan_out\[3\] from a loop through",
         r"chain 3: \d+ of \d+ bits wrong at scan_out\[3\]",
         r"flops are on no chain",
+        r"scan_out\[2\] not driven through an AND gate with test_mode",
     ])
     status, output_swapped = run([sys.executable, ROOT / "scripts/check_scan_chains.py",
                                   "--netlist", build_dir / "swapped.v", "--build-dir", build_dir / "swapped"])
