@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Bad inputs of the ECO check"""
+
+import argparse
+import fnmatch
+import math
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import check_eco  # noqa: E402
+
+SITE = 460
+
+
+def say(message):
+    print(f"test_check_eco: {message}", flush=True)
+
+
+def run_check(frozen_def, eco_def, banned):
+    command = [sys.executable, str(ROOT / "scripts/check_eco.py"), "--frozen-def", str(frozen_def),
+               "--eco-def", str(eco_def), "--banned", str(banned)]
+    say(f"running {' '.join(command)}")
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def edit_components(lines, edits):
+    """Apply edits (name: function of the line) to the COMPONENTS section"""
+    inside = False
+    left = dict(edits)
+    for index, line in enumerate(lines):
+        if line.startswith("COMPONENTS "):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            words = line.split()
+            if len(words) > 1 and words[0] == "-" and words[1] in left:
+                lines[index] = left.pop(words[1])(line)
+    if left:
+        raise RuntimeError(f"no components {', '.join(list(left)[:3])} in the ECO layout")
+
+
+def shift_x(line):
+    """Move a placed component or pin by one site to the east"""
+    found = re.search(r"\+\s*(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+    if not found:
+        raise RuntimeError(f"no placement in '{line.strip()}'")
+    moved = f"+ {found.group(1)} ( {int(found.group(2)) + SITE} {found.group(3)} )"
+    return line[:found.start()] + moved + line[found.end():]
+
+
+# Bad inputs
+# Each is a copy of the ECO layout's DEF with one planted fault: a replaced
+# instance back on its banned cell, one site's move of enough unchanged
+# instances to take the share just over the limit, one SRAM moved by a site,
+# and one pin moved by a site.
+def bad_layouts(frozen_def, eco_def, banned_file, build_dir):
+    classes = check_eco.read_classes([check_eco.CELL_LEF, check_eco.SRAM_LEF])
+    banned = check_eco.read_banned(banned_file)
+    frozen, _ = check_eco.read_def(frozen_def)
+    eco, _ = check_eco.read_def(eco_def)
+    text = Path(eco_def).read_text().splitlines(keepends=True)
+
+    def is_banned(master):
+        return any(fnmatch.fnmatchcase(master, pattern) for pattern in banned)
+
+    replaced = sorted(name for name, entry in frozen.items() if is_banned(entry[0]) and name in eco)
+    if not replaced:
+        raise RuntimeError("the frozen layout has no banned instance that the ECO layout replaced")
+    name = replaced[0]
+    old, new = frozen[name][0], eco[name][0]
+    cases = {"banned": ({name: lambda line: line.replace(f" {new} ", f" {old} ", 1)},
+                        r"1 banned instances in the ECO layout, such as " + re.escape(name))}
+
+    unchanged = sorted(name for name, entry in frozen.items()
+                       if not check_eco.is_physical(entry[0], classes) and not is_banned(entry[0])
+                       and classes.get(entry[0]) != "BLOCK" and eco.get(name) == entry)
+    base = sum(1 for entry in frozen.values() if not check_eco.is_physical(entry[0], classes)
+               and not is_banned(entry[0]))
+    count = math.floor(check_eco.SHARE_LIMIT / 100.0 * base) + 1
+    if len(unchanged) < count:
+        raise RuntimeError(f"only {len(unchanged)} unchanged instances, {count} needed")
+    cases["share"] = ({name: shift_x for name in unchanged[:count]}, r"over 6\.0%")
+
+    macros = sorted(name for name, entry in eco.items() if classes.get(entry[0]) == "BLOCK")
+    if not macros:
+        raise RuntimeError("the ECO layout has no SRAM")
+    cases["sram"] = ({macros[0]: shift_x}, re.escape(macros[0]) + r" was .* and is ")
+
+    files = {}
+    build_dir.mkdir(parents=True, exist_ok=True)
+    for case, (edits, _) in cases.items():
+        lines = list(text)
+        edit_components(lines, edits)
+        files[case] = build_dir / f"{case}.def"
+        files[case].write_text("".join(lines))
+        say(f"wrote {files[case]} with {len(edits)} components changed")
+
+    lines = list(text)
+    pin = shift_pin(lines)
+    files["pin"] = build_dir / "pin.def"
+    files["pin"].write_text("".join(lines))
+    say(f"wrote {files['pin']} with pin {pin} moved")
+    reports = {case: report for case, (_, report) in cases.items()}
+    reports["pin"] = r"pin " + re.escape(pin) + r" changed"
+    return files, reports
+
+
+def shift_pin(lines):
+    """Move the first signal pin of the PINS section by one site"""
+    inside = False
+    pin = None
+    for index, line in enumerate(lines):
+        if line.startswith("PINS "):
+            inside = True
+        elif line.startswith("END PINS"):
+            break
+        elif inside:
+            words = line.split()
+            if len(words) > 1 and words[0] == "-":
+                pin = words[1] if "USE SIGNAL" in line else None
+            elif pin and re.search(r"\+\s*(PLACED|FIXED)\s*\(", line):
+                lines[index] = shift_x(line)
+                return pin
+    raise RuntimeError("no placed signal pin in the ECO layout")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--frozen-def", required=True)
+    parser.add_argument("--eco-def", required=True)
+    parser.add_argument("--banned", required=True)
+    parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler_eco/bad"))
+    args = parser.parse_args()
+
+    passed = failed = 0
+    status, output = run_check(args.frozen_def, args.eco_def, args.banned)
+    if status == 0:
+        say("clean: the ECO layout passes")
+        passed += 1
+    else:
+        say(f"clean: FAILED, the ECO layout itself fails with exit code {status}")
+        print(output)
+        failed += 1
+
+    try:
+        files, reports = bad_layouts(args.frozen_def, args.eco_def, args.banned, Path(args.build_dir))
+    except (RuntimeError, ValueError) as error:
+        say(f"bad inputs: FAILED, they could not be built: {error}")
+        print(f"{passed} passed, {failed + 4} failed")
+        sys.exit(1)
+
+    for case, path in files.items():
+        status, output = run_check(args.frozen_def, path, args.banned)
+        faults = [] if status == 1 else [f"exit code {status}, expected 1"]
+        if not re.search(reports[case], output):
+            faults.append(f"no report matching '{reports[case]}'")
+        if faults:
+            say(f"{case}: FAILED, {'; '.join(faults)}")
+            print(output)
+            failed += 1
+        else:
+            line = next(line for line in output.splitlines() if re.search(reports[case], line))
+            say(f"{case}: fails as it must: {line.strip()[:160]}")
+            passed += 1
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
