@@ -52,3 +52,10 @@ define prove_equivalence
 	  tail -15 equiv.log; \
 	  echo "equivalence check exit $$status"; exit $$status
 endef
+
+# Global routing overflow
+# The router's congestion report of a pass without overflow still holds the
+# markers of an earlier pass, so the overflow of each pass is read from its
+# log.
+check_route_overflow = $(PYTHON) tools/check_route_log.py $(ORFS_LOGS)/5_1_grt.log
+test_route_overflow = $(PYTHON) tools/test_check_route_log.py

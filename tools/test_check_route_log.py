@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Bad inputs of the global routing overflow check"""
+
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+FIRST = "global_route -congestion_report_file /r/congestion.rpt -congestion_iterations 30\n"
+LATER = "global_route -end_incremental -congestion_report_file /r/congestion_post_{}.rpt\n"
+OVER = "[INFO GRT-9010] {} gcell edges exceed the adjusted capacity by {} tracks; all have free tracks.\n"
+CLEAR = "[WARNING GRT-1279] This global route stored no congestion markers.\n"
+
+# Log, expected exit code and a line that the output must hold
+CASES = {
+    "clear at the end": (FIRST + OVER.format(3, 3) + LATER.format("repair_design") + CLEAR, 0,
+                         "congestion_post_repair_design.rpt: 0 tracks"),
+    "overflow at the end": (FIRST + CLEAR + LATER.format("recover_power") + OVER.format(2, 5), 1,
+                            "ends with 5 tracks of overflow"),
+    "pass without a figure": (FIRST + CLEAR + LATER.format("repair_timing"), 1, "no overflow figure"),
+    "no pass": ("detailed_placement\n", 1, "no global routing pass"),
+}
+
+
+def main():
+    failed = 0
+    with tempfile.TemporaryDirectory() as work:
+        for name, (text, expected, line) in CASES.items():
+            log = Path(work) / "grt.log"
+            log.write_text(text)
+            result = subprocess.run([sys.executable, HERE / "check_route_log.py", log], capture_output=True, text=True)
+            good = result.returncode == expected and line in result.stdout
+            failed += not good
+            print(f"test_check_route_log: {'ok  ' if good else 'FAIL'} {name} (exit {result.returncode})", flush=True)
+            if not good:
+                print(result.stdout)
+    missing = subprocess.run([sys.executable, HERE / "check_route_log.py", "/nonexistent/grt.log"],
+                             capture_output=True, text=True)
+    good = missing.returncode == 1 and "missing" in missing.stdout
+    failed += not good
+    print(f"test_check_route_log: {'ok  ' if good else 'FAIL'} missing log (exit {missing.returncode})")
+    print(f"{len(CASES) + 1 - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
