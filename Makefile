@@ -44,6 +44,7 @@ HOLD_SLACK_MARGIN = $(lastword $(shell $(ORFS) -s print-HOLD_SLACK_MARGIN))
 
 include tools/tools.mk
 include flow/kit_update.mk
+include flow/eco.mk
 
 .DEFAULT_GOAL := all
 
@@ -247,7 +248,7 @@ signoff-power:
 # Detailed routing starts from the last global routing pass, which must have
 # no overflow
 signoff-congestion:
-	$(PYTHON) scripts/check_congestion.py $(ORFS_REPORTS)
+	$(check_route_overflow)
 
 signoff-bad-inputs:
 	$(PYTHON) tests/test_signoff_scripts.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
@@ -394,6 +395,7 @@ cases:
 
 # Bad inputs of the overflow and frozen-database checks
 flow-checks:
+	$(test_route_overflow)
 	$(PYTHON) tests/test_flow_checks.py
 
 # Every landing: each step runs even after a failure, and the last line counts them.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad inputs of the overflow and frozen-database checks"""
+"""Bad inputs of the frozen-database check"""
 
 import subprocess
 import sys
@@ -7,13 +7,6 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PASSES = ["congestion.rpt", "congestion_post_repair_design.rpt", "congestion_post_repair_timing.rpt",
-          "congestion_post_recover_power.rpt"]
-EDGE = """violation type: Vertical congestion
-\tsrcs: net:a net:b
-\tcomment: capacity:14 usage:15 congestion:1
-\tbbox = (207.0000, 1787.1000) - (213.9000, 1794.0000) on Layer -
-"""
 
 
 def say(message):
@@ -24,28 +17,6 @@ def run(command):
     say("running " + " ".join(str(part) for part in command))
     result = subprocess.run([str(part) for part in command], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
-
-
-def congestion(work):
-    """Clean reports pass; an overflow in the last pass, a missing pass and
-    an entry that cannot be read each fail"""
-    cases = {
-        "clean": ({name: "" for name in PASSES}, 0, None),
-        "overflow": ({**{name: "" for name in PASSES}, PASSES[-1]: EDGE}, 1, r"overflow of 1 tracks"),
-        "missing": ({name: "" for name in PASSES[:-1]}, 1, r"is missing"),
-        "unread": ({**{name: "" for name in PASSES}, PASSES[-1]: "violation type: Vertical congestion\n"}, 1,
-                   r"not understood"),
-    }
-    faults = []
-    for case, (files, expected, message) in cases.items():
-        folder = work / f"congestion_{case}"
-        folder.mkdir()
-        for name, text in files.items():
-            (folder / name).write_text(text)
-        status, output = run([sys.executable, ROOT / "scripts/check_congestion.py", folder])
-        if status != expected or (message and message not in output.replace("\\", "")):
-            faults.append(f"congestion {case}: exit {status}, expected {expected}\n{output}")
-    return faults
 
 
 def frozen(work):
@@ -76,7 +47,7 @@ def frozen(work):
 
 def main():
     with tempfile.TemporaryDirectory() as work:
-        faults = congestion(Path(work)) + frozen(Path(work))
+        faults = frozen(Path(work))
     for fault in faults:
         say(f"FAIL {fault}")
     say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
