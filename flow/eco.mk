@@ -20,12 +20,12 @@ FROZEN_DEF ?= $(FROZEN_DIR)/final.def
 ECO_KIT = $(KIT_BANNED_CELLS) $(KIT_DONT_USE) $(KIT_SET_RC) \
           $(foreach rules,min nom max,$(KIT_UPDATED_RULES)/rules.openrcx.sky130A.$(rules).calibre)
 
-ECO_TARGETS := eco eco-count eco-replace eco-repair eco-route eco-check eco-timing eco-clocks eco-bad-inputs
+ECO_TARGETS := eco eco-count eco-replace eco-repair eco-route eco-check eco-timing eco-clocks eco-equiv eco-bad-inputs
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS): THREADS := 8
 
 # Every check of the ECO layout, each run even after a failure
-ECO_CHECKS := eco-check eco-timing eco-clocks eco-bad-inputs
+ECO_CHECKS := eco-check eco-timing eco-clocks eco-equiv eco-bad-inputs
 
 eco:
 	@passed=0; failed=0; failures=; \
@@ -193,6 +193,10 @@ eco-clocks: $(ECO_DIR)/final/timing.rpt
 	  --build-dir $(ECO_DIR)/final/clocks > $(ECO_DIR)/final/clocks.rpt 2>&1; status=$$?; \
 	cat $(ECO_DIR)/final/clocks.rpt; test $$status -eq 0
 	@! grep 'margin to 3.3 ns -' $(ECO_DIR)/final/clocks.rpt || { echo "eco: a tree is over 3.3 ns"; exit 1; }
+
+# The ECO netlist proved against the RTL, as the placed netlist is
+eco-equiv: $(ECO_DIR)/final/final.gds
+	$(call prove_equivalence,$(realpath $(ECO_DIR))/equiv,$(ECO_DIR)/final/final.v,$(BUILD_DIR)/synth/stages)
 
 # The check's bad inputs, each of which it must fail
 eco-bad-inputs: $(ECO_DIR)/final/final.gds
