@@ -6,7 +6,7 @@ The core is cut into four horizontal bands of equal height, one for each lane,
 with lane 0 at the north. Each band holds its lane's two SRAMs side by side in
 the west part and its tournament tree and grant stage in the east part. The
 decoder, the real-time counter and the cell timer sit in a strip along the west
-edge, centred on the boundary between lanes 1 and 2. The clock enters on the
+edge, over the two middle bands. The clock enters on the
 south edge below the boundary between the SRAM columns and the trees, and
 climbs to each band on its own spine.
 
@@ -55,10 +55,10 @@ bottom edge.
 =========================== ================ ================
 Lane                        State SRAM (um)  Parameter SRAM
 =========================== ================ ================
-0 (band 1827.84 to 2434.40) 222.64, 1991.04  762.68, 1991.04
-1 (band 1221.28 to 1827.84) 222.64, 1389.92  762.68, 1389.92
-2 (band 614.72 to 1221.28)  222.64, 783.36   762.68, 783.36
-3 (band 8.16 to 614.72)     222.64, 168.64   762.68, 168.64
+0 (band 1827.84 to 2434.40) 222.64, 1991.04  772.80, 1991.04
+1 (band 1221.28 to 1827.84) 222.64, 1389.92  772.80, 1389.92
+2 (band 614.72 to 1221.28)  222.64, 783.36   772.80, 783.36
+3 (band 8.16 to 614.72)     222.64, 168.64   772.80, 168.64
 =========================== ================ ================
 
 Each SRAM has rows on all four sides and a 10 um halo, in which the rows are
@@ -69,7 +69,7 @@ Channel                  Least     Reason
 ======================== ========= ====================================================
 Above each SRAM          40 um     port 1 read registers and address drivers
 West of the state SRAM   50 um     side pins of port 0, widened for the decoder strip
-Between the SRAMs        60 um     side pins of both SRAMs and wires passing the pair
+Between the SRAMs        70 um     side pins of both SRAMs and wires passing the pair
 Logic strip below        80 um     port 0 and the flow update
 East strip (trees)       200 um    tournament tree and grant stage
 ======================== ========= ====================================================
@@ -81,7 +81,10 @@ are synthesized apart), and is spread at 25% density over one band height,
 plus the halo. At 40% density (a 135 um channel) the decoder's wires to lanes
 0 and 3 overflowed global routing beside lane 1's state SRAM, and at 50 um
 between the SRAMs the channel mouths overflowed (see the trial run in
-``runs/``).
+``runs/``). The channel between the SRAMs holds no cell (a soft placement
+blockage over it), and at 60 um its foot still overflowed by a track or two in
+each gcell under the read data and side-pin wires of both SRAMs, so it is
+70 um wide (see the closure runs in ``runs/``).
 
 An SRAM origin lies on a whole row and a whole site, and so on the
 manufacturing grid. Its top edge must lie within 0.5 um of 0.8 um above a
@@ -94,9 +97,20 @@ Placement regions
 -----------------
 
 Global placement runs with a region for each lane's tree and grant stage (the
-band east of the clock column), one for the rest of each lane (the band west
-of it) and one for the decoder strip. Unguided placement put lane 2's tree in
-band 3 and pulled every unit towards the decoder. Only registers keep their
+band east of the clock column), one for the rest of each lane (the band from
+the state SRAM's halo to the clock column) and one for the decoder strip.
+Unguided placement put lane 2's tree in band 3 and pulled every unit towards
+the decoder.
+
+The decoder's region spans the west channel of lanes 1 and 2 and stops 20 um
+short of the state SRAMs' halos, and no lane logic is placed in the west
+channel. The decoder and the cells that joined it came to 49,200 um2, 1.6
+times the estimate above. In a region one band high they packed it to 42%,
+and global routing overflowed by 250 tracks where the decoder's wires to
+lanes 0 and 1 left the region's top edge beside lane 1's state SRAM pins,
+where that lane's own cells sat. Over two bands the region is 24% full. The
+20 um beside the SRAMs carry the wires to the state SRAMs' side pins and top
+edges. Only registers keep their
 unit's name in the flat netlist, so each other cell joins the region of the
 nearest register that it reaches over nets of at most 24 pins. The regions
 leave 10 um free along the core edges and between the bands, and 20 um beside
@@ -118,7 +132,7 @@ Ports                       Edge   Place
 ``grant_flow[8l+7:8l]``,           south
 ``xoff[l]``
 ``clk``                     south  below the boundary of the SRAM columns and the
-                                   trees (x = 1249.13 um)
+                                   trees (x = 1262.47 um)
 ``scan_en``, ``test_mode``, south  west of ``clk``
 ``rst_n``, ``ref_rst_n``,
 ``ref_clk``
@@ -137,7 +151,7 @@ cells' ``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1`` join.
 Layer     Use                                     Width          Pitch
 ========= ======================================= ============== ===========
 met1      rails along the rows                    0.48 um        2.72 um
-met4      vertical straps, cut round the halos    1.6 um         27.14 um
+met4      vertical straps, cut round the halos    1.6 um         54.28 um
 met5      horizontal straps, over the SRAMs too   1.6 um         27.2 um
 ========= ======================================= ============== ===========
 
