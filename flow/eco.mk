@@ -172,10 +172,11 @@ $(ECO_DIR)/final/final.gds: $(ECO_DIR)/route/inputs.sha256
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 # Checks
-# Banned instances, changed share, SRAMs and pins against the frozen layout
+# Banned instances, changed share, SRAMs and pins against the frozen layout,
+# and the counts that the sign-off goal on the share takes
 eco-check: $(ECO_DIR)/final/final.gds
 	$(PYTHON) scripts/check_eco.py --frozen-def $(FROZEN_DEF) --eco-def $(ECO_DIR)/final/final.def \
-	  --banned $(KIT_BANNED_CELLS) --report $(ECO_DIR)/final/check.rpt
+	  --banned $(KIT_BANNED_CELLS) --config signoff/$(DESIGN_NAME)_eco.toml --report $(ECO_DIR)/final/check.rpt
 
 eco-timing: $(ECO_DIR)/final/timing.rpt
 
@@ -201,4 +202,4 @@ eco-equiv: $(ECO_DIR)/final/final.gds
 # The check's bad inputs, each of which it must fail
 eco-bad-inputs: $(ECO_DIR)/final/final.gds
 	$(PYTHON) tests/test_check_eco.py --frozen-def $(FROZEN_DEF) --eco-def $(ECO_DIR)/final/final.def \
-	  --banned $(KIT_BANNED_CELLS) --build-dir $(ECO_DIR)/bad
+	  --banned $(KIT_BANNED_CELLS) --config signoff/$(DESIGN_NAME)_eco.toml --build-dir $(ECO_DIR)/bad

@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -168,6 +169,18 @@ def compare_pins(frozen, eco):
     return faults
 
 
+def compare_config(path, figures):
+    """The banned and base counts that the sign-off goal takes, against the layout's"""
+    given = tomllib.loads(Path(path).read_text()).get("vars", {})
+    faults = []
+    for key in ("banned", "base"):
+        if key not in given:
+            faults.append(f"{path} gives no {key} under [vars]")
+        elif int(given[key]) != figures[key]:
+            faults.append(f"{path} gives {key} = {given[key]}, and the frozen layout has {figures[key]}")
+    return faults
+
+
 def write_report(path, args, kinds, figures, macros, pins):
     lines = [f"ECO layout {args.eco_def}", f"against the frozen layout {args.frozen_def}", ""]
     lines += [f"{'instances':44s} {'count':>8s}",
@@ -197,9 +210,11 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[str(CELL_LEF), str(SRAM_LEF)])
     parser.add_argument("--limit", type=float, default=SHARE_LIMIT, help="most changed instances, in percent")
     parser.add_argument("--report", help="file for the full list of changes")
+    parser.add_argument("--config", help="sign-off configuration whose [vars] give the banned and base counts")
     args = parser.parse_args()
 
-    missing = [path for path in [args.frozen_def, args.eco_def, args.banned] + args.lef if not Path(path).is_file()]
+    inputs = [args.frozen_def, args.eco_def, args.banned] + args.lef + ([args.config] if args.config else [])
+    missing = [path for path in inputs if not Path(path).is_file()]
     if missing:
         finish([f"{path} is missing" for path in missing])
     try:
@@ -223,10 +238,18 @@ def main():
     pin_faults = compare_pins(frozen_pins, eco_pins)
     say(f"pins: {len(frozen_pins)} in the frozen layout, {len(eco_pins)} in the ECO layout, "
         f"{len(pin_faults)} differ")
+    config_faults = []
+    if args.config:
+        try:
+            config_faults = compare_config(args.config, figures)
+        except (tomllib.TOMLDecodeError, ValueError) as error:
+            config_faults = [f"{args.config}: {error}"]
+        verdict = "differ from the layout's" if config_faults else "are the layout's"
+        say(f"{args.config}: the banned and base counts {verdict}")
     if args.report:
         write_report(args.report, args, kinds, figures, macros, len(frozen_pins))
         say(f"wrote {args.report}")
-    finish(faults + macro_faults + pin_faults)
+    finish(faults + macro_faults + pin_faults + config_faults)
 
 
 def finish(faults):

@@ -20,9 +20,9 @@ def say(message):
     print(f"test_check_eco: {message}", flush=True)
 
 
-def run_check(frozen_def, eco_def, banned):
+def run_check(frozen_def, eco_def, banned, config):
     command = [sys.executable, str(ROOT / "scripts/check_eco.py"), "--frozen-def", str(frozen_def),
-               "--eco-def", str(eco_def), "--banned", str(banned)]
+               "--eco-def", str(eco_def), "--banned", str(banned), "--config", str(config)]
     say(f"running {' '.join(command)}")
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
@@ -58,7 +58,8 @@ def shift_x(line):
 # Each is a copy of the ECO layout's DEF with one planted fault: a replaced
 # instance back on its banned cell, one site's move of enough unchanged
 # instances to take the share just over the limit, one SRAM moved by a site,
-# and one pin moved by a site.
+# and one pin moved by a site. A copy of the sign-off configuration gives one
+# banned instance more than the frozen layout has.
 def bad_layouts(frozen_def, eco_def, banned_file, build_dir):
     classes = check_eco.read_classes([check_eco.CELL_LEF, check_eco.SRAM_LEF])
     banned = check_eco.read_banned(banned_file)
@@ -130,16 +131,28 @@ def shift_pin(lines):
     raise RuntimeError("no placed signal pin in the ECO layout")
 
 
+def bad_config(config, build_dir):
+    text = Path(config).read_text()
+    found = re.search(r'^banned = "(\d+)"', text, re.M)
+    if not found:
+        raise RuntimeError(f"{config} gives no banned count under [vars]")
+    path = build_dir / "config.toml"
+    path.write_text(text[:found.start(1)] + str(int(found.group(1)) + 1) + text[found.end(1):])
+    say(f"wrote {path} with banned = {int(found.group(1)) + 1}")
+    return path, r"gives banned = \d+, and the frozen layout has"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frozen-def", required=True)
     parser.add_argument("--eco-def", required=True)
     parser.add_argument("--banned", required=True)
+    parser.add_argument("--config", default=str(ROOT / "signoff/cell_scheduler_eco.toml"))
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler_eco/bad"))
     args = parser.parse_args()
 
     passed = failed = 0
-    status, output = run_check(args.frozen_def, args.eco_def, args.banned)
+    status, output = run_check(args.frozen_def, args.eco_def, args.banned, args.config)
     if status == 0:
         say("clean: the ECO layout passes")
         passed += 1
@@ -150,22 +163,25 @@ def main():
 
     try:
         files, reports = bad_layouts(args.frozen_def, args.eco_def, args.banned, Path(args.build_dir))
+        config, config_report = bad_config(args.config, Path(args.build_dir))
     except (RuntimeError, ValueError) as error:
         say(f"bad inputs: FAILED, they could not be built: {error}")
-        print(f"{passed} passed, {failed + 4} failed")
+        print(f"{passed} passed, {failed + 5} failed")
         sys.exit(1)
 
-    for case, path in files.items():
-        status, output = run_check(args.frozen_def, path, args.banned)
+    cases = {case: (path, args.config, reports[case]) for case, path in files.items()}
+    cases["config"] = (Path(args.eco_def), config, config_report)
+    for case, (path, config_file, report) in cases.items():
+        status, output = run_check(args.frozen_def, path, args.banned, config_file)
         faults = [] if status == 1 else [f"exit code {status}, expected 1"]
-        if not re.search(reports[case], output):
-            faults.append(f"no report matching '{reports[case]}'")
+        if not re.search(report, output):
+            faults.append(f"no report matching '{report}'")
         if faults:
             say(f"{case}: FAILED, {'; '.join(faults)}")
             print(output)
             failed += 1
         else:
-            line = next(line for line in output.splitlines() if re.search(reports[case], line))
+            line = next(line for line in output.splitlines() if re.search(report, line))
             say(f"{case}: fails as it must: {line.strip()[:160]}")
             passed += 1
     print(f"{passed} passed, {failed} failed")
