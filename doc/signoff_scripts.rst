@@ -3,7 +3,8 @@ Cell scheduler sign-off scripts
 
 The sign-off command judges the routed cell scheduler as a whole, but it does
 not shift the scan chains, watch the outputs for unknown values, report the
-clock trees one by one, or compare idle power with full load. The project's
+clock trees one by one, compare idle power with full load, count placed cells
+against the plan, or read global routing's overflow. The project's
 own scripts in ``scripts/`` cover these on the final layout in
 ``build/cell_scheduler/final/``, and each ends with a line that says PASS or
 FAIL and exits with 1 on a failure. A missing input, an empty report or a line
@@ -20,8 +21,8 @@ You run every script, and then the bad input of each, with::
 
 Each step runs even when an earlier one fails, and the last line counts them.
 A single step is a target of its own (``signoff-scan``, ``signoff-unknowns``,
-``signoff-clocks``, ``signoff-outline``, ``signoff-power`` and
-``signoff-bad-inputs``). Results and logs go to
+``signoff-clocks``, ``signoff-outline``, ``signoff-power``,
+``signoff-congestion`` and ``signoff-bad-inputs``). Results and logs go to
 ``build/cell_scheduler/signoff_scripts/``. The whole target takes about ten
 minutes.
 
@@ -40,17 +41,21 @@ Script                     Holds                                            Limi
                            the core reset, through a burst of traffic
 ``check_clock_trees.py``   insertion and skew of each tree at every corner  3.5 ns, 0.6 ns
                            and mode, and clock slews
-``check_outline.py``       aspect ratio and starting utilization            1.4, 46%
-``check_idle_power.py``    standard-cell power with every lane empty, over  15%
-                           that of the workload
+``check_outline.py``       aspect ratio, starting utilization and placed    1.4, 46%,
+                           cells                                            38,000 +-5%
+``check_idle_power.py``    standard-cell power with every lane empty, over  15% at
+                           that of the workload, at the slow corner         ss_100C_1v60
+``check_route_log.py``     overflow of global routing's last pass, from     none
+(``tools/``)               the router's log
 ========================== ================================================ ======================
 
 Scan chains
 -----------
 
 The script traces each chain backwards from ``scan_out[i]`` through buffers
-and inverters, from flop to flop over the scan inputs, until it meets an input
-port. The chain must start at ``scan_in[i]``, every flop must lie on exactly
+and inverters and through the AND gate with ``test_mode`` that holds
+``scan_out[i]`` low in func, which every chain must have, then from flop to
+flop over the scan inputs, until it meets an input port. The chain must start at ``scan_in[i]``, every flop must lie on exactly
 one chain and take its scan enable from ``scan_en``, and the reference-domain
 flops must head one chain, followed at once by the lock-up latch, which opens
 on the reference clock. The testbench ``tests/scan_shift_tb.sv`` then drives
@@ -103,7 +108,8 @@ Outline
 on the final layout, with the synthesized netlist's cell and SRAM area. The
 die and core of ``flow/floorplan.mk`` must match the layout's, and the core's
 aspect ratio and starting utilization must lie within 2% of 1.4 and within two
-points of 46%.
+points of 46%. The placed cells (standard cells other than fill, decap and tap
+cells) must lie within 5% of the 38,000 that the requirements plan for.
 
 Idle power
 ----------
@@ -115,16 +121,31 @@ testbench ``tests/idle_power_tb.sv`` configures four flows on each lane,
 sends each three arrivals, and leaves every lane empty from 20 us, with the
 reference running, for a window of 100 us in which no grant may appear. The
 simulator records the activity of nets, which ``scripts/pin_activity.py``
-hands to every pin of the net, and OpenROAD reports power at
-``tt_025C_1v80`` with the extracted parasitics. Standard-cell power is the
-total less the SRAMs (the report's macro group). At least 95% of the pins
-must have activity, and the idle standard-cell power must be at most 15% of
-the workload's.
+hands to every pin of the net. Both runs are four-state, and any error of the
+bench fails the check, ``scan_out`` included.
 
-The netlist drives ``scan_out`` from the last flop of each chain. Those flops
-have no reset and can stay unknown in four states for the whole run, so the
-bench's complaints about ``scan_out`` are set aside. Every other bench error
-fails the run.
+OpenROAD then reports the power of both runs at each of the three corners,
+with that corner's Liberty and extracted parasitics and the same activity.
+Standard-cell power is the total less the SRAMs (the report's macro group),
+and the script gives its internal, switching and leakage parts. At least 95%
+of the pins must have activity. The idle standard-cell power must be at most
+15% of the workload's at ``ss_100C_1v60``, where the targets are set. The
+typical and fast corners are reported and do not fail the check.
+
+For the idle run the script also reports the share of the lane clock gates
+(the gate cells' own power), of the buffers and inverters below them, and of
+the cells that those trees clock. Note that leakage at the slow corner is
+about 1,400 times that at the typical one. It is a larger part of the idle
+figure than of the workload's, so it raises the judged ratio.
+
+Global routing overflow
+-----------------------
+
+``tools/check_route_log.py`` reads the overflow of every global routing pass
+of the route stage from the router's log, and fails when the last pass, from
+which detailed routing starts, ends over capacity, or when a pass gives no
+figure. Its bad inputs are in ``tools/test_check_route_log.py``, which ``make
+flow-checks`` runs in CI.
 
 Bad inputs
 ----------
@@ -136,13 +157,15 @@ fail, and passes only if the script exits with 1 and reports the fault.
 Script       Bad input
 ============ ==================================================================
 scan chains  two copies of the final netlist, made by the test: chain 3's
-             middle flop takes its scan input from its own output, and a flop
-             of chain 1 and one of chain 5 swap their scan inputs
+             middle flop takes its scan input from its own output and
+             ``scan_out[2]``'s gate takes ``scan_en`` in place of
+             ``test_mode``, and a flop of chain 1 and one of chain 5 swap
+             their scan inputs
 unknowns     ``+x_input=xoff`` leaves ``xoff`` unknown after the reset
 clock trees  ``tests/cases/bad_clocks.sdc``, with a late cell derate of 1.6
              and a clock path slew limit of 0.05 ns, at the slow corner
 outline      ``tests/cases/bad_outline.mk``, a square core a third larger than
-             the cells need
+             the cells need, and a plan of 50,000 placed cells
 idle power   ``scan_en`` held high in the idle window, which opens every lane
              clock gate
 ============ ==================================================================

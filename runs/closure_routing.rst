@@ -1,0 +1,104 @@
+Closure: global routing overflow
+================================
+
+Run ``signoff_176`` (layout of ``f4d3c4c``) passed sign-off, but global
+routing handed 250 tracks of overflow on 229 gcell edges to the detailed
+router, which cleared them. This record follows the overflow to its cause and
+gives the layouts that were tried on the way to the frozen database (flow of
+``120db14``). Every trial is the frozen RTL through the flow's route stage,
+at eight threads, with one change to the floorplan or grid scripts; the
+trials were built from working copies and are not kept.
+
+Cause
+-----
+
+.. image:: congestion_signoff_176.png
+
+The overflow lay in the west channel, along a line at y = 1518 to 1531 um
+from x = 13 to 220 um, all of it on vertical edges (met2 187 tracks, met4 60).
+That line is the top edge of the decoder's placement region (918 to
+1524.56 um), and it is also the height of the port 0 address pins of lane 1's
+state SRAM (y = 1518 to 1561 um on its west edge), whose drivers sat in lane
+1's part of the west channel just above. The routed nets that cross the line
+in the channel were counted from the DEF: 195 run from the decoder to lane 0,
+178 join the decoder to lane 1's cells above it, and 76 join lane 1's logic
+strip to those cells, against about 450 at the region's bottom edge. The
+decoder and the cells that joined its region held 49,200 um2 there, 1.6 times
+the floorplan's estimate, which packed the region to 42%.
+
+Fixes
+-----
+
+Each change keeps the frozen outline, and each came from the congestion
+report of the trial before it.
+
+* The decoder's region spans the west channel of the two middle bands, 24%
+  full, and no lane logic is placed in the west channel. The west parts of
+  the lane regions had put lane cells between the decoder and the pins.
+* The channel between the SRAMs takes no cells (a soft blockage). With cells
+  gone from the west channel, the foot of this channel overflowed: 144 of the
+  nets that crossed it joined cells that the placer had put in the channel to
+  the logic strip below.
+* That channel is 70 um wide, not 60. Empty, it still ran at its capacity
+  under the read data and side-pin wires of both SRAMs.
+* The decoder's region stops 20 um short of the state SRAMs' halos, for the
+  wires to their side pins and top edges.
+* The met4 straps stand at 54.28 um, twice the met5 pitch. Each strap and its
+  via stacks to the rails take vertical tracks, and the drop was 0.04% of the
+  3% limit.
+
+Trials
+------
+
+Overflow is in tracks, at the first pass and at the last pass, after repair
+and power recovery, from which detailed routing starts. The router's log
+gives both (``tools/check_route_log.py``).
+
+================================================== ============ ===========
+Layout                                             First pass   Last pass
+================================================== ============ ===========
+``signoff_176``                                    250          245
+decoder region 1.4 bands high                      172          132
+decoder over the middle bands, lanes 1 and 2 out   25           26
+of the west channel
+and a soft blockage at the foot of the channel     24           21
+between the SRAMs
+and over the whole channel                         3            6
+and no lane logic in the west channel              7            4
+and a 70 um channel                                2            0
+and the 20 um lane beside the state SRAMs          78           2
+and an 80 um channel in place of 70                20           10
+the 70 um layout and scan changes (``9d5450f``)    9            6
+as ``9d5450f``, met4 straps at 54.28 um            4            2
+as ``9d5450f``, SRAM derates of ``d848bbe``        6            17
+as ``d848bbe``, without the 20 um lane             66           8
+as ``d848bbe``, met4 straps at 54.28 um            6            1
+(``120db14``, frozen)
+================================================== ============ ===========
+
+Eleven more trials varied the same choices (the decoder over the whole west
+channel or 25 um shorter at each end, lanes 0 and 3 given back part of the
+west channel, a 40 um lane beside the SRAMs, a west channel 20 um wider,
+keep-outs below the SRAMs, and the frozen layout without the 20 um lane).
+Their last passes ranged from 3 to 43 tracks. Five trials with met2's global
+routing reserve cut from 20% to 15% (one also with met4's cut from 10% to 5%)
+ended at 3 to 17 tracks; that setting
+only lowers the bar and was not kept.
+
+Result
+------
+
+.. image:: congestion_frozen.png
+
+The frozen layout's first pass ends with 6 tracks on 5 edges and its last
+pass with 1 track on 1 edge, at (103.5, 1386.9) um in the decoder's channel,
+level with lane 1's state SRAM bottom edge. The detailed router leaves no
+violation. The fixes took the overflow from 250 tracks, two or three on each
+edge along one line, to single tracks on scattered edges, but not to zero.
+
+Note that at this level the last pass moves by up to 20 tracks between
+layouts that differ by little (the scan changes alone moved it from 2 to 6,
+and the SRAM derates, through synthesis, from 6 to 17). One trial ended at
+0; the same geometry with the new constraints ended at 8. The overflow is
+therefore not closed. ``make signoff-congestion`` fails on the frozen layout,
+and the README lists it as open.
