@@ -195,13 +195,30 @@ congestion-picture: $(BUILD_DIR)/final/final.gds
 	$(PYTHON) scripts/congestion_map.py $(ORFS_REPORTS)/congestion.rpt --def $(BUILD_DIR)/final/final.def \
 	  --macro-lef $(VIEWS_DIR)/$(SRAM).lef --title "$(TITLE)" --output $(OUTPUT)
 
-# Sign-off: the sign-off command, then the project's own scripts, both run
-# whatever the first gives
+# Sign-off: the sign-off command and the project's own scripts on the frozen
+# database, then the ECO database made from it and the same on that, each
+# run whatever the others give
 signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-route || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
 	exit $$status
+
+# The project's scripts on the ECO database, with the ECO sign-off's
+# parasitics or, where they are missing, the kit update's extraction rules.
+# Global routing overflow is the frozen flow's figure, and the bad inputs
+# test the scripts, so both are left out.
+ECO_SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power
+
+.PHONY: eco-signoff-scripts
+eco-signoff-scripts: kit-update
+	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(ECO_SCRIPT_STEPS)" \
+	  SCRIPTS_LAYOUT=$(CURDIR)/build/$(DESIGN_NAME)_eco/final SCRIPTS_DIR=$(CURDIR)/build/$(DESIGN_NAME)_eco/signoff_scripts \
+	  SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco RC_RULES_DIR=$(KIT_UPDATED_RULES)
 
 # Own sign-off scripts
 # What sign-off does not measure, on the final layout: scan shift, unknown
@@ -209,14 +226,17 @@ signoff: $(BUILD_DIR)/final/final.gds
 # which each script must fail. Each step runs even after a failure. The
 # scripts take sign-off's parasitics where they are newer than the layout,
 # else the clock step's own, which it extracts.
-SCRIPTS_DIR := $(BUILD_DIR)/signoff_scripts
-SCRIPTS_SPEF = --spef-dir build/signoff/$(DESIGN_NAME)/parasitics --spef-dir $(SCRIPTS_DIR)/clocks
+SCRIPTS_LAYOUT ?= $(BUILD_DIR)/final
+SCRIPTS_DIR ?= $(BUILD_DIR)/signoff_scripts
+SCRIPTS_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
+SCRIPTS_SPEF = --spef-dir $(SCRIPTS_SIGNOFF)/parasitics --spef-dir $(SCRIPTS_DIR)/clocks
+export RC_RULES_DIR
 SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-congestion \
                signoff-bad-inputs
 
 .PHONY: signoff-scripts $(SCRIPT_STEPS)
 
-signoff-scripts: $(BUILD_DIR)/final/final.gds
+signoff-scripts: $(SCRIPTS_LAYOUT)/final.gds
 	@passed=0; failed=0; failures=; \
 	for step in $(SCRIPT_STEPS); do \
 	  echo "signoff-scripts: $$step"; \
@@ -228,21 +248,21 @@ signoff-scripts: $(BUILD_DIR)/final/final.gds
 	test $$failed -eq 0
 
 signoff-scan:
-	$(PYTHON) scripts/check_scan_chains.py --netlist $(BUILD_DIR)/final/final.v --build-dir $(SCRIPTS_DIR)/scan
+	$(PYTHON) scripts/check_scan_chains.py --netlist $(SCRIPTS_LAYOUT)/final.v --build-dir $(SCRIPTS_DIR)/scan
 
 signoff-unknowns:
 	$(PYTHON) scripts/check_unknown_outputs.py --build-dir $(SCRIPTS_DIR)/unknowns
 
 signoff-clocks:
-	$(PYTHON) scripts/check_clock_trees.py --def $(BUILD_DIR)/final/final.def $(SCRIPTS_SPEF) \
+	$(PYTHON) scripts/check_clock_trees.py --def $(SCRIPTS_LAYOUT)/final.def $(SCRIPTS_SPEF) \
 	  --build-dir $(SCRIPTS_DIR)/clocks
 
 signoff-outline:
-	$(PYTHON) scripts/check_outline.py --def $(BUILD_DIR)/final/final.def --netlist $(BUILD_DIR)/synth/synth.v
+	$(PYTHON) scripts/check_outline.py --def $(SCRIPTS_LAYOUT)/final.def --netlist $(BUILD_DIR)/synth/synth.v
 
 # Idle power is judged at the slow corner and reported at the other two
 signoff-power:
-	$(PYTHON) scripts/check_idle_power.py --netlist $(BUILD_DIR)/final/final.v --def $(BUILD_DIR)/final/final.def \
+	$(PYTHON) scripts/check_idle_power.py --netlist $(SCRIPTS_LAYOUT)/final.v --def $(SCRIPTS_LAYOUT)/final.def \
 	  $(SCRIPTS_SPEF) --build-dir $(SCRIPTS_DIR)/power
 
 # Detailed routing starts from the last global routing pass, which must have

@@ -13,7 +13,8 @@ VIEWS = ROOT / "build/cell_scheduler/views"
 LEF_FILES = [PLATFORM / "lef/sky130_fd_sc_hd.tlef", PLATFORM / "lef/sky130_fd_sc_hd_merged.lef",
              VIEWS / f"{SRAM}.lef"]
 CELL_LIBS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/lib"
-RC_RULES = PDK_ROOT / "sky130A/libs.tech/openlane"
+# The kit's extraction rules, or the kit update's in their place
+RC_RULES = Path(os.environ.get("RC_RULES_DIR") or PDK_ROOT / "sky130A/libs.tech/openlane")
 THREADS = 4
 
 # Slow corner with the largest RC, fast with the smallest. The SRAM has
