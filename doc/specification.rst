@@ -160,15 +160,21 @@ follow ``inv_2``, ``nand2_1``, ``buf_2`` and the clock-to-output of
 Macro arcs               Late (ss_100C_1v60)  Early (ff_n40C_1v95)
 ======================== ==================== ====================
 read delay (clk to dout) 2.00                 0.60
-setup and hold checks    2.25                 0.55
+setup checks             2.25                 \-
+hold checks              1.00                 1.00
 ======================== ==================== ====================
+
+Hold checks keep the view's own values. The cells' hold falls to 0.58 of its
+typical value at the fast corner, but a factor below 1 eases a positive hold
+time and one above 1 eases a negative one, and the one constraint file serves
+the slow corner too.
 
 Composed from the older views, the slow corner would be 1.10 for process,
 1.00 for temperature (from the cells, since the 100 C view is not credible)
 and 1.125 for 1.8 V over 1.6 V (the views' law carried below their lowest
 supply, which is a judgement), so 1.24, and the fast corner 0.81. Both lie
 inside the cells' spread, which therefore sets the derates. Both mode
-constraint files carry all four, so every corner is timed with both bounds.
+constraint files carry all three, so every corner is timed with both bounds.
 
 The read data leaves the macro after the falling edge and is registered on
 the next rising edge, so a read path has half a period for the read delay,
@@ -429,3 +435,103 @@ starting utilization and 1.4 height over width: a core of 1733.28 x
 2426.24 um and a die of 1751.68 x 2442.56 um (4.279 mm2). From the freeze on,
 an RTL change needs a reason from a report, a review or a failing test, and a
 change after layout closure is made as an ECO.
+
+The closing layout is the frozen database: the final stage of the flow at
+commit ``120db14``, which ``make final`` rebuilds from the committed files at
+eight threads and ``make frozen-check`` compares with the checksums of its DEF
+and netlist in ``flow/frozen.sha256``. From then on the frozen design's RTL
+and scripts stay as they are.
+
+Kit update
+----------
+
+The late kit update bars sixteen cells of ``sky130_fd_sc_hd`` and raises the
+wire capacitance per unit length of met1, met2 and met3 by 10%. Wire and via
+resistance are unchanged. ``make kit-update`` derives the barred cells, the
+flow's don't-use list, the flow's layer RC and the extraction rules from the
+installed kit into ``build/kit_update/``, and stops with an error where the
+kit lacks a cell class or a layer that a rule below names. The frozen
+database is brought onto the updated kit by an ECO, not by a new layout.
+
+Barred cells
+~~~~~~~~~~~~
+
+The barred cells are rules over the typical Liberty (``tt_025C_1v80``),
+evaluated on each cell's input pins, output function, area and
+``cell_footprint``. The slow and fast Liberty give the same sixteen names,
+which ``make kit-update`` checks on every run. A cell's inputs are its pins of
+direction ``input`` other than supplies, and its drive is the number after the
+last underscore of its name.
+
+* 3-input XOR and XNOR: every cell with one output whose function is the odd
+  (XOR) or even (XNOR) parity of exactly three inputs, at every drive. The
+  full adders have a sum of that function but also a carry output, and are
+  kept.
+* 4-input AOI and OAI, drive 1: every cell of drive 1 with exactly four
+  inputs and one output whose function is the complement of an OR of AND
+  terms (AOI) or of an AND of OR terms (OAI), with at least two terms, one of
+  them of two inputs or more, and every input in exactly one term. The kit's
+  active-low inputs (``*_N``) enter their term complemented.
+* Smallest clock buffer and clock inverter: the cell of least area in the
+  kit's clock buffer and clock inverter families, which are the cells whose
+  ``cell_footprint`` begins with ``clk``, whose function is ``X = A`` or
+  ``Y = !A``, and whose only supply pins are ``VPWR``, ``VGND``, ``VPB`` and
+  ``VNB``.
+
+"4-input" is read as a cell's count of logic inputs, the count that makes
+``xor3`` a 3-input XOR. This gives the AOI families ``a22oi``, ``a31oi``,
+``a211oi`` and ``a2bb2oi`` and their OAI duals. ``a41oi`` and ``o41ai`` have a
+4-input stage but five inputs, and are kept. ``a2bb2oi`` and ``o2bb2ai`` are
+counted, because their active-low inputs are still logic inputs of one
+AND-OR-invert. The non-inverting ``a22o`` and its kin have no output
+inversion, ``nand4`` and ``nor4`` have one level of logic, and ``a21boi`` and
+``o21bai`` have three inputs, so none of them is barred. No family has a drive
+below 1, so only the ``_1`` cells are barred. The low-power ``clkinvlp`` and
+the delay buffers ``clkdlybuf4s*`` have the footprints ``inv`` and ``buf`` and
+are outside the clock families (and larger than 3.754 um2 in any case), and
+the ``lpflow`` keep-alive variants are on the platform's don't-use list
+already.
+
+============================ ======================= ======= ===========
+Cell (``sky130_fd_sc_hd__``) Rule                    Inputs  Area (um2)
+============================ ======================= ======= ===========
+``xor3_1``, ``_2``, ``_4``   3-input XOR             3       23.8 to 27.5
+``xnor3_1``, ``_2``, ``_4``  3-input XNOR            3       22.5 to 26.3
+``a22oi_1``                  4-input AOI, drive 1    4       7.507
+``a31oi_1``                  4-input AOI, drive 1    4       6.256
+``a211oi_1``                 4-input AOI, drive 1    4       7.507
+``a2bb2oi_1``                4-input AOI, drive 1    4       8.758
+``o22ai_1``                  4-input OAI, drive 1    4       6.256
+``o31ai_1``                  4-input OAI, drive 1    4       7.507
+``o211ai_1``                 4-input OAI, drive 1    4       7.507
+``o2bb2ai_1``                4-input OAI, drive 1    4       8.758
+``clkbuf_1``                 smallest clock buffer   1       3.754
+``clkinv_1``                 smallest clock inverter 1       3.754
+============================ ======================= ======= ===========
+
+After the update, the flow's don't-use list is the platform's
+``DONT_USE_CELLS`` followed by these sixteen cells.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The flow estimates wires from the layer RC that the platform's ``setRC.tcl``
+sets with ``set_layer_rc``. The ``-capacitance`` of met1, met2 and met3 is
+multiplied by 1.1, and li1, met4, met5, every resistance, the vias and the
+``set_wire_rc`` layers are unchanged.
+
+Extraction uses the kit's OpenRCX rules (``min``, ``nom`` and ``max`` in
+``libs.tech/openlane`` of sky130A, at the fast, typical and slow corners).
+Each file numbers its layers Metal 1 to Metal 6 from the bottom, so Metal 1 is
+li1, Metals 2 to 4 are met1 to met3, and Metals 5 and 6 are met4 and met5; the
+table widths (the minimum width of each layer) confirm this. In every
+``OVER``, ``UNDER``, ``OVER``-``UNDER`` and ``DIAGUNDER`` table of Metals 2, 3
+and 4, the coupling and ground (fringe) columns are multiplied by 1.1, and the
+spacing and resistance columns are kept, which is 43 tables and 1,050 entries
+in each file. The ``RESOVER`` tables and every table of Metals 1, 5 and 6 are
+unchanged. A wire's capacitance comes from the tables of its own layer, and
+the layers around it only select the table, so the capacitance of a met1 to
+met3 wire to li1 or met4 rises by 10%, while an li1 or met4 wire keeps its
+own. The update names only the wire capacitance of met1 to met3, and this
+matches the layer RC, which has one figure per layer.
+

@@ -59,12 +59,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM's only view is typical and comes from the compiler's model, so its
-# delays and checks take the kit cells' spread from typical to ss_100C_1v60
-# (late) and to ff_n40C_1v95 (early), as the specification derives under
-# SRAM timing. One file serves every corner, so each is timed with both.
+# delays take the kit cells' spread from typical to ss_100C_1v60 (late) and to
+# ff_n40C_1v95 (early), and its setup checks the slow corner's, as the
+# specification derives under SRAM timing. One file serves every corner, so
+# each is timed with both. Hold checks keep the view's own values, since a
+# factor would ease a negative hold time above 1 and any other below 1.
 set_timing_derate -early -cell_delay 0.60 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late -cell_delay 2.00 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -early -cell_check 0.55 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -late -cell_check 2.25 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 
 # Slew limit

@@ -395,9 +395,19 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
   set gate [new_cell $::scan(port_gate) "scan_out_gate_$chain" $x $y]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode_net
+  set gated_net [odb::dbNet_create $::scan(block) "scan_out_gate_${chain}_net"]
+  [$gate findITerm X] connect $gated_net
+
+  # Buffer the port at its pin and keep the buffer through repair, so that
+  # the port meets no logic
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::scan(dbu)}]
+  set buffer [new_cell $::scan(port_buffer) "scan_out_buffer_$chain" $pin_x [expr {[lindex $::floorplan(core) 1] + 2.72}]]
+  [$buffer findITerm A] connect $gated_net
   set out_net [odb::dbNet_create $::scan(block) "scan_out_$chain"]
-  [$gate findITerm X] connect $out_net
+  [$buffer findITerm X] connect $out_net
   $bterm connect $out_net
+  $buffer setDoNotTouch 1
   puts "scan_stitch: chain $chain has $length flops"
   incr total $length
 }

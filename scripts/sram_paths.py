@@ -14,6 +14,8 @@ import sram_views  # noqa: E402
 ROOT = layout.ROOT
 SRAM = layout.SRAM
 SLOW = "ss_100C_1v60"
+DERATE = re.compile(r"^set_timing_derate -(late|early) -cell_(delay|check) ([\d.]+) "
+                    r"\[get_lib_cells \*/sky130_sram_1kbyte_1rw1r_32x256_8\]", re.M)
 FAST = "ff_n40C_1v95"
 GROUPS = ["dout0", "dout1", "addr0", "addr1", "din0", "wmask0", "csb0", "csb1", "web0"]
 READ_GROUPS = ["dout0", "dout1"]
@@ -141,6 +143,14 @@ def write_pins(path, results):
                                      "" if value is None else f"{value:.4f}"])
 
 
+def sdc_derates(sdc):
+    """The macro's derates in a constraint file, 1.0 where it sets none"""
+    found = {}
+    for match in DERATE.finditer(Path(sdc).read_text()):
+        found[f"{match.group(1)} {match.group(2)}"] = float(match.group(3))
+    return [found.get(key, 1.0) for key in ("late delay", "early delay", "late check", "early check")]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default=str(ROOT / "build/cell_scheduler/final/final.def"))
@@ -152,7 +162,7 @@ def main():
     parser.add_argument("--sram-lib", default=str(sram_views.SRAM_DIR / f"lib/{SRAM}_TT_1p8V_25C.lib"))
     parser.add_argument("--derates", type=float, nargs=4,
                         metavar=("LATE_DELAY", "EARLY_DELAY", "LATE_CHECK", "EARLY_CHECK"),
-                        help="derates on the macro; default the views' proposal")
+                        help="derates on the macro; default the constraint file's")
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/sram_timing"))
     args = parser.parse_args()
 
@@ -171,7 +181,9 @@ def main():
         _, _, _, _, proposal, _ = sram_views.analyse()
     except (OSError, ValueError, KeyError, IndexError) as error:
         finish([f"the SRAM views could not be read: {error}"])
-    derates = args.derates or [proposal[key] for key in ("late delay", "early delay", "late check", "early check")]
+    derates = args.derates or sdc_derates(args.sdc)
+    say("the views propose: " + ", ".join(f"{key} {proposal[key]:.2f}"
+                                          for key in ("late delay", "early delay", "late check", "early check")))
     late = derates[0]
     ratio, view, delay = proposal["worst read"]
     stressed_late = round(ratio, 3)
