@@ -437,7 +437,7 @@ an RTL change needs a reason from a report, a review or a failing test, and a
 change after layout closure is made as an ECO.
 
 The closing layout is the frozen database: the final stage of the flow at
-commit ``120db14``, which ``make final`` rebuilds from the committed files at
+commit ``5555c17``, which ``make final`` rebuilds from the committed files at
 eight threads and ``make frozen-check`` compares with the checksums of its DEF
 and netlist in ``flow/frozen.sha256``. From then on the frozen design's RTL
 and scripts stay as they are.

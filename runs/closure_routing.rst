@@ -5,7 +5,7 @@ Run ``signoff_176`` (layout of ``f4d3c4c``) passed sign-off, but global
 routing handed 250 tracks of overflow on 229 gcell edges to the detailed
 router, which cleared them. This record follows the overflow to its cause and
 gives the layouts that were tried on the way to the frozen database (flow of
-``120db14``). Every trial is the frozen RTL through the flow's route stage,
+``5555c17``). Every trial is the frozen RTL through the flow's route stage,
 at eight threads, with one change to the floorplan or grid scripts; the
 trials were built from working copies and are not kept.
 
@@ -73,7 +73,9 @@ as ``9d5450f``, met4 straps at 54.28 um            4            2
 as ``9d5450f``, SRAM derates of ``d848bbe``        6            17
 as ``d848bbe``, without the 20 um lane             66           8
 as ``d848bbe``, met4 straps at 54.28 um            6            1
-(``120db14``, frozen)
+(``120db14``)
+as ``120db14``, a buffer at each ``scan_out`` and   5            2
+no SRAM hold derate (``5555c17``, frozen)
 ================================================== ============ ===========
 
 Eleven more trials varied the same choices (the decoder over the whole west
@@ -90,9 +92,9 @@ Result
 
 .. image:: congestion_frozen.png
 
-The frozen layout's first pass ends with 6 tracks on 5 edges and its last
-pass with 1 track on 1 edge, at (103.5, 1386.9) um in the decoder's channel,
-level with lane 1's state SRAM bottom edge. The detailed router leaves no
+The frozen layout's first pass ends with 5 tracks and its last pass with 2
+tracks on 2 edges, at (717.6, 262.2) um in lane 3's channel between the SRAMs,
+where the vertical wires pass the state SRAM's east side pins. The detailed router leaves no
 violation. The fixes took the overflow from 250 tracks, two or three on each
 edge along one line, to single tracks on scattered edges, but not to zero.
 
