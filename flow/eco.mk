@@ -81,7 +81,7 @@ $(ECO_DIR)/count/inputs.sha256: kit-update FORCE
 
 $(ECO_DIR)/count/count.odb: $(ECO_DIR)/count/inputs.sha256
 	FROZEN_DB=$(FROZEN_DB) BANNED_CELLS=$(KIT_BANNED_CELLS) REPORT_FILE=$(@D)/count.rpt \
-	BANNED_LIST=$(@D)/banned.txt CONNECTIONS_FILE=$(@D)/connections.txt DB_FILE=$@ \
+	BANNED_LIST=$(@D)/banned.txt CONNECTIONS_FILE=$(@D)/connections.txt SHARE_FILE=$(@D)/share.toml DB_FILE=$@ \
 	  $(LAYOUT_SHELL) flow/eco/count.tcl > $(@D)/count.log 2>&1 || { tail -20 $(@D)/count.log; exit 1; }
 	grep '^count:' $(@D)/count.log
 

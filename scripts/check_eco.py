@@ -169,9 +169,22 @@ def compare_pins(frozen, eco):
     return faults
 
 
+def config_vars(path):
+    """[vars] of a sign-off configuration and the files that it includes"""
+    config = tomllib.loads(Path(path).read_text())
+    found = dict(config.get("vars", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        inner = Path(name) if Path(name).is_absolute() else ROOT / name
+        if not inner.is_file():
+            raise ValueError(f"{path} includes {name}, which is missing")
+        found.update(tomllib.loads(inner.read_text()).get("vars", {}))
+    return found
+
+
 def compare_config(path, figures):
     """The banned and base counts that the sign-off goal takes, against the layout's"""
-    given = tomllib.loads(Path(path).read_text()).get("vars", {})
+    given = config_vars(path)
     faults = []
     for key in ("banned", "base"):
         if key not in given:

@@ -1,4 +1,4 @@
-include = "signoff/cell_scheduler_eco.limits.toml"
+include = ["signoff/cell_scheduler_eco.limits.toml", "build/cell_scheduler_eco/count/share.toml"]
 design = "design.json"
 
 # The ECO keeps the function, so the synthesized netlist stays the reference
@@ -34,13 +34,10 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # Changed share
 # Sign-off counts every banned instance that was replaced under its own name
 # as resized, and again as moved where the wider cell had to move, which
-# check_eco.py leaves out. Taking the banned count off the sum of the figures
-# therefore bounds the share from above. Both counts are the frozen layout's,
-# from the count stage's report, and must follow it when that layout changes.
-[vars]
-banned = "2471"
-base = "35772"
-
+# check_eco.py leaves out. Taking the frozen layout's banned count off the sum
+# of the figures therefore bounds the share from above. The count stage
+# writes that count and the base into the second included file, so that they
+# follow the frozen layout.
 [[goal]]
 figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved - $banned) / $base"

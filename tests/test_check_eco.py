@@ -132,13 +132,22 @@ def shift_pin(lines):
 
 
 def bad_config(config, build_dir):
+    """A copy of the configuration whose counts give one banned instance more"""
     text = Path(config).read_text()
-    found = re.search(r'^banned = "(\d+)"', text, re.M)
-    if not found:
-        raise RuntimeError(f"{config} gives no banned count under [vars]")
+    for name in re.findall(r'"([^"]+\.toml)"', text.split("\n", 1)[0]):
+        included = ROOT / name
+        counts = included.read_text() if included.is_file() else ""
+        found = re.search(r'^banned = "(\d+)"', counts, re.M)
+        if found:
+            break
+    else:
+        raise RuntimeError(f"{config} includes no file with a banned count")
+    banned = int(found.group(1)) + 1
+    counts_copy = build_dir / "share.toml"
+    counts_copy.write_text(counts[:found.start(1)] + str(banned) + counts[found.end(1):])
     path = build_dir / "config.toml"
-    path.write_text(text[:found.start(1)] + str(int(found.group(1)) + 1) + text[found.end(1):])
-    say(f"wrote {path} with banned = {int(found.group(1)) + 1}")
+    path.write_text(text.replace(f'"{name}"', f'"{counts_copy}"', 1))
+    say(f"wrote {path}, which includes {counts_copy} with banned = {banned}")
     return path, r"gives banned = \d+, and the frozen layout has"
 
 
