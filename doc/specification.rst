@@ -387,7 +387,7 @@ lane 0 at the north. Each band holds its lane's two SRAMs side by side in the
 west part, with rows on all four sides of each macro, and its tree and grant
 stage in the east part, beside the lane's grant and XOFF pins. The decoder,
 the real-time counter and the cell timer sit in a strip along the west edge,
-centred between lanes 1 and 2, beside the event and status pins. Signals route
+over the bands of lanes 1 and 2, beside the event and status pins. Signals route
 on li1 to met4; the grid has met1 rails, met4 straps and met5 straps that also
 cross every SRAM. The floorplan document derives every size, channel and
 position, and the flow document gives the stages and their settings.
