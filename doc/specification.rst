@@ -179,7 +179,8 @@ constraint files carry all three, so every corner is timed with both bounds.
 The read data leaves the macro after the falling edge and is registered on
 the next rising edge, so a read path has half a period for the read delay,
 the wires, the skew, the uncertainty and the register's setup. At the slow
-corner the read paths can absorb up to 3.78 ns of read delay. A read delay as
+corner the read paths of the frozen layout can absorb up to 3.48 ns of read
+delay. A read delay as
 long as the 100 C view gives would not fit: the read register would have to
 capture one edge later, which adds a cycle of read latency and moves each
 event's state write from t+3 to t+4, onto the next event's first read of

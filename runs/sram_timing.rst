@@ -5,13 +5,12 @@ The SRAM macro has a typical view only, and both constraint files gave its
 arcs a 10% derate that no document derived. ``make sram-timing`` reads every
 SRAM view in the kit, derives derates for the slow and fast corners, and
 times every pin of the eight macros on the final layout in ``func``: setup at
-``ss_100C_1v60`` and hold at ``ff_n40C_1v95``, first with the derived derates
-and then with the largest read delay that any view gives. The figures below
-are from the layout of commit ``f4d3c4c`` with the parasitics that sign-off
-run ``signoff_176`` extracted, timed with the scripts of commit ``9553e12``.
-The sessions reproduce sign-off's worst figures for that layout (setup
-+0.808 ns at ss, hold +0.114 ns at ff). The whole target takes about a
-minute.
+``ss_100C_1v60`` and hold at ``ff_n40C_1v95``, first with the constraint
+files' derates and then with the largest read delay that any view gives. The
+views and derates below were first read on the layout of commit ``f4d3c4c``
+(run ``signoff_176``), and the slack tables are from the frozen layout (flow
+of commit ``5555c17``) with the parasitics of its sign-off run
+``signoff_frozen``. The whole target takes about a minute.
 
 Views
 -----
@@ -94,9 +93,14 @@ Macro arcs      Late, ss_100C     Early, ff_n40C    From
 =============== ================= ================= =====================================
 read delays     2.00              0.60              slowest and fastest cell delay
                                                     (x1.999, x0.636)
-setup and hold  2.25              0.55              flop setup at ss (x2.245), hold at
-                                                    ff (x0.578)
+setup checks    2.25              \-                flop setup at ss (x2.245)
+hold checks     1.00              1.00              the view's own values
 =============== ================= ================= =====================================
+
+The views propose 0.55 on hold checks from the flop's hold at ff (x0.578).
+Sign-off's constraint check failed that factor in both modes ("the derate
+helps, by 45%"), and since every hold in every view is negative a factor above
+1 would ease them as well, so hold checks keep the view's values.
 
 Composed from the views, the slow corner would be 1.101 (SS) x 1.001
 (temperature, from the kit's cells, since the 100 C view is a fault) x 1.125
@@ -121,39 +125,49 @@ has a timed path.
 
    setup slack (ns) at ss_100C_1v60, chosen derates
    group             lane 0    lane 1    lane 2    lane 3     worst
-   param dout1        3.079     3.859     3.937     2.998     2.998
-   param addr0        9.539     9.945    10.335     9.463     9.463
-   param addr1        2.177     3.812     3.747     3.224     2.177
-   param din0        10.052    10.134    10.235     9.695     9.695
-   param csb0        10.976    10.497    11.102     9.956     9.956
-   param csb1         3.902     4.032     3.380     3.438     3.380
-   state dout0        3.861     3.748     3.898     3.901     3.748
-   state dout1        3.427     3.763     3.290     3.293     3.290
-   state addr0        3.503     5.167     5.575     4.105     3.503
-   state addr1        2.550     4.183     4.204     3.471     2.550
-   state din0         9.478     9.825     9.557     8.771     8.771
-   state csb0         4.883     4.979     5.178     4.793     4.793
-   state csb1         4.076     4.417     4.355     4.497     4.076
-   state web0        11.110    11.063    11.141    10.727    10.727
-   worst setup slack 2.177 ns at u_lane[0].u_param_ram.u_macro/addr1[0]
+   param dout0     unloaded  unloaded  unloaded  unloaded         -
+   param dout1        3.248     3.459     3.461     3.702     3.248
+   param addr0        9.970    10.000     9.805     9.571     9.571
+   param addr1        2.183     4.533     3.090     2.801     2.183
+   param din0        10.279     9.912     9.742    10.140     9.742
+   param wmask0    constant  constant  constant  constant         -
+   param csb0        11.138    11.080    10.210    10.432    10.210
+   param csb1         4.169     3.730     3.663     3.183     3.183
+   param web0      constant  constant  constant  constant         -
+   state dout0        3.338     3.808     3.886     3.882     3.338
+   state dout1        3.097     2.804     3.030     2.772     2.772
+   state addr0        3.618     5.896     4.528     4.394     3.618
+   state addr1        3.276     4.671     3.774     3.819     3.276
+   state din0         9.217     9.107     7.515     8.845     7.515
+   state wmask0    constant  constant  constant  constant         -
+   state csb0         3.742     5.166     5.161     5.158     3.742
+   state csb1         4.794     4.592     4.197     4.657     4.197
+   state web0        10.829    11.028    11.063    10.916    10.829
+   worst setup slack 2.183 ns at u_lane[0].u_param_ram.u_macro/addr1[6]
+
+::
 
    hold slack (ns) at ff_n40C_1v95, chosen derates
    group             lane 0    lane 1    lane 2    lane 3     worst
-   param dout1        6.812     6.604     6.569     6.817     6.569
-   param addr0        0.437     0.342     0.299     0.415     0.299
-   param addr1        0.755     0.638     0.704     0.898     0.638
-   param din0         0.325     0.303     0.322     0.294     0.294
-   param csb0         0.295     0.407     0.270     0.580     0.270
-   param csb1         0.661     0.664     0.966     0.899     0.661
-   state dout0        6.606     6.633     6.755     6.643     6.606
-   state dout1        6.797     6.652     6.746     6.726     6.652
-   state addr0        0.399     0.335     0.353     0.437     0.335
-   state addr1        0.771     0.571     0.659     0.764     0.571
-   state din0         0.245     0.235     0.256     0.329     0.235
-   state csb0         0.392     0.370     0.381     0.450     0.370
-   state csb1         0.616     0.555     0.644     0.573     0.555
-   state web0         0.277     0.271     0.257     0.341     0.257
-   worst hold slack 0.235 ns at u_lane[1].u_state_ram.u_macro/din0[1]
+   param dout0     unloaded  unloaded  unloaded  unloaded         -
+   param dout1        6.621     6.599     6.638     6.624     6.599
+   param addr0        0.356     0.354     0.341     0.391     0.341
+   param addr1        0.828     0.642     0.658     0.850     0.642
+   param din0         0.285     0.278     0.211     0.294     0.211
+   param wmask0    constant  constant  constant  constant         -
+   param csb0         0.302     0.299     0.426     0.439     0.299
+   param csb1         0.542     0.849     0.857     0.994     0.542
+   param web0      constant  constant  constant  constant         -
+   state dout0        6.731     6.785     6.645     6.734     6.645
+   state dout1        6.616     6.770     6.666     6.642     6.616
+   state addr0        0.467     0.486     0.487     0.439     0.439
+   state addr1        0.679     0.592     0.679     0.729     0.592
+   state din0         0.251     0.261     0.336     0.299     0.251
+   state wmask0    constant  constant  constant  constant         -
+   state csb0         0.732     0.415     0.416     0.449     0.415
+   state csb1         0.406     0.598     0.707     0.603     0.406
+   state web0         0.375     0.317     0.307     0.326     0.307
+   worst hold slack 0.211 ns at u_lane[2].u_param_ram.u_macro/din0[15]
 
 The second setup run puts the read arcs at the 100 C view's delay, as a late
 derate of 17.46 on the macro's delays. That is the largest ratio of the 100 C
@@ -164,20 +178,15 @@ overstates the 100 C view by up to 0.3 ns. Only the read rows change:
 
    setup slack (ns) at ss_100C_1v60, read arcs at the 100C view's delay
    group             lane 0    lane 1    lane 2    lane 3     worst
-   param dout1       -2.899    -1.785    -2.143    -3.135    -3.135
-   state dout0       -2.234    -2.364    -2.021    -2.027    -2.364
-   state dout1       -2.656    -2.455    -3.060    -2.854    -3.060
-   worst setup slack -3.135 ns at u_lane[3].u_param_ram.u_macro/dout1[11]
-
-   the read paths carry at most 3.779 ns from the macro's clock to its output at
-   ss_100C_1v60 (u_lane[3].u_param_ram.u_macro/dout1[17], whose arc is 0.391 ns in
-   the macro's view); the chosen derate makes that arc 0.781 ns and the 100C view's
-   6.820 ns
+   param dout1       -2.371    -2.360    -2.065    -2.845    -2.845
+   state dout0       -2.697    -2.365    -2.252    -1.807    -2.697
+   state dout1       -2.553    -3.681    -3.199    -3.435    -3.681
+   worst setup slack -3.681 ns at u_lane[1].u_state_ram.u_macro/dout1[12]
 
 The read data leaves the macro after the falling edge and must reach the
 wrapper's register by the next rising edge, so a read path has half a period
 less the clock skew, the uncertainty and the register's setup (0.97 ns at ss
-on the worst path). If the 100 C view's read delay were real, the register
+on the worst path of the layout of ``f4d3c4c``). If the 100 C view's read delay were real, the register
 would have to take the data one edge later. That is one more cycle of read
 latency, which moves the state write of each event from t+3 to t+4, into the
 next event's first read on state port 0, so the lane schedule would need
@@ -189,17 +198,19 @@ edge that it is held against.
 Before and after
 ----------------
 
-=================================== ================== ==================
-Figure                              0.90/1.10 on the   derived derates
-                                    macro's delays
-=================================== ================== ==================
-worst read setup at ss (ns)         +3.349             +2.998
-worst input setup at ss (ns)        +2.305             +2.177
-worst input hold at ff (ns)         +0.260             +0.235
-read arc of the worst read pin (ns) 0.430              0.781
-read delay the paths carry (ns)     3.779              3.779
-worst read setup, 100 C view (ns)   -3.135             -3.135
-=================================== ================== ==================
+The first two columns are the layout of ``f4d3c4c`` (run ``signoff_176``), the
+third the frozen layout, each with its own parasitics.
+
+=================================== =========== =========== ===============
+Figure                              f4d3c4c,    f4d3c4c,    frozen,
+                                    0.90/1.10   proposal    chosen derates
+=================================== =========== =========== ===============
+worst read setup at ss (ns)         +3.349      +2.998      +2.772
+worst input setup at ss (ns)        +2.305      +2.177      +2.183
+worst input hold at ff (ns)         +0.260      +0.235      +0.211
+read delay the paths carry (ns)     3.779       3.779       3.480
+worst read setup, 100 C view (ns)   -3.135      -3.135      -3.681
+=================================== =========== =========== ===============
 
 Unchecked and estimated
 -----------------------
@@ -209,13 +220,13 @@ Unchecked and estimated
   other than typical exists, so the SRAM figures stay estimates.
 * Setup was timed at ss and hold at ff, in ``func``. The typical corner was
   not timed by the script. ``scan_shift`` was timed once by hand with
-  ``--mode scan_shift``: setup +16.598 ns with the derived derates and
-  +10.465 ns with the 100 C view's read delay, hold +0.235 ns, the same SRAM
-  input paths as in ``func``.
-* The constraint files still carry the 10% derate. Sign-off has not yet seen
-  the derived derates, and whether its constraint check takes a cell-check
-  derate on a library cell was not tried. A late derate above 2.0 draws the
-  timer's warning STA-0469 in every session.
+  ``--mode scan_shift`` on the layout of ``f4d3c4c``: setup +16.598 ns with the
+  proposed derates and +10.465 ns with the 100 C view's read delay, hold
+  +0.235 ns, the same SRAM input paths as in ``func``. Sign-off times both
+  modes at every corner with the chosen derates.
+* The constraint files carry the chosen derates, and sign-off's run
+  ``signoff_frozen`` timed the frozen layout with them. A late derate above
+  2.0 draws the timer's warning STA-0469 in every session.
 * The macro's minimum pulse width and period were not timed with the new
   derates. Its own view asks 0.90 ns and 1.79 ns of a 6.4 ns phase and a
   12.8 ns period, so even the 2.25 check derate leaves them far inside.
