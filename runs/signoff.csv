@@ -5,16 +5,16 @@ cell_scheduler,bench_grant_rate_pct,100
 cell_scheduler,bench_port_to_tree_max_cycles,25
 cell_scheduler,bench_window_end_ns,289741
 cell_scheduler,bench_window_start_ns,43980.8
-cell_scheduler,cell_area_um2,528746
+cell_scheduler,cell_area_um2,528518
 cell_scheduler,core_area_um2,4.20535e+06
 cell_scheduler,die_area_um2,4.27858e+06
 cell_scheduler,excepted_endpoints,3024
 cell_scheduler,exceptions,12
-cell_scheduler,hold_slack_ns,0.021258
+cell_scheduler,hold_slack_ns,0.142367
 cell_scheduler,max_delays_ns,19.2
 cell_scheduler,period_ns,12.8
-cell_scheduler,power_mw,125.47
-cell_scheduler,setup_slack_ns,0.808395
+cell_scheduler,power_mw,125.991
+cell_scheduler,setup_slack_ns,1.30917
 cell_scheduler,synth_cells,29270
-cell_scheduler,timed_endpoints,56970
-cell_scheduler,wire_length_um,3.73469e+06
+cell_scheduler,timed_endpoints,56962
+cell_scheduler,wire_length_um,3.92115e+06

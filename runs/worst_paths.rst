@@ -7,17 +7,12 @@ group, the logic depth and the delay terms that make up each path. It times
 the layout in OpenROAD, one mode and corner a session, on sign-off's
 parasitics and with the constraints read as sign-off reads them
 (``SIGNOFF_MODE`` set, so that each mode's case analysis applies, and the
-clock tree marked as built). The figures below come from the script at commit
-``6cab493``, run on a snapshot of the layout built from commit ``f4d3c4c`` with
-run ``signoff_176``'s parasitics::
-
-   python3 scripts/worst_paths.py --def SNAPSHOT/final.def --spef-dir SNAPSHOT \
-     --build-dir BUILD/worst_paths
-
-Here SNAPSHOT is the folder that holds the snapshot's DEF and parasitics. The
-six sessions took two and a half minutes. The run will be repeated with ``make
-worst-paths`` on the closing layout, and the excerpt here must then be
-replaced by that run's table.
+clock tree marked as built). The figures below are from ``make worst-paths``
+on the frozen layout (flow of commit ``5555c17``) with the parasitics of its
+sign-off run ``signoff_frozen``. The first version of this record timed the
+layout of ``f4d3c4c`` (run ``signoff_176``), whose setup figure was +0.808 ns
+and whose worst hold, +0.021 ns in ``scan_shift`` at the fast corner, is now
++0.142 ns. The six sessions take two and a half minutes.
 
 Reading the table
 -----------------
@@ -35,84 +30,76 @@ driver's arc at an input. The path is dominated by the largest of these
 terms, the clock counting only where it takes margin. A dash in the clock
 column marks a path whose bound ignores clock latency.
 
-Each session's worst slack equals run ``signoff_176``'s to the 0.1 ps of the
-report:
+Each session's worst slack per mode and corner:
 
-============ ============== ============ ============ ============ ============
-Mode         Corner         Setup (ns)   Sign-off     Hold (ns)    Sign-off
-============ ============== ============ ============ ============ ============
-func         ss_100C_1v60   +0.8084      +0.808395    +0.4451      +0.445093
-func         tt_025C_1v80   +3.3750      +3.374961    +0.2053      +0.205306
-func         ff_n40C_1v95   +3.7374      +3.737413    +0.1138      +0.113788
-scan_shift   ss_100C_1v60   +2.1311      +2.131096    +0.3750      +0.374988
-scan_shift   tt_025C_1v80   +6.9173      +6.917342    +0.1125      +0.112533
-scan_shift   ff_n40C_1v95   +8.8752      +8.875172    +0.0213      +0.021258
-============ ============== ============ ============ ============ ============
+============ ============== ============ ============
+Mode         Corner         Setup (ns)   Hold (ns)
+============ ============== ============ ============
+func         ss_100C_1v60   +1.309       +0.553      
+func         tt_025C_1v80   +3.978       +0.255      
+func         ff_n40C_1v95   +4.467       +0.142      
+scan_shift   ss_100C_1v60   +2.285       +0.553      
+scan_shift   tt_025C_1v80   +6.980       +0.255      
+scan_shift   ff_n40C_1v95   +8.958       +0.142      
+============ ============== ============ ============
 
 Excerpt
 -------
 
 ::
 
-   func ss_100C_1v60 setup: worst +0.808 ns
+   func ss_100C_1v60 setup: worst +1.309 ns
        slack group        depth repeaters   cells   wires    SRAM   clock    port dominated by start point -> end point
-      +0.808 clk             49        19  10.684   0.160       -  +0.358       - cell delay   u_rtc.accumulator[16]$_DFFE_PP0P_ -> u_lane[0].u_flow_update.state_din0[28]$_DFFE_PP_/D
-      +0.828 clk             48        19  10.669   0.160       -  +0.357       - cell delay   u_rtc.accumulator[16]$_DFFE_PP0P_ -> u_lane[0].u_flow_update.state_din0[22]$_DFFE_PP_/D
-      +0.832 clk             52        22  10.668   0.165       -  +0.358       - cell delay   u_rtc.accumulator[16]$_DFFE_PP0P_ -> u_lane[0].u_flow_update.state_din0[27]$_DFFE_PP_/D
-      +0.840 clk             52        22  10.662   0.160       -  +0.357       - cell delay   u_rtc.accumulator[16]$_DFFE_PP0P_ -> u_lane[0].u_flow_update.state_din0[29]$_DFFE_PP_/D
-      +0.847 clk             51        21  10.663   0.168       -  +0.352       - cell delay   u_rtc.accumulator[16]$_DFFE_PP0P_ -> u_lane[0].u_flow_update.state_din0[19]$_DFFE_PP_/D
+      +1.309 clk             33        13  10.077   0.263       -  +0.353       - cell delay   u_rtc.accumulator[20]$_DFFE_PP0P_ -> u_lane[0].u_flow_update.state_din0[10]$_DFFE_PP_/D
+      +1.318 clk             12         5   4.944   0.093       -  +0.186   5.198 port budget  sts_ready -> u_decoder.sts_data[17]$_DFFE_PP0P_/D
+      +1.366 clk             12         5   4.951   0.076       -  +0.185   5.198 port budget  sts_ready -> u_decoder.sts_data[31]$_DFFE_PP0P_/D
+      +1.371 clk             12         5   4.902   0.093       -  +0.185   5.198 port budget  sts_ready -> u_decoder.sts_data[18]$_DFFE_PP0P_/D
+      +1.373 clk             26         4  10.529   0.048       -  +0.283       - cell delay   u_lane[1].u_param_ram.dout1[0]$_DFFE_PP_ -> u_lane[1].u_flow_update.state_din0[31]$_DFFE_PP_/D
 
-   func ss_100C_1v60 hold: worst +0.445 ns
+   func ss_100C_1v60 hold: worst +0.553 ns
        slack group        depth repeaters   cells   wires    SRAM   clock    port dominated by start point -> end point
-      +0.445 clk              1         1   0.307   0.001       -  +0.271   0.205 cell delay   xoff[1] -> u_lane[1].u_grant_stage.xoff_q$_DFF_P_/D
-      +0.470 clk              1         1   0.300   0.002       -  +0.160   0.104 cell delay   xoff[3] -> u_lane[3].u_grant_stage.xoff_q$_DFF_P_/D
-      +0.558 clk              1         1   0.468   0.000       -  +0.320   0.305 cell delay   xoff[2] -> u_lane[2].u_grant_stage.xoff_q$_DFF_P_/D
-      +0.581 clk              1         1   0.509   0.011       -  +0.288   0.054 cell delay   xoff[0] -> u_lane[0].u_grant_stage.xoff_q$_DFF_P_/D
-      +0.581 asynchronous     2         1   1.248   0.000       -  +0.275       - cell delay   u_ref_reset.stage[1]$_DFF_PN0_ -> u_rtc.ref_toggle$_DFF_PP0_/RESET_B
+      +0.553 clk              2         2   0.375   0.000       -  +0.192   0.209 cell delay   xoff[2] -> u_lane[2].u_grant_stage.xoff_q$_DFF_P_/D
+      +0.572 asynchronous     2         1   1.231   0.000       -  +0.289       - cell delay   u_ref_reset.stage[1]$_DFF_PN0_ -> u_rtc.ref_toggle$_DFF_PP0_/RESET_B
+      +0.587 clk              1         1   0.470   0.000       -  +0.296   0.307 cell delay   xoff[3] -> u_lane[3].u_grant_stage.xoff_q$_DFF_P_/D
 
-   scan_shift ss_100C_1v60 setup: worst +2.131 ns
+   scan_shift ss_100C_1v60 setup: worst +2.285 ns
        slack group        depth repeaters   cells   wires    SRAM   clock    port dominated by start point -> end point
-      +2.131 path delay      48        47  10.563   0.322       -       -   0.109 cell delay   rst_n -> u_lane[0].u_flow_update.eligible[95]$_DFFE_PP0P_/RESET_B
+      +2.285 path delay      35        34  10.418   0.294       -       -   0.061 cell delay   rst_n -> u_lane[0].u_flow_update.eligible[128]$_DFFE_PP0P_/RESET_B
 
-   scan_shift ff_n40C_1v95 hold: worst +0.021 ns
+   scan_shift ff_n40C_1v95 hold: worst +0.142 ns
        slack group        depth repeaters   cells   wires    SRAM   clock    port dominated by start point -> end point
-      +0.021 scan_clk         0         0   0.200   0.000       -  +0.185       - cell delay   u_rtc.ref_toggle$_DFF_PP0_ -> u_rtc.u_toggle_sync.meta$_DFF_PP0_/D
-      +0.114 scan_clk         1         1   0.098   0.001       -  +0.104   0.076 clock skew   xoff[1] -> u_lane[1].u_grant_stage.xoff_q$_DFF_P_/D
+      +0.142 scan_clk         1         1   0.129   0.000       -  +0.099   0.124 cell delay   xoff[3] -> u_lane[3].u_grant_stage.xoff_q$_DFF_P_/D
+      +0.144 scan_clk         2         2   0.194   0.003       -  +0.099   0.025 cell delay   scan_in[5] -> u_lane[3].u_tree.level1_data[4][9]$_DFFE_PP_/SCD
+      +0.153 scan_clk         0         0   0.242   0.001       -  +0.105       - cell delay   u_rtc.ref_toggle$_DFF_PP0_ -> u_rtc.u_toggle_sync.meta$_DFF_PP0_/D
 
 The setup figure
 ----------------
 
-The +0.808 ns of setup slack in ``func`` at the slow corner is bound by the
-path from ``u_rtc.accumulator[16]``, the lowest bit of ``now``, to bit 16 of
-the timestamp in lane 0's state word (``state_din0[28]``). It runs through the
-20-bit subtractions against ``now`` in the flow update, whose upper bits
-choose the new timestamp, and then through the event's selection of the word.
-Of its 10.68 ns of cell delay, 0.90 ns is the launching flop, 6.84 ns lies in
-30 logic cells and 2.95 ns in 19 inverters, most of them added by the timing
-repair. The wires take only 0.16 ns. The launching flop hangs on the core tree
-at 3.016 ns and the capturing one on lane 0's tree at 2.658 ns, so 0.358 ns of
-the period goes to the latency difference. The next four endpoints are other
-bits of the same word from the same start point, within 40 ps.
+The +1.309 ns of setup slack in ``func`` at the slow corner is bound by the
+path from ``u_rtc.accumulator[20]``, bit 4 of ``now``, to bit 10 of lane 0's
+state word (``state_din0[10]``), through the 20-bit subtractions against
+``now`` in the flow update. Of its 10.08 ns of cell delay 13 cells are
+repeaters, the wires take 0.26 ns, and the launching flop's core tree reaches
+it 0.353 ns after lane 0's tree reaches the capturing one. The next endpoints
+are the status word's registers behind ``sts_ready``, bound by its 5.1 ns
+port budget, and a read of lane 1's parameter SRAM into its state word.
 
-Because the wires are short, placement alone will not move this path much.
-The latency difference is the one term that a change of the clock trees can
-take back, up to 0.36 ns if the core tree reached its registers as early as
-lane 0's tree does. The logic depth is set by the frozen RTL, so only an ECO
-can shorten the chain itself. Its three weakest cells (the ``xnor2_1`` that
-drives an ``inv_16``, an ``a221oi_2`` and the final ``nand2_1``) take 1.74 ns
-between them and are the first to upsize. The kit update's higher met1 to met3
-capacitance costs this path 0.135 ns (run record Margin under the kit update's
-RC). No SRAM arc appears in any of the 60 listed endpoints, so the SRAM's
-typical view and its doubled derate do not bound the setup figure.
+As on the layout of ``f4d3c4c``, the wires are short, so placement alone will
+not move this path much. The latency difference between the core tree and
+lane 0's tree is the one term that a change of the clock trees can take back.
+The logic depth is set by the frozen RTL, so only an ECO can shorten the chain
+itself, and the kit update's capacitance costs the setup figure 0.296 ns (run
+record Margin under the kit update's RC). No SRAM arc bounds the slow
+corner; at the typical and fast corners the read of ``dout1`` into its
+register is the worst setup endpoint, with the chosen 2.00 derate on the
+macro's delay.
 
-At the typical and fast corners the worst ``func`` setup endpoints are the
-``scan_out`` ports, whose 8.0 ns budget dominates. In ``scan_shift`` setup is
-bound by the raw core reset's spread to lane 0's eligibility flops through 47
-buffers and inverters, against its 12.8 ns bound. The worst hold of all is the
-reference toggle into its synchronizer in ``scan_shift`` at the fast corner
-(+0.021 ns), a direct flop-to-flop path whose capture clock arrives 0.185 ns
-after the launch. In ``func`` the ``xoff`` inputs hold the worst hold figures
-at every corner.
+In ``scan_shift`` setup is bound by the raw core reset's spread to lane 0's
+eligibility flops, against its 12.8 ns bound. The worst hold of all is now
+the ``xoff`` inputs at the fast corner (+0.142 ns in both modes). The
+reference toggle into its synchronizer, which held the worst hold figure at
++0.021 ns in ``scan_shift`` before the flow repaired hold in that mode, is
++0.153 ns.
 
 Unchecked
 ---------
@@ -120,4 +107,6 @@ Unchecked
 * A cell's delay includes the effect of the wire load that it drives, so the
   wires column holds only the wires' own resistive delay.
 * The clock column leaves out uncertainty and the reconvergence credit.
-* The figures are the snapshot's. The closing layout has not been timed.
+* The typical and fast corners of ``func`` list the SRAM read paths first,
+  which rest on the macro's typical view and its derate, so they are
+  estimates.
