@@ -536,3 +536,78 @@ met3 wire to li1 or met4 rises by 10%, while an li1 or met4 wire keeps its
 own. The update names only the wire capacitance of met1 to met3, and this
 matches the layer RC, which has one figure per layer.
 
+ECO
+~~~
+
+The ECO database must hold no barred instance, keep every SRAM and every pin
+of the frozen database, and change at most 6% of the frozen netlist's other
+instances. It must meet every other target of the frozen design under the
+updated kit: no negative slack in any mode at any corner, setup slack of at
+least 0.4 ns at the slow corner, clock insertion of at most 3.3 ns, and the
+locked limits' slew and skew bars. It is done when it is signed off on the
+updated kit (``signoff/cell_scheduler_eco.toml``, whose corners take the
+updated extraction rules). The RTL, the synthesized netlist and the frozen
+design's scripts stay as they are, and no RTL or test change was needed, so
+``eco/`` holds no patch.
+
+The ECO runs in four stages (``flow/eco.mk`` and ``flow/eco/``), each of which
+saves a database and reruns only when the content of its inputs changes.
+
+======== =====================================================================
+Stage    Work
+======== =====================================================================
+count    barred instances of the frozen database by class, with those on clock
+         nets, and its timing on parasitics extracted with the updated rules
+replace  each barred instance replaced by allowed cells of the same function,
+         with every unchanged cell locked while the new and resized cells are
+         legalized
+repair   slew, setup and hold in ``func`` with ``scan_en`` and ``test_mode``
+         free, then hold in ``scan_shift``, on the frozen layout's updated
+         parasitics, with the barred cells as don't-use
+route    incremental global route, the wires of every net whose pins changed
+         or moved taken out, detailed route of those nets, antenna repair,
+         fill and supply connections, then the database, DEF, netlist and GDS
+======== =====================================================================
+
+A drive-1 AOI or OAI takes the drive-2 cell of its family, and the smallest
+clock buffer or inverter the next size, under the same name and with the same
+lower left corner. A 3-input XOR or XNOR becomes a 2-input XOR of inputs A and
+B followed, under the old name and on the old output net, by a 2-input XOR or
+XNOR of that and input C. The repair may size cells and add buffers only: it
+swaps no pins, rebuilds no logic, copies no gates and moves no cell. No cell
+is synthesized or placed again, and no SRAM or pin is touched.
+
+Changed instances
+~~~~~~~~~~~~~~~~~
+
+The frozen netlist's instances are those of the frozen database other than
+tap, fill, decap and end cells, with the SRAMs and antenna diodes. The barred
+ones among them are the ECO's own work, and the others are the base of the
+6%. An instance of the base is changed when, in the ECO database, it is
+missing (removed), it has another cell (resized or replaced), its placed
+origin or orientation differ (moved), or one of its pins is on another net
+(reconnected), nets being compared by name. Every instance of the ECO
+database that the frozen netlist lacks is changed too (added): the second
+cell of a split XOR or XNOR, repair and hold buffers, and the diodes and gates
+that antenna repair adds. Each changed instance counts once. A barred
+instance that is replaced under its own name is not counted, even where its
+wider replacement moved. The changed share is the count of changed instances
+over the base.
+
+Sign-off's figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` count the barred instances that were replaced under their own
+names as resized, and again as moved where they had to move, and they do not
+count reconnections. The ECO configuration's goal takes the frozen database's
+barred count off their sum before it divides by the base, which bounds the
+share that sign-off sees from above. ``scripts/check_eco.py`` counts the whole
+share as defined here, reconnections included.
+
+SRAMs and pins
+~~~~~~~~~~~~~~
+
+Every SRAM of the frozen DEF must be in the ECO DEF with the same cell,
+placement status, origin and orientation, to the database unit. Every pin of
+the frozen DEF must be in the ECO DEF with the same net, direction, use,
+layers, shapes and placement, and the ECO DEF must have no other pin.
+Sign-off's ``[frozen]`` table compares the outline, the ports, the pin shapes
+and the pin order with the frozen DEF as well.

@@ -14,7 +14,10 @@ from simulation import SRAM_LEF  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 SHARE_LIMIT = 6.0
-PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
+# Fill, decap, tap and end cells carry no logic and are not instances of the
+# netlist. Antenna diodes join signal nets, so they count like other cells.
+PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?")
 
 
@@ -85,7 +88,34 @@ def read_def(path):
         pins[text.split()[1]] = text
     if not components:
         raise ValueError(f"{path} has no components")
-    return components, pins
+    return components, pins, read_connections(lines, path)
+
+
+def read_connections(lines, path):
+    """The net on each instance pin (instance: {pin: net}), from the DEF's NETS"""
+    connections = {}
+    inside = False
+    net = None
+    for line in lines:
+        stripped = line.strip()
+        if not inside:
+            inside = stripped.startswith("NETS ")
+            continue
+        if stripped.startswith("END NETS"):
+            break
+        if stripped.startswith("- "):
+            net = stripped.split()[1]
+        elif stripped.startswith("+") or net is None:
+            net = None if stripped.startswith("+") else net
+            continue
+        for instance, pin in CONNECTION.findall(stripped.split("+")[0]):
+            if instance != "PIN":
+                connections.setdefault(instance, {})[pin] = net
+        if ";" in stripped or "+" in stripped:
+            net = None
+    if not connections:
+        raise ValueError(f"{path} has no net connections")
+    return connections
 
 
 def is_physical(master, classes):
@@ -94,7 +124,7 @@ def is_physical(master, classes):
     return classes[master].startswith(PHYSICAL_CLASSES)
 
 
-def compare(frozen, eco, banned, classes, limit):
+def compare(frozen, eco, banned, classes, limit, frozen_nets, eco_nets):
     """Changes of the ECO layout against the frozen one. Returns the counts,
     the figures for the report and the faults."""
     def is_banned(master):
@@ -104,7 +134,7 @@ def compare(frozen, eco, banned, classes, limit):
     eco_logic = {name: entry for name, entry in eco.items() if not is_physical(entry[0], classes)}
     replaced = {name for name, entry in frozen_logic.items() if is_banned(entry[0])}
     base = len(frozen_logic) - len(replaced)
-    kinds = {"removed": [], "resized": [], "moved": [], "added": []}
+    kinds = {"removed": [], "resized": [], "moved": [], "reconnected": [], "added": []}
     for name, (master, _, x, y, orient) in frozen_logic.items():
         if name in replaced:
             continue
@@ -116,6 +146,8 @@ def compare(frozen, eco, banned, classes, limit):
             kinds["resized"].append(name)
         elif (new_x, new_y, new_orient) != (x, y, orient):
             kinds["moved"].append(name)
+        elif frozen_nets.get(name, {}) != eco_nets.get(name, {}):
+            kinds["reconnected"].append(name)
     kinds["added"] = sorted(set(eco_logic) - set(frozen_logic))
     changed = sum(len(names) for names in kinds.values())
     share = 100.0 * changed / base if base else 100.0
@@ -131,8 +163,7 @@ def compare(frozen, eco, banned, classes, limit):
     replacements = sum(1 for name in replaced if name in eco_logic)
     figures = {"frozen": len(frozen_logic), "banned": len(replaced), "base": base, "replacements": replacements,
                "changed": changed, "share": share, "left": len(left),
-               "diodes": sum(1 for entry in eco.values() if classes[entry[0]].startswith("CORE ANTENNACELL"))
-               - sum(1 for entry in frozen.values() if classes[entry[0]].startswith("CORE ANTENNACELL"))}
+               "diodes": sum(1 for name in kinds["added"] if classes[eco_logic[name][0]].startswith("CORE ANTENNACELL"))}
     return kinds, figures, faults
 
 
@@ -207,7 +238,7 @@ def write_report(path, args, kinds, figures, macros, pins):
     lines += [f"{'changed in all':44s} {figures['changed']:8d}",
               f"{'changed share (%)':44s} {figures['share']:8.2f}",
               f"{'limit (%)':44s} {args.limit:8.2f}",
-              f"{'antenna diodes added (not counted)':44s} {figures['diodes']:8d}", ""]
+              f"{'  of the added, antenna diodes':44s} {figures['diodes']:8d}", ""]
     lines += [f"{'macro':40s} {'frozen':30s} ECO"] + [f"{name:40s} {was:30s} {now}" for name, was, now in macros]
     lines += ["", f"pins: {pins} compared"]
     for kind, names in kinds.items():
@@ -234,10 +265,10 @@ def main():
         banned = read_banned(args.banned)
         classes = read_classes(args.lef)
         say(f"reading {args.frozen_def}")
-        frozen, frozen_pins = read_def(args.frozen_def)
+        frozen, frozen_pins, frozen_nets = read_def(args.frozen_def)
         say(f"reading {args.eco_def}")
-        eco, eco_pins = read_def(args.eco_def)
-        kinds, figures, faults = compare(frozen, eco, banned, classes, args.limit)
+        eco, eco_pins, eco_nets = read_def(args.eco_def)
+        kinds, figures, faults = compare(frozen, eco, banned, classes, args.limit, frozen_nets, eco_nets)
     except ValueError as error:
         finish([str(error)])
 

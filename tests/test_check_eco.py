@@ -63,8 +63,8 @@ def shift_x(line):
 def bad_layouts(frozen_def, eco_def, banned_file, build_dir):
     classes = check_eco.read_classes([check_eco.CELL_LEF, check_eco.SRAM_LEF])
     banned = check_eco.read_banned(banned_file)
-    frozen, _ = check_eco.read_def(frozen_def)
-    eco, _ = check_eco.read_def(eco_def)
+    frozen, _, _ = check_eco.read_def(frozen_def)
+    eco, _, _ = check_eco.read_def(eco_def)
     text = Path(eco_def).read_text().splitlines(keepends=True)
 
     def is_banned(master):
