@@ -296,73 +296,159 @@ worst-paths:
 	  --spef-dir build/signoff/$(DESIGN_NAME)/parasitics --build-dir $(BUILD_DIR)/worst_paths
 
 # Hand-off views
-# What the chip's top level takes of the block, in one folder. The timing
-# views are written one corner a session, since with several corners loaded
-# the fast view takes the slow clock-to-output. They read a copy of the func
-# constraints without set_driving_cell, which would otherwise be counted into
-# every arc. The parasitics are sign-off's, and must be newer than the layout.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
+# What the chip's top level takes of a database, in one folder. make handoff
+# builds and checks the frozen database and the kit update's ECO one after
+# the other, each through handoff-views with HANDOFF_DATABASE set, and counts
+# them. The views read the final files where they lie and rerun no stage of
+# the flow; a database that is not there fails with its missing file.
+HANDOFF_DATABASES := frozen eco
+HANDOFF_DATABASE ?= frozen
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-PARASITICS_DIR := $(CURDIR)/build/signoff/$(DESIGN_NAME)/parasitics
-HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_shift.sdc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .pins) $(HANDOFF_SDC) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
-                   $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 
-.PHONY: handoff
+# Each database, its own sign-off's parasitics, the rules that sign-off must
+# have extracted them with, and the simulations that its power report may take
+HANDOFF_LAYOUT_frozen := $(BUILD_DIR)/final
+HANDOFF_DIR_frozen := $(BUILD_DIR)/handoff
+HANDOFF_PARASITICS_frozen := $(CURDIR)/build/signoff/$(DESIGN_NAME)/parasitics
+HANDOFF_RULES_frozen := $(PDK_ROOT)/sky130A/libs.tech/openlane
+HANDOFF_ACTIVITY_frozen := $(SCRIPTS_DIR)/power
 
-handoff: $(HANDOFF_VIEWS)
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --def $(BUILD_DIR)/final/final.def \
-	  --corners $(HANDOFF_CORNERS) --report $(HANDOFF_DIR)/checks.rpt
+HANDOFF_LAYOUT_eco := $(ECO_DIR)/final
+HANDOFF_DIR_eco := $(ECO_DIR)/handoff
+HANDOFF_PARASITICS_eco := $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco/parasitics
+HANDOFF_RULES_eco := $(KIT_UPDATED_RULES)
+HANDOFF_ACTIVITY_eco :=
+
+HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_DATABASE))
+HANDOFF_DIR = $(HANDOFF_DIR_$(HANDOFF_DATABASE))
+PARASITICS_DIR = $(HANDOFF_PARASITICS_$(HANDOFF_DATABASE))
+HANDOFF_RULES = $(HANDOFF_RULES_$(HANDOFF_DATABASE))
+HANDOFF_ACTIVITY = $(HANDOFF_ACTIVITY_$(HANDOFF_DATABASE))
+
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_STAMP = $(HANDOFF_WORK)/layout.sha256
+HANDOFF_LAYOUT_FILES = $(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds)
+HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN_NAME).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_shift.sdc
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .pins) $(HANDOFF_SDC) $(HANDOFF_SPEF) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+                $(HANDOFF_DIR)/timing.rpt $(HANDOFF_DIR)/power.rpt
+
+# The views' mode holds the test controls low, which leaves scan_out low
+HANDOFF_HELD := scan_en test_mode
+HANDOFF_TIED := scan_out
+
+.PHONY: handoff handoff-views handoff-bad-inputs
+handoff handoff-views handoff-bad-inputs: THREADS := 4
+
+handoff:
+	@passed=0; failed=0; failures=; \
+	for database in $(HANDOFF_DATABASES); do \
+	  echo "handoff: $$database database"; \
+	  if $(MAKE) --no-print-directory handoff-views HANDOFF_DATABASE=$$database; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$database"; echo "handoff: $$database FAILED"; fi; \
+	done; \
+	test -z "$$failures" || echo "handoff: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+handoff-views: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) \
+	  --parasitics $(PARASITICS_DIR) $(if $(HANDOFF_RULES),--rules $(HANDOFF_RULES)) --corners $(HANDOFF_CORNERS) \
+	  --power-corners $(HANDOFF_POWER_CORNERS) --held $(HANDOFF_HELD) --tied $(HANDOFF_TIED) \
+	  --report $(HANDOFF_DIR)/checks.rpt
+
+# Sums of the database's files, which every view is built from. The file is
+# rewritten only when they change, so the views follow the content and never
+# ask for a stage of the flow.
+$(HANDOFF_STAMP): FORCE
+	@for file in $(HANDOFF_LAYOUT_FILES); do \
+	  test -f $$file || { echo "handoff: $$file is missing; the $(HANDOFF_DATABASE) database is not built"; exit 1; }; \
+	done
+	$(call digest,$(HANDOFF_LAYOUT_FILES),$(HANDOFF_DATABASE))
 
 # GDS with the pins on the drawing datatype too, or the top's wires can stop
 # short of them
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final/final.gds scripts/gds_pins.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/gds_pins.py $< $@
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_STAMP) scripts/gds_pins.py
+	$(PYTHON) scripts/gds_pins.py $(HANDOFF_LAYOUT)/final.gds $@
 
 # Abstract, closed on every layer that the block routes, and open on met5 but
 # for the supply straps, which are its pins
-$(HANDOFF_WORK)/abstract.lef: $(BUILD_DIR)/final/final.gds flow/abstract_lef.tcl
-	@mkdir -p $(@D)
-	DB_FILE=$(BUILD_DIR)/final/final.odb LEF_FILE=$@ $(LAYOUT_SHELL) flow/abstract_lef.tcl \
+$(HANDOFF_WORK)/abstract.lef: $(HANDOFF_STAMP) flow/abstract_lef.tcl
+	DB_FILE=$(HANDOFF_LAYOUT)/final.odb LEF_FILE=$@ $(LAYOUT_SHELL) flow/abstract_lef.tcl \
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/abstract.lef scripts/open_lef_layer.py
 	$(PYTHON) scripts/open_lef_layer.py $< $@ met5
 
 # Timing views
+# One corner a session, since with several corners loaded the fast view takes
+# the slow clock-to-output. They read a copy of the func constraints without
+# set_driving_cell, which would otherwise be counted into every arc, and with
+# SIGNOFF_MODE set, so that scan_en and test_mode are held low as sign-off
+# holds them in func. A model cannot pass on case values that the top sets at
+# its pins, so with them free the test-only paths (the reset bypass, scan_out)
+# would stay in the views.
 $(HANDOFF_WORK)/timing.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -q '^set_driving_cell' $<
 	sed '/^set_driving_cell/d' $< > $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HANDOFF_WORK)/timing.sdc \
-                                     flow/timing_model.tcl $(BUILD_DIR)/final/final.gds
+                                     flow/timing_model.tcl $(HANDOFF_STAMP)
 	LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
-	DB_FILE=$(BUILD_DIR)/final/final.odb SPEF_FILE=$< SDC_FILE=$(HANDOFF_WORK)/timing.sdc \
+	DB_FILE=$(HANDOFF_LAYOUT)/final.odb SPEF_FILE=$< SDC_FILE=$(HANDOFF_WORK)/timing.sdc SIGNOFF_MODE=func \
 	LIBRARY_NAME=$(DESIGN_NAME)_$* DESIGN_NAME=$(DESIGN_NAME) LIBERTY_FILE=$@ \
 	  $(LAYOUT_SHELL) flow/timing_model.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
 	grep -E '^worst slack' $(HANDOFF_WORK)/$*.log
 
-# Parasitics, netlist, constraints and pin order
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(PARASITICS_DIR)/%.spef $(BUILD_DIR)/final/final.gds
-	@mkdir -p $(@D)
-	@test $< -nt $(BUILD_DIR)/final/final.def || { echo "handoff: $< is older than the layout; run make signoff"; exit 1; }
-	cp $< $@
+# Parasitics
+# Copied with their time, and only when they change, so that the check can
+# hold them against the layout's. Sign-off writes them, so a missing or older
+# file is a database that has not been signed off since it was built.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(HANDOFF_STAMP) FORCE
+	@test -f $(PARASITICS_DIR)/$*.spef \
+	  || { echo "handoff: $(PARASITICS_DIR)/$*.spef is missing; sign off the $(HANDOFF_DATABASE) database first"; exit 1; }
+	@test $(PARASITICS_DIR)/$*.spef -nt $(HANDOFF_LAYOUT)/final.def \
+	  || { echo "handoff: $(PARASITICS_DIR)/$*.spef is older than the layout; sign it off again"; exit 1; }
+	@cmp -s $(PARASITICS_DIR)/$*.spef $@ || { echo "cp -p $(PARASITICS_DIR)/$*.spef $@"; cp -p $(PARASITICS_DIR)/$*.spef $@; }
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(BUILD_DIR)/final/final.gds
-	@mkdir -p $(@D)
-	cp $(BUILD_DIR)/final/final.v $@
+# Netlist, constraints and pin order
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_STAMP)
+	cp $(HANDOFF_LAYOUT)/final.v $@
 
 $(HANDOFF_SDC): $(HANDOFF_DIR)/%.sdc: flow/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).pins: $(BUILD_DIR)/final/final.gds scripts/pin_order.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py $(BUILD_DIR)/final/final.def $@
+$(HANDOFF_DIR)/$(DESIGN_NAME).pins: $(HANDOFF_STAMP) scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $(HANDOFF_LAYOUT)/final.def $@
+
+# Worst setup and hold paths of each mode and corner on the same parasitics
+$(HANDOFF_DIR)/timing.rpt: $(HANDOFF_SPEF) $(HANDOFF_STAMP) $(SDC_FILE) $(SCAN_SHIFT_SDC) scripts/worst_paths.py \
+                           scripts/worst_paths.tcl
+	$(PYTHON) scripts/worst_paths.py --def $(HANDOFF_LAYOUT)/final.def --spef-dir $(PARASITICS_DIR) \
+	  --build-dir $(HANDOFF_WORK)/timing > $(HANDOFF_WORK)/timing.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing.log; exit 1; }
+	grep -E '^worst_paths: (func|scan_shift) \S+ (setup|hold): worst' $(HANDOFF_WORK)/timing.log
+	cp $(HANDOFF_WORK)/timing/worst_paths.rpt $@
+
+# Workload and idle power, on simulations that a folder already holds for
+# this netlist or else on the report's own
+$(HANDOFF_DIR)/power.rpt: $(HANDOFF_SPEF) $(HANDOFF_STAMP) $(SDC_FILE) scripts/handoff_power.py \
+                          scripts/check_idle_power.py scripts/power.tcl
+	$(PYTHON) scripts/handoff_power.py --netlist $(HANDOFF_LAYOUT)/final.v --def $(HANDOFF_LAYOUT)/final.def \
+	  --spef-dir $(PARASITICS_DIR) $(addprefix --activity-dir ,$(HANDOFF_ACTIVITY)) \
+	  --corners $(HANDOFF_POWER_CORNERS) --build-dir $(HANDOFF_WORK)/power --report $@ \
+	  > $(HANDOFF_WORK)/power.log 2>&1 || { tail -20 $(HANDOFF_WORK)/power.log; exit 1; }
+	grep -A8 '^handoff_power: power in mW' $(HANDOFF_WORK)/power.log
+
+# The check's bad inputs, each of which it must fail, on copies of the views
+handoff-bad-inputs: $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/handoff_bad_inputs.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) \
+	  --parasitics $(PARASITICS_DIR) $(if $(HANDOFF_RULES),--rules $(HANDOFF_RULES)) --corners $(HANDOFF_CORNERS) \
+	  --power-corners $(HANDOFF_POWER_CORNERS) --held $(HANDOFF_HELD) --tied $(HANDOFF_TIED) \
+	  --build-dir $(HANDOFF_WORK)/bad
 
 # Constraints and taps on the placed design, ahead of routing
 early: $(BUILD_DIR)/global_place/global_place.def

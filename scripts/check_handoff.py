@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Hand-off views of a block against its RTL and DEF"""
+"""Hand-off views of a database against its RTL and layout"""
 
 import argparse
+import filecmp
+import hashlib
 import json
 import os
 import re
@@ -12,6 +14,7 @@ from pathlib import Path
 import klayout.db as db
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import layout_analysis as layout  # noqa: E402
 from pin_order import read_pins  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -22,6 +25,12 @@ SUPPLIES = {"VDD": "power", "VSS": "ground"}
 ROUTED_LAYERS = ["li1", "met1", "met2", "met3", "met4"]
 OPEN_LAYER = "met5"
 PIN, DRAWING = 16, 20
+CHECKS = ("setup", "hold")
+POWER_RUNS = ("workload", "idle")
+RULES_FILE = re.compile(r"([^\s\"']*rules\.openrcx\.sky130A\.(min|nom|max)\.calibre)")
+TIMING_BLOCK = re.compile(r"^(\S+) (\S+) (setup|hold): worst ([-+]?[\d.]+) ns$", re.M)
+POWER_ROW = re.compile(r"^(\S+)\s+(workload|idle)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)"
+                       r"\s+(-?[\d.]+)", re.M)
 
 
 def say(message):
@@ -33,6 +42,14 @@ def bits(name, high, low):
         return [name]
     step = 1 if low <= high else -1
     return [f"{name}[{index}]" for index in range(low, high + step, step)]
+
+
+def base(name):
+    return name.split("[")[0]
+
+
+def same_file(first, second):
+    return Path(first).resolve() == Path(second).resolve()
 
 
 def rtl_ports(design, files):
@@ -86,11 +103,14 @@ def liberty_ports(path, design):
 
 
 def liberty_arcs(path):
-    """Timing types by pin, and the fastest late clock-to-output of each output"""
+    """Timing types by pin, the fastest late clock-to-output of each output,
+    and the rising clock's insertion at a sharp edge for each clock pin"""
     types = {}
     clock_to_output = {}
+    insertion = {}
     pin = None
     group = None
+    table = None
     late = True
     for line in Path(path).read_text().splitlines():
         opened = re.match(r"\s*pin\(\"?([^\")]+)\"?\)\s*\{", line)
@@ -99,38 +119,66 @@ def liberty_arcs(path):
             types.setdefault(pin, set())
             continue
         if re.match(r"\s*timing\(\)\s*\{", line):
-            group, late = None, True
+            group, table, late = None, None, True
         kind = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
         if kind and pin:
             group = kind.group(1)
             types[pin].add(group)
+        opened_table = re.match(r"\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|"
+                                r"fall_transition)\(", line)
+        if opened_table:
+            table = opened_table.group(1)
         if "sdf_cond" in line:
             late = False
         values = re.match(r"\s*values\(\"([-\d.e]+)", line)
         if values and group == "rising_edge" and late and pin:
             clock_to_output.setdefault(pin, float(values.group(1)))
-    return types, clock_to_output
+        if values and pin and table == "cell_rise" and group in ("min_clock_tree_path", "max_clock_tree_path"):
+            insertion.setdefault(pin, {})[group.split("_")[0]] = float(values.group(1))
+    return types, clock_to_output, insertion
 
 
-def def_signal_layers(path):
-    """Layers that the routed signal nets of a DEF use"""
+def def_nets(path):
+    """Routed signal nets of a DEF and the layers that they use"""
     text = Path(path).read_text()
-    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
-    return set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", nets.group(1))) if nets else set()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise RuntimeError(f"{path} has no NETS section")
+    routed = set()
+    layers = set()
+    for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", section.group(1), re.M | re.S):
+        used = re.findall(r"(?:ROUTED|NEW)\s+(\w+)", body)
+        if used:
+            routed.add(name.replace("\\", ""))
+            layers.update(used)
+    return routed, layers
+
+
+def spef_nets(path):
+    """Design name and the nets that a SPEF gives parasitics for"""
+    text = Path(path).read_text()
+    design = re.search(r'^\*DESIGN "([^"]+)"', text, re.M)
+    ports = text.find("\n*PORTS")
+    names = dict(re.findall(r"^\*(\d+) (\S+)$", text[:ports if ports > 0 else len(text)], re.M))
+    nets = set()
+    for reference in re.findall(r"^\*D_NET (\S+)", text, re.M):
+        name = names.get(reference[1:], reference) if reference.startswith("*") else reference
+        nets.add(name.replace("\\", ""))
+    return (design.group(1) if design else None), nets
 
 
 def gds_pins(path):
     """Top cell's name, and its pin shapes that have no twin on the drawing datatype"""
-    layout = db.Layout()
-    layout.read(str(path))
-    top = layout.top_cell()
+    layout_db = db.Layout()
+    layout_db.read(str(path))
+    top = layout_db.top_cell()
     pins = 0
     missing = 0
-    for index in list(layout.layer_indexes()):
-        info = layout.get_info(index)
+    for index in list(layout_db.layer_indexes()):
+        info = layout_db.get_info(index)
         if info.datatype != PIN:
             continue
-        drawing = layout.find_layer(info.layer, DRAWING)
+        drawing = layout_db.find_layer(info.layer, DRAWING)
         drawn = set()
         if drawing is not None:
             drawn = {str(shape.polygon) for shape in top.shapes(drawing).each() if shape.polygon}
@@ -154,6 +202,19 @@ def netlist_ports(path, design):
     return ports
 
 
+def pin_list(path):
+    """Pins and directions of the pin order file"""
+    pins = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) < 5:
+            raise RuntimeError(f"{path}: a line that cannot be read: '{line}'")
+        pins[fields[2]] = fields[3]
+    return pins
+
+
 def compare(faults, what, found, expected):
     """Names and directions of one view against the RTL's"""
     for name in sorted(set(expected) - set(found)):
@@ -165,17 +226,119 @@ def compare(faults, what, found, expected):
             faults.append(f"{what}: {name} is {found[name]}, the RTL's is {expected[name]}")
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_stamp(faults, stamp, layout_files):
+    """The layout files must still have the sums that the views were started from"""
+    sums = dict((Path(path).resolve(), value) for value, path in
+                re.findall(r"^([0-9a-f]{64})\s+(\S+)$", Path(stamp).read_text(), re.M))
+    for path in layout_files:
+        recorded = sums.get(Path(path).resolve())
+        if recorded is None:
+            faults.append(f"{stamp} has no sum of {path}")
+        elif sha256(path) != recorded:
+            faults.append(f"{path} changed after the views were started from it")
+
+
+def check_rules(faults, parasitics, corner, rules):
+    """Sign-off's extraction script beside a SPEF names the rules that it used"""
+    script = Path(parasitics) / f"{corner}.tcl"
+    if not script.is_file():
+        faults.append(f"SPEF {corner}: no extraction script {script}, so its rules cannot be told")
+        return None
+    found = RULES_FILE.search(script.read_text())
+    if not found:
+        faults.append(f"SPEF {corner}: {script} names no extraction rules")
+        return None
+    path, variant = Path(found.group(1)), found.group(2)
+    if path.resolve().parent != Path(rules).resolve():
+        faults.append(f"SPEF {corner} was extracted with {path}, not with the rules in {rules}")
+    if variant != layout.CORNERS[corner]:
+        faults.append(f"SPEF {corner} was extracted with the {variant} rules, not the {layout.CORNERS[corner]} ones")
+    return path
+
+
+def check_timing(faults, path, def_file, spefs):
+    """The worst-path report: the layout and parasitics that it names, and a
+    table for every mode, corner and check. Returns the worst of each check."""
+    text = Path(path).read_text()
+    named = re.search(r"^layout (\S+)$", text, re.M)
+    if not named or not same_file(named.group(1), def_file):
+        faults.append(f"timing report is not of {def_file}")
+    used = {Path(name).resolve() for name in re.findall(r"^parasitics (\S+)$", text, re.M)}
+    for corner, spef in spefs.items():
+        if Path(spef).resolve() not in used:
+            faults.append(f"timing report does not read {spef}")
+    found = {(mode, corner, check): float(slack) for mode, corner, check, slack in TIMING_BLOCK.findall(text)}
+    for mode in layout.MODES:
+        for corner in spefs:
+            for check in CHECKS:
+                if (mode, corner, check) not in found:
+                    faults.append(f"timing report has no {check} table for {mode} at {corner}")
+    for fault in re.findall(r"^fault: (.*)$", text, re.M):
+        faults.append(f"timing report: {fault}")
+    worst = {}
+    for (mode, corner, check), slack in found.items():
+        if check not in worst or slack < worst[check][0]:
+            worst[check] = (slack, mode, corner)
+    return worst
+
+
+def check_power(faults, path, netlist_file, def_file, spef_dir, corners):
+    """The power report: the netlist, layout, parasitics and activity that
+    it names, and both runs at every corner. Returns the rows."""
+    text = Path(path).read_text()
+    for key, expected in (("netlist", netlist_file), ("layout", def_file)):
+        named = re.search(rf"^{key} (\S+)$", text, re.M)
+        if not named or not same_file(named.group(1), expected):
+            faults.append(f"power report is not of {expected}")
+    used = dict(re.findall(r"^parasitics (\S+) (\S+)$", text, re.M))
+    for corner in corners:
+        if corner not in used or not same_file(used[corner], Path(spef_dir) / f"{corner}.spef"):
+            faults.append(f"power report does not read {Path(spef_dir) / f'{corner}.spef'} at {corner}")
+    activity = dict(re.findall(r"^activity (\S+) (\S+)$", text, re.M))
+    for run in POWER_RUNS:
+        saif = Path(activity.get(run, ""))
+        if run not in activity or not saif.is_file():
+            faults.append(f"power report names no activity file of the {run} run that exists")
+        elif saif.stat().st_mtime < Path(netlist_file).stat().st_mtime:
+            faults.append(f"power report's {run} activity {saif} is older than the netlist")
+    rows = {(corner, run): tuple(float(value) for value in values) for corner, run, *values in POWER_ROW.findall(text)}
+    for corner in corners:
+        for run in POWER_RUNS:
+            if (corner, run) not in rows:
+                faults.append(f"power report has no {run} row at {corner}")
+            elif rows[(corner, run)][3] <= 0:
+                faults.append(f"power report: the standard cells draw no power in the {run} run at {corner}")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="folder of the hand-off views")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--layout", required=True, help="folder of the database, final.def, final.v and the rest")
+    parser.add_argument("--stamp", required=True, help="sums of the layout files that the views were built from")
+    parser.add_argument("--parasitics", required=True, help="sign-off's parasitics of the database, CORNER.spef")
+    parser.add_argument("--rules", help="folder of the extraction rules that sign-off must have used")
     parser.add_argument("--corners", nargs="+", required=True, help="corners from slowest to fastest")
+    parser.add_argument("--power-corners", nargs="+", required=True)
+    parser.add_argument("--held", nargs="*", default=[], help="inputs held constant in the views' mode")
+    parser.add_argument("--tied", nargs="*", default=[], help="outputs that the held inputs make constant")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     design_file = json.loads((ROOT / "design.json").read_text())
     design = design_file["top"]
     views = Path(args.dir)
+    source = Path(args.layout)
+    layout_files = [source / f"final.{kind}" for kind in ("odb", "def", "v", "gds")]
+    def_file, netlist_file = source / "final.def", source / "final.v"
     view = {
         "gds": views / f"{design}.gds",
         "lef": views / f"{design}.lef",
@@ -185,36 +348,55 @@ def main():
         **{f"spef {corner}": views / f"{design}_{corner}.spef" for corner in args.corners},
         "sdc func": views / f"{design}.sdc",
         "sdc scan_shift": views / f"{design}_scan_shift.sdc",
+        "timing": views / "timing.rpt",
+        "power": views / "power.rpt",
     }
-    missing = [str(path) for path in [*view.values(), Path(args.def_file)] if not path.is_file()]
+    signed_off = {corner: Path(args.parasitics) / f"{corner}.spef" for corner in args.corners}
+    missing = [str(path) for path in [*view.values(), *layout_files, Path(args.stamp), *signed_off.values()]
+               if not path.is_file()]
     if missing:
         for path in missing:
             say(f"  {path} is missing")
+        Path(args.report).write_text("".join(f"FAULT {path} is missing\n" for path in missing) + "FAIL\n")
         say("FAIL")
         sys.exit(1)
 
     faults = []
-    summary = []
+    summary = [f"layout {source.resolve()}", f"parasitics {Path(args.parasitics).resolve()}"]
 
+    # Compare the layout with the sums that the views were started from
+    say(f"reading the sums in {args.stamp}")
+    check_stamp(faults, args.stamp, layout_files)
+
+    # Read the RTL's ports
     say("reading the RTL's ports")
     rtl = rtl_ports(design, design_file["files"])
     inputs = sorted(name for name, direction in rtl.items() if direction == "input")
     outputs = sorted(name for name, direction in rtl.items() if direction == "output")
     clocks = [clock["port"] for clock in design_file["clocks"]]
+    held = [name for name in inputs if base(name) in args.held]
+    tied = [name for name in outputs if base(name) in args.tied]
+    for name in set(args.held) - {base(name) for name in held}:
+        faults.append(f"held input {name} is no input of the RTL")
+    for name in set(args.tied) - {base(name) for name in tied}:
+        faults.append(f"tied output {name} is no output of the RTL")
     summary.append(f"RTL: {len(rtl)} port bits, {len(inputs)} in, {len(outputs)} out")
 
-    say(f"reading {args.def_file}")
-    placed, die, units = read_pins(args.def_file)
+    # Check the layout's pins and routed layers
+    say(f"reading {def_file}")
+    placed, die, units = read_pins(def_file)
     layout_pins = {name: pin["direction"] for name, pin in placed.items() if pin["use"] == "signal"}
     compare(faults, "DEF", layout_pins, rtl)
     for name, use in SUPPLIES.items():
         if placed.get(name, {}).get("use") != use:
             faults.append(f"DEF has no {use} pin {name}")
-    routed = def_signal_layers(args.def_file)
+    routed_nets, routed = def_nets(def_file)
     if OPEN_LAYER in routed:
         faults.append(f"DEF routes signals on {OPEN_LAYER}, which the abstract leaves open")
-    summary.append(f"DEF: {len(layout_pins)} signal pins, signals routed on {', '.join(sorted(routed))}")
+    summary.append(f"DEF: {len(layout_pins)} signal pins, {len(routed_nets)} routed nets, signals on "
+                   f"{', '.join(sorted(routed))}")
 
+    # Check the abstract against the RTL and the layout
     say(f"reading {view['lef']}")
     pins, size, closed = lef_pins(view["lef"], design)
     abstract = {name: direction for name, (direction, use) in pins.items() if use == "signal"}
@@ -233,6 +415,7 @@ def main():
     summary.append(f"LEF: {len(abstract)} signal pins and {', '.join(SUPPLIES)}, {size[0]} by {size[1]} um, "
                    f"closed on {', '.join(layer for layer in ROUTED_LAYERS if layer in closed)}")
 
+    # Check the GDS's top cell and its pin shapes
     say(f"reading {view['gds']}")
     top, shapes, undrawn = gds_pins(view["gds"])
     if top != design:
@@ -241,41 +424,75 @@ def main():
         faults.append(f"GDS: {undrawn} of {shapes} pin shapes have none on datatype {DRAWING}")
     summary.append(f"GDS: top cell {top}, {shapes - undrawn} of {shapes} pin shapes also on datatype {DRAWING}")
 
+    # Check the netlist, the pin order and the constraints
     say(f"reading {view['netlist']}")
     compare(faults, "netlist", netlist_ports(view["netlist"], design), rtl)
-
-    for mode, source in (("func", "cell_scheduler.sdc"), ("scan_shift", "cell_scheduler_scan_shift.sdc")):
-        if view[f"sdc {mode}"].read_bytes() != (ROOT / "flow" / source).read_bytes():
+    if not filecmp.cmp(view["netlist"], netlist_file, shallow=False):
+        faults.append(f"netlist differs from {netlist_file}")
+    listed = pin_list(view["pins"])
+    compare(faults, "pin order", {name: direction for name, direction in listed.items() if name not in SUPPLIES},
+            layout_pins)
+    for name in SUPPLIES:
+        if name not in listed:
+            faults.append(f"pin order lacks {name}")
+    for mode, source_sdc in (("func", "cell_scheduler.sdc"), ("scan_shift", "cell_scheduler_scan_shift.sdc")):
+        if view[f"sdc {mode}"].read_bytes() != (ROOT / "flow" / source_sdc).read_bytes():
             faults.append(f"SDC of {mode} differs from the flow's")
 
     fastest = {}
     for corner in args.corners:
+        # Check one corner's timing view
         library = view[f"lib {corner}"]
         say(f"reading {library} in OpenSTA")
         compare(faults, f"Liberty {corner}", liberty_ports(library, design), rtl)
-        types, clock_to_output = liberty_arcs(library)
-        unchecked = [name for name in inputs if name not in clocks and "setup_rising" not in types.get(name, ())]
-        held = [name for name in inputs if "hold_rising" in types.get(name, ())]
-        unclocked = [name for name in outputs if "rising_edge" not in types.get(name, ())]
+        types, clock_to_output, insertion = liberty_arcs(library)
+        timed = [name for name in inputs if name not in clocks and name not in held]
+        unchecked = [name for name in timed if "setup_rising" not in types.get(name, ())]
+        with_hold = [name for name in timed if "hold_rising" in types.get(name, ())]
+        clocked = [name for name in outputs if name not in tied]
+        unclocked = [name for name in clocked if "rising_edge" not in types.get(name, ())]
         for name in unchecked:
             faults.append(f"Liberty {corner}: input {name} has no setup check")
         for name in unclocked:
             faults.append(f"Liberty {corner}: output {name} has no clock arc")
+        for name in held + tied:
+            if types.get(name):
+                faults.append(f"Liberty {corner}: {name} has arcs ({', '.join(sorted(types[name]))}), so the view "
+                              f"was not written with {', '.join(args.held)} held")
         for clock in clocks:
             if "minimum_period" not in types.get(clock, ()):
                 faults.append(f"Liberty {corner}: clock {clock} has no period")
+            if set(insertion.get(clock, {})) != {"min", "max"}:
+                faults.append(f"Liberty {corner}: clock {clock} has no insertion delay")
+            elif insertion[clock]["min"] > insertion[clock]["max"]:
+                faults.append(f"Liberty {corner}: clock {clock}'s shortest insertion exceeds its longest")
         fastest[corner] = min(clock_to_output.values()) if clock_to_output else 0.0
-        summary.append(f"Liberty {corner}: {len(inputs) - len(unchecked) - len(clocks)} inputs with setup, "
-                       f"{len(held)} with hold, {len(outputs) - len(unclocked)} outputs clocked, "
-                       f"fastest clock to output {fastest[corner]:.3f} ns")
+        summary.append(f"Liberty {corner}: {len(timed) - len(unchecked)} inputs with setup, {len(with_hold)} with "
+                       f"hold, {len(clocked) - len(unclocked)} outputs clocked, {len(held)} held and {len(tied)} "
+                       f"tied ports without arcs, fastest clock to output {fastest[corner]:.3f} ns")
+        for clock in clocks:
+            if set(insertion.get(clock, {})) == {"min", "max"}:
+                summary.append(f"Liberty {corner}: {clock} insertion {insertion[clock]['min']:.3f} to "
+                               f"{insertion[clock]['max']:.3f} ns, rising, at a sharp edge")
 
+        # Check that one corner's parasitics are sign-off's of this layout
         spef = view[f"spef {corner}"]
-        with open(spef) as header:
-            head = header.read(2000)
-        if f'*DESIGN "{design}"' not in head:
-            faults.append(f"SPEF {corner} is not of {design}")
-        if spef.stat().st_mtime < Path(args.def_file).stat().st_mtime:
+        say(f"reading {spef}")
+        if not filecmp.cmp(spef, signed_off[corner], shallow=False):
+            faults.append(f"SPEF {corner} differs from {signed_off[corner]}")
+        if spef.stat().st_mtime < def_file.stat().st_mtime:
             faults.append(f"SPEF {corner} is older than the DEF")
+        spef_design, nets = spef_nets(spef)
+        if spef_design != design:
+            faults.append(f"SPEF {corner} is not of {design}")
+        extra, bare = sorted(nets - routed_nets), sorted(routed_nets - nets)
+        if extra or bare:
+            faults.append(f"SPEF {corner} is not of this layout: {len(extra)} of its nets are not routed in the DEF "
+                          f"({', '.join(extra[:3]) or 'none'}), and {len(bare)} routed nets have no parasitics "
+                          f"({', '.join(bare[:3]) or 'none'})")
+        rules = check_rules(faults, args.parasitics, corner, args.rules) if args.rules else None
+        summary.append(f"SPEF {corner}: {len(nets)} nets, the DEF's routed nets"
+                       + ("" if extra or bare else " exactly") + (f", extracted with {rules}" if rules else ""))
 
     # Each view was written in its own session, so the slow corner's delays
     # must not stand in the faster ones
@@ -283,6 +500,19 @@ def main():
         if not fastest[faster] < fastest[slower]:
             faults.append(f"clock to output at {faster} ({fastest[faster]:.3f} ns) is not below {slower}'s "
                           f"({fastest[slower]:.3f} ns)")
+
+    # Check the timing and power reports
+    say(f"reading {view['timing']}")
+    worst = check_timing(faults, view["timing"], def_file, signed_off)
+    for check, (slack, mode, corner) in sorted(worst.items()):
+        summary.append(f"timing: worst {check} {slack:+.3f} ns ({mode}, {corner})")
+    say(f"reading {view['power']}")
+    rows = check_power(faults, view["power"], netlist_file, def_file, args.parasitics, args.power_corners)
+    for corner in args.power_corners:
+        if {(corner, run) for run in POWER_RUNS} <= set(rows):
+            workload, idle = rows[(corner, "workload")], rows[(corner, "idle")]
+            summary.append(f"power {corner}: workload {workload[5]:.3f} mW ({workload[3]:.3f} in cells), idle "
+                           f"{idle[5]:.3f} mW ({idle[3]:.3f} in cells, {100 * idle[3] / workload[3]:.1f}%)")
 
     lines = summary + [f"FAULT {fault}" for fault in faults]
     lines.append("FAIL" if faults else "PASS")
