@@ -21,6 +21,7 @@ FLOP = re.compile(r"^sky130_fd_sc_hd__e?df")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__se?df")
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_")
 CLOCK_GATE = re.compile(r"__s?dlclkp_")
+OUTPUT_GATE = re.compile(r"__and2_\d+$")
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
 SIDES = [
     (r"^(evt_|sts_)", "west"),
@@ -484,6 +485,7 @@ def check_scan(report, layout):
         net = layout.net_of.get(("PIN", f"scan_in[{chain}]"))
         order = []
         ended = False
+        gated = False
         for _ in range(len(scan_flops) + 8):
             if net is None:
                 break
@@ -493,6 +495,16 @@ def check_scan(report, layout):
             if ("PIN", f"scan_out[{chain}]") in sinks:
                 ended = True
                 break
+
+            # The gate that test_mode opens, between the last flop and scan_out
+            gates = [(i, p) for i, p in sinks if OUTPUT_GATE.search(netlist.master(i))]
+            if not nexts and len(gates) == 1 and not gated:
+                gate, pin = gates[0]
+                other = "B" if pin == "A" else "A"
+                if netlist.source(netlist.net(gate, other)) == ("PIN", "test_mode"):
+                    gated = True
+                    net = netlist.output(gate)
+                    continue
             if len(nexts) != 1:
                 faults.append(f"chain {chain} forks or stops after {len(order)} cells at net {net}")
                 break
@@ -501,6 +513,8 @@ def check_scan(report, layout):
             net = netlist.output(inst)
         if not ended:
             faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+        elif not gated:
+            faults.append(f"chain {chain} reaches scan_out[{chain}] without the gate that test_mode opens")
         flops = [i for i in order if i in scan_flops]
         for inst in flops:
             chained[inst] += 1
