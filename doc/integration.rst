@@ -3,8 +3,32 @@ Integration notes
 
 The cell scheduler is hardened as one flat block with eight SRAMs inside it.
 You place it as a macro with its own supply straps, connect its pins on the
-west, east and south edges, and time it with the budgets below. What the block
-does at its ports is in the interface document.
+west, east and south edges, and time it with the views and budgets below. What
+the block does at its ports is in the interface document.
+
+Databases
+---------
+
+The block has two routed databases with the same outline, pins and SRAM
+placement. The frozen database is the layout that closed the design, on the
+kit as it stood. The ECO database is the frozen one brought onto the updated
+kit (barred cells replaced and the timing repaired under the higher met1 to
+met3 capacitance), and it is signed off with the updated extraction rules.
+
+========== ======================================= ==========================================
+Database   Layout                                  Sign-off parasitics
+========== ======================================= ==========================================
+frozen     ``build/cell_scheduler/final/``         ``build/signoff/cell_scheduler/``, the
+                                                   kit's extraction rules
+ECO        ``build/cell_scheduler_eco/final/``     ``build/signoff/cell_scheduler_eco/``, the
+                                                   updated rules
+========== ======================================= ==========================================
+
+The ECO database is the current one, since it has passed its sign-off on the
+updated kit, and you take its views for the chip. A later ECO database takes
+its place only once its own sign-off passes. The frozen database stays as the
+reference of the closure, and its views are built beside the ECO's so that
+you can compare the two.
 
 Outline and pins
 ----------------
@@ -33,10 +57,25 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal. Its pins
 are the met5 straps, which run east to west across the whole block, over the
-SRAMs too. Connect each strap to the chip's grid. The static drop inside the
-block, fed over these straps with each SRAM at 5 mW, is given in the run
-records; your grid's own drop adds to it, and the two together must stay
-within 3% of the supply.
+SRAMs too. Connect each strap to the chip's grid.
+
+The static drops of the levels between the supply and a cell add up, and
+together they must stay within 3% of 1.8 V (54 mV). Sign-off measures the
+block's own part with ideal supplies on its straps, at the workload's power
+with each SRAM at 5 mW on top of its Liberty figure. The rest of the budget is
+yours, for the chip's grid and the package.
+
+======================== ============== ============ ===================
+Level                    Static drop    Of 1.8 V     Share of the budget
+======================== ============== ============ ===================
+block, ``VSS`` (worst)   0.708 mV       0.039%       1.3%
+block, ``VDD``           0.639 mV       0.036%       1.2%
+chip grid and package    at most        at most      98.7%
+                         53.3 mV        2.961%
+======================== ============== ============ ===================
+
+The block's figures are those of the ECO database's sign-off, and the frozen
+database's sign-off gave the same, since the ECO changed no strap or rail.
 
 Clocks and resets
 -----------------
@@ -52,13 +91,39 @@ Port          Period       Notes
                            ``ref_clk``
 ============= ============ ===================================================
 
-The block's clock trees start at its ``clk`` and ``ref_clk`` pins, and its
-insertion delay is at most 3.5 ns at the slow corner. Balance the registers
-that talk to the block against that insertion: the port budgets below count
-from the block's mean clock arrival at its port registers.
+The reset lengths are those of the interface document (Cell scheduler
+interface, section Clocks, resets and the cell time).
 
-In scan shift the chip's test controller drives one 25 MHz clock on both
-``clk`` and ``ref_clk``, with ``scan_en`` and ``test_mode`` high.
+The block's clock trees start at its ``clk`` and ``ref_clk`` pins. You balance
+the chip's tree against the insertion delay below, which is each view's
+shortest and longest clock path from the pin to a register or SRAM for a
+rising edge at the pin with no input slew. The views hold the whole table over
+input slew, which adds about 0.1 ns at 0.22 ns at the slow corner. The figures
+are those of the ECO database's views.
+
+============= =============== =============== ===============
+Clock pin     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+============= =============== =============== ===============
+``clk``       2.525-2.822 ns  1.422-1.629 ns  0.963-1.119 ns
+``ref_clk``   2.799 ns        1.646 ns        1.110 ns
+============= =============== =============== ===============
+
+The port budgets below count from the block's mean clock arrival at its port
+registers. In scan shift the same trees carry the scan clock from both pins.
+
+Test controls
+-------------
+
+================ ============================ =========== ============= ======================
+Mode             Clocks                       ``scan_en`` ``test_mode`` ``rst_n``, ``ref_rst_n``
+================ ============================ =========== ============= ======================
+``func``         ``clk`` and ``ref_clk``      low         low           as the system needs
+``scan_shift``   one 25 MHz clock on both     high        high          held high
+================ ============================ =========== ============= ======================
+
+``scan_out`` is low whenever ``test_mode`` is low. Note that a scan capture
+(``scan_en`` low with ``test_mode`` high) is neither mode, and neither set of
+constraints times it.
 
 Port budgets
 ------------
@@ -87,11 +152,19 @@ constraints of both modes are ``flow/cell_scheduler.sdc`` and
 Hand-off views
 --------------
 
-You build the views that the chip's top level takes of the block with ``make
-handoff``. The target reads the final layout and the parasitics of the last
-whole sign-off, so you run ``make signoff`` on the layout first; the target
-stops if the parasitics are older than the layout. Every view is written to
-``build/cell_scheduler/handoff/`` and none is committed.
+You build the views of both databases with::
+
+   make handoff
+
+The target reads each database's final files and its own sign-off's
+parasitics, builds the views of the frozen database into
+``build/cell_scheduler/handoff/`` and those of the ECO database into
+``build/cell_scheduler_eco/handoff/``, checks each folder, and ends with a
+line that counts the databases that passed. It runs no stage of the flow. A
+database whose final files are missing, or whose parasitics are missing or
+older than its layout, fails with that file named, so you sign a database off
+before you build its views. ``make handoff-views HANDOFF_DATABASE=eco`` (or
+``frozen``) builds one of them. None of the views is committed.
 
 =================================== ==========================================
 File                                Contents
@@ -99,13 +172,17 @@ File                                Contents
 ``cell_scheduler.gds``              the final layout, with the pin shapes of
                                     the top cell copied from datatype 16 to 20
 ``cell_scheduler.lef``              abstract of the block
-``cell_scheduler_CORNER.lib``       timing view of one corner
+``cell_scheduler_CORNER.lib``       timing view of one corner, mode ``func``
 ``cell_scheduler.v``                final netlist
-``cell_scheduler_CORNER.spef``      extracted parasitics of one corner
+``cell_scheduler_CORNER.spef``      sign-off's parasitics of one corner
 ``cell_scheduler.sdc``              constraints of mode ``func``
 ``cell_scheduler_scan_shift.sdc``   constraints of mode ``scan_shift``
 ``cell_scheduler.pins``             edge, order, layer and position of every
                                     pin
+``timing.rpt``                      the five worst setup and hold endpoints
+                                    of each mode and corner
+``power.rpt``                       workload and idle power at
+                                    ``ss_100C_1v60`` and ``tt_025C_1v80``
 ``checks.rpt``                      summary of the checks below
 =================================== ==========================================
 
@@ -116,31 +193,77 @@ except for the supply straps, which are its ``VDD`` and ``VSS`` pins. The GDS
 needs the copied pin shapes, because without them the top's wires can stop
 short of the block's pins on sky130.
 
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views model mode ``func`` as sign-off times it, with ``scan_en``
+and ``test_mode`` held low. A timing model cannot pass on the case values that
+your constraints set at its pins, so a view written with the test controls
+free would keep the paths that exist only in test, and your timing of
+``func`` would judge them. The raw reset would then reach every register
+through the ``test_mode`` bypass (the setup check of the release of
+``rst_n`` at ``tt_025C_1v80`` grows from 0.22 ns to 4.39 ns), and ``scan_out``
+would have clock arcs. The arcs of the functional ports are the same either
+way. In the views
+``scan_en``, ``test_mode`` and ``scan_out`` therefore have no arcs, and
+``scan_in`` keeps the one-period bound of the ``func`` constraints as its
+setup check and has no hold check. You hold ``scan_en`` and ``test_mode`` low
+in your ``func`` timing. There is no view of ``scan_shift``; you time the scan
+ports of that mode against its budgets.
+
 Each timing view is written in a session of its own, with that corner's cell
 library, the SRAM's typical view and that corner's parasitics. With several
 corners loaded, the fast view would take the slow corner's clock-to-output.
 The views read a copy of the ``func`` constraints without
 ``set_driving_cell``, which the timing model would otherwise count into every
-arc. That copy is read as the flow reads it, with ``scan_en`` and
-``test_mode`` free, so the scan and test inputs keep their checks against
-``clk``. Note that the slack that each session prints is therefore read
-without input drivers, so input hold at the fast corner can read a few
-picoseconds short of the sign-off figure. Both constraint files source the
-sign-off command's helper for the mean clock arrival, which must be available
-where you read them.
+arc. Note that the slack that each session prints is therefore read without
+input drivers, so input hold at the fast corner can read a few picoseconds
+short of the sign-off figure. Both constraint files source the sign-off
+command's helper for the mean clock arrival, which must be available where
+you read them.
 
-The pin order file lists one pin a line. Order counts from the west end of the
-north and south edges and from the south end of the west and east edges, and
-the supply pins are listed as straps over the whole block.
+Reports
+~~~~~~~
 
-The target fails unless the following hold:
+``timing.rpt`` is the worst-path table of the run records, on the same
+parasitics as the views and with each mode's case values, so its ``func``
+figures equal sign-off's. ``power.rpt`` gives the standard cells' internal,
+switching and leakage power and the SRAMs' for the bench's saturated workload
+and for 100 us of idle lanes, at the slow and typical corners. Its SRAM figures
+are those of their typical Liberty view alone, without the 5 mW for each SRAM
+that sign-off adds. The report takes the simulations of the project's own
+idle-power check where that check has run on the same netlist since it was
+written, and simulates both runs itself otherwise.
 
-* the LEF's signal pins, the DEF's, the netlist's ports and each Liberty
-  view's ports, as OpenSTA reads it, equal the RTL's ports by name and
-  direction,
+Checks
+~~~~~~
+
+The target fails unless the following hold for each database:
+
+* the database's files have the checksums that its views were built from,
+  and the netlist view is the database's netlist,
+* the LEF's signal pins, the DEF's, the pin order's, the netlist's ports and
+  each Liberty view's ports, as OpenSTA reads it, equal the RTL's ports by
+  name and direction,
 * the LEF has the DEF's size and closes every layer that the block routes on,
 * every pin shape of the GDS top cell has a twin on datatype 20,
-* every data input of each Liberty view has a setup check, every output a
-  clock arc and each clock a minimum period,
+* every input of each Liberty view but the clocks and the held test controls
+  has a setup check, every output but ``scan_out`` a clock arc, each clock a
+  minimum period and an insertion delay, and the held controls and
+  ``scan_out`` no arc at all,
 * the fastest clock-to-output falls from the slow corner to the fast one,
-* the constraint files equal the flow's, and each SPEF names the block.
+* each SPEF is sign-off's, is newer than the DEF, names the block, gives
+  parasitics for exactly the nets that the DEF routes, and was extracted with
+  that corner's rules of the database's kit (the kit's own for the frozen
+  database, the updated ones for the ECO),
+* the constraint files equal the flow's,
+* the timing report reads the same layout and parasitics and has a setup and
+  a hold table for every mode and corner, without a fault,
+* the power report reads the same netlist, layout and parasitics, and gives
+  both runs at both of its corners.
+
+``make handoff-bad-inputs`` (with ``HANDOFF_DATABASE`` as above) feeds the
+check a copy of a database's views with one fault each, such as a Liberty
+view with an arc on ``scan_en``, a SPEF with one net left out or extracted
+with other rules, or a timing report without a table, and fails unless the
+check fails every one of them and passes the views as built.
