@@ -378,6 +378,19 @@ holds data and has no reset, so it drives ``scan_out`` through an AND gate
 with ``test_mode``. In func ``scan_out`` is then low from power-up on, as in
 the RTL, and a four-state simulation of the netlist sees no unknown there.
 
+The block's Liberty views model mode ``func`` as sign-off times it, with
+``scan_en`` and ``test_mode`` held low. A timing model cannot pass on case
+values that the top level sets at its pins, so a view written with the test
+controls free would keep the paths that exist only in test, such as the raw
+reset through the ``test_mode`` bypass to every register, and a top-level
+timing of ``func`` would judge them. In these views ``scan_en``,
+``test_mode`` and ``scan_out`` have no timing arcs and ``scan_in`` has its
+setup bound and no hold check, and the top level holds ``scan_en`` and
+``test_mode`` low in ``func``. Mode ``scan_shift`` has no timing view; the
+top level times the scan ports against the budgets of that mode's
+constraints. Scan capture (``scan_en`` low with ``test_mode`` high) is timed
+by neither mode's constraints.
+
 Floorplan and clocking
 ----------------------
 

@@ -5,7 +5,8 @@ Each run that decided something has a record in this folder. Slack is the
 worst over the modes and corners that the run timed, and overflow is global
 routing's last figure ahead of detailed routing; a dash means the run did not
 reach or measure it. ``signoff.csv`` holds the figures of the last recorded
-sign-off, against which sign-off's record check compares.
+sign-off of each configuration (``cell_scheduler`` and
+``cell_scheduler_eco``), against which sign-off's record check compares.
 
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
 Run                   Stage reached  WNS (ns)  TNS (ns) Hold     Overflow   DRC     Cell area    Record
@@ -21,6 +22,22 @@ first whole sign-off, sign-off       +0.787    0        +0.044   \-         0   
 192 flows
 clock closure,        sign-off       +0.814    0        +0.555   \-         \-      \-           ``clock_closure``
 192 flows             timing
-sign-off,             sign-off       +0.808    0        +0.021   250        0       528,746      ``signoff_176``
+sign-off,             sign-off       +0.808    0        +0.021   245        0       528,746      ``signoff_176``
 176 flows             (PASS)
+idle power at every   sign-off       \-        \-       \-       \-         \-      \-           ``idle_power``
+corner, 176 flows     scripts
+worst paths,          sign-off       +0.808    \-       +0.021   \-         \-      \-           ``worst_paths``
+176 flows             timing
+margin under the      timing,        +0.678    0        +0.014   \-         \-      \-           ``kit_update_margin``
+updated RC, 176 flows updated RC
+SRAM views and pins,  SRAM pin       +2.177    \-       +0.235   \-         \-      \-           ``sram_timing``
+176 flows             timing
+overflow trials (23)  route          \-        \-       \-       0 to 43    0       \-           ``closure_routing``
+``signoff_frozen``,   sign-off       +1.309    0        +0.142   2          0       528,518      ``signoff_frozen``
+frozen database       (PASS)
+margin under the      timing,        +1.014    0        +0.147   \-         \-      \-           ``kit_update_margin``
+updated RC, frozen    updated RC
+``signoff_eco``,      sign-off on    +0.672    0        +0.163   \-         0       541,532      ``eco``
+ECO database          updated kit
+                      (PASS)
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================

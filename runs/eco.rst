@@ -4,10 +4,11 @@ Kit update ECO
 The kit update after closure bans the 3-input XOR and XNOR cells, the drive-1
 cells of the 4-input AOI and OAI families and the smallest clock buffer and
 inverter, and raises met1 to met3 capacitance by 10%. ``make eco`` and its
-stages (scripts of commit ``4e2a5a2``) were run on the frozen database, the
-final stage of commit ``5555c17`` whose checksums the flow records, and
-``signoff run signoff/cell_scheduler_eco.toml --only frozen,timing`` then
-judged the ECO layout. The scripts were first brought up on a snapshot of the
+stages (scripts of commit ``8b52a53``) were run on the frozen database, the
+final stage of commit ``5555c17`` whose checksums the flow records, and run
+``signoff_eco``, ``signoff run signoff/cell_scheduler_eco.toml --record``,
+signed the ECO database off on the updated kit: SIGNOFF PASS, 30 checks, in
+both modes at all three corners, each corner on the updated extraction rules. The scripts were first brought up on a snapshot of the
 176-flow layout of commit ``f4d3c4c`` (run ``signoff_176``), whose figures
 close this record. Each layout stage took seconds, and ``make eco`` about five
 minutes, most of it in extraction and the clock report.
@@ -72,23 +73,30 @@ Change                                       Instances
 banned, next drive in place                  2,543
 added, hold buffers                          41
 added, antenna load gate                     1
+added, antenna diodes                        2
 frozen instances resized by the repair       4
+frozen instances reconnected                 35
 frozen instances moved or removed            0
-changed in all (share of the 35,648 others)  46 (0.13%)
+changed in all (share of the 35,764 others)  83 (0.23%)
 ============================================ =========
+
+The base counts the frozen database's antenna diodes (116) with its logic,
+and a reconnected instance is one with a pin on a net of another name, mostly
+the loads that a hold buffer took over (specification, section Changed
+instances).
 
 The check's report of the ECO layout::
 
    check_eco: 2543 banned instances in the frozen layout, 2543 replaced under their own names, 0 banned instances left
-   check_eco: changed: 0 removed, 4 resized, 0 moved, 42 added; 46 of 35648 is 0.13% (limit 6.0%)
+   check_eco: changed: 0 removed, 4 resized, 0 moved, 35 reconnected, 44 added; 83 of 35764 is 0.23% (limit 6.0%)
    check_eco: pins: 132 in the frozen layout, 132 in the ECO layout, 0 differ
    check_eco: PASS
 
 All eight SRAMs kept their origins and orientation (``FIXED``, ``N``), and
 all 132 pins their shapes. Sign-off's frozen figures were ``cells_added=42
 cells_removed=0 cells_resized=2547 cells_moved=1078 nets_rerouted=8546``,
-which bound the share at 3.15% once the 2,543 replaced instances are taken
-off. The ECO netlist was proved equal to the RTL with ``scan_en`` held low.
+which bound the share at 3.14% once the 2,543 replaced instances are taken
+off (the goal ``eco_changed_pct`` of run ``signoff_eco``). The ECO netlist was proved equal to the RTL with ``scan_en`` held low.
 
 Before and after
 ----------------
@@ -106,7 +114,10 @@ hold slack, worst (ns)           +0.139         +0.147         +0.163
 latest clock arrival, ss (ns)    3.015          3.051          3.079
 worst skew in a tree, ss (ns)    0.192          0.204          0.211
 clock slew at registers, tt (ps) \-             \-             145.9
-sign-off, frozen and timing      \-             \-             PASS
+placed cells                     38,299         \-             38,343
+power, workload (mW)             126.0          \-             127.0
+static IR drop (%)               0.039          \-             0.039
+sign-off run                     signoff_frozen \-             signoff_eco
 ================================ ============== ============== ==============
 
 The first two columns come from the project's timing (``make eco-count`` and
@@ -142,9 +153,10 @@ clock slew at registers, tt (ps) 124.7          \-             136.3
 Unchecked
 ---------
 
-* Only sign-off's frozen and timing groups were run on the ECO layout. DRC,
-  LVS, the routing, antenna and placement checks, power, drop and the
-  gate-level simulations are left to a whole run.
+* The project's own scripts (``make eco-signoff-scripts``: scan shift,
+  unknown outputs, clock trees, outline and idle power at ss) ran on the ECO
+  database with run ``signoff_eco``'s parasitics; the idle-power figure is in
+  the README.
 * The clock slew at the registers is 145.9 ps at the typical corner, 4 ps
   inside sign-off's 150 ps bar. The ECO touches no clock net, so the margin
   is the frozen trees' under the raised capacitance.
