@@ -25,11 +25,17 @@ Target           Result
 ``place``        ``place/place.odb``: repaired and legalized
 ``cts``          ``cts/cts.odb``: clock tree, then timing repair
 ``route``        ``route/route.odb``
-``final``        ``final/final.def``, ``final/final.gds``
+``final``        ``final/final.def``, ``final/final.gds``: the frozen database
+``frozen-check`` the final stage against the checksums in ``flow/frozen.sha256``
+``kit-update``   the kit update's lists, layer RC and rules in ``build/kit_update/``
+``eco-route``    the ECO database in ``build/cell_scheduler_eco/final/``
+``eco``          the ECO's own checks: barred cells, changed share, SRAMs and
+                 pins, timing and clocks on the updated rules, equivalence
 ``ci-place``     the flow through global placement, then its checks
 ``equiv``        the placed netlist proved against the RTL
 ``early``        sign-off's constraint and tap checks on the placed design
-``signoff``      every sign-off check on the final layout
+``signoff``      both databases, both sign-offs and the project's scripts
+``handoff``      the views for the chip's top level, for both databases
 ================ ==========================================================
 
 Each stage folder holds a digest of the stage's inputs (``inputs.sha256``):
@@ -96,8 +102,10 @@ that the shift paths between flops get hold repair. There ``scan_en`` and
 keeps its hold check into the core flops, so that the first flop of each
 chain gets hold repair too.
 
-Cells and nets are derated by 5% early and late, and the SRAM by 10%, since
-it has only a typical view. The design slew limit is the cells' own 1.5 ns.
+Cells and nets are derated by 5% early and late. The SRAM's delays take 2.00
+late and 0.60 early and its setup checks 2.25, the kit cells' spread to the
+slow and fast corners, since it has only a typical view (specification,
+section SRAM timing). The design slew limit is the cells' own 1.5 ns.
 The SRAM's Liberty limits its address and mask pins to 0.04 ns, which no cell
 can drive. The flow therefore reads a copy of that view without the limit
 (``build/cell_scheduler/views/``), where the macro's default of 0.5 ns holds
@@ -114,7 +122,11 @@ not repaired in the clock tree step itself. ``flow/cts_post.tcl`` reads the
 constraints again once the tree is built, so that the port budgets count from
 its real arrival, and then repairs setup with a margin of 0.05 ns and hold
 with 0.15 ns, held in reserve against the difference between the flow's
-estimate and sign-off's extraction at the fast corner. Signals are routed on met1 to met4.
+estimate and sign-off's extraction at the fast corner. After the tree step,
+``flow/scan_hold.tcl`` reads the ``scan_shift`` constraints, where one clock
+drives both trees, and repairs hold there to the same 0.15 ns, which the
+``func`` constraints leave to the crossing on the reference toggle's paths
+into the core. Signals are routed on met1 to met4.
 Global routing keeps 30% of met1 in reserve, 20% of met2 and 10% of met3 and
 met4. A ``conb_1`` tie cell keeps one free site on each side whenever cells
 are legalized, because it breaks rule npc.2 beside some cells.
@@ -159,3 +171,10 @@ of an instance, which makes sign-off's netlist and parasitics ambiguous.
 ``make equiv`` writes the netlist of the placed design and proves it equal to
 the RTL, with ``scan_en`` held low and the scan outputs taken off both. CI
 runs both targets through ``.ci/run``.
+
+``make frozen-check``, the last step of CI, rebuilds the flow to the final
+stage from the committed files at eight threads and compares the DEF and
+netlist with the checksums of the frozen database. A mismatch fails with both
+checksums, and a missing file fails too. ``make signoff-congestion`` reads the
+overflow of each global routing pass from the router's log and fails when the
+last pass, the one that detailed routing starts from, ends over capacity.
