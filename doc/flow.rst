@@ -56,14 +56,14 @@ Clocks and ports
 ``flow/cell_scheduler_scan_shift.sdc`` mode ``scan_shift``. Both give every
 clock 0.38 ns of setup and 0.05 ns of hold uncertainty.
 
-=========== ============= ============= =================================
-Clock       Ports         Period (ns)   Mode
-=========== ============= ============= =================================
-``clk``     ``clk``       12.8          func
-``ref_clk`` ``ref_clk``   51.44         func
-``scan_clk`` ``clk``,     40            scan_shift
-            ``ref_clk``
-=========== ============= ============= =================================
+============ ============= ============= =================================
+Clock        Ports         Period (ns)   Mode
+============ ============= ============= =================================
+``clk``      ``clk``       12.8          func
+``ref_clk``  ``ref_clk``   51.44         func
+``scan_clk`` ``clk``,      40            scan_shift
+             ``ref_clk``
+============ ============= ============= =================================
 
 Port budgets count from the mean clock arrival at the registers, through
 sign-off's ``at_mean_arrival``, so they follow the built tree. Every input is
