@@ -40,4 +40,6 @@ updated RC, frozen    updated RC
 ``signoff_eco``,      sign-off on    +0.672    0        +0.163   \-         0       541,532      ``eco``
 ECO database          updated kit
                       (PASS)
+hand-off views, both  views and      +0.672    \-       +0.142   \-         \-      \-           ``handoff``
+databases             their checks
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
