@@ -499,10 +499,12 @@ ci-function:
 cases:
 	$(PYTHON) tests/check_cases.py --build-dir build/cases --threads 4
 
-# Bad inputs of the overflow and frozen-database checks
+# Bad inputs of the overflow and frozen-database checks, and the kit-update
+# script on the installed kit and its bad copies
 flow-checks:
 	$(test_route_overflow)
 	$(PYTHON) tests/test_flow_checks.py
+	$(PYTHON) tests/test_kit_update.py
 
 # Every landing: each step runs even after a failure, and the last line counts them.
 # The last step rebuilds the frozen database, overflow check included, and
