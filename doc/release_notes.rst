@@ -4,8 +4,10 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of the cell scheduler is commit ``RELEASE_COMMIT``. It holds two
-databases of the one block:
+Release 1.0 of the cell scheduler is the head of main that carries these
+notes. Its RTL, constraints, flow and checks are those of commit ``4869377``,
+and the commits after it change documents and records only. It holds two databases of
+the one block:
 
 ============== ================================================ ===================
 Database       What it is                                       Sign-off
@@ -36,6 +38,12 @@ Command                    Result
                            databases
 ``make ci``                the landing checks that ``.ci/run`` runs
 ========================== ====================================================
+
+Both configurations passed sign-off with the release bars, and ``make
+signoff`` from a clean checkout rebuilt both databases exactly and passed
+both sign-offs in 51 minutes (run record Release 1.0). It exits with an
+error, because the project's check of global routing overflow fails on the
+frozen flow's 2 tracks.
 
 Open items
 ----------
