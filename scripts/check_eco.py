@@ -9,6 +9,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_floorplan as floorplan  # noqa: E402
 from netlist import CELL_LEF  # noqa: E402
 from simulation import SRAM_LEF  # noqa: E402
 
@@ -17,7 +18,6 @@ SHARE_LIMIT = 6.0
 # Fill, decap, tap and end cells carry no logic and are not instances of the
 # netlist. Antenna diodes join signal nets, so they count like other cells.
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?")
 
 
@@ -88,31 +88,15 @@ def read_def(path):
         pins[text.split()[1]] = text
     if not components:
         raise ValueError(f"{path} has no components")
-    return components, pins, read_connections(lines, path)
+    return components, pins, read_connections(path)
 
 
-def read_connections(lines, path):
-    """The net on each instance pin (instance: {pin: net}), from the DEF's NETS"""
+def read_connections(path):
+    """The net on each instance pin (instance: {pin: net}), read as the floorplan check reads a DEF"""
     connections = {}
-    inside = False
-    net = None
-    for line in lines:
-        stripped = line.strip()
-        if not inside:
-            inside = stripped.startswith("NETS ")
-            continue
-        if stripped.startswith("END NETS"):
-            break
-        if stripped.startswith("- "):
-            net = stripped.split()[1]
-        elif stripped.startswith("+") or net is None:
-            net = None if stripped.startswith("+") else net
-            continue
-        for instance, pin in CONNECTION.findall(stripped.split("+")[0]):
-            if instance != "PIN":
-                connections.setdefault(instance, {})[pin] = net
-        if ";" in stripped or "+" in stripped:
-            net = None
+    for (instance, pin), net in floorplan.Def(path).net_of.items():
+        if instance != "PIN":
+            connections.setdefault(instance, {})[pin] = net
     if not connections:
         raise ValueError(f"{path} has no net connections")
     return connections

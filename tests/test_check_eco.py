@@ -151,6 +151,24 @@ def bad_config(config, build_dir):
     return path, r"gives banned = \d+, and the frozen layout has"
 
 
+def reconnection(frozen_def, eco_def, banned_file):
+    """One unchanged instance of the ECO layout with a pin moved to another
+    net must count as reconnected, and as nothing else"""
+    classes = check_eco.read_classes([check_eco.CELL_LEF, check_eco.SRAM_LEF])
+    banned = check_eco.read_banned(banned_file)
+    frozen, _, frozen_nets = check_eco.read_def(frozen_def)
+    eco, _, eco_nets = check_eco.read_def(eco_def)
+    kinds, _, _ = check_eco.compare(frozen, eco, banned, classes, check_eco.SHARE_LIMIT, frozen_nets, eco_nets)
+    changed = {name for names in kinds.values() for name in names}
+    name = next(name for name in sorted(frozen_nets) if name in eco_nets and name not in changed
+                and frozen_nets[name] == eco_nets[name] and len(eco_nets[name]) > 1)
+    pin = sorted(eco_nets[name])[0]
+    eco_nets[name] = dict(eco_nets[name], **{pin: "reconnection_test_net"})
+    kinds, figures, _ = check_eco.compare(frozen, eco, banned, classes, check_eco.SHARE_LIMIT, frozen_nets, eco_nets)
+    found = [kind for kind, names in kinds.items() if name in names]
+    return name, pin, found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frozen-def", required=True)
@@ -193,6 +211,15 @@ def main():
             line = next(line for line in output.splitlines() if re.search(report, line))
             say(f"{case}: fails as it must: {line.strip()[:160]}")
             passed += 1
+
+    # A moved pin is a reconnection
+    name, pin, found = reconnection(args.frozen_def, args.eco_def, args.banned)
+    if found == ["reconnected"]:
+        say(f"reconnection: {name} with {pin} on another net counts as reconnected")
+        passed += 1
+    else:
+        say(f"reconnection: FAILED, {name} with {pin} on another net counts as {found or 'unchanged'}")
+        failed += 1
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
