@@ -1,5 +1,7 @@
 # ECO cell lists
 
+set ::eco(dir) [file dirname [info script]]
+
 proc read_cell_list {path} {
   set names {}
   set file [open $path]
@@ -54,4 +56,23 @@ proc instance_entry {inst} {
     }
   }
   return [list [[$inst getMaster] getName] $x $y [$inst getOrient] [lsort $pins]]
+}
+
+# Legalize the new and resized cells alone
+# Every other placed cell is locked while the legalizer runs, so that it
+# stays where it is, and is placed again after it.
+proc legalize_changed {block changed} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source [file join $::eco(dir) .. tie_padding.tcl]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }

@@ -78,19 +78,7 @@ dict for {name master_name} $before {
 }
 
 # Legalize the new and resized cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-source [file join [file dirname [info script]] .. tie_padding.tcl]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $changed
 global_connect
 report_slack after
 

@@ -96,25 +96,12 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Legalize the new and resized cells alone
-# Every other placed cell is locked while the legalizer runs, so that it
-# stays where it is, and is placed again after it.
+# Legalize the new and resized cells alone, noting where they stood
 set before {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $changed [$inst getName]]} {
-    dict set before [$inst getName] [$inst getLocation]
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+dict for {name change} $changed {
+  dict set before $name [[$block findInst $name] getLocation]
 }
-source [file join [file dirname [info script]] .. tie_padding.tcl]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $block $changed
 
 # Measure how far the new and resized cells moved
 set moved 0
