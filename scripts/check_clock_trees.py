@@ -120,7 +120,7 @@ def main():
     faults = [f"{path} is missing" for path in [args.def_file] + [sdcs[mode] for mode in args.modes]
               if not Path(path).is_file()]
     if faults:
-        finish(faults)
+        layout.finish(say, faults)
 
     limits = {}
     for mode in args.modes:
@@ -140,7 +140,7 @@ def main():
     status, _ = layout.openroad(ROOT / "scripts/def_to_db.tcl",
                                 {"LEF_FILES": layout.LEF_FILES, "DEF_FILE": args.def_file, "DB_FILE": database}, log)
     if status != 0:
-        finish(faults + [f"the layout could not be read (see {log})"])
+        layout.finish(say, faults + [f"the layout could not be read (see {log})"])
     spefs, more = layout.parasitics(args.def_file, args.corners, args.spef_dir, build_dir, say)
     faults += more
 
@@ -159,14 +159,7 @@ def main():
             if status != 0:
                 faults.append(f"{mode} {corner}: the timing session ended with exit code {status} (see {log})")
             faults += judge(mode, corner, text, log)
-    finish(faults)
-
-
-def finish(faults):
-    for fault in faults:
-        say(f"  {fault}")
-    say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
-    sys.exit(1 if faults else 0)
+    layout.finish(say, faults)
 
 
 if __name__ == "__main__":

@@ -185,14 +185,14 @@ def main():
     build_dir.mkdir(parents=True, exist_ok=True)
     faults = [f"{path} is missing" for path in (args.netlist, args.def_file) if not Path(path).is_file()]
     if faults:
-        finish(faults)
+        layout.finish(say, faults)
 
     sram_model = simulation.quiet_sram_model(build_dir)
     workload_saif, faults = simulate_workload(args.netlist, sram_model, build_dir)
     idle_saif, more = simulate_idle(args.netlist, sram_model, build_dir, args.gates_open)
     faults += more
     if faults:
-        finish(faults)
+        layout.finish(say, faults)
 
     netlist = Netlist(args.netlist, [CELL_LEF, layout.LEF_FILES[-1]])
     activity = []
@@ -206,7 +206,7 @@ def main():
     corners = list(layout.CORNERS)
     spefs, faults = layout.parasitics(args.def_file, corners, args.spef_dir, build_dir, say)
     if faults:
-        finish(faults)
+        layout.finish(say, faults)
     results = {}
     for corner in corners:
         figures, more = analyse_corner(corner, spefs[corner], args.def_file, activity, build_dir)
@@ -229,14 +229,7 @@ def main():
             + (f" (judged, at most {100 * IDLE_LIMIT:.0f}%)" if judged else " (reported)"))
         if judged and ratio > IDLE_LIMIT:
             faults.append(f"{corner}: idle power is {100 * ratio:.1f}% of the workload's, over {100 * IDLE_LIMIT:.0f}%")
-    finish(faults)
-
-
-def finish(faults):
-    for fault in faults:
-        say(f"  {fault}")
-    say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
-    sys.exit(1 if faults else 0)
+    layout.finish(say, faults)
 
 
 if __name__ == "__main__":

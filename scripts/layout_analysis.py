@@ -2,6 +2,7 @@
 
 import os
 import subprocess
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -73,3 +74,11 @@ def parasitics(def_file, corners, spef_dirs, build_dir, say):
         else:
             files[corner] = spef
     return files, faults
+
+
+def finish(say, faults):
+    """Print the faults and the verdict, and exit with 1 on any fault"""
+    for fault in faults:
+        say(f"  {fault}")
+    say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
+    sys.exit(1 if faults else 0)

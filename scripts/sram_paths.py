@@ -174,13 +174,13 @@ def main():
         [layout.CELL_LIBS / f"sky130_fd_sc_hd__{corner}.lib" for corner in (SLOW, FAST)]
     faults = [f"{path} is missing" for path in inputs if not Path(path).is_file()]
     if faults:
-        finish(faults)
+        layout.finish(say, faults)
 
     # Take the derates from the views
     try:
         _, _, _, _, proposal, _ = sram_views.analyse()
     except (OSError, ValueError, KeyError, IndexError) as error:
-        finish([f"the SRAM views could not be read: {error}"])
+        layout.finish(say, [f"the SRAM views could not be read: {error}"])
     derates = args.derates or sdc_derates(args.sdc)
     say("the views propose: " + ", ".join(f"{key} {proposal[key]:.2f}"
                                           for key in ("late delay", "early delay", "late check", "early check")))
@@ -242,14 +242,7 @@ def main():
                 f"calls for an RTL change rather than a constraint")
         elif value is not None:
             say(f"with the {view} view's read delay every read path still meets setup ({value:.3f} ns)")
-    finish(faults)
-
-
-def finish(faults):
-    for fault in faults:
-        say(f"  {fault}")
-    say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
-    sys.exit(1 if faults else 0)
+    layout.finish(say, faults)
 
 
 if __name__ == "__main__":
