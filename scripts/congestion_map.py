@@ -7,12 +7,12 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_floorplan as floorplan  # noqa: E402
+
 EDGE = re.compile(r"violation type: (Horizontal|Vertical) congestion.*?"
                   r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*"
                   r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", re.S)
-DIE = re.compile(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", re.M)
-UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+)", re.M)
-MACRO = re.compile(r"^\s*- (\S+) (sky130_sram_\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
 SIZE = re.compile(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", re.M)
 
 
@@ -32,15 +32,14 @@ def read_edges(report):
 
 def read_layout(def_file, macro_lef):
     """Die box and SRAM boxes in um"""
-    text = Path(def_file).read_text()
-    units = int(UNITS.search(text).group(1))
-    die = [int(v) / units for v in DIE.search(text).groups()]
+    layout = floorplan.Def(def_file)
     width, height = (float(v) for v in SIZE.search(Path(macro_lef).read_text()).groups())
     macros = []
-    for _, _, x, y, orient in MACRO.findall(text):
-        w, h = (width, height) if orient in ("N", "S", "FN", "FS") else (height, width)
-        macros.append((int(x) / units, int(y) / units, int(x) / units + w, int(y) / units + h))
-    return die, macros
+    for item in layout.components.values():
+        if item["master"].startswith("sky130_sram_") and item["x"] is not None:
+            w, h = (width, height) if item["orient"] in ("N", "S", "FN", "FS") else (height, width)
+            macros.append((item["x"], item["y"], item["x"] + w, item["y"] + h))
+    return layout.die, macros
 
 
 def draw(edges, die, macros, title, svg, scale):
