@@ -1,15 +1,8 @@
 # Power of simulated runs
 
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(DEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
 report_parasitic_annotation
 
 # Clock gates, and the buffers, inverters and other cells that they clock

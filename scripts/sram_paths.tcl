@@ -1,14 +1,7 @@
 # SRAM pin slacks
 
 # Read the layout and its parasitics
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # List the drivers without parasitics. The report escapes the brackets of
 # instance names, which get_full_name does not, so they are dropped here.

@@ -1,13 +1,6 @@
 # Worst paths of one mode at one corner
 
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
-}
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-read_def $::env(DEF_FILE)
-read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Read the constraints with the tree marked as built, as sign-off does, so
 # that the port budgets count from the registers' mean clock arrival
