@@ -5,8 +5,11 @@ Release 1.0
 -----------
 
 Release 1.0 of the cell scheduler is the head of main that carries these
-notes. Its RTL, constraints, flow and checks are those of commit ``4869377``,
-and the commits after it change documents and records only. It holds two databases of
+notes. Its RTL, constraints, flow and checks are those of commit ``457d02e``,
+and the commits after it change documents and records only. The runs that
+the records give were made with the scripts of earlier commits; the changes
+since then share repeated code between scripts, and the ECO database and the
+reports that were rebuilt with them came out the same. It holds two databases of
 the one block:
 
 ============== ================================================ ===================

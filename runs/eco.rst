@@ -8,7 +8,8 @@ stages (scripts of commit ``8b52a53``) were run on the frozen database, the
 final stage of commit ``5555c17`` whose checksums the flow records, and run
 ``signoff_eco``, ``signoff run signoff/cell_scheduler_eco.toml --record``,
 signed the ECO database off on the updated kit: SIGNOFF PASS, 30 checks, in
-both modes at all three corners, each corner on the updated extraction rules. The scripts were first brought up on a snapshot of the
+both modes at all three corners, each corner on the updated extraction rules. The ECO scripts of commit ``6d2c465``, which share the legalization of the
+replace and repair stages, rebuild the same DEF and netlist. The scripts were first brought up on a snapshot of the
 176-flow layout of commit ``f4d3c4c`` (run ``signoff_176``), whose figures
 close this record. Each layout stage took seconds, and ``make eco`` about five
 minutes, most of it in extraction and the clock report.
