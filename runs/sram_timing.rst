@@ -43,8 +43,8 @@ the array is another layout (167,998.6 against 190,712.5 um2, and 376.48 x
 None of the views was simulated. The macro's minimum period is exactly 3.70
 times its largest read delay, which is the memory compiler's analytical rule,
 and the compiler's author says of these macros that the Liberty values come
-from analytical characterization, not from simulation (efabless
-``sky130_sram_macros``, issue 9, "Very small max_transition"). Each older
+from analytical characterization, not from simulation (issue "Very small
+max_transition", repository efabless ``sky130_sram_macros``). Each older
 corner view is the older typical view with every read delay and clock limit
 multiplied by one factor, and with setup and hold left unchanged:
 
