@@ -51,16 +51,20 @@ sdc = ["flow/cell_scheduler.sdc"]
 name = "scan_shift"
 sdc = ["flow/cell_scheduler_scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc = ["flow/cell_scheduler_scan_capture.sdc"]
+
 # Scan ports have no budget in the specification; the tester is given a fifth
-# of the 40 ns shift period on each side.
+# of the 40 ns scan period on each side, scan_en included.
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "scan_shift"]
+modes = ["func", "scan_shift", "scan_capture"]
 output_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
@@ -72,6 +76,7 @@ reason = "the SRAM's Liberty allows 0.04 ns of slew on its address and mask pins
 scheme = "synchroniser"
 from = ["u_rtc.ref_toggle"]
 to = ["u_rtc.u_toggle_sync.meta"]
+modes = ["func"]
 reason = "the reference toggle enters the core through the two-flop synchronizer u_rtc.u_toggle_sync"
 
 [[crossing]]
@@ -93,6 +98,12 @@ scheme = "other"
 from = ["rst_n", "ref_rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode hands both raw resets past their synchronizers to every register, and the tester holds them high while it shifts"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ref_rst_n"]
+modes = ["scan_capture"]
+reason = "test_mode hands both raw resets past their synchronizers to every register, and the tester holds them high through the capture cycle as through shift"
 
 [[inserted]]
 hold = { scan_en = 0 }
