@@ -2,9 +2,10 @@
 
 ECO_DIR := $(CURDIR)/build/$(DESIGN_NAME)_eco
 ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-ECO_MODES := func scan_shift
+ECO_MODES := func scan_shift scan_capture
 ECO_SDC_func := $(SDC_FILE)
 ECO_SDC_scan_shift := $(CURDIR)/flow/cell_scheduler_scan_shift.sdc
+ECO_SDC_scan_capture := $(CURDIR)/flow/cell_scheduler_scan_capture.sdc
 ECO_SDC_FILES := $(foreach mode,$(ECO_MODES),$(ECO_SDC_$(mode)))
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
            WORK_HOME=$(ECO_DIR)/orfs BUILD_DIR=$(BUILD_DIR) FLOW_VARIANT=eco NUM_CORES=8
@@ -107,8 +108,10 @@ $(ECO_DIR)/replace/replace.odb: $(ECO_DIR)/replace/inputs.sha256
 
 # Repair
 # Slew, setup and hold in func with the test controls free, then hold in
-# scan_shift, on the frozen layout's updated parasitics and the updated layer
-# RC, with the banned cells as don't-use
+# scan_shift and in scan_capture, on the frozen layout's updated parasitics
+# and the updated layer RC, with the banned cells as don't-use. Capture's
+# hold takes the pin skew between clk and ref_clk that the chip's top may
+# leave in test mode.
 eco-repair: $(ECO_DIR)/repair/repair.odb
 
 # Setup is repaired to the frozen design's aim with a little to spare, and
@@ -137,10 +140,15 @@ $(ECO_DIR)/repair/repair.odb: $(ECO_DIR)/repair/inputs.sha256
 	  $(LAYOUT_SHELL) flow/eco/repair.tcl > $(@D)/repair_func.log 2>&1 || { tail -20 $(@D)/repair_func.log; exit 1; }
 	grep '^repair:' $(@D)/repair_func.log
 	$(ECO_REPAIR_ENV) DB_FILE=$(@D)/repair_func.odb ECO_MODE=scan_shift \
-	SDC_FILE=$(ECO_SDC_scan_shift) OUT_DB=$@ \
+	SDC_FILE=$(ECO_SDC_scan_shift) OUT_DB=$(@D)/repair_scan_shift.odb \
 	  $(LAYOUT_SHELL) flow/eco/repair.tcl > $(@D)/repair_scan_shift.log 2>&1 \
 	  || { tail -20 $(@D)/repair_scan_shift.log; exit 1; }
 	grep '^repair:' $(@D)/repair_scan_shift.log
+	$(ECO_REPAIR_ENV) DB_FILE=$(@D)/repair_scan_shift.odb ECO_MODE=scan_capture \
+	SDC_FILE=$(ECO_SDC_scan_capture) OUT_DB=$@ \
+	  $(LAYOUT_SHELL) flow/eco/repair.tcl > $(@D)/repair_scan_capture.log 2>&1 \
+	  || { tail -20 $(@D)/repair_scan_capture.log; exit 1; }
+	grep '^repair:' $(@D)/repair_scan_capture.log
 
 # Route
 # The touched nets again, then fill and supplies, and the ECO database with

@@ -17,10 +17,10 @@ foreach corner $corners {
 
 # Read the mode's constraints
 # In func the flow leaves scan_en and test_mode free, so that the shift paths
-# get hold repair too. scan_shift holds them high, as sign-off does.
+# get hold repair too. The test modes read theirs as sign-off does.
 set mode $::env(ECO_MODE)
-if {$mode eq "scan_shift"} {
-  set ::env(SIGNOFF_MODE) scan_shift
+if {$mode ne "func"} {
+  set ::env(SIGNOFF_MODE) $mode
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
