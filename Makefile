@@ -216,20 +216,23 @@ ECO_SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline 
 
 .PHONY: eco-signoff-scripts
 eco-signoff-scripts: kit-update
-	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(ECO_SCRIPT_STEPS)" \
+	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(ECO_SCRIPT_STEPS)" SCRIPTS_KEY=$(DESIGN_NAME)_eco/scripts \
 	  SCRIPTS_LAYOUT=$(CURDIR)/build/$(DESIGN_NAME)_eco/final SCRIPTS_DIR=$(CURDIR)/build/$(DESIGN_NAME)_eco/signoff_scripts \
 	  SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco RC_RULES_DIR=$(KIT_UPDATED_RULES)
 
 # Own sign-off scripts
 # What sign-off does not measure, on the final layout: scan shift, unknown
 # outputs, clock trees, outline and idle power, then the bad input of each,
-# which each script must fail. Each step runs even after a failure. The
-# scripts take sign-off's parasitics where they are newer than the layout,
-# else the clock step's own, which it extracts.
+# which each script must fail. Each step runs even after a failure. A step
+# that fails with a row DESIGN/scripts/STEP in signoff/pending is a listed
+# miss, and a row under which nothing fails is an error. The scripts take
+# sign-off's parasitics where they are newer than the layout, else the clock
+# step's own, which it extracts.
 SCRIPTS_LAYOUT ?= $(BUILD_DIR)/final
 SCRIPTS_DIR ?= $(BUILD_DIR)/signoff_scripts
 SCRIPTS_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 SCRIPTS_SPEF = --spef-dir $(SCRIPTS_SIGNOFF)/parasitics --spef-dir $(SCRIPTS_DIR)/clocks
+SCRIPTS_KEY ?= $(DESIGN_NAME)/scripts
 export RC_RULES_DIR
 SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-congestion \
                signoff-bad-inputs
@@ -237,15 +240,8 @@ SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline sign
 .PHONY: signoff-scripts $(SCRIPT_STEPS)
 
 signoff-scripts: $(SCRIPTS_LAYOUT)/final.gds
-	@passed=0; failed=0; failures=; \
-	for step in $(SCRIPT_STEPS); do \
-	  echo "signoff-scripts: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "signoff-scripts: $$step FAILED"; fi; \
-	done; \
-	test -z "$$failures" || echo "signoff-scripts: failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(PYTHON) scripts/run_steps.py --name signoff-scripts --pending signoff/pending --prefix $(SCRIPTS_KEY) \
+	  $(SCRIPT_STEPS)
 
 signoff-scan:
 	$(PYTHON) scripts/check_scan_chains.py --netlist $(SCRIPTS_LAYOUT)/final.v --build-dir $(SCRIPTS_DIR)/scan

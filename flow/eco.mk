@@ -25,19 +25,12 @@ ECO_TARGETS := eco eco-count eco-replace eco-repair eco-route eco-check eco-timi
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS): THREADS := 8
 
-# Every check of the ECO layout, each run even after a failure
+# Every check of the ECO layout, each run even after a failure, with misses
+# listed in signoff/pending under DESIGN_eco/checks/STEP
 ECO_CHECKS := eco-check eco-timing eco-clocks eco-equiv eco-bad-inputs
 
 eco:
-	@passed=0; failed=0; failures=; \
-	for step in $(ECO_CHECKS); do \
-	  echo "eco: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "eco: $$step FAILED"; fi; \
-	done; \
-	test -z "$$failures" || echo "eco: failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(PYTHON) scripts/run_steps.py --name eco --pending signoff/pending --prefix $(DESIGN_NAME)_eco/checks $(ECO_CHECKS)
 
 # Timing of a layout under the updated rules: parasitics extracted at each
 # corner, then every mode at every corner as sign-off reads it. A target is

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad inputs of the frozen-database check"""
+"""Bad inputs of the frozen-database check and of the listed misses"""
 
 import subprocess
 import sys
@@ -45,9 +45,34 @@ def frozen(work):
     return faults
 
 
+def listed_misses(work):
+    """A listed step that fails is open, and an unlisted failure, a listed pass or a stale row fail the run"""
+    pending = work / "pending"
+    command = "sh -c 'case {step} in pass*) exit 0;; *) exit 1;; esac'"
+    runner = [sys.executable, ROOT / "scripts/run_steps.py", "--name", "test", "--pending", pending,
+              "--prefix", "block", "--command", command]
+    cases = [
+        ("listed failure", "block/fail_one  overflow of 2 tracks\n", ["pass_one", "fail_one"], 0,
+         "1 passed, 1 listed as misses, 0 failed"),
+        ("unlisted failure", "", ["pass_one", "fail_one"], 1, "1 passed, 0 listed as misses, 1 failed"),
+        ("listed pass", "block/pass_one  fixed long ago\n", ["pass_one"], 1, "remove the row"),
+        ("stale row", "block/gone  a step no longer run\n", ["pass_one"], 1, "names no step"),
+        ("row without reason", "block/fail_one\n", ["fail_one"], 1, "has no reason"),
+        ("other keys", "cell_scheduler:timing  signoff's row\nother/fail_one  another prefix\n", ["fail_one"], 1,
+         "0 passed, 0 listed as misses, 1 failed"),
+    ]
+    faults = []
+    for name, rows, steps, expected, text in cases:
+        pending.write_text(rows)
+        status, output = run(runner + steps)
+        if status != expected or text not in output:
+            faults.append(f"{name}: exit {status}, expected {expected} and '{text}'\n{output}")
+    return faults
+
+
 def main():
     with tempfile.TemporaryDirectory() as work:
-        faults = frozen(Path(work))
+        faults = frozen(Path(work)) + listed_misses(Path(work))
     for fault in faults:
         say(f"FAIL {fault}")
     say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
