@@ -26,7 +26,22 @@ $(KIT_UPDATE_DIR)/kit_update.rpt: $(KIT_UPDATE_DIR)/inputs.sha256
 	  --set-rc $(PLATFORM_DIR)/setRC.tcl --tech-lef $(KIT_TECH_LEF) --rules $(KIT_RULES) \
 	  --dont-use $(DONT_USE_CELLS) --out $(@D)
 
-# Timing of the final layout under the updated rules against the kit's own
-kit-margin: $(KIT_UPDATE_DIR)/kit_update.rpt $(BUILD_DIR)/final/final.gds
-	$(PYTHON) scripts/kit_margin.py --def $(BUILD_DIR)/final/final.def --rules-dir $(KIT_UPDATED_RULES) \
-	  --build-dir $(KIT_UPDATE_DIR)/margin
+# Margin
+# The frozen layout timed with the kit's rules beside the ECO count stage's
+# timing under the updated rules. Both sides are timed in the layout shell on
+# the count stage's database, because OpenROAD's own timer gives slack about
+# 2 ps away from the count report on the same parasitics.
+KIT_MARGIN_DIR := $(KIT_UPDATE_DIR)/margin
+
+# Leave out scan_capture, whose ref_clk pin carries the top's 0.5 ns pin skew
+# as source latency. Its latest arrival is then no longer the tree's own
+# insertion, and its slack is in the count report.
+KIT_MARGIN_MODES := func scan_shift
+
+kit-margin: kit-update eco-count
+	$(PYTHON) scripts/kit_margin.py --def $(FROZEN_DEF) --count-dir $(ECO_DIR)/count --rules-dir $(KIT_UPDATED_RULES) \
+	  --corners $(ECO_CORNERS) $(foreach mode,$(KIT_MARGIN_MODES),--mode $(mode)=$(ECO_SDC_$(mode))) \
+	  --setup-aim $(ECO_SETUP_AIM) --layout-shell $(OPENROAD_EXE) --build-dir $(KIT_MARGIN_DIR) --judge
+	$(PYTHON) tests/test_kit_margin.py --def $(FROZEN_DEF) --count-dir $(ECO_DIR)/count \
+	  --rules-dir $(KIT_UPDATED_RULES) --kit-spef-dir $(KIT_MARGIN_DIR)/kit --layout-shell $(OPENROAD_EXE) \
+	  --build-dir $(KIT_UPDATE_DIR)/margin_test
