@@ -2,18 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
-# Scan clock
+# Scan clocks
 # The tester drives the same 25 MHz clock on both clock ports in capture as in
-# shift.
-create_clock -name scan_clk -period 40 [get_ports {clk ref_clk}]
-
-# Pin skew
-# The chip's top may leave up to 0.5 ns between the clk and ref_clk pins in
-# test mode, either way round. The clock is kept as one, and the ref_clk pin
-# gets that spread as source latency, so that every path between the two trees
-# (the reference toggle into its synchronizer above all) is timed with it.
-set_clock_latency -source -early -0.5 [get_ports ref_clk]
-set_clock_latency -source -late 0.5 [get_ports ref_clk]
+# shift. The chip's top may leave up to 0.5 ns between the clk and ref_clk
+# pins in test mode, either way round, so the ref_clk pin gets a clock of its
+# own with the same edges and that spread as source latency. Sign-off takes a
+# source latency only on a clock, and on scan_clk it would reach every port
+# path too, since a budget's reference pin earns no reconvergence credit.
+create_clock -name scan_clk -period 40 [get_ports clk]
+create_clock -name scan_ref_clk -period 40 [get_ports ref_clk]
+set_clock_latency -source -early -0.5 [get_clocks scan_ref_clk]
+set_clock_latency -source -late 0.5 [get_clocks scan_ref_clk]
 
 # Margins
 set_clock_uncertainty -setup 0.38 [all_clocks]

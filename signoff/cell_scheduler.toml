@@ -1,6 +1,11 @@
 include = "signoff/cell_scheduler.limits.toml"
 design = "design.json"
 
+# In scan_capture, scan_clk and scan_ref_clk are the tester's one clock on the
+# clk and ref_clk pins, apart by no more than the pin skew that the capture
+# constraints carry.
+related_clocks = [["scan_clk", "scan_ref_clk"]]
+
 [files]
 synth = "build/cell_scheduler/synth/synth.v"
 def = "build/cell_scheduler/final/final.def"
@@ -23,6 +28,14 @@ sdc = ["flow/cell_scheduler_scan_shift.sdc"]
 [[mode]]
 name = "scan_capture"
 sdc = ["flow/cell_scheduler_scan_capture.sdc"]
+
+# In capture the ref_clk pin takes the scan clock as a clock of its own, which
+# carries the skew that the chip's top may leave between the two pins.
+[[timing.clock]]
+name = "scan_ref_clk"
+modes = ["scan_capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.38]
 
 # Scan ports have no budget in the specification; the tester is given a fifth
 # of the 40 ns scan period on each side, scan_en included.
