@@ -287,6 +287,8 @@ sram-timing: $(BUILD_DIR)/final/final.gds $(VIEWS)
 # older than the layout. The table goes to worst_paths.rpt.
 .PHONY: worst-paths
 
+SCAN_CAPTURE_SDC := $(CURDIR)/flow/cell_scheduler_scan_capture.sdc
+
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --def $(BUILD_DIR)/final/final.def \
 	  --spef-dir build/signoff/$(DESIGN_NAME)/parasitics --build-dir $(BUILD_DIR)/worst_paths
@@ -326,14 +328,22 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_STAMP = $(HANDOFF_WORK)/layout.sha256
 HANDOFF_LAYOUT_FILES = $(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
-HANDOFF_SDC = $(HANDOFF_DIR)/$(DESIGN_NAME).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_shift.sdc
+HANDOFF_SDC = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.sdc _scan_shift.sdc _scan_capture.sdc)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .pins) $(HANDOFF_SDC) $(HANDOFF_SPEF) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_scan_shift_$(corner).lib) \
                 $(HANDOFF_DIR)/timing.rpt $(HANDOFF_DIR)/power.rpt
 
-# The views' mode holds the test controls low, which leaves scan_out low
+# The func views hold the test controls low, which leaves scan_out low. The
+# scan_shift views hold test_mode high and time the scan ports.
 HANDOFF_HELD := scan_en test_mode
 HANDOFF_TIED := scan_out
+HANDOFF_SCAN_HELD := test_mode
+HANDOFF_SCAN_PORTS := scan_en scan_in scan_out
+HANDOFF_CHECK_ARGS = --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) --parasitics $(PARASITICS_DIR) \
+  $(if $(HANDOFF_RULES),--rules $(HANDOFF_RULES)) --corners $(HANDOFF_CORNERS) \
+  --power-corners $(HANDOFF_POWER_CORNERS) --held $(HANDOFF_HELD) --tied $(HANDOFF_TIED) \
+  --scan-held $(HANDOFF_SCAN_HELD) --scan-ports $(HANDOFF_SCAN_PORTS)
 
 .PHONY: handoff handoff-views handoff-bad-inputs
 handoff handoff-views handoff-bad-inputs: THREADS := 4
@@ -350,10 +360,7 @@ handoff:
 	test $$failed -eq 0
 
 handoff-views: $(HANDOFF_VIEWS)
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) \
-	  --parasitics $(PARASITICS_DIR) $(if $(HANDOFF_RULES),--rules $(HANDOFF_RULES)) --corners $(HANDOFF_CORNERS) \
-	  --power-corners $(HANDOFF_POWER_CORNERS) --held $(HANDOFF_HELD) --tied $(HANDOFF_TIED) \
-	  --report $(HANDOFF_DIR)/checks.rpt
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --report $(HANDOFF_DIR)/checks.rpt
 
 # Sums of the database's files, which every view is built from. The file is
 # rewritten only when they change, so the views follow the content and never
@@ -380,24 +387,56 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_WORK)/abstract.lef scripts/open_lef
 
 # Timing views
 # One corner a session, since with several corners loaded the fast view takes
-# the slow clock-to-output. They read a copy of the func constraints without
+# the slow clock-to-output. They read a copy of the mode's constraints without
 # set_driving_cell, which would otherwise be counted into every arc, and with
 # SIGNOFF_MODE set, so that scan_en and test_mode are held low as sign-off
 # holds them in func. A model cannot pass on case values that the top sets at
 # its pins, so with them free the test-only paths (the reset bypass, scan_out)
-# would stay in the views.
+# would stay in the func views.
 $(HANDOFF_WORK)/timing.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -q '^set_driving_cell' $<
 	sed '/^set_driving_cell/d' $< > $@
 
+# The scan_shift views take scan_en free, with the input delays that it has
+# in scan_capture, so that the top can time its fall into capture and its
+# rise back into shift. The scan clock is split into one clock a port,
+# because the model keeps only the first port of a clock and would leave
+# ref_clk without arcs. Both keep the waveform and get no latency, so the
+# views hold no skew between the two pins and the top times its own.
+SCAN_ENABLE_CASE := ^set_case_analysis 1 \[get_ports scan_en\]$$
+SCAN_ENABLE_DELAY := ^set_input_delay .* \[get_ports scan_en\]$$
+SCAN_CLOCK := ^create_clock -name scan_clk (-period \S+) \[get_ports \{clk ref_clk\}\]$$
+SCAN_CLOCKS := create_clock -name scan_clk \1 [get_ports clk]\ncreate_clock -name scan_ref_clk \1 [get_ports ref_clk]
+
+$(HANDOFF_WORK)/timing_scan_shift.sdc: $(SCAN_SHIFT_SDC) $(SCAN_CAPTURE_SDC)
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	grep -qE '$(SCAN_ENABLE_CASE)' $<
+	grep -qE '$(SCAN_CLOCK)' $<
+	! grep -q '^set_clock_latency' $<
+	test $$(grep -cE -- '$(SCAN_ENABLE_DELAY)' $(SCAN_CAPTURE_SDC)) -eq 2
+	{ sed -E -e '/^set_driving_cell/d' -e '/$(SCAN_ENABLE_CASE)/d' -e 's/$(SCAN_CLOCK)/$(SCAN_CLOCKS)/' $<; \
+	  printf '\n# Scan enable\n'; grep -E -- '$(SCAN_ENABLE_DELAY)' $(SCAN_CAPTURE_SDC); } > $@
+
+# Write one corner's view: mode, constraints, prefix of the library and log
+define timing_view
+	LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
+	DB_FILE=$(HANDOFF_LAYOUT)/final.odb SPEF_FILE=$< SDC_FILE=$(2) SIGNOFF_MODE=$(1) \
+	LIBRARY_NAME=$(DESIGN_NAME)_$(3)$* DESIGN_NAME=$(DESIGN_NAME) LIBERTY_FILE=$@ \
+	  $(LAYOUT_SHELL) flow/timing_model.tcl > $(HANDOFF_WORK)/$(3)$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(3)$*.log; exit 1; }
+	grep -E '^worst slack' $(HANDOFF_WORK)/$(3)$*.log
+endef
+
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HANDOFF_WORK)/timing.sdc \
                                      flow/timing_model.tcl $(HANDOFF_STAMP)
-	LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
-	DB_FILE=$(HANDOFF_LAYOUT)/final.odb SPEF_FILE=$< SDC_FILE=$(HANDOFF_WORK)/timing.sdc SIGNOFF_MODE=func \
-	LIBRARY_NAME=$(DESIGN_NAME)_$* DESIGN_NAME=$(DESIGN_NAME) LIBERTY_FILE=$@ \
-	  $(LAYOUT_SHELL) flow/timing_model.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
-	grep -E '^worst slack' $(HANDOFF_WORK)/$*.log
+	$(call timing_view,func,$(HANDOFF_WORK)/timing.sdc,)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_scan_shift_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef \
+                                                $(HANDOFF_WORK)/timing_scan_shift.sdc flow/timing_model.tcl \
+                                                $(HANDOFF_STAMP)
+	$(call timing_view,scan_shift,$(HANDOFF_WORK)/timing_scan_shift.sdc,scan_shift_)
 
 # Parasitics
 # Copied with their time, and only when they change, so that the check can
@@ -422,11 +461,11 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).pins: $(HANDOFF_STAMP) scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $(HANDOFF_LAYOUT)/final.def $@
 
 # Worst setup and hold paths of each mode and corner on the same parasitics
-$(HANDOFF_DIR)/timing.rpt: $(HANDOFF_SPEF) $(HANDOFF_STAMP) $(SDC_FILE) $(SCAN_SHIFT_SDC) scripts/worst_paths.py \
-                           scripts/worst_paths.tcl
+$(HANDOFF_DIR)/timing.rpt: $(HANDOFF_SPEF) $(HANDOFF_STAMP) $(SDC_FILE) $(SCAN_SHIFT_SDC) $(SCAN_CAPTURE_SDC) \
+                           scripts/worst_paths.py scripts/worst_paths.tcl scripts/layout_analysis.py
 	$(PYTHON) scripts/worst_paths.py --def $(HANDOFF_LAYOUT)/final.def --spef-dir $(PARASITICS_DIR) \
 	  --build-dir $(HANDOFF_WORK)/timing > $(HANDOFF_WORK)/timing.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing.log; exit 1; }
-	grep -E '^worst_paths: (func|scan_shift) \S+ (setup|hold): worst' $(HANDOFF_WORK)/timing.log
+	grep -E '^worst_paths: (func|scan_shift|scan_capture) \S+ (setup|hold): worst' $(HANDOFF_WORK)/timing.log
 	cp $(HANDOFF_WORK)/timing/worst_paths.rpt $@
 
 # Workload and idle power, on simulations that a folder already holds for
@@ -441,10 +480,7 @@ $(HANDOFF_DIR)/power.rpt: $(HANDOFF_SPEF) $(HANDOFF_STAMP) $(SDC_FILE) scripts/h
 
 # The check's bad inputs, each of which it must fail, on copies of the views
 handoff-bad-inputs: $(HANDOFF_VIEWS)
-	$(PYTHON) scripts/handoff_bad_inputs.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) \
-	  --parasitics $(PARASITICS_DIR) $(if $(HANDOFF_RULES),--rules $(HANDOFF_RULES)) --corners $(HANDOFF_CORNERS) \
-	  --power-corners $(HANDOFF_POWER_CORNERS) --held $(HANDOFF_HELD) --tied $(HANDOFF_TIED) \
-	  --build-dir $(HANDOFF_WORK)/bad
+	$(PYTHON) scripts/handoff_bad_inputs.py --dir $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --build-dir $(HANDOFF_WORK)/bad
 
 # Constraints and taps on the placed design, ahead of routing
 early: $(BUILD_DIR)/global_place/global_place.def

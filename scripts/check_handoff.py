@@ -102,6 +102,11 @@ def liberty_ports(path, design):
     return {name: direction for name, direction in ports.items() if name not in buses}
 
 
+def liberty_name(path):
+    found = re.search(r"^\s*library\s*\(\s*\"?([^\"\s)]+)\"?\s*\)", Path(path).read_text(), re.M)
+    return found.group(1) if found else None
+
+
 def liberty_arcs(path):
     """Timing types by pin, the fastest late clock-to-output of each output,
     and the rising clock's insertion at a sharp edge for each clock pin"""
@@ -215,6 +220,55 @@ def pin_list(path):
     return pins
 
 
+def check_clocks(faults, what, types, insertion, clocks):
+    """Period and insertion of every clock pin. Returns the summary lines."""
+    lines = []
+    for clock in clocks:
+        if "minimum_period" not in types.get(clock, ()):
+            faults.append(f"{what}: clock {clock} has no period")
+        if set(insertion.get(clock, {})) != {"min", "max"}:
+            faults.append(f"{what}: clock {clock} has no insertion delay")
+        elif insertion[clock]["min"] > insertion[clock]["max"]:
+            faults.append(f"{what}: clock {clock}'s shortest insertion exceeds its longest")
+        else:
+            lines.append(f"{what}: {clock} insertion {insertion[clock]['min']:.3f} to "
+                         f"{insertion[clock]['max']:.3f} ns, rising, at a sharp edge")
+    return lines
+
+
+def check_scan_view(faults, what, path, ports, types, clocks, scan_ports, held, rtl):
+    """A scan_shift view: setup and hold on the scan inputs, a clock arc on
+    the scan outputs, arcs on the functional ports and none on the held
+    inputs. Returns the summary line."""
+    scan_inputs = [name for name in scan_ports if rtl[name] == "input"]
+    scan_outputs = [name for name in scan_ports if rtl[name] == "output"]
+    data_inputs = [name for name, direction in rtl.items()
+                   if direction == "input" and name not in clocks + scan_ports + held]
+    data_outputs = [name for name, direction in rtl.items() if direction == "output" and name not in scan_ports]
+    for name in scan_inputs:
+        for check in ("setup_rising", "hold_rising"):
+            if check not in types.get(name, ()):
+                faults.append(f"{what}: scan input {name} has no {check.split('_')[0]} check")
+    for name in scan_outputs:
+        if "rising_edge" not in types.get(name, ()):
+            faults.append(f"{what}: scan output {name} has no clock arc")
+    for name in held:
+        if types.get(name):
+            faults.append(f"{what}: {name} has arcs ({', '.join(sorted(types[name]))}), so the view was not "
+                          f"written with it held")
+    unchecked = [name for name in data_inputs if "setup_rising" not in types.get(name, ())]
+    unclocked = [name for name in data_outputs if "rising_edge" not in types.get(name, ())]
+    for name in unchecked:
+        faults.append(f"{what}: functional input {name} has no setup check")
+    for name in unclocked:
+        faults.append(f"{what}: functional output {name} has no clock arc")
+    with_hold = [name for name in data_inputs if "hold_rising" in types.get(name, ())]
+    return (f"{what}: library {liberty_name(path)}, {len(ports)} pins, {len(scan_inputs)} scan inputs with setup "
+            f"and hold, {len(scan_outputs)} scan outputs clocked, {len(data_inputs) - len(unchecked)} functional "
+            f"inputs with setup ({len(with_hold)} with hold), {len(data_outputs) - len(unclocked)} functional "
+            f"outputs clocked, {len(held)} held without arcs")
+
+
 def compare(faults, what, found, expected):
     """Names and directions of one view against the RTL's"""
     for name in sorted(set(expected) - set(found)):
@@ -276,7 +330,7 @@ def check_timing(faults, path, def_file, spefs):
         if Path(spef).resolve() not in used:
             faults.append(f"timing report does not read {spef}")
     found = {(mode, corner, check): float(slack) for mode, corner, check, slack in TIMING_BLOCK.findall(text)}
-    for mode in layout.MODES:
+    for mode in layout.PATH_MODES:
         for corner in spefs:
             for check in CHECKS:
                 if (mode, corner, check) not in found:
@@ -330,6 +384,8 @@ def main():
     parser.add_argument("--power-corners", nargs="+", required=True)
     parser.add_argument("--held", nargs="*", default=[], help="inputs held constant in the views' mode")
     parser.add_argument("--tied", nargs="*", default=[], help="outputs that the held inputs make constant")
+    parser.add_argument("--scan-held", nargs="*", default=[], help="inputs held constant in the scan_shift views")
+    parser.add_argument("--scan-ports", nargs="*", default=[], help="scan ports, timed in the scan_shift views")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -345,9 +401,11 @@ def main():
         "netlist": views / f"{design}.v",
         "pins": views / f"{design}.pins",
         **{f"lib {corner}": views / f"{design}_{corner}.lib" for corner in args.corners},
+        **{f"scan lib {corner}": views / f"{design}_scan_shift_{corner}.lib" for corner in args.corners},
         **{f"spef {corner}": views / f"{design}_{corner}.spef" for corner in args.corners},
         "sdc func": views / f"{design}.sdc",
         "sdc scan_shift": views / f"{design}_scan_shift.sdc",
+        "sdc scan_capture": views / f"{design}_scan_capture.sdc",
         "timing": views / "timing.rpt",
         "power": views / "power.rpt",
     }
@@ -376,10 +434,16 @@ def main():
     clocks = [clock["port"] for clock in design_file["clocks"]]
     held = [name for name in inputs if base(name) in args.held]
     tied = [name for name in outputs if base(name) in args.tied]
+    scan_held = [name for name in inputs if base(name) in args.scan_held]
+    scan_ports = sorted(name for name in rtl if base(name) in args.scan_ports)
     for name in set(args.held) - {base(name) for name in held}:
         faults.append(f"held input {name} is no input of the RTL")
     for name in set(args.tied) - {base(name) for name in tied}:
         faults.append(f"tied output {name} is no output of the RTL")
+    for name in set(args.scan_held) - {base(name) for name in scan_held}:
+        faults.append(f"scan held input {name} is no input of the RTL")
+    for name in set(args.scan_ports) - {base(name) for name in scan_ports}:
+        faults.append(f"scan port {name} is no port of the RTL")
     summary.append(f"RTL: {len(rtl)} port bits, {len(inputs)} in, {len(outputs)} out")
 
     # Check the layout's pins and routed layers
@@ -435,16 +499,20 @@ def main():
     for name in SUPPLIES:
         if name not in listed:
             faults.append(f"pin order lacks {name}")
-    for mode, source_sdc in (("func", "cell_scheduler.sdc"), ("scan_shift", "cell_scheduler_scan_shift.sdc")):
-        if view[f"sdc {mode}"].read_bytes() != (ROOT / "flow" / source_sdc).read_bytes():
+    for mode, source_sdc in layout.PATH_MODES.items():
+        if view[f"sdc {mode}"].read_bytes() != source_sdc.read_bytes():
             faults.append(f"SDC of {mode} differs from the flow's")
 
     fastest = {}
+    func_ports = {}
     for corner in args.corners:
         # Check one corner's timing view
         library = view[f"lib {corner}"]
         say(f"reading {library} in OpenSTA")
-        compare(faults, f"Liberty {corner}", liberty_ports(library, design), rtl)
+        func_ports[corner] = liberty_ports(library, design)
+        compare(faults, f"Liberty {corner}", func_ports[corner], rtl)
+        if liberty_name(library) != f"{design}_{corner}":
+            faults.append(f"Liberty {corner}: library is named {liberty_name(library)}, not {design}_{corner}")
         types, clock_to_output, insertion = liberty_arcs(library)
         timed = [name for name in inputs if name not in clocks and name not in held]
         unchecked = [name for name in timed if "setup_rising" not in types.get(name, ())]
@@ -459,21 +527,12 @@ def main():
             if types.get(name):
                 faults.append(f"Liberty {corner}: {name} has arcs ({', '.join(sorted(types[name]))}), so the view "
                               f"was not written with {', '.join(args.held)} held")
-        for clock in clocks:
-            if "minimum_period" not in types.get(clock, ()):
-                faults.append(f"Liberty {corner}: clock {clock} has no period")
-            if set(insertion.get(clock, {})) != {"min", "max"}:
-                faults.append(f"Liberty {corner}: clock {clock} has no insertion delay")
-            elif insertion[clock]["min"] > insertion[clock]["max"]:
-                faults.append(f"Liberty {corner}: clock {clock}'s shortest insertion exceeds its longest")
+        lines = check_clocks(faults, f"Liberty {corner}", types, insertion, clocks)
         fastest[corner] = min(clock_to_output.values()) if clock_to_output else 0.0
         summary.append(f"Liberty {corner}: {len(timed) - len(unchecked)} inputs with setup, {len(with_hold)} with "
                        f"hold, {len(clocked) - len(unclocked)} outputs clocked, {len(held)} held and {len(tied)} "
                        f"tied ports without arcs, fastest clock to output {fastest[corner]:.3f} ns")
-        for clock in clocks:
-            if set(insertion.get(clock, {})) == {"min", "max"}:
-                summary.append(f"Liberty {corner}: {clock} insertion {insertion[clock]['min']:.3f} to "
-                               f"{insertion[clock]['max']:.3f} ns, rising, at a sharp edge")
+        summary += lines
 
         # Check that one corner's parasitics are sign-off's of this layout
         spef = view[f"spef {corner}"]
@@ -494,12 +553,37 @@ def main():
         summary.append(f"SPEF {corner}: {len(nets)} nets, the DEF's routed nets"
                        + ("" if extra or bare else " exactly") + (f", extracted with {rules}" if rules else ""))
 
+    scan_fastest = {}
+    for corner in args.corners:
+        # Check one corner's scan_shift view against the RTL and the func view
+        library = view[f"scan lib {corner}"]
+        what = f"Liberty scan_shift {corner}"
+        say(f"reading {library} in OpenSTA")
+        try:
+            ports = liberty_ports(library, design)
+        except RuntimeError as error:
+            faults.append(f"{what} cannot be read: {str(error).splitlines()[-1]}")
+            scan_fastest[corner] = None
+            continue
+        compare(faults, what, ports, rtl)
+        compare(faults, f"{what} against the func view", ports, func_ports[corner])
+        if liberty_name(library) != f"{design}_scan_shift_{corner}":
+            faults.append(f"{what}: library is named {liberty_name(library)}, not {design}_scan_shift_{corner}")
+        types, clock_to_output, insertion = liberty_arcs(library)
+        summary.append(check_scan_view(faults, what, library, ports, types, clocks, scan_ports, scan_held, rtl))
+        summary += check_clocks(faults, what, types, insertion, clocks)
+        scan_fastest[corner] = min(clock_to_output.values()) if clock_to_output else 0.0
+        summary.append(f"{what}: fastest clock to output {scan_fastest[corner]:.3f} ns")
+
     # Each view was written in its own session, so the slow corner's delays
     # must not stand in the faster ones
-    for slower, faster in zip(args.corners, args.corners[1:]):
-        if not fastest[faster] < fastest[slower]:
-            faults.append(f"clock to output at {faster} ({fastest[faster]:.3f} ns) is not below {slower}'s "
-                          f"({fastest[slower]:.3f} ns)")
+    for mode, times in (("func", fastest), ("scan_shift", scan_fastest)):
+        for slower, faster in zip(args.corners, args.corners[1:]):
+            if times[faster] is None or times[slower] is None:
+                continue
+            if not times[faster] < times[slower]:
+                faults.append(f"{mode} clock to output at {faster} ({times[faster]:.3f} ns) is not below "
+                              f"{slower}'s ({times[slower]:.3f} ns)")
 
     # Check the timing and power reports
     say(f"reading {view['timing']}")

@@ -12,6 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 DESIGN = "cell_scheduler"
 TYPICAL = "tt_025C_1v80"
+FAST = "ff_n40C_1v95"
 
 
 def say(message):
@@ -48,20 +49,51 @@ def pin_block(text, name):
     raise RuntimeError(f"pin {name} is not closed")
 
 
-def timing_group(text, name, kind):
-    """The first timing group of a pin with the given timing type"""
-    start, end = pin_block(text, name)
-    block = text[start:end]
+def timing_groups(block):
+    """Start and end of each timing group in a pin group"""
     for opened in re.finditer(r"^\s*timing\(\)\s*\{", block, re.M):
         depth = 0
         for index in range(opened.end() - 1, len(block)):
             depth += {"{": 1, "}": -1}.get(block[index], 0)
             if depth == 0:
-                group = block[opened.start():index + 1]
-                if re.search(rf"timing_type\s*:\s*{kind}\s*;", group):
-                    return group
+                yield opened.start(), index + 1
                 break
+
+
+def timing_group(text, name, kind):
+    """The first timing group of a pin with the given timing type"""
+    start, end = pin_block(text, name)
+    block = text[start:end]
+    for group_start, group_end in timing_groups(block):
+        group = block[group_start:group_end]
+        if re.search(rf"timing_type\s*:\s*{kind}\s*;", group):
+            return group
     raise RuntimeError(f"pin {name} has no {kind} arc")
+
+
+def drop_arcs(path, name, kind=None):
+    """Take a pin's arcs out, or only those of one timing type"""
+    text = path.read_text()
+    start, end = pin_block(text, name)
+    block = text[start:end]
+    kept = []
+    last = 0
+    dropped = 0
+    for group_start, group_end in timing_groups(block):
+        if kind is None or re.search(rf"timing_type\s*:\s*{kind}\s*;", block[group_start:group_end]):
+            kept.append(block[last:group_start])
+            last = group_end
+            dropped += 1
+    if not dropped:
+        raise RuntimeError(f"pin {name} has no {kind or ''} arc to drop")
+    kept.append(block[last:])
+    replace(path, text[:start] + "".join(kept) + text[end:])
+
+
+def drop_pin(path, name):
+    text = path.read_text()
+    start, end = pin_block(text, name)
+    replace(path, text[:start] + text[end + 1:])
 
 
 def add_arc(path, donor, kind, receiver):
@@ -98,6 +130,48 @@ def make_cases(args, build_dir):
     def no_abstract(views_copy, parasitics_copy, stamp):
         (views_copy / f"{DESIGN}.lef").unlink()
 
+    def no_capture_sdc(views_copy, parasitics_copy, stamp):
+        (views_copy / f"{DESIGN}_scan_capture.sdc").unlink()
+
+    def no_fast_scan_view(views_copy, parasitics_copy, stamp):
+        (views_copy / f"{DESIGN}_scan_shift_{FAST}.lib").unlink()
+
+    def held_scan_en(views_copy, parasitics_copy, stamp):
+        drop_arcs(views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib", "scan_en")
+
+    def no_scan_in_hold(views_copy, parasitics_copy, stamp):
+        drop_arcs(views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib", "scan_in[2]", "hold_rising")
+
+    def unclocked_scan_out(views_copy, parasitics_copy, stamp):
+        drop_arcs(views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib", "scan_out[3]")
+
+    def timed_test_mode(views_copy, parasitics_copy, stamp):
+        add_arc(views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib", "evt_valid", "setup_rising", "test_mode")
+
+    def unclocked_data_output(views_copy, parasitics_copy, stamp):
+        drop_arcs(views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib", "sts_valid")
+
+    def one_scan_clock(views_copy, parasitics_copy, stamp):
+        library = views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib"
+        drop_arcs(library, "ref_clk")
+        text = library.read_text()
+        start, end = pin_block(text, "ref_clk")
+        replace(library, text[:start] + re.sub(r"^\s*clock\s*:\s*true\s*;\n", "", text[start:end], flags=re.M)
+                + text[end:])
+
+    def scan_view_without_pin(views_copy, parasitics_copy, stamp):
+        drop_pin(views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib", "sts_ready")
+
+    def misnamed_scan_view(views_copy, parasitics_copy, stamp):
+        library = views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib"
+        replace(library, library.read_text().replace(f"library ({DESIGN}_scan_shift_{TYPICAL})",
+                                                     f"library ({DESIGN}_{TYPICAL})", 1))
+
+    def truncated_scan_view(views_copy, parasitics_copy, stamp):
+        library = views_copy / f"{DESIGN}_scan_shift_{TYPICAL}.lib"
+        text = library.read_text()
+        replace(library, text[:len(text) // 2])
+
     def free_scan_en(views_copy, parasitics_copy, stamp):
         add_arc(views_copy / f"{DESIGN}_{TYPICAL}.lib", "evt_valid", "setup_rising", "scan_en")
 
@@ -132,6 +206,11 @@ def make_cases(args, build_dir):
         replace(report, re.sub(r"^scan_shift ff_n40C_1v95 hold: worst", "scan_shift ff_n40C_1v95 hold: best",
                                report.read_text(), flags=re.M))
 
+    def no_capture_table(views_copy, parasitics_copy, stamp):
+        report = views_copy / "timing.rpt"
+        replace(report, re.sub(rf"^scan_capture {FAST} hold: worst", f"scan_capture {FAST} hold: best",
+                               report.read_text(), flags=re.M))
+
     def no_idle_row(views_copy, parasitics_copy, stamp):
         report = views_copy / "power.rpt"
         replace(report, re.sub(rf"^{TYPICAL}\s+idle\s.*\n", "", report.read_text(), flags=re.M))
@@ -149,12 +228,24 @@ def make_cases(args, build_dir):
     case("no_abstract", f"{DESIGN}.lef is missing", no_abstract)
     case("free_scan_en", "scan_en has arcs", free_scan_en)
     case("clocked_scan_out", "scan_out[0] has arcs", clocked_scan_out)
+    case("no_capture_sdc", f"{DESIGN}_scan_capture.sdc is missing", no_capture_sdc)
+    case("no_fast_scan_view", f"{DESIGN}_scan_shift_{FAST}.lib is missing", no_fast_scan_view)
+    case("held_scan_en", "scan input scan_en has no setup check", held_scan_en)
+    case("no_scan_in_hold", "scan input scan_in[2] has no hold check", no_scan_in_hold)
+    case("unclocked_scan_out", "scan output scan_out[3] has no clock arc", unclocked_scan_out)
+    case("timed_test_mode", "test_mode has arcs", timed_test_mode)
+    case("unclocked_data_output", "functional output sts_valid has no clock arc", unclocked_data_output)
+    case("one_scan_clock", f"scan_shift {TYPICAL}: clock ref_clk has no period", one_scan_clock)
+    case("scan_view_without_pin", "against the func view lacks sts_ready", scan_view_without_pin)
+    case("misnamed_scan_view", f"library is named {DESIGN}_{TYPICAL},", misnamed_scan_view)
+    case("truncated_scan_view", f"Liberty scan_shift {TYPICAL} cannot be read", truncated_scan_view)
     case("other_parasitics", f"SPEF {TYPICAL} is not of this layout", other_parasitics)
     case("stale_parasitics", f"SPEF {TYPICAL} is older than the DEF", stale_parasitics)
     if args.rules:
         case("other_rules", f"SPEF {TYPICAL} was extracted with /elsewhere/", other_rules)
     case("other_netlist", "netlist differs from", other_netlist)
     case("no_hold_table", "no hold table for scan_shift at ff_n40C_1v95", no_hold_table)
+    case("no_capture_table", f"no hold table for scan_capture at {FAST}", no_capture_table)
     case("no_idle_row", f"no idle row at {TYPICAL}", no_idle_row)
     case("changed_layout", "final.v changed after the views were started", changed_layout)
     case("bare_gds_pins", "pin shapes have none on datatype 20", bare_gds_pins)
@@ -172,6 +263,8 @@ def main():
     parser.add_argument("--power-corners", nargs="+", required=True)
     parser.add_argument("--held", nargs="*", default=[])
     parser.add_argument("--tied", nargs="*", default=[])
+    parser.add_argument("--scan-held", nargs="*", default=[])
+    parser.add_argument("--scan-ports", nargs="*", default=[])
     parser.add_argument("--build-dir", required=True)
     args = parser.parse_args()
 
@@ -187,7 +280,8 @@ def main():
         command = [sys.executable, str(ROOT / "scripts/check_handoff.py"), "--dir", str(views_copy),
                    "--layout", args.layout, "--stamp", str(stamp), "--parasitics", str(parasitics_copy),
                    "--corners", *args.corners, "--power-corners", *args.power_corners,
-                   "--held", *args.held, "--tied", *args.tied, "--report", str(report)]
+                   "--held", *args.held, "--tied", *args.tied, "--scan-held", *args.scan_held,
+                   "--scan-ports", *args.scan_ports, "--report", str(report)]
         if args.rules:
             command += ["--rules", args.rules]
         say(f"{name}: checking, log in {log}")

@@ -29,6 +29,11 @@ MODES = {
     "func": ROOT / "flow/cell_scheduler.sdc",
     "scan_shift": ROOT / "flow/cell_scheduler_scan_shift.sdc",
 }
+# scan_capture gives ref_clk the pin skew that the top may leave as source
+# latency, which a clock tree measurement would take for insertion. It is
+# timed for its paths only, so MODES stays the list for the tree and margin
+# figures.
+PATH_MODES = {**MODES, "scan_capture": ROOT / "flow/cell_scheduler_scan_capture.sdc"}
 
 
 def lib_files(corner):

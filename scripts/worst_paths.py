@@ -239,7 +239,7 @@ def main():
                         help="take CORNER.spef from here if it is newer than the layout, else extract it "
                              "(default: sign-off's parasitics)")
     parser.add_argument("--corners", nargs="+", default=list(layout.CORNERS), choices=list(layout.CORNERS))
-    parser.add_argument("--modes", nargs="+", default=list(layout.MODES), choices=list(layout.MODES))
+    parser.add_argument("--modes", nargs="+", default=list(layout.PATH_MODES), choices=list(layout.PATH_MODES))
     parser.add_argument("--paths", type=int, default=PATHS, help="endpoints of each check")
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/worst_paths"))
     args = parser.parse_args()
@@ -247,7 +247,7 @@ def main():
     build_dir = Path(args.build_dir)
     build_dir.mkdir(parents=True, exist_ok=True)
     spef_dirs = args.spef_dir or [ROOT / "build/signoff/cell_scheduler/parasitics"]
-    faults = [f"{path} is missing" for path in [args.def_file] + [layout.MODES[mode] for mode in args.modes]
+    faults = [f"{path} is missing" for path in [args.def_file] + [layout.PATH_MODES[mode] for mode in args.modes]
               if not Path(path).is_file()]
     if faults:
         finish(faults, [], build_dir)
@@ -263,7 +263,7 @@ def main():
             say(f"{mode} {corner}: timing the layout, log in {log}")
             status, text = layout.openroad(ROOT / "scripts/worst_paths.tcl", {
                 "LEF_FILES": layout.LEF_FILES, "LIB_FILES": layout.lib_files(corner), "DEF_FILE": args.def_file,
-                "SPEF_FILE": spefs[corner], "SDC_FILE": layout.MODES[mode], "SIGNOFF_MODE": mode,
+                "SPEF_FILE": spefs[corner], "SDC_FILE": layout.PATH_MODES[mode], "SIGNOFF_MODE": mode,
                 "PATHS": args.paths}, log)
             if status != 0:
                 faults.append(f"{mode} {corner}: the timing session ended with exit code {status} (see {log})")
