@@ -109,7 +109,7 @@ Clock pin     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ============= =============== =============== ===============
 
 The port budgets below count from the block's mean clock arrival at its port
-registers. In scan shift the same trees carry the scan clock from both pins.
+registers. In test mode the same trees carry the scan clock from both pins.
 
 Test controls
 -------------
@@ -119,11 +119,23 @@ Mode             Clocks                       ``scan_en`` ``test_mode`` ``rst_n`
 ================ ============================ =========== ============= ======================
 ``func``         ``clk`` and ``ref_clk``      low         low           as the system needs
 ``scan_shift``   one 25 MHz clock on both     high        high          held high
+``scan_capture`` one 25 MHz clock on both     low         high          held high
 ================ ============================ =========== ============= ======================
 
-``scan_out`` is low whenever ``test_mode`` is low. Note that a scan capture
-(``scan_en`` low with ``test_mode`` high) is neither mode, and neither set of
-constraints times it.
+``scan_out`` is low whenever ``test_mode`` is low. A pattern is one capture
+edge between two shifts. ``scan_en`` falls within the tester's budget after
+the last shift edge and rises within it after the capture edge, as the
+interface document gives (Cell scheduler interface, section Test mode).
+
+In test mode your tree may leave at most 0.5 ns between the scan clock's
+arrivals at the ``clk`` and ``ref_clk`` pins, either way round. The capture
+constraints time the ``ref_clk`` pin on a clock of its own,
+``scan_ref_clk``, with the scan clock's edges and that spread as source
+latency. It
+bounds the hold of the reference toggle into its synchronizer, which changes
+on the capture edge, and of ``scan_in[0]`` into the first reference flop of
+its chain, whose budget counts from the core registers. You measure the skew between the two pins in your
+own timing of the test modes, since the views leave it to you.
 
 Port budgets
 ------------
@@ -132,22 +144,33 @@ The budgets are the outside delays that the block's constraints assume, at
 the slow corner, with each input driven by ``sky130_fd_sc_hd__buf_4`` and each
 output loaded with 10 fF.
 
-=============================== ============= ==========================
-Ports                           Direction     Outside delay (ns)
-=============================== ============= ==========================
-``evt_valid``, ``evt_data``     in            5.8
-``evt_ready``                   out           5.8
-``sts_valid``, ``sts_data``     out           5.1
-``sts_ready``                   in            5.1
-``grant_valid``, ``grant_flow`` out           6.4
-``xoff``                        in            7.0
-``scan_in``, ``scan_out``       in, out       8.0 (``scan_shift``)
-=============================== ============= ==========================
+=============================== ========= ========== ================ ================
+Ports                           Direction ``func``   ``scan_shift``   ``scan_capture``
+=============================== ========= ========== ================ ================
+``evt_valid``, ``evt_data``     in        5.8        8.0              8.0
+``evt_ready``                   out       5.8        8.0              8.0
+``sts_valid``, ``sts_data``     out       5.1        8.0              8.0
+``sts_ready``                   in        5.1        8.0              8.0
+``grant_valid``, ``grant_flow`` out       6.4        8.0              8.0
+``xoff``                        in        7.0        8.0              8.0
+``scan_in``                     in        bound      8.0              8.0
+``scan_out``                    out       8.0        8.0              8.0
+``scan_en``                     in        held low   held high        8.0
+``test_mode``                   in        held low   held high        held high
+``rst_n``, ``ref_rst_n``        in        bound      bound            bound
+=============================== ========= ========== ================ ================
 
-Every input goes to a register and every output comes from one, except
-``sts_ready``, which selects the load of the status output register. The
-constraints of both modes are ``flow/cell_scheduler.sdc`` and
-``flow/cell_scheduler_scan_shift.sdc``.
+The figures are outside delays in ns, and each input's hold budget is 0 ns
+after the edge. Every input goes to a register and every output comes from
+one, except ``sts_ready``, which selects the load of the status output
+register. In ``func``, ``scan_in`` has no clock of its own, since one chain
+starts on the reference flops, and is bounded to one core period (12.8 ns)
+from the pin to its first flop instead. The raw resets are bounded the same
+way in every mode, and have no hold check. In the test modes every port takes
+the tester's budget, a fifth of the 40 ns period on each side. The
+constraints of the three modes are ``flow/cell_scheduler.sdc``,
+``flow/cell_scheduler_scan_shift.sdc`` and
+``flow/cell_scheduler_scan_capture.sdc``.
 
 Hand-off views
 --------------
@@ -173,10 +196,13 @@ File                                Contents
                                     the top cell copied from datatype 16 to 20
 ``cell_scheduler.lef``              abstract of the block
 ``cell_scheduler_CORNER.lib``       timing view of one corner, mode ``func``
+``cell_scheduler_scan_shift_``      timing view of one corner, mode
+``CORNER.lib``                      ``scan_shift`` with ``scan_en`` timed
 ``cell_scheduler.v``                final netlist
 ``cell_scheduler_CORNER.spef``      sign-off's parasitics of one corner
 ``cell_scheduler.sdc``              constraints of mode ``func``
 ``cell_scheduler_scan_shift.sdc``   constraints of mode ``scan_shift``
+``cell_scheduler_scan_capture.sdc`` constraints of mode ``scan_capture``
 ``cell_scheduler.pins``             edge, order, layer and position of every
                                     pin
 ``timing.rpt``                      the five worst setup and hold endpoints
@@ -208,8 +234,33 @@ way. In the views
 ``scan_en``, ``test_mode`` and ``scan_out`` therefore have no arcs, and
 ``scan_in`` keeps the one-period bound of the ``func`` constraints as its
 setup check and has no hold check. You hold ``scan_en`` and ``test_mode`` low
-in your ``func`` timing. There is no view of ``scan_shift``; you time the scan
-ports of that mode against its budgets.
+in your ``func`` timing.
+
+The ``scan_shift`` views time the test modes. They are written from that
+mode's constraints with ``test_mode`` held high and ``scan_en`` left free, so
+that ``scan_en`` keeps its setup and hold checks with the tester's budget of
+the capture constraints. They hold setup and hold on ``scan_in`` and
+``scan_en``, clock arcs on ``scan_out`` and the functional ports as the test
+modes see them, and no arc on ``test_mode``. The scan clock is split into one
+clock a pin (``scan_clk`` on ``clk``, ``scan_ref_clk`` on ``ref_clk``) with no
+skew between them, since a timing model keeps only the first port of a clock
+and would leave ``ref_clk`` without arcs. You drive the tester's clock onto
+both pins and time your own skew between them against the 0.5 ns above.
+
+================= =================================== ==========================
+Mode at the top   Timing view                         Block constraints
+================= =================================== ==========================
+``func``          ``cell_scheduler_CORNER.lib``       ``cell_scheduler.sdc``
+``scan_shift``    ``cell_scheduler_scan_shift_``      ``cell_scheduler_scan_``
+                  ``CORNER.lib``                      ``shift.sdc``
+``scan_capture``  ``cell_scheduler_scan_shift_``      ``cell_scheduler_scan_``
+                  ``CORNER.lib``                      ``capture.sdc``
+================= =================================== ==========================
+
+One test view serves both test modes because the kit's scan flops and clock
+gates check their data and scan inputs without a condition on the scan
+enable, so the register paths of capture are those of shift. The block's own
+capture constraints add the pin skew, which the view leaves to you.
 
 Each timing view is written in a session of its own, with that corner's cell
 library, the SRAM's typical view and that corner's parasitics. With several
@@ -247,23 +298,29 @@ The target fails unless the following hold for each database:
   name and direction,
 * the LEF has the DEF's size and closes every layer that the block routes on,
 * every pin shape of the GDS top cell has a twin on datatype 20,
-* every input of each Liberty view but the clocks and the held test controls
-  has a setup check, every output but ``scan_out`` a clock arc, each clock a
-  minimum period and an insertion delay, and the held controls and
+* every input of each ``func`` view but the clocks and the held test
+  controls has a setup check, every output but ``scan_out`` a clock arc, each
+  clock a minimum period and an insertion delay, and the held controls and
   ``scan_out`` no arc at all,
+* each ``scan_shift`` view names its library, has the ``func`` view's pins,
+  setup and hold on every ``scan_in`` bit and on ``scan_en``, a clock arc on
+  every ``scan_out`` bit and every functional output, a setup check on every
+  functional input, a period and an insertion delay on both clock pins, and
+  no arc on ``test_mode``,
 * the fastest clock-to-output falls from the slow corner to the fast one,
 * each SPEF is sign-off's, is newer than the DEF, names the block, gives
   parasitics for exactly the nets that the DEF routes, and was extracted with
   that corner's rules of the database's kit (the kit's own for the frozen
   database, the updated ones for the ECO),
-* the constraint files equal the flow's,
+* the constraint files of all three modes equal the flow's,
 * the timing report reads the same layout and parasitics and has a setup and
   a hold table for every mode and corner, without a fault,
 * the power report reads the same netlist, layout and parasitics, and gives
   both runs at both of its corners.
 
 ``make handoff-bad-inputs`` (with ``HANDOFF_DATABASE`` as above) feeds the
-check a copy of a database's views with one fault each, such as a Liberty
-view with an arc on ``scan_en``, a SPEF with one net left out or extracted
+check a copy of a database's views with one fault each, such as a ``func``
+view with an arc on ``scan_en``, a ``scan_shift`` view without one or
+without a ``scan_out`` arc, a SPEF with one net left out or extracted
 with other rules, or a timing report without a table, and fails unless the
 check fails every one of them and passes the views as built.

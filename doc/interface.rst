@@ -300,3 +300,34 @@ packet's last word when the lane's FIFO is empty and the status output is
 taken: at most 23 cycles, plus one cell time when a refresh is due in the same
 M slot. An access runs in a cell time's M slot when its last word is accepted
 by phase 0 of that cell time.
+
+Test mode
+---------
+
+A stuck-at pattern is loaded and unloaded through the eight chains in scan
+shift and applied in one capture cycle between them. The tester drives one
+25 MHz clock (40 ns) on both ``clk`` and ``ref_clk``, holds ``test_mode``
+high and ``rst_n`` and ``ref_rst_n`` high through shift and capture, and
+moves only ``scan_en`` between the two.
+
+======================= =========== ============= ==========================
+Cycle                   ``scan_en`` ``test_mode`` ``rst_n``, ``ref_rst_n``
+======================= =========== ============= ==========================
+shift (load and unload) high        high          high
+capture                 low         high          high
+======================= =========== ============= ==========================
+
+Every input, ``scan_en`` included, may change from 0 to 8 ns after a rising
+edge of the scan clock and must then hold until the next one. ``scan_en``
+therefore falls within 8 ns after the last shift edge, a whole period before
+the capture edge, and rises within 8 ns after the capture edge, ahead of the
+first unload edge. The outputs, ``scan_out`` among them, are valid from 8 ns
+before each rising edge until that edge. The figures count from the block's
+mean clock arrival at its registers, as the budgets of ``func`` do.
+
+The ``clk`` and ``ref_clk`` pins may see the tester's clock up to 0.5 ns apart,
+either way round, and the block must capture correctly with that skew. Capture
+runs at the scan clock's 40 ns, and there is no
+at-speed capture. The chains' order and length, and what the clock gates, the
+SRAMs and the reset bypass do in capture, are in the specification (section
+Scan test).

@@ -337,17 +337,19 @@ test enable (``scan_en``) opens it.
 Clocks, modes and resets
 ------------------------
 
-=========== ============ ============================= ========= ==============
-Clock       SDC name     Source                        Period    Mode
-=========== ============ ============================= ========= ==============
-core        ``clk``      port ``clk``                  12.8 ns   ``func``
-reference   ``ref_clk``  port ``ref_clk``              51.44 ns  ``func``
-scan shift  ``scan_clk`` ports ``clk`` and ``ref_clk`` 40 ns     ``scan_shift``
-=========== ============ ============================= ========= ==============
+=============== ================ ============================= ========= ================
+Clock           SDC name         Source                        Period    Mode
+=============== ================ ============================= ========= ================
+core            ``clk``          port ``clk``                  12.8 ns   ``func``
+reference       ``ref_clk``      port ``ref_clk``              51.44 ns  ``func``
+scan shift      ``scan_clk``     ports ``clk`` and ``ref_clk`` 40 ns     ``scan_shift``
+scan capture    ``scan_clk``     port ``clk``                  40 ns     ``scan_capture``
+scan capture    ``scan_ref_clk`` port ``ref_clk``              40 ns     ``scan_capture``
+=============== ================ ============================= ========= ================
 
 Setup uncertainty is 0.38 ns and hold uncertainty 0.05 ns for every clock.
 ``clk`` and ``ref_clk`` are asynchronous. The only crossing is the reference
-toggle, through a two-flop synchronizer. In scan shift the chip's test
+toggle, through a two-flop synchronizer. In test mode the chip's test
 controller drives one 25 MHz clock on both clock ports, so the design has no
 clock mux.
 
@@ -368,7 +370,10 @@ of 7.4e-6 units a tick accumulates to 0.12 ms a day, which is far inside the
 window and is corrected by software through ``RTC_INC_WRITE`` where it
 matters.
 
-Scan: full scan with ``scan_en``, ``test_mode`` and eight chains,
+Scan test
+~~~~~~~~~
+
+The block has full scan with ``scan_en``, ``test_mode`` and eight chains,
 ``scan_in[7:0]`` to ``scan_out[7:0]``, declared in the RTL and stitched by
 location after global placement. Every clock gate takes ``scan_en`` on its
 test enable. The reference-domain flops form the head of one chain and pass
@@ -378,18 +383,77 @@ holds data and has no reset, so it drives ``scan_out`` through an AND gate
 with ``test_mode``. In func ``scan_out`` is then low from power-up on, as in
 the RTL, and a four-state simulation of the netlist sees no unknown there.
 
-The block's Liberty views model mode ``func`` as sign-off times it, with
-``scan_en`` and ``test_mode`` held low. A timing model cannot pass on case
-values that the top level sets at its pins, so a view written with the test
-controls free would keep the paths that exist only in test, such as the raw
-reset through the ``test_mode`` bypass to every register, and a top-level
+A stuck-at pattern shifts in with ``scan_en`` high, is captured by one edge
+with ``scan_en`` low, and shifts out with ``scan_en`` high again, all with
+``test_mode`` high and the same 25 MHz clock on both clock pins. The interface
+document (section Test mode) gives the cycle at the ports, when ``scan_en``
+may change, and the skew that the chip's top may leave between the ``clk``
+and ``ref_clk`` pins. In the capture cycle the design behaves as follows.
+
+* Each lane's clock gate follows its functional enable, since its test enable
+  is low. A lane whose enable flop was loaded low gets no capture edge, and
+  its registers keep the values shifted in. The pattern generator must model
+  the gates, which are ordinary scan-visible logic.
+* ``test_mode`` hands ``rst_n`` and ``ref_rst_n`` past both reset
+  synchronizers to every register. The tester holds both high, so no register
+  is reset in capture, and the synchronizers' own flops capture like any
+  other.
+* The lock-up latch feeds only the scan input of the first core flop of its
+  chain, which ``scan_en`` low deselects, so it plays no part in capture.
+* The SRAMs are in no chain. Their inputs come from scan flops and their
+  clocks run in shift, so their contents and outputs are unknown to the
+  patterns. The pattern generator treats them as black boxes with unknown
+  outputs, and the read registers that load from them are masked in capture.
+  Scan does not test the arrays.
+* The reference toggle flips on the capture edge and its synchronizer's first
+  flop samples it on the same edge. That path is the one that the pin skew
+  endangers, and it is timed with it.
+
+At-speed capture is not part of the test plan. The requirements give only the
+25 MHz scan clock, and the block has no clock mux or pulse generator to make a
+launch and capture pair 12.8 ns apart, so scan tests stuck-at faults and no
+delay faults. Capture therefore runs at 40 ns like shift.
+
+The register paths of capture are those that ``scan_shift`` already times. The
+kit's scan flop (``sdfxtp``, ``sdfrtp`` and the like) checks its data and scan
+inputs without a condition on the scan enable, and its clock gate
+(``sdlclkp``) its two enables alike, so sign-off times the data paths in
+``scan_shift`` with the same clock, period and ``test_mode`` as in capture.
+The worst-path record lists both modes side by side. Mode ``scan_capture``
+(``flow/cell_scheduler_scan_capture.sdc``) therefore carries what capture
+adds to ``scan_shift``:
+
+* ``scan_en`` free and timed as a tester input against ``scan_clk`` at every
+  scan flop and clock gate, on its rise and on its fall,
+* the pin skew. The ``ref_clk`` pin takes the scan clock as a clock of its
+  own, ``scan_ref_clk``, with the same edges and a source latency of -0.5 to
+  +0.5 ns, so that every path between the two trees is timed with the skew
+  and paths inside either tree are not. The configurations declare the two
+  clocks related. Sign-off takes a source latency only on a clock, and on one
+  clock for both pins the spread would also reach every port path, whose
+  reference pin earns no reconvergence credit.
+* the tester's budgets on every other port, as in ``scan_shift``,
+* the raw resets bounded to one core period, as in ``scan_shift``.
+
+Timing views
+~~~~~~~~~~~~
+
+The block's Liberty views of ``func`` model that mode as sign-off times it,
+with ``scan_en`` and ``test_mode`` held low. A timing model cannot pass on
+case values that the top level sets at its pins, so a view written with the
+test controls free would keep the paths that exist only in test, such as the
+raw reset through the ``test_mode`` bypass to every register, and a top-level
 timing of ``func`` would judge them. In these views ``scan_en``,
 ``test_mode`` and ``scan_out`` have no timing arcs and ``scan_in`` has its
 setup bound and no hold check, and the top level holds ``scan_en`` and
-``test_mode`` low in ``func``. Mode ``scan_shift`` has no timing view; the
-top level times the scan ports against the budgets of that mode's
-constraints. Scan capture (``scan_en`` low with ``test_mode`` high) is timed
-by neither mode's constraints.
+``test_mode`` low in ``func``.
+
+The views of ``scan_shift`` are written from that mode's constraints with
+``scan_en`` left free, so that it keeps its setup and hold checks, and with
+``test_mode`` held high. They serve the top level's timing of both test
+modes. The scan clock is split into one clock a pin, with the same edges,
+because a timing model keeps only the first port of a clock. They carry no
+pin skew, since the top level times its own skew between the two clock pins.
 
 Floorplan and clocking
 ----------------------
