@@ -52,18 +52,24 @@ not match the RTL that sign-off reads.
 Clocks and ports
 ----------------
 
-``flow/cell_scheduler.sdc`` constrains mode ``func`` and
-``flow/cell_scheduler_scan_shift.sdc`` mode ``scan_shift``. Both give every
-clock 0.38 ns of setup and 0.05 ns of hold uncertainty.
+``flow/cell_scheduler.sdc`` constrains mode ``func``,
+``flow/cell_scheduler_scan_shift.sdc`` mode ``scan_shift`` and
+``flow/cell_scheduler_scan_capture.sdc`` mode ``scan_capture``. Each gives
+every clock 0.38 ns of setup and 0.05 ns of hold uncertainty. The flow of the
+frozen database reads the first two, and the ECO's repair stage all three.
 
-============ ============= ============= =================================
-Clock        Ports         Period (ns)   Mode
-============ ============= ============= =================================
-``clk``      ``clk``       12.8          func
-``ref_clk``  ``ref_clk``   51.44         func
-``scan_clk`` ``clk``,      40            scan_shift
-             ``ref_clk``
-============ ============= ============= =================================
+================ ============= ============= =================================
+Clock            Ports         Period (ns)   Mode
+================ ============= ============= =================================
+``clk``          ``clk``       12.8          func
+``ref_clk``      ``ref_clk``   51.44         func
+``scan_clk``     ``clk``,      40            scan_shift
+                 ``ref_clk``
+``scan_clk``     ``clk``       40            scan_capture
+``scan_ref_clk`` ``ref_clk``   40, source    scan_capture
+                               latency -0.5
+                               to +0.5
+================ ============= ============= =================================
 
 Port budgets count from the mean clock arrival at the registers, through
 sign-off's ``at_mean_arrival``, so they follow the built tree. Every input is
@@ -76,9 +82,10 @@ Ports                        Delay outside (ns)     Mode
 ``sts_*`` in and out         0 to 5.1               func
 ``grant_*`` out              0 to 6.4               func
 ``xoff`` in                  0 to 7.0               func
-``scan_out`` out             0 to 8.0               func, scan_shift
-``scan_in`` in               0 to 8.0               scan_shift
-all other data ports         0 to 8.0               scan_shift
+``scan_out`` out             0 to 8.0               all three
+``scan_in`` in               0 to 8.0               scan_shift, scan_capture
+``scan_en`` in               0 to 8.0               scan_capture
+all other data ports         0 to 8.0               scan_shift, scan_capture
 ============================ ====================== ================
 
 In ``func`` the paths below have a bound in place of a clock, and no hold
@@ -96,7 +103,8 @@ From                              Bound (ns) Why
 ================================= ========== =================================
 
 Sign-off holds ``scan_en`` and ``test_mode`` low in ``func`` and high in
-``scan_shift``. The flow reads only the ``func`` file and leaves both free, so
+``scan_shift``, and in ``scan_capture`` holds ``test_mode`` high and times
+``scan_en`` as a tester input. The flow reads only the ``func`` file and leaves both free, so
 that the shift paths between flops get hold repair. There ``scan_en`` and
 ``scan_in`` also count from ``clk`` under the 12.8 ns bound, and ``scan_in``
 keeps its hold check into the core flops, so that the first flop of each

@@ -639,8 +639,9 @@ replace  each barred instance replaced by allowed cells of the same function,
          with every unchanged cell locked while the new and resized cells are
          legalized
 repair   slew, setup and hold in ``func`` with ``scan_en`` and ``test_mode``
-         free, then hold in ``scan_shift``, on the frozen layout's updated
-         parasitics, with the barred cells as don't-use
+         free, then hold in ``scan_shift`` and in ``scan_capture``, on the
+         frozen layout's updated parasitics, with the barred cells as
+         don't-use
 route    incremental global route, the wires of every net whose pins changed
          or moved taken out, detailed route of those nets, antenna repair,
          fill and supply connections, then the database, DEF, netlist and GDS
