@@ -2,9 +2,12 @@ Design review
 =============
 
 Before design work, concrete cases were worked through the plan (R1 to R9),
-and a second pass through it added cases S1 to S4. Every finding below was
-fixed in the specification before the RTL was written, and each has a test or
-a run that covers it. Bench runs are named as in ``design.json``.
+and a second pass through it added cases S1 to S4. Every one of these was
+fixed in the specification before the RTL was written. The scan capture
+change of release 1.1 was read the same way against the plan and the
+constraints as built (C1 to C4), and was fixed in the constraints, the
+documents and the ECO's repair stage, with the RTL unchanged. Each finding has
+a test or a run that covers it. Bench runs are named as in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +69,22 @@ a run that covers it. Bench runs are named as in ``design.json``.
      - medium
      - A counter read also waits until every arrival taken from a FIFO has been counted or not.
      - Bench ``test=framing``: a counter read right behind arrivals that are dropped.
+   * - C1. In capture the tester's clock reaches ``clk`` and ``ref_clk`` through different paths of the chip's top, and nothing bounds the difference. ``u_rtc.ref_toggle`` changes on the capture edge and ``u_rtc.u_toggle_sync.meta`` samples it on the same edge with +0.153 ns of hold at ff and no skew, so with ``clk`` 0.16 ns after ``ref_clk`` a good die fails its pattern. One clock on both ports hides this.
+     - high
+     - The integration notes allow 0.5 ns between the pins. ``scan_capture`` times the ``ref_clk`` pin on its own clock with that spread as source latency, and the ECO's repair stage repairs hold in that mode. ``scan_in[0]`` into the first reference flop turned out to miss too. The frozen database misses both (-0.347 ns at ff) and stays as it is, listed in ``signoff/pending``.
+     - Sign-off slack ``hold/scan_capture`` at every corner on both databases (runs ``signoff_frozen_1_1`` and ``signoff_eco_1_1``).
+   * - C2. Sign-off holds ``scan_en`` constant in ``func`` and ``scan_shift``, so its arrival at the scan flops and the four clock gates is checked in no mode, nor is the ECO's capacitance rise on it. A late fall at a closed lane's gate lets the capture edge through, and a late flop takes its scan input in place of D.
+     - medium
+     - ``scan_capture`` leaves ``scan_en`` free and times it as a tester input against the scan clock with an 8 ns budget, on its rise and fall, at every scan flop and clock gate. The integration notes give the budget.
+     - Sign-off slack in ``scan_capture``, and the mode's worst paths through ``scan_en`` (run record Worst paths).
+   * - C3. The kit's scan flop and clock gate check their inputs without a condition on the scan enable, so ``scan_shift`` already times the data paths of capture with the same clock, period and ``test_mode``. A capture mode that differs only by ``scan_en`` low adds nothing.
+     - medium
+     - ``scan_capture`` carries what capture adds (C1, C2, the tester's port budgets and the reset bounds), and the specification states that the register paths are shared with ``scan_shift``.
+     - ``make worst-paths``: both modes side by side (run record Worst paths).
+   * - C4. In capture ``test_mode`` hands the raw resets to every register, and the configurations' reset entries cover ``func`` and the bypass entry ``scan_shift`` alone, so sign-off's crossings check fails in capture.
+     - low
+     - A bypass entry for ``scan_capture`` in both configurations, with the tester holding both resets high through capture, and the capture constraints bound the resets to one core period as ``scan_shift`` does.
+     - Sign-off crossings in ``scan_capture`` on both databases.
 
 Checked and found sound
 -----------------------

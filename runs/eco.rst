@@ -68,6 +68,19 @@ rewired the 8,344 nets whose pins had changed or moved. Detailed routing ended
 with no violation, and its antenna pass added 99 jumpers, 3 diodes and one
 gate with an open output, after which no antenna fault was left.
 
+The gate was ``antload1``, a ``sky130_fd_sc_hd__buf_1`` whose input joined
+``net3957`` (from ``rebuffer3957`` to the B1 input of ``_35242_``) and whose
+output was left open. The antenna rule limits a net's metal area against the
+gate area that it drives, so the buffer's input gate raised the area that
+the net could carry on its lower layers. The router's antenna repair chooses
+such a gate where the diodes that the net would need would make up a large
+part of its load, since one gate input adds less capacitance than several
+diodes. It therefore served the repair, and the stage was not changed. The
+frozen database holds 66 such gates from the flow's own antenna repair
+(``antload*``), which the ECO keeps. The ECO database of release 1.1,
+rebuilt with a third repair pass, added no such gate, because its antenna
+pass closed every net with jumpers and 2 diodes (section Release 1.1 below).
+
 ============================================ =========
 Change                                       Instances
 ============================================ =========
@@ -150,6 +163,20 @@ hold slack, worst (ns)           +0.021         +0.014         +0.164
 latest clock arrival, ss (ns)    3.113          3.175          3.184
 clock slew at registers, tt (ps) 124.7          \-             136.3
 ================================ ============== ============== ==============
+
+Release 1.1
+-----------
+
+Release 1.1 gave the repair stage a third pass, hold in ``scan_capture``, and
+rebuilt the ECO database from the same frozen one (scripts of commit
+``e285421``, run ``signoff_eco_1_1``: SIGNOFF PASS, 30 checks, in three
+modes). The pass added 12 hold buffers, for the paths between the two clock
+pins that the mode's 0.5 ns of pin skew reaches, so the ECO now adds 53 hold
+buffers and 2 diodes and changes 96 of the 35,764 other instances (0.27%).
+Setup at the slow corner is +0.661 ns, hold at the fast corner +0.163 ns in
+every mode, and the clock slew at the registers 146.4 ps at the typical
+corner. The run record Scan capture gives the figures. The rest of this
+record describes the ECO database of release 1.0.
 
 Unchecked
 ---------

@@ -88,7 +88,7 @@ As on the layout of ``f4d3c4c``, the wires are short, so placement alone will
 not move this path much. The latency difference between the core tree and
 lane 0's tree is the one term that a change of the clock trees can take back.
 The logic depth is set by the frozen RTL, so only an ECO can shorten the chain
-itself, and the kit update's capacitance costs the setup figure 0.296 ns (run
+itself, and the kit update's capacitance costs the setup figure 0.299 ns (run
 record Margin under the kit update's RC). No SRAM arc bounds the slow
 corner; at the typical and fast corners the read of ``dout1`` into its
 register is the worst setup endpoint, with the chosen 2.00 derate on the
@@ -100,6 +100,43 @@ the ``xoff`` inputs at the fast corner (+0.142 ns in both modes). The
 reference toggle into its synchronizer, which held the worst hold figure at
 +0.021 ns in ``scan_shift`` before the flow repaired hold in that mode, is
 +0.153 ns.
+
+Scan capture
+------------
+
+Release 1.1 adds ``scan_capture`` to the report, on the same layout and
+parasitics (``make worst-paths`` of commit ``8de1af1``, nine sessions). Its
+setup list at every corner is that of ``scan_shift``, the raw core reset's
+spread to lane 0's eligibility flops, and so are its hold endpoints from
+``xoff[2]``, ``xoff[3]`` and ``scan_in[5]`` on, with the same slack to the
+picosecond. This is what the specification says of the kit's scan cells,
+whose checks carry no condition on the scan enable: ``scan_shift`` already
+times the data paths of capture. What capture adds stands at the head of its
+hold lists::
+
+   scan_capture ff_n40C_1v95 hold: worst -0.347 ns
+      -0.347 scan_clk      0  0  0.242  0.001  -  +0.605  -      clock skew  u_rtc.ref_toggle -> u_rtc.u_toggle_sync.meta/D
+      -0.322 scan_ref_clk  1  1  0.169  0.007  -  +0.682  0.018  clock skew  scan_in[0] -> u_ref_reset.stage[0]/SCD
+      +0.099 scan_ref_clk  4  4  0.561  0.085  -  +0.682  0.028  clock skew  scan_en -> u_rtc.ref_toggle/SCE
+
+========================================= ======== ======== ======== ========
+Worst hold (ns), frozen layout            ss       tt       ff       group
+========================================= ======== ======== ======== ========
+``scan_shift``, any endpoint              +0.553   +0.255   +0.142
+``scan_capture``, reference toggle        +0.191   -0.171   -0.347   skew
+``scan_capture``, ``scan_in[0]``          +0.207   -0.234   -0.322   skew
+``scan_capture``, ``scan_en`` at the      \-       \-       +0.099   skew
+reference flops
+========================================= ======== ======== ======== ========
+
+A dash marks an endpoint that is not among the five worst. The two misses
+are the paths between the two clock pins, which the 0.5 ns of
+pin skew now reaches. The reference toggle has +0.153 ns and ``scan_in[0]``
++0.178 ns at the fast corner without it. ``scan_en``'s setup is at least
++28.4 ns at the lane clock gates and its hold +0.099 ns at the reference
+flops and +0.558 ns at the core ones, at the fast corner. The frozen database
+keeps both misses (``signoff/pending``), and the ECO database repairs them
+(run record Scan capture).
 
 Unchecked
 ---------
