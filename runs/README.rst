@@ -35,11 +35,20 @@ SRAM views and pins,  SRAM pin       +2.177    \-       +0.235   \-         \-  
 overflow trials (23)  route          \-        \-       \-       0 to 43    0       \-           ``closure_routing``
 ``signoff_frozen``,   sign-off       +1.309    0        +0.142   2          0       528,518      ``signoff_frozen``
 frozen database       (PASS)
-margin under the      timing,        +1.014    0        +0.147   \-         \-      \-           ``kit_update_margin``
+margin under the      timing,        +1.012    0        +0.147   \-         \-      \-           ``kit_update_margin``
 updated RC, frozen    updated RC
 ``signoff_eco``,      sign-off on    +0.672    0        +0.163   \-         0       541,532      ``eco``
 ECO database          updated kit
                       (PASS)
 hand-off views, both  views and      +0.672    \-       +0.142   \-         \-      \-           ``handoff``
 databases             their checks
+scan capture timing,  timing, three  +1.309    0        -0.347   \-         \-      \-           ``scan_capture``
+frozen, first form    modes
+sign-off 1.1,         sign-off       +1.309    0        -0.347   2          0       528,518      ``scan_capture``
+frozen database       (OPEN, listed)
+sign-off 1.1, ECO     sign-off on    +0.661    0        +0.163   \-         0       541,596      ``scan_capture``
+database              updated kit
+                      (PASS)
+hand-off views 1.1,   views and      +0.661    \-       -0.347   \-         \-      \-           ``handoff``
+both databases        their checks
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================

@@ -138,3 +138,35 @@ Unchecked
   script beside each SPEF. It does not extract again to compare.
 * The power simulations run the cells in zero delay, so glitch power is not
   counted.
+
+Release 1.1
+-----------
+
+``make handoff`` of release 1.1 (hand-off scripts of commit ``8de1af1``) adds
+a ``scan_shift`` view of each database and corner and the ``scan_capture``
+constraints, and was run on both databases with the parasitics of runs
+``signoff_frozen_1_1`` and ``signoff_eco_1_1``: 2 passed, 0 failed. Each
+``scan_shift`` view is written from that mode's constraints with ``scan_en``
+free and with the scan clock split into one clock a pin, because the timing
+model kept only the first port of a clock and left ``ref_clk`` without arcs
+(integration notes, section Timing views). The ECO database's check gives,
+for each corner::
+
+   Liberty scan_shift ss_100C_1v60: library cell_scheduler_scan_shift_ss_100C_1v60, 130 pins, 9 scan inputs with setup and hold, 8 scan outputs clocked, 40 functional inputs with setup (38 with hold), 70 functional outputs clocked, 1 held without arcs
+   Liberty scan_shift ss_100C_1v60: clk insertion 2.523 to 2.821 ns, rising, at a sharp edge
+   Liberty scan_shift ss_100C_1v60: ref_clk insertion 2.797 to 2.797 ns, rising, at a sharp edge
+   timing: worst hold +0.163 ns (func, ff_n40C_1v95)
+   timing: worst setup +0.661 ns (func, ss_100C_1v60)
+
+The nine scan inputs are the eight ``scan_in`` bits and ``scan_en``. The two
+functional inputs without a hold check are the resets, which no mode checks
+for hold. The frozen database's timing report gives its worst hold as
+-0.347 ns in ``scan_capture`` at ff, its listed miss (run record Scan
+capture); the check reports slack and does not judge it. ``make
+handoff-bad-inputs`` passed on both databases, 24 bad copies each, among them
+a ``scan_shift`` view without ``scan_en``'s arcs, one without a ``scan_out``
+arc, one missing for a corner, and a folder without the capture constraints.
+
+The sessions of the ``scan_shift`` views print their slack without input
+drivers, as the ``func`` ones do, so hold at ff reads +0.079 ns on the ECO
+database against sign-off's +0.164 ns.
