@@ -319,9 +319,9 @@ capture                 low         high          high
 
 Every input, ``scan_en`` included, may change from 0 to 8 ns after a rising
 edge of the scan clock and must then hold until the next one. ``scan_en``
-therefore falls within 8 ns after the last shift edge, a whole period before
-the capture edge, and rises within 8 ns after the capture edge, ahead of the
-first unload edge. The outputs, ``scan_out`` among them, are valid from 8 ns
+therefore falls within 8 ns after the last shift edge and has settled at
+every scan flop and clock gate by the capture edge, one period later. It
+rises within 8 ns after the capture edge, ahead of the first unload edge. The outputs, ``scan_out`` among them, are valid from 8 ns
 before each rising edge until that edge. The figures count from the block's
 mean clock arrival at its registers, as the budgets of ``func`` do.
 
