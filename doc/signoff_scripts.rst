@@ -20,7 +20,15 @@ You run every script, and then the bad input of each, with::
 ``make signoff`` runs them too, after the sign-off command.
 
 Each step runs even when an earlier one fails, and the last line counts them.
-A single step is a target of its own (``signoff-scan``, ``signoff-unknowns``,
+A step that fails while ``signoff/pending`` holds a row for it, keyed
+``cell_scheduler/scripts/STEP`` (``cell_scheduler_eco/scripts/STEP`` for the
+ECO database's run, ``make eco-signoff-scripts``), counts as a listed miss,
+and the row's reason is printed. A listed step that passes, or a row that
+names no step of the run, fails the target, so that the list stays current.
+The target then exits with 0 only when every failing step is listed, as
+sign-off's own verdict is OPEN and not FAIL when every failed item is.
+``make eco`` treats the ECO's checks the same way, with keys
+``cell_scheduler_eco/checks/STEP``. A single step is a target of its own (``signoff-scan``, ``signoff-unknowns``,
 ``signoff-clocks``, ``signoff-outline``, ``signoff-power``,
 ``signoff-congestion`` and ``signoff-bad-inputs``). Results and logs go to
 ``build/cell_scheduler/signoff_scripts/``. The whole target takes about ten
