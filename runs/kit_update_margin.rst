@@ -112,7 +112,8 @@ Unchecked
   on seven bad inputs. It passed all eight.
 * The first run, on the layout of ``f4d3c4c``, used OpenROAD's own timer on a
   snapshot and was not repeated.
-* Only OpenRCX was run with the updated rules. Sign-off's extraction reads
-  the kit's own rules, so a sign-off run shows none of the update.
+* The frozen configuration's sign-off extracts with the kit's own rules, so
+  its runs show none of the update. The ECO configuration's sign-off names
+  the updated rules for each corner (run record Kit update ECO).
 * Figures on paths through the SRAMs rest on the macro's typical view with
   the derates of the specification's section SRAM timing, and are estimates.
