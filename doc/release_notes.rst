@@ -1,12 +1,74 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``5e89865``, whose RTL, constraints, flow and checks
+the release runs used. The commits after it change documents and records
+only. It times the block in a third mode,
+``scan_capture``, and gives the chip's top a timing view of the test modes.
+The RTL and the frozen database are those of release 1.0, and the ECO
+database is rebuilt from the frozen one by the ECO scripts of commit
+``e285421``.
+
+============== ================================================ =====================
+Database       What it is                                       Sign-off
+============== ================================================ =====================
+frozen         the closed layout, the final stage of the flow   ``signoff_frozen_1_1``
+               at commit ``5555c17``, on the kit as installed   (SIGNOFF OPEN)
+ECO            the frozen layout brought onto the late kit      ``signoff_eco_1_1``
+               update by an ECO, which chip integration takes   (SIGNOFF PASS)
+============== ================================================ =====================
+
+What changed since 1.0:
+
+* ``flow/cell_scheduler_scan_capture.sdc`` times what a pattern's capture
+  cycle adds to ``scan_shift``: ``scan_en`` as a tester input at every scan
+  flop and clock gate, 0.5 ns of skew between the ``clk`` and ``ref_clk``
+  pins (the ``ref_clk`` pin on its own clock, ``scan_ref_clk``, with that
+  spread as source latency), the tester's port budgets and the raw resets.
+  Both configurations time the mode, and name the modes of each port and
+  crossing entry. The locked ``scan_clk`` entry covers both test modes.
+* The ECO's repair stage repairs hold in ``scan_capture`` too. It added 12
+  hold buffers, and the ECO now changes 96 of the 35,764 other instances
+  (0.27%).
+* ``make handoff`` writes a ``scan_shift`` Liberty view of each database and
+  corner, with ``scan_en`` timed, and checks it. ``make worst-paths`` lists
+  ``scan_capture`` beside the other modes.
+* ``signoff/pending`` lists every miss of ``make signoff``: the frozen
+  database's ``scan_capture`` hold at tt and ff (-0.234 and -0.347 ns) and
+  its 2 tracks of global-routing overflow. ``make signoff-scripts`` and
+  ``make eco`` count a failing step with a row as a listed miss, and fail on
+  a row under which nothing fails.
+* ``make kit-margin`` takes the updated-rules figures of the ECO's count
+  stage, so that the records give one setup figure (+1.012 ns) for the frozen
+  layout under the updated rules.
+* The specification, interface document and integration notes describe the
+  capture cycle, and the review table gains C1 to C4.
+
+Both configurations were run with the release bars, under which a listed
+miss fails (run record Release 1.1). The ECO database passed:
+``SIGNOFF PASS cell_scheduler_eco: 31 passed``, the record check within 2% of
+``runs/signoff.csv``. The frozen database failed on its two listed
+``scan_capture`` hold misses, as the bars require::
+
+   FAIL  slack        64 of 66 items passed, 1767 s
+           fail hold/scan_capture/tt_025C_1v80: -0.23375 ns (at least 0), scan_in[0] to u_ref_reset.stage[0]$_DFF_PN0_/SCD; ...
+           fail hold/scan_capture/ff_n40C_1v95: -0.34737 ns (at least 0), u_rtc.ref_toggle$_DFF_PP0_/Q to u_rtc.u_toggle_sync.meta$_DFF_PP0_/D; ...
+   SIGNOFF FAIL cell_scheduler (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
+
+The frozen database is therefore not signed off at this release, and the ECO
+database is. CLEAN_RUN
+
 Release 1.0
 -----------
 
-Release 1.0 of the cell scheduler is the head of main that carries these
-notes. Its RTL, constraints, flow and checks are those of commit ``457d02e``,
-and the commits after it change documents and records only. The runs that
+Release 1.0 is commit ``d66f531``. Its RTL, constraints, flow and checks are
+those of commit ``457d02e``, and the commits between the two change documents
+and records only. ``git checkout d66f531`` and the commands below build it.
+Note that its limits file predates the locked ``scan_clk`` entry of release
+1.1, so sign-off's lock check fails on it now. The runs that
 the records give were made with the scripts of earlier commits; the changes
 since then share repeated code between scripts, and the ECO database and the
 reports that were rebuilt with them came out the same. It holds two databases of
@@ -20,6 +82,12 @@ frozen         the closed layout, the final stage of the flow   ``signoff_frozen
 ECO            the frozen layout brought onto the late kit      ``signoff_eco``
                update by an ECO, which chip integration takes
 ============== ================================================ ===================
+
+Both configurations passed sign-off with the release bars, and ``make
+signoff`` from a clean checkout rebuilt both databases exactly and passed
+both sign-offs in 51 minutes (run record Release 1.0). It exited with an
+error, because the project's check of global routing overflow failed on the
+frozen flow's 2 tracks, which had no row in ``signoff/pending`` then.
 
 What you build
 --------------
@@ -41,12 +109,6 @@ Command                    Result
                            databases
 ``make ci``                the landing checks that ``.ci/run`` runs
 ========================== ====================================================
-
-Both configurations passed sign-off with the release bars, and ``make
-signoff`` from a clean checkout rebuilt both databases exactly and passed
-both sign-offs in 51 minutes (run record Release 1.0). It exits with an
-error, because the project's check of global routing overflow fails on the
-frozen flow's 2 tracks.
 
 Open items
 ----------
