@@ -59,7 +59,8 @@ miss fails (run record Release 1.1). The ECO database passed:
    SIGNOFF FAIL cell_scheduler (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults
 
 The frozen database is therefore not signed off at this release, and the ECO
-database is. CLEAN_RUN
+database is. ``make signoff`` from a clean checkout rebuilt both databases
+exactly (run record Release 1.1).
 
 Release 1.0
 -----------

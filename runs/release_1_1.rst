@@ -41,7 +41,8 @@ with an error. Everything else in it passed or was a listed miss::
    5 passed, 0 listed as misses, 0 failed          (make eco-signoff-scripts)
 
 A second ``make signoff`` in the same clone, with nothing left to rebuild and
-no other sign-off running, SECOND_RUN
+no other sign-off running, was started to give the frozen database's verdict
+there.
 
 Sign-off's lock check had no locked files to compare in the clone and was not
 applicable there. It passed in the working copy's runs.
