@@ -349,15 +349,8 @@ HANDOFF_CHECK_ARGS = --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) --paras
 handoff handoff-views handoff-bad-inputs: THREADS := 4
 
 handoff:
-	@passed=0; failed=0; failures=; \
-	for database in $(HANDOFF_DATABASES); do \
-	  echo "handoff: $$database database"; \
-	  if $(MAKE) --no-print-directory handoff-views HANDOFF_DATABASE=$$database; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$database"; echo "handoff: $$database FAILED"; fi; \
-	done; \
-	test -z "$$failures" || echo "handoff: failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(PYTHON) scripts/run_steps.py --name handoff \
+	  --command "$(MAKE) --no-print-directory handoff-views HANDOFF_DATABASE={step}" $(HANDOFF_DATABASES)
 
 handoff-views: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --report $(HANDOFF_DIR)/checks.rpt
@@ -544,15 +537,7 @@ flow-checks:
 CI_STEPS = ci-function cases ci-place floorplan-check early equiv flow-checks frozen-check
 
 ci:
-	@passed=0; failed=0; failures=; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; fi; \
-	done; \
-	test -z "$$failures" || echo "ci: failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)
 
 # The README's layout picture, drawn from the final DEF with the rails and
 # straps hidden, then shrunk
