@@ -60,7 +60,9 @@ miss fails (run record Release 1.1). The ECO database passed:
 
 The frozen database is therefore not signed off at this release, and the ECO
 database is. ``make signoff`` from a clean checkout rebuilt both databases
-exactly (run record Release 1.1).
+exactly, and a second run in that checkout exited with 0 in 60 minutes, with
+the frozen database's sign-off OPEN on its listed items, the ECO's PASS, and
+every failing own script listed (run record Release 1.1).
 
 Release 1.0
 -----------

@@ -41,8 +41,15 @@ with an error. Everything else in it passed or was a listed miss::
    5 passed, 0 listed as misses, 0 failed          (make eco-signoff-scripts)
 
 A second ``make signoff`` in the same clone, with nothing left to rebuild and
-no other sign-off running, was started to give the frozen database's verdict
-there.
+no other sign-off running, ran both sign-offs and every script and exited
+with 0 in 60 minutes, every failure of it listed::
+
+   SIGNOFF OPEN cell_scheduler (not signed off): 28 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff-scripts: listed misses: signoff-congestion
+   6 passed, 1 listed as misses, 0 failed          (make signoff-scripts)
+   SIGNOFF PASS cell_scheduler_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   5 passed, 0 listed as misses, 0 failed          (make eco)
+   5 passed, 0 listed as misses, 0 failed          (make eco-signoff-scripts)
 
 Sign-off's lock check had no locked files to compare in the clone and was not
 applicable there. It passed in the working copy's runs.
