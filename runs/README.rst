@@ -51,4 +51,7 @@ database              updated kit
                       (PASS)
 hand-off views 1.1,   views and      +0.661    \-       -0.347   \-         \-      \-           ``handoff``
 both databases        their checks
+release 1.1, release  sign-off with  +0.661    0        -0.347   2          0       \-           ``release_1_1``
+bars and clean        release bars;
+checkout              clean rebuild
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
