@@ -328,6 +328,5 @@ mean clock arrival at its registers, as the budgets of ``func`` do.
 The ``clk`` and ``ref_clk`` pins may see the tester's clock up to 0.5 ns apart,
 either way round, and the block must capture correctly with that skew. Capture
 runs at the scan clock's 40 ns, and there is no
-at-speed capture. The chains' order and length, and what the clock gates, the
-SRAMs and the reset bypass do in capture, are in the specification (section
-Scan test).
+at-speed capture. What the clock gates, the SRAMs and the reset
+bypass do in capture is in the specification (section Scan test).
