@@ -319,14 +319,15 @@ capture                 low         high          high
 
 Every input, ``scan_en`` included, may change from 0 to 8 ns after a rising
 edge of the scan clock and must then hold until the next one. ``scan_en``
-therefore falls within 8 ns after the last shift edge and has settled at
-every scan flop and clock gate by the capture edge, one period later. It
-rises within 8 ns after the capture edge, ahead of the first unload edge. The outputs, ``scan_out`` among them, are valid from 8 ns
-before each rising edge until that edge. The figures count from the block's
-mean clock arrival at its registers, as the budgets of ``func`` do.
+therefore falls within 8 ns after the last shift edge and has settled at every
+scan flop and clock gate by the capture edge, one period later. It rises within
+8 ns after the capture edge, ahead of the first unload edge. The outputs,
+``scan_out`` among them, are valid from 8 ns before each rising edge until that
+edge. The figures count from the block's mean clock arrival at its registers,
+as the budgets of ``func`` do.
 
 The ``clk`` and ``ref_clk`` pins may see the tester's clock up to 0.5 ns apart,
 either way round, and the block must capture correctly with that skew. Capture
-runs at the scan clock's 40 ns, and there is no
-at-speed capture. What the clock gates, the SRAMs and the reset
-bypass do in capture is in the specification (section Scan test).
+runs at the scan clock's 40 ns, and there is no at-speed capture. What the
+clock gates, the SRAMs and the reset bypass do in capture is in the
+specification (section Scan test).
