@@ -3,7 +3,6 @@
 
 import argparse
 import filecmp
-import hashlib
 import json
 import os
 import re
@@ -280,14 +279,6 @@ def compare(faults, what, found, expected):
             faults.append(f"{what}: {name} is {found[name]}, the RTL's is {expected[name]}")
 
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def check_stamp(faults, stamp, layout_files):
     """The layout files must still have the sums that the views were started from"""
     sums = dict((Path(path).resolve(), value) for value, path in
@@ -296,7 +287,7 @@ def check_stamp(faults, stamp, layout_files):
         recorded = sums.get(Path(path).resolve())
         if recorded is None:
             faults.append(f"{stamp} has no sum of {path}")
-        elif sha256(path) != recorded:
+        elif layout.sha256(path) != recorded:
             faults.append(f"{path} changed after the views were started from it")
 
 

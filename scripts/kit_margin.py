@@ -2,10 +2,8 @@
 """Timing margin of the frozen layout under the kit update's RC"""
 
 import argparse
-import hashlib
 import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
@@ -34,14 +32,6 @@ def rules_file(folder, corner):
     return Path(folder) / f"rules.openrcx.sky130A.{layout.CORNERS[corner]}.calibre"
 
 
-def digest(path):
-    hashed = hashlib.sha256()
-    with open(path, "rb") as source:
-        for block in iter(lambda: source.read(1 << 20), b""):
-            hashed.update(block)
-    return hashed.hexdigest()
-
-
 def count_stage(count_dir, def_file, rules, sdcs, corners, modes):
     """Slack of each mode and corner from the count stage's report, and its
     parasitics, with the faults that keep them from this layout and these rules"""
@@ -58,7 +48,7 @@ def count_stage(count_dir, def_file, rules, sdcs, corners, modes):
     listed = set(re.findall(r"^([0-9a-f]{64})\s", stamp.read_text(), re.M))
     for path in [def_file, database, *rules, *sdcs]:
         say(f"looking for {path} in {stamp}")
-        if digest(path) not in listed:
+        if layout.sha256(path) not in listed:
             faults.append(f"{stamp} does not list {path}; the count stage timed other inputs")
 
     # Check that the report and parasitics come from one run after the stamp
@@ -82,19 +72,6 @@ def count_stage(count_dir, def_file, rules, sdcs, corners, modes):
     wanted = {(mode, corner) for mode in modes for corner in corners}
     lines = [line for line in text.splitlines() if COUNT_LINE.match(line) and tuple(line.split()[1:3]) in wanted]
     return {"slacks": slacks, "lines": lines, "database": database}, spefs, faults
-
-
-def session(shell, env, log):
-    """Run the margin script in the layout shell; returns the exit code and the log"""
-    command = [shell, "-exit", "-no_init", "-no_splash", "-threads", str(layout.THREADS),
-               str(ROOT / "scripts/kit_margin.tcl")]
-    full_env = dict(os.environ)
-    full_env.update({key: " ".join(str(item) for item in value) if isinstance(value, list) else str(value)
-                     for key, value in env.items()})
-    Path(log).parent.mkdir(parents=True, exist_ok=True)
-    with open(log, "w") as output:
-        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=full_env, cwd=ROOT).returncode
-    return status, Path(log).read_text()
 
 
 def read_figures(mode, corner, variant, text, log):
@@ -243,9 +220,10 @@ def main():
                     continue
                 log = build_dir / variant / f"{mode}_{corner}.log"
                 say(f"timing {mode} at {corner} with the {variant} parasitics, log in {log}")
-                status, text = session(args.layout_shell, {
+                status, text = layout.openroad(ROOT / "scripts/kit_margin.tcl", {
                     "LIB_FILES": layout.lib_files(corner), "DB_FILE": count["database"],
-                    "SPEF_FILE": spefs[variant][corner], "SDC_FILE": sdc, "SIGNOFF_MODE": mode}, log)
+                    "SPEF_FILE": spefs[variant][corner], "SDC_FILE": sdc, "SIGNOFF_MODE": mode}, log,
+                    shell=args.layout_shell)
                 if status != 0:
                     faults.append(f"{mode} {corner} {variant}: the timing session ended with exit code {status}"
                                   f" (see {log})")

@@ -1,5 +1,6 @@
 """Timing and power sessions on the final layout"""
 
+import hashlib
 import os
 import subprocess
 import sys
@@ -40,10 +41,10 @@ def lib_files(corner):
     return [CELL_LIBS / f"sky130_fd_sc_hd__{corner}.lib", VIEWS / f"{SRAM}.lib"]
 
 
-def openroad(script, env, log):
-    """Run a Tcl script in OpenROAD with the given variables. Returns the
-    exit code and the log."""
-    command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(THREADS), str(script)]
+def openroad(script, env, log, shell="openroad"):
+    """Run a Tcl script in OpenROAD, or in another layout shell that takes its
+    options, with the given variables. Returns the exit code and the log."""
+    command = [shell, "-exit", "-no_init", "-no_splash", "-threads", str(THREADS), str(script)]
     full_env = dict(os.environ)
     full_env.update({key: " ".join(str(item) for item in value) if isinstance(value, list) else str(value)
                      for key, value in env.items()})
@@ -51,6 +52,15 @@ def openroad(script, env, log):
     with open(log, "w") as output:
         status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=full_env, cwd=ROOT).returncode
     return status, Path(log).read_text()
+
+
+def sha256(path):
+    """Checksum of a file, read in blocks"""
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def parasitics(def_file, corners, spef_dirs, build_dir, say):

@@ -9,6 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from results import finish
+
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/kit_margin.py"
 CORNER = "ss_100C_1v60"
@@ -140,14 +142,7 @@ def main():
             faults.append(f"no report matching '{report}' (see {work / f'bad{index}/run.log'})")
         results.append((name, faults))
 
-    failed = 0
-    for name, faults in results:
-        say(f"{'PASS' if not faults else 'FAIL'} {name}")
-        for fault in faults:
-            say(f"  {fault}")
-        failed += bool(faults)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    finish(results, say)
 
 
 if __name__ == "__main__":

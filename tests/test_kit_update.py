@@ -9,6 +9,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from results import finish
+
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts/kit_update.py"
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -178,14 +180,7 @@ def main():
                     faults.append("an output of an earlier run was left in place")
                 results.append((name, faults))
 
-    failed = 0
-    for name, faults in results:
-        say(f"{'PASS' if not faults else 'FAIL'} {name}")
-        for fault in faults:
-            say(f"  {fault}")
-        failed += bool(faults)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    finish(results, say)
 
 
 if __name__ == "__main__":
