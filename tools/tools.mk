@@ -59,3 +59,13 @@ endef
 # log.
 check_route_overflow = $(PYTHON) tools/check_route_log.py $(ORFS_LOGS)/5_1_grt.log
 test_route_overflow = $(PYTHON) tools/test_check_route_log.py
+
+# Stuck-at fault proofs
+# Each fault of the list $(2) is planted into a copy of the netlist $(1) and
+# proved against it in the folder $(3), with the registers cut by name, the
+# test mode's constants held and the SRAMs compared at their pins. Four proofs
+# run side by side on two CPUs each.
+define prove_faults
+	$(PYTHON) tools/prove_faults.py --netlist $(1) --faults $(2) --work-dir $(3) \
+	  --liberty $(SLOW_LIB) --liberty $(VIEWS_DIR)/$(SRAM).lib --jobs 4 --threads 2
+endef
