@@ -30,10 +30,14 @@ def quiet_sram_model(build_dir):
     return path
 
 
-def simulate(top, files, log, plusargs=(), cells=False, activity=None, activity_from_ns=None, seed=None):
+def simulate(top, files, log, plusargs=(), cells=False, activity=None, activity_from_ns=None, seed=None,
+             threads=None, timeout=None):
     """Compile and run one testbench, with the kit's cell models in zero
-    delay if cells is set. Returns the exit code and the log."""
+    delay if cells is set. Returns the exit code and the log. The exit code
+    is None where the run was stopped after timeout seconds."""
     command = [str(SIMULATE), "--top", top]
+    if threads is not None:
+        command += ["--threads", str(threads)]
     if cells:
         command.append("--gates")
     if activity:
@@ -50,7 +54,14 @@ def simulate(top, files, log, plusargs=(), cells=False, activity=None, activity_
     with open(log, "w") as output:
         output.write(" ".join(command) + "\n")
         output.flush()
-        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT).returncode
+        process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT)
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            process.wait()
+            output.write(f"\nsimulation stopped after {timeout} s\n")
+            status = None
     return status, Path(log).read_text()
 
 
