@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+"""Pattern generator on small circuits with hand-derived answers"""
+
+import os
+import sys
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT))
+
+from atpg import liberty, sat  # noqa: E402
+from atpg.engine import Model as Engine  # noqa: E402
+from atpg.model import Model, ModelError  # noqa: E402
+
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+CELLS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+SRAM_LIB = PDK_ROOT / f"sky130A/libs.ref/sky130_sram_macros/lib/{SRAM}_TT_1p8V_25C.lib"
+HD = "sky130_fd_sc_hd__"
+ALL = np.uint64(0xFFFFFFFFFFFFFFFF)
+results = []
+
+
+def say(message):
+    print(f"test_generator: {message}", flush=True)
+
+
+def check(name, condition, detail=""):
+    results.append((name, bool(condition)))
+    say(f"{'pass' if condition else 'FAIL'}: {name}{f' ({detail})' if detail else ''}")
+
+
+def netlist(body, inputs, outputs):
+    """A flat module of kit cells"""
+    ports = ", ".join(inputs + outputs)
+    lines = [f"module top ({ports});"]
+    lines += [f" input {name};" for name in inputs]
+    lines += [f" output {name};" for name in outputs]
+    lines.append(body)
+    lines.append("endmodule")
+    handle = tempfile.NamedTemporaryFile("w", suffix=".v", delete=False, dir=BUILD)
+    handle.write("\n".join(lines) + "\n")
+    handle.close()
+    return handle.name
+
+
+def fault(model, site, value):
+    return model.faults[2 * model.site_index[site] + value]
+
+
+def setup(model, fixed_ports=None, unknown_macros=True, observe_macros=False):
+    """Capture set-up: fixed inputs by port name, clocks giving an edge,
+    macro outputs unknown or free, latch states unknown"""
+    fixed = {model.inputs[port]: value for port, value in (fixed_ports or {}).items()}
+    for port in model.clock_ports:
+        if port in model.inputs:
+            fixed[model.inputs[port]] = 1
+    unknown = [register.state for register in model.registers if register.kind != "ff"]
+    if unknown_macros:
+        unknown += model.unknowns
+    observe = set(model.outputs.values()) | {register.next for register in model.registers if register.kind == "ff"}
+    if observe_macros:
+        observe |= {node for _, _, node in model.macro_pins}
+    return sat.Setup(model, fixed, unknown, observe)
+
+
+def detects(model, setup_, assignment, injections):
+    """Fault simulation of one solver pattern with the engine"""
+    engine = Engine(model.op, model.start, model.fanin, threads=1)
+    high = np.full((1, model.size), ALL, dtype=np.uint64)
+    low = np.full((1, model.size), ALL, dtype=np.uint64)
+    for node, value in {**setup_.fixed, **assignment}.items():
+        high[0, node] = ALL if value else 0
+        low[0, node] = 0 if value else ALL
+    good_high, good_low = engine.good_sim(high, low)
+    starts = np.array([0, len(injections)], dtype=np.int32)
+    nodes = np.array([node for node, _ in injections], dtype=np.int32)
+    values = np.array([value for _, value in injections], dtype=np.uint8)
+    observe = np.array(sorted(setup_.observe), dtype=np.int32)
+    valid = np.full((1, len(observe)), ALL, dtype=np.uint64)
+    detected, _ = engine.fault_sim(good_high, good_low, starts, nodes, values, observe, valid)
+    return bool(detected[0, 0])
+
+
+def redundant_fault(library):
+    """y = a | (a & b): the AND's b input stuck-at-1 gives a | a = a"""
+    path = netlist(f" {HD}and2_1 g1 (.A(a), .B(b), .X(n1));\n {HD}or2_1 g2 (.A(a), .B(n1), .X(y));",
+                   ["a", "b"], ["y"])
+    model = Model(path, library, clocks=())
+    free = setup(model)
+    result, _ = sat.target(free, fault(model, "g1/B", 1).injections, 1000)
+    check("redundant: g1/B stuck-at-1 proved untestable", result == sat.UNTESTABLE, result)
+    result, assignment = sat.target(free, fault(model, "g1/B", 0).injections, 1000)
+    check("redundant: g1/B stuck-at-0 is redundant too (a & b only matters when a is 1)",
+          result == sat.UNTESTABLE, result)
+    result, assignment = sat.target(free, fault(model, "g2/A", 0).injections, 1000)
+    check("redundant: g2/A stuck-at-0 is detected with a = 1",
+          result == sat.DETECTED and assignment.get(model.inputs["a"]) == 1
+          and detects(model, free, assignment, fault(model, "g2/A", 0).injections), result)
+
+
+def gated_register(library):
+    """A register behind a clock gate whose enable comes from a register: the
+    fault on its data input shows only where the gate's enable was loaded 1"""
+    body = f"""
+ {HD}sdlclkp_1 gate (.CLK(clk), .GATE(enable), .SCE(scan_en), .GCLK(gclk));
+ {HD}sdfxtp_1 enable_reg (.CLK(clk), .D(enable_next), .SCD(scan_in), .SCE(scan_en), .Q(enable));
+ {HD}sdfxtp_1 data_reg (.CLK(gclk), .D(n1), .SCD(enable), .SCE(scan_en), .Q(q));
+ {HD}and2_1 g1 (.A(a), .B(b), .X(n1));
+ {HD}buf_1 g2 (.A(q), .X(y));
+ {HD}buf_1 g3 (.A(a), .X(enable_next));"""
+    path = netlist(body, ["clk", "scan_en", "scan_in", "a", "b"], ["y"])
+    model = Model(path, library, clocks=("clk",))
+    capture = setup(model, {"scan_en": 0})
+    injections = fault(model, "g1/X", 0).injections
+    result, assignment = sat.target(capture, injections, 1000)
+    enable_state = next(register.state for register in model.registers if register.name == "enable_reg")
+    data_state = next(register.state for register in model.registers if register.name == "data_reg")
+    check("gated register: g1/X stuck-at-0 detected with the gate's enable loaded 1 and a = b = 1",
+          result == sat.DETECTED and assignment.get(enable_state) == 1 and assignment.get(model.inputs["a"]) == 1
+          and assignment.get(model.inputs["b"]) == 1 and detects(model, capture, assignment, injections), result)
+    shut = dict(assignment or {})
+    shut[enable_state] = 0
+    check("gated register: the same pattern with the enable loaded 0 does not detect it (the register holds)",
+          not detects(model, capture, shut, injections))
+    result, _ = sat.target(capture, fault(model, "gate/GATE", 1).injections, 1000)
+    check("gated register: the gate's GATE stuck-at-1 is detected (enable loaded 0, new data differs)",
+          result == sat.DETECTED, result)
+
+
+def black_box(library):
+    """A fault whose only load is an SRAM input: untestable in capture, seen
+    once the macro's pins are observed"""
+    pins = ", ".join([".din0({" + ", ".join(["n1"] * 32) + "})", ".dout0()", ".addr0(8'b0)", ".wmask0(4'b1111)", ".csb0(1'b0)",
+                      ".web0(1'b0)", ".clk0(clk)", ".dout1()", ".addr1(8'b0)", ".csb1(1'b1)", ".clk1(clk)"])
+    body = f"""
+ {HD}and2_1 g1 (.A(a), .B(b), .X(n1));
+ {SRAM} ram ({pins});
+ {HD}and2_1 g2 (.A(a), .B(c), .X(y));"""
+    path = netlist(body, ["clk", "a", "b", "c"], ["y"])
+    model = Model(path, library, clocks=("clk",))
+    capture = setup(model)
+    result, _ = sat.target(capture, fault(model, "g1/B", 0).injections, 1000)
+    check("black box: g1/B stuck-at-0 untestable with the SRAM's outputs unknown", result == sat.UNTESTABLE, result)
+    relaxed = setup(model, unknown_macros=False, observe_macros=True)
+    result, _ = sat.target(relaxed, fault(model, "g1/B", 0).injections, 1000)
+    check("black box: detected once the SRAM's pins are observed (cause: SRAM)", result == sat.DETECTED, result)
+    result, _ = sat.target(capture, fault(model, "g2/B", 0).injections, 1000)
+    check("black box: a fault beside it (g2/B stuck-at-0) is detected", result == sat.DETECTED, result)
+
+
+def reconvergence(library):
+    """y = s ^ s through two buffers: the stem's faults change nothing, while
+    a branch fault shows, so stem and branch are not equivalent"""
+    body = f"""
+ {HD}buf_1 stem (.A(a), .X(s));
+ {HD}buf_1 left (.A(s), .X(p));
+ {HD}buf_1 right (.A(s), .X(q));
+ {HD}xor2_1 join (.A(p), .B(q), .X(y));"""
+    path = netlist(body, ["a"], ["y"])
+    model = Model(path, library, clocks=())
+    stem = fault(model, "stem/X", 0)
+    branch = fault(model, "left/A", 0)
+    check("reconvergence: the stem and branch stuck-at-0 are kept apart by collapsing",
+          stem.representative != branch.representative)
+    free = setup(model)
+    result, _ = sat.target(free, stem.injections, 1000)
+    check("reconvergence: the stem stuck-at-0 is redundant", result == sat.UNTESTABLE, result)
+    result, assignment = sat.target(free, branch.injections, 1000)
+    check("reconvergence: the branch stuck-at-0 is detected with a = 1",
+          result == sat.DETECTED and assignment.get(model.inputs["a"]) == 1, result)
+    single = fault(model, "left/X", 0)
+    check("reconvergence: a one-load net's driver and load faults are collapsed",
+          single.representative == fault(model, "join/A", 0).representative)
+
+
+BAD_CELLS = """library (bad) {
+  cell (odd_latch) {
+    pin (D) { direction : input; }
+    pin (E) { direction : input; }
+    pin (Q) { direction : output; function : "IQ"; }
+    statetable ("D E", "IQ") { table : "H H : - : H, L H : - : L, - L : - : N"; }
+  }
+  cell (no_function) {
+    pin (A) { direction : input; }
+    pin (Y) { direction : output; }
+  }
+  cell (unknown_pin) {
+    pin (A) { direction : input; }
+    pin (Y) { direction : output; function : "(A&B)"; }
+  }
+}
+"""
+
+
+def refused_cell(library):
+    """Cells the Liberty reader cannot take"""
+    path = Path(BUILD) / "bad.lib"
+    path.write_text(BAD_CELLS)
+    bad = liberty.Library([path])
+    for name in ("odd_latch", "no_function", "unknown_pin"):
+        try:
+            bad.cell(name)
+            refused = False
+        except liberty.LibertyError as error:
+            refused = True
+            detail = str(error)
+        check(f"Liberty: {name} refused", refused, detail if refused else "read without an error")
+    both = liberty.Library([CELLS, path])
+    body = f" {HD}buf_1 g1 (.A(a), .X(n1));\n no_function g2 (.A(n1), .Y(y));"
+    try:
+        Model(netlist(body, ["a"], ["y"]), both, clocks=())
+        refused = False
+    except ModelError:
+        refused = True
+    check("Liberty: a netlist holding a refused cell fails to build", refused)
+
+
+def main():
+    global BUILD
+    BUILD = tempfile.mkdtemp(prefix="atpg_generator_")
+    library = liberty.Library([CELLS, SRAM_LIB], macros=[SRAM])
+    for case in (redundant_fault, gated_register, black_box, reconvergence, refused_cell):
+        try:
+            case(library)
+        except Exception as error:  # a crash is a failed case
+            check(f"{case.__name__} ran", False, f"{type(error).__name__}: {error}")
+    failed = [name for name, passed in results if not passed]
+    say(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
