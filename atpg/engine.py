@@ -46,7 +46,7 @@ def load_library():
     library.fs_seq_sim.restype = number
     library.fs_seq_sim.argtypes = [pointer, size, size, pointer, pointer, pointer, size, pointer, pointer, size,
                                    pointer, size, pointer, size, pointer, size, pointer, pointer, pointer, pointer,
-                                   pointer, ctypes.c_char_p, number]
+                                   pointer, pointer, pointer, ctypes.c_char_p, number]
     _library = library
     return library
 
@@ -148,8 +148,12 @@ class Model:
         self._check(status, error)
         return det, pdet
 
-    def seq_sim(self, pi_nodes, pi_h, pi_l, state_src, state_next, obs, fstart, fnode, fval):
+    def seq_sim(self, pi_nodes, pi_h, pi_l, state_src, state_next, obs, fstart, fnode, fval, init_state=None,
+                init_value=None):
         """Shift sequence with the good machine in lane 0 and 63 faults a group.
+
+        init_state and init_value give each fault's lane a start value for one state (its index in
+        state_src, -1 for none); every other state starts at X.
 
         Returns first_det (first detecting cycle of each fault, else -1), possible, and the good machine's
         observation values good_obs_h and good_obs_l of shape (cycles, m).
@@ -171,6 +175,13 @@ class Model:
         fnode = as_array(fnode, np.int32, "fnode", 1)
         fval = as_array(fval, np.uint8, "fval", 1)
         faults = max(len(fstart) - 1, 0)
+        if (init_state is None) != (init_value is None):
+            raise ValueError("init_state and init_value go together")
+        if init_state is not None:
+            init_state = as_array(init_state, np.int32, "init_state", 1)
+            init_value = as_array(init_value, np.uint8, "init_value", 1)
+            if len(init_state) != faults or len(init_value) != faults:
+                raise ValueError(f"init_state and init_value must hold one entry a fault ({faults})")
         first_det = np.empty(faults, dtype=np.int32)
         possible = np.empty(faults, dtype=np.uint8)
         good_obs_h = np.zeros((cycles, len(obs)), dtype=np.uint8)
@@ -179,7 +190,9 @@ class Model:
         status = self._library.fs_seq_sim(self._handle, cycles, len(pi_nodes), address(pi_nodes), address(pi_h),
                                           address(pi_l), len(state_src), address(state_src), address(state_next),
                                           len(obs), address(obs), len(fstart), address(fstart), len(fnode),
-                                          address(fnode), len(fval), address(fval), address(first_det),
+                                          address(fnode), len(fval), address(fval),
+                                          None if init_state is None else address(init_state),
+                                          None if init_value is None else address(init_value), address(first_det),
                                           address(possible), address(good_obs_h), address(good_obs_l), error,
                                           ERROR_SIZE)
         self._check(status, error)

@@ -540,6 +540,11 @@ struct SeqInput {
   const int32_t *state_src, *state_next, *obs, *fstart, *fnode;
   const uint8_t *fval;
 
+  // Optional start value of one state in each fault's lane: its index in
+  // state_src, or -1 for none
+  const int32_t *init_state;
+  const uint8_t *init_value;
+
   // Positions in the levelized value array
   std::vector<int32_t> pi_at, state_src_at, state_next_at, obs_at;
 };
@@ -583,6 +588,23 @@ void run_group(const Model &model, const SeqInput &in, int64_t first, int64_t co
   for (int32_t i = 0; i < n; ++i) {
     v[2 * model.position[i]] = model.op[i] == CONST0 ? 0 : ONES;
     v[2 * model.position[i] + 1] = model.op[i] == CONST1 ? 0 : ONES;
+  }
+
+  // Start values of single states in the faults' own lanes
+  if (in.init_state) {
+    for (int64_t j = 0; j < count; ++j) {
+      int32_t k = in.init_state[first + j];
+      if (k < 0) continue;
+      uint64_t lane = uint64_t(1) << (j + 1);
+      int32_t x = in.state_src_at[k];
+      if (in.init_value[first + j]) {
+        v[2 * x] |= lane;
+        v[2 * x + 1] &= ~lane;
+      } else {
+        v[2 * x] &= ~lane;
+        v[2 * x + 1] |= lane;
+      }
+    }
   }
 
   const uint64_t lanes = count == LANES_PER_GROUP ? ~uint64_t(1) : (uint64_t(1) << (count + 1)) - 2;
@@ -744,13 +766,20 @@ int fs_seq_sim(const void *handle, int64_t cycles, int64_t pis, const int32_t *p
                const uint8_t *pi_l, int64_t states, const int32_t *state_src, const int32_t *state_next,
                int64_t obs_count, const int32_t *obs, int64_t fstart_length, const int32_t *fstart,
                int64_t fnode_length, const int32_t *fnode, int64_t fval_length, const uint8_t *fval,
-               int32_t *first_det, uint8_t *possible, uint8_t *good_obs_h, uint8_t *good_obs_l, char *err,
-               int errlen) {
+               const int32_t *init_state, const uint8_t *init_value, int32_t *first_det, uint8_t *possible,
+               uint8_t *good_obs_h, uint8_t *good_obs_l, char *err, int errlen) {
   return guarded(err, errlen, [&] {
     const Model &model = *static_cast<const Model *>(handle);
     check_faults(model, fstart_length, fstart, fnode_length, fnode, fval_length, fval);
+    if (init_state) {
+      for (int64_t j = 0; j + 1 < fstart_length; ++j) {
+        if (init_state[j] < -1 || init_state[j] >= states)
+          fail("init_state[%lld] = %d is not a state index or -1", wide(j), init_state[j]);
+        if (init_value[j] > 1) fail("init_value[%lld] is not 0 or 1", wide(j));
+      }
+    }
     SeqInput in{cycles, pis, states, obs_count, fstart_length - 1, pi_nodes, pi_h, pi_l,
-                state_src, state_next, obs, fstart, fnode, fval, {}, {}, {}, {}};
+                state_src, state_next, obs, fstart, fnode, fval, init_state, init_value, {}, {}, {}, {}};
     run_seq_sim(model, in, {first_det, possible, good_obs_h, good_obs_l});
   });
 }

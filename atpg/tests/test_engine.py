@@ -345,6 +345,28 @@ def test_shift_register():
     expect_equal(good_h, want_h, "good trace h over three groups")
 
 
+def test_start_value():
+    """A register that holds under its fault: X at the output from an unknown
+    start, detected from a known one"""
+    net = Network()
+    si, r, en = net.add(SOURCE), net.add(SOURCE), net.add(SOURCE)
+    low = net.add(NOT, en)
+    following = net.add(OR, net.add(AND, en, si), net.add(AND, low, r))
+    so = net.add(BUF, r)
+    model = net.model()
+    pi_h, pi_l = rails_of([[value, 1] for value in SHIFT_IN])
+    faults = [[(en, 0)], [(en, 0)], [(en, 0)]]
+
+    # so shows si one cycle late. Holding 0 it first differs where si was 1
+    # (cycle 3), holding 1 where si was 0 (cycle 1).
+    first_det, possible, _, _ = model.seq_sim([si, en], pi_h, pi_l, [r], [following], [so], *fault_arrays(faults),
+                                              [-1, 0, 0], [0, 0, 1])
+    expect_equal(first_det, [-1, 3, 1], "start values first detection")
+    expect_equal(possible, [1, 0, 0], "start values possible detection")
+    expect_error(ValueError, "init_state[0] = 1 is not a state index", lambda: model.seq_sim(
+        [si, en], pi_h, pi_l, [r], [following], [so], *fault_arrays(faults[:1]), [1], [0]), "start of a bad state")
+
+
 def test_rail_semantics():
     """The scalar reference agrees with the rails on every value of up to three inputs"""
     rails = {0: (0, 1), 1: (1, 0), X: (1, 1)}
@@ -691,7 +713,8 @@ def main():
     say(f"library {engine.library_path()}")
 
     tests = [("c17 hand-derived faults", test_c17), ("c17 with an X source", test_c17_unknown_source),
-             ("shift register", test_shift_register), ("rail semantics of the reference", test_rail_semantics)]
+             ("shift register", test_shift_register), ("start values", test_start_value),
+             ("rail semantics of the reference", test_rail_semantics)]
     tests += [(f"random network {seed} against the reference", lambda seed=seed: test_random_combinational(seed))
               for seed in (1, 2, 3)]
     tests += [(f"random sequence {seed} against the reference", lambda seed=seed: test_random_sequential(seed))
