@@ -45,6 +45,7 @@ HOLD_SLACK_MARGIN = $(lastword $(shell $(ORFS) -s print-HOLD_SLACK_MARGIN))
 include tools/tools.mk
 include flow/kit_update.mk
 include flow/eco.mk
+include atpg/atpg.mk
 
 .DEFAULT_GOAL := all
 
@@ -345,12 +346,25 @@ HANDOFF_CHECK_ARGS = --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) --paras
   --power-corners $(HANDOFF_POWER_CORNERS) --held $(HANDOFF_HELD) --tied $(HANDOFF_TIED) \
   --scan-held $(HANDOFF_SCAN_HELD) --scan-ports $(HANDOFF_SCAN_PORTS)
 
-.PHONY: handoff handoff-views handoff-bad-inputs
+.PHONY: handoff handoff-views handoff-bad-inputs $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns
 handoff handoff-views handoff-bad-inputs: THREADS := 4
 
+# The views of both databases, then the ECO database's stuck-at patterns with
+# their netlist simulation, the simulation's bad inputs, planted faults and
+# the proofs of untestable faults
+HANDOFF_STEPS = $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns atpg-sim atpg-bad-inputs \
+                atpg-planted atpg-proofs
+
 handoff:
-	@$(PYTHON) scripts/run_steps.py --name handoff \
-	  --command "$(MAKE) --no-print-directory handoff-views HANDOFF_DATABASE={step}" $(HANDOFF_DATABASES)
+	@$(PYTHON) scripts/run_steps.py --name handoff $(HANDOFF_STEPS)
+
+$(addprefix handoff-,$(HANDOFF_DATABASES)): handoff-%:
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_DATABASE=$*
+
+handoff-patterns: $(ATPG_PATTERNS)
+	@mkdir -p $(HANDOFF_DIR_eco)
+	cp $< $(HANDOFF_DIR_eco)/$(DESIGN_NAME)_patterns.txt
+	cp $(ATPG_DIR)/summary.json $(HANDOFF_DIR_eco)/$(DESIGN_NAME)_patterns.json
 
 handoff-views: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --report $(HANDOFF_DIR)/checks.rpt
@@ -534,7 +548,7 @@ flow-checks:
 # Every landing: each step runs even after a failure, and the last line counts them.
 # The last step rebuilds the frozen database, overflow check included, and
 # compares it with its checksums.
-CI_STEPS = ci-function cases ci-place floorplan-check early equiv flow-checks frozen-check
+CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)

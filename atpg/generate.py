@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import multiprocessing
 import sys
 import time
 from collections import Counter, defaultdict
@@ -34,6 +35,23 @@ CLASS_ORDER = [CAPTURE, CHAIN, POSSIBLE, UNUSED, TIED, REDUNDANT, UNTESTABLE, AB
 
 def say(message):
     print(f"atpg: {message}", flush=True)
+
+
+SOLVER_BATCH = 32
+RETRY_FACTOR = 50
+
+# Solver runs go to worker processes forked from the generator, which
+# share its model
+WORKER = None
+
+
+def solve(job):
+    name, index = job
+    return WORKER.target(name, index)
+
+
+def classify(index):
+    return WORKER.classify(index)
 
 
 class Generator:
@@ -193,10 +211,10 @@ class Generator:
     # Chain test
 
     def flush_sequence(self):
-        longest = max(chain.length for chain in self.chains)
-        alternating = ("0011" * (2 * longest // 4 + 1))[:2 * longest]
-        single = "1" + "0" * longest
-        return alternating + single
+        # Alternating values fill the chains, and a single one follows them out
+        longest = max(chain.length for chain in self.chains) + 4
+        alternating = ("0011" * (longest // 4 + 1))[:longest]
+        return alternating + "1" + "0" * longest
 
     def chain_test(self):
         model = self.model
@@ -238,6 +256,29 @@ class Generator:
                 detected += 1
             elif maybe:
                 self.flush_possible.add(index)
+
+        # A fault that leaves its own register holding its start value shows
+        # X at scan_out. Detected from both start values of that register,
+        # with every other state unknown, it is detected from any start.
+        register_index = {register.name: position for position, register in enumerate(model.registers)}
+        split = sorted(index for index in self.flush_possible
+                       if model.sites[model.faults[index].site].instance in register_index)
+        both = set(split)
+        for value in (0, 1):
+            starts, nodes, fault_values = model.fault_arrays(split)
+            init_state = np.array([register_index[model.sites[model.faults[index].site].instance]
+                                   for index in split], dtype=np.int32)
+            init_value = np.full(len(split), value, dtype=np.uint8)
+            first, _, _, _ = self.engine.seq_sim(pi_nodes, values, 1 - values, state_src, state_next, observe,
+                                                 starts, nodes, fault_values, init_state, init_value)
+            both &= {index for index, cycle in zip(split, first) if cycle >= 0}
+        for index in both:
+            self.classes[index] = CHAIN
+            self.flush_possible.discard(index)
+        detected += len(both)
+        self.flush_split = len(both)
+        say(f"chain test: {len(both)} of {len(split)} faults that hold their own register X are detected "
+            f"from both of its start values ({self.elapsed()})")
         self.pending = [index for index in self.pending if index not in self.classes]
         say(f"chain test: {detected} detected, {len(self.flush_possible)} possibly; {len(self.pending)} left "
             f"({self.elapsed()})")
@@ -313,7 +354,7 @@ class Generator:
 
     # Capture patterns
 
-    def simulate(self, kind, free, targets, words):
+    def simulate(self, kind, free, targets, words, count=None):
         """Good and fault simulation of words*64 patterns. free maps free
         source nodes to uint64 arrays. Returns (first detecting lane per
         target or -1, possibly detecting flag, good values)."""
@@ -325,6 +366,10 @@ class Generator:
         else:
             observe = self.flop_next
         valid = np.full((words, len(observe)), ALL, dtype=np.uint64)
+        if count is not None:
+            for word in range(words):
+                lanes = min(max(count - 64 * word, 0), 64)
+                valid[word, :] = ALL if lanes == 64 else np.uint64((1 << lanes) - 1)
         if not targets:
             return np.zeros(0, dtype=np.int64), np.zeros(0, dtype=bool), (good_high, good_low)
         starts, nodes, values = self.model.fault_arrays(targets)
@@ -427,47 +472,137 @@ class Generator:
         say(f"solver: {len(self.proved)} faults cannot reach an observed node under the capture set-up")
         aborted = 0
         found = 0
-        setup = self.setups["capture"]
-        say(f"solver: {len(targets)} faults to target ({self.elapsed()})")
-        for count, index in enumerate(targets):
-            if index in self.classes:
-                continue
-            fault = self.model.faults[index]
-            result, assignment = sat.target(setup, fault.injections, self.args.conflicts)
-            if result == sat.ABORTED:
-                self.classes[index] = ABORTED
-                aborted += 1
-                continue
-            if result == sat.UNTESTABLE:
-                self.proved[index] = "capture"
-                continue
-            fill = self.rng.integers(0, 2, size=len(self.free_capture), dtype=np.uint8)
-            for position, node in enumerate(self.free_capture):
-                if node in assignment:
-                    fill[position] = assignment[node]
-            free = {node: np.array([np.uint64(value) * ALL], dtype=np.uint64)
-                    for node, value in zip(self.free_capture, fill)}
-            rest = [other for other in self.pending if other not in self.classes and other not in self.proved]
-            first, maybe, _ = self.simulate("capture", free, rest, 1)
-            if index not in [other for other, lane in zip(rest, first) if lane >= 0]:
-                raise RuntimeError(f"the solver's pattern for fault {self.describe(index)} does not detect it "
-                                   "in fault simulation")
-            number = len(self.patterns)
-            self.patterns.append(("capture", fill))
-            found += 1
-            for other, lane in zip(rest, first):
-                if lane >= 0:
-                    self.classes[other] = CAPTURE
-                    self.first_pattern[other] = number
-            for other, flag in zip(rest, maybe):
-                if flag:
-                    self.possible.add(other)
-            if (count + 1) % 200 == 0:
-                say(f"solver: {count + 1} of {len(targets)} targeted, {found} patterns, "
-                    f"{len(self.proved)} untestable, {aborted} aborted ({self.elapsed()})")
+        count = 0
+        position = 0
+        with self.workers() as pool:
+            while position < len(targets):
+                # Solve ahead in parallel and simulate the batch's patterns
+                # in the lanes of one word. A pattern is used only if no
+                # earlier used pattern has detected its fault, as in a serial
+                # run.
+                batch = []
+                while position < len(targets) and len(batch) < SOLVER_BATCH:
+                    if targets[position] not in self.classes:
+                        batch.append(targets[position])
+                    position += 1
+                results = pool.map(solve, [("capture", index) for index in batch])
+                count += len(batch)
+                found_patterns = []
+                for index, (result, assignment) in zip(batch, results):
+                    if result == sat.ABORTED:
+                        self.classes[index] = ABORTED
+                        aborted += 1
+                    elif result == sat.UNTESTABLE:
+                        self.proved[index] = "capture"
+                    else:
+                        found_patterns.append((index, self.fill(assignment)))
+                found += self.use_solver_patterns(found_patterns)
+                if count // 500 != (count - len(batch)) // 500:
+                    say(f"solver: {count} of {len(targets)} targeted, {found} patterns, "
+                        f"{len(self.proved)} untestable, {aborted} aborted ({self.elapsed()})")
+        # Aborted faults get a second try with a larger budget
+        retry = sorted(index for index, name in self.classes.items() if name == ABORTED)
+        if retry:
+            for index in retry:
+                del self.classes[index]
+            results = [sat.target(self.setups["capture"], self.model.faults[index].injections,
+                                  RETRY_FACTOR * self.args.conflicts) for index in retry]
+            found_patterns = []
+            aborted = 0
+            for index, (result, assignment) in zip(retry, results):
+                if result == sat.ABORTED:
+                    self.classes[index] = ABORTED
+                    aborted += 1
+                elif result == sat.UNTESTABLE:
+                    self.proved[index] = "capture"
+                else:
+                    found_patterns.append((index, self.fill(assignment)))
+            found += self.use_solver_patterns(found_patterns)
+            say(f"solver: {len(retry)} aborted faults tried again with {RETRY_FACTOR} times the budget, "
+                f"{aborted} still aborted")
         self.pending = [index for index in self.pending if index not in self.classes]
         say(f"solver: {found} patterns, {len(self.proved)} proved untestable in capture, {aborted} aborted "
             f"({self.elapsed()})")
+
+    def workers(self):
+        global WORKER
+        WORKER = self
+        return multiprocessing.get_context("fork").Pool(self.args.jobs)
+
+    def target(self, name, index):
+        return sat.target(self.setups[name], self.model.faults[index].injections, self.args.conflicts)
+
+    def fill(self, assignment):
+        """A solver pattern with its open sources filled at random"""
+        values = self.rng.integers(0, 2, size=len(self.free_capture), dtype=np.uint8)
+        for position, node in enumerate(self.free_capture):
+            if node in assignment:
+                values[position] = assignment[node]
+        return values
+
+    def use_solver_patterns(self, found):
+        """Simulate solver patterns, one to a lane, against every fault left,
+        and keep each one whose own fault no earlier kept pattern detects.
+        Returns the number kept."""
+        if not found:
+            return 0
+        free = {}
+        for position, node in enumerate(self.free_capture):
+            word = np.uint64(0)
+            for lane, (_, values) in enumerate(found):
+                word |= np.uint64(int(values[position])) << np.uint64(lane)
+            free[node] = np.array([word], dtype=np.uint64)
+        rest = [other for other in self.pending if other not in self.classes and other not in self.proved]
+        starts, nodes, fault_values = self.model.fault_arrays(rest)
+        high, low = self.sources(self.capture_fixed, free, 1)
+        good_high, good_low = self.engine.good_sim(high, low)
+        valid = np.full((1, len(self.capture_observe)), ALL, dtype=np.uint64)
+        detected, possible = self.engine.fault_sim(good_high, good_low, starts, nodes, fault_values,
+                                                   self.capture_observe, valid)
+        lanes = {other: int(bits) for other, bits in zip(rest, detected[:, 0]) if bits}
+        used = 0
+        for lane, (index, values) in enumerate(found):
+            if index in self.classes:
+                continue
+            if not lanes.get(index, 0) >> lane & 1:
+                raise RuntimeError(f"the solver's pattern for fault {self.describe(index)} does not detect it "
+                                   "in fault simulation")
+            number = len(self.patterns)
+            self.patterns.append(("capture", values))
+            used += 1
+            bit = 1 << lane
+            for other, bits in lanes.items():
+                if bits & bit and other not in self.classes:
+                    self.classes[other] = CAPTURE
+                    self.first_pattern[other] = number
+        for other, bits in zip(rest, possible[:, 0]):
+            if bits:
+                self.possible.add(other)
+        return used
+
+    def classify(self, index):
+        """Redundant with every constraint of the test set-up removed, or
+        else the first constraint whose removal makes the fault testable"""
+        names = ("free", "sram", "resets", "test_mode", "scan_en")
+        if not self.analyses["free"](index):
+            result = sat.UNTESTABLE
+        else:
+            result, _ = self.target("free", index)
+        if result == sat.UNTESTABLE:
+            return REDUNDANT, ""
+        if result == sat.ABORTED:
+            result, _ = sat.target(self.setups["free"], self.model.faults[index].injections,
+                                   RETRY_FACTOR * self.args.conflicts)
+            if result == sat.UNTESTABLE:
+                return REDUNDANT, ""
+            if result == sat.ABORTED:
+                return ABORTED, ""
+        labels = {"sram": "SRAM", "resets": "held resets", "test_mode": "test_mode",
+                  "scan_en": "scan_en low in capture"}
+        for name in names[1:]:
+            if self.analyses[name](index) and self.target(name, index)[0] == sat.DETECTED:
+                return UNTESTABLE, labels[name]
+        return UNTESTABLE, "test set-up"
 
     def classify_untestable(self):
         """Each fault proved untestable in capture: redundant with every
@@ -475,35 +610,17 @@ class Generator:
         holds it"""
         counts = Counter()
         names = ("free", "sram", "resets", "test_mode", "scan_en")
-        analyses = {name: self.reachable(self.setups[name].fixed, sorted(self.setups[name].observe)) for name in names}
-        labels = {"sram": "SRAM", "resets": "held resets", "test_mode": "test_mode", "scan_en": "scan_en low in capture"}
-        for number, index in enumerate(sorted(self.proved)):
-            fault = self.model.faults[index]
-            if not analyses["free"](index):
-                result = sat.UNTESTABLE
-            else:
-                result, _ = sat.target(self.setups["free"], fault.injections, self.args.conflicts)
-            if result == sat.UNTESTABLE:
-                self.classes[index] = REDUNDANT
-                counts[REDUNDANT] += 1
-                continue
-            if result == sat.ABORTED:
-                self.classes[index] = ABORTED
-                counts[ABORTED] += 1
-                continue
-            cause = "test set-up"
-            for name in names[1:]:
-                if not analyses[name](index):
-                    continue
-                result, _ = sat.target(self.setups[name], fault.injections, self.args.conflicts)
-                if result == sat.DETECTED:
-                    cause = labels[name]
-                    break
-            self.classes[index] = UNTESTABLE
-            self.causes[index] = cause
-            counts[cause] += 1
-            if (number + 1) % 1000 == 0:
-                say(f"untestable: {number + 1} of {len(self.proved)} classified ({self.elapsed()})")
+        self.analyses = {name: self.reachable(self.setups[name].fixed, sorted(self.setups[name].observe))
+                         for name in names}
+        proved = sorted(self.proved)
+        with self.workers() as pool:
+            for number, (index, (name, cause)) in enumerate(zip(proved, pool.imap(classify, proved, chunksize=16))):
+                self.classes[index] = name
+                if cause:
+                    self.causes[index] = cause
+                counts[cause or name] += 1
+                if (number + 1) % 2000 == 0:
+                    say(f"untestable: {number + 1} of {len(proved)} classified ({self.elapsed()})")
         say("untestable in capture: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items()))
             + f" ({self.elapsed()})")
 
@@ -523,7 +640,7 @@ class Generator:
                 position += 1
             _, free, words = self.pattern_words(block)
             targets = sorted(remaining)
-            first, _, _ = self.simulate(kind, free, targets, words)
+            first, _, _ = self.simulate(kind, free, targets, words, len(block))
             for index, lane in zip(targets, first):
                 if lane >= 0:
                     keep.add(block[lane])
@@ -553,7 +670,7 @@ class Generator:
                 position += 1
             _, free, words = self.pattern_words(block)
             open_targets = [index for index in targets if index not in first_pattern]
-            first, maybe, (good_high, good_low) = self.simulate(kind, free, open_targets, words)
+            first, maybe, (good_high, good_low) = self.simulate(kind, free, open_targets, words, len(block))
             for index, lane, flag in zip(open_targets, first, maybe):
                 if lane >= 0:
                     first_pattern[index] = block[lane]
@@ -762,6 +879,7 @@ def main():
     parser.add_argument("--random-rounds", type=int, default=64)
     parser.add_argument("--random-stop", type=float, default=0.002)
     parser.add_argument("--conflicts", type=int, default=20000)
+    parser.add_argument("--jobs", type=int, default=12, help="solver processes")
     args = parser.parse_args()
 
     generator = Generator(args)
@@ -783,8 +901,10 @@ def main():
         sys.exit(1)
     unsettled = [index for index in generator.representatives
                  if generator.classes.get(index) in (ABORTED, NOT_DETECTED, None)]
-    say(f"{len(unsettled)} faults not settled" if unsettled else "every fault settled")
-    say("done")
+    if unsettled:
+        say(f"FAIL: {len(unsettled)} faults not settled, such as {generator.describe(unsettled[0])}")
+        sys.exit(1)
+    say("every fault settled")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Planted faults against the patterns, and the untestable draws for proof"""
+
+import argparse
+import csv
+import random
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from atpg import plant_fault  # noqa: E402
+
+CAPTURE, CHAIN = "detected by capture", "detected by the chain test"
+HAZARDS = ("register behind a clock gate", "toggle into its synchronizer", "output strobe", "scan enable pin",
+           "clock-gate enable")
+STRUCTURAL = ("unused", "tied", "redundant")
+UNTESTABLE_CAUSES = ("SRAM", "held resets", "test_mode", "scan_en low in capture", "test set-up")
+MISMATCHES = re.compile(r"^apply_patterns: (flush|patterns \S+): .*?([\d,]+) mismatches$", re.M)
+
+
+def say(message):
+    print(f"check_faults: {message}", flush=True)
+
+
+def read_faults(path):
+    with open(path) as handle:
+        return list(csv.DictReader(handle, delimiter="\t"))
+
+
+def draw(rows, seed, random_count, chain_count, per_cause):
+    """Representative faults: detected ones per class and hazard, and
+    untestable ones per cause"""
+    chooser = random.Random(seed)
+    representatives = [row for row in rows if row["fault"] == row["representative"]]
+    by_class = defaultdict(list)
+    for row in representatives:
+        by_class[row["class"]].append(row)
+    planted = []
+    taken = set()
+
+    def take(candidates, label):
+        candidates = [row for row in candidates if row["fault"] not in taken]
+        if not candidates:
+            raise ValueError(f"no fault to draw for {label}")
+        row = chooser.choice(sorted(candidates, key=lambda item: int(item["fault"])))
+        taken.add(row["fault"])
+        planted.append((label, row))
+
+    capture = by_class[CAPTURE]
+    for hazard in HAZARDS:
+        take([row for row in capture if row["hazard"] == hazard], hazard)
+    for _ in range(random_count):
+        take(capture, "detected by capture")
+    for _ in range(chain_count):
+        take(by_class[CHAIN], "detected by the chain test")
+
+    proofs = []
+    for name in STRUCTURAL:
+        pool = [row for row in by_class[name] if row["fault"] not in taken]
+        for row in chooser.sample(sorted(pool, key=lambda item: int(item["fault"])), min(per_cause, len(pool))):
+            taken.add(row["fault"])
+            proofs.append((name, row, "equal"))
+    untestable = [row for row in by_class["ATPG-untestable"]]
+    for cause in UNTESTABLE_CAUSES:
+        pool = [row for row in untestable if row["cause"] == cause and row["fault"] not in taken]
+        for row in chooser.sample(sorted(pool, key=lambda item: int(item["fault"])), min(per_cause, len(pool))):
+            taken.add(row["fault"])
+            proofs.append((cause, row, "differ" if cause == "SRAM" else "equal"))
+    return planted, proofs
+
+
+def run_planted(label, row, netlist, patterns, build_dir, threads):
+    """Plant one fault and apply the pattern that detects it, or the flush.
+    Returns (caught, detail)."""
+    work = build_dir / f"fault{row['fault']}"
+    work.mkdir(parents=True, exist_ok=True)
+    faulty = work / "netlist.v"
+    text = plant_fault.plant(Path(netlist).read_text(), row["site"], int(row["value"]))
+    faulty.write_text(text)
+    command = [sys.executable, str(ROOT / "atpg/apply_patterns.py"), "--netlist", str(faulty), "--patterns",
+               str(patterns), "--build-dir", str(work / "run"), "--jobs", "1", "--threads", str(threads)]
+    if row["class"] == CHAIN:
+        command.append("--flush-only")
+    else:
+        command += ["--patterns-only", "--first", row["pattern"], "--count", "1"]
+    log = work / "apply.log"
+    with open(log, "w") as output:
+        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT).returncode
+    text = log.read_text()
+    counts = [int(found[1].replace(",", "")) for found in MISMATCHES.finditer(text)]
+    if not counts:
+        return False, f"the run reported no comparison (exit {status}, {log})"
+    mismatches = sum(counts)
+    caught = status != 0 and mismatches > 0
+    return caught, f"{mismatches} mismatches, exit {status}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--faults", required=True, help="the generator's faults.tsv")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--patterns", required=True)
+    parser.add_argument("--build-dir", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--random", type=int, default=6, help="further capture-detected faults")
+    parser.add_argument("--chain", type=int, default=3, help="chain-test faults")
+    parser.add_argument("--per-cause", type=int, default=3, help="untestable faults of each cause")
+    parser.add_argument("--proofs", help="write the untestable draws here as SITE, VALUE, EXPECTED")
+    parser.add_argument("--draw-only", action="store_true", help="write the proof list and plant nothing")
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args()
+
+    rows = read_faults(args.faults)
+    planted, proofs = draw(rows, args.seed, args.random, args.chain, args.per_cause)
+    build_dir = Path(args.build_dir)
+    build_dir.mkdir(parents=True, exist_ok=True)
+
+    if args.proofs:
+        with open(args.proofs, "w") as output:
+            for cause, row, expected in proofs:
+                output.write(f"{row['site']}\t{row['value']}\t{expected}\n")
+        say(f"{len(proofs)} untestable faults drawn for proof: "
+            + ", ".join(f"{cause} {sum(1 for c, _, _ in proofs if c == cause)}"
+                        for cause in dict.fromkeys(c for c, _, _ in proofs)))
+        for cause, row, expected in proofs:
+            say(f"  {cause}: {row['site']} stuck-at-{row['value']} ({row['unit']}), expected {expected}")
+
+    if args.draw_only:
+        return
+    say(f"planting {len(planted)} faults, each of which must fail")
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda item: run_planted(item[0], item[1], args.netlist, args.patterns, build_dir,
+                                                         args.threads), planted))
+    missed = 0
+    for (label, row), (caught, detail) in zip(planted, results):
+        where = "flush" if row["class"] == CHAIN else f"pattern {row['pattern']}"
+        say(f"  {'caught' if caught else 'MISSED'}: {label}: {row['site']} stuck-at-{row['value']} "
+            f"({row['unit']}), {where}: {detail}")
+        missed += not caught
+    say(f"{len(planted) - missed} of {len(planted)} planted faults caught")
+    say("PASS" if not missed else f"FAIL ({missed} planted faults not caught)")
+    sys.exit(1 if missed else 0)
+
+
+if __name__ == "__main__":
+    main()
