@@ -198,12 +198,14 @@ congestion-picture: $(BUILD_DIR)/final/final.gds
 
 # Sign-off: the sign-off command and the project's own scripts on the frozen
 # database, then the ECO database made from it and the same on that, each
-# run whatever the others give
+# run whatever the others give. The ECO database's stuck-at patterns come
+# before its sign-off, whose planted faults run them.
 signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-route || status=1; \
+	$(MAKE) --no-print-directory atpg || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \

@@ -33,28 +33,39 @@ def read_faults(path):
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
-def draw(rows, seed, random_count, chain_count, per_cause):
+def reset_patterns(path):
+    """Numbers of the reset patterns in a pattern file"""
+    found = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("pattern ") and line.split()[2] == "reset":
+                found.add(line.split()[1])
+    return found
+
+
+def draw(rows, seed, random_count, chain_count, per_cause, resets):
     """Representative faults: detected ones per class and hazard, and
     untestable ones per cause"""
     chooser = random.Random(seed)
-    representatives = [row for row in rows if row["fault"] == row["representative"]]
+    # A fault takes its representative's class, so every fault can be drawn
     by_class = defaultdict(list)
-    for row in representatives:
+    for row in rows:
         by_class[row["class"]].append(row)
     planted = []
     taken = set()
 
     def take(candidates, label):
-        candidates = [row for row in candidates if row["fault"] not in taken]
+        candidates = [row for row in candidates if row["representative"] not in taken]
         if not candidates:
             raise ValueError(f"no fault to draw for {label}")
         row = chooser.choice(sorted(candidates, key=lambda item: int(item["fault"])))
-        taken.add(row["fault"])
+        taken.add(row["representative"])
         planted.append((label, row))
 
     capture = by_class[CAPTURE]
     for hazard in HAZARDS:
         take([row for row in capture if row["hazard"] == hazard], hazard)
+    take([row for row in capture if row["pattern"] in resets], "detected by a reset pattern")
     for _ in range(random_count):
         take(capture, "detected by capture")
     for _ in range(chain_count):
@@ -62,15 +73,17 @@ def draw(rows, seed, random_count, chain_count, per_cause):
 
     proofs = []
     for name in STRUCTURAL:
-        pool = [row for row in by_class[name] if row["fault"] not in taken]
+        pool = [row for row in by_class[name]
+                if row["representative"] not in taken and row["fault"] == row["representative"]]
         for row in chooser.sample(sorted(pool, key=lambda item: int(item["fault"])), min(per_cause, len(pool))):
-            taken.add(row["fault"])
+            taken.add(row["representative"])
             proofs.append((name, row, "equal"))
     untestable = [row for row in by_class["ATPG-untestable"]]
     for cause in UNTESTABLE_CAUSES:
-        pool = [row for row in untestable if row["cause"] == cause and row["fault"] not in taken]
+        pool = [row for row in untestable if row["cause"] == cause and row["representative"] not in taken
+                and row["fault"] == row["representative"]]
         for row in chooser.sample(sorted(pool, key=lambda item: int(item["fault"])), min(per_cause, len(pool))):
-            taken.add(row["fault"])
+            taken.add(row["representative"])
             proofs.append((cause, row, "differ" if cause == "SRAM" else "equal"))
     return planted, proofs
 
@@ -93,7 +106,7 @@ def run_planted(label, row, netlist, patterns, build_dir, threads):
     with open(log, "w") as output:
         status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT).returncode
     text = log.read_text()
-    counts = [int(found[1].replace(",", "")) for found in MISMATCHES.finditer(text)]
+    counts = [int(found.group(2).replace(",", "")) for found in MISMATCHES.finditer(text)]
     if not counts:
         return False, f"the run reported no comparison (exit {status}, {log})"
     mismatches = sum(counts)
@@ -118,7 +131,7 @@ def main():
     args = parser.parse_args()
 
     rows = read_faults(args.faults)
-    planted, proofs = draw(rows, args.seed, args.random, args.chain, args.per_cause)
+    planted, proofs = draw(rows, args.seed, args.random, args.chain, args.per_cause, reset_patterns(args.patterns))
     build_dir = Path(args.build_dir)
     build_dir.mkdir(parents=True, exist_ok=True)
 

@@ -715,32 +715,39 @@ class Generator:
             outputs=list(self.strobed),
             flush=patterns.Flush(len(self.flush_in[0]), list(self.flush_in), list(self.flush_out)),
         )
-        flop_nodes = [register.state for register in self.flops]
+        characters = np.array(["0", "1", "X"])
+        orders = []
+        for chain in chains:
+            order = np.array([self.flop_index[name] for name in reversed(chain.flops)], dtype=np.int64)
+            load_inversion = np.array(chain.load_inversion[::-1], dtype=np.uint8)
+            unload_inversion = np.array(chain.unload_inversion[::-1], dtype=np.uint8)
+            orders.append((order, load_inversion, unload_inversion))
+        forced_count = len(self.forced)
         for block, kind, good_high, good_low in self.responses:
+            captured_high = good_high[:, self.flop_next]
+            captured_low = good_low[:, self.flop_next]
+            strobed_high = good_high[:, self.output_nodes]
+            strobed_low = good_low[:, self.output_nodes]
             for lane, number in enumerate(block):
                 word, bit = divmod(lane, 64)
+                shift = np.uint64(bit)
                 values = self.patterns[number][1]
-                nodes = self.free_capture if kind == "capture" else self.free_reset
-                load_value = dict(zip(nodes, values))
+                states = values[forced_count:] if kind == "capture" else values
+                high = ((captured_high[word] >> shift) & np.uint64(1)).astype(np.uint8)
+                low = ((captured_low[word] >> shift) & np.uint64(1)).astype(np.uint8)
+                unknown = high & low
                 loads, unloads = [], []
-                for chain in chains:
-                    load, unload = [], []
-                    for position in range(chain.length - 1, -1, -1):
-                        register = self.flops[self.flop_index[chain.flops[position]]]
-                        load.append(str(int(load_value[register.state]) ^ chain.load_inversion[position]))
-                        value = self.value_text(good_high[word][register.next], good_low[word][register.next], bit)
-                        if value != "X" and chain.unload_inversion[position]:
-                            value = "1" if value == "0" else "0"
-                        unload.append(value)
-                    loads.append("".join(load))
-                    unloads.append("".join(unload))
+                for order, load_inversion, unload_inversion in orders:
+                    loads.append("".join(characters[states[order] ^ load_inversion]))
+                    expected = np.where(unknown[order] == 1, 2, high[order] ^ unload_inversion)
+                    unloads.append("".join(characters[expected]))
                 pattern = patterns.Pattern(number + 1, kind, loads, unloads)
                 if kind == "capture":
-                    pattern.force = "".join(str(int(load_value[self.model.inputs[port]])) for port in self.forced)
-                    pattern.strobe = "".join(self.value_text(good_high[word][node], good_low[word][node], bit)
-                                             for node in self.output_nodes)
+                    pattern.force = "".join(characters[values[:forced_count]])
+                    high = ((strobed_high[word] >> shift) & np.uint64(1)).astype(np.uint8)
+                    low = ((strobed_low[word] >> shift) & np.uint64(1)).astype(np.uint8)
+                    pattern.strobe = "".join(characters[np.where(high & low == 1, 2, high)])
                 sets.patterns.append(pattern)
-        del flop_nodes
         sets.patterns.sort(key=lambda pattern: pattern.number)
         return sets
 
@@ -796,18 +803,26 @@ class Generator:
         """Faults of the hazards that the netlist simulation draws from"""
         model = self.model
         tags = {}
-        toggle_nets = set()
+        # The crossing from the reference flops, through buffers, into core flops
+        toggle_sites = set()
         for register in self.flops:
             if register.clock_root != "ref_clk":
                 continue
-            for pin, net in model.netlist.instances[register.name].pins.items():
-                if pin in model.cells[register.name].outputs:
+            cell = model.cells[register.name]
+            for pin in cell.outputs:
+                path = [f"{register.name}/{pin}"]
+                pending = [(model.netlist.instances[register.name].pins.get(pin), path)]
+                while pending:
+                    net, path = pending.pop()
                     for load, load_pin in model.loads.get(net, []):
-                        cell = model.cells[load]
-                        if cell.kind == "ff" and model.pin_role(cell, load_pin) == "data" and \
+                        load_cell = model.cells[load]
+                        if chain_reader.repeater_function(load_cell) is not None:
+                            out = load_cell.outputs[0]
+                            pending.append((model.netlist.instances[load].pins.get(out),
+                                            path + [f"{load}/{load_pin}", f"{load}/{out}"]))
+                        elif load_cell.kind == "ff" and model.pin_role(load_cell, load_pin) == "data" and \
                                 self.flops[self.flop_index[load]].clock_root == "clk":
-                            toggle_nets.add((register.name, pin, load, load_pin))
-        toggle_sites = {f"{a}/{b}" for a, b, _, _ in toggle_nets} | {f"{c}/{d}" for _, _, c, d in toggle_nets}
+                            toggle_sites.update(path + [f"{load}/{load_pin}"])
         output_drivers = set()
         for port in model.netlist.outputs:
             if port.startswith("scan_out"):
