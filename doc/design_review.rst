@@ -6,8 +6,12 @@ and a second pass through it added cases S1 to S4. Every one of these was
 fixed in the specification before the RTL was written. The scan capture
 change of release 1.1 was read the same way against the plan and the
 constraints as built (C1 to C4), and was fixed in the constraints, the
-documents and the ECO's repair stage, with the RTL unchanged. Each finding has
-a test or a run that covers it. Bench runs are named as in ``design.json``.
+documents and the ECO's repair stage, with the RTL unchanged. The stuck-at
+test of release 1.2 was read against the specification's Scan test section,
+the interface's Test mode section and the ECO netlist (P1 to P6), and so was
+the pattern generator as it was built and run (G1 to G4), with the design
+unchanged. Each finding has a test or a run that covers it. Bench runs are
+named as in ``design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +89,46 @@ a test or a run that covers it. Bench runs are named as in ``design.json``.
      - low
      - A bypass entry for ``scan_capture`` in both configurations, with the tester holding both resets high through capture, and the capture constraints bound the resets to one core period as ``scan_shift`` does.
      - Sign-off crossings in ``scan_capture`` on both databases.
+   * - P1. A lane whose clock gate's latched enable is 0 gets no capture edge, so its registers keep the values shifted in. A generator that clocks every register expects new data there, and a good die fails; one that leaves the gates out cannot test the gates' own enables.
+     - high
+     - The gates are logic in the capture model: the latch follows ``GATE`` or ``SCE`` while the clock is low, the gated clock carries an edge only where it is open, and a register without an edge keeps its loaded value. The gate's state table comes from the Liberty as the sum of all its prime implicants, since the table's minterms make ``GATE | SCE`` unknown in three values with ``GATE`` unknown and ``SCE`` high.
+     - Generator check ``gated register`` (CI); every pattern on the netlist (``make atpg-sim``); planted faults on a clock-gate enable and on a register behind a gate (``make atpg-planted``).
+   * - P2. The SRAM outputs are unknown to the patterns and reach only the read registers. A generator that gives them a value, or strobes those registers, expects bits that the silicon does not have.
+     - high
+     - SRAM outputs are unknown sources in the model; a read register whose captured value is unknown in a pattern is masked in that pattern's unload. Faults whose only effect passes through an SRAM are ATPG-untestable with the cause SRAM and stay in the denominator.
+     - Generator check ``black box`` (CI); the masks and every unmasked bit on the netlist with the kit's SRAM model (``make atpg-sim``); SRAM-blocked faults proved not redundant by equivalence (``make atpg-proofs``).
+   * - P3. Both clock domains capture on one edge, and the reference toggle changes on it while its synchronizer samples it. With up to 0.5 ns between the pins, a model that let the toggle's new value through would expect the wrong bit.
+     - medium
+     - Every register captures the values from before the edge, which is what ``scan_capture`` times with the pin skew (C1). Planted faults on the path from the toggle through its hold buffer into the synchronizer must fail their pattern.
+     - ``make atpg-planted`` (hazard ``toggle into its synchronizer``); sign-off hold in ``scan_capture`` (C1).
+   * - P4. Faults untestable under the test set-up left the test-coverage denominator. A core reset buffer stuck inactive leaves about 30 lane flops unreset yet passes every pattern with the resets held, and the reset pins, ``test_mode`` and the SRAM pins together hold about 2% of the list, the whole margin of a 98% aim.
+     - high
+     - Only faults proved redundant, tied in the netlist or unused leave the denominator. Faults untestable under the set-up are ATPG-untestable and reported per cause. Reset patterns (a pulse on both resets between load and unload, clocks stopped) test the reset pins; the interface gives their timing.
+     - Coverage report with its formulas (``make atpg``, run record Stuck-at patterns); reset patterns on the netlist (``make atpg-sim``).
+   * - P5. One scan flop's ``SCE`` stuck at 1, or a ``scan_en`` leaf buffer, passes a flush, since the flush holds ``scan_en`` high, yet in capture those flops take ``SCD`` in place of D. The same holds for a clock gate's ``GATE`` or ``SCE`` and the SRAM clock pins. Credit to the chain test by location claimed about 3.5% of the list without evidence.
+     - high
+     - The chain test is fault-simulated, shift only with ``scan_en`` high, and credited only with what it detects. Every other fault stays a capture target.
+     - The chain test's own count in the run record; planted faults of that class, each of which the flush must fail (``make atpg-planted``).
+   * - P6. A fault wrongly proved untestable is targeted by no pattern, so a planted copy passes every pattern whether the proof is right or not, and draws from the held-reset and SRAM classes cannot fail at all.
+     - medium
+     - Untestable faults are drawn from each class and cause and proved again by the equivalence checker on the netlist (registers as cut points, ``test_mode`` 1, ``scan_en`` 0, resets 1, SRAM pins compared): a structurally undetectable fault must prove equal and an SRAM-blocked one must not. Detected faults are drawn per class and per hazard.
+     - ``make atpg-proofs`` and ``make atpg-planted``.
+   * - G1. With every register starting unknown, a flop whose fault stops it from shifting (a clock pin stuck, ``SCE`` stuck at 0 with its data enable low) holds X for the whole flush, so the chain test could credit none of them, although the stream it passes on is wrong whatever that value is.
+     - medium
+     - Such a fault is simulated again from each start value of its own register, every other register still unknown, and is credited only if both runs detect it.
+     - Engine test ``start values`` (CI, and seen to fail without them); the chain test's count split out in the run record.
+   * - G2. ``SCE`` stuck at 0 on a flop whose data enable comes from a register downstream on its own chain stays unknown even from both start values, because the unknown value it takes in the first cycles returns through that register. About 8,700 faults end possibly detected, which no capture pattern can test, since ``scan_en`` is low in capture.
+     - medium
+     - Not fixed in this release. They are listed as possibly detected and earn no credit. Grading the flush from a known start, or symbolically, would settle them.
+     - Run record Stuck-at patterns (possibly detected by unit).
+   * - G3. A structural test of which faults can reach an observed point must not drop a fault whose effect unblocks a gate that looked constant. Only a fault on a node that is constant under the set-up can change another constant, since three-valued simulation with every free source unknown covers every value of the rest.
+     - medium
+     - A fault on a non-constant node is kept where a path of gates without a controlling constant on another input leads to an observed point; a fault that changes a constant is kept where any path does. Both checks only remove faults that the solver would prove untestable.
+     - Generator checks ``redundant`` and ``reconvergence`` (CI); every pattern on the netlist.
+   * - G4. Fault collapsing across a stem and its branches merges faults that differ: on ``y = s ^ s`` the stem's stuck-at 0 is redundant and a branch's is detected.
+     - medium
+     - Faults are collapsed only inside a combinational cell by its truth table and across a net with a single load.
+     - Generator check ``reconvergence`` (CI).
 
 Checked and found sound
 -----------------------

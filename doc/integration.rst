@@ -137,6 +137,61 @@ on the capture edge, and of ``scan_in[0]`` into the first reference flop of
 its chain, whose budget counts from the core registers. You measure the skew between the two pins in your
 own timing of the test modes, since the views leave it to you.
 
+Stuck-at patterns
+-----------------
+
+The ECO database comes with its stuck-at patterns, which ``make handoff``
+writes as ``cell_scheduler_patterns.txt`` beside its views (``make atpg``
+makes them alone). The tester applies them with ``test_mode`` high and one
+25 MHz clock on both clock pins, as the interface document gives (Cell
+scheduler interface, section Test mode):
+
+#. the chain test, a flush of 2,385 shift cycles with ``scan_en`` high,
+#. each pattern in turn: a load of 1,188 shift cycles (the longest chain) with
+   ``scan_en`` high, during which the previous pattern unloads, then either a
+   capture cycle (``scan_en`` low, the inputs forced, the outputs strobed, one
+   rising edge) or, for a reset pattern, three periods with the clock stopped
+   low and both resets pulsed low in the second,
+#. a last unload of 1,188 shift cycles.
+
+The set holds 4,862 patterns, 4,860 of them capture and 2 reset patterns.
+At 40 ns a cycle that is 5,784,495 cycles or 231 ms of tester time, 47.6 us a
+capture pattern. A chain shorter than the longest gets its load after
+padding cycles, and its unload is compared in the first cycles only.
+
+The file is plain text, one statement a line; a line that starts with ``#`` is
+a comment.
+
+================================= ==============================================
+Statement                         Meaning
+================================= ==============================================
+``format scan-patterns 1``        the format and its version
+``design``, ``netlist``           the block, and the SHA-256 of the netlist
+                                  that the patterns were made for
+``period_ns 40``                  the tester cycle
+``hold test_mode=1 ...``          inputs held through every cycle
+``chain C LENGTH IN OUT``         each chain's index, length in flops and ports
+``inputs ...``, ``outputs ...``   the forced inputs and strobed outputs, in the
+                                  order of the ``force`` and ``strobe`` strings
+``flush CYCLES``                  the chain test, followed by ``in C BITS``
+                                  (the ``scan_in`` value of each shift cycle)
+                                  and ``out C BITS`` (``scan_out`` before each
+                                  shift edge) for every chain
+``pattern N capture|reset``       a pattern, followed by its statements:
+``load C BITS``                   ``scan_in`` values in shift order, the first
+                                  driven first
+``force BITS``                    the forced inputs in the capture cycle
+``strobe BITS``                   the outputs before the capture edge
+``unload C BITS``                 ``scan_out`` in the order it appears, the first
+                                  before the first shift edge after capture
+``end``                           the end of the file
+================================= ==============================================
+
+Bits are ``0``, ``1`` or ``X``; an ``X`` in ``out``, ``strobe`` or ``unload``
+is not compared. Inputs are driven 4 ns after a rising edge and outputs
+compared 8 ns before the next, inside the interface's windows. Inputs that no
+statement gives are driven low in shift.
+
 Port budgets
 ------------
 
@@ -210,6 +265,9 @@ File                                Contents
 ``power.rpt``                       workload and idle power at
                                     ``ss_100C_1v60`` and ``tt_025C_1v80``
 ``checks.rpt``                      summary of the checks below
+``cell_scheduler_patterns.txt``     stuck-at patterns (ECO database only)
+``cell_scheduler_patterns.json``    their generator's summary: counts per
+                                    class and unit, pattern count, run time
 =================================== ==========================================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.

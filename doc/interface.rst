@@ -308,13 +308,15 @@ A stuck-at pattern is loaded and unloaded through the eight chains in scan
 shift and applied in one capture cycle between them. The tester drives one
 25 MHz clock (40 ns) on both ``clk`` and ``ref_clk``, holds ``test_mode``
 high and ``rst_n`` and ``ref_rst_n`` high through shift and capture, and
-moves only ``scan_en`` between the two.
+moves only ``scan_en`` between the two. A few patterns pulse the resets
+instead of capturing, as described below.
 
 ======================= =========== ============= ==========================
 Cycle                   ``scan_en`` ``test_mode`` ``rst_n``, ``ref_rst_n``
 ======================= =========== ============= ==========================
 shift (load and unload) high        high          high
 capture                 low         high          high
+reset pulse (no clock)  high        high          low for one period
 ======================= =========== ============= ==========================
 
 Every input, ``scan_en`` included, may change from 0 to 8 ns after a rising
@@ -325,6 +327,21 @@ scan flop and clock gate by the capture edge, one period later. It rises within
 ``scan_out`` among them, are valid from 8 ns before each rising edge until that
 edge. The figures count from the block's mean clock arrival at its registers,
 as the budgets of ``func`` do.
+
+A reset pattern applies a reset pulse in place of the capture edge. After the
+last load edge the tester stops the clock low for three periods, pulls
+``rst_n`` and ``ref_rst_n`` low at the start of the second and releases them
+at the start of the third, and the next rising edge is the first unload edge.
+``scan_en`` stays high and the other inputs keep their values. In test mode
+both resets reach every register past the synchronizers, so the pulse clears
+the registers that have a reset, sets those that have a set, and leaves the
+others holding their loaded values. The pulse is one period long and its
+release comes one period ahead of the next edge. The test-mode constraints
+bound the resets' spread to 12.8 ns, so the release has settled at every
+register 27 ns before that edge, and the assertion comes a period after the
+last edge. While the clock is low the lane clock gates' latches are open and
+their outputs stay low, so the enables that the reset changes cause no
+clock edge.
 
 The ``clk`` and ``ref_clk`` pins may see the tester's clock up to 0.5 ns apart,
 either way round, and the block must capture correctly with that skew. Capture

@@ -435,6 +435,43 @@ adds to ``scan_shift``:
 * the tester's budgets on every other port, as in ``scan_shift``,
 * the raw resets bounded to one core period, as in ``scan_shift``.
 
+Stuck-at patterns
+^^^^^^^^^^^^^^^^^
+
+The block's stuck-at patterns are made for the ECO database's final netlist
+by the project's pattern generator (``make atpg``, sources in ``atpg/``) and
+applied in three kinds, all with ``test_mode`` high:
+
+* the chain test, a flush of alternating values followed by a single one
+  through all eight chains with ``scan_en`` high,
+* capture patterns, each a load, one capture edge as above and an unload,
+* reset patterns, each a load, a pulse on both resets with the clock stopped,
+  and an unload (interface, section Test mode). In test mode the pulse
+  reaches every register past the synchronizers, so it tests the reset pins
+  that the capture patterns hold high.
+
+The generator takes each cell's function from the kit's Liberty and models
+the capture cycle as this section gives it: each lane's clock gate as logic,
+the lock-up latch as open while the clock is low, the SRAM outputs as
+unknown, and both clock domains capturing on one edge. Read registers that
+load an unknown value are masked in the unload. A fault counts as detected
+only where the good and the faulty value are both known and differ at a
+strobed output or an unmasked unload bit, and as detected by the chain test
+only where a simulation of the flush itself shows it.
+
+Coverage counts stuck-at 0 and 1 on every pin of every logic cell and SRAM
+and on every port. Faults that are structurally undetectable (proved
+redundant, tied in the netlist or unused) leave the test-coverage
+denominator, and no other class does:
+
+* fault coverage = detected / all faults,
+* test coverage = detected / (all faults - structurally undetectable).
+
+Possibly detected faults earn no credit. Faults that are untestable only
+under the test set-up (held by ``test_mode`` or blocked or masked by the
+SRAMs) stay in both denominators. The patterns test neither the SRAM arrays
+nor delay faults.
+
 Timing views
 ~~~~~~~~~~~~
 
