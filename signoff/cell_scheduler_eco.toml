@@ -134,3 +134,23 @@ reason = "lock-up latch between the reference head and the core part of a scan c
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Planted stuck-at faults
+# Each is planted in the copy's ECO netlist, and the stuck-at patterns made
+# for the good netlist must fail on it: an SCD pin on a chain, which the flush
+# must fail, and a lane clock gate's enable stuck open, which a capture
+# pattern must fail because the gate's registers take new data where they
+# should hold.
+[[fault]]
+name = "chain_scan_input_stuck"
+build = "python3 atpg/plant_fault.py --netlist build/cell_scheduler_eco/final/final.v --fault 'u_lane[2].u_tree.level1_data[8][19]$_DFFE_PP_/SCD 0' --output build/cell_scheduler_eco/final/final.v"
+command = "python3 atpg/apply_patterns.py --netlist build/cell_scheduler_eco/final/final.v --patterns build/cell_scheduler_eco/atpg/patterns.txt --build-dir build/fault_patterns/chain --flush-only --jobs 1 --threads 2"
+says = "apply_patterns: FAIL"
+needs = ["build/cell_scheduler_eco/final/final.v", "build/cell_scheduler_eco/atpg/patterns.txt"]
+
+[[fault]]
+name = "clock_gate_enable_stuck"
+build = "python3 atpg/plant_fault.py --netlist build/cell_scheduler_eco/final/final.v --fault 'u_lane[0].u_clock_gate.u_cell/GATE 1' --output build/cell_scheduler_eco/final/final.v"
+command = "python3 atpg/apply_patterns.py --netlist build/cell_scheduler_eco/final/final.v --patterns build/cell_scheduler_eco/atpg/patterns.txt --build-dir build/fault_patterns/capture --patterns-only --jobs 6 --threads 2"
+says = "apply_patterns: FAIL"
+needs = ["build/cell_scheduler_eco/final/final.v", "build/cell_scheduler_eco/atpg/patterns.txt"]
