@@ -1,0 +1,221 @@
+Stuck-at patterns of the ECO database
+=====================================
+
+The ECO database's final netlist (``build/cell_scheduler_eco/final/final.v``,
+SHA-256 ``ba7385bf66b3``) got its stuck-at patterns from the project's
+generator, which were then applied to the same netlist in gate-level
+simulation. The generator and its checks are those of commit ``66d87de``; the
+pattern file has SHA-256 ``381eda3044cb`` and came out the same in two runs.
+
+Command and run time
+--------------------
+
+::
+
+   make atpg            # 763 s on 8 fault-simulation threads and 12 solver processes
+   make atpg-sim        # 125 s, 6 simulator runs of 2 threads
+   make atpg-bad-inputs
+   make atpg-planted
+   make atpg-proofs
+
+=========================== ======== =============================================
+Step                        Time (s) Result
+=========================== ======== =============================================
+read, chains, fault list    11       309,400 faults, 212,115 after collapsing;
+                                     chains equal in the netlist and the DEF
+chain test                  374      69,655 faults could reach ``scan_out`` in
+                                     shift; 59,434 detected, 18,955 of them only
+                                     from both start values of their own register
+random patterns             11       41 rounds of 256, 28,332 left after them
+reset patterns              0.1      1,616 detected by 2 patterns
+solver                      193      4,228 patterns, 13,357 proved untestable in
+                                     capture (10,473 of them by the structural
+                                     test), 1 aborted, settled at 50 times the
+                                     budget
+untestable by cause         148      redundant 1,479, SRAM 2,752, ``scan_en`` low
+                                     in capture 9,107, ``test_mode`` 19
+compaction                  5        7,774 patterns to 4,862
+final simulation, writing   22       classes and expected responses
+=========================== ======== =============================================
+
+The flush has 2,385 cycles (1,192 alternating, a single one and 1,192 zeros).
+The set holds 4,862 patterns (4,860 capture, 2 reset) for chains of 1,183 to
+1,188 flops. Every fault is settled: none aborted, none not detected.
+
+Faults by class
+---------------
+
+Counts are uncollapsed, with the collapsed ones after the slash.
+
+================================== =================
+Class                              Faults
+================================== =================
+detected by capture                228,945 / 138,638
+detected by the chain test         61,022 / 59,434
+possibly detected                  9,955 / 9,477
+unused                             760 / 628
+tied                               116 / 58
+redundant                          1,882 / 1,479
+ATPG-untestable                    6,720 / 2,401
+aborted, not detected              0 / 0
+all                                309,400 / 212,115
+================================== =================
+
+The ATPG-untestable faults are held by the SRAMs (6,673 uncollapsed: their
+pins, the logic that feeds only them and the read registers' inputs from
+them) and by ``test_mode`` (47: the test inputs of the ``scan_out`` gates and
+the reset bypass, and the port itself).
+
+Coverage
+--------
+
+* fault coverage = (detected by capture + detected by the chain test) / all
+  = 289,967 / 309,400 = **93.72%** (93.38% collapsed),
+* test coverage = the same / (all - unused - tied - redundant)
+  = 289,967 / 306,642 = **94.56%** (94.34% collapsed).
+
+Possibly detected faults earn no credit. By unit, uncollapsed:
+
+==================== ======= ======= ====== ======== ========== ========== ===== =====
+Unit                 Faults  Capture Chain  Possible Structural Untestable FC %  TC %
+==================== ======= ======= ====== ======== ========== ========== ===== =====
+decoder              30,174  24,350  5,002  668      154        0          97.28 97.77
+cell timer           216     148     61     7        0          0          96.76 96.76
+real-time counter    2,188   1,654   491    36       7          0          98.03 98.35
+lane 0 flow update   18,672  15,482  2,679  296      215        0          97.26 98.40
+lane 0 tree          45,626  33,255  10,490 1,604    277        0          95.88 96.46
+lane 0 grant stage   362     283     71     8        0          0          97.79 97.79
+lane 0 SRAM wrappers 2,940   273     567    183      196        1,721      28.57 30.61
+lane 0 refresh       46      38      7      1        0          0          97.83 97.83
+lane 1 flow update   19,244  16,126  2,610  319      189        0          97.36 98.33
+lane 1 tree          45,506  33,166  10,467 1,607    266        0          95.88 96.45
+lane 1 grant stage   358     279     71     8        0          0          97.77 97.77
+lane 1 SRAM wrappers 2,916   314     556    196      212        1,638      29.84 32.17
+lane 1 refresh       24      16      7      1        0          0          95.83 95.83
+lane 2 flow update   17,708  14,690  2,515  346      157        0          97.16 98.03
+lane 2 tree          45,906  33,631  10,392 1,606    277        0          95.90 96.48
+lane 2 grant stage   402     323     71     8        0          0          98.01 98.01
+lane 2 SRAM wrappers 2,880   366     552    184      164        1,614      31.88 33.80
+lane 2 refresh       24      16      7      1        0          0          95.83 95.83
+lane 3 flow update   19,092  16,019  2,665  248      160        0          97.86 98.69
+lane 3 tree          46,430  34,117  10,432 1,610    271        0          95.95 96.51
+lane 3 grant stage   362     283     71     8        0          0          97.79 97.79
+lane 3 SRAM wrappers 2,960   370     576    186      192        1,636      31.96 34.18
+lane 3 refresh       26      18      7      1        0          0          96.15 96.15
+clocking and reset   3,392   2,845   407    20       20         100        95.87 96.44
+scan                 1,946   883     248    803      1          11         58.12 58.15
+block                309,400 228,945 61,022 9,955    2,758      6,720      93.72 94.56
+==================== ======= ======= ====== ======== ========== ========== ===== =====
+
+"Structural" counts the structurally undetectable faults (unused, tied and
+redundant), "Untestable" the ATPG-untestable ones. The units add up to the block. Combinational cells, which the
+flat netlist names without hierarchy, belong to the unit that most of their
+loads belong to, clock and reset buffers to clocking and reset. The collapsed
+figures by unit are in the generator's log and ``summary.json``.
+
+Where it falls short
+--------------------
+
+Test coverage is 94.56%, short of the 98% aim by 3.4 points. Two classes hold
+it back:
+
+* 8,702 possibly detected faults are a scan flop's ``SCE`` stuck at 0, mostly
+  in the trees (1,600 a lane) and the decoder. In shift such a flop takes its
+  functional input, and where its data enable comes from a register later on
+  its own chain, the unknown value it takes in the first cycles returns
+  through that register, so the three-valued flush never shows a known
+  difference, even from both start values of the flop. No capture pattern can
+  test them, since ``scan_en`` is low in capture. A chain test graded from a
+  known start (every register reset in test mode), or a symbolic grading of
+  the flush, would settle them: 2.8 points.
+* 6,673 ATPG-untestable faults sit in the SRAM wrappers, where the SRAMs
+  block or mask them. A bypass of each SRAM in test mode (read data taken from
+  the write data) or write-then-read patterns through the SRAMs would recover
+  them: 2.2 points.
+
+The remaining possibly detected faults (about 1,250) are ``scan_en`` tree
+buffers and the data enables of read registers, whose effect is unknown at
+the strobe. The design is unchanged in this release.
+
+A sample of faults not detected:
+
+============================================================= === ===================== ===============================
+Site                                                          SA  Class                 Cause
+============================================================= === ===================== ===============================
+``u_lane[0].u_flow_update.eligible[107]$_DFFE_PP0P_/SCE``      0   possibly detected     ``scan_en`` low in capture
+``u_lane[3].u_param_ram.dout1[20]$_DFFE_PP_/SCE``              0   possibly detected     ``scan_en`` low in capture
+``u_lane[2].u_param_ram.dout1[22]$_DFFE_PP_/DE``               1   possibly detected     SRAM
+``u_lane[2].u_param_ram.u_macro/din0[14]``                     1   ATPG-untestable       SRAM
+``_20731_/B1``                                                 1   ATPG-untestable       SRAM
+``u_lane[0].u_param_ram.dout1[11]$_DFFE_PP_/DE``               0   ATPG-untestable       SRAM
+``scan_out_gate_7/B``                                          1   ATPG-untestable       ``test_mode``
+``rebuffer392/A``                                              0   ATPG-untestable       ``test_mode``
+``u_lane[3].u_tree.level1_data[31][7]$_DFFE_PP_/D``            0   redundant
+============================================================= === ===================== ===============================
+
+Netlist simulation
+------------------
+
+The simulator was measured first. The existing scan-shift test's 1,444
+cycles took 0.5 to 0.6 s with 1 to 4 threads, mostly start-up, and one run of
+the pattern bench applied 300 patterns (358,488 cycles) at 15,600 to 24,600
+cycles a second with 1 to 4 threads on the shared machine. Six runs of two
+threads were as fast there as twelve of one.
+
+The flush and all 4,862 patterns ran on the ECO netlist with the kit's cell
+models in zero delay and the kit's SRAM model, through the ports with the
+interface's cycle, in six runs side by side (about 8,000 cycles a second
+each, 5.78 million cycles in all)::
+
+   apply_patterns: flush: 9,608 bits compared, 0 mismatches
+   apply_patterns: patterns 1-4862: 4,862 patterns, 45,616,040 bits compared, 0 mismatches
+   apply_patterns: PASS
+
+Bad inputs, each of which failed (``make atpg-bad-inputs``): one flipped
+unload bit, one chain's unload shifted by a cell, one flipped flush bit,
+another netlist's file, a truncated file and a run past its time limit, and
+seven kinds of broken simulation log.
+
+Planted faults (``make atpg-planted``, seed 1): one fault from each hazard,
+one detected by a reset pattern, six more detected by capture and three
+detected by the chain test, each planted in its own copy of the netlist and
+run on the pattern that detects it, or on the flush. All 15 failed, for
+example::
+
+   caught: clock-gate enable: u_lane[0].u_clock_gate.u_cell/GATE stuck-at-1 (clocking and reset), pattern 644: 91 mismatches
+   caught: toggle into its synchronizer: hold17300/X stuck-at-0 (real-time counter), pattern 2: 1 mismatches
+   caught: detected by a reset pattern: u_lane[2].u_tree.level1_valid[25]$_DFFE_PP0P_/RESET_B stuck-at-1 (lane 2 tree), pattern 1013: 1 mismatches
+   caught: detected by the chain test: u_lane[2].u_tree.level1_data[8][19]$_DFFE_PP_/CLK stuck-at-1 (lane 2 tree), flush: 1202 mismatches
+
+The last one is a fault that the chain test credits only from both start
+values of its register.
+
+Proofs of untestable faults (``make atpg-proofs``): three drawn from each
+class and cause that the run has (unused, tied, redundant, SRAM,
+``test_mode``; no fault was left untestable by the held resets or by
+``scan_en``). The equivalence checker compared the faulty netlist with the
+good one, registers as cut points, with ``test_mode`` 1, ``scan_en`` 0 and
+both resets 1, and the SRAM pins compared. The 12 structural and
+``test_mode`` faults proved equal and the 3 SRAM faults differed, as classed::
+
+   prove_faults: cut points 9477 register outputs, free inputs 52 ports and 512 box outputs; compared 78 outputs, 46977 register inputs and 456 box inputs; 0 one-sided
+   prove_faults: 16 of 16 proofs as expected, 5.1 s in all
+
+Sign-off planted two of the faults (an ``SCD`` pin on a chain and lane 0's
+clock-gate enable) in its copy of the project, as ``[[fault]]`` entries of
+the ECO configuration, and saw the flush and the patterns fail on them
+(``signoff run ... --only faults``: 2 of 2, 265 s).
+
+The generator's own checks (``make atpg-checks``, in CI): the engine's 15
+tests, the five small circuits (17 checks) and the file format. Copies of the
+generator with naive collapsing across a fan-out stem and with the clock
+gates left out of the model failed the reconvergence and gated-register
+checks.
+
+Not measured
+------------
+
+No delay-fault or at-speed pattern exists, the SRAM arrays have no memory
+test, and the frozen database has no patterns. The patterns were simulated in
+zero delay; their timing is the sign-off of ``scan_shift`` and
+``scan_capture``. Possibly detected faults were not graded further.
