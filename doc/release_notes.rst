@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``b21e7e2``. It adds the ECO database's stuck-at
+patterns, which chip integration takes with that database's views, and
+measures the block's stuck-at fault coverage. The RTL, both flows' scripts
+and both databases are those of release 1.1.
+
+What changed since 1.1:
+
+* The project's own pattern generator (``atpg/``, ``make atpg``) reads the
+  ECO netlist, takes every cell's function from the kit's Liberty, traces the
+  eight chains in the netlist and in the DEF and compares them, and models
+  the capture cycle of the specification: lane clock gates as logic, SRAM
+  outputs unknown, both clock domains on one edge. It grades a chain test by
+  simulating it, adds random, reset-pulse and solver patterns, classes every
+  fault, and reports fault and test coverage for the block and each unit.
+* The interface allows reset patterns, which pulse both resets between load
+  and unload with the clock stopped, and gives their timing.
+* ``make handoff`` writes ``cell_scheduler_patterns.txt`` (format in the
+  integration notes) and applies every pattern to the ECO netlist in
+  gate-level simulation, with bad inputs of the run, planted faults that must
+  fail, and equivalence proofs of drawn untestable faults. ``make signoff``
+  makes the patterns before the ECO sign-off, whose configuration plants two
+  faults that the patterns must catch.
+* CI runs the generator's own checks (its fault simulator against
+  hand-derived results and bad inputs, five small circuits, the file format)
+  and installs ``python-sat``.
+* The specification, interface, integration notes and review table (P1 to
+  P6, G1 to G4) describe the stuck-at test.
+
+Results (run record Stuck-at patterns): 4,862 patterns, 231 ms of tester time
+at 25 MHz. Fault coverage 93.72% and test coverage 94.56%, uncollapsed, short
+of the 98% aim; every fault is settled. All 45,616,040 unmasked bits matched on
+the netlist.
+
 Release 1.1
 -----------
 

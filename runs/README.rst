@@ -54,4 +54,6 @@ both databases        their checks
 release 1.1, release  sign-off with  +0.661    0        -0.347   2          0       \-           ``release_1_1``
 bars and clean        release bars;
 checkout              clean rebuild
+stuck-at patterns,    patterns on    \-        \-       \-       \-         \-      \-           ``atpg``
+ECO database          the netlist
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
