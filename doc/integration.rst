@@ -382,3 +382,13 @@ view with an arc on ``scan_en``, a ``scan_shift`` view without one or
 without a ``scan_out`` arc, a SPEF with one net left out or extracted
 with other rules, or a timing report without a table, and fails unless the
 check fails every one of them and passes the views as built.
+
+For the ECO database ``make handoff`` also applies the flush and every
+pattern to the final netlist in gate-level simulation with the kit's cell and
+SRAM models, through the ports and with the tester's cycle, and fails on any
+mismatch of an unmasked bit, on a run that does not finish, or on fewer bits
+compared than the file holds. It then shows that the run fails on a flipped
+expected bit, a chain one cell out and a flipped flush bit, that faults
+planted one to a netlist copy fail the pattern that detects them (or the
+flush), and that drawn untestable faults prove as the generator classed
+them.
