@@ -6,7 +6,7 @@ import json
 import multiprocessing
 import sys
 import time
-from collections import Counter, defaultdict
+from collections import Counter
 from pathlib import Path
 
 import numpy as np
@@ -17,7 +17,7 @@ if __package__ in (None, ""):
 
 from atpg import chains as chain_reader  # noqa: E402
 from atpg import engine, liberty, patterns, sat  # noqa: E402
-from atpg.model import SOURCE, Model, ModelError  # noqa: E402
+from atpg.model import Model, ModelError  # noqa: E402
 
 ALL = np.uint64(0xFFFFFFFFFFFFFFFF)
 CHAINS = 8
@@ -229,7 +229,6 @@ class Generator:
             if port in shift:
                 values[:, column] = shift[port]
             elif port.startswith("scan_in["):
-                chain = int(port[8:-1])
                 values[:, column] = np.array([int(bit) for bit in sequence], dtype=np.uint8)
         self.flush_in = ["".join(str(int(bit)) for bit in values[:, pi_ports.index(f"scan_in[{c}]")])
                          for c in range(CHAINS)]
@@ -487,16 +486,9 @@ class Generator:
                     position += 1
                 results = pool.map(solve, [("capture", index) for index in batch])
                 count += len(batch)
-                found_patterns = []
-                for index, (result, assignment) in zip(batch, results):
-                    if result == sat.ABORTED:
-                        self.classes[index] = ABORTED
-                        aborted += 1
-                    elif result == sat.UNTESTABLE:
-                        self.proved[index] = "capture"
-                    else:
-                        found_patterns.append((index, self.fill(assignment)))
-                found += self.use_solver_patterns(found_patterns)
+                used, missed = self.settle(batch, results)
+                found += used
+                aborted += missed
                 if count // 500 != (count - len(batch)) // 500:
                     say(f"solver: {count} of {len(targets)} targeted, {found} patterns, "
                         f"{len(self.proved)} untestable, {aborted} aborted ({self.elapsed()})")
@@ -507,22 +499,29 @@ class Generator:
                 del self.classes[index]
             results = [sat.target(self.setups["capture"], self.model.faults[index].injections,
                                   RETRY_FACTOR * self.args.conflicts) for index in retry]
-            found_patterns = []
-            aborted = 0
-            for index, (result, assignment) in zip(retry, results):
-                if result == sat.ABORTED:
-                    self.classes[index] = ABORTED
-                    aborted += 1
-                elif result == sat.UNTESTABLE:
-                    self.proved[index] = "capture"
-                else:
-                    found_patterns.append((index, self.fill(assignment)))
-            found += self.use_solver_patterns(found_patterns)
+            used, aborted = self.settle(retry, results)
+            found += used
             say(f"solver: {len(retry)} aborted faults tried again with {RETRY_FACTOR} times the budget, "
                 f"{aborted} still aborted")
         self.pending = [index for index in self.pending if index not in self.classes]
         say(f"solver: {found} patterns, {len(self.proved)} proved untestable in capture, {aborted} aborted "
             f"({self.elapsed()})")
+
+    def settle(self, targets, results):
+        """Take the solver's results of targets in order: an aborted fault,
+        a fault proved untestable in capture, or a pattern. Returns the
+        patterns kept and the faults aborted."""
+        found = []
+        aborted = 0
+        for index, (result, assignment) in zip(targets, results):
+            if result == sat.ABORTED:
+                self.classes[index] = ABORTED
+                aborted += 1
+            elif result == sat.UNTESTABLE:
+                self.proved[index] = "capture"
+            else:
+                found.append((index, self.fill(assignment)))
+        return self.use_solver_patterns(found), aborted
 
     def workers(self):
         global WORKER

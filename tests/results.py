@@ -3,12 +3,13 @@
 import sys
 
 
-def finish(results, say):
-    """Print each case and its faults, count them, and exit with 1 on a failed case"""
+def finish(results, say, shown=None):
+    """Print each case and the first shown of its faults (all by default),
+    count them, and exit with 1 on a failed case"""
     failed = 0
     for name, faults in results:
         say(f"{'PASS' if not faults else 'FAIL'} {name}")
-        for fault in faults:
+        for fault in faults[:shown]:
             say(f"  {fault}")
         failed += bool(faults)
     print(f"{len(results) - failed} passed, {failed} failed")

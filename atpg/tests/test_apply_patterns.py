@@ -14,6 +14,7 @@ ROOT = ATPG.parent
 sys.path.insert(0, str(ATPG))
 import apply_patterns  # noqa: E402
 import patterns  # noqa: E402
+from tests.checks import Checks  # noqa: E402
 
 RUNNER = ATPG / "apply_patterns.py"
 HAND_PATTERNS = ATPG / "tests/reset_patterns.py"
@@ -74,12 +75,7 @@ def main():
 
     folder = Path(args.build_dir)
     folder.mkdir(parents=True, exist_ok=True)
-    failures = []
-
-    def check(name, good, detail=""):
-        say(f"{'pass' if good else 'FAIL'}: {name}{f' ({detail})' if detail else ''}")
-        if not good:
-            failures.append(name)
+    check = Checks(say)
 
     def runner(name, path, *options):
         return run([RUNNER, "--netlist", args.netlist, "--patterns", path, "--build-dir", folder / name,
@@ -202,8 +198,7 @@ def main():
     _, faults = apply_patterns.judge(fake_part(0, clean), schedule)
     check("judged clean: a complete run", not faults, "; ".join(faults))
 
-    say(f"{len(failures)} failed" if failures else "all passed")
-    sys.exit(1 if failures else 0)
+    check.finish()
 
 
 if __name__ == "__main__":

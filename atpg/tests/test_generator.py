@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT))
 from atpg import liberty, sat  # noqa: E402
 from atpg.engine import Model as Engine  # noqa: E402
 from atpg.model import Model, ModelError  # noqa: E402
+from atpg.tests.checks import Checks  # noqa: E402
 
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELLS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
@@ -21,16 +22,13 @@ SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 SRAM_LIB = PDK_ROOT / f"sky130A/libs.ref/sky130_sram_macros/lib/{SRAM}_TT_1p8V_25C.lib"
 HD = "sky130_fd_sc_hd__"
 ALL = np.uint64(0xFFFFFFFFFFFFFFFF)
-results = []
 
 
 def say(message):
     print(f"test_generator: {message}", flush=True)
 
 
-def check(name, condition, detail=""):
-    results.append((name, bool(condition)))
-    say(f"{'pass' if condition else 'FAIL'}: {name}{f' ({detail})' if detail else ''}")
+check = Checks(say)
 
 
 def netlist(body, inputs, outputs):
@@ -118,7 +116,6 @@ def gated_register(library):
     injections = fault(model, "g1/X", 0).injections
     result, assignment = sat.target(capture, injections, 1000)
     enable_state = next(register.state for register in model.registers if register.name == "enable_reg")
-    data_state = next(register.state for register in model.registers if register.name == "data_reg")
     check("gated register: g1/X stuck-at-0 detected with the gate's enable loaded 1 and a = b = 1",
           result == sat.DETECTED and assignment.get(enable_state) == 1 and assignment.get(model.inputs["a"]) == 1
           and assignment.get(model.inputs["b"]) == 1 and detects(model, capture, assignment, injections), result)
@@ -228,9 +225,7 @@ def main():
             case(library)
         except Exception as error:  # a crash is a failed case
             check(f"{case.__name__} ran", False, f"{type(error).__name__}: {error}")
-    failed = [name for name, passed in results if not passed]
-    say(f"{len(results) - len(failed)} passed, {len(failed)} failed")
-    sys.exit(1 if failed else 0)
+    check.finish()
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ from pathlib import Path
 ATPG = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ATPG))
 import patterns  # noqa: E402
+from tests.checks import Checks  # noqa: E402
 
 
 def say(message):
@@ -104,12 +105,7 @@ def main():
     args = parser.parse_args()
     folder = Path(args.build_dir or tempfile.mkdtemp(prefix="test_patterns_"))
     folder.mkdir(parents=True, exist_ok=True)
-    failures = []
-
-    def check(name, good, detail=""):
-        say(f"{'pass' if good else 'FAIL'}: {name}{f' ({detail})' if detail else ''}")
-        if not good:
-            failures.append(name)
+    check = Checks(say)
 
     # Round trip, with a comment heading
     original = sample()
@@ -168,8 +164,7 @@ def main():
     except ValueError as error:
         check("writer refuses a short load", "3 characters, expected 4" in str(error) and not path.exists(), str(error))
 
-    say(f"{len(failures)} failed" if failures else "all passed")
-    sys.exit(1 if failures else 0)
+    check.finish()
 
 
 if __name__ == "__main__":

@@ -10,7 +10,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "atpg"))
 sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(ROOT / "tests"))
 from plant_fault import Module, cell_pins, plant  # noqa: E402
+from results import finish  # noqa: E402
 from simulation import simulate  # noqa: E402
 
 SCRIPT = ROOT / "atpg/plant_fault.py"
@@ -377,14 +379,7 @@ def main():
     else:
         results.append([f"layout sites in {netlist}", ["the netlist is missing"]])
 
-    failed = 0
-    for name, faults in results:
-        say(f"{'PASS' if not faults else 'FAIL'} {name}")
-        for fault in faults[:8]:
-            say(f"  {fault}")
-        failed += bool(faults)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+    finish(results, say, shown=8)
 
 
 if __name__ == "__main__":

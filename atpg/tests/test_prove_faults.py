@@ -11,7 +11,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "atpg"))
+sys.path.insert(0, str(ROOT / "tests"))
 from plant_fault import Module, cell_pins  # noqa: E402
+from results import finish  # noqa: E402
 
 PROVE = ROOT / "tools/prove_faults.py"
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -212,14 +214,7 @@ def main():
     for site, value, result, seconds in timings:
         name = f"{site} {value}" if site != "-" else "good netlist against itself"
         say(f"  {seconds:>6} s  {result:<9} {name}")
-    failed = 0
-    for name, faults in results:
-        say(f"{'PASS' if not faults else 'FAIL'} {name}")
-        for fault in faults:
-            say(f"  {fault}")
-        failed += bool(faults)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+    finish(results, say)
 
 
 if __name__ == "__main__":
