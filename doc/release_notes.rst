@@ -37,6 +37,14 @@ at 25 MHz. Fault coverage 93.72% and test coverage 94.56%, uncollapsed, short
 of the 98% aim; every fault is settled. All 45,616,040 unmasked bits matched on
 the netlist.
 
+``make signoff`` and ``make handoff`` from a clean checkout of ``b21e7e2``
+both exited with 0 (run record Release 1.2): both databases rebuilt exactly,
+the same pattern file, ``SIGNOFF PASS cell_scheduler_eco: 31 passed`` with
+both planted faults caught, and the frozen database open on its listed
+``scan_capture`` hold items as in 1.1. The commits after ``b21e7e2`` change
+documents and records, and ``08c486f`` shares code written twice without
+changing the pattern file.
+
 Release 1.1
 -----------
 

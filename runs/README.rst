@@ -56,4 +56,7 @@ bars and clean        release bars;
 checkout              clean rebuild
 stuck-at patterns,    patterns on    \-        \-       \-       \-         \-      \-           ``atpg``
 ECO database          the netlist
+release 1.2, clean    sign-off,      +0.661    0        -0.347   2          0       \-           ``release_1_2``
+checkout              patterns,
+                      hand-off
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
