@@ -1,10 +1,13 @@
 """Scan chains as stitched"""
 
-import re
+import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
 from . import liberty
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from check_floorplan import Def  # noqa: E402
 
 
 class ChainError(ValueError):
@@ -185,29 +188,16 @@ def from_model(model):
 
 
 def from_def(path, library):
-    """Connectivity of a DEF's components and nets"""
-    text = Path(path).read_text()
-    masters = {}
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    if not section:
-        raise ChainError(f"{path}: no COMPONENTS")
-    for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M):
-        masters[found.group(1).replace("\\", "")] = found.group(2)
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
-    if not section:
-        raise ChainError(f"{path}: no NETS")
-    nets = {}
-    for statement in section.group(1).split(";"):
-        statement = statement.strip()
-        if not statement.startswith("-"):
-            continue
-        head = statement[1:].split(" + ")[0]
-        words = head.split(None, 1)
-        name = words[0].replace("\\", "")
-        pins = []
-        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", words[1] if len(words) > 1 else ""):
-            pins.append((instance.replace("\\", ""), pin.replace("\\", "")))
-        nets[name] = pins
+    """Connectivity of a DEF's components and nets, without the escapes of
+    their names"""
+    layout = Def(path)
+
+    def plain(name):
+        return name.replace("\\", "")
+
+    masters = {plain(name): component["master"] for name, component in layout.components.items()}
+    nets = {plain(net): [(plain(instance), plain(pin)) for instance, pin in connections]
+            for net, connections in layout.nets.items()}
     used = {}
     for name, master in masters.items():
         if master in library.index:

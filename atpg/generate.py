@@ -392,56 +392,47 @@ class Generator:
             values = np.array([(int(free[node][word]) >> bit) & 1 for node in nodes], dtype=np.uint8)
             self.patterns.append((kind, values))
 
+    def keep_detecting(self, kind, free, targets, first):
+        """Keep the lanes that first detect some target, in lane order, and
+        class those targets as detected by them. Returns the faults and
+        the patterns kept."""
+        new = {index: int(lane) for index, lane in zip(targets, first) if lane >= 0}
+        kept = sorted(set(new.values()))
+        base = len(self.patterns)
+        position = {lane: base + number for number, lane in enumerate(kept)}
+        self.add_patterns(kind, free, kept)
+        for index, lane in new.items():
+            self.classes[index] = CAPTURE
+            self.first_pattern[index] = position[lane]
+        self.pending = [index for index in self.pending if index not in self.classes]
+        return len(new), len(kept)
+
     def random_patterns(self):
         self.patterns = []
-        self.possible = set(self.flush_possible)
         words = self.args.words
         for round_number in range(self.args.random_rounds):
             if not self.pending:
                 break
             free = dict(zip(self.free_capture, self.random_words(len(self.free_capture), words)))
-            first, maybe, _ = self.simulate("capture", free, self.pending, words)
-            new = {}
-            for index, lane in zip(self.pending, first):
-                if lane >= 0:
-                    new[index] = int(lane)
-            for index, flag in zip(self.pending, maybe):
-                if flag and index not in new:
-                    self.possible.add(index)
-            kept = sorted(set(new.values()))
-            base = len(self.patterns)
-            position = {lane: base + number for number, lane in enumerate(kept)}
-            self.add_patterns("capture", free, kept)
-            for index, lane in new.items():
-                self.classes[index] = CAPTURE
-                self.first_pattern[index] = position[lane]
             before = len(self.pending)
-            self.pending = [index for index in self.pending if index not in self.classes]
-            say(f"random round {round_number + 1}: {len(new)} detected by {len(kept)} of {words * 64} patterns, "
+            first, _, _ = self.simulate("capture", free, self.pending, words)
+            detected, kept = self.keep_detecting("capture", free, self.pending, first)
+            say(f"random round {round_number + 1}: {detected} detected by {kept} of {words * 64} patterns, "
                 f"{len(self.pending)} left ({self.elapsed()})")
-            if len(new) < self.args.random_stop * before:
+            if detected < self.args.random_stop * before:
                 break
 
     def reset_patterns(self):
         """Reset pulses between load and unload, clocks stopped: all ones,
         all zeros and random loads"""
         nodes = self.free_reset
-        words = np.zeros((len(nodes), 1), dtype=np.uint64)
-        words[:, 0] = self.random_words(len(nodes), 1)[:, 0]
+        words = self.random_words(len(nodes), 1)
         # Lane 0 loads all ones, lane 1 all zeros, the others at random
         pattern_bits = (words[:, 0] & ~np.uint64(3)) | np.uint64(1)
         free = {node: np.array([bits], dtype=np.uint64) for node, bits in zip(nodes, pattern_bits)}
-        first, maybe, _ = self.simulate("reset", free, self.pending, 1)
-        new = {index: int(lane) for index, lane in zip(self.pending, first) if lane >= 0}
-        kept = sorted(set(new.values()))
-        base = len(self.patterns)
-        position = {lane: base + number for number, lane in enumerate(kept)}
-        self.add_patterns("reset", free, kept)
-        for index, lane in new.items():
-            self.classes[index] = CAPTURE
-            self.first_pattern[index] = position[lane]
-        self.pending = [index for index in self.pending if index not in self.classes]
-        say(f"reset patterns: {len(new)} detected by {len(kept)} patterns, {len(self.pending)} left ({self.elapsed()})")
+        first, _, _ = self.simulate("reset", free, self.pending, 1)
+        detected, kept = self.keep_detecting("reset", free, self.pending, first)
+        say(f"reset patterns: {detected} detected by {kept} patterns, {len(self.pending)} left ({self.elapsed()})")
 
     def pattern_words(self, selected):
         """Free source arrays holding the given patterns, 64 to a word"""
@@ -556,8 +547,8 @@ class Generator:
         high, low = self.sources(self.capture_fixed, free, 1)
         good_high, good_low = self.engine.good_sim(high, low)
         valid = np.full((1, len(self.capture_observe)), ALL, dtype=np.uint64)
-        detected, possible = self.engine.fault_sim(good_high, good_low, starts, nodes, fault_values,
-                                                   self.capture_observe, valid)
+        detected, _ = self.engine.fault_sim(good_high, good_low, starts, nodes, fault_values,
+                                            self.capture_observe, valid)
         lanes = {other: int(bits) for other, bits in zip(rest, detected[:, 0]) if bits}
         used = 0
         for lane, (index, values) in enumerate(found):
@@ -574,9 +565,6 @@ class Generator:
                 if bits & bit and other not in self.classes:
                     self.classes[other] = CAPTURE
                     self.first_pattern[other] = number
-        for other, bits in zip(rest, possible[:, 0]):
-            if bits:
-                self.possible.add(other)
         return used
 
     def classify(self, index):

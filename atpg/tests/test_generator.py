@@ -11,7 +11,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT))
 
-from atpg import liberty, sat  # noqa: E402
+from atpg import chains, liberty, sat  # noqa: E402
 from atpg.engine import Model as Engine  # noqa: E402
 from atpg.model import Model, ModelError  # noqa: E402
 from atpg.tests.checks import Checks  # noqa: E402
@@ -174,6 +174,55 @@ def reconvergence(library):
           single.representative == fault(model, "join/A", 0).representative)
 
 
+def chain_check(library):
+    """A chain of two flops and its output gate, read from the netlist and
+    from a DEF: equal as built, different with the flops' order swapped"""
+    body = f"""
+ {HD}sdfxtp_1 first (.CLK(clk), .D(a), .SCD(scan_in[0]), .SCE(scan_en), .Q(q1));
+ {HD}sdfxtp_1 second (.CLK(clk), .D(q1), .SCD(q1), .SCE(scan_en), .Q(q2));
+ {HD}and2_1 gate (.A(q2), .B(test_mode), .X(scan_out[0]));"""
+    path = netlist(body, ["clk", "scan_en", "test_mode", "a", "scan_in[0]"], ["scan_out[0]"])
+    text = Path(path).read_text().replace(" input scan_in[0];", " input [0:0] scan_in;")
+    text = text.replace(" output scan_out[0];", " output [0:0] scan_out;").replace("scan_in[0], ", "scan_in, ")
+    text = text.replace("scan_out[0])", "scan_out)", 1)
+    Path(path).write_text(text)
+    model = Model(path, library, clocks=("clk",))
+    from_netlist = chains.trace(chains.from_model(model), 0)
+    check("chain check: the netlist's chain is first, second", from_netlist.flops == ["first", "second"],
+          str(from_netlist.flops))
+
+    def layout(order):
+        components = [("first", "sdfxtp_1"), ("second", "sdfxtp_1"), ("gate", "and2_1")]
+        head, tail = order
+        nets = {
+            "clk": [("first", "CLK"), ("second", "CLK"), ("PIN", "clk")],
+            "scan_en": [("first", "SCE"), ("second", "SCE"), ("PIN", "scan_en")],
+            "test_mode": [("gate", "B"), ("PIN", "test_mode")],
+            "a": [("first", "D"), ("PIN", "a")],
+            "si": [(head, "SCD"), ("PIN", "scan_in[0]")],
+            "link": [(head, "Q"), (tail, "SCD"), ("second", "D")],
+            "last": [(tail, "Q"), ("gate", "A")],
+            "so": [("gate", "X"), ("PIN", "scan_out[0]")],
+        }
+        lines = ["VERSION 5.8 ;", "DESIGN top ;", "UNITS DISTANCE MICRONS 1000 ;",
+                 "DIEAREA ( 0 0 ) ( 1000 1000 ) ;", f"COMPONENTS {len(components)} ;"]
+        lines += [f"    - {name} {HD}{master} + PLACED ( 0 0 ) N ;" for name, master in components]
+        lines += ["END COMPONENTS", f"NETS {len(nets)} ;"]
+        for net, pins in nets.items():
+            lines.append(f"    - {net} " + " ".join(f"( {instance} {pin} )" for instance, pin in pins)
+                         + " + USE SIGNAL ;")
+        lines += ["END NETS", "END DESIGN"]
+        def_path = Path(BUILD) / f"chain_{head}.def"
+        def_path.write_text("\n".join(lines) + "\n")
+        return chains.trace(chains.from_def(def_path, library), 0)
+
+    built = layout(("first", "second"))
+    check("chain check: the DEF as built matches the netlist", not chains.compare([from_netlist], [built]))
+    swapped = layout(("second", "first"))
+    problems = chains.compare([from_netlist], [swapped])
+    check("chain check: the DEF with the flops swapped does not", bool(problems), "; ".join(problems))
+
+
 BAD_CELLS = """library (bad) {
   cell (odd_latch) {
     pin (D) { direction : input; }
@@ -220,7 +269,7 @@ def main():
     global BUILD
     BUILD = tempfile.mkdtemp(prefix="atpg_generator_")
     library = liberty.Library([CELLS, SRAM_LIB], macros=[SRAM])
-    for case in (redundant_fault, gated_register, black_box, reconvergence, refused_cell):
+    for case in (redundant_fault, gated_register, black_box, reconvergence, chain_check, refused_cell):
         try:
             case(library)
         except Exception as error:  # a crash is a failed case
