@@ -207,10 +207,12 @@ the ECO configuration, and saw the flush and the patterns fail on them
 (``signoff run ... --only faults``: 2 of 2, 265 s).
 
 The generator's own checks (``make atpg-checks``, in CI): the engine's 15
-tests, the five small circuits (17 checks) and the file format. Copies of the
+tests, six small circuits (20 checks) and the file format. Copies of the
 generator with naive collapsing across a fan-out stem and with the clock
 gates left out of the model failed the reconvergence and gated-register
-checks.
+checks. The sixth circuit, a two-flop chain with a DEF written for it, was
+added after this run (commit after ``08c486f``): the chain comparison passes
+the DEF as built and fails it with the flops swapped.
 
 Not measured
 ------------
