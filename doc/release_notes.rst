@@ -42,8 +42,8 @@ both exited with 0 (run record Release 1.2): both databases rebuilt exactly,
 the same pattern file, ``SIGNOFF PASS cell_scheduler_eco: 31 passed`` with
 both planted faults caught, and the frozen database open on its listed
 ``scan_capture`` hold items as in 1.1. The commits after ``b21e7e2`` change
-documents and records, and ``08c486f`` shares code written twice without
-changing the pattern file.
+documents and records, and ``08c486f`` and ``2ad9f81`` share code written
+twice without changing the pattern file.
 
 Release 1.1
 -----------

@@ -211,7 +211,7 @@ tests, six small circuits (20 checks) and the file format. Copies of the
 generator with naive collapsing across a fan-out stem and with the clock
 gates left out of the model failed the reconvergence and gated-register
 checks. The sixth circuit, a two-flop chain with a DEF written for it, was
-added after this run (commit after ``08c486f``): the chain comparison passes
+added after this run (commit ``2ad9f81``): the chain comparison passes
 the DEF as built and fails it with the flops swapped.
 
 Not measured

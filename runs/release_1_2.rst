@@ -37,8 +37,10 @@ checks, the pattern file, and the pattern steps on the ECO netlist::
 
 Sign-off's lock check had no locked files to compare in the clone and was not
 applicable there; it passes in the working checkout. The commits after
-``b21e7e2`` change documents and records, and one (``08c486f``) shares code
-that the pattern work had written twice without changing what it does:
-``make atpg`` gave the same pattern file, and its tests passed. CI
-(``.ci/run`` on a clean clone with an empty HOME) passed on that commit: 9
-steps in 3 min 21 s.
+``b21e7e2`` change documents and records, and two (``08c486f`` and
+``2ad9f81``) share code that the pattern work had written twice without
+changing what it does, the second adding a check of the chain comparison:
+after each, ``make atpg`` gave the same pattern file and its tests passed. CI
+(``.ci/run`` on a clean clone with an empty HOME) passed on ``08c486f`` (9
+steps in 3 min 21 s) and on ``ae9ad10``, the last code commit (9 steps in
+3 min 17 s).
