@@ -68,16 +68,22 @@ def rtl_ports(design, files):
     return ports
 
 
-def lef_pins(path, design):
-    """Pins, size and obstructed layers of one LEF macro"""
+def lef_macro(path, design):
+    """Body of one LEF macro, and its pins by name"""
     text = Path(path).read_text()
     macro = re.search(r"^MACRO\s+" + re.escape(design) + r"\s*$(.*?)^END\s+" + re.escape(design), text,
                       re.M | re.S)
     if not macro:
         raise RuntimeError(f"{path} has no macro {design}")
     body = macro.group(1)
+    return body, re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S)
+
+
+def lef_pins(path, design):
+    """Pins, size and obstructed layers of one LEF macro"""
+    body, pin_bodies = lef_macro(path, design)
     pins = {}
-    for name, pin in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+    for name, pin in pin_bodies:
         direction = re.search(r"DIRECTION\s+(\w+)", pin)
         use = re.search(r"USE\s+(\w+)", pin)
         pins[name] = (direction.group(1).lower() if direction else "", use.group(1).lower() if use else "signal")
@@ -85,6 +91,27 @@ def lef_pins(path, design):
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
     layers = set(re.findall(r"LAYER\s+(\w+)", obstruction.group(1))) if obstruction else set()
     return pins, size, layers
+
+
+def lef_shapes(path, design):
+    """Origin of one LEF macro, and the port rectangles of each pin in um"""
+    body, pin_bodies = lef_macro(path, design)
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", body, re.M)
+    origin = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+    shapes = {}
+    for name, pin in pin_bodies:
+        rects = shapes.setdefault(name, [])
+        for port in re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", pin, re.M | re.S):
+            layer = None
+            for line in port.strip().splitlines():
+                words = line.split()
+                if len(words) == 3 and words[0] == "LAYER" and words[2] == ";":
+                    layer = words[1]
+                elif len(words) == 6 and words[0] == "RECT" and words[5] == ";" and layer:
+                    rects.append((layer, *(float(value) for value in words[1:5])))
+                else:
+                    raise RuntimeError(f"{path}: pin {name} has a port line that cannot be read: '{line.strip()}'")
+    return origin, shapes
 
 
 def liberty_ports(path, design):
