@@ -6,13 +6,26 @@ import re
 import sys
 from pathlib import Path
 
-# Each pass begins with its command. A pass over capacity ends with GRT-9010;
-# one without overflow stores no congestion marker and says so in GRT-1279,
-# and its report file then still holds the markers of an earlier pass, so the
-# log and not the report tells the overflow.
+# In the flow's log each pass begins with its command. A pass over capacity
+# ends with GRT-9010; one without overflow stores no congestion marker and
+# says so in GRT-1279, and its report file then still holds the markers of an
+# earlier pass, so the log and not the report tells the overflow. A script of
+# the project's own echoes no command, so there each call ends at the
+# router's run-time line, and the call that opens an incremental session on
+# routes read from the database says what they carry in GRT-1276.
 PASS_START = re.compile(r"^global_route(?: -end_incremental| -congestion_report_file)", re.M)
+CALL_END = re.compile(r"^\[INFO LPN-0001\] global_route: .*$", re.M)
 OVERFLOW = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
 CLEAR = re.compile(r"\[WARNING GRT-1279\]")
+READ_IN = re.compile(r"\[WARNING GRT-1276\] The global routes already in memory overflow their gcell edges by (\d+) tracks")
+# An incremental pass with no net to reroute prints nothing, and the flow
+# goes on after it, so its routes are those of the pass before. A pass that
+# the log ends in is a failed run.
+# A full pass that ends without overflow may say so only in the last column
+# of its final congestion table
+FINAL_TOTAL = re.compile(r"Final congestion report:.*?^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$",
+                         re.M | re.S)
+ROUTER_MESSAGE = re.compile(r"\[(?:INFO|WARNING|ERROR) GRT-\d+\]")
 REPORT = re.compile(r"-congestion_report_file \S*?([\w.-]+\.rpt)")
 
 
@@ -20,19 +33,41 @@ def say(message):
     print(f"check_route_log: {message}", flush=True)
 
 
+def parts(text):
+    """The text of each pass, with its name"""
+    starts = [found.start() for found in PASS_START.finditer(text)]
+    if starts:
+        starts.append(len(text))
+        for begin, end in zip(starts, starts[1:]):
+            part = text[begin:end]
+            report = REPORT.search(part.splitlines()[0])
+            yield (report.group(1) if report else "pass"), part
+        return
+    begin = 0
+    for number, found in enumerate(CALL_END.finditer(text), 1):
+        yield f"call {number}", text[begin:found.end()]
+        begin = found.end()
+
+
 def passes(text):
     """Overflow of each global routing pass, in tracks, with its report name"""
-    starts = [found.start() for found in PASS_START.finditer(text)] + [len(text)]
     result = []
-    for begin, end in zip(starts, starts[1:]):
-        part = text[begin:end]
-        report = REPORT.search(part.splitlines()[0])
-        name = report.group(1) if report else "pass"
+    for name, part in parts(text):
+        read_in = READ_IN.search(part)
+        if read_in and not OVERFLOW.search(part) and not CLEAR.search(part):
+            say(f"{name}: routes read from the database carry {read_in.group(1)} tracks of overflow")
+            continue
         over = OVERFLOW.search(part)
         if over:
             result.append((name, int(over.group(2)), int(over.group(1))))
         elif CLEAR.search(part):
             result.append((name, 0, 0))
+        elif FINAL_TOTAL.search(part):
+            result.append((name, int(FINAL_TOTAL.search(part).group(1)), None))
+        elif result and result[-1][1] is not None and "-end_incremental" in part.splitlines()[0] \
+                and len(part.strip().splitlines()) > 1 and not ROUTER_MESSAGE.search(part):
+            say(f"{name}: no net changed, so the routes of the pass before stand")
+            result.append((name, result[-1][1], result[-1][2]))
         else:
             result.append((name, None, None))
     return result
@@ -54,7 +89,7 @@ def main():
         if tracks is None:
             faults.append(f"{name}: no overflow figure in the log")
         else:
-            say(f"{name}: {tracks} tracks over capacity on {edges} gcell edges")
+            say(f"{name}: {tracks} tracks over capacity" + (f" on {edges} gcell edges" if edges is not None else ""))
     if found and found[-1][1]:
         faults.append(f"the last pass ({found[-1][0]}) ends with {found[-1][1]} tracks of overflow")
     for fault in faults:

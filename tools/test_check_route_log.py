@@ -12,6 +12,11 @@ FIRST = "global_route -congestion_report_file /r/congestion.rpt -congestion_iter
 LATER = "global_route -end_incremental -congestion_report_file /r/congestion_post_{}.rpt\n"
 OVER = "[INFO GRT-9010] {} gcell edges exceed the adjusted capacity by {} tracks; all have free tracks.\n"
 CLEAR = "[WARNING GRT-1279] This global route stored no congestion markers.\n"
+TABLE = ("[INFO GRT-0096] Final congestion report:\n"
+         "Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion\n"
+         "Total          1989271        555810           27.94%             0 /  0 /  {}\n")
+READ = "[WARNING GRT-1276] The global routes already in memory overflow their gcell edges by 7 tracks.\n"
+END = "[INFO LPN-0001] global_route: wall 0.12 s, cpu 0.64 s, peak 316 MB\n"
 
 # Log, expected exit code and a line that the output must hold
 CASES = {
@@ -21,6 +26,16 @@ CASES = {
                             "ends with 5 tracks of overflow"),
     "pass without a figure": (FIRST + CLEAR + LATER.format("repair_timing"), 1, "no overflow figure"),
     "no pass": ("detailed_placement\n", 1, "no global routing pass"),
+    "clear full pass by its table": (FIRST + TABLE.format(0) + LATER.format("repair_timing") + CLEAR, 0,
+                                     "congestion.rpt: 0 tracks"),
+    "overflow full pass by its table": (FIRST + TABLE.format(4), 1, "ends with 4 tracks of overflow"),
+    "incremental pass that routed nothing": (FIRST + OVER.format(2, 3) + LATER.format("repair_design")
+                                             + "Repair setup and hold violations...\n", 1,
+                                             "ends with 3 tracks of overflow"),
+    "own script, clear at the end": (READ + END + OVER.format(2, 4) + END + CLEAR + END, 0, "call 3: 0 tracks"),
+    "own script, overflow at the end": (READ + END + CLEAR + END + OVER.format(12, 14) + END, 1,
+                                        "ends with 14 tracks of overflow"),
+    "own script, call without a figure": (READ + END + END, 1, "no overflow figure"),
 }
 
 

@@ -57,7 +57,8 @@ endef
 # The router's congestion report of a pass without overflow still holds the
 # markers of an earlier pass, so the overflow of each pass is read from its
 # log.
-check_route_overflow = $(PYTHON) tools/check_route_log.py $(ORFS_LOGS)/5_1_grt.log
+ROUTE_LOG ?= $(ORFS_LOGS)/5_1_grt.log
+check_route_overflow = $(PYTHON) tools/check_route_log.py $(ROUTE_LOG)
 test_route_overflow = $(PYTHON) tools/test_check_route_log.py
 
 # Stuck-at fault proofs
