@@ -23,9 +23,12 @@ proc pin_nets {pins} {
 }
 
 # Find the nets whose pins changed or moved
-# An instance that is new, resized, moved or rewired touches every net that
-# it is on now and every net that it was on in the frozen layout. So does an
-# instance that was removed.
+# An instance that is new, resized or moved touches every net that it is on
+# now and every net that it was on in the frozen layout. So does an instance
+# that was removed. An instance that was only rewired touches the nets of its
+# changed pins alone. Its other pins keep their shapes and wires, so a hold
+# buffer at a flop's D input leaves the flop's clock net as the frozen layout
+# routed it.
 set touched {}
 set present {}
 foreach inst [$block getInsts] {
@@ -38,8 +41,16 @@ foreach inst [$block getInsts] {
   set pins [lindex $now 4]
   if {![dict exists $frozen $name]} {
     set nets [pin_nets $pins]
-  } elseif {[dict get $frozen $name] ne $now} {
+  } elseif {[lrange [dict get $frozen $name] 0 3] ne [lrange $now 0 3]} {
     set nets [concat [pin_nets $pins] [pin_nets [lindex [dict get $frozen $name] 4]]]
+  } elseif {[set old_pins [lindex [dict get $frozen $name] 4]] ne $pins} {
+    set changed_pins {}
+    foreach pin [concat $pins $old_pins] {
+      if {($pin in $pins) != ($pin in $old_pins)} {
+        lappend changed_pins $pin
+      }
+    }
+    set nets [pin_nets $changed_pins]
   } else {
     continue
   }
@@ -60,10 +71,14 @@ source [file join [file dirname [info script]] .. grt_pre.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
 set destroyed 0
+set clock_nets {}
 dict for {net_name _} $touched {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net_name
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -72,7 +87,10 @@ dict for {net_name _} $touched {
   }
 }
 global_route -end_incremental
-puts "route: [dict size $touched] nets touched, wires of $destroyed destroyed"
+puts "route: [dict size $touched] nets touched, [llength $clock_nets] of them clock nets, wires of $destroyed destroyed"
+foreach net_name $clock_nets {
+  puts "route: clock net $net_name rerouted"
+}
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::env(DRC_REPORT) -verbose 1
 
