@@ -149,7 +149,12 @@ $(ECO_DIR)/repair/repair.odb: $(ECO_DIR)/repair/inputs.sha256
 eco-route: $(ECO_DIR)/final/final.gds
 
 ECO_SIGNAL_LAYERS := met1-met4
-ECO_CLOCK_LAYERS := met3-met4
+
+# A clock net that must be rerouted takes the signal layers, as in the frozen
+# flow, whose leaf nets run on met1 and met2. Held to met3 and met4, a leaf net
+# needs a via stack at each sink and came out with half again its wire
+# capacitance.
+ECO_CLOCK_LAYERS := $(ECO_SIGNAL_LAYERS)
 ECO_DIODE := sky130_fd_sc_hd__diode_2
 ECO_FILL := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
