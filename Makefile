@@ -46,6 +46,7 @@ include tools/tools.mk
 include flow/kit_update.mk
 include flow/eco.mk
 include atpg/atpg.mk
+include flow/pins.mk
 
 .DEFAULT_GOAL := all
 
@@ -215,7 +216,7 @@ signoff: $(BUILD_DIR)/final/final.gds
 # parasitics or, where they are missing, the kit update's extraction rules.
 # Global routing overflow is the frozen flow's figure, and the bad inputs
 # test the scripts, so both are left out.
-ECO_SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power
+ECO_SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-pins
 
 .PHONY: eco-signoff-scripts
 eco-signoff-scripts: kit-update
@@ -238,7 +239,7 @@ SCRIPTS_SPEF = --spef-dir $(SCRIPTS_SIGNOFF)/parasitics --spef-dir $(SCRIPTS_DIR
 SCRIPTS_KEY ?= $(DESIGN_NAME)/scripts
 export RC_RULES_DIR
 SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-congestion \
-               signoff-bad-inputs
+               signoff-pins signoff-bad-inputs signoff-pins-bad-inputs
 
 .PHONY: signoff-scripts $(SCRIPT_STEPS)
 
@@ -548,9 +549,10 @@ flow-checks:
 	$(PYTHON) tests/test_kit_update.py
 
 # Every landing: each step runs even after a failure, and the last line counts them.
-# The last step rebuilds the frozen database, overflow check included, and
-# compares it with its checksums.
-CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check
+# The last steps rebuild the frozen database, overflow check included, compare
+# it with its checksums and hold its pins and outline to release 1.2's.
+CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check \
+           pins-frozen signoff-pins-bad-inputs
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)

@@ -277,6 +277,17 @@ except for the supply straps, which are its ``VDD`` and ``VSS`` pins. The GDS
 needs the copied pin shapes, because without them the top's wires can stop
 short of the block's pins on sky130.
 
+The outline and the pins are held to those of release 1.2, so you can keep
+that release's abstract in the chip's top level for every later database. Its
+pin order and abstract are committed in ``flow/release_1_2/``. The floorplan
+places each signal pin at the centre and on the layer that the release's pin
+order gives, whatever the SRAM columns and channels inside. The final DEF of a
+database must then match both files in the die, in every signal pin's
+rectangle, layer and order along its edge, and in the met5 straps that form
+the ``VDD`` and ``VSS`` pins. ``make signoff`` compares both databases and CI
+the frozen one, and a database with any difference fails. ``make pins-frozen``
+and ``make pins-eco`` run the comparison alone.
+
 Timing views
 ~~~~~~~~~~~~
 

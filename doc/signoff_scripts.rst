@@ -4,7 +4,8 @@ Cell scheduler sign-off scripts
 The sign-off command judges the routed cell scheduler as a whole, but it does
 not shift the scan chains, watch the outputs for unknown values, report the
 clock trees one by one, compare idle power with full load, count placed cells
-against the plan, or read global routing's overflow. The project's
+against the plan, read global routing's overflow, or hold the pins to the
+abstract that the chip's top level holds. The project's
 own scripts in ``scripts/`` cover these on the final layout in
 ``build/cell_scheduler/final/``, and each ends with a line that says PASS or
 FAIL and exits with 1 on a failure. A missing input, an empty report or a line
@@ -30,7 +31,8 @@ sign-off's own verdict is OPEN and not FAIL when every failed item is.
 ``make eco`` treats the ECO's checks the same way, with keys
 ``cell_scheduler_eco/checks/STEP``. A single step is a target of its own (``signoff-scan``, ``signoff-unknowns``,
 ``signoff-clocks``, ``signoff-outline``, ``signoff-power``,
-``signoff-congestion`` and ``signoff-bad-inputs``). Results and logs go to
+``signoff-congestion``, ``signoff-pins``, ``signoff-bad-inputs`` and
+``signoff-pins-bad-inputs``). Results and logs go to
 ``build/cell_scheduler/signoff_scripts/``. The whole target takes about ten
 minutes.
 
@@ -55,6 +57,9 @@ Script                     Holds                                            Limi
                            that of the workload, at the slow corner         ss_100C_1v60
 ``check_route_log.py``     overflow of global routing's last pass, from     none
 (``tools/``)               the router's log
+``check_released_pins``    the outline, every signal pin's rectangle,       release 1.2's,
+                           layer and order along its edge, and the met5     exactly
+                           supply pins and straps
 ========================== ================================================ ======================
 
 Scan chains
@@ -155,6 +160,19 @@ which detailed routing starts, ends over capacity, or when a pass gives no
 figure. Its bad inputs are in ``tools/test_check_route_log.py``, which ``make
 flow-checks`` runs in CI.
 
+Released pins
+-------------
+
+``check_released_pins.py`` holds the final DEF of the frozen database, and of
+the ECO database in the ECO's run, to release 1.2's pin order and abstract in
+``flow/release_1_2/``. The die must have the abstract's size and origin, every
+signal pin must have the abstract's rectangle on its layer and its place in
+the pin order along its edge, and the ``VDD`` and ``VSS`` pins and their met5
+straps in the special wiring must have exactly the abstract's rectangles. Any
+difference, a missing file or a line that the script cannot read fails it,
+and each difference is printed. ``make pins-frozen`` and ``make pins-eco`` run
+it on one database alone.
+
 Bad inputs
 ----------
 
@@ -176,4 +194,11 @@ outline      ``tests/cases/bad_outline.mk``, a square core a third larger than
              the cells need, and a plan of 50,000 placed cells
 idle power   ``scan_en`` held high in the idle window, which opens every lane
              clock gate
+pins         copies of the final DEF, made by ``tests/test_released_pins.py``:
+             ``clk`` one met2 track east, ``scan_en`` and ``test_mode``
+             swapped, ``sts_data[0]`` on met2, a die 0.46 um wider, a ``VDD``
+             strap missing from the wiring or from the pin, a ``VSS`` strap one
+             met5 track north, an unreadable pin shape, an unreadable line of
+             the pin order and a missing DEF, with the DEF as built, which must
+             pass
 ============ ==================================================================
