@@ -1,9 +1,12 @@
-# Hold repair in scan_shift
+# Hold repair in the test modes
 
-# Libraries of both corners
-define_corners slow fast
+# Libraries of every corner
+define_corners slow typical fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
+}
+foreach lib $::env(TYPICAL_LIB_FILES) {
+  read_liberty -corner typical $lib
 }
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
@@ -12,15 +15,20 @@ read_db $::env(DB_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Shift constraints on the built tree
+# Test mode constraints on the built tree
 # In scan_shift the scan clock drives both trees, so the paths from the
-# reference registers into the core registers are timed as one clock. The
-# func constraints leave them to the crossing, and only this step repairs
-# their hold.
+# reference registers into the core registers are timed as one clock. In
+# scan_capture the ref_clk pin may arrive up to 0.5 ns from the clk pin
+# either way, which only the paths between the two trees see: the reference
+# toggle into its synchronizer and scan_in[0] into the first reference reset
+# flop. The func constraints leave both to the crossing, and only this step
+# repairs their hold.
+set mode $::env(SCAN_MODE)
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(SCAN_SHIFT_SDC)
+read_sdc $::env(SCAN_SDC)
 estimate_parasitics -placement
-puts "scan_hold: worst hold before repair"
+puts "scan_hold: $mode worst hold before repair"
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 3
 
@@ -32,8 +40,10 @@ source $::env(FLOW_DIR)/tie_padding.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-puts "scan_hold: worst slack after repair"
-report_worst_slack -min
-report_worst_slack -max
+puts "scan_hold: $mode worst slack after repair"
+foreach corner {slow typical fast} {
+  puts [format "scan_hold: %-12s %-8s setup %7.3f ns  hold %7.3f ns" $mode $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
 
 write_db $::env(DB_FILE)
