@@ -12,6 +12,7 @@ ORFS_REPORTS := $(ORFS_HOME)/reports/sky130hd/$(DESIGN_NAME)/base
 CONFIG := $(CURDIR)/flow/config.mk
 SDC_FILE := $(CURDIR)/flow/cell_scheduler.sdc
 SCAN_SHIFT_SDC := $(CURDIR)/flow/cell_scheduler_scan_shift.sdc
+SCAN_CAPTURE_SDC := $(CURDIR)/flow/cell_scheduler_scan_capture.sdc
 SIGNOFF_DIR := /opt/signoff
 
 # Synthesis takes the RTL's own FLOWS_PER_LANE. A value given to make serves
@@ -141,19 +142,30 @@ $(BUILD_DIR)/place/place.odb: $(BUILD_DIR)/place/inputs.sha256
 cts: $(BUILD_DIR)/cts/cts.odb
 
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
-	$(call digest,$< $(<D)/place.sdc $(CONFIG) $(SDC_FILE) $(SCAN_SHIFT_SDC) flow/cts_post.tcl flow/tie_padding.tcl \
+	$(call digest,$< $(<D)/place.sdc $(CONFIG) $(SDC_FILE) $(SCAN_SHIFT_SDC) $(SCAN_CAPTURE_SDC) flow/cts_post.tcl \
+	  flow/tie_padding.tcl \
 	  flow/scan_hold.tcl $(wildcard flow/cts_pre.tcl) $(CLOCK_TREE_TCL))
 
 # The flow repairs hold in func, with scan_en free. Hold in scan_shift, where
-# one clock drives both trees, is repaired after it to the same margin.
+# one clock drives both trees, and in scan_capture, with the pin skew that
+# the top may leave between the two clock pins, is repaired after it to the
+# same margin, at every corner.
+TYPICAL_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SCAN_HOLD_ENV = DB_FILE=$(ORFS_RESULTS)/4_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+  SLOW_LIB_FILES="$(SLOW_LIB) $(VIEWS_DIR)/$(SRAM).lib" TYPICAL_LIB_FILES="$(TYPICAL_LIB) $(VIEWS_DIR)/$(SRAM).lib" \
+  FAST_LIB_FILES="$(FAST_LIB) $(VIEWS_DIR)/$(SRAM).lib"
+
 $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(ORFS) do-cts
-	DB_FILE=$(ORFS_RESULTS)/4_cts.odb SCAN_SHIFT_SDC=$(SCAN_SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS="$(DONT_USE_CELLS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
-	SLOW_LIB_FILES="$(SLOW_LIB) $(VIEWS_DIR)/$(SRAM).lib" FAST_LIB_FILES="$(FAST_LIB) $(VIEWS_DIR)/$(SRAM).lib" \
+	$(SCAN_HOLD_ENV) SCAN_MODE=scan_shift SCAN_SDC=$(SCAN_SHIFT_SDC) \
 	  $(LAYOUT_SHELL) flow/scan_hold.tcl > $(ORFS_LOGS)/4_2_scan_hold.log 2>&1 \
 	  || { tail -20 $(ORFS_LOGS)/4_2_scan_hold.log; exit 1; }
-	grep -A1 '^scan_hold:' $(ORFS_LOGS)/4_2_scan_hold.log
+	grep '^scan_hold:' $(ORFS_LOGS)/4_2_scan_hold.log
+	$(SCAN_HOLD_ENV) SCAN_MODE=scan_capture SCAN_SDC=$(SCAN_CAPTURE_SDC) \
+	  $(LAYOUT_SHELL) flow/scan_hold.tcl > $(ORFS_LOGS)/4_3_capture_hold.log 2>&1 \
+	  || { tail -20 $(ORFS_LOGS)/4_3_capture_hold.log; exit 1; }
+	grep '^scan_hold:' $(ORFS_LOGS)/4_3_capture_hold.log
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/cts.sdc
 
@@ -197,6 +209,22 @@ congestion-picture: $(BUILD_DIR)/final/final.gds
 	$(PYTHON) scripts/congestion_map.py $(ORFS_REPORTS)/congestion.rpt --def $(BUILD_DIR)/final/final.def \
 	  --macro-lef $(VIEWS_DIR)/$(SRAM).lef --title "$(TITLE)" --output $(OUTPUT)
 
+# Routing usage of the channels between the SRAMs at the last global routing
+# pass, with a map of every gcell's usage
+.PHONY: channel-usage eco-channel-usage
+CHANNEL_DB ?= $(ORFS_RESULTS)/5_1_grt.odb
+CHANNEL_DIR ?= $(BUILD_DIR)/channel_usage
+
+channel-usage:
+	@mkdir -p $(CHANNEL_DIR)
+	DB_FILE=$(CHANNEL_DB) USAGE_FILE=$(CHANNEL_DIR)/usage.txt $(LAYOUT_SHELL) scripts/channel_usage.tcl \
+	  > $(CHANNEL_DIR)/channel_usage.log 2>&1 || { tail -20 $(CHANNEL_DIR)/channel_usage.log; exit 1; }
+	grep '^channel_usage:' $(CHANNEL_DIR)/channel_usage.log
+	$(PYTHON) scripts/usage_map.py $(CHANNEL_DIR)/usage.txt --output $(CHANNEL_DIR)/usage.png
+
+eco-channel-usage:
+	@$(MAKE) --no-print-directory channel-usage CHANNEL_DB=$(ECO_DIR)/route/route.odb CHANNEL_DIR=$(ECO_DIR)/channel_usage
+
 # Sign-off: the sign-off command and the project's own scripts on the frozen
 # database, then the ECO database made from it and the same on that, each
 # run whatever the others give. The ECO database's stuck-at patterns come
@@ -213,16 +241,18 @@ signoff: $(BUILD_DIR)/final/final.gds
 	exit $$status
 
 # The project's scripts on the ECO database, with the ECO sign-off's
-# parasitics or, where they are missing, the kit update's extraction rules.
-# Global routing overflow is the frozen flow's figure, and the bad inputs
-# test the scripts, so both are left out.
-ECO_SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-pins
+# parasitics or, where they are missing, the kit update's extraction rules,
+# and the overflow of the ECO's own global routing. The bad inputs test the
+# scripts, so they are left out.
+ECO_SCRIPT_STEPS = signoff-scan signoff-unknowns signoff-clocks signoff-outline signoff-power signoff-congestion \
+                   signoff-pins
 
 .PHONY: eco-signoff-scripts
 eco-signoff-scripts: kit-update
 	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(ECO_SCRIPT_STEPS)" SCRIPTS_KEY=$(DESIGN_NAME)_eco/scripts \
 	  SCRIPTS_LAYOUT=$(CURDIR)/build/$(DESIGN_NAME)_eco/final SCRIPTS_DIR=$(CURDIR)/build/$(DESIGN_NAME)_eco/signoff_scripts \
-	  SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco RC_RULES_DIR=$(KIT_UPDATED_RULES)
+	  SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco RC_RULES_DIR=$(KIT_UPDATED_RULES) \
+	  ROUTE_LOG=$(ECO_DIR)/route/route.log
 
 # Own sign-off scripts
 # What sign-off does not measure, on the final layout: scan shift, unknown
@@ -291,7 +321,6 @@ sram-timing: $(BUILD_DIR)/final/final.gds $(VIEWS)
 # older than the layout. The table goes to worst_paths.rpt.
 .PHONY: worst-paths
 
-SCAN_CAPTURE_SDC := $(CURDIR)/flow/cell_scheduler_scan_capture.sdc
 
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --def $(BUILD_DIR)/final/final.def \
