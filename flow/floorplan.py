@@ -42,15 +42,17 @@ CHANNEL_ABOVE = 40.0
 CHANNEL_SIDE = 50.0
 
 # The channel between the SRAMs carries the side pins of both and the wires
-# that pass the pair. It overflowed in global routing at 50 um, and at 60 um
-# by a track or two in each gcell at its foot, so it is 70 um wide and holds
-# no cell (a soft blockage). The placer had filled it with logic whose wires
-# to the strip below crossed that foot.
-CHANNEL_BETWEEN = 70.0
+# between the lane's logic strip and the cells above the pair. At 70 um with
+# rows under a soft blockage, the legalizer filled it with repair and tap
+# cells, and lane 3's channel ran full on met2 and met4 over its whole
+# height. It is 100 um wide and has no rows between the halos.
+CHANNEL_BETWEEN = 100.0
 
 # Wires to the side pins and the top edge of the state SRAMs run along their
-# west edge, so the decoder's region stops short of it.
-SRAM_EDGE_LANE = 20.0
+# west edge, so the decoder's region stops short of it. At 20 um the gcells
+# along that edge still ran full where the wires to lane 0 pass lane 1's
+# state SRAM.
+SRAM_EDGE_LANE = 30.0
 LOGIC_STRIP_MIN = 80.0
 TREE_STRIP_MIN = 200.0
 ORIENTATION = "R0"
@@ -70,6 +72,12 @@ TOP_EDGE_TOLERANCE = 0.5
 # outer lanes left the region and met the lanes' cells at the SRAM pins.
 DECODER_PREFIXES = ("u_decoder.", "u_rtc.", "u_cell_timer.")
 DECODER_DENSITY = 0.25
+
+# Lane 0's logic strip sat right above the decoder's region, so every wire
+# between them turned east at one corner, while lane 3's strip lies far below
+# the region. The region is moved down to leave both ends a stretch of empty
+# channel over which those wires spread.
+DECODER_DROP = 150.0
 
 # Placement regions leave free rows along the core edges, between the bands
 # and beside the clock column for port, clock and repair buffers.
@@ -226,8 +234,8 @@ def plan(core, macro, west_channel):
                               for chain in range(SCAN_CHAINS)]
 
     # Regions for global placement
-    decoder = (x0 + FREE_MARGIN, middle - band + FREE_MARGIN / 2, state_x - HALO - SRAM_EDGE_LANE,
-               middle + band - FREE_MARGIN / 2)
+    decoder = (x0 + FREE_MARGIN, middle - band + FREE_MARGIN / 2 - DECODER_DROP, state_x - HALO - SRAM_EDGE_LANE,
+               middle + band - FREE_MARGIN / 2 - DECODER_DROP)
     regions = {"decoder": [decoder]}
     for lane, item in enumerate(layout["lanes"]):
         bottom, top = item["band"]
@@ -237,6 +245,8 @@ def plan(core, macro, west_channel):
         regions[f"lane{lane}"] = [(state_x - HALO, low, tree_x, high)]
     layout["keepouts"] = [(um(state_x + macro_width), um(lane["state"][1]), um(param_x),
                            um(lane["state"][1] + macro_height)) for lane in layout["lanes"]]
+    layout["rowless"] = [(um(state_x + macro_width + HALO), um(lane["state"][1] - HALO), um(param_x - HALO),
+                          um(lane["state"][1] + macro_height + HALO)) for lane in layout["lanes"]]
     layout["regions"] = {name: [tuple(um(v) for v in box) for box in boxes]
                          for name, boxes in regions.items()}
     return layout
@@ -276,6 +286,7 @@ def write_tcl(path, layout, source):
         f"set ::floorplan(clock_pin_x) {layout['clock_pin_x']:.3f}",
         f"set ::floorplan(scan_columns) {{{' '.join(f'{v:.3f}' for v in layout['scan_columns'])}}}",
         f"set ::floorplan(keepouts) {{{' '.join('{' + ' '.join(f'{v:.3f}' for v in box) + '}' for box in layout['keepouts'])}}}",
+        f"set ::floorplan(rowless) {{{' '.join('{' + ' '.join(f'{v:.3f}' for v in box) + '}' for box in layout['rowless'])}}}",
         "set ::floorplan(regions) {",
         *[f"  {name} {{{' '.join('{' + ' '.join(f'{v:.3f}' for v in box) + '}' for box in boxes)}}}"
           for name, boxes in layout["regions"].items()],

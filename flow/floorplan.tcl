@@ -8,35 +8,36 @@ set ::floorplan(core) {9.200 8.160 1742.480 2434.400}
 set ::floorplan(band_height) 606.560
 set ::floorplan(lane0,band) {1827.840 2434.400}
 set ::floorplan(lane0,state) {222.640 1991.040}
-set ::floorplan(lane0,param) {772.800 1991.040}
+set ::floorplan(lane0,param) {802.700 1991.040}
 set ::floorplan(lane0,pins_y) 2131.120
 set ::floorplan(lane1,band) {1221.280 1827.840}
 set ::floorplan(lane1,state) {222.640 1389.920}
-set ::floorplan(lane1,param) {772.800 1389.920}
+set ::floorplan(lane1,param) {802.700 1389.920}
 set ::floorplan(lane1,pins_y) 1524.560
 set ::floorplan(lane2,band) {614.720 1221.280}
 set ::floorplan(lane2,state) {222.640 783.360}
-set ::floorplan(lane2,param) {772.800 783.360}
+set ::floorplan(lane2,param) {802.700 783.360}
 set ::floorplan(lane2,pins_y) 918.000
 set ::floorplan(lane3,band) {8.160 614.720}
 set ::floorplan(lane3,state) {222.640 168.640}
-set ::floorplan(lane3,param) {772.800 168.640}
+set ::floorplan(lane3,param) {802.700 168.640}
 set ::floorplan(lane3,pins_y) 311.440
 set ::floorplan(west_pins_y) 1221.280
-set ::floorplan(tree_x) 1262.580
-set ::floorplan(clock_pin_x) 1262.470
+set ::floorplan(tree_x) 1292.480
+set ::floorplan(clock_pin_x) 1292.370
 set ::floorplan(scan_columns) {117.530 334.190 550.850 767.510 984.170 1200.830 1417.490 1634.150}
-set ::floorplan(keepouts) {{702.420 1991.040 772.800 2388.540} {702.420 1389.920 772.800 1787.420} {702.420 783.360 772.800 1180.860} {702.420 168.640 772.800 566.140}}
+set ::floorplan(keepouts) {{702.420 1991.040 802.700 2388.540} {702.420 1389.920 802.700 1787.420} {702.420 783.360 802.700 1180.860} {702.420 168.640 802.700 566.140}}
+set ::floorplan(rowless) {{712.420 1981.040 792.700 2398.540} {712.420 1379.920 792.700 1797.420} {712.420 773.360 792.700 1190.860} {712.420 158.640 792.700 576.140}}
 set ::floorplan(regions) {
-  decoder {{19.200 619.720 192.640 1822.840}}
-  lane0_tree {{1282.580 1832.840 1732.480 2424.400}}
-  lane0 {{212.640 1832.840 1262.580 2424.400}}
-  lane1_tree {{1282.580 1226.280 1732.480 1822.840}}
-  lane1 {{212.640 1226.280 1262.580 1822.840}}
-  lane2_tree {{1282.580 619.720 1732.480 1216.280}}
-  lane2 {{212.640 619.720 1262.580 1216.280}}
-  lane3_tree {{1282.580 18.160 1732.480 609.720}}
-  lane3 {{212.640 18.160 1262.580 609.720}}
+  decoder {{19.200 469.720 182.640 1672.840}}
+  lane0_tree {{1312.480 1832.840 1732.480 2424.400}}
+  lane0 {{212.640 1832.840 1292.480 2424.400}}
+  lane1_tree {{1312.480 1226.280 1732.480 1822.840}}
+  lane1 {{212.640 1226.280 1292.480 1822.840}}
+  lane2_tree {{1312.480 619.720 1732.480 1216.280}}
+  lane2 {{212.640 619.720 1292.480 1216.280}}
+  lane3_tree {{1312.480 18.160 1732.480 609.720}}
+  lane3 {{212.640 18.160 1292.480 609.720}}
 }
 set ::floorplan(pin_pitch_side) 2.720
 set ::floorplan(pin_pitch_south) 5.520

@@ -43,6 +43,24 @@ foreach box $::floorplan(keepouts) {
 # Cut the rows under the halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Remove the rows between the halos of each SRAM pair
+# The channel between the SRAMs is for the wires that pass the pair. Without
+# rows it takes no tap, fill, clock or repair cell and no rail, so it needs
+# no strap either.
+set removed 0
+foreach box $::floorplan(rowless) {
+  lassign $box x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox xMin] >= round($x0 * $dbu) && [$bbox xMax] <= round($x1 * $dbu) &&
+        [$bbox yMin] >= round($y0 * $dbu) && [$bbox yMax] <= round($y1 * $dbu)} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+}
+puts "macro_place: removed $removed row pieces between the SRAMs"
+
 # Placement regions
 # Only registers carry their unit's name in the flat netlist. Each other cell
 # joins the region of the nearest register that it reaches over nets of a few
