@@ -60,7 +60,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export SETUP_SLACK_MARGIN = 0.05
+# The kit update took 0.65 ns of setup at ss from release 1.2's layout, and
+# the ECO must keep 0.45 ns, so setup is repaired to the sum.
+export SETUP_SLACK_MARGIN = 1.10
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global route

@@ -34,10 +34,11 @@ eco:
 
 # Timing of a layout under the updated rules: parasitics extracted at each
 # corner, then every mode at every corner as sign-off reads it. A target is
-# missed by negative slack, by a limit broken, or by setup under the frozen
-# design's aim at the slow corner.
+# missed by negative slack, by a limit broken, or by setup at the slow corner
+# under the floor that a frozen database must leave the ECO, 0.05 ns above
+# the frozen design's own 0.4 ns.
 # $(1): folder, $(2): database, $(3): DEF, $(4): 1 to fail on a missed target
-ECO_SETUP_AIM := 0.4
+ECO_SETUP_AIM := 0.45
 
 define eco_timing
 	@for corner in $(ECO_CORNERS); do \
@@ -200,6 +201,18 @@ eco-clocks: $(ECO_DIR)/final/timing.rpt
 	  --build-dir $(ECO_DIR)/final/clocks > $(ECO_DIR)/final/clocks.rpt 2>&1; status=$$?; \
 	cat $(ECO_DIR)/final/clocks.rpt; test $$status -eq 0
 	@! grep 'margin to 3.3 ns -' $(ECO_DIR)/final/clocks.rpt || { echo "eco: a tree is over 3.3 ns"; exit 1; }
+
+# Clock-pin slews, pin by pin, of the frozen layout and the ECO layout on the
+# updated parasitics, with the wiring of the nets whose sinks got slower
+.PHONY: eco-slew
+ECO_SLEW_CORNER := tt_025C_1v80
+
+eco-slew: $(ECO_DIR)/count/timing.rpt $(ECO_DIR)/final/timing.rpt
+	$(PYTHON) scripts/clock_slew_compare.py --before-db $(FROZEN_DB) --before-def $(FROZEN_DEF) \
+	  --before-spef $(ECO_DIR)/count/$(ECO_SLEW_CORNER).spef --after-db $(ECO_DIR)/final/final.odb \
+	  --after-def $(ECO_DIR)/final/final.def --after-spef $(ECO_DIR)/final/$(ECO_SLEW_CORNER).spef \
+	  --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__$(ECO_SLEW_CORNER).lib --liberty $(VIEWS_DIR)/$(SRAM).lib \
+	  --sdc $(ECO_SDC_func) --layout-shell $(OPENROAD_EXE) --threads $(THREADS) --build-dir $(ECO_DIR)/slew
 
 # The ECO netlist proved against the RTL, as the placed netlist is
 eco-equiv: $(ECO_DIR)/final/final.gds
