@@ -31,6 +31,7 @@ Target           Result
 ``eco-route``    the ECO database in ``build/cell_scheduler_eco/final/``
 ``eco``          the ECO's own checks: barred cells, changed share, SRAMs and
                  pins, timing and clocks on the updated rules, equivalence
+``eco-slew``     clock-pin slews of the frozen and ECO layouts, pin by pin
 ``ci-place``     the flow through global placement, then its checks
 ``equiv``        the placed netlist proved against the RTL
 ``early``        sign-off's constraint and tap checks on the placed design

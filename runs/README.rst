@@ -59,4 +59,6 @@ ECO database          the netlist
 release 1.2, clean    sign-off,      +0.661    0        -0.347   2          0       \-           ``release_1_2``
 checkout              patterns,
                       hand-off
+clock slew, ECO of    ECO route,     +0.655    0        +0.162   \-         0       \-           ``clock_slew_eco``
+release 1.2 frozen    timing, clocks
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================

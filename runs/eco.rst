@@ -185,9 +185,12 @@ Unchecked
   unknown outputs, clock trees, outline and idle power at ss) ran on the ECO
   database with run ``signoff_eco``'s parasitics; the idle-power figure is in
   the README.
-* The clock slew at the registers is 145.9 ps at the typical corner, 4 ps
-  inside sign-off's 150 ps bar. The ECO touches no clock net, so the margin
-  is the frozen trees' under the raised capacitance.
+* The clock slew at the registers was 145.9 ps at the typical corner, 4 ps
+  inside sign-off's 150 ps bar. The route stage had rerouted 29 clock leaf
+  nets on met3 and met4, behind hold buffers at their flops' data inputs. The
+  run record Clock slew of the ECO database gives the cause and the fix,
+  after which the slew is the frozen trees' under the raised capacitance
+  (128.3 ps).
 * The repair saw the frozen layout's parasitics, with estimates on the
   changed nets. After routing, setup came out 0.09 ns below the repair's
   estimate, and hold as it estimated.
