@@ -199,6 +199,10 @@ Unchecked
 * The sign-off scripts other than idle power, the hand-off views and the
   stuck-at patterns were not rerun on the new database. Its netlist differs
   from release 1.2's by the antenna diodes and load gates.
+* The overflow check of the ECO's global routing (``tools/check_route_log.py``
+  on the route stage's log) fails on the new routing with 16 tracks on 14
+  gcell edges, as it fails on release 1.2's with 14 tracks on 12. Detailed
+  routing ended with no violation on both.
 * Slew at ss and ff is not bounded by sign-off, and is given for comparison
   only. Clock network pins other than register pins are listed in the
   comparison table, but not judged. Several leaf buffer inputs are over
