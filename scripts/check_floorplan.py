@@ -10,10 +10,13 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
+sys.path.insert(0, str(ROOT / "scripts"))
 import floorplan as plan  # noqa: E402
+import pin_order  # noqa: E402
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_LEF = FLOW_HOME / "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+REFERENCE_PINS = ROOT / "flow/release_1_2/cell_scheduler.pins"
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
 REPEATER = re.compile(r"__(buf|clkbuf|inv|clkinv|clkinvlp|bufinv|dlygate\w+)_\d+$")
@@ -23,12 +26,6 @@ LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_")
 CLOCK_GATE = re.compile(r"__s?dlclkp_")
 OUTPUT_GATE = re.compile(r"__and2_\d+$")
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)")
-SIDES = [
-    (r"^(evt_|sts_)", "west"),
-    (r"^(grant_|xoff)", "east"),
-    (r"^(clk|ref_clk|rst_n|ref_rst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)", "south"),
-]
-PIN_LAYERS = {"met2", "met3"}
 SCAN_EN_FANOUT = 40
 CHAIN_BALANCE = 1.1
 UTILIZATION_CEILING = 0.60
@@ -389,56 +386,35 @@ def check_halos(report, layout, sizes, sram):
     report.check("SRAM halos", faults, f"no cell within {plan.HALO:g} um of an SRAM")
 
 
-def check_pins(report, layout, core, sram, sizes):
-    faults = []
-    die = layout.die
-    band = (core[3] - core[1]) / plan.LANES
-    signal_pins = {name: pin for name, pin in layout.pins.items() if not pin["special"]}
-    for name, pin in sorted(signal_pins.items()):
-        if pin["x"] is None:
-            faults.append(f"{name} is not placed")
-            continue
-        side = next((s for pattern, s in SIDES if re.search(pattern, name)), None)
-        if side is None:
-            faults.append(f"{name} is no port of the plan")
-            continue
-        edge = {"west": abs(pin["x"] - die[0]), "east": abs(pin["x"] - die[2]),
-                "south": abs(pin["y"] - die[1]), "north": abs(pin["y"] - die[3])}
-        nearest = min(edge, key=edge.get)
-        if nearest != side or edge[side] > 1.0:
-            faults.append(f"{name} is on the {nearest} edge, expected {side}")
-        if pin["layer"] not in PIN_LAYERS:
-            faults.append(f"{name} is on {pin['layer']}, expected met2 or met3")
+def check_pins(report, def_file, pin_file):
+    name = "pins at their release 1.2 positions"
+    try:
+        reference = [row for row in pin_order.read_pin_file(pin_file) if row[0] != "surface"]
+        pins, die, units = pin_order.read_pins(def_file)
+    except (OSError, ValueError) as error:
+        report.check(name, [f"cannot read the pins: {error}"])
+        return
+    names = {row[2] for row in reference}
+    signals = {pin_name: pin for pin_name, pin in pins.items() if pin["use"] not in ("power", "ground")}
+    faults = [f"{pin_name} is not in the reference" for pin_name in sorted(set(signals) - names)]
 
-    # Each lane's grant and XOFF pins beside its own band, lanes north to south
-    lane_y = {}
-    for lane in range(plan.LANES):
-        names = [f"grant_valid[{lane}]", f"xoff[{lane}]"] + [f"grant_flow[{bit}]" for bit in range(8 * lane, 8 * lane + 8)]
-        band_top = core[3] - lane * band
-        ys = [signal_pins[n]["y"] for n in names if n in signal_pins and signal_pins[n]["y"] is not None]
-        if len(ys) != len(names):
-            faults.append(f"lane {lane} lacks some of its grant and XOFF pins")
-            continue
-        if min(ys) < band_top - band or max(ys) > band_top:
-            faults.append(f"lane {lane}'s grant and XOFF pins leave its band")
-        lane_y[lane] = sum(ys) / len(ys)
-    if len(lane_y) == plan.LANES and sorted(lane_y, key=lane_y.get, reverse=True) != list(range(plan.LANES)):
-        faults.append("grant pins are not in lane order from north to south")
-
-    # Decoder pins about the boundary between lanes 1 and 2
-    middle = core[3] - 2 * band
-    west = [pin["y"] for name, pin in signal_pins.items() if re.match(r"(evt_|sts_)", name) and pin["y"]]
-    if west and not (middle - band / 2 <= min(west) and max(west) <= middle + band / 2):
-        faults.append("event and status pins reach beyond the decoder strip")
-
-    # clk below the boundary between the SRAM columns and the trees
-    params = [m for (lane, kind), m in sram.items() if kind == "param" and m["x"] is not None]
-    clk = signal_pins.get("clk")
-    if params and clk and clk["x"] is not None:
-        boundary = max(m["x"] for m in params) + sizes[plan.SRAM][0] + plan.HALO
-        if abs(clk["x"] - boundary) > plan.CLOCK_COLUMN:
-            faults.append(f"clk at x {clk['x']:.2f}, the tree boundary is at {boundary:.2f}")
-    report.check("pin sides and layers", faults, f"{len(signal_pins)} signal pins on their planned edges")
+    # Compare edge, order, layer and centre of each pin
+    rows, shape_faults = pin_order.pin_rows({n: p for n, p in signals.items() if n in names}, die, units)
+    faults += shape_faults
+    found = {row[2]: row for row in rows}
+    for row in reference:
+        if row[2] in found and found[row[2]] != row:
+            edge, order, pin_name, direction, layer, where = found[row[2]]
+            faults.append(f"{pin_name} is {direction} {edge} {order} on {layer} at {where}, the reference's is "
+                          f"{row[3]} {row[0]} {row[1]} on {row[4]} at {row[5]}")
+    missing = [row[2] for row in reference if row[2] not in signals]
+    if missing:
+        faults.append(f"{len(missing)} reference pins are missing from the DEF, such as {missing[0]}")
+    edges = defaultdict(int)
+    for row in reference:
+        edges[row[0]] += 1
+    report.check(name, faults, f"{len(reference)} signal pins as in {Path(pin_file).name} ("
+                 + ", ".join(f"{count} {edge}" for edge, count in sorted(edges.items())) + ")")
 
 
 def check_routing(report, layout, settings):
@@ -574,6 +550,7 @@ def main():
     parser.add_argument("--floorplan", default=str(ROOT / "flow/floorplan.mk"))
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--liberty", default=str(plan.CELL_LIBRARY))
+    parser.add_argument("--pins", default=str(REFERENCE_PINS), help="reference pin order")
     args = parser.parse_args()
 
     report = Report()
@@ -598,7 +575,7 @@ def main():
     sram = check_macros(report, layout, core, sizes)
     check_channels(report, layout, core, sizes, sram)
     check_halos(report, layout, sizes, sram)
-    check_pins(report, layout, core, sram, sizes)
+    check_pins(report, args.def_file, args.pins)
     check_routing(report, layout, settings)
     check_scan(report, layout)
 

@@ -1,22 +1,33 @@
 #!/usr/bin/env python3
 """Floorplan check tests"""
 
+import argparse
 import re
+import shutil
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts/check_floorplan.py"
 CASES = ROOT / "tests/cases"
+sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(ROOT / "tests"))
+import pin_order  # noqa: E402
+from check_floorplan import Def, REFERENCE_PINS  # noqa: E402
+from test_released_pins import move_pin, track_step  # noqa: E402
+
+PIN_CHECK = "pins at their release 1.2 positions"
+CHANNEL_CHECK = "channels and rows round the SRAMs"
 
 # The bad case breaks each of these, and keeps its outline and utilization
 BAD_CASE_FAILS = {
     "flow settings",
     "SRAM count, orientation and grids",
-    "channels and rows round the SRAMs",
+    CHANNEL_CHECK,
     "SRAM halos",
-    "pin sides and layers",
+    PIN_CHECK,
     "signal routing layers",
     "scan chains",
     "scan_en buffer tree",
@@ -25,24 +36,30 @@ BAD_CASE_FAULTS = [
     "MAX_ROUTING_LAYER is 'met5'",
     "u_lane\\[2\\].u_param_ram.u_macro is turned FS",
     "lane 3: 20.20 um west of the state SRAM",
-    "evt_valid is on the east edge",
+    "lane 0 state SRAM has no rows on its west side",
+    "evt_valid is input east 2 on met3 at 1759.100 1226.720, the reference's is input west",
+    "grant_valid[0] is output east 3 on met4",
     "signal net evt_valid is routed on met5",
     "flops have no scan twin",
     "chain 1 does not reach scan_out[1]",
 ]
 
 
+def say(message):
+    print(f"test_floorplan_check: {message}", flush=True)
+
+
 def run_check(arguments):
-    print(f"test_floorplan_check: running {' '.join(arguments)}")
+    say(f"running {' '.join(arguments)}")
     result = subprocess.run([sys.executable, str(CHECK)] + arguments, capture_output=True, text=True)
-    return result.returncode, result.stdout + result.stderr
+    output = result.stdout + result.stderr
+    return result.returncode, output, set(re.findall(r"^check_floorplan: FAIL (.+)$", output, re.M))
 
 
 def test_bad_case():
-    status, output = run_check(["--def", str(CASES / "bad_floorplan.def"),
-                                "--config", str(CASES / "bad_floorplan.mk"),
-                                "--floorplan", str(CASES / "bad_floorplan.mk")])
-    failed = set(re.findall(r"FAIL (.+)", output))
+    status, output, failed = run_check(["--def", str(CASES / "bad_floorplan.def"),
+                                        "--config", str(CASES / "bad_floorplan.mk"),
+                                        "--floorplan", str(CASES / "bad_floorplan.mk")])
     faults = []
     if status != 1:
         faults.append(f"the check exited {status} on the bad case, expected 1")
@@ -54,28 +71,84 @@ def test_bad_case():
     return faults, output
 
 
-def test_placed_layout(def_file):
-    status, output = run_check(["--def", def_file])
-    faults = [] if status == 0 else [f"the check exited {status} on {def_file}"]
-    return faults, output
+def moved_pin(text, name, axis, layer):
+    """A pin moved by one track, with the reference's row for it"""
+    step = track_step(text, axis, layer)
+    row = next(row for row in pin_order.read_pin_file(REFERENCE_PINS) if row[2] == name)
+    moved = move_pin(text, name, step if axis == "X" else 0, step if axis == "Y" else 0)
+    return moved, (f"{name} is {row[3]} {row[0]}", f"the reference's is {row[3]} {row[0]} {row[1]} on {row[4]} "
+                   f"at {row[5]}")
+
+
+def bad_copies(text, layout):
+    """Name, check that must fail, and maker of the bad DEF and its expected reports"""
+    return [
+        ("clk moved by one met2 track", PIN_CHECK, lambda: moved_pin(text, "clk", "X", "met2")),
+        ("xoff[1] moved by one met3 track", PIN_CHECK, lambda: moved_pin(text, "xoff[1]", "Y", "met3")),
+    ]
 
 
 def main():
-    tests = [("bad floorplan case fails", test_bad_case)]
-    if len(sys.argv) > 1:
-        tests.append((f"placed layout {sys.argv[1]} passes", lambda: test_placed_layout(sys.argv[1])))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="legalized placement that the check passes")
+    parser.add_argument("--build-dir", help="folder for the bad copies of the DEF (beside the DEF if not given)")
+    args = parser.parse_args()
+
     passed = failed = 0
-    for name, test in tests:
-        faults, output = test()
+
+    def verdict(name, faults, output):
+        nonlocal passed, failed
         if faults:
             failed += 1
-            print(output)
-            print(f"test_floorplan_check: FAIL {name}")
+            print(output, end="")
+            say(f"FAIL {name}")
             for fault in faults:
-                print(f"test_floorplan_check:   {fault}")
+                say(f"  {fault}")
         else:
             passed += 1
-            print(f"test_floorplan_check: ok   {name}")
+            say(f"ok   {name}")
+
+    # Bad case
+    verdict("bad floorplan case fails", *test_bad_case())
+
+    # Placed layout
+    if not Path(args.def_file).is_file():
+        verdict(f"placed layout {args.def_file} passes", [f"{args.def_file} is missing"], "")
+        print(f"{passed} passed, {failed} failed")
+        sys.exit(1)
+    status, output, placed_fails = run_check(["--def", args.def_file])
+    verdict(f"placed layout {args.def_file} passes",
+            [] if status == 0 else [f"the check exited {status}, failing {sorted(placed_fails)}"], output)
+
+    # Bad copies of the placed layout
+    say(f"reading {args.def_file}")
+    text = Path(args.def_file).read_text()
+    layout = Def(args.def_file)
+    build = Path(args.build_dir or Path(args.def_file).parent)
+    build.mkdir(parents=True, exist_ok=True)
+    work = Path(tempfile.mkdtemp(prefix="floorplan_check_", dir=build))
+    try:
+        for name, target, make in bad_copies(text, layout):
+            try:
+                bad_text, expected = make()
+            except (ValueError, AttributeError, KeyError, StopIteration) as error:
+                verdict(name, [f"cannot make the bad input: {error}"], "")
+                continue
+            def_file = work / "place.def"
+            def_file.write_text(bad_text)
+            status, output, fails = run_check(["--def", str(def_file)])
+            faults = [] if status == 1 else [f"the check exited {status}, expected 1"]
+            if fails != placed_fails | {target}:
+                faults.append(f"failed checks {sorted(fails)}, expected {sorted(placed_fails | {target})}")
+            report = [line for line in output.splitlines() if all(part in line for part in expected)]
+            if not report:
+                faults.append(f"no report with '{expected[0]}' and '{expected[1]}'")
+            verdict(f"{name} fails", faults, output)
+            if report:
+                say(f"  {report[0].split(':', 1)[1].strip()}")
+    finally:
+        shutil.rmtree(work)
+
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
