@@ -321,9 +321,20 @@ def check_macros(report, layout, core, sizes):
     return seen
 
 
+def plural(number, noun):
+    return f"{number} {noun}{'' if number == 1 else 's'}"
+
+
+def reach(box, area):
+    """How far in um a box reaches into an area from its nearest edge, 0 where they only touch"""
+    depth = min(box[2] - area[0], area[2] - box[0], box[3] - area[1], area[3] - box[1])
+    return depth if depth > 1e-6 else 0.0
+
+
 def check_channels(report, layout, core, sizes, sram):
     faults = []
     missing_rows = []
+    occupied = []
     width, height = sizes[plan.SRAM]
     band = (core[3] - core[1]) / plan.LANES
     narrowest = defaultdict(lambda: 1e9)
@@ -349,7 +360,10 @@ def check_channels(report, layout, core, sizes, sram):
             narrowest[label] = min(narrowest[label], value)
             if value < limits[label] - 1e-6:
                 faults.append(f"lane {lane}: {value:.2f} um {label}, at least {limits[label]:g} um")
-        for kind, macro in (("state", state), ("param", param)):
+
+        # Rows on the three sides away from the other SRAM
+        for kind, macro, sides in (("state", state, ("west", "north", "south")),
+                                   ("param", param, ("east", "north", "south"))):
             x0, y0 = macro["x"], macro["y"]
             x1, y1 = x0 + width, y0 + height
             near, far = plan.HALO, plan.HALO + 5.0
@@ -359,12 +373,39 @@ def check_channels(report, layout, core, sizes, sram):
                 "north": (x0, y1 + near, x1, y1 + far),
                 "south": (x0, y0 - far, x1, y0 - near),
             }
-            for side, (sx0, sy0, sx1, sy1) in strips.items():
-                if not any(r[0] < sx1 and r[2] > sx0 and r[1] < sy1 and r[1] + plan.ROW_HEIGHT > sy0
-                           for r in layout.rows):
+            for side in sides:
+                if not any(reach((r[0], r[1], r[2], r[1] + plan.ROW_HEIGHT), strips[side]) for r in layout.rows):
                     missing_rows.append(f"lane {lane} {kind} SRAM has no rows on its {side} side")
+
+        # No row and no cell between the halos of the pair
+        channel = (state["x"] + width + plan.HALO, min(state["y"], param["y"]) - plan.HALO,
+                   param["x"] - plan.HALO, max(state["y"], param["y"]) + height + plan.HALO)
+        if channel[2] <= channel[0]:
+            continue
+        rows = []
+        for x0, y, x1 in layout.rows:
+            if reach((x0, y, x1, y + plan.ROW_HEIGHT), channel):
+                rows.append((min(y + plan.ROW_HEIGHT - channel[1], channel[3] - y), -y, x0, x1))
+        if rows:
+            depth, y, x0, x1 = max(rows)
+            occupied.append(f"lane {lane}: {plural(len(rows), 'row')} in the channel between the SRAMs, the deepest "
+                            f"at y {-y:.2f} from {x0:.2f} to {x1:.2f}, {depth:.2f} um in from its north or south end")
+        cells = []
+        for name, component in layout.components.items():
+            master = component["master"]
+            if master == plan.SRAM or component["x"] is None or master not in sizes:
+                continue
+            x, y = component["x"], component["y"]
+            depth = reach((x, y, x + sizes[master][0], y + sizes[master][1]), channel)
+            if depth:
+                cells.append((depth, name, master, x, y))
+        if cells:
+            depth, name, master, x, y = max(cells)
+            occupied.append(f"lane {lane}: {plural(len(cells), 'cell')} in the channel between the SRAMs, the deepest "
+                            f"{name} ({master}) at {x:.2f} {y:.2f}, {depth:.2f} um in")
     detail = ", ".join(f"{value:.1f} um {label}" for label, value in narrowest.items())
-    report.check("channels and rows round the SRAMs", faults + missing_rows, f"narrowest {detail}")
+    report.check("channels and rows round the SRAMs", faults + missing_rows + occupied,
+                 f"narrowest {detail}, no row or cell between the SRAMs")
 
 
 def check_halos(report, layout, sizes, sram):

@@ -2,6 +2,7 @@
 """Floorplan check tests"""
 
 import argparse
+import math
 import re
 import shutil
 import subprocess
@@ -15,7 +16,7 @@ CASES = ROOT / "tests/cases"
 sys.path.insert(0, str(ROOT / "scripts"))
 sys.path.insert(0, str(ROOT / "tests"))
 import pin_order  # noqa: E402
-from check_floorplan import Def, REFERENCE_PINS  # noqa: E402
+from check_floorplan import Def, REFERENCE_PINS, plan  # noqa: E402
 from test_released_pins import move_pin, track_step  # noqa: E402
 
 PIN_CHECK = "pins at their release 1.2 positions"
@@ -71,6 +72,47 @@ def test_bad_case():
     return faults, output
 
 
+def channel(layout, lane):
+    """Box between the halos of a lane's SRAMs, as the floorplan leaves it without rows"""
+    width, height = plan.read_macro_size(plan.SRAM_LEF, plan.SRAM)
+    state = layout.components[f"u_lane\\[{lane}\\].u_state_ram.u_macro"]
+    param = layout.components[f"u_lane\\[{lane}\\].u_param_ram.u_macro"]
+    return (state["x"] + width + plan.HALO, state["y"] - plan.HALO, param["x"] - plan.HALO,
+            state["y"] + height + plan.HALO)
+
+
+def add_row(text, layout, lane):
+    """A row piece across the middle of a lane's channel, on the sites and rows of the core"""
+    found = re.search(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO \d+ BY 1 STEP (\d+) 0 ;\n", text, re.M)
+    site, origin_x, origin_y, step = found.group(1), *(int(v) for v in found.groups()[1:])
+    x0, y0, x1, y1 = (round(v * layout.dbu) for v in channel(layout, lane))
+    row_step = round(plan.ROW_HEIGHT * layout.dbu)
+    x = origin_x + math.ceil((x0 - origin_x) / step) * step
+    y = origin_y + ((y0 + y1) // 2 - origin_y) // row_step * row_step
+    count = (x1 - x) // step
+    last = list(re.finditer(r"^ROW .*\n", text, re.M))[-1]
+    row = f"ROW ROW_CHANNEL_{lane} {site} {x} {y} N DO {count} BY 1 STEP {step} 0 ;\n"
+    expected = (f"lane {lane}: ", f"the deepest at y {y / layout.dbu:.2f} from {x / layout.dbu:.2f} to "
+                f"{(x + count * step) / layout.dbu:.2f}")
+    return text[:last.end()] + row + text[last.end():], expected
+
+
+def move_cell(text, layout, lane):
+    """A placed buffer moved to the middle of a lane's channel"""
+    name = next(name for name, component in layout.components.items()
+                if component["status"] == "PLACED" and re.fullmatch(r"\w+", name)
+                and re.search(r"__buf_\d+$", component["master"]))
+    master = layout.components[name]["master"]
+    x0, y0, x1, y1 = channel(layout, lane)
+    x = round(plan.snap_down((x0 + x1) / 2, plan.SITE_WIDTH, layout.rows[0][0]), 3)
+    y = round(plan.snap_down((y0 + y1) / 2, plan.ROW_HEIGHT, layout.rows[0][1]), 3)
+    statement = re.compile(rf"^(\s*- {name} {master} .*?\+ PLACED \( )-?\d+ -?\d+( \) \S+)", re.M)
+    moved, count = statement.subn(rf"\g<1>{round(x * layout.dbu)} {round(y * layout.dbu)}\g<2>", text, count=1)
+    if count != 1:
+        raise ValueError(f"the DEF has no placed statement for {name}")
+    return moved, (f"lane {lane}: ", f"the deepest {name} ({master}) at {x:.2f} {y:.2f}")
+
+
 def moved_pin(text, name, axis, layer):
     """A pin moved by one track, with the reference's row for it"""
     step = track_step(text, axis, layer)
@@ -85,6 +127,8 @@ def bad_copies(text, layout):
     return [
         ("clk moved by one met2 track", PIN_CHECK, lambda: moved_pin(text, "clk", "X", "met2")),
         ("xoff[1] moved by one met3 track", PIN_CHECK, lambda: moved_pin(text, "xoff[1]", "Y", "met3")),
+        ("row piece left in lane 1's channel", CHANNEL_CHECK, lambda: add_row(text, layout, 1)),
+        ("buffer placed in lane 2's channel", CHANNEL_CHECK, lambda: move_cell(text, layout, 2)),
     ]
 
 
