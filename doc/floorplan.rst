@@ -61,8 +61,11 @@ Lane                        State SRAM (um)  Parameter SRAM
 3 (band 8.16 to 614.72)     222.64, 168.64   772.80, 168.64
 =========================== ================ ================
 
-Each SRAM has rows on all four sides and a 10 um halo, in which the rows are
-cut and placement is blocked. The channels are sized as follows.
+Each SRAM has a 10 um halo, in which the rows are cut and placement is
+blocked, and rows on its three sides away from the other SRAM of its lane. The
+channel between a lane's two SRAMs has no rows from the bottom of the halos to
+their top, so it takes no tap, fill, clock or repair cell and no rail, only
+the wires that pass the pair. The channels are sized as follows.
 
 ======================== ========= ====================================================
 Channel                  Least     Reason
@@ -121,24 +124,32 @@ tree and repair are free of them.
 Pins
 ----
 
-Side pins are on met3 at 2.72 um pitch, and south pins on met2 at 5.52 um
-pitch.
+The chip's top holds the abstract of release 1.2, so every signal pin must
+stay where that release placed it, whatever the floorplan inside.
+``flow/io_place.tcl`` places each port at the centre and on the layer that
+the release's pin order gives (``flow/release_1_2/cell_scheduler.pins``,
+described in "Release 1.2 pins and outline"). No pin follows the SRAM
+columns, the channels or the lane bands, so moving them moves no pin. The
+script stops on a port that the pin order lacks, on a pin of the order
+without a port and on a direction that differs.
 
-=========================== ====== =================================================
-Ports                       Edge   Place
-=========================== ====== =================================================
-``evt_*``, ``sts_*``        west   centred on the boundary of lanes 1 and 2
-``grant_valid[l]``,         east   centred on lane l's band, lanes from north to
-``grant_flow[8l+7:8l]``,           south
-``xoff[l]``
-``clk``                     south  below the boundary of the SRAM columns and the
-                                   trees (x = 1262.47 um)
-``scan_en``, ``test_mode``, south  west of ``clk``
-``rst_n``, ``ref_rst_n``,
-``ref_clk``
-``scan_in[i]``,             south  either side of the middle of core column i of 8
-``scan_out[i]``
-=========================== ====== =================================================
+======================================= ====== ====== ==========
+Ports                                   Edge   Layer  Pins
+======================================= ====== ====== ==========
+``evt_*``, ``sts_*``                    west   met3   68
+``grant_valid``, ``grant_flow``,        east   met3   40
+``xoff``
+``clk``, ``ref_clk``, ``rst_n``,        south  met2   22
+``ref_rst_n``, ``scan_en``,
+``test_mode``, ``scan_in``,
+``scan_out``
+======================================= ====== ====== ==========
+
+Side pins are 2.72 um apart and south pins 5.52 um apart. The positions come
+from release 1.2's floorplan, which had a 70 um channel between the SRAMs.
+Note that ``clk`` therefore stays at x = 1262.47 um, where that floorplan
+had the boundary of the SRAM columns and the trees, even where a later
+floorplan moves that boundary.
 
 Power grid
 ----------
@@ -267,8 +278,11 @@ Checking
 
 ``scripts/check_floorplan.py`` holds a placed layout (a DEF) and the flow's
 settings to this plan: outline, aspect ratio and utilization, SRAM orientation
-and grids, channels, rows and halos, pin edges and layers, signal layers, the
-chains and the ``scan_en`` tree. Run it on a legalized placement, because
+and grids, channels, rows and halos, signal layers, the chains and the
+``scan_en`` tree. A row or a cell that reaches into the channel between a
+lane's SRAMs is a fault, however little of it lies there. Every signal pin
+must have the edge, order along it, layer and centre that release 1.2's pin
+order gives. Run it on a legalized placement, because
 global placement alone still leaves cells over the SRAMs:
 
 .. code-block:: sh
@@ -277,11 +291,26 @@ global placement alone still leaves cells over the SRAMs:
        --netlist build/cell_scheduler/synth/synth.v
 
 It prints one line for each check and exits 1 if any fails.
-``tests/test_floorplan_check.py`` runs it on ``tests/cases/bad_floorplan.def``
-with ``tests/cases/bad_floorplan.mk``, a small layout that breaks every rule
-but the outline and utilization, and passes only if the check fails there on
-each of them. Given a DEF as its argument, it also runs the check on that
-layout and expects it to pass.
+``tests/test_floorplan_check.py`` takes the placed DEF as its argument, and
+``make floorplan-check`` runs it on ``build/cell_scheduler/place/place.def``.
+It expects the check to pass on that layout and to fail on these inputs:
+
+================================== ===========================================
+Input                              Rule that must fail
+================================== ===========================================
+``tests/cases/bad_floorplan.def``  every rule but the outline and utilization
+with ``bad_floorplan.mk``
+``clk`` moved by one met2 track    pins at their release 1.2 positions
+``xoff[1]`` moved by one met3      pins at their release 1.2 positions
+track
+a row across lane 1's channel      channels and rows round the SRAMs
+a buffer moved into lane 2's       channels and rows round the SRAMs
+channel
+================================== ===========================================
+
+The last four are copies of the placed DEF, written to a temporary folder
+beside it (or under ``--build-dir``) and removed afterwards. Each must fail
+only the rule it breaks, besides any rule that the layout itself fails.
 
 Changing the floorplan
 ----------------------
