@@ -12,7 +12,8 @@ from pathlib import Path
 # earlier pass, so the log and not the report tells the overflow. A script of
 # the project's own echoes no command, so there each call ends at the
 # router's run-time line, and the call that opens an incremental session on
-# routes read from the database says what they carry in GRT-1276.
+# routes read from the database says what they carry in GRT-1276, or says
+# nothing where they carry none.
 PASS_START = re.compile(r"^global_route(?: -end_incremental| -congestion_report_file)", re.M)
 CALL_END = re.compile(r"^\[INFO LPN-0001\] global_route: .*$", re.M)
 OVERFLOW = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
@@ -56,6 +57,9 @@ def passes(text):
         read_in = READ_IN.search(part)
         if read_in and not OVERFLOW.search(part) and not CLEAR.search(part):
             say(f"{name}: routes read from the database carry {read_in.group(1)} tracks of overflow")
+            continue
+        if name.startswith("call ") and not ROUTER_MESSAGE.search(part):
+            say(f"{name}: opens a session on routes without overflow, or routes nothing")
             continue
         over = OVERFLOW.search(part)
         if over:

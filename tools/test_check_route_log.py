@@ -35,7 +35,10 @@ CASES = {
     "own script, clear at the end": (READ + END + OVER.format(2, 4) + END + CLEAR + END, 0, "call 3: 0 tracks"),
     "own script, overflow at the end": (READ + END + CLEAR + END + OVER.format(12, 14) + END, 1,
                                         "ends with 14 tracks of overflow"),
-    "own script, call without a figure": (READ + END + END, 1, "no overflow figure"),
+    "own script, no call with a figure": (READ + END + END, 1, "no global routing pass"),
+    "own script, clean routes read in": (END + OVER.format(1, 1) + END, 1, "ends with 1 tracks of overflow"),
+    "own script, cut off in a call": (READ + END + "[INFO GRT-0752] Incremental routing of 8 nets\n", 1,
+                                      "no global routing pass"),
 }
 
 
