@@ -52,8 +52,8 @@ foreach box $::floorplan(rowless) {
   lassign $box x0 y0 x1 y1
   foreach row [$block getRows] {
     set bbox [$row getBBox]
-    if {[$bbox xMin] >= round($x0 * $dbu) && [$bbox xMax] <= round($x1 * $dbu) &&
-        [$bbox yMin] >= round($y0 * $dbu) && [$bbox yMax] <= round($y1 * $dbu)} {
+    if {[$bbox xMin] < round($x1 * $dbu) && [$bbox xMax] > round($x0 * $dbu) &&
+        [$bbox yMin] < round($y1 * $dbu) && [$bbox yMax] > round($y0 * $dbu)} {
       odb::dbRow_destroy $row
       incr removed
     }
