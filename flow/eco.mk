@@ -169,6 +169,7 @@ $(ECO_DIR)/final/final.gds: $(ECO_DIR)/route/inputs.sha256
 	SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) DIODE_CELL=$(ECO_DIODE) \
 	FILL_CELLS="$(ECO_FILL)" DRC_REPORT=$(ECO_DIR)/route/route_drc.rpt ANTENNA_REPORT=$(ECO_DIR)/route/antenna.rpt \
 	OUT_DB=$(ECO_DIR)/route/route.odb DEF_FILE=$(ECO_DIR)/final/final.def NETLIST_FILE=$(ECO_DIR)/final/final.v \
+	CONGESTION_REPORT=$(ECO_DIR)/route/congestion.rpt \
 	  $(LAYOUT_SHELL) flow/eco/route.tcl > $(ECO_DIR)/route/route.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/route/route.log; exit 1; }
 	grep '^route:' $(ECO_DIR)/route/route.log

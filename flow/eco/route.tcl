@@ -86,7 +86,9 @@ dict for {net_name _} $touched {
     incr destroyed
   }
 }
-global_route -end_incremental
+# The router writes the report only for a pass that ends over capacity
+file delete $::env(CONGESTION_REPORT)
+global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 puts "route: [dict size $touched] nets touched, [llength $clock_nets] of them clock nets, wires of $destroyed destroyed"
 foreach net_name $clock_nets {
   puts "route: clock net $net_name rerouted"
