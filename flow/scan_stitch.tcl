@@ -398,6 +398,11 @@ for {set chain 0} {$chain < $::scan(chains)} {incr chain} {
   set gated_net [odb::dbNet_create $::scan(block) "scan_out_gate_${chain}_net"]
   [$gate findITerm X] connect $gated_net
 
+  # Keep the gate through repair, which may otherwise rebuild it into other
+  # cells, where the chain checks and the pattern generator look for an AND
+  # gate with test_mode
+  $gate setDoNotTouch 1
+
   # Buffer the port at its pin and keep the buffer through repair, so that
   # the port meets no logic
   set pin_box [$bterm getBBox]
