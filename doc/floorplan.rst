@@ -6,9 +6,9 @@ The core is cut into four horizontal bands of equal height, one for each lane,
 with lane 0 at the north. Each band holds its lane's two SRAMs side by side in
 the west part and its tournament tree and grant stage in the east part. The
 decoder, the real-time counter and the cell timer sit in a strip along the west
-edge, over the two middle bands. The clock enters on the
-south edge below the boundary between the SRAM columns and the trees, and
-climbs to each band on its own spine.
+edge, two bands high and 150 um below the two middle bands. The clock enters
+on the south edge about 30 um west of the boundary between the SRAM columns
+and the trees (see Pins), and climbs to each band on its own spine.
 
 ``flow/floorplan.py`` derives every size and position below from the
 synthesized netlist and writes them to ``flow/floorplan.mk`` (the outline,
@@ -55,24 +55,43 @@ bottom edge.
 =========================== ================ ================
 Lane                        State SRAM (um)  Parameter SRAM
 =========================== ================ ================
-0 (band 1827.84 to 2434.40) 222.64, 1991.04  772.80, 1991.04
-1 (band 1221.28 to 1827.84) 222.64, 1389.92  772.80, 1389.92
-2 (band 614.72 to 1221.28)  222.64, 783.36   772.80, 783.36
-3 (band 8.16 to 614.72)     222.64, 168.64   772.80, 168.64
+0 (band 1827.84 to 2434.40) 222.64, 1991.04  802.70, 1991.04
+1 (band 1221.28 to 1827.84) 222.64, 1389.92  802.70, 1389.92
+2 (band 614.72 to 1221.28)  222.64, 783.36   802.70, 783.36
+3 (band 8.16 to 614.72)     222.64, 168.64   802.70, 168.64
 =========================== ================ ================
 
 Each SRAM has a 10 um halo, in which the rows are cut and placement is
 blocked, and rows on its three sides away from the other SRAM of its lane. The
 channel between a lane's two SRAMs has no rows from the bottom of the halos to
 their top, so it takes no tap, fill, clock or repair cell and no rail, only
-the wires that pass the pair. The channels are sized as follows.
+the wires that pass the pair.
+
+The channel is 100.28 um wide, from x = 702.42 to 802.70 um, because the
+parameter SRAM's origin is rounded up to a whole site. A soft placement
+blockage covers it over the SRAMs' height, and ``flow/macro_place.tcl``
+removes every row piece that overlaps the box between the two halos
+(x = 712.42 to 792.70 um, from 10 um below the SRAMs to 10 um above them). A
+piece that only crosses the box's top or bottom edge goes too, so that no row
+reaches into the channel at its ends.
+
+==== ====================== ======================
+Lane Soft blockage, y (um)  Rows removed, y (um)
+==== ====================== ======================
+0    1991.04 to 2388.54     1981.04 to 2398.54
+1    1389.92 to 1787.42     1379.92 to 1797.42
+2    783.36 to 1180.86      773.36 to 1190.86
+3    168.64 to 566.14       158.64 to 576.14
+==== ====================== ======================
+
+The channels are sized as follows.
 
 ======================== ========= ====================================================
 Channel                  Least     Reason
 ======================== ========= ====================================================
 Above each SRAM          40 um     port 1 read registers and address drivers
 West of the state SRAM   50 um     side pins of port 0, widened for the decoder strip
-Between the SRAMs        70 um     side pins of both SRAMs and wires passing the pair
+Between the SRAMs        100 um    side pins of both SRAMs and wires passing the pair
 Logic strip below        80 um     port 0 and the flow update
 East strip (trees)       200 um    tournament tree and grant stage
 ======================== ========= ====================================================
@@ -83,11 +102,17 @@ against 34,500 um2 for the decoder, real-time counter and cell timer when they
 are synthesized apart), and is spread at 25% density over one band height,
 plus the halo. At 40% density (a 135 um channel) the decoder's wires to lanes
 0 and 3 overflowed global routing beside lane 1's state SRAM, and at 50 um
-between the SRAMs the channel mouths overflowed (see the trial run in
-``runs/``). The channel between the SRAMs holds no cell (a soft placement
-blockage over it), and at 60 um its foot still overflowed by a track or two in
-each gcell under the read data and side-pin wires of both SRAMs, so it is
-70 um wide (see the closure runs in ``runs/``).
+between the SRAMs the channel mouths overflowed (run record "Floorplan trial
+run").
+
+Release 1.2 had a 70 um channel between the SRAMs with rows under the soft
+blockage. The legalizer filled those rows with repair and tap cells, and
+their rails took via stacks from the met4 straps. Lane 3's channel then ran
+full on met2 and met4 over its whole height, at 99% and 97% of their tracks
+on average. Without rows and at 100 um, the channel's tracks serve the wires
+that pass the pair (the side-pin wires of both SRAMs and those between the
+lane's logic strip and the cells above the pair), and it keeps spare tracks
+(run record "Closure: global routing overflow", section Release 1.3).
 
 An SRAM origin lies on a whole row and a whole site, and so on the
 manufacturing grid. Its top edge must lie within 0.5 um of 0.8 um above a
@@ -105,21 +130,42 @@ the state SRAM's halo to the clock column) and one for the decoder strip.
 Unguided placement put lane 2's tree in band 3 and pulled every unit towards
 the decoder.
 
-The decoder's region spans the west channel of lanes 1 and 2 and stops 20 um
-short of the state SRAMs' halos, and no lane logic is placed in the west
-channel. The decoder and the cells that joined it came to 49,200 um2, 1.6
-times the estimate above. In a region one band high they packed it to 42%,
-and global routing overflowed by 250 tracks where the decoder's wires to
-lanes 0 and 1 left the region's top edge beside lane 1's state SRAM pins,
-where that lane's own cells sat. Over two bands the region is 24% full. The
-20 um beside the SRAMs carry the wires to the state SRAMs' side pins and top
-edges. Only registers keep their
-unit's name in the flat netlist, so each other cell joins the region of the
-nearest register that it reaches over nets of at most 24 pins. The regions
-leave 10 um free along the core edges and between the bands, and 20 um beside
-the clock column, for port, clock and repair buffers. The scan stitching step
-removes the regions after global placement, so that legalization, the clock
-tree and repair are free of them.
+The decoder's region is two bands high and lies in the west channel, from
+x = 19.20 to 182.64 um and from y = 469.72 to 1672.84 um. That is 150 um
+below the two middle bands, so the region ends 155 um below lane 0's band and
+reaches 145 um into lane 3's. It stops 30 um short of the state SRAMs'
+halos, and no lane logic is placed in the west channel.
+
+The decoder and the cells that joined it came to 49,200 um2, 1.6 times the
+estimate above. In a region one band high they packed it to 42%, and global
+routing overflowed by 250 tracks where the decoder's wires to lanes 0 and 1
+left the region's top edge beside lane 1's state SRAM pins, where that lane's
+own cells sat. The region was therefore spread over the two middle bands.
+There lane 0's logic strip sat right above its top, so every wire between
+them turned east at one corner, while lane 3's strip lay far below. Moved
+150 um down, the region leaves both strips a stretch of empty channel over
+which those wires spread. The 30 um beside the SRAMs carry the wires to the
+state SRAMs' side pins and top edges. At 20 um the gcells along that edge
+still ran full where the wires to lane 0 pass lane 1's state SRAM (run record
+"Closure: global routing overflow", section Release 1.3).
+
+Only registers keep their unit's name in the flat netlist, so each other cell
+joins the region of the nearest register that it reaches over nets of at most
+24 pins. The regions leave 10 um free along the core edges and between the
+bands, and 20 um between each lane's two regions (the clock column, from
+x = 1292.48 to 1312.48 um), for port, clock and repair buffers.
+
+======== ===================== ===================== =====================
+Lane     y (um)                Lane region, x (um)   Tree region, x (um)
+======== ===================== ===================== =====================
+0        1832.84 to 2424.40    212.64 to 1292.48     1312.48 to 1732.48
+1        1226.28 to 1822.84    212.64 to 1292.48     1312.48 to 1732.48
+2        619.72 to 1216.28     212.64 to 1292.48     1312.48 to 1732.48
+3        18.16 to 609.72       212.64 to 1292.48     1312.48 to 1732.48
+======== ===================== ===================== =====================
+
+The scan stitching step removes the regions after global placement, so that
+legalization, the clock tree and repair are free of them.
 
 Pins
 ----
@@ -158,18 +204,28 @@ Signals are routed on li1 to met4, and met5 carries only supply straps.
 ``flow/pdn.tcl`` builds the grid on the nets ``VDD`` and ``VSS``, which the
 cells' ``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1`` join.
 
-========= ======================================= ============== ===========
-Layer     Use                                     Width          Pitch
-========= ======================================= ============== ===========
-met1      rails along the rows                    0.48 um        2.72 um
-met4      vertical straps, cut round the halos    1.6 um         54.28 um
-met5      horizontal straps, over the SRAMs too   1.6 um         27.2 um
-========= ======================================= ============== ===========
+========= ======================================= ========== =========== ==========
+Layer     Use                                     Width      Pitch       Offset
+========= ======================================= ========== =========== ==========
+met1      rails along the rows                    0.48 um    2.72 um     \-
+met4      vertical straps, cut round the halos    1.6 um     108.56 um   67.85 um
+met5      horizontal straps, over the SRAMs too   1.6 um     27.2 um     13.6 um
+========= ======================================= ========== =========== ==========
+
+A pitch is that of one net's straps, and the other net's straps lie halfway
+between them, so a met4 strap stands every 54.28 um. Each met4 strap takes
+vertical tracks, and its via stacks to the rails take horizontal ones too.
+The drop is a small share of the limit, so the met4 pitch is twice that of
+release 1.2, and the offset keeps every strap off the west end of lane 0's
+logic strip, where the decoder's wires to that lane turn east (run record
+"Closure: global routing overflow", section Release 1.3). The straps still
+cross the channels between the SRAMs, but there they meet no rail and have
+no via stacks.
 
 The met5 straps that cross an SRAM join its met4 ring through vias, and the
-met5 straps are the block's supply pins. With every SRAM at 5 mW and the cells
-at the default activity, the placed design draws 109 mW, and the static drop
-is 0.08% on each rail, against a limit of 3%.
+met5 straps are the block's supply pins. Sign-off measures the static drop
+with every SRAM at 5 mW, and its figures are in the integration notes
+(section Supplies). The limit is 3% of the supply.
 
 Clock structure
 ---------------
@@ -182,8 +238,8 @@ The root buffer (``clk_root``) and the four lane clock gates stand beside the
 it, because the gate's own output took 0.85 ns to drive the first 930 um of
 spine. The ungated clock gets a ``clkbuf_16`` of its own beside the root,
 which stands in for a gate and the buffer after it. From each of these
-buffers a spine climbs the clock column and turns towards the centre of its
-loads.
+buffers a spine climbs north above the ``clk`` pin and turns towards the
+centre of its loads.
 
 * Spine repeaters are ``clkinv_16`` cells, which drive a millimetre of wire in
   about half the time of a ``clkbuf_16``. Where the count of inverters on a
