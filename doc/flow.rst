@@ -15,29 +15,38 @@ Running the flow
 You run a stage with ``make STAGE`` from the repository root. A stage runs the
 stages before it when they are out of date.
 
-================ ==========================================================
-Target           Result
-================ ==========================================================
-``synth``        ``synth/synth.v``, the netlist that sign-off reads
-``synth-units``  ``synth_units/cells.rpt``, cell counts by unit
-``floorplan``    ``floorplan/floorplan.odb``: outline, SRAMs, pins, taps, grid
-``global_place`` ``global_place/global_place.odb``: placed, scan stitched
-``place``        ``place/place.odb``: repaired and legalized
-``cts``          ``cts/cts.odb``: clock tree, then timing repair
-``route``        ``route/route.odb``
-``final``        ``final/final.def``, ``final/final.gds``: the frozen database
-``frozen-check`` the final stage against the checksums in ``flow/frozen.sha256``
-``kit-update``   the kit update's lists, layer RC and rules in ``build/kit_update/``
-``eco-route``    the ECO database in ``build/cell_scheduler_eco/final/``
-``eco``          the ECO's own checks: barred cells, changed share, SRAMs and
-                 pins, timing and clocks on the updated rules, equivalence
-``eco-slew``     clock-pin slews of the frozen and ECO layouts, pin by pin
-``ci-place``     the flow through global placement, then its checks
-``equiv``        the placed netlist proved against the RTL
-``early``        sign-off's constraint and tap checks on the placed design
-``signoff``      both databases, both sign-offs and the project's scripts
-``handoff``      the views for the chip's top level, for both databases
-================ ==========================================================
+======================= ===================================================================
+Target                  Result
+======================= ===================================================================
+``synth``               ``synth/synth.v``, the netlist that sign-off reads
+``synth-units``         ``synth_units/cells.rpt``, cell counts by unit
+``floorplan``           ``floorplan/floorplan.odb``: outline, SRAMs, pins, taps, grid
+``global_place``        ``global_place/global_place.odb``: placed, scan stitched
+``place``               ``place/place.odb``: repaired and legalized
+``cts``                 ``cts/cts.odb``: clock tree, timing repair, then hold repair in
+                        both test modes
+``route``               ``route/route.odb``
+``final``               ``final/final.def``, ``final/final.gds``: the frozen database
+``frozen-check``        the final stage against the checksums in ``flow/frozen.sha256``
+``channel-usage``       ``channel_usage/``: routing usage of each lane's channel between
+                        the SRAMs at the last global routing pass, with a map
+``kit-update``          the kit update's lists, layer RC and rules in ``build/kit_update/``
+``kit-margin``          the frozen layout's slack under the kit's and the updated rules,
+                        judged against the ECO's setup floor
+``eco-route``           the ECO database in ``build/cell_scheduler_eco/final/``
+``eco``                 the ECO's own checks: barred cells, changed share, SRAMs and
+                        pins, timing and clocks on the updated rules, equivalence
+``eco-slew``            clock-pin slews of the frozen and ECO layouts, pin by pin
+``eco-channel-usage``   the same as ``channel-usage`` after the ECO's routing, in
+                        ``build/cell_scheduler_eco/channel_usage/``
+``eco-signoff-scripts`` the project's sign-off scripts on the ECO database, with the
+                        overflow of the ECO's own global routing
+``ci-place``            the flow through global placement, then its checks
+``equiv``               the placed netlist proved against the RTL
+``early``               sign-off's constraint and tap checks on the placed design
+``signoff``             both databases, both sign-offs and the project's scripts
+``handoff``             the views for the chip's top level, for both databases
+======================= ===================================================================
 
 Each stage folder holds a digest of the stage's inputs (``inputs.sha256``):
 its scripts, the settings in ``flow/config.mk``, the constraints and the
@@ -57,7 +66,7 @@ Clocks and ports
 ``flow/cell_scheduler_scan_shift.sdc`` mode ``scan_shift`` and
 ``flow/cell_scheduler_scan_capture.sdc`` mode ``scan_capture``. Each gives
 every clock 0.38 ns of setup and 0.05 ns of hold uncertainty. The flow of the
-frozen database reads the first two, and the ECO's repair stage all three.
+frozen database and the ECO's repair stage read all three.
 
 ================ ============= ============= =================================
 Clock            Ports         Period (ns)   Mode
@@ -105,11 +114,11 @@ From                              Bound (ns) Why
 
 Sign-off holds ``scan_en`` and ``test_mode`` low in ``func`` and high in
 ``scan_shift``, and in ``scan_capture`` holds ``test_mode`` high and times
-``scan_en`` as a tester input. The flow reads only the ``func`` file and leaves both free, so
-that the shift paths between flops get hold repair. There ``scan_en`` and
-``scan_in`` also count from ``clk`` under the 12.8 ns bound, and ``scan_in``
-keeps its hold check into the core flops, so that the first flop of each
-chain gets hold repair too.
+``scan_en`` as a tester input. The flow's own repair reads only the ``func``
+file and leaves both free, so that the shift paths between flops get hold
+repair. There ``scan_en`` and ``scan_in`` also count from ``clk`` under the
+12.8 ns bound, and ``scan_in`` keeps its hold check into the core flops, so
+that the first flop of each chain gets hold repair too.
 
 Cells and nets are derated by 5% early and late. The SRAM's delays take 2.00
 late and 0.60 early and its setup checks 2.25, the kit cells' spread to the
@@ -129,13 +138,34 @@ The flow repairs timing at the slow (``ss_100C_1v60``) and fast
 (``ff_n40C_1v95``) corners, with the SRAM's typical view in both. Timing is
 not repaired in the clock tree step itself. ``flow/cts_post.tcl`` reads the
 constraints again once the tree is built, so that the port budgets count from
-its real arrival, and then repairs setup with a margin of 0.05 ns and hold
-with 0.15 ns, held in reserve against the difference between the flow's
-estimate and sign-off's extraction at the fast corner. After the tree step,
-``flow/scan_hold.tcl`` reads the ``scan_shift`` constraints, where one clock
-drives both trees, and repairs hold there to the same 0.15 ns, which the
-``func`` constraints leave to the crossing on the reference toggle's paths
-into the core. Signals are routed on met1 to met4.
+its real arrival, and then repairs setup with a margin of 1.10 ns and hold
+with 0.15 ns. The hold margin is held in reserve against the difference
+between the flow's estimate and sign-off's extraction at the fast corner. The
+setup margin is kept for the ECO. The kit update took 0.65 ns of setup at the
+slow corner from release 1.2's layout, and the ECO must keep 0.45 ns there,
+so the frozen flow repairs setup to the sum of the two.
+
+After the tree step, the clock tree stage repairs hold in the two test modes,
+to the same 0.15 ns, at the slow, typical (``tt_025C_1v80``) and fast
+corners. It runs ``flow/scan_hold.tcl`` twice, first with the ``scan_shift``
+constraints and then with ``scan_capture``'s. In ``scan_shift`` one clock
+drives both trees, so the paths from the reference registers into the core
+registers are timed as one clock. In ``scan_capture`` the ``ref_clk`` pin may
+arrive up to 0.5 ns from the ``clk`` pin either way, which only the paths
+between the two trees see: the reference toggle into its synchronizer and
+``scan_in[0]`` into the first reference reset flop. The ``func`` constraints
+leave these paths to the crossing, so only this step repairs their hold. Each
+run legalizes its buffers and prints its mode's worst setup and hold slack at
+every corner, in ``4_2_scan_hold.log`` and ``4_3_capture_hold.log`` of the
+stock flow's logs.
+
+Scan stitching drives each ``scan_out`` pin from its chain's last flop through
+an AND gate with ``test_mode`` and a port buffer, and marks both don't-touch.
+Repair would otherwise rebuild the gate into other cells, and the chain checks
+and the pattern generator look for an AND gate with ``test_mode`` at the
+chain's end. The port buffer is kept so that the port meets no logic.
+
+Signals are routed on met1 to met4.
 Global routing keeps 30% of met1 in reserve, 20% of met2 and 10% of met3 and
 met4. A ``conb_1`` tie cell keeps one free site on each side whenever cells
 are legalized, because it breaks rule npc.2 beside some cells.
@@ -143,6 +173,35 @@ are legalized, because it breaks rule npc.2 beside some cells.
 The floorplan, SRAM and pin placement, power grid, scan stitching and clock
 spines are set by the scripts that ``flow/config.mk`` names in its floorplan,
 placement and clock tree sections.
+
+ECO
+---
+
+The ECO brings the frozen database onto the updated kit in four stages (count,
+replace, repair and route), which the specification describes (section ECO).
+Its route stage (``flow/eco/route.tcl``) routes again only the nets that the
+ECO changed. An instance that is new, resized or moved touches every net that
+it is on and every net that it was on in the frozen layout, and a removed
+instance touches the nets that it was on. An instance that was only rewired
+touches the nets of its changed pins alone, so that a hold buffer at a flop's
+D or SCD input leaves the flop's clock net as the frozen layout routed it.
+
+A clock net that must still be rerouted takes the signal layers, met1 to met4,
+as in the frozen flow, whose leaf nets run on met1 and met2. Held to met3 and
+met4, a leaf net needs a via stack at each sink, and it came out with half
+again its wire capacitance. The stage prints every clock net that it reroutes,
+and it writes the congestion report of its global routing pass to
+``build/cell_scheduler_eco/route/congestion.rpt``. The router writes that
+report only for a pass that ends over capacity, so the stage deletes the old
+one first, and the overflow itself is read from the stage's log
+(``route/route.log``).
+
+The ECO's timing check (``make eco-timing``) and ``make kit-margin`` judge
+setup at the slow corner against 0.45 ns, the floor that a frozen database
+must leave the ECO, 0.05 ns above the design's own 0.4 ns. The project's
+sign-off scripts run on the ECO database too (``make eco-signoff-scripts``,
+which ``make signoff`` calls), without their bad inputs and with the overflow
+step (``signoff-congestion``) on the ECO's routing log.
 
 Size
 ----
@@ -187,3 +246,20 @@ netlist with the checksums of the frozen database. A mismatch fails with both
 checksums, and a missing file fails too. ``make signoff-congestion`` reads the
 overflow of each global routing pass from the router's log and fails when the
 last pass, the one that detailed routing starts from, ends over capacity.
+``ROUTE_LOG`` picks the log, and the check also reads the ECO route stage's
+log, whose calls come from the project's own script
+(``tools/check_route_log.py``).
+
+``make channel-usage`` reads the global router's grid from the database saved
+after the route stage's global routing
+(``orfs/results/sky130hd/cell_scheduler/base/5_1_grt.odb``), so you run it
+after ``make route``. For each lane's channel between the SRAMs, over the
+SRAMs' height, it prints one line per layer (met1 to met4) with the worst
+gcell, the fewest spare tracks, the count of full gcells and the mean usage.
+A gcell's usage counts the tracks that wires, blockages and the layer's
+reserve take, against the tracks that the layer offers. The target also draws
+every gcell in ``channel_usage/usage.png``, with the vertical layers (met2 and
+met4) on the left and the horizontal ones on the right: white under 60%,
+yellow to 90%, orange to 99%, red when full, purple over capacity and grey
+where the layer offers no track. ``make eco-channel-usage`` does the same on
+the ECO's routed database.
