@@ -323,9 +323,11 @@ runs after global placement and stitches the flops into eight chains.
   clock, or a flop with a reset and a constant input whose only load is one
   flop.
 * Each chain starts at a buffer of its own beside the ``scan_in[i]`` pin and
-  ends in a buffer of its own that drives ``scan_out[i]``, and the constant
-  drivers that the ports had are removed. Repair keeps the input buffer,
-  because sign-off wants a buffer at every port that switches.
+  ends in an AND gate with ``test_mode`` beside its last flop and a buffer of
+  its own that drives ``scan_out[i]``, and the constant drivers that the ports
+  had are removed. Repair keeps the input buffer, because sign-off wants a
+  buffer at every port that switches, and keeps the gate and the output
+  buffer, which the chain checks and the pattern generator read.
 * ``scan_en`` drives a two-level tree of ``buf_8`` and ``buf_4`` cells with at
   most 32 loads each.
 

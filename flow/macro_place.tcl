@@ -45,8 +45,8 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Remove the rows between the halos of each SRAM pair
 # The channel between the SRAMs is for the wires that pass the pair. Without
-# rows it takes no tap, fill, clock or repair cell and no rail, so it needs
-# no strap either.
+# rows it takes no tap, fill, clock or repair cell and no rail, and the met4
+# straps that cross it have no via stacks there.
 set removed 0
 foreach box $::floorplan(rowless) {
   lassign $box x0 y0 x1 y1

@@ -17,10 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 # Every met4 strap takes vertical tracks, and its via stacks to the rails
-# take horizontal ones too. The drop is a small share of the limit, so the
-# straps stand at four times the met5 pitch, placed so that none crosses the
-# west end of lane 0's logic strip, where the decoder's wires to that lane
-# turn east.
+# take horizontal ones too. The drop is a small share of the limit, so each
+# net's straps stand 108.56 um apart, a strap every 54.28 um.
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 108.56 -offset 67.85
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core -layers {met1 met4}
