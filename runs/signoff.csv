@@ -5,19 +5,19 @@ cell_scheduler,bench_grant_rate_pct,100
 cell_scheduler,bench_port_to_tree_max_cycles,25
 cell_scheduler,bench_window_end_ns,289741
 cell_scheduler,bench_window_start_ns,43980.8
-cell_scheduler,cell_area_um2,528518
+cell_scheduler,cell_area_um2,533482
 cell_scheduler,core_area_um2,4.20535e+06
 cell_scheduler,die_area_um2,4.27858e+06
 cell_scheduler,excepted_endpoints,6016
 cell_scheduler,exceptions,15
-cell_scheduler,hold_slack_ns,-0.347368
+cell_scheduler,hold_slack_ns,0.11663
 cell_scheduler,max_delays_ns,19.2
 cell_scheduler,period_ns,12.8
-cell_scheduler,power_mw,125.991
-cell_scheduler,setup_slack_ns,1.30917
+cell_scheduler,power_mw,125.723
+cell_scheduler,setup_slack_ns,1.49732
 cell_scheduler,synth_cells,29270
 cell_scheduler,timed_endpoints,94922
-cell_scheduler,wire_length_um,3.92115e+06
+cell_scheduler,wire_length_um,3.99359e+06
 cell_scheduler_eco,bench_arrival_to_grant_max_cycles,28
 cell_scheduler_eco,bench_cycles,22686
 cell_scheduler_eco,bench_grant_rate_pct,100
