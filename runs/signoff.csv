@@ -24,17 +24,17 @@ cell_scheduler_eco,bench_grant_rate_pct,100
 cell_scheduler_eco,bench_port_to_tree_max_cycles,25
 cell_scheduler_eco,bench_window_end_ns,289741
 cell_scheduler_eco,bench_window_start_ns,43980.8
-cell_scheduler_eco,cell_area_um2,541596
+cell_scheduler_eco,cell_area_um2,546862
 cell_scheduler_eco,core_area_um2,4.20535e+06
 cell_scheduler_eco,die_area_um2,4.27858e+06
-cell_scheduler_eco,eco_changed_pct,3.17358
+cell_scheduler_eco,eco_changed_pct,3.39484
 cell_scheduler_eco,excepted_endpoints,6016
 cell_scheduler_eco,exceptions,15
-cell_scheduler_eco,hold_slack_ns,0.162598
+cell_scheduler_eco,hold_slack_ns,0.156151
 cell_scheduler_eco,max_delays_ns,19.2
 cell_scheduler_eco,period_ns,12.8
-cell_scheduler_eco,power_mw,127.028
-cell_scheduler_eco,setup_slack_ns,0.661262
+cell_scheduler_eco,power_mw,126.736
+cell_scheduler_eco,setup_slack_ns,1.21201
 cell_scheduler_eco,synth_cells,29270
 cell_scheduler_eco,timed_endpoints,94922
-cell_scheduler_eco,wire_length_um,3.92488e+06
+cell_scheduler_eco,wire_length_um,4.0026e+06
