@@ -10,7 +10,10 @@ documents and the ECO's repair stage, with the RTL unchanged. The stuck-at
 test of release 1.2 was read against the specification's Scan test section,
 the interface's Test mode section and the ECO netlist (P1 to P6), and so was
 the pattern generator as it was built and run (G1 to G4), with the design
-unchanged. Each finding has a test or a run that covers it. Bench runs are
+unchanged. Release 1.3's plan to close the frozen database in every mode and
+in global routing was read against the scripts and records (S1 to S5 of its
+own section), and the change as built against its runs (T1 to T4), with the
+RTL unchanged. Each finding has a test or a run that covers it. Bench runs are
 named as in ``design.json``.
 
 .. list-table::
@@ -129,6 +132,61 @@ named as in ``design.json``.
      - medium
      - Faults are collapsed only inside a combinational cell by its truth table and across a net with a single load.
      - Generator check ``reconvergence`` (CI).
+
+Release 1.3
+-----------
+
+The plan to close the frozen database in every mode and in global routing,
+and to derive the ECO database again from it, was read against the
+requirements, the configurations, the floorplan, grid, pin and ECO scripts
+and the run records (S1 to S5 below, labels of that review, apart from the
+S1 to S4 above). The project's own review of the change as built added T1
+to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1. A wider channel between the SRAMs moves released pins: ``clk`` sat at the SRAM column's edge and five south pins stepped west of it, so the chip's top, which holds release 1.2's abstract, would no longer meet them, and no check compared pins with the release.
+     - high
+     - Pin placement reads release 1.2's pin file (committed with its abstract as reference data), not the floorplan. Both databases' outline, signal pins (position, layer, shape, order) and met5 supply pins are compared with that file and LEF.
+     - Step ``signoff-pins`` of ``make signoff`` on both databases, and in CI on the rebuilt frozen one; its bad inputs (a pin one track off, two pins swapped, another layer, a wider die, a strap missing or moved) each fail it.
+   * - S2. No setup floor covered the ECO's loss: the frozen flow repaired setup to 0.05 ns and the kit update took 0.65 ns at ss, so a new placement could leave the ECO under its 0.4 ns.
+     - medium
+     - The frozen flow repairs setup to 1.10 ns, the 0.45 ns floor plus the measured loss, and ``make kit-margin`` and the ECO's timing check judge ss setup against 0.45 ns.
+     - ``make kit-margin`` and ``make eco-timing`` on the new databases (run record Release 1.3).
+   * - S3. Fewer met4 straps would leave the rails of the channel's rows unfed.
+     - medium
+     - The channel between each lane's SRAMs has no rows at all, so it holds no rail, tap, fill or buffer, and the straps stand at 108.56 um.
+     - Sign-off's grid and IR checks on both databases; the floorplan check's channel rule (no row and no cell in a channel), which fails a row or a buffer put back into it.
+   * - S4. The ECO's clock slew rose from 123 to 146 ps at tt, close to sign-off's 150 ps, and the cause was not known.
+     - medium
+     - The cause was found first: the ECO's route stage rerouted every net of an instance that a hold buffer had rewired, the flop's clock net among them, and kept rerouted clock nets on met3 and met4 where the frozen flow routes leaves on met1 and met2. The stage now reroutes only the nets of changed pins, and clock nets on met1 to met4.
+     - ``make eco-slew`` (per-pin comparison) and sign-off's clocks check on the ECO database (run records Clock slew of the ECO database and Release 1.3).
+   * - S5. Overflow was checked on the frozen database only, though the ECO reroutes about 8,000 nets incrementally.
+     - medium
+     - The ECO's own scripts gain the overflow step on the ECO's routing log, which the check now reads, and the frozen layout's overflow is closed at its cause (run record Closure: global routing overflow).
+     - ``make eco-signoff-scripts`` (step ``signoff-congestion``) and the check's test cases; the ECO's figure is in the run record Release 1.3.
+   * - T1. The frozen flow repairs hold in the test modes after the clock tree, and the global routing stage then repairs setup in ``func`` alone, which may resize or remove a buffer that only a test mode needs.
+     - low
+     - Not changed. The test modes' hold is measured by sign-off on the routed database, at every corner.
+     - Sign-off's slack check in ``scan_shift`` and ``scan_capture`` on the frozen database.
+   * - T2. The ECO's replace stage stopped its own placement check on a layout placed with another seed, where the flow's antenna repair had put a diode within a tie cell's padding (DPL-0033), so a new frozen database can fail the ECO for a reason that is not the ECO's.
+     - medium
+     - Not fixed in this release; the frozen database of this release passes the stage.
+     - Trial of the frozen flow with another placement seed (run record Release 1.3).
+   * - T3. With the setup margin at 1.10 ns, the frozen flow's repair rebuilt chain 1's ``scan_out`` AND gate into a NAND and an inverter, which the pattern generator's chain trace refused (as the scan checks would), since it reads the chain's end as an AND gate with ``test_mode``.
+     - medium
+     - The gate is kept through repair (don't touch), as its port buffer already was.
+     - ``make atpg`` traces all eight chains on the ECO netlist; ``make signoff-scan``.
+   * - T4. With the channel rowless, the last passes of two layouts that differ from the frozen one by little (another placement seed, density 0.51) still ended with 1 and 2 tracks, on single edges by the decoder's region and the SRAMs' corners, and the ECO's routing with 8, so the margin is thin.
+     - medium
+     - Listed (signoff/pending and README), with the attempts.
+     - Run record Closure: global routing overflow.
 
 Checked and found sound
 -----------------------

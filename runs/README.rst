@@ -61,4 +61,15 @@ checkout              patterns,
                       hand-off
 clock slew, ECO of    ECO route,     +0.655    0        +0.162   \-         0       \-           ``clock_slew_eco``
 release 1.2 frozen    timing, clocks
+overflow trials,      route          \-        \-       \-       0 to 1,841 0       \-           ``closure_routing``
+release 1.3 (29)
+sign-off 1.3, frozen  sign-off       +1.497    0        +0.117   1          0       533,482      ``release_1_3``
+database              (PASS)
+margin under the      timing,        +1.099    0        +0.121   \-         \-      \-           ``kit_update_margin``
+updated RC, 1.3       updated RC
+sign-off 1.3, ECO     sign-off on    +1.212    0        +0.156   8          0       546,862      ``release_1_3``
+database              updated kit
+                      (PASS)
+stuck-at patterns,    patterns on    \-        \-       \-       \-         \-      \-           ``atpg``
+ECO of 1.3            the netlist
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================

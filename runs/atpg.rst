@@ -7,6 +7,46 @@ generator, which were then applied to the same netlist in gate-level
 simulation. The generator and its checks are those of commit ``66d87de``; the
 pattern file has SHA-256 ``381eda3044cb`` and came out the same in two runs.
 
+Release 1.3
+-----------
+
+The ECO database of release 1.3 (final netlist SHA-256 ``0b00af8815c9``)
+got its patterns from the same generator, unchanged, and the same steps ran
+on it: ``make atpg`` in 882 s (on a machine shared with two sign-off runs),
+then ``make atpg-sim``, ``make atpg-bad-inputs``, ``make atpg-planted`` and
+``make atpg-proofs``. The pattern file has SHA-256 ``f40933c2852a``. The
+chains match the DEF (1,188, 1,184, 1,183, 1,184, 1,183, 1,183, 1,184 and
+1,183 flops), and the sections below describe release 1.2's run.
+
+================================== ===================== =====================
+Figure                             Release 1.2           Release 1.3
+================================== ===================== =====================
+faults, uncollapsed / collapsed    309,400 / 212,115     314,496 / 213,371
+detected by capture                228,945 / 138,638     232,698 / 139,631
+detected by the chain test         61,022 / 59,434       62,006 / 59,647
+possibly detected                  9,955 / 9,477         9,919 / 9,434
+unused, tied                       760, 116              690, 116
+redundant                          1,882 / 1,479         2,071 / 1,601
+ATPG-untestable (SRAM, test_mode)  6,720 (6,673, 47)     6,996 (6,955, 41)
+aborted, not detected              0, 0                  0, 0
+fault coverage, uncollapsed        93.72%                93.71%
+test coverage, uncollapsed         94.56%                94.57%
+test coverage, collapsed           94.34%                94.39%
+patterns (capture, reset)          4,862 (4,860, 2)      4,873 (4,871, 2)
+flush, longest chain               2,385 cycles, 1,188   2,385 cycles, 1,188
+bits compared on the netlist       45,616,040, 0 bad     45,721,254, 0 bad
+planted faults caught              15 of 15              15 of 15
+proofs as expected                 16 of 16              16 of 16
+================================== ===================== =====================
+
+By unit (uncollapsed test coverage): decoder 97.74%, real-time counter
+97.38%, cell timer 96.76%, clocking and reset 97.24%, flow update 98.24 to
+98.49%, tree 96.48 to 96.72%, grant stage 97.55 to 98.03%, refresh 95.00 to
+100%, SRAM wrappers 30.65 to 32.74% and scan 58.44%; the causes of the
+shortfall are those described below. The sign-off configuration's two
+``[[fault]]`` entries name sites that the new netlist still holds, and the
+ECO sign-off caught both (run record Release 1.3).
+
 Command and run time
 --------------------
 

@@ -104,3 +104,96 @@ and the SRAM derates, through synthesis, from 6 to 17). One trial ended at
 0; the same geometry with the new constraints ended at 8. The overflow is
 therefore not closed. ``make signoff-congestion`` fails on the frozen layout,
 and the README lists it as open.
+
+Release 1.3
+-----------
+
+The frozen layout of release 1.3 closes the overflow of the last pass, and
+the channel between the SRAMs now keeps spare tracks. Usage figures are the
+global router's own, read from its gcell grid after the last pass (``make
+channel-usage``): for each gcell and layer, the tracks that wires,
+blockages and the layer's reserve take, against the tracks that the layer
+offers. Over the SRAMs every layer reads full, since the macro blocks it.
+
+Cause
+~~~~~
+
+.. image:: usage_frozen_1_2.png
+   :width: 500
+
+Release 1.2's layout (vertical layers left, horizontal right; white under
+60%, yellow to 90%, orange to 99%, red full, purple over) ran lane 3's
+channel full over its whole height: 99% of met2 and 97% of met4 on average,
+with 515 of its 580 gcells without a spare met2 track and 462 without a met4
+one. About 170 nets crossed the channel's middle. They joined the lane's
+logic strip below the SRAMs to some 1,450 cells that the placer had put in
+the 40 um channel above the pair, among them the registers of port 1's read
+data, and to repair buffers that the legalizer had put into the channel's
+own rows under the soft blockage. The rows also carried taps, rails and a
+met4 strap with its via stacks, all of which took tracks. The other lanes'
+channels ran at 85 to 92% on met2, so each layout put the overflow into
+whichever channel came out fullest.
+
+Fixes
+~~~~~
+
+* The channel loses its rows between the halos (``flow/macro_place.tcl``
+  removes every row piece that overlaps the box), so it holds no cell, rail
+  or tap, and its tracks serve the wires that pass the pair. It is 100 um
+  wide in place of 70. The outline is unchanged, and the pins stay at
+  release 1.2's coordinates, since pin placement reads the released pin file.
+* With the channel open, the overflow moved to the decoder's corner by lane
+  0, where every wire between the decoder's region and lane 0's logic strip,
+  which sat right above the region, turned east at one place. The region is
+  moved 150 um down, so that both lane 0's strip above it and lane 3's below
+  it leave a stretch of empty channel over which those wires spread.
+* Each supply net's met4 straps stand at 108.56 um in place of 54.28, so a
+  strap stands every 54.28 um in place of every 27.14. Each strap takes
+  vertical tracks, and its via stacks to the rails take horizontal ones; the
+  overflowing gcells by lane 0's strip lay in a strap's column. The drop
+  stays far inside the limit (integration notes, Supplies).
+* The lane beside the state SRAMs, between the decoder's region and their
+  halos, widens from 20 to 30 um, for the wires along the SRAMs' west edges.
+
+Trials
+~~~~~~
+
+Each trial is the frozen RTL through the route stage at four threads, from a
+working copy with the changes named; overflow is in tracks at the first and
+last pass. "Seed 2" gives the global placer another random seed and
+"density 0.51" raises the placement density by 0.01, the two small changes
+used to judge how a layout holds up.
+
+=============================================== ========= ========= ===============
+Layout                                          First     Last      Lane 3 channel,
+                                                pass      pass      met2 mean
+=============================================== ========= ========= ===============
+release 1.2 (``5555c17``)                       5         2         99%
+rowless channel, 70 um                          14        5         86%
+rowless channel, 90 um                          5         3         74%
+rowless channel, 100 um                         3         0         89%
+and the test-mode hold repair and 1.10 ns       8         7         \-
+setup margin of this release
+and density 0.51                                2         2         \-
+and a soft blockage over lane 0's corner        2         0         \-
+and seed 2, seed 3, density 0.51                3, 3, 1   0, 2, 7   \-
+lanes kept to their strips below the SRAMs      1,213     1,278     29%
+(two variants)                                  to 2,382  to 1,841
+decoder region 100 um lower                     4         0         79%
+decoder region 150 um lower                     1         0         79%
+and seed 2, density 0.51                        0, 4      0, 3      66%, 76%
+and met4 straps at 108.56 um                    2         0         77%
+and seed 2, density 0.51, density 0.46          1, 1, 14  1, 1, 1   \-
+straps at 108.56 um, decoder not lower          1         1         80%
+and the 30 um lane beside the state SRAMs       4         0         \-
+and seed 2, density 0.51                        0, 0      0, 0      \-
+and the rows that cross the channel's edges     1         0         75%
+removed too (frozen flow of this release)
+and seed 2, density 0.51                        1, 2      1, 2      \-
+as the frozen flow, decoder 200 um lower and    1         1         \-
+a 40 um lane
+=============================================== ========= ========= ===============
+
+Keeping each lane's logic to its strip below the SRAMs emptied the channels
+(29 to 50% on met2), which confirmed where their demand came from, but it
+packed the decoder's corner by lane 0 beyond repair, so it was not kept.

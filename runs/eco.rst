@@ -194,3 +194,42 @@ Unchecked
 * The repair saw the frozen layout's parasitics, with estimates on the
   changed nets. After routing, setup came out 0.09 ns below the repair's
   estimate, and hold as it estimated.
+
+Release 1.3
+-----------
+
+The ECO's scripts ran unchanged on the frozen database of release 1.3, but
+for the route stage, which now reroutes only the nets of the changed pins of
+a rewired instance and any clock net on met1 to met4 (run record Clock slew
+of the ECO database), writes the congestion report of its global routing,
+and is followed by the overflow step of the ECO's own scripts. The timing
+check and the kit-margin check judge setup at ss against 0.45 ns. Sign-off
+run ``signoff_eco_1_3`` (``--record``, then ``--release``) gave SIGNOFF PASS,
+31 checks.
+
+The count stage found 2,475 barred instances among 39,325 logic instances,
+none on a clock net and no 3-input XOR or XNOR. The replace stage gave each
+the drive 2 of its family in place; with every other cell locked, the
+legalizer moved 1,149 of them, by at most 16.4 um. The repair added 94 hold
+buffers (76 in ``func``, 11 in ``scan_shift`` and 7 in ``scan_capture``) and
+resized 29 cells; the route stage touched 8,272 nets, none of them a clock
+net, and its antenna pass added 105 jumpers, 1 diode and one load gate.
+Detailed routing ended with no violation.
+
+::
+
+   check_eco: 2475 banned instances in the frozen layout, 2475 replaced under their own names, 0 banned instances left
+   check_eco: changed: 0 removed, 7 resized, 0 moved, 65 reconnected, 95 added; 167 of 36850 is 0.45% (limit 6.0%)
+   check_eco: pins: 132 in the frozen layout, 132 in the ECO layout, 0 differ
+   eco_timing: func       ss_100C_1v60 setup   1.233 ns  tns    0.000 ns  hold   0.564 ns  slew 0  cap 0  fanout 0  met
+   eco_timing: scan_capture ff_n40C_1v95 setup   8.848 ns  tns    0.000 ns  hold   0.159 ns  slew 0  cap 0  fanout 0  met
+
+Sign-off's goal on the changed share, from its own counts, gave 3.39%. The
+ECO's global routing ended with 8 tracks of overflow on 7 gcell edges, at the
+corners of the state SRAMs' halos and by the top of the decoder's region,
+which ``signoff/pending`` lists (run record Closure: global routing
+overflow). The ECO changes the clock-pin slew little: on the updated
+parasitics of both, the worst register clock pin goes from 146.2 ps in the
+frozen layout to 147.4 ps in the ECO's (``make eco-slew``), on the frozen
+tree's leaf net ``clknet_leaf_17_clk_spine_core_2_net`` (26 decoder
+registers, 74 fF of wire, from a ``clkbuf_16``).

@@ -117,3 +117,40 @@ Unchecked
   the updated rules for each corner (run record Kit update ECO).
 * Figures on paths through the SRAMs rest on the macro's typical view with
   the derates of the specification's section SRAM timing, and are estimates.
+
+Release 1.3
+-----------
+
+A new frozen database is accepted only when the kit-margin timing and a
+trial ECO from it keep at least 0.45 ns of setup at ss, and the frozen flow
+repairs setup to 1.10 ns, that floor plus release 1.2's measured loss of
+0.65 ns (+1.311 ns frozen to +0.661 ns ECO, sign-off). ``make kit-margin``
+now judges setup against 0.45 ns. On the frozen database of release 1.3::
+
+   kit_margin:   func ss_100C_1v60 setup slack at least 0.45 ns: 1.099 ns, margin +0.649 ns, met
+   kit_margin:   scan_shift ss_100C_1v60 setup slack at least 0.45 ns: 1.906 ns, margin +1.456 ns, met
+   kit_margin:   func ss_100C_1v60 insertion clk lane3 at most 3.3 ns: 3.213 ns, margin +0.087 ns, met
+   kit_margin: DONE, every target met
+
+============================================ ========== ============= ========
+Figure                                       Kit rules  Updated rules Loss
+============================================ ========== ============= ========
+setup slack, func, ss (ns)                   +1.503     +1.099        0.404
+setup slack, func, tt (ns)                   +4.007     +3.937        0.070
+setup slack, func, ff (ns)                   +4.519     +4.480        0.039
+setup slack, scan_shift, ss (ns)             +2.218     +1.906        0.312
+hold slack, func, ss (ns)                    +0.520     +0.536        -0.016
+hold slack, func, ff (ns)                    +0.118     +0.121        -0.003
+latest clock arrival, clk, ss (ns)           3.087      3.144         0.057
+latest clock arrival, ref_clk, ss (ns)       3.042      3.083         0.041
+worst clock slew, ss (ns)                    0.379      0.406         0.027
+worst clock slew, tt (ns)                    0.237      0.254         0.017
+============================================ ========== ============= ========
+
+The ECO made from it (the repair aiming at 0.45 ns) ended with +1.233 ns of
+setup at ss in ``func`` on its own extraction (``make eco-timing``), so the
+kit update cost this layout 0.27 ns from the kit-rule figure, against 0.65 ns
+on release 1.2's. The worst paths before and after were not compared one by
+one, so whether the decoder's 39-load net of release 1.2 still exists in
+this layout is not known. Sign-off's own figures for both databases are in
+the run record Release 1.3.

@@ -127,3 +127,32 @@ Unchecked
   on the netlist, so fault coverage is not known.
 * The frozen database keeps its two misses, since the frozen flow stays as it
   is.
+
+Release 1.3
+-----------
+
+The frozen flow now repairs hold in both test modes after the clock tree,
+with the test mode's own constraints at the slow, typical and fast corners,
+as the ECO's repair stage does (``flow/scan_hold.tcl``, run by the clock
+tree stage for ``scan_shift`` and then ``scan_capture``). In
+``scan_capture`` the repair found the reference toggle into its synchronizer
+at -0.26 ns and padded the paths between the two trees. On the frozen
+database of release 1.3, sign-off's parasitics give at ff::
+
+   u_rtc.ref_toggle/CLK   scan_ref_clk, clock network delay  0.590
+   u_rtc.ref_toggle/Q                                          0.772
+   rebuffer7099/Y (inv_2)                                      0.853
+   rebuffer596/Y (inv_4)                                       1.046
+   hold20637/X (clkdlybuf4s50_1)                               1.391  arrival
+   u_rtc.u_toggle_sync.meta/D  scan_clk at 1.212, uncertainty 0.050, hold -0.053
+                                                               1.209  required
+                                                               +0.182 slack
+
+and ``scan_in[0]`` into ``u_ref_reset.stage[0]`` holds by +0.132 ns. The
+delay cell stays well inside the crossing's ``func`` bound of 6.4 ns; at ss::
+
+   u_rtc.ref_toggle/Q                                          0.707
+   rebuffer7099/Y, rebuffer596/Y                               1.639
+   hold20637/X                                                 2.527  arrival
+   max_delay 6.4, library setup -0.637                         5.763  required
+                                                               +3.236 slack

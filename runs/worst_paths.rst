@@ -14,6 +14,53 @@ layout of ``f4d3c4c`` (run ``signoff_176``), whose setup figure was +0.808 ns
 and whose worst hold, +0.021 ns in ``scan_shift`` at the fast corner, is now
 +0.142 ns. The six sessions take two and a half minutes.
 
+Release 1.3
+-----------
+
+``make worst-paths`` on the frozen database of release 1.3 (flow of commit
+``5ab9487``) with the parasitics of its sign-off run ``signoff_frozen_1_3``
+gave the worst slack of each mode and corner within 1 ps of sign-off's:
+
+============ ============== ============ ============
+Mode         Corner         Setup (ns)   Hold (ns)
+============ ============== ============ ============
+func         ss_100C_1v60   +1.497       +0.518
+func         tt_025C_1v80   +4.003       +0.225
+func         ff_n40C_1v95   +4.515       +0.117
+scan_shift   ss_100C_1v60   +2.219       +0.518
+scan_shift   tt_025C_1v80   +7.047       +0.225
+scan_shift   ff_n40C_1v95   +9.041       +0.117
+scan_capture ss_100C_1v60   +2.219       +0.518
+scan_capture tt_025C_1v80   +7.047       +0.225
+scan_capture ff_n40C_1v95   +9.041       +0.117
+============ ============== ============ ============
+
+The test modes' hold now equals ``func``'s: the paths between the two clock
+trees that the 0.5 ns pin skew of ``scan_capture`` reaches were repaired by
+the frozen flow (run record Scan capture). Setup at ss is bound by lane 3's
+event register into the decoder's status memory, a path of 16 cells::
+
+   func ss_100C_1v60 setup: worst +1.497 ns
+       slack group        depth repeaters   cells   wires    SRAM   clock    port dominated by start point -> end point
+      +1.497 clk             16        10   9.418   0.369       -  +0.139       - cell delay   u_lane[3].u_flow_update.event_op[1]$_DFFE_PP_ -> u_decoder
+      +1.520 clk             17        10   9.435   0.342       -  +0.140       - cell delay   u_lane[3].u_flow_update.event_op[1]$_DFFE_PP_ -> u_decoder
+      +1.523 clk             37        10   9.483   0.561       -  +0.438       - cell delay   u_rtc.accumulator[16]$_DFFE_PP0P_ -> u_lane[2].u_flow_upda
+      +1.609 clk             16        10   9.358   0.367       -  +0.131       - cell delay   u_lane[3].u_flow_update.event_op[1]$_DFFE_PP_ -> u_decoder
+      +1.627 clk             38         6  10.025   0.079       -  +0.281       - cell delay   u_rtc.accumulator[3]$_DFFE_PP0P_ -> u_rtc.accumulator[32]$
+
+and ``scan_capture``'s worst hold at ff by ``scan_en`` into the reference
+toggle, whose clock the pin skew moves, and the ``xoff`` inputs::
+
+   scan_capture ff_n40C_1v95 hold: worst +0.117 ns
+       slack group        depth repeaters   cells   wires    SRAM   clock    port dominated by start point -> end point
+      +0.117 scan_ref_clk     5         5   0.633   0.059       -  +0.691   0.020 clock skew   scan_en -> u_rtc.ref_toggle$_DFF_PP0_/SCE
+      +0.117 scan_clk         2         2   0.110   0.000       -  +0.109   0.128 port budget  xoff[0] -> u_lane[0].u_grant_stage.xoff_q$_DFF_P_/D
+      +0.120 scan_clk         0         0   0.236   0.000       -  +0.142       - cell delay   u_lane[1].u_tree.level1_data[6][6]$_DFFE_PP_ -> u_lane[2].
+      +0.128 scan_clk         0         0   0.232   0.000       -  +0.127       - cell delay   u_lane[1].u_tree.level3_data[2][18]$_DFFE_PP_ -> u_lane[0]
+      +0.132 scan_ref_clk     3         3   0.725   0.012       -  +0.690   0.023 cell delay   scan_in[0] -> u_ref_reset.stage[0]$_DFF_PN0_/SCD
+
+The rest of this record describes release 1.2's frozen layout.
+
 Reading the table
 -----------------
 
