@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``RELEASE_COMMIT``. It closes the frozen database in
+``scan_capture`` at every corner and rebuilds it with a floorplan that keeps
+spare tracks in the channels between the SRAMs, derives the ECO database
+again from it with the same scripts, and makes the ECO database's stuck-at
+patterns again. The RTL is that of ``f4d3c4c``, as in every release. Release
+1.2's frozen database builds from its own commit, ``b21e7e2``, whose
+``flow/frozen.sha256`` holds its checksums (its clean-checkout run rebuilt it
+exactly, run record Release 1.2); this release's frozen database has new
+checksums.
+
+What changed since 1.2:
+
+* Pin placement reads release 1.2's pin file (``flow/release_1_2/``), so the
+  outline, every port's position, layer and order and the met5 supply pins
+  are those of the abstract that the chip's top already holds. Both
+  databases are compared with that file and LEF by a new step of ``make
+  signoff`` and in CI.
+* The frozen flow repairs hold in ``scan_shift`` and in ``scan_capture``, with
+  the 0.5 ns that the top may leave between the clock pins, at the slow,
+  typical and fast corners, and keeps each ``scan_out`` gate through repair.
+* The frozen flow repairs setup to 1.10 ns, the ECO's 0.45 ns floor plus the
+  0.65 ns that the kit update took from release 1.2's layout, and ``make
+  kit-margin`` and the ECO's timing check judge ss setup against 0.45 ns.
+* Floorplan: the channel between each lane's SRAMs has no rows and is 100 um
+  wide, the decoder's region lies 150 um lower, the lane beside the state
+  SRAMs is 30 um wide and the met4 straps stand at 108.56 um. The outline is
+  unchanged.
+* The ECO's route stage reroutes only the nets of changed pins of a rewired
+  instance, and any clock net on met1 to met4, which brings the ECO
+  database's clock-pin slew back near the frozen one's (run record Clock
+  slew of the ECO database). Its global routing is checked for overflow by
+  the ECO's own scripts.
+* ``make channel-usage`` reports the router's usage of the channels between
+  the SRAMs and draws every gcell's usage.
+
+Open in this release: the last global-routing pass of the frozen flow ends
+with 1 track over capacity and the ECO's global routing with 8, both listed
+in ``signoff/pending`` with three attempts each (run record Closure: global
+routing overflow), and the stuck-at test coverage stays short of the 98% aim
+(run record Stuck-at patterns).
+
 Release 1.2
 -----------
 

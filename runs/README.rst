@@ -62,7 +62,7 @@ checkout              patterns,
 clock slew, ECO of    ECO route,     +0.655    0        +0.162   \-         0       \-           ``clock_slew_eco``
 release 1.2 frozen    timing, clocks
 overflow trials,      route          \-        \-       \-       0 to 1,841 0       \-           ``closure_routing``
-release 1.3 (29)
+release 1.3 (38)
 sign-off 1.3, frozen  sign-off       +1.497    0        +0.117   1          0       533,482      ``release_1_3``
 database              (PASS)
 margin under the      timing,        +1.099    0        +0.121   \-         \-      \-           ``kit_update_margin``
