@@ -192,11 +192,12 @@ removed too (frozen flow of this release)
 and seed 2, density 0.51                        1, 2      1, 2      \-
 as the frozen flow, decoder 200 um lower and    1         1         \-
 a 40 um lane
-as the frozen flow, a soft blockage over the    2, 1, 2  1, 1, 0   \-
+as the frozen flow, a soft blockage over the    2, 1, 2   1, 1, 0   \-
 decoder region's top 20 um (and seed 2,
 density 0.51)
-as the frozen flow without the kept scan_out    15, 9     7, 3      \-
-gates, a west channel 50 um wider (and seed 2)
+as the frozen flow before the scan_out gates    15, 9     7, 3      \-
+were kept, west channel 50 um wider (and seed
+2)
 =============================================== ========= ========= ===============
 
 Keeping each lane's logic to its strip below the SRAMs emptied the channels
