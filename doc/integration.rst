@@ -68,14 +68,17 @@ yours, for the chip's grid and the package.
 ======================== ============== ============ ===================
 Level                    Static drop    Of 1.8 V     Share of the budget
 ======================== ============== ============ ===================
-block, ``VSS`` (worst)   0.708 mV       0.039%       1.3%
-block, ``VDD``           0.639 mV       0.036%       1.2%
-chip grid and package    at most        at most      98.7%
-                         53.3 mV        2.961%
+block, ``VSS`` (worst)   1.62 mV        0.090%       3.0%
+block, ``VDD``           1.06 mV        0.059%       2.0%
+chip grid and package    at most        at most      97.0%
+                         52.4 mV        2.910%
 ======================== ============== ============ ===================
 
-The block's figures are those of the ECO database's sign-off, and the frozen
-database's sign-off gave the same, since the ECO changed no strap or rail.
+The block's figures are those of the ECO database's sign-off of release 1.3
+(run ``signoff_eco_1_3``); the frozen database's gave 1.53 and 1.05 mV. Both
+are about twice release 1.2's (0.71 and 0.64 mV), because each supply net's
+met4 straps now stand 108.56 um apart in place of 54.28 um, which frees
+routing tracks (run record Closure: global routing overflow).
 
 Clocks and resets
 -----------------
@@ -154,9 +157,9 @@ scheduler interface, section Test mode):
    low and both resets pulsed low in the second,
 #. a last unload of 1,188 shift cycles.
 
-The set holds 4,862 patterns, 4,860 of them capture and 2 reset patterns.
-At 40 ns a cycle that is 5,784,495 cycles or 231 ms of tester time, 47.6 us a
-capture pattern. A chain shorter than the longest gets its load after
+The set of release 1.3 holds 4,873 patterns, 4,871 of them capture and 2
+reset patterns. At 40 ns a cycle that is 5,797,574 cycles or 232 ms of tester
+time, 47.6 us a capture pattern. A chain shorter than the longest gets its load after
 padding cycles, and its unload is compared in the first cycles only.
 
 The file is plain text, one statement a line; a line that starts with ``#`` is

@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is commit ``RELEASE_COMMIT``. It closes the frozen database in
+Release 1.3 is commit ``e192126``. It closes the frozen database in
 ``scan_capture`` at every corner and rebuilds it with a floorplan that keeps
 spare tracks in the channels between the SRAMs, derives the ECO database
 again from it with the same scripts, and makes the ECO database's stuck-at
