@@ -165,7 +165,7 @@ to T4.
      - Sign-off's grid and IR checks on both databases; the floorplan check's channel rule (no row and no cell in a channel), which fails a row or a buffer put back into it.
    * - S4. The ECO's clock slew rose from 123 to 146 ps at tt, close to sign-off's 150 ps, and the cause was not known.
      - medium
-     - The cause was found first: the ECO's route stage rerouted every net of an instance that a hold buffer had rewired, the flop's clock net among them, and kept rerouted clock nets on met3 and met4 where the frozen flow routes leaves on met1 and met2. The stage now reroutes only the nets of changed pins, and clock nets on met1 to met4.
+     - The cause was found first: the ECO's route stage rerouted every net of an instance that a hold buffer had rewired, the flop's clock net among them, and kept rerouted clock nets on met3 and met4 where the frozen flow routes leaves on met1 and met2. The stage now reroutes only the nets of changed pins, and clock nets on met1 to met4 (146.0 to 128.3 ps on release 1.2's database). On release 1.3's the ECO adds about 1 ps, and the ECO database reads 147.5 ps, short of the 135 ps aimed at, from the frozen tree's heaviest leaf, which was not split.
      - ``make eco-slew`` (per-pin comparison) and sign-off's clocks check on the ECO database (run records Clock slew of the ECO database and Release 1.3).
    * - S5. Overflow was checked on the frozen database only, though the ECO reroutes about 8,000 nets incrementally.
      - medium
