@@ -42,8 +42,16 @@ What changed since 1.2:
 Open in this release: the last global-routing pass of the frozen flow ends
 with 1 track over capacity and the ECO's global routing with 8, both listed
 in ``signoff/pending`` with three attempts each (run record Closure: global
-routing overflow), and the stuck-at test coverage stays short of the 98% aim
-(run record Stuck-at patterns).
+routing overflow), the ECO database's clock-pin slew at tt is 147.5 ps
+against the 135 ps aimed at, and the stuck-at test coverage stays short of
+the 98% aim (run record Stuck-at patterns).
+
+Results: both databases SIGNOFF PASS with the release bars, in three modes
+at three corners (runs ``signoff_frozen_1_3`` and ``signoff_eco_1_3``).
+``make signoff`` (72 min) and ``make handoff`` (12 min) from a clean checkout
+of ``e192126`` both exited with 0, rebuilt both databases and the pattern
+file exactly, and passed every pattern on the ECO netlist (run record
+Release 1.3). CI passed in 4 min 45 s.
 
 Release 1.2
 -----------
