@@ -552,10 +552,12 @@ an RTL change needs a reason from a report, a review or a failing test, and a
 change after layout closure is made as an ECO.
 
 The closing layout is the frozen database: the final stage of the flow at
-commit ``5555c17``, which ``make final`` rebuilds from the committed files at
-eight threads and ``make frozen-check`` compares with the checksums of its DEF
-and netlist in ``flow/frozen.sha256``. From then on the frozen design's RTL
-and scripts stay as they are.
+commit ``5ab9487`` (release 1.3; release 1.2's was that of ``5555c17``), which
+``make final`` rebuilds from the committed files at eight threads and ``make
+frozen-check`` compares with the checksums of its DEF and netlist in
+``flow/frozen.sha256``. The RTL stays frozen, and the frozen flow changes only
+in a release that rebuilds the database and its checksums, with the outline
+and pins of the released abstract.
 
 Kit update
 ----------
@@ -658,7 +660,9 @@ of the frozen database, and change at most 6% of the frozen netlist's other
 instances. It must meet every other target of the frozen design under the
 updated kit: no negative slack in any mode at any corner, setup slack of at
 least 0.4 ns at the slow corner, clock insertion of at most 3.3 ns, and the
-locked limits' slew and skew bars. It is done when it is signed off on the
+locked limits' slew and skew bars. A new frozen database is accepted only
+when the kit-margin timing and the ECO made from it keep 0.45 ns of setup at
+the slow corner, which ``make kit-margin`` and ``make eco-timing`` judge. It is done when it is signed off on the
 updated kit (``signoff/cell_scheduler_eco.toml``, whose corners take the
 updated extraction rules). The RTL, the synthesized netlist and the frozen
 design's scripts stay as they are, and no RTL or test change was needed, so
