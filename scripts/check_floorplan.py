@@ -440,14 +440,7 @@ def check_pins(report, def_file, pin_file):
     faults = [f"{pin_name} is not in the reference" for pin_name in sorted(set(signals) - names)]
 
     # Compare edge, order, layer and centre of each pin
-    rows, shape_faults = pin_order.pin_rows({n: p for n, p in signals.items() if n in names}, die, units)
-    faults += shape_faults
-    found = {row[2]: row for row in rows}
-    for row in reference:
-        if row[2] in found and found[row[2]] != row:
-            edge, order, pin_name, direction, layer, where = found[row[2]]
-            faults.append(f"{pin_name} is {direction} {edge} {order} on {layer} at {where}, the reference's is "
-                          f"{row[3]} {row[0]} {row[1]} on {row[4]} at {row[5]}")
+    faults += pin_order.compare_rows(signals, reference, die, units)
     missing = [row[2] for row in reference if row[2] not in signals]
     if missing:
         faults.append(f"{len(missing)} reference pins are missing from the DEF, such as {missing[0]}")

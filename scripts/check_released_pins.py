@@ -132,13 +132,7 @@ def main():
                   f"{len(names)} pins with the reference's rectangles")
 
     # Check the order of the pins along each edge
-    rows, faults = pin_order.pin_rows({name: pin for name, pin in pins.items() if name in names}, die, units)
-    found = {row[2]: row for row in rows}
-    for row in signals:
-        if row[2] in found and found[row[2]] != row:
-            edge, order, name, _, layer, where = found[row[2]]
-            faults.append(f"{name} is {edge} {order} on {layer} at {where}, the reference's is {row[0]} {row[1]} "
-                          f"on {row[4]} at {row[5]}")
+    faults = pin_order.compare_rows(pins, signals, die, units)
     counts = {}
     for row in signals:
         counts[row[0]] = counts.get(row[0], 0) + 1

@@ -166,6 +166,20 @@ def pin_rows(pins, die, units):
     return numbered, faults
 
 
+def compare_rows(pins, reference, die, units):
+    """Faults of the pins whose edge, order, direction, layer or centre on
+    this die differ from the reference rows, with the pins that have none"""
+    names = {row[2] for row in reference}
+    rows, faults = pin_rows({name: pin for name, pin in pins.items() if name in names}, die, units)
+    found = {row[2]: row for row in rows}
+    for row in reference:
+        if row[2] in found and found[row[2]] != row:
+            edge, order, name, direction, layer, where = found[row[2]]
+            faults.append(f"{name} is {direction} {edge} {order} on {layer} at {where}, the reference's is "
+                          f"{row[3]} {row[0]} {row[1]} on {row[4]} at {row[5]}")
+    return faults
+
+
 def read_pin_file(path):
     """Rows of a pin order file, as pin_rows gives them"""
     rows = []

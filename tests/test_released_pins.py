@@ -140,9 +140,9 @@ def cases(text):
     return [
         ("unmodified DEF", lambda: text, None, 0, ["PASS"]),
         ("clk moved by one met2 track", lambda: move_pin(text, "clk", met2_step, 0), None, 1,
-         ["clk lacks met2 (1262.400 0.000) (1262.540 0.490)", "clk is south"]),
+         ["clk lacks met2 (1262.400 0.000) (1262.540 0.490)", "clk is input south"]),
         ("scan_en and test_mode swapped", lambda: swap_pins(text, "scan_en", "test_mode"), None, 1,
-         ["scan_en is south", "test_mode is south", "scan_en lacks met2"]),
+         ["scan_en is input south", "test_mode is input south", "scan_en lacks met2"]),
         ("sts_data[0] on met2", lambda: relayer_pin(text, "sts_data[0]", "met2"), None, 1,
          ["sts_data[0] lacks met3", "sts_data[0] has met2"]),
         ("die 0.46 um wider", lambda: widen_die(text, 460), None, 1,
