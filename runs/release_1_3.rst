@@ -105,7 +105,11 @@ pin placement reads::
 CI (``.ci/run`` on a clean clone with an empty HOME) passed on ``07d4a98``,
 after the release's code: 11 steps in 4 min 45 s, the frozen database rebuilt
 against its checksums and its pins compared with release 1.2's among them.
-The commits after ``e192126`` change documents and records only.
+The commits after ``e192126`` change documents and records, and one
+(``42ce6d4``) makes the floorplan check and the released-pins check share one
+comparison of pin rows with the reference, which each had written out; it
+changes no layout, pattern or bound, both databases pass the check as before,
+and CI passed on it (11 steps in 3 min 57 s).
 
 Not run or not measured
 -----------------------
