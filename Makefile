@@ -234,6 +234,7 @@ signoff: $(BUILD_DIR)/final/final.gds
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-route || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	$(MAKE) --no-print-directory atpg || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco.toml || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \

@@ -34,6 +34,7 @@ Target                  Result
 ``kit-margin``          the frozen layout's slack under the kit's and the updated rules,
                         judged against the ECO's setup floor
 ``eco-route``           the ECO database in ``build/cell_scheduler_eco/final/``
+``eco-frozen-check``    the ECO database against the checksums in ``flow/eco.sha256``
 ``eco``                 the ECO's own checks: barred cells, changed share, SRAMs and
                         pins, timing and clocks on the updated rules, equivalence
 ``eco-slew``            clock-pin slews of the frozen and ECO layouts, pin by pin
@@ -243,7 +244,13 @@ runs both targets through ``.ci/run``.
 ``make frozen-check``, the last step of CI, rebuilds the flow to the final
 stage from the committed files at eight threads and compares the DEF and
 netlist with the checksums of the frozen database. A mismatch fails with both
-checksums, and a missing file fails too. ``make signoff-congestion`` reads the
+checksums, and a missing file fails too. ``make eco-frozen-check`` holds the ECO
+database to ``flow/eco.sha256`` in the same way, and ``make signoff`` runs it
+right after the ECO's route stage, so that a change of the ECO's scripts that
+alters the released ECO database fails sign-off. The ECO database is derived
+from the frozen one, so a release that records new frozen checksums
+(``make frozen-record``) records the ECO's with them (``make eco-record``).
+CI does not build the ECO. ``make signoff-congestion`` reads the
 overflow of each global routing pass from the router's log and fails when the
 last pass, the one that detailed routing starts from, ends over capacity.
 ``ROUTE_LOG`` picks the log, and the check also reads the ECO route stage's

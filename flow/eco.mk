@@ -21,7 +21,8 @@ FROZEN_DEF ?= $(FROZEN_DIR)/final.def
 ECO_KIT = $(KIT_BANNED_CELLS) $(KIT_DONT_USE) $(KIT_SET_RC) \
           $(foreach rules,min nom max,$(KIT_UPDATED_RULES)/rules.openrcx.sky130A.$(rules).calibre)
 
-ECO_TARGETS := eco eco-count eco-replace eco-repair eco-route eco-check eco-timing eco-clocks eco-equiv eco-bad-inputs
+ECO_TARGETS := eco eco-count eco-replace eco-repair eco-route eco-check eco-timing eco-clocks eco-equiv eco-bad-inputs \
+               eco-frozen-check eco-record
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS): THREADS := 8
 
@@ -178,6 +179,21 @@ $(ECO_DIR)/final/final.gds: $(ECO_DIR)/route/inputs.sha256
 	cp $(ECO_DIR)/final/final.def $(ECO_RESULTS)/6_final.def
 	$(ECO_FLOW) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Released ECO database
+# The ECO rebuilt from the frozen database must equal the ECO database of the
+# release, whose checksums flow/eco.sha256 holds. A new frozen database gives
+# a new ECO database, so record both together.
+ECO_SUMS_ARGS = --sums flow/eco.sha256 --dir $(ECO_DIR)/final --database "kit-update ECO database" \
+                --target eco-frozen-check
+ECO_RECORD_COMMIT ?= $$(git rev-parse --short HEAD)
+
+eco-frozen-check: $(ECO_DIR)/final/final.gds
+	$(PYTHON) scripts/check_frozen.py $(ECO_SUMS_ARGS)
+
+eco-record: $(ECO_DIR)/final/final.gds
+	$(PYTHON) scripts/check_frozen.py $(ECO_SUMS_ARGS) --built-by "the ECO's route stage on the frozen database" \
+	  --record $(ECO_RECORD_COMMIT)
 
 # Checks
 # Banned instances, changed share, SRAMs and pins against the frozen layout,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad inputs of the frozen-database check and of the listed misses"""
+"""Bad inputs of the database checksum check and of the listed misses"""
 
 import subprocess
 import sys
@@ -45,6 +45,31 @@ def frozen(work):
     return faults
 
 
+def eco_sums(work):
+    """The ECO database's sums name it and its target, and a changed netlist fails by that name"""
+    folder = work / "eco"
+    folder.mkdir()
+    (folder / "final.def").write_text("DESIGN cell_scheduler ;\n")
+    (folder / "final.v").write_text("module cell_scheduler ();\nendmodule\n")
+    sums = work / "eco.sha256"
+    names = ["--database", "kit-update ECO database", "--target", "eco-frozen-check"]
+    check = [sys.executable, ROOT / "scripts/check_frozen.py", "--dir", folder, "--sums", sums] + names
+    faults = []
+    status, output = run(check + ["--built-by", "the ECO's route stage", "--record", "test"])
+    header = sums.read_text() if sums.is_file() else ""
+    if status != 0 or "kit-update ECO database, the ECO's route stage at commit test" not in header \
+            or "make eco-frozen-check compares" not in header:
+        faults.append(f"recording the ECO database failed\n{output}{header}")
+    status, output = run(check)
+    if status != 0 or "final.v equals the kit-update ECO database" not in output:
+        faults.append(f"equal ECO database failed\n{output}")
+    (folder / "final.v").write_text("module cell_scheduler (clk);\nendmodule\n")
+    status, output = run(check)
+    if status != 1 or "final.v differs from the kit-update ECO database" not in output:
+        faults.append(f"changed ECO netlist passed\n{output}")
+    return faults
+
+
 def listed_misses(work):
     """A listed step that fails is open, and an unlisted failure, a listed pass or a stale row fail the run"""
     pending = work / "pending"
@@ -72,7 +97,7 @@ def listed_misses(work):
 
 def main():
     with tempfile.TemporaryDirectory() as work:
-        faults = frozen(Path(work)) + listed_misses(Path(work))
+        faults = frozen(Path(work)) + eco_sums(Path(work)) + listed_misses(Path(work))
     for fault in faults:
         say(f"FAIL {fault}")
     say("PASS" if not faults else f"FAIL ({len(faults)} faults)")
