@@ -197,6 +197,21 @@ report only for a pass that ends over capacity, so the stage deletes the old
 one first, and the overflow itself is read from the stage's log
 (``route/route.log``).
 
+The replace and repair stages legalize their new and resized cells with
+every other cell locked and with the tie cell's padding, and the route stage
+sets the same padding with its global routing settings. Each stage then takes the
+padding off and checks the placement, so that the check judges rows, sites
+and overlaps of every cell and the padding of none. The frozen flow's antenna
+repair can leave a diode inside a ``conb_1``'s padding (seen on a layout
+placed with another seed), and the ECO would otherwise stop on a frozen cell
+that it did not place. The rule that the padding stands for is then checked
+on the cells that the ECO placed alone: a new, resized or moved cell or a new
+diode that lies in a ``conb_1``'s row with less than one site between them
+stops the stage, with the cell and the tie named in its log. ``make
+eco-tie-bad-inputs``, one of the ECO's own checks, moves one of the replace
+stage's cells against a tie cell on either side, which the check must fail,
+and one site clear of it and into the next row, which it must pass.
+
 The ECO's timing check (``make eco-timing``) and ``make kit-margin`` judge
 setup at the slow corner against 0.45 ns, the floor that a frozen database
 must leave the ECO, 0.05 ns above the design's own 0.4 ns. The project's

@@ -22,13 +22,13 @@ ECO_KIT = $(KIT_BANNED_CELLS) $(KIT_DONT_USE) $(KIT_SET_RC) \
           $(foreach rules,min nom max,$(KIT_UPDATED_RULES)/rules.openrcx.sky130A.$(rules).calibre)
 
 ECO_TARGETS := eco eco-count eco-replace eco-repair eco-route eco-check eco-timing eco-clocks eco-equiv eco-bad-inputs \
-               eco-frozen-check eco-record
+               eco-frozen-check eco-record eco-tie-bad-inputs
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS): THREADS := 8
 
 # Every check of the ECO layout, each run even after a failure, with misses
 # listed in signoff/pending under DESIGN_eco/checks/STEP
-ECO_CHECKS := eco-check eco-timing eco-clocks eco-equiv eco-bad-inputs
+ECO_CHECKS := eco-check eco-timing eco-clocks eco-equiv eco-bad-inputs eco-tie-bad-inputs
 
 eco:
 	@$(PYTHON) scripts/run_steps.py --name eco --pending signoff/pending --prefix $(DESIGN_NAME)_eco/checks $(ECO_CHECKS)
@@ -239,3 +239,12 @@ eco-equiv: $(ECO_DIR)/final/final.gds
 eco-bad-inputs: $(ECO_DIR)/final/final.gds
 	$(PYTHON) tests/test_check_eco.py --frozen-def $(FROZEN_DEF) --eco-def $(ECO_DIR)/final/final.def \
 	  --banned $(KIT_BANNED_CELLS) --config signoff/$(DESIGN_NAME)_eco.toml --build-dir $(ECO_DIR)/bad
+
+# The tie check of the ECO's placement on the replace stage's cells, then on
+# one of them moved to abut a tie cell on either side, which it must fail,
+# and to one site clear of it and into the next row, which it must pass
+eco-tie-bad-inputs: $(ECO_DIR)/replace/replace.odb
+	@mkdir -p $(ECO_DIR)/bad
+	DB_FILE=$< CHANGES_FILE=$(ECO_DIR)/replace/changes.txt \
+	  $(LAYOUT_SHELL) tests/test_eco_ties.tcl > $(ECO_DIR)/bad/ties.log 2>&1; status=$$?; \
+	grep '^test_eco_ties:' $(ECO_DIR)/bad/ties.log; test $$status -eq 0

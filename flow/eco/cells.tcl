@@ -2,6 +2,9 @@
 
 set ::eco(dir) [file dirname [info script]]
 
+# The tie cell that flow/tie_padding.tcl pads
+set ::eco(tie_master) sky130_fd_sc_hd__conb_1
+
 proc read_cell_list {path} {
   set names {}
   set file [open $path]
@@ -74,5 +77,71 @@ proc legalize_changed {block changed} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_changed_placement $block [dict keys $changed]
+}
+
+# Check the placement
+# The padding comes off before the placement check, which would otherwise
+# judge every frozen cell by it too: the frozen flow's antenna repair can
+# leave a diode inside a tie cell's padding, which is no fault of the ECO.
+# The hazard that the padding guards against is then checked on the cells
+# that the ECO placed.
+proc check_changed_placement {block names} {
+  set_placement_padding -masters $::eco(tie_master) -left 0 -right 0
   check_placement -verbose
+  set faults [tie_neighbours $block $names]
+  foreach fault $faults {
+    puts "eco: $fault"
+  }
+  if {[llength $faults]} {
+    error "eco: [llength $faults] placed cells abut a $::eco(tie_master)"
+  }
+  puts "eco: [llength $names] placed cells checked, none abuts a $::eco(tie_master)"
+}
+
+# Placed cells beside a tie cell
+# The cells named that lie in a tie cell's row with less than one site
+# between them and the tie, which the padding forbids
+proc tie_neighbours {block names} {
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Index the ties by row
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::eco(tie_master)} {
+      set box [$inst getBBox]
+      dict lappend ties [$box yMin] [list [$inst getName] [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Measure each placed cell's gap to the ties of its rows
+  set faults {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      if {![dict exists $ties $y]} {
+        continue
+      }
+      foreach tie [dict get $ties $y] {
+        lassign $tie tie_name left right
+        if {$tie_name eq $name} {
+          continue
+        }
+        set gap [expr {max($left - [$box xMax], [$box xMin] - $right)}]
+        if {$gap < $site_width} {
+          lappend faults [format "%s (%s) is %d sites from tie %s at (%.2f, %.2f) um" $name \
+            [[$inst getMaster] getName] [expr {$gap / $site_width}] $tie_name \
+            [expr {double($left) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+      }
+    }
+  }
+  return $faults
 }

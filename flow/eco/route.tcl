@@ -28,11 +28,17 @@ proc pin_nets {pins} {
 # that was removed. An instance that was only rewired touches the nets of its
 # changed pins alone. Its other pins keep their shapes and wires, so a hold
 # buffer at a flop's D input leaves the flop's clock net as the frozen layout
-# routed it.
+# routed it. The new, resized and moved instances and the diodes already
+# there are noted for the placement check at the end.
 set touched {}
 set present {}
+set placed {}
+set diodes {}
 foreach inst [$block getInsts] {
   if {[is_physical [$inst getMaster]]} {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      dict set diodes [$inst getName] 1
+    }
     continue
   }
   set name [$inst getName]
@@ -41,8 +47,10 @@ foreach inst [$block getInsts] {
   set pins [lindex $now 4]
   if {![dict exists $frozen $name]} {
     set nets [pin_nets $pins]
+    lappend placed $name
   } elseif {[lrange [dict get $frozen $name] 0 3] ne [lrange $now 0 3]} {
     set nets [concat [pin_nets $pins] [pin_nets [lindex [dict get $frozen $name] 4]]]
+    lappend placed $name
   } elseif {[set old_pins [lindex [dict get $frozen $name] 4]] ne $pins} {
     set changed_pins {}
     foreach pin [concat $pins $old_pins] {
@@ -109,7 +117,14 @@ check_antennas -report_file $::env(ANTENNA_REPORT)
 # Fill the rows and join the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose
+
+# Check the placement, the ECO's cells and new diodes clear of the ties
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![dict exists $diodes [$inst getName]]} {
+    lappend placed [$inst getName]
+  }
+}
+check_changed_placement $block $placed
 
 # Stop on a net named like an instance
 # Sign-off's netlist and parasitics would read such a net as the instance.
