@@ -579,10 +579,11 @@ flow-checks:
 	$(PYTHON) tests/test_kit_update.py
 
 # Every landing: each step runs even after a failure, and the last line counts them.
-# The last steps rebuild the frozen database, overflow check included, compare
-# it with its checksums and hold its pins and outline to release 1.2's.
+# The last steps rebuild the frozen database, overflow check included, and the
+# ECO database from it, compare both with their checksums and hold the frozen
+# database's pins and outline to release 1.2's.
 CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check \
-           pins-frozen signoff-pins-bad-inputs
+           eco-frozen-check pins-frozen signoff-pins-bad-inputs
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)
