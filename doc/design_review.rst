@@ -177,8 +177,8 @@ to T4.
      - Sign-off's slack check in ``scan_shift`` and ``scan_capture`` on the frozen database.
    * - T2. The ECO's replace stage stopped its own placement check on a layout placed with another seed, where the flow's antenna repair had put a diode within a tie cell's padding (DPL-0033), so a new frozen database can fail the ECO for a reason that is not the ECO's.
      - medium
-     - Not fixed in this release; the frozen database of this release passes the stage.
-     - Trial of the frozen flow with another placement seed (run record Release 1.3).
+     - Fixed after the release at its cause. Each ECO stage takes the tie padding off before its placement check, which then judges every cell's rows, sites and overlaps and no cell's padding, and checks the cells that the ECO placed (new, resized and moved cells and new diodes) for a ``conb_1`` less than one site away in the same row, which stops the stage. The route stage had the same check and is fixed the same way. The released ECO database is unchanged.
+     - ``make eco-tie-bad-inputs`` (a cell moved against a tie on either side fails the check, one site clear or in the next row passes it); the ECO on the frozen layout of seed 2, which stopped at the replace stage before the fix and passes every stage after it; the ECO database rebuilt with the fix against ``flow/eco.sha256`` (run record ECO checksums and tie check).
    * - T3. With the setup margin at 1.10 ns, the frozen flow's repair rebuilt chain 1's ``scan_out`` AND gate into a NAND and an inverter, which the pattern generator's chain trace refused (as the scan checks would), since it reads the chain's end as an AND gate with ``test_mode``.
      - medium
      - The gate is kept through repair (don't touch), as its port buffer already was.

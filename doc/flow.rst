@@ -265,7 +265,8 @@ right after the ECO's route stage, so that a change of the ECO's scripts that
 alters the released ECO database fails sign-off. The ECO database is derived
 from the frozen one, so a release that records new frozen checksums
 (``make frozen-record``) records the ECO's with them (``make eco-record``).
-CI does not build the ECO. ``make signoff-congestion`` reads the
+CI runs the check right after ``make frozen-check``, on the frozen database
+that it has just rebuilt. ``make signoff-congestion`` reads the
 overflow of each global routing pass from the router's log and fails when the
 last pass, the one that detailed routing starts from, ends over capacity.
 ``ROUTE_LOG`` picks the log, and the check also reads the ECO route stage's

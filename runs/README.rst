@@ -72,4 +72,7 @@ database              updated kit
                       (PASS)
 stuck-at patterns,    patterns on    \-        \-       \-       \-         \-      \-           ``atpg``
 ECO of 1.3            the netlist
+ECO checksums and     ECO route on   \-        \-       \-       8, 5, 6    0       \-           ``eco_checksums``
+tie check, 1.3,       three frozen
+seeds 2 and 7         layouts
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================

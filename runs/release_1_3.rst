@@ -121,4 +121,5 @@ Not run or not measured
 * The two layouts that differ from the frozen one by little were built to
   global routing and their ECO only for the overflow figures, not signed off.
 * The ECO's replace stage failed its placement check on one of them (review
-  T2), which this release does not fix.
+  T2), which this release does not fix. It was fixed after the release with
+  the ECO database unchanged (run record ECO checksums and tie check).
