@@ -70,3 +70,14 @@ define prove_faults
 	$(PYTHON) tools/prove_faults.py --netlist $(1) --faults $(2) --work-dir $(3) \
 	  --liberty $(SLOW_LIB) --liberty $(VIEWS_DIR)/$(SRAM).lib --jobs 4 --threads 2
 endef
+
+# SRAM test points
+# The test-point module alone at width $(2), from the source $(3), into the
+# folder $(1), with the block's libraries, don't-use list and register policy
+define synthesize_test_points
+	SYNTH_DIR=$(1) TEST_POINT_WIDTH=$(2) TEST_POINT_RTL=$(3) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	gatesyn --run-record $(1)/run_$(2).json tools/synth_test_points.tcl > $(1)/synth_$(2).log 2>&1 \
+	  || { tail -20 $(1)/synth_$(2).log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(1)/synth_$(2).log
+endef
