@@ -48,6 +48,7 @@ include flow/kit_update.mk
 include flow/eco.mk
 include atpg/atpg.mk
 include flow/pins.mk
+include eco/test_points.mk
 
 .DEFAULT_GOAL := all
 
