@@ -81,3 +81,41 @@ define synthesize_test_points
 	  || { tail -20 $(1)/synth_$(2).log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(1)/synth_$(2).log
 endef
+
+# The RTL files $(2) in the synthesis' generic gates, into $(1), for a proof
+# of RTL against RTL, whose second design the checker takes in gates only
+define generic_gates
+	@mkdir -p $(dir $(1))
+	GATES_FILE=$(1) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(2)" DESIGN_NAME=$(DESIGN_NAME) \
+	FLOWS_PER_LANE=$(FLOWS_PER_LANE) gatesyn tools/generic_gates.tcl > $(1).log 2>&1 \
+	  || { tail -20 $(1).log; exit 1; }
+endef
+
+# Proof of a design with test points in the folder $(1): the netlist $(2)
+# against the reference of the RTL files $(3) under the job $(4). The
+# checker leaves out registers that nothing reads, so both designs get the
+# observe registers' data inputs on ports of their own; where $(5) is set,
+# the reference has no test points and its ports are held at 0. $(6) are the
+# synthesis stages or empty, $(7) the answer expected (equal or differ) and
+# $(8) where a difference must show.
+define prove_test_points
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(PYTHON) scripts/drop_ports.py $(2) $(1)/in/net_scan.v scan_out
+	$(PYTHON) scripts/observe_ports.py $(1)/in/net_scan.v $(1)/in/net.v --expect $(TP_OBSERVE_REGISTERS)
+	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(THREADS) \
+	  $(if $(FLOWS_PER_LANE),-G FLOWS_PER_LANE=$(FLOWS_PER_LANE)) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref_plain.v $(3) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+	$(PYTHON) scripts/observe_ports.py $(1)/in/ref_plain.v $(1)/in/ref.v \
+	  $(if $(5),--tie-low $(1)/in/net.v,--expect $(TP_OBSERVE_REGISTERS))
+	mv $(1)/in/ref_plain.v.boxes $(1)/in/ref.v.boxes
+	rm $(1)/in/net_scan.v $(1)/in/ref_plain.v
+	cp $(SLOW_LIB) $(1)/in/cells.lib
+	cp $(VIEWS_DIR)/$(SRAM).lib $(1)/in/sram.lib
+	$(if $(6),cp -r $(6) $(1)/in/stages)
+	cp $(4) $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -3 equiv.log | cut -c1-400; cd $(CURDIR); \
+	  $(PYTHON) tools/check_test_point_proof.py --dir $(1) --status $$status --expect $(7) \
+	    --observe-bits $(TP_OBSERVE_REGISTERS) $(if $(8),--differ-at '$(8)')
+endef
