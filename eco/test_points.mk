@@ -13,9 +13,16 @@ TP_OBSERVE_REGISTERS := 56
 tp_design_files = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(1)))
 TP_RTL_FILES = $(call tp_design_files,$(TP_DESIGN))
 
-TP_TARGETS := eco-tp eco-tp-rtl eco-tp-synth eco-tp-cells eco-tp-bench eco-tp-bench-bad
+# A netlist for the proofs against the patched RTL, the synthesized one
+# unless NETLIST names another, with the synthesis stages as hints
+TP_NETLIST = $(if $(NETLIST),$(abspath $(NETLIST)),$(TP_DIR)/synth/synth.v)
+TP_STAGES := $(TP_DIR)/synth/stages
+
+TP_TARGETS := eco-tp eco-tp-rtl eco-tp-synth eco-tp-cells eco-tp-bench eco-tp-bench-bad eco-tp-equiv-rtl \
+              eco-tp-equiv-rtl-bad eco-tp-equiv-low eco-tp-equiv-high eco-tp-equiv-bad
 .PHONY: $(TP_TARGETS)
 $(TP_TARGETS): THREADS := 4
+eco-tp-equiv-bad-% eco-tp-equiv-rtl-bad-%: THREADS := 4
 
 # Every step, each run even after a failure
 TP_STEPS := $(filter-out eco-tp,$(TP_TARGETS))
@@ -52,7 +59,11 @@ endef
 $(TP_DIR)/bench/variants/%/design.json: $(TP_DESIGN) scripts/test_point_variants.py
 	$(variant_copy)
 
-.PRECIOUS: $(TP_DIR)/bench/variants/%/design.json
+$(TP_DIR)/equiv_rtl_bad/%/design.json: $(TP_DESIGN) scripts/test_point_variants.py
+	$(variant_copy)
+
+.PRECIOUS: $(TP_DIR)/bench/variants/%/design.json $(TP_DIR)/equiv_rtl_bad/%/design.json \
+           $(TP_DIR)/equiv_rtl_bad/%/patched.gates.v
 
 # Synthesis
 # The whole patched RTL as the frozen RTL is synthesized, then the observe
@@ -105,3 +116,56 @@ eco-tp-bench-bad: $(TP_BENCH_VARIANTS:%=$(TP_DIR)/bench/variants/%/design.json)
 	$(PYTHON) tests/test_check_test_points.py \
 	  $(foreach variant,$(TP_BENCH_VARIANTS),--variant $(variant)=$(TP_DIR)/bench/variants/$(variant)/design.json) \
 	  --build-dir $(TP_DIR)/bench/variants
+
+# RTL proof
+# The patched RTL with test_mode and scan_en low against the frozen RTL:
+# every output, every SRAM pin, and the observe registers' inputs, which the
+# frozen side holds at 0
+TP_GATES := $(TP_DIR)/equiv_gates/patched.gates.v
+
+eco-tp-equiv-rtl: $(TP_GATES)
+	$(call prove_test_points,$(realpath $(TP_DIR))/equiv_rtl,$<,$(RTL_FILES),tools/test_points_rtl.yaml,tie-low,,equal)
+
+$(TP_GATES): $(TP_DESIGN) tools/generic_gates.tcl
+	$(call generic_gates,$@,$(TP_RTL_FILES))
+
+$(TP_DIR)/equiv_rtl_bad/%/patched.gates.v: $(TP_DIR)/equiv_rtl_bad/%/design.json tools/generic_gates.tcl
+	$(call generic_gates,$@,$(call tp_design_files,$<))
+
+# The proof's bad inputs: a wrapper whose reset is disturbed and a tap left
+# ungated, each of which it must tell apart from the frozen RTL
+TP_RTL_VARIANTS := reset_on_test_mode ungated_tap
+TP_DIFFER_AT_reset_on_test_mode :=
+TP_DIFFER_AT_ungated_tap := observe_lane
+
+eco-tp-equiv-rtl-bad: $(TP_RTL_VARIANTS:%=eco-tp-equiv-rtl-bad-%)
+
+eco-tp-equiv-rtl-bad-%: $(TP_DIR)/equiv_rtl_bad/%/patched.gates.v
+	$(call prove_test_points,$(realpath $(TP_DIR))/equiv_rtl_bad/$*/proof,$<,$(RTL_FILES),tools/test_points_rtl.yaml,\
+	  tie-low,,differ,$(TP_DIFFER_AT_$*))
+
+# Netlist proofs
+# NETLIST against the patched RTL with test_mode low, and with test_mode
+# high and scan_en low, the observe registers' inputs compared as outputs
+TP_NETLIST_BUILT = $(filter $(TP_DIR)/synth/synth.v,$(TP_NETLIST))
+
+eco-tp-equiv-low eco-tp-equiv-high: eco-tp-equiv-%: $(TP_DESIGN) $(TP_NETLIST_BUILT)
+	@test -f $(TP_NETLIST) || { echo "eco-tp-equiv-$*: $(TP_NETLIST) is missing"; exit 1; }
+	$(call prove_test_points,$(realpath $(TP_DIR))/equiv_$*,$(TP_NETLIST),$(TP_RTL_FILES),tools/test_points_$*.yaml,,\
+	  $(TP_STAGES),equal)
+
+# The high proof's bad inputs, copies of NETLIST with one tap moved to
+# another lane's net and one AND gate held by scan_en in place of test_mode,
+# each of which it must fail at the observe register that they change
+TP_BAD_NETLISTS := moved_tap scan_en_gate
+
+eco-tp-equiv-bad: $(TP_DESIGN) $(TP_NETLIST_BUILT)
+	rm -rf $(TP_DIR)/equiv_bad && mkdir -p $(TP_DIR)/equiv_bad
+	$(PYTHON) scripts/test_point_netlists.py $(TP_NETLIST) --output-dir $(TP_DIR)/equiv_bad/netlists
+	@status=0; for copy in $(TP_BAD_NETLISTS); do \
+	  $(MAKE) --no-print-directory eco-tp-equiv-bad-$$copy || status=1; \
+	done; exit $$status
+
+eco-tp-equiv-bad-%:
+	$(call prove_test_points,$(realpath $(TP_DIR))/equiv_bad/$*,$(TP_DIR)/equiv_bad/netlists/$*.v,$(TP_RTL_FILES),\
+	  tools/test_points_high.yaml,,$(TP_STAGES),differ,$(strip $(file <$(TP_DIR)/equiv_bad/netlists/$*.expect)))

@@ -21,6 +21,12 @@ VARIANTS = {
         "old": "+  assign gated = taps & {WIDTH{test_mode}};",
         "new": "+  assign gated = {taps[WIDTH-1:1] & {(WIDTH - 1){test_mode}}, taps[0]};",
     },
+    "reset_on_test_mode": {
+        "what": "the parameter SRAM's wrapper takes test_mode on its reset in place of rst_n",
+        "anchor": "u_param_ram (",
+        "old": "+    .rst_n     (rst_n),",
+        "new": "+    .rst_n     (test_mode),",
+    },
 }
 
 
