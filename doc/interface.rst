@@ -348,3 +348,47 @@ either way round, and the block must capture correctly with that skew. Capture
 runs at the scan clock's 40 ns, and there is no at-speed capture. What the
 clock gates, the SRAMs and the reset bypass do in capture is in the
 specification (section Scan test).
+
+SRAM test points
+----------------
+
+This section holds for the patched design of the test-point ECO
+(configuration ``cell_scheduler_eco_tp``). The frozen RTL has no test points.
+
+The ports are those of the frozen design. With ``test_mode`` low the patched
+design behaves at every port as the frozen design does. In test mode every
+SRAM adds seven observe registers, which the layout stitches into the scan
+chains with the other registers. A capture edge loads each of them with the
+parity of its taps, and the unload shows it.
+
+A tap is one macro input as the wrapper drives it, gated by ``test_mode``.
+The taps of each SRAM are numbered as below, and observe register K takes
+taps 8K to 8K + 7. Register 6 therefore takes three taps in the state SRAM (48
+to 50) and two in the parameter SRAM (48 and 49). The order of the taps within
+a register does not change what it captures.
+
+============== ================= =====================
+Macro input    State SRAM tap    Parameter SRAM tap
+============== ================= =====================
+``csb0``       0                 0
+``web0``       1                 none (tied low)
+``addr0[b]``   2 + b             1 + b
+``din0[b]``    10 + b            9 + b
+``csb1``       42                41
+``addr1[b]``   43 + b            42 + b
+============== ================= =====================
+
+``wmask0`` is tied high, and the clocks are not tapped.
+
+================================================== ================================
+Register (N from 0 to 3, K from 0 to 6)            Clock
+================================================== ================================
+``u_lane[N].u_state_ram.u_test_points.observe[K]`` gated clock of lane N
+``u_lane[N].u_param_ram.u_test_points.observe[K]`` gated clock of lane N
+================================================== ================================
+
+The 56 registers have no reset. With ``test_mode`` low their inputs are 0, so
+they hold 0 from the first edge of their lane clock on, and their value before
+that edge is unknown. A lane whose clock gate is closed in capture captures
+neither its own registers nor its test points. What the test points leave
+untested is in the specification (section SRAM test points).

@@ -665,8 +665,8 @@ when the kit-margin timing and the ECO made from it keep 0.45 ns of setup at
 the slow corner, which ``make kit-margin`` and ``make eco-timing`` judge. It is done when it is signed off on the
 updated kit (``signoff/cell_scheduler_eco.toml``, whose corners take the
 updated extraction rules). The RTL, the synthesized netlist and the frozen
-design's scripts stay as they are, and no RTL or test change was needed, so
-``eco/`` holds no patch.
+design's scripts stay as they are, and no RTL or test change was needed. The
+patch in ``eco/`` belongs to the test-point ECO (section SRAM test points).
 
 The ECO runs in four stages (``flow/eco.mk`` and ``flow/eco/``), each of which
 saves a database and reruns only when the content of its inputs changes.
@@ -730,3 +730,99 @@ the frozen DEF must be in the ECO DEF with the same net, direction, use,
 layers, shapes and placement, and the ECO DEF must have no other pin.
 Sign-off's ``[frozen]`` table compares the outline, the ports, the pin shapes
 and the pin order with the frozen DEF as well.
+
+SRAM test points
+----------------
+
+The SRAM test points belong to the patched design of the test-point ECO
+(configuration ``cell_scheduler_eco_tp``), not to the frozen RTL, which stays
+as it is. ``make eco-tp-rtl`` applies ``eco/test_points.patch`` to a copy of
+the RTL in ``build/cell_scheduler_eco_tp/rtl`` and writes a design description
+that names the copy. The pattern generator treats every SRAM as a black box
+(section Scan test), so a net that only drives a macro input ends unobserved.
+The test points make every such net observable in capture.
+
+Each ``sram_256x32`` wrapper holds an instance ``u_test_points`` of
+``sram_test_points`` (parameter ``WIDTH``, ports ``clk``, ``test_mode`` and
+``taps``). Its taps are the macro inputs that logic drives, 51 in the state
+SRAM and 50 in the parameter SRAM, whose ``web0`` is tied low. The interface
+document (section SRAM test points) gives their order and the register names.
+The wrapper's clock, the lane's gated clock, clocks the test points, so they
+stop with their lane. ``scheduler_lane`` passes ``test_mode`` to both
+wrappers, and ``cell_scheduler`` connects its ``test_mode`` port to every
+lane, so no port is added.
+
+Inside the module each tap is ANDed with ``test_mode`` on its own, and each
+group of eight consecutive taps is XORed into one observe register. The
+gated nets carry the ``keep`` attribute, which stops synthesis from moving
+``test_mode`` behind the XOR trees, so nothing behind the gates toggles in
+functional operation. The observe registers have no reset and carry
+``keep`` too, because nothing reads them until the layout stitches them into
+the chains. Nothing is added between the macro outputs and the read
+registers, so the read paths keep their half period (section SRAM timing).
+
+=============================== ========== ============== ======
+Test points                     State SRAM Parameter SRAM Block
+=============================== ========== ============== ======
+taps and AND gates              51         50             404
+observe registers               7          7              56
+two-input XOR and XNOR cells    44         43             348
+cells of the module alone       104        102            824
+=============================== ========== ============== ======
+
+The module alone also holds two inverters on ``test_mode``. Synthesized with
+the block, the patched RTL gives 29,942 cells and 9,528 registers against the
+frozen RTL's 29,278 and 9,472. That is 664 cells more, fewer than 824, because
+the block shares the buffering of ``test_mode`` and merges some gates with the
+inversions of their drivers.
+
+With ``test_mode`` high a capture edge loads each observe register with the
+parity of its eight gated taps, so a fault that changes one tap flips its
+register. With ``test_mode`` low every gated net is 0 and the registers load 0.
+The test points leave these faults untested:
+
+* faults on the SRAM instances' own input pins, which act inside the macro,
+  behind the branch that the tap observes,
+* faults on the read registers' inputs from the macro outputs, because the
+  outputs stay unknown to the patterns and the test points add no sequence
+  that writes, reads and captures a word (these stay ATPG-untestable),
+* faults on ``wmask0``, the parameter SRAMs' ``web0`` and the macro clocks,
+  which are not tapped.
+
+Checking
+~~~~~~~~
+
+``make eco-tp`` runs every step below, each even after a failure. The proofs
+hold ``scan_en`` at 0. The equivalence checker leaves out registers that
+nothing reads, so each proof gives both designs extra outputs that carry the
+observe registers' data inputs. Against the frozen RTL these outputs are held
+at 0. ``NETLIST`` names the netlist of the netlist proofs, the synthesized one
+by default, and the layout's netlist later.
+
+======================== ==============================================================
+Target                   Check
+======================== ==============================================================
+``eco-tp-synth``         the patched RTL synthesized as the frozen RTL is, with the 56
+                         observe registers kept under their names
+``eco-tp-cells``         the module alone at 51 and 50 taps, its cells by type, and no
+                         cell that the kit update bars
+``eco-tp-bench``         testbench of the patched RTL: each tap of the eight SRAMs
+                         toggled alone with ``test_mode`` high must flip its own
+                         register and no other, and with ``test_mode`` low no observe
+                         register or gated tap may leave 0 after the first clock, under
+                         random taps and under the block's own traffic
+``eco-tp-bench-bad``     the testbench on patch variants with ``csb0`` and ``csb1``
+                         swapped and with one tap ungated, which it must fail
+``eco-tp-equiv-rtl``     the patched RTL with ``test_mode`` low against the frozen RTL
+``eco-tp-equiv-rtl-bad`` the same on variants with one wrapper reset by ``test_mode``
+                         and with one tap ungated, which must differ
+``eco-tp-equiv-low``     ``NETLIST`` against the patched RTL with ``test_mode`` low
+``eco-tp-equiv-high``    ``NETLIST`` against the patched RTL with ``test_mode`` high
+``eco-tp-equiv-bad``     the high proof on copies of ``NETLIST`` with one tap moved to
+                         another lane's net and one AND gate on ``scan_en`` in place of
+                         ``test_mode``, which must differ at the register they change
+======================== ==============================================================
+
+A tap gated by ``scan_en`` in place of ``test_mode`` is the same in
+``eco-tp-equiv-rtl`` and ``eco-tp-equiv-low``, where both are 0. The high proof
+holds ``test_mode`` at 1 and tells it apart.

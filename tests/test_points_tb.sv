@@ -25,8 +25,8 @@ module test_points_tb;
   scheduler_harness harness (.*);
 
   // SRAM s is lane s/2, the state SRAM where s is even and the parameter
-  // SRAM where it is odd. Its taps are numbered as the interface document's
-  // table, and the observe register of tap i is i/8.
+  // SRAM where it is odd. Its taps are numbered as in the interface document
+  // (section SRAM test points), and the observe register of tap i is i/8.
   localparam int SRAMS = 8;
   localparam int GROUPS = 7;
 
