@@ -126,10 +126,10 @@ TP_GATES := $(TP_DIR)/equiv_gates/patched.gates.v
 eco-tp-equiv-rtl: $(TP_GATES)
 	$(call prove_test_points,$(realpath $(TP_DIR))/equiv_rtl,$<,$(RTL_FILES),tools/test_points_rtl.yaml,tie-low,,equal)
 
-$(TP_GATES): $(TP_DESIGN) tools/generic_gates.tcl
+$(TP_GATES): $(TP_DESIGN) $(VIEWS) tools/generic_gates.tcl
 	$(call generic_gates,$@,$(TP_RTL_FILES))
 
-$(TP_DIR)/equiv_rtl_bad/%/patched.gates.v: $(TP_DIR)/equiv_rtl_bad/%/design.json tools/generic_gates.tcl
+$(TP_DIR)/equiv_rtl_bad/%/patched.gates.v: $(TP_DIR)/equiv_rtl_bad/%/design.json $(VIEWS) tools/generic_gates.tcl
 	$(call generic_gates,$@,$(call tp_design_files,$<))
 
 # The proof's bad inputs: a wrapper whose reset is disturbed and a tap left
@@ -149,7 +149,7 @@ eco-tp-equiv-rtl-bad-%: $(TP_DIR)/equiv_rtl_bad/%/patched.gates.v
 # high and scan_en low, the observe registers' inputs compared as outputs
 TP_NETLIST_BUILT = $(filter $(TP_DIR)/synth/synth.v,$(TP_NETLIST))
 
-eco-tp-equiv-low eco-tp-equiv-high: eco-tp-equiv-%: $(TP_DESIGN) $(TP_NETLIST_BUILT)
+eco-tp-equiv-low eco-tp-equiv-high: eco-tp-equiv-%: $(TP_DESIGN) $(VIEWS) $(TP_NETLIST_BUILT)
 	@test -f $(TP_NETLIST) || { echo "eco-tp-equiv-$*: $(TP_NETLIST) is missing"; exit 1; }
 	$(call prove_test_points,$(realpath $(TP_DIR))/equiv_$*,$(TP_NETLIST),$(TP_RTL_FILES),tools/test_points_$*.yaml,,\
 	  $(TP_STAGES),equal)
@@ -159,7 +159,7 @@ eco-tp-equiv-low eco-tp-equiv-high: eco-tp-equiv-%: $(TP_DESIGN) $(TP_NETLIST_BU
 # each of which it must fail at the observe register that they change
 TP_BAD_NETLISTS := moved_tap scan_en_gate
 
-eco-tp-equiv-bad: $(TP_DESIGN) $(TP_NETLIST_BUILT)
+eco-tp-equiv-bad: $(TP_DESIGN) $(VIEWS) $(TP_NETLIST_BUILT)
 	rm -rf $(TP_DIR)/equiv_bad && mkdir -p $(TP_DIR)/equiv_bad
 	$(PYTHON) scripts/test_point_netlists.py $(TP_NETLIST) --output-dir $(TP_DIR)/equiv_bad/netlists
 	@status=0; for copy in $(TP_BAD_NETLISTS); do \
