@@ -1,0 +1,604 @@
+# SRAM test points on the routed ECO database
+
+source [file join [file dirname [info script]] .. eco cells.tcl]
+source $::env(FLOORPLAN_TCL)
+
+read_db $::env(DB_FILE)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::eco(banned) [read_cell_list $::env(BANNED_CELLS)]
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL" || [is_banned $name]} {
+    error "insert: $name is not an allowed cell of the libraries"
+  }
+  return $master
+}
+
+proc location_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_place {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [location_um [$iterm getInst]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+proc place_at {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $::dbu - $width / 2.0)}] [expr {round($y * $::dbu - $height / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Take out the fill, which the route stage puts back
+remove_fillers
+
+# Allowed area of each lane
+# Test point cells go into the lane's logic strip below its SRAMs or the rows
+# above them, never into the west channel, the tree strip or the channel
+# between the SRAMs, so a lane's area is its region without the SRAMs' rows.
+set halo $::floorplan(halo)
+set sram [$db findMaster $::floorplan(sram_master)]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+array set regions $::floorplan(regions)
+for {set lane 0} {$lane < 4} {incr lane} {
+  lassign [lindex $regions(lane$lane) 0] x0 y0 x1 y1
+  set bottom [expr {[lindex $::floorplan(lane$lane,state) 1] - $halo}]
+  set top [expr {[lindex $::floorplan(lane$lane,state) 1] + $sram_height + $halo}]
+  set allowed($lane) [list [list $x0 $y0 $x1 $bottom] [list $x0 $top $x1 $y1]]
+}
+
+proc clamp {lane x y} {
+  set best {}
+  set best_distance inf
+  foreach box $::allowed($lane) {
+    lassign $box x0 y0 x1 y1
+    if {$y1 - $y0 < 3.0} {
+      continue
+    }
+    set cx [expr {min(max($x, $x0 + 2.0), $x1 - 2.0)}]
+    set cy [expr {min(max($y, $y0 + 1.5), $y1 - 1.5)}]
+    set d [distance [list $x $y] [list $cx $cy]]
+    if {$d < $best_distance} {
+      set best_distance $d
+      set best [list $cx $cy]
+    }
+  }
+  return $best
+}
+
+proc inside_allowed {lane inst} {
+  set box [$inst getBBox]
+  foreach area $::allowed($lane) {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] >= $x0 * $::dbu && [$box xMax] <= $x1 * $::dbu && [$box yMin] >= $y0 * $::dbu
+        && [$box yMax] <= $y1 * $::dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Read the test point netlists
+proc read_cells {path} {
+  set cells {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lappend cells $line
+  }
+  close $file
+  if {![llength $cells]} {
+    error "insert: $path holds no cell"
+  }
+  return $cells
+}
+
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set changed {}
+set added {}
+set flops {}
+set tap_count 0
+foreach {memory cells_file taps_order} $::env(TEST_POINTS) {
+  set cells [read_cells $cells_file]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set prefix "u_lane\[$lane\].u_${memory}_ram"
+    set macro [$block findInst [escaped "$prefix.u_macro"]]
+    if {$macro eq "NULL"} {
+      error "insert: no SRAM $prefix.u_macro"
+    }
+
+    # Find each tapped net and its driver
+    set tap_net {}
+    set tap_place {}
+    set bit 0
+    foreach pin $taps_order {
+      set iterm [$macro findITerm $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        error "insert: $prefix.u_macro/$pin has no net"
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        error "insert: net [$net getName] at $prefix.u_macro/$pin has no driver"
+      }
+      dict set tap_net $bit $net
+      dict set tap_place $bit [location_um [$driver getInst]]
+      incr bit
+      incr tap_count
+    }
+
+    # Create the cells and their nets
+    # Nets inside the test point keep the netlist's names under the
+    # instance's path.
+    set tp_path "$prefix.u_test_points"
+    set nets {}
+    set members {}
+    foreach cell $cells {
+      lassign $cell local master pins
+      if {[regexp {^sky130_fd_sc_hd__(e?df\w+)$} $master -> flop]} {
+        set master sky130_fd_sc_hd__s$flop
+      }
+      set name [escaped "$tp_path.$local"]
+      if {[$block findInst $name] ne "NULL"} {
+        error "insert: $name exists already"
+      }
+      set inst [odb::dbInst_create $block [find_master $master] $name]
+      dict set changed $name 1
+      lappend added [list $name $master $lane]
+      dict set members $name [list $lane $pins]
+      foreach entry $pins {
+        lassign $entry pin kind ref
+        if {$kind eq "net"} {
+          if {![dict exists $nets $ref]} {
+            set net_name [escaped "$tp_path.$ref"]
+            if {[$block findNet $net_name] ne "NULL"} {
+              error "insert: net $net_name exists already"
+            }
+            dict set nets $ref [odb::dbNet_create $block $net_name]
+          }
+          [$inst findITerm $pin] connect [dict get $nets $ref]
+        } elseif {[lindex $ref 0] eq "taps"} {
+          [$inst findITerm $pin] connect [dict get $tap_net [lindex $ref 1]]
+        } elseif {[lindex $ref 0] eq "test_mode"} {
+          lappend test_mode_pins($prefix) [$inst findITerm $pin]
+        } elseif {[lindex $ref 0] eq "clk"} {
+          lappend flops [list $inst $lane]
+        } else {
+          error "insert: $name/$pin is on port [lindex $ref 0]"
+        }
+      }
+    }
+
+    # Place the cells next to the taps' drivers
+    # Each cell goes to the mean place of what it connects to, the drivers
+    # fixed, in a few rounds, and then into the lane's area.
+    set place {}
+    set start [list 0.0 0.0]
+    dict for {bit location} $tap_place {
+      set start [list [expr {[lindex $start 0] + [lindex $location 0]}] [expr {[lindex $start 1] + [lindex $location 1]}]]
+    }
+    set start [list [expr {[lindex $start 0] / [dict size $tap_place]}] [expr {[lindex $start 1] / [dict size $tap_place]}]]
+    dict for {name entry} $members {
+      dict set place $name $start
+    }
+    set on_net {}
+    dict for {name entry} $members {
+      foreach pin_entry [lindex $entry 1] {
+        lassign $pin_entry pin kind ref
+        if {$kind eq "net"} {
+          dict lappend on_net $ref $name
+        }
+      }
+    }
+    for {set round 0} {$round < 40} {incr round} {
+      dict for {name entry} $members {
+        set sx 0.0
+        set sy 0.0
+        set n 0
+        foreach pin_entry [lindex $entry 1] {
+          lassign $pin_entry pin kind ref
+          if {$kind eq "port" && [lindex $ref 0] eq "taps"} {
+            lassign [dict get $tap_place [lindex $ref 1]] px py
+            set sx [expr {$sx + 2 * $px}]
+            set sy [expr {$sy + 2 * $py}]
+            incr n 2
+          } elseif {$kind eq "net"} {
+            foreach other [dict get $on_net $ref] {
+              if {$other ne $name} {
+                lassign [dict get $place $other] px py
+                set sx [expr {$sx + $px}]
+                set sy [expr {$sy + $py}]
+                incr n
+              }
+            }
+          }
+        }
+        if {$n} {
+          dict set place $name [list [expr {$sx / $n}] [expr {$sy / $n}]]
+        }
+      }
+    }
+    dict for {name location} $place {
+      place_at [$block findInst $name] {*}[clamp $lane {*}$location]
+    }
+
+    # Buffer test_mode for the SRAM's gates
+    set buffer_name [escaped "$tp_path.test_mode_buffer"]
+    set buffer [odb::dbInst_create $block [find_master $::env(TEST_MODE_BUFFER)] $buffer_name]
+    set buffered [odb::dbNet_create $block [escaped "$tp_path.test_mode_buffered"]]
+    [$buffer findITerm A] connect $test_mode_net
+    [$buffer findITerm X] connect $buffered
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $test_mode_pins($prefix) {
+      $iterm connect $buffered
+      lassign [dict get $place [[$iterm getInst] getName]] px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+    }
+    set count [llength $test_mode_pins($prefix)]
+    place_at $buffer {*}[clamp $lane [expr {$sx / $count}] [expr {$sy / $count}]]
+    dict set changed $buffer_name 1
+    lappend added [list $buffer_name $::env(TEST_MODE_BUFFER) $lane]
+  }
+}
+puts "insert: [llength $added] cells added for $tap_count taps, [llength $flops] of them flops"
+
+# Split the leaves that set the worst clock-pin slew
+# A copy of the leaf buffer on the same input net takes the half of the
+# sinks that lies farther from it, split across the longer side of their
+# spread, and stands at their mean place.
+set split_count 0
+foreach leaf_name $::env(SPLIT_LEAVES) {
+  set leaf [$block findNet $leaf_name]
+  if {$leaf eq "NULL"} {
+    error "insert: no leaf net $leaf_name"
+  }
+  set driver [driver_of $leaf]
+  set driver_inst [$driver getInst]
+  set input [[$driver_inst findITerm A] getNet]
+  set sinks [sinks_of $leaf]
+  set xs [lmap iterm $sinks {lindex [location_um [$iterm getInst]] 0}]
+  set ys [lmap iterm $sinks {lindex [location_um [$iterm getInst]] 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set order [lsort -real -indices [expr {$axis ? $ys : $xs}]]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $sinks $index}]
+  set high [lmap index [lrange $order $half end] {lindex $sinks $index}]
+  set here [location_um $driver_inst]
+  set moving [expr {[distance $here [mean_place $low]] > [distance $here [mean_place $high]] ? $low : $high}]
+  regsub {^clknet_} $leaf_name {clknet_split_} new_net_name
+  regsub {^clkbuf_} [$driver_inst getName] {clkbuf_split_} new_name
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] $new_name]
+  set new_net [odb::dbNet_create $block $new_net_name]
+  $new_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect $new_net
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  place_at $copy {*}[mean_place $moving]
+  dict set changed $new_name 1
+  lappend added [list $new_name [[$driver_inst getMaster] getName] core]
+  puts "insert: leaf $leaf_name split, [llength $moving] of [llength $sinks] sinks to $new_name"
+  incr split_count
+}
+
+# Legalize the new cells alone
+global_connect
+legalize_changed $block $changed
+
+# Check where the test point cells landed
+set outside 0
+foreach entry $added {
+  lassign $entry name master lane
+  if {$lane ne "core" && ![inside_allowed $lane [$block findInst $name]]} {
+    puts "insert: $name lies outside lane $lane's logic strip and the rows above its SRAMs"
+    incr outside
+  }
+}
+if {$outside} {
+  error "insert: $outside test point cells outside their lane's area"
+}
+
+# Clock each new flop from the nearest leaf of its lane's tree
+# A leaf takes a flop only while its sink count stays at or below the
+# largest leaf of that tree had before the stage.
+set leaves {}
+set largest {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_clk_spine_lane(\d)_2_net$} [$net getName] -> lane]} {
+    continue
+  }
+  set sinks [sinks_of $net]
+  dict set leaves [$net getName] [list $lane [llength $sinks] [lmap iterm $sinks {location_um [$iterm getInst]}]]
+  if {![dict exists $largest $lane] || [llength $sinks] > [dict get $largest $lane]} {
+    dict set largest $lane [llength $sinks]
+  }
+}
+set clocked {}
+foreach entry $flops {
+  lassign $entry inst lane
+  set here [location_um $inst]
+  set best ""
+  set best_distance inf
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf leaf_lane count places
+    if {$leaf_lane != $lane || $count >= [dict get $largest $lane]} {
+      continue
+    }
+    foreach place $places {
+      if {[distance $here $place] < $best_distance} {
+        set best_distance [distance $here $place]
+        set best $leaf_name
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "insert: no leaf of lane $lane's tree can take [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [$block findNet $best]
+  lassign [dict get $leaves $best] leaf_lane count places
+  dict set leaves $best [list $leaf_lane [expr {$count + 1}] [concat $places [list $here]]]
+  dict incr clocked $best
+  puts [format "insert: %s clocked from %s (%.1f um)" [$inst getName] $best $best_distance]
+}
+
+# Take scan_en from the nearest leaf of its buffer tree
+set scan_leaves {}
+set scan_largest 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set sinks [sinks_of $net]
+  set loads 0
+  foreach iterm $sinks {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {__(buf|inv|bufinv|bufbuf)_\d+$} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    dict set scan_leaves [$net getName] [list $loads [location_um [[driver_of $net] getInst]]]
+    set scan_largest [expr {max($scan_largest, [llength $sinks])}]
+  }
+}
+foreach entry $flops {
+  lassign $entry inst lane
+  set here [location_um $inst]
+  set best ""
+  set best_distance inf
+  dict for {net_name leaf} $scan_leaves {
+    lassign $leaf loads place
+    if {[llength [sinks_of [$block findNet $net_name]]] >= $scan_largest} {
+      continue
+    }
+    if {[distance $here $place] < $best_distance} {
+      set best_distance [distance $here $place]
+      set best $net_name
+    }
+  }
+  if {$best eq ""} {
+    error "insert: no scan_en net can take [$inst getName]"
+  }
+  [$inst findITerm SCE] connect [$block findNet $best]
+}
+
+# Trace the chains
+# Each flop's scan input is followed back through buffers and inverters to
+# the flop, lock-up latch or port that feeds it.
+set ::repeaters {__(buf|inv|clkbuf|clkinv|clkinvlp|bufinv|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$}
+proc scan_source {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [list port [$bterm getName]]
+      }
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp $::repeaters $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list inst [$inst getName]]
+  }
+}
+set next {}
+set is_new {}
+foreach entry $flops {
+  dict set is_new [[lindex $entry 0] getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]]} {
+    continue
+  }
+  foreach pin {SCD D} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {$pin eq "D" && ![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set source [scan_source $net]
+    if {[llength $source]} {
+      dict set next [lindex $source 1] [$inst getName]
+    }
+  }
+}
+set chain_of {}
+set length {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set element "scan_in\[$chain\]"
+  set flops_in 0
+  while {[dict exists $next $element]} {
+    set element [dict get $next $element]
+    dict set chain_of $element $chain
+    if {![string match scan_lockup_* $element]} {
+      incr flops_in
+    }
+  }
+  dict set length $chain $flops_in
+}
+puts "insert: chain lengths before [dict values $length]"
+
+# Stitch each new flop into a chain
+# A flop goes between two flops of the core's clock, never next to a lock-up
+# latch or a reference flop, on the link that its detour lengthens least.
+# The chains are filled to an even length, so the pairs of flop and chain
+# are taken cheapest first, each chain up to its share.
+set total [expr {[tcl::mathop::+ {*}[dict values $length]] + [llength $flops]}]
+set cap [expr {($total + 7) / 8}]
+set links {}
+dict for {from to} $next {
+  if {[string match scan_in* $from] || [string match scan_lockup_* $from] || [string match scan_lockup_* $to]
+      || ![dict exists $chain_of $to]} {
+    continue
+  }
+  set from_inst [$block findInst $from]
+  set to_inst [$block findInst $to]
+  set reference 0
+  foreach inst [list $from_inst $to_inst] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+      set reference 1
+      continue
+    }
+    set clock [$clock_pin getNet]
+    if {$clock eq "NULL" || [string match *reference* [$clock getName]] || [string match *ref_clk* [$clock getName]]} {
+      set reference 1
+    }
+  }
+  if {!$reference} {
+    dict lappend links [dict get $chain_of $to] [list $from $to [location_um $from_inst] [location_um $to_inst]]
+  }
+}
+
+proc best_link {here chain_links used} {
+  set best {}
+  set best_cost inf
+  foreach link $chain_links {
+    lassign $link from to from_place to_place
+    if {[dict exists $used $to]} {
+      continue
+    }
+    set cost [expr {[distance $from_place $here] + [distance $here $to_place] - [distance $from_place $to_place]}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $link
+    }
+  }
+  return [list $best $best_cost]
+}
+
+set used {}
+set pairs {}
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  dict for {chain chain_links} $links {
+    lassign [best_link [location_um $inst] $chain_links $used] link cost
+    lappend pairs [list $cost [$inst getName] $chain]
+  }
+}
+set done {}
+set stitched 0
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair _ name chain
+  if {[dict exists $done $name] || [dict get $length $chain] >= $cap} {
+    continue
+  }
+  set inst [$block findInst $name]
+  lassign [best_link [location_um $inst] [dict get $links $chain] $used] link cost
+  if {![llength $link]} {
+    continue
+  }
+  lassign $link from to
+  set to_inst [$block findInst $to]
+  set scan_input [$to_inst findITerm SCD]
+  set feed [$scan_input getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    error "insert: $name has no net on Q"
+  }
+  [$inst findITerm SCD] connect $feed
+  $scan_input disconnect
+  $scan_input connect $output
+  dict set used $to 1
+  dict set done $name 1
+  dict incr length $chain
+  incr stitched
+  puts [format "insert: %s stitched into chain %d before %s (detour %.1f um)" $name $chain $to $cost]
+}
+if {$stitched != [llength $flops]} {
+  error "insert: [expr {[llength $flops] - $stitched}] new flops found no chain link"
+}
+puts "insert: chain lengths after [dict values $length]"
+
+# Write the changes
+set file [open $::env(CHANGES_FILE) w]
+foreach entry $added {
+  puts $file [list [lindex $entry 0] added [lindex $entry 1]]
+}
+close $file
+set lengths [dict values $length]
+puts [format "insert: %d cells added, %d flops clocked from %d leaves and stitched, %d leaves split, chains %d to %d flops" \
+  [llength $added] [llength $flops] [dict size $clocked] $split_count [tcl::mathfunc::min {*}$lengths] \
+  [tcl::mathfunc::max {*}$lengths]]
+write_db $::env(OUT_DB)
