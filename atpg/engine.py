@@ -3,6 +3,7 @@
 import ctypes
 import numbers
 import os
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -46,6 +47,7 @@ def load_library():
     library.fs_seq_sim.restype = number
     library.fs_seq_sim.argtypes = [pointer, size, size, pointer, pointer, pointer, size, pointer, pointer, size,
                                    pointer, size, pointer, size, pointer, size, pointer, pointer, pointer, pointer,
+                                   pointer, pointer, pointer, size, pointer, pointer, pointer, pointer, pointer,
                                    pointer, pointer, pointer, ctypes.c_char_p, number]
     _library = library
     return library
@@ -68,6 +70,29 @@ def as_array(value, dtype, name, ndim):
 
 def address(array):
     return array.ctypes.data
+
+
+@dataclass
+class Pins:
+    """Chain registers and the faults that cut a chain, for seq_sim.
+
+    chain, position and distance give each state its chain (-1 for none),
+    its place from scan_in and the shifts to scan_out; chain_obs gives each
+    chain's scan_out as an index into obs. cut, of shape (faults, chains),
+    gives the first place of each chain from which every register shifts
+    to scan_out unchanged in the fault's machine: 0 where the fault cuts
+    nothing on the chain, the chain's length or more where no register is
+    to be pinned. shift_end[c] is the last cycle that a value held in cycle
+    c reaches by shifting, and settled[c] the cycle that a contradiction
+    found in cycle c is reported at.
+    """
+    chain: object
+    position: object
+    distance: object
+    chain_obs: object
+    cut: object
+    shift_end: object
+    settled: object
 
 
 class Model:
@@ -149,11 +174,14 @@ class Model:
         return det, pdet
 
     def seq_sim(self, pi_nodes, pi_h, pi_l, state_src, state_next, obs, fstart, fnode, fval, init_state=None,
-                init_value=None):
+                init_value=None, obs_mask=None, pins=None):
         """Shift sequence with the good machine in lane 0 and 63 faults a group.
 
         init_state and init_value give each fault's lane a start value for one state (its index in
-        state_src, -1 for none); every other state starts at X.
+        state_src, -1 for none); every other state starts at X. obs_mask, of shape (cycles, m), names
+        the cycles at which each observation is strobed; without it every one is strobed in every cycle.
+        pins (a Pins) sets the chain registers of each cutting fault's lane to the good value wherever a
+        later strobe of the same shift compares them.
 
         Returns first_det (first detecting cycle of each fault, else -1), possible, and the good machine's
         observation values good_obs_h and good_obs_l of shape (cycles, m).
@@ -182,6 +210,21 @@ class Model:
             init_value = as_array(init_value, np.uint8, "init_value", 1)
             if len(init_state) != faults or len(init_value) != faults:
                 raise ValueError(f"init_state and init_value must hold one entry a fault ({faults})")
+        if obs_mask is not None:
+            obs_mask = as_array(obs_mask, np.uint8, "obs_mask", 2)
+            if obs_mask.shape != (cycles, len(obs)):
+                raise ValueError(f"obs_mask must have shape ({cycles}, {len(obs)}), not {obs_mask.shape}")
+        pin_arrays = [None] * 7
+        chains = 0
+        if pins is not None:
+            chains = len(np.asarray(pins.chain_obs))
+            sizes = [len(state_src)] * 3 + [chains, faults * chains, cycles, cycles]
+            names = ("chain", "position", "distance", "chain_obs", "cut", "shift_end", "settled")
+            for number, (name, size) in enumerate(zip(names, sizes)):
+                array = np.asarray(getattr(pins, name)).reshape(-1)
+                pin_arrays[number] = as_array(array, np.int32, f"pins.{name}", 1)
+                if len(pin_arrays[number]) != size:
+                    raise ValueError(f"pins.{name} must hold {size} entries, not {len(pin_arrays[number])}")
         first_det = np.empty(faults, dtype=np.int32)
         possible = np.empty(faults, dtype=np.uint8)
         good_obs_h = np.zeros((cycles, len(obs)), dtype=np.uint8)
@@ -192,7 +235,12 @@ class Model:
                                           len(obs), address(obs), len(fstart), address(fstart), len(fnode),
                                           address(fnode), len(fval), address(fval),
                                           None if init_state is None else address(init_state),
-                                          None if init_value is None else address(init_value), address(first_det),
+                                          None if init_value is None else address(init_value),
+                                          None if obs_mask is None else address(obs_mask),
+                                          *[None if array is None else address(array) for array in pin_arrays[:3]],
+                                          chains,
+                                          *[None if array is None else address(array) for array in pin_arrays[3:]],
+                                          address(first_det),
                                           address(possible), address(good_obs_h), address(good_obs_l), error,
                                           ERROR_SIZE)
         self._check(status, error)

@@ -545,8 +545,30 @@ struct SeqInput {
   const int32_t *init_state;
   const uint8_t *init_value;
 
+  // Optional strobe of each observation in each cycle; every one is strobed without it
+  const uint8_t *obs_mask;
+
+  // Optional pins. A fault that cuts the scan path of some registers leaves every register at or after the last
+  // cut of its chain shifting to scan_out unchanged, so a value that a later strobe of the same shift compares is
+  // the good one in every faulty machine that the strobes pass. Where the fault's lane holds another known value
+  // the fault is detected by cycle settled[c], and where it holds X it takes the good value.
+  const int32_t *pin_chain;      // per state: its chain, or -1
+  const int32_t *pin_position;   // per state: its place on the chain from scan_in
+  const int32_t *pin_distance;   // per state: shifts to scan_out
+  int64_t chains;
+  const int32_t *chain_obs;      // per chain: the observation of its scan_out
+  const int32_t *cut;            // per fault and chain: the first place that shifts to scan_out unchanged
+  const int32_t *shift_end;      // per cycle: the last cycle that a value held now can reach by shifting
+  const int32_t *settled;        // per cycle: the last compare that a pin taken then relies on
+
   // Positions in the levelized value array
   std::vector<int32_t> pi_at, state_src_at, state_next_at, obs_at;
+};
+
+struct Pin {
+  int64_t state;
+  int32_t obs, distance;
+  uint64_t lanes;
 };
 
 struct SeqOutput {
@@ -607,6 +629,19 @@ void run_group(const Model &model, const SeqInput &in, int64_t first, int64_t co
     }
   }
 
+  // Lanes of each chain register that its pins reach
+  std::vector<Pin> pins;
+  if (in.pin_chain) {
+    for (int64_t k = 0; k < in.states; ++k) {
+      int32_t chain = in.pin_chain[k];
+      if (chain < 0) continue;
+      uint64_t reached = 0;
+      for (int64_t j = 0; j < count; ++j)
+        if (in.pin_position[k] >= in.cut[(first + j) * in.chains + chain]) reached |= uint64_t(1) << (j + 1);
+      if (reached) pins.push_back({k, in.chain_obs[chain], in.pin_distance[k], reached});
+    }
+  }
+
   const uint64_t lanes = count == LANES_PER_GROUP ? ~uint64_t(1) : (uint64_t(1) << (count + 1)) - 2;
   uint64_t active = lanes, maybe = 0;
   for (int64_t c = 0; c < in.cycles; ++c) {
@@ -617,6 +652,24 @@ void run_group(const Model &model, const SeqInput &in, int64_t first, int64_t co
       int32_t x = in.pi_at[q];
       v[2 * x] = in.pi_h[c * in.pis + q] ? ONES : 0;
       v[2 * x + 1] = in.pi_l[c * in.pis + q] ? ONES : 0;
+    }
+
+    // Pin the states that a later strobe of this shift compares
+    for (const Pin &pin : pins) {
+      int64_t t = c + pin.distance;
+      if (t > in.shift_end[c] || t >= in.cycles) continue;
+      if (in.obs_mask && !in.obs_mask[t * in.obs_count + pin.obs]) continue;
+      uint64_t *x = v + 2 * in.state_src_at[pin.state];
+      if (((x[0] ^ x[1]) & 1) == 0) continue;
+      uint64_t good = (x[0] & 1) ? ONES : 0;
+      uint64_t wrong = (x[0] ^ x[1]) & (x[0] ^ good) & pin.lanes & active;
+      for (; wrong; wrong &= wrong - 1) {
+        int lane = __builtin_ctzll(wrong);
+        out.first_det[first + lane - 1] = in.settled[c];
+        active &= ~(uint64_t(1) << lane);
+      }
+      x[0] = (x[0] & ~pin.lanes) | (good & pin.lanes);
+      x[1] = (x[1] & ~pin.lanes) | (~good & pin.lanes);
     }
     for (const Force &force : source_forces) apply(v + 2 * force.at, force);
 
@@ -635,6 +688,7 @@ void run_group(const Model &model, const SeqInput &in, int64_t first, int64_t co
         out.good_obs_h[c * in.obs_count + k] = h & 1;
         out.good_obs_l[c * in.obs_count + k] = l & 1;
       }
+      if (in.obs_mask && !in.obs_mask[c * in.obs_count + k]) continue;
       if (((h ^ l) & 1) == 0) continue;
       uint64_t good = (h & 1) ? ONES : 0;
       uint64_t hit = (h ^ l) & (h ^ good) & active;
@@ -766,7 +820,10 @@ int fs_seq_sim(const void *handle, int64_t cycles, int64_t pis, const int32_t *p
                const uint8_t *pi_l, int64_t states, const int32_t *state_src, const int32_t *state_next,
                int64_t obs_count, const int32_t *obs, int64_t fstart_length, const int32_t *fstart,
                int64_t fnode_length, const int32_t *fnode, int64_t fval_length, const uint8_t *fval,
-               const int32_t *init_state, const uint8_t *init_value, int32_t *first_det, uint8_t *possible,
+               const int32_t *init_state, const uint8_t *init_value, const uint8_t *obs_mask,
+               const int32_t *pin_chain, const int32_t *pin_position, const int32_t *pin_distance, int64_t chains,
+               const int32_t *chain_obs, const int32_t *cut, const int32_t *shift_end, const int32_t *settled,
+               int32_t *first_det, uint8_t *possible,
                uint8_t *good_obs_h, uint8_t *good_obs_l, char *err, int errlen) {
   return guarded(err, errlen, [&] {
     const Model &model = *static_cast<const Model *>(handle);
@@ -778,8 +835,31 @@ int fs_seq_sim(const void *handle, int64_t cycles, int64_t pis, const int32_t *p
         if (init_value[j] > 1) fail("init_value[%lld] is not 0 or 1", wide(j));
       }
     }
-    SeqInput in{cycles, pis, states, obs_count, fstart_length - 1, pi_nodes, pi_h, pi_l,
-                state_src, state_next, obs, fstart, fnode, fval, init_state, init_value, {}, {}, {}, {}};
+    if (obs_mask) {
+      for (int64_t i = 0; i < cycles * obs_count; ++i)
+        if (obs_mask[i] > 1) fail("obs_mask at cycle %lld, observation %lld is not 0 or 1", wide(i / obs_count),
+                                  wide(i % obs_count));
+    }
+    if (pin_chain) {
+      if (!pin_position || !pin_distance || !chain_obs || !cut || !shift_end || !settled)
+        fail("pins need every one of their arrays");
+      for (int64_t k = 0; k < states; ++k) {
+        if (pin_chain[k] < -1 || pin_chain[k] >= chains)
+          fail("pin_chain[%lld] = %d is not a chain or -1", wide(k), pin_chain[k]);
+        if (pin_chain[k] >= 0 && (pin_position[k] < 0 || pin_distance[k] < 0))
+          fail("state %lld has a negative place on its chain", wide(k));
+      }
+      for (int64_t chain = 0; chain < chains; ++chain)
+        if (chain_obs[chain] < 0 || chain_obs[chain] >= obs_count)
+          fail("chain_obs[%lld] = %d is not an observation", wide(chain), chain_obs[chain]);
+      for (int64_t j = 0; j < (fstart_length - 1) * chains; ++j)
+        if (cut[j] < 0) fail("cut[%lld] = %d is negative", wide(j), cut[j]);
+      for (int64_t c = 0; c < cycles; ++c)
+        if (shift_end[c] < c || settled[c] < 0) fail("shift_end or settled at cycle %lld is out of range", wide(c));
+    }
+    SeqInput in{cycles, pis, states, obs_count, fstart_length - 1, pi_nodes, pi_h, pi_l, state_src, state_next,
+                obs, fstart, fnode, fval, init_state, init_value, obs_mask, pin_chain, pin_position, pin_distance,
+                chains, chain_obs, cut, shift_end, settled, {}, {}, {}, {}};
     run_seq_sim(model, in, {first_det, possible, good_obs_h, good_obs_l});
   });
 }

@@ -619,6 +619,24 @@ def test_bad_simulations():
     ]
     for what, arguments, text in seq_cases:
         expect_error(ValueError, text, lambda: model.seq_sim(*arguments), what)
+
+    # Compare masks and pins
+    pins = engine.Pins([0, 0], [0, 1], [1, 0], [0], [[0]], [1, 1], [1, 1])
+    keyword_cases = [
+        ("obs_mask of the wrong shape", {"obs_mask": [[1], [1], [1]]}, "obs_mask must have shape (2, 1)"),
+        ("obs_mask of 2", {"obs_mask": [[1], [2]]}, "obs_mask at cycle 1, observation 0 is not 0 or 1"),
+        ("pins with a short cut", {"pins": engine.Pins(**{**pins.__dict__, "cut": []})},
+         "pins.cut must hold 1 entries"),
+        ("pins on chain 3 of 1", {"pins": engine.Pins(**{**pins.__dict__, "chain": [3, 0]})},
+         "pin_chain[0] = 3 is not a chain or -1"),
+        ("pins with a negative cut", {"pins": engine.Pins(**{**pins.__dict__, "cut": [[-1]]})}, "cut[0] = -1"),
+        ("pins ending before their cycle", {"pins": engine.Pins(**{**pins.__dict__, "shift_end": [1, 0]})},
+         "shift_end or settled at cycle 1 is out of range"),
+    ]
+    model.seq_sim(*plain, obs_mask=[[1], [0]], pins=pins)
+    for what, keywords, text in keyword_cases:
+        expect_error(ValueError, text, lambda: model.seq_sim(*plain, **keywords), what)
+    seq_cases += keyword_cases
     say(f"  {2 + len(fault_cases) + len(seq_cases)} bad calls refused")
 
 
