@@ -22,7 +22,8 @@ ATPG_DIR := $(CURDIR)/build/$(DESIGN_NAME)_eco/atpg
 ATPG_NETLIST = $(CURDIR)/build/$(DESIGN_NAME)_eco/final/final.v
 ATPG_DATABASE = $(CURDIR)/build/$(DESIGN_NAME)_eco/final/final.def
 ATPG_LIBERTY = $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
-ATPG_SOURCES := $(addprefix atpg/,generate.py liberty.py netlist.py model.py chains.py sat.py engine.py patterns.py)
+ATPG_SOURCES := $(addprefix atpg/,generate.py liberty.py netlist.py model.py chains.py sat.py engine.py patterns.py \
+                  sequence.py)
 ATPG_SEED := 1
 ATPG_THREADS := 8
 ATPG_RUN = ATPG_ENGINE=$(ATPG_BUILD)/libfaultsim.so $(PYTHON)
@@ -72,10 +73,12 @@ atpg-proofs: $(ATPG_PATTERNS)
 	$(call prove_faults,$(ATPG_NETLIST),$(ATPG_DIR)/proofs.tsv,$(ATPG_DIR)/proofs)
 
 # The generator's own checks, which need no layout: the engine against
-# hand-derived results and its bad inputs, small circuits, the file format
+# hand-derived results and its bad inputs, small circuits, the grading of
+# held scan enables against every start state, the file format
 atpg-checks: $(ATPG_BUILD)/libfaultsim.so
 	@status=0; \
 	$(ATPG_RUN) atpg/tests/test_engine.py || status=1; \
 	$(ATPG_RUN) atpg/tests/test_generator.py || status=1; \
+	$(ATPG_RUN) atpg/tests/test_scan_enable.py || status=1; \
 	$(PYTHON) atpg/tests/test_patterns.py || status=1; \
 	exit $$status

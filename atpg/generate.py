@@ -16,7 +16,7 @@ if __package__ in (None, ""):
     __package__ = "atpg"
 
 from atpg import chains as chain_reader  # noqa: E402
-from atpg import engine, liberty, patterns, sat  # noqa: E402
+from atpg import engine, liberty, patterns, sat, sequence  # noqa: E402
 from atpg.model import Model, ModelError  # noqa: E402
 
 ALL = np.uint64(0xFFFFFFFFFFFFFFFF)
@@ -26,11 +26,12 @@ CONTROLS = ("clk", "ref_clk", "scan_en", "test_mode", "rst_n", "ref_rst_n")
 
 # Classes, in the order they are settled
 CAPTURE, CHAIN, POSSIBLE = "detected by capture", "detected by the chain test", "possibly detected"
+SHIFT = "detected in shift"
 UNUSED, TIED, REDUNDANT = "unused", "tied", "redundant"
 UNTESTABLE, ABORTED, NOT_DETECTED = "ATPG-untestable", "aborted", "not detected"
 STRUCTURAL = (UNUSED, TIED, REDUNDANT)
-DETECTED = (CAPTURE, CHAIN)
-CLASS_ORDER = [CAPTURE, CHAIN, POSSIBLE, UNUSED, TIED, REDUNDANT, UNTESTABLE, ABORTED, NOT_DETECTED]
+DETECTED = (CAPTURE, CHAIN, SHIFT)
+CLASS_ORDER = [CAPTURE, CHAIN, SHIFT, POSSIBLE, UNUSED, TIED, REDUNDANT, UNTESTABLE, ABORTED, NOT_DETECTED]
 
 
 def say(message):
@@ -679,6 +680,60 @@ class Generator:
         say(f"final set: {len(self.patterns)} patterns, {len(first_pattern)} faults detected in capture "
             f"({self.elapsed()})")
 
+    # Scan enables held low
+
+    def grade_scan_enables(self):
+        """Faults that hold scan flops' SCE low, graded over the flush and the
+        first patterns in tester order from an unknown start. In each fault's
+        machine the chain is cut at its last held flop, so only the registers
+        from there to scan_out and those of the other chains are pinned to
+        the good values that a later compare of the same shift checks."""
+        model = self.model
+        held = {}
+        for index in self.representatives:
+            if self.classes.get(index) in (POSSIBLE, NOT_DETECTED):
+                flops = sequence.held_scan_enables(model, model.faults[index])
+                if flops:
+                    held[index] = flops
+        on_pin = sum(1 for index in held if model.sites[model.faults[index].site].role == "scan_enable")
+        say(f"scan enables held low: {len(held)} faults left, {on_pin} on an SCE pin and {len(held) - on_pin} "
+            "on the scan enable's buffers")
+        if not held:
+            return
+        self.sets = self.pattern_set()
+        last = min(self.args.shift_patterns, len(self.sets.patterns))
+        cycles = sequence.tester_cycles(self.sets, list(model.netlist.inputs), 1, last)
+        targets = sorted(held)
+        pins = sequence.chain_pins(model, self.chains, cycles, [held[index] for index in targets])
+
+        # Check the chain arithmetic of the pins over the flush and the first pattern
+        longest = max(chain.length for chain in self.chains)
+        try:
+            checked = sequence.check_pins(self.engine, model, self.chains, cycles, pins,
+                                          self.sets.flush.cycles + longest + 1)
+            say(f"scan enables held low: {checked} pins of the flush and pattern 1 match the compares they rely "
+                f"on ({self.elapsed()})")
+            first, unknown = sequence.simulate(self.engine, model, cycles, targets, pins)
+        except ValueError as error:
+            raise ModelError(f"held scan enables: {error}") from error
+        if unknown:
+            say(f"scan enables held low: {unknown} compared bits are unknown in the good machine and count for nothing")
+        flush = shift = 0
+        for index, cycle in zip(targets, first):
+            if cycle < 0:
+                continue
+            number = cycles.pattern_of(int(cycle))
+            if number is None:
+                self.classes[index] = CHAIN
+                flush += 1
+            else:
+                self.classes[index] = SHIFT
+                self.first_pattern[index] = number - 1
+                shift += 1
+            self.causes.pop(index, None)
+        say(f"scan enables held low: {flush} detected by the flush and {shift} in the shifts of patterns 1 to {last} "
+            f"({cycles.count} cycles), {len(targets) - flush - shift} left ({self.elapsed()})")
+
     # Output
 
     def describe(self, index):
@@ -758,7 +813,7 @@ class Generator:
     def write(self):
         out = Path(self.args.output_dir)
         out.mkdir(parents=True, exist_ok=True)
-        pattern_set = self.pattern_set()
+        pattern_set = getattr(self, "sets", None) or self.pattern_set()
         patterns.write(out / "patterns.txt", pattern_set,
                        comments=[f"Stuck-at patterns of {pattern_set.design}, written by atpg/generate.py",
                                  f"seed {self.args.seed}"])
@@ -861,7 +916,7 @@ class Generator:
 
 def coverage(counts):
     total = sum(counts.values())
-    detected = counts[CAPTURE] + counts[CHAIN]
+    detected = sum(counts[name] for name in DETECTED)
     structural = sum(counts[name] for name in STRUCTURAL)
     fault_coverage = 100.0 * detected / total if total else 0.0
     test_coverage = 100.0 * detected / (total - structural) if total - structural else 0.0
@@ -882,6 +937,8 @@ def main():
     parser.add_argument("--random-stop", type=float, default=0.002)
     parser.add_argument("--conflicts", type=int, default=20000)
     parser.add_argument("--jobs", type=int, default=12, help="solver processes")
+    parser.add_argument("--shift-patterns", type=int, default=8,
+                        help="patterns after the flush over which held scan enables are graded")
     args = parser.parse_args()
 
     generator = Generator(args)
@@ -897,6 +954,7 @@ def main():
         generator.classify_untestable()
         generator.compact()
         generator.final_simulation()
+        generator.grade_scan_enables()
         generator.write()
     except (ModelError, liberty.LibertyError, chain_reader.ChainError) as error:
         say(f"FAIL: {error}")
