@@ -104,6 +104,8 @@ def unit_of_name(name):
     """The unit that an instance name gives, or None"""
     lane = re.match(r"u_lane\[(\d+)\]\.(\w+)", name)
     if lane:
+        if ".u_test_points." in name:
+            return f"lane {lane.group(1)} test points"
         for prefix, unit in LANE_UNITS:
             if lane.group(2).startswith(prefix):
                 return unit[1:] if unit.startswith("@") else f"lane {lane.group(1)} {unit}"

@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT))
 
 from atpg import chains, liberty, sat  # noqa: E402
 from atpg.engine import Model as Engine  # noqa: E402
-from atpg.model import Model, ModelError  # noqa: E402
+from atpg.model import Model, ModelError, unit_of_name  # noqa: E402
 from atpg.tests.checks import Checks  # noqa: E402
 
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -265,11 +265,24 @@ def refused_cell(library):
     check("Liberty: a netlist holding a refused cell fails to build", refused)
 
 
+def units(library):
+    """Units by instance name: the test points beside an SRAM are a unit of
+    their own, not part of the SRAM wrappers"""
+    cases = [("u_lane[2].u_state_ram.u_test_points.observe[3]$_DFF_P_", "lane 2 test points"),
+             ("u_lane[1].u_param_ram.u_test_points.fold_7", "lane 1 test points"),
+             ("u_lane[2].u_state_ram.dout[1]$_DFFE_PP_", "lane 2 SRAM wrappers"),
+             ("u_lane[0].u_param_ram.u_macro", "lane 0 SRAM wrappers"),
+             ("u_lane[3].u_tree.level1_valid[0]$_DFFE_PP0P_", "lane 3 tree")]
+    for name, unit in cases:
+        found = unit_of_name(name)
+        check(f"units: {name} belongs to {unit}", found == unit, str(found))
+
+
 def main():
     global BUILD
     BUILD = tempfile.mkdtemp(prefix="atpg_generator_")
     library = liberty.Library([CELLS, SRAM_LIB], macros=[SRAM])
-    for case in (redundant_fault, gated_register, black_box, reconvergence, chain_check, refused_cell):
+    for case in (redundant_fault, gated_register, black_box, reconvergence, chain_check, refused_cell, units):
         try:
             case(library)
         except Exception as error:  # a crash is a failed case
