@@ -104,7 +104,9 @@ def main():
             if sorted(inputs) != list(range(len(inputs))):
                 sys.exit(f"observe_ports: {port} has register bits {sorted(inputs)}")
             widths[port] = len(inputs)
-            drivers[port] = "{" + ", ".join(inputs[index] for index in reversed(range(len(inputs)))) + "}"
+            # An escaped name ends only at white space, so each keeps one
+            # ahead of the comma or brace that follows it
+            drivers[port] = "{" + ", ".join(inputs[index].strip() + " " for index in reversed(range(len(inputs)))) + "}"
         for port in sorted(widths):
             say(f"{port}[{widths[port] - 1}:0] from the register inputs")
     total = sum(widths.values())
