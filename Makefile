@@ -228,9 +228,10 @@ eco-channel-usage:
 	@$(MAKE) --no-print-directory channel-usage CHANNEL_DB=$(ECO_DIR)/route/route.odb CHANNEL_DIR=$(ECO_DIR)/channel_usage
 
 # Sign-off: the sign-off command and the project's own scripts on the frozen
-# database, then the ECO database made from it and the same on that, each
-# run whatever the others give. The ECO database's stuck-at patterns come
-# before its sign-off, whose planted faults run them.
+# database, then the kit-update ECO database made from it, then the
+# test-point database made from that, and the same on each, each run
+# whatever the others give. Each ECO database's stuck-at patterns come before
+# its sign-off, whose planted faults run them.
 signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
@@ -241,6 +242,11 @@ signoff: $(BUILD_DIR)/final/final.gds
 	signoff run signoff/$(DESIGN_NAME)_eco.toml || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-tp-layout eco-tp-synth || status=1; \
+	$(MAKE) --no-print-directory eco-tp-atpg || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco_tp.toml || status=1; \
+	$(MAKE) --no-print-directory eco-tp-checks || status=1; \
+	$(MAKE) --no-print-directory eco-tp-signoff-scripts || status=1; \
 	exit $$status
 
 # The project's scripts on the ECO database, with the ECO sign-off's
@@ -335,7 +341,7 @@ worst-paths:
 # the other, each through handoff-views with HANDOFF_DATABASE set, and counts
 # them. The views read the final files where they lie and rerun no stage of
 # the flow; a database that is not there fails with its missing file.
-HANDOFF_DATABASES := frozen eco
+HANDOFF_DATABASES := frozen eco eco_tp
 HANDOFF_DATABASE ?= frozen
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
@@ -353,6 +359,12 @@ HANDOFF_DIR_eco := $(ECO_DIR)/handoff
 HANDOFF_PARASITICS_eco := $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco/parasitics
 HANDOFF_RULES_eco := $(KIT_UPDATED_RULES)
 HANDOFF_ACTIVITY_eco :=
+
+HANDOFF_LAYOUT_eco_tp := $(TP_DIR)/final
+HANDOFF_DIR_eco_tp := $(TP_DIR)/handoff
+HANDOFF_PARASITICS_eco_tp := $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco_tp/parasitics
+HANDOFF_RULES_eco_tp := $(KIT_UPDATED_RULES)
+HANDOFF_ACTIVITY_eco_tp :=
 
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_DATABASE))
 HANDOFF_DIR = $(HANDOFF_DIR_$(HANDOFF_DATABASE))
@@ -384,11 +396,12 @@ HANDOFF_CHECK_ARGS = --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) --paras
 .PHONY: handoff handoff-views handoff-bad-inputs $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns
 handoff handoff-views handoff-bad-inputs: THREADS := 4
 
-# The views of both databases, then the ECO database's stuck-at patterns with
-# their netlist simulation, the simulation's bad inputs, planted faults and
-# the proofs of untestable faults
+# The views of the three databases, then each ECO database's stuck-at
+# patterns with their netlist simulation, the simulation's bad inputs,
+# planted faults and the proofs of untestable faults
 HANDOFF_STEPS = $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns atpg-sim atpg-bad-inputs \
-                atpg-planted atpg-proofs
+                atpg-planted atpg-proofs eco-tp-atpg-sim eco-tp-atpg-bad-inputs eco-tp-atpg-planted \
+                eco-tp-atpg-proofs
 
 handoff:
 	@$(PYTHON) scripts/run_steps.py --name handoff $(HANDOFF_STEPS)
@@ -397,9 +410,13 @@ $(addprefix handoff-,$(HANDOFF_DATABASES)): handoff-%:
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_DATABASE=$*
 
 handoff-patterns: $(ATPG_PATTERNS)
-	@mkdir -p $(HANDOFF_DIR_eco)
+	@mkdir -p $(HANDOFF_DIR_eco) $(HANDOFF_DIR_eco_tp)
 	cp $< $(HANDOFF_DIR_eco)/$(DESIGN_NAME)_patterns.txt
 	cp $(ATPG_DIR)/summary.json $(HANDOFF_DIR_eco)/$(DESIGN_NAME)_patterns.json
+	@test -f $(TP_DIR)/atpg/patterns.txt \
+	  || { echo "handoff: $(TP_DIR)/atpg/patterns.txt is missing; run make eco-tp-atpg"; exit 1; }
+	cp $(TP_DIR)/atpg/patterns.txt $(HANDOFF_DIR_eco_tp)/$(DESIGN_NAME)_patterns.txt
+	cp $(TP_DIR)/atpg/summary.json $(HANDOFF_DIR_eco_tp)/$(DESIGN_NAME)_patterns.json
 
 handoff-views: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --report $(HANDOFF_DIR)/checks.rpt

@@ -327,6 +327,54 @@ foreach leaf_name $::env(SPLIT_LEAVES) {
   incr split_count
 }
 
+# Clock each new flop from a leaf of its lane's tree
+# A leaf takes a flop only while its sink count stays at or below the
+# largest leaf of that tree had before the stage, and at most two new flops,
+# and the flop then stands by the leaf's driver. Seven flops on one drive-8
+# leaf took its clock-pin slew from 100 to 141 ps at tt, and two flops left
+# where their XOR trees are still added up to 30 fF of leaf wire.
+set leaves {}
+set largest {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_clk_spine_lane(\d)_2_net$} [$net getName] -> lane]} {
+    continue
+  }
+  set sinks [sinks_of $net]
+  set driver_place [location_um [[driver_of $net] getInst]]
+  dict set leaves [$net getName] [list $lane [llength $sinks] $driver_place]
+  if {![dict exists $largest $lane] || [llength $sinks] > [dict get $largest $lane]} {
+    dict set largest $lane [llength $sinks]
+  }
+}
+set clocked {}
+foreach entry $flops {
+  lassign $entry inst lane
+  set here [location_um $inst]
+  set best ""
+  set best_distance inf
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf leaf_lane count driver_place
+    if {$leaf_lane != $lane || $count >= [dict get $largest $lane]
+        || ([dict exists $clocked $leaf_name] && [dict get $clocked $leaf_name] >= $::env(LEAF_NEW_FLOPS))
+        || [clamp $lane {*}$driver_place] ne $driver_place} {
+      continue
+    }
+    if {[distance $here $driver_place] < $best_distance} {
+      set best_distance [distance $here $driver_place]
+      set best $leaf_name
+    }
+  }
+  if {$best eq ""} {
+    error "insert: no leaf of lane $lane's tree can take [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [$block findNet $best]
+  lassign [dict get $leaves $best] leaf_lane count driver_place
+  dict set leaves $best [list $leaf_lane [expr {$count + 1}] $driver_place]
+  dict incr clocked $best
+  place_at $inst {*}$driver_place
+  puts [format "insert: %s clocked from %s, %.1f um from its first place" [$inst getName] $best $best_distance]
+}
+
 # Legalize the new cells alone
 global_connect
 legalize_changed $block $changed
@@ -342,49 +390,6 @@ foreach entry $added {
 }
 if {$outside} {
   error "insert: $outside test point cells outside their lane's area"
-}
-
-# Clock each new flop from the nearest leaf of its lane's tree
-# A leaf takes a flop only while its sink count stays at or below the
-# largest leaf of that tree had before the stage.
-set leaves {}
-set largest {}
-foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_\d+_clk_spine_lane(\d)_2_net$} [$net getName] -> lane]} {
-    continue
-  }
-  set sinks [sinks_of $net]
-  dict set leaves [$net getName] [list $lane [llength $sinks] [lmap iterm $sinks {location_um [$iterm getInst]}]]
-  if {![dict exists $largest $lane] || [llength $sinks] > [dict get $largest $lane]} {
-    dict set largest $lane [llength $sinks]
-  }
-}
-set clocked {}
-foreach entry $flops {
-  lassign $entry inst lane
-  set here [location_um $inst]
-  set best ""
-  set best_distance inf
-  dict for {leaf_name leaf} $leaves {
-    lassign $leaf leaf_lane count places
-    if {$leaf_lane != $lane || $count >= [dict get $largest $lane]} {
-      continue
-    }
-    foreach place $places {
-      if {[distance $here $place] < $best_distance} {
-        set best_distance [distance $here $place]
-        set best $leaf_name
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "insert: no leaf of lane $lane's tree can take [$inst getName]"
-  }
-  [$inst findITerm CLK] connect [$block findNet $best]
-  lassign [dict get $leaves $best] leaf_lane count places
-  dict set leaves $best [list $leaf_lane [expr {$count + 1}] [concat $places [list $here]]]
-  dict incr clocked $best
-  puts [format "insert: %s clocked from %s (%.1f um)" [$inst getName] $best $best_distance]
 }
 
 # Take scan_en from the nearest leaf of its buffer tree
