@@ -44,6 +44,7 @@ TP_CELLS_state := $(TP_DIR)/test_points/test_points_51.v
 TP_CELLS_param := $(TP_DIR)/test_points/test_points_50.v
 TP_TEST_MODE_BUFFER := sky130_fd_sc_hd__buf_4
 TP_LEAF_NEW_FLOPS := 2
+TP_TAP_WEIGHT := 2
 
 # The seven leaves below clknet_2_2__f_clk_spine_core_2_net, in the
 # decoder's region, set the worst clock-pin slews of the kit-update ECO
@@ -61,12 +62,12 @@ $(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt: $(TP_DIR)/insert/%.txt: s
 $(TP_DIR)/insert/inputs.sha256: $(TP_DIR)/start/count.odb $(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt FORCE
 	$(call digest,$< $(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt flow/floorplan.tcl $(KIT_BANNED_CELLS) \
 	  flow/eco_tp/insert.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
-	  $(TP_TAPS_state) / $(TP_TAPS_param) / $(TP_TEST_MODE_BUFFER) / $(TP_SPLIT_LEAVES) / $(TP_LEAF_NEW_FLOPS))
+	  $(TP_TAPS_state) / $(TP_TAPS_param) / $(TP_TEST_MODE_BUFFER) / $(TP_SPLIT_LEAVES) / $(TP_LEAF_NEW_FLOPS) / $(TP_TAP_WEIGHT))
 
 $(TP_DIR)/insert/insert.odb: $(TP_DIR)/insert/inputs.sha256
 	TEST_POINTS="state $(TP_DIR)/insert/state.txt {$(TP_TAPS_state)} param $(TP_DIR)/insert/param.txt {$(TP_TAPS_param)}" \
 	DB_FILE=$(TP_DIR)/start/count.odb FLOORPLAN_TCL=$(CURDIR)/flow/floorplan.tcl BANNED_CELLS=$(KIT_BANNED_CELLS) \
-	TEST_MODE_BUFFER=$(TP_TEST_MODE_BUFFER) LEAF_NEW_FLOPS=$(TP_LEAF_NEW_FLOPS) SPLIT_LEAVES="$(TP_SPLIT_LEAVES)" CHANGES_FILE=$(@D)/changes.txt \
+	TEST_MODE_BUFFER=$(TP_TEST_MODE_BUFFER) LEAF_NEW_FLOPS=$(TP_LEAF_NEW_FLOPS) TAP_WEIGHT=$(TP_TAP_WEIGHT) SPLIT_LEAVES="$(TP_SPLIT_LEAVES)" CHANGES_FILE=$(@D)/changes.txt \
 	OUT_DB=$@ $(LAYOUT_SHELL) flow/eco_tp/insert.tcl > $(@D)/insert.log 2>&1 || { tail -20 $(@D)/insert.log; exit 1; }
 	grep -E '^insert: .*(added|split|chain lengths)' $(@D)/insert.log
 

@@ -239,9 +239,9 @@ foreach {memory cells_file taps_order} $::env(TEST_POINTS) {
           lassign $pin_entry pin kind ref
           if {$kind eq "port" && [lindex $ref 0] eq "taps"} {
             lassign [dict get $tap_place [lindex $ref 1]] px py
-            set sx [expr {$sx + 2 * $px}]
-            set sy [expr {$sy + 2 * $py}]
-            incr n 2
+            set sx [expr {$sx + $::env(TAP_WEIGHT) * $px}]
+            set sy [expr {$sy + $::env(TAP_WEIGHT) * $py}]
+            incr n $::env(TAP_WEIGHT)
           } elseif {$kind eq "net"} {
             foreach other [dict get $on_net $ref] {
               if {$other ne $name} {
