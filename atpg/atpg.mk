@@ -60,10 +60,13 @@ atpg-bad-inputs: $(ATPG_PATTERNS)
 
 # Faults drawn from each detected class and hazard, planted one to a
 # netlist copy, each of which the pattern that detects it, or the flush,
-# must fail
+# must fail. ATPG_PLANTED_ARGS adds draws, such as
+# --include-under 'u_lane[0].u_state_ram.u_test_points.' for faults in
+# the test points.
+ATPG_PLANTED_ARGS ?=
 atpg-planted: $(ATPG_PATTERNS)
 	$(PYTHON) atpg/check_faults.py --faults $(ATPG_DIR)/faults.tsv --netlist $(ATPG_NETLIST) --patterns $< \
-	  --build-dir $(ATPG_DIR)/planted --seed $(ATPG_SEED)
+	  --build-dir $(ATPG_DIR)/planted --seed $(ATPG_SEED) $(ATPG_PLANTED_ARGS)
 
 # Untestable faults drawn from each class and cause, proved again on the
 # netlist by equivalence

@@ -16,7 +16,8 @@ sys.path.insert(0, str(ROOT))
 
 from atpg import plant_fault  # noqa: E402
 
-CAPTURE, CHAIN = "detected by capture", "detected by the chain test"
+CAPTURE, CHAIN, SHIFT = "detected by capture", "detected by the chain test", "detected in shift"
+DETECTED = (CAPTURE, CHAIN, SHIFT)
 HAZARDS = ("register behind a clock gate", "toggle into its synchronizer", "output strobe", "scan enable pin",
            "clock-gate enable")
 STRUCTURAL = ("unused", "tied", "redundant")
@@ -33,6 +34,11 @@ def read_faults(path):
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
+def pattern_count(path):
+    with open(path) as handle:
+        return sum(1 for line in handle if line.startswith("pattern "))
+
+
 def reset_patterns(path):
     """Numbers of the reset patterns in a pattern file"""
     found = set()
@@ -43,9 +49,10 @@ def reset_patterns(path):
     return found
 
 
-def draw(rows, seed, random_count, chain_count, per_cause, resets):
+def draw(rows, seed, random_count, chain_count, per_cause, resets, under=(), under_count=2):
     """Representative faults: detected ones per class and hazard, and
-    untestable ones per cause"""
+    untestable ones per cause, then held scan enables and faults under the
+    instance prefixes in under"""
     chooser = random.Random(seed)
     # A fault takes its representative's class, so every fault can be drawn
     by_class = defaultdict(list)
@@ -85,12 +92,28 @@ def draw(rows, seed, random_count, chain_count, per_cause, resets):
         for row in chooser.sample(sorted(pool, key=lambda item: int(item["fault"])), min(per_cause, len(pool))):
             taken.add(row["representative"])
             proofs.append((cause, row, "differ" if cause == "SRAM" else "equal"))
+
+    # Drawn last, so that the draws above do not change with them. The
+    # simulation starts from X, so a held scan enable mostly shows X at
+    # scan_out, which counts as a mismatch: its run confirms the site and
+    # the effect, not the grading.
+    held = [row for row in by_class[CHAIN] if row["role"] == "scan_enable" and row["value"] == "0"]
+    if held:
+        take(held, "scan enable held low")
+    if by_class[SHIFT]:
+        take(by_class[SHIFT], "detected in shift")
+    detected = [row for name in DETECTED for row in by_class[name]]
+    for prefix in under:
+        inside = [row for row in detected if row["site"].startswith(prefix)]
+        for _ in range(under_count):
+            take(inside, f"under {prefix}")
     return planted, proofs
 
 
-def run_planted(label, row, netlist, patterns, build_dir, threads):
-    """Plant one fault and apply the pattern that detects it, or the flush.
-    Returns (caught, detail)."""
+def run_planted(label, row, netlist, patterns, build_dir, threads, total):
+    """Plant one fault and apply the pattern that detects it, the flush, or
+    for a fault detected in shift the flush and every pattern up to the
+    load after the one that shows it. Returns (caught, detail)."""
     work = build_dir / f"fault{row['fault']}"
     work.mkdir(parents=True, exist_ok=True)
     faulty = work / "netlist.v"
@@ -100,6 +123,8 @@ def run_planted(label, row, netlist, patterns, build_dir, threads):
                str(patterns), "--build-dir", str(work / "run"), "--jobs", "1", "--threads", str(threads)]
     if row["class"] == CHAIN:
         command.append("--flush-only")
+    elif row["class"] == SHIFT:
+        command += ["--first", "1", "--count", str(min(int(row["pattern"]) + 1, total))]
     else:
         command += ["--patterns-only", "--first", row["pattern"], "--count", "1"]
     log = work / "apply.log"
@@ -126,12 +151,20 @@ def main():
     parser.add_argument("--per-cause", type=int, default=3, help="untestable faults of each cause")
     parser.add_argument("--proofs", help="write the untestable draws here as SITE, VALUE, EXPECTED")
     parser.add_argument("--draw-only", action="store_true", help="write the proof list and plant nothing")
+    parser.add_argument("--include-under", action="append", default=[], metavar="PREFIX",
+                        help="also draw detected faults whose site starts with PREFIX (repeatable)")
+    parser.add_argument("--include-count", type=int, default=2, help="faults drawn under each prefix")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     rows = read_faults(args.faults)
-    planted, proofs = draw(rows, args.seed, args.random, args.chain, args.per_cause, reset_patterns(args.patterns))
+    try:
+        planted, proofs = draw(rows, args.seed, args.random, args.chain, args.per_cause,
+                               reset_patterns(args.patterns), args.include_under, args.include_count)
+    except ValueError as error:
+        say(f"FAIL ({error})")
+        sys.exit(1)
     build_dir = Path(args.build_dir)
     build_dir.mkdir(parents=True, exist_ok=True)
 
@@ -147,13 +180,19 @@ def main():
 
     if args.draw_only:
         return
+    total = pattern_count(args.patterns)
     say(f"planting {len(planted)} faults, each of which must fail")
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda item: run_planted(item[0], item[1], args.netlist, args.patterns, build_dir,
-                                                         args.threads), planted))
+                                                         args.threads, total), planted))
     missed = 0
     for (label, row), (caught, detail) in zip(planted, results):
-        where = "flush" if row["class"] == CHAIN else f"pattern {row['pattern']}"
+        if row["class"] == CHAIN:
+            where = "flush"
+        elif row["class"] == SHIFT:
+            where = f"flush and patterns 1 to {min(int(row['pattern']) + 1, total)}"
+        else:
+            where = f"pattern {row['pattern']}"
         say(f"  {'caught' if caught else 'MISSED'}: {label}: {row['site']} stuck-at-{row['value']} "
             f"({row['unit']}), {where}: {detail}")
         missed += not caught
