@@ -254,10 +254,118 @@ checks. The sixth circuit, a two-flop chain with a DEF written for it, was
 added after this run (commit ``2ad9f81``): the chain comparison passes
 the DEF as built and fails it with the flops swapped.
 
+SCE grading
+-----------
+
+A scan flop whose ``SCE`` is stuck at 0 takes its functional input in
+shift (for ``sedfxtp``, ``DE ? D : Q``), so its chain is cut there. Where the
+data enable or the data comes from a register after the cut, the flush
+graded three-valued from an unknown start keeps that register X, and release
+1.3 left 8,658 such faults possibly detected. Taking the chain contents as
+known does not help, because in the faulty machine the flops after the cut
+never hold the loaded values.
+
+The generator now grades every fault left possibly detected or not detected
+that holds scan flops' ``SCE`` low, on the pin itself or on the scan enable's
+buffers where every load is such a pin. It simulates the flush and the first
+8 patterns in tester order from an unknown start, three-valued, with one
+rule added: in the fault's machine, a chain register at or after the last
+cut of its chain, or on another chain, takes the good value wherever a later
+compare of the same shift checks the bit it holds. Those registers shift to
+``scan_out`` unchanged, so in every faulty machine that passes the compares
+they hold exactly those values. A known value other than the good one there,
+or a known difference at a compared bit, shows that every faulty machine
+fails a compare. Registers before the cut are never pinned. A fault settled
+in the flush counts as detected by the chain test, one settled in the shifts
+of a pattern's load and unload goes to the new class "detected in shift",
+and coverage counts both. Before grading, the generator holds each pin of
+the flush and of pattern 1 against the compare it relies on, and the good
+machine against every expected bit of the file.
+
+On release 1.3's netlist, ``make atpg`` at commit ``648bf12`` with
+``ATPG_DIR`` set to a folder of its own and ``ATPG_THREADS=8`` took 811 s, of
+which the grading took 32 s; an earlier run of the same grading took 789 s.
+The pattern file came out byte for byte as released (SHA-256
+``f40933c2852a``), and ``faults.tsv`` the same in both runs::
+
+   atpg: scan enables held low: 9041 faults left, 8653 on an SCE pin and 388 on the scan enable's buffers
+   atpg: scan enables held low: 11385324 pins of the flush and pattern 1 match the compares they rely on (795.8 s)
+   atpg: scan enables held low: 9023 detected by the flush and 16 in the shifts of patterns 1 to 8 (13085 cycles), 2 left (809.5 s)
+
+Every one of the 8,658 ``SCE`` stuck-at-0 faults is detected by the flush.
+Of the faults on the scan enable's buffers, 746 (uncollapsed) are detected
+by the flush and 32 in shift, all by patterns 1 to 8. Grading 64 patterns
+settled no more. The two left, ``scan_en_tree_0_5/A`` and
+``scan_en_tree_0_310/A`` stuck at 0, hold 22 and 32 flops low.
+
+================================== ===================== =====================
+Class (uncollapsed / collapsed)    Before                After
+================================== ===================== =====================
+detected by capture                232,698 / 139,631     232,698 / 139,631
+detected by the chain test         62,006 / 59,647       71,410 / 68,670
+detected in shift                  none                  32 / 16
+possibly detected                  9,919 / 9,434         483 / 395
+unused, tied, redundant            2,877 / 2,259         2,877 / 2,259
+ATPG-untestable                    6,996 / 2,400         6,996 / 2,400
+fault coverage, uncollapsed        93.71%                96.71%
+test coverage, uncollapsed         94.57%                97.60%
+test coverage, collapsed           94.39%                98.68%
+================================== ===================== =====================
+
+By unit, the test coverage of every logic unit (decoder, cell timer,
+real-time counter, flow update, tree, grant stage, refresh) is now 100.00%,
+clocking and reset stays at 97.24%, scan rises from 58.44% to 97.76% and the
+SRAM wrappers from 30.65 to 32.74% to 33.50 to 35.73%. Of the 483 faults
+still possibly detected, 336 are the read registers' ``DE`` stuck at 1,
+which take the unknown SRAM output in capture, and 147 are in scan and
+clocking and reset (the top of the scan enable's tree, which also drives the
+clock gates, and the clock gates' own ``SCE``). The block is 0.40 points
+short of 98%: of the 7,479 faults that count against test coverage, 7,325
+are in the SRAM wrappers.
+
+``make atpg-sim`` passed on the same folder (flush 9,608 bits and 4,873
+patterns 45,721,254 bits, 0 mismatches, 121 s), as did ``make
+atpg-bad-inputs`` (16 passed). ``make atpg-planted`` with ``ATPG_PLANTED_ARGS``
+of ``--jobs 4 --include-under 'u_lane[2].u_param_ram.'`` caught 19 of 19,
+among them a held ``SCE`` and a fault detected in shift::
+
+   check_faults:   caught: scan enable held low: u_lane[0].u_tree.level1_data[43][11]$_DFFE_PP_/SCE stuck-at-0 (lane 0 tree), flush: 1201 mismatches, exit 1
+   check_faults:   caught: detected in shift: scan_en_tree_0_30/X stuck-at-0 (scan), flush and patterns 1 to 9: 30442 mismatches, exit 1
+
+Those two runs start from X and mostly show X at ``scan_out``, which the
+bench counts as a mismatch, so they confirm the site and the effect but not
+the grading. The grading rests on the check in ``make atpg-checks``, which
+grades a netlist of two 3-flop chains against every one of its 64 start
+states: flop ``f`` takes its data enable from ``b`` after its cut and passes
+every compare from 56 starts, so it must not be counted, and it is not; flop
+``w`` takes its data enable from ``y`` after its cut and fails from every
+start, and it is counted detected by the flush; 410 faults counted detected
+over 60 random pattern sets all fail from every start. A grading that takes
+the loaded contents as known counts ``f`` detected, and the check fails on
+it (``test_scan_enable.py --bad-grader``)::
+
+   test_scan_enable: FAIL: grading with loaded contents: f/SCE stuck-at-0, whose data-enable register b lies after the cut, is not counted detected (counted at cycle 21)
+
+Three checks were made by hand outside the repository, and are not part of
+the flow. A sample of 61 faults settled in the flush
+(``u_lane[0].u_flow_update.eligible[107]$_DFFE_PP0P_/SCE`` and 60 drawn at
+random) was unrolled over the flush with every start state symbolic and
+given to the SAT solver: no start state passes the compares of any of them,
+while four of the same sites stuck at 1, which leave the shift as it is,
+pass. Three faults detected in shift and
+``eligible[107]`` were simulated two-valued on the model from 64 random
+start states each, and every start failed. The netlist simulator with a
+random two-state start ran the two planted faults above: the held ``SCE``
+failed the flush with 597 or 604 mismatches, all binary, for three seeds,
+and the fault detected in shift failed flush and patterns 1 to 9 with 6,627
+and 6,719 for two seeds, while the good netlist passed both from random
+starts.
+
 Not measured
 ------------
 
 No delay-fault or at-speed pattern exists, the SRAM arrays have no memory
 test, and the frozen database has no patterns. The patterns were simulated in
 zero delay; their timing is the sign-off of ``scan_shift`` and
-``scan_capture``. Possibly detected faults were not graded further.
+``scan_capture``. Possibly detected faults other than the held scan enables
+(section SCE grading) were not graded further.
