@@ -240,11 +240,14 @@ eco-tp-channel-usage:
 	@$(MAKE) --no-print-directory channel-usage CHANNEL_DB=$(TP_DIR)/route/route.odb CHANNEL_DIR=$(TP_DIR)/channel_usage
 
 # Equivalence of the final netlist with the patched RTL, with test_mode low
-# and with test_mode high and scan_en low
+# and with test_mode high and scan_en low, then the second proof's bad
+# inputs made from the final netlist, a tap moved to another lane's net and a
+# gate on scan_en, each of which must differ
 eco-tp-equiv: $(TP_DIR)/final/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco-tp-equiv-low NETLIST=$(TP_DIR)/final/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-tp-equiv-high NETLIST=$(TP_DIR)/final/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-tp-equiv-bad NETLIST=$(TP_DIR)/final/final.v || status=1; \
 	exit $$status
 
 # Stuck-at patterns of the test-point database, by the same rules as the
