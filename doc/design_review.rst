@@ -13,7 +13,10 @@ the pattern generator as it was built and run (G1 to G4), with the design
 unchanged. Release 1.3's plan to close the frozen database in every mode and
 in global routing was read against the scripts and records (S1 to S5 of its
 own section), and the change as built against its runs (T1 to T4), with the
-RTL unchanged. Each finding has a test or a run that covers it. Bench runs are
+RTL unchanged. Release 1.4's plan of test points by functional ECO was read
+against the coverage report, the ECO's scripts and the floorplan (P1 to P5
+of its own section), and the stage as built against its runs (U1 to U8).
+Each finding has a test or a run that covers it. Bench runs are
 named as in ``design.json``.
 
 .. list-table::
@@ -187,6 +190,77 @@ to T4.
      - medium
      - Listed (signoff/pending and README), with the attempts.
      - Run record Closure: global routing overflow.
+
+Release 1.4
+-----------
+
+The plan to raise the hand-off database's stuck-at coverage by a graded
+chain test and SRAM test points added by functional ECO was read once
+against the requirements, the coverage report (run record Stuck-at patterns)
+and the ECO's scripts and floorplan (P1 to P5 below, labels of that review,
+apart from the P1 to P6 above). The project's own review of the stage as
+built added U1 to U8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1. The 98% aim rested on grading ``SCE`` stuck-at-0 faults with every chain's contents known, which a chain cut at the fault never holds: ``u_lane[0].u_flow_update.eligible[107]``'s data-enable register lies after its cut.
+     - high
+     - The generator grades those faults by a three-valued simulation of the flush and the first 8 patterns in tester order, from an unknown start, in which a chain register at or after the cut takes the good value only where a later compare of the same shift checks that bit. On release 1.3's netlist 9,023 of 9,041 collapsed faults (8,653 ``SCE`` pins, 388 scan-enable buffers) are detected by the flush and 16 in shift, test coverage 94.57% to 97.60% uncollapsed, the pattern file unchanged. Classes and formulas are release 1.2's, with a class "detected in shift".
+     - ``atpg/tests/test_scan_enable.py`` in ``make atpg-checks`` (CI): a flop whose enable register lies after its cut is not counted detected, and ``--bad-grader`` (loaded contents known) counts it and fails the check; run record Stuck-at patterns, section SCE grading.
+   * - P2. Test points next to the SRAM pins would land in the rowless channel, and a tapped net is rerouted whole.
+     - high
+     - Each net is tapped at its driver, the test points are placed from their taps' drivers into the lane's logic strip or the rows above its SRAMs, and the stage stops if a test-point cell lands anywhere else. Zero overflow stays the target.
+     - The stage's own area check (``insert.tcl``); ``make eco-tp-channel-usage`` (channel usage unchanged from the start); overflow listed in ``signoff/pending`` with three attempts.
+   * - P3. Synthesis removes test points that drive nothing, and neither planned proof sees a tap on the wrong net or a gate on the wrong enable.
+     - medium to high
+     - A keep attribute on the observe registers and on the gated taps. The checker also ignores registers that nothing reads, so each proof gives both designs ports carrying the observe registers' data inputs. A third proof with ``test_mode`` high and ``scan_en`` low.
+     - ``make eco-tp-equiv`` on the routed netlist: both proofs equal, a tap moved to lane 1's net differs at ``observe_lane0_state[1]``, a gate on ``scan_en`` at ``observe_lane2_param[3]``; ``make eco-tp-equiv-rtl`` and its bad inputs.
+   * - P4. Nothing held the kit-update ECO database as released while the ECO's shared scripts changed.
+     - medium
+     - ``flow/eco.sha256`` and ``make eco-frozen-check`` in ``make signoff`` and CI. The fix of review T2 was accepted with the checksums holding.
+     - ``make eco-frozen-check`` (CI and sign-off); run record ECO checksums and tie check.
+   * - P5. A copied goal that takes the frozen layout's 2,475 barred instances off a stage started from the ECO database passes up to about 4,700 changes.
+     - medium
+     - The stage is counted once against the frozen layout with the project's rules (bounded at 6%), and the configuration's own goal counts it against its start with no barred count and the start's base (39,420).
+     - ``make eco-tp-check`` (both counts) and sign-off's goals check on ``cell_scheduler_eco_tp``.
+   * - U1. Synthesis moved ``test_mode`` behind the XOR trees (``tm & ^taps``), so the trees toggled in ``func``.
+     - medium
+     - The gated taps carry a keep attribute, so each tap has its own AND gate.
+     - The test-point netlists (51 and 50 AND gates); ``make eco-tp-bench`` (observe registers stay 0 with ``test_mode`` low).
+   * - U2. The checker left the 56 observe registers unpaired, since nothing reads them, and passed a netlist with a tap on lane 1's net.
+     - high
+     - The observe ports of P3.
+     - ``make eco-tp-equiv`` bad inputs.
+   * - U3. A target-specific setup aim on the test-point timing was inherited by its prerequisites, so each call flipped the kit-update ECO's digests and rebuilt it.
+     - medium
+     - The aim is private to its target.
+     - ``make eco-frozen-check`` after the test-point checks.
+   * - U4. Seven new flops on one drive-8 leaf raised its clock-pin slew from 100 to 141 ps at tt, and two flops left by their XOR trees still added up to 30 fF of leaf wire.
+     - medium
+     - At most two new flops a leaf, each placed by the leaf's driver.
+     - ``make eco-tp-slew`` (129.4 ps at tt) and sign-off's clocks check.
+   * - U5. The repair on the routed layout could not legalize with the fill in place (DPL-0038).
+     - medium
+     - The fill is taken out first; routing puts it back.
+     - The stage's run log.
+   * - U6. The router's antenna repair shifted two start cells by a site to make room for its diodes.
+     - low
+     - The start's cells are locked through routing and placed again after it.
+     - ``make eco-tp-check`` (0 moved against the start).
+   * - U7. The chains cross the die in columns, and only three of eight pass the lanes' logic strips, so even chain lengths (1,191 each) send 38 of the 56 new flops to chains in the tree strip, with scan links up to about 2.5 mm long.
+     - low
+     - Not changed: the links are buffered by the stage and timed in ``scan_shift``; tester time follows the longest chain.
+     - Sign-off's slack check in ``scan_shift``; ``make eco-tp-atpg`` (chain lengths).
+   * - U8. The repair in ``func`` leaves the test controls free, so it times the test-point paths at the functional clock, where they never run, and may size them up.
+     - low
+     - Not changed; the few changes count in the share.
+     - ``make eco-tp-check``.
 
 Checked and found sound
 -----------------------

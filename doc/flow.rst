@@ -42,11 +42,18 @@ Target                  Result
                         ``build/cell_scheduler_eco/channel_usage/``
 ``eco-signoff-scripts`` the project's sign-off scripts on the ECO database, with the
                         overflow of the ECO's own global routing
+``eco-tp-layout``       the test-point database in ``build/cell_scheduler_eco_tp/final/``
+``eco-tp-checks``       its own checks: changed shares, timing, clocks, equivalence,
+                        the test points' testbench
+``eco-tp-atpg``         its stuck-at patterns, in ``build/cell_scheduler_eco_tp/atpg/``
+``eco-tp-slew``         clock-pin slews of the kit-update ECO and test-point layouts
+``eco-tp-channel-usage`` channel usage after the test-point stage's routing
+``eco-tp-signoff-scripts`` the project's sign-off scripts on the test-point database
 ``ci-place``            the flow through global placement, then its checks
 ``equiv``               the placed netlist proved against the RTL
 ``early``               sign-off's constraint and tap checks on the placed design
-``signoff``             both databases, both sign-offs and the project's scripts
-``handoff``             the views for the chip's top level, for both databases
+``signoff``             the three databases, their sign-offs and the project's scripts
+``handoff``             the views for the chip's top level, for the three databases
 ======================= ===================================================================
 
 Each stage folder holds a digest of the stage's inputs (``inputs.sha256``):
@@ -218,6 +225,65 @@ must leave the ECO, 0.05 ns above the design's own 0.4 ns. The project's
 sign-off scripts run on the ECO database too (``make eco-signoff-scripts``,
 which ``make signoff`` calls), without their bad inputs and with the overflow
 step (``signoff-congestion``) on the ECO's routing log.
+
+Test-point ECO
+--------------
+
+The test points around the SRAMs come as a functional ECO on the routed
+kit-update ECO database. ``eco/test_points.mk`` applies the patch in
+``eco/`` to a copy of the frozen RTL, synthesizes the copy as the frozen RTL
+was (sign-off's reference netlist) and synthesizes the test-point module
+alone at 51 and 50 taps. ``flow/eco_tp.mk`` then runs these stages in
+``build/cell_scheduler_eco_tp/``:
+
+============ ================================================================
+Stage        What it does
+============ ================================================================
+``start``    the kit-update ECO database, with its instances listed as the
+             route stage compares them and the base of the changed share
+``insert``   ``flow/eco_tp/insert.tcl``: the test points' cells of each SRAM,
+             the seven decoder leaves split, the new flops clocked, given
+             ``scan_en`` and stitched, the new cells legalized alone
+``buffer``   ``flow/eco_tp/buffer.tcl``: slew and load of the new nets on
+             estimates from the placement, every other net and cell held
+``repair``   the kit-update ECO's repair script, unchanged, in the three modes
+``route``    the ECO's route script, unchanged, with the start's cells locked
+``fix``      the routed layout extracted with the updated rules and repaired
+             once more on those parasitics
+``final``    routed again, and the GDS merged
+============ ================================================================
+
+Each cell of a test point is first placed at the mean of what it connects
+to, with its taps' drivers fixed, and then moved into its lane's logic strip
+or the rows above its SRAMs. The stage stops if the legalizer leaves a
+test-point cell anywhere else, such as the west channel, the tree strip or
+the channel between the SRAMs. A new flop is clocked from a leaf of its
+lane's tree that stays within the sink count of that tree's largest leaf and
+takes at most two new flops, and it stands by the leaf's driver, so that the
+leaf gains little wire. ``scan_en`` comes from the nearest leaf of its buffer
+tree. The flops are stitched into all eight chains, so that every chain ends
+with 1,191 flops: the pairs of flop and chain are taken cheapest first, by
+the detour that the flop adds to a link between two flops of the core's
+clock.
+
+The seven leaves below ``clknet_2_2__f_clk_spine_core_2_net`` in the
+decoder's region set the kit-update ECO database's worst clock-pin slews
+(135 to 147.5 ps at tt). Each is split by a copy of its driver on the same
+input net, which takes the half of the sinks farther from it and stands at
+their mean place, inside the decoder's region.
+
+The new nets have no extracted parasitics when the ECO's repair runs, so the
+buffer stage first repairs their slew and load on estimates. After routing,
+the layout is extracted and repaired once more, since a tapped net's new
+branch can leave its SRAM pin's slew over the limit, which the repair before
+routing cannot see. The router's antenna repair shifts neighbouring cells to
+make room for its diodes, so the start's cells are locked while it runs and
+placed again after it.
+
+``make eco-tp-check`` counts the changed share twice with
+``scripts/check_eco.py``: against the frozen layout, with the kit update's
+barred replacements left out and a bound of 6%, and against the start. The
+test-point timing check judges setup at ss against 0.4 ns.
 
 Size
 ----

@@ -252,8 +252,10 @@ eco-tp-equiv: $(TP_DIR)/final/final.gds
 
 # Stuck-at patterns of the test-point database, by the same rules as the
 # kit-update ECO's, with planted faults drawn from the test points too
+TP_PLANTED_UNDER := u_lane[1].u_state_ram.u_test_points. u_lane[2].u_param_ram.u_test_points.
 TP_ATPG = $(MAKE) --no-print-directory ATPG_DIR=$(TP_DIR)/atpg ATPG_NETLIST=$(TP_DIR)/final/final.v \
-          ATPG_DATABASE=$(TP_DIR)/final/final.def
+          ATPG_DATABASE=$(TP_DIR)/final/final.def \
+          ATPG_PLANTED_ARGS="$(foreach prefix,$(TP_PLANTED_UNDER),--include-under '$(prefix)')"
 TP_ATPG_TARGETS := eco-tp-atpg eco-tp-atpg-sim eco-tp-atpg-bad-inputs eco-tp-atpg-planted eco-tp-atpg-proofs
 .PHONY: $(TP_ATPG_TARGETS)
 
