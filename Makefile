@@ -600,9 +600,12 @@ flow-checks:
 # Every landing: each step runs even after a failure, and the last line counts them.
 # The last steps rebuild the frozen database, overflow check included, and the
 # ECO database from it, compare both with their checksums and hold the frozen
-# database's pins and outline to release 1.2's.
+# database's pins and outline to release 1.2's. The test points' testbench
+# and RTL proof need no layout; the test-point stage then runs on the
+# rebuilt ECO database, with its changed shares.
 CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check \
-           eco-frozen-check pins-frozen signoff-pins-bad-inputs
+           eco-frozen-check pins-frozen signoff-pins-bad-inputs eco-tp-bench eco-tp-equiv-rtl eco-tp-layout \
+           eco-tp-check
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)

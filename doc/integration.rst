@@ -9,11 +9,14 @@ the block does at its ports is in the interface document.
 Databases
 ---------
 
-The block has two routed databases with the same outline, pins and SRAM
+The block has three routed databases with the same outline, pins and SRAM
 placement. The frozen database is the layout that closed the design, on the
 kit as it stood. The ECO database is the frozen one brought onto the updated
 kit (barred cells replaced and the timing repaired under the higher met1 to
 met3 capacitance), and it is signed off with the updated extraction rules.
+The test-point database is the ECO database with the SRAM test points of
+release 1.4 added by a functional ECO (specification, SRAM test points), on
+the same updated kit.
 
 ========== ======================================= ==========================================
 Database   Layout                                  Sign-off parasitics
@@ -22,13 +25,21 @@ frozen     ``build/cell_scheduler/final/``         ``build/signoff/cell_schedule
                                                    kit's extraction rules
 ECO        ``build/cell_scheduler_eco/final/``     ``build/signoff/cell_scheduler_eco/``, the
                                                    updated rules
+test-point ``build/cell_scheduler_eco_tp/final/``  ``build/signoff/cell_scheduler_eco_tp/``,
+                                                   the updated rules
 ========== ======================================= ==========================================
 
-The ECO database is the current one, since it has passed its sign-off on the
-updated kit, and you take its views for the chip. A later ECO database takes
-its place only once its own sign-off passes. The frozen database stays as the
-reference of the closure, and its views are built beside the ECO's so that
-you can compare the two.
+The test-point database is the current one, since it has passed its
+sign-off on the updated kit, and you take its views and its stuck-at
+patterns for the chip. Nothing changes at its pins: the outline, every pin's
+position, layer and order, the met5 supply pins and the port budgets are
+those of release 1.2's abstract, which the ECO database's views also carry.
+Its netlist has 56 more registers (the test points' observe registers, in
+the scan chains), and its patterns replace the ECO database's. A later
+database takes its place only once its own sign-off passes. The frozen and
+ECO databases stay as the references of the closure and of the kit update,
+and their views are built beside the test-point database's so that you can
+compare them.
 
 Outline and pins
 ----------------
@@ -143,23 +154,27 @@ own timing of the test modes, since the views leave it to you.
 Stuck-at patterns
 -----------------
 
-The ECO database comes with its stuck-at patterns, which ``make handoff``
-writes as ``cell_scheduler_patterns.txt`` beside its views (``make atpg``
-makes them alone). The tester applies them with ``test_mode`` high and one
+The test-point database and the ECO database each come with their stuck-at
+patterns, which ``make handoff`` writes as ``cell_scheduler_patterns.txt``
+beside each one's views (``make eco-tp-atpg`` and ``make atpg`` make them
+alone). The tester applies them with ``test_mode`` high and one
 25 MHz clock on both clock pins, as the interface document gives (Cell
 scheduler interface, section Test mode):
 
-#. the chain test, a flush of 2,385 shift cycles with ``scan_en`` high,
-#. each pattern in turn: a load of 1,188 shift cycles (the longest chain) with
-   ``scan_en`` high, during which the previous pattern unloads, then either a
+#. the chain test, a flush of 2,391 shift cycles (2,385 on the ECO
+   database) with ``scan_en`` high,
+#. each pattern in turn: a load of 1,191 shift cycles (the longest chain,
+   1,188 on the ECO database) with ``scan_en`` high, during which the previous pattern unloads, then either a
    capture cycle (``scan_en`` low, the inputs forced, the outputs strobed, one
    rising edge) or, for a reset pattern, three periods with the clock stopped
    low and both resets pulsed low in the second,
-#. a last unload of 1,188 shift cycles.
+#. a last unload of as many shift cycles.
 
-The set of release 1.3 holds 4,873 patterns, 4,871 of them capture and 2
-reset patterns. At 40 ns a cycle that is 5,797,574 cycles or 232 ms of tester
-time, 47.6 us a capture pattern. A chain shorter than the longest gets its load after
+The set of the test-point database (release 1.4) holds 4,890 patterns, 4,888
+of them capture and 2 reset patterns, with a flush of 2,391 cycles and loads
+of 1,191 cycles. At 40 ns a cycle that is 5,832,466 cycles or 233 ms of
+tester time, 47.7 us a capture pattern. The ECO database's set of release
+1.3 held 4,873 patterns in 232 ms. A chain shorter than the longest gets its load after
 padding cycles, and its unload is compared in the first cycles only.
 
 The file is plain text, one statement a line; a line that starts with ``#`` is
@@ -233,19 +248,20 @@ constraints of the three modes are ``flow/cell_scheduler.sdc``,
 Hand-off views
 --------------
 
-You build the views of both databases with::
+You build the views of the three databases with::
 
    make handoff
 
 The target reads each database's final files and its own sign-off's
 parasitics, builds the views of the frozen database into
-``build/cell_scheduler/handoff/`` and those of the ECO database into
-``build/cell_scheduler_eco/handoff/``, checks each folder, and ends with a
+``build/cell_scheduler/handoff/``, those of the ECO database into
+``build/cell_scheduler_eco/handoff/`` and those of the test-point database
+into ``build/cell_scheduler_eco_tp/handoff/``, checks each folder, and ends with a
 line that counts the databases that passed. It runs no stage of the flow. A
 database whose final files are missing, or whose parasitics are missing or
 older than its layout, fails with that file named, so you sign a database off
-before you build its views. ``make handoff-views HANDOFF_DATABASE=eco`` (or
-``frozen``) builds one of them. None of the views is committed.
+before you build its views. ``make handoff-views HANDOFF_DATABASE=eco_tp`` (or
+``eco`` or ``frozen``) builds one of them. None of the views is committed.
 
 =================================== ==========================================
 File                                Contents
@@ -268,7 +284,7 @@ File                                Contents
 ``power.rpt``                       workload and idle power at
                                     ``ss_100C_1v60`` and ``tt_025C_1v80``
 ``checks.rpt``                      summary of the checks below
-``cell_scheduler_patterns.txt``     stuck-at patterns (ECO database only)
+``cell_scheduler_patterns.txt``     stuck-at patterns (ECO databases only)
 ``cell_scheduler_patterns.json``    their generator's summary: counts per
                                     class and unit, pattern count, run time
 =================================== ==========================================
@@ -397,7 +413,7 @@ without a ``scan_out`` arc, a SPEF with one net left out or extracted
 with other rules, or a timing report without a table, and fails unless the
 check fails every one of them and passes the views as built.
 
-For the ECO database ``make handoff`` also applies the flush and every
+For each ECO database ``make handoff`` also applies the flush and every
 pattern to the final netlist in gate-level simulation with the kit's cell and
 SRAM models, through the ports and with the tester's cycle, and fails on any
 mismatch of an unmasked bit, on a run that does not finish, or on fewer bits

@@ -826,3 +826,40 @@ Target                   Check
 A tap gated by ``scan_en`` in place of ``test_mode`` is the same in
 ``eco-tp-equiv-rtl`` and ``eco-tp-equiv-low``, where both are 0. The high proof
 holds ``test_mode`` at 1 and tells it apart.
+
+Layout of the test points
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test points reach the layout as a functional ECO on the routed ECO
+database, which stays as released (``flow/eco.sha256``). The stage
+(``flow/eco_tp.mk``, described in the flow document) places the cells of
+both test-point netlists beside the drivers of their taps, in the lane's
+logic strip or the rows above its SRAMs and never in the west channel or the
+channel between the SRAMs, moves no cell of its start, clocks each observe
+register from a leaf of its lane's tree and stitches it into a scan chain.
+It must meet these targets, with the updated extraction rules:
+
+============================================ ===============================
+Target                                       Bound
+============================================ ===============================
+setup slack in ``func`` at ss                at least 0.4 ns
+hold slack, every mode and corner            at least 0
+clock-pin slew at tt                         at most 135 ps
+clock insertion delay, each tree             at most 3.3 ns
+changed share against the frozen database,   at most 6%
+barred replacements left out
+cells of the start moved                     none
+macros, pins and outline                     those of release 1.2
+barred cells                                 none
+chain lengths                                within a few flops of each
+                                             other
+stuck-at test coverage, uncollapsed          at least 98% (aim)
+============================================ ===============================
+
+The configuration's own goal counts the stage against its start, with no
+barred count taken off and the start's base (its logic instances and
+antenna diodes). In ``func`` the test points are off by case analysis on
+``test_mode`` and only their load on the tapped nets is timed, and in
+``scan_capture`` their paths are timed at the scan clock. The same stage
+splits the seven leaves of the core tree that set the ECO database's worst
+clock-pin slews.
