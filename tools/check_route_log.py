@@ -45,9 +45,28 @@ def parts(text):
             yield (report.group(1) if report else "pass"), part
         return
     begin = 0
+    number = 0
     for number, found in enumerate(CALL_END.finditer(text), 1):
         yield f"call {number}", text[begin:found.end()]
         begin = found.end()
+
+    # The run-time line is left out of a call that takes under 0.1 s. Router
+    # messages after the last one form a call of their own where the script
+    # went on after them, and a cut-off run where the log ends in them.
+    lines = text[begin:].splitlines(keepends=True)
+    taken = 0
+    if not number:
+        # Skip the preamble ahead of a log's only call
+        while taken < len(lines) and not ROUTER_MESSAGE.search(lines[taken]):
+            taken += 1
+        lines = lines[taken:]
+        taken = 0
+    while taken < len(lines) and (ROUTER_MESSAGE.search(lines[taken]) or lines[taken].startswith("wrote ")
+                                  or not lines[taken].strip()):
+        taken += 1
+    chunk = "".join(lines[:taken])
+    if ROUTER_MESSAGE.search(chunk) and taken < len(lines):
+        yield f"call {number + 1}", chunk
 
 
 def passes(text):

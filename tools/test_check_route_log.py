@@ -39,6 +39,15 @@ CASES = {
     "own script, clean routes read in": (END + OVER.format(1, 1) + END, 1, "ends with 1 tracks of overflow"),
     "own script, cut off in a call": (READ + END + "[INFO GRT-0752] Incremental routing of 8 nets\n", 1,
                                       "no global routing pass"),
+    "own script, fast call without run time": (READ + END + "[INFO GRT-0752] Incremental routing of 8 nets\n"
+                                               + OVER.format(1, 1) + "wrote /r/congestion.rpt\n"
+                                               + "route: 12 nets touched\n", 1, "ends with 1 tracks of overflow"),
+    "own script, one fast call": ("read /b/locked.odb\n" + "[INFO GRT-0752] Incremental routing of 8 nets\n"
+                                  + OVER.format(1, 1) + "route: 12 nets touched\n"
+                                  + "[INFO GRT-0012] Found 3 antenna violations.\n", 1,
+                                  "ends with 1 tracks of overflow"),
+    "own script, fast clear call without run time": (READ + END + CLEAR + "route: 12 nets touched\n", 0,
+                                                     "call 2: 0 tracks"),
 }
 
 
