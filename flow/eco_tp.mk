@@ -49,8 +49,11 @@ TP_TAP_WEIGHT := 2
 # The seven leaves below clknet_2_2__f_clk_spine_core_2_net, in the
 # decoder's region, set the worst clock-pin slews of the kit-update ECO
 # database (135 to 147.5 ps at tt, against 125 ps or less on every other
-# leaf), because their sinks spread over the sparse region.
-TP_SPLIT_LEAVES := $(foreach leaf,13 14 15 16 17 18 19,clknet_leaf_$(leaf)_clk_spine_core_2_net)
+# leaf), because their sinks spread over the sparse region. With those split,
+# lane 0's two heaviest leaves, 40 and 39 sinks on one clkinv_16 each, came
+# next at 135.7 ps in sign-off (129.4 and 122.8 ps in eco-tp-slew).
+TP_SPLIT_LEAVES := $(foreach leaf,13 14 15 16 17 18 19,clknet_leaf_$(leaf)_clk_spine_core_2_net) \
+                   $(foreach leaf,21 22,clknet_leaf_$(leaf)_clk_spine_lane0_2_net)
 
 eco-tp-insert: $(TP_DIR)/insert/insert.odb
 

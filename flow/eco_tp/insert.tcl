@@ -315,14 +315,14 @@ foreach leaf_name $::env(SPLIT_LEAVES) {
   set new_net [odb::dbNet_create $block $new_net_name]
   $new_net setSigType CLOCK
   [$copy findITerm A] connect $input
-  [$copy findITerm X] connect $new_net
+  [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
   foreach iterm $moving {
     $iterm disconnect
     $iterm connect $new_net
   }
   place_at $copy {*}[mean_place $moving]
   dict set changed $new_name 1
-  lappend added [list $new_name [[$driver_inst getMaster] getName] core]
+  lappend added [list $new_name [[$driver_inst getMaster] getName] leaf]
   puts "insert: leaf $leaf_name split, [llength $moving] of [llength $sinks] sinks to $new_name"
   incr split_count
 }
@@ -383,7 +383,7 @@ legalize_changed $block $changed
 set outside 0
 foreach entry $added {
   lassign $entry name master lane
-  if {$lane ne "core" && ![inside_allowed $lane [$block findInst $name]]} {
+  if {$lane ne "leaf" && ![inside_allowed $lane [$block findInst $name]]} {
     puts "insert: $name lies outside lane $lane's logic strip and the rows above its SRAMs"
     incr outside
   }
