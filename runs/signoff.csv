@@ -44,17 +44,17 @@ cell_scheduler_eco_tp,bench_grant_rate_pct,100
 cell_scheduler_eco_tp,bench_port_to_tree_max_cycles,25
 cell_scheduler_eco_tp,bench_window_end_ns,289741
 cell_scheduler_eco_tp,bench_window_start_ns,43980.8
-cell_scheduler_eco_tp,cell_area_um2,555157
+cell_scheduler_eco_tp,cell_area_um2,555244
 cell_scheduler_eco_tp,core_area_um2,4.20535e+06
 cell_scheduler_eco_tp,die_area_um2,4.27858e+06
-cell_scheduler_eco_tp,eco_changed_pct,2.552
+cell_scheduler_eco_tp,eco_changed_pct,2.55961
 cell_scheduler_eco_tp,excepted_endpoints,6016
 cell_scheduler_eco_tp,exceptions,15
-cell_scheduler_eco_tp,hold_slack_ns,0.156131
+cell_scheduler_eco_tp,hold_slack_ns,0.156132
 cell_scheduler_eco_tp,max_delays_ns,19.2
 cell_scheduler_eco_tp,period_ns,12.8
-cell_scheduler_eco_tp,power_mw,127.269
-cell_scheduler_eco_tp,setup_slack_ns,1.21381
+cell_scheduler_eco_tp,power_mw,127.313
+cell_scheduler_eco_tp,setup_slack_ns,1.20125
 cell_scheduler_eco_tp,synth_cells,29934
 cell_scheduler_eco_tp,timed_endpoints,95258
-cell_scheduler_eco_tp,wire_length_um,4.15169e+06
+cell_scheduler_eco_tp,wire_length_um,4.15204e+06
