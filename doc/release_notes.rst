@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4's code is commit ``b58aa98``. It adds the test-point database,
+release 1.3's kit-update ECO database with SRAM test points added by a
+functional ECO, which chip integration takes in place of the kit-update ECO
+database, and configuration ``cell_scheduler_eco_tp`` that signs it off.
+The frozen database and the kit-update ECO database are those of release
+1.3: ``make final`` and ``make eco-route`` rebuild them to
+``flow/frozen.sha256`` and ``flow/eco.sha256``. The frozen RTL is that of
+``f4d3c4c``; the test points are a patch of a copy of it.
+
+What changed since 1.3:
+
+* The pattern generator grades a scan flop's ``SCE`` stuck at 0 over the
+  flush and the first 8 patterns with the faulty chain cut at the fault,
+  which settles almost all of them: release 1.3's netlist goes from 94.57% to
+  97.60% test coverage with the same pattern file.
+* ``eco/test_points.patch`` adds, in each SRAM wrapper, a gate on
+  ``test_mode`` for every macro input that logic drives and XOR compaction
+  into seven observe registers (specification, SRAM test points), with a
+  testbench and three equivalence proofs.
+* ``flow/eco_tp.mk`` places them on the routed kit-update ECO database,
+  stitches the 56 new flops into the chains (1,191 flops each), clocks them
+  from their lanes' leaves and splits nine clock leaves, which takes the
+  worst clock-pin slew at tt from 147.5 to 121.9 ps.
+* ``flow/eco.sha256`` holds the kit-update ECO database, compared by ``make
+  eco-frozen-check`` in ``make signoff`` and CI, and the ECO's placement
+  check no longer stops on a frozen cell beside a tie (review T2).
+* ``make handoff`` builds and checks the views of the three databases and
+  the patterns of both ECO databases; ``make signoff`` signs off all three.
+
+Open in this release: the last global-routing passes of the frozen flow (1
+track), the kit-update ECO (8) and the test-point stage (1) end over
+capacity, and the test-point database's 40,417 placed cells lie outside the
+outline check's 5% band round 38,000, all listed in ``signoff/pending``.
+
+Results: the three databases SIGNOFF PASS with the release bars, in three
+modes at three corners (runs ``signoff_frozen_1_4``, ``signoff_eco_1_4`` and
+``signoff_eco_tp_1_4``). The test-point database's stuck-at test coverage is
+98.35% uncollapsed, with 4,890 patterns passed on its netlist (run record
+Release 1.4).
+
 Release 1.3
 -----------
 
