@@ -5,8 +5,8 @@ Each run that decided something has a record in this folder. Slack is the
 worst over the modes and corners that the run timed, and overflow is global
 routing's last figure ahead of detailed routing; a dash means the run did not
 reach or measure it. ``signoff.csv`` holds the figures of the last recorded
-sign-off of each configuration (``cell_scheduler`` and
-``cell_scheduler_eco``), against which sign-off's record check compares.
+sign-off of each configuration (``cell_scheduler``, ``cell_scheduler_eco``
+and ``cell_scheduler_eco_tp``), against which sign-off's record check compares.
 
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
 Run                   Stage reached  WNS (ns)  TNS (ns) Hold     Overflow   DRC     Cell area    Record
@@ -75,4 +75,13 @@ ECO of 1.3            the netlist
 ECO checksums and     ECO route on   \-        \-       \-       8, 5, 6    0       \-           ``eco_checksums``
 tie check, 1.3,       three frozen
 seeds 2 and 7         layouts
+sign-off 1.4, frozen  sign-off       +1.497    0        +0.117   1          0       533,482      ``release_1_4``
+and kit-update ECO    (PASS, both)   +1.212             +0.156   8                  546,862
+SCE grading on the    patterns on    \-        \-       \-       \-         \-      \-           ``atpg``
+ECO of 1.3            the netlist
+test-point stage      final route,   +1.224    0        +0.156   5, 3, 49,  0       \-           ``release_1_4``
+trials, 1.4 (4)       timing                                     3
+sign-off 1.4,         sign-off on    +1.201    0        +0.156   1          0       555,240      ``release_1_4``
+test-point database   updated kit
+                      (PASS)
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
