@@ -15,7 +15,7 @@ in global routing was read against the scripts and records (S1 to S5 of its
 own section), and the change as built against its runs (T1 to T4), with the
 RTL unchanged. Release 1.4's plan of test points by functional ECO was read
 against the coverage report, the ECO's scripts and the floorplan (P1 to P5
-of its own section), and the stage as built against its runs (U1 to U8).
+of its own section), and the stage as built against its runs (U1 to U9).
 Each finding has a test or a run that covers it. Bench runs are
 named as in ``design.json``.
 
@@ -199,7 +199,7 @@ chain test and SRAM test points added by functional ECO was read once
 against the requirements, the coverage report (run record Stuck-at patterns)
 and the ECO's scripts and floorplan (P1 to P5 below, labels of that review,
 apart from the P1 to P6 above). The project's own review of the stage as
-built added U1 to U8.
+built added U1 to U9.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,10 @@ built added U1 to U8.
      - low
      - Not changed; the few changes count in the share.
      - ``make eco-tp-check``.
+   * - U9. The repair on the routed layout sized a start cell up (``rebuffer2325``, ``inv_12`` to ``inv_16``) and the legalizer moved it by 3.7 um, so one start cell moved, which sign-off counts and the project's count records as resized.
+     - low
+     - Not changed; the ECO's shared repair script legalizes the cells it resizes.
+     - Run record Release 1.4 (sign-off's ``cells_moved`` of 1).
 
 Checked and found sound
 -----------------------

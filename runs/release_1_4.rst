@@ -13,7 +13,7 @@ working checkout and signed off, each first with ``--record`` and then with
 
    SIGNOFF PASS cell_scheduler: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS cell_scheduler_eco: 32 passed; not applicable: rebuilt, levels
-   SIGNOFF PASS cell_scheduler_eco_tp: @TP_RELEASE@
+   SIGNOFF PASS cell_scheduler_eco_tp: 32 passed; not applicable: rebuilt, levels
 
 The three sign-offs ran in ``func``, ``scan_shift`` and ``scan_capture`` at
 ss, tt and ff, the two ECO configurations on the updated extraction rules.
@@ -174,8 +174,16 @@ lane 1's net differed at ``observe_lane0_state[1]``, a gate on ``scan_en``
 at ``observe_lane2_param[3]``. The test points' testbench passed, and the
 patched RTL with ``test_mode`` low equalled the frozen RTL.
 
-Project scripts on the test-point database (``make eco-tp-signoff-scripts``):
-@TP_SCRIPTS@
+The project's scripts on the test-point database (``make
+eco-tp-signoff-scripts``) passed but for two listed steps: scan shift, unknown
+outputs, clock trees, idle power (13.9% at ss; standard cells 48.22 mW at
+full load and 6.72 mW idle) and the released pins passed, and the overflow
+and the outline check's placed-cell count are listed in ``signoff/pending``::
+
+   5 passed, 2 listed as misses, 0 failed          (signoff-outline, signoff-congestion)
+
+Sign-off's IR drop on the test-point database is 0.089% (1.60 mV), against
+the kit-update ECO database's 0.090%.
 
 Clean checkout
 --------------
