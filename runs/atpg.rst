@@ -7,6 +7,25 @@ generator, which were then applied to the same netlist in gate-level
 simulation. The generator and its checks are those of commit ``66d87de``; the
 pattern file has SHA-256 ``381eda3044cb`` and came out the same in two runs.
 
+Release 1.4
+-----------
+
+The test-point database's final netlist (SHA-256 ``a09a483d377e``) got its
+patterns from the generator with the ``SCE`` grading below: 4,890 patterns
+(4,888 capture, 2 reset), pattern file SHA-256 ``3ad470dfce0e``, 814 s on 8
+threads. Test coverage is 98.35% uncollapsed (fault coverage 97.42%,
+collapsed test coverage 98.73%), over 320,284 faults: 239,859 detected by
+capture, 72,133 by the chain test, 30 in shift, 478 possibly detected, 726
+unused, 140 tied, 2,171 redundant and 4,747 ATPG-untestable (4,262 behind
+the SRAMs, 485 by ``test_mode``). The test points bring the SRAM wrappers
+from 33.5 to 35.7% to 56.1 to 60.8%, and are at 91.3 to 91.9% themselves,
+short of 100% by the ``test_mode`` input of each of their gates. Every
+pattern passed on the netlist (46,155,160 bits), the runner's 16 bad inputs
+behaved, 21 of 21 planted faults were caught (four in the test points of
+lane 1's state and lane 2's parameter SRAM), and 16 of 16 proofs of
+untestable faults came out as classed. The run record Release 1.4 gives the
+figures beside release 1.3's.
+
 Release 1.3
 -----------
 
