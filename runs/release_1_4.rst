@@ -185,6 +185,15 @@ and the outline check's placed-cell count are listed in ``signoff/pending``::
 Sign-off's IR drop on the test-point database is 0.089% (1.60 mV), against
 the kit-update ECO database's 0.090%.
 
+Hand-off
+--------
+
+``make handoff`` in the working checkout built and checked the views of the
+three databases and applied both ECO databases' patterns to their netlists,
+with bad inputs, planted faults and proofs (21 min)::
+
+   12 passed, 0 listed as misses, 0 failed
+
 Clean checkout
 --------------
 
