@@ -457,7 +457,14 @@ unknown, and both clock domains capturing on one edge. Read registers that
 load an unknown value are masked in the unload. A fault counts as detected
 only where the good and the faulty value are both known and differ at a
 strobed output or an unmasked unload bit, and as detected by the chain test
-only where a simulation of the flush itself shows it.
+only where a simulation of the flush itself shows it. A fault that stops a
+scan flop shifting (its ``SCE`` stuck at 0, or a scan-enable buffer that
+feeds only ``SCE`` pins) is graded by a three-valued simulation of the flush
+and the first 8 patterns in tester order from an unknown start, in which a
+chain register at or after the fault's cut takes the good value only where a
+later compare of the same shift checks that bit. It is detected by the chain
+test where the flush shows it, and detected in shift (a class of its own,
+counted as detected) where a pattern's load or unload does.
 
 Coverage counts stuck-at 0 and 1 on every pin of every logic cell and SRAM
 and on every port. Faults that are structurally undetectable (proved
