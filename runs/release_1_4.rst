@@ -197,7 +197,32 @@ with bad inputs, planted faults and proofs (21 min)::
 Clean checkout
 --------------
 
-@CLEAN@
+``make signoff`` from a clean checkout of ``b58aa98`` took 115 min 54 s and
+exited with 0. It rebuilt the frozen database and the kit-update ECO
+database to their checksums, the kit-update ECO's pattern file, and the
+test-point database's DEF, netlist and pattern file, all equal to the
+working checkout's (SHA-256 ``e1a4e7b64fb3``, ``a09a483d377e`` and
+``3ad470dfce0e`` for the last three)::
+
+   SIGNOFF PASS cell_scheduler: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   8 passed, 1 listed as misses, 0 failed          (make signoff-scripts)
+   check_frozen: PASS                              (make eco-frozen-check)
+   SIGNOFF PASS cell_scheduler_eco: 31 passed; not applicable: lock, rebuilt, levels
+   6 passed, 0 listed as misses, 0 failed          (make eco)
+   6 passed, 1 listed as misses, 0 failed          (make eco-signoff-scripts)
+   SIGNOFF PASS cell_scheduler_eco_tp: 31 passed; not applicable: lock, rebuilt, levels
+   5 passed, 0 listed as misses, 0 failed          (make eco-tp-checks)
+   5 passed, 2 listed as misses, 0 failed          (make eco-tp-signoff-scripts)
+
+The lock check has nothing to compare in a clone, which is why each count is
+one short of the working checkout's. ``make handoff`` in the same checkout
+then took 20 min 48 s and exited with 0 (12 passed, 0 listed as misses, 0
+failed): the views of the three databases, and both ECO databases' patterns
+passed on their netlists, with bad inputs, planted faults and proofs.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed 16 steps in 8 min
+9 s on ``a4e6712``, and 16 steps in 8 min 1 s on ``13444f8``, after the
+release's code, with the test-point stage on the rebuilt ECO database.
 
 Not run or not measured
 -----------------------
