@@ -41,15 +41,21 @@ eco:
 # $(1): folder, $(2): database, $(3): DEF, $(4): 1 to fail on a missed target
 ECO_SETUP_AIM := 0.45
 
-define eco_timing
+# Parasitics of the DEF $(2) at every corner with the updated rules, into
+# the folder $(1)
+define eco_extract
 	@for corner in $(ECO_CORNERS); do \
 	  case $$corner in ss_*) rules=max;; tt_*) rules=nom;; *) rules=min;; esac; \
 	  echo "eco: extracting $$corner with the updated $$rules rules"; \
-	  LEF_FILES="$(SYNTH_LEFS)" DEF_FILE=$(3) CORNER=$$corner SPEF_FILE=$(1)/$$corner.spef \
+	  LEF_FILES="$(SYNTH_LEFS)" DEF_FILE=$(2) CORNER=$$corner SPEF_FILE=$(1)/$$corner.spef \
 	  RC_RULES=$(KIT_UPDATED_RULES)/rules.openrcx.sky130A.$$rules.calibre \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) scripts/extract_parasitics.tcl \
 	    > $(1)/extract_$$corner.log 2>&1 || { tail -20 $(1)/extract_$$corner.log; exit 1; }; \
 	done
+endef
+
+define eco_timing
+	$(call eco_extract,$(1),$(3))
 	@rm -f $(1)/timing.rpt.new; missed=0; \
 	for entry in $(foreach mode,$(ECO_MODES),$(mode)=$(ECO_SDC_$(mode))); do \
 	  mode=$${entry%%=*}; sdc=$${entry#*=}; \

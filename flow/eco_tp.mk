@@ -96,10 +96,7 @@ $(TP_DIR)/buffer/buffer.odb: $(TP_DIR)/buffer/inputs.sha256
 # nets and takes the extra load on the tapped nets.
 eco-tp-repair: $(TP_DIR)/repair/repair.odb
 
-TP_REPAIR_ENV = CORNERS="$(ECO_CORNERS)" CELL_LIB_DIR=$(KIT_DIR)/lib SRAM_LIB=$(VIEWS_DIR)/$(SRAM).lib \
-  SPEF_DIR=$(TP_START_DIR) SET_RC=$(KIT_SET_RC) DONT_USE=$(KIT_DONT_USE) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  CAP_MARGIN=$(ECO_CAP_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  CHANGES_FILE=$(TP_DIR)/repair/changes.txt
+TP_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(TP_START_DIR) CHANGES_FILE=$(TP_DIR)/repair/changes.txt
 
 $(TP_DIR)/repair/inputs.sha256: $(TP_DIR)/buffer/buffer.odb $(ECO_DIR)/final/timing.rpt FORCE
 	$(call digest,$< $(ECO_CORNERS:%=$(TP_START_DIR)/%.spef) $(ECO_KIT) $(ECO_SDC_FILES) $(VIEWS) \
@@ -138,7 +135,7 @@ define route_stage
 	HOLD=release DB_FILE=$(2)/routed.odb LOCKED_FILE=$(2)/locked.txt OUT_DB=$(2)/$(3).odb DEF_FILE=$(2)/$(3).def \
 	NETLIST_FILE=$(2)/$(3).v $(LAYOUT_SHELL) flow/eco_tp/hold_cells.tcl > $(2)/release.log 2>&1 \
 	  || { tail -20 $(2)/release.log; exit 1; }
-	rm -f $(2)/locked.odb $(2)/routed.odb $(2)/routed.def
+	rm -f $(2)/locked.odb $(2)/routed.odb $(2)/routed.def $(2)/routed.v
 endef
 
 TP_ROUTE_INPUTS = $(TP_DIR)/start/connections.txt $(CONFIG) $(VIEWS) flow/eco/route.tcl flow/eco/cells.tcl \
@@ -165,14 +162,7 @@ $(TP_DIR)/fix/inputs.sha256: $(TP_DIR)/route/route.odb FORCE
 
 $(TP_DIR)/fix/repair.odb: $(TP_DIR)/fix/inputs.sha256
 	rm -f $(@D)/changes.txt
-	@for corner in $(ECO_CORNERS); do \
-	  case $$corner in ss_*) rules=max;; tt_*) rules=nom;; *) rules=min;; esac; \
-	  echo "eco_tp: extracting $$corner with the updated $$rules rules"; \
-	  LEF_FILES="$(SYNTH_LEFS)" DEF_FILE=$(TP_DIR)/route/route.def CORNER=$$corner SPEF_FILE=$(@D)/$$corner.spef \
-	  RC_RULES=$(KIT_UPDATED_RULES)/rules.openrcx.sky130A.$$rules.calibre \
-	    openroad -exit -no_init -no_splash -threads $(THREADS) scripts/extract_parasitics.tcl \
-	    > $(@D)/extract_$$corner.log 2>&1 || { tail -20 $(@D)/extract_$$corner.log; exit 1; }; \
-	done
+	$(call eco_extract,$(@D),$(TP_DIR)/route/route.def)
 	DB_FILE=$(TP_DIR)/route/route.odb OUT_DB=$(@D)/unfilled.odb $(LAYOUT_SHELL) flow/eco_tp/unfill.tcl \
 	  > $(@D)/unfill.log 2>&1 || { tail -20 $(@D)/unfill.log; exit 1; }
 	@for entry in func=$(@D)/unfilled.odb scan_shift=$(@D)/repair_func.odb \
