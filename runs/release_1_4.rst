@@ -135,6 +135,27 @@ lane 2's parameter SRAM, each caught by a capture pattern.
 Layout
 ------
 
+.. image:: layout_eco_tp_1_4.png
+   :width: 360
+
+The test-point database (drawn by ``flow/save_image.tcl`` from its final DEF,
+as ``make picture`` draws the frozen one) looks as the start does: the test
+points lie in the logic strips below and above each SRAM pair, and none in
+the channels.
+
+Sign-off's checks on it (run ``signoff_eco_tp_1_4``, ``--release``)::
+
+   PASS  slack        66 of 66 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  clocks       18 of 18 items passed   (slew 121.93 ps at tt, u_decoder.grant_count[50]$_DFFE_PP0P_/CLK)
+   PASS  frozen       4 of 4 items passed     (ports, pins, pin order, outline against the kit-update ECO database)
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed     (eco_changed_pct 2.56, at most 6)
+   PASS  faults       3 of 3 items passed
+   SIGNOFF PASS cell_scheduler_eco_tp: 32 passed; not applicable: rebuilt, levels
+
 The stage (``flow/eco_tp.mk``) added 832 test-point cells and 9 leaf
 copies, with every test-point cell in its lane's logic strip or the rows
 above its SRAMs. Each lane's channel between the SRAMs kept its usage
