@@ -243,7 +243,10 @@ passed on their netlists, with bad inputs, planted faults and proofs.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed 16 steps in 8 min
 9 s on ``a4e6712``, and 16 steps in 8 min 1 s on ``13444f8``, after the
-release's code, with the test-point stage on the rebuilt ECO database.
+release's code, with the test-point stage on the rebuilt ECO database. After the release, ``84e579e`` gave
+the ECO's timing and the test-point stage's repair on the routed layout one
+shared extraction recipe; the repair rebuilt with it gave the same database,
+and CI passed 16 steps in 7 min 51 s on it.
 
 Not run or not measured
 -----------------------
