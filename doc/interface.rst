@@ -107,8 +107,15 @@ Opcode Name              Length Answer
 5      ``COUNTER_READ``  0      header and 1 data word
 6      ``RTC_INC_WRITE`` 1      header only
 7      ``RTC_INC_READ``  0      header and 1 data word
+8      ``MBIST_START``   0      header only (MBIST design, ``test_mode`` high)
+9      ``MBIST_STATUS``  0      header only, with the flags in 19:8 (MBIST
+                                design, ``test_mode`` high)
 other  unknown           any    header only, with the error bit
 ====== ================= ====== =================================
+
+Opcodes 8 and 9 exist only in the MBIST design (section Memory built-in
+self-test) and only with ``test_mode`` high. Everywhere else they are unknown
+opcodes.
 
 The address is the flow for the parameter and state operations, and the
 counter for ``COUNTER_READ`` (0 the lane's drop counter, 1 its grant counter).
@@ -142,7 +149,7 @@ Bits        Answer header
 25:24       lane, as received
 23:22       number of data words that follow
 21          error
-20:8        zero
+20:8        zero (19:8 the MBIST flags in the answer to ``MBIST_STATUS``)
 7:0         address, as received
 =========== =====================================================
 
@@ -392,3 +399,71 @@ they hold 0 from the first edge of their lane clock on, and their value before
 that edge is unknown. A lane whose clock gate is closed in capture captures
 neither its own registers nor its test points. What the test points leave
 untested is in the specification (section SRAM test points).
+
+Memory built-in self-test
+-------------------------
+
+This section holds for the patched design of the MBIST ECO (configuration
+``cell_scheduler_eco_mbist``). The frozen RTL and the test-point design have
+no MBIST, and the ports are those of the frozen design.
+
+============== ====== ====== =================================================
+Opcode         Number Length Behaviour with ``test_mode`` high
+============== ====== ====== =================================================
+``MBIST_START`` 8     0      waits, as ``COUNTER_READ`` does, until every lane
+                             FIFO is empty and no arrival is in flight, then
+                             sets the run register and answers with a header
+                             without error and without data words
+``MBIST_STATUS`` 9    0      answers at once with a header without error and
+                             without data words, whose bits 19:8 carry the
+                             flags below, sampled in the cycle in which the
+                             packet completes
+============== ====== ====== =================================================
+
+Both ignore their lane and address fields and echo them in the answer. With
+``test_mode`` low, or with a length other than 0, they are unknown opcodes:
+the answer is a header with the error bit and the packet has no effect, as
+for any unknown opcode, so nothing changes at the ports in function. Like
+every packet they are answered in the order of the packets on the input.
+``MBIST_START`` blocks the arrivals behind it while it waits, as a counter
+read does. A second ``MBIST_START`` while run is high answers the same way
+and changes nothing; the test runs once a core reset.
+
+============ ===================================================
+Bits         Answer header of ``MBIST_STATUS``
+============ ===================================================
+31:30        ``11``
+29:26        9
+25:24        lane, as received
+23:22        0
+21           0
+20           0
+19:12        fail flags: bit 12 + 2N the state SRAM of lane N,
+             bit 13 + 2N the parameter SRAM of lane N
+11:8         done flags: bit 8 + N lane N
+7:0          address, as received
+============ ===================================================
+
+A done bit is set once its lane has run the whole march (specification,
+section Memory built-in self-test, 15,362 cycles after the edge that sets
+run), and a fail bit once a read of its SRAM has returned a word other than
+the one the march wrote. Both stay set until a core reset.
+
+Test procedure at the ports:
+
+#. Reset with ``test_mode`` low, as in function, and wait until ``evt_ready``
+   is high.
+#. Raise ``test_mode``; hold ``rst_n`` and ``ref_rst_n`` high, ``scan_en``
+   low and ``clk`` at 12.8 ns to the end of the test.
+#. Send ``MBIST_START`` and wait for its answer.
+#. Send ``MBIST_STATUS`` until every done bit is set; the test passes when
+   no fail bit is set.
+#. Lower ``test_mode`` and apply a core reset before functional use. The
+   test leaves the flow state and the SRAM contents undefined.
+
+While the test runs no lane takes an arrival, a configuration access or a
+refresh, arrivals sent meanwhile wait in the FIFOs and are lost at the core
+reset, and no grant leaves the block from the second cycle after
+``MBIST_START`` completes. A reset in test mode is applied only with the clock
+stopped, as section Test mode requires. The tester's scan-only procedure is
+in the specification (section Memory built-in self-test, Entry and readout).

@@ -870,3 +870,177 @@ antenna diodes). In ``func`` the test points are off by case analysis on
 ``scan_capture`` their paths are timed at the scan clock. The same stage
 splits the seven leaves of the core tree that set the ECO database's worst
 clock-pin slews.
+
+Memory built-in self-test
+-------------------------
+
+The memory built-in self-test (MBIST) belongs to the patched design of the
+MBIST ECO (configuration ``cell_scheduler_eco_mbist``), not to the frozen RTL
+or to the test-point design, which stay as they are. ``make eco-mbist-rtl``
+applies ``eco/test_points.patch`` and then ``eco/mbist.patch`` to one copy of
+the frozen RTL in ``build/cell_scheduler_eco_mbist/rtl`` and writes a design
+description that names the copy. No port is added: the test is started and
+read through the event and status ports with ``test_mode`` high, or through
+the scan chains alone.
+
+Algorithm
+~~~~~~~~~
+
+Each lane runs March C- over every word of both of its SRAMs in parallel,
+once with each of six data backgrounds D, in this order: solid
+(``0x0000_0000``), ``0x5555_5555``, ``0x3333_3333``, ``0x0F0F_0F0F``,
+``0x00FF_00FF`` and ``0x0000_FFFF``. Bit i of background k (k from 1 to 5) is
+the inverse of bit k - 1 of i, so that after the six passes every pair of
+bits of a word has been written and read in all four value combinations,
+which the coupling faults between the bits of one word need (design review,
+finding M2). With ``~D`` the inverse of the background, one pass is the six
+march elements
+
+================ ========= ============================ ===========
+Element          Order     Operations on each word      Operations
+================ ========= ============================ ===========
+M0               up        write D                      256
+M1               up        read D, write ~D             512
+M2               up        read ~D, write D             512
+M3               down      read D, write ~D             512
+M4               down      read ~D, write D             512
+M5               up        read D                       256
+================ ========= ============================ ===========
+
+Up runs from word 0 to word 255 and down from 255 to 0. A pass is 2,560
+operations, 10 a word, and the test is 15,360, 60 a word, one operation a
+cycle with no idle cycle between elements or passes.
+
+A read reads the word on every port whose output reaches a read register:
+both ports of the state SRAM, and port 1 of the parameter SRAM, whose port 0
+only writes. A write writes the word through port 0 of each SRAM, and port 1
+then stays deselected, so port 1 never reads the word that port 0 writes in
+the same cycle. Both SRAMs of a lane take the same operation, address and
+word in every cycle.
+
+Each read's word reaches the read registers one cycle after the macro latches
+the read, and the comparator compares them with the expected word in the
+cycle after that. A mismatch on any bit of any compared register sets the
+SRAM's fail flag, which stays set until a core reset.
+
+Structure
+~~~~~~~~~
+
+==================== ============================== ==================================
+Module               Instances                      Function
+==================== ============================== ==================================
+``mbist_sequencer``  ``u_lane[N].u_mbist_sequencer`` the march: operation, address,
+                                                    write word, expected word, compare
+                                                    strobe and done flag of lane N
+``sram_collar``      ``u_lane[N].u_state_ram``      a 2:1 multiplexer on every macro
+                     ``.u_collar``, and the same in input that logic drives, and the
+                     ``u_param_ram``                read registers' load enables
+``sram_comparator``  ``u_lane[N].u_state_ram``      the read registers against the
+                     ``.u_comparator``, and the     expected word, and the sticky fail
+                     same in ``u_param_ram``        flag
+``mbist_control``    ``u_decoder.u_mbist_control``  the run register and the decode of
+                                                    the two opcodes
+==================== ============================== ==================================
+
+The sequencer runs on its lane's gated clock, as the wrappers do. The collar
+selects the sequencer's signals while its select, ``test_mode`` AND the
+decoder's run register, is high, and passes the functional signals whatever
+the MBIST registers hold while it is low. It covers both ports' select and
+address, port 0's write enable (state SRAM) and port 0's write data,
+including the parameter SRAM's five upper data bits, which are tied low in
+function. ``wmask0``, the parameter SRAMs' ``web0`` and the clocks stay tied.
+The read registers' load enables follow the collar's outputs, so that the
+march's reads reach them. Release 1.4's test-point taps take the collar's
+outputs, the nets on the macro pins, so both multiplexer inputs and the
+select stay observable to the stuck-at patterns (design review, finding M1).
+Nothing is added between the macro outputs and the read registers, so the
+read paths keep their half period (section SRAM timing).
+
+Every MBIST register is a scan flop with an asynchronous reset from the core
+reset: in each lane the sequencer's registers and the two fail flags, and in
+the decoder the run register. The reset values are run low, done low, fail
+low and the sequencer at the first operation of the first pass.
+
+While ``test_mode`` and run are both high:
+
+* each collar selects the sequencer,
+* each lane's clock gate is held open (``test_mode`` AND run is ORed into
+  its enable),
+* the cell timer is held at 0, so that no lane reaches its decide slot, its
+  arrival slot or a refresh time, and no event starts; the read registers'
+  march data therefore never reach the tree, the flow state or the grant
+  stage, and no grant leaves the block (design review, finding M3).
+
+The test destroys the flow state and the SRAM contents, and run stays high
+until a core reset. A core reset with ``test_mode`` low is therefore required
+after the test and before functional use; it clears run, done and fail and
+clears the SRAMs as after any reset.
+
+With ``test_mode`` low the select is low, the opcodes are unknown, the cell
+timer and the clock gates work as in function, and the patched design
+behaves at every port as the test-point design does.
+
+Timing of a run
+~~~~~~~~~~~~~~~
+
+Edge 0 is the rising edge of ``clk`` that sets run. The macros latch
+operation n (from 0 to 15,359) at edge n + 1. The last read is latched at
+edge 15,360, its word is compared in the cycle after edge 15,361, and edge
+15,362 sets done together with the last update of the fail flags. Done and
+fail then hold until a core reset. At 12.8 ns the test takes 15,362 cycles,
+196.6 us.
+
+Started by ``MBIST_START``, edge 0 ends the cycle in which the packet
+completes. ``MBIST_STATUS`` samples the flags in the cycle in which it
+completes, which is the cycle after its header is taken, and its answer
+leaves on ``sts_data`` two cycles later, as every answer does.
+
+Entry and readout
+~~~~~~~~~~~~~~~~~
+
+Through the ports (design review, finding M4):
+
+#. Reset the block with ``test_mode`` low, as in function, and wait until
+   ``evt_ready`` is high.
+#. Raise ``test_mode`` and keep ``rst_n`` and ``ref_rst_n`` high from then on
+   to the end of the test, as in the scan modes. ``scan_en`` stays low and
+   ``clk`` runs at 12.8 ns.
+#. Send ``MBIST_START``. It waits, as ``COUNTER_READ`` does, until every lane
+   FIFO is empty and no arrival is in flight, then sets run and answers.
+#. Send ``MBIST_STATUS`` until its answer shows every done bit, at least
+   15,362 cycles after the ``MBIST_START`` answer. A fail bit set names a
+   faulty SRAM.
+#. Lower ``test_mode``, and apply a core reset (``rst_n``; ``ref_rst_n`` may
+   stay high) before functional use.
+
+A reset in test mode is applied only with the clock stopped, as the
+interface requires. A grant that an event decided before ``MBIST_START``
+completed can still leave the block up to two cycles after edge 0; none
+leaves after that until the core reset.
+
+Through the scan chains alone, for the tester, since the event input comes
+from another block on the chip:
+
+#. With ``test_mode`` high and both resets high, shift in a load in which
+   run is 1 and every other register with a reset holds its reset value; the
+   registers without a reset may hold any value.
+#. Lower ``scan_en`` and run ``clk`` at 12.8 ns for at least 15,362 cycles.
+   The last shift edge is edge 0. ``ref_clk`` may run as in function or
+   stay still.
+#. Raise ``scan_en`` and shift out at the scan clock: the done and fail flags
+   sit at their places in the chains, which the pattern file gives.
+
+The scan load and unload take about 1,200 shift cycles each, 48 us at 25 MHz,
+so the tester's MBIST program takes about 293 us.
+
+Checking
+~~~~~~~~
+
+``make eco-mbist`` runs every step of the patched design's own checks, each
+even after a failure; the run record lists them with their results. The
+release bench of the patched design runs the test through the ports in its
+run ``test=mbist``, in place of the frozen design's run ``test=random,seed=2``,
+and checks done, no fail, no grant after edge 2 and the cycle count above.
+The memory fault bench replaces each macro by a model that injects one fault
+at a time and checks that each fault sets its own SRAM's fail flag and no
+other.
