@@ -463,7 +463,8 @@ Test procedure at the ports:
 
 While the test runs no lane takes an arrival, a configuration access or a
 refresh, arrivals sent meanwhile wait in the FIFOs and are lost at the core
-reset, and no grant leaves the block from the second cycle after
+reset (once a lane's FIFO is full, a further arrival to it stops the input
+until the core reset, so none should be sent), and no grant leaves the block from the second cycle after
 ``MBIST_START`` completes. A reset in test mode is applied only with the clock
 stopped, as section Test mode requires. The tester's scan-only procedure is
 in the specification (section Memory built-in self-test, Entry and readout).
