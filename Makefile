@@ -243,6 +243,7 @@ signoff: $(BUILD_DIR)/final/final.gds
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-tp-layout eco-tp-synth || status=1; \
+	$(MAKE) --no-print-directory eco-tp-frozen-check || status=1; \
 	$(MAKE) --no-print-directory eco-tp-atpg || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco_tp.toml || status=1; \
 	$(MAKE) --no-print-directory eco-tp-checks || status=1; \
@@ -602,10 +603,10 @@ flow-checks:
 # ECO database from it, compare both with their checksums and hold the frozen
 # database's pins and outline to release 1.2's. The test points' testbench
 # and RTL proof need no layout; the test-point stage then runs on the
-# rebuilt ECO database, with its changed shares.
+# rebuilt ECO database, with its changed shares, and must equal release 1.4's.
 CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check \
            eco-frozen-check pins-frozen signoff-pins-bad-inputs eco-tp-bench eco-tp-equiv-rtl eco-tp-layout \
-           eco-tp-check
+           eco-tp-check eco-tp-frozen-check
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)

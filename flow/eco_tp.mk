@@ -271,3 +271,19 @@ eco-tp-signoff-scripts: kit-update
 	  SCRIPTS_KEY=$(DESIGN_NAME)_eco_tp/scripts SCRIPTS_LAYOUT=$(TP_DIR)/final SCRIPTS_DIR=$(TP_DIR)/signoff_scripts \
 	  SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco_tp RC_RULES_DIR=$(KIT_UPDATED_RULES) \
 	  ROUTE_LOG=$(TP_DIR)/final/route.log
+
+# Released test-point database
+# The test-point stage rebuilt from the kit-update ECO database must equal the
+# test-point database of release 1.4, whose checksums flow/eco_tp.sha256 holds.
+# A change to a script that the ECOs share is taken only if the frozen, ECO
+# and test-point checks all hold.
+TP_SUMS_ARGS = --sums flow/eco_tp.sha256 --dir $(TP_DIR)/final --database "test-point database" \
+               --target eco-tp-frozen-check
+
+.PHONY: eco-tp-frozen-check eco-tp-record
+eco-tp-frozen-check: $(TP_DIR)/final/final.gds
+	$(PYTHON) scripts/check_frozen.py $(TP_SUMS_ARGS)
+
+eco-tp-record: $(TP_DIR)/final/final.gds
+	$(PYTHON) scripts/check_frozen.py $(TP_SUMS_ARGS) --built-by "the test-point stage on the kit-update ECO database" \
+	  --record $(ECO_RECORD_COMMIT)
