@@ -119,13 +119,14 @@ $(TP_DIR)/repair/repair.odb: $(TP_DIR)/repair/inputs.sha256
 
 # Route
 # The touched nets again, fill and supplies. route_stage takes the database,
-# the folder and the name of its outputs.
+# the folder, the name of its outputs and, for a stage on another start, that
+# start's connections.
 define route_stage
 	@mkdir -p $(2)
-	HOLD=lock DB_FILE=$(1) CONNECTIONS_FILE=$(TP_DIR)/start/connections.txt LOCKED_FILE=$(2)/locked.txt \
+	HOLD=lock DB_FILE=$(1) CONNECTIONS_FILE=$(if $(4),$(4),$(TP_DIR)/start/connections.txt) LOCKED_FILE=$(2)/locked.txt \
 	OUT_DB=$(2)/locked.odb $(LAYOUT_SHELL) flow/eco_tp/hold_cells.tcl > $(2)/lock.log 2>&1 \
 	  || { tail -20 $(2)/lock.log; exit 1; }
-	DB_FILE=$(2)/locked.odb CONNECTIONS_FILE=$(TP_DIR)/start/connections.txt FLOW_DIR=$(CURDIR)/flow \
+	DB_FILE=$(2)/locked.odb CONNECTIONS_FILE=$(if $(4),$(4),$(TP_DIR)/start/connections.txt) FLOW_DIR=$(CURDIR)/flow \
 	SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) DIODE_CELL=$(ECO_DIODE) \
 	FILL_CELLS="$(ECO_FILL)" DRC_REPORT=$(2)/route_drc.rpt ANTENNA_REPORT=$(2)/antenna.rpt \
 	OUT_DB=$(2)/routed.odb DEF_FILE=$(2)/routed.def NETLIST_FILE=$(2)/routed.v CONGESTION_REPORT=$(2)/congestion.rpt \

@@ -1,0 +1,231 @@
+# Memory self-test ECO layout
+# The functional stage on the routed test-point database: the sequencers,
+# collars, comparators and decoder logic of the memory self-test, then
+# repair, routing and the checks. The patched RTL and the modules' gate
+# netlists come from eco/mbist.mk.
+
+MBL_TARGETS := eco-mbist-layout eco-mbist-start eco-mbist-insert eco-mbist-buffer eco-mbist-repair eco-mbist-route \
+               eco-mbist-check eco-mbist-timing eco-mbist-clocks eco-mbist-slew eco-mbist-channel-usage
+.PHONY: $(MBL_TARGETS)
+$(MBL_TARGETS): THREADS := 8
+
+MBL_DIR := $(CURDIR)/build/$(DESIGN_NAME)_eco_mbist
+MBL_START_DIR := $(TP_DIR)/final
+MBL_RESULTS := $(MBL_DIR)/orfs/results/sky130hd/$(DESIGN_NAME)/eco_mbist
+MBL_LOGS := $(MBL_DIR)/orfs/logs/sky130hd/$(DESIGN_NAME)/eco_mbist
+MBL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+           WORK_HOME=$(MBL_DIR)/orfs BUILD_DIR=$(BUILD_DIR) FLOW_VARIANT=eco_mbist NUM_CORES=8
+
+# The fourth mode times the block at speed with test_mode high
+ECO_SDC_mbist := $(CURDIR)/flow/cell_scheduler_mbist.sdc
+MBL_MODES := func scan_shift scan_capture mbist
+MBL_SDC_FILES := $(foreach mode,$(MBL_MODES),$(ECO_SDC_$(mode)))
+
+eco-mbist-layout: $(MBL_DIR)/final/final.gds
+
+# Start
+# The test-point database with its instances as the route stage compares
+# them, and the base of the stage's own changed share
+eco-mbist-start: $(MBL_DIR)/start/count.odb
+
+$(MBL_DIR)/start/inputs.sha256: $(TP_DIR)/final/final.gds FORCE
+	$(call digest,$(MBL_START_DIR)/final.odb $(MBL_START_DIR)/final.def $(KIT_BANNED_CELLS) flow/eco/count.tcl \
+	  flow/eco/cells.tcl)
+
+$(MBL_DIR)/start/count.odb: $(MBL_DIR)/start/inputs.sha256
+	FROZEN_DB=$(MBL_START_DIR)/final.odb BANNED_CELLS=$(KIT_BANNED_CELLS) REPORT_FILE=$(@D)/count.rpt \
+	BANNED_LIST=$(@D)/banned.txt CONNECTIONS_FILE=$(@D)/connections.txt SHARE_FILE=$(@D)/share.toml DB_FILE=$@ \
+	  $(LAYOUT_SHELL) flow/eco/count.tcl > $(@D)/count.log 2>&1 || { tail -20 $(@D)/count.log; exit 1; }
+	grep '^count:' $(@D)/count.log | tail -1
+
+# Netlists to insert
+# The modules synthesized alone, and the glue at the start's registers,
+# each as the list of cells and ports that the insert step reads
+MBL_CELLS_DIR := $(MBL_DIR)/cells
+MBL_GLUE_DIR := $(MBL_DIR)/glue
+MBL_MODULES := control=mbist_control sequencer=mbist_sequencer collar_state=sram_collar_state \
+               collar_param=sram_collar_param comparator_state=sram_comparator_state \
+               comparator_param=sram_comparator_param
+MBL_GLUE := decoder select gate timer
+MBL_UNITS := $(foreach entry,$(MBL_MODULES),$(firstword $(subst =, ,$(entry)))) $(MBL_GLUE)
+MBL_UNIT_FILES := $(MBL_UNITS:%=$(MBL_DIR)/insert/%.txt)
+
+$(MBL_GLUE_DIR)/inputs.sha256: FORCE
+	$(call digest,scripts/mbist_glue.py)
+
+$(MBL_GLUE_DIR)/mbist_decoder_glue.v: $(MBL_GLUE_DIR)/inputs.sha256
+	$(PYTHON) scripts/mbist_glue.py --output-dir $(@D)
+
+$(MBL_DIR)/insert/connections.inputs.sha256: FORCE
+	$(call digest,scripts/mbist_connections.py)
+
+$(MBL_DIR)/insert/connections.txt: $(MBL_DIR)/insert/connections.inputs.sha256
+	$(PYTHON) scripts/mbist_connections.py --output $@
+
+# Lists: name, netlist
+define mbist_unit_list
+$(MBL_DIR)/insert/$(1).txt: $(2) scripts/eco_cells.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/eco_cells.py $(2) --output $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach entry,$(MBL_MODULES),$(eval $(call mbist_unit_list,$(firstword $(subst =, ,$(entry))),\
+  $(MBL_CELLS_DIR)/$(lastword $(subst =, ,$(entry))).v)))
+$(foreach unit,$(MBL_GLUE),$(eval $(call mbist_unit_list,$(unit),$(MBL_GLUE_DIR)/mbist_$(unit)_glue.v)))
+$(MBL_GLUE:%=$(MBL_GLUE_DIR)/mbist_%_glue.v): $(MBL_GLUE_DIR)/mbist_decoder_glue.v
+
+# Insert
+# At most two new flops a leaf, each by its leaf's driver. A new cell's place
+# weighs the start's cells that it connects to four times its new neighbours,
+# so that each collar multiplexer stands by the driver of the net that it
+# takes over and each comparator by its read registers. Nets of more than
+# 16 pins pull only towards a new driver.
+MBL_LEAF_NEW_FLOPS := 2
+MBL_ANCHOR_WEIGHT := 4
+MBL_WIDE_NET := 16
+
+eco-mbist-insert: $(MBL_DIR)/insert/insert.odb
+
+$(MBL_DIR)/insert/inputs.sha256: $(MBL_DIR)/start/count.odb $(MBL_UNIT_FILES) $(MBL_DIR)/insert/connections.txt FORCE
+	$(call digest,$< $(MBL_UNIT_FILES) $(MBL_DIR)/insert/connections.txt flow/floorplan.tcl $(KIT_BANNED_CELLS) \
+	  flow/eco_mbist/insert.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
+	  $(MBL_LEAF_NEW_FLOPS) $(MBL_ANCHOR_WEIGHT) $(MBL_WIDE_NET))
+
+$(MBL_DIR)/insert/insert.odb: $(MBL_DIR)/insert/inputs.sha256
+	NETLISTS="$(foreach unit,$(MBL_UNITS),$(unit) $(MBL_DIR)/insert/$(unit).txt)" \
+	CONNECTIONS_SPEC=$(MBL_DIR)/insert/connections.txt DB_FILE=$(MBL_DIR)/start/count.odb \
+	FLOORPLAN_TCL=$(CURDIR)/flow/floorplan.tcl BANNED_CELLS=$(KIT_BANNED_CELLS) LEAF_NEW_FLOPS=$(MBL_LEAF_NEW_FLOPS) \
+	ANCHOR_WEIGHT=$(MBL_ANCHOR_WEIGHT) WIDE_NET=$(MBL_WIDE_NET) CHANGES_FILE=$(@D)/changes.txt \
+	OUT_DB=$@ $(LAYOUT_SHELL) flow/eco_mbist/insert.tcl > $(@D)/insert.log 2>&1 || { tail -20 $(@D)/insert.log; exit 1; }
+	grep -E '^insert: .*(cells in|removed|connected|chain lengths|added)' $(@D)/insert.log
+
+# Buffer
+# The new nets' slew and load on estimates from the placement, with every
+# other net and cell held, as the test-point stage does
+eco-mbist-buffer: $(MBL_DIR)/buffer/buffer.odb
+
+MBL_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(MBL_START_DIR) CHANGES_FILE=$(MBL_DIR)/repair/changes.txt
+
+$(MBL_DIR)/buffer/inputs.sha256: $(MBL_DIR)/insert/insert.odb FORCE
+	$(call digest,$< $(MBL_DIR)/insert/changes.txt $(ECO_KIT) $(ECO_SDC_func) $(VIEWS) flow/eco_tp/buffer.tcl \
+	  flow/eco/cells.tcl flow/tie_padding.tcl,$(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN))
+
+$(MBL_DIR)/buffer/buffer.odb: $(MBL_DIR)/buffer/inputs.sha256
+	cp $(MBL_DIR)/insert/changes.txt $(@D)/changes.txt
+	$(MBL_REPAIR_ENV) CHANGES_FILE=$(@D)/changes.txt DB_FILE=$(MBL_DIR)/insert/insert.odb SDC_FILE=$(ECO_SDC_func) \
+	OUT_DB=$@ $(LAYOUT_SHELL) flow/eco_tp/buffer.tcl > $(@D)/buffer.log 2>&1 || { tail -20 $(@D)/buffer.log; exit 1; }
+	grep '^buffer:' $(@D)/buffer.log
+
+# Repair
+# The kit-update ECO's repair on the start's parasitics under the updated
+# rules, with estimates on the new nets: slew, load and setup in func, where
+# test_mode is free, then hold in every mode, mbist included. Run in turn:
+# database, folder, parasitics folder.
+define mbist_repair
+	@for entry in func=$(1) scan_shift=$(2)/repair_func.odb scan_capture=$(2)/repair_scan_shift.odb \
+	              mbist=$(2)/repair_scan_capture.odb; do \
+	  mode=$${entry%%=*}; input=$${entry#*=}; \
+	  case $$mode in func) sdc=$(ECO_SDC_func);; scan_shift) sdc=$(ECO_SDC_scan_shift);; \
+	    scan_capture) sdc=$(ECO_SDC_scan_capture);; *) sdc=$(ECO_SDC_mbist);; esac; \
+	  echo "eco_mbist: repair in $$mode"; \
+	  $(MBL_REPAIR_ENV) SPEF_DIR=$(3) CHANGES_FILE=$(2)/changes.txt DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc \
+	  OUT_DB=$(2)/repair_$$mode.odb $(LAYOUT_SHELL) flow/eco/repair.tcl > $(2)/repair_$$mode.log 2>&1 \
+	    || { tail -20 $(2)/repair_$$mode.log; exit 1; }; \
+	  grep '^repair:' $(2)/repair_$$mode.log; \
+	done
+	cp $(2)/repair_mbist.odb $(2)/repair.odb
+endef
+
+eco-mbist-repair: $(MBL_DIR)/repair/repair.odb
+
+$(MBL_DIR)/repair/inputs.sha256: $(MBL_DIR)/buffer/buffer.odb FORCE
+	$(call digest,$< $(ECO_CORNERS:%=$(MBL_START_DIR)/%.spef) $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) \
+	  flow/eco/repair.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
+	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN))
+
+$(MBL_DIR)/repair/repair.odb: $(MBL_DIR)/repair/inputs.sha256
+	rm -f $(@D)/changes.txt
+	$(call mbist_repair,$(MBL_DIR)/buffer/buffer.odb,$(@D),$(MBL_START_DIR))
+
+# Route
+MBL_ROUTE_INPUTS = $(MBL_DIR)/start/connections.txt $(CONFIG) $(VIEWS) flow/eco/route.tcl flow/eco/cells.tcl \
+                   flow/grt_pre.tcl flow/tie_padding.tcl flow/eco_tp/hold_cells.tcl
+
+eco-mbist-route: $(MBL_DIR)/route/route.odb
+
+$(MBL_DIR)/route/inputs.sha256: $(MBL_DIR)/repair/repair.odb FORCE
+	$(call digest,$< $(MBL_ROUTE_INPUTS),$(TP_ROUTE_SETTINGS))
+
+$(MBL_DIR)/route/route.odb: $(MBL_DIR)/route/inputs.sha256
+	$(call route_stage,$(MBL_DIR)/repair/repair.odb,$(@D),route,$(MBL_DIR)/start/connections.txt)
+
+# Mend on the routed layout
+# The routed layout extracted with the updated rules, repaired once more on
+# those parasitics, and routed again
+$(MBL_DIR)/fix/inputs.sha256: $(MBL_DIR)/route/route.odb FORCE
+	$(call digest,$< $(MBL_DIR)/route/route.def $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) flow/eco/repair.tcl \
+	  flow/eco_tp/unfill.tcl flow/eco/cells.tcl flow/tie_padding.tcl scripts/extract_parasitics.tcl,\
+	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN))
+
+$(MBL_DIR)/fix/repair.odb: $(MBL_DIR)/fix/inputs.sha256
+	rm -f $(@D)/changes.txt
+	$(call eco_extract,$(@D),$(MBL_DIR)/route/route.def)
+	DB_FILE=$(MBL_DIR)/route/route.odb OUT_DB=$(@D)/unfilled.odb $(LAYOUT_SHELL) flow/eco_tp/unfill.tcl \
+	  > $(@D)/unfill.log 2>&1 || { tail -20 $(@D)/unfill.log; exit 1; }
+	$(call mbist_repair,$(@D)/unfilled.odb,$(@D),$(@D))
+
+# Final database, with the GDS merged as the flow's final stage merges it
+$(MBL_DIR)/final/inputs.sha256: $(MBL_DIR)/fix/repair.odb FORCE
+	$(call digest,$< $(MBL_ROUTE_INPUTS),$(TP_ROUTE_SETTINGS))
+
+$(MBL_DIR)/final/final.gds: $(MBL_DIR)/final/inputs.sha256
+	@mkdir -p $(MBL_RESULTS) $(MBL_LOGS)
+	$(call route_stage,$(MBL_DIR)/fix/repair.odb,$(@D),final,$(MBL_DIR)/start/connections.txt)
+	cp $(MBL_DIR)/final/final.def $(MBL_RESULTS)/6_final.def
+	$(MBL_FLOW) do-gds
+	cp $(MBL_RESULTS)/6_final.gds $@
+
+# Checks
+# The stage's share against the frozen layout with the project's rules and
+# against its start
+eco-mbist-check: $(MBL_DIR)/final/final.gds
+	@status=0; \
+	$(PYTHON) scripts/check_eco.py --frozen-def $(FROZEN_DEF) --eco-def $(MBL_DIR)/final/final.def \
+	  --banned $(KIT_BANNED_CELLS) --report $(MBL_DIR)/final/check.rpt || status=1; \
+	$(PYTHON) scripts/check_eco.py --frozen-def $(MBL_START_DIR)/final.def --eco-def $(MBL_DIR)/final/final.def \
+	  --banned $(KIT_BANNED_CELLS) --config signoff/$(DESIGN_NAME)_eco_mbist.toml \
+	  --report $(MBL_DIR)/final/check_start.rpt || status=1; \
+	exit $$status
+
+# Timing under the updated rules in all four modes, with at least 0.4 ns of
+# setup at ss
+MBL_SETUP_AIM := 0.4
+
+eco-mbist-timing: $(MBL_DIR)/final/timing.rpt
+
+$(MBL_DIR)/final/timing.inputs.sha256: $(MBL_DIR)/final/final.gds FORCE
+	$(call digest,$(MBL_DIR)/final/final.def $(ECO_KIT) $(MBL_SDC_FILES) flow/eco/timing.tcl \
+	  scripts/extract_parasitics.tcl,$(MBL_SETUP_AIM))
+
+$(MBL_DIR)/final/timing.rpt: private ECO_SETUP_AIM := $(MBL_SETUP_AIM)
+$(MBL_DIR)/final/timing.rpt: private ECO_MODES := $(MBL_MODES)
+$(MBL_DIR)/final/timing.rpt: $(MBL_DIR)/final/timing.inputs.sha256
+	$(call eco_timing,$(@D),$(MBL_DIR)/final/final.odb,$(MBL_DIR)/final/final.def,1)
+
+# Insertion, skew and slew of every tree
+eco-mbist-clocks: $(MBL_DIR)/final/timing.rpt
+	@$(PYTHON) scripts/check_clock_trees.py --def $(MBL_DIR)/final/final.def --spef-dir $(MBL_DIR)/final \
+	  --build-dir $(MBL_DIR)/final/clocks > $(MBL_DIR)/final/clocks.rpt 2>&1; status=$$?; \
+	cat $(MBL_DIR)/final/clocks.rpt; test $$status -eq 0
+	@! grep 'margin to 3.3 ns -' $(MBL_DIR)/final/clocks.rpt || { echo "eco_mbist: a tree is over 3.3 ns"; exit 1; }
+
+# Clock-pin slews of the start and of the stage, pin by pin, at tt
+eco-mbist-slew: $(MBL_DIR)/final/timing.rpt $(TP_DIR)/final/timing.rpt
+	$(PYTHON) scripts/clock_slew_compare.py --before-db $(MBL_START_DIR)/final.odb --before-def $(MBL_START_DIR)/final.def \
+	  --before-spef $(MBL_START_DIR)/$(ECO_SLEW_CORNER).spef --after-db $(MBL_DIR)/final/final.odb \
+	  --after-def $(MBL_DIR)/final/final.def --after-spef $(MBL_DIR)/final/$(ECO_SLEW_CORNER).spef \
+	  --liberty $(KIT_DIR)/lib/sky130_fd_sc_hd__$(ECO_SLEW_CORNER).lib --liberty $(VIEWS_DIR)/$(SRAM).lib \
+	  --sdc $(ECO_SDC_func) --layout-shell $(OPENROAD_EXE) --threads $(THREADS) --build-dir $(MBL_DIR)/slew
+
+eco-mbist-channel-usage:
+	@$(MAKE) --no-print-directory channel-usage CHANNEL_DB=$(MBL_DIR)/route/route.odb CHANNEL_DIR=$(MBL_DIR)/channel_usage

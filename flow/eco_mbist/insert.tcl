@@ -1,0 +1,838 @@
+# Memory self-test on the routed test-point database
+
+source [file join [file dirname [info script]] .. eco cells.tcl]
+source $::env(FLOORPLAN_TCL)
+
+read_db $::env(DB_FILE)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::eco(banned) [read_cell_list $::env(BANNED_CELLS)]
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc plain {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+
+proc find_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL" || [is_banned $name]} {
+    error "insert: $name is not an allowed cell of the libraries"
+  }
+  return $master
+}
+
+proc location_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc pin_location {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok} {
+      return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    }
+  }
+  return [location_um $inst]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc place_at {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $::dbu - $width / 2.0)}] [expr {round($y * $::dbu - $height / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Take out the fill, which the route stage puts back
+remove_fillers
+
+# Areas
+# A lane's cells go into its logic strip below the SRAMs or the rows above
+# them, and its sequencer into the strip alone, never into the west channel,
+# the tree strip or the channel between the SRAMs. The decoder's cells stay in
+# the decoder's region.
+set halo $::floorplan(halo)
+set sram [$db findMaster $::floorplan(sram_master)]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+array set regions $::floorplan(regions)
+set areas(decoder) $regions(decoder)
+for {set lane 0} {$lane < 4} {incr lane} {
+  lassign [lindex $regions(lane$lane) 0] x0 y0 x1 y1
+  set bottom [expr {[lindex $::floorplan(lane$lane,state) 1] - $halo}]
+  set top [expr {[lindex $::floorplan(lane$lane,state) 1] + $sram_height + $halo}]
+  set areas(lane$lane) [list [list $x0 $y0 $x1 $bottom] [list $x0 $top $x1 $y1]]
+  set areas(strip$lane) [list [list $x0 $y0 $x1 $bottom]]
+}
+lassign $::floorplan(core) core_x0 core_y0 core_x1 core_y1
+set areas(free) [list [list $core_x0 $core_y0 $core_x1 $core_y1]]
+
+proc clamp {area x y} {
+  set best {}
+  set best_distance inf
+  foreach box $::areas($area) {
+    lassign $box x0 y0 x1 y1
+    if {$y1 - $y0 < 3.0} {
+      continue
+    }
+    set cx [expr {min(max($x, $x0 + 2.0), $x1 - 2.0)}]
+    set cy [expr {min(max($y, $y0 + 1.5), $y1 - 1.5)}]
+    set d [distance [list $x $y] [list $cx $cy]]
+    if {$d < $best_distance} {
+      set best_distance $d
+      set best [list $cx $cy]
+    }
+  }
+  return $best
+}
+
+proc inside_area {area inst} {
+  set box [$inst getBBox]
+  foreach area_box $::areas($area) {
+    lassign $area_box x0 y0 x1 y1
+    if {[$box xMin] >= $x0 * $::dbu && [$box xMax] <= $x1 * $::dbu && [$box yMin] >= $y0 * $::dbu
+        && [$box yMax] <= $y1 * $::dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers by name
+# Synthesis names a register's instance after its signal and the kind of
+# flop, which the specification of the connections leaves off.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [plain [$inst getName]] -> base]} {
+    dict set registers $base $inst
+  }
+}
+
+proc register_pin {name pin} {
+  if {![dict exists $::registers $name]} {
+    error "insert: no register $name"
+  }
+  set iterm [[dict get $::registers $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "insert: register $name has no pin $pin"
+  }
+  return $iterm
+}
+
+proc instance_pin {name pin} {
+  set inst [$::block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "insert: no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "insert: $name has no pin $pin"
+  }
+  return $iterm
+}
+
+proc read_lines {path} {
+  set lines {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend lines $line
+    }
+  }
+  close $file
+  return $lines
+}
+
+# Read the connections and the netlists
+set units {}
+set sources {}
+set targets {}
+foreach line [read_lines $::env(CONNECTIONS_SPEC)] {
+  switch -- [lindex $line 0] {
+    unit {
+      lassign $line _ prefix netlist area
+      dict set units $prefix [list $netlist $area]
+    }
+    in {
+      lassign $line _ prefix port bit
+      dict set sources "$prefix $port $bit" [lrange $line 4 end]
+    }
+    out {
+      lassign $line _ prefix port bit
+      dict lappend targets "$prefix $port $bit" [lrange $line 4 end]
+    }
+    default {
+      error "insert: cannot read '$line'"
+    }
+  }
+}
+array set netlist_files $::env(NETLISTS)
+
+# Create the cells
+# Cells and nets keep the netlist's names under the unit's path. Each output
+# bit gets a net of its own, which the targets are moved onto below.
+set added {}
+set changed {}
+set new_cells {}
+set output_net {}
+set pending {}
+set flops {}
+set width {}
+dict for {prefix entry} $units {
+  lassign $entry netlist area
+  if {![info exists netlist_files($netlist)]} {
+    error "insert: no netlist file for $netlist"
+  }
+  set lines [read_lines $netlist_files($netlist)]
+  foreach line $lines {
+    if {[lindex $line 0] eq "port"} {
+      lassign $line _ port bit direction
+      dict set ports($prefix) "$port $bit" $direction
+      dict incr width "$prefix $port"
+    }
+  }
+  foreach key [dict keys $ports($prefix)] {
+    lassign $key port bit
+    if {[dict get $ports($prefix) $key] eq "output"} {
+      set name [expr {[dict get $width "$prefix $port"] > 1 ? "$prefix.$port\[$bit\]" : "$prefix.$port"}]
+      dict set output_net "$prefix $port $bit" [odb::dbNet_create $block [escaped $name]]
+    }
+  }
+  set nets {}
+  foreach line $lines {
+    switch -- [lindex $line 0] {
+      alias {
+        lassign $line _ target kind ref
+        lassign $target port bit
+        if {$kind eq "port"} {
+          dict set aliases "$prefix $port $bit" $ref
+        } elseif {$kind eq "net"} {
+          if {![dict exists $nets $ref]} {
+            dict set nets $ref [odb::dbNet_create $block [escaped "$prefix.$ref"]]
+          }
+          odb::dbNet_destroy [dict get $output_net "$prefix $port $bit"]
+          dict set output_net "$prefix $port $bit" [dict get $nets $ref]
+        } else {
+          dict set constants "$prefix $port $bit" $ref
+        }
+      }
+      cell {
+        lassign $line _ local master pins
+        if {[regexp {^sky130_fd_sc_hd__(e?df\w+)$} $master -> flop]} {
+          set master sky130_fd_sc_hd__s$flop
+        }
+        set name "$prefix.$local"
+        if {[$block findInst [escaped $name]] ne "NULL"} {
+          error "insert: $name exists already"
+        }
+        set inst [odb::dbInst_create $block [find_master $master] [escaped $name]]
+        set name [$inst getName]
+        dict set changed $name 1
+        dict set new_cells $name [list $prefix $area]
+        lappend added [list $name $master]
+        foreach pin_entry $pins {
+          lassign $pin_entry pin kind ref
+          set iterm [$inst findITerm $pin]
+          if {$kind eq "net"} {
+            if {![dict exists $nets $ref]} {
+              dict set nets $ref [odb::dbNet_create $block [escaped "$prefix.$ref"]]
+            }
+            $iterm connect [dict get $nets $ref]
+          } else {
+            lassign $ref port bit
+            if {[dict get $ports($prefix) "$port $bit"] eq "output"} {
+              $iterm connect [dict get $output_net "$prefix $port $bit"]
+            } else {
+              dict lappend pending "$prefix $port $bit" $iterm
+            }
+          }
+        }
+      }
+    }
+  }
+}
+puts "insert: [llength $added] cells in [dict size $units] units"
+
+# Connect the inputs
+# Every source is read before any target moves, so that an input that takes
+# over a net gets the net as the start had it.
+proc source_net {key how} {
+  lassign $how kind a b c
+  switch -- $kind {
+    port {
+      set bterm [$::block findBTerm $a]
+      if {$bterm eq "NULL"} {
+        error "insert: no port $a"
+      }
+      return [$bterm getNet]
+    }
+    pin {
+      return [[instance_pin $a $b] getNet]
+    }
+    regpin {
+      return [[register_pin $a $b] getNet]
+    }
+    unit {
+      if {![dict exists $::output_net "$a $b $c"]} {
+        error "insert: $key takes $a.$b\[$c\], which is no output"
+      }
+      return [dict get $::output_net "$a $b $c"]
+    }
+  }
+  error "insert: $key has an unknown source $how"
+}
+
+set anchors {}
+dict for {key iterms} $pending {
+  if {![dict exists $sources $key]} {
+    error "insert: input $key has no source"
+  }
+  set how [dict get $sources $key]
+  if {[lindex $how 0] eq "clock"} {
+    foreach iterm $iterms {
+      lappend flops [list [$iterm getInst] [lindex $how 1]]
+    }
+    continue
+  }
+  set net [source_net $key $how]
+  if {$net eq "NULL"} {
+    error "insert: the source of $key has no net"
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+# Outputs that a netlist ties to a constant must be unused
+set used_outputs {}
+dict for {key how} $sources {
+  if {[lindex $how 0] eq "unit"} {
+    dict set used_outputs [lrange $how 1 3] 1
+  }
+}
+dict for {key value} [expr {[info exists constants] ? $constants : {}}] {
+  if {[dict exists $targets $key] || [dict exists $used_outputs $key]} {
+    error "insert: $key is tied to $value and has loads"
+  }
+}
+
+# Outputs that a netlist assigns from one of its ports take that port's net
+dict for {key ref} [expr {[info exists aliases] ? $aliases : {}}] {
+  lassign $key prefix
+  if {![dict exists $targets $key] && ![dict exists $used_outputs $key]} {
+    continue
+  }
+  if {[dict get $ports($prefix) $ref] eq "output"} {
+    set net [dict get $output_net "$prefix $ref"]
+  } else {
+    set net [source_net "$prefix $ref" [dict get $sources "$prefix $ref"]]
+  }
+  set old [dict get $output_net $key]
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $old
+  dict set output_net $key $net
+}
+
+# Move the targets
+# A macro pin's test-point taps move with it, so that they observe the
+# collar's output.
+set old_nets {}
+set moved 0
+dict for {key hows} $targets {
+  if {![dict exists $output_net $key]} {
+    error "insert: target of $key, which is no output"
+  }
+  set net [dict get $output_net $key]
+  foreach how $hows {
+    lassign $how kind a b c
+    switch -- $kind {
+      pin {
+        set iterms [list [instance_pin $a $b]]
+      }
+      regpin {
+        set iterms [list [register_pin $a $b]]
+      }
+      macro {
+        set iterm [instance_pin $a $b]
+        set old [$iterm getNet]
+        set iterms [list $iterm]
+        foreach other [sinks_of $old] {
+          if {[string first $c [plain [[$other getInst] getName]]] == 0} {
+            lappend iterms $other
+          }
+        }
+        if {[llength $iterms] < 2} {
+          error "insert: $a/$b has no test-point tap under $c"
+        }
+      }
+      default {
+        error "insert: $key has an unknown target $how"
+      }
+    }
+    foreach iterm $iterms {
+      set old [$iterm getNet]
+      if {$old ne "NULL"} {
+        dict set old_nets [$old getName] $old
+        $iterm disconnect
+      }
+      $iterm connect $net
+      incr moved
+    }
+  }
+}
+puts "insert: [dict size $pending] inputs connected, $moved pins moved onto [dict size $targets] outputs"
+
+# Remove the start's logic that drives nothing now
+# The read flags' old load enables are the usual case: the collar takes them
+# over.
+set removed {}
+set candidates [dict values $old_nets]
+while {[llength $candidates]} {
+  set net [lindex $candidates end]
+  set candidates [lrange $candidates 0 end-1]
+  if {[llength [$net getBTerms]] || [llength [sinks_of $net]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[dict exists $changed [$inst getName]] || [$master isBlock] || [is_physical $master]
+      || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+    continue
+  }
+  set busy 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [sinks_of [$iterm getNet]]]} {
+      set busy 1
+    }
+  }
+  if {$busy} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getNet]
+    if {$other ne "NULL" && ![$iterm isOutputSignal] && [$other getSigType] eq "SIGNAL"} {
+      lappend inputs $other
+    }
+  }
+  lappend removed [list [$inst getName] [$master getName]]
+  odb::dbInst_destroy $inst
+  lappend candidates {*}$inputs
+}
+foreach net [$block getNets] {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && [$net getSigType] eq "SIGNAL"} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "insert: [llength $removed] cells of the start drive nothing now and are removed"
+
+# Place the cells
+# Each cell goes to the mean place of what it connects to, the start's cells
+# weighted and fixed, in a few rounds. Nets of many pins (test_mode, the
+# resets, the selects) pull only towards a driver that is new.
+set weight $::env(ANCHOR_WEIGHT)
+set place {}
+set neighbours {}
+dict for {name entry} $new_cells {
+  set inst [$block findInst $name]
+  set list {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set others [$net getITerms]
+    if {[llength $others] > $::env(WIDE_NET)} {
+      set driver [driver_of $net]
+      set others {}
+      if {$driver ne "NULL" && $driver ne $iterm && [dict exists $new_cells [[$driver getInst] getName]]} {
+        set others [list $driver]
+      }
+    }
+    foreach other $others {
+      if {$other eq $iterm} {
+        continue
+      }
+      set other_name [[$other getInst] getName]
+      if {[dict exists $new_cells $other_name]} {
+        lappend list [list cell $other_name]
+      } elseif {![is_physical [[$other getInst] getMaster]]} {
+        lappend list [list fixed [pin_location $other]]
+      }
+    }
+  }
+  dict set neighbours $name $list
+  dict set place $name [clamp [lindex $entry 1] {*}[location_um [lindex [$block getRows] 0]]]
+}
+
+proc spread_rounds {fixed_names} {
+  for {set round 0} {$round < 40} {incr round} {
+    dict for {name list} $::neighbours {
+      if {[dict exists $fixed_names $name]} {
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      set n 0
+      foreach item $list {
+        lassign $item kind ref
+        if {$kind eq "fixed"} {
+          lassign $ref px py
+          set sx [expr {$sx + $::weight * $px}]
+          set sy [expr {$sy + $::weight * $py}]
+          incr n $::weight
+        } else {
+          lassign [dict get $::place $ref] px py
+          set sx [expr {$sx + $px}]
+          set sy [expr {$sy + $py}]
+          incr n
+        }
+      }
+      if {$n} {
+        dict set ::place $name [clamp [lindex [dict get $::new_cells $name] 1] [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
+    }
+  }
+}
+
+# Start every cell at its anchors' mean, then spread
+dict for {name list} $neighbours {
+  set fixed [lmap item $list {expr {[lindex $item 0] eq "fixed" ? [lindex $item 1] : [continue]}}]
+  if {[llength $fixed]} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $fixed {
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+    }
+    dict set place $name [clamp [lindex [dict get $new_cells $name] 1] [expr {$sx / [llength $fixed]}] \
+      [expr {$sy / [llength $fixed]}]]
+  }
+}
+spread_rounds {}
+
+# Clock each new flop from a leaf of its tree
+# A leaf takes a flop only while its sink count stays at or below the
+# largest leaf of that tree had before the stage, and at most two new flops,
+# and the flop then stands by the leaf's driver inside the flop's area.
+set leaves {}
+set largest {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_\d+_clk_spine_lane(\d)_2_net$} [$net getName] -> lane]} {
+    set tree lane$lane
+  } elseif {[regexp {^clknet_leaf_\d+_clk_spine_core_2_net$} [$net getName]]} {
+    set tree core
+  } else {
+    continue
+  }
+  set sinks [sinks_of $net]
+  dict set leaves [$net getName] [list $tree [llength $sinks] [location_um [[driver_of $net] getInst]]]
+  if {![dict exists $largest $tree] || [llength $sinks] > [dict get $largest $tree]} {
+    dict set largest $tree [llength $sinks]
+  }
+}
+set clocked {}
+set fixed_flops {}
+foreach entry $flops {
+  lassign $entry inst tree
+  set name [$inst getName]
+  set area [lindex [dict get $new_cells $name] 1]
+  set here [dict get $place $name]
+  set best ""
+  set best_distance inf
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf leaf_tree count driver_place
+    if {$leaf_tree ne $tree || $count >= [dict get $largest $tree]
+        || ([dict exists $clocked $leaf_name] && [dict get $clocked $leaf_name] >= $::env(LEAF_NEW_FLOPS))
+        || [clamp $area {*}$driver_place] ne $driver_place} {
+      continue
+    }
+    if {[distance $here $driver_place] < $best_distance} {
+      set best_distance [distance $here $driver_place]
+      set best $leaf_name
+    }
+  }
+  if {$best eq ""} {
+    error "insert: no leaf of the $tree tree in area $area can take $name"
+  }
+  [$inst findITerm CLK] connect [$block findNet $best]
+  lassign [dict get $leaves $best] leaf_tree count driver_place
+  dict set leaves $best [list $leaf_tree [expr {$count + 1}] $driver_place]
+  dict incr clocked $best
+  dict set place $name $driver_place
+  dict set fixed_flops $name 1
+  puts [format "insert: %s clocked from %s, %.1f um from its first place" $name $best $best_distance]
+}
+spread_rounds $fixed_flops
+dict for {name location} $place {
+  place_at [$block findInst $name] {*}$location
+}
+
+# Legalize the new cells alone
+global_connect
+legalize_changed $block $changed
+
+# Check where the cells landed
+set outside 0
+dict for {name entry} $new_cells {
+  set area [lindex $entry 1]
+  if {$area ne "free" && ![inside_area $area [$block findInst $name]]} {
+    puts "insert: $name lies outside its area $area"
+    incr outside
+  }
+}
+if {$outside} {
+  error "insert: $outside cells outside their areas"
+}
+# Take scan_en from the nearest leaf of its buffer tree
+set scan_leaves {}
+set scan_largest 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set sinks [sinks_of $net]
+  set loads 0
+  foreach iterm $sinks {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {__(buf|inv|bufinv|bufbuf)_\d+$} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    dict set scan_leaves [$net getName] [list $loads [location_um [[driver_of $net] getInst]]]
+    set scan_largest [expr {max($scan_largest, [llength $sinks])}]
+  }
+}
+foreach entry $flops {
+  lassign $entry inst lane
+  set here [location_um $inst]
+  set best ""
+  set best_distance inf
+  dict for {net_name leaf} $scan_leaves {
+    lassign $leaf loads place
+    if {[llength [sinks_of [$block findNet $net_name]]] >= $scan_largest} {
+      continue
+    }
+    if {[distance $here $place] < $best_distance} {
+      set best_distance [distance $here $place]
+      set best $net_name
+    }
+  }
+  if {$best eq ""} {
+    error "insert: no scan_en net can take [$inst getName]"
+  }
+  [$inst findITerm SCE] connect [$block findNet $best]
+}
+
+# Trace the chains
+# Each flop's scan input is followed back through buffers and inverters to
+# the flop, lock-up latch or port that feeds it.
+set ::repeaters {__(buf|inv|clkbuf|clkinv|clkinvlp|bufinv|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$}
+proc scan_source {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [list port [$bterm getName]]
+      }
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp $::repeaters $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list inst [$inst getName]]
+  }
+}
+set next {}
+set is_new {}
+foreach entry $flops {
+  dict set is_new [[lindex $entry 0] getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]]} {
+    continue
+  }
+  foreach pin {SCD D} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {$pin eq "D" && ![string match scan_lockup_* [$inst getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set source [scan_source $net]
+    if {[llength $source]} {
+      dict set next [lindex $source 1] [$inst getName]
+    }
+  }
+}
+set chain_of {}
+set length {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set element "scan_in\[$chain\]"
+  set flops_in 0
+  while {[dict exists $next $element]} {
+    set element [dict get $next $element]
+    dict set chain_of $element $chain
+    if {![string match scan_lockup_* $element]} {
+      incr flops_in
+    }
+  }
+  dict set length $chain $flops_in
+}
+puts "insert: chain lengths before [dict values $length]"
+
+# Stitch each new flop into a chain
+# A flop goes between two flops of the core's clock, never next to a lock-up
+# latch or a reference flop, on the link that its detour lengthens least.
+# The chains are filled to an even length, so the pairs of flop and chain
+# are taken cheapest first, each chain up to its share.
+set total [expr {[tcl::mathop::+ {*}[dict values $length]] + [llength $flops]}]
+set cap [expr {($total + 7) / 8}]
+set links {}
+dict for {from to} $next {
+  if {[string match scan_in* $from] || [string match scan_lockup_* $from] || [string match scan_lockup_* $to]
+      || ![dict exists $chain_of $to]} {
+    continue
+  }
+  set from_inst [$block findInst $from]
+  set to_inst [$block findInst $to]
+  set reference 0
+  foreach inst [list $from_inst $to_inst] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+      set reference 1
+      continue
+    }
+    set clock [$clock_pin getNet]
+    if {$clock eq "NULL" || [string match *reference* [$clock getName]] || [string match *ref_clk* [$clock getName]]} {
+      set reference 1
+    }
+  }
+  if {!$reference} {
+    dict lappend links [dict get $chain_of $to] [list $from $to [location_um $from_inst] [location_um $to_inst]]
+  }
+}
+
+proc best_link {here chain_links used} {
+  set best {}
+  set best_cost inf
+  foreach link $chain_links {
+    lassign $link from to from_place to_place
+    if {[dict exists $used $to]} {
+      continue
+    }
+    set cost [expr {[distance $from_place $here] + [distance $here $to_place] - [distance $from_place $to_place]}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $link
+    }
+  }
+  return [list $best $best_cost]
+}
+
+set used {}
+set pairs {}
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  dict for {chain chain_links} $links {
+    lassign [best_link [location_um $inst] $chain_links $used] link cost
+    lappend pairs [list $cost [$inst getName] $chain]
+  }
+}
+set done {}
+set stitched 0
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair _ name chain
+  if {[dict exists $done $name] || [dict get $length $chain] >= $cap} {
+    continue
+  }
+  set inst [$block findInst $name]
+  lassign [best_link [location_um $inst] [dict get $links $chain] $used] link cost
+  if {![llength $link]} {
+    continue
+  }
+  lassign $link from to
+  set to_inst [$block findInst $to]
+  set scan_input [$to_inst findITerm SCD]
+  set feed [$scan_input getNet]
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} {
+    error "insert: $name has no net on Q"
+  }
+  [$inst findITerm SCD] connect $feed
+  $scan_input disconnect
+  $scan_input connect $output
+  dict set used $to 1
+  dict set done $name 1
+  dict incr length $chain
+  incr stitched
+  puts [format "insert: %s stitched into chain %d before %s (detour %.1f um)" $name $chain $to $cost]
+}
+if {$stitched != [llength $flops]} {
+  error "insert: [expr {[llength $flops] - $stitched}] new flops found no chain link"
+}
+puts "insert: chain lengths after [dict values $length]"
+
+# Write the changes
+set file [open $::env(CHANGES_FILE) w]
+foreach entry $added {
+  puts $file [list [lindex $entry 0] added [lindex $entry 1]]
+}
+foreach entry $removed {
+  puts $file [list [lindex $entry 0] removed [lindex $entry 1]]
+}
+close $file
+set lengths [dict values $length]
+puts [format "insert: %d cells added, %d removed, %d flops clocked from %d leaves and stitched, chains %d to %d flops" \
+  [llength $added] [llength $removed] [llength $flops] [dict size $clocked] [tcl::mathfunc::min {*}$lengths] \
+  [tcl::mathfunc::max {*}$lengths]]
+write_db $::env(OUT_DB)
