@@ -49,6 +49,7 @@ include flow/eco.mk
 include atpg/atpg.mk
 include flow/pins.mk
 include eco/test_points.mk
+include eco/mbist.mk
 include flow/eco_tp.mk
 include flow/eco_mbist.mk
 

@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--design", default=str(ROOT / "design.json"), help="the frozen design's description")
     parser.add_argument("--rtl-dir", required=True, help="the patched copy of rtl/")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--replace-run", nargs=2, metavar=("OLD", "NEW"), action="append", default=[],
+                        help="a bench run of the frozen design, by its plusargs, and the run that takes its place")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -43,6 +45,16 @@ def main():
     for name in added:
         say(f"added by the patch: {name}")
     design["files"] = added + files
+
+    # Swap bench runs, each in its own place in the list
+    runs = design["bench"]["plusargs"]
+    for old, new in args.replace_run:
+        if old not in runs:
+            sys.exit(f"patched_design: the bench has no run '{old}'")
+        if new in runs:
+            sys.exit(f"patched_design: the bench already has a run '{new}'")
+        runs[runs.index(old)] = new
+        say(f"bench run '{old}' replaced by '{new}'")
 
     Path(args.output).write_text(json.dumps(design, indent=2) + "\n")
     say(f"{len(design['files'])} sources from {prefix}, written to {args.output}")
