@@ -920,8 +920,10 @@ word in every cycle.
 
 Each read's word reaches the read registers one cycle after the macro latches
 the read, and the comparator compares them with the expected word in the
-cycle after that. A mismatch on any bit of any compared register sets the
-SRAM's fail flag, which stays set until a core reset.
+cycle after that. Port 0 of the state SRAM has read registers on bits 31:12
+alone, because nothing reads its bits 11:0, so the comparator checks those
+20 bits of port 0 and all 32 of port 1. A mismatch on any compared bit sets
+the SRAM's fail flag, which stays set until a core reset.
 
 Structure
 ~~~~~~~~~

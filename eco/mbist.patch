@@ -663,7 +663,7 @@ Memory built-in self-test
 +endmodule
 --- /dev/null
 +++ b/rtl/sram_comparator.sv
-@@ -0,0 +1,26 @@
+@@ -0,0 +1,28 @@
 +// SRAM comparator
 +
 +module sram_comparator #(
@@ -678,10 +678,12 @@ Memory built-in self-test
 +  output logic        fail
 +);
 +
-+  // Compare the read registers of every port that reads
++  // Compare the read registers of every port that reads. Port 0 of the
++  // state SRAM has read registers on bits 31:12 alone, since nothing else
++  // reads bits 11:0, so those are left out.
 +  logic mismatch;
 +
-+  assign mismatch = (|(dout1 ^ expected)) || (PORT0_READS && (|(dout0 ^ expected)));
++  assign mismatch = (|(dout1 ^ expected)) || (PORT0_READS && (|(dout0[31:12] ^ expected[31:12])));
 +
 +  // Hold the flag until the core reset
 +  always_ff @(posedge clk or negedge rst_n) begin
