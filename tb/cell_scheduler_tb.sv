@@ -90,6 +90,16 @@ module cell_scheduler_tb;
   int max_answer_latency;
   int quiet_answers;
 
+  // Memory test: the cycles of the MBIST_START answer and of the last
+  // MBIST_STATUS answer, and the polls nearest the done edge that showed
+  // done clear and done set
+  longint mbist_answer_cycle;
+  longint mbist_status_cycle;
+  bit [31:0] mbist_status_word;
+  int mbist_status_count;
+  longint mbist_last_clear;
+  longint mbist_first_set;
+
   // Reference domain replica, used to predict the synchronized toggle
   bit ref_sync1;
   bit ref_sync2;
@@ -170,6 +180,7 @@ module cell_scheduler_tb;
     drained = sts_valid === 1'b1 && sts_ready === 1'b1;
     if (reset_seen) checking = 1;
 
+    model.test_mode = test_mode === 1'b1;
     model.step(reset_seen, ref_toggle, accepted && checking, evt_data, xoff,
                drained && checking, expect_valid, expect_flow);
     word_accepted = accepted;
@@ -191,13 +202,18 @@ module cell_scheduler_tb;
     // not judged.
     if (checking && cycle > 0) begin
       // scan_out is low in func, in the RTL and, behind its test_mode gate,
-      // in a layout netlist
-      if (scan_out !== 8'h00) fail($sformatf("scan_out is %h", scan_out));
+      // in a layout netlist, which shows the chains in test mode
+      if (test_mode === 1'b0 && scan_out !== 8'h00) fail($sformatf("scan_out is %h", scan_out));
 
       // grants
-      if (grant_valid !== expect_valid)
-        fail($sformatf("grant_valid %b, model %b (phase %0d)", grant_valid, expect_valid,
-                       model.phase(cycle)));
+      // The model stops its lanes when it sets run. A grant decided before
+      // the block set run may leave until its MBIST_START answer shows, so
+      // until then the block's grants are taken over.
+      if (model.mbist_run && mbist_answer_cycle < 0) begin
+        for (int l = 0; l < 4; l++) model.grant_flow[l] = int'(grant_flow[8*l +: 8]);
+      end else if (grant_valid !== expect_valid)
+        fail($sformatf("grant_valid %b, model %b (phase %0d)%s", grant_valid, expect_valid,
+                       model.phase(cycle), model.mbist_run ? " while the memory test runs" : ""));
       else if (grant_flow !== expect_flow)
         fail($sformatf("grant_flow %h, model %h", grant_flow, expect_flow));
       if (model.phase(cycle) == 10 && model.last_arrival_take[3] == cycle - 2)
@@ -260,8 +276,10 @@ module cell_scheduler_tb;
                   rx_words[rx_words.size() - 2][31:30] == 2'b11;
     bit grant_count = !first && source != null && source.opcode == OP_COUNTER_READ &&
                       source.address == 1;
+    bit memory_test = first && source != null && source.memory_test;
+    bit [31:0] mask = memory_test && source.opcode == OP_MBIST_STATUS ? ~MBIST_FLAGS : '1;
     int delta;
-    if (sts_data !== expected) begin
+    if (((sts_data ^ expected) & mask) !== 32'd0) begin
       if (ts_word && loose_now && sts_data[31:20] == 12'h800) begin
         delta = signed_diff(sts_data[19:0], expected[19:0]);
         if (delta >= -6 && delta <= 6) begin
@@ -285,6 +303,7 @@ module cell_scheduler_tb;
                      expected, describe(expected)));
       return;
     end
+    if (memory_test) memory_test_answer(source);
     if (first && source != null && source.through_lane) begin
       if (cycle <= source.done_cycle)
         fail($sformatf("answer before its M slot ended (done in cycle %0d)", source.done_cycle));
@@ -298,6 +317,38 @@ module cell_scheduler_tb;
           fail($sformatf("answer %0d cycles after its last word, accepted in phase %0d (bound %0d)",
                          latency, model.phase(source.last_cycle - 1), bound));
       end
+    end
+  endfunction
+
+  // Done must be clear in every MBIST_STATUS answer that shows up to
+  // MBIST_DONE_EDGE cycles after the MBIST_START answer, and set in every
+  // later one. No fail flag may be set.
+  function automatic void memory_test_answer(packet source);
+    longint offset;
+    if (source.opcode == OP_MBIST_START) begin
+      if (mbist_answer_cycle < 0) mbist_answer_cycle = cycle;
+      return;
+    end
+    mbist_status_cycle = cycle;
+    mbist_status_word = sts_data;
+    mbist_status_count++;
+    if (sts_data[19:12] !== 8'd0) fail($sformatf("MBIST fail flags %b", sts_data[19:12]));
+    if (mbist_answer_cycle < 0) begin
+      if (sts_data[11:8] !== 4'd0)
+        fail($sformatf("MBIST done flags %b before MBIST_START was answered", sts_data[11:8]));
+      return;
+    end
+    offset = cycle - mbist_answer_cycle;
+    if (offset <= MBIST_DONE_EDGE) begin
+      if (sts_data[11:8] !== 4'd0)
+        fail($sformatf("MBIST done flags %b %0d cycles after the MBIST_START answer", sts_data[11:8],
+                       offset));
+      else if (offset > mbist_last_clear) mbist_last_clear = offset;
+    end else begin
+      if (sts_data[11:8] !== 4'hf)
+        fail($sformatf("MBIST done flags %b %0d cycles after the MBIST_START answer", sts_data[11:8],
+                       offset));
+      else if (mbist_first_set < 0 || offset < mbist_first_set) mbist_first_set = offset;
     end
   endfunction
 
@@ -1153,17 +1204,18 @@ module cell_scheduler_tb;
   endtask
 
   // Random traffic against the model
-  task automatic run_random(int cells);
-    int lane;
-    int flow;
-    start(1);
-    sweep_flows();
+  task automatic random_flows();
     for (int l = 0; l < 4; l++)
       for (int f = 0; f < 6; f++) begin
         param_write(l, f, $urandom % 5 != 0, $urandom % 1024, 16 + $urandom % 200);
         state_write(l, f, model.now() - 20'($urandom % 500), $urandom % 20);
       end
     settle();
+  endtask
+
+  task automatic random_traffic(int cells);
+    int lane;
+    int flow;
     for (int step = 0; step < cells; step++) begin
       wait_phase(8 + $urandom % 4);
       lane = $urandom % 4;
@@ -1203,6 +1255,197 @@ module cell_scheduler_tb;
     settle();
   endtask
 
+  task automatic run_random(int cells);
+    start(1);
+    sweep_flows();
+    random_flows();
+    random_traffic(cells);
+  endtask
+
+  // Memory test through the ports
+
+  // Send one MBIST_STATUS and wait for its answer; the latency runs from
+  // the cycle in which the header was accepted
+  task automatic mbist_status(output longint shown, output int latency);
+    int guard = 0;
+    int count = mbist_status_count;
+    accept_cycle.delete();
+    track_accepts = 1;
+    send(header_word(OP_MBIST_STATUS, $urandom % 4, 0, $urandom % 256));
+    while (mbist_status_count == count) begin
+      @(negedge clk);
+      if (++guard > 200) begin
+        fail("no answer to MBIST_STATUS");
+        break;
+      end
+    end
+    track_accepts = 0;
+    shown = mbist_status_count == count ? -1 : mbist_status_cycle - mbist_answer_cycle;
+    latency = accept_cycle.size() == 1 ? int'(mbist_status_cycle - accept_cycle[0]) : -1;
+    $display("cycle %0d: MBIST_STATUS %h, %0d cycles after the MBIST_START answer", cycle,
+             mbist_status_word, shown);
+  endtask
+
+  // Aim an MBIST_STATUS so that its answer shows the given number of cycles
+  // after the MBIST_START answer. A word queued just after a rising edge is
+  // accepted on the next one.
+  task automatic mbist_status_at(longint offset, int latency);
+    longint shown;
+    int seen;
+    do begin
+      @(posedge clk);
+      #1;
+    end while (cycle < mbist_answer_cycle + offset - latency);
+    mbist_status(shown, seen);
+    if (shown != offset)
+      fail($sformatf("MBIST_STATUS aimed at %0d cycles after the MBIST_START answer showed at %0d",
+                     offset, shown));
+  endtask
+
+  // Run the march once from a busy block. Polls close in on the done edge
+  // from below and above, and the one aimed at bound must show there exactly.
+  task automatic memory_test(longint bound);
+    longint shown;
+    int latency = -1;
+    int seen;
+    int guard = 0;
+    int polls = 0;
+    int gap;
+    mbist_answer_cycle = -1;
+    mbist_last_clear = -1;
+    mbist_first_set = -1;
+    sts_ready = 1;
+    sts_steady = 1;
+    xoff = 0;
+
+    $display("memory test: saturated lanes with full FIFOs and lane accesses");
+    for (int l = 0; l < 4; l++)
+      for (int f = 0; f < 4; f++) begin
+        param_write(l, spread_flow(l, f + 20), 1, 1023, 16 + 8 * f);
+        state_write(l, spread_flow(l, f + 20), model.now() - 20'(f), 200);
+      end
+    settle();
+    cycles(2 * CELL);
+    for (int l = 0; l < 4; l++) state_read(l, spread_flow(l, 20 + l));
+    for (int l = 0; l < 4; l++) repeat (3) arrival(l, spread_flow(l, 20 + $urandom % 4));
+    flush();
+    wait_ready();
+    test_mode = 1;
+
+    $display("test_mode high: wrong lengths, MBIST_STATUS and MBIST_START behind the arrivals");
+    send(header_word(OP_MBIST_STATUS, 1, 1, 3));
+    send(data_word($urandom));
+    send(header_word(OP_MBIST_START, 2, 2, 4));
+    repeat (2) send(data_word($urandom));
+    send(header_word(OP_MBIST_STATUS, 3, 0, 5));
+    send(header_word(OP_MBIST_START, $urandom % 4, 0, $urandom % 256));
+    // A second start while run is high changes nothing
+    send(header_word(OP_MBIST_START, $urandom % 4, 0, $urandom % 256));
+    for (int l = 0; l < 4; l++) repeat (2) arrival(l, spread_flow(l, 20 + l));
+    while (mbist_answer_cycle < 0) begin
+      @(negedge clk);
+      if (++guard > 2000) begin
+        fail("no answer to MBIST_START");
+        return;
+      end
+    end
+    $display("cycle %0d: MBIST_START answered, the model set run in cycle %0d", mbist_answer_cycle,
+             model.mbist_run_cycle);
+    flush();
+    cycles(8);
+    if (model.expect_word.size() != 0 || tx_queue.size() != 0)
+      fail("answers missing behind MBIST_START");
+
+    // Poll sparsely, with one wrong length on the way
+    while (cycle + 1500 < mbist_answer_cycle + bound) begin
+      mbist_status(shown, seen);
+      if (latency < 0) latency = seen;
+      else if (seen != latency)
+        fail($sformatf("MBIST_STATUS answered after %0d cycles, earlier after %0d", seen, latency));
+      if (++polls == 3) begin
+        send(header_word(OP_MBIST_STATUS, 0, 3, 6));
+        repeat (3) send(data_word($urandom));
+        flush();
+        cycles(8);
+      end
+      cycles(1000 + $urandom % 400);
+    end
+    if (latency < 0) begin
+      fail("no MBIST_STATUS latency measured");
+      return;
+    end
+
+    $display("polls around the done edge, %0d cycles after the MBIST_START answer", bound);
+    gap = latency + 2;
+    for (int k = -3; k <= 2; k++) mbist_status_at(bound + k * gap, latency);
+    guard = 0;
+    while (mbist_status_word[11:8] !== 4'hf) begin
+      mbist_status(shown, seen);
+      if (++guard > 50) begin
+        fail("done flags never set");
+        break;
+      end
+      cycles(100);
+    end
+    $display("done clear %0d cycles after the MBIST_START answer, set after %0d", mbist_last_clear,
+             mbist_first_set);
+    if (mbist_last_clear < 0 || mbist_first_set < 0)
+      fail("polls did not see both sides of the done edge");
+    if (bound == MBIST_DONE_EDGE && mbist_last_clear != bound)
+      fail($sformatf("no poll showed %0d cycles after the MBIST_START answer", bound));
+    if (bound == MBIST_DONE_EDGE + 1 && mbist_first_set != bound)
+      fail($sformatf("no poll showed %0d cycles after the MBIST_START answer", bound));
+  endtask
+
+  // test_mode falls, and a core reset follows before any traffic
+  task automatic leave_test();
+    $display("test_mode low and a core reset");
+    @(negedge clk);
+    test_mode = 0;
+    core_reset(6);
+    tx_queue.delete();
+    wait_ready();
+  endtask
+
+  // (k) the memory test twice, each time from a busy block and followed by
+  // a core reset and functional traffic
+  task automatic run_mbist();
+    start(1);
+    sweep_flows();
+    random_flows();
+    random_traffic(100);
+
+    $display("opcodes 8 and 9 with test_mode low");
+    send(header_word(OP_MBIST_START, 1, 0, 9));
+    send(header_word(OP_MBIST_STATUS, 2, 0, 10));
+    send(header_word(OP_MBIST_START, 3, 1, 11));
+    send(data_word($urandom));
+    send(header_word(OP_MBIST_STATUS, 0, 2, 12));
+    repeat (2) send(data_word($urandom));
+    settle();
+    random_traffic(100);
+
+    memory_test(MBIST_DONE_EDGE);
+    leave_test();
+
+    $display("SRAM words after the core reset");
+    for (int l = 0; l < 4; l++)
+      for (int f = l; f < FLOWS; f += 5) begin
+        state_read(l, f);
+        param_read(l, f);
+      end
+    settle();
+
+    random_flows();
+    random_traffic(100);
+    memory_test(MBIST_DONE_EDGE + 1);
+    leave_test();
+
+    $display("functional traffic after the memory test");
+    random_flows();
+    random_traffic(400);
+  endtask
+
   // Closing lines
 
   task automatic finish_run();
@@ -1221,7 +1464,7 @@ module cell_scheduler_tb;
   initial begin : watchdog
     real limit_us;
     #1;
-    limit_us = test_name == "refresh" ? 6000.0 : 1500.0;
+    limit_us = test_name == "refresh" ? 6000.0 : test_name == "mbist" ? 3000.0 : 1500.0;
     #(limit_us * 1000.0);
     fail("watchdog: the run did not finish");
     finish_run();
@@ -1258,6 +1501,8 @@ module cell_scheduler_tb;
     ref_rst_n = 1;
     ref_toggles = 0;
     max_answer_latency = 0;
+    mbist_answer_cycle = -1;
+    mbist_status_count = 0;
     $display("test %s, seed %0d, clk %0.3f ns, ref_clk %0.3f ns", test_name, seed, period_ns,
              ref_period_ns);
 
@@ -1273,6 +1518,7 @@ module cell_scheduler_tb;
       "rtc": run_rtc();
       "window": run_window();
       "random": run_random(1500);
+      "mbist": run_mbist();
       default: fail({"unknown test ", test_name});
     endcase
     settle();

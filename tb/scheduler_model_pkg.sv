@@ -19,6 +19,12 @@ package scheduler_model_pkg;
   localparam int OP_COUNTER_READ = 5;
   localparam int OP_RTC_INC_WRITE = 6;
   localparam int OP_RTC_INC_READ = 7;
+  localparam int OP_MBIST_START = 8;
+  localparam int OP_MBIST_STATUS = 9;
+
+  // Memory test flags in the MBIST_STATUS answer
+  localparam bit [31:0] MBIST_FLAGS = 32'h000f_ff00;
+  localparam int MBIST_DONE_EDGE = 15362;
 
   // Word formats
 
@@ -105,6 +111,7 @@ package scheduler_model_pkg;
     bit refresh_delayed;
     bit sampled;
     bit through_lane;
+    bit memory_test;
     longint last_cycle;
     longint done_cycle;
   endclass
@@ -176,6 +183,12 @@ package scheduler_model_pkg;
     // last A slot of each lane, for the bench's now probes
     longint last_arrival_take[LANES];
 
+    // Memory test: test_mode as the bench drives it, and the run register.
+    // The lanes stand still from the cycle in which MBIST_START sets run.
+    bit test_mode;
+    bit mbist_run;
+    longint mbist_run_cycle;
+
     function new();
       cycle = 0;
       hard_reset(-2);
@@ -208,6 +221,8 @@ package scheduler_model_pkg;
         eligible_count[l] = 0;
         last_arrival_take[l] = -1;
       end
+      mbist_run = 0;
+      mbist_run_cycle = -1;
       acc = 0;
       rtc_inc = 20'(RTC_INC_RESET);
       rtc_inc_cycle = -1;
@@ -239,6 +254,12 @@ package scheduler_model_pkg;
 
     function bit init_done(longint c);
       return c >= release_cycle + WORDS;
+    endfunction
+
+    // Opcodes 8 and 9 exist only with test_mode high
+    function int length_of(int opcode);
+      if (test_mode && (opcode == OP_MBIST_START || opcode == OP_MBIST_STATUS)) return 0;
+      return words_in(opcode);
     endfunction
 
     function bit eligible(int l, int f);
@@ -322,7 +343,7 @@ package scheduler_model_pkg;
         decode(c);
         if ((c - release_cycle) % 256 == 255)
           for (int l = 0; l < LANES; l++) refresh_due[l] = 1;
-        if (init_done(c))
+        if (init_done(c) && !mbist_run)
           for (int l = 0; l < LANES; l++) lane_cycle(l, c);
       end
       xoff_prev = xoff;
@@ -499,13 +520,23 @@ package scheduler_model_pkg;
       bit [31:0] words[3];
       bit [23:0] count;
       packet pk = busy;
-      if (pk == null || pk.opcode != OP_COUNTER_READ || pk.error || pk.stray) return;
+      if (pk == null || pk.error || pk.stray) return;
+      if (pk.opcode != OP_COUNTER_READ && pk.opcode != OP_MBIST_START) return;
       if (pk.sampled || c < pk.last_cycle + 1) return;
       for (int l = 0; l < LANES; l++)
         if (visible_fifo(l, c) != 0 || c <= arrival_in_flight[l] + 2) return;
+      pk.sampled = 1;
+      if (pk.opcode == OP_MBIST_START) begin
+        if (!mbist_run) begin
+          mbist_run = 1;
+          mbist_run_cycle = c;
+        end
+        words[0] = answer_header(OP_MBIST_START, pk.lane, 0, 0, pk.address);
+        schedule_answer(c + 1, words, 1, pk);
+        return;
+      end
       if (pk.address == 0) count = drops[pk.lane];
       else count = grants[pk.lane] - ((last_grant_seen[pk.lane] > c) ? 24'd1 : 24'd0);
-      pk.sampled = 1;
       words[0] = answer_header(OP_COUNTER_READ, pk.lane, 1, 0, pk.address);
       words[1] = data_word({6'd0, count});
       schedule_answer(c + 1, words, 2, pk);
@@ -517,11 +548,11 @@ package scheduler_model_pkg;
       return STATUS_WORDS - occupancy - waiting;
     endfunction
 
-    // A counter read holds back arrivals for every lane, since it waits for
-    // all four FIFOs to drain.
+    // A counter read or a memory test start holds back arrivals for every
+    // lane, since it waits for all four FIFOs to drain.
     function bit busy_blocks_lane(int l);
       if (busy == null || busy.error || busy.stray) return 0;
-      if (busy.opcode == OP_COUNTER_READ) return 1;
+      if (busy.opcode == OP_COUNTER_READ || busy.opcode == OP_MBIST_START) return 1;
       return is_lane_op(busy.opcode) && busy.lane == l;
     endfunction
 
@@ -600,7 +631,7 @@ package scheduler_model_pkg;
       pk.lane = word[25:24];
       pk.length = word[23:22];
       pk.address = word[7:0];
-      need = (words_in(pk.opcode) == pk.length) ? 1 + words_out(pk.opcode) : 1;
+      need = (length_of(pk.opcode) == pk.length) ? 1 + words_out(pk.opcode) : 1;
       if (room() < need) return;
       void'(skid_word.pop_front());
       void'(skid_seen.pop_front());
@@ -612,7 +643,7 @@ package scheduler_model_pkg;
       bit [31:0] words[3];
       pk.last_cycle = c;
       busy = pk;
-      if (words_in(pk.opcode) != pk.length ||
+      if (length_of(pk.opcode) != pk.length ||
           (pk.opcode == OP_COUNTER_READ && pk.address > 1)) begin
         pk.error = 1;
         words[0] = answer_header(pk.opcode, pk.lane, 0, 1, pk.address);
@@ -625,7 +656,17 @@ package scheduler_model_pkg;
         config_pending[pk.lane] = pk;
         return;
       end
-      if (pk.opcode == OP_COUNTER_READ) return;
+      if (pk.opcode == OP_COUNTER_READ || pk.opcode == OP_MBIST_START) begin
+        pk.memory_test = pk.opcode == OP_MBIST_START;
+        return;
+      end
+      // The flags are left to the bench, which knows when run was set
+      if (pk.opcode == OP_MBIST_STATUS) begin
+        pk.memory_test = 1;
+        words[0] = answer_header(pk.opcode, pk.lane, 0, 0, pk.address);
+        schedule_answer(c + local_answer_delay, words, 1, pk);
+        return;
+      end
       if (pk.opcode == OP_RTC_INC_WRITE) begin
         rtc_inc_next = pk.data[0][19:0];
         rtc_inc_cycle = c + 1;
