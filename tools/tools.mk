@@ -119,3 +119,15 @@ define prove_test_points
 	  $(PYTHON) tools/check_test_point_proof.py --dir $(1) --status $$status --expect $(7) \
 	    --observe-bits $(TP_OBSERVE_REGISTERS) $(if $(8),--differ-at '$(8)')
 endef
+
+# MBIST modules
+# The module $(3) alone, with the parameters $(4) (NAME=VALUE, or none), from
+# the sources $(5), as the variant $(2) into the folder $(1), with the block's
+# libraries and register policy and the cells $(6) left unused
+define synthesize_module
+	SYNTH_DIR=$(1) MODULE_VARIANT=$(2) MODULE_TOP=$(3) MODULE_PARAMETERS="$(4)" MODULE_RTL="$(5)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(6)" \
+	gatesyn --run-record $(1)/run_$(2).json tools/synth_module.tcl > $(1)/synth_$(2).log 2>&1 \
+	  || { tail -20 $(1)/synth_$(2).log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(1)/synth_$(2).log
+endef
