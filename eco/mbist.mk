@@ -13,7 +13,7 @@ MBIST_REGISTERS := 113
 
 MBIST_RTL_FILES = $(call tp_design_files,$(MBIST_DESIGN))
 
-MBIST_TARGETS := eco-mbist eco-mbist-rtl eco-mbist-synth
+MBIST_TARGETS := eco-mbist eco-mbist-rtl eco-mbist-synth eco-mbist-cells
 .PHONY: $(MBIST_TARGETS)
 $(MBIST_TARGETS): THREADS := 4
 
@@ -59,3 +59,51 @@ $(MBIST_DIR)/synth/synth.v: $(MBIST_DIR)/synth/inputs.sha256
 	$(PYTHON) scripts/mbist_registers.py --registers $(@D)/registers.tsv --netlist $@ --expect $(MBIST_REGISTERS)
 	$(PYTHON) scripts/test_point_registers.py --registers $(@D)/registers.tsv --netlist $@ \
 	  --expect $(TP_OBSERVE_REGISTERS)
+
+# Modules alone
+# One gate netlist for each module and parameter, which the layout inserts
+# beside the block's registers. Each module is named after its variant, so
+# that the layout can read all of them.
+MBIST_CELLS_DIR := $(MBIST_DIR)/cells
+MBIST_VARIANTS := mbist_sequencer sram_collar_state sram_collar_param sram_comparator_state sram_comparator_param \
+                  mbist_control
+MBIST_CELL_NETLISTS := $(MBIST_VARIANTS:%=$(MBIST_CELLS_DIR)/%.v)
+
+# Variant: module and parameters
+MBIST_MODULE_mbist_sequencer := mbist_sequencer
+MBIST_MODULE_sram_collar_state := sram_collar
+MBIST_PARAMETERS_sram_collar_state := PORT0_READS=1
+MBIST_MODULE_sram_collar_param := sram_collar
+MBIST_PARAMETERS_sram_collar_param := PORT0_READS=0
+MBIST_MODULE_sram_comparator_state := sram_comparator
+MBIST_PARAMETERS_sram_comparator_state := PORT0_READS=1
+MBIST_MODULE_sram_comparator_param := sram_comparator
+MBIST_PARAMETERS_sram_comparator_param := PORT0_READS=0
+MBIST_MODULE_mbist_control := mbist_control
+
+# Register bits of each variant
+MBIST_CELL_REGISTERS := mbist_sequencer=26 sram_collar_state=0 sram_collar_param=0 sram_comparator_state=1 \
+                        sram_comparator_param=1 mbist_control=1
+
+MBIST_MODULE_RTL = $(sort $(foreach variant,$(MBIST_VARIANTS),$(MBIST_DIR)/rtl/$(MBIST_MODULE_$(variant)).sv))
+
+# The layout may insert no cell that the kit update bars, so the modules
+# leave those unused beside the platform's list. Left to the platform's list
+# alone, the sequencer took an a22oi_1 and an o2bb2ai_1.
+MBIST_DONT_USE = $(DONT_USE_CELLS) $(shell sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' $(KIT_BANNED_CELLS))
+
+eco-mbist-cells: $(MBIST_CELL_NETLISTS) $(KIT_UPDATE_DIR)/kit_update.rpt
+	$(PYTHON) scripts/count_mbist_cells.py $(foreach variant,$(MBIST_VARIANTS),--netlist $(variant)=$(MBIST_CELLS_DIR)/$(variant).v) \
+	  $(addprefix --registers ,$(MBIST_CELL_REGISTERS)) --registers-dir $(MBIST_CELLS_DIR) --banned $(KIT_BANNED_CELLS)
+
+$(MBIST_CELLS_DIR)/inputs.sha256: $(MBIST_DESIGN) $(VIEWS) $(KIT_UPDATE_DIR)/kit_update.rpt FORCE
+	$(call digest,$(MBIST_MODULE_RTL) tools/synth_module.tcl $(SYNTH_LIBS) $(SYNTH_LEFS) $(KIT_BANNED_CELLS),\
+	  $(foreach variant,$(MBIST_VARIANTS),$(variant)=$(MBIST_MODULE_$(variant)):$(MBIST_PARAMETERS_$(variant))) \
+	  $(DONT_USE_CELLS))
+
+$(MBIST_CELL_NETLISTS): THREADS := 4
+$(MBIST_CELL_NETLISTS): $(MBIST_CELLS_DIR)/%.v: $(MBIST_CELLS_DIR)/inputs.sha256
+	$(call synthesize_module,$(@D),$*,$(MBIST_MODULE_$*),$(MBIST_PARAMETERS_$*),$(MBIST_DIR)/rtl/$(MBIST_MODULE_$*).sv,\
+	  $(MBIST_DONT_USE))
+	sed -i 's/^module $(MBIST_MODULE_$*)(/module $*(/' $@
+	grep -q '^module $*(' $@
