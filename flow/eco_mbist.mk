@@ -56,11 +56,13 @@ $(MBL_GLUE_DIR)/inputs.sha256: FORCE
 $(MBL_GLUE_DIR)/mbist_decoder_glue.v: $(MBL_GLUE_DIR)/inputs.sha256
 	$(PYTHON) scripts/mbist_glue.py --output-dir $(@D)
 
-$(MBL_DIR)/insert/connections.inputs.sha256: FORCE
-	$(call digest,scripts/mbist_connections.py)
+# The taps' gates come from the test-point stage's cell lists
+$(MBL_DIR)/insert/connections.inputs.sha256: $(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt FORCE
+	$(call digest,scripts/mbist_connections.py $(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt)
 
 $(MBL_DIR)/insert/connections.txt: $(MBL_DIR)/insert/connections.inputs.sha256
-	$(PYTHON) scripts/mbist_connections.py --output $@
+	$(PYTHON) scripts/mbist_connections.py --state-taps $(TP_DIR)/insert/state.txt \
+	  --param-taps $(TP_DIR)/insert/param.txt --output $@
 
 # Lists: name, netlist
 define mbist_unit_list
@@ -72,7 +74,7 @@ endef
 $(foreach entry,$(MBL_MODULES),$(eval $(call mbist_unit_list,$(firstword $(subst =, ,$(entry))),\
   $(MBL_CELLS_DIR)/$(lastword $(subst =, ,$(entry))).v)))
 $(foreach unit,$(MBL_GLUE),$(eval $(call mbist_unit_list,$(unit),$(MBL_GLUE_DIR)/mbist_$(unit)_glue.v)))
-$(MBL_GLUE:%=$(MBL_GLUE_DIR)/mbist_%_glue.v): $(MBL_GLUE_DIR)/mbist_decoder_glue.v
+$(patsubst %,$(MBL_GLUE_DIR)/mbist_%_glue.v,$(filter-out decoder,$(MBL_GLUE))): $(MBL_GLUE_DIR)/mbist_decoder_glue.v
 
 # Insert
 # At most two new flops a leaf, each by its leaf's driver. A new cell's place

@@ -6,9 +6,10 @@ import re
 import sys
 from pathlib import Path
 
-INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+INSTANCE = re.compile(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*[,;)]?\s*$", re.M)
+WIRE = re.compile(r"^\s*wire\s+\[(\d+):(\d+)\]\s*(\\\S+|\w+)\s*;", re.M)
 ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.M)
 BIT = re.compile(r"(\\\S+|\w+)\s*(?:\[(\d+)\])?$")
 
@@ -39,7 +40,7 @@ def read(path):
     # A port bit, or an internal net by its local name
     def reference(net):
         net = net.strip()
-        if re.fullmatch(r"1'b[01]", net):
+        if re.fullmatch(r"1'[bh][01]", net):
             return ("const", net[-1])
         match = BIT.fullmatch(net)
         if not match:
@@ -49,6 +50,10 @@ def read(path):
             bit = int(match.group(2)) if match.group(2) is not None else ports[name][2]
             return ("port", f"{name} {bit}")
         return ("net", plain(net))
+
+    wires = {}
+    for high, low, name in WIRE.findall(text):
+        wires[plain(name)] = (int(high), int(low))
 
     cells = []
     for master, name, body in INSTANCE.findall(text):
@@ -62,16 +67,48 @@ def read(path):
             pins.append((pin, kind, ref))
         cells.append((plain(name), master, pins))
 
+    # Every cell of the netlist must have been read
+    written = len(re.findall(r"^\s*sky130_fd_sc_hd__\w+\s", text, re.M))
+    if written != len(cells):
+        sys.exit(f"eco_cells: {path} holds {written} cells, of which {len(cells)} were read")
+
+    # Bits of a net, a slice, a constant or a concatenation, from the left
+    def bits(expression):
+        expression = expression.strip()
+        if expression.startswith("{"):
+            if not expression.endswith("}"):
+                sys.exit(f"eco_cells: {path}: cannot read {expression}")
+            return [bit for part in expression[1:-1].split(",") for bit in bits(part)]
+        constant = re.fullmatch(r"(\d+)'([bhd])([0-9a-fA-F]+)", expression)
+        if constant:
+            size, base, digits = int(constant.group(1)), constant.group(2), constant.group(3)
+            value = int(digits, {"b": 2, "h": 16, "d": 10}[base])
+            return [f"1'b{bit}" for bit in format(value, "b").rjust(size, "0")[-size:]]
+        piece = re.fullmatch(r"(\\\S+|\w+)\s*\[(\d+):(\d+)\]", expression)
+        if piece:
+            high, low = int(piece.group(2)), int(piece.group(3))
+            step = -1 if high >= low else 1
+            return [f"{piece.group(1)}[{bit}]" for bit in range(high, low + step, step)]
+        name = plain(expression)
+        span = ports[name][1:] if name in ports else wires.get(name)
+        if span and span[0] != span[1]:
+            high, low = span
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        return [expression]
+
     # Assignments: an output bit that is an input bit, an internal net or a
     # constant
     aliases = []
     for left, right in ASSIGN.findall(text):
-        if "{" in left or "{" in right:
-            sys.exit(f"eco_cells: {path}: concatenation in 'assign {left} = {right}'")
-        kind, target = reference(left)
-        if kind != "port" or ports[target.split()[0]][0] != "output":
-            sys.exit(f"eco_cells: {path}: assign to {left}, which is not an output")
-        aliases.append((target, *reference(right)))
+        targets, values = bits(left), bits(right)
+        if len(targets) != len(values):
+            sys.exit(f"eco_cells: {path}: widths differ in 'assign {left} = {right}'")
+        for target_bit, value_bit in zip(targets, values):
+            kind, target = reference(target_bit)
+            if kind != "port" or ports[target.split()[0]][0] != "output":
+                sys.exit(f"eco_cells: {path}: assign to {target_bit}, which is not an output")
+            aliases.append((target, *reference(value_bit)))
     return module.group(1), ports, cells, aliases
 
 

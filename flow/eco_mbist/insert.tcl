@@ -271,7 +271,7 @@ dict for {prefix entry} $units {
             if {[dict get $ports($prefix) "$port $bit"] eq "output"} {
               $iterm connect [dict get $output_net "$prefix $port $bit"]
             } else {
-              dict lappend pending "$prefix $port $bit" $iterm
+              dict lappend pending "$prefix $port $bit" [list $name $pin]
             }
           }
         }
@@ -280,6 +280,59 @@ dict for {prefix entry} $units {
   }
 }
 puts "insert: [llength $added] cells in [dict size $units] units"
+
+# Leave out the new logic that no used output needs
+# An output is used when a target or another unit takes it. A new cell whose
+# outputs drive nothing else is dropped, and so on back, flops aside.
+set used_outputs {}
+dict for {key how} $sources {
+  if {[lindex $how 0] eq "unit"} {
+    lassign $how _ unit port bit
+    dict set used_outputs "$unit $port $bit" 1
+  }
+}
+set unused {}
+dict for {key net} $output_net {
+  if {![dict exists $targets $key] && ![dict exists $used_outputs $key]} {
+    lappend unused $net
+  }
+}
+set dropped {}
+while {[llength $unused]} {
+  set net [lindex $unused end]
+  set unused [lrange $unused 0 end-1]
+  if {[llength [sinks_of $net]] || [set driver [driver_of $net]] eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![dict exists $new_cells [$inst getName]] || [$inst findITerm CLK] ne "NULL"} {
+    continue
+  }
+  set busy 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [sinks_of [$iterm getNet]]]} {
+      set busy 1
+    }
+  }
+  if {$busy} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend unused [$iterm getNet]
+    }
+  }
+  set name [$inst getName]
+  dict set dropped $name 1
+  dict unset new_cells $name
+  dict unset changed $name
+  odb::dbInst_destroy $inst
+}
+set added [lmap entry $added {expr {[dict exists $dropped [lindex $entry 0]] ? [continue] : $entry}}]
+dict for {key members} $pending {
+  dict set pending $key [lmap member $members {expr {[dict exists $dropped [lindex $member 0]] ? [continue] : $member}}]
+}
+puts "insert: [dict size $dropped] new cells drive no used output and are left out"
 
 # Connect the inputs
 # Every source is read before any target moves, so that an input that takes
@@ -311,7 +364,11 @@ proc source_net {key how} {
 }
 
 set anchors {}
-dict for {key iterms} $pending {
+dict for {key members} $pending {
+  if {![llength $members]} {
+    continue
+  }
+  set iterms [lmap member $members {[$block findInst [lindex $member 0]] findITerm [lindex $member 1]}]
   if {![dict exists $sources $key]} {
     error "insert: input $key has no source"
   }
@@ -331,12 +388,6 @@ dict for {key iterms} $pending {
   }
 }
 # Outputs that a netlist ties to a constant must be unused
-set used_outputs {}
-dict for {key how} $sources {
-  if {[lindex $how 0] eq "unit"} {
-    dict set used_outputs [lrange $how 1 3] 1
-  }
-}
 dict for {key value} [expr {[info exists constants] ? $constants : {}}] {
   if {[dict exists $targets $key] || [dict exists $used_outputs $key]} {
     error "insert: $key is tied to $value and has loads"
@@ -361,6 +412,26 @@ dict for {key ref} [expr {[info exists aliases] ? $aliases : {}}] {
   }
   odb::dbNet_destroy $old
   dict set output_net $key $net
+}
+
+# A pin of a held instance or net moves with the hold lifted for the move
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
 }
 
 # Move the targets
@@ -403,9 +474,8 @@ dict for {key hows} $targets {
       set old [$iterm getNet]
       if {$old ne "NULL"} {
         dict set old_nets [$old getName] $old
-        $iterm disconnect
       }
-      $iterm connect $net
+      move_pin $iterm $net
       incr moved
     }
   }
@@ -603,20 +673,45 @@ dict for {name location} $place {
 }
 
 # Legalize the new cells alone
+# A cell that the legalizer pushes out of its area, where rows are full by a
+# macro's pins, starts again 10 um further inside, up to three times.
 global_connect
 legalize_changed $block $changed
-
-# Check where the cells landed
-set outside 0
-dict for {name entry} $new_cells {
-  set area [lindex $entry 1]
-  if {$area ne "free" && ![inside_area $area [$block findInst $name]]} {
-    puts "insert: $name lies outside its area $area"
-    incr outside
+for {set round 0} {$round < 4} {incr round} {
+  set outside {}
+  dict for {name entry} $new_cells {
+    set area [lindex $entry 1]
+    if {$area ne "free" && ![inside_area $area [$block findInst $name]]} {
+      lappend outside $name
+    }
   }
+  if {![llength $outside] || $round == 3} {
+    break
+  }
+  foreach name $outside {
+    set area [lindex [dict get $new_cells $name] 1]
+    lassign [dict get $place $name] x y
+    lassign [lindex $::areas($area) 0] x0 y0 x1 y1
+    foreach box $::areas($area) {
+      lassign $box bx0 by0 bx1 by1
+      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        lassign $box x0 y0 x1 y1
+      }
+    }
+    set step [expr {10.0 * ($round + 1)}]
+    set x [expr {min(max($x, $x0 + $step), $x1 - $step)}]
+    set y [expr {min(max($y, $y0 + $step), $y1 - $step)}]
+    dict set place $name [list $x $y]
+    place_at [$block findInst $name] $x $y
+  }
+  puts "insert: [llength $outside] cells outside their areas placed again"
+  legalize_changed $block $changed
 }
-if {$outside} {
-  error "insert: $outside cells outside their areas"
+foreach name $outside {
+  puts "insert: $name lies outside its area [lindex [dict get $new_cells $name] 1]"
+}
+if {[llength $outside]} {
+  error "insert: [llength $outside] cells outside their areas"
 }
 # Take scan_en from the nearest leaf of its buffer tree
 set scan_leaves {}
