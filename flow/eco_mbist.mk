@@ -102,19 +102,24 @@ $(MBL_DIR)/insert/insert.odb: $(MBL_DIR)/insert/inputs.sha256
 	grep -E '^insert: .*(cells in|removed|connected|chain lengths|added)' $(@D)/insert.log
 
 # Buffer
-# The new nets' slew and load on estimates from the placement, with every
-# other net and cell held, as the test-point stage does
+# The new nets' slew, load and setup on estimates from the placement, with
+# every other net and cell held. The sequencers' paths cross a lane, and the
+# repair after this one sees the start's parasitics alone, so setup is
+# repaired here with a margin.
+MBL_NEW_SETUP_MARGIN := 1.0
+
 eco-mbist-buffer: $(MBL_DIR)/buffer/buffer.odb
 
 MBL_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(MBL_START_DIR) CHANGES_FILE=$(MBL_DIR)/repair/changes.txt
 
 $(MBL_DIR)/buffer/inputs.sha256: $(MBL_DIR)/insert/insert.odb FORCE
 	$(call digest,$< $(MBL_DIR)/insert/changes.txt $(ECO_KIT) $(ECO_SDC_func) $(VIEWS) flow/eco_tp/buffer.tcl \
-	  flow/eco/cells.tcl flow/tie_padding.tcl,$(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN))
+	  flow/eco/cells.tcl flow/tie_padding.tcl,$(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(MBL_NEW_SETUP_MARGIN))
 
 $(MBL_DIR)/buffer/buffer.odb: $(MBL_DIR)/buffer/inputs.sha256
 	cp $(MBL_DIR)/insert/changes.txt $(@D)/changes.txt
 	$(MBL_REPAIR_ENV) CHANGES_FILE=$(@D)/changes.txt DB_FILE=$(MBL_DIR)/insert/insert.odb SDC_FILE=$(ECO_SDC_func) \
+	NEW_SETUP_MARGIN=$(MBL_NEW_SETUP_MARGIN) \
 	OUT_DB=$@ $(LAYOUT_SHELL) flow/eco_tp/buffer.tcl > $(@D)/buffer.log 2>&1 || { tail -20 $(@D)/buffer.log; exit 1; }
 	grep '^buffer:' $(@D)/buffer.log
 

@@ -205,6 +205,7 @@ set new_cells {}
 set output_net {}
 set pending {}
 set flops {}
+set reset_pins {}
 set width {}
 dict for {prefix entry} $units {
   lassign $entry netlist area
@@ -377,6 +378,10 @@ dict for {key members} $pending {
     foreach iterm $iterms {
       lappend flops [list [$iterm getInst] [lindex $how 1]]
     }
+    continue
+  }
+  if {[lindex $how 0] eq "reset"} {
+    lappend reset_pins {*}$iterms
     continue
   }
   set net [source_net $key $how]
@@ -615,6 +620,47 @@ dict for {name list} $neighbours {
 }
 spread_rounds {}
 
+# Gather the compact units
+# A sequencer or the decoder's control keeps its cells together around its
+# mean place, so that its own paths stay short, and its flops take the leaves
+# nearest that place. Only its own cells pull on each other from here on.
+set compact_areas {decoder strip0 strip1 strip2 strip3}
+set centre {}
+set members {}
+dict for {name entry} $new_cells {
+  lassign $entry prefix area
+  dict lappend members $prefix $name
+}
+dict for {prefix names} $members {
+  set area [lindex [dict get $new_cells [lindex $names 0]] 1]
+  if {$area ni $compact_areas || [string match *_glue $prefix]} {
+    continue
+  }
+  set sx 0.0
+  set sy 0.0
+  foreach name $names {
+    lassign [dict get $place $name] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set here [clamp $area [expr {$sx / [llength $names]}] [expr {$sy / [llength $names]}]]
+
+  # A sequencer stands halfway down its strip, clear of the mouth of the
+  # channel between the SRAMs, where the wires of both SRAMs meet
+  if {[string match strip* $area]} {
+    lassign [lindex $::areas($area) 0] x0 y0 x1 y1
+    set here [list [lindex $here 0] [expr {($y0 + $y1) / 2.0}]]
+  }
+  dict set centre $prefix $here
+  foreach name $names {
+    dict set place $name $here
+    dict set neighbours $name [lmap item [dict get $neighbours $name] {
+      expr {[lindex $item 0] eq "cell" && [lindex [dict get $new_cells [lindex $item 1]] 0] eq $prefix ? $item : [continue]}
+    }]
+  }
+  puts [format "insert: %s gathered at (%.1f, %.1f) um" $prefix {*}$here]
+}
+
 # Clock each new flop from a leaf of its tree
 # A leaf takes a flop only while its sink count stays at or below the
 # largest leaf of that tree had before the stage, and at most two new flops,
@@ -641,7 +687,8 @@ foreach entry $flops {
   lassign $entry inst tree
   set name [$inst getName]
   set area [lindex [dict get $new_cells $name] 1]
-  set here [dict get $place $name]
+  set prefix [lindex [dict get $new_cells $name] 0]
+  set here [expr {[dict exists $centre $prefix] ? [dict get $centre $prefix] : [dict get $place $name]}]
   set best ""
   set best_distance inf
   dict for {leaf_name leaf} $leaves {
@@ -671,6 +718,71 @@ spread_rounds $fixed_flops
 dict for {name location} $place {
   place_at [$block findInst $name] {*}$location
 }
+
+# Take each new flop's reset from the nearest branch of the reset tree
+# The raw resets reach every register in the test modes, bounded to one core
+# period, over long chains of buffers. A flop takes the reset net of a
+# register within reach that has the fewest buffers behind it, and the
+# nearest of those.
+set ::repeater_masters {__(buf|inv|clkbuf|clkinv|bufbuf)_\d+$}
+proc reset_depth {net} {
+  set depth 0
+  while {$depth < 200} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $depth
+    }
+    set inst [$driver getInst]
+    if {![regexp $::repeater_masters [[$inst getMaster] getName]]} {
+      return $depth
+    }
+    set net [[$inst findITerm A] getNet]
+    incr depth
+  }
+  return $depth
+}
+set reset_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [dict exists $reset_nets [$net getName]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  dict set reset_nets [$net getName] [list $net [reset_depth $net] [location_um [$driver getInst]]]
+}
+foreach iterm $reset_pins {
+  set here [dict get $place [[$iterm getInst] getName]]
+  set best {}
+  foreach reach {150 300 600 1200 2400} {
+    set best_key {}
+    dict for {net_name entry} $reset_nets {
+      lassign $entry net depth point
+      set d [distance $here $point]
+      if {$d > $reach} {
+        continue
+      }
+      if {![llength $best_key] || $depth < [lindex $best_key 0]
+          || ($depth == [lindex $best_key 0] && $d < [lindex $best_key 1])} {
+        set best_key [list $depth $d]
+        set best $net
+      }
+    }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "insert: no reset net near [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+}
+puts "insert: [llength $reset_pins] reset pins connected to the reset tree"
 
 # Legalize the new cells alone
 # A cell that the legalizer pushes out of its area, where rows are full by a

@@ -76,6 +76,15 @@ foreach inst [$block getInsts] {
 puts [format "buffer: before: slew %d  cap %d  fanout %d" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Repair setup on the new nets too, where a stage asks for it: the repair
+# after this one reads the start's parasitics, which do not cover them
+if {[info exists ::env(NEW_SETUP_MARGIN)]} {
+  puts [format "buffer: setup before %.3f ns" [sta::worst_slack -max]]
+  repair_timing -setup -setup_margin $::env(NEW_SETUP_MARGIN) -skip_pin_swap -skip_remap -skip_gate_cloning \
+    -skip_cell_moves -skip_placing_again
+  puts [format "buffer: setup after %.3f ns" [sta::worst_slack -max]]
+}
 foreach net $held {
   $net setDoNotTouch 0
 }
