@@ -1302,9 +1302,11 @@ module cell_scheduler_tb;
                      offset, shown));
   endtask
 
-  // Run the march once from a busy block. Polls close in on the done edge
-  // from below and above, and the one aimed at bound must show there exactly.
-  task automatic memory_test(longint bound);
+  // Run the march once, from saturated lanes with arrivals waiting, or from
+  // idle lanes with no work that holds their clock gates open. Polls close in
+  // on the done edge from below and above, and the one aimed at bound must
+  // show there exactly.
+  task automatic memory_test(longint bound, bit busy);
     longint shown;
     int latency = -1;
     int seen;
@@ -1318,16 +1320,28 @@ module cell_scheduler_tb;
     sts_steady = 1;
     xoff = 0;
 
-    $display("memory test: saturated lanes with full FIFOs and lane accesses");
-    for (int l = 0; l < 4; l++)
-      for (int f = 0; f < 4; f++) begin
-        param_write(l, spread_flow(l, f + 20), 1, 1023, 16 + 8 * f);
-        state_write(l, spread_flow(l, f + 20), model.now() - 20'(f), 200);
-      end
-    settle();
-    cycles(2 * CELL);
-    for (int l = 0; l < 4; l++) state_read(l, spread_flow(l, 20 + l));
-    for (int l = 0; l < 4; l++) repeat (3) arrival(l, spread_flow(l, 20 + $urandom % 4));
+    if (busy) begin
+      $display("memory test: saturated lanes with full FIFOs and lane accesses");
+      for (int l = 0; l < 4; l++)
+        for (int f = 0; f < 4; f++) begin
+          param_write(l, spread_flow(l, f + 20), 1, 1023, 16 + 8 * f);
+          state_write(l, spread_flow(l, f + 20), model.now() - 20'(f), 200);
+        end
+      settle();
+      cycles(2 * CELL);
+      for (int l = 0; l < 4; l++) state_read(l, spread_flow(l, 20 + l));
+      for (int l = 0; l < 4; l++) repeat (3) arrival(l, spread_flow(l, 20 + $urandom % 4));
+    end else begin
+      $display("memory test: idle lanes behind lane accesses");
+      for (int l = 0; l < 4; l++)
+        for (int f = 0; f < 7; f++) state_write(l, f, model.now(), 0);
+      settle();
+      cycles(2 * CELL);
+      // Keep the run edge clear of a due refresh, which would hold the
+      // clock gates open by itself
+      while ((cycle - model.release_cycle) % 256 != 16) @(negedge clk);
+      for (int l = 0; l < 4; l++) param_read(l, 2 * l);
+    end
     flush();
     wait_ready();
     test_mode = 1;
@@ -1341,7 +1355,7 @@ module cell_scheduler_tb;
     send(header_word(OP_MBIST_START, $urandom % 4, 0, $urandom % 256));
     // A second start while run is high changes nothing
     send(header_word(OP_MBIST_START, $urandom % 4, 0, $urandom % 256));
-    for (int l = 0; l < 4; l++) repeat (2) arrival(l, spread_flow(l, 20 + l));
+    if (busy) for (int l = 0; l < 4; l++) repeat (2) arrival(l, spread_flow(l, 20 + l));
     while (mbist_answer_cycle < 0) begin
       @(negedge clk);
       if (++guard > 2000) begin
@@ -1407,8 +1421,8 @@ module cell_scheduler_tb;
     wait_ready();
   endtask
 
-  // (k) the memory test twice, each time from a busy block and followed by
-  // a core reset and functional traffic
+  // (k) the memory test twice, from a busy block and from an idle one, each
+  // followed by a core reset and functional traffic
   task automatic run_mbist();
     start(1);
     sweep_flows();
@@ -1425,7 +1439,7 @@ module cell_scheduler_tb;
     settle();
     random_traffic(100);
 
-    memory_test(MBIST_DONE_EDGE);
+    memory_test(MBIST_DONE_EDGE, 1);
     leave_test();
 
     $display("SRAM words after the core reset");
@@ -1438,7 +1452,7 @@ module cell_scheduler_tb;
 
     random_flows();
     random_traffic(100);
-    memory_test(MBIST_DONE_EDGE + 1);
+    memory_test(MBIST_DONE_EDGE + 1, 0);
     leave_test();
 
     $display("functional traffic after the memory test");
