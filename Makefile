@@ -50,6 +50,7 @@ include atpg/atpg.mk
 include flow/pins.mk
 include eco/test_points.mk
 include eco/mbist.mk
+include eco/mbist_faults.mk
 include flow/eco_tp.mk
 include flow/eco_mbist.mk
 

@@ -31,10 +31,11 @@ def quiet_sram_model(build_dir):
 
 
 def simulate(top, files, log, plusargs=(), cells=False, activity=None, activity_from_ns=None, seed=None,
-             threads=None, timeout=None):
+             threads=None, timeout=None, cache=None):
     """Compile and run one testbench, with the kit's cell models in zero
     delay if cells is set. Returns the exit code and the log. The exit code
-    is None where the run was stopped after timeout seconds."""
+    is None where the run was stopped after timeout seconds. Runs given the
+    same cache folder share one build of the same sources."""
     command = [str(SIMULATE), "--top", top]
     if threads is not None:
         command += ["--threads", str(threads)]
@@ -46,6 +47,8 @@ def simulate(top, files, log, plusargs=(), cells=False, activity=None, activity_
             command += ["--activity-from", str(int(round(activity_from_ns * 1000)))]
     if seed is not None:
         command += ["--seed", str(seed)]
+    if cache is not None:
+        command += ["--cache", str(cache)]
     command.append("--")
     if cells:
         command += GATE_DEFINES + [str(path) for path in CELL_MODELS]
