@@ -110,7 +110,17 @@ MBL_NEW_SETUP_MARGIN := 1.0
 
 eco-mbist-buffer: $(MBL_DIR)/buffer/buffer.odb
 
-MBL_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(MBL_START_DIR) CHANGES_FILE=$(MBL_DIR)/repair/changes.txt
+# The repairs fix setup in mbist too, since func's constraints in the flow,
+# with test_mode free, see the sequencers' paths but not as mbist times them.
+# On the routed layout slew and load get a wider margin: the second routing
+# lengthened a collar's wire over the SRAM to the pins on its top edge.
+MBL_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(MBL_START_DIR) CHANGES_FILE=$(MBL_DIR)/repair/changes.txt \
+                 SETUP_MODES="func mbist" SETUP_MARGIN=$(MBL_SETUP_MARGIN)
+# The second routing after the repair on the routed layout took 0.15 ns off
+# mbist's worst path, so the repairs aim 0.1 ns above the ECO's margin.
+MBL_SETUP_MARGIN := 0.55
+MBL_FIX_SLEW_MARGIN := 15
+MBL_FIX_CAP_MARGIN := 15
 
 $(MBL_DIR)/buffer/inputs.sha256: $(MBL_DIR)/insert/insert.odb FORCE
 	$(call digest,$< $(MBL_DIR)/insert/changes.txt $(ECO_KIT) $(ECO_SDC_func) $(VIEWS) flow/eco_tp/buffer.tcl \
@@ -126,8 +136,8 @@ $(MBL_DIR)/buffer/buffer.odb: $(MBL_DIR)/buffer/inputs.sha256
 # Repair
 # The kit-update ECO's repair on the start's parasitics under the updated
 # rules, with estimates on the new nets: slew, load and setup in func, where
-# test_mode is free, then hold in every mode, mbist included. Run in turn:
-# database, folder, parasitics folder.
+# test_mode is free, and in mbist, then hold in every mode. Run in turn:
+# database, folder, parasitics folder, settings.
 define mbist_repair
 	@for entry in func=$(1) scan_shift=$(2)/repair_func.odb scan_capture=$(2)/repair_scan_shift.odb \
 	              mbist=$(2)/repair_scan_capture.odb; do \
@@ -135,7 +145,7 @@ define mbist_repair
 	  case $$mode in func) sdc=$(ECO_SDC_func);; scan_shift) sdc=$(ECO_SDC_scan_shift);; \
 	    scan_capture) sdc=$(ECO_SDC_scan_capture);; *) sdc=$(ECO_SDC_mbist);; esac; \
 	  echo "eco_mbist: repair in $$mode"; \
-	  $(MBL_REPAIR_ENV) SPEF_DIR=$(3) CHANGES_FILE=$(2)/changes.txt DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc \
+	  $(MBL_REPAIR_ENV) SPEF_DIR=$(3) CHANGES_FILE=$(2)/changes.txt $(4) DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc \
 	  OUT_DB=$(2)/repair_$$mode.odb $(LAYOUT_SHELL) flow/eco/repair.tcl > $(2)/repair_$$mode.log 2>&1 \
 	    || { tail -20 $(2)/repair_$$mode.log; exit 1; }; \
 	  grep '^repair:' $(2)/repair_$$mode.log; \
@@ -148,7 +158,7 @@ eco-mbist-repair: $(MBL_DIR)/repair/repair.odb
 $(MBL_DIR)/repair/inputs.sha256: $(MBL_DIR)/buffer/buffer.odb FORCE
 	$(call digest,$< $(ECO_CORNERS:%=$(MBL_START_DIR)/%.spef) $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) \
 	  flow/eco/repair.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
-	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN))
+	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) func mbist)
 
 $(MBL_DIR)/repair/repair.odb: $(MBL_DIR)/repair/inputs.sha256
 	rm -f $(@D)/changes.txt
@@ -172,14 +182,14 @@ $(MBL_DIR)/route/route.odb: $(MBL_DIR)/route/inputs.sha256
 $(MBL_DIR)/fix/inputs.sha256: $(MBL_DIR)/route/route.odb FORCE
 	$(call digest,$< $(MBL_DIR)/route/route.def $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) flow/eco/repair.tcl \
 	  flow/eco_tp/unfill.tcl flow/eco/cells.tcl flow/tie_padding.tcl scripts/extract_parasitics.tcl,\
-	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN))
+	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MBL_FIX_SLEW_MARGIN) $(MBL_FIX_CAP_MARGIN) func mbist)
 
 $(MBL_DIR)/fix/repair.odb: $(MBL_DIR)/fix/inputs.sha256
 	rm -f $(@D)/changes.txt
 	$(call eco_extract,$(@D),$(MBL_DIR)/route/route.def)
 	DB_FILE=$(MBL_DIR)/route/route.odb OUT_DB=$(@D)/unfilled.odb $(LAYOUT_SHELL) flow/eco_tp/unfill.tcl \
 	  > $(@D)/unfill.log 2>&1 || { tail -20 $(@D)/unfill.log; exit 1; }
-	$(call mbist_repair,$(@D)/unfilled.odb,$(@D),$(@D))
+	$(call mbist_repair,$(@D)/unfilled.odb,$(@D),$(@D),SLEW_MARGIN=$(MBL_FIX_SLEW_MARGIN) CAP_MARGIN=$(MBL_FIX_CAP_MARGIN))
 
 # Final database, with the GDS merged as the flow's final stage merges it
 $(MBL_DIR)/final/inputs.sha256: $(MBL_DIR)/fix/repair.odb FORCE

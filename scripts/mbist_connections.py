@@ -74,11 +74,16 @@ def lane_units(spec, lane, taps):
     spec.source(gate_glue, "gate_enable", 0, "pin", gate, "GATE")
     spec.target(gate_glue, "gate_next", 0, "pin", gate, "GATE")
 
-    # Sequencer
+    # Sequencer, with a select gate of its own: the first operation follows
+    # the edge that sets run, and the collars' select net is slow
+    sequencer_glue = f"u_lane[{lane}].u_mbist_sequencer_glue"
+    spec.unit(sequencer_glue, "select", f"strip{lane}")
+    spec.source(sequencer_glue, "test_mode", 0, "port", "test_mode")
+    spec.source(sequencer_glue, "run", 0, "unit", "u_decoder.u_mbist_control", "run", "0")
     spec.unit(sequencer, "sequencer", f"strip{lane}")
     spec.source(sequencer, "clk", 0, "clock", f"lane{lane}")
     spec.source(sequencer, "rst_n", 0, *reset)
-    spec.source(sequencer, "select", 0, "unit", glue, "select", "0")
+    spec.source(sequencer, "select", 0, "unit", sequencer_glue, "select", "0")
 
     for memory, reads0 in (("state", True), ("param", False)):
         wrapper = f"u_lane[{lane}].u_{memory}_ram"

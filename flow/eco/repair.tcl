@@ -47,9 +47,12 @@ foreach inst [$block getInsts] {
 # Only sizes and buffers may change: no pin swaps, rebuilt logic, copied
 # gates or moved cells, since each of those changes frozen instances that the
 # ECO has no need to touch.
+# A stage may repair setup in more modes than func.
 set options {-skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves -skip_placing_again}
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+if {$mode in [expr {[info exists ::env(SETUP_MODES)] ? $::env(SETUP_MODES) : "func"}]} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$options
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$options
