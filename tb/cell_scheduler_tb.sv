@@ -100,6 +100,11 @@ module cell_scheduler_tb;
   longint mbist_last_clear;
   longint mbist_first_set;
 
+  // Between the test and the core reset the model is set aside, and the
+  // answers are collected for the bench's own checks
+  bit unmodelled;
+  bit [31:0] unmodelled_answers[$];
+
   // Reference domain replica, used to predict the synchronized toggle
   bit ref_sync1;
   bit ref_sync2;
@@ -181,8 +186,8 @@ module cell_scheduler_tb;
     if (reset_seen) checking = 1;
 
     model.test_mode = test_mode === 1'b1;
-    model.step(reset_seen, ref_toggle, accepted && checking, evt_data, xoff,
-               drained && checking, expect_valid, expect_flow);
+    model.step(reset_seen, ref_toggle, accepted && checking && !unmodelled, evt_data, xoff,
+               drained && checking && !unmodelled, expect_valid, expect_flow);
     word_accepted = accepted;
     if (trace && checking) begin
       if (accepted) $display("%0d p%0d: in  %h %s", cycle, model.phase(cycle), evt_data,
@@ -209,13 +214,15 @@ module cell_scheduler_tb;
       // The model stops its lanes when it sets run. A grant decided before
       // the block set run may leave until its MBIST_START answer shows, so
       // until then the block's grants are taken over.
-      if (model.mbist_run && mbist_answer_cycle < 0) begin
+      if (model.mbist_run && mbist_answer_cycle < 0 && !unmodelled) begin
         for (int l = 0; l < 4; l++) model.grant_flow[l] = int'(grant_flow[8*l +: 8]);
-      end else if (grant_valid !== expect_valid)
-        fail($sformatf("grant_valid %b, model %b (phase %0d)%s", grant_valid, expect_valid,
-                       model.phase(cycle), model.mbist_run ? " while the memory test runs" : ""));
-      else if (grant_flow !== expect_flow)
-        fail($sformatf("grant_flow %h, model %h", grant_flow, expect_flow));
+      end else if (!unmodelled) begin
+        if (grant_valid !== expect_valid)
+          fail($sformatf("grant_valid %b, model %b (phase %0d)%s", grant_valid, expect_valid,
+                         model.phase(cycle), model.mbist_run ? " while the memory test runs" : ""));
+        else if (grant_flow !== expect_flow)
+          fail($sformatf("grant_flow %h, model %h", grant_flow, expect_flow));
+      end
       if (model.phase(cycle) == 10 && model.last_arrival_take[3] == cycle - 2)
         toggles_at_arrival = ref_toggles;
       if (cycle == model.release_cycle) toggles_at_release = ref_toggles;
@@ -234,7 +241,9 @@ module cell_scheduler_tb;
         if (grant_valid !== 4'd0) fail("grant_valid high in reset");
         release_seen = model.release_cycle;
         ready_seen_after_reset = 0;
-      end else if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
+      end else if (unmodelled) begin
+        if (drained) unmodelled_answers.push_back(sts_data);
+      end else if (drained) begin
         if (model.expect_word.size() == 0) begin
           fail($sformatf("unexpected status word %h", sts_data));
         end else begin
@@ -247,7 +256,7 @@ module cell_scheduler_tb;
       end
 
       // event input
-      if (!model.in_reset(cycle)) begin
+      if (!model.in_reset(cycle) && !unmodelled) begin
         if (!model.init_done(cycle) && evt_ready !== 1'b0)
           fail("evt_ready high before the SRAMs can be cleared");
         if (evt_ready === 1'b1 && !ready_seen_after_reset) begin
@@ -1403,6 +1412,13 @@ module cell_scheduler_tb;
     end
     $display("done clear %0d cycles after the MBIST_START answer, set after %0d", mbist_last_clear,
              mbist_first_set);
+
+    $display("decoder packets with the flags set");
+    send(header_word(OP_RTC_INC_READ, $urandom % 4, 0, $urandom % 256));
+    send(header_word(OP_MBIST_STATUS, 1, 1, 7));
+    send(data_word($urandom));
+    send(header_word(12, 2, 0, 8));
+    mbist_status(shown, seen);
     if (mbist_last_clear < 0 || mbist_first_set < 0)
       fail("polls did not see both sides of the done edge");
     if (bound == MBIST_DONE_EDGE && mbist_last_clear != bound)
@@ -1411,12 +1427,47 @@ module cell_scheduler_tb;
       fail($sformatf("no poll showed %0d cycles after the MBIST_START answer", bound));
   endtask
 
-  // test_mode falls, and a core reset follows before any traffic
+  // With test_mode low the block works as in function whatever run holds,
+  // on the flow state that the march left. A parameter write and its read
+  // are defined on any state, so those are sent and judged here, and the
+  // core reset follows.
   task automatic leave_test();
-    $display("test_mode low and a core reset");
+    bit [31:0] expected[$];
+    bit [29:0] payload;
+    int guard = 0;
+    $display("test_mode low: parameter writes and reads before the core reset");
     @(negedge clk);
     test_mode = 0;
+    unmodelled = 1;
+    unmodelled_answers.delete();
+    for (int l = 0; l < 4; l++) begin
+      payload = param_payload($urandom % 2, $urandom % 1024, $urandom % 65536);
+      send(header_word(OP_PARAM_WRITE, l, 1, 100 + l));
+      send(data_word(payload));
+      send(header_word(OP_PARAM_READ, l, 0, 100 + l));
+      expected.push_back(answer_header(OP_PARAM_WRITE, l, 0, 0, 100 + l));
+      expected.push_back(answer_header(OP_PARAM_READ, l, 1, 0, 100 + l));
+      expected.push_back(data_word(payload));
+    end
+    while (unmodelled_answers.size() < expected.size()) begin
+      @(negedge clk);
+      if (++guard > 3000) begin
+        fail($sformatf("%0d of %0d answer words after the memory test", unmodelled_answers.size(),
+                       expected.size()));
+        break;
+      end
+    end
+    cycles(4);
+    if (unmodelled_answers.size() > expected.size()) fail("extra answer words after the memory test");
+    foreach (expected[i])
+      if (i < unmodelled_answers.size() && unmodelled_answers[i] !== expected[i])
+        fail($sformatf("status word %h (%s) after the memory test, expected %h (%s)",
+                       unmodelled_answers[i], describe(unmodelled_answers[i]), expected[i],
+                       describe(expected[i])));
+
+    $display("core reset");
     core_reset(6);
+    unmodelled = 0;
     tx_queue.delete();
     wait_ready();
   endtask
@@ -1517,6 +1568,7 @@ module cell_scheduler_tb;
     max_answer_latency = 0;
     mbist_answer_cycle = -1;
     mbist_status_count = 0;
+    unmodelled = 0;
     $display("test %s, seed %0d, clk %0.3f ns, ref_clk %0.3f ns", test_name, seed, period_ns,
              ref_period_ns);
 
