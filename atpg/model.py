@@ -95,6 +95,8 @@ LANE_UNITS = [("u_flow_update", "flow update"), ("u_tree", "tree"), ("u_grant_st
 TOP_UNITS = [("u_decoder", "decoder"), ("u_cell_timer", "cell timer"), ("u_rtc", "real-time counter"),
              ("u_core_reset", "clocking and reset"), ("u_ref_reset", "clocking and reset"),
              ("scan_", "scan"), ("clk_", "clocking and reset")]
+# The memory self-test's modules and glue, in the lanes and at the top
+MBIST_PARTS = (".u_mbist_", ".u_collar.", ".u_comparator.")
 PORT_UNITS = {"clk": "clocking and reset", "ref_clk": "clocking and reset", "rst_n": "clocking and reset",
               "ref_rst_n": "clocking and reset", "scan_en": "scan", "test_mode": "scan", "scan_in": "scan",
               "scan_out": "scan"}
@@ -106,14 +108,22 @@ def unit_of_name(name):
     if lane:
         if ".u_test_points." in name:
             return f"lane {lane.group(1)} test points"
+        if any(part in name for part in MBIST_PARTS):
+            return f"lane {lane.group(1)} MBIST"
         for prefix, unit in LANE_UNITS:
             if lane.group(2).startswith(prefix):
                 return unit[1:] if unit.startswith("@") else f"lane {lane.group(1)} {unit}"
         return None
+    if any(part in name for part in MBIST_PARTS):
+        return "MBIST control"
     for prefix, unit in TOP_UNITS:
         if name.startswith(prefix):
             return unit
     return None
+
+
+def is_mbist_unit(unit):
+    return unit is not None and (unit == "MBIST control" or unit.endswith(" MBIST"))
 
 
 def unit_of_port(bit):
@@ -530,6 +540,19 @@ class Model:
         for port in self.netlist.outputs:
             output_loads[self.resolve(port)].append(port_unit[port])
 
+        # Cells fed by the memory self-test. Only these join its units by their
+        # loads, so that the logic in front of its glue and collars stays in
+        # the unit that it served before the self-test was inserted.
+        fed = set()
+        for name in self.order:
+            if name in unit:
+                continue
+            for pin in self.cells[name].inputs:
+                driver = self.driver.get(self.netlist.instances[name].pins[pin])
+                if driver and driver[0] and (driver[0] in fed or is_mbist_unit(unit.get(driver[0]))):
+                    fed.add(name)
+                    break
+
         # Reset trees: cells all of whose loads are clear or preset pins or reset-tree cells
         for name in reversed(self.order):
             if name in unit:
@@ -545,7 +568,7 @@ class Model:
                     role = self.pin_role(load_cell, load_pin)
                     if role in ("clear", "preset") and load_cell.kind == "ff":
                         votes["@reset"] += 1
-                    elif load in unit:
+                    elif load in unit and (name in fed or not is_mbist_unit(unit[load])):
                         votes[unit[load]] += 1
                 for port_owner in output_loads.get(net, []):
                     votes[port_owner] += 1

@@ -267,15 +267,38 @@ def refused_cell(library):
 
 def units(library):
     """Units by instance name: the test points beside an SRAM are a unit of
-    their own, not part of the SRAM wrappers"""
+    their own, not part of the SRAM wrappers, and so is the memory self-test
+    of each lane"""
     cases = [("u_lane[2].u_state_ram.u_test_points.observe[3]$_DFF_P_", "lane 2 test points"),
              ("u_lane[1].u_param_ram.u_test_points.fold_7", "lane 1 test points"),
              ("u_lane[2].u_state_ram.dout[1]$_DFFE_PP_", "lane 2 SRAM wrappers"),
              ("u_lane[0].u_param_ram.u_macro", "lane 0 SRAM wrappers"),
-             ("u_lane[3].u_tree.level1_valid[0]$_DFFE_PP0P_", "lane 3 tree")]
+             ("u_lane[3].u_tree.level1_valid[0]$_DFFE_PP0P_", "lane 3 tree"),
+             ("u_lane[1].u_mbist_sequencer.done$_DFFE_PN0P_", "lane 1 MBIST"),
+             ("u_lane[2].u_state_ram.u_collar._014_", "lane 2 MBIST"),
+             ("u_lane[0].u_param_ram.u_comparator.fail$_DFFE_PN0P_", "lane 0 MBIST"),
+             ("u_lane[3].u_clock_gate.u_mbist_glue.enable_gate", "lane 3 MBIST"),
+             ("u_lane[3].u_clock_gate.u_cell", "clocking and reset"),
+             ("u_decoder.u_mbist_control.run$_DFFE_PN0P_", "MBIST control"),
+             ("u_cell_timer.u_mbist_glue.time_0", "MBIST control")]
     for name, unit in cases:
         found = unit_of_name(name)
         check(f"units: {name} belongs to {unit}", found == unit, str(found))
+
+    # A cell joins the self-test's unit by its loads only where the self-test
+    # feeds it: the functional driver of a collar input stays in its own unit,
+    # a buffer on a sequencer output goes with the sequencer
+    body = f"""
+ {HD}sdfrtp_1 \\u_lane[0].u_flow_update.csb$_DFF_PN0_  (.CLK(clk), .D(a), .SCD(scan_in), .SCE(scan_en), .RESET_B(rst_n), .Q(f));
+ {HD}sdfrtp_1 \\u_lane[0].u_mbist_sequencer.read$_DFF_PN0_  (.CLK(clk), .D(a), .SCD(f), .SCE(scan_en), .RESET_B(rst_n), .Q(m));
+ {HD}inv_1 _1_ (.A(f), .Y(f_n));
+ {HD}buf_1 rebuffer1 (.A(m), .X(m_b));
+ {HD}inv_1 \\u_lane[0].u_state_ram.u_collar.select_n  (.A(s), .Y(s_n));
+ {HD}a22o_1 \\u_lane[0].u_state_ram.u_collar.pin  (.A1(f_n), .A2(s_n), .B1(m_b), .B2(s), .X(y));"""
+    model = Model(netlist(body, ["clk", "a", "s", "scan_in", "scan_en", "rst_n"], ["y"]), library, clocks=("clk",))
+    for name, unit in (("_1_", "lane 0 flow update"), ("rebuffer1", "lane 0 MBIST")):
+        found = model.instance_unit[name]
+        check(f"units: {name} belongs to {unit}", found == unit, found)
 
 
 def main():
