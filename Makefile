@@ -53,6 +53,7 @@ include eco/mbist.mk
 include eco/mbist_faults.mk
 include flow/eco_tp.mk
 include flow/eco_mbist.mk
+include atpg/mbist.mk
 
 .DEFAULT_GOAL := all
 

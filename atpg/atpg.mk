@@ -26,6 +26,8 @@ ATPG_SOURCES := $(addprefix atpg/,generate.py liberty.py netlist.py model.py cha
                   sequence.py)
 ATPG_SEED := 1
 ATPG_THREADS := 8
+ATPG_JOBS ?= 12
+ATPG_SIM_JOBS ?= 6
 ATPG_RUN = ATPG_ENGINE=$(ATPG_BUILD)/libfaultsim.so $(PYTHON)
 ATPG_PATTERNS = $(ATPG_DIR)/patterns.txt
 
@@ -43,13 +45,13 @@ $(ATPG_DIR)/inputs.sha256: FORCE
 $(ATPG_PATTERNS): $(ATPG_DIR)/inputs.sha256 $(ATPG_BUILD)/libfaultsim.so
 	$(ATPG_RUN) atpg/generate.py --netlist $(ATPG_NETLIST) --database $(ATPG_DATABASE) \
 	  $(addprefix --liberty ,$(ATPG_LIBERTY)) --macro $(SRAM) --output-dir $(@D) --seed $(ATPG_SEED) \
-	  --threads $(ATPG_THREADS) > $(@D)/generate.log 2>&1 || { tail -40 $(@D)/generate.log; exit 1; }
+	  --threads $(ATPG_THREADS) --jobs $(ATPG_JOBS) > $(@D)/generate.log 2>&1 || { tail -40 $(@D)/generate.log; exit 1; }
 	sed -n '/faults by class and unit/,$$p' $(@D)/generate.log
 
 # Every pattern on the netlist through its ports, compared bit by bit
 atpg-sim: $(ATPG_PATTERNS)
 	$(PYTHON) atpg/apply_patterns.py --netlist $(ATPG_NETLIST) --patterns $< --build-dir $(ATPG_DIR)/sim \
-	  --expect-netlist --jobs 6 --threads 2 > $(ATPG_DIR)/sim.log 2>&1; status=$$?; \
+	  --expect-netlist --jobs $(ATPG_SIM_JOBS) --threads 2 > $(ATPG_DIR)/sim.log 2>&1; status=$$?; \
 	  grep -E '^apply_patterns: (flush|patterns|  part|PASS|FAIL)' $(ATPG_DIR)/sim.log; exit $$status
 
 # The runner's bad inputs: a flipped unload bit, a chain one cell out and a
