@@ -285,6 +285,65 @@ placed again after it.
 barred replacements left out and a bound of 6%, and against the start. The
 test-point timing check judges setup at ss against 0.4 ns.
 
+MBIST ECO
+---------
+
+The memory built-in self-test comes as a functional ECO on the routed
+test-point database. ``eco/mbist.mk`` applies both patches in ``eco/`` to a
+copy of the frozen RTL, synthesizes the copy as the frozen RTL was, and
+synthesizes each new module alone (the sequencer, the collar and the
+comparator of each SRAM kind, and the decoder's control).
+``scripts/mbist_glue.py`` writes the glue at the start's registers as gate
+netlists: the decoder's three packet registers and the flag bits 19:8 of its
+seven status entries, the cell timer's hold, the lane clock gates' enables
+and the selects. ``scripts/mbist_connections.py`` lists where every port of
+every unit connects: a port, a register's pin, a macro pin with its
+test-point tap, another unit's output, a clock tree or the reset tree.
+``flow/eco_mbist.mk`` then runs the test-point stage's sequence in
+``build/cell_scheduler_eco_mbist/``:
+
+============ ================================================================
+Stage        What it does
+============ ================================================================
+``start``    the test-point database, with its instances listed as the route
+             stage compares them and the base of the changed share
+``insert``   ``flow/eco_mbist/insert.tcl``: the units' cells created under
+             their RTL paths, their inputs connected to the start's nets, the
+             targets moved onto their outputs, logic that drives nothing
+             removed, the cells placed, the flops clocked, reset, given
+             ``scan_en`` and stitched, the new cells legalized alone
+``buffer``   slew, load and setup of the new nets on estimates from the
+             placement, every other net and cell held
+``repair``   the ECO's repair script in the four modes, setup in ``func`` and
+             ``mbist``
+``route``    the ECO's route script, with the start's cells locked
+``fix``      the routed layout extracted with the updated rules and repaired
+             once more, with slew and load margins of 15%
+``final``    routed again, and the GDS merged
+============ ================================================================
+
+Each collar multiplexer takes over the net on its macro pin: the pin and the
+test-point tap on it move to the multiplexer's output, and the net stays on
+the multiplexer's functional input. Each new cell is placed at the mean of
+what it connects to, the start's cells weighted four times, so that the
+multiplexers stand by the drivers of the nets that they take over and the
+comparators by their read registers. Each sequencer and the decoder's
+control are gathered at one place, the sequencer halfway down its lane's
+logic strip, clear of the mouth of the channel between the SRAMs, and their
+flops take the nearest leaves that can still take a new flop. A lane's cells
+stay in its logic strip or the rows above its SRAMs and the decoder's in its
+region, and the stage stops otherwise. The clock and ``scan_en`` rules are the
+test-point stage's: at most two new flops a leaf, each by its leaf's driver.
+A new flop's reset comes from the branch of the reset tree with the fewest
+buffers behind it within reach, since in the test modes the raw reset is
+bounded to one core period over long buffer chains. The flops are stitched
+into the chains by the least detour, up to an even share each.
+
+The buffer stage repairs setup too, because the repair after it reads the
+start's parasitics, which do not cover the new nets, and the sequencers'
+paths cross a lane. ``make eco-mbist-timing`` times the four modes at the
+three corners with the updated rules and judges setup at ss against 0.4 ns.
+
 Size
 ----
 

@@ -80,6 +80,15 @@ set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
 set_max_delay 6.4 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
 
+# Test-point observe registers
+# With test_mode high their gates pass every macro input into their XOR trees
+# at speed. The tester reads them only in the unload after a scan capture,
+# which scan_capture times, and with scan_en low nothing but the next flop's
+# scan input and a chain's scan_out gate reads them, so no value that they
+# capture in this mode reaches another register or an output. The routed
+# netlist's check of their loads (make eco-mbist-observe-check) proves that.
+set_false_path -to [get_pins {*u_test_points.observe*/D}]
+
 # Derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -103,41 +103,45 @@ $(MBL_DIR)/insert/insert.odb: $(MBL_DIR)/insert/inputs.sha256
 
 # Buffer
 # The new nets' slew, load and setup on estimates from the placement, with
-# every other net and cell held. The sequencers' paths cross a lane, and the
-# repair after this one sees the start's parasitics alone, so setup is
-# repaired here with a margin.
+# every other net and cell held, in mbist, which times the new paths at
+# speed. The sequencers' paths cross a lane, and the repair after this one
+# sees the start's parasitics alone, so setup is repaired here with a margin.
 MBL_NEW_SETUP_MARGIN := 1.0
 
 eco-mbist-buffer: $(MBL_DIR)/buffer/buffer.odb
 
-# The repairs fix setup in mbist too, since func's constraints in the flow,
-# with test_mode free, see the sequencers' paths but not as mbist times them.
-# On the routed layout slew and load get a wider margin: the second routing
-# lengthened a collar's wire over the SRAM to the pins on its top edge.
+# The repairs fix setup in mbist too, which times the sequencers' paths at
+# speed. On the routed layout slew and load get a wider margin: the second
+# routing lengthened a collar's wire over the SRAM to the pins on its top
+# edge.
 MBL_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(MBL_START_DIR) CHANGES_FILE=$(MBL_DIR)/repair/changes.txt \
                  SETUP_MODES="func mbist" SETUP_MARGIN=$(MBL_SETUP_MARGIN)
-# The second routing after the repair on the routed layout took 0.15 ns off
-# mbist's worst path, so the repairs aim 0.1 ns above the ECO's margin.
-MBL_SETUP_MARGIN := 0.55
+# The repairs keep the ECO's setup margin: at 0.55 ns the repair in mbist on
+# the routed layout resized 1,521 of the start's cells, whose functional
+# paths hold less than that with test_mode high.
+MBL_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
 MBL_FIX_SLEW_MARGIN := 15
 MBL_FIX_CAP_MARGIN := 15
 
 $(MBL_DIR)/buffer/inputs.sha256: $(MBL_DIR)/insert/insert.odb FORCE
-	$(call digest,$< $(MBL_DIR)/insert/changes.txt $(ECO_KIT) $(ECO_SDC_func) $(VIEWS) flow/eco_tp/buffer.tcl \
+	$(call digest,$< $(MBL_DIR)/insert/changes.txt $(ECO_KIT) $(ECO_SDC_mbist) $(VIEWS) flow/eco_tp/buffer.tcl \
 	  flow/eco/cells.tcl flow/tie_padding.tcl,$(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(MBL_NEW_SETUP_MARGIN))
 
 $(MBL_DIR)/buffer/buffer.odb: $(MBL_DIR)/buffer/inputs.sha256
 	cp $(MBL_DIR)/insert/changes.txt $(@D)/changes.txt
-	$(MBL_REPAIR_ENV) CHANGES_FILE=$(@D)/changes.txt DB_FILE=$(MBL_DIR)/insert/insert.odb SDC_FILE=$(ECO_SDC_func) \
+	$(MBL_REPAIR_ENV) CHANGES_FILE=$(@D)/changes.txt DB_FILE=$(MBL_DIR)/insert/insert.odb SDC_FILE=$(ECO_SDC_mbist) \
 	NEW_SETUP_MARGIN=$(MBL_NEW_SETUP_MARGIN) \
 	OUT_DB=$@ $(LAYOUT_SHELL) flow/eco_tp/buffer.tcl > $(@D)/buffer.log 2>&1 || { tail -20 $(@D)/buffer.log; exit 1; }
 	grep '^buffer:' $(@D)/buffer.log
 
 # Repair
 # The kit-update ECO's repair on the start's parasitics under the updated
-# rules, with estimates on the new nets: slew, load and setup in func, where
-# test_mode is free, and in mbist, then hold in every mode. Run in turn:
-# database, folder, parasitics folder, settings.
+# rules, with estimates on the new nets: slew, load and setup in func and in
+# mbist, then hold in every mode. Each mode reads its constraints as sign-off
+# does. In func the flow's free test_mode would time the functional paths
+# through the collars into the test points' trees at speed, which only
+# scan_capture times; the shift paths get their hold repair in scan_shift.
+# Run in turn: database, folder, parasitics folder, settings.
 define mbist_repair
 	@for entry in func=$(1) scan_shift=$(2)/repair_func.odb scan_capture=$(2)/repair_scan_shift.odb \
 	              mbist=$(2)/repair_scan_capture.odb; do \
@@ -145,7 +149,8 @@ define mbist_repair
 	  case $$mode in func) sdc=$(ECO_SDC_func);; scan_shift) sdc=$(ECO_SDC_scan_shift);; \
 	    scan_capture) sdc=$(ECO_SDC_scan_capture);; *) sdc=$(ECO_SDC_mbist);; esac; \
 	  echo "eco_mbist: repair in $$mode"; \
-	  $(MBL_REPAIR_ENV) SPEF_DIR=$(3) CHANGES_FILE=$(2)/changes.txt $(4) DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc \
+	  $(MBL_REPAIR_ENV) SPEF_DIR=$(3) CHANGES_FILE=$(2)/changes.txt $(4) SIGNOFF_MODE=$$mode \
+	  DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc \
 	  OUT_DB=$(2)/repair_$$mode.odb $(LAYOUT_SHELL) flow/eco/repair.tcl > $(2)/repair_$$mode.log 2>&1 \
 	    || { tail -20 $(2)/repair_$$mode.log; exit 1; }; \
 	  grep '^repair:' $(2)/repair_$$mode.log; \
@@ -246,3 +251,12 @@ eco-mbist-slew: $(MBL_DIR)/final/timing.rpt $(TP_DIR)/final/timing.rpt
 
 eco-mbist-channel-usage:
 	@$(MAKE) --no-print-directory channel-usage CHANNEL_DB=$(MBL_DIR)/route/route.odb CHANNEL_DIR=$(MBL_DIR)/channel_usage
+
+# Observe registers
+# Their paths are off in mbist, since nothing but the chains reads them. The
+# check holds the routed netlist to that and fails on a copy in which one
+# drives an AND gate.
+.PHONY: eco-mbist-observe-check
+eco-mbist-observe-check: $(MBL_DIR)/final/final.gds
+	$(PYTHON) tests/test_check_observe_loads.py --netlist $(MBL_DIR)/final/final.v --lef $(VIEWS_DIR)/$(SRAM).lef \
+	  --expect $(TP_OBSERVE_REGISTERS) --build-dir $(MBL_DIR)/observe_check
