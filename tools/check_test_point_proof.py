@@ -29,6 +29,9 @@ def main():
     parser.add_argument("--expect", choices=["equal", "differ"], required=True)
     parser.add_argument("--observe-bits", type=int, required=True, help="observe register bits of the design")
     parser.add_argument("--differ-at", help="start of the name of the point where the difference must show")
+    parser.add_argument("--differ-match", help="pattern that the name of that point must match from its start")
+    parser.add_argument("--unpaired-at-most", type=int,
+                        help="with registers paired, the netlist's registers that may stay unpaired")
     args = parser.parse_args()
 
     folder = Path(args.dir)
@@ -54,6 +57,15 @@ def main():
     say(f"  SRAM pins compared {counted.get('box_pins_compared')} of {golden['other']}")
     say(f"  registers {counted.get('stores')} (reference, netlist)")
     say(f"  assumed: {'; '.join(report.get('assumes', []))}")
+    if args.unpaired_at_most is not None:
+        pairing = report.get("registers") or {}
+        if "paired" not in pairing:
+            faults.append("the report pairs no registers")
+        else:
+            unpaired = pairing["unpaired"]
+            say(f"  registers paired {pairing['paired']}, unpaired {unpaired[0]} (reference) and {unpaired[1]} (netlist)")
+            if unpaired[1] > args.unpaired_at_most:
+                faults.append(f"{unpaired[1]} registers of the netlist are unpaired, at most {args.unpaired_at_most} may be")
     if report["verdict"] in ("EQUIVALENT", "NOT-EQUIVALENT"):
         if counted.get("outputs_compared") != golden["top_outputs"] or golden["top_outputs"] != candidate["top_outputs"]:
             faults.append("not every output was compared")
@@ -77,6 +89,8 @@ def main():
             say(f"  first difference at {first['golden']} in frame {first.get('frames')}")
             if args.differ_at and not first["golden"].startswith(args.differ_at):
                 faults.append(f"the difference is at {first['golden']}, not at {args.differ_at}")
+            if args.differ_match and not re.match(args.differ_match, first["golden"]):
+                faults.append(f"the difference is at {first['golden']}, which does not match {args.differ_match}")
 
     for fault in faults:
         say(f"  {fault}")

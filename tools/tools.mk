@@ -131,3 +131,39 @@ define synthesize_module
 	  || { tail -20 $(1)/synth_$(2).log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(1)/synth_$(2).log
 endef
+
+# Proof of the MBIST design in the folder $(1): the netlist $(2) against the
+# golden $(3) under the job $(4). The golden is the reference of the RTL files
+# $(3), or the gate netlist $(3) where $(5) is netlist. Both designs carry the
+# observe registers' data inputs on ports of their own. Where $(6) is set,
+# the netlist's MBIST registers become one free input, which the golden gets
+# unread, so that the proof holds whatever they store. $(7) are the synthesis
+# stages or empty, $(8) the answer expected (equal or differ) and $(9) a
+# pattern that the point of the first difference must match. Under a job that
+# pairs the registers, only the observe registers may stay unpaired.
+define prove_mbist
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(PYTHON) scripts/drop_ports.py $(2) $(1)/in/net_scan.v scan_out
+	$(PYTHON) scripts/observe_ports.py $(1)/in/net_scan.v $(1)/in/net_observe.v --expect $(TP_OBSERVE_REGISTERS)
+	$(if $(6),$(PYTHON) scripts/free_mbist_registers.py $(1)/in/net_observe.v $(1)/in/net.v --expect $(MBIST_REGISTERS),\
+	  mv $(1)/in/net_observe.v $(1)/in/net.v)
+	$(if $(filter netlist,$(5)),$(PYTHON) scripts/drop_ports.py $(3) $(1)/in/ref_plain.v scan_out,\
+	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(THREADS) \
+	  $(if $(FLOWS_PER_LANE),-G FLOWS_PER_LANE=$(FLOWS_PER_LANE)) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref_plain.v $(3) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; })
+	$(PYTHON) scripts/observe_ports.py $(1)/in/ref_plain.v $(1)/in/ref_observe.v --expect $(TP_OBSERVE_REGISTERS)
+	$(if $(6),$(PYTHON) scripts/free_mbist_registers.py $(1)/in/ref_observe.v $(1)/in/ref.v --unused $(MBIST_REGISTERS),\
+	  mv $(1)/in/ref_observe.v $(1)/in/ref.v)
+	$(if $(filter netlist,$(5)),,mv $(1)/in/ref_plain.v.boxes $(1)/in/ref.v.boxes)
+	rm -f $(1)/in/net_scan.v $(1)/in/net_observe.v $(1)/in/ref_plain.v $(1)/in/ref_observe.v
+	cp $(SLOW_LIB) $(1)/in/cells.lib
+	cp $(VIEWS_DIR)/$(SRAM).lib $(1)/in/sram.lib
+	$(if $(7),cp -r $(7) $(1)/in/stages)
+	cp $(4) $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -3 equiv.log | cut -c1-400; cd $(CURDIR); \
+	  $(PYTHON) tools/check_test_point_proof.py --dir $(1) --status $$status --expect $(8) \
+	    --observe-bits $(TP_OBSERVE_REGISTERS) $(if $(9),--differ-match '$(9)') \
+	    $(if $(shell grep -l '^registers: paired' $(4)),--unpaired-at-most $(TP_OBSERVE_REGISTERS))
+endef
