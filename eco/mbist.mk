@@ -13,9 +13,11 @@ MBIST_REGISTERS := 113
 
 MBIST_RTL_FILES = $(call tp_design_files,$(MBIST_DESIGN))
 
-MBIST_TARGETS := eco-mbist eco-mbist-rtl eco-mbist-synth eco-mbist-cells
+MBIST_TARGETS := eco-mbist eco-mbist-rtl eco-mbist-synth eco-mbist-cells eco-mbist-equiv-rtl eco-mbist-equiv-rtl-bad \
+                 eco-mbist-equiv-high eco-mbist-equiv-low eco-mbist-equiv-bad
 .PHONY: $(MBIST_TARGETS)
 $(MBIST_TARGETS): THREADS := 4
+eco-mbist-equiv-rtl-bad-% eco-mbist-equiv-bad-%: THREADS := 4
 
 # Every step, each run even after a failure
 MBIST_STEPS := $(filter-out eco-mbist,$(MBIST_TARGETS))
@@ -107,3 +109,94 @@ $(MBIST_CELL_NETLISTS): $(MBIST_CELLS_DIR)/%.v: $(MBIST_CELLS_DIR)/inputs.sha256
 	  $(MBIST_DONT_USE))
 	sed -i 's/^module $(MBIST_MODULE_$*)(/module $*(/' $@
 	grep -q '^module $*(' $@
+
+# RTL proof
+# The patched RTL with test_mode and scan_en low against the test points'
+# RTL: every output, every SRAM pin, and the observe registers' inputs on
+# both sides. The MBIST registers have no counterpart there and must reach
+# nothing while test_mode is low, whatever they hold, so the proof takes them
+# as a free input. From a reset alone a collar on the run register would
+# pass, since nothing sets run while test_mode is low.
+MBIST_GATES := $(MBIST_DIR)/equiv_gates/patched.gates.v
+
+eco-mbist-equiv-rtl: $(MBIST_GATES) $(TP_DESIGN)
+	$(call prove_mbist,$(realpath $(MBIST_DIR))/equiv_rtl,$<,$(TP_RTL_FILES),tools/test_points_rtl.yaml,,free,,equal)
+
+$(MBIST_GATES): $(MBIST_DESIGN) $(VIEWS) tools/generic_gates.tcl
+	$(call generic_gates,$@,$(MBIST_RTL_FILES))
+
+# Bad variants of the patch, each in a folder named after it
+define mbist_variant_copy
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON) scripts/mbist_variants.py --patch eco/mbist.patch --variant $* --output $(@D)/mbist.patch
+	$(call mbist_copy,$(@D),$(TP_PATCH) $(@D)/mbist.patch)
+endef
+
+$(MBIST_DIR)/equiv_rtl_bad/%/design.json: $(MBIST_DESIGN) scripts/mbist_variants.py
+	$(mbist_variant_copy)
+
+$(MBIST_DIR)/equiv_rtl_bad/%/patched.gates.v: $(MBIST_DIR)/equiv_rtl_bad/%/design.json $(VIEWS) tools/generic_gates.tcl
+	$(call generic_gates,$@,$(call tp_design_files,$<))
+
+.PRECIOUS: $(MBIST_DIR)/equiv_rtl_bad/%/design.json $(MBIST_DIR)/equiv_rtl_bad/%/patched.gates.v
+
+# The proof's bad inputs: the parameter SRAMs' collars selected by the run
+# register alone, and MBIST_START taken with test_mode low, each of which it
+# must tell apart from the test points' RTL
+MBIST_RTL_VARIANTS := collar_on_run start_without_test_mode
+MBIST_DIFFER_AT_collar_on_run := u_lane\[[0-3]\]\.u_param_ram\.u_macro\.
+MBIST_DIFFER_AT_start_without_test_mode := sts_
+
+eco-mbist-equiv-rtl-bad:
+	@status=0; for variant in $(MBIST_RTL_VARIANTS); do \
+	  $(MAKE) --no-print-directory eco-mbist-equiv-rtl-bad-$$variant || status=1; \
+	done; exit $$status
+
+eco-mbist-equiv-rtl-bad-%: $(MBIST_DIR)/equiv_rtl_bad/%/patched.gates.v $(TP_DESIGN)
+	$(call prove_mbist,$(realpath $(MBIST_DIR))/equiv_rtl_bad/$*/proof,$<,$(TP_RTL_FILES),tools/test_points_rtl.yaml,\
+	  ,free,,differ,$(MBIST_DIFFER_AT_$*))
+
+# Netlist proofs
+# NETLIST against the patched RTL with test_mode high and scan_en low, once
+# with the registers free and once with every register paired with its own
+# by name, and with test_mode low against the test-point database's routed
+# netlist. A paired proof reports a bad copy's change at a status entry only
+# as inconclusive, since the reference's status entries pair by behaviour, so
+# the bad copies take the free proof.
+MBIST_NETLIST = $(if $(NETLIST),$(abspath $(NETLIST)),$(MBIST_DIR)/synth/synth.v)
+MBIST_NETLIST_BUILT = $(filter $(MBIST_DIR)/synth/synth.v,$(MBIST_NETLIST))
+MBIST_STAGES := $(MBIST_DIR)/synth/stages
+
+eco-mbist-equiv-high: $(MBIST_DESIGN) $(VIEWS) $(MBIST_NETLIST_BUILT)
+	@test -f $(MBIST_NETLIST) || { echo "eco-mbist-equiv-high: $(MBIST_NETLIST) is missing"; exit 1; }
+	$(call prove_mbist,$(realpath $(MBIST_DIR))/equiv_high,$(MBIST_NETLIST),$(MBIST_RTL_FILES),tools/test_points_high.yaml,,,\
+	  $(MBIST_STAGES),equal)
+	$(call prove_mbist,$(realpath $(MBIST_DIR))/equiv_high_paired,$(MBIST_NETLIST),$(MBIST_RTL_FILES),tools/mbist_paired.yaml,,,\
+	  $(MBIST_STAGES),equal)
+
+# Gates against gates: the test-point database's netlist as the golden, with
+# the netlist's MBIST registers free
+MBIST_TP_NETLIST := $(TP_DIR)/final/final.v
+
+eco-mbist-equiv-low: $(MBIST_DESIGN) $(VIEWS) $(MBIST_NETLIST_BUILT)
+	@test -f $(MBIST_NETLIST) || { echo "eco-mbist-equiv-low: $(MBIST_NETLIST) is missing"; exit 1; }
+	@test -f $(MBIST_TP_NETLIST) || { echo "eco-mbist-equiv-low: $(MBIST_TP_NETLIST) is missing"; exit 1; }
+	$(call prove_mbist,$(realpath $(MBIST_DIR))/equiv_low,$(MBIST_NETLIST),$(MBIST_TP_NETLIST),tools/mbist_low.yaml,netlist,\
+	  free,,equal)
+
+# The high proof's bad inputs, copies of NETLIST with one collar
+# multiplexer's data inputs swapped and one status entry's flag bit loaded as
+# another entry's, each of which it must fail where they change
+MBIST_BAD_NETLISTS := collar_swap status_entry
+
+eco-mbist-equiv-bad: $(MBIST_DESIGN) $(VIEWS) $(MBIST_NETLIST_BUILT)
+	@test -f $(MBIST_NETLIST) || { echo "eco-mbist-equiv-bad: $(MBIST_NETLIST) is missing"; exit 1; }
+	rm -rf $(MBIST_DIR)/equiv_bad && mkdir -p $(MBIST_DIR)/equiv_bad
+	$(PYTHON) scripts/mbist_netlists.py $(MBIST_NETLIST) --output-dir $(MBIST_DIR)/equiv_bad/netlists
+	@status=0; for copy in $(MBIST_BAD_NETLISTS); do \
+	  $(MAKE) --no-print-directory eco-mbist-equiv-bad-$$copy || status=1; \
+	done; exit $$status
+
+eco-mbist-equiv-bad-%:
+	$(call prove_mbist,$(realpath $(MBIST_DIR))/equiv_bad/$*,$(MBIST_DIR)/equiv_bad/netlists/$*.v,$(MBIST_RTL_FILES),\
+	  tools/test_points_high.yaml,,,$(MBIST_STAGES),differ,$(strip $(file <$(MBIST_DIR)/equiv_bad/netlists/$*.expect)))
