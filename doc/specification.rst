@@ -928,21 +928,21 @@ the SRAM's fail flag, which stays set until a core reset.
 Structure
 ~~~~~~~~~
 
-==================== ============================== ==================================
-Module               Instances                      Function
-==================== ============================== ==================================
+==================== =============================== ==================================
+Module               Instances                       Function
+==================== =============================== ==================================
 ``mbist_sequencer``  ``u_lane[N].u_mbist_sequencer`` the march: operation, address,
-                                                    write word, expected word, compare
-                                                    strobe and done flag of lane N
-``sram_collar``      ``u_lane[N].u_state_ram``      a 2:1 multiplexer on every macro
-                     ``.u_collar``, and the same in input that logic drives, and the
-                     ``u_param_ram``                read registers' load enables
-``sram_comparator``  ``u_lane[N].u_state_ram``      the read registers against the
-                     ``.u_comparator``, and the     expected word, and the sticky fail
-                     same in ``u_param_ram``        flag
-``mbist_control``    ``u_decoder.u_mbist_control``  the run register and the decode of
-                                                    the two opcodes
-==================== ============================== ==================================
+                                                     write word, expected word, compare
+                                                     strobe and done flag of lane N
+``sram_collar``      ``u_lane[N].u_state_ram``       a 2:1 multiplexer on every macro
+                     ``.u_collar``, and the same in  input that logic drives, and the
+                     ``u_param_ram``                 read registers' load enables
+``sram_comparator``  ``u_lane[N].u_state_ram``       the read registers against the
+                     ``.u_comparator``, and the      expected word, and the sticky fail
+                     same in ``u_param_ram``         flag
+``mbist_control``    ``u_decoder.u_mbist_control``   the run register and the decode of
+                                                     the two opcodes
+==================== =============================== ==================================
 
 The sequencer runs on its lane's gated clock, as the wrappers do. The collar
 selects the sequencer's signals while its select, ``test_mode`` AND the
@@ -980,7 +980,46 @@ clears the SRAMs as after any reset.
 
 With ``test_mode`` low the select is low, the opcodes are unknown, the cell
 timer and the clock gates work as in function, and the patched design
-behaves at every port as the test-point design does.
+behaves at every port as the test-point design does. The sequencer advances
+only while its select is high, so a fall of ``test_mode`` during a run stops
+the march where it is, and done and fail mean nothing until the core reset.
+
+Cells
+~~~~~
+
+The layout inserts each module as a gate netlist of its own, synthesized
+alone at each of its parameters with the block's libraries and register
+policy and with the kit update's barred cells left unused
+(``make eco-mbist-cells``, into ``build/cell_scheduler_eco_mbist/cells``).
+Each netlist is named after its variant.
+
+========================= ===================== ===== =========
+Variant                   Instances             Cells Registers
+========================= ===================== ===== =========
+``mbist_sequencer``       4                     193   26
+``sram_collar_state``     4                     58    0
+``sram_collar_param``     4                     56    0
+``sram_comparator_state`` 4                     71    1
+``sram_comparator_param`` 4                     45    1
+``mbist_control``         1                     17    1
+block                                           1,709 113
+========================= ===================== ===== =========
+
+A collar holds one ``a22o`` multiplexer for each macro pin that it selects
+(51 in the state SRAM, 50 in the parameter SRAM), the inverters of its
+select and the gates of its port controls. The parameter SRAM's collar
+passes ``web0`` through as an assignment and ties ``read0_next`` low.
+
+Synthesized with the block, as the frozen RTL is, the patched RTL gives
+31,986 cells and 9,641 registers against the test-point RTL's 29,942 and
+9,528. The 113 added registers are the MBIST registers. The 2,044 added
+cells exceed the modules' 1,709 because the block also holds the logic at
+the decoder's, the cell timer's and the clock gates' registers, and because
+synthesis of the block maps the modules' paths to its clock, where the
+modules alone are built for area. The collar keeps both inputs and the
+output of each multiplexer, so that synthesis of the block also leaves one
+cell on each macro pin, and the parameter SRAM's tied upper data bits become
+AND gates of the select and the write word.
 
 Timing of a run
 ~~~~~~~~~~~~~~~
@@ -1040,7 +1079,39 @@ Checking
 
 ``make eco-mbist`` runs every step of the patched design's own checks, each
 even after a failure; the run record lists them with their results. The
-release bench of the patched design runs the test through the ports in its
+proofs hold ``scan_en`` at 0 and give both designs the observe registers'
+data inputs as outputs, as the test-point proofs do. Where ``test_mode`` is
+low the MBIST registers are a free input of the patched design, so the
+proofs hold whatever those registers store. ``NETLIST`` names the netlist of
+the netlist proofs, the synthesized one by default, and the layout's netlist
+later.
+
+=========================== ==============================================================
+Target                      Check
+=========================== ==============================================================
+``eco-mbist-synth``         the patched RTL synthesized as the frozen RTL is, with the 113
+                            MBIST registers and the 56 observe registers kept under their
+                            names
+``eco-mbist-cells``         each module alone at each parameter, its cells by type, its
+                            registers under their RTL names, one cell on each pin that a
+                            collar selects, and no cell that the kit update bars
+``eco-mbist-equiv-rtl``     the patched RTL with ``test_mode`` low against the test-point
+                            RTL
+``eco-mbist-equiv-rtl-bad`` the same on variants with the parameter SRAMs' collars
+                            selected by run alone and with ``MBIST_START`` taken with
+                            ``test_mode`` low, which must differ
+``eco-mbist-equiv-high``    ``NETLIST`` against the patched RTL with ``test_mode`` high,
+                            once with the registers free and once with every register
+                            paired with its own by name
+``eco-mbist-equiv-low``     ``NETLIST`` with ``test_mode`` low against the test-point
+                            database's routed netlist
+``eco-mbist-equiv-bad``     the high proof on copies of ``NETLIST`` with one collar
+                            multiplexer's data inputs swapped and with one status entry's
+                            flag bit loaded as another entry's, which must differ where
+                            they change
+=========================== ==============================================================
+
+The release bench of the patched design runs the test through the ports in its
 run ``test=mbist``, in place of the frozen design's run ``test=random,seed=2``,
 and checks done, no fail, no grant after edge 2 and the cycle count above.
 The memory fault bench replaces each macro by a model that injects one fault
