@@ -48,6 +48,14 @@ VARIANTS = {
              "new": "+  localparam logic [2:0] END_BACKGROUND = 3'd5;"},
         ],
     },
+    "one_read_fewer": {
+        "what": "the last background's M5 ends at word 254, so the test is one read and one cycle short",
+        "edits": [
+            {"anchor": "if (last_op_of_word) begin",
+             "old": "+        if (word_count == 8'hff) begin",
+             "new": "+        if (word_count == 8'hff || (element == LAST_ELEMENT && background == 3'd5 && word_count == 8'hfe)) begin"},
+        ],
+    },
     "without_background_33333333": {
         "what": "the backgrounds go from 0x5555_5555 straight to 0x0F0F_0F0F, without 0x3333_3333",
         "edits": [
