@@ -39,10 +39,10 @@ $(MBL_PROGRAM): $(MBL_DIR)/atpg/program.inputs.sha256
 # The program on the final netlist with the kit's cell and SRAM models
 eco-mbist-program-sim: $(MBL_PROGRAM)
 	$(PYTHON) atpg/mbist_program.py apply --netlist $(MBL_DIR)/final/final.v --program $< \
-	  --build-dir $(MBL_DIR)/atpg/program_sim --threads 4 --expect-netlist
+	  --build-dir $(MBL_DIR)/atpg/program_sim --threads 2 --expect-netlist
 
 # Bad inputs, each of which must fail: a run one cycle short, a fail flag
 # expected set, a macro address pin stuck at 0 and a truncated file
 eco-mbist-program-bad-inputs: $(MBL_PROGRAM)
 	$(PYTHON) atpg/tests/test_mbist_program.py --netlist $(MBL_DIR)/final/final.v --program $< \
-	  --build-dir $(MBL_DIR)/atpg/program_bad_inputs --threads 4
+	  --build-dir $(MBL_DIR)/atpg/program_bad_inputs --threads 2

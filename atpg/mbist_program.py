@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import re
 import sys
 import time
@@ -374,7 +375,10 @@ def apply_program(args):
     words, longest = cycle_words(program)
     say(f"{len(program.chains)} chains of up to {longest} flops, a run of {program.cycles:,} cycles at "
         f"{number_text(program.run_period_ns)} ns, {len(program.flags)} flags compared")
-    build_dir = Path(args.build_dir)
+    # The simulator runs from the project's root, so every path is made
+    # absolute here; abspath keeps a copy of the project on its own files
+    build_dir = Path(os.path.abspath(args.build_dir))
+    netlist = os.path.abspath(args.netlist)
     build_dir.mkdir(parents=True, exist_ok=True)
     vectors = build_dir / "vectors.txt"
     vectors.write_text("".join(f"{word:08x}\n" for word in words))
@@ -387,7 +391,7 @@ def apply_program(args):
     timeout = args.timeout or START_SECONDS + (2 * longest + program.cycles) / SLOWEST_RATE
     say(f"simulating {args.netlist} with the kit's cell and SRAM models, {args.threads} threads")
     began = time.monotonic()
-    status, text = simulation.simulate(TOP, [sram_model, args.netlist, TB], log, plusargs, cells=True,
+    status, text = simulation.simulate(TOP, [sram_model, netlist, TB], log, plusargs, cells=True,
                                        threads=args.threads, timeout=timeout)
     seconds = time.monotonic() - began
     say(f"simulator run ended after {seconds:.0f} s with exit code {status}, log {log}")
@@ -448,7 +452,7 @@ def main():
     runner.add_argument("--netlist", required=True)
     runner.add_argument("--program", required=True)
     runner.add_argument("--build-dir", required=True)
-    runner.add_argument("--threads", type=int, default=4)
+    runner.add_argument("--threads", type=int, default=2)
     runner.add_argument("--timeout", type=float, help="seconds of the simulator run (from its cycles by default)")
     runner.add_argument("--expect-netlist", action="store_true", help="fail unless made for this netlist")
     args = parser.parse_args()

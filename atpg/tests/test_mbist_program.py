@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--program", required=True)
     parser.add_argument("--build-dir", required=True)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     folder = Path(args.build_dir)
