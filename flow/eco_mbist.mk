@@ -116,10 +116,11 @@ eco-mbist-buffer: $(MBL_DIR)/buffer/buffer.odb
 # edge.
 MBL_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(MBL_START_DIR) CHANGES_FILE=$(MBL_DIR)/repair/changes.txt \
                  SETUP_MODES="func mbist" SETUP_MARGIN=$(MBL_SETUP_MARGIN)
-# The repairs keep the ECO's setup margin: at 0.55 ns the repair in mbist on
-# the routed layout resized 1,521 of the start's cells, whose functional
-# paths hold less than that with test_mode high.
-MBL_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
+# The final routing takes up to 0.16 ns off the paths that the repair on the
+# routed layout mended, so the repairs aim at 0.6 ns. The start's own paths
+# hold 1.2 ns or more in every mode once the observe registers are off in
+# mbist, so the aim reaches the new logic alone.
+MBL_SETUP_MARGIN := 0.6
 MBL_FIX_SLEW_MARGIN := 15
 MBL_FIX_CAP_MARGIN := 15
 
