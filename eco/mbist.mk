@@ -87,7 +87,10 @@ MBIST_MODULE_mbist_control := mbist_control
 MBIST_CELL_REGISTERS := mbist_sequencer=26 sram_collar_state=0 sram_collar_param=0 sram_comparator_state=1 \
                         sram_comparator_param=1 mbist_control=1
 
-MBIST_MODULE_RTL = $(sort $(foreach variant,$(MBIST_VARIANTS),$(MBIST_DIR)/rtl/$(MBIST_MODULE_$(variant)).sv))
+# The collar and the comparator form their words with mbist_word
+MBIST_WORD_RTL = $(MBIST_DIR)/rtl/mbist_word.sv
+MBIST_MODULE_RTL = $(sort $(foreach variant,$(MBIST_VARIANTS),$(MBIST_DIR)/rtl/$(MBIST_MODULE_$(variant)).sv) \
+                     $(MBIST_WORD_RTL))
 
 # The layout may insert no cell that the kit update bars, so the modules
 # leave those unused beside the platform's list. Left to the platform's list
@@ -105,7 +108,8 @@ $(MBIST_CELLS_DIR)/inputs.sha256: $(MBIST_DESIGN) $(VIEWS) $(KIT_UPDATE_DIR)/kit
 
 $(MBIST_CELL_NETLISTS): THREADS := 4
 $(MBIST_CELL_NETLISTS): $(MBIST_CELLS_DIR)/%.v: $(MBIST_CELLS_DIR)/inputs.sha256
-	$(call synthesize_module,$(@D),$*,$(MBIST_MODULE_$*),$(MBIST_PARAMETERS_$*),$(MBIST_DIR)/rtl/$(MBIST_MODULE_$*).sv,\
+	$(call synthesize_module,$(@D),$*,$(MBIST_MODULE_$*),$(MBIST_PARAMETERS_$*),\
+	  $(MBIST_DIR)/rtl/$(MBIST_MODULE_$*).sv $(MBIST_WORD_RTL),\
 	  $(MBIST_DONT_USE))
 	sed -i 's/^module $(MBIST_MODULE_$*)(/module $*(/' $@
 	grep -q '^module $*(' $@

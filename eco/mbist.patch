@@ -210,7 +210,7 @@ Memory built-in self-test
 +endmodule
 --- /dev/null
 +++ b/rtl/mbist_sequencer.sv
-@@ -0,0 +1,115 @@
+@@ -0,0 +1,110 @@
 +// MBIST sequencer
 +
 +module mbist_sequencer (
@@ -221,10 +221,12 @@ Memory built-in self-test
 +  output logic        read,
 +  output logic        write,
 +  output logic [7:0]  addr,
-+  output logic [31:0] wdata,
++  output logic [2:0]  write_background,
++  output logic        write_inverse,
 +
 +  output logic        compare,
-+  output logic [31:0] expected,
++  output logic [2:0]  compare_background,
++  output logic        compare_inverse,
 +  output logic        done
 +);
 +
@@ -233,18 +235,6 @@ Memory built-in self-test
 +  localparam logic [2:0] FIRST_ELEMENT  = 3'd0;
 +  localparam logic [2:0] LAST_ELEMENT   = 3'd5;
 +  localparam logic [2:0] END_BACKGROUND = 3'd6;
-+
-+  // Bit i of background k (1 to 5) is the inverse of bit k - 1 of i, and
-+  // background 0 is solid 0.
-+  function automatic logic [31:0] background_word(input logic [2:0] background, input logic inverse);
-+    logic [31:0] word;
-+    for (int i = 0; i < 32; i++) begin
-+      word[i] = 1'b0;
-+      for (int k = 1; k <= 5; k++)
-+        if (background == 3'(k) && !i[k - 1]) word[i] = 1'b1;
-+    end
-+    return word ^ {32{inverse}};
-+  endfunction
 +
 +  logic [7:0] word_count;
 +  logic [2:0] element;
@@ -275,7 +265,11 @@ Memory built-in self-test
 +  assign read  = select && !finished && !write_op;
 +  assign write = select && !finished && write_op;
 +  assign addr  = word_count ^ {8{down}};
-+  assign wdata = background_word(background, polarity);
++
++  // Each wrapper forms the words from the background and its inverse, so
++  // that four wires run to it in place of a word
++  assign write_background = background;
++  assign write_inverse    = polarity;
 +
 +  // March state
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -315,14 +309,37 @@ Memory built-in self-test
 +    end
 +  end
 +
-+  assign compare  = read_stage[1];
-+  assign expected = background_word(background_stage[1], polarity_stage[1]);
++  assign compare            = read_stage[1];
++  assign compare_background = background_stage[1];
++  assign compare_inverse    = polarity_stage[1];
 +
 +  // Done once the last read has left the first stage, with the edge that
 +  // makes its comparison
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n)                                    done <= 1'b0;
 +    else if (select && finished && !read_stage[0]) done <= 1'b1;
++  end
++
++endmodule
+--- /dev/null
++++ b/rtl/mbist_word.sv
+@@ -0,0 +1,19 @@
++// MBIST data word
++
++module mbist_word (
++  input  logic [2:0]  background,
++  input  logic        inverse,
++  output logic [31:0] word
++);
++
++  // Bit i of background k (1 to 5) is the inverse of bit k - 1 of i, and
++  // background 0 is solid 0
++  always_comb begin
++    for (int i = 0; i < 32; i++) begin
++      word[i] = inverse;
++      for (int k = 1; k <= 5; k++)
++        if (background == 3'(k) && !i[k - 1]) word[i] = !inverse;
++    end
 +  end
 +
 +endmodule
@@ -341,7 +358,7 @@ Memory built-in self-test
  );
  
    logic             lane_clk;
-@@ -69,6 +73,14 @@
+@@ -69,6 +73,16 @@
    logic [7:0]       param_addr1;
    logic [31:0]      param_dout1;
  
@@ -349,14 +366,16 @@ Memory built-in self-test
 +  logic             mbist_read;
 +  logic             mbist_write;
 +  logic [7:0]       mbist_addr;
-+  logic [31:0]      mbist_wdata;
++  logic [2:0]       mbist_write_background;
++  logic             mbist_write_inverse;
 +  logic             mbist_compare;
-+  logic [31:0]      mbist_expected;
++  logic [2:0]       mbist_compare_background;
++  logic             mbist_compare_inverse;
 +
    // Refresh request on the ungated clock
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) refresh_request <= 1'b0;
-@@ -81,9 +93,12 @@
+@@ -81,9 +95,12 @@
    assign gate_enable = arrival_valid || config_valid || refresh_request || root_valid
                      || update_busy || tree_busy || !init_done;
  
@@ -370,65 +389,71 @@ Memory built-in self-test
      .test_enable (scan_en),
      .gated_clk   (lane_clk)
    );
-@@ -171,6 +186,19 @@
+@@ -171,6 +188,21 @@
      .grant_pulse (grant_pulse)
    );
  
 +  mbist_sequencer u_mbist_sequencer (
-+    .clk      (lane_clk),
-+    .rst_n    (rst_n),
-+    .select   (mbist_select),
-+    .read     (mbist_read),
-+    .write    (mbist_write),
-+    .addr     (mbist_addr),
-+    .wdata    (mbist_wdata),
-+    .compare  (mbist_compare),
-+    .expected (mbist_expected),
-+    .done     (mbist_done)
++    .clk                (lane_clk),
++    .rst_n              (rst_n),
++    .select             (mbist_select),
++    .read               (mbist_read),
++    .write              (mbist_write),
++    .addr               (mbist_addr),
++    .write_background   (mbist_write_background),
++    .write_inverse      (mbist_write_inverse),
++    .compare            (mbist_compare),
++    .compare_background (mbist_compare_background),
++    .compare_inverse    (mbist_compare_inverse),
++    .done               (mbist_done)
 +  );
 +
    sram_256x32 u_state_ram (
      .clk       (lane_clk),
      .rst_n     (rst_n),
-@@ -182,7 +210,16 @@
+@@ -182,7 +214,18 @@
      .dout0     (state_dout0),
      .csb1      (state_csb1),
      .addr1     (state_addr1),
 -    .dout1     (state_dout1)
 +    .dout1     (state_dout1),
 +
-+    .mbist_select   (mbist_select),
-+    .mbist_read     (mbist_read),
-+    .mbist_write    (mbist_write),
-+    .mbist_addr     (mbist_addr),
-+    .mbist_wdata    (mbist_wdata),
-+    .mbist_compare  (mbist_compare),
-+    .mbist_expected (mbist_expected),
-+    .mbist_fail     (mbist_fail[0])
++    .mbist_select             (mbist_select),
++    .mbist_read               (mbist_read),
++    .mbist_write              (mbist_write),
++    .mbist_addr               (mbist_addr),
++    .mbist_write_background   (mbist_write_background),
++    .mbist_write_inverse      (mbist_write_inverse),
++    .mbist_compare            (mbist_compare),
++    .mbist_compare_background (mbist_compare_background),
++    .mbist_compare_inverse    (mbist_compare_inverse),
++    .mbist_fail               (mbist_fail[0])
    );
  
    // Parameter port 0 only ever writes
-@@ -199,7 +236,16 @@
+@@ -199,7 +242,18 @@
      .dout0     (),
      .csb1      (param_csb1),
      .addr1     (param_addr1),
 -    .dout1     (param_dout1)
 +    .dout1     (param_dout1),
 +
-+    .mbist_select   (mbist_select),
-+    .mbist_read     (mbist_read),
-+    .mbist_write    (mbist_write),
-+    .mbist_addr     (mbist_addr),
-+    .mbist_wdata    (mbist_wdata),
-+    .mbist_compare  (mbist_compare),
-+    .mbist_expected (mbist_expected),
-+    .mbist_fail     (mbist_fail[1])
++    .mbist_select             (mbist_select),
++    .mbist_read               (mbist_read),
++    .mbist_write              (mbist_write),
++    .mbist_addr               (mbist_addr),
++    .mbist_write_background   (mbist_write_background),
++    .mbist_write_inverse      (mbist_write_inverse),
++    .mbist_compare            (mbist_compare),
++    .mbist_compare_background (mbist_compare_background),
++    .mbist_compare_inverse    (mbist_compare_inverse),
++    .mbist_fail               (mbist_fail[1])
    );
  
  endmodule
 --- a/rtl/sram_256x32.sv
 +++ b/rtl/sram_256x32.sv
-@@ -15,7 +15,16 @@
+@@ -15,7 +15,18 @@
  
    input  logic        csb1,
    input  logic [7:0]  addr1,
@@ -439,14 +464,16 @@ Memory built-in self-test
 +  input  logic        mbist_read,
 +  input  logic        mbist_write,
 +  input  logic [7:0]  mbist_addr,
-+  input  logic [31:0] mbist_wdata,
++  input  logic [2:0]  mbist_write_background,
++  input  logic        mbist_write_inverse,
 +  input  logic        mbist_compare,
-+  input  logic [31:0] mbist_expected,
++  input  logic [2:0]  mbist_compare_background,
++  input  logic        mbist_compare_inverse,
 +  output logic        mbist_fail
  );
  
    logic [31:0] macro_dout0;
-@@ -23,30 +32,64 @@
+@@ -23,30 +34,65 @@
    logic        read0;
    logic        read1;
  
@@ -463,25 +490,26 @@ Memory built-in self-test
 +  sram_collar #(
 +    .PORT0_READS (PORT0_READS)
 +  ) u_collar (
-+    .select      (mbist_select),
-+    .csb0        (csb0),
-+    .web0        (web0),
-+    .addr0       (addr0),
-+    .din0        (din0),
-+    .csb1        (csb1),
-+    .addr1       (addr1),
-+    .mbist_read  (mbist_read),
-+    .mbist_write (mbist_write),
-+    .mbist_addr  (mbist_addr),
-+    .mbist_wdata (mbist_wdata),
-+    .macro_csb0  (macro_csb0),
-+    .macro_web0  (macro_web0),
-+    .macro_addr0 (macro_addr0),
-+    .macro_din0  (macro_din0),
-+    .macro_csb1  (macro_csb1),
-+    .macro_addr1 (macro_addr1),
-+    .read0_next  (read0_next),
-+    .read1_next  (read1_next)
++    .select           (mbist_select),
++    .csb0             (csb0),
++    .web0             (web0),
++    .addr0            (addr0),
++    .din0             (din0),
++    .csb1             (csb1),
++    .addr1            (addr1),
++    .mbist_read       (mbist_read),
++    .mbist_write      (mbist_write),
++    .mbist_addr       (mbist_addr),
++    .mbist_background (mbist_write_background),
++    .mbist_inverse    (mbist_write_inverse),
++    .macro_csb0       (macro_csb0),
++    .macro_web0       (macro_web0),
++    .macro_addr0      (macro_addr0),
++    .macro_din0       (macro_din0),
++    .macro_csb1       (macro_csb1),
++    .macro_addr1      (macro_addr1),
++    .read0_next       (read0_next),
++    .read1_next       (read1_next)
 +  );
 +
    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
@@ -521,7 +549,7 @@ Memory built-in self-test
    end
  
    sram_test_points #(
-@@ -60,7 +103,7 @@
+@@ -60,7 +106,7 @@
    // Remember which port read
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) read1 <= 1'b0;
@@ -530,7 +558,7 @@ Memory built-in self-test
    end
  
    // The macro drives dout after the falling edge and has only a typical
-@@ -73,7 +116,7 @@
+@@ -73,7 +119,7 @@
    if (PORT0_READS) begin : g_port0_read
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) read0 <= 1'b0;
@@ -539,7 +567,7 @@ Memory built-in self-test
      end
  
      always_ff @(posedge clk) begin
-@@ -84,10 +127,23 @@
+@@ -84,10 +130,24 @@
      assign dout0 = 32'd0;
    end
  
@@ -550,7 +578,8 @@ Memory built-in self-test
 +    .clk      (clk),
 +    .rst_n    (rst_n),
 +    .compare  (mbist_compare),
-+    .expected (mbist_expected),
++    .background (mbist_compare_background),
++    .inverse    (mbist_compare_inverse),
 +    .dout0    (dout0),
 +    .dout1    (dout1),
 +    .fail     (mbist_fail)
@@ -567,7 +596,7 @@ Memory built-in self-test
  endmodule
 --- /dev/null
 +++ b/rtl/sram_collar.sv
-@@ -0,0 +1,93 @@
+@@ -0,0 +1,98 @@
 +// SRAM collar
 +
 +module sram_collar #(
@@ -585,7 +614,8 @@ Memory built-in self-test
 +  input  logic        mbist_read,
 +  input  logic        mbist_write,
 +  input  logic [7:0]  mbist_addr,
-+  input  logic [31:0] mbist_wdata,
++  input  logic [2:0]  mbist_background,
++  input  logic        mbist_inverse,
 +
 +  output logic        macro_csb0,
 +  output logic        macro_web0,
@@ -622,7 +652,11 @@ Memory built-in self-test
 +  // leaves it deselected.
 +  assign test_csb0 = PORT0_READS ? !(mbist_read || mbist_write) : !mbist_write;
 +  assign test_addr = mbist_addr;
-+  assign test_din0 = mbist_wdata;
++  mbist_word u_word (
++    .background (mbist_background),
++    .inverse    (mbist_inverse),
++    .word       (test_din0)
++  );
 +  assign test_csb1 = !mbist_read;
 +
 +  // Select each pin
@@ -663,7 +697,7 @@ Memory built-in self-test
 +endmodule
 --- /dev/null
 +++ b/rtl/sram_comparator.sv
-@@ -0,0 +1,28 @@
+@@ -0,0 +1,38 @@
 +// SRAM comparator
 +
 +module sram_comparator #(
@@ -672,11 +706,21 @@ Memory built-in self-test
 +  input  logic        clk,
 +  input  logic        rst_n,
 +  input  logic        compare,
-+  input  logic [31:0] expected,
++  input  logic [2:0]  background,
++  input  logic        inverse,
 +  input  logic [31:0] dout0,
 +  input  logic [31:0] dout1,
 +  output logic        fail
 +);
++
++  // Expected word of the read
++  logic [31:0] expected;
++
++  mbist_word u_word (
++    .background (background),
++    .inverse    (inverse),
++    .word       (expected)
++  );
 +
 +  // Compare the read registers of every port that reads. Port 0 of the
 +  // state SRAM has read registers on bits 31:12 alone, since nothing else

@@ -102,9 +102,11 @@ def lane_units(spec, lane, taps):
             spec.source(collar, name, bit, "pin", macro, pin)
             spec.target(collar, f"macro_{name}", bit, "pin", macro, pin)
             spec.target(collar, f"macro_{name}", bit, "pin", f"{wrapper}.u_test_points.{gate}", gate_pin)
-        for port, width in (("mbist_read", 1), ("mbist_write", 1), ("mbist_addr", 8), ("mbist_wdata", 32)):
+        for port, output, width in (("mbist_read", "read", 1), ("mbist_write", "write", 1), ("mbist_addr", "addr", 8),
+                                    ("mbist_background", "write_background", 3),
+                                    ("mbist_inverse", "write_inverse", 1)):
             for bit in range(width):
-                spec.source(collar, port, bit, "unit", sequencer, port.replace("mbist_", ""), str(bit))
+                spec.source(collar, port, bit, "unit", sequencer, output, str(bit))
         spec.target(collar, "read1_next", 0, "regpin", f"{wrapper}.read1", "D")
         if reads0:
             spec.target(collar, "read0_next", 0, "regpin", f"{wrapper}.read0", "D")
@@ -116,8 +118,10 @@ def lane_units(spec, lane, taps):
         spec.source(comparator, "compare", 0, "unit", sequencer, "compare", "0")
         # Port 0 of the state SRAM has read registers on bits 31:12 alone,
         # since nothing reads the others
+        for bit in range(3):
+            spec.source(comparator, "background", bit, "unit", sequencer, "compare_background", str(bit))
+        spec.source(comparator, "inverse", 0, "unit", sequencer, "compare_inverse", "0")
         for bit in range(32):
-            spec.source(comparator, "expected", bit, "unit", sequencer, "expected", str(bit))
             spec.source(comparator, "dout1", bit, "regpin", f"{wrapper}.dout1[{bit}]", "Q")
             if reads0 and bit >= 12:
                 spec.source(comparator, "dout0", bit, "regpin", f"{wrapper}.dout0[{bit}]", "Q")
