@@ -140,13 +140,16 @@ endef
 # unread, so that the proof holds whatever they store. $(7) are the synthesis
 # stages or empty, $(8) the answer expected (equal or differ) and $(9) a
 # pattern that the point of the first difference must match. Under a job that
-# pairs the registers, only the observe registers may stay unpaired.
+# pairs the registers, only the observe registers may stay unpaired, and a
+# scan lock-up latch of a routed netlist is tied low, since the checker pairs
+# the scan data pin that it drives.
 define prove_mbist
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(PYTHON) scripts/drop_ports.py $(2) $(1)/in/net_scan.v scan_out
 	$(PYTHON) scripts/observe_ports.py $(1)/in/net_scan.v $(1)/in/net_observe.v --expect $(TP_OBSERVE_REGISTERS)
 	$(if $(6),$(PYTHON) scripts/free_mbist_registers.py $(1)/in/net_observe.v $(1)/in/net.v --expect $(MBIST_REGISTERS),\
 	  mv $(1)/in/net_observe.v $(1)/in/net.v)
+	$(if $(shell grep -l '^registers: paired' $(4)),$(PYTHON) scripts/tie_lockup_latches.py $(1)/in/net.v $(1)/in/net.v)
 	$(if $(filter netlist,$(5)),$(PYTHON) scripts/drop_ports.py $(3) $(1)/in/ref_plain.v scan_out,\
 	gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --threads $(THREADS) \
 	  $(if $(FLOWS_PER_LANE),-G FLOWS_PER_LANE=$(FLOWS_PER_LANE)) --remove-port scan_out \
