@@ -34,11 +34,11 @@ def find_registers(text):
         if not MBIST_REGISTER.match(name):
             continue
         pins = {pin: net.strip() for pin, net in PIN.findall(body)}
-        if not CLOCK_PINS & set(pins):
+        if "Q" not in pins or not CLOCK_PINS & set(pins):
             continue
         if pins.get("Q_N"):
             sys.exit(f"free_mbist_registers: {name} drives its inverted output {pins['Q_N']}")
-        if not pins.get("Q"):
+        if not pins["Q"]:
             sys.exit(f"free_mbist_registers: {name} has no output net")
         found.append((name.lstrip("\\"), match.span(), pins["Q"]))
     return sorted(found)
