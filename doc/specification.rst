@@ -996,30 +996,33 @@ Each netlist is named after its variant.
 ========================= ===================== ===== =========
 Variant                   Instances             Cells Registers
 ========================= ===================== ===== =========
-``mbist_sequencer``       4                     193   26
-``sram_collar_state``     4                     58    0
-``sram_collar_param``     4                     56    0
-``sram_comparator_state`` 4                     71    1
-``sram_comparator_param`` 4                     45    1
+``mbist_sequencer``       4                     95    26
+``sram_collar_state``     4                     108   0
+``sram_collar_param``     4                     105   0
+``sram_comparator_state`` 4                     123   1
+``sram_comparator_param`` 4                     93    1
 ``mbist_control``         1                     17    1
-block                                           1,709 113
+block                                           2,113 113
 ========================= ===================== ===== =========
 
 A collar holds one ``a22o`` multiplexer for each macro pin that it selects
 (51 in the state SRAM, 50 in the parameter SRAM), the inverters of its
-select and the gates of its port controls. The parameter SRAM's collar
-passes ``web0`` through as an assignment and ties ``read0_next`` low.
+select, the gates of its port controls and the logic that forms the write
+word from the background and its inverse. A comparator forms the expected
+word in the same way. The parameter SRAM's collar passes ``web0`` through as
+an assignment and ties ``read0_next`` low.
 
 Synthesized with the block, as the frozen RTL is, the patched RTL gives
-31,986 cells and 9,641 registers against the test-point RTL's 29,942 and
-9,528. The 113 added registers are the MBIST registers. The 2,044 added
-cells exceed the modules' 1,709 because the block also holds the logic at
-the decoder's, the cell timer's and the clock gates' registers, and because
-synthesis of the block maps the modules' paths to its clock, where the
-modules alone are built for area. The collar keeps both inputs and the
-output of each multiplexer, so that synthesis of the block also leaves one
-cell on each macro pin, and the parameter SRAM's tied upper data bits become
-AND gates of the select and the write word.
+31,943 cells and 9,641 registers against the test-point RTL's 29,942 and
+9,528. The 113 added registers are the MBIST registers. The 2,001 added
+cells are fewer than the modules' 2,113, because synthesis of the block
+forms each lane's write word once for both collars, where each collar alone
+forms its own, and merges other logic that the two SRAMs' modules repeat.
+That saves more than the logic at the decoder's, the cell timer's and the
+clock gates' registers adds. The collar keeps both inputs and the output of
+each multiplexer, so that synthesis of the block also leaves one cell on
+each macro pin, and the parameter SRAM's tied upper data bits become AND
+gates of the select and the write word.
 
 Timing of a run
 ~~~~~~~~~~~~~~~
