@@ -8,14 +8,15 @@ from pathlib import Path
 # Each variant changes added lines of the patch only, one for one, so that
 # its hunks still apply and their line counts hold. An edit changes the
 # first line equal to "old" that follows the anchor in the first hunk that
-# holds both, in that order.
+# holds both, in that order. Lines are compared by their words, so that a
+# change of alignment in the patch leaves the variants as they are.
 VARIANTS = {
     "collar_on_run": {
         "what": "the parameter SRAMs' collars select on mbist_run alone, without test_mode",
         "edits": [
             {"anchor": ".dout1     (param_dout1),",
-             "old": "+    .mbist_select   (mbist_select),",
-             "new": "+    .mbist_select   (mbist_run),"},
+             "old": "+    .mbist_select             (mbist_select),",
+             "new": "+    .mbist_select             (mbist_run),"},
         ],
     },
     "start_without_test_mode": {
@@ -78,7 +79,8 @@ def apply_edit(text, edit):
         anchors = [index for index, line in enumerate(lines) if edit["anchor"] in line]
         if not anchors:
             continue
-        matches = [index for index, line in enumerate(lines) if index > anchors[0] and line == edit["old"]]
+        matches = [index for index, line in enumerate(lines)
+                   if index > anchors[0] and line.split() == edit["old"].split()]
         if not matches:
             continue
         lines[matches[0]] = edit["new"]
