@@ -266,6 +266,42 @@ built added U1 to U9.
      - Not changed; the ECO's shared repair script legalizes the cells it resizes.
      - Run record Release 1.4 (sign-off's ``cells_moved`` of 1).
 
+Release 1.5
+-----------
+
+The plan to add a memory built-in self-test by functional ECO was read once
+against the requirements and the design as released in 1.4 (M1 to M5 below).
+The project's own review of the stage as built added V1 to V6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1. The collar inside the wrapper, behind release 1.4's taps, would leave about 388 multiplexers driving only a macro pin, 3,104 untestable faults against a margin of 1,120 above 98%.
+     - high
+     - Each tap moves to the collar's output, the net on the macro pin (``eco/mbist.patch``; the layout moves each tap's gate pin with its macro pin).
+     - ``make eco-mbist-atpg`` (coverage by unit, run record Stuck-at patterns, Release 1.5); ``make eco-mbist-equiv-high`` on the routed netlist.
+   * - M2. Two data backgrounds leave 240 of the 496 bit pairs of a word always equal, so coupling faults inside a word go unseen.
+     - high
+     - March C- with six backgrounds (solid, ``0x5555_5555``, ``0x3333_3333``, ``0x0F0F_0F0F``, ``0x00FF_00FF``, ``0x0000_FFFF``), 15,360 operations.
+     - ``make eco-mbist-faults``: 960 couplings inside a word on pairs of every parity, all caught; ``make eco-mbist-faults-bad``: a sequencer without ``0x0000_FFFF`` or without ``0x3333_3333`` misses 64 of them and fails.
+   * - M3. With ``test_mode`` high the lanes kept scheduling during the march, read the march's data as flow state and granted; ``MBIST_START`` did not wait for events in flight.
+     - high
+     - While ``test_mode`` and run are high the cell timer is held at 0, so no lane reaches a decide slot, an arrival slot or a refresh; ``MBIST_START`` waits as ``COUNTER_READ`` does; a core reset is required after the test.
+     - The release bench's run ``test=mbist`` (no grant from the edge after the ``MBIST_START`` answer until the core reset, traffic checked against the model after it).
+   * - M4. The test entry reset the block in test mode with the clock running, so the raw reset's release could land in recovery windows.
+     - medium
+     - Reset with ``test_mode`` low, raise ``test_mode`` once ``evt_ready`` is high, hold both resets high; mode ``mbist`` bounds the raw resets and takes them off hold as the scan modes do, with a crossing entry of its own.
+     - Sign-off's crossings and timing checks in ``mbist``; the release bench's run ``test=mbist`` follows the sequence.
+   * - M5. The clock-leaf rule of the plan would again allow seven new flops on one leaf.
+     - medium
+     - At most two new flops a leaf, each by its leaf's driver; the slew of every leaf that takes one read at tt.
+     - ``make eco-mbist-slew`` and sign-off's clocks check.
+
 Checked and found sound
 -----------------------
 

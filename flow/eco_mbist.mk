@@ -84,20 +84,36 @@ $(patsubst %,$(MBL_GLUE_DIR)/mbist_%_glue.v,$(filter-out decoder,$(MBL_GLUE))): 
 # 16 pins pull only towards a new driver.
 MBL_LEAF_NEW_FLOPS := 2
 MBL_ANCHOR_WEIGHT := 4
+MBL_MACRO_WEIGHT := 4
 MBL_WIDE_NET := 16
+
+# The collars and comparators keep 60 um below the SRAMs' halo and all new
+# cells are legalized with four sites of padding on each side, so that they
+# spread. Placed by the drivers of the nets that they take over, the
+# parameter collars stood at the mouths of the channels between the SRAMs and
+# right below the SRAMs' bottom pins, where the first global routing ended
+# 736 tracks over capacity; a band of 30 um left 405, with the padding 378,
+# and a band of 60 um 259. Pulling the cells harder towards the drivers
+# (735) or towards the macro pins (334), or weaker towards either (277, 388),
+# was worse, and a band of 80 um or eight sites of padding leave no room in
+# the strips. Every later legalization of the stage pads the cells that it
+# moves by a site, so that none abuts a tie.
+MBL_PIN_BAND := 60
+MBL_INSERT_PADDING := 4
 
 eco-mbist-insert: $(MBL_DIR)/insert/insert.odb
 
 $(MBL_DIR)/insert/inputs.sha256: $(MBL_DIR)/start/count.odb $(MBL_UNIT_FILES) $(MBL_DIR)/insert/connections.txt FORCE
 	$(call digest,$< $(MBL_UNIT_FILES) $(MBL_DIR)/insert/connections.txt flow/floorplan.tcl $(KIT_BANNED_CELLS) \
 	  flow/eco_mbist/insert.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
-	  $(MBL_LEAF_NEW_FLOPS) $(MBL_ANCHOR_WEIGHT) $(MBL_WIDE_NET))
+	  $(MBL_LEAF_NEW_FLOPS) $(MBL_ANCHOR_WEIGHT) $(MBL_MACRO_WEIGHT) $(MBL_WIDE_NET) $(MBL_PIN_BAND) $(MBL_INSERT_PADDING))
 
 $(MBL_DIR)/insert/insert.odb: $(MBL_DIR)/insert/inputs.sha256
 	NETLISTS="$(foreach unit,$(MBL_UNITS),$(unit) $(MBL_DIR)/insert/$(unit).txt)" \
 	CONNECTIONS_SPEC=$(MBL_DIR)/insert/connections.txt DB_FILE=$(MBL_DIR)/start/count.odb \
 	FLOORPLAN_TCL=$(CURDIR)/flow/floorplan.tcl BANNED_CELLS=$(KIT_BANNED_CELLS) LEAF_NEW_FLOPS=$(MBL_LEAF_NEW_FLOPS) \
-	ANCHOR_WEIGHT=$(MBL_ANCHOR_WEIGHT) WIDE_NET=$(MBL_WIDE_NET) CHANGES_FILE=$(@D)/changes.txt \
+	ANCHOR_WEIGHT=$(MBL_ANCHOR_WEIGHT) MACRO_WEIGHT=$(MBL_MACRO_WEIGHT) WIDE_NET=$(MBL_WIDE_NET) PIN_BAND=$(MBL_PIN_BAND) PAD_CHANGED=$(MBL_INSERT_PADDING) \
+	CHANGES_FILE=$(@D)/changes.txt \
 	OUT_DB=$@ $(LAYOUT_SHELL) flow/eco_mbist/insert.tcl > $(@D)/insert.log 2>&1 || { tail -20 $(@D)/insert.log; exit 1; }
 	grep -E '^insert: .*(cells in|removed|connected|chain lengths|added)' $(@D)/insert.log
 
@@ -115,7 +131,7 @@ eco-mbist-buffer: $(MBL_DIR)/buffer/buffer.odb
 # routing lengthened a collar's wire over the SRAM to the pins on its top
 # edge.
 MBL_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(MBL_START_DIR) CHANGES_FILE=$(MBL_DIR)/repair/changes.txt \
-                 SETUP_MODES="func mbist" SETUP_MARGIN=$(MBL_SETUP_MARGIN)
+                 SETUP_MODES="func mbist" SETUP_MARGIN=$(MBL_SETUP_MARGIN) PAD_CHANGED=1
 # The final routing takes up to 0.16 ns off the paths that the repair on the
 # routed layout mended, so the repairs aim at 0.6 ns. The start's own paths
 # hold 1.2 ns or more in every mode once the observe registers are off in
@@ -126,7 +142,7 @@ MBL_FIX_CAP_MARGIN := 15
 
 $(MBL_DIR)/buffer/inputs.sha256: $(MBL_DIR)/insert/insert.odb FORCE
 	$(call digest,$< $(MBL_DIR)/insert/changes.txt $(ECO_KIT) $(ECO_SDC_mbist) $(VIEWS) flow/eco_tp/buffer.tcl \
-	  flow/eco/cells.tcl flow/tie_padding.tcl,$(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(MBL_NEW_SETUP_MARGIN))
+	  flow/eco/cells.tcl flow/tie_padding.tcl,$(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(MBL_NEW_SETUP_MARGIN) pad)
 
 $(MBL_DIR)/buffer/buffer.odb: $(MBL_DIR)/buffer/inputs.sha256
 	cp $(MBL_DIR)/insert/changes.txt $(@D)/changes.txt
@@ -164,7 +180,7 @@ eco-mbist-repair: $(MBL_DIR)/repair/repair.odb
 $(MBL_DIR)/repair/inputs.sha256: $(MBL_DIR)/buffer/buffer.odb FORCE
 	$(call digest,$< $(ECO_CORNERS:%=$(MBL_START_DIR)/%.spef) $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) \
 	  flow/eco/repair.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
-	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) func mbist)
+	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) func mbist pad)
 
 $(MBL_DIR)/repair/repair.odb: $(MBL_DIR)/repair/inputs.sha256
 	rm -f $(@D)/changes.txt
@@ -188,7 +204,7 @@ $(MBL_DIR)/route/route.odb: $(MBL_DIR)/route/inputs.sha256
 $(MBL_DIR)/fix/inputs.sha256: $(MBL_DIR)/route/route.odb FORCE
 	$(call digest,$< $(MBL_DIR)/route/route.def $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) flow/eco/repair.tcl \
 	  flow/eco_tp/unfill.tcl flow/eco/cells.tcl flow/tie_padding.tcl scripts/extract_parasitics.tcl,\
-	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MBL_FIX_SLEW_MARGIN) $(MBL_FIX_CAP_MARGIN) func mbist)
+	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MBL_FIX_SLEW_MARGIN) $(MBL_FIX_CAP_MARGIN) func mbist pad)
 
 $(MBL_DIR)/fix/repair.odb: $(MBL_DIR)/fix/inputs.sha256
 	rm -f $(@D)/changes.txt

@@ -73,7 +73,21 @@ proc legalize_changed {block changed} {
     }
   }
   source [file join $::eco(dir) .. tie_padding.tcl]
+
+  # A stage may pad the cells it legalizes by some sites on each side. The
+  # ties are locked here, and the legalizer keeps a locked cell's padding clear
+  # of nothing, so only the moving cell's own padding keeps it off a tie.
+  set padded {}
+  if {[info exists ::env(PAD_CHANGED)] && $::env(PAD_CHANGED)} {
+    set padded [lmap name [dict keys $changed] {expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]}}]
+    if {[llength $padded]} {
+      set_placement_padding -instances $padded -left $::env(PAD_CHANGED) -right $::env(PAD_CHANGED)
+    }
+  }
   detailed_placement
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

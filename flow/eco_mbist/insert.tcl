@@ -79,7 +79,9 @@ remove_fillers
 # A lane's cells go into its logic strip below the SRAMs or the rows above
 # them, and its sequencer into the strip alone, never into the west channel,
 # the tree strip or the channel between the SRAMs. The decoder's cells stay in
-# the decoder's region.
+# the decoder's region. The rows right below the SRAMs carry the wires to
+# their bottom pins and the channels' mouths, so the collars and comparators
+# stay a band below the SRAMs' halo.
 set halo $::floorplan(halo)
 set sram [$db findMaster $::floorplan(sram_master)]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
@@ -89,7 +91,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lassign [lindex $regions(lane$lane) 0] x0 y0 x1 y1
   set bottom [expr {[lindex $::floorplan(lane$lane,state) 1] - $halo}]
   set top [expr {[lindex $::floorplan(lane$lane,state) 1] + $sram_height + $halo}]
-  set areas(lane$lane) [list [list $x0 $y0 $x1 $bottom] [list $x0 $top $x1 $y1]]
+  set areas(lane$lane) [list [list $x0 $y0 $x1 [expr {$bottom - $::env(PIN_BAND)}]] [list $x0 $top $x1 $y1]]
   set areas(strip$lane) [list [list $x0 $y0 $x1 $bottom]]
 }
 lassign $::floorplan(core) core_x0 core_y0 core_x1 core_y1
@@ -566,7 +568,8 @@ dict for {name entry} $new_cells {
       if {[dict exists $new_cells $other_name]} {
         lappend list [list cell $other_name]
       } elseif {![is_physical [[$other getInst] getMaster]]} {
-        lappend list [list fixed [pin_location $other]]
+        set pull [expr {[[[$other getInst] getMaster] isBlock] ? $::env(MACRO_WEIGHT) : $::weight}]
+        lappend list [list fixed [pin_location $other] $pull]
       }
     }
   }
@@ -587,9 +590,10 @@ proc spread_rounds {fixed_names} {
         lassign $item kind ref
         if {$kind eq "fixed"} {
           lassign $ref px py
-          set sx [expr {$sx + $::weight * $px}]
-          set sy [expr {$sy + $::weight * $py}]
-          incr n $::weight
+          set pull [lindex $item 2]
+          set sx [expr {$sx + $pull * $px}]
+          set sy [expr {$sy + $pull * $py}]
+          incr n $pull
         } else {
           lassign [dict get $::place $ref] px py
           set sx [expr {$sx + $px}]
