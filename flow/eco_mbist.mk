@@ -226,13 +226,14 @@ $(MBL_DIR)/final/final.gds: $(MBL_DIR)/final/inputs.sha256
 
 # Checks
 # The stage's share against the frozen layout with the project's rules and
-# against its start
+# against its start, both recorded: the 6% of the requirements binds the
+# kit-update ECO database. Macros and pins are held to the start's.
 eco-mbist-check: $(MBL_DIR)/final/final.gds
 	@status=0; \
 	$(PYTHON) scripts/check_eco.py --frozen-def $(FROZEN_DEF) --eco-def $(MBL_DIR)/final/final.def \
-	  --banned $(KIT_BANNED_CELLS) --report $(MBL_DIR)/final/check.rpt || status=1; \
+	  --banned $(KIT_BANNED_CELLS) --no-limit --report $(MBL_DIR)/final/check.rpt || status=1; \
 	$(PYTHON) scripts/check_eco.py --frozen-def $(MBL_START_DIR)/final.def --eco-def $(MBL_DIR)/final/final.def \
-	  --banned $(KIT_BANNED_CELLS) --config signoff/$(DESIGN_NAME)_eco_mbist.toml \
+	  --banned $(KIT_BANNED_CELLS) --no-limit --config signoff/$(DESIGN_NAME)_eco_mbist.toml \
 	  --report $(MBL_DIR)/final/check_start.rpt || status=1; \
 	exit $$status
 

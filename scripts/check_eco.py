@@ -141,7 +141,7 @@ def compare(frozen, eco, banned, classes, limit, frozen_nets, eco_nets):
     if left:
         examples = ", ".join(f"{name} ({eco_logic[name][0]})" for name in left[:5])
         faults.append(f"{len(left)} banned instances in the ECO layout, such as {examples}")
-    if share > limit:
+    if limit is not None and share > limit:
         faults.append(f"{changed} changed instances are {share:.2f}% of the {base} frozen ones that are not banned, "
                       f"over {limit}%")
     replacements = sum(1 for name in replaced if name in eco_logic)
@@ -221,7 +221,7 @@ def write_report(path, args, kinds, figures, macros, pins):
         lines.append(f"{'changed: ' + kind:44s} {len(names):8d}")
     lines += [f"{'changed in all':44s} {figures['changed']:8d}",
               f"{'changed share (%)':44s} {figures['share']:8.2f}",
-              f"{'limit (%)':44s} {args.limit:8.2f}",
+              f"{'limit (%)':44s} {args.limit:8.2f}" if args.limit is not None else f"{'limit (%)':44s} {'none':>8s}",
               f"{'  of the added, antenna diodes':44s} {figures['diodes']:8d}", ""]
     lines += [f"{'macro':40s} {'frozen':30s} ECO"] + [f"{name:40s} {was:30s} {now}" for name, was, now in macros]
     lines += ["", f"pins: {pins} compared"]
@@ -237,6 +237,7 @@ def main():
     parser.add_argument("--banned", required=True, help="the kit update's list of banned cells")
     parser.add_argument("--lef", nargs="+", default=[str(CELL_LEF), str(SRAM_LEF)])
     parser.add_argument("--limit", type=float, default=SHARE_LIMIT, help="most changed instances, in percent")
+    parser.add_argument("--no-limit", action="store_true", help="record the share without a bound")
     parser.add_argument("--report", help="file for the full list of changes")
     parser.add_argument("--config", help="sign-off configuration whose [vars] give the banned and base counts")
     args = parser.parse_args()
@@ -252,6 +253,8 @@ def main():
         frozen, frozen_pins, frozen_nets = read_def(args.frozen_def)
         say(f"reading {args.eco_def}")
         eco, eco_pins, eco_nets = read_def(args.eco_def)
+        if args.no_limit:
+            args.limit = None
         kinds, figures, faults = compare(frozen, eco, banned, classes, args.limit, frozen_nets, eco_nets)
     except ValueError as error:
         finish([str(error)])
@@ -259,7 +262,7 @@ def main():
     say(f"{figures['banned']} banned instances in the frozen layout, {figures['replacements']} replaced under "
         f"their own names, {figures['left']} banned instances left")
     say(f"changed: {', '.join(f'{len(names)} {kind}' for kind, names in kinds.items())}; "
-        f"{figures['changed']} of {figures['base']} is {figures['share']:.2f}% (limit {args.limit}%)")
+        f"{figures['changed']} of {figures['base']} is {figures['share']:.2f}% ({f'limit {args.limit}%' if args.limit is not None else 'recorded, no limit'})")
     macros, macro_faults = compare_macros(frozen, eco, classes)
     for name, was, now in macros:
         say(f"macro {name}: {was} -> {now}")
