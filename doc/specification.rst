@@ -1120,3 +1120,46 @@ and checks done, no fail, no grant after edge 2 and the cycle count above.
 The memory fault bench replaces each macro by a model that injects one fault
 at a time and checks that each fault sets its own SRAM's fail flag and no
 other.
+
+Layout of the memory self-test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory self-test reaches the layout as a functional ECO on the routed
+test-point database, which stays as released (``flow/eco_tp.sha256``). The
+stage (``flow/eco_mbist.mk``, described in the flow document) inserts each
+module's gate netlist under its RTL path and the glue at the start's
+registers, moves each macro pin and its test-point tap onto its collar
+multiplexer, places the sequencers in their lanes' logic strips and every
+other lane cell in the strip or the rows above the SRAMs, never in the west
+channel or the channel between the SRAMs, moves no cell of its start, clocks
+each new flop from a leaf of its tree and stitches it into a scan chain. The
+decoder's new cells stand in the decoder's region, which lies in the west
+channel (floorplan document), beside the registers that they read. It must
+meet these targets, with the updated extraction rules:
+
+============================================ ===============================
+Target                                       Bound
+============================================ ===============================
+setup slack in ``func`` and ``mbist`` at ss  at least 0.4 ns
+hold slack, every mode and corner            at least 0
+clock-pin slew at tt                         at most 135 ps
+clock insertion delay, each tree             at most 3.3 ns
+new flops on one leaf                        at most two, each by the leaf's
+                                             driver
+cells of the start moved                     none
+macros, pins and outline                     those of release 1.2
+barred cells                                 none
+chain lengths                                within a few flops of each
+                                             other
+global-routing overflow                      no worse than the start's one
+                                             track
+stuck-at test coverage, uncollapsed          at least 98%
+============================================ ===============================
+
+The changed share is recorded against the frozen database and against the
+start, without a bound, because the requirements' 6% binds the kit-update
+ECO database. In mode ``mbist`` the paths into the test points' observe
+registers are off: with ``test_mode`` high their gates open every macro input
+into their trees at speed, but nothing reads them outside a scan unload, and
+``make eco-mbist-observe-check`` proves on the routed netlist that they reach
+only scan inputs and the chains' ``scan_out`` gates.

@@ -278,3 +278,31 @@ eco-mbist-channel-usage:
 eco-mbist-observe-check: $(MBL_DIR)/final/final.gds
 	$(PYTHON) tests/test_check_observe_loads.py --netlist $(MBL_DIR)/final/final.v --lef $(VIEWS_DIR)/$(SRAM).lef \
 	  --expect $(TP_OBSERVE_REGISTERS) --build-dir $(MBL_DIR)/observe_check
+
+# Equivalence of the final netlist with the patched RTL with test_mode high
+# and with the test-point database's netlist with test_mode low, then the
+# high proof's bad inputs made from the final netlist, each of which must
+# differ
+.PHONY: eco-mbist-equiv eco-mbist-checks eco-mbist-signoff-scripts
+eco-mbist-equiv: $(MBL_DIR)/final/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco-mbist-equiv-high NETLIST=$(MBL_DIR)/final/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-mbist-equiv-low NETLIST=$(MBL_DIR)/final/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-mbist-equiv-bad NETLIST=$(MBL_DIR)/final/final.v || status=1; \
+	exit $$status
+
+# Every check of the MBIST layout, each run even after a failure, with
+# misses listed in signoff/pending under DESIGN_eco_mbist/checks/STEP
+MBL_CHECKS := eco-mbist-check eco-mbist-timing eco-mbist-clocks eco-mbist-observe-check eco-mbist-equiv
+
+eco-mbist-checks:
+	@$(PYTHON) scripts/run_steps.py --name eco_mbist --pending signoff/pending \
+	  --prefix $(DESIGN_NAME)_eco_mbist/checks $(MBL_CHECKS)
+
+# The project's scripts on the MBIST database, as on the test-point
+# database's
+eco-mbist-signoff-scripts: kit-update
+	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(ECO_SCRIPT_STEPS)" \
+	  SCRIPTS_KEY=$(DESIGN_NAME)_eco_mbist/scripts SCRIPTS_LAYOUT=$(MBL_DIR)/final \
+	  SCRIPTS_DIR=$(MBL_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco_mbist \
+	  RC_RULES_DIR=$(KIT_UPDATED_RULES) ROUTE_LOG=$(MBL_DIR)/final/route.log
