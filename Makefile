@@ -233,9 +233,9 @@ eco-channel-usage:
 
 # Sign-off: the sign-off command and the project's own scripts on the frozen
 # database, then the kit-update ECO database made from it, then the
-# test-point database made from that, and the same on each, each run
-# whatever the others give. Each ECO database's stuck-at patterns come before
-# its sign-off, whose planted faults run them.
+# test-point database made from that, then the MBIST database made from
+# that, and the same on each, each run whatever the others give. Each ECO
+# database's patterns come before its sign-off, whose planted faults run them.
 signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
@@ -252,6 +252,11 @@ signoff: $(BUILD_DIR)/final/final.gds
 	signoff run signoff/$(DESIGN_NAME)_eco_tp.toml || status=1; \
 	$(MAKE) --no-print-directory eco-tp-checks || status=1; \
 	$(MAKE) --no-print-directory eco-tp-signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-mbist-layout eco-mbist-synth || status=1; \
+	$(MAKE) --no-print-directory eco-mbist-atpg eco-mbist-program || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco_mbist.toml || status=1; \
+	$(MAKE) --no-print-directory eco-mbist-checks || status=1; \
+	$(MAKE) --no-print-directory eco-mbist-signoff-scripts || status=1; \
 	exit $$status
 
 # The project's scripts on the ECO database, with the ECO sign-off's
@@ -342,11 +347,11 @@ worst-paths:
 
 # Hand-off views
 # What the chip's top level takes of a database, in one folder. make handoff
-# builds and checks the frozen database and the kit update's ECO one after
-# the other, each through handoff-views with HANDOFF_DATABASE set, and counts
-# them. The views read the final files where they lie and rerun no stage of
-# the flow; a database that is not there fails with its missing file.
-HANDOFF_DATABASES := frozen eco eco_tp
+# builds and checks the four databases one after the other, each through
+# handoff-views with HANDOFF_DATABASE set, and counts them. The views read the
+# final files where they lie and rerun no stage of the flow; a database that
+# is not there fails with its missing file.
+HANDOFF_DATABASES := frozen eco eco_tp eco_mbist
 HANDOFF_DATABASE ?= frozen
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
@@ -371,42 +376,59 @@ HANDOFF_PARASITICS_eco_tp := $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco_tp/paras
 HANDOFF_RULES_eco_tp := $(KIT_UPDATED_RULES)
 HANDOFF_ACTIVITY_eco_tp :=
 
+HANDOFF_LAYOUT_eco_mbist := $(MBL_DIR)/final
+HANDOFF_DIR_eco_mbist := $(MBL_DIR)/handoff
+HANDOFF_PARASITICS_eco_mbist := $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco_mbist/parasitics
+HANDOFF_RULES_eco_mbist := $(KIT_UPDATED_RULES)
+HANDOFF_ACTIVITY_eco_mbist :=
+
+# The MBIST database has a fourth mode, mbist, with its constraints and views
+HANDOFF_MBIST_eco_mbist := yes
+
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_DATABASE))
 HANDOFF_DIR = $(HANDOFF_DIR_$(HANDOFF_DATABASE))
 PARASITICS_DIR = $(HANDOFF_PARASITICS_$(HANDOFF_DATABASE))
 HANDOFF_RULES = $(HANDOFF_RULES_$(HANDOFF_DATABASE))
 HANDOFF_ACTIVITY = $(HANDOFF_ACTIVITY_$(HANDOFF_DATABASE))
+HANDOFF_MBIST = $(HANDOFF_MBIST_$(HANDOFF_DATABASE))
 
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_STAMP = $(HANDOFF_WORK)/layout.sha256
 HANDOFF_LAYOUT_FILES = $(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
-HANDOFF_SDC = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.sdc _scan_shift.sdc _scan_capture.sdc)
+HANDOFF_SDC = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.sdc _scan_shift.sdc _scan_capture.sdc \
+                $(if $(HANDOFF_MBIST),_mbist.sdc))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .pins) $(HANDOFF_SDC) $(HANDOFF_SPEF) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_scan_shift_$(corner).lib) \
+                $(if $(HANDOFF_MBIST),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_mbist_$(corner).lib)) \
                 $(HANDOFF_DIR)/timing.rpt $(HANDOFF_DIR)/power.rpt
 
 # The func views hold the test controls low, which leaves scan_out low. The
-# scan_shift views hold test_mode high and time the scan ports.
+# scan_shift views hold test_mode high and time the scan ports. The mbist
+# views hold test_mode high and scan_en low, so scan_out is clocked there.
 HANDOFF_HELD := scan_en test_mode
 HANDOFF_TIED := scan_out
 HANDOFF_SCAN_HELD := test_mode
 HANDOFF_SCAN_PORTS := scan_en scan_in scan_out
+HANDOFF_MBIST_HELD := scan_en test_mode
 HANDOFF_CHECK_ARGS = --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) --parasitics $(PARASITICS_DIR) \
   $(if $(HANDOFF_RULES),--rules $(HANDOFF_RULES)) --corners $(HANDOFF_CORNERS) \
   --power-corners $(HANDOFF_POWER_CORNERS) --held $(HANDOFF_HELD) --tied $(HANDOFF_TIED) \
-  --scan-held $(HANDOFF_SCAN_HELD) --scan-ports $(HANDOFF_SCAN_PORTS)
+  --scan-held $(HANDOFF_SCAN_HELD) --scan-ports $(HANDOFF_SCAN_PORTS) \
+  $(if $(HANDOFF_MBIST),--mbist-held $(HANDOFF_MBIST_HELD))
 
 .PHONY: handoff handoff-views handoff-bad-inputs $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns
 handoff handoff-views handoff-bad-inputs: THREADS := 4
 
-# The views of the three databases, then each ECO database's stuck-at
+# The views of the four databases, then each ECO database's stuck-at
 # patterns with their netlist simulation, the simulation's bad inputs,
-# planted faults and the proofs of untestable faults
+# planted faults and the proofs of untestable faults, and the MBIST
+# program's simulation and bad inputs
 HANDOFF_STEPS = $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns atpg-sim atpg-bad-inputs \
                 atpg-planted atpg-proofs eco-tp-atpg-sim eco-tp-atpg-bad-inputs eco-tp-atpg-planted \
-                eco-tp-atpg-proofs
+                eco-tp-atpg-proofs eco-mbist-atpg-sim eco-mbist-atpg-bad-inputs eco-mbist-atpg-planted \
+                eco-mbist-atpg-proofs eco-mbist-program-sim eco-mbist-program-bad-inputs
 
 handoff:
 	@$(PYTHON) scripts/run_steps.py --name handoff $(HANDOFF_STEPS)
@@ -414,14 +436,26 @@ handoff:
 $(addprefix handoff-,$(HANDOFF_DATABASES)): handoff-%:
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_DATABASE=$*
 
+# Copy a pattern file of a later database beside its views, once it is
+# known to be of the database's netlist: file, database, copy, target that
+# makes the file. The generators write the netlist's SHA-256 into each file.
+define handoff_pattern_file
+	@test -f $(1) || { echo "handoff: $(1) is missing; run make $(4)"; exit 1; }
+	@digest=$$(sha256sum $(HANDOFF_LAYOUT_$(2))/final.v | cut -d' ' -f1); grep -q -m1 -F "$$digest" $(1) \
+	  || { echo "handoff: $(1) was made for another netlist than $(HANDOFF_LAYOUT_$(2))/final.v; run make $(4)"; \
+	       exit 1; }
+	cp $(1) $(HANDOFF_DIR_$(2))/$(3)
+endef
+
 handoff-patterns: $(ATPG_PATTERNS)
-	@mkdir -p $(HANDOFF_DIR_eco) $(HANDOFF_DIR_eco_tp)
+	@mkdir -p $(HANDOFF_DIR_eco) $(HANDOFF_DIR_eco_tp) $(HANDOFF_DIR_eco_mbist)
 	cp $< $(HANDOFF_DIR_eco)/$(DESIGN_NAME)_patterns.txt
 	cp $(ATPG_DIR)/summary.json $(HANDOFF_DIR_eco)/$(DESIGN_NAME)_patterns.json
-	@test -f $(TP_DIR)/atpg/patterns.txt \
-	  || { echo "handoff: $(TP_DIR)/atpg/patterns.txt is missing; run make eco-tp-atpg"; exit 1; }
-	cp $(TP_DIR)/atpg/patterns.txt $(HANDOFF_DIR_eco_tp)/$(DESIGN_NAME)_patterns.txt
-	cp $(TP_DIR)/atpg/summary.json $(HANDOFF_DIR_eco_tp)/$(DESIGN_NAME)_patterns.json
+	$(call handoff_pattern_file,$(TP_DIR)/atpg/patterns.txt,eco_tp,$(DESIGN_NAME)_patterns.txt,eco-tp-atpg)
+	$(call handoff_pattern_file,$(TP_DIR)/atpg/summary.json,eco_tp,$(DESIGN_NAME)_patterns.json,eco-tp-atpg)
+	$(call handoff_pattern_file,$(MBL_DIR)/atpg/patterns.txt,eco_mbist,$(DESIGN_NAME)_patterns.txt,eco-mbist-atpg)
+	$(call handoff_pattern_file,$(MBL_DIR)/atpg/summary.json,eco_mbist,$(DESIGN_NAME)_patterns.json,eco-mbist-atpg)
+	$(call handoff_pattern_file,$(MBL_PROGRAM),eco_mbist,$(DESIGN_NAME)_mbist_program.txt,eco-mbist-program)
 
 handoff-views: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --report $(HANDOFF_DIR)/checks.rpt
@@ -483,6 +517,18 @@ $(HANDOFF_WORK)/timing_scan_shift.sdc: $(SCAN_SHIFT_SDC) $(SCAN_CAPTURE_SDC)
 	{ sed -E -e '/^set_driving_cell/d' -e '/$(SCAN_ENABLE_CASE)/d' -e 's/$(SCAN_CLOCK)/$(SCAN_CLOCKS)/' $<; \
 	  printf '\n# Scan enable\n'; grep -E -- '$(SCAN_ENABLE_DELAY)' $(SCAN_CAPTURE_SDC); } > $@
 
+# The mbist views are written as the func views are, from the mbist
+# constraints, which hold test_mode high and scan_en low by case analysis
+# whatever SIGNOFF_MODE says. scan_out is open in the mode and keeps the
+# budget that the constraints give it.
+MBIST_CASES := ^set_case_analysis 0 \[get_ports scan_en\]$$|^set_case_analysis 1 \[get_ports test_mode\]$$
+
+$(HANDOFF_WORK)/timing_mbist.sdc: $(ECO_SDC_mbist)
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	test $$(grep -cE '$(MBIST_CASES)' $<) -eq 2
+	sed '/^set_driving_cell/d' $< > $@
+
 # Write one corner's view: mode, constraints, prefix of the library and log
 define timing_view
 	LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__$*.lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib" \
@@ -501,6 +547,10 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_shift_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.
                                                 $(HANDOFF_WORK)/timing_scan_shift.sdc flow/timing_model.tcl \
                                                 $(HANDOFF_STAMP)
 	$(call timing_view,scan_shift,$(HANDOFF_WORK)/timing_scan_shift.sdc,scan_shift_)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_mbist_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(HANDOFF_WORK)/timing_mbist.sdc \
+                                           flow/timing_model.tcl $(HANDOFF_STAMP)
+	$(call timing_view,mbist,$(HANDOFF_WORK)/timing_mbist.sdc,mbist_)
 
 # Parasitics
 # Copied with their time, and only when they change, so that the check can
@@ -608,9 +658,12 @@ flow-checks:
 # database's pins and outline to release 1.2's. The test points' testbench
 # and RTL proof need no layout; the test-point stage then runs on the
 # rebuilt ECO database, with its changed shares, and must equal release 1.4's.
+# The memory self-test's RTL proof and fault testbench need no layout; its
+# stage then runs on the rebuilt test-point database, with its checks.
 CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check \
            eco-frozen-check pins-frozen signoff-pins-bad-inputs eco-tp-bench eco-tp-equiv-rtl eco-tp-layout \
-           eco-tp-check eco-tp-frozen-check
+           eco-tp-check eco-tp-frozen-check eco-mbist-equiv-rtl eco-mbist-faults eco-mbist-layout eco-mbist-check \
+           eco-mbist-observe-check
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)
