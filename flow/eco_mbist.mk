@@ -126,12 +126,15 @@ MBL_NEW_SETUP_MARGIN := 1.0
 
 eco-mbist-buffer: $(MBL_DIR)/buffer/buffer.odb
 
-# The repairs fix setup in mbist too, which times the sequencers' paths at
+# The repairs hold the start's cells, which they buffer around but neither
+# size nor move: sized up, five of them had been moved by the legalizer.
+# They fix setup in mbist too, which times the sequencers' paths at
 # speed. On the routed layout slew and load get a wider margin: the second
 # routing lengthened a collar's wire over the SRAM to the pins on its top
 # edge.
 MBL_REPAIR_ENV = $(ECO_REPAIR_ENV) SPEF_DIR=$(MBL_START_DIR) CHANGES_FILE=$(MBL_DIR)/repair/changes.txt \
-                 SETUP_MODES="func mbist" SETUP_MARGIN=$(MBL_SETUP_MARGIN) PAD_CHANGED=1
+                 SETUP_MODES="func mbist" SETUP_MARGIN=$(MBL_SETUP_MARGIN) PAD_CHANGED=1 \
+                 HOLD_START=$(MBL_DIR)/start/connections.txt
 # The final routing takes up to 0.16 ns off the paths that the repair on the
 # routed layout mended, so the repairs aim at 0.6 ns. The start's own paths
 # hold 1.2 ns or more in every mode once the observe registers are off in
@@ -180,7 +183,7 @@ eco-mbist-repair: $(MBL_DIR)/repair/repair.odb
 $(MBL_DIR)/repair/inputs.sha256: $(MBL_DIR)/buffer/buffer.odb FORCE
 	$(call digest,$< $(ECO_CORNERS:%=$(MBL_START_DIR)/%.spef) $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) \
 	  flow/eco/repair.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
-	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) func mbist pad)
+	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) func mbist pad held)
 
 $(MBL_DIR)/repair/repair.odb: $(MBL_DIR)/repair/inputs.sha256
 	rm -f $(@D)/changes.txt
@@ -204,7 +207,7 @@ $(MBL_DIR)/route/route.odb: $(MBL_DIR)/route/inputs.sha256
 $(MBL_DIR)/fix/inputs.sha256: $(MBL_DIR)/route/route.odb FORCE
 	$(call digest,$< $(MBL_DIR)/route/route.def $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) flow/eco/repair.tcl \
 	  flow/eco_tp/unfill.tcl flow/eco/cells.tcl flow/tie_padding.tcl scripts/extract_parasitics.tcl,\
-	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MBL_FIX_SLEW_MARGIN) $(MBL_FIX_CAP_MARGIN) func mbist pad)
+	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MBL_FIX_SLEW_MARGIN) $(MBL_FIX_CAP_MARGIN) func mbist pad held)
 
 $(MBL_DIR)/fix/repair.odb: $(MBL_DIR)/fix/inputs.sha256
 	rm -f $(@D)/changes.txt

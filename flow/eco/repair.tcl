@@ -43,6 +43,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Hold the start's cells where a stage asks
+# A functional ECO on a routed database changes only what it adds: the
+# repair buffers the start's nets but neither sizes nor moves its cells.
+set held_cells {}
+if {[info exists ::env(HOLD_START)]} {
+  set file [open $::env(HOLD_START)]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 6 && [set inst [$block findInst [lindex $line 0]]] ne "NULL" && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  close $file
+  puts "repair: [llength $held_cells] cells of the start held"
+}
+
 # Repair slew and load, then setup, then hold
 # Only sizes and buffers may change: no pin swaps, rebuilt logic, copied
 # gates or moved cells, since each of those changes frozen instances that the
@@ -56,6 +72,10 @@ if {$mode in [expr {[info exists ::env(SETUP_MODES)] ? $::env(SETUP_MODES) : "fu
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$options
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$options
+
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 
 # Sort out what the repair changed
 set changed {}
