@@ -21,6 +21,7 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref"
 BLACK_BOXES = [KIT / "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib",
                KIT / "sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"]
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
+MBIST_SDC = ROOT / "flow/cell_scheduler_mbist.sdc"
 ROUTED_LAYERS = ["li1", "met1", "met2", "met3", "met4"]
 OPEN_LAYER = "met5"
 PIN, DRAWING = 16, 20
@@ -262,6 +263,37 @@ def check_clocks(faults, what, types, insertion, clocks):
     return lines
 
 
+def check_mode_view(faults, what, path, library, rtl, clocks, held, tied, held_names):
+    """A func or mbist view: its library's name, a setup check on every input
+    but the clocks and the held ones, a clock arc on every output but the
+    tied ones, and no arc on the held and tied ports. Returns the fastest
+    clock-to-output and the summary lines."""
+    if liberty_name(path) != library:
+        faults.append(f"{what}: library is named {liberty_name(path)}, not {library}")
+    types, clock_to_output, insertion = liberty_arcs(path)
+    inputs = sorted(name for name, direction in rtl.items() if direction == "input")
+    outputs = sorted(name for name, direction in rtl.items() if direction == "output")
+    timed = [name for name in inputs if name not in clocks and name not in held]
+    unchecked = [name for name in timed if "setup_rising" not in types.get(name, ())]
+    with_hold = [name for name in timed if "hold_rising" in types.get(name, ())]
+    clocked = [name for name in outputs if name not in tied]
+    unclocked = [name for name in clocked if "rising_edge" not in types.get(name, ())]
+    for name in unchecked:
+        faults.append(f"{what}: input {name} has no setup check")
+    for name in unclocked:
+        faults.append(f"{what}: output {name} has no clock arc")
+    for name in held + tied:
+        if types.get(name):
+            faults.append(f"{what}: {name} has arcs ({', '.join(sorted(types[name]))}), so the view was not "
+                          f"written with {', '.join(held_names)} held")
+    lines = check_clocks(faults, what, types, insertion, clocks)
+    fastest = min(clock_to_output.values()) if clock_to_output else 0.0
+    summary = [f"{what}: {len(timed) - len(unchecked)} inputs with setup, {len(with_hold)} with hold, "
+               f"{len(clocked) - len(unclocked)} outputs clocked, {len(held)} held and {len(tied)} tied ports "
+               f"without arcs, fastest clock to output {fastest:.3f} ns"]
+    return fastest, summary + lines
+
+
 def check_scan_view(faults, what, path, ports, types, clocks, scan_ports, held, rtl):
     """A scan_shift view: setup and hold on the scan inputs, a clock arc on
     the scan outputs, arcs on the functional ports and none on the held
@@ -404,11 +436,15 @@ def main():
     parser.add_argument("--tied", nargs="*", default=[], help="outputs that the held inputs make constant")
     parser.add_argument("--scan-held", nargs="*", default=[], help="inputs held constant in the scan_shift views")
     parser.add_argument("--scan-ports", nargs="*", default=[], help="scan ports, timed in the scan_shift views")
+    parser.add_argument("--mbist-held", nargs="*",
+                        help="inputs held constant in the mbist views; given, the folder must hold those views "
+                             "and the mbist constraints")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     design_file = json.loads((ROOT / "design.json").read_text())
     design = design_file["top"]
+    mbist = args.mbist_held is not None
     views = Path(args.dir)
     source = Path(args.layout)
     layout_files = [source / f"final.{kind}" for kind in ("odb", "def", "v", "gds")]
@@ -424,6 +460,9 @@ def main():
         "sdc func": views / f"{design}.sdc",
         "sdc scan_shift": views / f"{design}_scan_shift.sdc",
         "sdc scan_capture": views / f"{design}_scan_capture.sdc",
+        **({f"mbist lib {corner}": views / f"{design}_mbist_{corner}.lib" for corner in args.corners}
+           if mbist else {}),
+        **({"sdc mbist": views / f"{design}_mbist.sdc"} if mbist else {}),
         "timing": views / "timing.rpt",
         "power": views / "power.rpt",
     }
@@ -454,6 +493,7 @@ def main():
     tied = [name for name in outputs if base(name) in args.tied]
     scan_held = [name for name in inputs if base(name) in args.scan_held]
     scan_ports = sorted(name for name in rtl if base(name) in args.scan_ports)
+    mbist_held = [name for name in inputs if base(name) in (args.mbist_held or [])]
     for name in set(args.held) - {base(name) for name in held}:
         faults.append(f"held input {name} is no input of the RTL")
     for name in set(args.tied) - {base(name) for name in tied}:
@@ -462,6 +502,8 @@ def main():
         faults.append(f"scan held input {name} is no input of the RTL")
     for name in set(args.scan_ports) - {base(name) for name in scan_ports}:
         faults.append(f"scan port {name} is no port of the RTL")
+    for name in set(args.mbist_held or []) - {base(name) for name in mbist_held}:
+        faults.append(f"mbist held input {name} is no input of the RTL")
     summary.append(f"RTL: {len(rtl)} port bits, {len(inputs)} in, {len(outputs)} out")
 
     # Check the layout's pins and routed layers
@@ -517,7 +559,8 @@ def main():
     for name in SUPPLIES:
         if name not in listed:
             faults.append(f"pin order lacks {name}")
-    for mode, source_sdc in layout.PATH_MODES.items():
+    modes = {**layout.PATH_MODES, **({"mbist": MBIST_SDC} if mbist else {})}
+    for mode, source_sdc in modes.items():
         if view[f"sdc {mode}"].read_bytes() != source_sdc.read_bytes():
             faults.append(f"SDC of {mode} differs from the flow's")
 
@@ -529,27 +572,8 @@ def main():
         say(f"reading {library} in OpenSTA")
         func_ports[corner] = liberty_ports(library, design)
         compare(faults, f"Liberty {corner}", func_ports[corner], rtl)
-        if liberty_name(library) != f"{design}_{corner}":
-            faults.append(f"Liberty {corner}: library is named {liberty_name(library)}, not {design}_{corner}")
-        types, clock_to_output, insertion = liberty_arcs(library)
-        timed = [name for name in inputs if name not in clocks and name not in held]
-        unchecked = [name for name in timed if "setup_rising" not in types.get(name, ())]
-        with_hold = [name for name in timed if "hold_rising" in types.get(name, ())]
-        clocked = [name for name in outputs if name not in tied]
-        unclocked = [name for name in clocked if "rising_edge" not in types.get(name, ())]
-        for name in unchecked:
-            faults.append(f"Liberty {corner}: input {name} has no setup check")
-        for name in unclocked:
-            faults.append(f"Liberty {corner}: output {name} has no clock arc")
-        for name in held + tied:
-            if types.get(name):
-                faults.append(f"Liberty {corner}: {name} has arcs ({', '.join(sorted(types[name]))}), so the view "
-                              f"was not written with {', '.join(args.held)} held")
-        lines = check_clocks(faults, f"Liberty {corner}", types, insertion, clocks)
-        fastest[corner] = min(clock_to_output.values()) if clock_to_output else 0.0
-        summary.append(f"Liberty {corner}: {len(timed) - len(unchecked)} inputs with setup, {len(with_hold)} with "
-                       f"hold, {len(clocked) - len(unclocked)} outputs clocked, {len(held)} held and {len(tied)} "
-                       f"tied ports without arcs, fastest clock to output {fastest[corner]:.3f} ns")
+        fastest[corner], lines = check_mode_view(faults, f"Liberty {corner}", library, f"{design}_{corner}", rtl,
+                                                 clocks, held, tied, args.held)
         summary += lines
 
         # Check that one corner's parasitics are sign-off's of this layout
@@ -593,11 +617,29 @@ def main():
         scan_fastest[corner] = min(clock_to_output.values()) if clock_to_output else 0.0
         summary.append(f"{what}: fastest clock to output {scan_fastest[corner]:.3f} ns")
 
+    mbist_fastest = {}
+    for corner in args.corners if mbist else ():
+        # Check one corner's mbist view against the RTL and the func view
+        library = view[f"mbist lib {corner}"]
+        what = f"Liberty mbist {corner}"
+        say(f"reading {library} in OpenSTA")
+        try:
+            ports = liberty_ports(library, design)
+        except RuntimeError as error:
+            faults.append(f"{what} cannot be read: {str(error).splitlines()[-1]}")
+            mbist_fastest[corner] = None
+            continue
+        compare(faults, what, ports, rtl)
+        compare(faults, f"{what} against the func view", ports, func_ports[corner])
+        mbist_fastest[corner], lines = check_mode_view(faults, what, library, f"{design}_mbist_{corner}", rtl,
+                                                       clocks, mbist_held, [], args.mbist_held)
+        summary += lines
+
     # Each view was written in its own session, so the slow corner's delays
     # must not stand in the faster ones
-    for mode, times in (("func", fastest), ("scan_shift", scan_fastest)):
+    for mode, times in (("func", fastest), ("scan_shift", scan_fastest), ("mbist", mbist_fastest)):
         for slower, faster in zip(args.corners, args.corners[1:]):
-            if times[faster] is None or times[slower] is None:
+            if times.get(faster) is None or times.get(slower) is None:
                 continue
             if not times[faster] < times[slower]:
                 faults.append(f"{mode} clock to output at {faster} ({times[faster]:.3f} ns) is not below "

@@ -219,6 +219,18 @@ def make_cases(args, build_dir):
         text = stamp.read_text()
         replace(stamp, re.sub(r"^[0-9a-f]{64}(\s+\S+final\.v)$", "0" * 64 + r"\1", text, flags=re.M))
 
+    def timed_mbist_test_mode(views_copy, parasitics_copy, stamp):
+        add_arc(views_copy / f"{DESIGN}_mbist_{TYPICAL}.lib", "evt_valid", "setup_rising", "test_mode")
+
+    def unclocked_mbist_scan_out(views_copy, parasitics_copy, stamp):
+        drop_arcs(views_copy / f"{DESIGN}_mbist_{TYPICAL}.lib", "scan_out[5]")
+
+    def no_fast_mbist_view(views_copy, parasitics_copy, stamp):
+        (views_copy / f"{DESIGN}_mbist_{FAST}.lib").unlink()
+
+    def no_mbist_sdc(views_copy, parasitics_copy, stamp):
+        (views_copy / f"{DESIGN}_mbist.sdc").unlink()
+
     def bare_gds_pins(views_copy, parasitics_copy, stamp):
         gds = views_copy / f"{DESIGN}.gds"
         gds.unlink()
@@ -249,6 +261,12 @@ def make_cases(args, build_dir):
     case("no_idle_row", f"no idle row at {TYPICAL}", no_idle_row)
     case("changed_layout", "final.v changed after the views were started", changed_layout)
     case("bare_gds_pins", "pin shapes have none on datatype 20", bare_gds_pins)
+    if args.mbist_held is not None:
+        case("timed_mbist_test_mode", f"Liberty mbist {TYPICAL}: test_mode has arcs", timed_mbist_test_mode)
+        case("unclocked_mbist_scan_out", f"Liberty mbist {TYPICAL}: output scan_out[5] has no clock arc",
+             unclocked_mbist_scan_out)
+        case("no_fast_mbist_view", f"{DESIGN}_mbist_{FAST}.lib is missing", no_fast_mbist_view)
+        case("no_mbist_sdc", f"{DESIGN}_mbist.sdc is missing", no_mbist_sdc)
     return cases
 
 
@@ -265,6 +283,7 @@ def main():
     parser.add_argument("--tied", nargs="*", default=[])
     parser.add_argument("--scan-held", nargs="*", default=[])
     parser.add_argument("--scan-ports", nargs="*", default=[])
+    parser.add_argument("--mbist-held", nargs="*")
     parser.add_argument("--build-dir", required=True)
     args = parser.parse_args()
 
@@ -284,6 +303,8 @@ def main():
                    "--scan-ports", *args.scan_ports, "--report", str(report)]
         if args.rules:
             command += ["--rules", args.rules]
+        if args.mbist_held is not None:
+            command += ["--mbist-held", *args.mbist_held]
         say(f"{name}: checking, log in {log}")
         with open(log, "w") as output:
             status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT).returncode
