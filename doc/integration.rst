@@ -9,37 +9,42 @@ the block does at its ports is in the interface document.
 Databases
 ---------
 
-The block has three routed databases with the same outline, pins and SRAM
+The block has four routed databases with the same outline, pins and SRAM
 placement. The frozen database is the layout that closed the design, on the
 kit as it stood. The ECO database is the frozen one brought onto the updated
 kit (barred cells replaced and the timing repaired under the higher met1 to
 met3 capacitance), and it is signed off with the updated extraction rules.
 The test-point database is the ECO database with the SRAM test points of
-release 1.4 added by a functional ECO (specification, SRAM test points), on
-the same updated kit.
+release 1.4 added by a functional ECO (specification, SRAM test points). The
+MBIST database is the test-point database with the memory built-in self-test
+of release 1.5 added by a second functional ECO (specification, Memory
+built-in self-test). Both are on the same updated kit.
 
-========== ======================================= ==========================================
-Database   Layout                                  Sign-off parasitics
-========== ======================================= ==========================================
-frozen     ``build/cell_scheduler/final/``         ``build/signoff/cell_scheduler/``, the
-                                                   kit's extraction rules
-ECO        ``build/cell_scheduler_eco/final/``     ``build/signoff/cell_scheduler_eco/``, the
-                                                   updated rules
-test-point ``build/cell_scheduler_eco_tp/final/``  ``build/signoff/cell_scheduler_eco_tp/``,
-                                                   the updated rules
-========== ======================================= ==========================================
+========== ========================================== =============================================
+Database   Layout                                     Sign-off parasitics
+========== ========================================== =============================================
+frozen     ``build/cell_scheduler/final/``            ``build/signoff/cell_scheduler/``, the
+                                                      kit's extraction rules
+ECO        ``build/cell_scheduler_eco/final/``        ``build/signoff/cell_scheduler_eco/``, the
+                                                      updated rules
+test-point ``build/cell_scheduler_eco_tp/final/``     ``build/signoff/cell_scheduler_eco_tp/``,
+                                                      the updated rules
+MBIST      ``build/cell_scheduler_eco_mbist/final/``  ``build/signoff/cell_scheduler_eco_mbist/``,
+                                                      the updated rules
+========== ========================================== =============================================
 
-The test-point database is the current one, since it has passed its
-sign-off on the updated kit, and you take its views and its stuck-at
-patterns for the chip. Nothing changes at its pins: the outline, every pin's
-position, layer and order, the met5 supply pins and the port budgets are
-those of release 1.2's abstract, which the ECO database's views also carry.
-Its netlist has 56 more registers (the test points' observe registers, in
-the scan chains), and its patterns replace the ECO database's. A later
-database takes its place only once its own sign-off passes. The frozen and
-ECO databases stay as the references of the closure and of the kit update,
-and their views are built beside the test-point database's so that you can
-compare them.
+The MBIST database is the one that you take for the chip: its views, its
+stuck-at patterns and its MBIST program. Nothing changes at its pins: the
+outline, every pin's position, layer and order, the met5 supply pins and the
+port budgets are those of release 1.2's abstract, which the views of every
+other database also carry. Its netlist has 113 more registers than the
+test-point database's (the MBIST registers, in the scan chains), and its
+patterns replace the test-point database's. A database takes the place of
+the one before it only once its own sign-off passes, and ``make handoff``
+fails on a database whose sign-off parasitics are missing. The frozen, ECO
+and test-point databases stay as the references of the closure, the kit
+update and the test points, and their views are built beside the MBIST
+database's so that you can compare them.
 
 Outline and pins
 ----------------
@@ -113,13 +118,14 @@ the chip's tree against the insertion delay below, which is each view's
 shortest and longest clock path from the pin to a register or SRAM for a
 rising edge at the pin with no input slew. The views hold the whole table over
 input slew, which adds about 0.1 ns at 0.22 ns at the slow corner. The figures
-are those of the ECO database's views.
+are those of the MBIST database's views, and every view of one database and
+corner gives the same figures, whatever its mode.
 
 ============= =============== =============== ===============
 Clock pin     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ============= =============== =============== ===============
-``clk``       2.525-2.822 ns  1.422-1.629 ns  0.963-1.119 ns
-``ref_clk``   2.799 ns        1.646 ns        1.110 ns
+``clk``       2.559-2.915 ns  1.436-1.678 ns  0.980-1.145 ns
+``ref_clk``   2.842-2.843 ns  1.671 ns        1.126 ns
 ============= =============== =============== ===============
 
 The port budgets below count from the block's mean clock arrival at its port
@@ -134,7 +140,16 @@ Mode             Clocks                       ``scan_en`` ``test_mode`` ``rst_n`
 ``func``         ``clk`` and ``ref_clk``      low         low           as the system needs
 ``scan_shift``   one 25 MHz clock on both     high        high          held high
 ``scan_capture`` one 25 MHz clock on both     low         high          held high
+``mbist``        ``clk`` at 12.8 ns,          low         high          held high
+                 ``ref_clk`` as in ``func``
 ================ ============================ =========== ============= ======================
+
+Mode ``mbist`` is the at-speed run of the memory self-test on the MBIST
+database. The test holds both resets high from before ``test_mode`` rises to
+its end, because with ``test_mode`` high they bypass their synchronizers. A
+reset in test mode is applied only with the clock stopped. ``ref_clk`` is
+timed at 51.44 ns as in ``func``. In the run through the scan chains it may
+also stay still, as the MBIST program leaves it.
 
 ``scan_out`` is low whenever ``test_mode`` is low. A pattern is one capture
 edge between two shifts. ``scan_en`` falls within the tester's budget after
@@ -154,28 +169,33 @@ own timing of the test modes, since the views leave it to you.
 Stuck-at patterns
 -----------------
 
-The test-point database and the ECO database each come with their stuck-at
+The MBIST, test-point and ECO databases each come with their stuck-at
 patterns, which ``make handoff`` writes as ``cell_scheduler_patterns.txt``
-beside each one's views (``make eco-tp-atpg`` and ``make atpg`` make them
-alone). The tester applies them with ``test_mode`` high and one
-25 MHz clock on both clock pins, as the interface document gives (Cell
-scheduler interface, section Test mode):
+beside each one's views (``make eco-mbist-atpg``, ``make eco-tp-atpg`` and
+``make atpg`` make them alone). The tester applies them with ``test_mode``
+high and one 25 MHz clock on both clock pins, as the interface document
+gives (Cell scheduler interface, section Test mode):
 
-#. the chain test, a flush of 2,391 shift cycles (2,385 on the ECO
-   database) with ``scan_en`` high,
-#. each pattern in turn: a load of 1,191 shift cycles (the longest chain,
-   1,188 on the ECO database) with ``scan_en`` high, during which the previous pattern unloads, then either a
-   capture cycle (``scan_en`` low, the inputs forced, the outputs strobed, one
-   rising edge) or, for a reset pattern, three periods with the clock stopped
-   low and both resets pulsed low in the second,
+#. the chain test, a flush of 2,421 shift cycles on the MBIST database
+   (2,391 on the test-point database, 2,385 on the ECO database) with
+   ``scan_en`` high,
+#. each pattern in turn: a load of 1,206 shift cycles (the longest chain,
+   1,191 on the test-point database, 1,188 on the ECO database) with
+   ``scan_en`` high, during which the previous pattern unloads, then either
+   a capture cycle (``scan_en`` low, the inputs forced, the outputs strobed,
+   one rising edge) or, for a reset pattern, three periods with the clock
+   stopped low and both resets pulsed low in the second,
 #. a last unload of as many shift cycles.
 
-The set of the test-point database (release 1.4) holds 4,890 patterns, 4,888
-of them capture and 2 reset patterns, with a flush of 2,391 cycles and loads
-of 1,191 cycles. At 40 ns a cycle that is 5,832,466 cycles or 233 ms of
-tester time, 47.7 us a capture pattern. The ECO database's set of release
-1.3 held 4,873 patterns in 232 ms. A chain shorter than the longest gets its load after
-padding cycles, and its unload is compared in the first cycles only.
+The set of the MBIST database (release 1.5) holds 5,488 patterns, 5,486 of
+them capture and 2 reset patterns, with a flush of 2,421 cycles and loads of
+1,206 cycles. At 40 ns a cycle that is 6,627,647 cycles or 265 ms of tester
+time, 48.3 us a capture pattern. The counts are those of the generator's
+summary, which ``make handoff`` copies beside the patterns. The test-point
+database's set of release 1.4 held 4,890 patterns in 233 ms, and the ECO
+database's set of release 1.3 4,873 patterns in 232 ms. A chain shorter than
+the longest gets its load after padding cycles, and its unload is compared
+in the first cycles only.
 
 The file is plain text, one statement a line; a line that starts with ``#`` is
 a comment.
@@ -210,6 +230,115 @@ is not compared. Inputs are driven 4 ns after a rising edge and outputs
 compared 8 ns before the next, inside the interface's windows. Inputs that no
 statement gives are driven low in shift.
 
+Memory self-test
+----------------
+
+The MBIST database tests its eight SRAMs itself. Each lane runs March C- over
+every word of both of its SRAMs with six data backgrounds, and sets its done
+flag 15,362 cycles of ``clk`` after the edge that sets the run register
+(196.6 us at 12.8 ns). A fail flag for each SRAM is set by the first read that
+returns a word other than the one written. The flags hold until a core reset.
+The test destroys the flow state and the SRAM contents, so you lower
+``test_mode`` and apply a core reset with ``rst_n`` before functional use.
+
+Through the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's test program starts and reads the test through the scan chains
+alone, because the block's event input comes from another block on the
+chip. ``make handoff`` writes the tester's MBIST program as
+``cell_scheduler_mbist_program.txt`` beside the MBIST database's views
+(``make eco-mbist-program`` makes it alone). With ``test_mode``, ``rst_n``
+and ``ref_rst_n`` held high and the functional inputs low, the tester:
+
+#. shifts in the load with ``scan_en`` high and the 25 MHz scan clock on
+   both clock pins, which sets the run register and puts every other
+   register that has a reset at its reset value (the last load edge sets run
+   and is the test's edge 0),
+#. lowers ``scan_en`` and runs ``clk`` alone at 12.8 ns for at least 15,362
+   cycles, with ``ref_clk`` still,
+#. raises ``scan_en`` and shifts out at the scan clock, comparing the four
+   done flags, which must read 1, and the eight fail flags, which must read
+   0.
+
+The program runs 15,400 cycles, 38 more than the test needs, as a margin on
+the count, since done and fail hold once set. Each change of ``scan_en`` and
+``scan_in`` comes 4 ns into a cycle of the scan clock, as in the stuck-at
+patterns. The first run edge comes one shift period after edge 0, so that
+``scan_en`` falls within the scan clock's budget, which the at-speed mode
+does not time. After the last run edge ``scan_en`` rises in a full shift
+period that ends on the first unload edge.
+
+============================== ============================= ==========
+Test                           Cycles                        Time
+============================== ============================= ==========
+stuck-at patterns              6,627,647 at 40 ns            265.11 ms
+MBIST program, load and unload 1,206 each at 40 ns           96.48 us
+MBIST program, run             15,400 at 12.8 ns             197.12 us
+block                                                        265.40 ms
+============================== ============================= ==========
+
+The stuck-at figures come from the generator's summary (section Stuck-at
+patterns). The program's figures are those that ``make eco-mbist-program-sim``
+reports when it applies the program to the final netlist, 293.60 us in all.
+
+The program file is plain text, one statement a line, and a line that
+starts with ``#`` is a comment.
+
+====================================== ==========================================
+Statement                              Meaning
+====================================== ==========================================
+``format mbist-program 1``             the format and its version
+``design``, ``netlist``                the block, and the SHA-256 of the netlist
+                                       that the program was made for
+``shift_period_ns 40``                 the cycle of the load and the unload, on
+                                       both clock pins
+``run_period_ns 12.8``                 the cycle of the run, on ``clk`` alone
+``hold NAME=VALUE ...``                inputs held through the whole program
+                                       (``test_mode=1 rst_n=1 ref_rst_n=1``)
+``chain C LENGTH IN OUT``              each chain's index, length in flops and
+                                       ports
+``load C BITS``                        ``scan_in`` values of chain C in shift
+                                       order, the first driven first
+``run CYCLES``                         the run, ``scan_en`` low and CYCLES rising
+                                       edges of ``clk``
+``unload C BITS``                      ``scan_out`` of chain C in the order it
+                                       appears, the first before the first unload
+                                       edge
+``flag NAME INSTANCE CHAIN BIT VALUE`` one compared flag: its name, its register,
+                                       its place in the unload and the value that
+                                       the register must hold
+``end``                                the end of the file
+====================================== ==========================================
+
+Bits are ``0``, ``1`` or ``X``, and an ``X`` in ``unload`` is not compared,
+so only the twelve flag bits are. The load and unload bits are those at the
+ports, so an unload bit is the inverse of its flag's value where the chain
+inverts between the register and ``scan_out``. A chain shorter than the
+longest (chain 2 holds 1,199 flops, the others 1,206) gets its load after
+padding cycles, and its unload is compared in the first cycles only.
+
+Through the ports
+~~~~~~~~~~~~~~~~~
+
+A chip that can drive the block's event port can run the test with the
+packets ``MBIST_START`` and ``MBIST_STATUS`` instead, as the interface
+document gives (Cell scheduler interface, section Memory built-in
+self-test):
+
+#. Reset the block with ``test_mode`` low, as in function, and wait until
+   ``evt_ready`` is high.
+#. Raise ``test_mode``, and hold ``rst_n`` and ``ref_rst_n`` high,
+   ``scan_en`` low and ``clk`` at 12.8 ns to the end of the test.
+#. Send ``MBIST_START`` and wait for its answer.
+#. Send ``MBIST_STATUS`` until its answer shows every done bit, at least
+   15,362 cycles after the ``MBIST_START`` answer. The test passes when no
+   fail bit is set, and a fail bit names its SRAM.
+#. Lower ``test_mode`` and apply a core reset before functional use.
+
+No grant leaves the block from the second cycle after ``MBIST_START``
+completes until the core reset, and arrivals sent meanwhile are lost.
+
 Port budgets
 ------------
 
@@ -217,21 +346,21 @@ The budgets are the outside delays that the block's constraints assume, at
 the slow corner, with each input driven by ``sky130_fd_sc_hd__buf_4`` and each
 output loaded with 10 fF.
 
-=============================== ========= ========== ================ ================
-Ports                           Direction ``func``   ``scan_shift``   ``scan_capture``
-=============================== ========= ========== ================ ================
-``evt_valid``, ``evt_data``     in        5.8        8.0              8.0
-``evt_ready``                   out       5.8        8.0              8.0
-``sts_valid``, ``sts_data``     out       5.1        8.0              8.0
-``sts_ready``                   in        5.1        8.0              8.0
-``grant_valid``, ``grant_flow`` out       6.4        8.0              8.0
-``xoff``                        in        7.0        8.0              8.0
-``scan_in``                     in        bound      8.0              8.0
-``scan_out``                    out       8.0        8.0              8.0
-``scan_en``                     in        held low   held high        8.0
-``test_mode``                   in        held low   held high        held high
-``rst_n``, ``ref_rst_n``        in        bound      bound            bound
-=============================== ========= ========== ================ ================
+=============================== ========= ========== ================ ================ ==========
+Ports                           Direction ``func``   ``scan_shift``   ``scan_capture`` ``mbist``
+=============================== ========= ========== ================ ================ ==========
+``evt_valid``, ``evt_data``     in        5.8        8.0              8.0              5.8
+``evt_ready``                   out       5.8        8.0              8.0              5.8
+``sts_valid``, ``sts_data``     out       5.1        8.0              8.0              5.1
+``sts_ready``                   in        5.1        8.0              8.0              5.1
+``grant_valid``, ``grant_flow`` out       6.4        8.0              8.0              6.4
+``xoff``                        in        7.0        8.0              8.0              7.0
+``scan_in``                     in        bound      8.0              8.0              bound
+``scan_out``                    out       8.0        8.0              8.0              8.0
+``scan_en``                     in        held low   held high        8.0              held low
+``test_mode``                   in        held low   held high        held high        held high
+``rst_n``, ``ref_rst_n``        in        bound      bound            bound            bound
+=============================== ========= ========== ================ ================ ==========
 
 The figures are outside delays in ns, and each input's hold budget is 0 ns
 after the edge. Every input goes to a register and every output comes from
@@ -239,55 +368,72 @@ one, except ``sts_ready``, which selects the load of the status output
 register. In ``func``, ``scan_in`` has no clock of its own, since one chain
 starts on the reference flops, and is bounded to one core period (12.8 ns)
 from the pin to its first flop instead. The raw resets are bounded the same
-way in every mode, and have no hold check. In the test modes every port takes
-the tester's budget, a fifth of the 40 ns period on each side. The
-constraints of the three modes are ``flow/cell_scheduler.sdc``,
-``flow/cell_scheduler_scan_shift.sdc`` and
-``flow/cell_scheduler_scan_capture.sdc``.
+way in every mode, and have no hold check. In the scan modes every port takes
+the tester's budget, a fifth of the 40 ns period on each side. The at-speed
+mode ``mbist`` of the MBIST database keeps the budgets of ``func``, since the
+test through the ports uses the event and status ports at 12.8 ns, and
+``scan_out``, which ``test_mode`` opens there, keeps 8.0 ns. The constraints
+of the four modes are ``flow/cell_scheduler.sdc``,
+``flow/cell_scheduler_scan_shift.sdc``,
+``flow/cell_scheduler_scan_capture.sdc`` and
+``flow/cell_scheduler_mbist.sdc``.
 
 Hand-off views
 --------------
 
-You build the views of the three databases with::
+You build the views of the four databases with::
 
    make handoff
 
 The target reads each database's final files and its own sign-off's
 parasitics, builds the views of the frozen database into
 ``build/cell_scheduler/handoff/``, those of the ECO database into
-``build/cell_scheduler_eco/handoff/`` and those of the test-point database
-into ``build/cell_scheduler_eco_tp/handoff/``, checks each folder, and ends with a
-line that counts the databases that passed. It runs no stage of the flow. A
-database whose final files are missing, or whose parasitics are missing or
+``build/cell_scheduler_eco/handoff/``, those of the test-point database into
+``build/cell_scheduler_eco_tp/handoff/`` and those of the MBIST database into
+``build/cell_scheduler_eco_mbist/handoff/``, checks each folder, and ends
+with a line that counts the steps that passed. It runs no stage of the flow.
+A database whose final files are missing, or whose parasitics are missing or
 older than its layout, fails with that file named, so you sign a database off
-before you build its views. ``make handoff-views HANDOFF_DATABASE=eco_tp`` (or
-``eco`` or ``frozen``) builds one of them. None of the views is committed.
+before you build its views. ``make handoff-eco_mbist`` (or ``handoff-eco_tp``,
+``handoff-eco`` or ``handoff-frozen``) builds one of them, as does ``make
+handoff-views HANDOFF_DATABASE=eco_mbist``. ``make handoff-patterns`` copies
+the pattern files alone, and fails with the file named if one is missing or
+was made for another netlist than the database's. None of the views is
+committed.
 
-=================================== ==========================================
-File                                Contents
-=================================== ==========================================
-``cell_scheduler.gds``              the final layout, with the pin shapes of
-                                    the top cell copied from datatype 16 to 20
-``cell_scheduler.lef``              abstract of the block
-``cell_scheduler_CORNER.lib``       timing view of one corner, mode ``func``
-``cell_scheduler_scan_shift_``      timing view of one corner, mode
-``CORNER.lib``                      ``scan_shift`` with ``scan_en`` timed
-``cell_scheduler.v``                final netlist
-``cell_scheduler_CORNER.spef``      sign-off's parasitics of one corner
-``cell_scheduler.sdc``              constraints of mode ``func``
-``cell_scheduler_scan_shift.sdc``   constraints of mode ``scan_shift``
-``cell_scheduler_scan_capture.sdc`` constraints of mode ``scan_capture``
-``cell_scheduler.pins``             edge, order, layer and position of every
-                                    pin
-``timing.rpt``                      the five worst setup and hold endpoints
-                                    of each mode and corner
-``power.rpt``                       workload and idle power at
-                                    ``ss_100C_1v60`` and ``tt_025C_1v80``
-``checks.rpt``                      summary of the checks below
-``cell_scheduler_patterns.txt``     stuck-at patterns (ECO databases only)
-``cell_scheduler_patterns.json``    their generator's summary: counts per
-                                    class and unit, pattern count, run time
-=================================== ==========================================
+==================================== ==========================================
+File                                 Contents
+==================================== ==========================================
+``cell_scheduler.gds``               the final layout, with the pin shapes of
+                                     the top cell copied from datatype 16 to 20
+``cell_scheduler.lef``               abstract of the block
+``cell_scheduler_CORNER.lib``        timing view of one corner, mode ``func``
+``cell_scheduler_scan_shift_``       timing view of one corner, mode
+``CORNER.lib``                       ``scan_shift`` with ``scan_en`` timed
+``cell_scheduler_mbist_CORNER.lib``  timing view of one corner, mode
+                                     ``mbist`` (MBIST database only)
+``cell_scheduler.v``                 final netlist
+``cell_scheduler_CORNER.spef``       sign-off's parasitics of one corner
+``cell_scheduler.sdc``               constraints of mode ``func``
+``cell_scheduler_scan_shift.sdc``    constraints of mode ``scan_shift``
+``cell_scheduler_scan_capture.sdc``  constraints of mode ``scan_capture``
+``cell_scheduler_mbist.sdc``         constraints of mode ``mbist`` (MBIST
+                                     database only)
+``cell_scheduler.pins``              edge, order, layer and position of every
+                                     pin
+``timing.rpt``                       the five worst setup and hold endpoints
+                                     of ``func`` and the scan modes at each
+                                     corner
+``power.rpt``                        workload and idle power at
+                                     ``ss_100C_1v60`` and ``tt_025C_1v80``
+``checks.rpt``                       summary of the checks below
+``cell_scheduler_patterns.txt``      stuck-at patterns (every database but the
+                                     frozen one)
+``cell_scheduler_patterns.json``     their generator's summary: counts per
+                                     class and unit, pattern count, run time
+``cell_scheduler_mbist_program.txt`` the tester's MBIST program (MBIST
+                                     database only)
+==================================== ==========================================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
 
@@ -310,7 +456,7 @@ and ``make pins-eco`` run the comparison alone.
 Timing views
 ~~~~~~~~~~~~
 
-The Liberty views model mode ``func`` as sign-off times it, with ``scan_en``
+The ``func`` views model that mode as sign-off times it, with ``scan_en``
 and ``test_mode`` held low. A timing model cannot pass on the case values that
 your constraints set at its pins, so a view written with the test controls
 free would keep the paths that exist only in test, and your timing of
@@ -318,7 +464,7 @@ free would keep the paths that exist only in test, and your timing of
 through the ``test_mode`` bypass (the setup check of the release of
 ``rst_n`` at ``tt_025C_1v80`` grows from 0.22 ns to 4.39 ns), and ``scan_out``
 would have clock arcs. The arcs of the functional ports are the same either
-way. In the views
+way. In the ``func`` views
 ``scan_en``, ``test_mode`` and ``scan_out`` therefore have no arcs, and
 ``scan_in`` keeps the one-period bound of the ``func`` constraints as its
 setup check and has no hold check. You hold ``scan_en`` and ``test_mode`` low
@@ -335,6 +481,34 @@ skew between them, since a timing model keeps only the first port of a clock
 and would leave ``ref_clk`` without arcs. You drive the tester's clock onto
 both pins and time your own skew between them against the 0.5 ns above.
 
+One test view serves both scan modes because the kit's scan flops and clock
+gates check their data and scan inputs without a condition on the scan
+enable, so the register paths of capture are those of shift. The block's own
+capture constraints add the pin skew, which the view leaves to you.
+
+The MBIST database adds the ``mbist`` views, which model the memory
+self-test's at-speed run. They are written as the ``func`` views are, from
+the ``mbist`` constraints, which hold ``test_mode`` high and ``scan_en`` low.
+In them ``scan_en`` and ``test_mode`` have no arcs and every other port keeps
+the arcs that the mode times:
+
+* the functional ports have the budgets of ``func``,
+* ``scan_out`` has clock arcs with its 8.0 ns budget, since ``test_mode``
+  high passes the last flop of each chain to it,
+* ``scan_in`` keeps its one-period bound as its setup check and has no hold
+  check, as in ``func``,
+* the raw resets keep their one-period bound, which now reaches every
+  register through the ``test_mode`` bypass, so their setup check at
+  ``tt_025C_1v80`` is 4.64 ns against the ``func`` view's 0.08 ns. The test
+  holds both resets high, so the check binds only a top that moves them in
+  the mode.
+
+You hold ``test_mode`` high and ``scan_en`` low in your ``mbist`` timing. The
+timing model leaves out the mode's false path to the test points' observe
+registers, as it leaves out every exception with ``-to`` or ``-through``,
+and prints a warning. No port has a path to those registers, so no arc of the view
+changes.
+
 ================= =================================== ==========================
 Mode at the top   Timing view                         Block constraints
 ================= =================================== ==========================
@@ -343,21 +517,18 @@ Mode at the top   Timing view                         Block constraints
                   ``CORNER.lib``                      ``shift.sdc``
 ``scan_capture``  ``cell_scheduler_scan_shift_``      ``cell_scheduler_scan_``
                   ``CORNER.lib``                      ``capture.sdc``
+``mbist``         ``cell_scheduler_mbist_``           ``cell_scheduler_``
+                  ``CORNER.lib``                      ``mbist.sdc``
 ================= =================================== ==========================
-
-One test view serves both test modes because the kit's scan flops and clock
-gates check their data and scan inputs without a condition on the scan
-enable, so the register paths of capture are those of shift. The block's own
-capture constraints add the pin skew, which the view leaves to you.
 
 Each timing view is written in a session of its own, with that corner's cell
 library, the SRAM's typical view and that corner's parasitics. With several
 corners loaded, the fast view would take the slow corner's clock-to-output.
-The views read a copy of the ``func`` constraints without
+The views read a copy of their mode's constraints without
 ``set_driving_cell``, which the timing model would otherwise count into every
 arc. Note that the slack that each session prints is therefore read without
 input drivers, so input hold at the fast corner can read a few picoseconds
-short of the sign-off figure. Both constraint files source the sign-off
+short of the sign-off figure. The constraint files source the sign-off
 command's helper for the mean clock arrival, which must be available where
 you read them.
 
@@ -366,8 +537,11 @@ Reports
 
 ``timing.rpt`` is the worst-path table of the run records, on the same
 parasitics as the views and with each mode's case values, so its ``func``
-figures equal sign-off's. ``power.rpt`` gives the standard cells' internal,
-switching and leakage power and the SRAMs' for the bench's saturated workload
+figures equal sign-off's. It covers ``func`` and the scan modes. The MBIST
+database's ``mbist`` mode is timed by its sign-off and by
+``make eco-mbist-timing``, whose summary is
+``build/cell_scheduler_eco_mbist/final/timing.rpt``. ``power.rpt`` gives the
+standard cells' internal, switching and leakage power and the SRAMs' for the bench's saturated workload
 and for 100 us of idle lanes, at the slow and typical corners. Its SRAM figures
 are those of their typical Liberty view alone, without the 5 mW for each SRAM
 that sign-off adds. The report takes the simulations of the project's own
@@ -395,12 +569,19 @@ The target fails unless the following hold for each database:
   every ``scan_out`` bit and every functional output, a setup check on every
   functional input, a period and an insertion delay on both clock pins, and
   no arc on ``test_mode``,
-* the fastest clock-to-output falls from the slow corner to the fast one,
+* on the MBIST database, each ``mbist`` view names its library, has the
+  ``func`` view's pins, a setup check on every input but the clocks,
+  ``scan_en`` and ``test_mode``, a clock arc on every output, ``scan_out``
+  included, a period and an insertion delay on both clock pins, and no arc
+  on ``scan_en`` or ``test_mode``,
+* the fastest clock-to-output of each mode's views falls from the slow
+  corner to the fast one,
 * each SPEF is sign-off's, is newer than the DEF, names the block, gives
   parasitics for exactly the nets that the DEF routes, and was extracted with
   that corner's rules of the database's kit (the kit's own for the frozen
   database, the updated ones for the ECO),
-* the constraint files of all three modes equal the flow's,
+* the constraint files of the three modes (four on the MBIST database)
+  equal the flow's,
 * the timing report reads the same layout and parasitics and has a setup and
   a hold table for every mode and corner, without a fault,
 * the power report reads the same netlist, layout and parasitics, and gives
@@ -409,9 +590,10 @@ The target fails unless the following hold for each database:
 ``make handoff-bad-inputs`` (with ``HANDOFF_DATABASE`` as above) feeds the
 check a copy of a database's views with one fault each, such as a ``func``
 view with an arc on ``scan_en``, a ``scan_shift`` view without one or
-without a ``scan_out`` arc, a SPEF with one net left out or extracted
-with other rules, or a timing report without a table, and fails unless the
-check fails every one of them and passes the views as built.
+without a ``scan_out`` arc, an ``mbist`` view with an arc on ``test_mode`` or
+without a ``scan_out`` arc, a SPEF with one net left out or extracted with
+other rules, or a timing report without a table, and fails unless the check
+fails every one of them and passes the views as built.
 
 For each ECO database ``make handoff`` also applies the flush and every
 pattern to the final netlist in gate-level simulation with the kit's cell and
@@ -421,4 +603,8 @@ compared than the file holds. It then shows that the run fails on a flipped
 expected bit, a chain one cell out and a flipped flush bit, that faults
 planted one to a netlist copy fail the pattern that detects them (or the
 flush), and that drawn untestable faults prove as the generator classed
-them.
+them. For the MBIST database it also applies the MBIST program to the final
+netlist in the same way and fails unless every done flag reads 1 and every
+fail flag 0, and shows that the run fails one cycle short of 15,362, with a
+fail flag expected set, with an SRAM address pin stuck at 0 and on a
+truncated file.
