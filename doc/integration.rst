@@ -187,9 +187,9 @@ gives (Cell scheduler interface, section Test mode):
    stopped low and both resets pulsed low in the second,
 #. a last unload of as many shift cycles.
 
-The set of the MBIST database (release 1.5) holds 5,488 patterns, 5,486 of
+The set of the MBIST database (release 1.5) holds 5,459 patterns, 5,457 of
 them capture and 2 reset patterns, with a flush of 2,421 cycles and loads of
-1,206 cycles. At 40 ns a cycle that is 6,627,647 cycles or 265 ms of tester
+1,206 cycles. At 40 ns a cycle that is 6,592,644 cycles or 264 ms of tester
 time, 48.3 us a capture pattern. The counts are those of the generator's
 summary, which ``make handoff`` copies beside the patterns. The test-point
 database's set of release 1.4 held 4,890 patterns in 233 ms, and the ECO
@@ -272,10 +272,10 @@ period that ends on the first unload edge.
 ============================== ============================= ==========
 Test                           Cycles                        Time
 ============================== ============================= ==========
-stuck-at patterns              6,627,647 at 40 ns            265.11 ms
+stuck-at patterns              6,592,644 at 40 ns            263.71 ms
 MBIST program, load and unload 1,206 each at 40 ns           96.48 us
 MBIST program, run             15,400 at 12.8 ns             197.12 us
-block                                                        265.40 ms
+block                                                        264.00 ms
 ============================== ============================= ==========
 
 The stuck-at figures come from the generator's summary (section Stuck-at
