@@ -431,10 +431,11 @@ def apply_program(args):
     if faults:
         fail(faults)
     shift_us = longest * program.shift_period_ns / 1000
+    settle_us = program.shift_period_ns / 1000
     run_us = program.cycles * program.run_period_ns / 1000
     say(f"test time: load and unload {longest} shift cycles each at {number_text(program.shift_period_ns)} ns "
-        f"({shift_us:.2f} us each), run {program.cycles:,} cycles at {number_text(program.run_period_ns)} ns "
-        f"({run_us:.2f} us), {2 * shift_us + run_us:.2f} us in all")
+        f"({shift_us:.2f} us each), one shift period from edge 0 to the run, run {program.cycles:,} cycles at "
+        f"{number_text(program.run_period_ns)} ns ({run_us:.2f} us), {2 * shift_us + settle_us + run_us:.2f} us in all")
     say("PASS")
 
 
