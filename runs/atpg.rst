@@ -7,6 +7,325 @@ generator, which were then applied to the same netlist in gate-level
 simulation. The generator and its checks are those of commit ``66d87de``; the
 pattern file has SHA-256 ``381eda3044cb`` and came out the same in two runs.
 
+Release 1.5
+-----------
+
+The MBIST database's final netlist (``build/cell_scheduler_eco_mbist/final/final.v``,
+SHA-256 ``42f1e8115561``, DEF ``0dab634ca07c``) got its stuck-at patterns from
+the generator with the memory self-test counted in units of its own: 5,459
+patterns (5,457 capture, 2 reset), pattern file SHA-256 ``628086144ecd``, in
+901 s on 8 fault-simulation threads and 8 solver processes. Test coverage is
+98.35% uncollapsed (fault coverage 97.46%, collapsed test coverage 98.68%)
+over 344,676 faults, the same as the test-point database's, and every fault
+is settled. The self-test adds 23,048 faults at 98.28%. The chains hold
+1,206 flops each but chain 2, which holds 1,199, and they match the DEF.
+
+Every pattern passed on the netlist, the runner's 16 bad inputs behaved, 23
+of 23 planted faults were caught (seven of them in the self-test) and 16 of 16
+proofs came out as classed. The tester's MBIST program (section MBIST
+program below) passed on the same netlist and failed on each of its four bad
+inputs, among them the macro address pin stuck at 0.
+
+=============================== =================== ===================
+Class (uncollapsed / collapsed) Release 1.4         Release 1.5
+=============================== =================== ===================
+detected by capture             239,859 / 142,481   261,885 / 152,833
+detected by the chain test      72,133 / 68,952     73,994 / 70,237
+detected in shift               30 / 15             28 / 14
+possibly detected               478 / 395           481 / 394
+unused                          726 / 618           870 / 688
+tied                            140 / 90            136 / 58
+redundant                       2,171 / 1,641       2,111 / 1,641
+ATPG-untestable                 4,747 / 2,323       5,171 / 2,581
+(SRAM, ``test_mode``)           (4,262, 485)        (4,662, 509)
+all                             320,284 / 216,515   344,676 / 228,446
+fault coverage, uncollapsed     97.42%              97.46%
+test coverage, uncollapsed      98.35%              98.35%
+test coverage, collapsed        98.73%              98.68%
+patterns (capture, reset)       4,890 (4,888, 2)    5,459 (5,457, 2)
+flush, longest chain            2,391 cycles, 1,191 2,421 cycles, 1,206
+=============================== =================== ===================
+
+Units of the self-test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unit ``lane N MBIST`` holds lane N's sequencer, both collars with the
+words they form, both comparators and the glue at the lane's clock gate and
+sequencer. ``MBIST control`` holds the run register, the opcode decode and
+the glue in the decoder and the cell timer. A cell without a name of its own
+joins these units by its loads only where the self-test feeds it, as the
+repair's buffers on the sequencer's and the words' nets are. The functional
+logic in front of a collar or a status glue gate therefore stays in the unit
+that it served before. By the loads alone, 5,634 faults of the decoder's
+status path would have gone to ``MBIST control`` and 840 to 1,222 of each
+lane's flow update to ``lane N MBIST``. The drivers of the macro inputs,
+which the loads put into the SRAM wrappers before the collars existed, now
+count with the flow update. Each wrapper therefore holds 760 to 940 faults
+fewer than in release 1.4 and its test coverage drops from 56 to 61% to 41
+to 45%, while its untestable faults (1,034 to 1,096 a lane, the macro pins
+and the read registers' inputs) stay as they were.
+
+==================== ======= ======== ======== ========== ========== ====== ======
+Unit                 Faults  Detected Possible Structural Untestable FC %   TC %
+==================== ======= ======== ======== ========== ========== ====== ======
+decoder              30,246  30,090   0        156        0          99.48  100.00
+cell timer           134     134      0        0          0          100.00 100.00
+real-time counter    2,280   2,276    0        4          0          99.82  100.00
+MBIST control        1,136   1,130    0        4          2          99.47  99.82
+lane 0 flow update   20,594  20,328   0        266        0          98.71  100.00
+lane 0 tree          46,542  46,257   0        285        0          99.39  100.00
+lane 0 grant stage   406     406      0        0          0          100.00 100.00
+lane 0 SRAM wrappers 2,212   905      108      139        1,060      40.91  43.66
+lane 0 refresh       88      88       0        0          0          100.00 100.00
+lane 0 test points   1,348   1,217    0        17         114        90.28  91.44
+lane 0 MBIST         5,790   5,649    0        35         106        97.56  98.16
+lane 1 flow update   20,218  19,936   0        282        0          98.61  100.00
+lane 1 tree          46,346  46,064   0        282        0          99.39  100.00
+lane 1 grant stage   350     350      0        0          0          100.00 100.00
+lane 1 SRAM wrappers 2,188   841      112      139        1,096      38.44  41.04
+lane 1 refresh       32      32       0        0          0          100.00 100.00
+lane 1 test points   1,376   1,257    0        9          110        91.35  91.95
+lane 1 MBIST         5,078   4,957    0        31         90         97.62  98.22
+lane 2 flow update   18,866  18,618   0        248        0          98.69  100.00
+lane 2 tree          47,246  46,958   0        288        0          99.39  100.00
+lane 2 grant stage   334     334      0        0          0          100.00 100.00
+lane 2 SRAM wrappers 2,160   859      108      145        1,048      39.77  42.63
+lane 2 refresh       20      20       0        0          0          100.00 100.00
+lane 2 test points   1,364   1,249    0        5          110        91.57  91.91
+lane 2 MBIST         5,410   5,303    0        19         88         98.02  98.37
+lane 3 flow update   20,144  19,879   0        265        0          98.68  100.00
+lane 3 tree          47,348  47,067   0        281        0          99.41  100.00
+lane 3 grant stage   346     346      0        0          0          100.00 100.00
+lane 3 SRAM wrappers 2,228   944      110      140        1,034      42.37  45.21
+lane 3 refresh       54      54       0        0          0          100.00 100.00
+lane 3 test points   1,372   1,249    0        13         110        91.03  91.91
+lane 3 MBIST         5,634   5,483    0        43         108        97.32  98.07
+clocking and reset   3,880   3,772    16       20         72         97.22  97.72
+scan                 1,906   1,855    27       1          23         97.32  97.38
+block                344,676 335,907  481      3,117      5,171      97.46  98.35
+==================== ======= ======== ======== ========== ========== ====== ======
+
+Counts are uncollapsed. "Detected" adds capture, the chain test and shift,
+"Structural" adds unused, tied and redundant.
+
+What the patterns reach in the self-test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The self-test's faults by module, uncollapsed, from ``faults.tsv``:
+
+===================== ====== ======== ========== ========== ====== ==========================
+Module (four lanes)   Faults Detected Structural Untestable TC %   Cause of the untestable
+===================== ====== ======== ========== ========== ====== ==========================
+sequencers            3,164  3,164    0          0          100.00
+state collars         3,392  3,276    0          116        96.58  SRAM
+parameter collars     3,304  3,052    60         192        94.08  SRAM
+state comparators     3,592  3,592    0          0          100.00
+parameter comparators 2,656  2,656    0          0          100.00
+control               144    143      0          1          99.31  ``test_mode``
+glue                  912    899      0          13         98.57  ``test_mode``
+buffers of the repair 5,884  5,740    72         72         98.76  SRAM
+all                   23,048 22,522   132        394        98.28
+===================== ====== ======== ========== ========== ====== ==========================
+
+In capture ``test_mode`` is high and the run register is a scan flop, so the
+patterns load either value of each collar's select, and the sequencer's
+registers feed the other side of every multiplexer. A collar's outputs are
+the nets on the macro pins, which the test points' taps observe through
+their AND gates and parity trees, so both sides and the select of each
+multiplexer are tested. The comparators read the read registers, whose
+loaded values are known in capture, and their sticky flags are scan flops,
+so they are tested in full. Only what a read register loads from its macro
+is unknown, and those bits stay masked as before.
+
+What stays untestable is the following.
+
+* The word logic in each collar (380 faults with its buffers, cause SRAM).
+  Under any load such a fault flips an even number of the write-data bits
+  that each observe register takes, so every parity tree hides it. Only the macro's
+  ``din0`` pins see it, and the generator treats them as unobserved inputs
+  of a black box.
+* The ``test_mode`` input of each gate that forms ``test_mode`` AND run
+  (three a lane, the cell timer's hold gate and one gate of the opcode
+  decode), stuck at 1, because the tester holds ``test_mode`` high (14
+  faults).
+* The parameter collars' five upper data bits, whose functional input is
+  tied low (40 tied and 20 redundant), and 72 unused faults on antenna
+  load cells.
+
+The equivalence checker confirmed five of them by hand, outside the flow
+(``tools/prove_faults.py`` on a list of its own, registers as cut points and
+the SRAM pins compared). Two word-logic faults differ only at a macro pin,
+and the glue, decode and tied-bit faults are equal::
+
+   [3/6] u_lane[3].u_state_ram.u_collar._048_/Y 0: differ in 1.8 s, expected differ: PASS (the designs differ at u_lane[3].u_state_ram.u_macro.din0[10] in frame 1; ...)
+   [4/6] u_lane[1].u_param_ram.u_collar._057_/A1 0: differ in 1.8 s, expected differ: PASS (the designs differ at u_lane[1].u_param_ram.u_macro.din0[30] in frame 1; ...)
+   prove_faults: 6 of 6 proofs as expected, 2.1 s in all
+
+The MBIST program covers the word logic instead. Four of these faults, each
+planted alone, set their own SRAM's fail flag and no other
+(``u_lane[3].u_state_ram.u_collar._048_/Y`` and
+``u_lane[1].u_param_ram.u_collar._057_/A1`` at 0,
+``u_lane[0].u_param_ram.u_collar._096_/B1`` at 1 and ``rebuffer23635/X`` at
+0). The stuck-at figures give that no credit.
+
+Netlist checks
+~~~~~~~~~~~~~~
+
+``make eco-mbist-atpg-sim`` applied the flush and all 5,459 patterns in four
+simulator runs of two threads::
+
+   apply_patterns: flush: 9,727 bits compared, 0 mismatches
+   apply_patterns: patterns 1-5459: 5,459 patterns, 52,139,497 bits compared, 0 mismatches
+   apply_patterns: PASS
+
+``make eco-mbist-atpg-planted`` drew one fault from each hazard, one
+detected by a reset pattern, six more by capture, three by the chain test,
+a held ``SCE``, one detected in shift and two under each of
+``u_lane[1].u_mbist_sequencer.``, ``u_lane[2].u_state_ram.u_collar.`` and
+``u_lane[3].u_param_ram.u_comparator.``. All 23 failed, those in the
+self-test as follows::
+
+   caught: detected by capture: u_lane[0].u_mbist_sequencer._094_/Y stuck-at-1 (lane 0 MBIST), pattern 1: 2 mismatches, exit 1
+   caught: under u_lane[1].u_mbist_sequencer.: u_lane[1].u_mbist_sequencer._120_/A1 stuck-at-0 (lane 1 MBIST), pattern 4687: 1 mismatches, exit 1
+   caught: under u_lane[1].u_mbist_sequencer.: u_lane[1].u_mbist_sequencer.element[1]$_DFFE_PN0P_/SCD stuck-at-0 (lane 1 MBIST), flush: 605 mismatches, exit 1
+   caught: under u_lane[2].u_state_ram.u_collar.: u_lane[2].u_state_ram.u_collar._053_/A2 stuck-at-1 (lane 2 MBIST), pattern 2: 1 mismatches, exit 1
+   caught: under u_lane[2].u_state_ram.u_collar.: u_lane[2].u_state_ram.u_collar._128_/B1 stuck-at-0 (lane 2 MBIST), pattern 4: 2 mismatches, exit 1
+   caught: under u_lane[3].u_param_ram.u_comparator.: u_lane[3].u_param_ram.u_comparator._098_/B stuck-at-1 (lane 3 MBIST), pattern 4785: 1 mismatches, exit 1
+   caught: under u_lane[3].u_param_ram.u_comparator.: u_lane[3].u_param_ram.u_comparator._134_/Y stuck-at-1 (lane 3 MBIST), pattern 1378: 1 mismatches, exit 1
+
+``make eco-mbist-atpg-proofs`` proved 15 drawn faults (three each of
+unused, tied, redundant, SRAM and ``test_mode``, two of the last in the
+self-test's glue) and the good netlist against itself, 16 of 16 as classed.
+``make eco-mbist-atpg-bad-inputs`` passed its 16 checks.
+
+MBIST program
+~~~~~~~~~~~~~
+
+``make eco-mbist-program`` writes ``build/cell_scheduler_eco_mbist/atpg/mbist_program.txt``
+(SHA-256 ``02e6bb9c33b8``) for the scan-only procedure of the specification
+(section Memory built-in self-test, Entry and readout). The load sets the
+run register, every other register that has a reset to its reset value
+(1,580 cleared, 28 set) and the 8,032 registers without a reset to 0. The
+run is 15,400 rising edges of ``clk`` at 12.8 ns, with ``scan_en`` low and
+``ref_clk`` still. That is 38 cycles (0.5 us) more than the 15,362 that the
+test takes, as a margin on the tester's count, since done and fail hold once
+set. The unload compares the four done flags, which must read 1, and the
+eight fail flags, which must read 0, and masks every other bit. The rest of
+the block runs freely through the test, so its registers end in states
+that the program does not predict.
+
+The file is plain text, one statement a line, with ``#`` starting a comment.
+
+======================================== ============================================
+Statement                                Meaning
+======================================== ============================================
+``format mbist-program 1``               first statement
+``design``, ``netlist``                  the module, and the SHA-256 of the netlist
+                                         whose chains the program was made for
+``shift_period_ns 40``                   load and unload, on ``clk`` and ``ref_clk``
+``run_period_ns 12.8``                   the run, on ``clk`` alone
+``hold``                                 ``test_mode``, ``rst_n`` and ``ref_rst_n``,
+                                         each held at 1
+``chain INDEX LENGTH SCAN_IN SCAN_OUT``  one a chain, from chain 0 up
+``load INDEX BITS``                      one a chain, the first bit shifted in first
+``run CYCLES``                           rising edges of ``clk`` with ``scan_en`` low
+``unload INDEX BITS``                    one a chain in 0, 1 and X (not compared),
+                                         the first bit seen first at ``scan_out``
+``flag NAME INSTANCE CHAIN BIT VALUE``   each compared bit, its register, its place
+                                         in the unload and the register's value
+``end``                                  last statement
+======================================== ============================================
+
+Load and unload bits are those at the chains' ports, as in the stuck-at
+patterns. The last load edge sets the run register and is edge 0 of the
+run. The first run edge follows one scan period later, so that ``scan_en``
+falls with the interface's budget of the scan clock, and ``scan_en`` rises
+again in the scan period before the first unload edge.
+
+``make eco-mbist-program-sim`` applies the program to the final netlist with
+the kit's cell models in zero delay and the kit's behavioural model of
+``sky130_sram_1kbyte_1rw1r_32x256_8``, as the pattern runner does, in a
+testbench of its own (``tests/mbist_program_tb.sv``). It passed, every done
+flag at 1 and every fail flag at 0, in 2.1 s in all on two simulator threads
+(2.7 s on one or two threads and 4.1 s on four on an earlier netlist). A run of exactly
+15,362 cycles passed as well, and ``make eco-mbist-program-bad-inputs``
+checks that each of these fails:
+
+=============================================== =====================================
+Bad input                                       Result
+=============================================== =====================================
+a run of 15,361 cycles                          the four done flags read 0
+one fail flag expected at 1                     that flag wrong
+``u_lane[1].u_state_ram.u_macro/addr0[3]`` tied ``fail_state[1]`` reads 1, the other
+to 0 in a copy of the netlist                   11 flags as expected
+the file without its last three lines           refused
+=============================================== =====================================
+
+With the address pin stuck, port 0 of lane 1's state SRAM writes and reads
+words with bit 3 cleared. In element M1 its read of word 8 returns the word
+that the element has just written at word 0, the inverse of the
+background. The sign-off
+configuration can plant the same fault in its copy of the project as a
+``[[fault]]`` entry::
+
+   build   = python3 atpg/plant_fault.py --netlist build/cell_scheduler_eco_mbist/final/final.v --fault 'u_lane[1].u_state_ram.u_macro/addr0[3] 0' --output build/cell_scheduler_eco_mbist/final/final.v
+   command = python3 atpg/mbist_program.py apply --netlist build/cell_scheduler_eco_mbist/final/final.v --program build/cell_scheduler_eco_mbist/atpg/mbist_program.txt --build-dir build/fault_mbist_program/address_pin --threads 2
+   says    = mbist_program: FAIL
+
+Both commands were run in a copy of the project's files with this netlist.
+The clean copy passed, and the planted one failed with ``fail_state[1]`` at
+1 and every other flag as expected.
+
+The tester's time for the program at 25 MHz is as follows, with the chains'
+1,206 flops setting the shift cycles.
+
+=================== ======== ========= ==========
+Phase               Cycles   Period    Time
+=================== ======== ========= ==========
+load                1,206    40 ns     48.24 us
+``scan_en`` falls   1        40 ns     0.04 us
+run                 15,400   12.8 ns   197.12 us
+unload              1,206    40 ns     48.24 us
+total                                  293.64 us
+=================== ======== ========= ==========
+
+Commands and run time
+~~~~~~~~~~~~~~~~~~~~~
+
+The steps ran on the final netlist above with ``-o`` on the database's GDS,
+so that make did not rebuild the layout stage, which was being worked on
+at the time. The layout was rebuilt four times while these steps were
+being prepared, and the generator's runs on three of the earlier netlists
+ended at 98.34 to 98.36% test coverage.
+
+============================================= ======== ==========================================
+Command                                       Time     Result
+============================================= ======== ==========================================
+``make eco-mbist-atpg``                       901 s    5,459 patterns, 98.35% test coverage
+``make eco-mbist-atpg-sim``                   219 s    52,139,497 bits and the flush, 0 bad
+``make eco-mbist-atpg-bad-inputs``            17 s     16 passed
+``make eco-mbist-atpg-planted``               80 s     23 of 23 caught
+``make eco-mbist-atpg-proofs``                5 s      16 of 16 as classed
+``make eco-mbist-program``                    11 s     12 flags, a run of 15,400 cycles
+``make eco-mbist-program-sim``                2 s      PASS
+``make eco-mbist-program-bad-inputs``         10 s     4 passed
+============================================= ======== ==========================================
+
+The generator's 901 s split into 386 s for the chain test, 247 s for the
+solver, 207 s for the untestable classes and 37 s for the grading of the
+held scan enables. ``make atpg-checks`` passed (the engine's 15 tests, the
+small circuits with 34 checks among them the self-test's units, the held
+scan enables' 19 and the file format's 44).
+
+Not checked
+~~~~~~~~~~~
+
+The program was simulated in zero delay, so its timing at 12.8 ns rests on
+sign-off's mode ``mbist``. It was not run with ``ref_clk`` at its functional
+period through the run, which the specification also allows. The tester's
+skew between the clock pins is not modelled. Neither the patterns nor the
+program were run on a netlist with parasitics.
+
 Release 1.4
 -----------
 
