@@ -1034,6 +1034,12 @@ edge 15,360, its word is compared in the cycle after edge 15,361, and edge
 fail then hold until a core reset. At 12.8 ns the test takes 15,362 cycles,
 196.6 us.
 
+If ``test_mode`` falls during the march and rises again N cycles later,
+before a core reset and with no SRAM access by any lane in between (no valid
+root, no arrival or access for a flow below ``FLOWS_PER_LANE``, and N below
+256, before a refresh can run), the march resumes where it stopped, done sets
+at edge 15,362 + N and the fail flags are those of a run without the pause.
+
 Started by ``MBIST_START``, edge 0 ends the cycle in which the packet
 completes. ``MBIST_STATUS`` samples the flags in the cycle in which it
 completes, which is the cycle after its header is taken, and its answer
