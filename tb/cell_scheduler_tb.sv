@@ -60,6 +60,13 @@ module cell_scheduler_tb;
 
   localparam int ANSWER_CYCLES = 23;
 
+  // Pauses of the march. Each falls on a read of background 1 or 2, so the
+  // comparator's strobe stays high through the pause and the read registers
+  // must hold the word read before it, which no all-zero or all-one word
+  // matches.
+  localparam longint PAUSE_OPERATION[2] = '{2944, 6600};
+  localparam int PAUSE_CYCLES = 40;
+
   // Bench state
 
   int errors;
@@ -99,6 +106,8 @@ module cell_scheduler_tb;
   int mbist_status_count;
   longint mbist_last_clear;
   longint mbist_first_set;
+  longint mbist_done_edge;
+  longint mbist_paused;
 
   // Between the test and the core reset the model is set aside, and the
   // answers are collected for the bench's own checks
@@ -330,7 +339,7 @@ module cell_scheduler_tb;
   endfunction
 
   // Done must be clear in every MBIST_STATUS answer that shows up to
-  // MBIST_DONE_EDGE cycles after the MBIST_START answer, and set in every
+  // mbist_done_edge cycles after the MBIST_START answer, and set in every
   // later one. No fail flag may be set.
   function automatic void memory_test_answer(packet source);
     longint offset;
@@ -348,7 +357,7 @@ module cell_scheduler_tb;
       return;
     end
     offset = cycle - mbist_answer_cycle;
-    if (offset <= MBIST_DONE_EDGE) begin
+    if (offset <= mbist_done_edge) begin
       if (sts_data[11:8] !== 4'd0)
         fail($sformatf("MBIST done flags %b %0d cycles after the MBIST_START answer", sts_data[11:8],
                        offset));
@@ -1311,11 +1320,39 @@ module cell_scheduler_tb;
                      offset, shown));
   endtask
 
+  // Lower test_mode for PAUSE_CYCLES from the cycle in which the sequencers
+  // hold the given operation. The march stops there and goes on when
+  // test_mode rises, so done moves out by the length of the pause.
+  // An arrival for a flow out of range opens each lane's clock gate in the
+  // pause but makes no SRAM access. It is queued delay edges after the fall,
+  // and delays one apart give each lane one edge more or fewer from pause to
+  // pause, so that the sequencers hold through an odd and an even number of
+  // edges with their select low. The model keeps these arrivals in its FIFOs,
+  // since its lanes stand still until the next reset.
+  task automatic pause_march(longint operation, int delay);
+    longint fall = mbist_answer_cycle - 1 + operation + mbist_paused;
+    do @(negedge clk); while (cycle < fall);
+    if (cycle != fall) fail($sformatf("pause at operation %0d missed, %0d cycles late", operation,
+                                      cycle - fall));
+    $display("cycle %0d: test_mode low for %0d cycles at operation %0d of the march", cycle,
+             PAUSE_CYCLES, operation);
+    test_mode = 0;
+    repeat (delay) @(posedge clk);
+    #1;
+    for (int l = 0; l < 4; l++) arrival(l, FLOWS + 8 * l + delay);
+    do @(negedge clk); while (cycle < fall + PAUSE_CYCLES);
+    test_mode = 1;
+    mbist_paused += PAUSE_CYCLES;
+    mbist_done_edge += PAUSE_CYCLES;
+  endtask
+
   // Run the march once, from saturated lanes with arrivals waiting, or from
-  // idle lanes with no work that holds their clock gates open. Polls close in
-  // on the done edge from below and above, and the one aimed at bound must
-  // show there exactly.
-  task automatic memory_test(longint bound, bit busy);
+  // idle lanes with no work that holds their clock gates open, and paused
+  // twice on the way if asked. Polls close in on the done edge from below and
+  // above, and the one aimed at the last cycle with done clear, or at the
+  // first with it set, must show there exactly.
+  task automatic memory_test(bit busy, bit paused, bit first_set);
+    longint bound;
     longint shown;
     int latency = -1;
     int seen;
@@ -1325,6 +1362,8 @@ module cell_scheduler_tb;
     mbist_answer_cycle = -1;
     mbist_last_clear = -1;
     mbist_first_set = -1;
+    mbist_done_edge = MBIST_DONE_EDGE;
+    mbist_paused = 0;
     sts_ready = 1;
     sts_steady = 1;
     xoff = 0;
@@ -1379,6 +1418,11 @@ module cell_scheduler_tb;
     if (model.expect_word.size() != 0 || tx_queue.size() != 0)
       fail("answers missing behind MBIST_START");
 
+    // Pause the march
+    if (paused)
+      foreach (PAUSE_OPERATION[i]) pause_march(PAUSE_OPERATION[i], i + 1);
+    bound = mbist_done_edge + first_set;
+
     // Poll sparsely, with one wrong length on the way
     while (cycle + 1500 < mbist_answer_cycle + bound) begin
       mbist_status(shown, seen);
@@ -1421,9 +1465,9 @@ module cell_scheduler_tb;
     mbist_status(shown, seen);
     if (mbist_last_clear < 0 || mbist_first_set < 0)
       fail("polls did not see both sides of the done edge");
-    if (bound == MBIST_DONE_EDGE && mbist_last_clear != bound)
+    if (!first_set && mbist_last_clear != bound)
       fail($sformatf("no poll showed %0d cycles after the MBIST_START answer", bound));
-    if (bound == MBIST_DONE_EDGE + 1 && mbist_first_set != bound)
+    if (first_set && mbist_first_set != bound)
       fail($sformatf("no poll showed %0d cycles after the MBIST_START answer", bound));
   endtask
 
@@ -1472,8 +1516,8 @@ module cell_scheduler_tb;
     wait_ready();
   endtask
 
-  // (k) the memory test twice, from a busy block and from an idle one, each
-  // followed by a core reset and functional traffic
+  // (k) the memory test twice, from a busy block and from an idle one with
+  // two pauses, each followed by a core reset and functional traffic
   task automatic run_mbist();
     start(1);
     sweep_flows();
@@ -1490,7 +1534,7 @@ module cell_scheduler_tb;
     settle();
     random_traffic(100);
 
-    memory_test(MBIST_DONE_EDGE, 1);
+    memory_test(1, 0, 1);
     leave_test();
 
     $display("SRAM words after the core reset");
@@ -1503,7 +1547,7 @@ module cell_scheduler_tb;
 
     random_flows();
     random_traffic(100);
-    memory_test(MBIST_DONE_EDGE + 1, 0);
+    memory_test(0, 1, 0);
     leave_test();
 
     $display("functional traffic after the memory test");
