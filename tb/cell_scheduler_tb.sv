@@ -60,6 +60,9 @@ module cell_scheduler_tb;
 
   localparam int ANSWER_CYCLES = 23;
 
+  // The tester's scan period, which times a reset in test mode
+  localparam real SCAN_PERIOD_NS = 40.0;
+
   // Pauses of the march. Each falls on a read of background 1 or 2, so the
   // comparator's strobe stays high through the pause and the read registers
   // must hold the word read before it, which no all-zero or all-one word
@@ -69,6 +72,7 @@ module cell_scheduler_tb;
 
   // Bench state
 
+  bit clock_stopped;
   int errors;
   longint cycle;
   bit checking;
@@ -133,7 +137,7 @@ module cell_scheduler_tb;
     clk = 0;
     wait (period_ns > 0.0);
     forever begin
-      #(period_ns / 2.0) clk = 1;
+      #(period_ns / 2.0) clk = !clock_stopped;
       #(period_ns / 2.0) clk = 0;
     end
   end
@@ -1471,6 +1475,51 @@ module cell_scheduler_tb;
       fail($sformatf("no poll showed %0d cycles after the MBIST_START answer", bound));
   endtask
 
+  // Apply a core reset in test mode, with the clock stopped as in the
+  // tester's reset pattern: low for three scan periods, rst_n low in the
+  // second. test_mode hands rst_n past its synchronizer, so the pulse must
+  // clear run, done and fail, and the SRAMs are cleared once the clock runs.
+  // The model releases its reset through the synchronizer, two edges late
+  // here, so it stands aside until the core reset that follows.
+  task automatic reset_in_test_mode();
+    int lane = $urandom % 4;
+    int address = $urandom % 256;
+    bit [31:0] expected = answer_header(OP_MBIST_STATUS, lane, 0, 0, address);
+    longint restart;
+    int guard = 0;
+    $display("core reset with test_mode high and the clock stopped");
+    unmodelled = 1;
+    unmodelled_answers.delete();
+    @(posedge clk);
+    #1 clock_stopped = 1;
+    #(SCAN_PERIOD_NS - 1.0) rst_n = 0;
+    #(SCAN_PERIOD_NS) rst_n = 1;
+    #(SCAN_PERIOD_NS) clock_stopped = 0;
+    restart = cycle;
+    wait_ready();
+    $display("cycle %0d: evt_ready high %0d cycles after the clock restarted", cycle,
+             cycle - restart);
+
+    // Read the flags
+    send(header_word(OP_MBIST_STATUS, lane, 0, address));
+    while (unmodelled_answers.size() == 0) begin
+      @(negedge clk);
+      if (++guard > 200) begin
+        fail("no answer to MBIST_STATUS after the reset in test mode");
+        return;
+      end
+    end
+    cycles(4);
+    $display("cycle %0d: MBIST_STATUS %h after the reset in test mode", cycle,
+             unmodelled_answers[0]);
+    if (unmodelled_answers.size() != 1)
+      fail($sformatf("%0d answer words to one MBIST_STATUS after the reset in test mode",
+                     unmodelled_answers.size()));
+    if (unmodelled_answers[0] !== expected)
+      fail($sformatf("MBIST_STATUS %h after the reset in test mode, expected %h with every flag clear",
+                     unmodelled_answers[0], expected));
+  endtask
+
   // With test_mode low the block works as in function whatever run holds,
   // on the flow state that the march left. A parameter write and its read
   // are defined on any state, so those are sent and judged here, and the
@@ -1517,7 +1566,8 @@ module cell_scheduler_tb;
   endtask
 
   // (k) the memory test twice, from a busy block and from an idle one with
-  // two pauses, each followed by a core reset and functional traffic
+  // two pauses, each followed by a core reset and functional traffic. The
+  // second reset is applied first in test mode.
   task automatic run_mbist();
     start(1);
     sweep_flows();
@@ -1548,6 +1598,7 @@ module cell_scheduler_tb;
     random_flows();
     random_traffic(100);
     memory_test(0, 1, 0);
+    reset_in_test_mode();
     leave_test();
 
     $display("functional traffic after the memory test");
@@ -1583,6 +1634,7 @@ module cell_scheduler_tb;
 
   initial begin
     int edges;
+    clock_stopped = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.8;
