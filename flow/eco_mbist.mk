@@ -309,3 +309,16 @@ eco-mbist-signoff-scripts: kit-update
 	  SCRIPTS_KEY=$(DESIGN_NAME)_eco_mbist/scripts SCRIPTS_LAYOUT=$(MBL_DIR)/final \
 	  SCRIPTS_DIR=$(MBL_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco_mbist \
 	  RC_RULES_DIR=$(KIT_UPDATED_RULES) ROUTE_LOG=$(MBL_DIR)/final/route.log
+
+# Pictures for the run record: the layout, drawn as make picture draws the
+# frozen one, and the congestion of the stage's first global routing
+.PHONY: eco-mbist-pictures
+eco-mbist-pictures: $(MBL_DIR)/final/final.gds
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS=$(VIEWS_DIR)/$(SRAM).lef DEF_FILE=$(MBL_DIR)/final/final.def \
+	IMAGE_FILE=$(MBL_DIR)/final/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/save_image.tcl \
+	  > $(MBL_DIR)/final/picture.log 2>&1 || { tail -20 $(MBL_DIR)/final/picture.log; exit 1; }
+	convert $(MBL_DIR)/final/layout.png -resize 360x -colors 64 runs/layout_eco_mbist_1_5.png
+	$(PYTHON) scripts/congestion_map.py $(MBL_DIR)/route/congestion.rpt --def $(MBL_DIR)/route/route.def \
+	  --macro-lef $(VIEWS_DIR)/$(SRAM).lef --title "MBIST stage, first global routing" \
+	  --output runs/congestion_eco_mbist_1_5.png
