@@ -38,6 +38,26 @@ cell_scheduler_eco,setup_slack_ns,1.21201
 cell_scheduler_eco,synth_cells,29270
 cell_scheduler_eco,timed_endpoints,94922
 cell_scheduler_eco,wire_length_um,4.0026e+06
+cell_scheduler_eco_mbist,bench_arrival_to_grant_max_cycles,28
+cell_scheduler_eco_mbist,bench_cycles,22686
+cell_scheduler_eco_mbist,bench_grant_rate_pct,100
+cell_scheduler_eco_mbist,bench_port_to_tree_max_cycles,25
+cell_scheduler_eco_mbist,bench_window_end_ns,289741
+cell_scheduler_eco_mbist,bench_window_start_ns,43980.8
+cell_scheduler_eco_mbist,cell_area_um2,585667
+cell_scheduler_eco_mbist,core_area_um2,4.20535e+06
+cell_scheduler_eco_mbist,die_area_um2,4.27858e+06
+cell_scheduler_eco_mbist,eco_changed_pct,10.0928
+cell_scheduler_eco_mbist,excepted_endpoints,9762
+cell_scheduler_eco_mbist,exceptions,24
+cell_scheduler_eco_mbist,hold_slack_ns,0.156328
+cell_scheduler_eco_mbist,max_delays_ns,19.2
+cell_scheduler_eco_mbist,period_ns,12.8
+cell_scheduler_eco_mbist,power_mw,128.668
+cell_scheduler_eco_mbist,setup_slack_ns,0.411913
+cell_scheduler_eco_mbist,synth_cells,31935
+cell_scheduler_eco_mbist,timed_endpoints,125327
+cell_scheduler_eco_mbist,wire_length_um,4.79129e+06
 cell_scheduler_eco_tp,bench_arrival_to_grant_max_cycles,28
 cell_scheduler_eco_tp,bench_cycles,22686
 cell_scheduler_eco_tp,bench_grant_rate_pct,100
