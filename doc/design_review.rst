@@ -271,7 +271,7 @@ Release 1.5
 
 The plan to add a memory built-in self-test by functional ECO was read once
 against the requirements and the design as released in 1.4 (M1 to M5 below).
-The project's own review of the stage as built added V1 to V6.
+The project's own review of the stage as built added V1 to V9.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +301,42 @@ The project's own review of the stage as built added V1 to V6.
      - medium
      - At most two new flops a leaf, each by its leaf's driver; the slew of every leaf that takes one read at tt.
      - ``make eco-mbist-slew`` and sign-off's clocks check.
+   * - V1. The comparator compared port 0's bits 11:0 of the state SRAM, which have no read register in the released layout (synthesis dropped them as unread), so the ECO would have had to add 48 flops on macro outputs.
+     - medium
+     - Port 0 of the state SRAM is compared on bits 31:12, the registers that exist; port 1 on all 32 (specification, Algorithm).
+     - ``make eco-mbist-equiv`` on the routed netlist (registers paired by name); ``make eco-mbist-faults`` (port 1 output bits stuck).
+   * - V2. The repair before routing reads the start's parasitics, which do not cover the new nets, so it passed +0.48 ns while the routed layout read -7.7 ns in ``mbist`` on sequencer paths spread across a lane.
+     - high
+     - Each sequencer and the decoder's control are gathered and take the nearest leaves; the buffer step repairs setup on the new nets' placement estimates, in ``mbist``; the repairs fix setup in ``mbist`` as well as ``func``.
+     - ``make eco-mbist-timing`` (setup +0.435 ns at ss in both) and sign-off's slack check.
+   * - V3. With ``test_mode`` high the test points' gates open every macro input into their XOR trees at speed, so ``mbist`` and the flow's ``func`` (``test_mode`` free) timed functional paths through the collars into the observe registers, and the repairs resized 1,339 start cells and added 1,273 buffers for them.
+     - high
+     - Those paths are off in ``mbist``, with a proof that nothing but the chains reads the observe registers; each repair reads its mode's constraints as sign-off does.
+     - ``make eco-mbist-observe-check`` (fails on a copy with one register on an AND gate); sign-off's exceptions check.
+   * - V4. Two 32-bit words a lane from the sequencer to both collars and comparators made 175 of the nets over capacity at the mouths of the channels between the SRAMs.
+     - medium
+     - The words are formed in each wrapper from the background and its inverse, four wires, as the plan has it.
+     - Run record Release 1.5, Global routing.
+   * - V5. Placed by the drivers of the nets they take over, the parameter collars stand at the channels' mouths, where the start's wiring is already full; global routing ends hundreds of tracks over capacity.
+     - medium
+     - Collars and comparators 60 um below the SRAMs' halo and padded; the overflow that remains (272 and 344 tracks) is listed.
+     - ``signoff/pending`` (attempts in the run record); detailed routing clean, sign-off's routing check.
+   * - V6. Sized up by the repairs, start cells beside a tie cell were legalized against it, and five others were moved by the legalizer.
+     - medium
+     - Every legalization of the stage pads the cells it moves, and the repairs hold the start's cells: none is resized or moved.
+     - The route step's tie check; ``make eco-mbist-check`` (0 resized, 0 moved against the start).
+   * - V7. New flops on the end of the raw reset's buffer chain missed its one-period bound in the test modes by 0.76 ns.
+     - medium
+     - Each new flop takes its reset from the branch with the fewest buffers behind it within reach.
+     - Sign-off's slack check (recovery in every mode).
+   * - V8. Three mutants survived the first release bench: the sequencer's write phase moved with the select low, the core reset lost in test mode, and port 0's read register loading every cycle.
+     - medium
+     - The run ``test=mbist`` pauses ``test_mode`` twice during a march (the specification now says a pause resumes where it stopped) and applies a core reset in test mode with the clock stopped.
+     - Sign-off's mutants check (run record Release 1.5).
+   * - V9. The tester's program and the port procedure start the test with the register's reset values, but the specification left open what happens when ``test_mode`` falls during a run, and a second ``MBIST_START`` or a ``COUNTER_READ`` during a run waits for ever if an arrival is queued.
+     - low
+     - The specification says a pause resumes the march; the interface says no arrival should be sent during the test. The second start's wait is not changed.
+     - The release bench (pauses); the interface's procedure.
 
 Checked and found sound
 -----------------------
