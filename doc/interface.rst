@@ -426,8 +426,10 @@ the answer is a header with the error bit and the packet has no effect, as
 for any unknown opcode, so nothing changes at the ports in function. Like
 every packet they are answered in the order of the packets on the input.
 ``MBIST_START`` blocks the arrivals behind it while it waits, as a counter
-read does. A second ``MBIST_START`` while run is high answers the same way
-and changes nothing; the test runs once a core reset.
+read does. A second ``MBIST_START`` while run is high changes nothing and
+answers once the arrivals have settled, as the first does; the lanes take no
+arrival during the test, so it waits until the core reset if an arrival is
+queued, and so does a ``COUNTER_READ``. The test runs once a core reset.
 
 ============ ===================================================
 Bits         Answer header of ``MBIST_STATUS``
