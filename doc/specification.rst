@@ -982,7 +982,8 @@ With ``test_mode`` low the select is low, the opcodes are unknown, the cell
 timer and the clock gates work as in function, and the patched design
 behaves at every port as the test-point design does. The sequencer advances
 only while its select is high, so a fall of ``test_mode`` during a run stops
-the march where it is, and done and fail mean nothing until the core reset.
+the march where it is. Unless it resumes as section Timing of a run gives,
+done and fail then mean nothing until the core reset.
 
 Cells
 ~~~~~
