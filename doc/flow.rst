@@ -15,46 +15,59 @@ Running the flow
 You run a stage with ``make STAGE`` from the repository root. A stage runs the
 stages before it when they are out of date.
 
-======================= ===================================================================
-Target                  Result
-======================= ===================================================================
-``synth``               ``synth/synth.v``, the netlist that sign-off reads
-``synth-units``         ``synth_units/cells.rpt``, cell counts by unit
-``floorplan``           ``floorplan/floorplan.odb``: outline, SRAMs, pins, taps, grid
-``global_place``        ``global_place/global_place.odb``: placed, scan stitched
-``place``               ``place/place.odb``: repaired and legalized
-``cts``                 ``cts/cts.odb``: clock tree, timing repair, then hold repair in
-                        both test modes
-``route``               ``route/route.odb``
-``final``               ``final/final.def``, ``final/final.gds``: the frozen database
-``frozen-check``        the final stage against the checksums in ``flow/frozen.sha256``
-``channel-usage``       ``channel_usage/``: routing usage of each lane's channel between
-                        the SRAMs at the last global routing pass, with a map
-``kit-update``          the kit update's lists, layer RC and rules in ``build/kit_update/``
-``kit-margin``          the frozen layout's slack under the kit's and the updated rules,
-                        judged against the ECO's setup floor
-``eco-route``           the ECO database in ``build/cell_scheduler_eco/final/``
-``eco-frozen-check``    the ECO database against the checksums in ``flow/eco.sha256``
-``eco``                 the ECO's own checks: barred cells, changed share, SRAMs and
-                        pins, timing and clocks on the updated rules, equivalence
-``eco-slew``            clock-pin slews of the frozen and ECO layouts, pin by pin
-``eco-channel-usage``   the same as ``channel-usage`` after the ECO's routing, in
-                        ``build/cell_scheduler_eco/channel_usage/``
-``eco-signoff-scripts`` the project's sign-off scripts on the ECO database, with the
-                        overflow of the ECO's own global routing
-``eco-tp-layout``       the test-point database in ``build/cell_scheduler_eco_tp/final/``
-``eco-tp-checks``       its own checks: changed shares, timing, clocks, equivalence,
-                        the test points' testbench
-``eco-tp-atpg``         its stuck-at patterns, in ``build/cell_scheduler_eco_tp/atpg/``
-``eco-tp-slew``         clock-pin slews of the kit-update ECO and test-point layouts
-``eco-tp-channel-usage`` channel usage after the test-point stage's routing
-``eco-tp-signoff-scripts`` the project's sign-off scripts on the test-point database
-``ci-place``            the flow through global placement, then its checks
-``equiv``               the placed netlist proved against the RTL
-``early``               sign-off's constraint and tap checks on the placed design
-``signoff``             the three databases, their sign-offs and the project's scripts
-``handoff``             the views for the chip's top level, for the three databases
-======================= ===================================================================
+============================= ===================================================================
+Target                        Result
+============================= ===================================================================
+``synth``                     ``synth/synth.v``, the netlist that sign-off reads
+``synth-units``               ``synth_units/cells.rpt``, cell counts by unit
+``floorplan``                 ``floorplan/floorplan.odb``: outline, SRAMs, pins, taps, grid
+``global_place``              ``global_place/global_place.odb``: placed, scan stitched
+``place``                     ``place/place.odb``: repaired and legalized
+``cts``                       ``cts/cts.odb``: clock tree, timing repair, then hold repair in
+                              both test modes
+``route``                     ``route/route.odb``
+``final``                     ``final/final.def``, ``final/final.gds``: the frozen database
+``frozen-check``              the final stage against the checksums in ``flow/frozen.sha256``
+``channel-usage``             ``channel_usage/``: routing usage of each lane's channel between
+                              the SRAMs at the last global routing pass, with a map
+``kit-update``                the kit update's lists, layer RC and rules in ``build/kit_update/``
+``kit-margin``                the frozen layout's slack under the kit's and the updated rules,
+                              judged against the ECO's setup floor
+``eco-route``                 the ECO database in ``build/cell_scheduler_eco/final/``
+``eco-frozen-check``          the ECO database against the checksums in ``flow/eco.sha256``
+``eco``                       the ECO's own checks: barred cells, changed share, SRAMs and pins,
+                              timing and clocks on the updated rules, equivalence
+``eco-slew``                  clock-pin slews of the frozen and ECO layouts, pin by pin
+``eco-channel-usage``         the same as ``channel-usage`` after the ECO's routing, in
+                              ``build/cell_scheduler_eco/channel_usage/``
+``eco-signoff-scripts``       the project's sign-off scripts on the ECO database, with the
+                              overflow of the ECO's own global routing
+``eco-tp-layout``             the test-point database in ``build/cell_scheduler_eco_tp/final/``
+``eco-tp-checks``             its own checks: changed shares, timing, clocks, equivalence, the
+                              test points' testbench
+``eco-tp-atpg``               its stuck-at patterns, in ``build/cell_scheduler_eco_tp/atpg/``
+``eco-tp-slew``               clock-pin slews of the kit-update ECO and test-point layouts
+``eco-tp-channel-usage``      channel usage after the test-point stage's routing
+``eco-tp-signoff-scripts``    the project's sign-off scripts on the test-point database
+``eco-tp-frozen-check``       the test-point database against the checksums in
+                              ``flow/eco_tp.sha256``
+``eco-mbist-layout``          the MBIST database in ``build/cell_scheduler_eco_mbist/final/``
+``eco-mbist-checks``          its own checks: changed shares, timing in four modes, clocks, the
+                              observe registers' loads, equivalence
+``eco-mbist-atpg``            its stuck-at patterns, in ``build/cell_scheduler_eco_mbist/atpg/``
+``eco-mbist-program``         the tester's MBIST program, beside the patterns
+``eco-mbist-slew``            clock-pin slews of the test-point and MBIST layouts, pin by pin
+``eco-mbist-channel-usage``   channel usage after the MBIST stage's first routing
+``eco-mbist-pictures``        the MBIST database's layout and congestion pictures for the run
+                              record
+``eco-mbist-signoff-scripts`` the project's sign-off scripts on the MBIST database
+``ci-place``                  the flow through global placement, then its checks
+``equiv``                     the placed netlist proved against the RTL
+``early``                     sign-off's constraint and tap checks on the placed design
+``signoff``                   the four databases, their sign-offs and the project's scripts
+``handoff``                   the views for the chip's top level, for the four databases, and the
+                              patterns of the three ECO databases
+============================= ===================================================================
 
 Each stage folder holds a digest of the stage's inputs (``inputs.sha256``):
 its scripts, the settings in ``flow/config.mk``, the constraints and the
@@ -71,8 +84,11 @@ Clocks and ports
 ----------------
 
 ``flow/cell_scheduler.sdc`` constrains mode ``func``,
-``flow/cell_scheduler_scan_shift.sdc`` mode ``scan_shift`` and
-``flow/cell_scheduler_scan_capture.sdc`` mode ``scan_capture``. Each gives
+``flow/cell_scheduler_scan_shift.sdc`` mode ``scan_shift``,
+``flow/cell_scheduler_scan_capture.sdc`` mode ``scan_capture`` and, for the
+MBIST database alone, ``flow/cell_scheduler_mbist.sdc`` mode ``mbist``, which
+holds ``test_mode`` high and ``scan_en`` low and otherwise times the block as
+``func`` does. Each gives
 every clock 0.38 ns of setup and 0.05 ns of hold uncertainty. The flow of the
 frozen database and the ECO's repair stage read all three.
 
@@ -87,6 +103,8 @@ Clock            Ports         Period (ns)   Mode
 ``scan_ref_clk`` ``ref_clk``   40, source    scan_capture
                                latency -0.5
                                to +0.5
+``clk``          ``clk``       12.8          mbist
+``ref_clk``      ``ref_clk``   51.44         mbist
 ================ ============= ============= =================================
 
 Port budgets count from the mean clock arrival at the registers, through

@@ -407,18 +407,18 @@ This section holds for the patched design of the MBIST ECO (configuration
 ``cell_scheduler_eco_mbist``). The frozen RTL and the test-point design have
 no MBIST, and the ports are those of the frozen design.
 
-============== ====== ====== =================================================
-Opcode         Number Length Behaviour with ``test_mode`` high
-============== ====== ====== =================================================
-``MBIST_START`` 8     0      waits, as ``COUNTER_READ`` does, until every lane
-                             FIFO is empty and no arrival is in flight, then
-                             sets the run register and answers with a header
-                             without error and without data words
-``MBIST_STATUS`` 9    0      answers at once with a header without error and
-                             without data words, whose bits 19:8 carry the
-                             flags below, sampled in the cycle in which the
-                             packet completes
-============== ====== ====== =================================================
+================ ====== ====== =================================================
+Opcode           Number Length Behaviour with ``test_mode`` high
+================ ====== ====== =================================================
+``MBIST_START``  8      0      waits, as ``COUNTER_READ`` does, until every lane
+                               FIFO is empty and no arrival is in flight, then
+                               sets the run register and answers with a header
+                               without error and without data words
+``MBIST_STATUS`` 9      0      answers at once with a header without error and
+                               without data words, whose bits 19:8 carry the
+                               flags below, sampled in the cycle in which the
+                               packet completes
+================ ====== ====== =================================================
 
 Both ignore their lane and address fields and echo them in the answer. With
 ``test_mode`` low, or with a length other than 0, they are unknown opcodes:

@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5's code is commit ``6270461``. It adds the MBIST database,
+release 1.4's test-point database with a memory built-in self-test of the
+eight SRAMs added by a functional ECO, which chip integration takes in place
+of the test-point database, and configuration ``cell_scheduler_eco_mbist``
+that signs it off in a fourth mode, ``mbist``. The frozen, kit-update ECO and
+test-point databases are those of release 1.4: make rebuilds them to
+``flow/frozen.sha256``, ``flow/eco.sha256`` and ``flow/eco_tp.sha256``. The
+frozen RTL is that of ``f4d3c4c``; the self-test is a second patch of a copy
+of it, after the test points'.
+
+What changed since 1.4:
+
+* ``eco/mbist.patch`` adds March C- over every word of both SRAMs of each
+  lane with six data backgrounds (15,360 operations, done 15,362 cycles after
+  the run edge), a collar on every macro input that logic drives, a sticky
+  fail flag a SRAM, and the opcodes ``MBIST_START`` and ``MBIST_STATUS``,
+  answered only with ``test_mode`` high (specification and interface,
+  sections Memory built-in self-test). The test-point taps take the collars'
+  outputs.
+* The release bench's run ``test=mbist`` runs the test through the ports, a
+  memory fault testbench checks 1,648 injected faults in twelve classes, and
+  three equivalence proofs hold the RTL and the routed netlist to the
+  test-point design with ``test_mode`` low and to the patched RTL with it
+  high.
+* ``flow/eco_mbist.mk`` inserts the self-test on the routed test-point
+  database with the start's cells held, and mode ``mbist`` times the block at
+  speed with ``test_mode`` high. The tester's MBIST program (scan load, 15,400
+  cycles at 12.8 ns, scan unload) comes with the stuck-at patterns.
+* ``flow/eco_tp.sha256`` holds the test-point database, compared by ``make
+  eco-tp-frozen-check`` in ``make signoff`` and CI.
+* ``make handoff`` builds and checks the views of the four databases, with a
+  Liberty view of mode ``mbist``, and the MBIST database's two pattern files;
+  ``make signoff`` signs off all four.
+
+Open in this release: the MBIST stage's last global-routing pass ends 344
+tracks over capacity (detailed routing clean), its 44,300 placed cells lie
+outside the outline check's band, the last global-routing passes of the
+frozen flow, the kit-update ECO and the test-point stage stay as released,
+all listed in ``signoff/pending``; the project's clock-slew script reads 135.9
+ps at tt on one leaf, 0.9 ps over the 135 ps aim.
+
+Results: the MBIST database SIGNOFF PASS with the release bars in four modes
+at three corners (run ``signoff_eco_mbist_1_5``); its stuck-at test coverage
+is 98.35% uncollapsed with 5,459 patterns, and the MBIST program passes on its
+netlist and fails on a macro pin stuck behind its collar (run record Release
+1.5).
+
 Release 1.4
 -----------
 

@@ -5,8 +5,9 @@ Each run that decided something has a record in this folder. Slack is the
 worst over the modes and corners that the run timed, and overflow is global
 routing's last figure ahead of detailed routing; a dash means the run did not
 reach or measure it. ``signoff.csv`` holds the figures of the last recorded
-sign-off of each configuration (``cell_scheduler``, ``cell_scheduler_eco``
-and ``cell_scheduler_eco_tp``), against which sign-off's record check compares.
+sign-off of each configuration (``cell_scheduler``, ``cell_scheduler_eco``,
+``cell_scheduler_eco_tp`` and ``cell_scheduler_eco_mbist``), against which
+sign-off's record check compares.
 
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
 Run                   Stage reached  WNS (ns)  TNS (ns) Hold     Overflow   DRC     Cell area    Record
@@ -83,5 +84,12 @@ test-point stage      final route,   +1.224    0        +0.156   5, 3, 49,  0   
 trials, 1.4 (4)       timing                                     3
 sign-off 1.4,         sign-off on    +1.201    0        +0.156   1          0       555,240      ``release_1_4``
 test-point database   updated kit
+                      (PASS)
+MBIST stage trials,   final route,   -7.7 to   \-       +0.156   259 to     0       \-           ``release_1_5``
+1.5                   timing         +0.539                      875
+stuck-at patterns and patterns on    \-        \-       \-       \-         \-      \-           ``atpg``
+MBIST program, 1.5    the netlist
+sign-off 1.5,         sign-off on    +0.412    0        +0.156   344        0       585,667      ``release_1_5``
+MBIST database        updated kit
                       (PASS)
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
