@@ -1138,7 +1138,9 @@ module's gate netlist under its RTL path and the glue at the start's
 registers, moves each macro pin and its test-point tap onto its collar
 multiplexer, places the sequencers in their lanes' logic strips and every
 other lane cell in the strip or the rows above the SRAMs, never in the west
-channel or the channel between the SRAMs, moves no cell of its start, clocks
+channel or the channel between the SRAMs, with the collars and comparators
+at least 60 um below the SRAMs' halo, as near the drivers and read registers
+that they take as that band allows, moves no cell of its start, clocks
 each new flop from a leaf of its tree and stitches it into a scan chain. The
 decoder's new cells stand in the decoder's region, which lies in the west
 channel (floorplan document), beside the registers that they read. It must

@@ -135,6 +135,14 @@ above its SRAMs, the sequencers halfway down the strips, and the decoder's
 in its region. The repairs held the start's cells: none was resized or
 moved.
 
+Two rules of the plan are met only in part. The collar multiplexers stand
+as near the drivers of the nets that they take over as a band of 60 um below
+the SRAMs' halo allows, not beside them, since beside them they crowded the
+channels' mouths (section Global routing); and each new flop was placed at
+its leaf's driver before the legalizer spread the new cells with four sites
+of padding, which moved some flops off it and added wire to their leaves
+(the clock-pin slew below).
+
 Sign-off's checks on it (run ``signoff_eco_mbist_1_5``, ``--release``)::
 
    PASS  slack        87 of 87 items passed   (setup +0.412 ns at ss in func and mbist, hold +0.156 ns)
@@ -222,8 +230,10 @@ along the SRAMs' bottom edges, lane 3's most:
 
 The drivers of both SRAMs' port 0 nets stand at the mouths, so the collar
 multiplexers that take those nets over stand there too, and each pin's net
-is routed again. The channels run at 100% on met1 and met3 at their mouths
-(``make eco-mbist-channel-usage``). The second routing starts from wires that
+is routed again. ``make eco-mbist-channel-usage`` on the first routing reads the worst edge
+of every lane's channel full on met1 and met3 and on met2 in lanes 1 to 3
+(the start's worst were 93 to 100% on met2 and 86 to 100% on met4), with 205
+edges of the channels without a spare track. The second routing starts from wires that
 the first left over the adjusted capacity. Attempts, each judged on the
 first routing unless noted:
 
