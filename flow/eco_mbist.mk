@@ -156,7 +156,7 @@ $(MBL_DIR)/buffer/buffer.odb: $(MBL_DIR)/buffer/inputs.sha256
 
 # Repair
 # The kit-update ECO's repair on the start's parasitics under the updated
-# rules, with estimates on the new nets: slew, load and setup in func and in
+# rules (the test-point database's timing check extracts them), with estimates on the new nets: slew, load and setup in func and in
 # mbist, then hold in every mode. Each mode reads its constraints as sign-off
 # does. In func the flow's free test_mode would time the functional paths
 # through the collars into the test points' trees at speed, which only
@@ -180,7 +180,7 @@ endef
 
 eco-mbist-repair: $(MBL_DIR)/repair/repair.odb
 
-$(MBL_DIR)/repair/inputs.sha256: $(MBL_DIR)/buffer/buffer.odb FORCE
+$(MBL_DIR)/repair/inputs.sha256: $(MBL_DIR)/buffer/buffer.odb $(TP_DIR)/final/timing.rpt FORCE
 	$(call digest,$< $(ECO_CORNERS:%=$(MBL_START_DIR)/%.spef) $(ECO_KIT) $(MBL_SDC_FILES) $(VIEWS) \
 	  flow/eco/repair.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
 	  $(MBL_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) func mbist pad held)
