@@ -281,7 +281,16 @@ Clean checkout
 --------------
 
 ``make signoff`` and then ``make handoff`` were started from a clean
-checkout of ``6270461``; their results are not yet recorded here.
+checkout of ``6270461``; their results are not yet recorded here. By the time
+of writing it had rebuilt the frozen, kit-update ECO and test-point databases
+to their checksums, and the frozen and kit-update ECO sign-offs passed.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed 22 steps in 12
+min 31 s on ``1f75a83``. Its MBIST stage, run on the rebuilt test-point
+database, gave the working checkout's database exactly (DEF ``0dab634ca07c``,
+netlist ``42f1e8115561``). A first run on ``5d87991`` failed the stage, which
+read the start's parasitics before the test-point timing check that writes
+them had run; ``1f75a83`` makes it wait for that check.
 
 Not run or not measured
 -----------------------
