@@ -124,8 +124,8 @@ corner gives the same figures, whatever its mode.
 ============= =============== =============== ===============
 Clock pin     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ============= =============== =============== ===============
-``clk``       2.559-2.915 ns  1.436-1.678 ns  0.980-1.145 ns
-``ref_clk``   2.842-2.843 ns  1.671 ns        1.126 ns
+``clk``       2.559-2.911 ns  1.437-1.677 ns  0.981-1.147 ns
+``ref_clk``   2.841 ns        1.670 ns        1.125 ns
 ============= =============== =============== ===============
 
 The port budgets below count from the block's mean clock arrival at its port
@@ -499,7 +499,8 @@ the arcs that the mode times:
   check, as in ``func``,
 * the raw resets keep their one-period bound, which now reaches every
   register through the ``test_mode`` bypass, so their setup check at
-  ``tt_025C_1v80`` is 4.64 ns against the ``func`` view's 0.08 ns. The test
+  ``tt_025C_1v80`` is 4.56 ns at a sharp edge against the ``func`` view's
+  0.09 ns. The test
   holds both resets high, so the check binds only a top that moves them in
   the mode.
 
