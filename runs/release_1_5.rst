@@ -273,9 +273,12 @@ us of unload, 293.64 us with the period for ``scan_en``.
 Hand-off
 --------
 
-``make handoff`` was not run in the working checkout, whose kit-update ECO
-and test-point layouts were rewritten (with the same content) after their
-sign-offs; the clean checkout below runs it.
+``make handoff-eco_mbist`` in the working checkout built the MBIST
+database's views from the released layout and sign-off's parasitics and
+passed its checks in 5 min 18 s (worst setup +0.412 ns in the views'
+sessions, idle power 13.9% at ss). The whole ``make handoff`` was not run
+there, since the kit-update ECO and test-point layouts were rewritten (with
+the same content) after their sign-offs; the clean checkout below runs it.
 
 Clean checkout
 --------------
