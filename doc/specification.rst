@@ -438,9 +438,10 @@ adds to ``scan_shift``:
 Stuck-at patterns
 ^^^^^^^^^^^^^^^^^
 
-The block's stuck-at patterns are made for the ECO database's final netlist
-by the project's pattern generator (``make atpg``, sources in ``atpg/``) and
-applied in three kinds, all with ``test_mode`` high:
+The block's stuck-at patterns are made for each ECO database's final netlist
+by the project's pattern generator (``make atpg``, ``make eco-tp-atpg`` and
+``make eco-mbist-atpg``, sources in ``atpg/``) and applied in three kinds,
+all with ``test_mode`` high:
 
 * the chain test, a flush of alternating values followed by a single one
   through all eight chains with ``scan_en`` high,
