@@ -283,10 +283,30 @@ the same content) after their sign-offs; the clean checkout below runs it.
 Clean checkout
 --------------
 
-``make signoff`` and then ``make handoff`` were started from a clean
-checkout of ``6270461``; their results are not yet recorded here. By the time
-of writing it had rebuilt the frozen, kit-update ECO and test-point databases
-to their checksums, and the frozen and kit-update ECO sign-offs passed.
+``make signoff`` from a clean checkout of ``6270461`` took 163 min 1 s and
+exited with 0. It rebuilt the frozen, kit-update ECO and test-point
+databases to their checksums and the MBIST database, its stuck-at patterns
+and its MBIST program equal to the working checkout's (SHA-256
+``0dab634ca07c``, ``42f1e8115561``, ``628086144ecd`` and ``02e6bb9c33b8``)::
+
+   SIGNOFF PASS cell_scheduler: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   8 passed, 1 listed as misses, 0 failed          (make signoff-scripts)
+   check_frozen: PASS                              (make eco-frozen-check)
+   SIGNOFF PASS cell_scheduler_eco: 31 passed; not applicable: lock, rebuilt, levels
+   6 passed, 0 listed as misses, 0 failed          (make eco)
+   6 passed, 1 listed as misses, 0 failed          (make eco-signoff-scripts)
+   check_frozen: PASS                              (make eco-tp-frozen-check)
+   SIGNOFF PASS cell_scheduler_eco_tp: 31 passed; not applicable: lock, rebuilt, levels
+   5 passed, 0 listed as misses, 0 failed          (make eco-tp-checks)
+   5 passed, 2 listed as misses, 0 failed          (make eco-tp-signoff-scripts)
+   SIGNOFF PASS cell_scheduler_eco_mbist: 31 passed; not applicable: lock, rebuilt, levels
+   5 passed, 0 listed as misses, 0 failed          (make eco-mbist-checks)
+   5 passed, 2 listed as misses, 0 failed          (make eco-mbist-signoff-scripts)
+
+The lock check has nothing to compare in a clone, which is why each count is
+one short of the working checkout's. The frozen, kit-update ECO and
+test-point sign-offs ran there with this release's bench. ``make handoff``
+followed in the same checkout; its result is recorded below when it ends.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed 22 steps in 12
 min 31 s on ``1f75a83``. Its MBIST stage, run on the rebuilt test-point
