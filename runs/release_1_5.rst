@@ -306,7 +306,11 @@ and its MBIST program equal to the working checkout's (SHA-256
 The lock check has nothing to compare in a clone, which is why each count is
 one short of the working checkout's. The frozen, kit-update ECO and
 test-point sign-offs ran there with this release's bench. ``make handoff``
-followed in the same checkout; its result is recorded below when it ends.
+in the same checkout then took 31 min 46 s and exited with 0 (19 passed, 0
+listed as misses, 0 failed): the views of the four databases, mode
+``mbist``'s among them, the patterns of the three ECO databases passed on
+their netlists with bad inputs, planted faults and proofs, and the MBIST
+program passed on its netlist with its four bad inputs.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed 22 steps in 12
 min 31 s on ``1f75a83``. Its MBIST stage, run on the rebuilt test-point
