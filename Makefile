@@ -668,13 +668,19 @@ CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv fl
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)
 
-# The README's layout picture, drawn from the final DEF with the rails and
-# straps hidden, then shrunk
-picture: $(BUILD_DIR)/final/final.gds
+# A layout picture, drawn from a final DEF with the rails and straps hidden,
+# then shrunk: layout folder, picture
+define layout_picture
 	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	ADDITIONAL_LEFS=$(VIEWS_DIR)/$(SRAM).lef DEF_FILE=$(BUILD_DIR)/final/final.def \
-	IMAGE_FILE=$(BUILD_DIR)/final/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/save_image.tcl
-	convert $(BUILD_DIR)/final/layout.png -resize 360x -colors 64 doc/layout.png
+	ADDITIONAL_LEFS=$(VIEWS_DIR)/$(SRAM).lef DEF_FILE=$(1)/final.def \
+	IMAGE_FILE=$(1)/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/save_image.tcl \
+	  > $(1)/picture.log 2>&1 || { tail -20 $(1)/picture.log; exit 1; }
+	convert $(1)/layout.png -resize 360x -colors 64 $(2)
+endef
+
+# The README's layout picture
+picture: $(BUILD_DIR)/final/final.gds
+	$(call layout_picture,$(BUILD_DIR)/final,doc/layout.png)
 
 clean:
 	rm -rf $(BUILD_DIR)

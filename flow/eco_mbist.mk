@@ -156,8 +156,9 @@ $(MBL_DIR)/buffer/buffer.odb: $(MBL_DIR)/buffer/inputs.sha256
 
 # Repair
 # The kit-update ECO's repair on the start's parasitics under the updated
-# rules (the test-point database's timing check extracts them), with estimates on the new nets: slew, load and setup in func and in
-# mbist, then hold in every mode. Each mode reads its constraints as sign-off
+# rules, which the test-point database's timing check extracts, with
+# estimates on the new nets: slew, load and setup in func and in mbist, then
+# hold in every mode. Each mode reads its constraints as sign-off
 # does. In func the flow's free test_mode would time the functional paths
 # through the collars into the test points' trees at speed, which only
 # scan_capture times; the shift paths get their hold repair in scan_shift.
@@ -314,11 +315,7 @@ eco-mbist-signoff-scripts: kit-update
 # frozen one, and the congestion of the stage's first global routing
 .PHONY: eco-mbist-pictures
 eco-mbist-pictures: $(MBL_DIR)/final/final.gds
-	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	ADDITIONAL_LEFS=$(VIEWS_DIR)/$(SRAM).lef DEF_FILE=$(MBL_DIR)/final/final.def \
-	IMAGE_FILE=$(MBL_DIR)/final/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/save_image.tcl \
-	  > $(MBL_DIR)/final/picture.log 2>&1 || { tail -20 $(MBL_DIR)/final/picture.log; exit 1; }
-	convert $(MBL_DIR)/final/layout.png -resize 360x -colors 64 runs/layout_eco_mbist_1_5.png
+	$(call layout_picture,$(MBL_DIR)/final,runs/layout_eco_mbist_1_5.png)
 	$(PYTHON) scripts/congestion_map.py $(MBL_DIR)/route/congestion.rpt --def $(MBL_DIR)/route/route.def \
 	  --macro-lef $(VIEWS_DIR)/$(SRAM).lef --title "MBIST stage, first global routing" \
 	  --output runs/congestion_eco_mbist_1_5.png
