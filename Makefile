@@ -54,6 +54,7 @@ include eco/mbist_faults.mk
 include flow/eco_tp.mk
 include flow/eco_mbist.mk
 include atpg/mbist.mk
+include flow/revb.mk
 
 .DEFAULT_GOAL := all
 
@@ -112,14 +113,20 @@ floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
 FLOORPLAN_SCRIPTS = $(wildcard flow/floorplan.py flow/macro_place.tcl flow/pdn.tcl flow/io_place.tcl \
                     flow/scan_replace.tcl)
 
+# A revision's own inputs and last floorplan step, which the frozen flow
+# leaves empty
+STAGE_INPUTS ?=
+FLOORPLAN_FINISH ?=
+
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v $(VIEWS) FORCE
-	$(call digest,$(BUILD_DIR)/synth/synth.v $(SDC_FILE) $(CONFIG) $(VIEWS) $(FLOORPLAN_SCRIPTS))
+	$(call digest,$(BUILD_DIR)/synth/synth.v $(SDC_FILE) $(CONFIG) $(VIEWS) $(FLOORPLAN_SCRIPTS) $(STAGE_INPUTS))
 
 $(BUILD_DIR)/floorplan/floorplan.odb: $(BUILD_DIR)/floorplan/inputs.sha256
 	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD_DIR)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
+	$(FLOORPLAN_FINISH)
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(@D)/floorplan.sdc
 

@@ -156,6 +156,18 @@ set ::clock_tree_built 1
 log_cmd source $::env(SCHEDULER_SDC)
 log_cmd estimate_parasitics -placement
 
+# Hold the spare flops, which the tree builder had to find free
+if {[info exists ::env(SPARE_PATTERN)]} {
+  set held 0
+  foreach inst [$::balance(block) getInsts] {
+    if {[string match $::env(SPARE_PATTERN) [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "cts_post: held $held spare flops"
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 

@@ -1,6 +1,11 @@
 # Clock root, lane gates, spines and trees
 
-source [file join [file dirname [info script]] floorplan.tcl]
+# Revision B reads its own geometry
+if {[info exists ::env(FLOORPLAN_GEOMETRY)]} {
+  source $::env(FLOORPLAN_GEOMETRY)
+} else {
+  source [file join [file dirname [info script]] floorplan.tcl]
+}
 
 set ::clock(block) [ord::get_db_block]
 set ::clock(db) [ord::get_db]

@@ -1,6 +1,11 @@
 # SRAM placement and placement regions
 
-source [file join [file dirname [info script]] floorplan.tcl]
+# Revision B reads its own geometry
+if {[info exists ::env(FLOORPLAN_GEOMETRY)]} {
+  source $::env(FLOORPLAN_GEOMETRY)
+} else {
+  source [file join [file dirname [info script]] floorplan.tcl]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,7 +22,11 @@ foreach inst [$block getInsts] {
     error "macro_place: $name is no lane's state or parameter SRAM"
   }
   lassign $::floorplan(lane$lane,$kind) x y
-  place_macro -macro_name $name -location [list $x $y] -orientation $::floorplan(orientation) -exact
+  set orientation $::floorplan(orientation)
+  if {[info exists ::floorplan($kind,orientation)]} {
+    set orientation $::floorplan($kind,orientation)
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 
   # Keep rows and cells out of the halo
@@ -27,8 +36,7 @@ foreach inst [$block getInsts] {
   set x1 [expr {double([$box xMax]) / $dbu + $halo}]
   set y1 [expr {double([$box yMax]) / $dbu + $halo}]
   create_blockage -region [list $x0 $y0 $x1 $y1]
-  puts [format "macro_place: %-34s lane %d %-5s at %8.3f %8.3f %s" $name $lane $kind $x $y \
-    $::floorplan(orientation)]
+  puts [format "macro_place: %-34s lane %d %-5s at %8.3f %8.3f %s" $name $lane $kind $x $y $orientation]
   incr placed
 }
 if {$placed != 8} {
@@ -38,6 +46,38 @@ if {$placed != 8} {
 # Keep cells out of the channels between the SRAMs
 foreach box $::floorplan(keepouts) {
   create_blockage -region $box -soft
+}
+
+# Revision B cuts the rows out of the wire lanes beside the SRAMs, so that
+# they take no cell, tap or rail
+if {[info exists ::floorplan(wire_lanes)]} {
+  set cut 0
+  foreach box $::floorplan(wire_lanes) {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach row [$block getRows] {
+      set bbox [$row getBBox]
+      if {[$bbox xMin] >= $x1 || [$bbox xMax] <= $x0 || [$bbox yMin] >= $y1 || [$bbox yMax] <= $y0} {
+        continue
+      }
+      set site [$row getSite]
+      set width [$site getWidth]
+      set name [$row getName]
+      lassign [$row getOrigin] origin_x origin_y
+      set orient [$row getOrient]
+      set left [expr {($x0 - $origin_x) / $width}]
+      set right_x [expr {$origin_x + (($x1 - $origin_x + $width - 1) / $width) * $width}]
+      set right [expr {([$bbox xMax] - $right_x) / $width}]
+      odb::dbRow_destroy $row
+      if {$left > 0} {
+        odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $width
+      }
+      if {$right > 0} {
+        odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right $width
+      }
+      incr cut
+    }
+  }
+  puts "macro_place: cut $cut rows out of the wire lanes"
 }
 
 # Cut the rows under the halos

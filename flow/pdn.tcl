@@ -1,6 +1,11 @@
 # Power grid
 
-source [file join [file dirname [info script]] floorplan.tcl]
+# Revision B reads its own geometry
+if {[info exists ::env(FLOORPLAN_GEOMETRY)]} {
+  source $::env(FLOORPLAN_GEOMETRY)
+} else {
+  source [file join [file dirname [info script]] floorplan.tcl]
+}
 
 # Supply connections
 add_global_connection -net VDD -pin_pattern {^VPWR$} -power

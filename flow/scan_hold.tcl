@@ -12,7 +12,13 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(DB_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Revision B estimates wires with the updated kit's capacitances
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Test mode constraints on the built tree

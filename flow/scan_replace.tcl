@@ -31,6 +31,10 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  # Revision B holds the registers that only the chains read until here
+  if {[info exists ::env(KEEP_REGISTERS)] && [string match $::env(KEEP_REGISTERS) $name]} {
+    $inst setDoNotTouch 0
+  }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
   foreach {pin net} $connections {

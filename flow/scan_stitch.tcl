@@ -1,6 +1,11 @@
 # Scan chain stitching
 
-source [file join [file dirname [info script]] floorplan.tcl]
+# Revision B reads its own geometry
+if {[info exists ::env(FLOORPLAN_GEOMETRY)]} {
+  source $::env(FLOORPLAN_GEOMETRY)
+} else {
+  source [file join [file dirname [info script]] floorplan.tcl]
+}
 
 set ::scan(block) [ord::get_db_block]
 set ::scan(db) [ord::get_db]
@@ -18,8 +23,13 @@ proc is_null {object} {
   return [expr {$object eq "NULL" || $object eq ""}]
 }
 
+# Revision B's spare cells stay as placed, unstitched and tied
+proc is_spare {inst} {
+  return [expr {[info exists ::env(SPARE_PATTERN)] && [string match $::env(SPARE_PATTERN) [$inst getName]]}]
+}
+
 proc is_scan_flop {inst} {
-  return [regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]
+  return [expr {[regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]] && ![is_spare $inst]}]
 }
 
 proc driver_of {net} {
@@ -152,7 +162,7 @@ proc remove_unloaded {} {
   while {$changed} {
     set changed 0
     foreach inst [$::scan(block) getInsts] {
-      if {![regexp {__(conb|buf|clkbuf|inv|clkinv|bufinv)_} [[$inst getMaster] getName]]} {
+      if {![regexp {__(conb|buf|clkbuf|inv|clkinv|bufinv)_} [[$inst getMaster] getName]] || [is_spare $inst]} {
         continue
       }
       set used 0

@@ -7,10 +7,14 @@ set block [ord::get_db_block]
 set passing {__(clkbuf|clkinv|clkinvlp|bufinv|bufbuf|buf|inv|clkdlybuf\w+|dlygate\w+|s?dlclkp)_\d+$}
 
 # Register, latch and macro clock pins in the design
+# A spare flop's clock is tied low and joins no tree.
 set clock_pins 0
+set spare_pins 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {__(s|se|e)?df[a-z]+_\d+$} $master]} {
+  if {[regexp {__(s|se|e)?df[a-z]+_\d+$} $master] && [string match spare_* [$inst getName]]} {
+    incr spare_pins
+  } elseif {[regexp {__(s|se|e)?df[a-z]+_\d+$} $master]} {
     incr clock_pins
   } elseif {[regexp {__dl(x|r)[a-z]+_\d+$} $master]} {
     incr clock_pins
@@ -19,6 +23,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock_trees: $clock_pins register and macro clock pins"
+puts "clock_trees: $spare_pins spare flop clock pins left out"
 
 # Every pin of the clock network, from the clock ports through buffers,
 # inverters and clock gates

@@ -1,0 +1,82 @@
+# Revision B
+# The patched RTL of the MBIST database synthesized and laid out anew by the
+# frozen flow's stages, on the updated kit, with its own floorplan settings
+# and spare cells. Each stage runs in a make of its own with the revision's
+# build folder and settings, so that the frozen flow's recipes serve both.
+
+REVB_DIR := $(CURDIR)/build/$(DESIGN_NAME)_revb
+REVB_CONFIG := $(CURDIR)/flow/revb/config.mk
+REVB_THREADS := 6
+REVB_ORFS_RESULTS := $(REVB_DIR)/orfs/results/sky130hd/$(DESIGN_NAME)/base
+
+# The second layout differs by its global placement seed alone
+REVB_SEED_DIR := $(CURDIR)/build/$(DESIGN_NAME)_revb_seed2
+REVB_SEED := 2
+
+# Stage: target, build folder and extra settings
+define revb_stage
+	@$(MAKE) --no-print-directory -f $(CURDIR)/Makefile $(1) REVISION_B=1 BUILD_DIR=$(2) CONFIG=$(REVB_CONFIG) \
+	  THREADS=$(REVB_THREADS) NUM_CORES=$(REVB_THREADS) RTL_FILES="$(MBIST_RTL_FILES)" $(3)
+endef
+
+REVB_STAGES := synth floorplan global_place place cts route final
+REVB_TARGETS := $(addprefix revb-,$(REVB_STAGES)) $(addprefix revb-seed-,$(REVB_STAGES))
+.PHONY: $(REVB_TARGETS)
+
+$(addprefix revb-,$(REVB_STAGES)): revb-%: $(MBIST_DESIGN) kit-update
+	$(call revb_stage,$*,$(REVB_DIR))
+
+$(addprefix revb-seed-,$(REVB_STAGES)): revb-seed-%: $(MBIST_DESIGN) kit-update
+	$(call revb_stage,$*,$(REVB_SEED_DIR),GLOBAL_PLACEMENT_ARGS="-random_seed $(REVB_SEED)")
+
+# Settings of the stages, read in the revision's own make only
+ifdef REVISION_B
+FLOORPLAN_GEOMETRY ?= $(CURDIR)/flow/revb/floorplan.tcl
+
+# Floorplan: the spare cells go in after the power grid, before global
+# placement
+STAGE_INPUTS = $(FLOORPLAN_GEOMETRY) $(CURDIR)/flow/keep_registers.tcl $(CURDIR)/flow/spare_cells.tcl $(KIT_BANNED_CELLS) $(KIT_SET_RC)
+
+define FLOORPLAN_FINISH
+DB_FILE=$(ORFS_RESULTS)/2_floorplan.odb OUT_DB=$(ORFS_RESULTS)/2_floorplan.odb SPARE_LIST=$(@D)/spares.tsv \
+	FLOORPLAN_GEOMETRY=$(FLOORPLAN_GEOMETRY) BANNED_CELLS=$(KIT_BANNED_CELLS) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" $(LAYOUT_SHELL) flow/spare_cells.tcl > $(@D)/spare_cells.log 2>&1 \
+	  || { tail -20 $(@D)/spare_cells.log; exit 1; }
+	grep '^spare_cells: .* spare cells' $(@D)/spare_cells.log
+endef
+
+endif
+
+# Timing and clock trees of a revision B layout under the updated rules, in
+# all four modes, with at least 0.4 ns of setup at ss: target prefix, folder
+REVB_MODES := func scan_shift scan_capture mbist
+REVB_SDC_FILES := $(foreach mode,$(REVB_MODES),$(ECO_SDC_$(mode)))
+REVB_SETUP_AIM := 0.4
+
+define revb_layout_checks
+.PHONY: $(1)-timing $(1)-clocks $(1)-overflow
+$(1)-timing: $(2)/final/timing.rpt
+
+$(2)/final/timing.inputs.sha256: $(1)-final FORCE
+	$$(call digest,$(2)/final/final.def $$(ECO_KIT) $$(REVB_SDC_FILES) flow/eco/timing.tcl \
+	  scripts/extract_parasitics.tcl,$$(REVB_SETUP_AIM))
+
+$(2)/final/timing.rpt: private ECO_SETUP_AIM := $$(REVB_SETUP_AIM)
+$(2)/final/timing.rpt: private ECO_MODES := $$(REVB_MODES)
+$(2)/final/timing.rpt: private THREADS := $$(REVB_THREADS)
+$(2)/final/timing.rpt: $(2)/final/timing.inputs.sha256
+	$$(call eco_timing,$$(@D),$(2)/final/final.odb,$(2)/final/final.def,1)
+
+$(1)-clocks: $(2)/final/timing.rpt
+	@$$(PYTHON) scripts/check_clock_trees.py --def $(2)/final/final.def --spef-dir $(2)/final \
+	  --build-dir $(2)/final/clocks > $(2)/final/clocks.rpt 2>&1; status=$$$$?; \
+	cat $(2)/final/clocks.rpt; test $$$$status -eq 0
+	@! grep 'margin to 3.3 ns -' $(2)/final/clocks.rpt || { echo "revb: a tree is over 3.3 ns"; exit 1; }
+
+# The last global routing pass must end without overflow
+$(1)-overflow: $(1)-final
+	$$(PYTHON) tools/check_route_log.py $(2)/orfs/logs/sky130hd/$$(DESIGN_NAME)/base/5_1_grt.log
+endef
+
+$(eval $(call revb_layout_checks,revb,$(REVB_DIR)))
+$(eval $(call revb_layout_checks,revb-seed,$(REVB_SEED_DIR)))
