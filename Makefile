@@ -260,6 +260,7 @@ signoff: $(BUILD_DIR)/final/final.gds
 	$(MAKE) --no-print-directory eco-tp-checks || status=1; \
 	$(MAKE) --no-print-directory eco-tp-signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-layout eco-mbist-synth || status=1; \
+	$(MAKE) --no-print-directory eco-mbist-frozen-check || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-atpg eco-mbist-program || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_eco_mbist.toml || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-checks || status=1; \
@@ -666,11 +667,12 @@ flow-checks:
 # and RTL proof need no layout; the test-point stage then runs on the
 # rebuilt ECO database, with its changed shares, and must equal release 1.4's.
 # The memory self-test's RTL proof and fault testbench need no layout; its
-# stage then runs on the rebuilt test-point database, with its checks.
+# stage then runs on the rebuilt test-point database, with its checks, and
+# must equal release 1.5's.
 CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check \
            eco-frozen-check pins-frozen signoff-pins-bad-inputs eco-tp-bench eco-tp-equiv-rtl eco-tp-layout \
            eco-tp-check eco-tp-frozen-check eco-mbist-equiv-rtl eco-mbist-faults eco-mbist-layout eco-mbist-check \
-           eco-mbist-observe-check
+           eco-mbist-frozen-check eco-mbist-observe-check
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)

@@ -319,3 +319,17 @@ eco-mbist-pictures: $(MBL_DIR)/final/final.gds
 	$(PYTHON) scripts/congestion_map.py $(MBL_DIR)/route/congestion.rpt --def $(MBL_DIR)/route/route.def \
 	  --macro-lef $(VIEWS_DIR)/$(SRAM).lef --title "MBIST stage, first global routing" \
 	  --output runs/congestion_eco_mbist_1_5.png
+
+# Released MBIST database
+# The MBIST stage rebuilt from the test-point database must equal the MBIST
+# database of release 1.5, whose checksums flow/eco_mbist.sha256 holds.
+MBL_SUMS_ARGS = --sums flow/eco_mbist.sha256 --dir $(MBL_DIR)/final --database "MBIST database" \
+                --target eco-mbist-frozen-check
+
+.PHONY: eco-mbist-frozen-check eco-mbist-record
+eco-mbist-frozen-check: $(MBL_DIR)/final/final.gds
+	$(PYTHON) scripts/check_frozen.py $(MBL_SUMS_ARGS)
+
+eco-mbist-record: $(MBL_DIR)/final/final.gds
+	$(PYTHON) scripts/check_frozen.py $(MBL_SUMS_ARGS) --built-by "the MBIST stage on the test-point database" \
+	  --record $(ECO_RECORD_COMMIT)
