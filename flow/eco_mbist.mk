@@ -162,22 +162,6 @@ $(MBL_DIR)/buffer/buffer.odb: $(MBL_DIR)/buffer/inputs.sha256
 # does. In func the flow's free test_mode would time the functional paths
 # through the collars into the test points' trees at speed, which only
 # scan_capture times; the shift paths get their hold repair in scan_shift.
-# Run in turn: database, folder, parasitics folder, settings.
-define mbist_repair
-	@for entry in func=$(1) scan_shift=$(2)/repair_func.odb scan_capture=$(2)/repair_scan_shift.odb \
-	              mbist=$(2)/repair_scan_capture.odb; do \
-	  mode=$${entry%%=*}; input=$${entry#*=}; \
-	  case $$mode in func) sdc=$(ECO_SDC_func);; scan_shift) sdc=$(ECO_SDC_scan_shift);; \
-	    scan_capture) sdc=$(ECO_SDC_scan_capture);; *) sdc=$(ECO_SDC_mbist);; esac; \
-	  echo "eco_mbist: repair in $$mode"; \
-	  $(MBL_REPAIR_ENV) SPEF_DIR=$(3) CHANGES_FILE=$(2)/changes.txt $(4) SIGNOFF_MODE=$$mode \
-	  DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc \
-	  OUT_DB=$(2)/repair_$$mode.odb $(LAYOUT_SHELL) flow/eco/repair.tcl > $(2)/repair_$$mode.log 2>&1 \
-	    || { tail -20 $(2)/repair_$$mode.log; exit 1; }; \
-	  grep '^repair:' $(2)/repair_$$mode.log; \
-	done
-	cp $(2)/repair_mbist.odb $(2)/repair.odb
-endef
 
 eco-mbist-repair: $(MBL_DIR)/repair/repair.odb
 
@@ -188,7 +172,8 @@ $(MBL_DIR)/repair/inputs.sha256: $(MBL_DIR)/buffer/buffer.odb $(TP_DIR)/final/ti
 
 $(MBL_DIR)/repair/repair.odb: $(MBL_DIR)/repair/inputs.sha256
 	rm -f $(@D)/changes.txt
-	$(call mbist_repair,$(MBL_DIR)/buffer/buffer.odb,$(@D),$(MBL_START_DIR))
+	$(call mode_repair,$(MBL_DIR)/buffer/buffer.odb,$(@D),$(MBL_START_DIR),$(MBL_REPAIR_ENV) SIGNOFF_MODE=$$mode,\
+	  $(MBL_MODES),eco_mbist)
 
 # Route
 MBL_ROUTE_INPUTS = $(MBL_DIR)/start/connections.txt $(CONFIG) $(VIEWS) flow/eco/route.tcl flow/eco/cells.tcl \
@@ -215,7 +200,8 @@ $(MBL_DIR)/fix/repair.odb: $(MBL_DIR)/fix/inputs.sha256
 	$(call eco_extract,$(@D),$(MBL_DIR)/route/route.def)
 	DB_FILE=$(MBL_DIR)/route/route.odb OUT_DB=$(@D)/unfilled.odb $(LAYOUT_SHELL) flow/eco_tp/unfill.tcl \
 	  > $(@D)/unfill.log 2>&1 || { tail -20 $(@D)/unfill.log; exit 1; }
-	$(call mbist_repair,$(@D)/unfilled.odb,$(@D),$(@D),SLEW_MARGIN=$(MBL_FIX_SLEW_MARGIN) CAP_MARGIN=$(MBL_FIX_CAP_MARGIN))
+	$(call mode_repair,$(@D)/unfilled.odb,$(@D),$(@D),$(MBL_REPAIR_ENV) SLEW_MARGIN=$(MBL_FIX_SLEW_MARGIN) \
+	  CAP_MARGIN=$(MBL_FIX_CAP_MARGIN) SIGNOFF_MODE=$$mode,$(MBL_MODES),eco_mbist)
 
 # Final database, with the GDS merged as the flow's final stage merges it
 $(MBL_DIR)/final/inputs.sha256: $(MBL_DIR)/fix/repair.odb FORCE

@@ -103,19 +103,26 @@ $(TP_DIR)/repair/inputs.sha256: $(TP_DIR)/buffer/buffer.odb $(ECO_DIR)/final/tim
 	  flow/eco/repair.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
 	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN))
 
+# Repair in each mode in turn, each on the database of the mode before, and
+# keep the last as repair.odb: database, folder, parasitics folder,
+# environment, modes, stage name and the words that end its progress lines
+define mode_repair
+	@input=$(1); \
+	for entry in $(foreach mode,$(5),$(mode)=$(ECO_SDC_$(mode))); do \
+	  mode=$${entry%%=*}; sdc=$${entry#*=}; \
+	  echo "$(6): repair in $$mode$(if $(7), $(7))"; \
+	  $(4) SPEF_DIR=$(3) CHANGES_FILE=$(2)/changes.txt DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc \
+	  OUT_DB=$(2)/repair_$$mode.odb $(LAYOUT_SHELL) flow/eco/repair.tcl > $(2)/repair_$$mode.log 2>&1 \
+	    || { tail -20 $(2)/repair_$$mode.log; exit 1; }; \
+	  input=$(2)/repair_$$mode.odb; \
+	  grep '^repair:' $(2)/repair_$$mode.log; \
+	done
+	cp $(2)/repair_$(lastword $(5)).odb $(2)/repair.odb
+endef
+
 $(TP_DIR)/repair/repair.odb: $(TP_DIR)/repair/inputs.sha256
 	rm -f $(@D)/changes.txt
-	@for entry in func=$(TP_DIR)/buffer/buffer.odb scan_shift=$(@D)/repair_func.odb \
-	              scan_capture=$(@D)/repair_scan_shift.odb; do \
-	  mode=$${entry%%=*}; input=$${entry#*=}; \
-	  case $$mode in func) sdc=$(ECO_SDC_func);; scan_shift) sdc=$(ECO_SDC_scan_shift);; *) sdc=$(ECO_SDC_scan_capture);; esac; \
-	  echo "eco_tp: repair in $$mode"; \
-	  $(TP_REPAIR_ENV) DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc OUT_DB=$(@D)/repair_$$mode.odb \
-	    $(LAYOUT_SHELL) flow/eco/repair.tcl > $(@D)/repair_$$mode.log 2>&1 \
-	    || { tail -20 $(@D)/repair_$$mode.log; exit 1; }; \
-	  grep '^repair:' $(@D)/repair_$$mode.log; \
-	done
-	cp $(@D)/repair_scan_capture.odb $@
+	$(call mode_repair,$(TP_DIR)/buffer/buffer.odb,$(@D),$(TP_START_DIR),$(TP_REPAIR_ENV),$(ECO_MODES),eco_tp)
 
 # Route
 # The touched nets again, fill and supplies. route_stage takes the database,
@@ -166,17 +173,7 @@ $(TP_DIR)/fix/repair.odb: $(TP_DIR)/fix/inputs.sha256
 	$(call eco_extract,$(@D),$(TP_DIR)/route/route.def)
 	DB_FILE=$(TP_DIR)/route/route.odb OUT_DB=$(@D)/unfilled.odb $(LAYOUT_SHELL) flow/eco_tp/unfill.tcl \
 	  > $(@D)/unfill.log 2>&1 || { tail -20 $(@D)/unfill.log; exit 1; }
-	@for entry in func=$(@D)/unfilled.odb scan_shift=$(@D)/repair_func.odb \
-	              scan_capture=$(@D)/repair_scan_shift.odb; do \
-	  mode=$${entry%%=*}; input=$${entry#*=}; \
-	  case $$mode in func) sdc=$(ECO_SDC_func);; scan_shift) sdc=$(ECO_SDC_scan_shift);; *) sdc=$(ECO_SDC_scan_capture);; esac; \
-	  echo "eco_tp: repair in $$mode on the routed layout"; \
-	  $(TP_REPAIR_ENV) SPEF_DIR=$(@D) CHANGES_FILE=$(@D)/changes.txt DB_FILE=$$input ECO_MODE=$$mode SDC_FILE=$$sdc \
-	  OUT_DB=$(@D)/repair_$$mode.odb $(LAYOUT_SHELL) flow/eco/repair.tcl > $(@D)/repair_$$mode.log 2>&1 \
-	    || { tail -20 $(@D)/repair_$$mode.log; exit 1; }; \
-	  grep '^repair:' $(@D)/repair_$$mode.log; \
-	done
-	cp $(@D)/repair_scan_capture.odb $@
+	$(call mode_repair,$(@D)/unfilled.odb,$(@D),$(@D),$(TP_REPAIR_ENV),$(ECO_MODES),eco_tp,on the routed layout)
 
 # Final database, with the GDS merged as the flow's final stage merges it
 $(TP_DIR)/final/inputs.sha256: $(TP_DIR)/fix/repair.odb FORCE
