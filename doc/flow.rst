@@ -355,7 +355,9 @@ test-point stage's: at most two new flops a leaf, each by its leaf's driver.
 A new flop's reset comes from the branch of the reset tree with the fewest
 buffers behind it within reach, since in the test modes the raw reset is
 bounded to one core period over long buffer chains. The flops are stitched
-into the chains by the least detour, up to an even share each.
+into the chains by the least detour, up to an even share each. Both insert
+scripts take the ``scan_en`` choice, the chain trace and the stitching from
+``flow/eco/chains.tcl``.
 
 The buffer stage repairs setup too, because the repair after it reads the
 start's parasitics, which do not cover the new nets, and the sequencers'

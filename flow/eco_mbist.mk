@@ -105,7 +105,7 @@ eco-mbist-insert: $(MBL_DIR)/insert/insert.odb
 
 $(MBL_DIR)/insert/inputs.sha256: $(MBL_DIR)/start/count.odb $(MBL_UNIT_FILES) $(MBL_DIR)/insert/connections.txt FORCE
 	$(call digest,$< $(MBL_UNIT_FILES) $(MBL_DIR)/insert/connections.txt flow/floorplan.tcl $(KIT_BANNED_CELLS) \
-	  flow/eco_mbist/insert.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
+	  flow/eco_mbist/insert.tcl flow/eco/chains.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
 	  $(MBL_LEAF_NEW_FLOPS) $(MBL_ANCHOR_WEIGHT) $(MBL_MACRO_WEIGHT) $(MBL_WIDE_NET) $(MBL_PIN_BAND) $(MBL_INSERT_PADDING))
 
 $(MBL_DIR)/insert/insert.odb: $(MBL_DIR)/insert/inputs.sha256

@@ -57,14 +57,15 @@ TP_SPLIT_LEAVES := $(foreach leaf,13 14 15 16 17 18 19,clknet_leaf_$(leaf)_clk_s
 
 eco-tp-insert: $(TP_DIR)/insert/insert.odb
 
-$(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt: $(TP_DIR)/insert/%.txt: scripts/test_point_cells.py eco-tp-cells
+$(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt: $(TP_DIR)/insert/%.txt: scripts/test_point_cells.py \
+  scripts/eco_cells.py eco-tp-cells
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/test_point_cells.py $(TP_CELLS_$*) --output $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TP_DIR)/insert/inputs.sha256: $(TP_DIR)/start/count.odb $(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt FORCE
 	$(call digest,$< $(TP_DIR)/insert/state.txt $(TP_DIR)/insert/param.txt flow/floorplan.tcl $(KIT_BANNED_CELLS) \
-	  flow/eco_tp/insert.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
+	  flow/eco_tp/insert.tcl flow/eco/chains.tcl flow/eco/cells.tcl flow/tie_padding.tcl,\
 	  $(TP_TAPS_state) / $(TP_TAPS_param) / $(TP_TEST_MODE_BUFFER) / $(TP_SPLIT_LEAVES) / $(TP_LEAF_NEW_FLOPS) / $(TP_TAP_WEIGHT))
 
 $(TP_DIR)/insert/insert.odb: $(TP_DIR)/insert/inputs.sha256
