@@ -384,3 +384,111 @@ After an RTL change that a report, a review or a failing test calls for, run
 ``python3 flow/floorplan.py --from-netlist`` and commit ``flow/floorplan.mk``
 and ``flow/floorplan.tcl`` with the change that caused them. ``--cell-area``
 plans a core for a given standard-cell area before any netlist exists.
+
+Revision B
+----------
+
+Revision B keeps the frozen outline, pins, power grid and SRAM places, and
+changes the floorplan round the parameter SRAMs and beside the state SRAMs.
+``flow/revb_floorplan.py`` plans it with the frozen generator's sizes and
+writes ``flow/revb/floorplan.tcl``, which the layout hooks read in place of
+``flow/floorplan.tcl`` when ``FLOORPLAN_GEOMETRY`` names it. The file is
+generated and committed. After a change to the generator, run ``python3
+flow/revb_floorplan.py`` and commit the file with the change. The frozen
+floorplan is unaffected.
+
+SRAM orientation
+~~~~~~~~~~~~~~~~
+
+The state SRAMs stay in R0. The parameter SRAMs are placed at the same
+origins mirrored about their vertical axis (MY), which moves their side pins
+to the other edge.
+
+====================================== ========== ===========================
+Parameter SRAM pins                    Edge in R0 Edge in MY, facing
+====================================== ========== ===========================
+port 0 address bits 1 to 7, chip       west       east, the tree strip
+select, write enable (28 to 171 um
+above the origin)
+port 1 chip select, address bits 1     east       west, the channel
+to 3
+port 0 data, mask and clock            bottom     bottom, in mirrored order
+port 1 data, clock and address bit 0   top        top, in mirrored order
+port 1 address bits 4 to 7             bottom     bottom, in mirrored order
+====================================== ========== ===========================
+
+In R0 the parameter SRAM's port 0 side pins lie in the channel between the
+lane's SRAMs. Their drivers must stand near them, and rows for those drivers
+would have put rows back into the channel that release 1.3 cleared (design
+review, finding B3). Mirrored, the channel carries only the port 1 side pins
+of both SRAMs, the state SRAM's on its east edge and the parameter SRAM's on
+its west edge, and it keeps no rows. ``flow/macro_place.tcl`` prints each
+SRAM's orientation in the floorplan log.
+
+Rows at the port 0 pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The logic at the parameter SRAM's port 0 pins belongs to the lane, so the
+lane's placement region takes 120 um of rows east of each parameter SRAM's
+halo from the tree strip (x = 1292.48 to 1412.48 um). The rows reach from the
+band's bottom to 200 um above the SRAM's origin, 29 um above the highest of
+those pins. The 20 um clock column steps east beside them. Beside the rows
+the tree region starts at x = 1432.48 um, and above them it spans the whole
+strip from x = 1312.48 to 1732.48 um.
+
+==== ============================== ===============================
+Lane Rows and narrow tree region,   Full-width tree region, y (um)
+     y (um)
+==== ============================== ===============================
+0    1832.84 to 2191.04             2191.04 to 2424.40
+1    1226.28 to 1589.92             1589.92 to 1822.84
+2    619.72 to 983.36               983.36 to 1216.28
+3    18.16 to 368.64                368.64 to 609.72
+==== ============================== ===============================
+
+Every other region is as in the frozen floorplan. The lane regions start at
+x = 212.64 um, and the decoder's region covers x = 19.20 to 182.64 um and
+y = 469.72 to 1672.84 um.
+
+Wire lane beside the state SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 30 um between the decoder's region and the state SRAMs' halos (x =
+182.64 to 212.64 um) carries the wires to the state SRAMs' west-edge pins
+and those between the decoder and the lanes. On the first trial of revision
+B it still had rows, and the flow legalized 640 repair and buffer cells in it
+beside the two middle lanes. Global routing then ended 19 tracks over
+capacity at the west end of lane 1's logic strip. ``flow/macro_place.tcl``
+therefore cuts every row out of that lane over the core's height and prints
+the number of row pieces that it cut. The overflow of both layouts without
+those rows is in the run record of release 1.6.
+
+Spare cell sites
+~~~~~~~~~~~~~~~~
+
+The generator names one site for each of the 36 spare groups. Along each
+logic strip the four sites stand at an even pitch of 269.96 um (x = 347.62,
+617.58, 887.54 and 1157.50 um), halfway between the band's bottom and the
+SRAMs' halos. Above the SRAMs each site stands over an SRAM's centre (x =
+462.53 and 1042.59 um), halfway between the halos and the band's top. The two
+tree sites stand at x = 1522.48 um, at a quarter and three quarters of the
+height of the tree region's upper part. The decoder's four sites stand on
+its centre line (x = 100.92 um), at y = 620.11, 920.89, 1221.67 and
+1522.45 um.
+
+==== ============================== ============ ============ ================
+Lane Groups                         Logic strip  Above the    Tree strip
+                                    y (um)       SRAMs y (um) y (um)
+==== ============================== ============ ============ ================
+0    ``spare_000`` to ``spare_007`` 1904.44      2416.47      2249.38, 2366.06
+1    ``spare_008`` to ``spare_015`` 1300.60      1812.63      1648.15, 1764.61
+2    ``spare_016`` to ``spare_023`` 694.04       1206.07      1041.59, 1158.05
+3    ``spare_024`` to ``spare_031`` 83.40        595.43       428.91, 549.45
+==== ============================== ============ ============ ================
+
+The decoder's groups are ``spare_032`` to ``spare_035``, from south to
+north. ``flow/spare_cells.tcl`` starts each group half its width west of its
+site, in the nearest row that holds it whole, and moves its cells past the
+tap cells already placed. It prints where each group starts, and its list
+(``floorplan/spares.tsv`` in the build folder) gives every spare's master,
+origin and orientation.

@@ -431,3 +431,143 @@ met4) on the left and the horizontal ones on the right: white under 60%,
 yellow to 90%, orange to 99%, red when full, purple over capacity and grey
 where the layer offers no track. ``make eco-channel-usage`` does the same on
 the ECO's routed database.
+
+Revision B
+----------
+
+Revision B lays out the MBIST database's patched RTL anew with the frozen
+flow's stages, on the updated kit, with its own floorplan and spare cells.
+``flow/revb.mk`` runs each stage in a make of its own, with the build folder
+``build/cell_scheduler_revb/``, the settings in ``flow/revb/config.mk`` and
+six threads, so that the frozen flow's recipes serve both. The frozen scripts
+change only behind settings that the frozen flow leaves unset, so the frozen
+database keeps its checksums.
+
+Running revision B
+~~~~~~~~~~~~~~~~~~
+
+You run a stage with ``make revb-STAGE``, where STAGE is ``synth``,
+``floorplan``, ``global_place``, ``place``, ``cts``, ``route`` or ``final``.
+Each target first makes the kit update's files and the patched RTL, which the
+MBIST stage writes. ``make revb-seed-STAGE`` builds the second layout in
+``build/cell_scheduler_revb_seed2/``, which differs only by global placement
+seed 2.
+
+Settings
+~~~~~~~~
+
+================== ============================ ==============================================
+Stage              Setting                      Effect
+================== ============================ ==============================================
+every stage        ``DONT_USE_CELLS``,          the platform's list and the kit update's
+                   ``BANNED_CELLS``             barred cells, never picked
+every stage        ``LAYER_PARASITICS_FILE``    the kit update's layer RC, in every estimate
+every stage        ``CORNERS``                  slow, typical and fast, since the clock tree
+                                                hook judges slew at tt
+floorplan          ``PRE_FLOORPLAN_TCL``,       ``flow/keep_registers.tcl`` holds the
+                   ``KEEP_REGISTERS``           registers that match
+                                                ``*u_test_points.observe*`` through the
+                                                removal of dead logic
+floorplan          ``FLOORPLAN_GEOMETRY``       ``flow/revb/floorplan.tcl`` in place of the
+                                                frozen geometry, for SRAM placement, the
+                                                grid, scan stitching and the clock spines
+floorplan          ``FLOORPLAN_FINISH``         ``flow/spare_cells.tcl`` after the power grid,
+                                                with its list in ``floorplan/spares.tsv``
+global placement   ``SPARE_PATTERN``            ``spare_*``, which scan stitching, its removal
+to route                                        of unloaded cells and the ``scan_en`` tree
+                                                leave alone, and which ``flow/cts_post.tcl``
+                                                holds after the clock tree
+clock tree         ``CTS_ARGS``                 leaves of at most 30 sinks within 80 um, at
+                                                most 600 um between tree cells, ``clkbuf_16``,
+                                                ``clkinv_16`` and ``clkbuf_8``
+clock tree         ``CLOCK_SLEW_AIM``,          0.135 ns and 3.3 ns, the hook's bounds on
+                   ``CLOCK_INSERTION_LIMIT``    each trial build
+clock tree stage   ``SCAN_HOLD_SETTINGS``       the updated layer RC and ``KEEP_SCAN_HOLD``
+(scan hold)                                     for ``flow/scan_hold.tcl``
+================== ============================ ==============================================
+
+The frozen flow's clusters of 40 sinks left 137 ps at tt on a leaf of the
+decoder's tree on the first trial, so revision B's leaves take at most 30.
+
+Clock trees
+~~~~~~~~~~~
+
+With ``CLOCK_SLEW_AIM`` set, the clock tree hook builds each tree three
+times (as set, without regard to the data paths and without inverters), and
+every build keeps the leaf bounds above. The frozen flow's trials (1000 um
+between cells, clusters of 30) are left out, because their settings override
+those bounds, and builds with larger clusters and longer wires had met
+latency at 140 ps of leaf slew. A build counts only when its worst
+clock-pin slew at tt, on the placement estimate with the updated
+capacitances, is within the aim and its latest register is under the
+insertion limit. Of the builds that count, the one that reaches its latest
+register first stays. If no build of a tree counts, the clock tree stage
+stops. The hook prints each trial's latest register and worst slew at tt in
+the clock tree stage's log (``4_1_cts.log``), with ``over the aim`` on a
+build that does not count.
+
+The spare flops take no part in the trees. Their clock pins are tied, and
+``flow/cts_post.tcl`` holds them once the trees are built.
+
+Scan hold
+~~~~~~~~~
+
+``KEEP_SCAN_HOLD`` makes ``flow/scan_hold.tcl`` hold every cell that its
+repair added or resized, in both test modes, and print the count. Without
+it, the ``func`` repair after global routing sized a delay cell on
+``scan_en`` up to a ``buf_6`` on the first trial and left capture hold
+0.16 ns short at ff on the routed layout.
+
+Checks
+~~~~~~
+
+The checks read the routed layout of ``build/cell_scheduler_revb/``. The
+``revb-seed-`` forms of ``timing``, ``clocks`` and ``overflow`` run the same
+checks on the second layout.
+
+============================ =====================================================================
+Target                       Check
+============================ =====================================================================
+``revb-timing``              every mode at every corner on parasitics extracted with the
+                             updated rules, with setup judged at ss against 0.4 ns
+                             (``final/timing.rpt``)
+``revb-clocks``              insertion and skew of every tree at every corner on those
+                             parasitics, failing on any tree over 3.3 ns (``final/clocks.rpt``)
+``revb-overflow``            the last global routing pass ends without overflow
+``revb-barred``              no instance of a barred cell in the routed netlist
+``revb-spares``              ``scripts/check_spares.py`` on the routed DEF and netlist against
+                             the floorplan's list, writing ``final/spares.rpt`` and, when it
+                             passes, the hand-off list ``final/spares.txt``
+``revb-spares-bad-inputs``   the spare check on 15 bad layouts written by
+                             ``tests/test_check_spares.py``, each of which must fail with its
+                             own finding, and on a good one that must pass
+``revb-equiv``               the spare check, then the routed netlist without its spares
+                             (``scripts/drop_spares.py``) proved against the patched RTL with
+                             ``test_mode`` free, ``scan_en`` low and every register paired
+``revb-equiv-bad``           the same proof on a copy with one collar multiplexer's data
+                             inputs swapped, which must differ
+``revb-equiv-place``         the same proof on the netlist after global placement and scan
+                             stitching, after the spare check on that layout
+============================ =====================================================================
+
+``scripts/drop_spares.py`` refuses a netlist in which a spare is read, so
+the proof never hides a connection to a spare. The channel usage after
+revision B's global routing comes from the same target as the frozen
+layout's:
+
+.. code-block:: sh
+
+   make channel-usage \
+       CHANNEL_DB=build/cell_scheduler_revb/orfs/results/sky130hd/cell_scheduler/base/5_1_grt.odb \
+       CHANNEL_DIR=build/cell_scheduler_revb/channel_usage
+
+CI and sign-off
+~~~~~~~~~~~~~~~
+
+CI runs revision B through global placement and scan stitching with
+``revb-ci-place``, then holds the placed layout to revision B's own
+floorplan and scan settings (``revb-floorplan-check``), runs sign-off's
+early check on its DEF (``revb-early``) and proves the placed netlist
+(``revb-equiv-place``). Routing and sign-off run in ``make signoff``, which
+builds revision B beside the ECO databases and signs it off with
+``signoff/cell_scheduler_revb.toml``.

@@ -1173,3 +1173,214 @@ registers are off: with ``test_mode`` high their gates open every macro input
 into their trees at speed, but nothing reads them outside a scan unload, and
 ``make eco-mbist-observe-check`` proves on the routed netlist that they reach
 only scan inputs and the chains' ``scan_out`` gates.
+
+Revision B
+----------
+
+Revision B is the released function laid out anew from RTL on the updated
+kit, with spare cells for later metal-only fixes. The MBIST database carries
+three functional ECOs on the frozen layout (the kit update, the test points
+and the memory self-test). Revision B folds them into a new layout for the
+next full-layer tape-out, and it becomes the database that chip integration
+takes. Its configuration is ``cell_scheduler_revb``, with top module
+``cell_scheduler``.
+
+Design and test
+~~~~~~~~~~~~~~~
+
+The function, the ports, the four modes (``func``, ``scan_shift``,
+``scan_capture`` and ``mbist``), the clocks (``clk``, ``ref_clk``,
+``scan_clk`` and ``scan_ref_clk``), the constraint files and the test
+procedures (the scan patterns and the MBIST program) are those of the MBIST
+database. The pattern file and the tester's MBIST program are written again
+for revision B's netlist by the same rules.
+
+The RTL is the frozen RTL with the patches of the test points and of the
+memory self-test, which make applies to a copy as the MBIST stage does, so
+no second copy of the RTL is committed. No third patch is needed. Only the
+scan chains read the 56 observe registers of the test points, and the chains
+are stitched after global placement, so the floorplan's removal of dead
+logic would take the registers out with their XOR trees (802 instances on
+the first trial). A floorplan hook holds them through that step instead, and
+the scan flop swap, which rebuilds every register, releases the hold.
+
+Kit
+~~~
+
+Revision B is built on the updated kit (section Kit update). Synthesis and
+every layout step that picks a cell leave the kit update's barred cells
+unused, besides the platform's own don't-use list. Every estimate of the
+flow uses the updated wire capacitances, and the flow's own timing and
+sign-off extract with the updated rules at every corner. The routed netlist
+must hold no instance of a barred cell.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the signal pins (position, layer and order) and the met5 supply
+pins are those of release 1.2, and the SRAMs stand at the frozen places. The
+state SRAMs are placed in R0. The parameter SRAMs are mirrored about their
+vertical axis (MY), so that their port 0 address bits 1 to 7, chip select
+and write enable, on the west edge in R0, face east toward the tree strip,
+and their port 1 chip select and address bits 1 to 3 face the channel. The
+channel between a lane's SRAMs keeps no rows, as since release 1.3, and
+carries only the two SRAMs' port 1 side pins. The rows for the logic at the
+parameter SRAM's port 0 pins are taken from the tree strip, and the wire
+lane between the decoder's region and the state SRAMs has no rows. The
+floorplan document gives the geometry.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 36 groups of 12 spare cells, 432 instances or about 1% of
+the placed cells. Every group holds the same cells, named
+``spare_NNN_ROLE`` with NNN the group from 000 to 035.
+
+================ ================================ ===== ==========================
+Role             Cell (``sky130_fd_sc_hd__``)     Count Function
+================ ================================ ===== ==========================
+``nand0``,       ``nand2_2``                      2     2-input NAND
+``nand1``
+``nor0``,        ``nor2_2``                       2     2-input NOR
+``nor1``
+``aoi``          ``a21oi_2``                      1     AND-OR-invert
+``oai``          ``o21ai_2``                      1     OR-AND-invert
+``mux``          ``mux2_2``                       1     2:1 multiplexer
+``inv0``,        ``inv_2``                        2     inverter
+``inv1``
+``buf``          ``buf_2``                        1     buffer
+``flop``         ``sdfrtp_1``                     1     scan flop with reset
+``tie``          ``conb_1``                       1     tie cell of the group
+================ ================================ ===== ==========================
+
+No spare is a barred cell, and the spare step stops if one is. Every input
+of a spare, the flop's ``CLK``, ``D``, ``SCD`` and ``SCE`` included, is on
+its group's low tie net (``spare_NNN_lo``, the tie cell's ``LO``), except
+the flop's ``RESET_B``, which is on the high one (``spare_NNN_hi``). Every
+output is open.
+
+The groups are placed after the power grid and before global placement, each
+in one row and fixed, with a free site on each side of the tie cell. Each
+lane has four along its logic strip, one in the rows above each SRAM and two
+in its tree strip, and the decoder's region has four. The logic spares and
+the tie nets are held (do not touch) from then on. The spare flop is held
+after the clock tree, because the tree builder refuses a held flop. Scan
+stitching puts no spare flop on a chain, and neither its removal of
+unloaded cells nor the ``scan_en`` tree nor any repair touches a spare.
+
+The routed layout must show every listed spare at its master, origin and
+orientation, fixed, with its pins on its own group's tie nets in both the DEF
+and the netlist, nothing reading any spare output, no other pin on a tie net
+and no spare that the list lacks. Only then is the hand-off list written,
+with each spare's coordinates. The equivalence proof takes the spares out
+after that check, the clock tree checks leave out the spare flops' clock
+pins, and the stuck-at figures class every fault on a spare as tied or
+unused, so that none stays in the test-coverage denominator.
+
+Using a spare in a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix keeps the base layers as taped out, so every cell keeps its
+place and the fix changes only metal and vias. To use a spare:
+
+#. Pick the nearest group in the hand-off list that has the function you
+   need.
+#. Cut each input that the fix uses from the tie net, and connect the fix's
+   nets to those inputs and to the output in metal and vias. An input that
+   the fix does not use stays tied.
+#. For the flop, take ``CLK`` from a nearby leaf of its lane's clock tree and
+   ``RESET_B`` from the reset net, and check hold at the flop and the leaf's
+   slew with the added sink.
+
+Scan and clock trees
+~~~~~~~~~~~~~~~~~~~~
+
+The flops are stitched into eight chains by location after global placement,
+as in the frozen flow, with the MBIST and observe registers among them
+(9,641 flops in chains of 1,204 to 1,210 on the first trial) and the lock-up
+latch kept.
+
+The frozen clock structure is built anew: the root and the four lane clock
+gates by the ``clk`` pin and the spines to the bands. The trees aim at the
+clock-pin slew target at tt (section Targets below) by bounds on their
+leaves (flow document, section Revision B). Every trial build of a tree keeps those bounds, and a
+build counts only when its worst clock-pin slew at tt, estimated with the
+updated capacitances, meets the target and its latest register is reached
+within the insertion target. The build with the least latency among those
+stays, and the clock tree stage stops if no build of a tree qualifies. No
+leaf is split after routing.
+
+The hold repair of the scan modes after the clock tree holds the cells that
+it adds or resizes, because the ``func`` repair after global routing
+otherwise resizes them for setup. On the first trial it took a delay cell on
+``scan_en`` up to a ``buf_6`` and left capture hold 0.16 ns short at ff.
+
+Size
+~~~~
+
+Synthesized on the updated kit, the patched RTL gives 31,824 cells with
+9,641 registers. The plan put revision B at about 42,900 placed cells, or
+43,300 with the spares, which is 14% over the 38,000 that the requirements
+name. The outline check's 5% band is therefore missed, and the miss is
+listed (design review, finding B5). The excess is the test logic that the
+coverage and memory-test releases added. The run record of release 1.6
+gives the measured count with and without the spares.
+
+Targets
+~~~~~~~
+
+Revision B must meet these targets, with the updated extraction rules:
+
+============================================= ==================================
+Target                                        Bound
+============================================= ==================================
+setup slack in ``func`` and ``mbist`` at ss   at least 0.4 ns
+setup and hold slack, every mode and corner   at least 0
+static IR drop, each rail                     at most 3% of the supply
+clock skew, each tree                         at most 0.6 ns
+clock insertion delay, each tree              at most 3.3 ns
+idle over full-load power, standard cells     at most 15%
+clock-pin slew at tt                          at most 135 ps, with ss and ff
+                                              reported
+global-routing overflow, last pass            none, on the layout and on a
+                                              second layout that differs by
+                                              its placement seed
+detailed routing                              no violation
+barred instances                              none
+macros, pins and outline                      those of release 1.2
+placed cells                                  given with and without spares
+stuck-at test coverage, uncollapsed           at least 98%
+============================================= ==================================
+
+Checking
+~~~~~~~~
+
+Revision B is verified as follows. The flow document gives the make targets
+of the layout's checks.
+
+================ ==============================================================
+Check            What must hold
+================ ==============================================================
+RTL and netlists the release bench with its MBIST run, and gate-level
+                 simulation of revision B's synthesized and final netlists
+                 (sign-off), with coverage and mutants
+equivalence      the routed netlist without its spares equal to the patched
+                 RTL, with ``test_mode`` free, ``scan_en`` low and every
+                 register paired with its own, and a copy with one collar
+                 multiplexer's data inputs swapped that must differ, as well
+                 as the placed netlist's proof in CI
+spare cells      the spare check above on the routed layout, and on bad
+                 layouts that it must fail, a spare output read by a cell
+                 among them
+stuck-at         every pattern passing in gate-level simulation of the final
+                 netlist, and planted faults, one of them in the self-test,
+                 each failing its pattern
+MBIST program    passes on the routed netlist, and fails when run one cycle
+                 short and with a macro input pin stuck
+sign-off         ``cell_scheduler_revb`` in four modes at three corners, with
+                 its planted faults
+================ ==============================================================
+
+CI runs revision B through global placement and scan stitching with its own
+checks (design review, finding B4). Routing and sign-off run in ``make
+signoff``, which builds revision B beside the ECO databases.
