@@ -338,6 +338,42 @@ The project's own review of the stage as built added V1 to V9.
      - The specification says a pause resumes the march; the interface says no arrival should be sent during the test. The second start's wait is not changed.
      - The release bench (pauses); the interface's procedure.
 
+Release 1.6
+-----------
+
+The plan of revision B, the MBIST database's design laid out anew on the
+updated kit with spare cells, was read against the frozen flow's scripts,
+the clock tree hook, the floorplan and CI (B1 to B5 below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1. The frozen scan stitching would stop on the spare flops, which are clocked from a tie cell and not from ``clk`` or ``ref_clk``, and its removal of unloaded cells would delete the spare buffers and inverters, whose outputs are open. The equivalence proof could not pair the spare flops, which the RTL lacks.
+     - high
+     - Under revision B's spare setting the stitching, its removal of unloaded cells, the ``scan_en`` tree and every repair leave the spares alone, and no spare flop is stitched. The spare check holds the routed layout to the floorplan's list, and the proof takes the spares out only after it passes.
+     - ``make revb-spares`` and ``make revb-spares-bad-inputs`` (15 bad layouts, a spare output read by a cell among them), and ``make revb-equiv``.
+   * - B2. The clock tree hook's trials overrode the flow's leaf bounds with settings of their own (1000 um between cells, another cluster size), and the hook kept the build of least latency whatever its slew. Builds with larger clusters and longer wires met latency at 140 ps of leaf slew at tt.
+     - high
+     - Under revision B's setting every trial keeps the leaf bounds, and a build counts only with its worst clock-pin slew at tt within 135 ps and its latest register under 3.3 ns. The stage stops if no build of a tree counts.
+     - The hook's lines in the clock tree stage's log (each trial's slew at tt), ``make revb-clocks``, the register clock-pin slew in the run record and sign-off's ``clock_slew`` figure.
+   * - B3. In R0 the parameter SRAM's port 0 address, chip select and write enable pins face the channel between the SRAMs, and rows for their drivers would have put rows back into the channel that release 1.3 cleared.
+     - high
+     - The parameter SRAMs are mirrored (MY), so those pins face the tree strip, where the lane takes 120 um of rows. The channel stays rowless and carries only the port 1 side pins of both SRAMs.
+     - The floorplan log (``macro_place`` lines with ``MY``), ``make revb-overflow`` and ``make revb-seed-overflow``, ``make channel-usage`` on revision B's global routing database, and the congestion map in the run record.
+   * - B4. CI never placed revision B, so a change to the frozen flow's scripts, which revision B runs too, could break its floorplan, spares or stitching unseen until ``make signoff``.
+     - high
+     - CI runs revision B through global placement and scan stitching, with its floorplan and scan checks, sign-off's early check and the placed netlist's proof.
+     - CI steps ``revb-ci-place``, ``revb-floorplan-check``, ``revb-early`` and ``revb-equiv-place``.
+   * - B5. The plan puts revision B at about 43,300 placed cells with the spares, 14% over the 38,000 that the requirements name and outside the outline check's 5% band.
+     - low
+     - Not changed. The excess is the test logic of releases 1.4 and 1.5, and the miss is listed in ``signoff/pending`` with its reason.
+     - Sign-off's outline check, and the placed count with and without spares in the run record.
+
 Checked and found sound
 -----------------------
 
