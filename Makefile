@@ -113,10 +113,11 @@ floorplan: $(BUILD_DIR)/floorplan/floorplan.odb
 FLOORPLAN_SCRIPTS = $(wildcard flow/floorplan.py flow/macro_place.tcl flow/pdn.tcl flow/io_place.tcl \
                     flow/scan_replace.tcl)
 
-# A revision's own inputs and last floorplan step, which the frozen flow
-# leaves empty
+# A revision's own inputs, last floorplan step and scan hold settings, which
+# the frozen flow leaves empty
 STAGE_INPUTS ?=
 FLOORPLAN_FINISH ?=
+SCAN_HOLD_SETTINGS ?=
 
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/synth.v $(VIEWS) FORCE
 	$(call digest,$(BUILD_DIR)/synth/synth.v $(SDC_FILE) $(CONFIG) $(VIEWS) $(FLOORPLAN_SCRIPTS) $(STAGE_INPUTS))
@@ -157,7 +158,7 @@ cts: $(BUILD_DIR)/cts/cts.odb
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/place.odb FORCE
 	$(call digest,$< $(<D)/place.sdc $(CONFIG) $(SDC_FILE) $(SCAN_SHIFT_SDC) $(SCAN_CAPTURE_SDC) flow/cts_post.tcl \
 	  flow/tie_padding.tcl \
-	  flow/scan_hold.tcl $(wildcard flow/cts_pre.tcl) $(CLOCK_TREE_TCL))
+	  flow/scan_hold.tcl $(wildcard flow/cts_pre.tcl) $(CLOCK_TREE_TCL),$(SCAN_HOLD_SETTINGS))
 
 # The flow repairs hold in func, with scan_en free. Hold in scan_shift, where
 # one clock drives both trees, and in scan_capture, with the pin skew that
@@ -167,7 +168,7 @@ TYPICAL_LIB := $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SCAN_HOLD_ENV = DB_FILE=$(ORFS_RESULTS)/4_cts.odb PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
   SLOW_LIB_FILES="$(SLOW_LIB) $(VIEWS_DIR)/$(SRAM).lib" TYPICAL_LIB_FILES="$(TYPICAL_LIB) $(VIEWS_DIR)/$(SRAM).lib" \
-  FAST_LIB_FILES="$(FAST_LIB) $(VIEWS_DIR)/$(SRAM).lib"
+  FAST_LIB_FILES="$(FAST_LIB) $(VIEWS_DIR)/$(SRAM).lib" $(SCAN_HOLD_SETTINGS)
 
 $(BUILD_DIR)/cts/cts.odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(ORFS) do-cts

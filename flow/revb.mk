@@ -45,6 +45,10 @@ DB_FILE=$(ORFS_RESULTS)/2_floorplan.odb OUT_DB=$(ORFS_RESULTS)/2_floorplan.odb S
 	grep '^spare_cells: .* spare cells' $(@D)/spare_cells.log
 endef
 
+# Scan hold: the updated kit's wire capacitances, and the cells of the
+# repair held, so that the later func repairs leave them
+SCAN_HOLD_SETTINGS = LAYER_PARASITICS_FILE=$(KIT_SET_RC) KEEP_SCAN_HOLD=1
+
 endif
 
 # Timing and clock trees of a revision B layout under the updated rules, in
@@ -80,3 +84,73 @@ endef
 
 $(eval $(call revb_layout_checks,revb,$(REVB_DIR)))
 $(eval $(call revb_layout_checks,revb-seed,$(REVB_SEED_DIR)))
+
+# Spare cells
+# Every spare of the list that the floorplan step wrote stands in the routed
+# layout as placed, tied to its own group's tie cell, with no reader; the
+# hand-off list comes from the routed DEF. The check's own bad layouts run
+# beside it.
+REVB_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: revb-spares revb-spares-bad-inputs revb-barred
+revb-spares: revb-final
+	$(PYTHON) scripts/check_spares.py --list $(REVB_DIR)/floorplan/spares.tsv --def $(REVB_DIR)/final/final.def \
+	  --netlist $(REVB_DIR)/final/final.v --lef $(REVB_CELL_LEF) --report $(REVB_DIR)/final/spares.rpt \
+	  --write-list $(REVB_DIR)/final/spares.txt
+
+revb-spares-bad-inputs:
+	$(PYTHON) tests/test_check_spares.py --build-dir $(REVB_DIR)/spares_bad --lef $(REVB_CELL_LEF)
+
+# No instance of the routed layout is of a cell that the kit update bars
+revb-barred: revb-final
+	@barred=$$(sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' $(KIT_BANNED_CELLS) | paste -sd'|'); \
+	test -n "$$barred" || { echo "revb: no barred cells read from $(KIT_BANNED_CELLS)"; exit 1; }; \
+	count=$$(grep -cE "^ *($$barred) " $(REVB_DIR)/final/final.v); \
+	echo "revb: $$count instances of barred cells in $(REVB_DIR)/final/final.v"; test $$count -eq 0
+
+# Equivalence
+# The routed netlist without its spares against the patched RTL, with
+# test_mode free, scan_en low and every register paired with its own by
+# name, after the spare check has shown that nothing reads a spare. The bad
+# input is a copy with one collar multiplexer's data inputs swapped, which
+# must differ.
+.PHONY: revb-equiv revb-equiv-bad revb-equiv-place
+revb-equiv: revb-spares $(MBIST_DESIGN) $(VIEWS)
+	@mkdir -p $(REVB_DIR)/equiv
+	$(PYTHON) scripts/drop_spares.py --netlist $(REVB_DIR)/final/final.v --out $(REVB_DIR)/equiv/final.v \
+	  --lef $(REVB_CELL_LEF)
+	$(call prove_mbist,$(realpath $(REVB_DIR))/equiv/routed,$(REVB_DIR)/equiv/final.v,$(MBIST_RTL_FILES),\
+	  tools/revb_paired.yaml,,,$(REVB_DIR)/synth/stages,equal)
+
+revb-equiv-bad: revb-equiv
+	rm -rf $(REVB_DIR)/equiv/bad && mkdir -p $(REVB_DIR)/equiv/bad
+	$(PYTHON) scripts/mbist_netlists.py $(REVB_DIR)/equiv/final.v --output-dir $(REVB_DIR)/equiv/bad/netlists
+	@$(MAKE) --no-print-directory revb-equiv-bad-collar_swap
+
+.PHONY: revb-equiv-bad-collar_swap
+revb-equiv-bad-collar_swap:
+	$(call prove_mbist,$(realpath $(REVB_DIR))/equiv/bad/collar_swap,$(REVB_DIR)/equiv/bad/netlists/collar_swap.v,\
+	  $(MBIST_RTL_FILES),tools/revb_paired.yaml,,,$(REVB_DIR)/synth/stages,differ,\
+	  $(strip $(file <$(REVB_DIR)/equiv/bad/netlists/collar_swap.expect)))
+
+# The placed netlist, scan stitched, as CI proves it
+revb-equiv-place: revb-global_place $(MBIST_DESIGN) $(VIEWS)
+	@mkdir -p $(REVB_DIR)/equiv_place
+	DB_FILE=$(REVB_DIR)/global_place/global_place.odb NETLIST_FILE=$(REVB_DIR)/equiv_place/placed.v \
+	  $(LAYOUT_SHELL) flow/write_netlist.tcl > $(REVB_DIR)/equiv_place/write.log 2>&1
+	DB_FILE=$(REVB_DIR)/global_place/global_place.odb DEF_FILE=$(REVB_DIR)/equiv_place/placed.def \
+	  $(LAYOUT_SHELL) flow/write_def.tcl > $(REVB_DIR)/equiv_place/write_def.log 2>&1
+	$(PYTHON) scripts/check_spares.py --list $(REVB_DIR)/floorplan/spares.tsv --def $(REVB_DIR)/equiv_place/placed.def \
+	  --netlist $(REVB_DIR)/equiv_place/placed.v --lef $(REVB_CELL_LEF) --report $(REVB_DIR)/equiv_place/spares.rpt
+	$(PYTHON) scripts/drop_spares.py --netlist $(REVB_DIR)/equiv_place/placed.v --out $(REVB_DIR)/equiv_place/net.v \
+	  --lef $(REVB_CELL_LEF)
+	$(call prove_mbist,$(realpath $(REVB_DIR))/equiv_place/proof,$(REVB_DIR)/equiv_place/net.v,$(MBIST_RTL_FILES),\
+	  tools/revb_paired.yaml,,,$(REVB_DIR)/synth/stages,equal)
+
+# DEFs of the placed stages, for the checks
+.PHONY: revb-place-def revb-global-place-def
+revb-place-def: $(MBIST_DESIGN) kit-update
+	$(call revb_stage,$(REVB_DIR)/place/place.def,$(REVB_DIR))
+
+revb-global-place-def: $(MBIST_DESIGN) kit-update
+	$(call revb_stage,$(REVB_DIR)/global_place/global_place.def,$(REVB_DIR))

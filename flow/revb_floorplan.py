@@ -22,6 +22,13 @@ PARAM_ORIENTATION = "MY"
 PIN_ROWS_WIDTH = 120.0
 PIN_ROWS_ABOVE = 200.0
 
+# Wire lane beside the state SRAMs
+# The 30 um between the decoder's region and the state SRAMs' halos carries
+# the wires to their west-edge pins and those between the decoder and the
+# lanes. Repair and buffer cells that the flow legalized there, 640 of them
+# beside the two middle lanes, left global routing 19 tracks over at the
+# west end of lane 1's logic strip, so the lane gets no rows.
+
 # Spare groups
 # Each lane gets four groups along its logic strip, one above each SRAM and
 # two in its tree strip, and the decoder's region four along its height.
@@ -109,7 +116,11 @@ def main():
     frozen.write_tcl(path, layout, source)
     text = path.read_text().replace("flow/floorplan.py", "flow/revb_floorplan.py")
     sites = spare_sites(layout, macro)
+    x0, y0, _, y1 = core
+    state_x = layout["lanes"][0]["state"][0]
+    wire_lane = (state_x - frozen.HALO - frozen.SRAM_EDGE_LANE, y0, state_x - frozen.HALO, y1)
     lines = [
+        f"set ::floorplan(wire_lanes) {{{box_text(tuple(frozen.um(v) for v in wire_lane))}}}",
         f"set ::floorplan(state,orientation) {STATE_ORIENTATION}",
         f"set ::floorplan(param,orientation) {PARAM_ORIENTATION}",
         "set ::floorplan(spare_sites) {",

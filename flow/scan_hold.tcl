@@ -39,7 +39,27 @@ report_worst_slack -min
 report_checks -path_delay min -group_path_count 3
 
 # Repair hold to the margin of the func repair
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Revision B holds the cells that this repair added or resized, which the
+# func repair after global routing would otherwise size up for setup: it
+# took a delay cell on scan_en to a buf_6 and left capture hold 0.16 ns
+# short at ff on the routed layout.
+if {[info exists ::env(KEEP_SCAN_HOLD)]} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "scan_hold: $mode held $held cells of the repair"
+}
 
 # Legalize the hold buffers
 source $::env(FLOW_DIR)/tie_padding.tcl

@@ -148,7 +148,7 @@ foreach {area x_um y_um} $::floorplan(spare_sites) {
     }
 
     # Keep repair off every spare but the flop, which the tree builder
-    # refuses to meet held; the clock tree hook holds it after the tree
+    # refuses to meet held; the step after the clock tree holds it
     if {$role ne "flop"} {
       $inst setDoNotTouch 1
     }

@@ -35,6 +35,11 @@ export TYPICAL_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(VI
 export CLOCK_SLEW_AIM = 0.135
 export CLOCK_INSERTION_LIMIT = 3.3
 
+# Leaves of at most 30 sinks within 80 um, where the frozen flow's 40 sinks
+# left 137 ps at tt on a leaf of the decoder's tree
+export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 80 -distance_between_buffers 600 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_8}
+
 # Registers that only the scan chains read
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_registers.tcl
 export KEEP_REGISTERS = *u_test_points.observe*

@@ -41,6 +41,7 @@ set ::floorplan(regions) {
 }
 set ::floorplan(pin_pitch_side) 2.720
 set ::floorplan(pin_pitch_south) 5.520
+set ::floorplan(wire_lanes) {{182.640 8.160 212.640 2434.400}}
 set ::floorplan(state,orientation) R0
 set ::floorplan(param,orientation) MY
 set ::floorplan(spare_sites) {
