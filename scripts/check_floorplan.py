@@ -2,6 +2,7 @@
 """Floorplan and scan check of a placed layout"""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -13,6 +14,7 @@ sys.path.insert(0, str(ROOT / "flow"))
 sys.path.insert(0, str(ROOT / "scripts"))
 import floorplan as plan  # noqa: E402
 import pin_order  # noqa: E402
+from check_spares import ROLES as SPARE_ROLES, read_list as read_spare_list  # noqa: E402
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_LEF = FLOW_HOME / "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
@@ -31,6 +33,10 @@ CHAIN_BALANCE = 1.1
 UTILIZATION_CEILING = 0.60
 ASPECT_TOLERANCE = 0.02
 UTILIZATION_TOLERANCE = 0.02
+DEF_ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
+SPARE_FLOP_TIES = {"CLK": "LO", "D": "LO", "SCD": "LO", "SCE": "LO", "RESET_B": "HI"}
+SPARE_REACH_ROWS = 4
 
 
 class Def:
@@ -91,14 +97,101 @@ class Def:
         return [part.strip()[1:].strip() for part in found.group(1).split(";") if part.strip().startswith("-")]
 
 
-def read_make_settings(paths):
-    settings = {}
+def read_make_settings(paths, settings=None):
+    settings = {} if settings is None else settings
     for path in paths:
         for line in Path(path).read_text().splitlines():
             found = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)
+                continue
+
+            # Follow an include that names its file relative to the including one
+            found = re.match(r"\s*-?include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if found:
+                read_make_settings([Path(path).parent / found.group(1)], settings)
     return settings
+
+
+def tcl_words(text):
+    """Elements of a Tcl list of bare words and braced groups"""
+    words, word, depth = [], None, 0
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            else:
+                word = ""
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth < 0:
+                raise ValueError(f"unbalanced braces in '{text.strip()[:40]}'")
+            if depth:
+                word += char
+            else:
+                words.append(word)
+                word = None
+        elif char.isspace() and not depth:
+            if word is not None:
+                words.append(word)
+                word = None
+        else:
+            word = char if word is None else word + char
+    if depth:
+        raise ValueError(f"unbalanced braces in '{text.strip()[:40]}'")
+    if word is not None:
+        words.append(word)
+    return words
+
+
+class Geometry:
+    """Revision B's floorplan geometry, as the layout hooks source it"""
+
+    def __init__(self, path):
+        self.path = Path(path)
+        text = self.path.read_text()
+        values = {}
+        for found in re.finditer(r"^set ::floorplan\(([^)]+)\) ", text, re.M):
+            start = found.end()
+            if text[start] == "{":
+                values[found.group(1)] = tcl_words(text[start:self.closing(text, start) + 1])[0]
+            else:
+                values[found.group(1)] = text[start:text.index("\n", start)].strip()
+        try:
+            self.orientation = {kind: values.get(f"{kind},orientation", values["orientation"])
+                                for kind in ("state", "param")}
+            self.places = {(lane, kind): tuple(float(v) for v in tcl_words(values[f"lane{lane},{kind}"]))
+                           for lane in range(plan.LANES) for kind in ("state", "param")}
+            self.wire_lanes = [self.box(item) for item in tcl_words(values["wire_lanes"])]
+            regions = tcl_words(values["regions"])
+            self.regions = {name: [self.box(item) for item in tcl_words(boxes)]
+                            for name, boxes in zip(regions[::2], regions[1::2])}
+            sites = tcl_words(values["spare_sites"])
+            self.spare_sites = [(area, float(x), float(y)) for area, x, y in zip(sites[::3], sites[1::3], sites[2::3])]
+        except KeyError as error:
+            raise ValueError(f"{path} sets no ::floorplan({error.args[0]})")
+        for kind, orientation in self.orientation.items():
+            if orientation not in DEF_ORIENTATIONS:
+                raise ValueError(f"{path} turns the {kind} SRAMs {orientation}, which has no DEF name")
+        if len(sites) % 3 or not self.spare_sites:
+            raise ValueError(f"{path} has no list of spare sites in threes")
+
+    @staticmethod
+    def closing(text, start):
+        depth = 0
+        for index in range(start, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            if not depth:
+                return index
+        raise ValueError("a ::floorplan value has no closing brace")
+
+    @staticmethod
+    def box(item):
+        values = tuple(float(v) for v in tcl_words(item))
+        if len(values) != 4:
+            raise ValueError(f"'{item}' is no box of four coordinates")
+        return values
 
 
 def read_cell_sizes(lef):
@@ -196,7 +289,7 @@ class Netlist:
         return None
 
 
-def check_settings(report, settings, scripts):
+def check_settings(report, settings, scripts, geometry=None):
     faults = []
     expected = {
         "MIN_ROUTING_LAYER": "met1",
@@ -214,16 +307,29 @@ def check_settings(report, settings, scripts):
         "POST_GLOBAL_PLACE_TCL": "scan_stitch.tcl",
         "PRE_CTS_TCL": "cts_pre.tcl",
     }
+    if geometry:
+        hooks["PRE_FLOORPLAN_TCL"] = "keep_registers.tcl"
     for key, script in hooks.items():
         if not settings.get(key, "").endswith(script):
             faults.append(f"{key} is '{settings.get(key, '')}', expected flow/{script}")
     for key in ("DIE_AREA", "CORE_AREA"):
         if key not in settings:
             faults.append(f"{key} is not set")
+    detail = "routing on met1 to met4, halo and hooks as planned"
+
+    # Revision B's hooks read the geometry and leave the spares alone
+    if geometry:
+        named = Path(settings.get("FLOORPLAN_GEOMETRY", ""))
+        if (named.name, named.parent.name) != (geometry.path.name, geometry.path.resolve().parent.name):
+            faults.append(f"FLOORPLAN_GEOMETRY is '{settings.get('FLOORPLAN_GEOMETRY', '')}', "
+                          f"expected {geometry.path.resolve().parent.name}/{geometry.path.name}")
+        if settings.get("SPARE_PATTERN") != "spare_*":
+            faults.append(f"SPARE_PATTERN is '{settings.get('SPARE_PATTERN', '')}', expected 'spare_*'")
+        detail += f", geometry {geometry.path.resolve().parent.name}/{geometry.path.name}"
     for script in scripts:
         if not script.exists():
             faults.append(f"{script} is missing")
-    report.check("flow settings", faults, "routing on met1 to met4, halo and hooks as planned")
+    report.check("flow settings", faults, detail)
 
 
 def check_outline(report, layout, settings, netlist_area):
@@ -279,14 +385,14 @@ def lane_of(name):
     return (int(found.group(1)), found.group(2)) if found else None
 
 
-def check_macros(report, layout, core, sizes):
+def check_macros(report, layout, core, sizes, geometry=None):
     faults = []
     width, height = sizes[plan.SRAM]
     macros = {name: c for name, c in layout.components.items() if c["master"] == plan.SRAM}
     if len(macros) != 2 * plan.LANES:
         faults.append(f"{len(macros)} SRAMs, expected {2 * plan.LANES}")
     band = (core[3] - core[1]) / plan.LANES
-    orientation = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}[plan.ORIENTATION]
+    expected = geometry.orientation if geometry else {"state": plan.ORIENTATION, "param": plan.ORIENTATION}
     seen = {}
     for name, macro in sorted(macros.items()):
         lane = lane_of(name)
@@ -300,8 +406,12 @@ def check_macros(report, layout, core, sizes):
             continue
         if macro["status"] != "FIXED":
             faults.append(f"{name} is {macro['status']}, not fixed")
+        orientation = DEF_ORIENTATIONS[expected[lane[1]]]
         if macro["orient"] != orientation:
-            faults.append(f"{name} is turned {macro['orient']}, expected {orientation} ({plan.ORIENTATION})")
+            faults.append(f"{name} is turned {macro['orient']}, expected {orientation} ({expected[lane[1]]})")
+        if geometry and max(abs(a - b) for a, b in zip((x, y), geometry.places[lane])) > 1e-6:
+            faults.append(f"{name} is at {x:.3f} {y:.3f}, the geometry places it at "
+                          f"{geometry.places[lane][0]:.3f} {geometry.places[lane][1]:.3f}")
         for value, axis in ((x, "x"), (y, "y")):
             if abs(value / plan.MANUFACTURING_GRID - round(value / plan.MANUFACTURING_GRID)) > 1e-6:
                 faults.append(f"{name} {axis} {value} is off the manufacturing grid")
@@ -316,8 +426,12 @@ def check_macros(report, layout, core, sizes):
         band_top = core[3] - lane[0] * band
         if not (band_top - band <= y and top <= band_top):
             faults.append(f"{name} lies outside lane {lane[0]}'s band")
+    if geometry:
+        turned = f"state {expected['state']}, parameter {expected['param']}, at the geometry's places"
+    else:
+        turned = plan.ORIENTATION
     report.check("SRAM count, orientation and grids", faults,
-                 f"{len(macros)} SRAMs fixed, {plan.ORIENTATION}, on the site, row and 6.9 um grids")
+                 f"{len(macros)} SRAMs fixed, {turned}, on the site, row and 6.9 um grids")
     return seen
 
 
@@ -331,7 +445,23 @@ def reach(box, area):
     return depth if depth > 1e-6 else 0.0
 
 
-def check_channels(report, layout, core, sizes, sram):
+def short_rows(layout, core, box):
+    """Row places inside a box whose rows leave part of its width uncovered, beyond a site at each end"""
+    first = math.ceil((box[1] - core[1]) / plan.ROW_HEIGHT - 1e-6)
+    last = math.floor((box[3] - core[1]) / plan.ROW_HEIGHT + 1e-6) - 1
+    places = [core[1] + index * plan.ROW_HEIGHT for index in range(first, last + 1)]
+    short = []
+    for y in places:
+        reached = box[0] + plan.SITE_WIDTH
+        for x0, _, x1 in sorted((r[0], r[1], r[2]) for r in layout.rows if abs(r[1] - y) < 1e-6):
+            if x0 <= reached + 1e-6:
+                reached = max(reached, x1)
+        if reached < box[2] - plan.SITE_WIDTH - 1e-6:
+            short.append(y)
+    return places, short
+
+
+def check_channels(report, layout, core, sizes, sram, geometry=None):
     faults = []
     missing_rows = []
     occupied = []
@@ -361,8 +491,9 @@ def check_channels(report, layout, core, sizes, sram):
             if value < limits[label] - 1e-6:
                 faults.append(f"lane {lane}: {value:.2f} um {label}, at least {limits[label]:g} um")
 
-        # Rows on the three sides away from the other SRAM
-        for kind, macro, sides in (("state", state, ("west", "north", "south")),
+        # Rows on the three sides away from the other SRAM, the state SRAM's west side left to revision B's wire lane
+        state_sides = ("north", "south") if geometry else ("west", "north", "south")
+        for kind, macro, sides in (("state", state, state_sides),
                                    ("param", param, ("east", "north", "south"))):
             x0, y0 = macro["x"], macro["y"]
             x1, y1 = x0 + width, y0 + height
@@ -376,6 +507,19 @@ def check_channels(report, layout, core, sizes, sram):
             for side in sides:
                 if not any(reach((r[0], r[1], r[2], r[1] + plan.ROW_HEIGHT), strips[side]) for r in layout.rows):
                     missing_rows.append(f"lane {lane} {kind} SRAM has no rows on its {side} side")
+
+        # Rows over the part of the lane's region east of the parameter SRAM, at its port 0 pins
+        if geometry:
+            boxes = [box for box in geometry.regions.get(f"lane{lane}", []) if box[0] >= param["x"] + width - 1e-6]
+            if not boxes:
+                missing_rows.append(f"lane {lane}: the geometry gives the lane's region no part east of "
+                                    f"the parameter SRAM")
+            for box in boxes:
+                places, short = short_rows(layout, core, box)
+                if short or not places:
+                    missing_rows.append(f"lane {lane}: {len(short)} of the {len(places)} rows east of the parameter "
+                                        f"SRAM (x {box[0]:.2f} to {box[2]:.2f}, y {box[1]:.2f} to {box[3]:.2f}) "
+                                        f"are missing or short, the first at y {(short or [box[1]])[0]:.2f}")
 
         # No row and no cell between the halos of the pair
         channel = (state["x"] + width + plan.HALO, min(state["y"], param["y"]) - plan.HALO,
@@ -404,8 +548,108 @@ def check_channels(report, layout, core, sizes, sram):
             occupied.append(f"lane {lane}: {plural(len(cells), 'cell')} in the channel between the SRAMs, the deepest "
                             f"{name} ({master}) at {x:.2f} {y:.2f}, {depth:.2f} um in")
     detail = ", ".join(f"{value:.1f} um {label}" for label, value in narrowest.items())
-    report.check("channels and rows round the SRAMs", faults + missing_rows + occupied,
-                 f"narrowest {detail}, no row or cell between the SRAMs")
+    detail = f"narrowest {detail}, no row or cell between the SRAMs"
+    if geometry:
+        detail += ", rows over each lane's region east of its parameter SRAM"
+    report.check("channels and rows round the SRAMs", faults + missing_rows + occupied, detail)
+
+
+def check_wire_lanes(report, layout, sizes, geometry):
+    faults = []
+    for index, lane in enumerate(geometry.wire_lanes):
+        where = f"wire lane {index} (x {lane[0]:.2f} to {lane[2]:.2f})"
+        rows = [(y, x0, x1) for x0, y, x1 in layout.rows if reach((x0, y, x1, y + plan.ROW_HEIGHT), lane)]
+        if rows:
+            y, x0, x1 = min(rows)
+            faults.append(f"{where}: {plural(len(rows), 'row')} in it, the lowest at y {y:.2f} "
+                          f"from {x0:.2f} to {x1:.2f}")
+        cells = []
+        for name, component in layout.components.items():
+            master = component["master"]
+            if component["x"] is None or master not in sizes:
+                continue
+            x, y = component["x"], component["y"]
+            depth = reach((x, y, x + sizes[master][0], y + sizes[master][1]), lane)
+            if depth:
+                cells.append((depth, name, master, x, y))
+        if cells:
+            depth, name, master, x, y = max(cells)
+            faults.append(f"{where}: {plural(len(cells), 'cell')} in it, the deepest {name} ({master}) "
+                          f"at {x:.2f} {y:.2f}, {depth:.2f} um in")
+    if not geometry.wire_lanes:
+        faults.append(f"{geometry.path} gives no wire lane")
+    spans = ", ".join(f"x {lane[0]:.2f} to {lane[2]:.2f}" for lane in geometry.wire_lanes)
+    report.check("wire lanes", faults, f"no row or cell in {plural(len(geometry.wire_lanes), 'wire lane')} ({spans})")
+
+
+def check_spares(report, layout, sizes, geometry, list_file=None):
+    faults = []
+    groups = defaultdict(dict)
+    for name, component in layout.components.items():
+        if not name.startswith("spare_"):
+            continue
+        found = SPARE.match(name)
+        if not found or found.group(2) not in SPARE_ROLES:
+            faults.append(f"{name} is no spare_NNN_role name")
+            continue
+        groups[int(found.group(1))][found.group(2)] = (name, component)
+    for group in sorted(set(groups) - set(range(len(geometry.spare_sites)))):
+        faults.append(f"spare_{group:03d} has no site in the geometry")
+
+    # Each group whole, fixed, in one row and near its site
+    reach_limit = SPARE_REACH_ROWS * plan.ROW_HEIGHT
+    for group, (area, site_x, site_y) in enumerate(geometry.spare_sites):
+        label = f"spare_{group:03d}"
+        cells = groups.get(group, {})
+        if not cells:
+            faults.append(f"{label} is missing, its site {area} {site_x:.2f} {site_y:.2f}")
+            continue
+        missing = [role for role in SPARE_ROLES if role not in cells]
+        if missing:
+            faults.append(f"{label} lacks {', '.join(missing)}")
+        for role, (name, component) in sorted(cells.items()):
+            if component["master"] != SPARE_ROLES[role]:
+                faults.append(f"{name} is {component['master']}, expected {SPARE_ROLES[role]}")
+            if component["status"] != "FIXED":
+                faults.append(f"{name} is {component['status']}, not fixed")
+        placed = [c for _, c in cells.values() if c["x"] is not None and c["master"] in sizes]
+        if not placed:
+            continue
+        rows = {c["y"] for c in placed}
+        if len(rows) > 1:
+            faults.append(f"{label} stands in {len(rows)} rows, from y {min(rows):.2f} to {max(rows):.2f}")
+        x0 = min(c["x"] for c in placed)
+        x1 = max(c["x"] + sizes[c["master"]][0] for c in placed)
+        y0 = min(rows)
+        y1 = max(c["y"] + sizes[c["master"]][1] for c in placed)
+        distance = math.hypot(max(x0 - site_x, 0, site_x - x1), max(y0 - site_y, 0, site_y - y1))
+        if distance > reach_limit + 1e-6:
+            faults.append(f"{label} stands {distance:.2f} um from its site {area} {site_x:.2f} {site_y:.2f}, "
+                          f"more than {SPARE_REACH_ROWS} rows")
+    count = sum(len(cells) for cells in groups.values())
+    expected = len(geometry.spare_sites) * len(SPARE_ROLES)
+    if count != expected:
+        faults.append(f"{count} spare cells, expected {len(geometry.spare_sites)} groups of {len(SPARE_ROLES)}, "
+                      f"{expected}")
+    detail = (f"{len(groups)} groups of {len(SPARE_ROLES)} fixed spares, each in one row within "
+              f"{SPARE_REACH_ROWS} rows of its site")
+
+    # The list that the spare step wrote
+    if list_file:
+        listed, problems = read_spare_list(list_file)
+        faults += problems
+        present = {cell[0]: cell[1] for cells in groups.values() for cell in cells.values()}
+        absent = sorted(set(listed) - set(present))
+        if absent:
+            faults.append(f"{len(absent)} listed spares are not in the DEF, such as {absent[0]}")
+        unlisted = sorted(set(present) - set(listed))
+        if unlisted:
+            faults.append(f"{len(unlisted)} spares are not listed, such as {unlisted[0]}")
+        for name in sorted(set(listed) & set(present)):
+            if listed[name].master != present[name]["master"]:
+                faults.append(f"{name} is {present[name]['master']}, listed as {listed[name].master}")
+        detail += f", as listed in {Path(list_file).name}"
+    report.check("spare groups", faults, detail)
 
 
 def check_halos(report, layout, sizes, sram):
@@ -464,7 +708,7 @@ def check_routing(report, layout, settings):
     report.check("signal routing layers", faults, "signals on li1 to met4")
 
 
-def check_scan(report, layout):
+def check_scan(report, layout, spares=False):
     netlist = Netlist(layout)
     faults = []
     components = layout.components
@@ -472,6 +716,10 @@ def check_scan(report, layout):
     if plain:
         faults.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
     scan_flops = {name for name, c in components.items() if SCAN_FLOP.search(c["master"])}
+
+    # Revision B's spare flops stay off the chains and the scan_en tree
+    spare_flops = {name for name in scan_flops if spares and SPARE.match(name)}
+    scan_flops -= spare_flops
     domain = {name: netlist.clock_port(name) for name in scan_flops}
 
     # First stages of synchronizers, as the stitcher finds them
@@ -490,6 +738,7 @@ def check_scan(report, layout):
 
     # Trace each chain from scan_in to scan_out
     chained = defaultdict(int)
+    chain_nets = {}
     lengths = []
     for chain in range(plan.SCAN_CHAINS):
         net = layout.net_of.get(("PIN", f"scan_in[{chain}]"))
@@ -499,6 +748,7 @@ def check_scan(report, layout):
         for _ in range(len(scan_flops) + 8):
             if net is None:
                 break
+            chain_nets[net] = chain
             sinks = netlist.sinks(net)
             nexts = [(i, p) for i, p in sinks if (p == "SCD" and i in scan_flops)
                      or (p == "D" and LOCKUP.search(netlist.master(i)))]
@@ -554,17 +804,39 @@ def check_scan(report, layout):
     detail = (f"{len(lengths)} chains of {min(lengths or [0])} to {max(lengths or [0])} flops, "
               f"{len(scan_flops)} scan flops, {len(reference)} reference flops at a chain head, "
               f"{len(first_stages)} first stages")
+
+    # Spare flops on no chain, with their inputs on their own group's tie cell
+    for name in sorted(spare_flops):
+        group = SPARE.match(name).group(1)
+        for pin in ("SCD", "D"):
+            net = netlist.net(name, pin)
+            if net in chain_nets:
+                faults.append(f"spare flop {name} is stitched: its {pin} is on chain {chain_nets[net]}'s net {net}")
+        net = netlist.output(name)
+        if net in chain_nets:
+            faults.append(f"spare flop {name} is stitched: its output is on chain {chain_nets[net]}'s net {net}")
+        for pin, tie in SPARE_FLOP_TIES.items():
+            net = netlist.net(name, pin)
+            if netlist.driver.get(net) != (f"spare_{group}_tie", tie):
+                faults.append(f"spare flop {name} has its {pin} on {net or 'no net'}, not on "
+                              f"spare_{group}_tie's {tie}")
+    if spares:
+        detail += f", {len(spare_flops)} spare flops on no chain and tied off"
     report.check("scan chains", faults, detail)
 
     # Buffer tree of scan_en
     faults = []
     enable_pins = [(name, "SCE") for name, c in components.items()
-                   if SCAN_FLOP.search(c["master"]) or CLOCK_GATE.search(c["master"])]
+                   if (SCAN_FLOP.search(c["master"]) or CLOCK_GATE.search(c["master"])) and name not in spare_flops]
     net = layout.net_of.get(("PIN", "scan_en"))
     reached = set(netlist.sinks(net)) if net else set()
     missing = [pin for pin in enable_pins if pin not in reached]
     if missing:
         faults.append(f"{len(missing)} SCE pins are not driven from scan_en, such as {missing[0][0]}")
+    enabled = sorted(name for name in spare_flops if (name, "SCE") in reached)
+    if enabled:
+        faults.append(f"{plural(len(enabled), 'spare flop')} have their SCE driven from scan_en, "
+                      f"such as {enabled[0]}")
     widest = 0
     nets = [net] if net else []
     while nets:
@@ -574,7 +846,10 @@ def check_scan(report, layout):
         nets += [netlist.output(i) for i, p in loads if REPEATER.search(netlist.master(i))]
     if widest > SCAN_EN_FANOUT:
         faults.append(f"a scan_en tree net drives {widest} pins, more than {SCAN_EN_FANOUT}")
-    report.check("scan_en buffer tree", faults, f"{len(enable_pins)} SCE pins, largest fanout {widest}")
+    detail = f"{len(enable_pins)} SCE pins, largest fanout {widest}"
+    if spares:
+        detail += ", no spare flop's SCE among them"
+    report.check("scan_en buffer tree", faults, detail)
 
 
 def main():
@@ -585,13 +860,27 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--liberty", default=str(plan.CELL_LIBRARY))
     parser.add_argument("--pins", default=str(REFERENCE_PINS), help="reference pin order")
+    parser.add_argument("--geometry", help="revision B's floorplan geometry, which turns on its rules")
+    parser.add_argument("--spares", help="revision B's spare list, held against the DEF's spares")
     args = parser.parse_args()
 
     report = Report()
+    geometry = None
+    if args.geometry:
+        try:
+            geometry = Geometry(args.geometry)
+        except (OSError, ValueError) as error:
+            report.check("revision B geometry", [f"cannot read {args.geometry}: {error}"])
+            print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+            sys.exit(1)
+    elif args.spares:
+        parser.error("--spares needs --geometry")
     settings = read_make_settings([args.config, args.floorplan])
     scripts = [ROOT / "flow" / name for name in
                ("io_place.tcl", "macro_place.tcl", "pdn.tcl", "scan_replace.tcl", "scan_stitch.tcl", "cts_pre.tcl")]
-    check_settings(report, settings, scripts)
+    if geometry:
+        scripts += [ROOT / "flow/keep_registers.tcl", ROOT / "flow/spare_cells.tcl"]
+    check_settings(report, settings, scripts, geometry)
 
     print(f"check_floorplan: reading {args.def_file}")
     layout = Def(args.def_file)
@@ -606,12 +895,16 @@ def main():
 
     core = check_outline(report, layout, settings, netlist_area)
     check_utilization(report, layout, sizes, core)
-    sram = check_macros(report, layout, core, sizes)
-    check_channels(report, layout, core, sizes, sram)
+    sram = check_macros(report, layout, core, sizes, geometry)
+    check_channels(report, layout, core, sizes, sram, geometry)
+    if geometry:
+        check_wire_lanes(report, layout, sizes, geometry)
     check_halos(report, layout, sizes, sram)
     check_pins(report, args.def_file, args.pins)
     check_routing(report, layout, settings)
-    check_scan(report, layout)
+    if geometry:
+        check_spares(report, layout, sizes, geometry, args.spares)
+    check_scan(report, layout, spares=geometry is not None)
 
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
