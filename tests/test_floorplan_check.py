@@ -13,14 +13,23 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts/check_floorplan.py"
 CASES = ROOT / "tests/cases"
+FROZEN_DEF = ROOT / "build/cell_scheduler/place/place.def"
+REVB_DEF = ROOT / "build/cell_scheduler_revb/place/place.def"
+REVB_SPARES = ROOT / "build/cell_scheduler_revb/floorplan/spares.tsv"
+REVB_CONFIG = ROOT / "flow/revb/config.mk"
+REVB_GEOMETRY = ROOT / "flow/revb/floorplan.tcl"
 sys.path.insert(0, str(ROOT / "scripts"))
 sys.path.insert(0, str(ROOT / "tests"))
 import pin_order  # noqa: E402
-from check_floorplan import Def, REFERENCE_PINS, plan  # noqa: E402
+from check_floorplan import Def, Geometry, REFERENCE_PINS, plan  # noqa: E402
 from test_released_pins import move_pin, track_step  # noqa: E402
 
 PIN_CHECK = "pins at their release 1.2 positions"
 CHANNEL_CHECK = "channels and rows round the SRAMs"
+SRAM_CHECK = "SRAM count, orientation and grids"
+WIRE_LANE_CHECK = "wire lanes"
+SPARE_CHECK = "spare groups"
+SCAN_CHECK = "scan chains"
 
 # The bad case breaks each of these, and keeps its outline and utilization
 BAD_CASE_FAILS = {
@@ -81,36 +90,47 @@ def channel(layout, lane):
             state["y"] + height + plan.HALO)
 
 
-def add_row(text, layout, lane):
-    """A row piece across the middle of a lane's channel, on the sites and rows of the core"""
+def row_across(text, layout, box, label):
+    """A row piece across the middle of a box, on the sites and rows of the core, and its span in um"""
     found = re.search(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO \d+ BY 1 STEP (\d+) 0 ;\n", text, re.M)
     site, origin_x, origin_y, step = found.group(1), *(int(v) for v in found.groups()[1:])
-    x0, y0, x1, y1 = (round(v * layout.dbu) for v in channel(layout, lane))
+    x0, y0, x1, y1 = (round(v * layout.dbu) for v in box)
     row_step = round(plan.ROW_HEIGHT * layout.dbu)
     x = origin_x + math.ceil((x0 - origin_x) / step) * step
     y = origin_y + ((y0 + y1) // 2 - origin_y) // row_step * row_step
     count = (x1 - x) // step
     last = list(re.finditer(r"^ROW .*\n", text, re.M))[-1]
-    row = f"ROW ROW_CHANNEL_{lane} {site} {x} {y} N DO {count} BY 1 STEP {step} 0 ;\n"
-    expected = (f"lane {lane}: ", f"the deepest at y {y / layout.dbu:.2f} from {x / layout.dbu:.2f} to "
-                f"{(x + count * step) / layout.dbu:.2f}")
-    return text[:last.end()] + row + text[last.end():], expected
+    row = f"ROW ROW_{label} {site} {x} {y} N DO {count} BY 1 STEP {step} 0 ;\n"
+    span = (y / layout.dbu, x / layout.dbu, (x + count * step) / layout.dbu)
+    return text[:last.end()] + row + text[last.end():], span
 
 
-def move_cell(text, layout, lane):
-    """A placed buffer moved to the middle of a lane's channel"""
+def add_row(text, layout, lane):
+    """A row piece across the middle of a lane's channel"""
+    text, (y, x0, x1) = row_across(text, layout, channel(layout, lane), f"CHANNEL_{lane}")
+    return text, (f"lane {lane}: ", f"the deepest at y {y:.2f} from {x0:.2f} to {x1:.2f}")
+
+
+def cell_into(text, layout, box):
+    """A placed buffer moved to the middle of a box, with its name, master and new place"""
     name = next(name for name, component in layout.components.items()
                 if component["status"] == "PLACED" and re.fullmatch(r"\w+", name)
                 and re.search(r"__buf_\d+$", component["master"]))
     master = layout.components[name]["master"]
-    x0, y0, x1, y1 = channel(layout, lane)
+    x0, y0, x1, y1 = box
     x = round(plan.snap_down((x0 + x1) / 2, plan.SITE_WIDTH, layout.rows[0][0]), 3)
     y = round(plan.snap_down((y0 + y1) / 2, plan.ROW_HEIGHT, layout.rows[0][1]), 3)
     statement = re.compile(rf"^(\s*- {name} {master} .*?\+ PLACED \( )-?\d+ -?\d+( \) \S+)", re.M)
     moved, count = statement.subn(rf"\g<1>{round(x * layout.dbu)} {round(y * layout.dbu)}\g<2>", text, count=1)
     if count != 1:
         raise ValueError(f"the DEF has no placed statement for {name}")
-    return moved, (f"lane {lane}: ", f"the deepest {name} ({master}) at {x:.2f} {y:.2f}")
+    return moved, f"the deepest {name} ({master}) at {x:.2f} {y:.2f}"
+
+
+def move_cell(text, layout, lane):
+    """A placed buffer moved to the middle of a lane's channel"""
+    moved, report = cell_into(text, layout, channel(layout, lane))
+    return moved, (f"lane {lane}: ", report)
 
 
 def moved_pin(text, name, axis, layer):
@@ -132,43 +152,226 @@ def bad_copies(text, layout):
     ]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="legalized placement that the check passes")
-    parser.add_argument("--build-dir", help="folder for the bad copies of the DEF (beside the DEF if not given)")
-    args = parser.parse_args()
+# Revision B's bad copies
 
-    passed = failed = 0
+def revb_arguments(def_file, spares):
+    return ["--def", str(def_file), "--config", str(REVB_CONFIG), "--geometry", str(REVB_GEOMETRY),
+            "--spares", str(spares)]
 
-    def verdict(name, faults, output):
-        nonlocal passed, failed
+
+def turn_param_sram(text, lane):
+    """A parameter SRAM put back in R0"""
+    name = f"u_lane\\[{lane}\\].u_param_ram.u_macro"
+    statement = re.compile(rf"^(\s*- {re.escape(name)} \S+ \+ FIXED \( -?\d+ -?\d+ \) )FN ;", re.M)
+    turned, count = statement.subn(r"\g<1>N ;", text)
+    if count != 1:
+        raise ValueError(f"the DEF has no fixed FN statement for {name}")
+    return turned, (f"{name} is turned N", "expected FN (MY)")
+
+
+def nets_start(text):
+    return re.search(r"^NETS \d+ ;$", text, re.M).end()
+
+
+def stitch_spare(text, layout, group):
+    """A spare flop's SCD taken off its tie net and put on the net at a chain flop's SCD"""
+    flop = f"spare_{group:03d}_flop"
+    chain_flop = next(name for name, component in layout.components.items()
+                      if component["master"].startswith("sky130_fd_sc_hd__sdf") and not name.startswith("spare_")
+                      and layout.net_of.get((name, "SCD")))
+    net = layout.net_of[(chain_flop, "SCD")]
+    start = nets_start(text)
+    head, nets = text[:start], text[start:]
+    nets, removed = re.subn(rf" \( {flop} SCD \)", "", nets, count=1)
+    statement = re.compile(rf"^(\s*- {re.escape(net)} )", re.M)
+    nets, added = statement.subn(rf"\g<1>( {flop} SCD ) ", nets, count=1)
+    if removed != 1 or added != 1:
+        raise ValueError(f"cannot move {flop} SCD onto net {net}")
+    return head + nets, (f"spare flop {flop} is stitched", f"net {net}")
+
+
+def drop_group(text, layout, group):
+    """A spare group removed with its tie nets"""
+    label = f"spare_{group:03d}"
+    kept, removed = re.subn(rf"^\s*- {label}_\w+ [^;]*;\n", "", text, flags=re.M)
+    kept = re.sub(rf" \( {label}_\w+ \S+ \)", "", kept)
+    components = sum(1 for name in layout.components if name.startswith(f"{label}_"))
+    nets = sum(1 for name in layout.nets if name.startswith(f"{label}_"))
+    if not components or removed != components + nets:
+        raise ValueError(f"cannot remove {label}: {removed} statements for {components} cells and {nets} nets")
+    kept = re.sub(r"^COMPONENTS (\d+) ;$", lambda m: f"COMPONENTS {int(m.group(1)) - components} ;", kept, flags=re.M)
+    kept = re.sub(r"^NETS (\d+) ;$", lambda m: f"NETS {int(m.group(1)) - nets} ;", kept, flags=re.M)
+    return kept, (f"{label} is missing", "its site")
+
+
+def cut_pin_rows(text, lane, geometry):
+    """The rows of a lane's region east of its parameter SRAM cut out over that part's width"""
+    x_sram = geometry.places[(lane, "param")][0]
+    box = next(box for box in geometry.regions[f"lane{lane}"] if box[0] > x_sram)
+    row = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$", re.M)
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x0, y0, x1, y1 = (round(v * dbu) for v in box)
+    cut = 0
+
+    def split(found):
+        nonlocal cut
+        name, site, x, y, orient, count, step = found.groups()
+        x, y, count, step = int(x), int(y), int(count), int(step)
+        end = x + count * step
+        if y < y0 or y + round(plan.ROW_HEIGHT * dbu) > y1 or end <= x0 or x >= x1:
+            return found.group(0)
+        cut += 1
+        pieces = []
+        if x0 > x:
+            pieces.append((f"{name}_cut_west", x, (x0 - x) // step))
+        east = x + math.ceil((x1 - x) / step) * step
+        if end > east:
+            pieces.append((f"{name}_cut_east", east, (end - east) // step))
+        return "\n".join(f"ROW {piece} {site} {start} {y} {orient} DO {number} BY 1 STEP {step} 0 ;"
+                         for piece, start, number in pieces if number > 0)
+
+    cut_text = row.sub(split, text)
+    cut_text = re.sub(r"\n\n+(?=ROW )", "\n", cut_text)
+    if not cut:
+        raise ValueError(f"no row of lane {lane} crosses x {box[0]:.2f} to {box[2]:.2f}")
+    return cut_text, (f"lane {lane}: ", "rows east of the parameter SRAM")
+
+
+def revb_bad_copies(text, layout, geometry):
+    """Name, checks that must fail, and maker of the bad DEF and its expected reports"""
+    lane = geometry.wire_lanes[0]
+
+    def wire_lane_cell(text):
+        moved, report = cell_into(text, layout, lane)
+        return moved, ("wire lane 0 ", report)
+
+    def wire_lane_row(text):
+        added, (y, x0, x1) = row_across(text, layout, lane, "WIRE_LANE")
+        return added, ("wire lane 0 ", f"the lowest at y {y:.2f} from {x0:.2f} to {x1:.2f}")
+
+    def param_sram_r0(text):
+        return turn_param_sram(text, 1)
+
+    def spare_stitched(text):
+        return stitch_spare(text, layout, 10)
+
+    def group_missing(text):
+        return drop_group(text, layout, 21)
+
+    def all_four():
+        bad, reports = text, []
+        for make in (param_sram_r0, wire_lane_cell, spare_stitched, group_missing):
+            bad, expected = make(bad)
+            reports.append(expected)
+        return bad, reports
+
+    return [
+        ("lane 1's parameter SRAM in R0", {SRAM_CHECK}, lambda: param_sram_r0(text)),
+        ("buffer placed in the wire lane", {WIRE_LANE_CHECK}, lambda: wire_lane_cell(text)),
+        ("row piece across the wire lane", {WIRE_LANE_CHECK}, lambda: wire_lane_row(text)),
+        ("spare_010's flop stitched into a chain", {SCAN_CHECK}, lambda: spare_stitched(text)),
+        ("spare group spare_021 removed", {SPARE_CHECK}, lambda: group_missing(text)),
+        ("rows east of lane 2's parameter SRAM cut", {CHANNEL_CHECK}, lambda: cut_pin_rows(text, 2, geometry)),
+        ("parameter SRAM in R0, wire lane cell, stitched spare flop and missing group together",
+         {SRAM_CHECK, WIRE_LANE_CHECK, SCAN_CHECK, SPARE_CHECK}, all_four),
+    ]
+
+
+class Tally:
+    def __init__(self):
+        self.passed = self.failed = 0
+
+    def verdict(self, name, faults, output):
         if faults:
-            failed += 1
+            self.failed += 1
             print(output, end="")
             say(f"FAIL {name}")
             for fault in faults:
                 say(f"  {fault}")
         else:
-            passed += 1
+            self.passed += 1
             say(f"ok   {name}")
 
+    def finish(self):
+        print(f"{self.passed} passed, {self.failed} failed")
+        sys.exit(1 if self.failed else 0)
+
+
+def revision_b(def_file, spares, build_dir):
+    tally = Tally()
+    for path in (def_file, spares):
+        if not Path(path).is_file():
+            tally.verdict(f"revision B layout {def_file} passes", [f"{path} is missing"], "")
+            tally.finish()
+
+    # Copy the layout and its spare list, which a rebuild may replace
+    build = Path(build_dir or Path(def_file).parent)
+    build.mkdir(parents=True, exist_ok=True)
+    work = Path(tempfile.mkdtemp(prefix="floorplan_check_revb_", dir=build))
+    try:
+        placed = work / "placed.def"
+        listed = work / "spares.tsv"
+        say(f"copying {def_file} and {spares} to {work}")
+        shutil.copyfile(def_file, placed)
+        shutil.copyfile(spares, listed)
+
+        # Revision B layout
+        status, output, placed_fails = run_check(revb_arguments(placed, listed))
+        tally.verdict(f"revision B layout {def_file} passes",
+                      [] if status == 0 else [f"the check exited {status}, failing {sorted(placed_fails)}"], output)
+
+        # Bad copies of it
+        say(f"reading {placed}")
+        text = placed.read_text()
+        layout = Def(placed)
+        geometry = Geometry(REVB_GEOMETRY)
+        for name, targets, make in revb_bad_copies(text, layout, geometry):
+            try:
+                bad_text, expected = make()
+            except (ValueError, AttributeError, KeyError, StopIteration) as error:
+                tally.verdict(name, [f"cannot make the bad input: {error}"], "")
+                continue
+            expected = expected if isinstance(expected, list) else [expected]
+            bad_file = work / "place.def"
+            bad_file.write_text(bad_text)
+            status, output, fails = run_check(revb_arguments(bad_file, listed))
+            faults = [] if status == 1 else [f"the check exited {status}, expected 1"]
+            if fails != placed_fails | targets:
+                faults.append(f"failed checks {sorted(fails)}, expected {sorted(placed_fails | targets)}")
+            reports = []
+            for parts in expected:
+                report = [line for line in output.splitlines() if all(part in line for part in parts)]
+                if report:
+                    reports.append(report[0])
+                else:
+                    faults.append(f"no report with '{parts[0]}' and '{parts[1]}'")
+            tally.verdict(f"{name} fails", faults, output)
+            for report in reports:
+                say(f"  {report.split(':', 1)[1].strip()}")
+    finally:
+        shutil.rmtree(work)
+    tally.finish()
+
+
+def frozen(def_file, build_dir):
+    tally = Tally()
+
     # Bad case
-    verdict("bad floorplan case fails", *test_bad_case())
+    tally.verdict("bad floorplan case fails", *test_bad_case())
 
     # Placed layout
-    if not Path(args.def_file).is_file():
-        verdict(f"placed layout {args.def_file} passes", [f"{args.def_file} is missing"], "")
-        print(f"{passed} passed, {failed} failed")
-        sys.exit(1)
-    status, output, placed_fails = run_check(["--def", args.def_file])
-    verdict(f"placed layout {args.def_file} passes",
-            [] if status == 0 else [f"the check exited {status}, failing {sorted(placed_fails)}"], output)
+    if not Path(def_file).is_file():
+        tally.verdict(f"placed layout {def_file} passes", [f"{def_file} is missing"], "")
+        tally.finish()
+    status, output, placed_fails = run_check(["--def", def_file])
+    tally.verdict(f"placed layout {def_file} passes",
+                  [] if status == 0 else [f"the check exited {status}, failing {sorted(placed_fails)}"], output)
 
     # Bad copies of the placed layout
-    say(f"reading {args.def_file}")
-    text = Path(args.def_file).read_text()
-    layout = Def(args.def_file)
-    build = Path(args.build_dir or Path(args.def_file).parent)
+    say(f"reading {def_file}")
+    text = Path(def_file).read_text()
+    layout = Def(def_file)
+    build = Path(build_dir or Path(def_file).parent)
     build.mkdir(parents=True, exist_ok=True)
     work = Path(tempfile.mkdtemp(prefix="floorplan_check_", dir=build))
     try:
@@ -176,25 +379,38 @@ def main():
             try:
                 bad_text, expected = make()
             except (ValueError, AttributeError, KeyError, StopIteration) as error:
-                verdict(name, [f"cannot make the bad input: {error}"], "")
+                tally.verdict(name, [f"cannot make the bad input: {error}"], "")
                 continue
-            def_file = work / "place.def"
-            def_file.write_text(bad_text)
-            status, output, fails = run_check(["--def", str(def_file)])
+            bad_file = work / "place.def"
+            bad_file.write_text(bad_text)
+            status, output, fails = run_check(["--def", str(bad_file)])
             faults = [] if status == 1 else [f"the check exited {status}, expected 1"]
             if fails != placed_fails | {target}:
                 faults.append(f"failed checks {sorted(fails)}, expected {sorted(placed_fails | {target})}")
             report = [line for line in output.splitlines() if all(part in line for part in expected)]
             if not report:
                 faults.append(f"no report with '{expected[0]}' and '{expected[1]}'")
-            verdict(f"{name} fails", faults, output)
+            tally.verdict(f"{name} fails", faults, output)
             if report:
                 say(f"  {report[0].split(':', 1)[1].strip()}")
     finally:
         shutil.rmtree(work)
+    tally.finish()
 
-    print(f"{passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", nargs="?", help="legalized placement that the check passes "
+                        f"(default {FROZEN_DEF.relative_to(ROOT)}, or {REVB_DEF.relative_to(ROOT)} "
+                        "with --revision-b)")
+    parser.add_argument("--build-dir", help="folder for the bad copies of the DEF (beside the DEF if not given)")
+    parser.add_argument("--revision-b", action="store_true", help="hold the DEF to revision B's geometry")
+    parser.add_argument("--spares", default=str(REVB_SPARES), help="revision B's spare list")
+    args = parser.parse_args()
+    if args.revision_b:
+        revision_b(args.def_file or str(REVB_DEF), args.spares, args.build_dir)
+    else:
+        frozen(args.def_file or str(FROZEN_DEF), args.build_dir)
 
 
 if __name__ == "__main__":
