@@ -244,28 +244,36 @@ eco-channel-usage:
 # test-point database made from that, then the MBIST database made from
 # that, and the same on each, each run whatever the others give. Each ECO
 # database's patterns come before its sign-off, whose planted faults run them.
+# Revision B depends on the RTL and the kit update alone, so it is built and
+# signed off beside the ECO chain, on its own cores, with its log printed at
+# the end.
 signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory $(MBIST_DESIGN) kit-update || status=1; \
+	mkdir -p $(REVB_DIR); \
+	$(MAKE) --no-print-directory revb-signoff REVB_PREREQS= > $(REVB_DIR)/signoff.log 2>&1 & revb=$$!; \
 	$(MAKE) --no-print-directory eco-route || status=1; \
 	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	$(MAKE) --no-print-directory atpg || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-tp-layout eco-tp-synth || status=1; \
 	$(MAKE) --no-print-directory eco-tp-frozen-check || status=1; \
 	$(MAKE) --no-print-directory eco-tp-atpg || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco_tp.toml || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco_tp.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory eco-tp-checks || status=1; \
 	$(MAKE) --no-print-directory eco-tp-signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-layout eco-mbist-synth || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-frozen-check || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-atpg eco-mbist-program || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco_mbist.toml || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco_mbist.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-checks || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-signoff-scripts || status=1; \
+	wait $$revb || status=1; \
+	cat $(REVB_DIR)/signoff.log; \
 	exit $$status
 
 # The project's scripts on the ECO database, with the ECO sign-off's
@@ -305,8 +313,10 @@ signoff-scripts: $(SCRIPTS_LAYOUT)/final.gds
 	@$(PYTHON) scripts/run_steps.py --name signoff-scripts --pending signoff/pending --prefix $(SCRIPTS_KEY) \
 	  $(SCRIPT_STEPS)
 
+SCAN_SPARES ?=
 signoff-scan:
-	$(PYTHON) scripts/check_scan_chains.py --netlist $(SCRIPTS_LAYOUT)/final.v --build-dir $(SCRIPTS_DIR)/scan
+	$(PYTHON) scripts/check_scan_chains.py --netlist $(SCRIPTS_LAYOUT)/final.v --build-dir $(SCRIPTS_DIR)/scan \
+	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
 
 signoff-unknowns:
 	$(PYTHON) scripts/check_unknown_outputs.py --build-dir $(SCRIPTS_DIR)/unknowns
@@ -315,8 +325,9 @@ signoff-clocks:
 	$(PYTHON) scripts/check_clock_trees.py --def $(SCRIPTS_LAYOUT)/final.def $(SCRIPTS_SPEF) \
 	  --build-dir $(SCRIPTS_DIR)/clocks
 
+OUTLINE_NETLIST ?= $(BUILD_DIR)/synth/synth.v
 signoff-outline:
-	$(PYTHON) scripts/check_outline.py --def $(SCRIPTS_LAYOUT)/final.def --netlist $(BUILD_DIR)/synth/synth.v
+	$(PYTHON) scripts/check_outline.py --def $(SCRIPTS_LAYOUT)/final.def --netlist $(OUTLINE_NETLIST)
 
 # Idle power is judged at the slow corner and reported at the other two
 signoff-power:
@@ -669,11 +680,15 @@ flow-checks:
 # rebuilt ECO database, with its changed shares, and must equal release 1.4's.
 # The memory self-test's RTL proof and fault testbench need no layout; its
 # stage then runs on the rebuilt test-point database, with its checks, and
-# must equal release 1.5's.
+# must equal release 1.5's. Revision B runs through global placement and
+# scan stitching, with its placement, floorplan and scan checks, the early
+# sign-off of its DEF and the proof of its placed netlist; its routing and
+# sign-off are in make signoff.
 CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check \
            eco-frozen-check pins-frozen signoff-pins-bad-inputs eco-tp-bench eco-tp-equiv-rtl eco-tp-layout \
            eco-tp-check eco-tp-frozen-check eco-mbist-equiv-rtl eco-mbist-faults eco-mbist-layout eco-mbist-check \
-           eco-mbist-frozen-check eco-mbist-observe-check
+           eco-mbist-frozen-check eco-mbist-observe-check revb-ci-place revb-floorplan-check revb-early \
+           revb-equiv-place
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)

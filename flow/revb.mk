@@ -13,6 +13,11 @@ REVB_ORFS_RESULTS := $(REVB_DIR)/orfs/results/sky130hd/$(DESIGN_NAME)/base
 REVB_SEED_DIR := $(CURDIR)/build/$(DESIGN_NAME)_revb_seed2
 REVB_SEED := 2
 
+# What every stage needs first: the patched RTL and the kit update. make
+# signoff makes them before it starts revision B beside the ECO chain, and
+# then leaves them out, so that the two never rewrite a digest at once.
+REVB_PREREQS ?= $(MBIST_DESIGN) kit-update
+
 # Stage: target, build folder and extra settings
 define revb_stage
 	@$(MAKE) --no-print-directory -f $(CURDIR)/Makefile $(1) REVISION_B=1 BUILD_DIR=$(2) CONFIG=$(REVB_CONFIG) \
@@ -23,10 +28,10 @@ REVB_STAGES := synth floorplan global_place place cts route final
 REVB_TARGETS := $(addprefix revb-,$(REVB_STAGES)) $(addprefix revb-seed-,$(REVB_STAGES))
 .PHONY: $(REVB_TARGETS)
 
-$(addprefix revb-,$(REVB_STAGES)): revb-%: $(MBIST_DESIGN) kit-update
+$(addprefix revb-,$(REVB_STAGES)): revb-%: $(REVB_PREREQS)
 	$(call revb_stage,$*,$(REVB_DIR))
 
-$(addprefix revb-seed-,$(REVB_STAGES)): revb-seed-%: $(MBIST_DESIGN) kit-update
+$(addprefix revb-seed-,$(REVB_STAGES)): revb-seed-%: $(REVB_PREREQS)
 	$(call revb_stage,$*,$(REVB_SEED_DIR),GLOBAL_PLACEMENT_ARGS="-random_seed $(REVB_SEED)")
 
 # Settings of the stages, read in the revision's own make only
@@ -58,7 +63,7 @@ REVB_SDC_FILES := $(foreach mode,$(REVB_MODES),$(ECO_SDC_$(mode)))
 REVB_SETUP_AIM := 0.4
 
 define revb_layout_checks
-.PHONY: $(1)-timing $(1)-clocks $(1)-overflow
+.PHONY: $(1)-timing $(1)-clocks $(1)-slew $(1)-overflow
 $(1)-timing: $(2)/final/timing.rpt
 
 $(2)/final/timing.inputs.sha256: $(1)-final FORCE
@@ -76,6 +81,11 @@ $(1)-clocks: $(2)/final/timing.rpt
 	  --build-dir $(2)/final/clocks > $(2)/final/clocks.rpt 2>&1; status=$$$$?; \
 	cat $(2)/final/clocks.rpt; test $$$$status -eq 0
 	@! grep 'margin to 3.3 ns -' $(2)/final/clocks.rpt || { echo "revb: a tree is over 3.3 ns"; exit 1; }
+
+# Worst register clock-pin slew at tt within 135 ps, ss and ff reported
+$(1)-slew: $(2)/final/timing.rpt
+	$$(PYTHON) scripts/check_clock_slew.py --db $(2)/final/final.odb --spef-dir $(2)/final \
+	  --sram-lib $$(VIEWS_DIR)/$$(SRAM).lib --layout-shell $$(OPENROAD_EXE) --threads 2 --build-dir $(2)/final/slew
 
 # The last global routing pass must end without overflow
 $(1)-overflow: $(1)-final
@@ -115,7 +125,7 @@ revb-barred: revb-final
 # input is a copy with one collar multiplexer's data inputs swapped, which
 # must differ.
 .PHONY: revb-equiv revb-equiv-bad revb-equiv-place
-revb-equiv: revb-spares $(MBIST_DESIGN) $(VIEWS)
+revb-equiv: revb-spares $(VIEWS)
 	@mkdir -p $(REVB_DIR)/equiv
 	$(PYTHON) scripts/drop_spares.py --netlist $(REVB_DIR)/final/final.v --out $(REVB_DIR)/equiv/final.v \
 	  --lef $(REVB_CELL_LEF)
@@ -134,7 +144,7 @@ revb-equiv-bad-collar_swap:
 	  $(strip $(file <$(REVB_DIR)/equiv/bad/netlists/collar_swap.expect)))
 
 # The placed netlist, scan stitched, as CI proves it
-revb-equiv-place: revb-global_place $(MBIST_DESIGN) $(VIEWS)
+revb-equiv-place: revb-global_place $(VIEWS)
 	@mkdir -p $(REVB_DIR)/equiv_place
 	DB_FILE=$(REVB_DIR)/global_place/global_place.odb NETLIST_FILE=$(REVB_DIR)/equiv_place/placed.v \
 	  $(LAYOUT_SHELL) flow/write_netlist.tcl > $(REVB_DIR)/equiv_place/write.log 2>&1
@@ -149,8 +159,75 @@ revb-equiv-place: revb-global_place $(MBIST_DESIGN) $(VIEWS)
 
 # DEFs of the placed stages, for the checks
 .PHONY: revb-place-def revb-global-place-def
-revb-place-def: $(MBIST_DESIGN) kit-update
+revb-place-def: $(REVB_PREREQS)
 	$(call revb_stage,$(REVB_DIR)/place/place.def,$(REVB_DIR))
 
-revb-global-place-def: $(MBIST_DESIGN) kit-update
+revb-global-place-def: $(REVB_PREREQS)
 	$(call revb_stage,$(REVB_DIR)/global_place/global_place.def,$(REVB_DIR))
+
+# Continuous integration
+# Revision B through global placement and scan stitching: the flow's logs
+# and the placement checks, the floorplan and scan checks against its own
+# geometry with their bad copies, sign-off's early check of its constraints
+# and taps, and the proof of the placed netlist
+.PHONY: revb-ci-place revb-floorplan-check revb-early
+revb-ci-place: $(REVB_PREREQS)
+	$(call revb_stage,ci-place,$(REVB_DIR))
+
+revb-floorplan-check: revb-place-def
+	$(PYTHON) tests/test_floorplan_check.py --revision-b $(REVB_DIR)/place/place.def \
+	  --spares $(REVB_DIR)/floorplan/spares.tsv --build-dir $(REVB_DIR)/floorplan_check
+
+revb-early: revb-global-place-def
+	signoff run signoff/$(DESIGN_NAME)_revb.toml --early $(REVB_DIR)/global_place/global_place.def
+
+# Checks of the routed layout and of the second layout, each run even after
+# a failure, with misses listed in signoff/pending under
+# DESIGN_revb/checks/STEP
+REVB_CHECKS := revb-overflow revb-timing revb-clocks revb-slew revb-slew-bad-input revb-spares \
+               revb-spares-bad-inputs revb-barred revb-observe-check revb-equiv revb-equiv-bad revb-seed-overflow \
+               revb-seed-timing revb-seed-clocks revb-seed-slew
+
+# The slew check must fail with an aim below the layout's worst pin
+.PHONY: revb-slew-bad-input revb-observe-check
+revb-slew-bad-input: $(REVB_DIR)/final/timing.rpt
+	@! $(PYTHON) scripts/check_clock_slew.py --db $(REVB_DIR)/final/final.odb --spef-dir $(REVB_DIR)/final \
+	  --sram-lib $(VIEWS_DIR)/$(SRAM).lib --layout-shell $(OPENROAD_EXE) --threads 2 --aim-ps 50 \
+	  --build-dir $(REVB_DIR)/final/slew_bad || { echo "revb: the slew check passed an aim of 50 ps"; exit 1; }
+	@echo "revb: the slew check fails an aim of 50 ps, as it must"
+
+# The observe registers' paths are off in mbist, since nothing but the
+# chains reads them, as in the MBIST database
+revb-observe-check: revb-final
+	$(PYTHON) tests/test_check_observe_loads.py --netlist $(REVB_DIR)/final/final.v --lef $(VIEWS_DIR)/$(SRAM).lef \
+	  --expect $(TP_OBSERVE_REGISTERS) --build-dir $(REVB_DIR)/observe_check
+
+.PHONY: revb-checks
+revb-checks:
+	@$(PYTHON) scripts/run_steps.py --name revb --pending signoff/pending --prefix $(DESIGN_NAME)_revb/checks \
+	  $(REVB_CHECKS)
+
+# Sign-off of revision B: the layout and the second layout with their
+# checks, the patterns and the MBIST program that the planted faults run,
+# the sign-off command and the project's scripts, each run whatever the
+# others give
+REVB_SIGNOFF_CORES := 6
+
+.PHONY: revb-signoff revb-signoff-scripts
+revb-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory revb-final revb-seed-final || status=1; \
+	$(MAKE) --no-print-directory revb-checks || status=1; \
+	$(MAKE) --no-print-directory revb-atpg revb-program || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_revb.toml -j $(REVB_SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory revb-signoff-scripts || status=1; \
+	exit $$status
+
+# The project's scripts on revision B, with its sign-off's parasitics, its
+# own synthesized netlist for the outline and its own global routing log
+revb-signoff-scripts:
+	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(ECO_SCRIPT_STEPS)" \
+	  SCRIPTS_KEY=$(DESIGN_NAME)_revb/scripts SCRIPTS_LAYOUT=$(REVB_DIR)/final \
+	  SCRIPTS_DIR=$(REVB_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_revb \
+	  RC_RULES_DIR=$(KIT_UPDATED_RULES) ROUTE_LOG=$(REVB_DIR)/orfs/logs/sky130hd/$(DESIGN_NAME)/base/5_1_grt.log \
+	  OUTLINE_NETLIST=$(REVB_DIR)/synth/synth.v SCAN_SPARES='spare_*'

@@ -2,6 +2,7 @@
 """Scan chain check of a gate netlist"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -99,10 +100,23 @@ def trace_chain(netlist, index):
     return cells, start, inverted, gated
 
 
-def check_structure(netlist, chains):
+def check_structure(netlist, chains, spares=None):
     faults = []
     domains = Domains(netlist)
     flops = {cell for cell, (master, _) in netlist.cells.items() if FLOP.search(master)}
+
+    # Spare flops stay off the chains and off scan_en
+    if spares:
+        spare_flops = {cell for cell in flops if fnmatch.fnmatchcase(cell, spares)}
+        flops -= spare_flops
+        chained = {cell for chain in chains for cell in chain["cells"]} & spare_flops
+        if chained:
+            faults.append(f"{len(chained)} spare flops are on a chain, such as {sorted(chained)[0]}")
+        enabled = sorted(cell for cell in spare_flops
+                         if netlist.through_repeaters(netlist.net(cell, "SCE"))[0] == "scan_en")
+        if enabled:
+            faults.append(f"{len(enabled)} spare flops take SCE from scan_en, such as {enabled[0]}")
+        say(f"{len(spare_flops)} spare flops ({spares}) left out, on no chain and off scan_en")
     plain_flops = sorted(cell for cell in flops if not SCAN_FLOP.search(netlist.master(cell)))
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops have no scan twin, such as {plain_flops[0]}")
@@ -200,6 +214,7 @@ def main():
     parser.add_argument("--netlist", default=str(ROOT / "build/cell_scheduler/final/final.v"))
     parser.add_argument("--sram-lef", default=str(simulation.SRAM_LEF))
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/scan"))
+    parser.add_argument("--spares", help="name pattern of spare flops, which must stay off the chains")
     args = parser.parse_args()
 
     faults = []
@@ -222,7 +237,7 @@ def main():
         say(f"chain {index}: {len(cells) - len(latches)} flops and {len(latches)} latches from {start}"
             f"{', inverted' if inverted else ''}{', gated by test_mode' if gated else ''}")
 
-    faults += check_structure(netlist, chains)
+    faults += check_structure(netlist, chains, args.spares)
     faults += run_shift(args.netlist, chains, args.build_dir)
 
     for fault in faults:
