@@ -77,7 +77,8 @@ $(2)/final/timing.rpt: $(2)/final/timing.inputs.sha256
 	$$(call eco_timing,$$(@D),$(2)/final/final.odb,$(2)/final/final.def,1)
 
 $(1)-clocks: $(2)/final/timing.rpt
-	@$$(PYTHON) scripts/check_clock_trees.py --def $(2)/final/final.def --spef-dir $(2)/final \
+	@RC_RULES_DIR=$$(KIT_UPDATED_RULES) $$(PYTHON) scripts/check_clock_trees.py --def $(2)/final/final.def \
+	  --spef-dir $(2)/final \
 	  --build-dir $(2)/final/clocks > $(2)/final/clocks.rpt 2>&1; status=$$$$?; \
 	cat $(2)/final/clocks.rpt; test $$$$status -eq 0
 	@! grep 'margin to 3.3 ns -' $(2)/final/clocks.rpt || { echo "revb: a tree is over 3.3 ns"; exit 1; }

@@ -2,6 +2,7 @@
 """Outline, aspect ratio, starting utilization and size of a layout"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -32,6 +33,7 @@ def main():
     parser.add_argument("--liberty", default=str(plan.CELL_LIBRARY))
     parser.add_argument("--planned-cells", type=int, default=PLANNED_CELLS,
                         help="placed cells that the requirements plan for")
+    parser.add_argument("--spares", help="name pattern of spare cells, counted apart as well")
     args = parser.parse_args()
 
     missing = [path for path in (args.def_file, args.netlist, args.floorplan, args.liberty) if not Path(path).is_file()]
@@ -58,6 +60,14 @@ def main():
                  if item["status"] != "UNPLACED" and not NOT_COUNTED.search(item["master"]))
     share = placed / args.planned_cells - 1
     detail = f"{placed} placed cells, {100 * share:+.1f}% against {args.planned_cells}"
+    if args.spares:
+        spares = sum(1 for name, item in layout.components.items()
+                     if item["status"] != "UNPLACED" and not NOT_COUNTED.search(item["master"])
+                     and fnmatch.fnmatchcase(name, args.spares))
+        if not spares:
+            report.check("spare cells", [f"no placed cell matches {args.spares}"])
+        say(f"{placed - spares} placed cells without the {spares} spare cells ({args.spares}), "
+            f"{100 * ((placed - spares) / args.planned_cells - 1):+.1f}% against {args.planned_cells}")
     report.check("placed cells", [] if abs(share) <= PLANNED_TOLERANCE else
                  [f"{detail}, outside {100 * PLANNED_TOLERANCE:.0f}%"], detail)
     say("PASS" if not report.failed else "FAIL")
