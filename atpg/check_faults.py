@@ -49,10 +49,33 @@ def reset_patterns(path):
     return found
 
 
-def draw(rows, seed, random_count, chain_count, per_cause, resets, under=(), under_count=2):
+def driving(netlist, prefixes):
+    """Instances with an output on a net whose name starts with one of the
+    prefixes: {prefix: set of instance names}"""
+    module = plant_fault.Module(Path(netlist).read_text())
+    pins = plant_fault.cell_pins()
+    found = {prefix: set() for prefix in prefixes}
+    for instance in module.instances.values():
+        directions = pins.get(instance.master, {})
+        for pin, expression in instance.connections.items():
+            if directions.get(pin) != "OUTPUT":
+                continue
+            for bit in expression.bits:
+                if bit.constant is None:
+                    name = plant_fault.plain(bit.name)
+                    for prefix in prefixes:
+                        if name.startswith(prefix):
+                            found[prefix].add(instance.name)
+    return found
+
+
+def draw(rows, seed, random_count, chain_count, per_cause, resets, under=(), under_count=2, drivers=None,
+         unproved=()):
     """Representative faults: detected ones per class and hazard, and
-    untestable ones per cause, then held scan enables and faults under the
-    instance prefixes in under"""
+    untestable ones per cause, then held scan enables, faults under the
+    instance prefixes in under and faults on the cells in drivers, which
+    maps a net prefix to the instances that drive such nets. No fault under
+    the prefixes in unproved is drawn for proof."""
     chooser = random.Random(seed)
     # A fault takes its representative's class, so every fault can be drawn
     by_class = defaultdict(list)
@@ -79,16 +102,20 @@ def draw(rows, seed, random_count, chain_count, per_cause, resets, under=(), und
         take(by_class[CHAIN], "detected by the chain test")
 
     proofs = []
+
+    def provable(row):
+        return not any(row["site"].startswith(prefix) for prefix in unproved)
+
     for name in STRUCTURAL:
         pool = [row for row in by_class[name]
-                if row["representative"] not in taken and row["fault"] == row["representative"]]
+                if row["representative"] not in taken and row["fault"] == row["representative"] and provable(row)]
         for row in chooser.sample(sorted(pool, key=lambda item: int(item["fault"])), min(per_cause, len(pool))):
             taken.add(row["representative"])
             proofs.append((name, row, "equal"))
     untestable = [row for row in by_class["ATPG-untestable"]]
     for cause in UNTESTABLE_CAUSES:
         pool = [row for row in untestable if row["cause"] == cause and row["representative"] not in taken
-                and row["fault"] == row["representative"]]
+                and row["fault"] == row["representative"] and provable(row)]
         for row in chooser.sample(sorted(pool, key=lambda item: int(item["fault"])), min(per_cause, len(pool))):
             taken.add(row["representative"])
             proofs.append((cause, row, "differ" if cause == "SRAM" else "equal"))
@@ -107,6 +134,10 @@ def draw(rows, seed, random_count, chain_count, per_cause, resets, under=(), und
         inside = [row for row in detected if row["site"].startswith(prefix)]
         for _ in range(under_count):
             take(inside, f"under {prefix}")
+    for prefix, instances in (drivers or {}).items():
+        inside = [row for row in detected if row["site"].rsplit("/", 1)[0] in instances]
+        for _ in range(under_count):
+            take(inside, f"driving {prefix}")
     return planted, proofs
 
 
@@ -153,15 +184,23 @@ def main():
     parser.add_argument("--draw-only", action="store_true", help="write the proof list and plant nothing")
     parser.add_argument("--include-under", action="append", default=[], metavar="PREFIX",
                         help="also draw detected faults whose site starts with PREFIX (repeatable)")
+    parser.add_argument("--include-driving", action="append", default=[], metavar="PREFIX",
+                        help="also draw detected faults on cells that drive a net starting with PREFIX (repeatable)")
     parser.add_argument("--include-count", type=int, default=2, help="faults drawn under each prefix")
+    parser.add_argument("--no-proof-under", action="append", default=[], metavar="PREFIX",
+                        help="draw no fault for proof whose site starts with PREFIX (repeatable)")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     rows = read_faults(args.faults)
     try:
+        drivers = driving(args.netlist, args.include_driving) if args.include_driving else None
+        if drivers:
+            say("cells driving " + ", ".join(f"{prefix} {len(found)}" for prefix, found in drivers.items()))
         planted, proofs = draw(rows, args.seed, args.random, args.chain, args.per_cause,
-                               reset_patterns(args.patterns), args.include_under, args.include_count)
+                               reset_patterns(args.patterns), args.include_under, args.include_count, drivers,
+                               args.no_proof_under)
     except ValueError as error:
         say(f"FAIL ({error})")
         sys.exit(1)

@@ -71,8 +71,10 @@ class Generator:
         say(f"reading the Liberty of {len(args.liberty)} files, macros {', '.join(args.macro)}")
         self.library = liberty.Library(args.liberty, macros=args.macro)
         say(f"reading {args.netlist}")
-        self.model = Model(args.netlist, self.library)
+        self.model = Model(args.netlist, self.library, spares=args.spares)
         model = self.model
+        if model.spares:
+            say(f"{len(model.spares)} spare cells, none of them read and the flops among them never clocked")
         say(f"{len(model.netlist.instances)} instances, {model.size} model nodes, "
             f"{sum(1 for r in model.registers if r.kind == 'ff')} flops, "
             f"{sum(1 for r in model.registers if r.kind == 'latch')} latches, "
@@ -838,8 +840,29 @@ class Generator:
                    "units": {unit: {"uncollapsed": dict(value["uncollapsed"]), "collapsed": dict(value["collapsed"]),
                                     "untestable_causes": dict(causes[unit])}
                              for unit, value in table.items()}}
+        if self.model.spares:
+            summary["spare_cells"] = {"instances": len(self.model.spares), "faults": dict(self.spare_classes())}
         (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
         self.print_coverage(table, causes, summary)
+
+    def spare_classes(self):
+        model = self.model
+        return Counter(self.classes[fault.representative] for fault in model.faults
+                       if model.sites[fault.site].instance in model.spares)
+
+    def check_spares(self):
+        """Every fault on a spare cell must leave the test coverage"""
+        model = self.model
+        counts = self.spare_classes()
+        say(f"spare cells: {sum(counts.values())} faults on {len(model.spares)} cells, "
+            + ", ".join(f"{name} {counts[name]}" for name in CLASS_ORDER if counts[name]))
+        others = [index for index, fault in enumerate(model.faults)
+                  if model.sites[fault.site].instance in model.spares
+                  and self.classes[fault.representative] not in STRUCTURAL]
+        if others:
+            return (f"{len(others)} faults on spare cells are neither unused nor tied, such as "
+                    f"{self.describe(others[0])} ({self.classes[model.faults[others[0]].representative]})")
+        return None
 
     def hazards(self):
         """Faults of the hazards that the netlist simulation draws from"""
@@ -939,6 +962,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=12, help="solver processes")
     parser.add_argument("--shift-patterns", type=int, default=8,
                         help="patterns after the flush over which held scan enables are graded")
+    parser.add_argument("--spares", metavar="REGEX",
+                        help="instances that are spare cells: read by no other cell, the flops never clocked")
     args = parser.parse_args()
 
     generator = Generator(args)
@@ -964,6 +989,11 @@ def main():
     if unsettled:
         say(f"FAIL: {len(unsettled)} faults not settled, such as {generator.describe(unsettled[0])}")
         sys.exit(1)
+    if generator.model.spares:
+        problem = generator.check_spares()
+        if problem:
+            say(f"FAIL: {problem}")
+            sys.exit(1)
     say("every fault settled")
 
 

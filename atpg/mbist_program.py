@@ -125,7 +125,7 @@ def reset_value(model, name):
 def make_program(args):
     say(f"reading the Liberty of {len(args.liberty)} files and {args.netlist}")
     library = liberty.Library(args.liberty, macros=args.macro)
-    model = Model(args.netlist, library)
+    model = Model(args.netlist, library, spares=args.spares)
     chains = chain_reader.trace_all(chain_reader.from_model(model), CHAINS)
     if args.database:
         stitched = chain_reader.trace_all(chain_reader.from_def(args.database, library), CHAINS)
@@ -448,6 +448,7 @@ def main():
     writer.add_argument("--liberty", action="append", required=True)
     writer.add_argument("--macro", action="append", default=[])
     writer.add_argument("--cycles", type=int, default=15400, help="rising edges of clk in the run")
+    writer.add_argument("--spares", metavar="REGEX", help="instances that are spare cells, as the generator takes them")
     writer.add_argument("--output", required=True)
     runner = commands.add_parser("apply", help="apply a program to a netlist in gate-level simulation")
     runner.add_argument("--netlist", required=True)

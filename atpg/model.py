@@ -137,8 +137,9 @@ class Model:
     """The capture model: one rising edge on every clock, as a combinational
     network of sources (inputs, register states, unknowns) and observations"""
 
-    def __init__(self, netlist_path, library, clocks=("clk", "ref_clk")):
+    def __init__(self, netlist_path, library, clocks=("clk", "ref_clk"), spares=None):
         self.library = library
+        self.spare_pattern = re.compile(spares) if spares else None
         widths = {}
         self.netlist = None
         text_masters = set(re.findall(r"^\s*(\\?\w+)\s+\S+\s*\(", open(netlist_path).read(), re.M))
@@ -159,6 +160,11 @@ class Model:
                 self.cells[name] = library.cell(instance.master)
             except liberty.LibertyError as error:
                 raise ModelError(f"instance {name}: {error}") from error
+        self.spares = set()
+        if self.spare_pattern:
+            self.spares = {name for name in self.netlist.instances if self.spare_pattern.search(name)}
+            if not self.spares:
+                raise ModelError(f"no instance matches the spare pattern '{spares}'")
         self.build()
 
     # Connectivity
@@ -200,6 +206,21 @@ class Model:
             net = self.resolve(port)
             if not net.startswith("1'b") and net not in self.driver:
                 raise ModelError(f"output {port} has no driver")
+        self.check_spares()
+
+    def check_spares(self):
+        """Spare cells are read by spare cells alone, and a spare flop by none"""
+        for name in sorted(self.spares):
+            cell = self.cells[name]
+            for pin in cell.outputs:
+                net = self.netlist.instances[name].pins.get(pin)
+                if net is None:
+                    continue
+                if self.is_output_net(net):
+                    raise ModelError(f"spare {name}: {pin} drives an output port")
+                for load, load_pin in self.loads.get(net, []):
+                    if load not in self.spares or cell.kind == "ff":
+                        raise ModelError(f"spare {name}: {pin} drives {load}/{load_pin}")
 
     # Clock nets
 
@@ -389,6 +410,13 @@ class Model:
                     if builder.op[node] == SOURCE or node in env.values() or node in builder.constants.values():
                         node = builder.add(BUF, (node,))
                     output_pin(name, pin, node)
+            elif kind == "ff" and name in self.spares:
+                # A spare flop never captures and nothing reads it, so it
+                # stays off the registers and its pins reach no observation
+                for pin in cell.inputs:
+                    input_pin(name, pin)
+                for pin in cell.outputs:
+                    output_pin(name, pin, None)
             elif kind == "ff":
                 state = builder.add(SOURCE)
                 env = {pin: input_pin(name, pin)[0] for pin in frame_inputs(name)}
@@ -455,7 +483,10 @@ class Model:
             env = {pin: input_pin(name, pin)[0] for pin in cell.inputs}
             names = cell.state["names"]
             env.update({names[0]: held, names[1]: builder.add(NOT, (held,))})
-            _, edge = input_pin(name, cell.state["clock"])
+            clock = input_pin(name, cell.state["clock"])
+            if len(clock) != 2:
+                raise ModelError(f"ff {name} takes no clock from {', '.join(self.clock_ports)}")
+            _, edge = clock
             following = builder.compile(cell.state["next"], env)
             captured = builder.select(edge, following, held)
             captured = builder.add(AND, (builder.add(NOT, (clear,)), builder.add(OR, (preset, captured))))
@@ -514,8 +545,10 @@ class Model:
         """Named instances take the unit of their name. Other cells take the
         unit most of their loads have, from the outputs back; clock and reset
         buffers belong to clocking and reset."""
-        unit = {}
+        unit = {name: "spare cells" for name in self.spares}
         for name in self.netlist.instances:
+            if name in unit:
+                continue
             found = unit_of_name(name)
             if found:
                 unit[name] = found

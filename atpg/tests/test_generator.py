@@ -5,13 +5,14 @@ import os
 import sys
 import tempfile
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy as np
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT))
 
-from atpg import chains, liberty, sat  # noqa: E402
+from atpg import chains, check_faults, generate, liberty, sat  # noqa: E402
 from atpg.engine import Model as Engine  # noqa: E402
 from atpg.model import Model, ModelError, unit_of_name  # noqa: E402
 from atpg.tests.checks import Checks  # noqa: E402
@@ -301,11 +302,113 @@ def units(library):
         check(f"units: {name} belongs to {unit}", found == unit, found)
 
 
+SPARES = r"^spare_\d{3}_"
+SPARE_GROUP = f"""
+ {HD}conb_1 spare_000_tie (.HI(spare_000_hi), .LO(spare_000_lo));
+ {HD}nand2_2 spare_000_nand0 (.A(spare_000_lo), .B(spare_000_lo), .Y(spare_000_nand0_y));
+ {HD}mux2_2 spare_000_mux (.A0(spare_000_lo), .A1(spare_000_lo), .S(spare_000_lo), .X());
+ {HD}sdfrtp_1 spare_000_flop (.CLK(spare_000_lo), .D(spare_000_lo), .SCD(spare_000_lo), .SCE(spare_000_lo),
+   .RESET_B(spare_000_hi), .Q());"""
+
+
+def spare_cells(library):
+    """A spare group beside a scan flop: a tie cell whose LO ties every spare
+    input and whose HI holds the spare flop's reset, every output open. Named
+    as spares, the flop stays off the registers and every fault of the group
+    leaves the test coverage; unnamed, the unclocked flop is refused, and so
+    is a spare that a cell reads"""
+    ports = ["clk", "ref_clk", "scan_en", "test_mode", "rst_n", "ref_rst_n", "a"]
+    logic = f"""
+ {HD}sdfrtp_1 keep (.CLK(clk), .D(a), .SCD(a), .SCE(scan_en), .RESET_B(rst_n), .Q(q));
+ {HD}sdfrtp_1 other (.CLK(ref_clk), .D(q), .SCD(q), .SCE(scan_en), .RESET_B(ref_rst_n), .Q(r));
+ {HD}and2_1 out (.A(r), .B(test_mode), .X(y));"""
+    path = netlist(logic + SPARE_GROUP, ports, ["y"])
+
+    def refused(build):
+        try:
+            build()
+        except ModelError as error:
+            return str(error)
+        return None
+
+    found = refused(lambda: Model(path, library))
+    check("spares: unnamed, the spare flop is refused for its tied clock", found is not None, found or "built")
+    model = Model(path, library, spares=SPARES)
+    check("spares: named, the four spare cells are found", len(model.spares) == 4, str(sorted(model.spares)))
+    registers = sorted(register.name for register in model.registers)
+    check("spares: the spare flop is no register", registers == ["keep", "other"], str(registers))
+    check("spares: every spare is in the unit spare cells",
+          {model.instance_unit[name] for name in model.spares} == {"spare cells"})
+
+    generator = generate.Generator(SimpleNamespace(seed=1, threads=1, spares=SPARES))
+    generator.model = model
+    generator.setup()
+    generator.fault_lists()
+    classes = generator.spare_classes()
+    check("spares: the group's 30 faults (15 pins) are unused or tied",
+          sum(classes.values()) == 30 and set(classes) <= set(generate.STRUCTURAL), str(dict(classes)))
+    check("spares: the generator's check passes", generator.check_spares() is None)
+    victim = next(fault for fault in model.faults if model.sites[fault.site].name == "spare_000_nand0/A")
+    generator.classes[victim.representative] = generate.NOT_DETECTED
+    problem = generator.check_spares()
+    check("spares: a spare fault left in the coverage fails the check", problem is not None, problem or "passed")
+    keep = next(fault for fault in model.faults if model.sites[fault.site].name == "keep/D")
+    check("spares: the functional flop's D is still to test", keep.representative in generator.pending)
+
+    read = netlist(logic + SPARE_GROUP + f"\n {HD}buf_1 reader (.A(spare_000_nand0_y), .X(z));", ports, ["y", "z"])
+    found = refused(lambda: Model(read, library, spares=SPARES))
+    check("spares: a spare output read by a cell is refused", found is not None and "reader" in found,
+          found or "built")
+    found = refused(lambda: Model(path, library, spares=r"^unused_"))
+    check("spares: a pattern that names no instance is refused", found is not None, found or "built")
+
+
+def planted_by_net(library):
+    """Planted draws by the nets a cell drives: the drivers of nets under a
+    prefix are drawn, their readers are not"""
+    body = f"""
+ {HD}inv_1 _1_ (.A(a), .Y(\\u_ram.u_collar.pin_addr0[0] ));
+ {HD}mux2_1 _2_ (.A0(a), .A1(b), .S(s), .X(\\u_ram.u_collar.pin_csb0 ));
+ {HD}and2_1 _3_ (.A(\\u_ram.u_collar.pin_addr0[0] ), .B(\\u_ram.u_collar.pin_csb0 ), .X(y));"""
+    path = netlist(body, ["a", "b", "s"], ["y"])
+    drivers = check_faults.driving(path, ["u_ram.u_collar."])
+    check("planted by net: the two drivers of the collar's nets are found", drivers == {"u_ram.u_collar.": {"_1_", "_2_"}},
+          str(drivers))
+
+    rows = []
+
+    def row(site, name, hazard="", pattern="1"):
+        number = str(len(rows))
+        rows.append({"fault": number, "representative": number, "site": site, "value": "0", "class": name,
+                     "hazard": hazard, "pattern": pattern, "role": "data", "cause": "", "unit": "test"})
+
+    for number, hazard in enumerate(check_faults.HAZARDS):
+        row(f"_h{number}_/A", check_faults.CAPTURE, hazard)
+    row("_r_/A", check_faults.CAPTURE, pattern="2")
+    for site in ("_1_/A", "_1_/Y", "_2_/S", "_3_/A", "_3_/B", "_3_/X"):
+        row(site, check_faults.CAPTURE)
+    planted, _ = check_faults.draw(rows, 1, 0, 0, 0, {"2"}, drivers=drivers)
+    drawn = [entry["site"] for label, entry in planted if label.startswith("driving ")]
+    check("planted by net: two faults drawn, each on a driver",
+          len(drawn) == 2 and all(site.split("/")[0] in ("_1_", "_2_") for site in drawn), str(drawn))
+
+    # Proof draws that leave out a prefix
+    for site in ("spare_000_nand0/A", "spare_000_flop/D", "_4_/A", "_5_/B"):
+        row(site, "unused")
+    _, proofs = check_faults.draw(rows, 1, 0, 0, 4, {"2"})
+    check("proof draws: the spare cells' unused faults are drawn by default",
+          any(entry["site"].startswith("spare_") for _, entry, _ in proofs), str([entry["site"] for _, entry, _ in proofs]))
+    _, proofs = check_faults.draw(rows, 1, 0, 0, 4, {"2"}, unproved=("spare_",))
+    sites = sorted(entry["site"] for _, entry, _ in proofs)
+    check("proof draws: none left under spare_", sites == ["_4_/A", "_5_/B"], str(sites))
+
+
 def main():
     global BUILD
     BUILD = tempfile.mkdtemp(prefix="atpg_generator_")
     library = liberty.Library([CELLS, SRAM_LIB], macros=[SRAM])
-    for case in (redundant_fault, gated_register, black_box, reconvergence, chain_check, refused_cell, units):
+    for case in (redundant_fault, gated_register, black_box, reconvergence, chain_check, refused_cell, units,
+                 spare_cells, planted_by_net):
         try:
             case(library)
         except Exception as error:  # a crash is a failed case
