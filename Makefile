@@ -328,7 +328,8 @@ signoff-clocks:
 
 OUTLINE_NETLIST ?= $(BUILD_DIR)/synth/synth.v
 signoff-outline:
-	$(PYTHON) scripts/check_outline.py --def $(SCRIPTS_LAYOUT)/final.def --netlist $(OUTLINE_NETLIST)
+	$(PYTHON) scripts/check_outline.py --def $(SCRIPTS_LAYOUT)/final.def --netlist $(OUTLINE_NETLIST) \
+	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
 
 # Idle power is judged at the slow corner and reported at the other two
 signoff-power:
@@ -368,11 +369,11 @@ worst-paths:
 
 # Hand-off views
 # What the chip's top level takes of a database, in one folder. make handoff
-# builds and checks the four databases one after the other, each through
+# builds and checks the five databases one after the other, each through
 # handoff-views with HANDOFF_DATABASE set, and counts them. The views read the
 # final files where they lie and rerun no stage of the flow; a database that
 # is not there fails with its missing file.
-HANDOFF_DATABASES := frozen eco eco_tp eco_mbist
+HANDOFF_DATABASES := frozen eco eco_tp eco_mbist revb
 HANDOFF_DATABASE ?= frozen
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
@@ -403,8 +404,16 @@ HANDOFF_PARASITICS_eco_mbist := $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco_mbist
 HANDOFF_RULES_eco_mbist := $(KIT_UPDATED_RULES)
 HANDOFF_ACTIVITY_eco_mbist :=
 
-# The MBIST database has a fourth mode, mbist, with its constraints and views
+HANDOFF_LAYOUT_revb := $(REVB_DIR)/final
+HANDOFF_DIR_revb := $(REVB_DIR)/handoff
+HANDOFF_PARASITICS_revb := $(CURDIR)/build/signoff/$(DESIGN_NAME)_revb/parasitics
+HANDOFF_RULES_revb := $(KIT_UPDATED_RULES)
+HANDOFF_ACTIVITY_revb :=
+
+# The MBIST database and revision B have a fourth mode, mbist, with its
+# constraints and views
 HANDOFF_MBIST_eco_mbist := yes
+HANDOFF_MBIST_revb := yes
 
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_DATABASE))
 HANDOFF_DIR = $(HANDOFF_DIR_$(HANDOFF_DATABASE))
@@ -449,7 +458,8 @@ handoff handoff-views handoff-bad-inputs: THREADS := 4
 HANDOFF_STEPS = $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns atpg-sim atpg-bad-inputs \
                 atpg-planted atpg-proofs eco-tp-atpg-sim eco-tp-atpg-bad-inputs eco-tp-atpg-planted \
                 eco-tp-atpg-proofs eco-mbist-atpg-sim eco-mbist-atpg-bad-inputs eco-mbist-atpg-planted \
-                eco-mbist-atpg-proofs eco-mbist-program-sim eco-mbist-program-bad-inputs
+                eco-mbist-atpg-proofs eco-mbist-program-sim eco-mbist-program-bad-inputs revb-atpg-sim \
+                revb-atpg-bad-inputs revb-atpg-planted revb-atpg-proofs revb-program-sim revb-program-bad-inputs
 
 handoff:
 	@$(PYTHON) scripts/run_steps.py --name handoff $(HANDOFF_STEPS)
@@ -477,9 +487,19 @@ handoff-patterns: $(ATPG_PATTERNS)
 	$(call handoff_pattern_file,$(MBL_DIR)/atpg/patterns.txt,eco_mbist,$(DESIGN_NAME)_patterns.txt,eco-mbist-atpg)
 	$(call handoff_pattern_file,$(MBL_DIR)/atpg/summary.json,eco_mbist,$(DESIGN_NAME)_patterns.json,eco-mbist-atpg)
 	$(call handoff_pattern_file,$(MBL_PROGRAM),eco_mbist,$(DESIGN_NAME)_mbist_program.txt,eco-mbist-program)
+	@mkdir -p $(HANDOFF_DIR_revb)
+	$(call handoff_pattern_file,$(REVB_PATTERNS),revb,$(DESIGN_NAME)_patterns.txt,revb-atpg)
+	$(call handoff_pattern_file,$(REVB_ATPG_DIR)/summary.json,revb,$(DESIGN_NAME)_patterns.json,revb-atpg)
+	$(call handoff_pattern_file,$(REVB_PROGRAM),revb,$(DESIGN_NAME)_mbist_program.txt,revb-program)
+	@test -f $(REVB_DIR)/final/spares.txt -a $(REVB_DIR)/final/spares.txt -nt $(REVB_DIR)/final/final.def \
+	  || { echo "handoff: $(REVB_DIR)/final/spares.txt is missing or older than the layout; run make revb-spares"; exit 1; }
+	cp $(REVB_DIR)/final/spares.txt $(HANDOFF_DIR_revb)/$(DESIGN_NAME)_spares.txt
 
+# The abstract must equal release 1.2's, which the chip's top holds, in all
+# but the antenna figures
 handoff-views: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --report $(HANDOFF_DIR)/checks.rpt
+	$(PYTHON) scripts/compare_abstract.py $(HANDOFF_DIR)/$(DESIGN_NAME).lef --reference flow/release_1_2/$(DESIGN_NAME).lef
 
 # Sums of the database's files, which every view is built from. The file is
 # rewritten only when they change, so the views follow the content and never
@@ -616,6 +636,7 @@ $(HANDOFF_DIR)/power.rpt: $(HANDOFF_SPEF) $(HANDOFF_STAMP) $(SDC_FILE) scripts/h
 # The check's bad inputs, each of which it must fail, on copies of the views
 handoff-bad-inputs: $(HANDOFF_VIEWS)
 	$(PYTHON) scripts/handoff_bad_inputs.py --dir $(HANDOFF_DIR) $(HANDOFF_CHECK_ARGS) --build-dir $(HANDOFF_WORK)/bad
+	$(PYTHON) tests/test_compare_abstract.py $(HANDOFF_DIR)/$(DESIGN_NAME).lef --build-dir $(HANDOFF_WORK)/bad_abstract
 
 # Constraints and taps on the placed design, ahead of routing
 early: $(BUILD_DIR)/global_place/global_place.def
