@@ -140,9 +140,10 @@ endef
 # unread, so that the proof holds whatever they store. $(7) are the synthesis
 # stages or empty, $(8) the answer expected (equal or differ) and $(9) a
 # pattern that the point of the first difference must match. Under a job that
-# pairs the registers, only the observe registers may stay unpaired, and a
-# scan lock-up latch of a routed netlist is tied low, since the checker pairs
-# the scan data pin that it drives.
+# pairs the registers, only the observe registers may stay unpaired in a proof
+# that must find the designs equal, and a scan lock-up latch of a routed
+# netlist is tied low, since the checker pairs the scan data pin that it
+# drives.
 define prove_mbist
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(PYTHON) scripts/drop_ports.py $(2) $(1)/in/net_scan.v scan_out
@@ -168,5 +169,5 @@ define prove_mbist
 	  tail -3 equiv.log | cut -c1-400; cd $(CURDIR); \
 	  $(PYTHON) tools/check_test_point_proof.py --dir $(1) --status $$status --expect $(8) \
 	    --observe-bits $(TP_OBSERVE_REGISTERS) $(if $(9),--differ-match '$(9)') \
-	    $(if $(shell grep -l '^registers: paired' $(4)),--unpaired-at-most $(TP_OBSERVE_REGISTERS))
+	    $(if $(and $(filter equal,$(8)),$(shell grep -l '^registers: paired' $(4))),--unpaired-at-most $(TP_OBSERVE_REGISTERS))
 endef
