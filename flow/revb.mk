@@ -123,8 +123,9 @@ revb-barred: revb-final
 # The routed netlist without its spares against the patched RTL, with
 # test_mode free, scan_en low and every register paired with its own by
 # name, after the spare check has shown that nothing reads a spare. The bad
-# input is a copy with one collar multiplexer's data inputs swapped, which
-# must differ.
+# input is a copy with the nets of two address pins of lane 1's state SRAM
+# swapped, which must differ there; the collar's logic in this netlist is no
+# plain multiplexer, whose inputs the MBIST database's copy swaps.
 .PHONY: revb-equiv revb-equiv-bad revb-equiv-place
 revb-equiv: revb-spares $(VIEWS)
 	@mkdir -p $(REVB_DIR)/equiv
@@ -135,14 +136,15 @@ revb-equiv: revb-spares $(VIEWS)
 
 revb-equiv-bad: revb-equiv
 	rm -rf $(REVB_DIR)/equiv/bad && mkdir -p $(REVB_DIR)/equiv/bad
-	$(PYTHON) scripts/mbist_netlists.py $(REVB_DIR)/equiv/final.v --output-dir $(REVB_DIR)/equiv/bad/netlists
-	@$(MAKE) --no-print-directory revb-equiv-bad-collar_swap
+	$(PYTHON) scripts/mbist_netlists.py $(REVB_DIR)/equiv/final.v --output-dir $(REVB_DIR)/equiv/bad/netlists \
+	  --copies pin_swap
+	@$(MAKE) --no-print-directory revb-equiv-bad-pin_swap
 
-.PHONY: revb-equiv-bad-collar_swap
-revb-equiv-bad-collar_swap:
-	$(call prove_mbist,$(realpath $(REVB_DIR))/equiv/bad/collar_swap,$(REVB_DIR)/equiv/bad/netlists/collar_swap.v,\
-	  $(MBIST_RTL_FILES),tools/revb_paired.yaml,,,$(REVB_DIR)/synth/stages,differ,\
-	  $(strip $(file <$(REVB_DIR)/equiv/bad/netlists/collar_swap.expect)))
+.PHONY: revb-equiv-bad-pin_swap
+revb-equiv-bad-pin_swap:
+	$(call prove_mbist,$(realpath $(REVB_DIR))/equiv/bad/pin_swap,$(REVB_DIR)/equiv/bad/netlists/pin_swap.v,\
+	  $(MBIST_RTL_FILES),tools/revb_paired.yaml,,,$(REVB_DIR)/synth/stages,differ,$(strip \
+	  $(file <$(REVB_DIR)/equiv/bad/netlists/pin_swap.expect)))
 
 # The placed netlist, scan stitched, as CI proves it
 revb-equiv-place: revb-global_place $(VIEWS)
@@ -232,3 +234,12 @@ revb-signoff-scripts:
 	  SCRIPTS_DIR=$(REVB_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_revb \
 	  RC_RULES_DIR=$(KIT_UPDATED_RULES) ROUTE_LOG=$(REVB_DIR)/orfs/logs/sky130hd/$(DESIGN_NAME)/base/5_1_grt.log \
 	  OUTLINE_NETLIST=$(REVB_DIR)/synth/synth.v SCAN_SPARES='spare_*'
+
+# Pictures for the run record: the layout, drawn as make picture draws the
+# frozen one, and the congestion of the first global routing pass
+.PHONY: revb-pictures
+revb-pictures: revb-final
+	$(call layout_picture,$(REVB_DIR)/final,runs/layout_revb_1_6.png)
+	$(PYTHON) scripts/congestion_map.py $(REVB_DIR)/orfs/reports/sky130hd/$(DESIGN_NAME)/base/congestion.rpt \
+	  --def $(REVB_DIR)/final/final.def --macro-lef $(VIEWS_DIR)/$(SRAM).lef \
+	  --title "Revision B, first global routing pass" --output runs/congestion_revb_1_6.png

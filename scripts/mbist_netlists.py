@@ -92,7 +92,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--output-dir", required=True)
+    parser.add_argument("--copies", default="collar_swap,status_entry",
+                        help="copies to write, of collar_swap, status_entry and pin_swap")
     args = parser.parse_args()
+    copies = args.copies.split(",")
 
     netlist = Netlist(Path(args.netlist).read_text())
     output_dir = Path(args.output_dir)
@@ -103,10 +106,27 @@ def main():
         (output_dir / f"{copy}.expect").write_text(where + "\n")
         say(f"{copy}: {change}; the proof must differ at {where}")
 
+    macro = netlist.find(r"u_lane\[1\]\.u_state_ram\.u_macro$")
+
+    # Swap the nets on lane 1's state SRAM pins addr0[3] and addr0[4], for a
+    # netlist whose collar logic is not a plain multiplexer a pin
+    if "pin_swap" in copies:
+        _, pins, _ = netlist.cells[macro]
+        nets = bits(pins["addr0"])
+        if len(nets) != 8 or not pins["addr0"].strip().startswith("{"):
+            sys.exit(f"mbist_netlists: {macro}/addr0 is {pins['addr0']}, eight bits expected")
+        third, fourth = len(nets) - 1 - 3, len(nets) - 1 - 4
+        nets[third], nets[fourth] = nets[fourth], nets[third]
+        concatenation = "{" + " , ".join(nets) + " }"
+        write("pin_swap", netlist.reconnect([(macro, "addr0", concatenation)]),
+              r"u_lane\[1\]\.u_state_ram\.u_macro\.addr0\[[34]\]",
+              f"{macro} has the nets of addr0[3] and addr0[4] swapped")
+    if "collar_swap" not in copies and "status_entry" not in copies:
+        return
+
     # Swap the two data inputs of the multiplexer on lane 1's state SRAM
     # pin addr0[3]. The select nets are those that the multiplexer of the
     # next pin reads too.
-    macro = netlist.find(r"u_lane\[1\]\.u_state_ram\.u_macro$")
     mux = netlist.logic_driver(netlist.macro_net(macro, "addr0", 3))
     neighbour = netlist.logic_driver(netlist.macro_net(macro, "addr0", 4))
     shared = set(netlist.inputs(neighbour).values())
