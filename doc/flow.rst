@@ -544,8 +544,9 @@ Target                       Check
 ``revb-equiv``               the spare check, then the routed netlist without its spares
                              (``scripts/drop_spares.py``) proved against the patched RTL with
                              ``test_mode`` free, ``scan_en`` low and every register paired
-``revb-equiv-bad``           the same proof on a copy with one collar multiplexer's data
-                             inputs swapped, which must differ
+``revb-equiv-bad``           the same proof on a copy with the nets of lane 1's state SRAM
+                             pins ``addr0[3]`` and ``addr0[4]`` swapped, which must differ
+                             there (revision B's collar bit is no plain multiplexer)
 ``revb-equiv-place``         the same proof on the netlist after global placement and scan
                              stitching, after the spare check on that layout
 ============================ =====================================================================

@@ -1366,9 +1366,9 @@ RTL and netlists the release bench with its MBIST run, and gate-level
                  (sign-off), with coverage and mutants
 equivalence      the routed netlist without its spares equal to the patched
                  RTL, with ``test_mode`` free, ``scan_en`` low and every
-                 register paired with its own, and a copy with one collar
-                 multiplexer's data inputs swapped that must differ, as well
-                 as the placed netlist's proof in CI
+                 register paired with its own, and a copy with the nets of
+                 two address pins of an SRAM swapped that must differ, as
+                 well as the placed netlist's proof in CI
 spare cells      the spare check above on the routed layout, and on bad
                  layouts that it must fail, a spare output read by a cell
                  among them
