@@ -78,3 +78,22 @@ cell_scheduler_eco_tp,setup_slack_ns,1.20125
 cell_scheduler_eco_tp,synth_cells,29934
 cell_scheduler_eco_tp,timed_endpoints,95258
 cell_scheduler_eco_tp,wire_length_um,4.15204e+06
+cell_scheduler_revb,bench_arrival_to_grant_max_cycles,28
+cell_scheduler_revb,bench_cycles,22686
+cell_scheduler_revb,bench_grant_rate_pct,100
+cell_scheduler_revb,bench_port_to_tree_max_cycles,25
+cell_scheduler_revb,bench_window_end_ns,289741
+cell_scheduler_revb,bench_window_start_ns,43980.8
+cell_scheduler_revb,cell_area_um2,582472
+cell_scheduler_revb,core_area_um2,4.20535e+06
+cell_scheduler_revb,die_area_um2,4.27858e+06
+cell_scheduler_revb,excepted_endpoints,9766
+cell_scheduler_revb,exceptions,24
+cell_scheduler_revb,hold_slack_ns,0.065654
+cell_scheduler_revb,max_delays_ns,19.2
+cell_scheduler_revb,period_ns,12.8
+cell_scheduler_revb,power_mw,131.916
+cell_scheduler_revb,setup_slack_ns,1.04065
+cell_scheduler_revb,synth_cells,31816
+cell_scheduler_revb,timed_endpoints,125329
+cell_scheduler_revb,wire_length_um,4.34606e+06
