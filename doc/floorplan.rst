@@ -370,6 +370,14 @@ The last four are copies of the placed DEF, written to a temporary folder
 beside it (or under ``--build-dir``) and removed afterwards. Each must fail
 only the rule it breaks, besides any rule that the layout itself fails.
 
+With ``--geometry flow/revb/floorplan.tcl`` and ``--spares`` (the
+floorplan's spare list) the check holds a layout to revision B's SRAM
+orientations, wire lane, regions and spare groups (section Revision B below).
+``make revb-floorplan-check`` runs it on revision B's placed DEF and on bad
+copies that must each fail their own rule: a parameter SRAM in R0, a buffer
+and a row in the wire lane, a spare flop stitched onto a chain, a missing
+spare group and the rows at the parameter SRAMs' port 0 pins cut.
+
 Changing the floorplan
 ----------------------
 

@@ -9,8 +9,8 @@ the block does at its ports is in the interface document.
 Databases
 ---------
 
-The block has four routed databases with the same outline, pins and SRAM
-placement. The frozen database is the layout that closed the design, on the
+The block has five routed databases with the same outline, pins and SRAM
+places. The frozen database is the layout that closed the design, on the
 kit as it stood. The ECO database is the frozen one brought onto the updated
 kit (barred cells replaced and the timing repaired under the higher met1 to
 met3 capacitance), and it is signed off with the updated extraction rules.
@@ -18,7 +18,10 @@ The test-point database is the ECO database with the SRAM test points of
 release 1.4 added by a functional ECO (specification, SRAM test points). The
 MBIST database is the test-point database with the memory built-in self-test
 of release 1.5 added by a second functional ECO (specification, Memory
-built-in self-test). Both are on the same updated kit.
+built-in self-test). Revision B is the MBIST database's function laid out
+anew from RTL on the updated kit, with the three ECOs folded into the new
+layout and spare cells placed for later metal-only fixes (specification,
+Revision B). Every database but the frozen one is on the updated kit.
 
 ========== ========================================== =============================================
 Database   Layout                                     Sign-off parasitics
@@ -31,20 +34,52 @@ test-point ``build/cell_scheduler_eco_tp/final/``     ``build/signoff/cell_sched
                                                       the updated rules
 MBIST      ``build/cell_scheduler_eco_mbist/final/``  ``build/signoff/cell_scheduler_eco_mbist/``,
                                                       the updated rules
+revision B ``build/cell_scheduler_revb/final/``       ``build/signoff/cell_scheduler_revb/``, the
+                                                      updated rules
 ========== ========================================== =============================================
 
-The MBIST database is the one that you take for the chip: its views, its
-stuck-at patterns and its MBIST program. Nothing changes at its pins: the
-outline, every pin's position, layer and order, the met5 supply pins and the
-port budgets are those of release 1.2's abstract, which the views of every
-other database also carry. Its netlist has 113 more registers than the
-test-point database's (the MBIST registers, in the scan chains), and its
-patterns replace the test-point database's. A database takes the place of
-the one before it only once its own sign-off passes, and ``make handoff``
-fails on a database whose sign-off parasitics are missing. The frozen, ECO
-and test-point databases stay as the references of the closure, the kit
-update and the test points, and their views are built beside the MBIST
-database's so that you can compare them.
+Revision B is the database that you take for the chip: its views in the four
+modes, its stuck-at patterns, its MBIST program and its list of spare cells.
+At its boundary it equals the MBIST database. The function, the ports, every
+pin's position, layer and order, the routing layers, the met5 supply pins and
+the outline are the same, and its abstract equals release 1.2's in all but
+the antenna figures. The port budgets, the four modes and their constraint
+files are the same too, and so are the test procedures. The scan patterns
+take the same tester sequence, and the MBIST program has the same entry and
+runs the same 15,400 cycles.
+
+Revision B has its own netlist and layout, so its patterns and its MBIST
+program are its own and replace the MBIST database's. Inside the block the
+parameter SRAMs stand mirrored, which the abstract does not show. The layout
+carries 432 spare cells, which ``cell_scheduler_spares.txt`` lists with their
+coordinates (section Spare cells). The same 9,641 registers are stitched into
+chains of 1,204 to 1,210 flops, so the longest chain holds 1,210 flops in
+place of the MBIST database's 1,206, and the flush and every load are longer.
+
+Revision B's sign-off (run ``signoff_revb_1_6``) gives these figures against
+the MBIST database's of release 1.5 (run ``signoff_eco_mbist_1_5``):
+
+========================================== ======================== ================
+Figure                                     Revision B               MBIST database
+========================================== ======================== ================
+setup, ``func`` and ``mbist``, ss          +1.041 ns                +0.412 ns
+setup, scan modes, ss                      +2.367 ns                +1.404 ns
+hold, worst mode and corner                +0.066 ns                +0.156 ns
+                                           (``scan_capture``, ff)   (``func``, ff)
+mean ``clk`` arrival at port registers, ss 2.901 ns                 2.819 ns
+mean ``clk`` arrival at port registers, tt 1.647 ns                 1.598 ns
+mean ``clk`` arrival at port registers, ff 1.123 ns                 1.091 ns
+port register farthest from the mean, ss   0.187 ns                 0.214 ns
+workload power, tt                         131.9 mW                 128.7 mW
+========================================== ======================== ================
+
+A database takes the place of the one before it only once its own sign-off
+passes, and ``make handoff`` fails on a database whose sign-off parasitics
+are missing. The MBIST database stays released, and make rebuilds it to its
+checksums. The frozen, ECO, test-point and MBIST databases stay as the
+references of the closure, the kit update, the test points and the
+self-test, and their views are built beside revision B's so that you can
+compare them.
 
 Outline and pins
 ----------------
@@ -84,17 +119,18 @@ yours, for the chip's grid and the package.
 ======================== ============== ============ ===================
 Level                    Static drop    Of 1.8 V     Share of the budget
 ======================== ============== ============ ===================
-block, ``VSS`` (worst)   1.62 mV        0.090%       3.0%
-block, ``VDD``           1.06 mV        0.059%       2.0%
-chip grid and package    at most        at most      97.0%
-                         52.4 mV        2.910%
+block, ``VSS`` (worst)   1.42 mV        0.079%       2.6%
+block, ``VDD``           1.18 mV        0.065%       2.2%
+chip grid and package    at most        at most      97.4%
+                         52.6 mV        2.921%
 ======================== ============== ============ ===================
 
-The block's figures are those of the ECO database's sign-off of release 1.3
-(run ``signoff_eco_1_3``); the frozen database's gave 1.53 and 1.05 mV. Both
-are about twice release 1.2's (0.71 and 0.64 mV), because each supply net's
-met4 straps now stand 108.56 um apart in place of 54.28 um, which frees
-routing tracks (run record Closure: global routing overflow).
+The block's figures are those of revision B's sign-off (run
+``signoff_revb_1_6``), and the MBIST database's (run
+``signoff_eco_mbist_1_5``) gave 1.65 and 1.09 mV. Both are about twice release
+1.2's (0.71 and 0.64 mV), because each supply net's met4 straps now stand
+108.56 um apart in place of 54.28 um, which frees routing tracks (run record
+Closure: global routing overflow).
 
 Clocks and resets
 -----------------
@@ -118,15 +154,19 @@ the chip's tree against the insertion delay below, which is each view's
 shortest and longest clock path from the pin to a register or SRAM for a
 rising edge at the pin with no input slew. The views hold the whole table over
 input slew, which adds about 0.1 ns at 0.22 ns at the slow corner. The figures
-are those of the MBIST database's views, and every view of one database and
-corner gives the same figures, whatever its mode.
+are those of revision B's views, with the MBIST database's for comparison,
+and every view of one database and corner gives the same figures, whatever
+its mode. Revision B's trees are built anew, and its latest ``clk`` register
+is reached 0.156 ns later at the slow corner than in the MBIST database.
 
-============= =============== =============== ===============
-Clock pin     ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
-============= =============== =============== ===============
-``clk``       2.559-2.911 ns  1.437-1.677 ns  0.981-1.147 ns
-``ref_clk``   2.841 ns        1.670 ns        1.125 ns
-============= =============== =============== ===============
+=========== ========== =============== =============== ===============
+Clock pin   Database   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+=========== ========== =============== =============== ===============
+``clk``     revision B 2.587-3.067 ns  1.454-1.752 ns  0.987-1.182 ns
+``clk``     MBIST      2.559-2.911 ns  1.437-1.677 ns  0.981-1.147 ns
+``ref_clk`` revision B 2.861 ns        1.686 ns        1.134 ns
+``ref_clk`` MBIST      2.841 ns        1.670 ns        1.125 ns
+=========== ========== =============== =============== ===============
 
 The port budgets below count from the block's mean clock arrival at its port
 registers. In test mode the same trees carry the scan clock from both pins.
@@ -144,12 +184,12 @@ Mode             Clocks                       ``scan_en`` ``test_mode`` ``rst_n`
                  ``ref_clk`` as in ``func``
 ================ ============================ =========== ============= ======================
 
-Mode ``mbist`` is the at-speed run of the memory self-test on the MBIST
-database. The test holds both resets high from before ``test_mode`` rises to
-its end, because with ``test_mode`` high they bypass their synchronizers. A
-reset in test mode is applied only with the clock stopped. ``ref_clk`` is
-timed at 51.44 ns as in ``func``. In the run through the scan chains it may
-also stay still, as the MBIST program leaves it.
+Mode ``mbist`` is the at-speed run of the memory self-test on revision B and
+the MBIST database. The test holds both resets high from before ``test_mode``
+rises to its end, because with ``test_mode`` high they bypass their
+synchronizers. A reset in test mode is applied only with the clock stopped.
+``ref_clk`` is timed at 51.44 ns as in ``func``. In the run through the scan
+chains it may also stay still, as the MBIST program leaves it.
 
 ``scan_out`` is low whenever ``test_mode`` is low. A pattern is one capture
 edge between two shifts. ``scan_en`` falls within the tester's budget after
@@ -169,33 +209,39 @@ own timing of the test modes, since the views leave it to you.
 Stuck-at patterns
 -----------------
 
-The MBIST, test-point and ECO databases each come with their stuck-at
-patterns, which ``make handoff`` writes as ``cell_scheduler_patterns.txt``
-beside each one's views (``make eco-mbist-atpg``, ``make eco-tp-atpg`` and
-``make atpg`` make them alone). The tester applies them with ``test_mode``
-high and one 25 MHz clock on both clock pins, as the interface document
-gives (Cell scheduler interface, section Test mode):
+Revision B and the MBIST, test-point and ECO databases each come with their
+stuck-at patterns, which ``make handoff`` writes as
+``cell_scheduler_patterns.txt`` beside each one's views (``make revb-atpg``,
+``make eco-mbist-atpg``, ``make eco-tp-atpg`` and ``make atpg`` make them
+alone). The tester applies them with ``test_mode`` high and one 25 MHz clock
+on both clock pins, as the interface document gives (Cell scheduler
+interface, section Test mode):
 
-#. the chain test, a flush of 2,421 shift cycles on the MBIST database
-   (2,391 on the test-point database, 2,385 on the ECO database) with
-   ``scan_en`` high,
-#. each pattern in turn: a load of 1,206 shift cycles (the longest chain,
-   1,191 on the test-point database, 1,188 on the ECO database) with
-   ``scan_en`` high, during which the previous pattern unloads, then either
-   a capture cycle (``scan_en`` low, the inputs forced, the outputs strobed,
-   one rising edge) or, for a reset pattern, three periods with the clock
-   stopped low and both resets pulsed low in the second,
+#. the chain test, a flush of 2,429 shift cycles on revision B (2,421 on the
+   MBIST database, 2,391 on the test-point database, 2,385 on the ECO
+   database) with ``scan_en`` high,
+#. each pattern in turn: a load of 1,210 shift cycles (the longest chain,
+   1,206 on the MBIST database, 1,191 on the test-point database, 1,188 on
+   the ECO database) with ``scan_en`` high, during which the previous pattern
+   unloads, then either a capture cycle (``scan_en`` low, the inputs forced,
+   the outputs strobed, one rising edge) or, for a reset pattern, three
+   periods with the clock stopped low and both resets pulsed low in the
+   second,
 #. a last unload of as many shift cycles.
 
-The set of the MBIST database (release 1.5) holds 5,459 patterns, 5,457 of
-them capture and 2 reset patterns, with a flush of 2,421 cycles and loads of
-1,206 cycles. At 40 ns a cycle that is 6,592,644 cycles or 264 ms of tester
-time, 48.3 us a capture pattern. The counts are those of the generator's
-summary, which ``make handoff`` copies beside the patterns. The test-point
-database's set of release 1.4 held 4,890 patterns in 233 ms, and the ECO
-database's set of release 1.3 4,873 patterns in 232 ms. A chain shorter than
-the longest gets its load after padding cycles, and its unload is compared
-in the first cycles only.
+Revision B's set holds 5,427 patterns, 5,425 of them capture and 2 reset
+patterns, with a flush of 2,429 cycles and loads of 1,210 cycles. At 40 ns a
+cycle that is 6,575,740 cycles or 263 ms of tester time, 48.4 us a capture
+pattern. The uncollapsed test coverage is 98.11% and the fault coverage
+96.31%. The generator classes the 2,736 faults on the spare cells as unused,
+so they lower the fault coverage but stay out of the test coverage. The
+counts are those of the generator's summary, which ``make handoff`` copies
+beside the patterns. The MBIST database's set of release 1.5 held 5,459
+patterns in 264 ms, at 98.35% test coverage and 97.46% fault coverage. The
+test-point database's set of release 1.4 held 4,890 patterns in 233 ms, and
+the ECO database's set of release 1.3 4,873 patterns in 232 ms. A chain
+shorter than the longest gets its load after padding cycles, and its unload
+is compared in the first cycles only.
 
 The file is plain text, one statement a line; a line that starts with ``#`` is
 a comment.
@@ -233,13 +279,14 @@ statement gives are driven low in shift.
 Memory self-test
 ----------------
 
-The MBIST database tests its eight SRAMs itself. Each lane runs March C- over
-every word of both of its SRAMs with six data backgrounds, and sets its done
-flag 15,362 cycles of ``clk`` after the edge that sets the run register
-(196.6 us at 12.8 ns). A fail flag for each SRAM is set by the first read that
-returns a word other than the one written. The flags hold until a core reset.
-The test destroys the flow state and the SRAM contents, so you lower
-``test_mode`` and apply a core reset with ``rst_n`` before functional use.
+Revision B, like the MBIST database, tests its eight SRAMs itself. Each lane
+runs March C- over every word of both of its SRAMs with six data backgrounds,
+and sets its done flag 15,362 cycles of ``clk`` after the edge that sets the
+run register (196.6 us at 12.8 ns). A fail flag for each SRAM is set by the
+first read that returns a word other than the one written. The flags hold
+until a core reset. The test destroys the flow state and the SRAM contents,
+so you lower ``test_mode`` and apply a core reset with ``rst_n`` before
+functional use.
 
 Through the scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +294,10 @@ Through the scan chains
 The chip's test program starts and reads the test through the scan chains
 alone, because the block's event input comes from another block on the
 chip. ``make handoff`` writes the tester's MBIST program as
-``cell_scheduler_mbist_program.txt`` beside the MBIST database's views
-(``make eco-mbist-program`` makes it alone). With ``test_mode``, ``rst_n``
-and ``ref_rst_n`` held high and the functional inputs low, the tester:
+``cell_scheduler_mbist_program.txt`` beside the views of revision B and of
+the MBIST database (``make revb-program`` and ``make eco-mbist-program`` make
+them alone). With ``test_mode``, ``rst_n`` and ``ref_rst_n`` held high and
+the functional inputs low, the tester:
 
 #. shifts in the load with ``scan_en`` high and the 25 MHz scan clock on
    both clock pins, which sets the run register and puts every other
@@ -272,15 +320,18 @@ period that ends on the first unload edge.
 ============================== ============================= ==========
 Test                           Cycles                        Time
 ============================== ============================= ==========
-stuck-at patterns              6,592,644 at 40 ns            263.71 ms
-MBIST program, load and unload 1,206 each at 40 ns           96.48 us
+stuck-at patterns              6,575,740 at 40 ns            263.03 ms
+MBIST program, load and unload 1,210 each at 40 ns           96.80 us
 MBIST program, run             15,400 at 12.8 ns             197.12 us
-block                                                        264.00 ms
+block                                                        263.32 ms
 ============================== ============================= ==========
 
-The stuck-at figures come from the generator's summary (section Stuck-at
-patterns). The program's figures are those that ``make eco-mbist-program-sim``
-reports when it applies the program to the final netlist, 293.60 us in all.
+The figures are revision B's. The stuck-at figures come from the generator's
+summary (section Stuck-at patterns). With the shift period between edge 0
+and the run the program takes 293.96 us in all, the test time that ``make
+revb-program-sim`` prints when it applies the program to the final netlist.
+On the MBIST database the stuck-at patterns take 263.71 ms, the load and the
+unload 1,206 cycles each, and the block 264.00 ms.
 
 The program file is plain text, one statement a line, and a line that
 starts with ``#`` is a comment.
@@ -315,8 +366,10 @@ Bits are ``0``, ``1`` or ``X``, and an ``X`` in ``unload`` is not compared,
 so only the twelve flag bits are. The load and unload bits are those at the
 ports, so an unload bit is the inverse of its flag's value where the chain
 inverts between the register and ``scan_out``. A chain shorter than the
-longest (chain 2 holds 1,199 flops, the others 1,206) gets its load after
-padding cycles, and its unload is compared in the first cycles only.
+longest gets its load after padding cycles, and its unload is compared in
+the first cycles only. On revision B chain 0 holds 1,210 flops, chains 2, 4
+and 6 hold 1,205 and the others 1,204. On the MBIST database chain 2 holds
+1,199 and the others 1,206.
 
 Through the ports
 ~~~~~~~~~~~~~~~~~
@@ -338,6 +391,42 @@ self-test):
 
 No grant leaves the block from the second cycle after ``MBIST_START``
 completes until the core reset, and arrivals sent meanwhile are lost.
+
+Spare cells
+-----------
+
+Revision B carries 36 groups of 12 spare cells, 432 instances, for a later
+fix in metal only. Each group holds two ``nand2_2``, two ``nor2_2``, an
+``a21oi_2``, an ``o21ai_2``, a ``mux2_2``, two ``inv_2``, a ``buf_2``, an
+``sdfrtp_1`` scan flop with reset and the group's ``conb_1`` tie cell. Every
+input of a spare is on the tie cell's low net, except the flop's
+``RESET_B``, which is on the high one, and no spare output is read. The spare
+flops are on no scan chain and in no clock tree. How a fix uses a spare is
+given in the specification (Revision B, section Using a spare in a
+metal-only fix).
+
+``make handoff`` copies the list of the spares as routed beside revision B's
+views as ``cell_scheduler_spares.txt``. The spare check (``make revb-spares``)
+writes the list only when it passes on the routed layout, and the hand-off
+fails if the list is missing or older than the layout. The file is plain
+text, with a first line that starts with ``#`` and then one spare a line, its
+fields separated by tabs.
+
+=============== ==========================================================
+Field           Contents
+=============== ==========================================================
+name            ``spare_NNN_ROLE``, with NNN the group from 000 to 035
+master          the cell, such as ``sky130_fd_sc_hd__nand2_2``
+x, y            the cell's origin in um, in the block's coordinates
+orientation     ``R0`` or ``MX``, as the cell's row gives
+group           ``spare_NNN``
+=============== ==========================================================
+
+Note that the coordinates are those of the cell's own origin, not the lower
+left corner that a DEF gives. In ``MX`` the origin is the cell's upper left
+corner, so the DEF corner lies one row height (2.72 um) lower, as for
+``spare_000_aoi``, which is listed at y = 1906.72 um and placed at 1904.00 um
+in the DEF.
 
 Port budgets
 ------------
@@ -370,10 +459,10 @@ starts on the reference flops, and is bounded to one core period (12.8 ns)
 from the pin to its first flop instead. The raw resets are bounded the same
 way in every mode, and have no hold check. In the scan modes every port takes
 the tester's budget, a fifth of the 40 ns period on each side. The at-speed
-mode ``mbist`` of the MBIST database keeps the budgets of ``func``, since the
-test through the ports uses the event and status ports at 12.8 ns, and
-``scan_out``, which ``test_mode`` opens there, keeps 8.0 ns. The constraints
-of the four modes are ``flow/cell_scheduler.sdc``,
+mode ``mbist`` of revision B and the MBIST database keeps the budgets of
+``func``, since the test through the ports uses the event and status ports at
+12.8 ns, and ``scan_out``, which ``test_mode`` opens there, keeps 8.0 ns. The
+constraints of the four modes are ``flow/cell_scheduler.sdc``,
 ``flow/cell_scheduler_scan_shift.sdc``,
 ``flow/cell_scheduler_scan_capture.sdc`` and
 ``flow/cell_scheduler_mbist.sdc``.
@@ -381,7 +470,7 @@ of the four modes are ``flow/cell_scheduler.sdc``,
 Hand-off views
 --------------
 
-You build the views of the four databases with::
+You build the views of the five databases with::
 
    make handoff
 
@@ -389,17 +478,19 @@ The target reads each database's final files and its own sign-off's
 parasitics, builds the views of the frozen database into
 ``build/cell_scheduler/handoff/``, those of the ECO database into
 ``build/cell_scheduler_eco/handoff/``, those of the test-point database into
-``build/cell_scheduler_eco_tp/handoff/`` and those of the MBIST database into
-``build/cell_scheduler_eco_mbist/handoff/``, checks each folder, and ends
-with a line that counts the steps that passed. It runs no stage of the flow.
-A database whose final files are missing, or whose parasitics are missing or
+``build/cell_scheduler_eco_tp/handoff/``, those of the MBIST database into
+``build/cell_scheduler_eco_mbist/handoff/`` and those of revision B into
+``build/cell_scheduler_revb/handoff/``. It checks each folder and ends with a
+line that counts the steps that passed. It runs no stage of the flow. A
+database whose final files are missing, or whose parasitics are missing or
 older than its layout, fails with that file named, so you sign a database off
-before you build its views. ``make handoff-eco_mbist`` (or ``handoff-eco_tp``,
-``handoff-eco`` or ``handoff-frozen``) builds one of them, as does ``make
-handoff-views HANDOFF_DATABASE=eco_mbist``. ``make handoff-patterns`` copies
-the pattern files alone, and fails with the file named if one is missing or
-was made for another netlist than the database's. None of the views is
-committed.
+before you build its views. ``make handoff-revb`` (or ``handoff-eco_mbist``,
+``handoff-eco_tp``, ``handoff-eco`` or ``handoff-frozen``) builds one of them,
+as does ``make handoff-views HANDOFF_DATABASE=revb``. ``make
+handoff-patterns`` copies the pattern files, the MBIST programs and revision
+B's spare list alone. It fails with the file named if one is missing or was
+made for another netlist than the database's, or if the spare list is older
+than the layout. None of the views is committed.
 
 ==================================== ==========================================
 File                                 Contents
@@ -411,14 +502,15 @@ File                                 Contents
 ``cell_scheduler_scan_shift_``       timing view of one corner, mode
 ``CORNER.lib``                       ``scan_shift`` with ``scan_en`` timed
 ``cell_scheduler_mbist_CORNER.lib``  timing view of one corner, mode
-                                     ``mbist`` (MBIST database only)
+                                     ``mbist`` (revision B and the MBIST
+                                     database)
 ``cell_scheduler.v``                 final netlist
 ``cell_scheduler_CORNER.spef``       sign-off's parasitics of one corner
 ``cell_scheduler.sdc``               constraints of mode ``func``
 ``cell_scheduler_scan_shift.sdc``    constraints of mode ``scan_shift``
 ``cell_scheduler_scan_capture.sdc``  constraints of mode ``scan_capture``
-``cell_scheduler_mbist.sdc``         constraints of mode ``mbist`` (MBIST
-                                     database only)
+``cell_scheduler_mbist.sdc``         constraints of mode ``mbist``
+                                     (revision B and the MBIST database)
 ``cell_scheduler.pins``              edge, order, layer and position of every
                                      pin
 ``timing.rpt``                       the five worst setup and hold endpoints
@@ -431,8 +523,10 @@ File                                 Contents
                                      frozen one)
 ``cell_scheduler_patterns.json``     their generator's summary: counts per
                                      class and unit, pattern count, run time
-``cell_scheduler_mbist_program.txt`` the tester's MBIST program (MBIST
-                                     database only)
+``cell_scheduler_mbist_program.txt`` the tester's MBIST program (revision B
+                                     and the MBIST database)
+``cell_scheduler_spares.txt``        the spare cells as routed (revision B
+                                     only)
 ==================================== ==========================================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
@@ -451,7 +545,11 @@ database must then match both files in the die, in every signal pin's
 rectangle, layer and order along its edge, and in the met5 straps that form
 the ``VDD`` and ``VSS`` pins. ``make signoff`` compares both databases and CI
 the frozen one, and a database with any difference fails. ``make pins-frozen``
-and ``make pins-eco`` run the comparison alone.
+and ``make pins-eco`` run the comparison alone. ``make handoff`` also holds
+the abstract of every database to the release's with
+``scripts/compare_abstract.py``, in size, pins, pin shapes and obstructions.
+It leaves out the antenna figures, because they follow each layout's own
+wiring.
 
 Timing views
 ~~~~~~~~~~~~
@@ -486,23 +584,22 @@ gates check their data and scan inputs without a condition on the scan
 enable, so the register paths of capture are those of shift. The block's own
 capture constraints add the pin skew, which the view leaves to you.
 
-The MBIST database adds the ``mbist`` views, which model the memory
-self-test's at-speed run. They are written as the ``func`` views are, from
-the ``mbist`` constraints, which hold ``test_mode`` high and ``scan_en`` low.
-In them ``scan_en`` and ``test_mode`` have no arcs and every other port keeps
-the arcs that the mode times:
+Revision B and the MBIST database add the ``mbist`` views, which model the
+memory self-test's at-speed run. They are written as the ``func`` views are,
+from the ``mbist`` constraints, which hold ``test_mode`` high and ``scan_en``
+low. In them ``scan_en`` and ``test_mode`` have no arcs and every other port
+keeps the arcs that the mode times:
 
 * the functional ports have the budgets of ``func``,
 * ``scan_out`` has clock arcs with its 8.0 ns budget, since ``test_mode``
   high passes the last flop of each chain to it,
 * ``scan_in`` keeps its one-period bound as its setup check and has no hold
   check, as in ``func``,
-* the raw resets keep their one-period bound, which now reaches every
-  register through the ``test_mode`` bypass, so their setup check at
-  ``tt_025C_1v80`` is 4.56 ns at a sharp edge against the ``func`` view's
-  0.09 ns. The test
-  holds both resets high, so the check binds only a top that moves them in
-  the mode.
+* the raw resets keep their one-period bound, which now reaches every register
+  through the ``test_mode`` bypass, so their setup check at ``tt_025C_1v80``
+  is 4.56 ns at a sharp edge against the ``func`` view's 0.09 ns in the MBIST
+  database's views. The test holds both resets high, so the check binds only a
+  top that moves them in the mode.
 
 You hold ``test_mode`` high and ``scan_en`` low in your ``mbist`` timing. The
 timing model leaves out the mode's false path to the test points' observe
@@ -538,9 +635,10 @@ Reports
 
 ``timing.rpt`` is the worst-path table of the run records, on the same
 parasitics as the views and with each mode's case values, so its ``func``
-figures equal sign-off's. It covers ``func`` and the scan modes. The MBIST
-database's ``mbist`` mode is timed by its sign-off and by
-``make eco-mbist-timing``, whose summary is
+figures equal sign-off's. It covers ``func`` and the scan modes. The mode
+``mbist`` is timed by sign-off and by ``make revb-timing`` on revision B and
+``make eco-mbist-timing`` on the MBIST database, whose summaries are
+``build/cell_scheduler_revb/final/timing.rpt`` and
 ``build/cell_scheduler_eco_mbist/final/timing.rpt``. ``power.rpt`` gives the
 standard cells' internal, switching and leakage power and the SRAMs' for the bench's saturated workload
 and for 100 us of idle lanes, at the slow and typical corners. Its SRAM figures
@@ -570,23 +668,24 @@ The target fails unless the following hold for each database:
   every ``scan_out`` bit and every functional output, a setup check on every
   functional input, a period and an insertion delay on both clock pins, and
   no arc on ``test_mode``,
-* on the MBIST database, each ``mbist`` view names its library, has the
-  ``func`` view's pins, a setup check on every input but the clocks,
-  ``scan_en`` and ``test_mode``, a clock arc on every output, ``scan_out``
-  included, a period and an insertion delay on both clock pins, and no arc
-  on ``scan_en`` or ``test_mode``,
+* on revision B and the MBIST database, each ``mbist`` view names its
+  library, has the ``func`` view's pins, a setup check on every input but
+  the clocks, ``scan_en`` and ``test_mode``, a clock arc on every output,
+  ``scan_out`` included, a period and an insertion delay on both clock pins,
+  and no arc on ``scan_en`` or ``test_mode``,
 * the fastest clock-to-output of each mode's views falls from the slow
   corner to the fast one,
 * each SPEF is sign-off's, is newer than the DEF, names the block, gives
   parasitics for exactly the nets that the DEF routes, and was extracted with
   that corner's rules of the database's kit (the kit's own for the frozen
-  database, the updated ones for the ECO),
-* the constraint files of the three modes (four on the MBIST database)
-  equal the flow's,
+  database, the updated ones for every other),
+* the constraint files of the three modes (four on revision B and the MBIST
+  database) equal the flow's,
 * the timing report reads the same layout and parasitics and has a setup and
   a hold table for every mode and corner, without a fault,
 * the power report reads the same netlist, layout and parasitics, and gives
-  both runs at both of its corners.
+  both runs at both of its corners,
+* the abstract equals release 1.2's in all but the antenna figures.
 
 ``make handoff-bad-inputs`` (with ``HANDOFF_DATABASE`` as above) feeds the
 check a copy of a database's views with one fault each, such as a ``func``
@@ -594,18 +693,21 @@ view with an arc on ``scan_en``, a ``scan_shift`` view without one or
 without a ``scan_out`` arc, an ``mbist`` view with an arc on ``test_mode`` or
 without a ``scan_out`` arc, a SPEF with one net left out or extracted with
 other rules, or a timing report without a table, and fails unless the check
-fails every one of them and passes the views as built.
+fails every one of them and passes the views as built. It also holds the
+abstract comparison to copies of the database's abstract: a pin moved by one
+met4 track, a changed size and a dropped obstruction layer must fail, and
+changed antenna figures alone must pass.
 
-For each ECO database ``make handoff`` also applies the flush and every
-pattern to the final netlist in gate-level simulation with the kit's cell and
-SRAM models, through the ports and with the tester's cycle, and fails on any
-mismatch of an unmasked bit, on a run that does not finish, or on fewer bits
-compared than the file holds. It then shows that the run fails on a flipped
-expected bit, a chain one cell out and a flipped flush bit, that faults
-planted one to a netlist copy fail the pattern that detects them (or the
-flush), and that drawn untestable faults prove as the generator classed
-them. For the MBIST database it also applies the MBIST program to the final
-netlist in the same way and fails unless every done flag reads 1 and every
-fail flag 0, and shows that the run fails one cycle short of 15,362, with a
-fail flag expected set, with an SRAM address pin stuck at 0 and on a
+For revision B and each ECO database ``make handoff`` also applies the flush
+and every pattern to the final netlist in gate-level simulation with the kit's
+cell and SRAM models, through the ports and with the tester's cycle, and fails
+on any mismatch of an unmasked bit, on a run that does not finish, or on fewer
+bits compared than the file holds. It then shows that the run fails on a
+flipped expected bit, a chain one cell out and a flipped flush bit, that
+faults planted one to a netlist copy fail the pattern that detects them (or
+the flush), and that drawn untestable faults prove as the generator classed
+them. For revision B and the MBIST database it also applies the MBIST program
+to the final netlist in the same way and fails unless every done flag reads 1
+and every fail flag 0, and shows that the run fails one cycle short of 15,362,
+with a fail flag expected set, with an SRAM address pin stuck at 0 and on a
 truncated file.
