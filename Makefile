@@ -451,10 +451,10 @@ HANDOFF_CHECK_ARGS = --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) --paras
 .PHONY: handoff handoff-views handoff-bad-inputs $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns
 handoff handoff-views handoff-bad-inputs: THREADS := 4
 
-# The views of the four databases, then each ECO database's stuck-at
-# patterns with their netlist simulation, the simulation's bad inputs,
-# planted faults and the proofs of untestable faults, and the MBIST
-# program's simulation and bad inputs
+# The views of the five databases, then the stuck-at patterns of each ECO
+# database and of revision B with their netlist simulation, the
+# simulation's bad inputs, planted faults and the proofs of untestable
+# faults, and the MBIST programs' simulation and bad inputs
 HANDOFF_STEPS = $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns atpg-sim atpg-bad-inputs \
                 atpg-planted atpg-proofs eco-tp-atpg-sim eco-tp-atpg-bad-inputs eco-tp-atpg-planted \
                 eco-tp-atpg-proofs eco-mbist-atpg-sim eco-mbist-atpg-bad-inputs eco-mbist-atpg-planted \
