@@ -100,7 +100,8 @@ $(eval $(call revb_layout_checks,revb-seed,$(REVB_SEED_DIR)))
 # Every spare of the list that the floorplan step wrote stands in the routed
 # layout as placed, tied to its own group's tie cell, with no reader; the
 # hand-off list comes from the routed DEF. The check's own bad layouts run
-# beside it.
+# beside it, and a copy of the routed layout with one spare output read by
+# a buffer, which it must fail.
 REVB_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
 .PHONY: revb-spares revb-spares-bad-inputs revb-barred
@@ -109,8 +110,11 @@ revb-spares: revb-final
 	  --netlist $(REVB_DIR)/final/final.v --lef $(REVB_CELL_LEF) --report $(REVB_DIR)/final/spares.rpt \
 	  --write-list $(REVB_DIR)/final/spares.txt
 
-revb-spares-bad-inputs:
+revb-spares-bad-inputs: revb-final
 	$(PYTHON) tests/test_check_spares.py --build-dir $(REVB_DIR)/spares_bad --lef $(REVB_CELL_LEF)
+	$(PYTHON) tests/test_spares_routed_copy.py --list $(REVB_DIR)/floorplan/spares.tsv \
+	  --def $(REVB_DIR)/final/final.def --netlist $(REVB_DIR)/final/final.v --lef $(REVB_CELL_LEF) \
+	  --build-dir $(REVB_DIR)/spares_bad/routed_copy
 
 # No instance of the routed layout is of a cell that the kit update bars
 revb-barred: revb-final
