@@ -7,7 +7,6 @@
 REVB_DIR := $(CURDIR)/build/$(DESIGN_NAME)_revb
 REVB_CONFIG := $(CURDIR)/flow/revb/config.mk
 REVB_THREADS := 6
-REVB_ORFS_RESULTS := $(REVB_DIR)/orfs/results/sky130hd/$(DESIGN_NAME)/base
 
 # The second layout differs by its global placement seed alone
 REVB_SEED_DIR := $(CURDIR)/build/$(DESIGN_NAME)_revb_seed2
