@@ -120,7 +120,10 @@ layout ``make revb-spares`` reads::
 
 and its test (``make revb-spares-bad-inputs``, 19 cases) passes the good
 layout and fails each of its 15 bad layouts, a spare output read by a cell
-among them. The hand-off list is
+among them. On a copy of the routed layout in which ``spare_000_nand0``'s
+output drives ``rebuffer1082``'s input, in the DEF and the netlist alike,
+the check fails and names the reader in both (``tests/test_spares_routed_copy.py``,
+commit ``553fb79``, after the release code). The hand-off list is
 ``cell_scheduler_spares.txt`` beside revision B's views. The scan check
 leaves the 36 spare flops out and finds them on no chain and off ``scan_en``;
 the clock-tree check leaves their tied clock pins out.
@@ -248,9 +251,9 @@ count). Test coverage is below the MBIST database's 98.35% mainly because
 more faults reach only SRAM inputs. The pattern checks of ``make handoff``
 on this netlist are in section Hand-off.
 
-The CI of the release code (``.ci/run`` on a clean clone of ``e02c6da``
-with an empty HOME) passed 27 steps in 14 min 41 s, revision B's four among
-them: ``revb-ci-place`` (the flow's logs and the placement checks),
+CI (``.ci/run`` on a clean clone of ``e2caf44`` with an empty HOME) passed
+27 steps in 15 min 35 s (14 min 41 s on ``e02c6da`` before the last
+documents and tests), revision B's four among them: ``revb-ci-place`` (the flow's logs and the placement checks),
 ``revb-floorplan-check`` (8 passed, the good layout and seven bad copies),
 ``revb-early`` (SIGNOFF PARTIAL, 5 passed) and ``revb-equiv-place`` (the
 placed netlist without spares equivalent, 9,645 registers paired, 4 s).
