@@ -280,11 +280,22 @@ file).
 Clean checkout
 --------------
 
-``make signoff`` from a clean checkout of ``1318721`` was started at
-13:29; at the time of this record it had signed off the frozen database
-(SIGNOFF PASS, 29 checks), its own scripts (8 passed, 1 listed), rebuilt
-the frozen database to ``flow/frozen.sha256`` and built revision B with its
-checks (13 passed, 2 listed). The rest was still running.
+``make signoff`` from a clean checkout of ``1318721`` exited with 0 in 176
+min 11 s. It gave SIGNOFF PASS on all five configurations (``cell_scheduler``
+29 checks, ``cell_scheduler_eco``, ``cell_scheduler_eco_tp``,
+``cell_scheduler_eco_mbist`` and ``cell_scheduler_revb`` 31 each; the lock
+check has nothing to compare in a clone), and the project's scripts and
+checks passed with only the listed misses. It rebuilt the frozen, kit-update
+ECO, test-point and MBIST databases to ``flow/frozen.sha256``,
+``flow/eco.sha256``, ``flow/eco_tp.sha256`` and ``flow/eco_mbist.sha256``,
+and revision B (``da437e11d970``, ``8a7ed21abe75``), its second layout
+(``b130ad1e2b3e``), its patterns (``6065807d2d99``) and MBIST program
+(``8fffde2a3f60``) equal to the working checkout's, as are the ECO
+databases' patterns and the MBIST database's program. Revision B's branch
+ran beside the ECO chain: its layouts, 13 checks passed and 2 listed, its
+patterns and program, its sign-off and its scripts (6 passed, 1 listed).
+``make handoff`` followed in the same checkout and was still running when this
+record was written.
 
 Not run or not measured
 -----------------------
@@ -303,6 +314,3 @@ Not run or not measured
   single edges.
 * SRAM figures rest on the macro's typical view and the 5 mW estimate, as in
   every release; the IR and power figures are estimates on that basis.
-* ``make signoff`` and ``make handoff`` from a clean checkout of ``1318721``
-  were started after the working checkout's sign-off; their outcome is in
-  section Clean checkout.
