@@ -294,8 +294,12 @@ and revision B (``da437e11d970``, ``8a7ed21abe75``), its second layout
 databases' patterns and the MBIST database's program. Revision B's branch
 ran beside the ECO chain: its layouts, 13 checks passed and 2 listed, its
 patterns and program, its sign-off and its scripts (6 passed, 1 listed).
-``make handoff`` followed in the same checkout and was still running when this
-record was written.
+``make handoff`` in the same checkout then exited with 0 in 42 min 35 s, 26
+passed: the views of the five databases (every abstract equal to release
+1.2's but for its antenna figures), the pattern files of the three ECO
+databases and of revision B with its MBIST program and its spare list
+(``cell_scheduler_spares.txt``, 432 spares with coordinates), and every
+pattern and program check with its bad inputs, planted faults and proofs.
 
 Not run or not measured
 -----------------------
