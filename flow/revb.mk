@@ -109,7 +109,7 @@ revb-spares: revb-final
 	  --netlist $(REVB_DIR)/final/final.v --lef $(REVB_CELL_LEF) --report $(REVB_DIR)/final/spares.rpt \
 	  --write-list $(REVB_DIR)/final/spares.txt
 
-revb-spares-bad-inputs: revb-final
+revb-spares-bad-inputs: revb-spares
 	$(PYTHON) tests/test_check_spares.py --build-dir $(REVB_DIR)/spares_bad --lef $(REVB_CELL_LEF)
 	$(PYTHON) tests/test_spares_routed_copy.py --list $(REVB_DIR)/floorplan/spares.tsv \
 	  --def $(REVB_DIR)/final/final.def --netlist $(REVB_DIR)/final/final.v --lef $(REVB_CELL_LEF) \

@@ -71,11 +71,9 @@ def main():
     (build / "read.v").write_text(copy)
     (build / "read.def").write_text(layout_copy)
 
+    # The unmodified layout is the spare check's own run (make revb-spares),
+    # which make requires to pass before this one
     failures = 0
-    status, output = check(args, args.def_file, args.netlist, build / "good.rpt")
-    good = status == 0
-    say(f"{'ok  ' if good else 'FAIL'} the routed layout passes")
-    failures += not good
     status, output = check(args, build / "read.def", build / "read.v", build / "read.rpt")
     named = victim in output and NEW_NET in output
     bad = status != 0 and named
