@@ -7,6 +7,9 @@ import sys
 from decimal import Decimal
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_connections  # noqa: E402
+
 ROLES = {
     "nand0": "sky130_fd_sc_hd__nand2_2",
     "nand1": "sky130_fd_sc_hd__nand2_2",
@@ -569,9 +572,14 @@ def signal_pins(lef, master, fallback):
     return view["pins"] if view else {}
 
 
-def check_view(view, spares, lef, fail):
-    """Presence, masters and connections of the spares in one view"""
+def check_view(view, spares, lef, fail, connections=None):
+    """Presence, masters and connections of the spares in one view. The pins
+    that a connection list names are left to check_listed."""
     for name, spare in sorted(spares.items()):
+        listed = connections.pins.get(name, {}) if connections else {}
+        note = ""
+        if connections:
+            note = ", a pin that the connection list does not name" if listed else ", and the connection list lacks it"
         if name not in view.cells:
             fail(f"{name} is missing in the {view.label}")
             continue
@@ -579,36 +587,40 @@ def check_view(view, spares, lef, fail):
         if master != spare.master:
             fail(f"{name} is resized in the {view.label}: {master}, listed as {spare.master}")
         pins = signal_pins(lef, master, spare.master)
-        connections = view.pins.get(name, {})
-        for pin in sorted(set(connections) - set(pins)):
+        pin_nets = view.pins.get(name, {})
+        for pin in sorted(set(pin_nets) - set(pins)):
             fail(f"{name} has pin {pin} in the {view.label}, which {master} does not have")
 
         if spare.role == "tie":
             for pin, expected in (("LO", tie_nets(spare.group)[0]), ("HI", tie_nets(spare.group)[1])):
-                net = connections.get(pin)
-                if net != expected:
-                    fail(f"{name} {pin} drives {net or 'no net'} in the {view.label}, not {expected}")
+                net = pin_nets.get(pin)
+                if net != expected and pin not in listed:
+                    fail(f"{name} {pin} drives {net or 'no net'} in the {view.label}, not {expected}{note}")
             continue
 
         for pin, direction in sorted(pins.items()):
-            net = connections.get(pin)
+            net = pin_nets.get(pin)
+            if pin in listed:
+                continue
             if direction == "OUTPUT":
                 if net is not None:
                     for reader in readers(view, net, name, pin):
-                        fail(f"{name} {pin} (net {net}) is read by {reader} in the {view.label}")
+                        fail(f"{name} {pin} (net {net}) is read by {reader} in the {view.label}{note}")
                 continue
             expected = spare.tie_net(pin)
             if net is None:
-                fail(f"{name} {pin} is unconnected in the {view.label}, not on {expected}")
+                fail(f"{name} {pin} is unconnected in the {view.label}, not on {expected}{note}")
             elif net != expected:
                 kind = PIN_KIND.get(pin, "rewired")
-                fail(f"{name} {pin} is on {net} in the {view.label}, not on {expected} ({kind})")
+                fail(f"{name} {pin} is on {net} in the {view.label}, not on {expected} ({kind}){note}")
 
     groups = sorted({spare.group for spare in spares.values()})
     for group in groups:
         for net in tie_nets(group):
             for cell, pin in view.nets.get(net, []):
                 if cell in spares and spares[cell].group == group:
+                    continue
+                if connections and connections.net(cell, pin) == net:
                     continue
                 direction = (lef.get(view.cells.get(cell)) or {"pins": {}})["pins"].get(pin)
                 what = "is driven by" if direction == "OUTPUT" else "reaches"
@@ -619,6 +631,25 @@ def check_view(view, spares, lef, fail):
     for cell in sorted(view.cells):
         if cell.startswith("spare_") and cell not in spares:
             fail(f"{cell} ({view.cells[cell]}) is in the {view.label} but not in the list")
+
+
+def check_listed(view, connections, spares, lef, fail):
+    """Every pin of the connection list on its listed net in one view"""
+    for cell, pin, net in connections.rows():
+        if cell not in view.cells:
+            fail(f"{cell}, named in the connection list, is missing in the {view.label}")
+            continue
+        master = view.cells[cell]
+        if master in lef and pin not in lef[master]["pins"]:
+            fail(f"{cell} ({master}) has no signal pin {pin}, which the connection list names")
+            continue
+        found = view.pins.get(cell, {}).get(pin)
+        if found == net:
+            continue
+        if cell in spares and found in tie_nets(spares[cell].group):
+            fail(f"{cell} {pin} is still on its tie net {found} in the {view.label}, listed on {net}")
+        else:
+            fail(f"{cell} {pin} is on {found or 'no net'} in the {view.label}, listed on {net}")
 
 
 def origin_point(layout, name, lef, fallback):
@@ -673,12 +704,22 @@ def check_agreement(layout, netlist, spares, lef, fail):
                      f"but on {in_netlist or 'no net'} in the netlist")
 
 
-def write_list(path, layout, spares, lef):
-    lines = ["# Spare cells as routed: name, master, x and y of the origin (um), orientation, group"]
+def write_list(path, layout, spares, lef, connections=None):
+    heading = "# Spare cells as routed: name, master, x and y of the origin (um), orientation, group"
+    if connections:
+        heading += f", use, pins of the fix ({connections.path.name})"
+    lines = [heading]
     for name, spare in sorted(spares.items()):
         master, status, x, y, orientation = layout.components[name]
         x_um, y_um = microns(origin_point(layout, name, lef, spare.master), layout.units).split()
-        lines.append("\t".join([name, master, x_um, y_um, DEF_ORIENTATIONS[orientation], spare.group_field]))
+        fields = [name, master, x_um, y_um, DEF_ORIENTATIONS[orientation], spare.group_field]
+
+        # Mark the spares in use with the nets of their listed pins
+        if connections:
+            pins = connections.pins.get(name, {})
+            use = " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))
+            fields += ["used", use] if pins else ["spare", "-"]
+        lines.append("\t".join(fields))
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -690,6 +731,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' pin directions")
     parser.add_argument("--report", required=True)
     parser.add_argument("--write-list", help="hand-off list, written when the check passes")
+    parser.add_argument(spare_connections.OPTION, dest="connections", help=spare_connections.OPTION_HELP)
     args = parser.parse_args()
 
     lines = []
@@ -724,6 +766,20 @@ def main():
     if problems:
         finish()
     groups = {spare.group for spare in spares.values()}
+
+    # Read the fix's connections
+    connections = None
+    used = set()
+    if args.connections:
+        try:
+            connections = spare_connections.read(args.connections)
+        except spare_connections.ListError as error:
+            for problem in error.problems:
+                fail(problem)
+            finish()
+        used = connections.used(spares)
+        say(f"{len(connections)} pins of {len(connections.pins)} instances in {args.connections}, "
+            f"{len(used)} of them spares: {', '.join(sorted(used)) or 'none'}")
 
     # Read the cell views and the layout
     try:
@@ -760,7 +816,11 @@ def main():
     # Check each view, then the placement and the agreement
     say("checking presence, masters and connections")
     for view in (layout, netlist):
-        check_view(view, spares, lef, fail)
+        check_view(view, spares, lef, fail, connections)
+    if connections:
+        say("checking the pins of the connection list")
+        for view in (layout, netlist):
+            check_listed(view, connections, spares, lef, fail)
     say("checking placement")
     check_placement(layout, spares, lef, fail)
     say("checking that the DEF and the netlist agree")
@@ -769,9 +829,14 @@ def main():
     if findings:
         say(f"{len(spares)} spares in {len(groups)} groups")
         finish()
-    say(f"{len(spares)} spares in {len(groups)} groups, all in place, tied and unread")
+    if connections:
+        say(f"{len(spares)} spares in {len(groups)} groups, all in place, {len(used)} in use, the "
+            f"{len(connections)} pins of the connection list on their nets, the other {len(spares) - len(used)} "
+            "tied and unread")
+    else:
+        say(f"{len(spares)} spares in {len(groups)} groups, all in place, tied and unread")
     if args.write_list:
-        write_list(args.write_list, layout, spares, lef)
+        write_list(args.write_list, layout, spares, lef, connections)
         say(f"wrote the hand-off list {args.write_list}")
     finish()
 

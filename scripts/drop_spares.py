@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_spares import ROLES, SPARE_NAME, CheckError, Netlist, read_lef, readers  # noqa: E402
+import spare_connections  # noqa: E402
 
 PLAIN = re.compile(r"^[A-Za-z_][\w$]*$")
 
@@ -42,6 +43,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist")
     parser.add_argument("--out", required=True, help="netlist without the spares")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' pin directions")
+    parser.add_argument(spare_connections.OPTION, dest="connections", help=spare_connections.OPTION_HELP)
     args = parser.parse_args()
 
     # Read the netlist
@@ -64,6 +66,29 @@ def main():
     if not spares:
         refuse(f"no spare cells in {args.netlist}")
     say(f"{len(spares)} spare cells in {args.netlist}")
+
+    # Keep the spares in use and the tie cells that they or the fix read
+    kept = set()
+    if args.connections:
+        try:
+            connections = spare_connections.read(args.connections)
+        except spare_connections.ListError as error:
+            refuse(str(error))
+        absent = connections.absent(netlist.cells)
+        if absent:
+            refuse(f"{absent[0]}, named in {args.connections}, is not in the netlist")
+        kept = connections.used(spares)
+        for cell in sorted(spares - kept):
+            if not cell.endswith("_tie"):
+                continue
+            for pin, net in netlist.pins[cell].items():
+                loads = [(other, other_pin) for other, other_pin in netlist.nets.get(net, []) if other != cell]
+                if net is not None and any(other in kept or connections.net(other, other_pin) == net
+                                           for other, other_pin in loads):
+                    kept.add(cell)
+        say(f"{len(kept)} of them kept, in use by {args.connections} or tying one that is: "
+            f"{', '.join(sorted(kept)) or 'none'}")
+        spares -= kept
 
     # Refuse a spare that something reads or a tie net with other loads
     nets = set()

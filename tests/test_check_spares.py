@@ -175,6 +175,38 @@ def list_text(design):
     return "\n".join(lines) + "\n"
 
 
+# Apply a metal-only fix
+
+FIX = [
+    ("spare_000_flop", "D", "u_core.q[1]"),
+    ("spare_000_flop", "CLK", "clk"),
+    ("spare_000_flop", "SCD", "u_core.q[1]"),
+    ("spare_000_flop", "SCE", "scan_en"),
+    ("spare_000_flop", "Q", "u_core.q2"),
+    ("spare_000_nor0", "A", "u_core.q[1]"),
+    ("spare_000_nor0", "B", "u_core.q2"),
+    ("spare_000_nor0", "Y", "u_core.either_n"),
+    ("spare_000_inv0", "A", "u_core.either_n"),
+    ("spare_000_inv0", "Y", "u_core.either"),
+    ("_104_", "A", "u_core.q2"),
+    ("_102_", "B", "u_core.either"),
+]
+
+
+def fix_design(good):
+    """The good design with a second register after u_core.q[1] on the chain
+    and an OR of both into _102_, built from three spares of group 000"""
+    design = copy.deepcopy(good)
+    for cell, pin, net in FIX:
+        connect(design, cell, pin, net)
+    return design
+
+
+def fix_list(rows=FIX):
+    lines = ["# instance\tpin\tnet", "# second register of u_core.q[1] and the OR of both"]
+    return "\n".join(lines + ["\t".join(row) for row in rows]) + "\n"
+
+
 # Plant one fault in each copy
 
 def connect(design, cell, pin, net):
@@ -232,11 +264,11 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
 
-    def check(folder, lef_files=None):
+    def check(folder, lef_files=None, extra=()):
         return run("check_spares.py", ["--list", folder / "spares.tsv", "--def", folder / "final.def",
                                        "--netlist", folder / "final.v", "--report", folder / "check.rpt",
                                        "--write-list", folder / "handoff.tsv"]
-                   + [item for lef in (lef_files or [args.lef]) for item in ("--lef", lef)])
+                   + [item for lef in (lef_files or [args.lef]) for item in ("--lef", lef)] + list(extra))
 
     def record(case, faults, output, line=None):
         nonlocal passed, failed
@@ -311,6 +343,68 @@ def main():
             faults.append("a hand-off list was written")
         record(case, faults, output, f"fails as it must: {found[0].strip()[:150] if found else ''}")
 
+    # Pass the fixed copy with its connection list, and mark its spares in use
+    fixed = fix_design(good)
+    folder = write_case("fix", fixed)
+    (folder / "connections.tsv").write_text(fix_list())
+    status, output = check(folder, extra=["--spare-connections", folder / "connections.tsv"])
+    faults = [] if status == 0 else [f"exit code {status}, expected 0"]
+    summary = "24 spares in 2 groups, all in place, 3 in use"
+    if summary not in output:
+        faults.append(f"no summary line '{summary}'")
+    handoff = folder / "handoff.tsv"
+    if not handoff.exists():
+        faults.append("no hand-off list")
+    else:
+        rows = [line.split("\t") for line in handoff.read_text().splitlines()[1:]]
+        used = {row[0]: row[7] for row in rows if len(row) == 8 and row[6] == "used"}
+        expected = {"spare_000_flop": "CLK=clk D=u_core.q[1] Q=u_core.q2 SCD=u_core.q[1] SCE=scan_en",
+                    "spare_000_nor0": "A=u_core.q[1] B=u_core.q2 Y=u_core.either_n",
+                    "spare_000_inv0": "A=u_core.either_n Y=u_core.either"}
+        if used != expected:
+            faults.append(f"the hand-off list marks {used} as used")
+        if sum(1 for row in rows if row[6:] == ["spare", "-"]) != 21:
+            faults.append("the hand-off list does not mark the other 21 as spare")
+        if [row[:6] for row in rows] != [line.split("\t") for line in list_text(good).splitlines()[1:]]:
+            faults.append("the first six fields of the hand-off list differ from the spare list")
+    record("fix", faults, output, "passes with the connection list and marks 3 spares as used")
+
+    # Fail the fixed copy without its list, and each bad copy of the fix with it
+    fix_cases = {
+        "fix_without_list": (fixed, None, r"spare_000_flop Q \(net u_core\.q2\) is read by"),
+        "fix_unlisted_spare": (fixed, [row for row in FIX if row[0] != "spare_000_inv0"],
+                               r"spare_000_inv0 A is on u_core\.either_n in the DEF, not on spare_000_lo "
+                               r"\(rewired\), and the connection list lacks it"),
+        "fix_wrong_net": (fix_design(good), FIX,
+                          r"spare_000_nor0 B is on u_core\.q\[0\] in the DEF, listed on u_core\.q2"),
+        "fix_left_tied": (fix_design(good), FIX,
+                          r"spare_000_flop SCE is still on its tie net spare_000_lo in the DEF, listed on scan_en"),
+        "fix_unlisted_pin": (fix_design(good), FIX,
+                             r"spare_000_flop RESET_B is on rst_n in the DEF, not on spare_000_hi \(rewired\), "
+                             r"a pin that the connection list does not name"),
+        "fix_missing_cell": (fixed, FIX + [("_199_", "A", "u_core.either")],
+                             r"_199_, named in the connection list, is missing in the DEF"),
+        "fix_escaped_list": (fixed, FIX[:-1] + [("_102_", "B", "\\u_core.either")],
+                             r"line 14: '\\u_core\.either' is escaped"),
+    }
+    connect(fix_cases["fix_wrong_net"][0], "spare_000_nor0", "B", "u_core.q[0]")
+    connect(fix_cases["fix_left_tied"][0], "spare_000_flop", "SCE", "spare_000_lo")
+    connect(fix_cases["fix_unlisted_pin"][0], "spare_000_flop", "RESET_B", "rst_n")
+    for case, (design, rows, finding) in fix_cases.items():
+        folder = write_case(case, design)
+        extra = []
+        if rows is not None:
+            (folder / "connections.tsv").write_text(fix_list(rows))
+            extra = ["--spare-connections", folder / "connections.tsv"]
+        status, output = check(folder, extra=extra)
+        faults = [] if status == 1 else [f"exit code {status}, expected 1"]
+        found = [line for line in output.splitlines() if re.search(finding, line)]
+        if not found:
+            faults.append(f"no finding matching '{finding}'")
+        if (folder / "handoff.tsv").exists():
+            faults.append("a hand-off list was written")
+        record(case, faults, output, f"fails as it must: {found[0].strip()[:150] if found else ''}")
+
     # Drop exactly the spares from the good netlist
     folder = build / "good"
     status, output = run("drop_spares.py", ["--netlist", folder / "final.v", "--out", folder / "dropped.v",
@@ -357,6 +451,36 @@ def main():
     if "no spare cells" not in output:
         faults.append("no refusal for the missing spares")
     record("drop_none", faults, output, "refuses a netlist without spares")
+
+    # Keep the spares in use when dropping the others from the fixed netlist
+    folder = build / "fix"
+    status, output = run("drop_spares.py", ["--netlist", folder / "final.v", "--out", folder / "dropped.v",
+                                            "--lef", args.lef, "--spare-connections", folder / "connections.tsv"])
+    faults = [] if status == 0 else [f"exit code {status}, expected 0"]
+    if status == 0:
+        before = Netlist(folder / "final.v")
+        after = Netlist(folder / "dropped.v")
+        kept = {"spare_000_flop", "spare_000_nor0", "spare_000_inv0", "spare_000_tie"}
+        dropped = {name for name in fixed["cells"] if name.startswith("spare_")} - kept
+        wires = {name for kind, _, names, _, _ in after.declarations if kind == "wire" for name in names}
+        if after.unparsed:
+            faults.append(f"the netlist written does not parse: {after.unparsed[0]}")
+        if set(before.cells) - set(after.cells) != dropped:
+            faults.append(f"removed {sorted(set(before.cells) - set(after.cells))}, expected the 20 unused spares "
+                          "beside spare_000_tie")
+        if any(before.pins[cell] != after.pins[cell] for cell in after.cells):
+            faults.append("a cell kept changed its connections")
+        if not {"spare_000_lo", "spare_000_hi", "u_core.q2", "u_core.either"} <= wires or "spare_001_lo" in wires:
+            faults.append("the wires of the cells kept are not exactly the ones declared")
+    record("drop_fix", faults, output,
+           "keeps the 3 spares in use and spare_000_tie, which holds the flop's RESET_B, and removes the 20 others")
+
+    status, output = run("drop_spares.py", ["--netlist", build / "fix/final.v", "--out", build / "fix/plain.v",
+                                            "--lef", args.lef])
+    faults = [] if status == 1 else [f"exit code {status}, expected 1"]
+    if "spare_000_flop Q (net u_core.q2) is read by" not in output:
+        faults.append("no refusal naming the flop in use")
+    record("drop_fix_without_list", faults, output, "refuses the fixed netlist without its connection list")
 
     say(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
