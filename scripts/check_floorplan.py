@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT / "flow"))
 sys.path.insert(0, str(ROOT / "scripts"))
 import floorplan as plan  # noqa: E402
 import pin_order  # noqa: E402
+import spare_connections  # noqa: E402
 from check_spares import ROLES as SPARE_ROLES, read_list as read_spare_list  # noqa: E402
 
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -95,6 +96,10 @@ class Def:
         if not found:
             return []
         return [part.strip()[1:].strip() for part in found.group(1).split(";") if part.strip().startswith("-")]
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 def read_make_settings(paths, settings=None):
@@ -708,7 +713,23 @@ def check_routing(report, layout, settings):
     report.check("signal routing layers", faults, "signals on li1 to met4")
 
 
-def check_scan(report, layout, spares=False):
+def spares_in_use(report, layout, path):
+    """Revision B's spares that a connection list names, by their DEF names"""
+    try:
+        connections = spare_connections.read(path)
+    except spare_connections.ListError as error:
+        report.check("connection list", error.problems)
+        return set()
+    names = {unescape(name): name for name in layout.components}
+    used = {names[name] for name in connections.used(names) if SPARE.match(name)}
+    report.check("connection list", [f"{name} is not in the DEF" for name in connections.absent(names)],
+                 f"{len(connections)} pins of {len(connections.pins)} instances, {len(used)} spares in use")
+    return used
+
+
+def check_scan(report, layout, spares=False, used=()):
+    """Chains and scan_en tree. Revision B's spare flops stay off both, but
+    for those in used, which are ordinary flops."""
     netlist = Netlist(layout)
     faults = []
     components = layout.components
@@ -718,7 +739,7 @@ def check_scan(report, layout, spares=False):
     scan_flops = {name for name, c in components.items() if SCAN_FLOP.search(c["master"])}
 
     # Revision B's spare flops stay off the chains and the scan_en tree
-    spare_flops = {name for name in scan_flops if spares and SPARE.match(name)}
+    spare_flops = {name for name in scan_flops if spares and SPARE.match(name) and name not in used}
     scan_flops -= spare_flops
     domain = {name: netlist.clock_port(name) for name in scan_flops}
 
@@ -822,6 +843,8 @@ def check_scan(report, layout, spares=False):
                               f"spare_{group}_tie's {tie}")
     if spares:
         detail += f", {len(spare_flops)} spare flops on no chain and tied off"
+    if used:
+        detail += f", {len(scan_flops & set(used))} in use on the chains"
     report.check("scan chains", faults, detail)
 
     # Buffer tree of scan_en
@@ -862,6 +885,7 @@ def main():
     parser.add_argument("--pins", default=str(REFERENCE_PINS), help="reference pin order")
     parser.add_argument("--geometry", help="revision B's floorplan geometry, which turns on its rules")
     parser.add_argument("--spares", help="revision B's spare list, held against the DEF's spares")
+    parser.add_argument(spare_connections.OPTION, dest="connections", help=spare_connections.OPTION_HELP)
     args = parser.parse_args()
 
     report = Report()
@@ -873,8 +897,8 @@ def main():
             report.check("revision B geometry", [f"cannot read {args.geometry}: {error}"])
             print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
             sys.exit(1)
-    elif args.spares:
-        parser.error("--spares needs --geometry")
+    elif args.spares or args.connections:
+        parser.error(f"--spares and {spare_connections.OPTION} need --geometry")
     settings = read_make_settings([args.config, args.floorplan])
     scripts = [ROOT / "flow" / name for name in
                ("io_place.tcl", "macro_place.tcl", "pdn.tcl", "scan_replace.tcl", "scan_stitch.tcl", "cts_pre.tcl")]
@@ -904,7 +928,10 @@ def main():
     check_routing(report, layout, settings)
     if geometry:
         check_spares(report, layout, sizes, geometry, args.spares)
-    check_scan(report, layout, spares=geometry is not None)
+
+    # Take the spares that a fix uses as ordinary cells
+    used = spares_in_use(report, layout, args.connections) if args.connections else set()
+    check_scan(report, layout, spares=geometry is not None, used=used)
 
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)

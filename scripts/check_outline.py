@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan as floorplan  # noqa: E402
+import spare_connections  # noqa: E402
 
 ROOT = floorplan.ROOT
 plan = floorplan.plan
@@ -34,7 +35,10 @@ def main():
     parser.add_argument("--planned-cells", type=int, default=PLANNED_CELLS,
                         help="placed cells that the requirements plan for")
     parser.add_argument("--spares", help="name pattern of spare cells, counted apart as well")
+    parser.add_argument(spare_connections.OPTION, dest="connections", help=spare_connections.OPTION_HELP)
     args = parser.parse_args()
+    if args.connections and not args.spares:
+        parser.error(f"{spare_connections.OPTION} needs --spares")
 
     missing = [path for path in (args.def_file, args.netlist, args.floorplan, args.liberty) if not Path(path).is_file()]
     if missing:
@@ -61,12 +65,29 @@ def main():
     share = placed / args.planned_cells - 1
     detail = f"{placed} placed cells, {100 * share:+.1f}% against {args.planned_cells}"
     if args.spares:
-        spares = sum(1 for name, item in layout.components.items()
-                     if item["status"] != "UNPLACED" and not NOT_COUNTED.search(item["master"])
-                     and fnmatch.fnmatchcase(name, args.spares))
-        if not spares:
+        matching = {name for name, item in layout.components.items()
+                    if item["status"] != "UNPLACED" and not NOT_COUNTED.search(item["master"])
+                    and fnmatch.fnmatchcase(name, args.spares)}
+        if not matching:
             report.check("spare cells", [f"no placed cell matches {args.spares}"])
-        say(f"{placed - spares} placed cells without the {spares} spare cells ({args.spares}), "
+
+        # Count the spares that the fix uses as ordinary cells
+        used = set()
+        if args.connections:
+            try:
+                connections = spare_connections.read(args.connections)
+            except spare_connections.ListError as error:
+                report.check("connection list", error.problems)
+                connections = None
+            if connections:
+                names = {floorplan.unescape(name) for name in layout.components}
+                absent = connections.absent(names)
+                report.check("connection list", [f"{name} is not in the DEF" for name in absent],
+                             f"{len(connections)} pins of {len(connections.pins)} instances")
+                used = connections.used(matching)
+        spares = len(matching - used)
+        counted = f", {len(used)} spares in use counted as cells" if args.connections else ""
+        say(f"{placed - spares} placed cells without the {spares} spare cells ({args.spares}{counted}), "
             f"{100 * ((placed - spares) / args.planned_cells - 1):+.1f}% against {args.planned_cells}")
     report.check("placed cells", [] if abs(share) <= PLANNED_TOLERANCE else
                  [f"{detail}, outside {100 * PLANNED_TOLERANCE:.0f}%"], detail)

@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import simulation  # noqa: E402
+import spare_connections  # noqa: E402
 from netlist import CELL_LEF, Netlist  # noqa: E402
 
 ROOT = simulation.ROOT
@@ -100,14 +101,15 @@ def trace_chain(netlist, index):
     return cells, start, inverted, gated
 
 
-def check_structure(netlist, chains, spares=None):
+def check_structure(netlist, chains, spares=None, used=()):
+    """Faults of the chains. Spare flops in used are ordinary flops."""
     faults = []
     domains = Domains(netlist)
     flops = {cell for cell, (master, _) in netlist.cells.items() if FLOP.search(master)}
 
     # Spare flops stay off the chains and off scan_en
     if spares:
-        spare_flops = {cell for cell in flops if fnmatch.fnmatchcase(cell, spares)}
+        spare_flops = {cell for cell in flops if fnmatch.fnmatchcase(cell, spares) and cell not in used}
         flops -= spare_flops
         chained = {cell for chain in chains for cell in chain["cells"]} & spare_flops
         if chained:
@@ -117,6 +119,9 @@ def check_structure(netlist, chains, spares=None):
         if enabled:
             faults.append(f"{len(enabled)} spare flops take SCE from scan_en, such as {enabled[0]}")
         say(f"{len(spare_flops)} spare flops ({spares}) left out, on no chain and off scan_en")
+        in_use = sorted(cell for cell in flops if fnmatch.fnmatchcase(cell, spares))
+        if in_use:
+            say(f"{len(in_use)} spare flops in use held as ordinary flops: {', '.join(in_use)}")
     plain_flops = sorted(cell for cell in flops if not SCAN_FLOP.search(netlist.master(cell)))
     if plain_flops:
         faults.append(f"{len(plain_flops)} flops have no scan twin, such as {plain_flops[0]}")
@@ -184,6 +189,17 @@ def check_structure(netlist, chains, spares=None):
     return faults
 
 
+def spares_in_use(path, netlist, spares):
+    """The spares matching a pattern that a connection list names, and the
+    list's problems"""
+    try:
+        connections = spare_connections.read(path)
+    except spare_connections.ListError as error:
+        return set(), error.problems
+    problems = [f"{cell}, named in {path}, is not in the netlist" for cell in connections.absent(netlist.cells)]
+    return connections.used(cell for cell in netlist.cells if fnmatch.fnmatchcase(cell, spares)), problems
+
+
 def run_shift(netlist_file, chains, build_dir):
     """Shift a pattern through every chain and hold scan_out to it"""
     plusargs = []
@@ -215,7 +231,10 @@ def main():
     parser.add_argument("--sram-lef", default=str(simulation.SRAM_LEF))
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/scan"))
     parser.add_argument("--spares", help="name pattern of spare flops, which must stay off the chains")
+    parser.add_argument(spare_connections.OPTION, dest="connections", help=spare_connections.OPTION_HELP)
     args = parser.parse_args()
+    if args.connections and not args.spares:
+        parser.error(f"{spare_connections.OPTION} needs --spares")
 
     faults = []
     for path in (args.netlist, args.sram_lef):
@@ -229,6 +248,13 @@ def main():
 
     say(f"reading {args.netlist}")
     netlist = Netlist(args.netlist, [CELL_LEF, args.sram_lef])
+
+    # Take the spares that the fix uses as ordinary cells
+    used = set()
+    if args.connections:
+        used, problems = spares_in_use(args.connections, netlist, args.spares)
+        faults += problems
+        say(f"{len(used)} spares in use by {args.connections}")
     chains = []
     for index in range(CHAINS):
         cells, start, inverted, gated = trace_chain(netlist, index)
@@ -237,7 +263,7 @@ def main():
         say(f"chain {index}: {len(cells) - len(latches)} flops and {len(latches)} latches from {start}"
             f"{', inverted' if inverted else ''}{', gated by test_mode' if gated else ''}")
 
-    faults += check_structure(netlist, chains, args.spares)
+    faults += check_structure(netlist, chains, args.spares, used)
     faults += run_shift(args.netlist, chains, args.build_dir)
 
     for fault in faults:
