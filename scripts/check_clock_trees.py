@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import layout_analysis as layout  # noqa: E402
+import spare_connections  # noqa: E402
 
 ROOT = layout.ROOT
 TREES = ["core", "lane0", "lane1", "lane2", "lane3", "reference"]
@@ -109,6 +110,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=list(layout.MODES), choices=list(layout.MODES))
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="constraints of a mode")
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/clocks"))
+    parser.add_argument(spare_connections.OPTION, dest="connections", help=spare_connections.OPTION_HELP)
     args = parser.parse_args()
 
     build_dir = Path(args.build_dir)
@@ -121,6 +123,16 @@ def main():
               if not Path(path).is_file()]
     if faults:
         layout.finish(say, faults)
+
+    # Count the spare flops that the fix uses among the registers
+    used = []
+    if args.connections:
+        try:
+            connections = spare_connections.read(args.connections)
+        except spare_connections.ListError as error:
+            layout.finish(say, error.problems)
+        used = sorted(name for name in connections.pins if name.startswith("spare_"))
+        say(f"{len(used)} spares in use by {args.connections}, counted as registers: {' '.join(used) or 'none'}")
 
     limits = {}
     for mode in args.modes:
@@ -154,6 +166,8 @@ def main():
                    "SDC_FILE": sdcs[mode], "SIGNOFF_MODE": mode}
             if limits[mode] is not None:
                 env["CLOCK_SLEW_LIMIT"] = limits[mode]
+            if args.connections:
+                env["USED_SPARES"] = used
             log = build_dir / f"{mode}_{corner}.log"
             status, text = layout.openroad(ROOT / "scripts/clock_trees.tcl", env, log)
             if status != 0:

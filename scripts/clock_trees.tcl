@@ -7,12 +7,22 @@ set block [ord::get_db_block]
 set passing {__(clkbuf|clkinv|clkinvlp|bufinv|bufbuf|buf|inv|clkdlybuf\w+|dlygate\w+|s?dlclkp)_\d+$}
 
 # Register, latch and macro clock pins in the design
-# A spare flop's clock is tied low and joins no tree.
+# A spare flop's clock is tied low and joins no tree, unless a fix uses the
+# flop (USED_SPARES) and takes its clock from a leaf.
+set used_spares {}
+if {[info exists ::env(USED_SPARES)]} {
+  foreach name $::env(USED_SPARES) {
+    dict set used_spares $name 1
+  }
+  puts "clock_trees: [dict size $used_spares] spares in use, their flops counted as registers"
+}
 set clock_pins 0
 set spare_pins 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {__(s|se|e)?df[a-z]+_\d+$} $master] && [string match spare_* [$inst getName]]} {
+  set name [$inst getName]
+  if {[regexp {__(s|se|e)?df[a-z]+_\d+$} $master] && [string match spare_* $name]
+      && ![dict exists $used_spares $name]} {
     incr spare_pins
   } elseif {[regexp {__(s|se|e)?df[a-z]+_\d+$} $master]} {
     incr clock_pins
