@@ -687,12 +687,15 @@ ci-function:
 cases:
 	$(PYTHON) tests/check_cases.py --build-dir build/cases --threads 4
 
-# Bad inputs of the overflow and frozen-database checks, and the kit-update
-# script on the installed kit and its bad copies
-flow-checks:
+# Bad inputs of the overflow and frozen-database checks, the kit-update
+# script on the installed kit and its bad copies, and the spare scripts on
+# small designs with and without a fix's connection list
+flow-checks: $(VIEWS)
 	$(test_route_overflow)
 	$(PYTHON) tests/test_flow_checks.py
 	$(PYTHON) tests/test_kit_update.py
+	$(PYTHON) tests/test_check_spares.py --build-dir build/spares_test
+	$(PYTHON) tests/test_spare_connections.py --build-dir build/spare_connections_test --layout-shell $(OPENROAD_EXE)
 
 # Every landing: each step runs even after a failure, and the last line counts them.
 # The last steps rebuild the frozen database, overflow check included, and the
