@@ -314,22 +314,27 @@ signoff-scripts: $(SCRIPTS_LAYOUT)/final.gds
 	@$(PYTHON) scripts/run_steps.py --name signoff-scripts --pending signoff/pending --prefix $(SCRIPTS_KEY) \
 	  $(SCRIPT_STEPS)
 
+# A layout with spares names them in SCAN_SPARES, and a metal-only fix on it
+# its connection list in SPARE_CONNECTIONS, whose spares count as ordinary
+# cells
 SCAN_SPARES ?=
+SPARE_CONNECTIONS ?=
+SCRIPTS_IN_USE = $(if $(SPARE_CONNECTIONS),--spare-connections $(SPARE_CONNECTIONS))
 signoff-scan:
 	$(PYTHON) scripts/check_scan_chains.py --netlist $(SCRIPTS_LAYOUT)/final.v --build-dir $(SCRIPTS_DIR)/scan \
-	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
+	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') $(SCRIPTS_IN_USE)
 
 signoff-unknowns:
 	$(PYTHON) scripts/check_unknown_outputs.py --build-dir $(SCRIPTS_DIR)/unknowns
 
 signoff-clocks:
 	$(PYTHON) scripts/check_clock_trees.py --def $(SCRIPTS_LAYOUT)/final.def $(SCRIPTS_SPEF) \
-	  --build-dir $(SCRIPTS_DIR)/clocks
+	  --build-dir $(SCRIPTS_DIR)/clocks $(SCRIPTS_IN_USE)
 
 OUTLINE_NETLIST ?= $(BUILD_DIR)/synth/synth.v
 signoff-outline:
 	$(PYTHON) scripts/check_outline.py --def $(SCRIPTS_LAYOUT)/final.def --netlist $(OUTLINE_NETLIST) \
-	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
+	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') $(SCRIPTS_IN_USE)
 
 # Idle power is judged at the slow corner and reported at the other two
 signoff-power:
