@@ -246,3 +246,16 @@ revb-pictures: revb-final
 	$(PYTHON) scripts/congestion_map.py $(REVB_DIR)/orfs/reports/sky130hd/$(DESIGN_NAME)/base/congestion.rpt \
 	  --def $(REVB_DIR)/final/final.def --macro-lef $(VIEWS_DIR)/$(SRAM).lef \
 	  --title "Revision B, first global routing pass" --output runs/congestion_revb_1_6.png
+
+# Checksums
+# Revision B rebuilt from the committed files must equal release 1.6's
+# layout, which revision B1 starts from and flow/revb.sha256 holds
+REVB_SUMS_ARGS = --sums flow/revb.sha256 --dir $(REVB_DIR)/final --database "revision B layout" --target revb-frozen-check
+
+.PHONY: revb-frozen-check revb-record
+revb-frozen-check: revb-final
+	$(PYTHON) scripts/check_frozen.py $(REVB_SUMS_ARGS)
+
+revb-record: revb-final
+	$(PYTHON) scripts/check_frozen.py $(REVB_SUMS_ARGS) --built-by "the revision B flow on the MBIST database's patched RTL" \
+	  --record $(ECO_RECORD_COMMIT)
