@@ -55,6 +55,7 @@ include flow/eco_tp.mk
 include flow/eco_mbist.mk
 include atpg/mbist.mk
 include flow/revb.mk
+include flow/revb1.mk
 include atpg/revb.mk
 
 .DEFAULT_GOAL := all

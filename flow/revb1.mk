@@ -1,0 +1,93 @@
+# Revision B1
+# The XOFF filter made in metal alone on revision B's routed layout: the
+# spare connections of one list, the changed nets routed with every other
+# net held, and their wiring spliced into the patched DEF. No cell is added,
+# removed, moved or resized.
+
+REVB1_DIR := $(CURDIR)/build/$(DESIGN_NAME)_revb1
+REVB1_CONNECTIONS := flow/revb1/connections.tsv
+REVB1_START := $(REVB_DIR)/final
+REVB_VIEWS_LEF = $(REVB_DIR)/views/$(SRAM).lef
+REVB1_THREADS := 4
+REVB1_RESULTS := $(REVB1_DIR)/orfs/results/sky130hd/$(DESIGN_NAME)/revb1
+REVB1_LOGS := $(REVB1_DIR)/orfs/logs/sky130hd/$(DESIGN_NAME)/revb1
+REVB1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+             WORK_HOME=$(REVB1_DIR)/orfs BUILD_DIR=$(BUILD_DIR) FLOW_VARIANT=revb1 NUM_CORES=$(REVB1_THREADS)
+
+# The changed nets route on met1 to met3, so that met4, via3, via4 and met5
+# stay as revision B has them
+REVB1_BOTTOM_LAYER := met1
+REVB1_TOP_LAYER := met3
+REVB1_HELD_LAYERS := met4 via3 via4 met5
+
+# Revision B's routed layout, which the fix starts from, must be the
+# released one
+REVB1_FIX_DEPS := $(if $(REVB1_UNCHECKED_START),,revb-frozen-check)
+
+REVB1_TARGETS := revb1-fix revb1-route revb1-final
+.PHONY: $(REVB1_TARGETS)
+$(REVB1_TARGETS): THREADS := $(REVB1_THREADS)
+
+# Fix
+# Each listed pin moved to its net, and the changed nets unrouted
+revb1-fix: $(REVB1_DIR)/fix/fix.def
+
+$(REVB1_DIR)/fix/inputs.sha256: $(REVB1_FIX_DEPS) FORCE
+	$(call digest,$(REVB1_START)/final.odb $(REVB1_CONNECTIONS) flow/revb1/fix.tcl)
+
+$(REVB1_DIR)/fix/fix.def: $(REVB1_DIR)/fix/inputs.sha256
+	START_DB=$(REVB1_START)/final.odb CONNECTIONS=$(REVB1_CONNECTIONS) CHANGED_NETS=$(@D)/changed.txt \
+	OUT_DB=$(@D)/fix.odb OUT_DEF=$@.new $(LAYOUT_SHELL) flow/revb1/fix.tcl > $(@D)/fix.log 2>&1 \
+	  || { tail -20 $(@D)/fix.log; exit 1; }
+	grep '^fix: .* instances held' $(@D)/fix.log
+	mv $@.new $@
+
+# Held-mask routing
+# A session from the patched DEF in which every other net is special wiring
+revb1-route: $(REVB1_DIR)/route/routed.def
+
+$(REVB1_DIR)/route/inputs.sha256: $(REVB1_DIR)/fix/fix.def FORCE
+	$(call digest,$< flow/revb1/route.tcl $(REVB_VIEWS_LEF),$(REVB1_BOTTOM_LAYER) $(REVB1_TOP_LAYER))
+
+$(REVB1_DIR)/route/routed.def: $(REVB1_DIR)/route/inputs.sha256
+	@start=$$(date +%s); \
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS=$(REVB_VIEWS_LEF) FIX_DEF=$(REVB1_DIR)/fix/fix.def CHANGED_NETS=$(REVB1_DIR)/fix/changed.txt \
+	FIX_BOTTOM_LAYER=$(REVB1_BOTTOM_LAYER) FIX_TOP_LAYER=$(REVB1_TOP_LAYER) WORK_DIR=$(@D) OUT_DEF=$@.new \
+	  $(LAYOUT_SHELL) flow/revb1/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }; \
+	echo "revb1: the held-mask session took $$(( $$(date +%s) - start )) s" | tee $(@D)/time.txt
+	grep -E '^route: |Number of violations|Inserted' $(@D)/route.log
+	@grep -q '^route: 0 antenna violations' $(@D)/route.log || { echo "revb1: antenna violations left"; exit 1; }
+	@test -z "$$(grep -l 'violation' $(@D)/route_drc.rpt 2>/dev/null)" || { echo "revb1: routing violations left"; exit 1; }
+	mv $@.new $@
+
+# Final database
+# The routes spliced into the patched DEF, the database read from it, and
+# the GDS merged as the flow's final stage merges it. The netlist is written
+# from the fix's database, in revision B's order, and must hold the same
+# lines as the final database's.
+revb1-final: $(REVB1_DIR)/final/final.gds
+
+$(REVB1_DIR)/final/inputs.sha256: $(REVB1_DIR)/route/routed.def FORCE
+	$(call digest,$(REVB1_DIR)/fix/fix.def $< $(REVB1_START)/final.def scripts/splice_routes.py \
+	  scripts/def_to_db.tcl flow/write_netlist.tcl,$(REVB1_HELD_LAYERS))
+
+$(REVB1_DIR)/final/final.gds: $(REVB1_DIR)/final/inputs.sha256
+	rm -f $@ $(@D)/final.def $(@D)/final.odb $(@D)/final.v
+	$(PYTHON) scripts/splice_routes.py --start $(REVB1_START)/final.def --patched $(REVB1_DIR)/fix/fix.def \
+	  --routed $(REVB1_DIR)/route/routed.def --changed $(REVB1_DIR)/fix/changed.txt \
+	  --held-layers $(REVB1_HELD_LAYERS) --output $(@D)/final.def --report $(@D)/splice.rpt
+	LEF_FILES="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(REVB_VIEWS_LEF)" \
+	DEF_FILE=$(@D)/final.def DB_FILE=$(@D)/final.odb $(LAYOUT_SHELL) scripts/def_to_db.tcl > $(@D)/database.log 2>&1 \
+	  || { tail -20 $(@D)/database.log; exit 1; }
+	DB_FILE=$(REVB1_DIR)/fix/fix.odb NETLIST_FILE=$(@D)/final.v $(LAYOUT_SHELL) flow/write_netlist.tcl \
+	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	DB_FILE=$(@D)/final.odb NETLIST_FILE=$(@D)/database.v $(LAYOUT_SHELL) flow/write_netlist.tcl \
+	  > $(@D)/database_netlist.log 2>&1 || { tail -20 $(@D)/database_netlist.log; exit 1; }
+	@grep -v '^//' $(@D)/final.v | sort > $(@D)/final.sorted; grep -v '^//' $(@D)/database.v | sort > $(@D)/database.sorted; \
+	cmp -s $(@D)/final.sorted $(@D)/database.sorted || { echo "revb1: the final database's netlist differs from the fix's"; exit 1; }
+	@echo "revb1: the final database's netlist has the fix's connections"
+	@mkdir -p $(REVB1_RESULTS) $(REVB1_LOGS)
+	cp $(@D)/final.def $(REVB1_RESULTS)/6_final.def
+	$(REVB1_FLOW) do-gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	cp $(REVB1_RESULTS)/6_final.gds $@
