@@ -9,6 +9,7 @@ module cell_scheduler_tb;
 
   string test_name;
   int seed;
+  string revision;
   real period_ns;
   real ref_period_ns;
   bit ref_locked;
@@ -70,6 +71,13 @@ module cell_scheduler_tb;
   localparam longint PAUSE_OPERATION[2] = '{2944, 6600};
   localparam int PAUSE_CYCLES = 40;
 
+  // XOFF cases: xoff in phases 15, 0, 1 and 2 from the left, and whether
+  // revision B and revision B1 grant in phase 3
+  localparam int XOFF_CASES = 5;
+  localparam bit [3:0] XOFF_LEVELS[XOFF_CASES] = '{4'b1011, 4'b1101, 4'b1001, 4'b0100, 4'b0010};
+  localparam bit XOFF_GRANT_B[XOFF_CASES] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
+  localparam bit XOFF_GRANT_B1[XOFF_CASES] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+
   // Bench state
 
   bit clock_stopped;
@@ -100,6 +108,7 @@ module cell_scheduler_tb;
   longint last_grant_cycle[4];
   int max_answer_latency;
   int quiet_answers;
+  int xoff_checks;
 
   // Memory test: the cycles of the MBIST_START answer and of the last
   // MBIST_STATUS answer, and the polls nearest the done edge that showed
@@ -981,6 +990,10 @@ module cell_scheduler_tb;
   // (f) XOFF at every phase around the sampling edge
   task automatic run_xoff();
     start(1);
+    xoff_sweep();
+  endtask
+
+  task automatic xoff_sweep();
     for (int l = 0; l < 4; l++)
       for (int f = 0; f < 2; f++) begin
         param_write(l, f, 1, 100, 40);
@@ -1009,6 +1022,89 @@ module cell_scheduler_tb;
     xoff = 0;
     settle();
     for (int l = 0; l < 4; l++) counter_read(l, 1);
+    settle();
+  endtask
+
+  // (l) the XOFF cases of revision B1 on busy lanes and on lanes woken
+  // from idle, each lane on a case of its own, and then the sweep of (f)
+  function automatic string xoff_case_name(int index);
+    case (index)
+      0: return "low in phase 0 alone";
+      1: return "low in phase 1 alone";
+      2: return "low in phases 0 and 1";
+      3: return "high in phase 0 alone";
+      default: return "high in phase 1 alone";
+    endcase
+  endfunction
+
+  function automatic bit xoff_case_grants(int index);
+    return model.revision_b1 ? XOFF_GRANT_B1[index] : XOFF_GRANT_B[index];
+  endfunction
+
+  // Drive the cases from the negative edge in phase 15 to the one in
+  // phase 2, then hold each lane's grant in phase 3 to its case
+  task automatic xoff_cases(int cases[4], string lanes);
+    for (int step = 0; step < 4; step++) begin
+      wait_phase((15 + step) % CELL);
+      for (int l = 0; l < 4; l++) xoff[l] = XOFF_LEVELS[cases[l]][3 - step];
+    end
+    wait_phase(3);
+    for (int l = 0; l < 4; l++) begin
+      xoff_checks++;
+      if (grant_valid[l] !== xoff_case_grants(cases[l]))
+        fail($sformatf("XOFF case '%s' on %s lane %0d: grant_valid %b, expected %0d", xoff_case_name(cases[l]),
+                       lanes, l, grant_valid[l], xoff_case_grants(cases[l])));
+    end
+  endtask
+
+  task automatic run_xoff_filter();
+    int cases[4];
+    bit [3:0] stale;
+    start(1);
+
+    $display("XOFF cases on busy lanes, %s rule", model.revision_b1 ? "revision B1's" : "revision B's");
+    for (int l = 0; l < 4; l++) begin
+      param_write(l, 60 + l, 1, 1023, 16);
+      state_write(l, 60 + l, model.now(), 400);
+    end
+    settle();
+    for (int round = 0; round < 2 * XOFF_CASES; round++) begin
+      for (int l = 0; l < 4; l++) cases[l] = (round + l) % XOFF_CASES;
+      xoff_cases(cases, "a busy");
+      // No other edge counts, so xoff runs free up to the next case
+      do begin
+        @(negedge clk);
+        xoff = $urandom;
+      end while (model.phase(cycle) != 14);
+    end
+
+    // Each lane empties its flow and stops its clock for three cell times,
+    // with xoff at the level that a sample left from before would need to
+    // turn the case round. The arrival is taken at phase 8, and the grant
+    // decided in the next cell time.
+    $display("XOFF cases on lanes woken from idle");
+    xoff = 0;
+    for (int l = 0; l < 4; l++) state_write(l, 60 + l, model.now(), 0);
+    settle();
+    for (int round = 0; round < XOFF_CASES; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        cases[l] = (round + l) % XOFF_CASES;
+        stale[l] = xoff_case_grants(cases[l]);
+      end
+      xoff = stale;
+      cycles(3 * CELL);
+      wait_phase(1);
+      for (int l = 0; l < 4; l++) arrival(l, 60 + l);
+      xoff_cases(cases, "a woken");
+      xoff = 0;
+      cycles(2 * CELL);
+    end
+    $display("%0d XOFF cases checked", xoff_checks);
+
+    for (int l = 0; l < 4; l++) begin
+      state_write(l, 60 + l, 0, 0);
+      param_write(l, 60 + l, 0, 0, 0);
+    end
     settle();
   endtask
 
@@ -1637,6 +1733,7 @@ module cell_scheduler_tb;
     clock_stopped = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("revision=%s", revision)) revision = "";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.8;
     if (!$value$plusargs("ref_period_ns=%f", ref_period_ns)) ref_period_ns = 51.44;
     void'($urandom(seed));
@@ -1647,6 +1744,7 @@ module cell_scheduler_tb;
     ref_running = 0;
     model = new();
     if ($value$plusargs("now_edges=%d", edges)) model.now_edges = edges;
+    model.revision_b1 = revision == "b1";
     errors = 0;
     cycle = 0;
     sts_ready = 1;
@@ -1667,6 +1765,10 @@ module cell_scheduler_tb;
     unmodelled = 0;
     $display("test %s, seed %0d, clk %0.3f ns, ref_clk %0.3f ns", test_name, seed, period_ns,
              ref_period_ns);
+    if (revision != "") begin
+      $display("revision %s", revision);
+      if (revision != "b1") fail({"unknown revision ", revision});
+    end
 
     case (test_name)
       "workload": run_workload();
@@ -1676,6 +1778,10 @@ module cell_scheduler_tb;
       "framing": run_framing();
       "drops": run_drops();
       "xoff": run_xoff();
+      "xoff_filter": begin
+        run_xoff_filter();
+        xoff_sweep();
+      end
       "refresh": run_refresh();
       "rtc": run_rtc();
       "window": run_window();

@@ -167,6 +167,11 @@ package scheduler_model_pkg;
     longint rtc_inc_cycle;
     bit sync[8];
     bit [3:0] xoff_prev;
+    bit [3:0] xoff_earlier;
+
+    // Revision B1 grants a lane only with xoff low at both edges that end
+    // phases 0 and 1, where revision B reads the second alone
+    bit revision_b1;
 
     bit [31:0] skid_word[$];
     longint skid_seen[$];
@@ -228,6 +233,7 @@ package scheduler_model_pkg;
       rtc_inc_cycle = -1;
       foreach (sync[i]) sync[i] = 0;
       xoff_prev = 0;
+      xoff_earlier = 0;
       skid_word.delete();
       skid_seen.delete();
       open_packet = null;
@@ -346,6 +352,7 @@ package scheduler_model_pkg;
         if (init_done(c) && !mbist_run)
           for (int l = 0; l < LANES; l++) lane_cycle(l, c);
       end
+      xoff_earlier = xoff_prev;
       xoff_prev = xoff;
 
       // edge that ends the cycle
@@ -412,7 +419,7 @@ package scheduler_model_pkg;
       bit [19:0] slack;
       if (f < 0) return;
       slack = n + 20'(tol[l][f]) - ts[l][f];
-      if (!slack[19] && !xoff_prev[l]) begin
+      if (!slack[19] && !xoff_prev[l] && !(revision_b1 && xoff_earlier[l])) begin
         grant_cycle[l] = c + 1;
         grant_flow[l] = f;
         grants[l]++;
