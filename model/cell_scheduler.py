@@ -227,10 +227,19 @@ class CycleOutputs:
     phase: int = -1
 
 
+# Revisions with their own rules, by name. Without one the model follows the
+# released designs, which grant on xoff low at the edge that ends phase 1.
+# Revision B1 grants on xoff low at both edges that end phases 0 and 1.
+REVISIONS = ("b1",)
+
+
 class CellScheduler:
-    def __init__(self, flows=FLOWS_PER_LANE, timing=None):
+    def __init__(self, flows=FLOWS_PER_LANE, timing=None, revision=None):
+        if revision is not None and revision not in REVISIONS:
+            raise ValueError("unknown revision %r" % revision)
         self.flows = flows
         self.timing = timing or Timing()
+        self.revision = revision
         self.cycle = 0
         self.answers = []          # (cycle, words, packet), in answer order
         self.events = []           # log of lane events for reports
@@ -252,6 +261,7 @@ class CellScheduler:
         self.pending_answers = []  # (cycle, words, packet)
         self.occupancy = 0
         self.xoff_prev = 0
+        self.xoff_earlier = 0
 
     def now(self):
         return (self.acc >> 16) & TS_MASK
@@ -297,6 +307,7 @@ class CellScheduler:
             for lane in self.lanes:
                 out.grant_flow |= lane.grant_flow << (8 * lane.index)
 
+        self.xoff_earlier = self.xoff_prev
         self.xoff_prev = inputs.xoff
         self.edge(inputs)
         return out
@@ -351,7 +362,8 @@ class CellScheduler:
             return
         f = root[1]
         passed = not (((now + lane.tol[f] - lane.ts[f]) & TS_MASK) & TS_SIGN)
-        xoff = (self.xoff_prev >> lane.index) & 1
+        held = self.xoff_prev | (self.xoff_earlier if self.revision == "b1" else 0)
+        xoff = (held >> lane.index) & 1
         self.events.append((c - 2, lane.index, "G", f, lane.ts[f], now, passed, xoff))
         if passed and not xoff:
             lane.grant_cycle = c + 1

@@ -2,6 +2,7 @@
 # Case check against the reference model
 
 import argparse
+import json
 import os
 import random
 import subprocess
@@ -207,8 +208,8 @@ class Trace:
                 self.notes.append(line)
 
 
-def compare(trace):
-    model = ref.CellScheduler()
+def compare(trace, revision=None):
+    model = ref.CellScheduler(revision=revision)
     domain = ref.ReferenceDomain()
     problems = list(trace.notes)
     status = {c: w for c, w in trace.status}
@@ -302,10 +303,16 @@ def grant_count_close(seen, expected, packet, position):
 
 # Build and run
 
-def build(out_dir, threads):
+def rtl_sources(design):
+    """The frozen RTL, or the sources that a design description names"""
+    if design is None:
+        return [ROOT / "rtl" / (name + ".sv") for name in RTL_ORDER]
+    return [ROOT / name for name in json.loads(Path(design).read_text())["files"]]
+
+
+def build(out_dir, threads, rtl):
     binary = out_dir / "obj" / "Vcase_harness"
-    sources = [ROOT / "rtl" / (name + ".sv") for name in RTL_ORDER]
-    sources.append(ROOT / "tests" / "harness" / "case_harness.sv")
+    sources = rtl + [ROOT / "tests" / "harness" / "case_harness.sv"]
     if binary.exists() and all(binary.stat().st_mtime > s.stat().st_mtime for s in sources):
         return binary
     print("building the harness in %s" % out_dir, flush=True)
@@ -321,7 +328,7 @@ def build(out_dir, threads):
     return binary
 
 
-def run_case(binary, case, out_dir):
+def run_case(binary, case, out_dir, revision):
     commands = expand(case.read_text().splitlines())
     script = out_dir / (case.stem + ".cmd")
     script.write_text("\n".join(commands) + "\n")
@@ -333,7 +340,7 @@ def run_case(binary, case, out_dir):
     trace = Trace(result.stdout)
     if trace.end == 0:
         return ["harness printed no END line"], {}
-    return compare(trace)
+    return compare(trace, revision)
 
 
 def main():
@@ -341,6 +348,8 @@ def main():
     parser.add_argument("cases", nargs="*", help="case files (default: tests/cases/*.case)")
     parser.add_argument("--build-dir", default="build/cases")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--design", help="design description of a patched RTL (default: the frozen RTL)")
+    parser.add_argument("--revision", choices=ref.REVISIONS, help="the model's rules of a later revision")
     args = parser.parse_args()
 
     out_dir = Path(args.build_dir).resolve()
@@ -348,11 +357,14 @@ def main():
     cases = [Path(c) for c in args.cases] or sorted((ROOT / "tests" / "cases").glob("*.case"))
     if not cases:
         raise SystemExit("no cases found")
-    binary = build(out_dir, args.threads)
+    rtl = rtl_sources(args.design)
+    if args.design or args.revision:
+        print("RTL from %s, model rules of %s" % (args.design or "rtl/", "revision " + args.revision.upper() if args.revision else "the released designs"), flush=True)
+    binary = build(out_dir, args.threads, rtl)
 
     passed = failed = 0
     for case in cases:
-        problems, counts = run_case(binary, case, out_dir)
+        problems, counts = run_case(binary, case, out_dir, args.revision)
         if problems:
             failed += 1
             print("FAIL %s: %d problems" % (case.stem, len(problems)), flush=True)
