@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--replace-run", nargs=2, metavar=("OLD", "NEW"), action="append", default=[],
                         help="a bench run of the frozen design, by its plusargs, and the run that takes its place")
+    parser.add_argument("--add-to-runs", metavar="PLUSARGS",
+                        help="plusargs added to every bench run, after the swaps")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -55,6 +57,11 @@ def main():
             sys.exit(f"patched_design: the bench already has a run '{new}'")
         runs[runs.index(old)] = new
         say(f"bench run '{old}' replaced by '{new}'")
+
+    # Add the same setting to every run
+    if args.add_to_runs:
+        design["bench"]["plusargs"] = [f"{run} {args.add_to_runs}" for run in runs]
+        say(f"'{args.add_to_runs}' added to {len(runs)} bench runs")
 
     Path(args.output).write_text(json.dumps(design, indent=2) + "\n")
     say(f"{len(design['files'])} sources from {prefix}, written to {args.output}")

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""Bad inputs of revision B1's testbench: the XOFF cases and the lane clock assertion"""
+
+import argparse
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+RUN = "+test=xoff_filter +seed=7"
+RUN_LOG = "test=xoff_filter,seed=7,revision=b1.log"
+STALE_SAMPLE = "lane clock stopped at an edge ahead of a grant decision"
+
+# Cases in which revision B grants and revision B1 must not, on either kind of lane
+UNFILTERED_REPORTS = [rf"XOFF case '{case}' on a {kind} lane \d: grant_valid 1, expected 0"
+                      for case in ("low in phase 1 alone", "high in phase 0 alone") for kind in ("busy", "woken")]
+
+
+def say(message):
+    print(f"test_revb1_bench: {message}", flush=True)
+
+
+def run_bench(design, bind, build_dir):
+    """The XOFF run with revision B1's rule; returns the exit code, the output and the run's log"""
+    command = [sys.executable, str(ROOT / "scripts/bench_runs.py"), "--design", str(design), "--extra", str(bind),
+               "--run", RUN, "--add", "+revision=b1", "--build-dir", str(build_dir), "--jobs", "1"]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    log = build_dir / RUN_LOG
+    return result.returncode, result.stdout + result.stderr, log.read_text() if log.is_file() else ""
+
+
+def gate_drop_copy(design_path, build_dir):
+    """A copy of the RTL whose lane clock gates close in phase 1 once the SRAMs are cleared"""
+    design = json.loads(Path(design_path).read_text())
+    rtl_dir = (ROOT / design["files"][-1]).parent
+    copy_dir = build_dir / "rtl"
+    shutil.rmtree(copy_dir, ignore_errors=True)
+    shutil.copytree(rtl_dir, copy_dir)
+    lane = copy_dir / "scheduler_lane.sv"
+    text, count = re.subn(r"(u_clock_gate \(.*?\.enable\s*\()([^\n]*)(\),)",
+                          r"\1(\2) && !(init_done && cell_time[3:0] == 4'd1)\3", lane.read_text(), count=1, flags=re.S)
+    if count != 1:
+        sys.exit(f"test_revb1_bench: no clock gate enable in {lane}")
+    lane.write_text(text)
+    design["files"] = [str(copy_dir / Path(name).name) for name in design["files"]]
+    copy = build_dir / "design.json"
+    copy.write_text(json.dumps(design, indent=2) + "\n")
+    return copy
+
+
+def judge(name, status, output, log, reports, absent=None):
+    missing = [report for report in reports if not re.search(report, log)]
+    if status == 1 and not missing and not (absent and absent in log):
+        say(f"{name}: failed as it must, with the reports")
+        for report in reports:
+            say(f"  {re.search(report, log).group(0)}")
+        return True
+    say(f"{name}: MISSED, exit code {status}")
+    for report in missing:
+        say(f"  no line matching '{report}'")
+    if absent and absent in log:
+        say(f"  '{absent}' reported, which this input must not cause")
+    print(output)
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, help="revision B1's design description")
+    parser.add_argument("--unfiltered-design", required=True, help="the design description of the RTL without the filter")
+    parser.add_argument("--bind", required=True, help="the lane clock assertion's bind file")
+    parser.add_argument("--build-dir", required=True)
+    args = parser.parse_args()
+    build_dir = Path(args.build_dir).resolve()
+
+    results = []
+    say(f"unfiltered: the XOFF run with revision B1's rule on {args.unfiltered_design}")
+    status, output, log = run_bench(args.unfiltered_design, args.bind, build_dir / "unfiltered")
+    results.append(judge("unfiltered", status, output, log, UNFILTERED_REPORTS, absent=STALE_SAMPLE))
+
+    copy = gate_drop_copy(args.design, build_dir / "gate_drop")
+    say(f"gate_drop: the XOFF run on {copy}, whose lane clock gates close in phase 1")
+    status, output, log = run_bench(copy, args.bind, build_dir / "gate_drop")
+    results.append(judge("gate_drop", status, output, log, [rf"u_lane\[\d\]\.u_lane_clock_check.*{STALE_SAMPLE}"]))
+
+    say(f"{sum(results)} passed, {len(results) - sum(results)} failed")
+    sys.exit(0 if all(results) else 1)
+
+
+if __name__ == "__main__":
+    main()
