@@ -51,6 +51,7 @@ include flow/pins.mk
 include eco/test_points.mk
 include eco/mbist.mk
 include eco/mbist_faults.mk
+include eco/revb1.mk
 include flow/eco_tp.mk
 include flow/eco_mbist.mk
 include atpg/mbist.mk
@@ -714,12 +715,13 @@ flow-checks: $(VIEWS)
 # must equal release 1.5's. Revision B runs through global placement and
 # scan stitching, with its placement, floorplan and scan checks, the early
 # sign-off of its DEF and the proof of its placed netlist; its routing and
-# sign-off are in make signoff.
+# sign-off are in make signoff. Revision B1's bench runs on its patched RTL,
+# with its bad inputs.
 CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv flow-checks frozen-check \
            eco-frozen-check pins-frozen signoff-pins-bad-inputs eco-tp-bench eco-tp-equiv-rtl eco-tp-layout \
            eco-tp-check eco-tp-frozen-check eco-mbist-equiv-rtl eco-mbist-faults eco-mbist-layout eco-mbist-check \
            eco-mbist-frozen-check eco-mbist-observe-check revb-ci-place revb-floorplan-check revb-early \
-           revb-equiv-place
+           revb-equiv-place revb1-bench revb1-bench-bad
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)
