@@ -190,12 +190,13 @@ Grant
   At phase 0 the lane takes the eligible flow with the smallest ``ts``, the
   lowest flow number on a tie, as it stood after the previous cell time's
   events. It grants that flow w when ``now + tol(w) - ts(w)`` is not negative
-  and ``xoff`` for the lane was low at the rising edge that ends phase 1. A
-  grant sets ``grant_valid[l]`` high for the single cycle of phase 3, with w
-  on ``grant_flow[8l+7:8l]``, and then sets ``ts = ts + inc`` and reduces the
-  backlog by one. ``grant_flow`` keeps its value until the next grant. With
-  no eligible flow, or a failed test, the lane sends nothing in that cell
-  time.
+  and ``xoff`` for the lane was low at the rising edge that ends phase 1
+  (revision B1 also samples the edge before, as section XOFF in revision B1
+  gives). A grant sets ``grant_valid[l]`` high for the single cycle of phase
+  3, with w on ``grant_flow[8l+7:8l]``, and then sets ``ts = ts + inc`` and
+  reduces the backlog by one. ``grant_flow`` keeps its value until the next
+  grant. With no eligible flow, or a failed test, the lane sends nothing in
+  that cell time.
 
 Maintenance
   A due refresh takes the slot first, else the lane's pending configuration
@@ -233,6 +234,37 @@ Configuration accesses act as follows.
 
 ``RTC_INC_WRITE``, ``RTC_INC_READ``
   Write and read the increment of ``now``.
+
+XOFF in revision B1
+~~~~~~~~~~~~~~~~~~~
+
+Revision B1 (configuration ``cell_scheduler_revb1``) differs from revision B,
+which behaves at its ports as the MBIST design does, only in the XOFF
+condition of the grant. A lane is granted only when ``xoff`` for the lane was
+low at both rising edges that end phases 0 and 1 of the cell time. The level
+at every other edge has no effect, and the other conditions of the grant are
+unchanged. A single cycle of low between two XOFF periods therefore releases
+no grant, where the earlier designs grant when that cycle is phase 1.
+
+============================================ ================ ========== ===========
+Case                                         At the edges     Earlier    Revision
+                                             ending phases    designs    B1
+                                             0 and 1
+============================================ ================ ========== ===========
+low for one cycle, in phase 0                low, high        no grant   no grant
+low for one cycle, in phase 1                high, low        grant      no grant
+low for two cycles, in phases 0 and 1        low, low         grant      grant
+high only at the edge that ends phase 0      high, low        grant      no grant
+high only at the edge that ends phase 1      low, high        no grant   no grant
+============================================ ================ ========== ===========
+
+The lane samples ``xoff`` on its own clock, which is gated while the lane has
+no work, so the samples taken before an idle period can stay in the lane
+through it. Whenever phase 0 starts with an eligible flow at the root of the
+lane's tree, the lane's clock runs through phases 0 and 1, and both samples
+are taken again ahead of every grant decision. The level of ``xoff`` while a
+lane is idle, or while the arrival that wakes it is taken, has no effect. The
+first grant after an idle period follows the same two edges as any other.
 
 Ordering and contention
 -----------------------
