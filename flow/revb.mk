@@ -56,7 +56,8 @@ SCAN_HOLD_SETTINGS = LAYER_PARASITICS_FILE=$(KIT_SET_RC) KEEP_SCAN_HOLD=1
 endif
 
 # Timing and clock trees of a revision B layout under the updated rules, in
-# all four modes, with at least 0.4 ns of setup at ss: target prefix, folder
+# all four modes, with at least 0.4 ns of setup at ss: target prefix,
+# folder, further options of the clock-tree check
 REVB_MODES := func scan_shift scan_capture mbist
 REVB_SDC_FILES := $(foreach mode,$(REVB_MODES),$(ECO_SDC_$(mode)))
 REVB_SETUP_AIM := 0.4
@@ -77,7 +78,7 @@ $(2)/final/timing.rpt: $(2)/final/timing.inputs.sha256
 
 $(1)-clocks: $(2)/final/timing.rpt
 	@RC_RULES_DIR=$$(KIT_UPDATED_RULES) $$(PYTHON) scripts/check_clock_trees.py --def $(2)/final/final.def \
-	  --spef-dir $(2)/final \
+	  --spef-dir $(2)/final $(3) \
 	  --build-dir $(2)/final/clocks > $(2)/final/clocks.rpt 2>&1; status=$$$$?; \
 	cat $(2)/final/clocks.rpt; test $$$$status -eq 0
 	@! grep 'margin to 3.3 ns -' $(2)/final/clocks.rpt || { echo "revb: a tree is over 3.3 ns"; exit 1; }

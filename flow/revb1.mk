@@ -91,3 +91,90 @@ $(REVB1_DIR)/final/final.gds: $(REVB1_DIR)/final/inputs.sha256
 	cp $(@D)/final.def $(REVB1_RESULTS)/6_final.def
 	$(REVB1_FLOW) do-gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	cp $(REVB1_RESULTS)/6_final.gds $@
+
+# Timing and clocks
+# The four modes at the three corners on the updated rules, as revision B is
+# judged
+$(eval $(call revb_layout_checks,revb1,$(REVB1_DIR)))
+
+# Register pin timing
+# Arrival, slew and slacks at every register's clock and data pins, at ff in
+# the three modes that time hold, at tt for clock-pin slew and at ss for
+# insertion: layout folder with final.odb and its parasitics, output folder
+REVB1_TIMING_VIEWS := func=ss_100C_1v60 func=tt_025C_1v80 func=ff_n40C_1v95 scan_shift=ff_n40C_1v95 \
+                      scan_capture=ff_n40C_1v95
+
+define register_timing
+	@mkdir -p $(2)
+	@for view in $(REVB1_TIMING_VIEWS); do \
+	  mode=$${view%%=*}; corner=$${view#*=}; \
+	  sdc=$$(printf '%s\n' $(foreach mode,$(REVB_MODES),$(mode)=$(ECO_SDC_$(mode))) | sed -n "s/^$$mode=//p"); \
+	  LIB_FILES="$(KIT_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(VIEWS_DIR)/$(SRAM).lib" DB_FILE=$(1)/final.odb \
+	  SPEF_FILE=$(1)/$$corner.spef SDC_FILE=$$sdc SIGNOFF_MODE=$$mode CORNER=$$corner \
+	  OUT_FILE=$(2)/$${mode}_$$corner.tsv $(OPENROAD_EXE) -exit -no_init -no_splash -threads 2 \
+	    flow/revb1/register_timing.tcl > $(2)/$${mode}_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h '^register_timing:' $(2)/*.log; test $$status -eq 0
+endef
+
+# Choice of leaves
+# Each new flop's clock leaf and scan_en leaf, chosen together by the hold
+# slack that revision B's timing predicts for them at ff in both scan modes,
+# must be the nearest pair that meets the margin with no met4 or via3 wiring
+.PHONY: revb1-leaf-choice
+revb1-leaf-choice: $(REVB1_DIR)/choice/timing.done
+	$(PYTHON) scripts/fix_leaves.py choose --connections $(REVB1_CONNECTIONS) --def $(REVB1_START)/final.def \
+	  --timing scan_capture=$(<D)/scan_capture_ff_n40C_1v95.tsv --timing scan_shift=$(<D)/scan_shift_ff_n40C_1v95.tsv
+
+$(REVB1_DIR)/choice/inputs.sha256: $(REVB1_FIX_DEPS) FORCE
+	$(call digest,$(REVB1_START)/final.odb $(addprefix $(REVB1_START)/,$(addsuffix .spef,$(ECO_CORNERS))) \
+	  $(REVB_SDC_FILES) flow/revb1/register_timing.tcl,$(REVB1_TIMING_VIEWS))
+
+$(REVB1_DIR)/choice/timing.done: $(REVB1_DIR)/choice/inputs.sha256
+	$(call register_timing,$(REVB1_START),$(@D))
+	touch $@
+
+# The choice's bad inputs: lane 0's clock moved to a farther leaf, and lane
+# 1's scan_en to a leaf with met4 wiring, each of which it must refuse
+.PHONY: revb1-leaf-choice-bad
+revb1-leaf-choice-bad: $(REVB1_DIR)/choice/timing.done
+	@mkdir -p $(REVB1_DIR)/choice/bad
+	sed 's/clknet_leaf_100_clk_spine_lane0_2_net/clknet_leaf_97_clk_spine_lane0_2_net/' $(REVB1_CONNECTIONS) \
+	  > $(REVB1_DIR)/choice/bad/farther.tsv
+	sed 's/scan_en_tree_0_180_net/net9949/' $(REVB1_CONNECTIONS) > $(REVB1_DIR)/choice/bad/met4.tsv
+	@for copy in farther met4; do \
+	  cmp -s $(REVB1_CONNECTIONS) $(REVB1_DIR)/choice/bad/$$copy.tsv && { echo "revb1: the $$copy copy is unchanged"; exit 1; }; \
+	  if $(PYTHON) scripts/fix_leaves.py choose --connections $(REVB1_DIR)/choice/bad/$$copy.tsv \
+	       --def $(REVB1_START)/final.def --timing scan_capture=$(<D)/scan_capture_ff_n40C_1v95.tsv \
+	       --timing scan_shift=$(<D)/scan_shift_ff_n40C_1v95.tsv > $(REVB1_DIR)/choice/bad/$$copy.log 2>&1; then \
+	    echo "revb1: the leaf choice passed the $$copy copy"; exit 1; fi; \
+	  grep 'FAIL spare' $(REVB1_DIR)/choice/bad/$$copy.log; \
+	done
+
+# Re-routed leaves
+# Hold, arrival and clock-pin slew at every sink of every clock and scan_en
+# leaf that the fix routes again, before and after, with the new flops' own
+# pins; no tree's latest register may come later than in revision B
+.PHONY: revb1-leaves
+revb1-leaves: $(REVB1_DIR)/final/registers/timing.done $(REVB1_DIR)/choice/timing.done
+	$(PYTHON) scripts/fix_leaves.py report --connections $(REVB1_CONNECTIONS) --start-def $(REVB1_START)/final.def \
+	  --final-def $(REVB1_DIR)/final/final.def \
+	  $(foreach view,$(REVB1_TIMING_VIEWS),--start-timing $(subst =,_,$(view))=$(REVB1_DIR)/choice/$(subst =,_,$(view)).tsv \
+	    --final-timing $(subst =,_,$(view))=$(REVB1_DIR)/final/registers/$(subst =,_,$(view)).tsv) \
+	  --output $(REVB1_DIR)/final/leaves.tsv
+
+$(REVB1_DIR)/final/registers/timing.done: $(REVB1_DIR)/final/timing.rpt flow/revb1/register_timing.tcl
+	$(call register_timing,$(REVB1_DIR)/final,$(@D))
+	touch $@
+
+# Synthesis
+# Revision B1's patched RTL synthesized as revision B's is, which sign-off
+# compares with the fixed layout as the resynthesized RTL after a change of
+# function. The layout takes nothing from it.
+REVB1_RTL_FILES = $(call tp_design_files,$(REVB1_DESIGN))
+
+.PHONY: revb1-synth
+revb1-synth: $(REVB1_DESIGN) $(REVB_PREREQS)
+	@$(MAKE) --no-print-directory -f $(CURDIR)/Makefile synth REVISION_B=1 BUILD_DIR=$(REVB1_DIR) CONFIG=$(REVB_CONFIG) \
+	  THREADS=$(REVB1_THREADS) NUM_CORES=$(REVB1_THREADS) RTL_FILES="$(REVB1_RTL_FILES)"

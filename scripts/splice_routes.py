@@ -90,6 +90,8 @@ def main():
     parser.add_argument("--changed", required=True, help="the changed nets, one per line")
     parser.add_argument("--held-layers", nargs="+", default=["met4", "via3", "via4", "met5"],
                         help="layers that no changed net may use")
+    parser.add_argument("--session-rule", default="fix_spacing",
+                        help="the routing session's spacing rule, which the spliced nets do not keep")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -146,7 +148,11 @@ def main():
         if name not in routed_nets:
             problems.append(f"changed net {name} is not in the routed DEF")
             continue
-        entry = routed_nets[name]
+        if "NONDEFAULTRULE" in patched_nets[name]:
+            problems.append(f"changed net {name} has a non-default rule of its own")
+        entry = routed_nets[name].replace(f" + NONDEFAULTRULE {args.session_rule}", "")
+        if "NONDEFAULTRULE" in entry:
+            problems.append(f"changed net {name} keeps a non-default rule of the routing session")
         if sorted(connections(entry)) != sorted(connections(patched_nets[name])):
             problems.append(f"changed net {name} has other pins in the routed DEF")
         if "+ ROUTED" not in entry:

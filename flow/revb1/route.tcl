@@ -81,6 +81,14 @@ puts "route: [llength $held] nets held as special wiring ($shapes shapes), [llen
 set_routing_layers -signal $::env(FIX_BOTTOM_LAYER)-met4
 set_global_routing_layer_adjustment met4 1.0
 global_route -guide_file $::env(WORK_DIR)/route.guide -congestion_report_file $::env(WORK_DIR)/congestion.rpt
+# Keep the changed nets a track clear of their neighbours, so that little
+# coupling reaches the held clock trunks beside them. The rule acts in this
+# session only: the wires keep the default width.
+create_ndr -name fix_spacing -spacing "$::env(FIX_BOTTOM_LAYER):$::env(FIX_TOP_LAYER) *2"
+foreach name $changed {
+  assign_ndr -ndr fix_spacing -net $name
+}
+
 set instances [llength [$block getInsts]]
 detailed_route -output_drc $::env(WORK_DIR)/route_drc.rpt \
   -bottom_routing_layer $::env(FIX_BOTTOM_LAYER) -top_routing_layer $::env(FIX_TOP_LAYER) \
