@@ -13,8 +13,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / "scripts"))
 
 from atpg import plant_fault  # noqa: E402
+import spare_connections  # noqa: E402
 
 CAPTURE, CHAIN, SHIFT = "detected by capture", "detected by the chain test", "detected in shift"
 DETECTED = (CAPTURE, CHAIN, SHIFT)
@@ -70,12 +72,13 @@ def driving(netlist, prefixes):
 
 
 def draw(rows, seed, random_count, chain_count, per_cause, resets, under=(), under_count=2, drivers=None,
-         unproved=()):
+         unproved=(), proved=()):
     """Representative faults: detected ones per class and hazard, and
     untestable ones per cause, then held scan enables, faults under the
     instance prefixes in under and faults on the cells in drivers, which
     maps a net prefix to the instances that drive such nets. No fault under
-    the prefixes in unproved is drawn for proof."""
+    the prefixes in unproved is drawn for proof, but for those on the
+    instances in proved."""
     chooser = random.Random(seed)
     # A fault takes its representative's class, so every fault can be drawn
     by_class = defaultdict(list)
@@ -104,6 +107,8 @@ def draw(rows, seed, random_count, chain_count, per_cause, resets, under=(), und
     proofs = []
 
     def provable(row):
+        if row["site"].split("/")[0] in proved:
+            return True
         return not any(row["site"].startswith(prefix) for prefix in unproved)
 
     for name in STRUCTURAL:
@@ -189,18 +194,29 @@ def main():
     parser.add_argument("--include-count", type=int, default=2, help="faults drawn under each prefix")
     parser.add_argument("--no-proof-under", action="append", default=[], metavar="PREFIX",
                         help="draw no fault for proof whose site starts with PREFIX (repeatable)")
+    parser.add_argument(spare_connections.OPTION, dest="spare_connections",
+                        help="connection list of a metal-only fix, whose instances are drawn for proof "
+                             "under any --no-proof-under prefix")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     rows = read_faults(args.faults)
+    proved = set()
+    if args.spare_connections:
+        try:
+            proved = set(spare_connections.read(args.spare_connections).pins)
+        except spare_connections.ListError as error:
+            say(f"FAIL ({error})")
+            sys.exit(1)
+        say(f"{len(proved)} instances of {args.spare_connections} drawn for proof under any prefix")
     try:
         drivers = driving(args.netlist, args.include_driving) if args.include_driving else None
         if drivers:
             say("cells driving " + ", ".join(f"{prefix} {len(found)}" for prefix, found in drivers.items()))
         planted, proofs = draw(rows, args.seed, args.random, args.chain, args.per_cause,
                                reset_patterns(args.patterns), args.include_under, args.include_count, drivers,
-                               args.no_proof_under)
+                               args.no_proof_under, proved)
     except ValueError as error:
         say(f"FAIL ({error})")
         sys.exit(1)

@@ -19,6 +19,9 @@ from atpg import chains as chain_reader  # noqa: E402
 from atpg import engine, liberty, patterns, sat, sequence  # noqa: E402
 from atpg.model import Model, ModelError  # noqa: E402
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import spare_connections  # noqa: E402
+
 ALL = np.uint64(0xFFFFFFFFFFFFFFFF)
 CHAINS = 8
 HELD = {"test_mode": 1, "rst_n": 1, "ref_rst_n": 1}
@@ -71,10 +74,19 @@ class Generator:
         say(f"reading the Liberty of {len(args.liberty)} files, macros {', '.join(args.macro)}")
         self.library = liberty.Library(args.liberty, macros=args.macro)
         say(f"reading {args.netlist}")
-        self.model = Model(args.netlist, self.library, spares=args.spares)
+        in_use = ()
+        if args.spare_connections:
+            try:
+                in_use = set(spare_connections.read(args.spare_connections).pins)
+            except spare_connections.ListError as error:
+                raise ModelError(str(error)) from error
+        self.model = Model(args.netlist, self.library, spares=args.spares, in_use=in_use)
         model = self.model
         if model.spares:
             say(f"{len(model.spares)} spare cells, none of them read and the flops among them never clocked")
+        if args.spare_connections:
+            say(f"{len(model.spares_in_use)} spares in use by {args.spare_connections}, taken as ordinary cells: "
+                f"{', '.join(sorted(model.spares_in_use)) or 'none'}")
         say(f"{len(model.netlist.instances)} instances, {model.size} model nodes, "
             f"{sum(1 for r in model.registers if r.kind == 'ff')} flops, "
             f"{sum(1 for r in model.registers if r.kind == 'latch')} latches, "
@@ -964,6 +976,7 @@ def main():
                         help="patterns after the flush over which held scan enables are graded")
     parser.add_argument("--spares", metavar="REGEX",
                         help="instances that are spare cells: read by no other cell, the flops never clocked")
+    parser.add_argument(spare_connections.OPTION, dest="spare_connections", help=spare_connections.OPTION_HELP)
     args = parser.parse_args()
 
     generator = Generator(args)

@@ -20,6 +20,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from atpg import chains as chain_reader, liberty  # noqa: E402
 from atpg.model import Model, ModelError  # noqa: E402
 import simulation  # noqa: E402
+import spare_connections  # noqa: E402
 
 # Program file, one statement a line, '#' starting a comment line:
 #
@@ -125,7 +126,15 @@ def reset_value(model, name):
 def make_program(args):
     say(f"reading the Liberty of {len(args.liberty)} files and {args.netlist}")
     library = liberty.Library(args.liberty, macros=args.macro)
-    model = Model(args.netlist, library, spares=args.spares)
+    in_use = ()
+    if args.spare_connections:
+        try:
+            in_use = set(spare_connections.read(args.spare_connections).pins)
+        except spare_connections.ListError as error:
+            raise ModelError(str(error)) from error
+    model = Model(args.netlist, library, spares=args.spares, in_use=in_use)
+    if args.spare_connections:
+        say(f"{len(model.spares_in_use)} spares in use by {args.spare_connections}, taken as ordinary cells")
     chains = chain_reader.trace_all(chain_reader.from_model(model), CHAINS)
     if args.database:
         stitched = chain_reader.trace_all(chain_reader.from_def(args.database, library), CHAINS)
@@ -449,6 +458,7 @@ def main():
     writer.add_argument("--macro", action="append", default=[])
     writer.add_argument("--cycles", type=int, default=15400, help="rising edges of clk in the run")
     writer.add_argument("--spares", metavar="REGEX", help="instances that are spare cells, as the generator takes them")
+    writer.add_argument(spare_connections.OPTION, dest="spare_connections", help=spare_connections.OPTION_HELP)
     writer.add_argument("--output", required=True)
     runner = commands.add_parser("apply", help="apply a program to a netlist in gate-level simulation")
     runner.add_argument("--netlist", required=True)

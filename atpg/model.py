@@ -137,7 +137,9 @@ class Model:
     """The capture model: one rising edge on every clock, as a combinational
     network of sources (inputs, register states, unknowns) and observations"""
 
-    def __init__(self, netlist_path, library, clocks=("clk", "ref_clk"), spares=None):
+    def __init__(self, netlist_path, library, clocks=("clk", "ref_clk"), spares=None, in_use=()):
+        """in_use names the instances that a metal-only fix connects. The spares
+        among them are ordinary cells."""
         self.library = library
         self.spare_pattern = re.compile(spares) if spares else None
         widths = {}
@@ -161,10 +163,17 @@ class Model:
             except liberty.LibertyError as error:
                 raise ModelError(f"instance {name}: {error}") from error
         self.spares = set()
+        self.spares_in_use = set()
         if self.spare_pattern:
             self.spares = {name for name in self.netlist.instances if self.spare_pattern.search(name)}
             if not self.spares:
                 raise ModelError(f"no instance matches the spare pattern '{spares}'")
+        if in_use:
+            absent = sorted(name for name in in_use if name not in self.netlist.instances)
+            if absent:
+                raise ModelError(f"{absent[0]}, which the fix connects, is not in the netlist")
+            self.spares_in_use = self.spares & set(in_use)
+            self.spares -= self.spares_in_use
         self.build()
 
     # Connectivity
@@ -210,6 +219,16 @@ class Model:
 
     def check_spares(self):
         """Spare cells are read by spare cells alone, and a spare flop by none"""
+
+        # Take a spare tie cell as in use when it holds a pin of a spare in use
+        for name in sorted(self.spares) if self.spares_in_use else []:
+            cell = self.cells[name]
+            nets = [self.netlist.instances[name].pins.get(pin) for pin in cell.outputs]
+            loads = {load for net in nets if net is not None for load, _ in self.loads.get(net, [])}
+            if not cell.inputs and loads & self.spares_in_use:
+                self.spares.discard(name)
+                self.spares_in_use.add(name)
+
         for name in sorted(self.spares):
             cell = self.cells[name]
             for pin in cell.outputs:

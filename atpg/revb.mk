@@ -21,18 +21,27 @@ REVB_LAYOUT_TARGET = $(if $(filter $(REVB_DIR)/final,$(REVB_ATPG_LAYOUT)),revb-f
 REVB_SPARES := ^spare_[0-9]{3}_[a-z]+[0-9]*$$
 REVB_PATTERNS := $(REVB_ATPG_DIR)/patterns.txt
 
+# Spares in use
+# A metal-only fix names the spares that it connects in a connection list.
+# Set REVB_SPARE_CONNECTIONS to that list, with REVB_ATPG_LAYOUT on the fixed
+# layout, and the spares in it are ordinary cells: their flops registers on
+# the chains, their faults in the coverage and in the proof draws.
+REVB_SPARE_CONNECTIONS ?=
+REVB_IN_USE = $(if $(REVB_SPARE_CONNECTIONS),--spare-connections $(REVB_SPARE_CONNECTIONS))
+REVB_IN_USE_DIGEST = $(if $(REVB_SPARE_CONNECTIONS), connections=$(REVB_SPARE_CONNECTIONS))
+
 ifneq ($(abspath $(ATPG_DIR)),$(abspath $(REVB_ATPG_DIR)))
 $(REVB_ATPG_DIR)/inputs.sha256: $(REVB_LAYOUT_TARGET) FORCE
 	@for file in $(REVB_NETLIST) $(REVB_DATABASE); do \
 	  test -f $$file || { echo "revb-atpg: $$file is missing; build the layout first (make revb-final)"; exit 1; }; \
 	done
-	$(call digest,$(REVB_NETLIST) $(REVB_DATABASE) $(ATPG_LIBERTY) $(ATPG_SOURCES) atpg/engine/faultsim.cpp,\
-	  seed=$(ATPG_SEED) spares=$(REVB_SPARES))
+	$(call digest,$(REVB_NETLIST) $(REVB_DATABASE) $(ATPG_LIBERTY) $(ATPG_SOURCES) atpg/engine/faultsim.cpp \
+	  $(REVB_SPARE_CONNECTIONS),seed=$(ATPG_SEED) spares=$(REVB_SPARES)$(REVB_IN_USE_DIGEST))
 
 $(REVB_PATTERNS): $(REVB_ATPG_DIR)/inputs.sha256 $(ATPG_BUILD)/libfaultsim.so
 	$(ATPG_RUN) atpg/generate.py --netlist $(REVB_NETLIST) --database $(REVB_DATABASE) \
-	  $(addprefix --liberty ,$(ATPG_LIBERTY)) --macro $(SRAM) --spares '$(REVB_SPARES)' --output-dir $(@D) \
-	  --seed $(ATPG_SEED) --threads 8 --jobs 8 > $(@D)/generate.log 2>&1 || { tail -40 $(@D)/generate.log; exit 1; }
+	  $(addprefix --liberty ,$(ATPG_LIBERTY)) --macro $(SRAM) --spares '$(REVB_SPARES)' $(REVB_IN_USE) \
+	  --output-dir $(@D) --seed $(ATPG_SEED) --threads 8 --jobs 8 > $(@D)/generate.log 2>&1 || { tail -40 $(@D)/generate.log; exit 1; }
 	sed -n '/faults by class and unit/,$$p' $(@D)/generate.log
 endif
 
@@ -62,7 +71,7 @@ $(REVB_ATPG_CHECKS): revb-%: $(REVB_PATTERNS)
 revb-atpg-proofs: $(REVB_PATTERNS)
 	$(PYTHON) atpg/check_faults.py --faults $(REVB_ATPG_DIR)/faults.tsv --netlist $(REVB_NETLIST) --patterns $< \
 	  --build-dir $(REVB_ATPG_DIR)/planted --seed $(ATPG_SEED) --draw-only --proofs $(REVB_ATPG_DIR)/proofs.tsv \
-	  --no-proof-under spare_
+	  --no-proof-under spare_ $(REVB_IN_USE)
 	$(call prove_faults,$(REVB_NETLIST),$(REVB_ATPG_DIR)/proofs.tsv,$(REVB_ATPG_DIR)/proofs)
 
 # MBIST program
@@ -78,12 +87,12 @@ $(REVB_ATPG_DIR)/program.inputs.sha256: $(REVB_LAYOUT_TARGET) FORCE
 	@for file in $(REVB_NETLIST) $(REVB_DATABASE); do \
 	  test -f $$file || { echo "revb-program: $$file is missing; build the layout first (make revb-final)"; exit 1; }; \
 	done
-	$(call digest,$(REVB_NETLIST) $(REVB_DATABASE) $(ATPG_LIBERTY) $(MBL_PROGRAM_SOURCES),\
-	  $(REVB_PROGRAM_CYCLES) spares=$(REVB_SPARES))
+	$(call digest,$(REVB_NETLIST) $(REVB_DATABASE) $(ATPG_LIBERTY) $(MBL_PROGRAM_SOURCES) $(REVB_SPARE_CONNECTIONS),\
+	  $(REVB_PROGRAM_CYCLES) spares=$(REVB_SPARES)$(REVB_IN_USE_DIGEST))
 
 $(REVB_PROGRAM): $(REVB_ATPG_DIR)/program.inputs.sha256
 	$(PYTHON) atpg/mbist_program.py write --netlist $(REVB_NETLIST) --database $(REVB_DATABASE) \
-	  $(addprefix --liberty ,$(ATPG_LIBERTY)) --macro $(SRAM) --spares '$(REVB_SPARES)' \
+	  $(addprefix --liberty ,$(ATPG_LIBERTY)) --macro $(SRAM) --spares '$(REVB_SPARES)' $(REVB_IN_USE) \
 	  --cycles $(REVB_PROGRAM_CYCLES) --output $@
 
 revb-program-sim: $(REVB_PROGRAM)

@@ -363,6 +363,64 @@ def spare_cells(library):
     check("spares: a pattern that names no instance is refused", found is not None, found or "built")
 
 
+def spares_in_use(library):
+    """The spare group of spare_cells with a fix: the flop as a second
+    register after keep, a NAND of both read by a buffer. Named as in use,
+    the two spares are ordinary cells, the flop a register and their faults
+    in the coverage, and so is the tie cell that holds the flop's reset. The
+    multiplexer stays a spare."""
+    ports = ["clk", "ref_clk", "scan_en", "test_mode", "rst_n", "ref_rst_n", "a"]
+    logic = f"""
+ {HD}sdfrtp_1 keep (.CLK(clk), .D(a), .SCD(a), .SCE(scan_en), .RESET_B(rst_n), .Q(q));
+ {HD}sdfrtp_1 other (.CLK(ref_clk), .D(q), .SCD(q2), .SCE(scan_en), .RESET_B(ref_rst_n), .Q(r));
+ {HD}and2_1 out (.A(r), .B(test_mode), .X(y));
+ {HD}buf_1 reader (.A(either_n), .X(z));"""
+    fixed = (SPARE_GROUP.replace(".CLK(spare_000_lo), .D(spare_000_lo), .SCD(spare_000_lo), .SCE(spare_000_lo)",
+                                 ".CLK(clk), .D(q), .SCD(q), .SCE(scan_en)")
+             .replace(".Q());", ".Q(q2));")
+             .replace(".A(spare_000_lo), .B(spare_000_lo), .Y(spare_000_nand0_y)", ".A(q), .B(q2), .Y(either_n)"))
+    path = netlist(logic + fixed, ports, ["y", "z"])
+    in_use = {"spare_000_flop", "spare_000_nand0", "other", "reader"}
+
+    try:
+        Model(path, library, spares=SPARES)
+        found = None
+    except ModelError as error:
+        found = str(error)
+    check("spares in use: without the fix's list the flop read by other is refused",
+          found is not None and "spare_000_flop" in found, found or "built")
+    model = Model(path, library, spares=SPARES, in_use=in_use)
+    check("spares in use: the multiplexer stays a spare", model.spares == {"spare_000_mux"}, str(sorted(model.spares)))
+    check("spares in use: the flop, the NAND and the tie cell that holds the flop's reset are in use",
+          model.spares_in_use == {"spare_000_flop", "spare_000_nand0", "spare_000_tie"},
+          str(sorted(model.spares_in_use)))
+    registers = sorted(register.name for register in model.registers)
+    check("spares in use: the flop is a register", registers == ["keep", "other", "spare_000_flop"], str(registers))
+    units = {model.instance_unit[name] for name in ("spare_000_flop", "spare_000_nand0")}
+    check("spares in use: neither the flop nor the NAND is in the unit spare cells", "spare cells" not in units,
+          str(units))
+
+    generator = generate.Generator(SimpleNamespace(seed=1, threads=1, spares=SPARES))
+    generator.model = model
+    generator.setup()
+    generator.fault_lists()
+    classes = generator.spare_classes()
+    check("spares in use: the multiplexer's 8 faults (4 pins) leave the coverage",
+          sum(classes.values()) == 8 and set(classes) <= set(generate.STRUCTURAL), str(dict(classes)))
+    check("spares in use: the generator's check passes", generator.check_spares() is None)
+    for site in ("spare_000_flop/D", "spare_000_nand0/B"):
+        fault = next(fault for fault in model.faults if model.sites[fault.site].name == site)
+        check(f"spares in use: {site} is still to test", fault.representative in generator.pending)
+
+    try:
+        Model(path, library, spares=SPARES, in_use=in_use | {"spare_000_nor0"})
+        found = None
+    except ModelError as error:
+        found = str(error)
+    check("spares in use: a listed instance missing from the netlist is refused",
+          found is not None and "spare_000_nor0" in found, found or "built")
+
+
 def planted_by_net(library):
     """Planted draws by the nets a cell drives: the drivers of nets under a
     prefix are drawn, their readers are not"""
@@ -401,6 +459,10 @@ def planted_by_net(library):
     _, proofs = check_faults.draw(rows, 1, 0, 0, 4, {"2"}, unproved=("spare_",))
     sites = sorted(entry["site"] for _, entry, _ in proofs)
     check("proof draws: none left under spare_", sites == ["_4_/A", "_5_/B"], str(sites))
+    _, proofs = check_faults.draw(rows, 1, 0, 0, 4, {"2"}, unproved=("spare_",), proved={"spare_000_flop"})
+    sites = sorted(entry["site"] for _, entry, _ in proofs)
+    check("proof draws: a spare in use is drawn under spare_", sites == ["_4_/A", "_5_/B", "spare_000_flop/D"],
+          str(sites))
 
 
 def main():
@@ -408,7 +470,7 @@ def main():
     BUILD = tempfile.mkdtemp(prefix="atpg_generator_")
     library = liberty.Library([CELLS, SRAM_LIB], macros=[SRAM])
     for case in (redundant_fault, gated_register, black_box, reconvergence, chain_check, refused_cell, units,
-                 spare_cells, planted_by_net):
+                 spare_cells, spares_in_use, planted_by_net):
         try:
             case(library)
         except Exception as error:  # a crash is a failed case
