@@ -562,8 +562,8 @@ class Model:
 
     def assign_units(self):
         """Named instances take the unit of their name. Other cells take the
-        unit most of their loads have, from the outputs back; clock and reset
-        buffers belong to clocking and reset."""
+        unit most of their loads have, from the outputs back, spare cells not
+        counted; clock and reset buffers belong to clocking and reset."""
         unit = {name: "spare cells" for name in self.spares}
         for name in self.netlist.instances:
             if name in unit:
@@ -620,7 +620,7 @@ class Model:
                     role = self.pin_role(load_cell, load_pin)
                     if role in ("clear", "preset") and load_cell.kind == "ff":
                         votes["@reset"] += 1
-                    elif load in unit and (name in fed or not is_mbist_unit(unit[load])):
+                    elif load in unit and load not in self.spares and (name in fed or not is_mbist_unit(unit[load])):
                         votes[unit[load]] += 1
                 for port_owner in output_loads.get(net, []):
                     votes[port_owner] += 1

@@ -396,9 +396,8 @@ def spares_in_use(library):
           str(sorted(model.spares_in_use)))
     registers = sorted(register.name for register in model.registers)
     check("spares in use: the flop is a register", registers == ["keep", "other", "spare_000_flop"], str(registers))
-    units = {model.instance_unit[name] for name in ("spare_000_flop", "spare_000_nand0")}
-    check("spares in use: neither the flop nor the NAND is in the unit spare cells", "spare cells" not in units,
-          str(units))
+    units = {name: model.instance_unit[name] for name in sorted(model.spares_in_use)}
+    check("spares in use: none is in the unit spare cells", "spare cells" not in units.values(), str(units))
 
     generator = generate.Generator(SimpleNamespace(seed=1, threads=1, spares=SPARES))
     generator.model = model
