@@ -538,9 +538,10 @@ Target                       Check
 ``revb-spares``              ``scripts/check_spares.py`` on the routed DEF and netlist against
                              the floorplan's list, writing ``final/spares.rpt`` and, when it
                              passes, the hand-off list ``final/spares.txt``
-``revb-spares-bad-inputs``   the spare check on 15 bad layouts written by
+``revb-spares-bad-inputs``   the spare check on 22 bad layouts written by
                              ``tests/test_check_spares.py``, each of which must fail with its
-                             own finding, and on a good one that must pass
+                             own finding, and on two good ones that must pass, one of them
+                             with a fix made of three spares and its connection list
 ``revb-equiv``               the spare check, then the routed netlist without its spares
                              (``scripts/drop_spares.py``) proved against the patched RTL with
                              ``test_mode`` free, ``scan_en`` low and every register paired
@@ -561,6 +562,72 @@ layout's:
    make channel-usage \
        CHANNEL_DB=build/cell_scheduler_revb/orfs/results/sky130hd/cell_scheduler/base/5_1_grt.odb \
        CHANNEL_DIR=build/cell_scheduler_revb/channel_usage
+
+Spares in use by a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix on revision B connects some of its spares, which keep
+their names. The fix is described by one connection list, and every script
+that finds the spares by name takes it with ``--spare-connections FILE``. A
+spare that the list names is in use, and the scripts treat it as an ordinary
+cell. Every other spare stays a spare and is held to its ties. Without
+the option no spare is in use, and the scripts give the same results as on
+revision B.
+
+The list is plain text with ``#`` comment lines and one connected pin a
+line, its three fields separated by tabs. It names every pin that the fix
+connects, ordinary cells included, such as a chain successor whose ``SCD``
+moves to the new register. A pin of a spare in use that the list does not
+name stays on its tie net (a spare flop's ``RESET_B`` on ``spare_NNN_hi``,
+for example).
+
+========== ==================================================================
+Field      Contents
+========== ==================================================================
+instance   instance name, unescaped (``u_lane[0].u_tree.root_flow[6]$_DFFE_PP_``)
+pin        pin of the cell (``SCD``)
+net        net name, unescaped (``u_lane[0].u_grant_stage.xoff_q2``)
+========== ==================================================================
+
+A list that cannot be read (a row without three fields, an escaped name, a
+pin listed twice) fails every script that is given it.
+
+================================== ====================================================
+Script                             With the connection list
+================================== ====================================================
+``scripts/check_spares.py``        holds each listed pin to its net in the DEF and the
+                                   netlist, an unlisted pin of a spare in use to its
+                                   tie, and the other spares as before. The hand-off
+                                   list gains two fields (Integration notes, section
+                                   Spare cells).
+``scripts/drop_spares.py``         keeps the spares in use, and the tie cell of a
+                                   group whose tie net a spare in use still reads
+``scripts/check_scan_chains.py``   takes a spare flop in use as a scan flop, to be on
+(``--spares``)                     one chain and on ``scan_en``
+``scripts/check_floorplan.py``     the same for the chains and the ``scan_en`` tree
+(``--geometry``)                   of the DEF
+``scripts/check_outline.py``       counts the spares in use as placed cells
+(``--spares``)
+``scripts/check_clock_trees.py``   counts a spare flop in use among the register clock
+                                   pins, which must equal the trees' sinks
+``atpg/generate.py``,              a spare in use, and a spare tie cell that holds
+``atpg/mbist_program.py write``    one of its pins, is an ordinary cell: its flop a
+                                   register on a chain, its faults in the coverage
+``atpg/check_faults.py``           draws faults of the listed instances for proof even
+                                   under ``--no-proof-under``
+================================== ====================================================
+
+``scripts/check_clock_slew.py`` needs no list, because it finds the register
+clock pins by walking the clock nets. The tree hook of the flow
+(``tools/``) and the spare, scan and clock stages of revision B's own flow
+are not run for a metal-only fix and take no list.
+
+From make, ``SPARE_CONNECTIONS`` passes the list to ``signoff-scan``,
+``signoff-clocks`` and ``signoff-outline``, and ``REVB_SPARE_CONNECTIONS``
+to revision B's patterns, MBIST program and proof draws, together with
+``REVB_ATPG_LAYOUT`` and ``REVB_ATPG_DIR`` for the fixed layout. ``make
+flow-checks`` runs the scripts on small designs with and without such a list
+(``tests/test_check_spares.py`` and ``tests/test_spare_connections.py``).
 
 CI and sign-off
 ~~~~~~~~~~~~~~~

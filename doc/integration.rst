@@ -420,7 +420,15 @@ master          the cell, such as ``sky130_fd_sc_hd__nand2_2``
 x, y            the cell's origin in um, in the block's coordinates
 orientation     ``R0`` or ``MX``, as the cell's row gives
 group           ``spare_NNN``
+use             ``used`` or ``spare``, for a layout with a metal-only fix
+pins of the fix the listed pins of a spare in use with their nets
+                (``D=u_lane[0].u_grant_stage.xoff_q``), separated by
+                blanks, and ``-`` for a spare
 =============== ==========================================================
+
+The last two fields are written only when the spare check is given the
+fix's connection list (Cell scheduler flow, section Spares in use by a
+metal-only fix). Revision B's own list has six fields.
 
 Note that the coordinates are those of the cell's own origin, not the lower
 left corner that a DEF gives. In ``MX`` the origin is the cell's upper left
