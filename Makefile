@@ -57,7 +57,6 @@ include flow/eco_mbist.mk
 include atpg/mbist.mk
 include flow/revb.mk
 include flow/revb1.mk
-include flow/revb1_equiv.mk
 include atpg/revb.mk
 
 .DEFAULT_GOAL := all
@@ -249,15 +248,20 @@ eco-channel-usage:
 # that, and the same on each, each run whatever the others give. Each ECO
 # database's patterns come before its sign-off, whose planted faults run them.
 # Revision B depends on the RTL and the kit update alone, so it is built and
-# signed off beside the ECO chain, on its own cores, with its log printed at
-# the end.
+# signed off beside the ECO chain, on its own cores, then held to its
+# checksums, and revision B1 is fixed on it and signed off after it; both
+# logs are printed at the end.
 signoff: $(BUILD_DIR)/final/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory $(MBIST_DESIGN) kit-update || status=1; \
-	mkdir -p $(REVB_DIR); \
-	$(MAKE) --no-print-directory revb-signoff REVB_PREREQS= > $(REVB_DIR)/signoff.log 2>&1 & revb=$$!; \
+	mkdir -p $(REVB_DIR) $(REVB1_DIR); \
+	{ revb_status=0; \
+	  $(MAKE) --no-print-directory revb-signoff REVB_PREREQS= > $(REVB_DIR)/signoff.log 2>&1 || revb_status=1; \
+	  $(MAKE) --no-print-directory revb-frozen-check REVB_PREREQS= >> $(REVB_DIR)/signoff.log 2>&1 || revb_status=1; \
+	  $(MAKE) --no-print-directory revb1-signoff REVB_PREREQS= > $(REVB1_DIR)/signoff.log 2>&1 || revb_status=1; \
+	  exit $$revb_status; } & revb=$$!; \
 	$(MAKE) --no-print-directory eco-route || status=1; \
 	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	$(MAKE) --no-print-directory atpg || status=1; \
@@ -277,7 +281,7 @@ signoff: $(BUILD_DIR)/final/final.gds
 	$(MAKE) --no-print-directory eco-mbist-checks || status=1; \
 	$(MAKE) --no-print-directory eco-mbist-signoff-scripts || status=1; \
 	wait $$revb || status=1; \
-	cat $(REVB_DIR)/signoff.log; \
+	cat $(REVB_DIR)/signoff.log $(REVB1_DIR)/signoff.log; \
 	exit $$status
 
 # The project's scripts on the ECO database, with the ECO sign-off's
@@ -381,7 +385,7 @@ worst-paths:
 # handoff-views with HANDOFF_DATABASE set, and counts them. The views read the
 # final files where they lie and rerun no stage of the flow; a database that
 # is not there fails with its missing file.
-HANDOFF_DATABASES := frozen eco eco_tp eco_mbist revb
+HANDOFF_DATABASES := frozen eco eco_tp eco_mbist revb revb1
 HANDOFF_DATABASE ?= frozen
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
@@ -418,10 +422,17 @@ HANDOFF_PARASITICS_revb := $(CURDIR)/build/signoff/$(DESIGN_NAME)_revb/parasitic
 HANDOFF_RULES_revb := $(KIT_UPDATED_RULES)
 HANDOFF_ACTIVITY_revb :=
 
-# The MBIST database and revision B have a fourth mode, mbist, with its
-# constraints and views
+HANDOFF_LAYOUT_revb1 := $(REVB1_DIR)/final
+HANDOFF_DIR_revb1 := $(REVB1_DIR)/handoff
+HANDOFF_PARASITICS_revb1 := $(CURDIR)/build/signoff/$(DESIGN_NAME)_revb1/parasitics
+HANDOFF_RULES_revb1 := $(KIT_UPDATED_RULES)
+HANDOFF_ACTIVITY_revb1 :=
+
+# The MBIST database and revisions B and B1 have a fourth mode, mbist, with
+# its constraints and views
 HANDOFF_MBIST_eco_mbist := yes
 HANDOFF_MBIST_revb := yes
+HANDOFF_MBIST_revb1 := yes
 
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_$(HANDOFF_DATABASE))
 HANDOFF_DIR = $(HANDOFF_DIR_$(HANDOFF_DATABASE))
@@ -459,15 +470,17 @@ HANDOFF_CHECK_ARGS = --layout $(HANDOFF_LAYOUT) --stamp $(HANDOFF_STAMP) --paras
 .PHONY: handoff handoff-views handoff-bad-inputs $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns
 handoff handoff-views handoff-bad-inputs: THREADS := 4
 
-# The views of the five databases, then the stuck-at patterns of each ECO
-# database and of revision B with their netlist simulation, the
+# The views of the six databases, then the stuck-at patterns of each ECO
+# database and of revisions B and B1 with their netlist simulation, the
 # simulation's bad inputs, planted faults and the proofs of untestable
 # faults, and the MBIST programs' simulation and bad inputs
 HANDOFF_STEPS = $(addprefix handoff-,$(HANDOFF_DATABASES)) handoff-patterns atpg-sim atpg-bad-inputs \
                 atpg-planted atpg-proofs eco-tp-atpg-sim eco-tp-atpg-bad-inputs eco-tp-atpg-planted \
                 eco-tp-atpg-proofs eco-mbist-atpg-sim eco-mbist-atpg-bad-inputs eco-mbist-atpg-planted \
                 eco-mbist-atpg-proofs eco-mbist-program-sim eco-mbist-program-bad-inputs revb-atpg-sim \
-                revb-atpg-bad-inputs revb-atpg-planted revb-atpg-proofs revb-program-sim revb-program-bad-inputs
+                revb-atpg-bad-inputs revb-atpg-planted revb-atpg-proofs revb-program-sim revb-program-bad-inputs \
+                revb1-atpg-sim revb1-atpg-bad-inputs revb1-atpg-planted revb1-atpg-proofs revb1-program-sim \
+                revb1-program-bad-inputs
 
 handoff:
 	@$(PYTHON) scripts/run_steps.py --name handoff $(HANDOFF_STEPS)
@@ -502,6 +515,13 @@ handoff-patterns: $(ATPG_PATTERNS)
 	@test -f $(REVB_DIR)/final/spares.txt -a $(REVB_DIR)/final/spares.txt -nt $(REVB_DIR)/final/final.def \
 	  || { echo "handoff: $(REVB_DIR)/final/spares.txt is missing or older than the layout; run make revb-spares"; exit 1; }
 	cp $(REVB_DIR)/final/spares.txt $(HANDOFF_DIR_revb)/$(DESIGN_NAME)_spares.txt
+	@mkdir -p $(HANDOFF_DIR_revb1)
+	$(call handoff_pattern_file,$(REVB1_DIR)/atpg/patterns.txt,revb1,$(DESIGN_NAME)_patterns.txt,revb1-atpg)
+	$(call handoff_pattern_file,$(REVB1_DIR)/atpg/summary.json,revb1,$(DESIGN_NAME)_patterns.json,revb1-atpg)
+	$(call handoff_pattern_file,$(REVB1_DIR)/atpg/mbist_program.txt,revb1,$(DESIGN_NAME)_mbist_program.txt,revb1-program)
+	@test -f $(REVB1_DIR)/final/spares.txt -a $(REVB1_DIR)/final/spares.txt -nt $(REVB1_DIR)/final/final.def \
+	  || { echo "handoff: $(REVB1_DIR)/final/spares.txt is missing or older than the layout; run make revb1-spares"; exit 1; }
+	cp $(REVB1_DIR)/final/spares.txt $(HANDOFF_DIR_revb1)/$(DESIGN_NAME)_spares.txt
 
 # The abstract must equal release 1.2's, which the chip's top holds, in all
 # but the antenna figures

@@ -95,7 +95,7 @@ $(REVB1_DIR)/final/final.gds: $(REVB1_DIR)/final/inputs.sha256
 # Timing and clocks
 # The four modes at the three corners on the updated rules, as revision B is
 # judged
-$(eval $(call revb_layout_checks,revb1,$(REVB1_DIR)))
+$(eval $(call revb_layout_checks,revb1,$(REVB1_DIR),--spare-connections $(REVB1_CONNECTIONS)))
 
 # Register pin timing
 # Arrival, slew and slacks at every register's clock and data pins, at ff in
@@ -178,3 +178,66 @@ REVB1_RTL_FILES = $(call tp_design_files,$(REVB1_DESIGN))
 revb1-synth: $(REVB1_DESIGN) $(REVB_PREREQS)
 	@$(MAKE) --no-print-directory -f $(CURDIR)/Makefile synth REVISION_B=1 BUILD_DIR=$(REVB1_DIR) CONFIG=$(REVB_CONFIG) \
 	  THREADS=$(REVB1_THREADS) NUM_CORES=$(REVB1_THREADS) RTL_FILES="$(REVB1_RTL_FILES)"
+
+# Spare cells
+# The used spares held to the connection list and every other spare to its
+# ties with no reader, and the hand-off list with the used spares marked; the
+# check's bad inputs include copies that use a spare the list lacks
+.PHONY: revb1-spares revb1-spares-bad-inputs revb1-barred revb1-observe-check
+revb1-spares: revb1-final
+	$(PYTHON) scripts/check_spares.py --list $(REVB_DIR)/floorplan/spares.tsv --def $(REVB1_DIR)/final/final.def \
+	  --netlist $(REVB1_DIR)/final/final.v --lef $(REVB_CELL_LEF) --spare-connections $(REVB1_CONNECTIONS) \
+	  --report $(REVB1_DIR)/final/spares.rpt --write-list $(REVB1_DIR)/final/spares.txt
+
+revb1-spares-bad-inputs: revb1-spares
+	$(PYTHON) tests/test_check_spares.py --build-dir $(REVB1_DIR)/spares_bad --lef $(REVB_CELL_LEF)
+
+# No instance of a cell that the kit update bars, as in revision B
+revb1-barred: revb1-final
+	@barred=$$(sed -n 's/^\(sky130_[a-z0-9_]*\).*/\1/p' $(KIT_BANNED_CELLS) | paste -sd'|'); \
+	test -n "$$barred" || { echo "revb1: no barred cells read from $(KIT_BANNED_CELLS)"; exit 1; }; \
+	count=$$(grep -cE "^ *($$barred) " $(REVB1_DIR)/final/final.v); \
+	echo "revb1: $$count instances of barred cells in $(REVB1_DIR)/final/final.v"; test $$count -eq 0
+
+revb1-observe-check: revb1-final
+	$(PYTHON) tests/test_check_observe_loads.py --netlist $(REVB1_DIR)/final/final.v --lef $(VIEWS_DIR)/$(SRAM).lef \
+	  --expect $(TP_OBSERVE_REGISTERS) --build-dir $(REVB1_DIR)/observe_check
+
+# The fix's own global routing must end without overflow
+.PHONY: revb1-overflow-fix
+revb1-overflow-fix: revb1-route
+	$(PYTHON) tools/check_route_log.py $(REVB1_DIR)/route/route.log
+
+# Checks of the fixed layout, each run even after a failure, with misses
+# listed in signoff/pending under DESIGN_revb1/checks/STEP
+REVB1_CHECKS := revb1-leaf-choice revb1-leaf-choice-bad revb1-overflow-fix revb1-timing revb1-clocks revb1-slew \
+                revb1-leaves revb1-spares revb1-spares-bad-inputs revb1-barred revb1-observe-check revb1-equiv \
+                revb1-equiv-bad
+
+.PHONY: revb1-checks
+revb1-checks:
+	@$(PYTHON) scripts/run_steps.py --name revb1 --pending signoff/pending --prefix $(DESIGN_NAME)_revb1/checks \
+	  $(REVB1_CHECKS)
+
+# Sign-off of revision B1: the fix and its checks, the resynthesized RTL, the
+# patterns and the MBIST program that the planted faults run, the sign-off
+# command and the project's scripts, each run whatever the others give
+.PHONY: revb1-signoff revb1-signoff-scripts
+revb1-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory revb1-final revb1-synth revb1-rtl || status=1; \
+	$(MAKE) --no-print-directory revb1-checks || status=1; \
+	$(MAKE) --no-print-directory revb1-atpg revb1-program || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_revb1.toml -j $(REVB_SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory revb1-signoff-scripts || status=1; \
+	exit $$status
+
+# The project's scripts on revision B1, with its sign-off's parasitics and
+# its spares in use as ordinary cells. Its congestion is revision B's, and
+# the fix's own global routing is judged above.
+revb1-signoff-scripts:
+	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(filter-out signoff-congestion,$(ECO_SCRIPT_STEPS))" \
+	  SCRIPTS_KEY=$(DESIGN_NAME)_revb1/scripts SCRIPTS_LAYOUT=$(REVB1_DIR)/final \
+	  SCRIPTS_DIR=$(REVB1_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_revb1 \
+	  RC_RULES_DIR=$(KIT_UPDATED_RULES) OUTLINE_NETLIST=$(REVB1_DIR)/synth/synth.v SCAN_SPARES='spare_*' \
+	  SPARE_CONNECTIONS=$(REVB1_CONNECTIONS)

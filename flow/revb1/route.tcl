@@ -80,7 +80,7 @@ puts "route: [llength $held] nets held as special wiring ($shapes shapes), [llen
 # met4 pins, so met4 is given no capacity there instead.
 set_routing_layers -signal $::env(FIX_BOTTOM_LAYER)-met4
 set_global_routing_layer_adjustment met4 1.0
-global_route -guide_file $::env(WORK_DIR)/route.guide -congestion_report_file $::env(WORK_DIR)/congestion.rpt
+global_route -guide_file $::env(WORK_DIR)/route.guide -congestion_report_file $::env(WORK_DIR)/congestion.rpt -verbose
 # Keep the changed nets a track clear of their neighbours, so that little
 # coupling reaches the held clock trunks beside them. The rule acts in this
 # session only: the wires keep the default width.
