@@ -724,6 +724,7 @@ flow-checks: $(VIEWS)
 	$(PYTHON) tests/test_kit_update.py
 	$(PYTHON) tests/test_check_spares.py --build-dir build/spares_test
 	$(PYTHON) tests/test_spare_connections.py --build-dir build/spare_connections_test --layout-shell $(OPENROAD_EXE)
+	$(PYTHON) tests/test_splice_routes.py
 
 # Every landing: each step runs even after a failure, and the last line counts them.
 # The last steps rebuild the frozen database, overflow check included, and the
