@@ -132,7 +132,8 @@ def main():
         except spare_connections.ListError as error:
             layout.finish(say, error.problems)
         used = sorted(name for name in connections.pins if name.startswith("spare_"))
-        say(f"{len(used)} spares in use by {args.connections}, counted as registers: {' '.join(used) or 'none'}")
+        say(f"{len(used)} spares in use by {args.connections}, the flops among them counted as registers: "
+            f"{' '.join(used) or 'none'}")
 
     limits = {}
     for mode in args.modes:
