@@ -241,3 +241,40 @@ revb1-signoff-scripts:
 	  SCRIPTS_DIR=$(REVB1_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_revb1 \
 	  RC_RULES_DIR=$(KIT_UPDATED_RULES) OUTLINE_NETLIST=$(REVB1_DIR)/synth/synth.v SCAN_SPARES='spare_*' \
 	  SPARE_CONNECTIONS=$(REVB1_CONNECTIONS)
+
+# Pictures
+# The fix's wires over revision B's layout for the run record, each drawn in
+# a session of its own over the same area and resolution: revision B's
+# layout greyed, the grant stages' XOFF nets in yellow and the re-routed
+# clock, scan_en and tie nets in cyan. The wires are widened by a pixel,
+# since most of them are narrower than one.
+REVB1_PICTURE_DIR := $(REVB1_DIR)/pictures
+REVB1_PICTURE_AREA := 1250 300 1700 1950
+REVB1_PICTURE_RESOLUTION := 0.5
+
+define fix_picture
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS=$(REVB_VIEWS_LEF) DEF_FILE=$(1) $(if $(3),NET_FILE=$(3)) IMAGE_FILE=$(REVB1_PICTURE_DIR)/$(2).png \
+	PICTURE_AREA="$(REVB1_PICTURE_AREA)" PICTURE_RESOLUTION=$(REVB1_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads 2 flow/fix_picture.tcl > $(REVB1_PICTURE_DIR)/$(2).log 2>&1 \
+	  || { tail -20 $(REVB1_PICTURE_DIR)/$(2).log; exit 1; }
+	@grep '^fix_picture:' $(REVB1_PICTURE_DIR)/$(2).log
+endef
+
+.PHONY: revb1-pictures
+revb1-pictures: revb1-final
+	@mkdir -p $(REVB1_PICTURE_DIR)
+	grep 'grant_stage' $(REVB1_DIR)/fix/changed.txt > $(REVB1_PICTURE_DIR)/xoff_nets.txt
+	grep -v 'grant_stage' $(REVB1_DIR)/fix/changed.txt > $(REVB1_PICTURE_DIR)/leaf_nets.txt
+	$(call fix_picture,$(REVB1_START)/final.def,layout)
+	$(call fix_picture,$(REVB1_DIR)/final/final.def,xoff,$(REVB1_PICTURE_DIR)/xoff_nets.txt)
+	$(call fix_picture,$(REVB1_DIR)/final/final.def,leaves,$(REVB1_PICTURE_DIR)/leaf_nets.txt)
+	@cd $(REVB1_PICTURE_DIR) && for wires in xoff leaves; do \
+	  convert $$wires.png -alpha off -colorspace Gray -threshold 0 -morphology Dilate Square:1 $${wires}_mask.png; \
+	done
+	cd $(REVB1_PICTURE_DIR) && size=$$(identify -format '%wx%h' layout.png) && \
+	convert layout.png -alpha off -colorspace Gray -evaluate multiply 0.5 -colorspace sRGB -type TrueColor \
+	  \( -size $$size xc:'#00e5ff' \) leaves_mask.png -composite \( -size $$size xc:'#ffe000' \) xoff_mask.png -composite \
+	  -resize 50% -colors 48 -set comment 'Drawn by make revb1-pictures' -define png:exclude-chunks=date,time \
+	  $(CURDIR)/runs/layout_revb1_1_7.png
+	@echo "revb1: wrote runs/layout_revb1_1_7.png, $$(stat -c %s runs/layout_revb1_1_7.png) bytes"
