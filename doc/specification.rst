@@ -1288,9 +1288,12 @@ place and the fix changes only metal and vias. To use a spare:
 #. Cut each input that the fix uses from the tie net, and connect the fix's
    nets to those inputs and to the output in metal and vias. An input that
    the fix does not use stays tied.
-#. For the flop, take ``CLK`` from a nearby leaf of its lane's clock tree and
-   ``RESET_B`` from the reset net, and check hold at the flop and the leaf's
-   slew with the added sink.
+#. For the flop, take ``CLK`` from a nearby leaf of its lane's clock tree,
+   and ``RESET_B`` from the reset net if the register that it stands for has
+   a reset. Otherwise ``RESET_B`` stays on the group's high tie net. Check
+   hold at the flop and the leaf's slew with the added sink.
+#. Put the flop on a scan chain, with ``SCE`` from a nearby ``scan_en`` leaf,
+   so that the chains and the stuck-at coverage take it in.
 
 Scan and clock trees
 ~~~~~~~~~~~~~~~~~~~~
@@ -1384,3 +1387,269 @@ sign-off         ``cell_scheduler_revb`` in four modes at three corners, with
 CI runs revision B through global placement and scan stitching with its own
 checks (design review, finding B4). Routing and sign-off run in ``make
 signoff``, which builds revision B beside the ECO databases.
+
+Revision B1
+-----------
+
+Revision B1 (release 1.7) changes the XOFF condition of the grant with a
+metal-only fix on revision B's routed layout, made with revision B's spare
+cells. Every cell keeps its master, place and orientation, and only metal
+and vias change, so revision B's base layers are used again. Revision B1
+takes revision B's place as the database that chip integration takes. Its
+configuration is ``cell_scheduler_revb1``, with top module
+``cell_scheduler``.
+
+The change
+~~~~~~~~~~
+
+In revision B a lane is granted in phase 3 only if its ``xoff`` bit was low
+at the rising edge that ends phase 1, the sample that the grant stage's XOFF
+register (``xoff_q``) holds when the grant is decided. Revision B1 also
+requires ``xoff`` low at the edge that ends phase 0. The grant stage keeps a
+second XOFF register (``xoff_q2``), loaded from the first at every edge of
+the lane's clock, and the grant condition takes the OR of the two in place
+of ``xoff_q``:
+
+.. code-block:: systemverilog
+
+   assign grant = check && eligible && !(xoff_q || xoff_q2) && !slack[19];
+
+The interface document gives the rule cycle by cycle (Cell scheduler
+interface, section XOFF in revision B1). The ports, the port budgets, the
+lane schedule, the throughput, the configuration packets and the memory
+self-test are those of revision B. The RTL is revision B's patched RTL with
+a third patch (the XOFF filter), which make applies to the same copy.
+
+The lane clock gate is unchanged. Its enables keep the lane's clock running
+through phases 0 and 1 ahead of every grant decision, so both registers hold
+samples of the current cell time. The testbench's lane clock assertion
+checks this in every RTL run.
+
+Spares in use
+~~~~~~~~~~~~~
+
+Each lane's fix takes three cells of the spare group nearest to its XOFF
+register: the flop as the second XOFF register, and ``nor0`` followed by
+``inv0`` as the OR. The inverter's output takes the pin where ``xoff_q``
+entered the grant logic, which is otherwise untouched. The flop's
+``RESET_B`` stays on the group's high tie net, because the first register
+has no reset. Every other pin of the three cells and every other cell of the
+group stay tied, so 12 spares are in use and 420 remain.
+
+The flop's clock leaf and ``scan_en`` leaf are chosen together from revision
+B's timing at ff in ``scan_capture`` and ``scan_shift``. The pair must be
+the nearest whose predicted hold slack at the new flop's ``D``, ``SCD`` and
+``SCE``, and at its chain successor's ``SCD``, is at least 0.1 ns, and
+neither leaf may have met4 or via3 wiring.
+
+==== ============= ====================== ==================== ====================
+Lane Group         From the first XOFF    Nearest sink of the  Nearest sink of the
+                   register to the spare  clock leaf           ``scan_en`` leaf
+                   flop
+==== ============= ====================== ==================== ====================
+0    ``spare_015`` 155 um                 71 um                7 um
+1    ``spare_014`` 198 um                 5 um                 5 um
+2    ``spare_022`` 172 um                 7 um                 7 um
+3    ``spare_030`` 215 um                 5 um                 5 um
+==== ============= ====================== ==================== ====================
+
+No lane 0 leaf comes nearer to group 015 than 71 um, and the stub to the flop
+is the longest wire that the fix adds to a clock leaf. The tables list every
+pin that the fix connects in each lane, with its net after the fix.
+
+Lane 0, group ``spare_015``:
+
+======================================================== ======= ==========================================
+Instance                                                 Pin     Net
+======================================================== ======= ==========================================
+``spare_015_flop``                                       ``D``   ``u_lane[0].u_grant_stage.xoff_q``
+``spare_015_flop``                                       ``SCD`` ``u_lane[0].u_grant_stage.xoff_q``
+``spare_015_flop``                                       ``CLK`` ``clknet_leaf_100_clk_spine_lane0_2_net``
+``spare_015_flop``                                       ``SCE`` ``scan_en_tree_0_183_net``
+``spare_015_flop``                                       ``Q``   ``u_lane[0].u_grant_stage.xoff_q2``
+``spare_015_nor0``                                       ``A``   ``u_lane[0].u_grant_stage.xoff_q``
+``spare_015_nor0``                                       ``B``   ``u_lane[0].u_grant_stage.xoff_q2``
+``spare_015_nor0``                                       ``Y``   ``u_lane[0].u_grant_stage.xoff_none``
+``spare_015_inv0``                                       ``A``   ``u_lane[0].u_grant_stage.xoff_none``
+``spare_015_inv0``                                       ``Y``   ``u_lane[0].u_grant_stage.xoff_any``
+``load_slew10305`` (grant logic)                         ``A``   ``u_lane[0].u_grant_stage.xoff_any``
+``u_lane[0].u_tree.root_flow[6]$_DFFE_PP_``              ``SCD`` ``u_lane[0].u_grant_stage.xoff_q2``
+======================================================== ======= ==========================================
+
+Lane 1, group ``spare_014``:
+
+======================================================== ======= ==========================================
+Instance                                                 Pin     Net
+======================================================== ======= ==========================================
+``spare_014_flop``                                       ``D``   ``u_lane[1].u_grant_stage.xoff_q``
+``spare_014_flop``                                       ``SCD`` ``u_lane[1].u_grant_stage.xoff_q``
+``spare_014_flop``                                       ``CLK`` ``clknet_leaf_186_clk_spine_lane1_2_net``
+``spare_014_flop``                                       ``SCE`` ``scan_en_tree_0_180_net``
+``spare_014_flop``                                       ``Q``   ``u_lane[1].u_grant_stage.xoff_q2``
+``spare_014_nor0``                                       ``A``   ``u_lane[1].u_grant_stage.xoff_q``
+``spare_014_nor0``                                       ``B``   ``u_lane[1].u_grant_stage.xoff_q2``
+``spare_014_nor0``                                       ``Y``   ``u_lane[1].u_grant_stage.xoff_none``
+``spare_014_inv0``                                       ``A``   ``u_lane[1].u_grant_stage.xoff_none``
+``spare_014_inv0``                                       ``Y``   ``u_lane[1].u_grant_stage.xoff_any``
+``remap23809`` (grant logic)                             ``A``   ``u_lane[1].u_grant_stage.xoff_any``
+``u_lane[1].u_flow_update.eligible[116]$_DFFE_PP0P_``    ``SCD`` ``u_lane[1].u_grant_stage.xoff_q2``
+======================================================== ======= ==========================================
+
+Lane 2, group ``spare_022``:
+
+======================================================== ======= ==========================================
+Instance                                                 Pin     Net
+======================================================== ======= ==========================================
+``spare_022_flop``                                       ``D``   ``u_lane[2].u_grant_stage.xoff_q``
+``spare_022_flop``                                       ``SCD`` ``u_lane[2].u_grant_stage.xoff_q``
+``spare_022_flop``                                       ``CLK`` ``clknet_leaf_56_clk_spine_lane2_2_net``
+``spare_022_flop``                                       ``SCE`` ``scan_en_tree_0_297_net``
+``spare_022_flop``                                       ``Q``   ``u_lane[2].u_grant_stage.xoff_q2``
+``spare_022_nor0``                                       ``A``   ``u_lane[2].u_grant_stage.xoff_q``
+``spare_022_nor0``                                       ``B``   ``u_lane[2].u_grant_stage.xoff_q2``
+``spare_022_nor0``                                       ``Y``   ``u_lane[2].u_grant_stage.xoff_none``
+``spare_022_inv0``                                       ``A``   ``u_lane[2].u_grant_stage.xoff_none``
+``spare_022_inv0``                                       ``Y``   ``u_lane[2].u_grant_stage.xoff_any``
+``remap34350`` (grant logic)                             ``A``   ``u_lane[2].u_grant_stage.xoff_any``
+``u_lane[2].u_flow_update.eligible[34]$_DFFE_PP0P_``     ``SCD`` ``u_lane[2].u_grant_stage.xoff_q2``
+======================================================== ======= ==========================================
+
+Lane 3, group ``spare_030``:
+
+======================================================== ======= ==========================================
+Instance                                                 Pin     Net
+======================================================== ======= ==========================================
+``spare_030_flop``                                       ``D``   ``u_lane[3].u_grant_stage.xoff_q``
+``spare_030_flop``                                       ``SCD`` ``u_lane[3].u_grant_stage.xoff_q``
+``spare_030_flop``                                       ``CLK`` ``clknet_leaf_184_clk_spine_lane3_2_net``
+``spare_030_flop``                                       ``SCE`` ``scan_en_tree_0_382_net``
+``spare_030_flop``                                       ``Q``   ``u_lane[3].u_grant_stage.xoff_q2``
+``spare_030_nor0``                                       ``A``   ``u_lane[3].u_grant_stage.xoff_q``
+``spare_030_nor0``                                       ``B``   ``u_lane[3].u_grant_stage.xoff_q2``
+``spare_030_nor0``                                       ``Y``   ``u_lane[3].u_grant_stage.xoff_none``
+``spare_030_inv0``                                       ``A``   ``u_lane[3].u_grant_stage.xoff_none``
+``spare_030_inv0``                                       ``Y``   ``u_lane[3].u_grant_stage.xoff_any``
+``remap26388`` (grant logic)                             ``A``   ``u_lane[3].u_grant_stage.xoff_any``
+``u_lane[3].u_tree.level1_data[13][2]$_DFFE_PP_``        ``SCD`` ``u_lane[3].u_grant_stage.xoff_q2``
+======================================================== ======= ==========================================
+
+The flow's connection list holds the same pins, and the spare check holds
+the routed layout to it (Cell scheduler flow, section Spares in use by a
+metal-only fix).
+
+Scan
+~~~~
+
+Each new flop is stitched into its chain right after its lane's first XOFF
+register. Its ``SCD`` takes that register's ``Q`` (``xoff_q``), and the flop
+that followed the register on the chain takes its ``SCD`` from the new flop's
+``Q`` (``xoff_q2``). The chains then hold 9,645 flops. Chain 2 gains one and
+chain 3 three, for 1,210, 1,204, 1,206, 1,207, 1,205, 1,204, 1,205 and
+1,204 flops in chains 0 to 7. The longest chain keeps its 1,210 flops, so the
+flush and every load are as long as on revision B.
+
+Masks
+~~~~~
+
+The fix changes 28 nets and routes each of them again whole: the four
+``xoff_q`` nets, the twelve new nets (``xoff_q2``, ``xoff_none`` and
+``xoff_any`` of each lane), the four clock leaves and four ``scan_en`` leaves
+that gain a new flop, and the four groups' low tie nets, which lose the pins
+that the fix takes. Every other net keeps revision B's wiring exactly.
+
+====================================== =========================================
+Layers                                 In revision B1
+====================================== =========================================
+wells, diffusion, poly, implants,      revision B's, with every cell at its
+licon                                  master, place and orientation
+li1, mcon, met1, via, met2, via2, met3 changed on the 28 nets, li1 only by the
+                                       enclosures of their pin vias
+met4, via3, via4, met5                 revision B's
+====================================== =========================================
+
+The changed nets are routed on met1 to met3, so a net that had met4 or via3
+wiring in revision B cannot be changed, and the fix stops on one. No changed
+net had any. Antennas are cured with metal bridges alone, because a diode
+would be a new cell.
+
+Size
+~~~~
+
+Revision B1 has revision B's 45,353 placed cells. Counted with the 12 spares
+in use as logic, it places 44,933 cells without its 420 unused spares, 18.2%
+over the 38,000 that the requirements name, as revision B (section Revision
+B, Size).
+
+Targets
+~~~~~~~
+
+Revision B1 must meet these targets, with the updated extraction rules, in
+the four modes at the three corners:
+
+============================================= ==================================
+Target                                        Bound
+============================================= ==================================
+setup slack in ``func`` and ``mbist`` at ss   at least 0.4 ns
+setup and hold slack, every mode and corner   at least 0
+static IR drop, each rail                     at most 3% of the supply
+clock skew, each tree                         at most 0.6 ns
+clock insertion delay, each tree              latest register no later than in
+                                              revision B (within 0.5 ps of
+                                              rounding), and at most 3.5 ns
+idle over full-load power, standard cells     at most 15%
+clock-pin slew at tt                          at most 135 ps, the new flops
+                                              included, with ss and ff reported
+global-routing overflow                       none in the fix's own routing
+detailed routing and antennas                 no violation
+cells                                         revision B's, none added, removed,
+                                              resized or moved
+held layers, pins and outline                 revision B's, and an abstract
+                                              equal to release 1.2's
+barred instances                              none
+stuck-at test coverage, uncollapsed           at least 98%
+============================================= ==================================
+
+Revision B reaches lane 1's latest register at 3.334 ns at ss, over the
+3.3 ns aim that it keeps below the 3.5 ns limit, and sign-off lists the miss
+as pending. A metal-only fix can move no tree cell, so revision B1's
+insertion target is revision B's own figure, and revision B's listing of the
+miss is carried over.
+
+Checking
+~~~~~~~~
+
+Revision B1 is verified as follows. The flow document gives the make targets.
+
+================ ==============================================================
+Check            What must hold
+================ ==============================================================
+RTL and netlists revision B1's bench, with the lane clock assertion in its RTL
+                 runs, the revision's cases against the reference model, and
+                 gate-level simulation of the synthesized and final netlists
+                 (sign-off), with coverage and mutants
+equivalence      the routed netlist, with the unused spares dropped and each
+                 spare flop in use named after the register that it stands
+                 for, equal to the patched RTL with every register paired, and
+                 a copy with lane 2's OR input put back on its tie that must
+                 differ at lane 2's grant ports
+spare cells      every pin of the connection list on its net in the DEF and
+                 the netlist, every other pin of a spare in use on its tie,
+                 the other 420 spares as in revision B, and bad layouts that
+                 must fail
+leaves           the leaf choice on revision B's timing, which must refuse a
+                 farther leaf and a leaf with met4 wiring, and after routing
+                 hold, arrival and clock-pin slew at every sink of the
+                 re-routed leaves
+stuck-at         revision B's checks on the final netlist with the spares in
+                 use counted as ordinary cells, and planted faults on the
+                 cells that drive lane 1's ``xoff_q2`` and lane 2's
+                 ``xoff_none``
+MBIST program    revision B's checks on the final netlist
+sign-off         ``cell_scheduler_revb1`` in four modes at three corners, held
+                 to revision B's routed layout in cells, ports, pin shapes, pin
+                 order, outline, met4, via3, via4 and met5, with revision B's
+                 planted faults and one that undoes lane 0's fix
+================ ==============================================================
+
+Revision B's layout must first equal the release 1.6 layout, which its
+checksums hold, because the fix is made on that exact layout.
