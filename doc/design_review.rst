@@ -374,6 +374,43 @@ the clock tree hook, the floorplan and CI (B1 to B5 below).
      - Not changed. The excess is the test logic of releases 1.4 and 1.5, and the miss is listed in ``signoff/pending`` with its reason.
      - Sign-off's outline check, and the placed count with and without spares in the run record.
 
+Release 1.7
+-----------
+
+The plan of revision B1, the XOFF filter made in metal alone on revision B's
+routed layout with its spare cells, was read against the spare scripts,
+revision B's routed layout and timing, its sign-off configuration and the
+release bench (R1 to R5 below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1. Every script that finds the spares by name, except the spare check, takes a spare in use for a dead one. The proof's spare drop refuses a netlist in which a spare is read, the scan and floorplan checks fail a spare flop on a chain or on ``scan_en``, the clock tree check counts a sink more than the register clock pins, the outline check leaves the cells out, and the pattern generator classes their faults as unused, outside the test coverage.
+     - high
+     - One connection list, ``flow/revb1/connections.tsv``, names every pin that the fix connects and is given to each of those scripts (``--spare-connections``). A spare that it names is an ordinary cell, and every other spare is held to its ties as before. The spare check holds each listed pin to its net and every unlisted pin of a spare in use to its tie.
+     - ``make flow-checks``: ``tests/test_spare_connections.py`` (10 cases: a flop in use on a chain, on ``scan_en`` and on a leaf passes with the list and fails without it, an unused spare flop on a chain still fails) and ``tests/test_check_spares.py`` (29 cases, six bad copies of a fixed layout among them); the generator's own test (59 checks); ``make revb1-spares`` (12 in use, the 48 listed pins on their nets, 420 tied and unread) and ``make revb1-equiv`` (9,649 registers paired).
+   * - R2. Routing the changed nets again with the flow's layers can change met4 and via3, and a changed net that revision B routed on met4 cannot be routed again without changing them. Nothing compared the fixed layout's held layers with revision B's.
+     - high
+     - The fix step stops on a changed net with met4 or via3 wiring. The 28 changed nets are routed on met1 to met3 with every other net held as special wiring, and only their wiring is spliced into the patched DEF, every other net held to revision B's DEF text. Sign-off's frozen table holds the base layers, ports, pins, pin order, outline and met4, via3, via4 and met5 to revision B's DEF.
+     - The splice report of ``make revb1-final`` (li1, mcon, met1, via, met2, via2 and met3 changed, met4, via3, via4 and met5 held, 45,408 nets as routed); ``tests/test_splice_routes.py`` in ``make flow-checks`` (five bad DEFs, a changed net on via3 and a held net edited among them); the first sign-off of the fixed layout (frozen check 9 of 9 with no change, 28 nets rerouted, no cell added, removed, resized or moved).
+   * - R3. Hold at the new flop's ``SCE`` and ``SCD`` had no budget. The plan took the nearest clock leaf, but ``SCD`` and the chain successor's ``SCD`` are shift paths from the neighbouring register and ``SCE`` comes from a ``scan_en`` leaf of its own, so a leaf that is late or early against them can leave hold short at ff in the scan modes, where a metal-only fix has no delay cell to add.
+     - medium
+     - The clock leaf and the ``scan_en`` leaf are chosen together by the hold slack that revision B's timing at ff in ``scan_capture`` and ``scan_shift`` predicts at ``D``, ``SCD``, ``SCE`` and the successor's ``SCD``: the nearest pair over 0.1 ns with no met4 or via3 wiring. After routing, every sink of the re-routed leaves and the new flops' own pins are timed.
+     - ``make revb1-leaf-choice`` (worst predicted hold +0.200 to +0.343 ns over the four lanes); ``make revb1-leaf-choice-bad`` (lane 0's clock on leaf 97, 77 um away, fails as a farther pair; lane 1's ``scan_en`` on ``net9949``, a ``scan_en`` tree net with met4 wiring that feeds no ``SCE`` pin, fails as no candidate, so the met4 rule itself is not yet fed a bad leaf); ``make revb1-leaves`` (the new flops' hold at ff: ``D`` +0.319 ns, ``SCD`` +0.377 ns, ``SCE`` +1.096 ns at the least).
+   * - R4. Revision B already misses the 3.3 ns insertion aim: lane 1's latest register is reached at 3.334 ns at ss, and the miss is listed. A 3.3 ns target for revision B1 fails on a miss that no metal-only fix can mend, while the 3.5 ns limit alone lets the new sinks and the re-routed leaves take the margin unseen.
+     - medium
+     - Revision B1 holds every tree's latest register to revision B's figure, within 0.5 ps of rounding, and to 3.5 ns. Revision B's listing of the miss is carried over. The new flops take leaves beside them, and the changed nets keep two spacings from their neighbours in the routing session.
+     - ``make revb1-leaves`` at ss: the latest register of each tree is unchanged at 1 ps. Lane 1's moved from 3.3336 to 3.3340 ns and lane 2's from 3.1075 to 3.1079 ns, 0.4 ps each, which the check accepts within its 0.5 ps of rounding. Neither register is on a re-routed leaf, so the change is the coupling of the re-routed nets onto the held clock nets, lane 1's spine nets among them. Lane 0's leaf 100, with a 71 um stub to its new flop, reaches its sinks about 36 ps later at ss and its slew rose from 84 to 110 ps at tt. Every one of the 182 sinks of the 8 re-routed leaves meets hold, and every clock pin among them 135 ps at tt (the new flops 64 to 110 ps).
+   * - R5. The lane clock assertion could not live in the release bench. It reads the clock gates' enables by their RTL names, which the netlists lack, and sign-off builds the design's bench on the synthesized and final netlists too, where a bench may not bind into the design.
+     - medium
+     - ``tb/lane_clock_bind.sv`` is compiled with the RTL runs alone: ``make revb1-bench`` binds it into every run, and revision B1's sign-off configuration takes the same runs with it as an extra bench on the RTL, for coverage and mutants. In the mutants' runs the design is flattened and the assertion finds no lane to bind into.
+     - ``make revb1-bench`` (twelve runs with the assertion, and revision B1's cases against the reference model); ``make revb1-bench-bad`` (the assertion fires on a copy whose gates close in phase 1, and the MBIST database's RTL under revision B1's rule grants in the cases ``low in phase 1 alone`` and ``high in phase 0 alone``).
+
 Checked and found sound
 -----------------------
 
