@@ -9,7 +9,7 @@ the block does at its ports is in the interface document.
 Databases
 ---------
 
-The block has five routed databases with the same outline, pins and SRAM
+The block has six routed databases with the same outline, pins and SRAM
 places. The frozen database is the layout that closed the design, on the
 kit as it stood. The ECO database is the frozen one brought onto the updated
 kit (barred cells replaced and the timing repaired under the higher met1 to
@@ -21,7 +21,9 @@ of release 1.5 added by a second functional ECO (specification, Memory
 built-in self-test). Revision B is the MBIST database's function laid out
 anew from RTL on the updated kit, with the three ECOs folded into the new
 layout and spare cells placed for later metal-only fixes (specification,
-Revision B). Every database but the frozen one is on the updated kit.
+Revision B). Revision B1 is revision B with one rule of the grant changed in
+metal alone, with twelve of revision B's spare cells (specification,
+Revision B1). Every database but the frozen one is on the updated kit.
 
 ========== ========================================== =============================================
 Database   Layout                                     Sign-off parasitics
@@ -36,17 +38,20 @@ MBIST      ``build/cell_scheduler_eco_mbist/final/``  ``build/signoff/cell_sched
                                                       the updated rules
 revision B ``build/cell_scheduler_revb/final/``       ``build/signoff/cell_scheduler_revb/``, the
                                                       updated rules
+revision   ``build/cell_scheduler_revb1/final/``      ``build/signoff/cell_scheduler_revb1/``, the
+B1                                                    updated rules
 ========== ========================================== =============================================
 
-Revision B is the database that you take for the chip: its views in the four
+Revision B1 is the database that you take for the chip: its views in the four
 modes, its stuck-at patterns, its MBIST program and its list of spare cells.
-At its boundary it equals the MBIST database. The function, the ports, every
-pin's position, layer and order, the routing layers, the met5 supply pins and
-the outline are the same, and its abstract equals release 1.2's in all but
-the antenna figures. The port budgets, the four modes and their constraint
-files are the same too, and so are the test procedures. The scan patterns
-take the same tester sequence, and the MBIST program has the same entry and
-runs the same 15,400 cycles.
+It is made on revision B, which took the MBIST database's place in release
+1.6. At its boundary revision B equals the MBIST database. The function, the
+ports, every pin's position, layer and order, the routing layers, the met5
+supply pins and the outline are the same, and its abstract equals release
+1.2's in all but the antenna figures. The port budgets, the four modes and
+their constraint files are the same too, and so are the test procedures. The
+scan patterns take the same tester sequence, and the MBIST program has the
+same entry and runs the same 15,400 cycles.
 
 Revision B has its own netlist and layout, so its patterns and its MBIST
 program are its own and replace the MBIST database's. Inside the block the
@@ -55,6 +60,28 @@ carries 432 spare cells, which ``cell_scheduler_spares.txt`` lists with their
 coordinates (section Spare cells). The same 9,641 registers are stitched into
 chains of 1,204 to 1,210 flops, so the longest chain holds 1,210 flops in
 place of the MBIST database's 1,206, and the flush and every load are longer.
+
+Revision B1 differs from revision B at its ports in one rule. A lane is
+granted only when its ``xoff`` bit was low at both rising edges that end
+phases 0 and 1 of the cell time, where revision B looks at the edge that
+ends phase 1 alone, so a single cycle of ``xoff`` low between two XOFF
+periods no longer releases a grant. The interface document gives the cases
+(Cell scheduler interface, section XOFF in revision B1). The ports, the port
+budgets, the schedule, the throughput, the configuration packets, the modes,
+the constraint files and the test procedures are revision B's.
+
+Revision B1 changes revision B's layout in metal alone. Every cell keeps its
+master, place and orientation, and only 28 nets are routed again, so a chip
+whose base layers were made for revision B takes revision B1 with new masks
+for li1, mcon, met1, via, met2, via2 and met3 alone. Besides the base layers,
+met4, via3, via4 and met5 are revision B's, and so are the outline and every
+pin, so revision B1's abstract equals release 1.2's in all but the antenna
+figures, as revision B's does. The fix adds a second XOFF register to each
+lane from a spare flop, which is stitched into its chain after the first.
+Chain 2 gains one flop and chain 3 three, so revision B1 has 9,645 registers
+on its chains, and its patterns and MBIST program are its own and replace
+revision B's. The longest chain keeps its 1,210 flops, so the flush and
+every load are as long as on revision B.
 
 Revision B's sign-off (run ``signoff_revb_1_6``) gives these figures against
 the MBIST database's of release 1.5 (run ``signoff_eco_mbist_1_5``):
@@ -73,13 +100,22 @@ port register farthest from the mean, ss   0.187 ns                 0.214 ns
 workload power, tt                         131.9 mW                 128.7 mW
 ========================================== ======================== ================
 
+Revision B1's timing in the project's own check (``make revb1-timing``,
+with the updated extraction rules) equals revision B's within 1 ps in every
+mode and corner: setup +1.115 ns at ss in ``func`` and ``mbist`` and hold
++0.048 ns at worst (``scan_capture``, ff). The fix moves no cell of the clock
+trees, and each tree's latest register at ss moved by at most 0.4 ps. Its
+sign-off figures are given in the run record of release 1.7.
+
 A database takes the place of the one before it only once its own sign-off
 passes, and ``make handoff`` fails on a database whose sign-off parasitics
-are missing. The MBIST database stays released, and make rebuilds it to its
-checksums. The frozen, ECO, test-point and MBIST databases stay as the
-references of the closure, the kit update, the test points and the
-self-test, and their views are built beside revision B's so that you can
-compare them.
+are missing. Revision B stays released, because revision B1 is made on its
+exact layout: make rebuilds it and holds it to its checksums before the fix
+starts. The MBIST database stays released too, and make rebuilds it to its
+checksums. The frozen, ECO, test-point, MBIST and revision B databases stay
+as the references of the closure, the kit update, the test points, the
+self-test and the fix, and their views are built beside revision B1's so
+that you can compare them.
 
 Outline and pins
 ----------------
@@ -158,6 +194,8 @@ are those of revision B's views, with the MBIST database's for comparison,
 and every view of one database and corner gives the same figures, whatever
 its mode. Revision B's trees are built anew, and its latest ``clk`` register
 is reached 0.156 ns later at the slow corner than in the MBIST database.
+Revision B1 keeps revision B's trees, with a new flop on one leaf of each
+lane's tree, and its views are built from its own sign-off parasitics.
 
 =========== ========== =============== =============== ===============
 Clock pin   Database   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
@@ -184,12 +222,12 @@ Mode             Clocks                       ``scan_en`` ``test_mode`` ``rst_n`
                  ``ref_clk`` as in ``func``
 ================ ============================ =========== ============= ======================
 
-Mode ``mbist`` is the at-speed run of the memory self-test on revision B and
-the MBIST database. The test holds both resets high from before ``test_mode``
-rises to its end, because with ``test_mode`` high they bypass their
-synchronizers. A reset in test mode is applied only with the clock stopped.
-``ref_clk`` is timed at 51.44 ns as in ``func``. In the run through the scan
-chains it may also stay still, as the MBIST program leaves it.
+Mode ``mbist`` is the at-speed run of the memory self-test on revisions B and
+B1 and the MBIST database. The test holds both resets high from before
+``test_mode`` rises to its end, because with ``test_mode`` high they bypass
+their synchronizers. A reset in test mode is applied only with the clock
+stopped. ``ref_clk`` is timed at 51.44 ns as in ``func``. In the run through
+the scan chains it may also stay still, as the MBIST program leaves it.
 
 ``scan_out`` is low whenever ``test_mode`` is low. A pattern is one capture
 edge between two shifts. ``scan_en`` falls within the tester's budget after
@@ -209,17 +247,17 @@ own timing of the test modes, since the views leave it to you.
 Stuck-at patterns
 -----------------
 
-Revision B and the MBIST, test-point and ECO databases each come with their
-stuck-at patterns, which ``make handoff`` writes as
-``cell_scheduler_patterns.txt`` beside each one's views (``make revb-atpg``,
-``make eco-mbist-atpg``, ``make eco-tp-atpg`` and ``make atpg`` make them
-alone). The tester applies them with ``test_mode`` high and one 25 MHz clock
-on both clock pins, as the interface document gives (Cell scheduler
-interface, section Test mode):
+Revisions B1 and B and the MBIST, test-point and ECO databases each come with
+their stuck-at patterns, which ``make handoff`` writes as
+``cell_scheduler_patterns.txt`` beside each one's views (``make revb1-atpg``,
+``make revb-atpg``, ``make eco-mbist-atpg``, ``make eco-tp-atpg`` and ``make
+atpg`` make them alone). The tester applies them with ``test_mode`` high and
+one 25 MHz clock on both clock pins, as the interface document gives (Cell
+scheduler interface, section Test mode):
 
-#. the chain test, a flush of 2,429 shift cycles on revision B (2,421 on the
-   MBIST database, 2,391 on the test-point database, 2,385 on the ECO
-   database) with ``scan_en`` high,
+#. the chain test, a flush of 2,429 shift cycles on revisions B and B1
+   (2,421 on the MBIST database, 2,391 on the test-point database, 2,385 on
+   the ECO database) with ``scan_en`` high,
 #. each pattern in turn: a load of 1,210 shift cycles (the longest chain,
    1,206 on the MBIST database, 1,191 on the test-point database, 1,188 on
    the ECO database) with ``scan_en`` high, during which the previous pattern
@@ -242,6 +280,12 @@ test-point database's set of release 1.4 held 4,890 patterns in 233 ms, and
 the ECO database's set of release 1.3 4,873 patterns in 232 ms. A chain
 shorter than the longest gets its load after padding cycles, and its unload
 is compared in the first cycles only.
+
+Revision B1's set is made for its own netlist by the same rules, and its
+counts are in the summary beside it. The generator takes the 12 spares in
+use, and the four tie cells that hold their flops' ``RESET_B``, as ordinary
+cells, so their faults count in the test coverage, and it classes the faults
+on the other spares as unused.
 
 The file is plain text, one statement a line; a line that starts with ``#`` is
 a comment.
@@ -279,25 +323,25 @@ statement gives are driven low in shift.
 Memory self-test
 ----------------
 
-Revision B, like the MBIST database, tests its eight SRAMs itself. Each lane
-runs March C- over every word of both of its SRAMs with six data backgrounds,
-and sets its done flag 15,362 cycles of ``clk`` after the edge that sets the
-run register (196.6 us at 12.8 ns). A fail flag for each SRAM is set by the
-first read that returns a word other than the one written. The flags hold
-until a core reset. The test destroys the flow state and the SRAM contents,
-so you lower ``test_mode`` and apply a core reset with ``rst_n`` before
-functional use.
+Revision B1, like revision B and the MBIST database, tests its eight SRAMs
+itself. Each lane runs March C- over every word of both of its SRAMs with six
+data backgrounds, and sets its done flag 15,362 cycles of ``clk`` after the
+edge that sets the run register (196.6 us at 12.8 ns). A fail flag for each
+SRAM is set by the first read that returns a word other than the one written.
+The flags hold until a core reset. The test destroys the flow state and the
+SRAM contents, so you lower ``test_mode`` and apply a core reset with
+``rst_n`` before functional use.
 
 Through the scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's test program starts and reads the test through the scan chains
-alone, because the block's event input comes from another block on the
-chip. ``make handoff`` writes the tester's MBIST program as
-``cell_scheduler_mbist_program.txt`` beside the views of revision B and of
-the MBIST database (``make revb-program`` and ``make eco-mbist-program`` make
-them alone). With ``test_mode``, ``rst_n`` and ``ref_rst_n`` held high and
-the functional inputs low, the tester:
+alone, because the block's event input comes from another block on the chip.
+``make handoff`` writes the tester's MBIST program as
+``cell_scheduler_mbist_program.txt`` beside the views of revisions B1 and B
+and of the MBIST database (``make revb1-program``, ``make revb-program`` and
+``make eco-mbist-program`` make them alone). With ``test_mode``, ``rst_n`` and
+``ref_rst_n`` held high and the functional inputs low, the tester:
 
 #. shifts in the load with ``scan_en`` high and the 25 MHz scan clock on
    both clock pins, which sets the run register and puts every other
@@ -326,12 +370,13 @@ MBIST program, run             15,400 at 12.8 ns             197.12 us
 block                                                        263.32 ms
 ============================== ============================= ==========
 
-The figures are revision B's. The stuck-at figures come from the generator's
-summary (section Stuck-at patterns). With the shift period between edge 0
-and the run the program takes 293.96 us in all, the test time that ``make
-revb-program-sim`` prints when it applies the program to the final netlist.
-On the MBIST database the stuck-at patterns take 263.71 ms, the load and the
-unload 1,206 cycles each, and the block 264.00 ms.
+The figures are revision B's. Revision B1's loads and unloads are as long, so
+its MBIST program takes the same time. The stuck-at figures come from the
+generator's summary (section Stuck-at patterns). With the shift period between
+edge 0 and the run the program takes 293.96 us in all, the test time that
+``make revb-program-sim`` prints when it applies the program to the final
+netlist. On the MBIST database the stuck-at patterns take 263.71 ms, the load
+and the unload 1,206 cycles each, and the block 264.00 ms.
 
 The program file is plain text, one statement a line, and a line that
 starts with ``#`` is a comment.
@@ -368,8 +413,9 @@ ports, so an unload bit is the inverse of its flag's value where the chain
 inverts between the register and ``scan_out``. A chain shorter than the
 longest gets its load after padding cycles, and its unload is compared in
 the first cycles only. On revision B chain 0 holds 1,210 flops, chains 2, 4
-and 6 hold 1,205 and the others 1,204. On the MBIST database chain 2 holds
-1,199 and the others 1,206.
+and 6 hold 1,205 and the others 1,204. Revision B1 has one flop more on
+chain 2 (1,206) and three more on chain 3 (1,207). On the MBIST database
+chain 2 holds 1,199 and the others 1,206.
 
 Through the ports
 ~~~~~~~~~~~~~~~~~
@@ -405,12 +451,18 @@ flops are on no scan chain and in no clock tree. How a fix uses a spare is
 given in the specification (Revision B, section Using a spare in a
 metal-only fix).
 
-``make handoff`` copies the list of the spares as routed beside revision B's
-views as ``cell_scheduler_spares.txt``. The spare check (``make revb-spares``)
-writes the list only when it passes on the routed layout, and the hand-off
-fails if the list is missing or older than the layout. The file is plain
-text, with a first line that starts with ``#`` and then one spare a line, its
-fields separated by tabs.
+Revision B1's fix uses 12 of the spares, a flop, ``nor0`` and ``inv0`` in
+each of groups 014, 015, 022 and 030 (specification, Revision B1). In
+revision B1 those flops are scan flops on the chains and on clock leaves of
+their lanes' trees. The other 420 spares stay tied and unread, as in
+revision B, for a later fix.
+
+``make handoff`` copies the list of the spares as routed beside the views of
+revisions B and B1 as ``cell_scheduler_spares.txt``. The spare check (``make
+revb-spares``, ``make revb1-spares``) writes the list only when it passes on
+the routed layout, and the hand-off fails if the list is missing or older than
+the layout. The file is plain text, with a first line that starts with ``#``
+and then one spare a line, its fields separated by tabs.
 
 =============== ==========================================================
 Field           Contents
@@ -428,7 +480,8 @@ pins of the fix the listed pins of a spare in use with their nets
 
 The last two fields are written only when the spare check is given the
 fix's connection list (Cell scheduler flow, section Spares in use by a
-metal-only fix). Revision B's own list has six fields.
+metal-only fix). Revision B's own list has six fields, and revision B1's
+has all eight, with its 12 spares in use marked ``used``.
 
 Note that the coordinates are those of the cell's own origin, not the lower
 left corner that a DEF gives. In ``MX`` the origin is the cell's upper left
@@ -467,10 +520,10 @@ starts on the reference flops, and is bounded to one core period (12.8 ns)
 from the pin to its first flop instead. The raw resets are bounded the same
 way in every mode, and have no hold check. In the scan modes every port takes
 the tester's budget, a fifth of the 40 ns period on each side. The at-speed
-mode ``mbist`` of revision B and the MBIST database keeps the budgets of
-``func``, since the test through the ports uses the event and status ports at
-12.8 ns, and ``scan_out``, which ``test_mode`` opens there, keeps 8.0 ns. The
-constraints of the four modes are ``flow/cell_scheduler.sdc``,
+mode ``mbist`` of revisions B and B1 and the MBIST database keeps the budgets
+of ``func``, since the test through the ports uses the event and status ports
+at 12.8 ns, and ``scan_out``, which ``test_mode`` opens there, keeps 8.0 ns.
+The constraints of the four modes are ``flow/cell_scheduler.sdc``,
 ``flow/cell_scheduler_scan_shift.sdc``,
 ``flow/cell_scheduler_scan_capture.sdc`` and
 ``flow/cell_scheduler_mbist.sdc``.
@@ -478,7 +531,7 @@ constraints of the four modes are ``flow/cell_scheduler.sdc``,
 Hand-off views
 --------------
 
-You build the views of the five databases with::
+You build the views of the six databases with::
 
    make handoff
 
@@ -487,18 +540,20 @@ parasitics, builds the views of the frozen database into
 ``build/cell_scheduler/handoff/``, those of the ECO database into
 ``build/cell_scheduler_eco/handoff/``, those of the test-point database into
 ``build/cell_scheduler_eco_tp/handoff/``, those of the MBIST database into
-``build/cell_scheduler_eco_mbist/handoff/`` and those of revision B into
-``build/cell_scheduler_revb/handoff/``. It checks each folder and ends with a
+``build/cell_scheduler_eco_mbist/handoff/``, those of revision B into
+``build/cell_scheduler_revb/handoff/`` and those of revision B1 into
+``build/cell_scheduler_revb1/handoff/``. It checks each folder and ends with a
 line that counts the steps that passed. It runs no stage of the flow. A
 database whose final files are missing, or whose parasitics are missing or
 older than its layout, fails with that file named, so you sign a database off
-before you build its views. ``make handoff-revb`` (or ``handoff-eco_mbist``,
-``handoff-eco_tp``, ``handoff-eco`` or ``handoff-frozen``) builds one of them,
-as does ``make handoff-views HANDOFF_DATABASE=revb``. ``make
-handoff-patterns`` copies the pattern files, the MBIST programs and revision
-B's spare list alone. It fails with the file named if one is missing or was
-made for another netlist than the database's, or if the spare list is older
-than the layout. None of the views is committed.
+before you build its views. ``make handoff-revb1`` (or ``handoff-revb``,
+``handoff-eco_mbist``, ``handoff-eco_tp``, ``handoff-eco`` or
+``handoff-frozen``) builds one of them, as does ``make handoff-views
+HANDOFF_DATABASE=revb1``. ``make handoff-patterns`` copies the pattern files,
+the MBIST programs and the spare lists of revisions B and B1 alone. It fails
+with the file named if one is missing or was made for another netlist than the
+database's, or if the spare list is older than the layout. None of the views
+is committed.
 
 ==================================== ==========================================
 File                                 Contents
@@ -510,15 +565,16 @@ File                                 Contents
 ``cell_scheduler_scan_shift_``       timing view of one corner, mode
 ``CORNER.lib``                       ``scan_shift`` with ``scan_en`` timed
 ``cell_scheduler_mbist_CORNER.lib``  timing view of one corner, mode
-                                     ``mbist`` (revision B and the MBIST
-                                     database)
+                                     ``mbist`` (revisions B and B1 and the
+                                     MBIST database)
 ``cell_scheduler.v``                 final netlist
 ``cell_scheduler_CORNER.spef``       sign-off's parasitics of one corner
 ``cell_scheduler.sdc``               constraints of mode ``func``
 ``cell_scheduler_scan_shift.sdc``    constraints of mode ``scan_shift``
 ``cell_scheduler_scan_capture.sdc``  constraints of mode ``scan_capture``
 ``cell_scheduler_mbist.sdc``         constraints of mode ``mbist``
-                                     (revision B and the MBIST database)
+                                     (revisions B and B1 and the MBIST
+                                     database)
 ``cell_scheduler.pins``              edge, order, layer and position of every
                                      pin
 ``timing.rpt``                       the five worst setup and hold endpoints
@@ -531,13 +587,21 @@ File                                 Contents
                                      frozen one)
 ``cell_scheduler_patterns.json``     their generator's summary: counts per
                                      class and unit, pattern count, run time
-``cell_scheduler_mbist_program.txt`` the tester's MBIST program (revision B
-                                     and the MBIST database)
-``cell_scheduler_spares.txt``        the spare cells as routed (revision B
-                                     only)
+``cell_scheduler_mbist_program.txt`` the tester's MBIST program (revisions B
+                                     and B1 and the MBIST database)
+``cell_scheduler_spares.txt``        the spare cells as routed (revisions B
+                                     and B1), with the spares in use marked
+                                     on revision B1
 ==================================== ==========================================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+
+For revision B1, the database that you take, the folder holds every file of
+the table: the GDS, the abstract, which equals release 1.2's, the pin order,
+the netlist, the parasitics of each corner, the constraints and Liberty views
+of each mode and corner, the stuck-at patterns with their summary, the MBIST
+program and the spare list. The views are written from revision B1's own
+netlist and parasitics, and none of them is copied from revision B.
 
 The abstract closes li1 to met4 over the whole block and leaves met5 open
 except for the supply straps, which are its ``VDD`` and ``VSS`` pins. The GDS
@@ -592,11 +656,11 @@ gates check their data and scan inputs without a condition on the scan
 enable, so the register paths of capture are those of shift. The block's own
 capture constraints add the pin skew, which the view leaves to you.
 
-Revision B and the MBIST database add the ``mbist`` views, which model the
-memory self-test's at-speed run. They are written as the ``func`` views are,
-from the ``mbist`` constraints, which hold ``test_mode`` high and ``scan_en``
-low. In them ``scan_en`` and ``test_mode`` have no arcs and every other port
-keeps the arcs that the mode times:
+Revisions B and B1 and the MBIST database add the ``mbist`` views, which model
+the memory self-test's at-speed run. They are written as the ``func`` views
+are, from the ``mbist`` constraints, which hold ``test_mode`` high and
+``scan_en`` low. In them ``scan_en`` and ``test_mode`` have no arcs and every
+other port keeps the arcs that the mode times:
 
 * the functional ports have the budgets of ``func``,
 * ``scan_out`` has clock arcs with its 8.0 ns budget, since ``test_mode``
@@ -644,16 +708,18 @@ Reports
 ``timing.rpt`` is the worst-path table of the run records, on the same
 parasitics as the views and with each mode's case values, so its ``func``
 figures equal sign-off's. It covers ``func`` and the scan modes. The mode
-``mbist`` is timed by sign-off and by ``make revb-timing`` on revision B and
-``make eco-mbist-timing`` on the MBIST database, whose summaries are
+``mbist`` is timed by sign-off and by ``make revb1-timing`` on revision B1,
+``make revb-timing`` on revision B and ``make eco-mbist-timing`` on the MBIST
+database, whose summaries are ``build/cell_scheduler_revb1/final/timing.rpt``,
 ``build/cell_scheduler_revb/final/timing.rpt`` and
 ``build/cell_scheduler_eco_mbist/final/timing.rpt``. ``power.rpt`` gives the
-standard cells' internal, switching and leakage power and the SRAMs' for the bench's saturated workload
-and for 100 us of idle lanes, at the slow and typical corners. Its SRAM figures
-are those of their typical Liberty view alone, without the 5 mW for each SRAM
-that sign-off adds. The report takes the simulations of the project's own
-idle-power check where that check has run on the same netlist since it was
-written, and simulates both runs itself otherwise.
+standard cells' internal, switching and leakage power and the SRAMs' for the
+bench's saturated workload and for 100 us of idle lanes, at the slow and
+typical corners. Its SRAM figures are those of their typical Liberty view
+alone, without the 5 mW for each SRAM that sign-off adds. The report takes the
+simulations of the project's own idle-power check where that check has run on
+the same netlist since it was written, and simulates both runs itself
+otherwise.
 
 Checks
 ~~~~~~
@@ -676,8 +742,8 @@ The target fails unless the following hold for each database:
   every ``scan_out`` bit and every functional output, a setup check on every
   functional input, a period and an insertion delay on both clock pins, and
   no arc on ``test_mode``,
-* on revision B and the MBIST database, each ``mbist`` view names its
-  library, has the ``func`` view's pins, a setup check on every input but
+* on revisions B and B1 and the MBIST database, each ``mbist`` view names
+  its library, has the ``func`` view's pins, a setup check on every input but
   the clocks, ``scan_en`` and ``test_mode``, a clock arc on every output,
   ``scan_out`` included, a period and an insertion delay on both clock pins,
   and no arc on ``scan_en`` or ``test_mode``,
@@ -687,8 +753,8 @@ The target fails unless the following hold for each database:
   parasitics for exactly the nets that the DEF routes, and was extracted with
   that corner's rules of the database's kit (the kit's own for the frozen
   database, the updated ones for every other),
-* the constraint files of the three modes (four on revision B and the MBIST
-  database) equal the flow's,
+* the constraint files of the three modes (four on revisions B and B1 and the
+  MBIST database) equal the flow's,
 * the timing report reads the same layout and parasitics and has a setup and
   a hold table for every mode and corner, without a fault,
 * the power report reads the same netlist, layout and parasitics, and gives
@@ -706,16 +772,16 @@ abstract comparison to copies of the database's abstract: a pin moved by one
 met4 track, a changed size and a dropped obstruction layer must fail, and
 changed antenna figures alone must pass.
 
-For revision B and each ECO database ``make handoff`` also applies the flush
-and every pattern to the final netlist in gate-level simulation with the kit's
-cell and SRAM models, through the ports and with the tester's cycle, and fails
-on any mismatch of an unmasked bit, on a run that does not finish, or on fewer
-bits compared than the file holds. It then shows that the run fails on a
+For revisions B and B1 and each ECO database ``make handoff`` also applies the
+flush and every pattern to the final netlist in gate-level simulation with the
+kit's cell and SRAM models, through the ports and with the tester's cycle, and
+fails on any mismatch of an unmasked bit, on a run that does not finish, or on
+fewer bits compared than the file holds. It then shows that the run fails on a
 flipped expected bit, a chain one cell out and a flipped flush bit, that
 faults planted one to a netlist copy fail the pattern that detects them (or
 the flush), and that drawn untestable faults prove as the generator classed
-them. For revision B and the MBIST database it also applies the MBIST program
-to the final netlist in the same way and fails unless every done flag reads 1
-and every fail flag 0, and shows that the run fails one cycle short of 15,362,
-with a fail flag expected set, with an SRAM address pin stuck at 0 and on a
-truncated file.
+them. For revisions B and B1 and the MBIST database it also applies the MBIST
+program to the final netlist in the same way and fails unless every done flag
+reads 1 and every fail flag 0, and shows that the run fails one cycle short of
+15,362, with a fail flag expected set, with an SRAM address pin stuck at 0 and
+on a truncated file.
