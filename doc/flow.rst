@@ -639,3 +639,105 @@ early check on its DEF (``revb-early``) and proves the placed netlist
 (``revb-equiv-place``). Routing and sign-off run in ``make signoff``, which
 builds revision B beside the ECO databases and signs it off with
 ``signoff/cell_scheduler_revb.toml``.
+
+Revision B1
+-----------
+
+Revision B1 makes the XOFF filter in metal alone on revision B's routed
+layout (specification, Revision B1). ``flow/revb1.mk`` runs its stages in
+``build/cell_scheduler_revb1/`` at four threads, from revision B's final
+database, and every pin that the fix connects is listed once in
+``flow/revb1/connections.tsv`` (section Spares in use by a metal-only fix).
+
+Stages
+~~~~~~
+
+================= ==============================================================
+Target            What it does
+================= ==============================================================
+``revb1-fix``     ``flow/revb1/fix.tcl`` moves every listed pin to its net on
+                  revision B's final database, takes the wiring off the changed
+                  nets and lists them in ``fix/changed.txt``
+``revb1-route``   ``flow/revb1/route.tcl`` routes the changed nets on met1 to
+                  met3, with every other net held as special wiring of the same
+                  shapes, and fails on an antenna or routing violation left
+``revb1-final``   ``scripts/splice_routes.py`` puts the changed nets' wiring into
+                  the patched DEF and holds every other net to revision B's DEF
+                  text (``final/splice.rpt``), then the database, the netlist
+                  and the merged GDS are written
+================= ==============================================================
+
+The fix stage stops on a changed net that has met4 or via3 wiring in
+revision B, and on any instance whose master, place or orientation would
+change. The routing session starts from the patched DEF, since a session
+from the database crashes at this step. Its global routing takes met4 at no
+capacity, because it must still reach the SRAMs' met4 pins. The changed nets
+keep two spacings from their neighbours, a rule of the session alone that
+the DEF does not carry and that gives way at some pins. Antennas are cured by
+bridges in metal, and ``check_antennas`` judges them before the splice,
+because a diode would be a new cell.
+
+The fix stage first runs ``make revb-frozen-check``, so that the fix is made
+on release 1.6's layout. ``REVB1_UNCHECKED_START=1`` skips that check, for a
+trial on a revision B layout that differs from it.
+
+Checks
+~~~~~~
+
+``make revb1-checks`` runs every check of the fixed layout, each even after
+another fails, and takes a miss listed in ``signoff/pending`` under
+``cell_scheduler_revb1/checks/STEP`` as listed and not failed.
+
+=========================== ====================================================
+Target                      Check
+=========================== ====================================================
+``revb1-leaf-choice``       each new flop's clock and ``scan_en`` leaves are the
+                            nearest pair that revision B's ff timing predicts
+                            at 0.1 ns of hold or more, with no met4 or via3
+``revb1-leaf-choice-bad``   a copy with a farther clock leaf and one with a
+                            met4 ``scan_en`` net, which the choice must refuse
+``revb1-overflow-fix``      the fix's own global routing ends without overflow
+``revb1-timing``,           revision B's timing, clock tree and clock-pin slew
+``revb1-clocks``,           checks on the fixed layout, with the spares in use
+``revb1-slew``              counted as registers
+``revb1-leaves``            hold, arrival and clock-pin slew at every sink of
+                            the re-routed leaves before and after the fix
+                            (``final/leaves.tsv``), the new flops' own pins,
+                            and no tree's latest register later than in
+                            revision B
+``revb1-spares``,           the spare check with the connection list, which
+``revb1-spares-bad-inputs`` writes the hand-off list with the spares in use
+                            marked, and its bad layouts
+``revb1-barred``,           no barred cell, and nothing but the chains reading
+``revb1-observe-check``     the observe registers
+``revb1-equiv``,            the routed netlist proved against the patched RTL,
+``revb1-equiv-bad``         and a copy with lane 2's filter undone that must
+                            differ
+=========================== ====================================================
+
+``make revb1-pictures`` draws the fix's wires over revision B's layout for
+the run record (``runs/layout_revb1_1_7.png``): the XOFF nets in yellow and
+the re-routed clock, ``scan_en`` and tie nets in cyan. ``openroad`` draws
+the layout and the changed nets' wiring in separate sessions over the same
+area, and ImageMagick puts them together.
+
+Sign-off
+~~~~~~~~
+
+``make revb1-signoff`` runs the stages, synthesis of the patched RTL (the
+reference that sign-off compares after a change of function), the checks,
+the patterns and the MBIST program, the sign-off command on
+``signoff/cell_scheduler_revb1.toml`` and the project's scripts with the
+spares in use as ordinary cells. Each runs whatever the others give. The
+scripts leave out the congestion step, since the layout's congestion is
+revision B's and ``revb1-overflow-fix`` judges the fix's own routing.
+
+``make signoff`` runs revision B1 in the background chain of revision B:
+after revision B's sign-off it holds revision B to its checksums and then
+runs ``revb1-signoff``, with the log in
+``build/cell_scheduler_revb1/signoff.log``, printed at the end with revision
+B's. ``make handoff`` builds revision B1's views, patterns, MBIST program
+and spare list (Integration notes, section Hand-off views). CI runs revision
+B1's testbench and its bad inputs (``revb1-bench`` and ``revb1-bench-bad``),
+and ``make flow-checks`` the splice check's own test
+(``tests/test_splice_routes.py``).
