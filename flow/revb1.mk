@@ -136,20 +136,25 @@ $(REVB1_DIR)/choice/timing.done: $(REVB1_DIR)/choice/inputs.sha256
 	touch $@
 
 # The choice's bad inputs: lane 0's clock moved to a farther leaf, and lane
-# 1's scan_en to a leaf with met4 wiring, each of which it must refuse
+# 1's scan_en to a nearby leaf with met4 wiring, each of which it must
+# refuse for its own reason
+REVB1_CHOICE_BAD := farther:s/clknet_leaf_100_clk_spine_lane0_2_net/clknet_leaf_97_clk_spine_lane0_2_net/:nearer \
+                    met4:s/scan_en_tree_0_180_net/net9948/:met4
+
 .PHONY: revb1-leaf-choice-bad
 revb1-leaf-choice-bad: $(REVB1_DIR)/choice/timing.done
 	@mkdir -p $(REVB1_DIR)/choice/bad
-	sed 's/clknet_leaf_100_clk_spine_lane0_2_net/clknet_leaf_97_clk_spine_lane0_2_net/' $(REVB1_CONNECTIONS) \
-	  > $(REVB1_DIR)/choice/bad/farther.tsv
-	sed 's/scan_en_tree_0_180_net/net9949/' $(REVB1_CONNECTIONS) > $(REVB1_DIR)/choice/bad/met4.tsv
-	@for copy in farther met4; do \
+	@for entry in $(REVB1_CHOICE_BAD); do \
+	  copy=$${entry%%:*}; rest=$${entry#*:}; edit=$${rest%:*}; says=$${rest##*:}; \
+	  sed "$$edit" $(REVB1_CONNECTIONS) > $(REVB1_DIR)/choice/bad/$$copy.tsv; \
 	  cmp -s $(REVB1_CONNECTIONS) $(REVB1_DIR)/choice/bad/$$copy.tsv && { echo "revb1: the $$copy copy is unchanged"; exit 1; }; \
 	  if $(PYTHON) scripts/fix_leaves.py choose --connections $(REVB1_DIR)/choice/bad/$$copy.tsv \
 	       --def $(REVB1_START)/final.def --timing scan_capture=$(<D)/scan_capture_ff_n40C_1v95.tsv \
 	       --timing scan_shift=$(<D)/scan_shift_ff_n40C_1v95.tsv > $(REVB1_DIR)/choice/bad/$$copy.log 2>&1; then \
 	    echo "revb1: the leaf choice passed the $$copy copy"; exit 1; fi; \
 	  grep 'FAIL spare' $(REVB1_DIR)/choice/bad/$$copy.log; \
+	  grep -q "FAIL spare.*$$says" $(REVB1_DIR)/choice/bad/$$copy.log \
+	    || { echo "revb1: the $$copy copy failed for another reason than '$$says'"; exit 1; }; \
 	done
 
 # Re-routed leaves
