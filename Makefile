@@ -57,7 +57,9 @@ include flow/eco_mbist.mk
 include atpg/mbist.mk
 include flow/revb.mk
 include flow/revb1.mk
+include flow/revb1_equiv.mk
 include atpg/revb.mk
+include atpg/revb1.mk
 
 .DEFAULT_GOAL := all
 
