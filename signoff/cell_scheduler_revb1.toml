@@ -138,7 +138,7 @@ reason = "lock-up latch between the reference head and the core part of a scan c
 
 # Power is taken over the workload's saturated window, which the run prints
 [power]
-workload = "test=workload"
+workload = "test=workload,revision=b1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
