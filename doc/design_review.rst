@@ -401,7 +401,7 @@ release bench (R1 to R5 below).
    * - R3. Hold at the new flop's ``SCE`` and ``SCD`` had no budget. The plan took the nearest clock leaf, but ``SCD`` and the chain successor's ``SCD`` are shift paths from the neighbouring register and ``SCE`` comes from a ``scan_en`` leaf of its own, so a leaf that is late or early against them can leave hold short at ff in the scan modes, where a metal-only fix has no delay cell to add.
      - medium
      - The clock leaf and the ``scan_en`` leaf are chosen together by the hold slack that revision B's timing at ff in ``scan_capture`` and ``scan_shift`` predicts at ``D``, ``SCD``, ``SCE`` and the successor's ``SCD``: the nearest pair over 0.1 ns with no met4 or via3 wiring. After routing, every sink of the re-routed leaves and the new flops' own pins are timed.
-     - ``make revb1-leaf-choice`` (worst predicted hold +0.200 to +0.343 ns over the four lanes); ``make revb1-leaf-choice-bad`` (lane 0's clock on leaf 97, 77 um away, fails as a farther pair; lane 1's ``scan_en`` on ``net9949``, a ``scan_en`` tree net with met4 wiring that feeds no ``SCE`` pin, fails as no candidate, so the met4 rule itself is not yet fed a bad leaf); ``make revb1-leaves`` (the new flops' hold at ff: ``D`` +0.319 ns, ``SCD`` +0.377 ns, ``SCE`` +1.096 ns at the least).
+     - ``make revb1-leaf-choice`` (worst predicted hold +0.200 to +0.343 ns over the four lanes); ``make revb1-leaf-choice-bad`` (lane 0's clock on leaf 97, 77 um away, fails as a farther pair; lane 1's ``scan_en`` on ``net9948``, a ``scan_en`` leaf 47 um away with met4 wiring, fails on that wiring; each copy must print its own refusal); ``make revb1-leaves`` (the new flops' hold at ff: ``D`` +0.319 ns, ``SCD`` +0.377 ns, ``SCE`` +1.096 ns at the least).
    * - R4. Revision B already misses the 3.3 ns insertion aim: lane 1's latest register is reached at 3.334 ns at ss, and the miss is listed. A 3.3 ns target for revision B1 fails on a miss that no metal-only fix can mend, while the 3.5 ns limit alone lets the new sinks and the re-routed leaves take the margin unseen.
      - medium
      - Revision B1 holds every tree's latest register to revision B's figure, within 0.5 ps of rounding, and to 3.5 ns. Revision B's listing of the miss is carried over. The new flops take leaves beside them, and the changed nets keep two spacings from their neighbours in the routing session.

@@ -64,9 +64,9 @@ Target                        Result
 ``ci-place``                  the flow through global placement, then its checks
 ``equiv``                     the placed netlist proved against the RTL
 ``early``                     sign-off's constraint and tap checks on the placed design
-``signoff``                   the four databases, their sign-offs and the project's scripts
-``handoff``                   the views for the chip's top level, for the four databases, and the
-                              patterns of the three ECO databases
+``signoff``                   the six databases, their sign-offs and the project's scripts
+``handoff``                   the views for the chip's top level, for the six databases, and the
+                              patterns and MBIST programs of the later databases
 ============================= ===================================================================
 
 Each stage folder holds a digest of the stage's inputs (``inputs.sha256``):
