@@ -97,3 +97,22 @@ cell_scheduler_revb,setup_slack_ns,1.04065
 cell_scheduler_revb,synth_cells,31816
 cell_scheduler_revb,timed_endpoints,125329
 cell_scheduler_revb,wire_length_um,4.34606e+06
+cell_scheduler_revb1,bench_arrival_to_grant_max_cycles,28
+cell_scheduler_revb1,bench_cycles,22686
+cell_scheduler_revb1,bench_grant_rate_pct,100
+cell_scheduler_revb1,bench_port_to_tree_max_cycles,25
+cell_scheduler_revb1,bench_window_end_ns,289741
+cell_scheduler_revb1,bench_window_start_ns,43980.8
+cell_scheduler_revb1,cell_area_um2,582472
+cell_scheduler_revb1,core_area_um2,4.20535e+06
+cell_scheduler_revb1,die_area_um2,4.27858e+06
+cell_scheduler_revb1,excepted_endpoints,9766
+cell_scheduler_revb1,exceptions,24
+cell_scheduler_revb1,hold_slack_ns,0.065828
+cell_scheduler_revb1,max_delays_ns,19.2
+cell_scheduler_revb1,period_ns,12.8
+cell_scheduler_revb1,power_mw,131.943
+cell_scheduler_revb1,setup_slack_ns,1.04065
+cell_scheduler_revb1,synth_cells,31721
+cell_scheduler_revb1,timed_endpoints,125365
+cell_scheduler_revb1,wire_length_um,4.34953e+06
