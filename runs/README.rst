@@ -6,8 +6,8 @@ worst over the modes and corners that the run timed, and overflow is global
 routing's last figure ahead of detailed routing; a dash means the run did not
 reach or measure it. ``signoff.csv`` holds the figures of the last recorded
 sign-off of each configuration (``cell_scheduler``, ``cell_scheduler_eco``,
-``cell_scheduler_eco_tp``, ``cell_scheduler_eco_mbist`` and
-``cell_scheduler_revb``), against which
+``cell_scheduler_eco_tp``, ``cell_scheduler_eco_mbist``,
+``cell_scheduler_revb`` and ``cell_scheduler_revb1``), against which
 sign-off's record check compares.
 
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
@@ -94,8 +94,14 @@ sign-off 1.5,         sign-off on    +0.412    0        +0.156   344        0   
 MBIST database        updated kit
                       (PASS)
 revision B trials,    final route,   +1.023 to \-       -0.164   0 to 19    0       \-           ``release_1_6``
-1.6                   timing         +1.609             to +0.069
+1.6                   timing         +1.609             to
+                                                        +0.069
 sign-off 1.6,         sign-off on    +1.041    0        +0.066   0          0       582,472      ``release_1_6``
 revision B            updated kit
+                      (PASS)
+revision B1 fix, 1.7  held-mask      +1.115    0        +0.048   0 (fix's   0       \-           ``release_1_7``
+                      route, timing                              own)
+sign-off 1.7,         sign-off on    +1.041    0        +0.066   \-         0       582,472      ``release_1_7``
+revision B1           updated kit
                       (PASS)
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
