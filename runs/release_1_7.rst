@@ -148,7 +148,11 @@ re-routed nets onto spine nets that they pass, and inside the check's 0.5 ps
 rounding allowance. The fix stays off lane 1's latest branch (leaf 13, under
 ``clkbuf_1_0_0``; lane 1's fix is under ``clkbuf_1_1_0``). The clock-tree
 check counts 2,209 sinks a lane, the new flops among them, and carries
-revision B's row: lane 1 at 3.334 ns against the 3.3 ns kept.
+revision B's row: lane 1 at 3.334 ns against the 3.3 ns kept. On sign-off's
+parasitics the same register arrives at 3.3499 ns against revision B's
+3.3495 ns (``flow/revb1/register_timing.tcl`` on both databases), which the
+clock-tree check of ``make revb1-signoff-scripts`` prints as 3.351 ns
+against release 1.6's 3.350 ns, with lane 1's skew at 0.273 ns as before.
 
 ``make revb1-timing`` on the updated rules: setup +1.115 ns at ss in
 ``func`` and ``mbist``, hold +0.048 ns (``scan_capture``, ff), no slew,
@@ -210,6 +214,7 @@ hold slack, worst (scan_capture, ff)             +0.066 ns            +0.066 ns
 hold slack, func, ff                             \-                   +0.132 ns
 clock-pin slew at tt, worst                      102.2 ps             109.7 ps (spare_015_flop)
 latest clock register, ss (project's extraction) 3.3336 ns            3.3340 ns (listed)
+latest clock register, ss (sign-off parasitics)  3.3495 ns            3.3499 ns (listed)
 clock pins in the trees                          9,658                9,662
 static IR drop                                   0.079%               0.079%
 power on the workload, tt                        131.9 mW             131.9 mW
