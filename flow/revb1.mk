@@ -63,23 +63,28 @@ $(REVB1_DIR)/route/routed.def: $(REVB1_DIR)/route/inputs.sha256
 
 # Final database
 # The routes spliced into the patched DEF, the database read from it, and
-# the GDS merged as the flow's final stage merges it. The netlist is written
-# from the fix's database, in revision B's order, and must hold the same
-# lines as the final database's.
+# the GDS merged as the flow's final stage merges it. An unchanged DEF keeps
+# its time, so that sign-off's parasitics stay newer than the layout. The
+# netlist is written from the fix's database, in revision B's order, and must
+# hold the same lines as the final database's.
 revb1-final: $(REVB1_DIR)/final/final.gds
 
 $(REVB1_DIR)/final/inputs.sha256: $(REVB1_DIR)/route/routed.def FORCE
 	$(call digest,$(REVB1_DIR)/fix/fix.def $< $(REVB1_START)/final.def scripts/splice_routes.py \
-	  scripts/def_to_db.tcl flow/write_netlist.tcl,$(REVB1_HELD_LAYERS))
+	  flow/revb1/database.tcl flow/write_netlist.tcl,$(REVB1_HELD_LAYERS))
 
 $(REVB1_DIR)/final/final.gds: $(REVB1_DIR)/final/inputs.sha256
-	rm -f $@ $(@D)/final.def $(@D)/final.odb $(@D)/final.v
+	rm -f $@ $(@D)/final.odb $(@D)/final.v
 	$(PYTHON) scripts/splice_routes.py --start $(REVB1_START)/final.def --patched $(REVB1_DIR)/fix/fix.def \
 	  --routed $(REVB1_DIR)/route/routed.def --changed $(REVB1_DIR)/fix/changed.txt \
-	  --held-layers $(REVB1_HELD_LAYERS) --output $(@D)/final.def --report $(@D)/splice.rpt
+	  --held-layers $(REVB1_HELD_LAYERS) --output $(@D)/final.def.new --report $(@D)/splice.rpt
+	@if cmp -s $(@D)/final.def.new $(@D)/final.def; then \
+	  rm $(@D)/final.def.new; echo "revb1: the spliced DEF is unchanged, and keeps its time"; \
+	else mv $(@D)/final.def.new $(@D)/final.def; fi
 	LEF_FILES="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(REVB_VIEWS_LEF)" \
-	DEF_FILE=$(@D)/final.def DB_FILE=$(@D)/final.odb $(LAYOUT_SHELL) scripts/def_to_db.tcl > $(@D)/database.log 2>&1 \
+	DEF_FILE=$(@D)/final.def DB_FILE=$(@D)/final.odb $(LAYOUT_SHELL) flow/revb1/database.tcl > $(@D)/database.log 2>&1 \
 	  || { tail -20 $(@D)/database.log; exit 1; }
+	grep '^database:' $(@D)/database.log
 	DB_FILE=$(REVB1_DIR)/fix/fix.odb NETLIST_FILE=$(@D)/final.v $(LAYOUT_SHELL) flow/write_netlist.tcl \
 	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 	DB_FILE=$(@D)/final.odb NETLIST_FILE=$(@D)/database.v $(LAYOUT_SHELL) flow/write_netlist.tcl \
