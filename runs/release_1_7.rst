@@ -203,6 +203,20 @@ The sixth planted fault moves lane 0's ``spare_015_nor0/B`` from
 XOFF run fails from every start, at the bench's check of the case's expected
 grant.
 
+Hand-off
+--------
+
+``make handoff-revb1`` builds revision B1's views. Its first run in the
+working checkout passed the view check (130 signal pins, the DEF's 45,248
+routed nets in each SPEF, Liberty of three modes at three corners, worst
+setup +1.041 ns and hold +0.066 ns, idle power 13.4% at ss) but failed the
+abstract comparison on 2,080 lines: read from the spliced DEF, which lists
+``VDD`` and ``VSS`` first, the database had put the supply terminals ahead
+of the signal pins, and the abstract writes its pins in that order.
+``flow/revb1/database.tcl`` now recreates them after the signal terminals,
+as revision B's database has them, and the abstract equals revision B's and
+passes the comparison with release 1.2's. The hand-off from a clean checkout follows the sign-off below.
+
 Before and after
 ----------------
 
