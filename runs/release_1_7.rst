@@ -215,7 +215,24 @@ abstract comparison on 2,080 lines: read from the spliced DEF, which lists
 of the signal pins, and the abstract writes its pins in that order.
 ``flow/revb1/database.tcl`` now recreates them after the signal terminals,
 as revision B's database has them, and the abstract equals revision B's and
-passes the comparison with release 1.2's. The hand-off from a clean checkout follows the sign-off below.
+passes the comparison with release 1.2's.
+
+``make signoff`` from a clean checkout of ``d339185`` exited with 0 in 169
+min 19 s (build ``/var/cache`` folder of its own, empty at the start)::
+
+   SIGNOFF PASS cell_scheduler: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS cell_scheduler_eco: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS cell_scheduler_eco_tp: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS cell_scheduler_eco_mbist: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS cell_scheduler_revb: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS cell_scheduler_revb1: 31 passed; not applicable: lock, rebuilt, levels
+
+It rebuilt the frozen, kit-update ECO, test-point and MBIST databases and
+revision B to their checksums, and revision B1's final DEF
+(``a15de4814a32``) and netlist (``fc3291f2694f``), its patterns and its
+MBIST program byte for byte as in the working checkout. revb1-checks passed
+12 steps with one listed miss (the clock row), and revision B1's own
+scripts 5 with the outline row listed.
 
 Before and after
 ----------------
