@@ -218,7 +218,7 @@ as revision B's database has them, and the abstract equals revision B's and
 passes the comparison with release 1.2's.
 
 ``make signoff`` from a clean checkout of ``d339185`` exited with 0 in 169
-min 19 s (build ``/var/cache`` folder of its own, empty at the start)::
+min 19 s, in a build folder of its own that was empty at the start::
 
    SIGNOFF PASS cell_scheduler: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS cell_scheduler_eco: 31 passed; not applicable: lock, rebuilt, levels
