@@ -234,6 +234,19 @@ MBIST program byte for byte as in the working checkout. revb1-checks passed
 12 steps with one listed miss (the clock row), and revision B1's own
 scripts 5 with the outline row listed.
 
+The same checkout was then moved to ``6310af5``, which holds the database
+step above; ``make revb1-final`` ran it again (the spliced DEF unchanged,
+its time kept) and ``make handoff`` exited with 0 in 53 min 1 s::
+
+   check_handoff: PASS
+   compare_abstract: PASS: size, pins, pin shapes and obstructions equal the released abstract
+   33 passed, 0 listed as misses, 0 failed
+
+for the six databases' views, revision B1's among them, every database's
+patterns in gate-level simulation with their bad inputs, planted faults and
+proofs, and the MBIST programs of the MBIST database and revisions B and
+B1.
+
 Before and after
 ----------------
 
