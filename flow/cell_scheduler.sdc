@@ -92,7 +92,7 @@ set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
 # Reference toggle
 # The toggle is the only signal from ref_clk to clk, and enters a two-flop
 # synchronizer. Bound it to half a core period, which keeps the latency of now
-# at three to four core cycles, and take it off hold. In the flow the same
+# at two to three core cycles, and take it off hold. In the flow the same
 # bound covers the lock-up latch at the head of the reference chain.
 set_max_delay 6.4 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
