@@ -325,7 +325,9 @@ signoff-scripts: $(SCRIPTS_LAYOUT)/final.gds
 
 # A layout with spares names them in SCAN_SPARES, and a metal-only fix on it
 # its connection list in SPARE_CONNECTIONS, whose spares count as ordinary
-# cells
+# cells. SCRIPTS_DESIGN is the database's design description: the four-state
+# check simulates its RTL and the power check runs its bench's workload.
+SCRIPTS_DESIGN ?= $(CURDIR)/design.json
 SCAN_SPARES ?=
 SPARE_CONNECTIONS ?=
 SCRIPTS_IN_USE = $(if $(SPARE_CONNECTIONS),--spare-connections $(SPARE_CONNECTIONS))
@@ -334,7 +336,7 @@ signoff-scan:
 	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') $(SCRIPTS_IN_USE)
 
 signoff-unknowns:
-	$(PYTHON) scripts/check_unknown_outputs.py --build-dir $(SCRIPTS_DIR)/unknowns
+	$(PYTHON) scripts/check_unknown_outputs.py --design $(SCRIPTS_DESIGN) --build-dir $(SCRIPTS_DIR)/unknowns
 
 signoff-clocks:
 	$(PYTHON) scripts/check_clock_trees.py --def $(SCRIPTS_LAYOUT)/final.def $(SCRIPTS_SPEF) \
@@ -348,7 +350,7 @@ signoff-outline:
 # Idle power is judged at the slow corner and reported at the other two
 signoff-power:
 	$(PYTHON) scripts/check_idle_power.py --netlist $(SCRIPTS_LAYOUT)/final.v --def $(SCRIPTS_LAYOUT)/final.def \
-	  $(SCRIPTS_SPEF) --build-dir $(SCRIPTS_DIR)/power
+	  $(SCRIPTS_SPEF) --design $(SCRIPTS_DESIGN) --build-dir $(SCRIPTS_DIR)/power
 
 # Detailed routing starts from the last global routing pass, which must have
 # no overflow
@@ -393,7 +395,9 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 
 # Each database, its own sign-off's parasitics, the rules that sign-off must
-# have extracted them with, and the simulations that its power report may take
+# have extracted them with, the simulations that its power report may take,
+# and the design description whose bench runs the workload where it takes
+# none: the frozen design's, or the patched RTL's
 HANDOFF_LAYOUT_frozen := $(BUILD_DIR)/final
 HANDOFF_DIR_frozen := $(BUILD_DIR)/handoff
 HANDOFF_PARASITICS_frozen := $(CURDIR)/build/signoff/$(DESIGN_NAME)/parasitics
@@ -411,24 +415,28 @@ HANDOFF_DIR_eco_tp := $(TP_DIR)/handoff
 HANDOFF_PARASITICS_eco_tp := $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco_tp/parasitics
 HANDOFF_RULES_eco_tp := $(KIT_UPDATED_RULES)
 HANDOFF_ACTIVITY_eco_tp :=
+HANDOFF_DESIGN_eco_tp := $(TP_DESIGN)
 
 HANDOFF_LAYOUT_eco_mbist := $(MBL_DIR)/final
 HANDOFF_DIR_eco_mbist := $(MBL_DIR)/handoff
 HANDOFF_PARASITICS_eco_mbist := $(CURDIR)/build/signoff/$(DESIGN_NAME)_eco_mbist/parasitics
 HANDOFF_RULES_eco_mbist := $(KIT_UPDATED_RULES)
 HANDOFF_ACTIVITY_eco_mbist :=
+HANDOFF_DESIGN_eco_mbist := $(MBIST_DESIGN)
 
 HANDOFF_LAYOUT_revb := $(REVB_DIR)/final
 HANDOFF_DIR_revb := $(REVB_DIR)/handoff
 HANDOFF_PARASITICS_revb := $(CURDIR)/build/signoff/$(DESIGN_NAME)_revb/parasitics
 HANDOFF_RULES_revb := $(KIT_UPDATED_RULES)
 HANDOFF_ACTIVITY_revb :=
+HANDOFF_DESIGN_revb := $(MBIST_DESIGN)
 
 HANDOFF_LAYOUT_revb1 := $(REVB1_DIR)/final
 HANDOFF_DIR_revb1 := $(REVB1_DIR)/handoff
 HANDOFF_PARASITICS_revb1 := $(CURDIR)/build/signoff/$(DESIGN_NAME)_revb1/parasitics
 HANDOFF_RULES_revb1 := $(KIT_UPDATED_RULES)
 HANDOFF_ACTIVITY_revb1 :=
+HANDOFF_DESIGN_revb1 := $(REVB1_DESIGN)
 
 # The MBIST database and revisions B and B1 have a fourth mode, mbist, with
 # its constraints and views
@@ -442,6 +450,7 @@ PARASITICS_DIR = $(HANDOFF_PARASITICS_$(HANDOFF_DATABASE))
 HANDOFF_RULES = $(HANDOFF_RULES_$(HANDOFF_DATABASE))
 HANDOFF_ACTIVITY = $(HANDOFF_ACTIVITY_$(HANDOFF_DATABASE))
 HANDOFF_MBIST = $(HANDOFF_MBIST_$(HANDOFF_DATABASE))
+HANDOFF_DESIGN = $(or $(HANDOFF_DESIGN_$(HANDOFF_DATABASE)),$(CURDIR)/design.json)
 
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_STAMP = $(HANDOFF_WORK)/layout.sha256
@@ -658,7 +667,7 @@ $(HANDOFF_DIR)/timing.rpt: $(HANDOFF_SPEF) $(HANDOFF_STAMP) $(SDC_FILE) $(SCAN_S
 $(HANDOFF_DIR)/power.rpt: $(HANDOFF_SPEF) $(HANDOFF_STAMP) $(SDC_FILE) scripts/handoff_power.py \
                           scripts/check_idle_power.py scripts/power.tcl
 	$(PYTHON) scripts/handoff_power.py --netlist $(HANDOFF_LAYOUT)/final.v --def $(HANDOFF_LAYOUT)/final.def \
-	  --spef-dir $(PARASITICS_DIR) $(addprefix --activity-dir ,$(HANDOFF_ACTIVITY)) \
+	  --spef-dir $(PARASITICS_DIR) $(addprefix --activity-dir ,$(HANDOFF_ACTIVITY)) --design $(HANDOFF_DESIGN) \
 	  --corners $(HANDOFF_POWER_CORNERS) --build-dir $(HANDOFF_WORK)/power --report $@ \
 	  > $(HANDOFF_WORK)/power.log 2>&1 || { tail -20 $(HANDOFF_WORK)/power.log; exit 1; }
 	grep -A8 '^handoff_power: power in mW' $(HANDOFF_WORK)/power.log
@@ -745,7 +754,7 @@ CI_STEPS = ci-function cases atpg-checks ci-place floorplan-check early equiv fl
            eco-frozen-check pins-frozen signoff-pins-bad-inputs eco-tp-bench eco-tp-equiv-rtl eco-tp-layout \
            eco-tp-check eco-tp-frozen-check eco-mbist-equiv-rtl eco-mbist-faults eco-mbist-layout eco-mbist-check \
            eco-mbist-frozen-check eco-mbist-observe-check revb-ci-place revb-floorplan-check revb-early \
-           revb-equiv-place revb1-bench revb1-bench-bad
+           revb-equiv-place revb1-bench revb1-bench-bad revb1-unknowns-bad
 
 ci:
 	@$(PYTHON) scripts/run_steps.py --name ci $(CI_STEPS)

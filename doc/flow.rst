@@ -738,6 +738,8 @@ runs ``revb1-signoff``, with the log in
 ``build/cell_scheduler_revb1/signoff.log``, printed at the end with revision
 B's. ``make handoff`` builds revision B1's views, patterns, MBIST program
 and spare list (Integration notes, section Hand-off views). CI runs revision
-B1's testbench and its bad inputs (``revb1-bench`` and ``revb1-bench-bad``),
-and ``make flow-checks`` the splice check's own test
+B1's testbench and its bad inputs (``revb1-bench`` and ``revb1-bench-bad``)
+and the four-state check's bad input on revision B1's RTL
+(``revb1-unknowns-bad``, which ``revb1-checks`` runs too), and ``make
+flow-checks`` the splice check's own test
 (``tests/test_splice_routes.py``).

@@ -83,15 +83,18 @@ Unknown outputs
 ---------------
 
 ``tests/unknown_outputs_tb.sv`` runs the RTL with the kit's SRAM model in four
-states. Both resets are asserted from the start, with the data inputs
-unknown for the first four cycles. The reference reset is released after
-eight cycles and the core reset two cycles later. From then on,
-the testbench checks every output at each edge of ``clk`` and at each rising
-edge of ``ref_clk``, while it writes parameters, sends arrivals to every lane,
-reads state, counters and ``RTC_INC``, sends an unknown opcode, a stray data
-word and an access out of range, holds back the status output and raises
-``xoff`` on two lanes. A run with too little traffic (fewer than 60 event
-words, 10 status words or one grant on each lane) fails.
+states. The RTL is the one that the database's design description names
+(``--design``): the frozen design's for the frozen and kit-update ECO
+databases, and the patched copy that make builds for the test-point and MBIST
+databases and revisions B and B1. ``test_mode`` stays low. Both resets are
+asserted from the start, with the data inputs unknown for the first four
+cycles. The reference reset is released after eight cycles and the core reset
+two cycles later. From then on, the testbench checks every output at each edge
+of ``clk`` and at each rising edge of ``ref_clk``, while it writes parameters,
+sends arrivals to every lane, reads state, counters and ``RTC_INC``, sends an
+unknown opcode, a stray data word and an access out of range, holds back the
+status output and raises ``xoff`` on two lanes. A run with too little traffic
+(fewer than 60 event words, 10 status words or one grant on each lane) fails.
 
 Note that the RTL's ``if`` statements take an unknown condition as false, so
 an unknown ``sts_ready`` stalls the status output without showing at a port.
@@ -127,15 +130,16 @@ cells) must lie within 5% of the 38,000 that the requirements plan for.
 Idle power
 ----------
 
-The final netlist runs the bench's workload (``+test=workload``) twice, once
-to find its saturated window and once to record activity from the window's
-start to the end of the run, which is 0.6 us past the window. The idle
-testbench ``tests/idle_power_tb.sv`` configures four flows on each lane,
-sends each three arrivals, and leaves every lane empty from 20 us, with the
-reference running, for a window of 100 us in which no grant may appear. The
-simulator records the activity of nets, which ``scripts/pin_activity.py``
-hands to every pin of the net. Both runs are four-state, and any error of the
-bench fails the check, ``scan_out`` included.
+The final netlist runs the bench's workload (``+test=workload``, with the
+settings that the database's design description adds to it, such as revision
+B1's ``+revision=b1``) twice, once to find its saturated window and once to
+record activity from the window's start to the end of the run, which is 0.6 us
+past the window. The idle testbench ``tests/idle_power_tb.sv`` configures four
+flows on each lane, sends each three arrivals, and leaves every lane empty
+from 20 us, with the reference running, for a window of 100 us in which no
+grant may appear. The simulator records the activity of nets, which
+``scripts/pin_activity.py`` hands to every pin of the net. Both runs are
+four-state, and any error of the bench fails the check, ``scan_out`` included.
 
 OpenROAD then reports the power of both runs at each of the three corners,
 with that corner's Liberty and extracted parasitics and the same activity.
@@ -187,7 +191,10 @@ scan chains  two copies of the final netlist, made by the test: chain 3's
              ``scan_out[2]``'s gate takes ``scan_en`` in place of
              ``test_mode``, and a flop of chain 1 and one of chain 5 swap
              their scan inputs
-unknowns     ``+x_input=xoff`` leaves ``xoff`` unknown after the reset
+unknowns     ``+x_input=xoff`` leaves ``xoff`` unknown after the reset; and
+             ``make revb1-unknowns-bad`` (``tests/test_revb1_unknowns.py``)
+             gives the check the design description of a copy of revision
+             B1's RTL whose ``xoff_q2`` is never loaded
 clock trees  ``tests/cases/bad_clocks.sdc``, with a late cell derate of 1.6
              and a clock path slew limit of 0.05 ns, at the slow corner
 outline      ``tests/cases/bad_outline.mk``, a square core a third larger than

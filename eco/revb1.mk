@@ -14,7 +14,7 @@ REVB1_XOFF_RUN := "+test=xoff +seed=7" "+test=xoff_filter +seed=7"
 # Lane clock assertion, bound into the lanes of the RTL alone
 REVB1_BIND := tb/lane_clock_bind.sv
 
-.PHONY: revb1-rtl revb1-bench revb1-bench-bad
+.PHONY: revb1-rtl revb1-bench revb1-bench-bad revb1-unknowns-bad
 revb1-bench revb1-bench-bad: THREADS := 4
 
 # Patched RTL
@@ -57,3 +57,9 @@ revb1-bench: $(REVB1_DESIGN)
 revb1-bench-bad: $(REVB1_DESIGN) $(MBIST_DESIGN)
 	$(PYTHON) tests/test_revb1_bench.py --design $(REVB1_DESIGN) --unfiltered-design $(MBIST_DESIGN) \
 	  --bind $(REVB1_BIND) --build-dir $(REVB1_BENCH_DIR)/bad
+
+# The four-state check's bad input: a copy of revision B1's RTL whose second
+# XOFF register is never loaded, so that it reaches grant_valid unknown after
+# the reset. The check, given the copy's design description, must fail.
+revb1-unknowns-bad: $(REVB1_DESIGN)
+	$(PYTHON) tests/test_revb1_unknowns.py --design $< --build-dir $(REVB1_DIR)/unknowns_bad

@@ -295,7 +295,7 @@ eco-mbist-signoff-scripts: kit-update
 	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(ECO_SCRIPT_STEPS)" \
 	  SCRIPTS_KEY=$(DESIGN_NAME)_eco_mbist/scripts SCRIPTS_LAYOUT=$(MBL_DIR)/final \
 	  SCRIPTS_DIR=$(MBL_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco_mbist \
-	  RC_RULES_DIR=$(KIT_UPDATED_RULES) ROUTE_LOG=$(MBL_DIR)/final/route.log
+	  RC_RULES_DIR=$(KIT_UPDATED_RULES) ROUTE_LOG=$(MBL_DIR)/final/route.log SCRIPTS_DESIGN=$(MBIST_DESIGN)
 
 # Pictures for the run record: the layout, drawn as make picture draws the
 # frozen one, and the congestion of the stage's first global routing

@@ -269,7 +269,7 @@ eco-tp-signoff-scripts: kit-update
 	@$(MAKE) --no-print-directory signoff-scripts SCRIPT_STEPS="$(ECO_SCRIPT_STEPS)" \
 	  SCRIPTS_KEY=$(DESIGN_NAME)_eco_tp/scripts SCRIPTS_LAYOUT=$(TP_DIR)/final SCRIPTS_DIR=$(TP_DIR)/signoff_scripts \
 	  SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_eco_tp RC_RULES_DIR=$(KIT_UPDATED_RULES) \
-	  ROUTE_LOG=$(TP_DIR)/final/route.log
+	  ROUTE_LOG=$(TP_DIR)/final/route.log SCRIPTS_DESIGN=$(TP_DESIGN)
 
 # Released test-point database
 # The test-point stage rebuilt from the kit-update ECO database must equal the

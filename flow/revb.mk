@@ -237,7 +237,7 @@ revb-signoff-scripts:
 	  SCRIPTS_KEY=$(DESIGN_NAME)_revb/scripts SCRIPTS_LAYOUT=$(REVB_DIR)/final \
 	  SCRIPTS_DIR=$(REVB_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_revb \
 	  RC_RULES_DIR=$(KIT_UPDATED_RULES) ROUTE_LOG=$(REVB_DIR)/orfs/logs/sky130hd/$(DESIGN_NAME)/base/5_1_grt.log \
-	  OUTLINE_NETLIST=$(REVB_DIR)/synth/synth.v SCAN_SPARES='spare_*'
+	  OUTLINE_NETLIST=$(REVB_DIR)/synth/synth.v SCAN_SPARES='spare_*' SCRIPTS_DESIGN=$(MBIST_DESIGN)
 
 # Pictures for the run record: the layout, drawn as make picture draws the
 # frozen one, and the congestion of the first global routing pass

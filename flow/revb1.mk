@@ -222,7 +222,7 @@ revb1-overflow-fix: revb1-route
 # listed in signoff/pending under DESIGN_revb1/checks/STEP
 REVB1_CHECKS := revb1-leaf-choice revb1-leaf-choice-bad revb1-overflow-fix revb1-timing revb1-clocks revb1-slew \
                 revb1-leaves revb1-spares revb1-spares-bad-inputs revb1-barred revb1-observe-check revb1-equiv \
-                revb1-equiv-bad
+                revb1-equiv-bad revb1-unknowns-bad
 
 .PHONY: revb1-checks
 revb1-checks:
@@ -250,7 +250,7 @@ revb1-signoff-scripts:
 	  SCRIPTS_KEY=$(DESIGN_NAME)_revb1/scripts SCRIPTS_LAYOUT=$(REVB1_DIR)/final \
 	  SCRIPTS_DIR=$(REVB1_DIR)/signoff_scripts SCRIPTS_SIGNOFF=build/signoff/$(DESIGN_NAME)_revb1 \
 	  RC_RULES_DIR=$(KIT_UPDATED_RULES) OUTLINE_NETLIST=$(REVB1_DIR)/synth/synth.v SCAN_SPARES='spare_*' \
-	  SPARE_CONNECTIONS=$(REVB1_CONNECTIONS)
+	  SPARE_CONNECTIONS=$(REVB1_CONNECTIONS) SCRIPTS_DESIGN=$(REVB1_DESIGN)
 
 # Pictures
 # The fix's wires over revision B's layout for the run record, each drawn in

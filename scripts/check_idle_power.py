@@ -31,12 +31,12 @@ def say(message):
     print(f"check_idle_power: {message}", flush=True)
 
 
-def workload_plusargs():
-    """The bench's workload run, as design.json lists it"""
-    design = json.loads((ROOT / "design.json").read_text())
+def workload_plusargs(design_file):
+    """The bench's workload run, as the design description lists it"""
+    design = json.loads(Path(design_file).read_text())
     runs = [run for run in design["bench"]["plusargs"] if "+test=workload" in run.split()]
     if len(runs) != 1:
-        raise ValueError("design.json lists no single workload run")
+        raise ValueError(f"{design_file} lists no single workload run")
     period = design["clocks"][0]["period_ns"]
     return runs[0].split() + [f"+period_ns={period}"], design["bench"]["files"]
 
@@ -48,8 +48,8 @@ def bench_faults(text):
         ([f"and {len(errors) - 3} more errors"] if len(errors) > 3 else [])
 
 
-def simulate_workload(netlist_file, sram_model, build_dir):
-    plusargs, bench_files = workload_plusargs()
+def simulate_workload(netlist_file, sram_model, build_dir, design_file):
+    plusargs, bench_files = workload_plusargs(design_file)
     files = [sram_model, netlist_file] + [ROOT / name for name in bench_files]
     log = build_dir / "workload.log"
     say(f"simulating the workload on the netlist ({' '.join(plusargs)}), log in {log}")
@@ -178,17 +178,19 @@ def main():
                         help="take CORNER.spef from here if it is newer than the layout, else extract it")
     parser.add_argument("--gates-open", action="store_true",
                         help="hold scan_en high in the idle window, which opens the lane clock gates")
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="the design description whose bench lists the workload run")
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/power"))
     args = parser.parse_args()
 
     build_dir = Path(args.build_dir)
     build_dir.mkdir(parents=True, exist_ok=True)
-    faults = [f"{path} is missing" for path in (args.netlist, args.def_file) if not Path(path).is_file()]
+    faults = [f"{path} is missing" for path in (args.netlist, args.def_file, args.design) if not Path(path).is_file()]
     if faults:
         layout.finish(say, faults)
 
     sram_model = simulation.quiet_sram_model(build_dir)
-    workload_saif, faults = simulate_workload(args.netlist, sram_model, build_dir)
+    workload_saif, faults = simulate_workload(args.netlist, sram_model, build_dir, args.design)
     idle_saif, more = simulate_idle(args.netlist, sram_model, build_dir, args.gates_open)
     faults += more
     if faults:

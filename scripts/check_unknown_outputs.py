@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
-"""Four-state check of the RTL outputs after reset"""
+"""Four-state check of the RTL outputs after reset
+
+The RTL is the one that the design description names: the frozen design's by
+default, or a patched copy's, so that each database is judged on its own RTL.
+"""
 
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -27,13 +32,21 @@ def main():
     parser.add_argument("--x-input", choices=["xoff"],
                         help="leave this input unknown after the reset; the check must then fail")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="the design description whose RTL is simulated")
     parser.add_argument("--build-dir", default=str(ROOT / "build/cell_scheduler/signoff_scripts/unknowns"))
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
-    files = [simulation.quiet_sram_model(args.build_dir)] + [ROOT / name for name in design["files"]] + [HARNESS, TB]
+    design = json.loads(Path(args.design).read_text())
+    sources = [ROOT / name for name in design["files"]]
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        say(f"FAIL: {len(missing)} sources of {args.design} are missing, the first {missing[0]}")
+        sys.exit(1)
+    files = [simulation.quiet_sram_model(args.build_dir)] + sources + [HARNESS, TB]
     plusargs = [f"+x_input={args.x_input}"] if args.x_input else []
     log = Path(args.build_dir) / ("unknowns.log" if not args.x_input else f"unknowns_{args.x_input}.log")
+    say(f"design {args.design}: {len(sources)} sources from {os.path.commonpath(sources)}")
     say(f"simulating {design['top']} in four states{' with ' + args.x_input + ' unknown' if args.x_input else ''}, "
         f"log in {log}")
     status, text = simulation.simulate("unknown_outputs_tb", files, log, plusargs, cells=True, seed=args.seed)

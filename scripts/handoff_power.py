@@ -46,9 +46,9 @@ def reused_activity(netlist_file, folders):
     return None
 
 
-def simulate(netlist_file, build_dir):
+def simulate(netlist_file, build_dir, design_file):
     sram_model = simulation.quiet_sram_model(build_dir)
-    workload, faults = idle_power.simulate_workload(netlist_file, sram_model, build_dir)
+    workload, faults = idle_power.simulate_workload(netlist_file, sram_model, build_dir, design_file)
     idle, more = idle_power.simulate_idle(netlist_file, sram_model, build_dir, gates_open=False)
     return {"workload": workload, "idle": idle}, faults + more
 
@@ -95,6 +95,8 @@ def main():
     parser.add_argument("--activity-dir", action="append", default=[],
                         help="take workload.saif and idle.saif from here if they are newer than the netlist")
     parser.add_argument("--corners", nargs="+", required=True, choices=list(layout.CORNERS))
+    parser.add_argument("--design", required=True,
+                        help="the database's design description, whose bench lists the workload run")
     parser.add_argument("--build-dir", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -103,7 +105,7 @@ def main():
     build_dir = Path(args.build_dir)
     build_dir.mkdir(parents=True, exist_ok=True)
     spefs = {corner: Path(args.spef_dir) / f"{corner}.spef" for corner in args.corners}
-    missing = [str(path) for path in [Path(args.netlist), Path(args.def_file), *spefs.values()]
+    missing = [str(path) for path in [Path(args.netlist), Path(args.def_file), Path(args.design), *spefs.values()]
                if not path.is_file()]
     if missing:
         finish([f"{path} is missing" for path in missing])
@@ -118,7 +120,7 @@ def main():
         say(f"taking the workload and idle activity from {saifs['workload'].parent}")
     else:
         say(f"simulating the workload and idle runs on {args.netlist}")
-        saifs, faults = simulate(args.netlist, build_dir)
+        saifs, faults = simulate(args.netlist, build_dir, args.design)
         if faults:
             finish(faults)
     activity = pin_activity(args.netlist, saifs, build_dir)
