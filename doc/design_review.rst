@@ -331,12 +331,12 @@ The project's own review of the stage as built added V1 to V9.
      - Sign-off's slack check (recovery in every mode).
    * - V8. Three mutants survived the first release bench: the sequencer's write phase moved with the select low, the core reset lost in test mode, and port 0's read register loading every cycle.
      - medium
-     - The run ``test=mbist`` pauses ``test_mode`` twice during a march (the specification now says a pause resumes where it stopped) and applies a core reset in test mode with the clock stopped.
-     - Sign-off's mutants check (run record Release 1.5).
+     - The run ``test=mbist`` applies a core reset in test mode with the clock stopped, and abandons a march by a fall of ``test_mode`` before a core reset and a march from the start. The two pauses of ``test_mode`` that caught the write phase and the read register went with the specification's pause rule (finding V9), so those two mutants show at no port that the specification defines.
+     - Sign-off's mutants check (run records Release 1.5 and Release 1.8).
    * - V9. The tester's program and the port procedure start the test with the register's reset values, but the specification left open what happens when ``test_mode`` falls during a run, and a second ``MBIST_START`` or a ``COUNTER_READ`` during a run waits for ever if an arrival is queued.
      - low
-     - The specification says a pause resumes the march; the interface says no arrival should be sent during the test. The second start's wait is not changed.
-     - The release bench (pauses); the interface's procedure.
+     - ``test_mode`` is timed in no mode, so the specification and the integration notes require it high from before ``MBIST_START`` until done has been read; after a fall during the march, done and fail mean nothing until a core reset. The interface says no arrival should be sent during the test. The second start's wait is not changed.
+     - The release bench (a march abandoned by a fall of ``test_mode``, then the core reset and a whole march); the interface's procedure.
 
 Release 1.6
 -----------

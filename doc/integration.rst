@@ -225,7 +225,9 @@ Mode             Clocks                       ``scan_en`` ``test_mode`` ``rst_n`
 Mode ``mbist`` is the at-speed run of the memory self-test on revisions B and
 B1 and the MBIST database. The test holds both resets high from before
 ``test_mode`` rises to its end, because with ``test_mode`` high they bypass
-their synchronizers. A reset in test mode is applied only with the clock
+their synchronizers. ``test_mode`` has no budget in any mode, so it stays
+high from before ``MBIST_START`` until done has been read: after a fall
+during the march, done and fail mean nothing until a core reset. A reset in test mode is applied only with the clock
 stopped. ``ref_clk`` is timed at 51.44 ns as in ``func``. In the run through
 the scan chains it may also stay still, as the MBIST program leaves it.
 
@@ -427,8 +429,9 @@ self-test):
 
 #. Reset the block with ``test_mode`` low, as in function, and wait until
    ``evt_ready`` is high.
-#. Raise ``test_mode``, and hold ``rst_n`` and ``ref_rst_n`` high,
-   ``scan_en`` low and ``clk`` at 12.8 ns to the end of the test.
+#. Raise ``test_mode``, and hold it, ``rst_n`` and ``ref_rst_n`` high,
+   ``scan_en`` low and ``clk`` at 12.8 ns until the answer that shows every
+   done bit.
 #. Send ``MBIST_START`` and wait for its answer.
 #. Send ``MBIST_STATUS`` until its answer shows every done bit, at least
    15,362 cycles after the ``MBIST_START`` answer. The test passes when no
@@ -518,7 +521,8 @@ one, except ``sts_ready``, which selects the load of the status output
 register. In ``func``, ``scan_in`` has no clock of its own, since one chain
 starts on the reference flops, and is bounded to one core period (12.8 ns)
 from the pin to its first flop instead. The raw resets are bounded the same
-way in every mode, and have no hold check. In the scan modes every port takes
+way in every mode, and have no hold check. ``scan_en`` and ``test_mode`` are
+held where the table says so and have no budget there. In the scan modes every port takes
 the tester's budget, a fifth of the 40 ns period on each side. The at-speed
 mode ``mbist`` of revisions B and B1 and the MBIST database keeps the budgets
 of ``func``, since the test through the ports uses the event and status ports

@@ -487,8 +487,10 @@ Test procedure at the ports:
 
 #. Reset with ``test_mode`` low, as in function, and wait until ``evt_ready``
    is high.
-#. Raise ``test_mode``; hold ``rst_n`` and ``ref_rst_n`` high, ``scan_en``
-   low and ``clk`` at 12.8 ns to the end of the test.
+#. Raise ``test_mode``; hold it, ``rst_n`` and ``ref_rst_n`` high,
+   ``scan_en`` low and ``clk`` at 12.8 ns until the answer that shows every
+   done bit. ``test_mode`` is timed in no mode: after a fall during the test,
+   done and fail mean nothing until a core reset.
 #. Send ``MBIST_START`` and wait for its answer.
 #. Send ``MBIST_STATUS`` until every done bit is set; the test passes when
    no fail bit is set.

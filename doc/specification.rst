@@ -983,8 +983,12 @@ With ``test_mode`` low the select is low, the opcodes are unknown, the cell
 timer and the clock gates work as in function, and the patched design
 behaves at every port as the test-point design does. The sequencer advances
 only while its select is high, so a fall of ``test_mode`` during a run stops
-the march where it is. Unless it resumes as section Timing of a run gives,
-done and fail then mean nothing until the core reset.
+the march where it is. ``test_mode`` is held by a case value in every mode
+and timed in none, so a fall near an edge of ``clk`` can switch a collar and
+its sequencer on different edges. ``test_mode`` therefore stays high from
+before ``MBIST_START`` until done has been read, and after a fall during the
+march done and fail mean nothing until the core reset, whether or not
+``test_mode`` rises again.
 
 Cells
 ~~~~~
@@ -1036,12 +1040,6 @@ edge 15,360, its word is compared in the cycle after edge 15,361, and edge
 fail then hold until a core reset. At 12.8 ns the test takes 15,362 cycles,
 196.6 us.
 
-If ``test_mode`` falls during the march and rises again N cycles later,
-before a core reset and with no SRAM access by any lane in between (no valid
-root, no arrival or access for a flow below ``FLOWS_PER_LANE``, and N below
-256, before a refresh can run), the march resumes where it stopped, done sets
-at edge 15,362 + N and the fail flags are those of a run without the pause.
-
 Started by ``MBIST_START``, edge 0 ends the cycle in which the packet
 completes. ``MBIST_STATUS`` samples the flags in the cycle in which it
 completes, which is the cycle after its header is taken, and its answer
@@ -1054,9 +1052,9 @@ Through the ports (design review, finding M4):
 
 #. Reset the block with ``test_mode`` low, as in function, and wait until
    ``evt_ready`` is high.
-#. Raise ``test_mode`` and keep ``rst_n`` and ``ref_rst_n`` high from then on
-   to the end of the test, as in the scan modes. ``scan_en`` stays low and
-   ``clk`` runs at 12.8 ns.
+#. Raise ``test_mode`` and keep it, ``rst_n`` and ``ref_rst_n`` high from
+   then on until done has been read, as in the scan modes. ``scan_en`` stays
+   low and ``clk`` runs at 12.8 ns.
 #. Send ``MBIST_START``. It waits, as ``COUNTER_READ`` does, until every lane
    FIFO is empty and no arrival is in flight, then sets run and answers.
 #. Send ``MBIST_STATUS`` until its answer shows every done bit, at least
@@ -1124,7 +1122,9 @@ Target                      Check
 
 The release bench of the patched design runs the test through the ports in its
 run ``test=mbist``, in place of the frozen design's run ``test=random,seed=2``,
-and checks done, no fail, no grant after edge 2 and the cycle count above.
+and checks done, no fail, no grant after edge 2 and the cycle count above,
+also in the first march after a march that a fall of ``test_mode`` abandoned
+and a core reset.
 The memory fault bench replaces each macro by a model that injects one fault
 at a time and checks that each fault sets its own SRAM's fail flag and no
 other.

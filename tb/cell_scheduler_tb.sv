@@ -64,12 +64,9 @@ module cell_scheduler_tb;
   // The tester's scan period, which times a reset in test mode
   localparam real SCAN_PERIOD_NS = 40.0;
 
-  // Pauses of the march. Each falls on a read of background 1 or 2, so the
-  // comparator's strobe stays high through the pause and the read registers
-  // must hold the word read before it, which no all-zero or all-one word
-  // matches.
-  localparam longint PAUSE_OPERATION[2] = '{2944, 6600};
-  localparam int PAUSE_CYCLES = 40;
+  // The operation of the march at which test_mode falls in the abandoned
+  // run, a read of background 1
+  localparam longint ABANDON_OPERATION = 2944;
 
   // XOFF cases: xoff in phases 15, 0, 1 and 2 from the left, and whether
   // revision B and revision B1 grant in phase 3
@@ -120,7 +117,6 @@ module cell_scheduler_tb;
   longint mbist_last_clear;
   longint mbist_first_set;
   longint mbist_done_edge;
-  longint mbist_paused;
 
   // Between the test and the core reset the model is set aside, and the
   // answers are collected for the bench's own checks
@@ -1420,38 +1416,28 @@ module cell_scheduler_tb;
                      offset, shown));
   endtask
 
-  // Lower test_mode for PAUSE_CYCLES from the cycle in which the sequencers
-  // hold the given operation. The march stops there and goes on when
-  // test_mode rises, so done moves out by the length of the pause.
-  // An arrival for a flow out of range opens each lane's clock gate in the
-  // pause but makes no SRAM access. It is queued delay edges after the fall,
-  // and delays one apart give each lane one edge more or fewer from pause to
-  // pause, so that the sequencers hold through an odd and an even number of
-  // edges with their select low. The model keeps these arrivals in its FIFOs,
-  // since its lanes stand still until the next reset.
-  task automatic pause_march(longint operation, int delay);
-    longint fall = mbist_answer_cycle - 1 + operation + mbist_paused;
+  // Lower test_mode for good in the cycle in which the sequencers hold the
+  // given operation. The tester keeps test_mode high from before
+  // MBIST_START until done is read, and a fall during the march leaves done
+  // and fail meaningless until a core reset, so nothing of the march is
+  // judged after it: leave_test then checks the block in function and
+  // applies the core reset, and the next march must run as from the reset.
+  task automatic abandon_march(longint operation);
+    longint fall = mbist_answer_cycle - 1 + operation;
     do @(negedge clk); while (cycle < fall);
-    if (cycle != fall) fail($sformatf("pause at operation %0d missed, %0d cycles late", operation,
+    if (cycle != fall) fail($sformatf("fall at operation %0d missed, %0d cycles late", operation,
                                       cycle - fall));
-    $display("cycle %0d: test_mode low for %0d cycles at operation %0d of the march", cycle,
-             PAUSE_CYCLES, operation);
+    $display("cycle %0d: test_mode low at operation %0d of the march, which is abandoned", cycle,
+             operation);
     test_mode = 0;
-    repeat (delay) @(posedge clk);
-    #1;
-    for (int l = 0; l < 4; l++) arrival(l, FLOWS + 8 * l + delay);
-    do @(negedge clk); while (cycle < fall + PAUSE_CYCLES);
-    test_mode = 1;
-    mbist_paused += PAUSE_CYCLES;
-    mbist_done_edge += PAUSE_CYCLES;
   endtask
 
   // Run the march once, from saturated lanes with arrivals waiting, or from
-  // idle lanes with no work that holds their clock gates open, and paused
-  // twice on the way if asked. Polls close in on the done edge from below and
-  // above, and the one aimed at the last cycle with done clear, or at the
-  // first with it set, must show there exactly.
-  task automatic memory_test(bit busy, bit paused, bit first_set);
+  // idle lanes with no work that holds their clock gates open, or abandon it
+  // by a fall of test_mode if asked. Polls close in on the done edge from
+  // below and above, and the one aimed at the last cycle with done clear, or
+  // at the first with it set, must show there exactly.
+  task automatic memory_test(bit busy, bit abandoned, bit first_set);
     longint bound;
     longint shown;
     int latency = -1;
@@ -1463,7 +1449,6 @@ module cell_scheduler_tb;
     mbist_last_clear = -1;
     mbist_first_set = -1;
     mbist_done_edge = MBIST_DONE_EDGE;
-    mbist_paused = 0;
     sts_ready = 1;
     sts_steady = 1;
     xoff = 0;
@@ -1518,9 +1503,11 @@ module cell_scheduler_tb;
     if (model.expect_word.size() != 0 || tx_queue.size() != 0)
       fail("answers missing behind MBIST_START");
 
-    // Pause the march
-    if (paused)
-      foreach (PAUSE_OPERATION[i]) pause_march(PAUSE_OPERATION[i], i + 1);
+    // Abandon the march
+    if (abandoned) begin
+      abandon_march(ABANDON_OPERATION);
+      return;
+    end
     bound = mbist_done_edge + first_set;
 
     // Poll sparsely, with one wrong length on the way
@@ -1661,9 +1648,10 @@ module cell_scheduler_tb;
     wait_ready();
   endtask
 
-  // (k) the memory test twice, from a busy block and from an idle one with
-  // two pauses, each followed by a core reset and functional traffic. The
-  // second reset is applied first in test mode.
+  // (k) a march abandoned by a fall of test_mode, then the memory test
+  // twice, from a busy block and from an idle one, each run followed by a
+  // core reset and functional traffic. The last reset is applied first in
+  // test mode.
   task automatic run_mbist();
     start(1);
     sweep_flows();
@@ -1680,6 +1668,11 @@ module cell_scheduler_tb;
     settle();
     random_traffic(100);
 
+    memory_test(0, 1, 0);
+    leave_test();
+
+    random_flows();
+    random_traffic(100);
     memory_test(1, 0, 1);
     leave_test();
 
@@ -1693,7 +1686,7 @@ module cell_scheduler_tb;
 
     random_flows();
     random_traffic(100);
-    memory_test(0, 1, 0);
+    memory_test(0, 0, 0);
     reset_in_test_mode();
     leave_test();
 
