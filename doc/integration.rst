@@ -438,7 +438,7 @@ self-test):
    fail bit is set, and a fail bit names its SRAM.
 #. Lower ``test_mode`` and apply a core reset before functional use.
 
-No grant leaves the block from the second cycle after ``MBIST_START``
+No grant leaves the block from the third cycle after ``MBIST_START``
 completes until the core reset, and arrivals sent meanwhile are lost.
 
 Spare cells

@@ -130,7 +130,8 @@ parameters                  26 enable, 25:16 tol, 15:0 inc
 state, first word           19:0 ts
 state, second word          11:0 backlog
 counter                     23:0 count
-``RTC_INC``                 19:0 increment, 4 integer and 16 fraction bits
+``RTC_INC``                 19:0 increment, 4 integer and 16 fraction
+                            bits, at most 0xA0000 (``RTC_INC_WRITE``)
 =========================== ============================================
 
 Unused payload bits are ignored on input and zero on output.
@@ -202,7 +203,8 @@ Maintenance
   A due refresh takes the slot first, else the lane's pending configuration
   access, else the slot is empty. Each lane refreshes one flow every 16 cell
   times, flows in turn from 0 after a core reset, whether or not its clock is
-  running: if ``now - ts`` exceeds 2^18, ``ts = now - 2^18``.
+  running: if ``now - ts``, as a signed 20-bit difference, exceeds 2^18,
+  ``ts = now - 2^18``.
 
 Arrival
   The lane takes the oldest arrival from its FIFO of 4 entries. For an
@@ -233,7 +235,8 @@ Configuration accesses act as follows.
   input.
 
 ``RTC_INC_WRITE``, ``RTC_INC_READ``
-  Write and read the increment of ``now``.
+  Write and read the increment of ``now``. The increment is at most 0xA0000
+  (10.0), so that a refresh pass stays inside the timestamp window.
 
 XOFF in revision B1
 ~~~~~~~~~~~~~~~~~~~
@@ -279,7 +282,9 @@ Word                    Taken when
 arrival for lane l      lane l's FIFO has room and no configuration access for
                         lane l is in progress
 header                  the previous packet has been answered and the status
-                        output has room for this packet's whole answer
+                        output has room for this packet's whole answer (for
+                        ``PARAM_READ`` and ``STATE_READ``, counted as for a
+                        flow in range)
 data word of a packet   at once
 stray data word         as a header with a one-word answer
 ======================= =======================================================
@@ -339,6 +344,45 @@ packet's last word when the lane's FIFO is empty and the status output is
 taken: at most 23 cycles, plus one cell time when a refresh is due in the same
 M slot. An access runs in a cell time's M slot when its last word is accepted
 by phase 0 of that cell time.
+
+The decoder's own timing, with ``sts_ready`` high and nothing waiting, counted
+from cycle c, in which a word is accepted at the port:
+
+================================= ============================================
+Word or packet                    Timing
+================================= ============================================
+A word                            is taken in c+1 at the earliest. At most two
+                                  accepted words wait untaken, and
+                                  ``evt_ready`` is low in the cycle after the
+                                  input comes to hold two.
+A stray data word                 is answered in the cycle in which it is
+                                  taken, and its header shows in c+3 of that
+                                  word.
+A cut packet                      is answered in the cycle in which the word
+                                  that cuts it reaches the decoder, and its
+                                  header shows in c+3 of that word. The word
+                                  that cut the packet is then taken one cycle
+                                  later than it would otherwise be.
+A packet that the decoder answers completes in c+2 of its last word, and its
+                                  header shows in c+4: an unknown opcode, a
+                                  wrong length or a counter address above 1,
+                                  and ``RTC_INC_WRITE``, ``RTC_INC_READ`` and
+                                  ``MBIST_STATUS``.
+A lane access                     completes in phase 6 of its M slot, and its
+                                  header shows in phase 8.
+``COUNTER_READ``, ``MBIST_START`` completes in the cycle after its header is
+                                  taken; if arrivals are queued or in flight,
+                                  three cycles after the A slot of the last of
+                                  them.
+The next header                   is taken at the earliest in the cycle after
+                                  the previous packet completes.
+An arrival that waits for room    is taken in the cycle after the A slot that
+                                  frees its lane's FIFO.
+``RTC_INC_WRITE``                 changes the increment at the end of its
+                                  completion cycle (c+2 of its last word).
+A grant counter read              counts every grant shown on ``grant_valid``
+                                  up to and including its completion cycle.
+================================= ============================================
 
 Test mode
 ---------
@@ -457,6 +501,7 @@ Both ignore their lane and address fields and echo them in the answer. With
 the answer is a header with the error bit and the packet has no effect, as
 for any unknown opcode, so nothing changes at the ports in function. Like
 every packet they are answered in the order of the packets on the input.
+``test_mode`` changes only while no packet is in progress.
 ``MBIST_START`` blocks the arrivals behind it while it waits, as a counter
 read does. A second ``MBIST_START`` while run is high changes nothing and
 answers once the arrivals have settled, as the first does; the lanes take no
@@ -500,7 +545,8 @@ Test procedure at the ports:
 While the test runs no lane takes an arrival, a configuration access or a
 refresh, arrivals sent meanwhile wait in the FIFOs and are lost at the core
 reset (once a lane's FIFO is full, a further arrival to it stops the input
-until the core reset, so none should be sent), and no grant leaves the block from the second cycle after
-``MBIST_START`` completes. A reset in test mode is applied only with the clock
-stopped, as section Test mode requires. The tester's scan-only procedure is
-in the specification (section Memory built-in self-test, Entry and readout).
+until the core reset, so none should be sent), and no grant leaves the block
+from the third cycle after ``MBIST_START`` completes. A reset in test mode is
+applied only with the clock stopped, as section Test mode requires. The
+tester's scan-only procedure is in the specification (section Memory built-in
+self-test, Entry and readout).

@@ -41,7 +41,8 @@ parameter write                 new ``inc``, ``tol`` and enable; a disabled
                                 ``ts = max(ts, now)``
 state write                     new ``ts``, limited to ``now - 2^18`` to
                                 ``now + 2^17``, and new backlog
-refresh                         if ``now - ts > 2^18``, ``ts = now - 2^18``
+refresh                         if ``now - ts``, as a signed 20-bit
+                                difference, exceeds 2^18, ``ts = now - 2^18``
 =============================== =============================================
 
 Timestamp window
