@@ -11,8 +11,10 @@ REVB1_BENCH_DIR := $(REVB1_DIR)/bench
 REVB1_REVISION := +revision=b1
 REVB1_XOFF_RUN := "+test=xoff +seed=7" "+test=xoff_filter +seed=7"
 
-# Lane clock assertion, bound into the lanes of the RTL alone
-REVB1_BIND := tb/lane_clock_bind.sv
+# Assertions bound into the RTL alone: the lane clock's, into every lane, and
+# the MBIST sequencer's. Sign-off's mutant runs flatten the design, where
+# neither finds its module.
+REVB1_BIND := tb/lane_clock_bind.sv tb/mbist_sequencer_bind.sv
 
 .PHONY: revb1-rtl revb1-bench revb1-bench-bad revb1-unknowns-bad
 revb1-bench revb1-bench-bad: THREADS := 4
@@ -38,25 +40,28 @@ $(REVB1_DESIGN): $(REVB1_DIR)/rtl.sha256
 	$(PYTHON) scripts/patched_design.py --rtl-dir $(@D)/rtl --output $@ --replace-run $(MBIST_BENCH_RUN) \
 	  --replace-run $(REVB1_XOFF_RUN) --add-to-runs $(REVB1_REVISION)
 
-$(REVB1_RTL_BENCH): $(REVB1_DESIGN) scripts/bench_runs.py
+$(REVB1_RTL_BENCH): $(REVB1_DESIGN) $(REVB1_BIND) scripts/bench_runs.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/bench_runs.py --design $< --extra $(REVB1_BIND) --toml $@
+	$(PYTHON) scripts/bench_runs.py --design $< $(addprefix --extra ,$(REVB1_BIND)) --toml $@
 
 # Testbench
 # Every run of revision B1's bench on its RTL, with the lane clock assertion,
 # then revision B1's cases against the reference model
 revb1-bench: $(REVB1_DESIGN)
-	$(PYTHON) scripts/bench_runs.py --design $< --extra $(REVB1_BIND) --build-dir $(REVB1_BENCH_DIR)/runs --jobs $(THREADS)
+	$(PYTHON) scripts/bench_runs.py --design $< $(addprefix --extra ,$(REVB1_BIND)) --build-dir $(REVB1_BENCH_DIR)/runs \
+	  --jobs $(THREADS)
 	$(PYTHON) tests/check_cases.py --design $< --revision b1 --build-dir $(REVB1_BENCH_DIR)/cases --threads $(THREADS) \
 	  $(wildcard tests/cases/revb1/*.case)
 
 # The testbench's bad inputs: the XOFF run with revision B1's rule on the
 # MBIST database's RTL, which lacks the filter, and on a copy of revision
 # B1's RTL whose lane clock gates close in phase 1, where the lane clock
-# assertion must fire
+# assertion must fire, and the MBIST run on a copy whose sequencers move
+# their write phase with the select low, where the sequencer assertion must
+# fire
 revb1-bench-bad: $(REVB1_DESIGN) $(MBIST_DESIGN)
 	$(PYTHON) tests/test_revb1_bench.py --design $(REVB1_DESIGN) --unfiltered-design $(MBIST_DESIGN) \
-	  --bind $(REVB1_BIND) --build-dir $(REVB1_BENCH_DIR)/bad
+	  --bind $(word 1,$(REVB1_BIND)) --sequencer-bind $(word 2,$(REVB1_BIND)) --build-dir $(REVB1_BENCH_DIR)/bad
 
 # The four-state check's bad input: a copy of revision B1's RTL whose second
 # XOFF register is never loaded, so that it reaches grant_valid unknown after

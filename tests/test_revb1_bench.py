@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Bad inputs of revision B1's testbench: the XOFF cases and the lane clock assertion"""
+"""Bad inputs of revision B1's testbench: the XOFF cases, the lane clock assertion and the MBIST
+sequencer assertion"""
 
 import argparse
 import json
@@ -13,6 +14,9 @@ ROOT = Path(__file__).resolve().parent.parent
 RUN = "+test=xoff_filter +seed=7"
 RUN_LOG = "test=xoff_filter,seed=7,revision=b1.log"
 STALE_SAMPLE = "lane clock stopped at an edge ahead of a grant decision"
+MBIST_RUN = "+test=mbist +seed=2"
+MBIST_RUN_LOG = "test=mbist,seed=2,revision=b1.log"
+SEQUENCER_MOVED = "MBIST sequencer moved with its select low"
 
 # Cases in which revision B grants and revision B1 must not, on either kind of lane
 UNFILTERED_REPORTS = [rf"XOFF case '{case}' on a {kind} lane \d: grant_valid 1, expected 0"
@@ -23,12 +27,13 @@ def say(message):
     print(f"test_revb1_bench: {message}", flush=True)
 
 
-def run_bench(design, bind, build_dir):
-    """The XOFF run with revision B1's rule; returns the exit code, the output and the run's log"""
+def run_bench(design, bind, build_dir, run=RUN, run_log=RUN_LOG):
+    """A run with revision B1's rule, the XOFF run by default; returns the exit code, the output and the
+    run's log"""
     command = [sys.executable, str(ROOT / "scripts/bench_runs.py"), "--design", str(design), "--extra", str(bind),
-               "--run", RUN, "--add", "+revision=b1", "--build-dir", str(build_dir), "--jobs", "1"]
+               "--run", run, "--add", "+revision=b1", "--build-dir", str(build_dir), "--jobs", "1"]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
-    log = build_dir / RUN_LOG
+    log = build_dir / run_log
     return result.returncode, result.stdout + result.stderr, log.read_text() if log.is_file() else ""
 
 
@@ -45,6 +50,26 @@ def gate_drop_copy(design_path, build_dir):
     if count != 1:
         sys.exit(f"test_revb1_bench: no clock gate enable in {lane}")
     lane.write_text(text)
+    design["files"] = [str(copy_dir / Path(name).name) for name in design["files"]]
+    copy = build_dir / "design.json"
+    copy.write_text(json.dumps(design, indent=2) + "\n")
+    return copy
+
+
+def drifting_copy(design_path, build_dir):
+    """A copy of the RTL whose sequencers toggle their write phase at every edge with the select low"""
+    design = json.loads(Path(design_path).read_text())
+    rtl_dir = (ROOT / design["files"][-1]).parent
+    copy_dir = build_dir / "rtl"
+    shutil.rmtree(copy_dir, ignore_errors=True)
+    shutil.copytree(rtl_dir, copy_dir)
+    sequencer = copy_dir / "mbist_sequencer.sv"
+    text, count = re.subn(r"(\n      end\n)    end\n(  end\n\n  // Read pipeline)",
+                          r"\1    end else begin\n      write_phase <= !write_phase;\n    end\n\2", sequencer.read_text(),
+                          count=1)
+    if count != 1:
+        sys.exit(f"test_revb1_bench: no end of the march state's block in {sequencer}")
+    sequencer.write_text(text)
     design["files"] = [str(copy_dir / Path(name).name) for name in design["files"]]
     copy = build_dir / "design.json"
     copy.write_text(json.dumps(design, indent=2) + "\n")
@@ -72,6 +97,7 @@ def main():
     parser.add_argument("--design", required=True, help="revision B1's design description")
     parser.add_argument("--unfiltered-design", required=True, help="the design description of the RTL without the filter")
     parser.add_argument("--bind", required=True, help="the lane clock assertion's bind file")
+    parser.add_argument("--sequencer-bind", required=True, help="the MBIST sequencer assertion's bind file")
     parser.add_argument("--build-dir", required=True)
     args = parser.parse_args()
     build_dir = Path(args.build_dir).resolve()
@@ -85,6 +111,13 @@ def main():
     say(f"gate_drop: the XOFF run on {copy}, whose lane clock gates close in phase 1")
     status, output, log = run_bench(copy, args.bind, build_dir / "gate_drop")
     results.append(judge("gate_drop", status, output, log, [rf"u_lane\[\d\]\.u_lane_clock_check.*{STALE_SAMPLE}"]))
+
+    copy = drifting_copy(args.design, build_dir / "phase_drift")
+    say(f"phase_drift: the MBIST run on {copy}, whose sequencers move their write phase with the select low")
+    status, output, log = run_bench(copy, args.sequencer_bind, build_dir / "phase_drift", MBIST_RUN, MBIST_RUN_LOG)
+    results.append(judge("phase_drift", status, output, log,
+                         [rf"u_lane\[{lane}\]\.u_mbist_sequencer\.u_sequencer_check.*{SEQUENCER_MOVED}"
+                          for lane in range(4)]))
 
     say(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     sys.exit(0 if all(results) else 1)
