@@ -331,8 +331,8 @@ The project's own review of the stage as built added V1 to V9.
      - Sign-off's slack check (recovery in every mode).
    * - V8. Three mutants survived the first release bench: the sequencer's write phase moved with the select low, the core reset lost in test mode, and port 0's read register loading every cycle.
      - medium
-     - The run ``test=mbist`` applies a core reset in test mode with the clock stopped, and abandons a march by a fall of ``test_mode`` before a core reset and a march from the start. The two pauses of ``test_mode`` that caught the write phase and the read register went with the specification's pause rule (finding V9), so those two mutants show at no port that the specification defines.
-     - Sign-off's mutants check (run records Release 1.5 and Release 1.8).
+     - The run ``test=mbist`` applies a core reset in test mode with the clock stopped, and abandons a march by a fall of ``test_mode`` before the core reset and a whole march. The two pauses of ``test_mode`` that caught the write phase and the read register went with the specification's pause rule (finding V9): neither mutant shows at a port while ``test_mode`` stays high through the march, as the specification now requires, so both survive sign-off's mutant runs again. ``tb/mbist_sequencer_bind.sv`` catches the first in revision B1's RTL runs, which sign-off's flattened mutant runs cannot bind.
+     - Sign-off's mutants check (run records Release 1.5 and Release 1.8); ``make revb1-bench-bad`` (input ``phase_drift``).
    * - V9. The tester's program and the port procedure start the test with the register's reset values, but the specification left open what happens when ``test_mode`` falls during a run, and a second ``MBIST_START`` or a ``COUNTER_READ`` during a run waits for ever if an arrival is queued.
      - low
      - ``test_mode`` is timed in no mode, so the specification and the integration notes require it high from before ``MBIST_START`` until done has been read; after a fall during the march, done and fail mean nothing until a core reset. The interface says no arrival should be sent during the test. The second start's wait is not changed.
