@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8's code is commit ``f11b997``. It changes no layout: the six
+databases are those of release 1.7, and ``make signoff`` rebuilt the five
+released ones to their checksums and revision B1 to release 1.7's DEF
+(``a15de4814a32``) and netlist (``fc3291f2694f``). Chip integration still
+takes revision B1. The release mends two pieces of sign-off evidence,
+withdraws one promise of the memory self-test and completes the interface
+document.
+
+What changed since 1.7:
+
+* Each database's four-state check of unknown outputs simulates that
+  database's own RTL: the frozen RTL for the frozen and kit-update ECO
+  databases, and the patched copy that make builds for the test-point and
+  MBIST databases and revisions B and B1 (``--design``). Before, every
+  database's check simulated the frozen RTL, so revision B1's ``xoff_q2``,
+  which reaches ``grant_valid``, was never simulated there. ``make
+  revb1-unknowns-bad`` gives the check a copy of revision B1's RTL whose
+  ``xoff_q2`` is never loaded, and the check fails on it. The idle power
+  check and the hand-off power report take the workload run from the same
+  description, which adds revision B1's ``+revision=b1``.
+* ``test_mode`` is timed in no mode, so the specification, interface and
+  integration notes now require it high from before ``MBIST_START`` until
+  done has been read; after a fall during the march, done and fail mean
+  nothing until a core reset. The promise of an exact resumed march after a
+  pause is withdrawn. The release bench's run ``test=mbist`` abandons a
+  march by a fall of ``test_mode``, checks the block in function, applies
+  the core reset and then runs the two whole marches as before. Two mutants
+  that only a pause showed survive sign-off's mutant runs again (run record
+  Release 1.8); ``tb/mbist_sequencer_bind.sv`` catches the first in revision
+  B1's RTL runs.
+* Interface: the status room that a read of a flow out of range waits for,
+  the grant cut-off from the third cycle after ``MBIST_START`` completes, a
+  table of the decoder's own timing, the refresh test as a signed 20-bit
+  difference, ``RTC_INC`` at most 0xA0000 and ``test_mode`` changing only
+  between packets.
+* The ``func`` constraints' comment gives the latency of ``now`` as two to
+  three core cycles, as the interface does; no timing changed.
+* CI runs the four-state check's bad input on revision B1's RTL
+  (``revb1-unknowns-bad``), and ``revb1-bench-bad`` gains the sequencer
+  assertion's bad input.
+
+Open in this release: release 1.7's listed misses, unchanged, and the two
+surviving mutants above.
+
+Results: see the run record Release 1.8.
+
 Release 1.7
 -----------
 

@@ -104,4 +104,8 @@ revision B1 fix, 1.7  held-mask      +1.115    0        +0.048   0 (fix's   0   
 sign-off 1.7,         sign-off on    +1.041    0        +0.066   \-         0       582,472      ``release_1_7``
 revision B1           updated kit
                       (PASS)
+sign-off 1.8, six     make signoff,  +1.041    0        +0.066   \-         0       582,472      ``release_1_8``
+databases, revision   empty build;
+B1's figures          release bars
+                      (PASS)
 ===================== ============== ========= ======== ======== ========== ======= ============ ===================
