@@ -14,7 +14,9 @@ REVB1_XOFF_RUN := "+test=xoff +seed=7" "+test=xoff_filter +seed=7"
 # Assertions bound into the RTL alone: the lane clock's, into every lane, and
 # the MBIST sequencer's. Sign-off's mutant runs flatten the design, where
 # neither finds its module.
-REVB1_BIND := tb/lane_clock_bind.sv tb/mbist_sequencer_bind.sv
+REVB1_LANE_BIND := tb/lane_clock_bind.sv
+REVB1_SEQUENCER_BIND := tb/mbist_sequencer_bind.sv
+REVB1_BIND := $(REVB1_LANE_BIND) $(REVB1_SEQUENCER_BIND)
 
 .PHONY: revb1-rtl revb1-bench revb1-bench-bad revb1-unknowns-bad
 revb1-bench revb1-bench-bad: THREADS := 4
@@ -61,7 +63,7 @@ revb1-bench: $(REVB1_DESIGN)
 # fire
 revb1-bench-bad: $(REVB1_DESIGN) $(MBIST_DESIGN)
 	$(PYTHON) tests/test_revb1_bench.py --design $(REVB1_DESIGN) --unfiltered-design $(MBIST_DESIGN) \
-	  --bind $(word 1,$(REVB1_BIND)) --sequencer-bind $(word 2,$(REVB1_BIND)) --build-dir $(REVB1_BENCH_DIR)/bad
+	  --bind $(REVB1_LANE_BIND) --sequencer-bind $(REVB1_SEQUENCER_BIND) --build-dir $(REVB1_BENCH_DIR)/bad
 
 # The four-state check's bad input: a copy of revision B1's RTL whose second
 # XOFF register is never loaded, so that it reaches grant_valid unknown after

@@ -3,12 +3,12 @@
 sequencer assertion"""
 
 import argparse
-import json
 import re
-import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+from rtl_copy import edited_copy
 
 ROOT = Path(__file__).resolve().parent.parent
 RUN = "+test=xoff_filter +seed=7"
@@ -39,41 +39,15 @@ def run_bench(design, bind, build_dir, run=RUN, run_log=RUN_LOG):
 
 def gate_drop_copy(design_path, build_dir):
     """A copy of the RTL whose lane clock gates close in phase 1 once the SRAMs are cleared"""
-    design = json.loads(Path(design_path).read_text())
-    rtl_dir = (ROOT / design["files"][-1]).parent
-    copy_dir = build_dir / "rtl"
-    shutil.rmtree(copy_dir, ignore_errors=True)
-    shutil.copytree(rtl_dir, copy_dir)
-    lane = copy_dir / "scheduler_lane.sv"
-    text, count = re.subn(r"(u_clock_gate \(.*?\.enable\s*\()([^\n]*)(\),)",
-                          r"\1(\2) && !(init_done && cell_time[3:0] == 4'd1)\3", lane.read_text(), count=1, flags=re.S)
-    if count != 1:
-        sys.exit(f"test_revb1_bench: no clock gate enable in {lane}")
-    lane.write_text(text)
-    design["files"] = [str(copy_dir / Path(name).name) for name in design["files"]]
-    copy = build_dir / "design.json"
-    copy.write_text(json.dumps(design, indent=2) + "\n")
-    return copy
+    return edited_copy(design_path, build_dir, "scheduler_lane.sv", r"(u_clock_gate \(.*?\.enable\s*\()([^\n]*)(\),)",
+                       r"\1(\2) && !(init_done && cell_time[3:0] == 4'd1)\3", flags=re.S)
 
 
 def drifting_copy(design_path, build_dir):
     """A copy of the RTL whose sequencers toggle their write phase at every edge with the select low"""
-    design = json.loads(Path(design_path).read_text())
-    rtl_dir = (ROOT / design["files"][-1]).parent
-    copy_dir = build_dir / "rtl"
-    shutil.rmtree(copy_dir, ignore_errors=True)
-    shutil.copytree(rtl_dir, copy_dir)
-    sequencer = copy_dir / "mbist_sequencer.sv"
-    text, count = re.subn(r"(\n      end\n)    end\n(  end\n\n  // Read pipeline)",
-                          r"\1    end else begin\n      write_phase <= !write_phase;\n    end\n\2", sequencer.read_text(),
-                          count=1)
-    if count != 1:
-        sys.exit(f"test_revb1_bench: no end of the march state's block in {sequencer}")
-    sequencer.write_text(text)
-    design["files"] = [str(copy_dir / Path(name).name) for name in design["files"]]
-    copy = build_dir / "design.json"
-    copy.write_text(json.dumps(design, indent=2) + "\n")
-    return copy
+    return edited_copy(design_path, build_dir, "mbist_sequencer.sv",
+                       r"(\n      end\n)    end\n(  end\n\n  // Read pipeline)",
+                       r"\1    end else begin\n      write_phase <= !write_phase;\n    end\n\2")
 
 
 def judge(name, status, output, log, reports, absent=None):

@@ -8,12 +8,12 @@ description, must fail on it, and must name the copy's sources.
 """
 
 import argparse
-import json
 import re
-import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+from rtl_copy import edited_copy
 
 ROOT = Path(__file__).resolve().parent.parent
 LOAD = "xoff_q2 <= xoff_q;"
@@ -27,23 +27,8 @@ def say(message):
 
 def unloaded_copy(design_path, build_dir):
     """A copy of the design's RTL whose second XOFF register holds itself"""
-    design = json.loads(Path(design_path).read_text())
-    stage = [ROOT / name for name in design["files"] if Path(name).name == "grant_stage.sv"]
-    if len(stage) != 1:
-        sys.exit(f"test_revb1_unknowns: {design_path} lists {len(stage)} grant_stage.sv")
-    copy_dir = build_dir / "rtl"
-    shutil.rmtree(copy_dir, ignore_errors=True)
-    shutil.copytree(stage[0].parent, copy_dir)
-    source = copy_dir / "grant_stage.sv"
-    text = source.read_text()
-    if text.count(LOAD) != 1:
-        sys.exit(f"test_revb1_unknowns: '{LOAD}' is in {source} {text.count(LOAD)} times, not once; "
-                 "is this revision B1's RTL?")
-    source.write_text(text.replace(LOAD, HELD))
-    design["files"] = [str(copy_dir / Path(name).name) for name in design["files"]]
-    copy = build_dir / "design.json"
-    copy.write_text(json.dumps(design, indent=2) + "\n")
-    return copy, copy_dir
+    copy = edited_copy(design_path, build_dir, "grant_stage.sv", re.escape(LOAD), HELD)
+    return copy, build_dir / "rtl"
 
 
 def main():
