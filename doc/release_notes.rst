@@ -4,7 +4,9 @@ Release notes
 Release 1.8
 -----------
 
-Release 1.8's code is commit ``f11b997``. It changes no layout: the six
+Release 1.8's code is commit ``f11b997``, at which it was signed off;
+``17f6cc6`` after it gathers the bad inputs' RTL copies of revision B1 into
+one helper, with the same copies. It changes no layout: the six
 databases are those of release 1.7, and ``make signoff`` rebuilt the five
 released ones to their checksums and revision B1 to release 1.7's DEF
 (``a15de4814a32``) and netlist (``fc3291f2694f``). Chip integration still

@@ -106,39 +106,54 @@ caught (26 and 14 required)::
          stuck at 1
 
 Both change the design only where the select falls in mid-march and rises
-again. The first toggles lane 2's write phase at every edge of its lane
-clock with the select low; before a march that has no effect, since element
-0 writes whatever the phase and sets it, and after one a core reset clears
-it. The second loads port 0's read registers of lane 0's state SRAM in every
-cycle, which matters only when a read's word must wait through a pause for
-its comparison. With
-``test_mode`` high through the march, as now required, neither shows at a
-port, and the bench asserts nothing that the specification leaves undefined.
-``tb/mbist_sequencer_bind.sv`` asserts the rule that remains, that a
-sequencer advances only while its select is high, in revision B1's RTL runs
-(``make revb1-bench`` and revision B1's extra bench). It passes all twelve
-runs on the MBIST and revision B1 RTL, and ``make revb1-bench-bad`` fires it
-in all four lanes on a copy whose sequencers toggle their write phase with
-the select low, which the bench alone passes. Sign-off's mutant runs flatten
-the design, where the bind finds no sequencer, so it does not reach
+again. The first toggles lane 2's write phase at every edge of its lane clock
+with the select low; before a march that has no effect, since element 0 writes
+whatever the phase and sets it, and after one a core reset clears it. The
+second loads port 0's read registers of lane 0's state SRAM in every cycle,
+which matters only when a read's word must wait through a pause for its
+comparison. With ``test_mode`` high through the march, as now required,
+neither shows at a port, and the bench asserts nothing that the specification
+leaves undefined. ``tb/mbist_sequencer_bind.sv`` asserts the rule that
+remains, that a sequencer advances only while its select is high, in revision
+B1's RTL runs (``make revb1-bench`` and revision B1's extra bench). It passes
+all twelve runs on the MBIST and revision B1 RTL, and ``make revb1-bench-bad``
+fires it in all four lanes on a copy whose sequencers toggle their write phase
+with the select low, which the bench alone passes. Sign-off's mutant runs
+flatten the design, where the bind finds no sequencer, so it does not reach
 sign-off's count. No check was written for the second mutant: the
 specification says nothing of the read registers between reads.
+
+Trial runs that decided this, each with its own ``--out``:
+
+* ``signoff run signoff/cell_scheduler_revb1.toml --only mutants -j 3`` on
+  revision B1's RTL, before ``make signoff`` reached it: PARTIAL, mutants
+  passed in 441 s with survivors 5 and 96. It showed the cost of the
+  withdrawal before any sign-off ran, and led to the sequencer assertion.
+* ``signoff run signoff/cell_scheduler_eco_mbist.toml --only
+  mutants,coverage,bench``: SIGNOFF ERROR, the MBIST database not yet built
+  (its ``start/share.toml`` missing). It decided nothing and was not run
+  again; ``make signoff`` judged that database later.
+* An extra bench with the sequencer assertion for the MBIST database and
+  revision B was written and taken out again within minutes, before either
+  configuration's sign-off started, once the flattened mutant runs were seen
+  to bind nothing (as the lane clock assertion's notes already said): it
+  would not have changed their mutant count.
 
 Interface
 ---------
 
-The interface document gains, in the sentences and tables named by its
-review: the status room that a ``PARAM_READ`` or ``STATE_READ`` of a flow out
-of range waits for (that of a read in range); the grant cut-off from the
-third cycle after ``MBIST_START`` completes (also in the integration
-notes); a table of the decoder's own timing; the refresh test as a signed
-20-bit difference (also in the specification's event table); the largest
-``RTC_INC``, 0xA0000 (10.0), so that a refresh pass of 192 flows stays
+The interface document gains, in the sentences and tables named by a reading
+of revision B1 at its ports: the status room that a ``PARAM_READ`` or
+``STATE_READ`` of a flow out of range waits for (that of a read in range); the
+grant cut-off from the third cycle after ``MBIST_START`` completes (also in
+the integration notes); a table of the decoder's own timing; the refresh test
+as a signed 20-bit difference (also in the specification's event table); the
+largest ``RTC_INC``, 0xA0000 (10.0), so that a refresh pass of 192 flows stays
 under 2^17 units and the widest timestamp pair under 2^19; and ``test_mode``
 changing only while no packet is in progress. These are documents alone; no
 test was added or run for them. The ``func`` constraints' comment on the
-reference toggle now gives the latency of ``now`` as two to three core
-cycles, as the interface does.
+reference toggle now gives the latency of ``now`` as two to three core cycles,
+as the interface does.
 
 Sign-off and hand-off
 ---------------------
@@ -202,6 +217,9 @@ Not done or open
 * The two surviving mutants above, in the MBIST database and revisions B
   and B1.
 * Release 1.7's listed misses, unchanged.
+* ``17f6cc6``, after the sign-off, gathers the three bad inputs' RTL copies into
+  ``tests/rtl_copy.py``; the copies are byte for byte as before and both
+  tests pass, but no sign-off ran on it.
 * ``make signoff`` ran in the working checkout with an empty build folder,
   not from a clean checkout, and ``make handoff``'s steps ran in parts, each
   once.
