@@ -52,22 +52,27 @@ Timestamps wrap modulo 2^20, and two of them are compared by the sign bit of
 their 20-bit two's-complement difference (Number Representation and Computer
 Arithmetic, section III, Integers, and section VI, Addition and Subtraction).
 The comparison is right while every pair of live timestamps lies within 2^19
-units (6.7 ms) of each other, and the design keeps every stored timestamp in
-a window around ``now``:
+units (6.7 ms at the reset ``RTC_INC``) of each other, and the design keeps
+every stored timestamp in a window around ``now``:
 
 * A granted flow passed the tolerance test, so its ``ts`` leads ``now`` by at
   most ``tol + inc`` < 2^10 + 2^16 < 2^17 after the grant.
 * A flow that is idle, disabled, or backlogged behind a long XOFF falls behind
   ``now`` without limit. Each lane therefore refreshes one flow every 16 cell
   times and clamps its lag to 2^18. At 192 flows a full pass takes
-  192 x 256 = 49,152 units, so no lag exceeds 2^18 + 49,152 = 311,296.
+  192 x 256 = 49,152 cycles. At the largest ``RTC_INC`` (0xA0000) ``now``
+  advances 10 units a reference edge, about 2.49 units a core cycle at the
+  rated clocks (19.44 MHz and 78.125 MHz). A pass then covers about 122,300
+  units. With 122,400, which leaves room for a reference slightly fast, no
+  lag exceeds 2^18 + 122,400 = 384,544.
 * A state write is limited to ``now - 2^18`` to ``now + 2^17``, and an arrival
   or a re-enable sets ``ts`` to at least ``now``.
 
-The widest pair is then 311,296 + 131,072 = 442,368 < 2^19 = 524,288. For an
+The widest pair is then 384,544 + 131,072 = 515,616 < 2^19 = 524,288. For an
 idle flow the clamp changes no later result, because its next arrival takes
 ``max(ts, now)`` anyway. For a backlogged flow behind XOFF the clamp only
-lowers its credit to 2^18 units (2.1 ms), far more than any tolerance.
+lowers its credit to 2^18 units (3.4 ms at the reset ``RTC_INC``), far more
+than any tolerance.
 
 The refresh interval is counted on the ungated clock, and a due refresh opens
 the lane's clock gate and takes the next M slot ahead of any configuration
