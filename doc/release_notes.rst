@@ -5,11 +5,10 @@ After release 1.8
 -----------------
 
 Documents only. The specification's timestamp window counts a refresh pass at
-the largest ``RTC_INC`` (0xA0000), about 2.49 units of ``now`` a core cycle,
-where it counted one unit a cycle. The largest lag becomes 384,544 units and
-the widest timestamp pair 515,616, still under 2^19. The credit that the clamp
-leaves a backlogged flow is given as 3.4 ms at the reset ``RTC_INC``, where it
-said 2.1 ms. No RTL, test or layout changed.
+the largest ``RTC_INC`` (0xA0000), where it counted one unit of ``now`` a core
+cycle. The bound on the lag and the widest timestamp pair rise, and the pair
+stays under 2^19. The time that the clamp's 2^18 units stand for is mended
+too. No RTL, test or layout changed.
 
 Release 1.8
 -----------
