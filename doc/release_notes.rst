@@ -4,11 +4,13 @@ Release notes
 After release 1.8
 -----------------
 
-Documents only. The specification's timestamp window counts a refresh pass at
-the largest ``RTC_INC`` (0xA0000), where it counted one unit of ``now`` a core
-cycle. The bound on the lag and the widest timestamp pair rise, and the pair
-stays under 2^19. The time that the clamp's 2^18 units stand for is mended
-too. No RTL, test or layout changed.
+The specification's timestamp window counts a refresh pass at the largest
+``RTC_INC`` (0xA0000), where it counted one unit of ``now`` a core cycle. The
+bound on the lag and the widest timestamp pair rise, and the pair stays under
+2^19. The time that the clamp's 2^18 units stand for is mended too. The helper
+that makes revision B1's bad-input RTL copies refuses a description whose
+sources lie in more than one folder, where it would have named files that it
+never copied. No RTL, bench or layout changed.
 
 Release 1.8
 -----------

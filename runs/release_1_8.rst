@@ -210,8 +210,10 @@ CI (``.ci/run`` on a clean clone of ``5c9c1cd`` with an empty ``HOME``,
 beside the sign-off) passed 30 steps in 27 min 18 s, ``revb1-unknowns-bad``
 and the new ``phase_drift`` input among them, and again on ``9694220``, the
 records' commit, in 22 min 35 s, on ``17f6cc6``, the helper's commit, in
-21 min 42 s, and on ``dd3ab5d``, which corrects the specification's timestamp
-window (documents only), in 16 min 43 s.
+21 min 42 s. It passed on ``dd3ab5d``, which corrects the specification's
+timestamp window (documents only), in 16 min 43 s, and on ``bf6dc81``, whose
+RTL-copy helper refuses a description with sources in more than one folder,
+in 16 min 44 s.
 
 Not done or open
 ----------------
