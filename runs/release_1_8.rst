@@ -213,7 +213,9 @@ records' commit, in 22 min 35 s, on ``17f6cc6``, the helper's commit, in
 21 min 42 s. It passed on ``dd3ab5d``, which corrects the specification's
 timestamp window (documents only), in 16 min 43 s, and on ``bf6dc81``, whose
 RTL-copy helper refuses a description with sources in more than one folder,
-in 16 min 44 s.
+in 16 min 44 s. The first run on ``17934db`` (records only) stopped when the
+machine's disk filled with earlier clean clones; after they were removed it
+passed in 16 min 46 s.
 
 Not done or open
 ----------------
